@@ -1,0 +1,451 @@
+Afyon-RBC interface
+===================
+
+This page defines what is seen at the ports and registers of ``afyon_rbc``.
+It is the reference for the testbench, the reference model and the
+integration of the block. Every functional output is driven by a flip-flop,
+and every functional input is captured by a flip-flop before any logic,
+unless a row below says otherwise.
+
+Ports
+-----
+
+Ingress (south edge, ``clk_in``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ====== =================================================
+Port                Dir   Width  Meaning
+=================== ===== ====== =================================================
+``in_valid``        in    1      word offered
+``in_ready``        out   1      word accepted at a rising edge with ``in_valid``
+``in_data``         in    64     segment word
+``in_sop``          in    1      word is a segment header
+``in_eop``          in    1      word is the last word of its segment
+``in_retx_valid``   out   1      retransmission request pending
+``in_retx_ready``   in    1      request taken at a rising edge with valid
+``in_retx_seq``     out   32     first sequence number to send again
+=================== ===== ====== =================================================
+
+A transfer takes place at each rising edge of ``clk_in`` at which
+``in_valid`` and ``in_ready`` are both 1. ``in_ready`` does not depend on
+``in_valid`` in the same cycle. The link may raise or drop ``in_valid`` at
+any time.
+
+A retransmission request stays on ``in_retx_valid`` and ``in_retx_seq``
+until it is taken. Once taken, the link must send segments again starting
+with the segment whose sequence number is ``in_retx_seq``. A new request
+while one is pending replaces its sequence number (there is one pending
+request at most).
+
+DRAM (south edge, ``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====== ===============================================
+Port                  Dir   Width  Meaning
+===================== ===== ====== ===============================================
+``dram_wr_valid``     out   1      write beat offered
+``dram_wr_ready``     in    1      beat accepted at a rising edge with valid
+``dram_wr_addr``      out   24     beat address
+``dram_wr_data``      out   144    encoded beat
+``dram_rd_req_valid`` out   1      read request offered
+``dram_rd_req_ready`` in    1      request accepted at a rising edge with valid
+``dram_rd_req_addr``  out   24     beat address
+``dram_rd_valid``     in    1      returned beat, one cycle, no back-pressure
+``dram_rd_data``      in    144    encoded beat
+``dram_fault``        in    1      DRAM controller fault, level
+``dram_init_req``     out   1      reinitialization request
+``dram_init_done``    in    1      reinitialization done
+===================== ===== ====== ===============================================
+
+The DRAM latency L is counted at the pins. A request accepted at rising
+edge t returns its beat with ``dram_rd_valid`` high at rising edge t + L,
+with L from 1 to 16. Beats return in request order.
+
+The DRAM controller must return, for a read request, every write to that
+address that it accepted before the read request. The block never requests
+a beat whose write has not been accepted.
+
+Reinitialization is a four-phase handshake. The block raises
+``dram_init_req``. The controller raises ``dram_init_done`` when it is
+ready, the block then drops ``dram_init_req``, and the controller drops
+``dram_init_done``. While ``dram_init_req`` is high, and until
+``dram_init_done`` has fallen again, the block offers no read request and
+no write beat. The controller returns nothing after ``dram_init_done`` rises
+for a request accepted before ``dram_init_req`` rose. A beat that arrives
+while no read-return slot is reserved for it is dropped and counted in
+``DROPPED_BEATS``.
+
+``dram_fault`` is held by the controller from the fault until it sees
+``dram_init_req`` high. The block reacts to its rising edge as seen at the
+input register.
+
+NAND channels k = 0 to 3 (south edge, ``clk_nand``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====== ===============================================
+Port                  Dir   Width  Meaning
+===================== ===== ====== ===============================================
+``nandk_wr_valid``    out   1      page word offered
+``nandk_wr_ready``    in    1      word accepted at a rising edge with valid
+``nandk_wr_data``     out   32     page word
+``nandk_wr_last``     out   1      word is the last of its page
+``nandk_done``        in    1      one-cycle pulse, one page programmed
+``nandk_fault``       in    1      program fault, level
+``nandk_init_req``    out   1      reinitialization request
+``nandk_init_done``   in    1      reinitialization done
+===================== ===== ====== ===============================================
+
+``nandk_done`` pulses once for each page in the order in which the pages
+were sent, at any time after the page's last word. Reinitialization is the
+same four-phase handshake as the DRAM's. A flash controller that is
+reinitialized discards any partial page and reports no page that it
+received before ``nandk_init_req`` rose. ``nandk_fault`` is held until
+``nandk_init_req`` is seen high.
+
+Once ``nandk_fault`` is high at the pin at a rising edge of ``clk_nand``,
+``nandk_wr_valid`` of every channel is low at the pin from the fourth
+rising edge after it at the latest (input register, one level of logic,
+output register). No word is accepted on any channel after that until the
+recovery described below has finished.
+
+Register port (west edge, ``clk_reg``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ===================================================
+Port            Dir   Width  Meaning
+=============== ===== ====== ===================================================
+``reg_req``     in    1      access request, four-phase
+``reg_ack``     out   1      access done; read data valid while high
+``reg_write``   in    1      1 for a write
+``reg_addr``    in    12     byte address, bits 1:0 ignored
+``reg_wdata``   in    32     write data
+``reg_rdata``   out   32     read data
+``reg_irq``     out   1      level interrupt, any enabled status bit set
+=============== ===== ====== ===================================================
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable, and holds them until ``reg_ack`` rises. The block
+performs the access and raises ``reg_ack``. The host drops ``reg_req``, and
+the block drops ``reg_ack``. A new request starts only after ``reg_ack``
+has fallen. A request may start in the first ``clk_reg`` cycle after
+``rst_reg_n`` is released, and it completes as soon as the core domain is
+out of reset.
+
+Clocks, resets and scan (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ===================================================================
+Port            Dir   Meaning
+=============== ===== ===================================================================
+``clk_core``    in    115 MHz, period 8.695 ns
+``clk_nand``    in    57.5 MHz, period 17.39 ns, rising edges aligned with ``clk_core``
+``clk_in``      in    100 MHz, asynchronous
+``clk_reg``     in    25 MHz, asynchronous
+``scan_clk``    in    25 MHz, shift mode only
+``rst_core_n``  in    asynchronous reset of the core and NAND domains, active low
+``rst_in_n``    in    asynchronous reset of the link domain, active low
+``rst_reg_n``   in    asynchronous reset of the register domain, active low
+``scan_mode``   in    1 in shift mode, selects ``scan_clk`` and bypasses reset synchronizers
+``scan_en``     in    1 while shifting
+``scan_in``     in    8 chain inputs
+``scan_out``    out   8 chain outputs, driven low in the RTL
+=============== ===== ===================================================================
+
+``scan_mode`` and ``scan_en`` are 0 in functional operation.
+
+Segment format
+--------------
+
+A segment is a header word followed by payload words. ``in_sop`` marks the
+header and ``in_eop`` the last word, so a segment has at least one word
+with ``in_eop``.
+
+========== ===========================================================
+Bits       Header field
+========== ===========================================================
+31:0       sequence number
+39:32      length in words, header included, 4 to 254
+63:40      zero
+========== ===========================================================
+
+Sequence numbers are consecutive modulo 2^32. The first header accepted
+after a core reset, or after a link reset, may carry any sequence number.
+It sets the expected number, and every later header must carry the number
+after that of the previous accepted segment.
+
+A segment is in error when its header carries another sequence number or a
+length outside 4 to 254, when ``in_eop`` comes on another word than the
+one that the length gives, when ``in_sop`` comes inside a segment, or when a
+word without ``in_sop`` comes between segments. A segment in error is
+dropped whole, ``SEQ_ERRORS`` counts it and ``IRQ_STATUS.SEQ`` is set. The
+block then drops every word until a header with the expected sequence
+number, and requests retransmission from that number.
+
+DRAM stream
+-----------
+
+Accepted words form one stream in DRAM with no gaps, header words included.
+Word address w is held in beat w / 2, in its low half (data bits 63:0) when
+w is even and its high half (bits 127:64) when w is odd. Segments follow one
+another without alignment, so a segment may start in the high half of a
+beat.
+
+When a word waits alone in the low half of a beat for ``PAD_TIMEOUT`` core
+cycles with no next word, the beat is completed with a filler word, which
+is zero, and the next segment starts in the low half of the next beat. A
+filler word is never a header, because its length field is zero.
+
+A segment is written once the beat with its last word (and the filler, if
+any) has been accepted at the DRAM port. The write pointer starts at beat 0
+after a core reset, and the ring holds 2^``RING_LOG2`` beats. The block
+offers no write beat that would bring the ring to full, where full is one
+beat short of the ring size counted from the first beat after the last
+checkpoint.
+
+Beat encoding
+~~~~~~~~~~~~~
+
+A 128-bit beat d is written as two (72,64) SEC-DED codewords. Codeword 0
+protects the even data bits (its data bit i is d[2i]) and codeword 1 the
+odd ones (its data bit i is d[2i+1]). DRAM bit 2j holds bit j of codeword 0
+and DRAM bit 2j+1 bit j of codeword 1, for j from 0 to 71. A double upset of
+two adjacent DRAM bits is therefore a single error in each codeword.
+
+Both codes in the block, (72,64) for DRAM beats and (64,57) for journal
+words, are extended Hamming codes built the same way. With r check bits
+(7 or 6), data bit i is placed at the i-th position, counted from 0, among
+the positions 1 to 2^r - 1 that are not powers of two, in rising order.
+Check bit k is the exclusive OR of the data bits whose position has bit k
+set. The overall parity is the exclusive OR of all data and check bits.
+The codeword is laid out as data bits first (bits 63:0 or 56:0), then check
+bits 0 to r - 1, then the overall parity as the top bit.
+
+Decoding computes the syndrome and the overall parity. A zero syndrome with
+even parity is clean. Odd parity is a single error, corrected when the
+syndrome names a data bit (a check-bit or parity-bit error leaves the data
+as it is). A nonzero syndrome with even parity is a double error.
+
+Read path and flash pages
+-------------------------
+
+Segments are grouped, in order, into extents. An extent is a range of whole
+beats. It ends at a segment end that is beat-aligned (the segment's last
+word is in the high half of a beat, or the low half was completed with a
+filler), and it holds at most 512 beats. An extent is closed at the first
+aligned segment end at which it holds at least ``EXTENT_TARGET`` beats, or
+at an aligned end after which no segment has been written for
+``EXTENT_IDLE`` core cycles. With at most 254 words in a segment, an extent
+that is held open below ``EXTENT_TARGET`` (256 beats at most) always closes
+within 512 beats.
+
+Each closed extent is read from DRAM beat by beat, decoded and split into
+four lanes. Lane k (data bits 32k + 31 to 32k) goes to NAND channel k, so
+each extent is one page of up to 512 words on each channel, and
+``nandk_wr_last`` marks the lane of the extent's last beat.
+
+A single error in a codeword is corrected and counted in ``ECC_CORRECTED``
+(each codeword counts once). A double error is counted in ``ECC_DOUBLE`` and
+starts DRAM-fault recovery. No word of a beat with a double error reaches a
+NAND port.
+
+Read requests are issued only while ``CTRL.READ_HOLD`` is 0 and a
+read-return slot is free. The block sustains one beat every two core cycles
+at latency 16 with the NAND ports always ready, and the four NAND channels
+together carry one beat every two core cycles.
+
+Commit, journal and checkpoints
+-------------------------------
+
+An extent is committed when each of the four channels has reported its page
+done. Extents commit in order. At commit, the journal appends the extent's
+record, the descriptors of the segments whose last word lies in the extent
+are retired, and ``OLDEST_SEQ`` moves past them.
+
+A committed extent becomes a checkpoint when it is the ``CKPT_INTERVAL``-th
+commit since the last checkpoint, when the ring holds 512 beats or fewer of
+free space after its commit, or when the journal then holds 511 records
+since the last checkpoint. The DRAM space up to the end of the last
+checkpoint is free, and ``CKPT_SEQ`` and ``CKPT_BEAT`` give its last
+sequence number and the beat after it. Before the first checkpoint,
+``CKPT_SEQ`` is one less than the first accepted sequence number and
+``CKPT_BEAT`` is 0.
+
+Journal record
+~~~~~~~~~~~~~~
+
+Record i is held at address i (0 to 511) of both journal banks, each word
+as a (64,57) codeword. The journal is a ring, and a record older than the
+last checkpoint may be overwritten.
+
+====== ======== ==========================================
+Bank   Bits     Field
+====== ======== ==========================================
+0      31:0     first sequence number of the extent
+0      55:32    start beat
+0      56       checkpoint flag
+1      31:0     last sequence number of the extent
+1      55:32    end beat
+1      56       valid, 1
+====== ======== ==========================================
+
+Descriptor
+~~~~~~~~~~
+
+The descriptor table is a ring of 256 entries in arrival order, one for each
+written segment that is not yet retired. The sequence number of the entry at
+the oldest position is ``OLDEST_SEQ``, and those of the others follow.
+While 256 descriptors are held, no further segment can be written, and the
+ingress FIFO fills.
+
+====== ==========================================
+Bits   Field
+====== ==========================================
+24:0   start word address
+32:25  length in words
+33     pad, the last beat was completed with a filler
+35:34  state, 01 for written, other codes unused
+47:36  zero
+====== ==========================================
+
+Recovery
+--------
+
+A device interrupt is a rising edge of ``dram_fault``, a double error in a
+returned beat, or a rising edge of any ``nandk_fault``.
+
+After a flash fault, every channel stops as stated for ``nandk_fault``. The
+block discards the channel buffers and the read-return buffer, lets every
+read in flight return and drops it, and reinitializes all four flash
+controllers together. It then replays: every extent committed after the
+last checkpoint is read again with the same bounds from its journal record,
+and is sent again as one page on each channel, in the original order.
+Segments that were sent but not committed are formed into extents again.
+Records after the last checkpoint are appended again as the replayed
+extents commit.
+
+After a DRAM fault, the block raises ``dram_init_req`` and reinitializes
+all four flash controllers as well. Every segment after the last checkpoint
+is discarded: the write pointer returns to ``CKPT_BEAT``, the descriptors
+are emptied and the journal keeps only the records up to the last
+checkpoint. The block requests retransmission from ``CKPT_SEQ`` + 1 and
+drops words until that header arrives.
+
+``IRQ_STATUS`` records each interrupt, and ``IRQ_STATUS.DONE`` is set when
+recovery has finished. A device interrupt during a recovery is served when
+that recovery has finished, a DRAM fault first where both are waiting.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and is released synchronously in every
+domain that it reaches. Either side's reset clears both sides of the
+ingress FIFO and of each handshake between domains.
+
+=============== ================================================================================
+Reset alone     What happens
+=============== ================================================================================
+``rst_core_n``  Every core and NAND register returns to its reset value, registers in the
+                register map included. The ingress FIFO is emptied, ``in_ready`` and
+                ``in_retx_valid`` are low, and a register access waits. After release the
+                block raises ``dram_init_req`` and every ``nandk_init_req``, and issues no
+                DRAM access and no NAND word until those handshakes have finished. The next
+                header accepted starts a new stream at beat 0.
+``rst_in_n``    The link side and the FIFO are emptied, and ``in_ready`` and
+                ``in_retx_valid`` stay low until the core side has seen the reset. The core
+                drops the open segment, returns the write pointer to its first word and
+                restores the beat that it shares with the previous segment, so that segment
+                stays intact. Segments already written are kept. The next header accepted
+                may carry any sequence number.
+``rst_reg_n``   The register port and its handshake return to idle, ``reg_ack`` is low and
+                an access in flight is abandoned before or after it takes effect (the
+                host cannot tell which). Register contents in the core domain are kept.
+=============== ================================================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``in_ready`` is low until both sides of the FIFO are out of reset, and
+``reg_ack`` does not rise until the core domain has performed the access.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses that are multiples of 4. An
+address not listed reads 0 and ignores writes. Unused bits read 0.
+
+========= ================= ====== ========== ===================================================
+Address   Name              Access Reset      Contents
+========= ================= ====== ========== ===================================================
+0x000     ``ID``            RO     0x52424301 block identifier
+0x004     ``CTRL``          RW     0          bit 0 ``READ_HOLD``, 1 holds all DRAM read requests
+0x008     ``CKPT_INTERVAL`` RW     4          bits 9:0, commits between checkpoints, 0 counts as 1
+0x00C     ``EXTENT_TARGET`` RW     256        bits 8:0, beats, 0 counts as 1, above 256 as 256
+0x010     ``EXTENT_IDLE``   RW     64         bits 15:0, core cycles
+0x014     ``PAD_TIMEOUT``   RW     32         bits 15:0, core cycles
+0x018     ``RING_LOG2``     RW     24         bits 4:0, 10 to 24, others count as 24; written
+                                              only while the ring is empty
+0x01C     ``STATUS``        RO     0          bit 0 DRAM init busy, bit 1 flash init busy,
+                                              bit 2 recovering, bit 3 expected sequence known,
+                                              bit 4 ring full, bits 11:8 channels that faulted
+0x020     ``IRQ_STATUS``    W1C    0          bit 0 ``DRAM``, 1 ``FLASH``, 2 ``SEQ``,
+                                              3 ``DONE``, 4 ``CORRECTED``, 5 ``DROPPED``
+0x024     ``IRQ_ENABLE``    RW     0          bits 5:0, as ``IRQ_STATUS``
+0x028     ``ECC_CORRECTED`` RO/W   0          bits 15:0, saturating; a write clears
+0x02C     ``ECC_DOUBLE``    RO/W   0          bits 15:0, saturating; a write clears
+0x030     ``SEQ_ERRORS``    RO/W   0          bits 15:0, saturating; a write clears
+0x034     ``DROPPED_BEATS`` RO/W   0          bits 15:0, saturating; a write clears
+0x038     ``OLDEST_SEQ``    RO     0          sequence number of the oldest descriptor
+0x03C     ``EXPECTED_SEQ``  RO     0          sequence number of the next header
+0x040     ``CKPT_SEQ``      RO     0          last sequence number of the last checkpoint
+0x044     ``CKPT_BEAT``     RO     0          bits 23:0, beat after the last checkpoint
+0x048     ``WRITE_BEAT``    RO     0          bits 23:0, next beat to be written
+0x04C     ``READ_BEAT``     RO     0          bits 23:0, next beat to be requested
+0x050     ``COUNTS``        RO     0          bits 8:0 descriptors held, bits 25:16 journal
+                                              records since the last checkpoint
+0x054     ``COMMITS``       RO     0          extents committed since reset, wrapping
+0x058     ``JOURNAL_INDEX`` RW     0          bits 8:0, record read by the next four registers
+0x05C     ``JOURNAL_FIRST`` RO     0          first sequence number of that record
+0x060     ``JOURNAL_LAST``  RO     0          last sequence number of that record
+0x064     ``JOURNAL_START`` RO     0          bits 23:0 start beat, bit 31 checkpoint flag
+0x068     ``JOURNAL_END``   RO     0          bits 23:0 end beat, bit 31 valid
+========= ================= ====== ========== ===================================================
+
+``reg_irq`` is high while ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set
+bit.
+
+Where requests meet
+-------------------
+
+============================================ ==========================================================
+Case                                         Outcome
+============================================ ==========================================================
+Register read of a journal field while a     The append is written first. The read returns the
+record is appended                           record as it is after the append.
+Write to a counter in the cycle in which it  The write wins. The event is lost.
+counts
+Write of 1 to an ``IRQ_STATUS`` bit in the   The bit stays set.
+cycle in which it is set
+Descriptor append and scheduler read in one  Both complete. Their order in the SRAM is free.
+cycle
+DRAM fault and flash fault together          DRAM-fault recovery, which also reinitializes flash.
+Sequence error while a retransmission        The pending request is replaced by the new expected
+request is pending                           number.
+Register access while ``rst_core_n`` is low  ``reg_ack`` waits for the core to leave reset.
+``in_valid`` in the first ``clk_in`` cycle   The word waits. ``in_ready`` rises only after both
+after ``rst_in_n`` is released               FIFO sides have left reset.
+A read request for a beat being written      Never issued. Reads stop at the last written segment.
+============================================ ==========================================================
+
+Pin order
+---------
+
+The south edge carries, from west to east: the ingress group (``in_valid``,
+``in_ready``, ``in_sop``, ``in_eop``, ``in_data`` bits 0 to 63,
+``in_retx_valid``, ``in_retx_ready``, ``in_retx_seq`` bits 0 to 31), the
+DRAM write group (``dram_wr_valid``, ``dram_wr_ready``, ``dram_wr_addr``,
+``dram_wr_data``), the DRAM read group (``dram_rd_req_valid``,
+``dram_rd_req_ready``, ``dram_rd_req_addr``, ``dram_rd_valid``,
+``dram_rd_data``), the DRAM status group (``dram_fault``,
+``dram_init_req``, ``dram_init_done``), then NAND channels 0 to 3, each in
+the order ``wr_valid``, ``wr_ready``, ``wr_last``, ``wr_data``, ``done``,
+``fault``, ``init_req``, ``init_done``. Buses are in rising bit order. The
+file ``constraints/pin_order.txt`` lists every pin with its edge and
+position, and is handed over with the block.

@@ -1,0 +1,181 @@
+Afyon-RBC design review
+=======================
+
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, clocks, power, and the
+design's own hazards. Each finding below has a failing case, and each led to
+a change in *Afyon-RBC plan* or *Afyon-RBC interface*. No finding relaxes a
+target. Rows R1 to R8 come from the review of the first plan, and rows S1 to
+S6 from a second review of the corrected plan.
+
+Severity is high where data are lost or corrupted without an error, the
+block deadlocks, or a target cannot be met, and medium where a margin or a
+test is missing.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reset of one domain clears only its own side of the FIFO or a toggle
+       handshake. After a core reset with two words queued, the link side
+       still sees room, accepts 28 words during the reset and overwrites 12.
+       A link reset alone lets the core pop 14 stale words. A register reset
+       after an odd number of accesses makes every later access answer one
+       behind.
+     - high
+     - Each reset is also synchronized into the domains across each
+       crossing, and either side's reset clears both sides. ``in_ready``,
+       ``reg_ack`` and ``in_retx_valid`` wait for the other side's reset-done
+       flag. A link reset is a synchronous flush in the core.
+     - test=reset_core, test=reset_in, test=reset_reg
+   * - R2
+     - Eight reads are in flight at latency 16 when the core is reset for
+       four cycles. The DRAM controller is not reset, five stale beats
+       arrive afterwards and fill the slots of new requests. Their check
+       bits are clean, so wrong data reach flash with no fault.
+     - high
+     - After a core reset the block reinitializes the DRAM controller before
+       any read. The controller returns nothing after ``dram_init_done`` for
+       a request accepted before ``dram_init_req``, and a beat with no
+       reserved slot is dropped and counted.
+     - test=reset_core (resets of 1 to 20 cycles with eight reads
+       outstanding)
+   * - R3
+     - The north row of descriptor table and both journal banks needs
+       2,205 µm even flush with both core edges (2,225 µm with every halo)
+       against a core of 2,214 µm, and overflows for any cell area under
+       about 0.61 mm². The strip under the lower channel
+       buffers, 110 µm high, had to hold about 160,000 µm² of cells in
+       153,000 µm².
+     - high
+     - Only the journal banks stay in the north row (1,599 µm). The
+       descriptor table moves to the west. The lower channel row rises to
+       320 µm, and the DRAM read and NAND pin groups are placed at fixed
+       positions under the channel buffers.
+     - first placement run, with the layout picture and the congestion map
+   * - R4
+     - A 32-bit sequence number and a 24-bit address take 56 bits, more
+       than the 48-bit descriptor word before length and state. Two words
+       per descriptor would leave room for only 128.
+     - high
+     - Descriptors form a 256-entry ring in arrival order, and the sequence
+       number follows from ``OLDEST_SEQ``. The descriptor holds start
+       address, length and state. The journal record holds the full
+       sequence numbers and beat addresses.
+     - test=workload (sequence numbers across the 2^32 wrap, ring wrap),
+       test=backpressure (descriptor table full)
+   * - R5
+     - With the header dropped, a header and 16 payload words take 17 pops
+       for 8 beats (2,125 cycles per 1000 beats). With headers kept and
+       segments aligned to beats, 3-word segments need 2 beats per 30 ns of
+       link time and ingress falls to 1,159 cycles per 1000 words.
+     - high
+     - Headers stay in the DRAM stream and words are packed across segment
+       boundaries. The minimum segment length is 4 words, and the
+       descriptor table's port load is checked against it.
+     - test=write_capacity, test=workload
+   * - R6
+     - In sustained traffic the link writes at most 50 M beats/s, so reads
+       wait for data (at least 2,300 cycles per 1000 beats), and the
+       16-entry FIFO never builds a 1000-beat write backlog.
+     - high
+     - Capacity is measured in runs of its own. Reads are held by
+       ``CTRL.READ_HOLD`` until about 4,096 beats are in DRAM. Writes run
+       with ``clk_in`` faster than ``clk_core``. The workload gives the
+       ingress figure and the power activity.
+     - test=read_capacity, test=write_capacity, test=workload
+   * - R7
+     - A 2-beat segment is written at edges t and t + 2 and read at t + 5
+       and t + 7. A controller that serves reads ahead of posted writes
+       returns the previous lap's data with valid check bits.
+     - medium
+     - The DRAM controller must return every write to the address accepted
+       before the read. A segment counts as written only when its last beat
+       has been accepted.
+     - test=latency (writes posted late by the DRAM model, and an assertion
+       that no read passes the accepted write pointer)
+   * - R8
+     - At an RRB depth of 10 and a loop of L + 4 = 20 cycles the read
+       figure is exactly 2000, and one cycle of ``dram_rd_req_ready`` low
+       makes it 2100.
+     - medium
+     - The loop is stated cycle by cycle, and the least depth is 11. The
+       cell count chooses only between 11 and 12.
+     - test=read_capacity, test=latency
+   * - S1
+     - A segment starts in the high half of a beat, and a link reset comes
+       before it ends. The flush returns the write pointer to that beat and
+       drops its low half, which is the last word of the previous complete
+       segment.
+     - high
+     - The packer keeps the word before the open segment and restores it
+       on a flush (*Afyon-RBC interface*, section Resets).
+     - test=reset_in (reset inside a segment that started mid-beat)
+   * - S2
+     - After a core reset, a flash controller reports a page that it
+       received before the reset. The new page count includes it, and a new
+       extent commits before its page is in flash.
+     - high
+     - Every ``nandk_init_req`` is raised after a core reset, and no word is
+       sent until each ``nandk_init_done``. The controller discards partial
+       pages and reports no page received before the request.
+     - test=reset_core (flash model reporting pages late across the reset)
+   * - S3
+     - A recording ends after an odd number of words. The last word waits
+       in the low half of the packer for a next word that never comes, and
+       it never reaches DRAM or flash.
+     - medium
+     - After ``PAD_TIMEOUT`` core cycles the beat is completed with a zero
+       filler word, which can never be taken for a header.
+     - test=workload (traffic ending on an odd word, then idle)
+   * - S4
+     - With a ring of 1,024 beats, or with short extents, the ring or the
+       journal fills before the ``CKPT_INTERVAL``-th commit. Writes stop,
+       no checkpoint frees space, and recording deadlocks.
+     - high
+     - A checkpoint is forced when the ring has 512 beats or fewer free, or
+       the journal holds 511 records since the last checkpoint.
+     - test=backpressure (``CKPT_INTERVAL`` 1023, once with
+       ``RING_LOG2`` 10 and once with ``EXTENT_TARGET`` 1)
+   * - S5
+     - The paths between ``clk_core`` and ``clk_nand`` are timed with the
+       block's own trees only. Skew between the two clock pins in the SoC
+       adds directly to these hold paths and is in no budget.
+     - medium
+     - *Afyon-RBC integration notes*, section Clocks, limits the pin skew
+       to 100 ps at every corner, and the constraints add it to the setup and hold uncertainty of
+       these paths in both directions.
+     - routed run, hold at the fast corner and setup at the slow corner
+       between the two clocks
+   * - S6
+     - The read capacity run times beats at the DRAM read port only. A NAND
+       side that drains slower than one beat every two cycles still passes
+       while the RRB and channel buffers fill.
+     - medium
+     - The same run also counts core cycles for 1000 beats leaving the
+       NAND ports, held to 2000.
+     - test=read_capacity
+
+One case is covered only in part. The top bits of a descriptor's start
+address (beats near 0xFF_FFF0) are not reached in a bench run, because the
+write pointer starts at beat 0 and a run writes far fewer than 2^24 beats.
+They are covered by the field widths in *Afyon-RBC interface*, section
+Descriptor. No bench run or layout run named above has been made yet.
+
+Protocol model findings
+-----------------------
+
+The message model and the commit-pipeline model described in
+*Afyon-RBC plan*, section Verification, have not yet been run. Each
+counterexample they give will be listed here with its fix and the bench run
+that reproduces it.

@@ -1,0 +1,225 @@
+Afyon-RBC integration notes
+===========================
+
+Afyon-RBC (``afyon_rbc``) is delivered as one hard block on IHP SG13G2 with
+seven SRAM macros inside. Its ports, registers and behaviour are defined in
+*Afyon-RBC interface*, and its structure, floorplan and budgets in
+*Afyon-RBC plan*. This page gives what the SoC must provide and may assume
+when it places the block.
+
+Views
+-----
+
+All views are built from the repository by make from the final routed
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Contents
+   * - GDS
+     - full layout, SRAM macros merged
+   * - LEF abstract
+     - outline, signal pins, TopMetal1 supply pins, obstructions on Metal1
+       to TopMetal1
+   * - Liberty
+     - timing model at slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
+       fast (1.32 V, -40 °C)
+   * - Netlist
+     - gate-level Verilog with the scan chains stitched
+   * - SPEF
+     - parasitics extracted from the routed block
+   * - SDC
+     - the block's constraints for the modes ``func`` and ``shift``
+   * - Pin order
+     - every pin with its edge and position (*Afyon-RBC interface*, section
+       Pin order)
+
+The PDK's SRAM models for the fast corner are characterized at -55 °C.
+The block's fast-corner Liberty uses them with standard cells at -40 °C, so
+its fast-corner figures at paths that start or end at an SRAM are
+estimates.
+
+Outline and pins
+----------------
+
+The block is a 1.6:1 rectangle with the long edge south. The planned die is
+2,255.04 x 1,425.06 µm. This figure rests on an estimated cell area and is
+fixed at RTL freeze. The ingress, DRAM and NAND pins (602) lie on the south
+edge on Metal2, in the order of the SoC spine, west to east. The register
+port, clocks, resets and scan lie on the west edge on Metal3. Signals use
+Metal1 to Metal5, and the block uses no TopMetal2.
+
+Clocks
+------
+
+============= ========== ====================================================
+Clock         Frequency  Requirement on the SoC
+============= ========== ====================================================
+``clk_core``  115.01 MHz period 8.695 ns, from the SoC clock generator
+``clk_nand``  57.504 MHz same source as ``clk_core``, exactly half its
+                         frequency, rising edges aligned
+``clk_in``    100 MHz    from the link layer, asynchronous to the others
+``clk_reg``   25 MHz     from the housekeeping controller, asynchronous
+``scan_clk``  25 MHz     from the tester, shift mode only
+============= ========== ====================================================
+
+The skew between the ``clk_core`` and ``clk_nand`` pins must be at most
+100 ps at every corner, in either direction. Every path between the two
+clocks inside the block is a single-cycle path with no synchronizer, and
+the block's constraints add this 100 ps to the setup and hold uncertainty of
+those paths. A larger skew in the SoC is a hold failure in silicon that no
+view of the block shows.
+
+Port budgets are counted from the mean clock arrival at the block's
+registers. The SoC must therefore account for the block's mean insertion
+delay on each clock, which is at most 2.7 ns.
+
+==================== ===================================== ==========
+Clock                Mean insertion delay, per corner      Run
+==================== ===================================== ==========
+``clk_core``         pending                               routed run
+``clk_nand``         pending                               routed run
+``clk_in``           pending                               routed run
+``clk_reg``          pending                               routed run
+==================== ===================================== ==========
+
+Port timing
+-----------
+
+Budgets are in ns from the mean clock arrival at the registers. An input
+delay is the time after the clock edge at which the SoC drives the input
+(latest and earliest). An output delay is the time that the neighbour needs
+before the next edge (maximum), and a negative minimum is the neighbour's
+hold time after the edge.
+
+============= ============ =========== =========== ============ ============
+Interface     Clock        Input max   Input min   Output max   Output min
+============= ============ =========== =========== ============ ============
+DRAM          ``clk_core`` 3.9         0.5         3.5          -0.4
+NAND          ``clk_nand`` 8.7         0.0         7.0          -0.6
+Ingress       ``clk_in``   5.0         0.0         4.0          0.0
+Register      ``clk_reg``  16.0        0.0         16.0         0.0
+============= ============ =========== =========== ============ ============
+
+Every port is registered inside the block, so each budget covers only the
+path between a pin and its port register. The reset pins are asynchronous,
+and the scan pins are used in shift mode only.
+
+Resets
+------
+
+``rst_core_n``, ``rst_in_n`` and ``rst_reg_n`` are active low and
+asynchronous. Each may be asserted for any length of time, and asserted and
+released in any order relative to the others. Release is synchronized
+inside the block in every domain that the reset reaches, so a domain leaves
+reset only while its clock runs. ``in_ready`` and ``reg_ack`` also wait for
+``clk_core`` to run, because they depend on the core side's reset-done flag.
+What each reset alone does is defined in *Afyon-RBC interface*, section
+Resets. ``scan_mode`` must be 0 in functional operation, because it bypasses
+the reset synchronizers.
+
+DRAM controller
+---------------
+
+The DRAM controller must keep the following rules.
+
+* A read request accepted at edge t returns its beat at edge t + L, with L
+  from 1 to 16 counted at the pins, in request order, one beat per cycle at
+  most and with no back-pressure.
+* For a read request, every write to that address that was accepted before
+  the request is returned. The block never requests a beat whose write has
+  not been accepted, and a controller that posts writes must still keep
+  this rule.
+* ``dram_wr_ready`` and ``dram_rd_req_ready`` may fall in any cycle.
+* Reinitialization is a four-phase handshake on ``dram_init_req`` and
+  ``dram_init_done``. After ``dram_init_done`` rises, nothing is returned
+  for a request accepted before ``dram_init_req`` rose.
+* ``dram_fault`` is held from the fault until ``dram_init_req`` is seen high.
+* The controller is not reset by ``rst_core_n``. It must accept
+  ``dram_init_req`` at any time, including while reads are in flight when
+  the block leaves core reset.
+
+Flash controllers
+-----------------
+
+Each of the four flash controllers must keep the following rules.
+
+* ``nandk_done`` pulses once for each page, in the order in which the pages
+  were sent, at any time after the page's last word.
+* On reinitialization the controller discards any partial page and reports
+  no page that it received before ``nandk_init_req`` rose. The block
+  reinitializes all four controllers together after a flash fault, a DRAM
+  fault and every core reset, and sends no word until each
+  ``nandk_init_done``.
+* ``nandk_fault`` is held until ``nandk_init_req`` is seen high.
+* After a fault on any channel, ``nandk_wr_valid`` of every channel is low
+  at the pin from the fourth ``clk_nand`` edge at the latest, and stays low
+  until recovery has finished.
+
+The descriptor table holds 256 segments that are written but not yet
+committed, and ingress is held off while it is full. At the link rate this
+is 10.24 µs of traffic with segments of the minimum length (4 words) and
+650 µs with the maximum (254 words). The link is sustained only if the
+flash controllers report each extent's pages done within that time of its
+first segment's arrival. Otherwise ``in_ready`` falls and the link must
+hold its data. No data are lost.
+
+Power grid
+----------
+
+The supply pins are vertical TopMetal1 straps, 2.2 µm wide, in ``VDD`` and
+``VSS`` pairs at a pitch of 75.6 µm across the whole block. The SoC lands its grid on them
+with horizontal TopMetal2 straps and a via at every crossing. The block is
+designed for TopMetal2 straps of each net at a pitch of at most 200 µm over
+the block. ``VDDARRAY`` of the SRAMs is joined to ``VDD`` inside the block.
+
+The static drop limit is 3% of the 1.20 V supply per rail at the typical
+corner, and the drops of the two grids add.
+
+=============================================== ======= =======
+Share                                           Percent mV
+=============================================== ======= =======
+block, from the TopMetal2 landings to any cell  1.5%    18
+SoC, from its supply to the TopMetal2 landings  1.5%    18
+=============================================== ======= =======
+
+The block's drop is computed with each rail fed only at the landings of
+200 µm pitch, at the power of the workload run. That figure and the power
+stand below once measured.
+
+=================================== ========== ================================
+Figure                              Measured   Run
+=================================== ========== ================================
+power at the typical corner (mW)    pending    workload run on the routed netlist
+static drop ``VDD`` (mV)            pending    routed run
+static drop ``VSS`` (mV)            pending    routed run
+=================================== ========== ================================
+
+Modes and scan
+--------------
+
+========= ============= =========== ===================================================
+Mode      ``scan_mode`` ``scan_en`` Use
+========= ============= =========== ===================================================
+``func``  0             0           normal operation, the four functional clocks
+``shift`` 1             1           scan shift at 25 MHz on ``scan_clk``
+========= ============= =========== ===================================================
+
+In ``shift`` every flop is clocked by ``scan_clk`` through the clock mux at
+each functional clock pin, and the reset pins act on the flops directly.
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, k = 0 to 7, with
+lengths equal within one flop. A chain that passes from one clock tree to
+another has a lock-up latch there, and there are at most three such latches
+in the block. Capture with ``scan_mode`` 1 and ``scan_en`` 0 is not a timed
+mode of the block.
+
+=================================== ====================== ========================
+Figure                              Planned                Measured (run)
+=================================== ====================== ========================
+flops                               5,600 (estimate)       pending (scan insertion)
+chain length                        700 (estimate)         pending (scan insertion)
+lock-up latches                     at most 3              pending (scan insertion)
+=================================== ====================== ========================

@@ -61,8 +61,10 @@ The DRAM latency L is counted at the pins. A request accepted at rising
 edge t returns its beat with ``dram_rd_valid`` high at rising edge t + L,
 with L from 1 to 16. Beats return in request order.
 
-The DRAM controller must return, for a read request, every write to that
-address that it accepted before the read request. The block never requests
+The DRAM controller must return, for a read request, the data of the last
+write to that address that it accepted before the read request. Writes to
+one address take effect in the order in which they were accepted, because
+the ring wraps and a link reset rewrites a beat. The block never requests
 a beat whose write has not been accepted.
 
 Reinitialization is a four-phase handshake. The block raises
@@ -169,9 +171,12 @@ Bits       Header field
 ========== ===========================================================
 
 Sequence numbers are consecutive modulo 2^32. The first header accepted
-after a core reset, or after a link reset, may carry any sequence number.
+after a core reset may carry any sequence number.
 It sets the expected number, and every later header must carry the number
-after that of the previous accepted segment.
+after that of the previous accepted segment. A header whose number lies
+before the expected one (modulo 2^32, as serial numbers) is a duplicate,
+usually sent before the link took a retransmission request. Its segment is
+dropped with no sequence error and no new request.
 
 A segment is in error when its header carries another sequence number or a
 length outside 4 to 254, when ``in_eop`` comes on another word than the
@@ -179,7 +184,10 @@ one that the length gives, when ``in_sop`` comes inside a segment, or when a
 word without ``in_sop`` comes between segments. A segment in error is
 dropped whole, ``SEQ_ERRORS`` counts it and ``IRQ_STATUS.SEQ`` is set. The
 block then drops every word until a header with the expected sequence
-number, and requests retransmission from that number.
+number, and requests retransmission from that number. When a header is
+accepted while a request is still pending, the pending request takes the new
+expected number, so that a request never names a segment that has already
+been accepted.
 
 DRAM stream
 -----------
@@ -190,10 +198,17 @@ w is even and its high half (bits 127:64) when w is odd. Segments follow one
 another without alignment, so a segment may start in the high half of a
 beat.
 
-When a word waits alone in the low half of a beat for ``PAD_TIMEOUT`` core
-cycles with no next word, the beat is completed with a filler word, which
-is zero, and the next segment starts in the low half of the next beat. A
-filler word is never a header, because its length field is zero.
+When the last word of a segment waits alone in the low half of a beat for
+``PAD_TIMEOUT`` core cycles with no next word, the beat is completed with a
+filler word, which is zero, and the next segment starts in the low half of
+the next beat. A pause inside a segment never inserts a filler. A filler
+word is never a header, because its length field is zero.
+
+A segment's last word that lands in the low half of a beat is also
+completed with a filler at once when 128 beats or more have been written
+since the last beat-aligned segment end. Without this rule a run of
+even-length segments that starts in a high half has no aligned end, and no
+extent could close.
 
 A segment is written once the beat with its last word (and the filler, if
 any) has been accepted at the DRAM port. The write pointer starts at beat 0
@@ -234,9 +249,10 @@ word is in the high half of a beat, or the low half was completed with a
 filler), and it holds at most 512 beats. An extent is closed at the first
 aligned segment end at which it holds at least ``EXTENT_TARGET`` beats, or
 at an aligned end after which no segment has been written for
-``EXTENT_IDLE`` core cycles. With at most 254 words in a segment, an extent
-that is held open below ``EXTENT_TARGET`` (256 beats at most) always closes
-within 512 beats.
+``EXTENT_IDLE`` core cycles. An extent starts at an aligned end and is held
+open for fewer than 256 beats. With at most 254 words in a segment and the
+forced filler after 128 beats, the next aligned end follows within 255
+beats, so an extent never exceeds 512 beats.
 
 Each closed extent is read from DRAM beat by beat, decoded and split into
 four lanes. Lane k (data bits 32k + 31 to 32k) goes to NAND channel k, so
@@ -321,7 +337,9 @@ last checkpoint is read again with the same bounds from its journal record,
 and is sent again as one page on each channel, in the original order.
 Segments that were sent but not committed are formed into extents again.
 Records after the last checkpoint are appended again as the replayed
-extents commit.
+extents commit. Such a commit writes the record that was read for its
+replay (only the checkpoint flag may change), retires no descriptor and
+leaves ``OLDEST_SEQ`` as it is.
 
 After a DRAM fault, the block raises ``dram_init_req`` and reinitializes
 all four flash controllers as well. Every segment after the last checkpoint
@@ -330,9 +348,19 @@ are emptied and the journal keeps only the records up to the last
 checkpoint. The block requests retransmission from ``CKPT_SEQ`` + 1 and
 drops words until that header arrives.
 
-``IRQ_STATUS`` records each interrupt, and ``IRQ_STATUS.DONE`` is set when
-recovery has finished. A device interrupt during a recovery is served when
-that recovery has finished, a DRAM fault first where both are waiting.
+From a device interrupt or a core reset until recovery has finished,
+``nandk_done`` pulses are ignored, because a flash controller can report a
+page before it sees ``nandk_init_req``. When ``dram_init_req`` rises, every
+read-return slot is released, including slots held for reads that a flash
+recovery was waiting to drop, and every beat that arrives until
+``dram_init_done`` has fallen is dropped and counted.
+
+Recovery has finished when the last of its init handshakes has finished.
+Replay is normal reading after that, so a device interrupt during replay
+starts a new recovery at once. ``IRQ_STATUS`` records each interrupt, and
+``IRQ_STATUS.DONE`` is set when recovery has finished. A device interrupt
+during the init handshakes of a recovery is served when that recovery has
+finished, a DRAM fault first where both are waiting.
 
 Resets
 ------
@@ -354,8 +382,10 @@ Reset alone     What happens
                 ``in_retx_valid`` stay low until the core side has seen the reset. The core
                 drops the open segment, returns the write pointer to its first word and
                 restores the beat that it shares with the previous segment, so that segment
-                stays intact. Segments already written are kept. The next header accepted
-                may carry any sequence number.
+                stays intact. Segments already written are kept. ``EXPECTED_SEQ`` is kept
+                (it names the dropped segment), a retransmission request from it is raised
+                once the link side is out of reset, and words are dropped until that
+                header arrives.
 ``rst_reg_n``   The register port and its handshake return to idle, ``reg_ack`` is low and
                 an access in flight is abandoned before or after it takes effect (the
                 host cannot tell which). Register contents in the core domain are kept.

@@ -1,0 +1,76 @@
+# four functional trees, each below its scan clock mux; leaves of eight for the fanout limit
+estimate_parasitics -placement
+# the two strongest buffers only: with buf_4 in the list the core tree was 0.45 ns later at the slow corner
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 80 -max_skew 0.2
+
+# port budgets count from the mean clock arrival, so the constraints are read again behind the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# scan_clk reaches every register through the muxes too, so it is held off while the
+# functional arrival is read
+proc mean_latency {clock pattern} {
+    set_case_analysis 0 [get_ports scan_mode]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match $pattern [get_full_name $pin]]} {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    unset_case_analysis [get_ports scan_mode]
+    expr {$count ? $sum / $count : 0.0}
+}
+
+# clk_core and clk_nand within 100 ps at the channel registers; the earlier tree gets
+# buffers between its mux and its root, since the handshake between them is one core cycle
+set block [ord::get_db_block]
+set added 0
+for {set round 0} {$round < 12} {incr round} {
+    set core_latency [mean_latency clk_core u_nand*]
+    set nand_latency [mean_latency clk_nand u_nand*]
+    puts [format "channel registers: clk_core %.3f ns, clk_nand %.3f ns" $core_latency $nand_latency]
+    if {abs($core_latency - $nand_latency) <= 0.05} break
+    set early [expr {$core_latency < $nand_latency ? "u_clk_core_mux" : "u_clk_nand_mux"}]
+    set root [[[$block findInst $early.u_cell] findITerm X] getNet]
+    set step [expr {abs($core_latency - $nand_latency) > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    insert_buffer -net [$root getName] -buffer_cell $step -buffer_name ${early}_balance_$added -net_name ${early}_balance_net_$added
+    incr added
+    estimate_parasitics -placement
+}
+
+report_clock_latency -clock {clk_core clk_nand clk_in clk_reg} > $flow_dir/4_cts_latency.rpt
+report_clock_skew > $flow_dir/4_cts_skew.rpt
+foreach clock {clk_core clk_nand clk_in clk_reg} {
+    puts [format "%s: mean register latency %.3f ns" $clock [mean_latency $clock *]]
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} {
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set_case_analysis 0 [get_ports scan_mode]
+            puts [format "%s: latency %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+            unset_case_analysis [get_ports scan_mode]
+        }
+    }
+}
+report_setup_by_clock $flow_dir/4_cts_before_repair
+
+# repair at the slow and fast corners; SRAM inputs need hold margin
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_setup_by_clock $flow_dir/4_cts
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -group_path_count 5 -corner fast > $flow_dir/4_cts.hold_paths.rpt
+report_design_area

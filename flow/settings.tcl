@@ -1,0 +1,67 @@
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# libraries
+set tech_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x48_c2_bm_bist
+}
+set macro_lefs [lmap master $macro_masters { string cat $pdk_ref/sg13g2_sram/lef/$master.lef }]
+
+set corners {slow typ fast}
+set corner_suffix(slow) slow_1p08V_125C
+set corner_suffix(typ) typ_1p20V_25C
+set corner_suffix(fast) fast_1p32V_m40C
+set macro_suffix(slow) slow_1p08V_125C
+set macro_suffix(typ) typ_1p20V_25C
+set macro_suffix(fast) fast_1p32V_m55C
+foreach corner $corners {
+    set liberty($corner) [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib]
+    foreach master $macro_masters {
+        lappend liberty($corner) $pdk_ref/sg13g2_sram/lib/${master}_$macro_suffix($corner).lib
+    }
+}
+
+# synthesis
+set synth_dont_use {
+    sg13g2_lgcp_1 sg13g2_sighold
+    sg13g2_sdfbbp_1 sg13g2_sdfrbp_* sg13g2_sdfrbpq_*
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_dlygate4sd*
+    sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+
+# floorplan
+set core_utilization 0.52
+set aspect_ratio 1.6
+set core_margin 20
+set site CoreSite
+set halo_side 10
+set halo_pins 30
+set signal_channel 40
+set buffer_row_height 320
+set buffer_row_gap 80
+set buffer_column_gap 80
+
+# layers
+set signal_layers {Metal1 Metal5}
+set pin_layer_south Metal2
+set pin_layer_west Metal3
+
+# scan
+set scan_chains 8
+set scan_twin(sg13g2_dfrbp_1) sg13g2_sdfrbp_1
+set scan_twin(sg13g2_dfrbp_2) sg13g2_sdfrbp_2
+set scan_twin(sg13g2_dfrbpq_1) sg13g2_sdfrbpq_1
+set scan_twin(sg13g2_dfrbpq_2) sg13g2_sdfrbpq_2
+set lockup_master sg13g2_dllrq_1
+
+# layout repair
+set layout_dont_use {
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_sdfbbp_1
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_ebufn_* sg13g2_einvn_*
+}

@@ -1,0 +1,67 @@
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
+source flow/reports.tcl
+
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $::env(THREADS)
+
+# libraries at three corners
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach file $liberty($corner) {
+        read_liberty -corner $corner $file
+    }
+}
+
+# design, from the netlist or from the stage before
+set stage_input $::env(STAGE_INPUT)
+if {[file extension $stage_input] eq ".v"} {
+    read_verilog $stage_input
+    link_design $::env(DESIGN)
+} else {
+    read_db $stage_input
+}
+
+# the run stops on a constraint that matches nothing
+log_begin $flow_dir/sdc_read.log
+read_sdc $::env(SDC)
+log_end
+set handle [open $flow_dir/sdc_read.log]
+set unmatched [regexp -all -inline -line {^.*STA-[0-9]+.*(?:not found|does nothing|no valid objects).*$} [read $handle]]
+close $handle
+if {[llength $unmatched]} {
+    error "constraints that match nothing:\n[join $unmatched \n]"
+}
+set block_of_stage [ord::get_db_block]
+
+# wire parasitics, the kit flow's correlated values spread 11% for the slow and fast corners
+set wire_scale(slow) 1.11
+set wire_scale(typ) 1.0
+set wire_scale(fast) 0.89
+foreach corner $corners {
+    set scale $wire_scale($corner)
+    set_layer_rc -corner $corner -layer Metal1 -resistance [expr {8.55e-3 * $scale}] -capacitance [expr {1.69e-4 * $scale}]
+    set_layer_rc -corner $corner -layer Metal2 -resistance [expr {2.54e-3 * $scale}] -capacitance [expr {1.69e-4 * $scale}]
+    set_layer_rc -corner $corner -layer Metal3 -resistance [expr {1.54e-3 * $scale}] -capacitance [expr {1.83e-4 * $scale}]
+    set_layer_rc -corner $corner -layer Metal4 -resistance [expr {6.31e-4 * $scale}] -capacitance [expr {1.66e-4 * $scale}]
+    set_layer_rc -corner $corner -layer Metal5 -resistance [expr {6.84e-4 * $scale}] -capacitance [expr {8.57e-5 * $scale}]
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -corner $corner -via $via -resistance [expr {2.0e-3 * $scale}]
+    }
+    set_layer_rc -corner $corner -via TopVia1 -resistance [expr {4.0e-4 * $scale}]
+    set_wire_rc -corner $corner -signal -resistance [expr {2.07e-3 * $scale}] -capacitance [expr {1.73e-4 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance [expr {2.49e-3 * $scale}] -capacitance [expr {1.45e-4 * $scale}]
+}
+
+set_dont_use $layout_dont_use
+if {[$block_of_stage getRows] ne ""} {
+    set_routing_layers -signal [join $signal_layers -]
+}

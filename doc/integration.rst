@@ -121,6 +121,19 @@ What each reset alone does is defined in *Afyon-RBC interface*, section
 Resets. ``scan_mode`` must be 0 in functional operation, because it bypasses
 the reset synchronizers.
 
+Link layer
+----------
+
+After a DRAM fault the block asks for every segment after the last
+checkpoint again, and no port tells the link which segment that is until
+the request arrives. The link must therefore be able to resend every
+segment after the last checkpoint. With the reset values the window is at
+most ``CKPT_INTERVAL`` extents of up to 512 beats each plus the segments not
+yet committed, which is about 2,300 segments of the minimum length or
+128 KiB. The forced checkpoints bound it further on a small ring. A
+retransmission request names the first segment to send, and the link may
+send duplicates of older segments meanwhile, which the block drops.
+
 DRAM controller
 ---------------
 
@@ -129,10 +142,11 @@ The DRAM controller must keep the following rules.
 * A read request accepted at edge t returns its beat at edge t + L, with L
   from 1 to 16 counted at the pins, in request order, one beat per cycle at
   most and with no back-pressure.
-* For a read request, every write to that address that was accepted before
-  the request is returned. The block never requests a beat whose write has
-  not been accepted, and a controller that posts writes must still keep
-  this rule.
+* A read returns the data of the last write to its address that was
+  accepted before the read request, and writes to one address take effect
+  in the order in which they were accepted. The block never requests a beat
+  whose write has not been accepted, and a controller that posts writes
+  must still keep these rules.
 * ``dram_wr_ready`` and ``dram_rd_req_ready`` may fall in any cycle.
 * Reinitialization is a four-phase handshake on ``dram_init_req`` and
   ``dram_init_done``. After ``dram_init_done`` rises, nothing is returned

@@ -74,8 +74,8 @@ ready, the block then drops ``dram_init_req``, and the controller drops
 ``dram_init_done`` has fallen again, the block offers no read request and
 no write beat. The controller returns nothing after ``dram_init_done`` rises
 for a request accepted before ``dram_init_req`` rose. A beat that arrives
-while no read-return slot is reserved for it is dropped and counted in
-``DROPPED_BEATS``.
+while no read-return slot is reserved for it is dropped, without decoding,
+and counted in ``DROPPED_BEATS``.
 
 ``dram_fault`` is held by the controller from the fault until it sees
 ``dram_init_req`` high. The block reacts to its rising edge as seen at the
@@ -277,10 +277,20 @@ done. Extents commit in order. At commit, the journal appends the extent's
 record, the descriptors of the segments whose last word lies in the extent
 are retired, and ``OLDEST_SEQ`` moves past them.
 
-A committed extent becomes a checkpoint when it is the ``CKPT_INTERVAL``-th
-commit since the last checkpoint, when the ring holds 512 beats or fewer of
-free space after its commit, or when the journal then holds 511 records
-since the last checkpoint. The DRAM space up to the end of the last
+The commit unit takes one extent at a time. From the commit decision until
+its journal record, ``OLDEST_SEQ``, the counts and the checkpoint registers
+are written (three core cycles), no further commit is decided, and page-done
+reports are counted meanwhile. From a device interrupt no further commit is
+decided, and recovery starts once a commit already decided has written its
+record and registers.
+
+A committed extent becomes a checkpoint when its commit count since the last
+checkpoint reaches ``CKPT_INTERVAL`` or more (the host may write the
+register below the count), when the ring's free space after its commit is
+512 beats or fewer, or when the journal then holds 511 records since the
+last checkpoint. The free space is 2^``RING_LOG2`` - 1 - (``WRITE_BEAT`` -
+``CKPT_BEAT``) modulo the ring size, with ``CKPT_BEAT`` as it was before
+that commit. The DRAM space up to the end of the last
 checkpoint is free, and ``CKPT_SEQ`` and ``CKPT_BEAT`` give its last
 sequence number and the beat after it. Before the first checkpoint,
 ``CKPT_SEQ`` is one less than the first accepted sequence number and
@@ -291,7 +301,9 @@ Journal record
 
 Record i is held at address i (0 to 511) of both journal banks, each word
 as a (64,57) codeword. The journal is a ring, and a record older than the
-last checkpoint may be overwritten.
+last checkpoint may be overwritten. The block keeps the index after the last
+record appended since the last checkpoint (the journal end), because the
+valid bit cannot mark it (records of the previous lap keep it set).
 
 ====== ======== ==========================================
 Bank   Bits     Field
@@ -332,8 +344,9 @@ returned beat, or a rising edge of any ``nandk_fault``.
 After a flash fault, every channel stops as stated for ``nandk_fault``. The
 block discards the channel buffers and the read-return buffer, lets every
 read in flight return and drops it, and reinitializes all four flash
-controllers together. It then replays: every extent committed after the
-last checkpoint is read again with the same bounds from its journal record,
+controllers together. It then replays: every extent from the last checkpoint up to the journal
+end is read again with the same bounds from its journal record, also when
+an earlier replay was cut short,
 and is sent again as one page on each channel, in the original order.
 Segments that were sent but not committed are formed into extents again.
 Records after the last checkpoint are appended again as the replayed
@@ -380,7 +393,7 @@ Reset alone     What happens
                 header accepted starts a new stream at beat 0.
 ``rst_in_n``    The link side and the FIFO are emptied, and ``in_ready`` and
                 ``in_retx_valid`` stay low until the core side has seen the reset. The core
-                drops the open segment, returns the write pointer to its first word and
+                drops the open segment (the one whose last word it has not yet taken), returns the write pointer to its first word and
                 restores the beat that it shares with the previous segment, so that segment
                 stays intact. Segments already written are kept. ``EXPECTED_SEQ`` is kept
                 (it names the dropped segment), a retransmission request from it is raised
@@ -455,6 +468,8 @@ Write of 1 to an ``IRQ_STATUS`` bit in the   The bit stays set.
 cycle in which it is set
 Descriptor append and scheduler read in one  Both complete. Their order in the SRAM is free.
 cycle
+Journal append, replay read and register     The append first, then the replay read, then the
+read of the journal in one cycle             register read, one in each cycle.
 DRAM fault and flash fault together          DRAM-fault recovery, which also reinitializes flash.
 Sequence error while a retransmission        The pending request is replaced by the new expected
 request is pending                           number.

@@ -1,0 +1,501 @@
+Protocol models
+===============
+
+The recovery and journal rules of ``afyon_rbc`` are checked in two Murphi
+models before the journal and recovery units are written. The message model
+(``model/rbc_protocol.m``) holds the link, the block, the DRAM controller and
+the flash controllers as agents that exchange messages. The pipeline model
+(``model/rbc_commit_pipe.m``) holds the commit unit cycle by cycle. Both
+models are checked with rumur against the Afyon-RBC interface specification,
+and every rule that they needed beyond it is listed under Findings below.
+
+``make -C model model`` generates, compiles (``-O2 -mcx16``) and runs both
+models with four threads and writes the products to ``build/model``. The
+target fails when a run reports an error or does not finish within 300 s.
+Every added rule is a boolean constant at the top of its model.
+``make -C model findings`` runs each model once with each of these constants
+set to false and keeps the counterexample (``build/model/*.trace``).
+
+========================= ============ ============= ==============================
+Model                     States       Rules fired   Run time, four threads
+========================= ============ ============= ==============================
+``rbc_protocol``          3,594,585    24,871,493    87 s (18 s search, rest liveness)
+``rbc_commit_pipe``       124,594      4,495,940     61 s (15 s search, rest liveness)
+========================= ============ ============= ==============================
+
+Both runs report no error. A full ``make -C model model`` took 2 min 36 s,
+compilation included. Earlier runs of the same protocol model took 82 s and
+103 s, so the 300 s limit leaves a margin of about three.
+
+Message protocol model
+----------------------
+
+The model holds every beat position and sequence number relative to the last
+checkpoint, and the DRAM array is rotated with them at each checkpoint. A
+ring state therefore has one form, whatever lap it is on. Idle fields
+(empty queue entries, the open segment, the packer, pending requests) are
+undefined.
+
+============================ =====================================================
+Agent                        Contents
+============================ =====================================================
+Link                         sends whole segments into a one-segment ingress
+                             FIFO, may send a segment in error, takes
+                             retransmission requests, link reset
+Ingress                      sequence check, drop mode, packer with filler,
+                             write beat register, descriptor limit
+DRAM controller              write port, posted writes, read port with in-order
+                             return, ``dram_fault``, four-phase reinitialization
+                             that discards reads in flight
+Read scheduler, read return  extent formation, read requests under read-return
+                             slots, double error on a returned beat, lanes to the
+                             channel buffers
+Channels, flash controllers  page words, page done per channel, one fault line
+                             and one reinitialization handshake for all channels
+Commit and recovery          commit, checkpoint rules, replay, DRAM rewind,
+                             pending interrupts, core reset
+============================ =====================================================
+
+A message that no rule of the receiving state expects is an error. The model
+sizes below were chosen as the smallest at which these requests meet.
+
+====================== ======= ============================================
+Constant               Model   Stands for
+====================== ======= ============================================
+``RING``               4       ring of 2^``RING_LOG2`` beats, 3 beats usable
+``SEGMENTS``           3       segments after the checkpoint
+segment length         2, 3    even and odd lengths from 4 to 254 words
+``CHANNELS``           2       four NAND channels (lane 0 low word, lane 1 high)
+``RRB_SLOTS``          2       ``RRB_DEPTH``
+``CHANNEL_WORDS``      2       512-word channel buffer, one page
+``POSTED_WRITES``      2       writes posted by the DRAM controller
+``DESCRIPTORS``        2       256 descriptors
+``EXTENT_MAX``         2       512 beats in an extent
+``EXTENT_TARGET``      1       ``EXTENT_TARGET``
+``CKPT_INTERVAL``      3       ``CKPT_INTERVAL``
+``CKPT_FREE``          1       512 beats of free space after a commit
+``JOURNAL_RECORDS``    4       512 records, checkpoint at 511
+====================== ======= ============================================
+
+With the DRAM ordering rule in force, a posted write cannot be told from an
+applied one, and the model writes it to memory at once. The posted-write
+queue is used only when that rule is switched off.
+
+============================== =====================================================
+Property                       Check
+============================== =====================================================
+Ownership                      no write lands in a closed extent that is not yet
+                               checkpointed, no extent passes a page, the descriptor
+                               count stays within the table
+Data                           every returned beat that goes to a channel holds the
+                               words that the extent's segments put there, no filler
+                               inside a segment, no read of a beat before its write
+                               was accepted
+Order                          each accepted header carries the number that the
+                               descriptors imply, commits and journal records follow
+                               one another, no retransmission request falls behind
+                               the checkpoint
+Unexpected message             page done with no page outstanding, page word with no
+                               extent
+Deadlock                       no state without a successor, and from every state a
+                               checkpoint can be reached with no further fault
+============================== =====================================================
+
+Faults, resets and segments in error stop once the model sets a flag (``calm``).
+Every state is also reachable before that, so the liveness property covers
+every state.
+
+The model leaves out the word-level FIFO and its clock crossing, the register
+port and ``rst_reg_n``, ``CTRL.READ_HOLD``, single ECC errors and the counters.
+A segment in error stands for every kind of format or sequence error.
+``PAD_TIMEOUT``, ``EXTENT_IDLE``, the DRAM latency and the flash programming
+time are free delays. Data returned while ``dram_fault`` is high is taken as
+correct (a corrupted beat is modelled as a double error). A fault of a flash
+controller during its own reinitialization is not modelled.
+
+Commit pipeline model
+---------------------
+
+One rule firing is one ``clk_core`` cycle, and its parameters are the inputs
+of that cycle: a page-done pulse on each channel (only at ``clk_nand`` edges),
+a page sent, a new extent from the scheduler, a flash or DRAM interrupt and a
+register read of the journal. Every stage reads the registers as they were at
+the start of the cycle. The W stage writes them at its end.
+
+======= ===================================== ==============================================
+Stage   Reads                                 Writes
+======= ===================================== ==============================================
+D       ``nandk_done`` at ``clk_nand`` edges  page-done count per channel
+C       page-done counts, extent queue,       extent and the values read, to stage J
+        ``OLDEST_SEQ``, journal index,
+        records since checkpoint, commit
+        beat, ``WRITE_BEAT``, ``CKPT_BEAT``
+J       stage C values                        record (first and last sequence number, start
+                                              and end beat), checkpoint decision
+W       stage J values                        both journal banks, ``OLDEST_SEQ``, journal
+                                              index and end, records since checkpoint,
+                                              descriptors held, ``CKPT_SEQ``,
+                                              ``CKPT_BEAT``, checkpoint index
+======= ===================================== ==============================================
+
+A flash interrupt moves the journal index back to the record after the
+checkpoint and queues the records up to the journal end for replay. A replay
+read takes the journal port, is captured in the next cycle and is queued in
+the cycle after, ahead of the uncommitted extents. A DRAM interrupt empties
+the queue, the descriptors and the records after the checkpoint, and moves
+``WRITE_BEAT`` back to ``CKPT_BEAT``. Values wrap at the model sizes, and
+every cycle ends by rotating them so that the checkpoint is at zero.
+
+The model applies only the stalls and bypasses that the specification states
+and those added under Findings. The specification states one journal port
+order (an append before a register read). The model has no bypass.
+
+================= ======= ===========================================
+Constant          Model   Stands for
+================= ======= ===========================================
+``CHANNELS``      2       four channels
+``QUEUE``         3       extents sent and not committed
+``RING``          4       ring of 2^``RING_LOG2`` beats, 3 usable
+``JOURNAL``       4       512 records, checkpoint at 3 since the last
+``SEQS``          4       sequence numbers, modulo
+``DESCRIPTORS``   3       256 descriptors
+``CKPT_INTERVAL`` 2       ``CKPT_INTERVAL``
+``CKPT_FREE``     1       512 beats
+================= ======= ===========================================
+
+A ghost copy of a sequential commit unit gives the record that each commit
+must write. The model checks that each record is written at the next index
+and holds its extent, that no extent is missing from the commit order, that
+no live record is overwritten (a replayed record may be written again with the
+same contents), that no descriptor is retired twice, that no write lands after
+the checkpoint, that a replay read returns the record that was appended, and
+that a checkpoint can always be reached.
+
+The model leaves out the data path, the reinitialization handshakes (the
+message model covers them) and the contents returned by a register read. The
+scheduler writes and closes an extent in one cycle, and a channel sends a page
+in one cycle.
+
+Findings
+--------
+
+Each finding gives the rule that the specification gains, the counterexample
+and the bench test that repeats it. Rules M1 to M9 come from the message model
+and P1 to P4 from the pipeline model. M8 is needed by both.
+
+M1. Extents close at the target (``PAD_AT_TARGET``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A segment of odd length moves the stream to the high half of a beat. Even-length
+segments that follow it without a pause then all end in a low half, the packer
+never waits, and no segment end is aligned. The extent grows past a page, and
+with the ring or the descriptor table full nothing can close it.
+
+:Rule: The model closes the extent with a filler when a segment ends in the
+   low half of a beat and the open extent holds ``EXTENT_TARGET`` beats or
+   more. The specification adopts a form that the write path can apply
+   without the scheduler's state: a segment end in a low half is completed
+   with a filler at once when 128 beats or more have been written since the
+   last aligned segment end. That form bounds an extent to 510 beats. It was
+   not model-checked in this form, and the bench test below covers it.
+
+:Bench test: With ``EXTENT_TARGET`` = 256 and the link offering a word every
+   cycle.
+
+   #. Segment s of 5 words, then segments s+1 and s+2 of 254 words with no
+      pause.
+   #. Segment s+3 of 254 words.
+
+:Expected: Segment s+1 ends at word 258 (beat 129, low half) after 129 beats
+   with no aligned end, so a filler is written at word 259. Segment s+2 ends
+   at word 513 (beat 256, high half). The first record holds sequence numbers
+   s to s+2 and beats 0 to 256, every channel gets a page of 257 words, and
+   segment s+3 starts at word 514.
+
+M2. Fillers only after a segment (``PAD_LAST_WORD_ONLY``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The filler rule speaks of any word that waits alone. A link pause inside a
+segment then puts a filler inside it, and its descriptor no longer describes
+its words.
+
+:Rule: Only the last word of a segment is completed with a filler after
+   ``PAD_TIMEOUT``. A word inside a segment waits for the next word however
+   long the link pauses.
+
+:Bench test: The header of segment s lands in the low half of a beat, and the
+   link then holds ``in_valid`` low for ``PAD_TIMEOUT`` + 10 core cycles
+   before it sends the rest of s.
+
+:Expected: The words of s are at consecutive word addresses, and the NAND
+   pages hold s with no filler inside it.
+
+M3. DRAM writes to one address in order (``DRAM_WRITE_ORDER``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller rule requires a read to see every earlier write to its
+address, but not which of two such writes it returns. Two writes to one
+address are pending after a ring wrap, and after the beat that a link reset
+makes the block write again. A controller that applies the newer write first
+returns the older beat, with clean check bits, and stale data reaches flash.
+
+:Rule: (integration requirement on the DRAM controller) writes to one address
+   take effect in the order accepted, and a read returns the data of the last
+   write to its address accepted before the read request.
+
+:Bench test: The bench DRAM model posts every write for as long as it is
+   allowed to and applies writes to one address in order. With ``RING_LOG2`` =
+   10, the workload runs past two ring wraps. In a second run, ``rst_in_n``
+   pulses while a segment that starts in the high half of an accepted beat is
+   open, and the next segment is written into that beat again.
+
+:Expected: Every NAND page matches the reference model.
+
+M4. Page-done reports during recovery (``DROP_DONE_IN_RECOVERY``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flash controller may report a page until it sees ``nandk_init_req``. After a
+core reset, or after a rewind, the block then receives ``nandk_done`` with no
+page outstanding. The specification says nothing about it.
+
+:Rule: From a device interrupt, and from the release of ``rst_core_n``, until
+   the recovery has finished, the block ignores ``nandk_done`` on every
+   channel. An extent whose pages were reported in that time is sent again.
+
+:Bench test: Inputs in order.
+
+   #. A one-segment extent is sent, and channel 0 receives the last word of its
+      page.
+   #. ``rst_core_n`` is low for four core cycles.
+   #. The flash model of channel 0 pulses ``nand0_done`` in the first
+      ``clk_nand`` cycle after the release.
+
+:Expected: The pulse is ignored, ``COMMITS`` stays 0, no record is written,
+   and recording resumes after the handshakes.
+
+M5. A link reset keeps the sequence (``LINK_RESET_RETX``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_in_n`` the specification accepts any sequence number. The open
+segment and the FIFO contents are lost, while descriptors and journal records
+number segments by counting from ``OLDEST_SEQ``. The first header after the
+reset then carries another number than the one the descriptors give it, and
+journal records name the wrong segments. A later DRAM fault also asks the link
+for ``CKPT_SEQ`` + 1 in numbering that it no longer uses.
+
+:Rule: A link reset keeps ``EXPECTED_SEQ``, moved back to the number of the
+   dropped open segment. When the link side has left reset, the block raises a
+   retransmission request from ``EXPECTED_SEQ`` and drops words until that
+   header. Only a core reset starts a new numbering.
+
+:Bench test: Inputs in order.
+
+   #. Segments s to s+2 are accepted, then the header and two payload words of
+      s+3.
+   #. ``rst_in_n`` pulses.
+   #. After the release the link sends s+4.
+
+:Expected: ``in_retx_valid`` rises with ``in_retx_seq`` = s+3, s+4 is dropped,
+   ``SEQ_ERRORS`` does not change, and after the link resends from s+3 the
+   records hold consecutive numbers.
+
+M6. Recovery ends at the handshakes (``RECOVERY_ENDS_AT_INIT``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If the replay is part of the recovery, a flash fault during the replay stops
+every channel until "the recovery has finished", which needs the replay. The
+block hangs. A DRAM fault during the replay would also wait while the replay
+reads a faulty DRAM.
+
+:Rule: A recovery has finished when its last reinitialization handshake has
+   completed, and ``IRQ_STATUS.DONE`` is then set. The replay after a flash
+   fault is ordinary reading and commit. A device interrupt during the replay
+   starts a new recovery at once, and a flash recovery replays again from the
+   last checkpoint.
+
+:Bench test: With ``CKPT_INTERVAL`` = 4.
+
+   #. Two extents commit.
+   #. ``nand1_fault`` rises, and the recovery finishes.
+   #. While the first replayed page is sent, ``nand0_fault`` rises.
+
+:Expected: A second recovery starts at once, both extents are sent and commit
+   again with their first records, and the next segments follow.
+
+M7. Read-return slots at DRAM reinitialization (``RRB_FREE_AT_DRAM_INIT``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A DRAM controller returns nothing after ``dram_init_done`` for a read accepted
+before ``dram_init_req``. Slots held for those reads are never freed, and
+reading stops for good.
+
+:Rule: When the block raises ``dram_init_req``, it releases every read-return
+   slot. Every beat that arrives until ``dram_init_done`` has fallen is
+   dropped and counted in ``DROPPED_BEATS``.
+
+:Bench test: At DRAM latency 16 with eight reads outstanding, ``dram_fault``
+   rises, and the DRAM model returns none of them.
+
+:Expected: The recovery finishes, ``IRQ_STATUS.DONE`` is set, and the read
+   capacity afterwards is what it was before.
+
+M8. A replayed commit writes its record again (``REPLAY_KEEPS_RECORD``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a replayed commit the descriptors of its segments are already retired, and
+``OLDEST_SEQ`` is past them. A record built from ``OLDEST_SEQ`` names the
+wrong segments, and retiring again empties descriptors of uncommitted segments.
+
+:Rule: A replayed extent commits with the record that was read for its replay.
+   Only the checkpoint flag is decided again. It retires no descriptor, and
+   ``OLDEST_SEQ`` does not move.
+
+:Bench test: With ``CKPT_INTERVAL`` = 4.
+
+   #. An extent with segments s to s+2 commits at journal index i.
+   #. ``nand2_fault`` rises before the next commit.
+
+:Expected: The extent commits again, record i holds s, s+2 and the same
+   bounds, and ``OLDEST_SEQ`` and the descriptor count in ``COUNTS`` are the
+   same before and after the replayed commit.
+
+M9. A pending request follows the expected number (``RETX_FOLLOWS_EXPECTED``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a DRAM fault the block asks for ``CKPT_SEQ`` + 1, but that header may
+already be in the FIFO. The block accepts it and the following segments while
+the request still waits, the extent commits and checkpoints, and the link then
+resends segments that lie behind the checkpoint. Withdrawing the request once
+its segment arrives was also checked, and it hangs. The link has by then
+jumped ahead, and no request is left to bring it back.
+
+:Rule: While a retransmission request is pending, each header accepted
+   replaces ``in_retx_seq`` with the new ``EXPECTED_SEQ``. A header whose
+   number is older than ``EXPECTED_SEQ`` (the difference, taken modulo 2^32 as
+   a signed number, is negative) is a duplicate. Its segment is dropped
+   without a sequence error and raises no request.
+
+:Bench test: Inputs in order.
+
+   #. The link sends c+1 (c is ``CKPT_SEQ``) and holds ``in_retx_ready`` low.
+   #. ``dram_fault`` rises while the header of c+1 is in the ingress FIFO.
+   #. The block accepts c+1 and c+2.
+   #. The link takes the request.
+
+:Expected: ``in_retx_seq`` is c+3 when it is taken. If the link resends c+1 or
+   c+2 anyway, they are dropped, and ``SEQ_ERRORS`` does not change.
+
+The model takes a request in one step, so with the first sentence in force the
+duplicate rule is not needed there, and its constant (``DUPLICATE_DROP``) is
+left out of ``make -C model findings``. The rule is kept because the number
+crosses from ``clk_core`` to ``clk_in``, and the link can take the older
+number.
+
+P1. One commit at a time (``COMMIT_ONE_AT_A_TIME``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Page-done pulses for two extents can complete in consecutive ``clk_nand``
+cycles, two core cycles apart. The second commit then reads the journal index,
+``OLDEST_SEQ`` and the counts in the cycle in which the first writes them. Both
+records go to one index, and the second names the first's segments.
+
+:Rule: The commit unit takes one extent at a time. From the commit decision
+   until its record, ``OLDEST_SEQ``, the counts and the checkpoint registers
+   are written (three core cycles), no further commit is decided. Page-done
+   pulses are counted meanwhile, and the extents commit in turn.
+
+:Bench test: Extents A and B of one 4-word segment each. Every channel but
+   channel 3 reports both pages. Channel 3 reports A in ``clk_nand`` cycle n
+   and B in cycle n+1.
+
+:Expected: The records of A and B lie at consecutive indices, B starts at A's
+   last number plus one, and ``OLDEST_SEQ`` is B's last number plus one.
+
+P2. Interrupts wait for the commit in flight (``IRQ_AFTER_COMMIT``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A DRAM interrupt taken one cycle after a commit decision empties the
+descriptors and moves the journal back. The commit then writes its record past
+the rewind and retires a descriptor that is no longer held. A flash interrupt
+in the same place loses the extent from the replay.
+
+:Rule: From a device interrupt no further commit is decided, and the recovery
+   starts after a commit already decided has written its record and registers.
+
+:Bench test: The last ``nandk_done`` of an extent reaches the core in cycle t,
+   and ``dram_fault`` is seen in each cycle from t − 1 to t + 4 in six runs. A
+   second series does the same with ``nand0_fault``.
+
+:Expected: After the DRAM recovery ``WRITE_BEAT`` equals ``CKPT_BEAT``, no
+   descriptor is held and the journal holds no record after the checkpoint.
+   After the flash recovery the extent commits exactly once more, at the same
+   index.
+
+P3. Journal port order (``JOURNAL_PORT_ORDER``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The journal banks have one port. The specification orders an append before a
+register read, but not a replay read against either. The model found a replay
+read and a register read in one cycle. An append and a replay read did not
+meet at the model size, because two records are read before the first
+replayed commit. With 511 records to replay they do meet.
+
+:Rule: When a journal append, a replay read and a register read of the journal
+   meet, the append is written first, then the replay read, then the register
+   read, one per cycle.
+
+:Bench test: Two extents commit without a checkpoint, and ``nand1_fault``
+   rises. In a series of runs, a read of ``JOURNAL_FIRST`` reaches the core in
+   each cycle of the window in which the recovery reads the two records.
+   :Expected: Each register read returns the record's first number, and the
+   replay completes.
+
+P4. Replay to the journal end (``REPLAY_TO_JOURNAL_END``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flash rewind moves the journal index back to the record after the
+checkpoint. A second flash fault in the middle of the replay then replays only
+up to that index, and the records not yet replayed are lost. The valid bit
+cannot mark the end, because records from the previous lap keep it set.
+
+:Rule: The journal keeps the index after the last record appended since the
+   last checkpoint (the journal end). A replay sends every extent from the
+   checkpoint up to the journal end, also when an earlier replay was cut
+   short.
+
+:Bench test: With ``CKPT_INTERVAL`` = 8.
+
+   #. Extents E1, E2 and E3 commit with no checkpoint.
+   #. ``nand0_fault`` rises, the recovery finishes and E1 commits again.
+   #. ``nand1_fault`` rises before E2 commits again.
+
+:Expected: The second replay sends E1, E2 and E3, the journal holds their
+   records with their first bounds, and the segments after E3 follow.
+
+Decisions
+---------
+
+The models needed these readings of the specification. Each should be stated
+in it.
+
+#. The ring holds at most 2^``RING_LOG2`` − 1 beats after ``CKPT_BEAT``. The
+   text "no write beat that would bring the ring to full" allows one beat
+   less, which is safe but wastes a beat.
+#. The free space after a commit is 2^``RING_LOG2`` − 1 − (``WRITE_BEAT`` −
+   ``CKPT_BEAT``), with ``CKPT_BEAT`` as it was before that commit, and
+   ``WRITE_BEAT`` as read at the commit decision.
+#. A commit is the ``CKPT_INTERVAL``-th since the last checkpoint when the
+   count is ``CKPT_INTERVAL`` or more, because the register can be written
+   below the count.
+#. The open segment that a link reset drops is the segment whose last word the
+   core has not yet taken. A segment whose words are all in the core is
+   written.
+#. A beat that is dropped (no slot, or a flash recovery draining its reads) is
+   not decoded, and a double error in it raises no interrupt.
+#. Counters that two units change (descriptors held) are updated by the
+   increment and decrement of the cycle, never written from a value read in an
+   earlier cycle.
+#. The link must be able to resend every segment after ``CKPT_SEQ``. The block
+   has no port that tells the link ``CKPT_SEQ``, so the integration notes must
+   state the size of that window.
+

@@ -1,0 +1,1085 @@
+-- Every position and sequence number is held relative to the last checkpoint,
+-- and the DRAM array is rotated with them, so that the ring has one canonical
+-- form.
+--
+-- Faults, resets and bad segments stop once calm is set. Every state is also
+-- reachable before that, so the liveness property asks that from every state a
+-- checkpoint can still be reached without any further fault.
+
+const
+  RING: 4;
+  WORDS: 8;
+  SEGMENTS: 3;
+  CHANNELS: 2;
+  RRB_SLOTS: 2;
+  CHANNEL_WORDS: 2;
+  POSTED_WRITES: 2;
+  DESCRIPTORS: 2;
+  EXTENT_MAX: 2;
+  EXTENT_TARGET: 1;
+  CKPT_INTERVAL: 3;
+  CKPT_FREE: 1;
+  JOURNAL_RECORDS: 4;
+
+  -- rules that the model adds to the specification, false restores the old text
+  PAD_AT_TARGET: true;
+  PAD_LAST_WORD_ONLY: true;
+  DRAM_WRITE_ORDER: true;
+  DROP_DONE_IN_RECOVERY: true;
+  LINK_RESET_RETX: true;
+  RECOVERY_ENDS_AT_INIT: true;
+  RRB_FREE_AT_DRAM_INIT: true;
+  REPLAY_KEEPS_RECORD: true;
+  DUPLICATE_DROP: true;
+  RETX_FOLLOWS_EXPECTED: true;
+
+  TAG_OLD: 0;
+  TAG_FILL: 1;
+  TAG_TOP: 10;
+  SEQ_OLD: 4;
+
+type
+  beat_t: 0..RING-1;
+  beat_count_t: 0..RING;
+  word_t: 0..WORDS;
+  seq_t: 0..SEGMENTS;
+  fifo_seq_t: 0..SEQ_OLD;
+  len_t: 2..3;
+  pos_t: 0..3;
+  tag_t: 0..TAG_TOP;
+  seg_t: 0..SEGMENTS-1;
+  seg_count_t: 0..SEGMENTS;
+  ext_t: 0..RING-2;
+  ext_count_t: 0..RING-1;
+  ch_t: scalarset(CHANNELS);
+  slot_count_t: 0..RRB_SLOTS;
+  cb_count_t: 0..CHANNEL_WORDS;
+  posted_count_t: 0..POSTED_WRITES;
+  rec_t: enum { REC_IDLE, REC_INIT, REC_RELEASE, REC_REPLAY };
+
+  beat_data_t: record
+    lo: tag_t;
+    hi: tag_t;
+  end;
+
+  segment_t: record
+    hdr: seq_t;
+    len: len_t;
+    start: word_t;
+    written: boolean;
+    padded: boolean;
+  end;
+
+  extent_t: record
+    last_beat: beat_t;
+    last_seg: seg_t;
+  end;
+
+  posted_t: record
+    addr: beat_t;
+    data: beat_data_t;
+  end;
+
+var
+  -- link and ingress FIFO
+  link_next: seq_t;
+  fifo_valid: boolean;
+  fifo_seq: fifo_seq_t;
+  fifo_len: len_t;
+  fifo_bad: boolean;
+  retx_valid: boolean;
+  retx_seq: seq_t;
+
+  -- sequence check and packer
+  expected: seq_t;
+  expected_known: boolean;
+  dropping: boolean;
+  seg_open: boolean;
+  open_hdr: seq_t;
+  open_len: len_t;
+  open_pos: pos_t;
+  open_start: word_t;
+  pack_valid: boolean;
+  pack_tag: tag_t;
+  wp: word_t;
+  wq_valid: boolean;
+  wq_beat: beat_t;
+  wq_data: beat_data_t;
+  wb: beat_count_t;
+
+  -- descriptors, extents and journal after the checkpoint
+  segs: array [seg_t] of segment_t;
+  nsegs: seg_count_t;
+  ext: array [ext_t] of extent_t;
+  nclosed: ext_count_t;
+  ncommit: ext_count_t;
+  nretired: ext_count_t;
+
+  -- read scheduler, read return and channels
+  rd_beat: beat_count_t;
+  rrb_used: slot_count_t;
+  rrb_drop: slot_count_t;
+  cb_n: array [ch_t] of cb_count_t;
+  ch_ext: array [ch_t] of ext_count_t;
+  ch_pos: array [ch_t] of cb_count_t;
+  ch_done: array [ch_t] of ext_count_t;
+  chan_stop: boolean;
+
+  -- recovery
+  rec: rec_t;
+  pend_dram: boolean;
+  pend_flash: boolean;
+  dram_fault_seen: boolean;
+  nand_fault_seen: boolean;
+
+  -- DRAM controller
+  mem: array [beat_t] of beat_data_t;
+  posted: array [0..POSTED_WRITES-1] of posted_t;
+  posted_n: posted_count_t;
+  rdq: array [0..RRB_SLOTS-1] of beat_data_t;
+  rdq_n: slot_count_t;
+  dram_fault: boolean;
+  dram_init_req: boolean;
+  dram_init_done: boolean;
+
+  -- flash controllers
+  nand_pages: array [ch_t] of ext_count_t;
+  nand_fault: boolean;
+  nand_init_req: boolean;
+  nand_init_done: boolean;
+
+  calm: boolean;
+  progress: boolean;
+
+-- tags
+
+function word_tag(s: seq_t; i: pos_t): tag_t;
+begin
+  return 2 + 3 * s + i;
+end;
+
+function rebase_tag(t: tag_t; ds: seg_count_t): tag_t;
+begin
+  if t < 2 then
+    return t;
+  end;
+  if (t - 2) / 3 < ds then
+    return TAG_OLD;
+  end;
+  return t - 3 * ds;
+end;
+
+function rebase_data(d: beat_data_t; ds: seg_count_t): beat_data_t;
+var r: beat_data_t;
+begin
+  r.lo := rebase_tag(d.lo, ds);
+  r.hi := rebase_tag(d.hi, ds);
+  return r;
+end;
+
+function old_data(): beat_data_t;
+var r: beat_data_t;
+begin
+  r.lo := TAG_OLD;
+  r.hi := TAG_OLD;
+  return r;
+end;
+
+-- what the block has put in the stream at a word position
+function expect_word(w: word_t): tag_t;
+begin
+  for j: seg_t do
+    if j < nsegs then
+      if segs[j].start <= w & w < segs[j].start + segs[j].len then
+        return word_tag(segs[j].hdr, w - segs[j].start);
+      end;
+    end;
+  end;
+  return TAG_FILL;
+end;
+
+function expect_beat(b: beat_t): beat_data_t;
+var r: beat_data_t;
+begin
+  r.lo := expect_word(2 * b);
+  r.hi := expect_word(2 * b + 1);
+  return r;
+end;
+
+-- extents
+
+function seg_last_word(j: seg_t): word_t;
+begin
+  return segs[j].start + segs[j].len - 1;
+end;
+
+function seg_aligned(j: seg_t): boolean;
+begin
+  return seg_last_word(j) % 2 = 1 | segs[j].padded;
+end;
+
+function open_first_beat(): beat_count_t;
+begin
+  return nclosed = 0 ? 0 : ext[nclosed - 1].last_beat + 1;
+end;
+
+function open_first_seg(): seg_count_t;
+begin
+  return nclosed = 0 ? 0 : ext[nclosed - 1].last_seg + 1;
+end;
+
+function ext_first_beat(e: ext_t): beat_t;
+begin
+  return e = 0 ? 0 : ext[e - 1].last_beat + 1;
+end;
+
+function ext_first_seg(e: ext_t): seg_t;
+begin
+  return e = 0 ? 0 : ext[e - 1].last_seg + 1;
+end;
+
+function ext_beats(e: ext_t): beat_count_t;
+begin
+  return ext[e].last_beat - ext_first_beat(e) + 1;
+end;
+
+function oldest(): seg_count_t;
+begin
+  return nretired = 0 ? 0 : ext[nretired - 1].last_seg + 1;
+end;
+
+procedure close_extent(j: seg_t);
+begin
+  assert nclosed < RING - 1 "extent table overflow";
+  assert seg_last_word(j) / 2 - open_first_beat() + 1 <= EXTENT_MAX "extent longer than a page";
+  ext[nclosed].last_beat := seg_last_word(j) / 2;
+  ext[nclosed].last_seg := j;
+  nclosed := nclosed + 1;
+end;
+
+-- A beat past the write pointer is never read before it is written again, so
+-- its old contents are dropped to keep one state for it. Posted writes are
+-- left alone because, without the ordering rule, they may still land there.
+procedure forget_unwritten();
+begin
+  for a: beat_t do
+    if a >= wb then
+      mem[a] := old_data();
+    end;
+  end;
+end;
+
+-- close at the first aligned written end that reaches the target
+procedure form_extents();
+var done: boolean;
+begin
+  done := false;
+  while !done do
+    done := true;
+    for j: seg_t do
+      if done & j < nsegs & j >= open_first_seg() & nclosed < RING - 1 then
+        if segs[j].written & seg_aligned(j)
+           & seg_last_word(j) / 2 - open_first_beat() + 1 >= EXTENT_TARGET then
+          close_extent(j);
+          done := false;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- checkpoint at extent e
+
+procedure rebase(e: ext_t);
+var
+  db: beat_count_t;
+  ds: seg_count_t;
+  ne: ext_count_t;
+  old_mem: array [beat_t] of beat_data_t;
+begin
+  db := ext[e].last_beat + 1;
+  ds := ext[e].last_seg + 1;
+  ne := e + 1;
+
+  for j: seg_t do
+    if j + ds < nsegs then
+      segs[j] := segs[j + ds];
+      assert segs[j].hdr >= ds "segment number behind the checkpoint";
+      segs[j].hdr := segs[j].hdr - ds;
+      segs[j].start := segs[j].start - 2 * db;
+    else
+      undefine segs[j];
+    end;
+  end;
+  nsegs := nsegs - ds;
+
+  for x: ext_t do
+    if x + ne < nclosed then
+      ext[x].last_beat := ext[x + ne].last_beat - db;
+      ext[x].last_seg := ext[x + ne].last_seg - ds;
+    else
+      undefine ext[x];
+    end;
+  end;
+  nclosed := nclosed - ne;
+  ncommit := ncommit - ne;
+  nretired := nretired - ne;
+
+  if seg_open then
+    open_start := open_start - 2 * db;
+    open_hdr := open_hdr - ds;
+  end;
+  if pack_valid then
+    pack_tag := rebase_tag(pack_tag, ds);
+  end;
+  wp := wp - 2 * db;
+  wb := wb - db;
+  if wq_valid then
+    wq_beat := wq_beat - db;
+    wq_data := rebase_data(wq_data, ds);
+  end;
+  rd_beat := rd_beat - db;
+  for k: ch_t do
+    ch_ext[k] := ch_ext[k] - ne;
+    ch_done[k] := ch_done[k] - ne;
+  end;
+
+  for a: beat_t do
+    old_mem[a] := mem[a];
+  end;
+  for a: beat_t do
+    mem[a] := rebase_data(old_mem[(a + db) % RING], ds);
+  end;
+  for c: 0..POSTED_WRITES-1 do
+    if c < posted_n then
+      posted[c].addr := (posted[c].addr + RING - db) % RING;
+      posted[c].data := rebase_data(posted[c].data, ds);
+    end;
+  end;
+  for c: 0..RRB_SLOTS-1 do
+    if c < rdq_n then
+      rdq[c] := rebase_data(rdq[c], ds);
+    end;
+  end;
+
+  forget_unwritten();
+  expected := expected - ds;
+  link_next := link_next >= ds ? link_next - ds : 0;
+  if fifo_valid & fifo_seq != SEQ_OLD then
+    fifo_seq := fifo_seq >= ds ? fifo_seq - ds : SEQ_OLD;
+  end;
+  if retx_valid then
+    assert retx_seq >= ds "retransmission request behind the checkpoint";
+    retx_seq := retx_seq - ds;
+  end;
+  progress := calm;
+end;
+
+-- packer and rewind
+
+procedure clear_channels();
+begin
+  for k: ch_t do
+    cb_n[k] := 0;
+    ch_pos[k] := 0;
+    ch_ext[k] := 0;
+    ch_done[k] := 0;
+  end;
+end;
+
+procedure clear_ingress();
+begin
+  seg_open := false;
+  undefine open_hdr;
+  undefine open_len;
+  undefine open_pos;
+  undefine open_start;
+  pack_valid := false;
+  undefine pack_tag;
+  wq_valid := false;
+  undefine wq_beat;
+  undefine wq_data;
+  wp := 0;
+  wb := 0;
+end;
+
+procedure clear_after_checkpoint();
+begin
+  clear_ingress();
+  undefine segs;
+  nsegs := 0;
+  undefine ext;
+  nclosed := 0;
+  ncommit := 0;
+  nretired := 0;
+  rd_beat := 0;
+  clear_channels();
+end;
+
+procedure place_word(t: tag_t);
+begin
+  if wp % 2 = 0 then
+    pack_valid := true;
+    pack_tag := t;
+  else
+    wq_valid := true;
+    wq_beat := wp / 2;
+    wq_data.lo := pack_tag;
+    wq_data.hi := t;
+    pack_valid := false;
+    undefine pack_tag;
+  end;
+  wp := wp + 1;
+end;
+
+function pad_forced(): boolean;
+begin
+  return PAD_AT_TARGET & pack_valid & !seg_open
+       & (wp - 1) / 2 - open_first_beat() + 1 >= EXTENT_TARGET;
+end;
+
+-- recovery
+
+procedure start_flash_recovery();
+begin
+  chan_stop := true;
+  rrb_drop := rrb_drop + rrb_used;
+  rrb_used := 0;
+  for x: ext_t do
+    if x >= nretired then
+      undefine ext[x];
+    end;
+  end;
+  nclosed := nretired;
+  ncommit := 0;
+  rd_beat := 0;
+  clear_channels();
+  form_extents();
+  nand_init_req := true;
+  rec := REC_INIT;
+end;
+
+procedure start_dram_recovery();
+begin
+  chan_stop := true;
+  if RRB_FREE_AT_DRAM_INIT then
+    rrb_drop := 0;
+  else
+    rrb_drop := rrb_drop + rrb_used;
+  end;
+  rrb_used := 0;
+  clear_after_checkpoint();
+  forget_unwritten();
+  expected := 0;
+  expected_known := true;
+  dropping := true;
+  retx_valid := true;
+  retx_seq := 0;
+  dram_init_req := true;
+  nand_init_req := true;
+  rec := REC_INIT;
+end;
+
+procedure serve_pending();
+begin
+  if pend_dram then
+    pend_dram := false;
+    start_dram_recovery();
+  elsif pend_flash then
+    pend_flash := false;
+    start_flash_recovery();
+  end;
+end;
+
+function recovering(): boolean;
+begin
+  return rec = REC_INIT | rec = REC_RELEASE
+       | (rec = REC_REPLAY & !RECOVERY_ENDS_AT_INIT);
+end;
+
+procedure dram_interrupt();
+begin
+  if recovering() then
+    pend_dram := true;
+  else
+    start_dram_recovery();
+  end;
+end;
+
+procedure flash_interrupt();
+begin
+  chan_stop := true;
+  if recovering() then
+    pend_flash := true;
+  else
+    start_flash_recovery();
+  end;
+end;
+
+procedure core_reset();
+begin
+  link_next := 0;
+  fifo_valid := false;
+  undefine fifo_seq;
+  undefine fifo_len;
+  undefine fifo_bad;
+  retx_valid := false;
+  undefine retx_seq;
+  expected := 0;
+  expected_known := true;
+  dropping := false;
+  clear_after_checkpoint();
+  rrb_used := 0;
+  rrb_drop := 0;
+  chan_stop := true;
+  pend_dram := false;
+  pend_flash := false;
+  dram_fault_seen := false;
+  nand_fault_seen := false;
+  nand_init_req := true;
+  dram_init_req := true;
+  rec := REC_INIT;
+
+  -- a new stream starts, so nothing in DRAM belongs to it
+  for a: beat_t do
+    mem[a] := old_data();
+  end;
+  for c: 0..POSTED_WRITES-1 do
+    if c < posted_n then
+      posted[c].data := old_data();
+    end;
+  end;
+  for c: 0..RRB_SLOTS-1 do
+    if c < rdq_n then
+      rdq[c] := old_data();
+    end;
+  end;
+end;
+
+procedure take_done(k: ch_t);
+begin
+  if DROP_DONE_IN_RECOVERY & rec != REC_IDLE & rec != REC_REPLAY then
+    return;
+  end;
+  if ch_done[k] < ch_ext[k] then
+    ch_done[k] := ch_done[k] + 1;
+  else
+    error "page done with no page outstanding";
+  end;
+end;
+
+startstate
+begin
+  for a: beat_t do
+    mem[a] := old_data();
+  end;
+  undefine posted;
+  posted_n := 0;
+  undefine rdq;
+  rdq_n := 0;
+  dram_fault := false;
+  dram_init_done := false;
+  for k: ch_t do
+    nand_pages[k] := 0;
+  end;
+  nand_fault := false;
+  nand_init_done := false;
+  calm := false;
+  progress := false;
+  core_reset();
+end;
+
+-- link
+
+ruleset l: len_t; bad: boolean do
+  rule "link sends a segment"
+    !fifo_valid & link_next < SEGMENTS & (!bad | !calm)
+  ==>
+  begin
+    fifo_valid := true;
+    fifo_seq := link_next;
+    fifo_len := l;
+    fifo_bad := bad;
+    link_next := link_next + 1;
+  end;
+end;
+
+rule "link takes the retransmission request"
+  retx_valid
+==>
+begin
+  link_next := retx_seq;
+  retx_valid := false;
+  undefine retx_seq;
+end;
+
+-- ingress
+
+rule "ingress takes a header"
+  fifo_valid & !seg_open & (wp % 2 = 0 | !wq_valid) & wp < WORDS
+  & nsegs - oldest() < DESCRIPTORS & !pad_forced()
+==>
+begin
+  if fifo_bad then
+    dropping := true;
+    retx_valid := true;
+    retx_seq := expected;
+  elsif expected_known & fifo_seq != expected then
+    if DUPLICATE_DROP & (fifo_seq = SEQ_OLD | fifo_seq < expected) then
+      -- duplicate of a segment already taken
+    elsif !dropping then
+      dropping := true;
+      retx_valid := true;
+      retx_seq := expected;
+    end;
+  else
+    assert fifo_seq = nsegs "header number differs from the one the descriptors imply";
+    if RETX_FOLLOWS_EXPECTED & retx_valid then
+      retx_seq := fifo_seq + 1;
+    end;
+    seg_open := true;
+    open_hdr := fifo_seq;
+    open_len := fifo_len;
+    open_start := wp;
+    open_pos := 1;
+    expected := fifo_seq + 1;
+    expected_known := true;
+    dropping := false;
+    place_word(word_tag(fifo_seq, 0));
+  end;
+  fifo_valid := false;
+  undefine fifo_seq;
+  undefine fifo_len;
+  undefine fifo_bad;
+end;
+
+rule "ingress takes a payload word"
+  seg_open & (wp % 2 = 0 | !wq_valid) & wp < WORDS
+==>
+begin
+  place_word(word_tag(open_hdr, open_pos));
+  open_pos := open_pos + 1;
+  if open_pos = open_len then
+    segs[nsegs].hdr := open_hdr;
+    segs[nsegs].len := open_len;
+    segs[nsegs].start := open_start;
+    segs[nsegs].written := false;
+    segs[nsegs].padded := false;
+    nsegs := nsegs + 1;
+    seg_open := false;
+    undefine open_hdr;
+    undefine open_len;
+    undefine open_pos;
+    undefine open_start;
+  end;
+end;
+
+rule "ingress pads a lone word"
+  pack_valid & !wq_valid & (!seg_open | !PAD_LAST_WORD_ONLY)
+==>
+begin
+  assert !seg_open "filler word inside a segment";
+  wq_valid := true;
+  wq_beat := (wp - 1) / 2;
+  wq_data.lo := pack_tag;
+  wq_data.hi := TAG_FILL;
+  pack_valid := false;
+  undefine pack_tag;
+  segs[nsegs - 1].padded := true;
+  wp := wp + 1;
+end;
+
+-- DRAM write port
+
+rule "dram accepts a write beat"
+  wq_valid & !dram_init_req & !dram_init_done & posted_n < POSTED_WRITES
+  & wq_beat <= RING - 2
+==>
+begin
+  assert nclosed = 0 | wq_beat > ext[nclosed - 1].last_beat
+    "write into an extent that is not checkpointed";
+  assert wq_beat < open_first_beat() + EXTENT_MAX "extent longer than a page";
+
+  -- with the ordering rule a posted write cannot be told from an applied one
+  if DRAM_WRITE_ORDER then
+    mem[wq_beat] := wq_data;
+  else
+    posted[posted_n].addr := wq_beat;
+    posted[posted_n].data := wq_data;
+    posted_n := posted_n + 1;
+  end;
+  wb := wq_beat + 1;
+  wq_valid := false;
+  undefine wq_beat;
+  undefine wq_data;
+
+  for j: seg_t do
+    if j < nsegs then
+      if !segs[j].written & seg_last_word(j) / 2 < wb then
+        segs[j].written := true;
+      end;
+    end;
+  end;
+  form_extents();
+end;
+
+ruleset c: 0..POSTED_WRITES-1 do
+  rule "dram drains a posted write"
+    c < posted_n & (c = 0 | !DRAM_WRITE_ORDER)
+  ==>
+  begin
+    mem[posted[c].addr] := posted[c].data;
+    for i: 0..POSTED_WRITES-2 do
+      if i >= c & i + 1 < posted_n then
+        posted[i] := posted[i + 1];
+      end;
+    end;
+    posted_n := posted_n - 1;
+    undefine posted[posted_n];
+  end;
+end;
+
+-- read scheduler and DRAM read port
+
+function newest_posted(a: beat_t): posted_count_t;
+var r: posted_count_t;
+begin
+  r := POSTED_WRITES;
+  for c: 0..POSTED_WRITES-1 do
+    if c < posted_n then
+      if posted[c].addr = a then
+        r := c;
+      end;
+    end;
+  end;
+  return r;
+end;
+
+function reads_open(): boolean;
+begin
+  return (rec = REC_IDLE | rec = REC_REPLAY) & !dram_init_req & !dram_init_done;
+end;
+
+function channel_room(): boolean;
+begin
+  for k: ch_t do
+    if cb_n[k] + rrb_used >= CHANNEL_WORDS then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- choice POSTED_WRITES returns memory
+ruleset c: 0..POSTED_WRITES do
+  rule "dram accepts a read request"
+    reads_open() & nclosed > 0 & rd_beat <= ext[nclosed - 1].last_beat
+    & rrb_used + rrb_drop < RRB_SLOTS & rdq_n < RRB_SLOTS & channel_room()
+    & (c = POSTED_WRITES
+       ? newest_posted(rd_beat) = POSTED_WRITES
+       : (c < posted_n
+          & (DRAM_WRITE_ORDER ? newest_posted(rd_beat) = c : posted[c].addr = rd_beat)))
+  ==>
+  begin
+    assert rd_beat < wb "read of a beat whose write was not accepted";
+    if c = POSTED_WRITES then
+      rdq[rdq_n] := mem[rd_beat];
+    else
+      rdq[rdq_n] := posted[c].data;
+    end;
+    rdq_n := rdq_n + 1;
+    rrb_used := rrb_used + 1;
+    rd_beat := rd_beat + 1;
+  end;
+end;
+
+ruleset ded: boolean do
+  rule "dram returns a beat"
+    rdq_n > 0 & (!ded | !calm)
+  ==>
+  var
+    d: beat_data_t;
+    b: beat_count_t;
+  begin
+    d := rdq[0];
+    for i: 0..RRB_SLOTS-2 do
+      if i + 1 < rdq_n then
+        rdq[i] := rdq[i + 1];
+      end;
+    end;
+    rdq_n := rdq_n - 1;
+    undefine rdq[rdq_n];
+
+    if rrb_drop > 0 then
+      rrb_drop := rrb_drop - 1;
+    elsif rrb_used > 0 then
+      b := rd_beat - rrb_used;
+      rrb_used := rrb_used - 1;
+      if ded then
+        dram_interrupt();
+      else
+        assert d = expect_beat(b) "returned beat does not hold the segments of its extent";
+        for k: ch_t do
+          cb_n[k] := cb_n[k] + 1;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- NAND channels
+
+ruleset k: ch_t do
+  rule "channel sends a page word"
+    cb_n[k] > 0 & !chan_stop & (rec = REC_IDLE | rec = REC_REPLAY)
+    & !nand_init_req & !nand_init_done
+  ==>
+  begin
+    assert ch_ext[k] < nclosed "page word without an extent";
+    cb_n[k] := cb_n[k] - 1;
+    ch_pos[k] := ch_pos[k] + 1;
+    if ch_pos[k] = ext_beats(ch_ext[k]) then
+      ch_pos[k] := 0;
+      ch_ext[k] := ch_ext[k] + 1;
+      nand_pages[k] := nand_pages[k] + 1;
+    end;
+  end;
+
+  rule "flash controller reports a page done"
+    nand_pages[k] > 0
+  ==>
+  begin
+    nand_pages[k] := nand_pages[k] - 1;
+    take_done(k);
+  end;
+
+end;
+
+rule "flash controller faults"
+  !calm & !nand_fault & !nand_init_req & !nand_init_done
+==>
+begin
+  nand_fault := true;
+end;
+
+rule "flash controllers reinitialize"
+  nand_init_req & !nand_init_done
+==>
+begin
+  for k: ch_t do
+    nand_pages[k] := 0;
+  end;
+  nand_fault := false;
+  nand_init_done := true;
+end;
+
+rule "flash controllers end reinitialization"
+  !nand_init_req & nand_init_done
+==>
+begin
+  nand_init_done := false;
+end;
+
+rule "block samples the flash fault"
+  nand_fault != nand_fault_seen
+==>
+begin
+  nand_fault_seen := nand_fault;
+  if nand_fault then
+    flash_interrupt();
+  end;
+end;
+
+-- commit and checkpoint
+
+rule "extent closes after idle"
+  nclosed < RING - 1 & exists j: seg_t do
+    j < nsegs & j >= open_first_seg() & segs[j].written & seg_aligned(j)
+    & (j + 1 = nsegs | !segs[j + 1].written)
+  end
+==>
+begin
+  for j: seg_t do
+    if j < nsegs & j >= open_first_seg() then
+      if segs[j].written & seg_aligned(j) & (j + 1 = nsegs | !segs[j + 1].written) then
+        close_extent(j);
+      end;
+    end;
+  end;
+end;
+
+rule "extent commits"
+  (rec = REC_IDLE | rec = REC_REPLAY) & ncommit < nclosed
+  & forall k: ch_t do ch_done[k] > ncommit end
+==>
+var e: ext_t;
+begin
+  e := ncommit;
+  if e < nretired then
+    if !REPLAY_KEEPS_RECORD then
+      assert oldest() = ext_first_seg(e) "journal record does not follow the one before";
+    end;
+  else
+    assert oldest() = ext_first_seg(e) "commit out of order";
+    nretired := nretired + 1;
+  end;
+  ncommit := ncommit + 1;
+  if ncommit >= CKPT_INTERVAL | RING - 1 - wb <= CKPT_FREE | ncommit >= JOURNAL_RECORDS - 1 then
+    rebase(e);
+  end;
+end;
+
+-- DRAM controller status
+
+rule "dram controller faults"
+  !calm & !dram_fault & !dram_init_req & !dram_init_done
+==>
+begin
+  dram_fault := true;
+end;
+
+rule "block samples the dram fault"
+  dram_fault != dram_fault_seen
+==>
+begin
+  dram_fault_seen := dram_fault;
+  if dram_fault then
+    dram_interrupt();
+  end;
+end;
+
+rule "dram controller reinitializes"
+  dram_init_req & !dram_init_done
+==>
+begin
+  dram_fault := false;
+  undefine rdq;
+  rdq_n := 0;
+  undefine posted;
+  posted_n := 0;
+  for a: beat_t do
+    mem[a] := old_data();
+  end;
+  dram_init_done := true;
+end;
+
+rule "dram controller ends reinitialization"
+  !dram_init_req & dram_init_done
+==>
+begin
+  dram_init_done := false;
+end;
+
+-- recovery sequencing
+
+rule "block sees every init done"
+  rec = REC_INIT & (!dram_init_req | dram_init_done)
+  & (!nand_init_req | nand_init_done)
+==>
+begin
+  dram_init_req := false;
+  nand_init_req := false;
+  rec := REC_RELEASE;
+end;
+
+rule "recovery finishes"
+  rec = REC_RELEASE & !dram_init_done & rrb_drop = 0
+  & !nand_init_done
+==>
+begin
+  chan_stop := false;
+  if !RECOVERY_ENDS_AT_INIT & ncommit < nretired then
+    rec := REC_REPLAY;
+  else
+    rec := REC_IDLE;
+    serve_pending();
+  end;
+end;
+
+rule "replay finishes"
+  rec = REC_REPLAY & ncommit >= nretired
+==>
+begin
+  rec := REC_IDLE;
+  serve_pending();
+end;
+
+-- resets
+
+rule "core reset"
+  !calm
+==>
+begin
+  core_reset();
+end;
+
+ruleset next: seg_t do
+  rule "link reset"
+    !calm & (seg_open | fifo_valid | retx_valid | next = link_next)
+  ==>
+  var s: word_t;
+  begin
+    fifo_valid := false;
+    undefine fifo_seq;
+    undefine fifo_len;
+    undefine fifo_bad;
+    retx_valid := false;
+    undefine retx_seq;
+
+    if seg_open then
+      s := open_start;
+      expected := open_hdr;
+      if wq_valid then
+        if wq_beat >= s / 2 then
+          wq_valid := false;
+          undefine wq_beat;
+          undefine wq_data;
+        end;
+      end;
+      if wb > s / 2 then
+        wb := s / 2;
+      end;
+      if s % 2 = 1 then
+        pack_valid := true;
+        pack_tag := expect_word(s - 1);
+      else
+        pack_valid := false;
+        undefine pack_tag;
+      end;
+      wp := s;
+      seg_open := false;
+      undefine open_hdr;
+      undefine open_len;
+      undefine open_pos;
+      undefine open_start;
+    end;
+
+    forget_unwritten();
+    if LINK_RESET_RETX then
+      dropping := true;
+      retx_valid := true;
+      retx_seq := expected;
+    else
+      expected_known := false;
+      dropping := false;
+    end;
+    link_next := next;
+  end;
+end;
+
+rule "environment settles"
+  !calm
+==>
+begin
+  calm := true;
+  progress := false;
+end;
+
+invariant "descriptors within the table"
+  nsegs - oldest() <= DESCRIPTORS;
+
+invariant "no page word outside the ring"
+  rd_beat <= wb;
+
+liveness "a checkpoint can always be reached"
+  calm & progress;

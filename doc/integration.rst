@@ -127,10 +127,10 @@ Link layer
 After a DRAM fault the block asks for every segment after the last
 checkpoint again, and no port tells the link which segment that is until
 the request arrives. The link must therefore be able to resend every
-segment after the last checkpoint. With the reset values the window is at
-most ``CKPT_INTERVAL`` extents of up to 512 beats each plus the segments not
-yet committed, which is about 2,300 segments of the minimum length or
-128 KiB. The forced checkpoints bound it further on a small ring. A
+segment after the last checkpoint. The window is at most ``CKPT_INTERVAL``
+extents of up to 512 beats each (32 KiB at the reset value) plus the
+uncommitted segments, which the descriptor table limits to 256 (up to
+520,192 bytes at the maximum length). The forced checkpoints bound it further on a small ring. A
 retransmission request names the first segment to send, and the link may
 send duplicates of older segments meanwhile, which the block drops.
 

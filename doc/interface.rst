@@ -5,7 +5,9 @@ This page defines what is seen at the ports and registers of ``afyon_rbc``.
 It is the reference for the testbench, the reference model and the
 integration of the block. Every functional output is driven by a flip-flop,
 and every functional input is captured by a flip-flop before any logic,
-unless a row below says otherwise.
+except ``nandk_wr_ready`` and ``in_retx_ready``. These two pass one level of
+logic into their output registers, so that a word can move in every cycle
+and a request stays valid until it is taken.
 
 Ports
 -----

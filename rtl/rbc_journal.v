@@ -1,0 +1,357 @@
+module rbc_journal (
+    input             clk,
+    input             rst_n,
+
+    input             stage,
+    input      [31:0] stage_first,
+    input      [31:0] stage_last,
+    input      [23:0] stage_start,
+    input      [23:0] stage_end,
+    output            stage_full,
+
+    input             fetch,
+    input      [8:0]  fetch_index,
+    output reg        fetch_done,
+
+    input             commit,
+    output            commit_ready,
+    output reg        retire,
+    output reg        retire_skip,
+    output reg [23:0] retire_start,
+    output reg [23:0] retire_end,
+    output reg [31:0] retire_last,
+
+    input             register_read,
+    input      [8:0]  register_index,
+    output reg        register_done,
+    output reg [56:0] read_word0,
+    output reg [56:0] read_word1,
+
+    input      [9:0]  checkpoint_interval,
+    input      [23:0] ring_mask,
+    input      [23:0] write_beat,
+    input             rewind,
+    input             replay_start,
+    input             first_header,
+    input      [31:0] first_seq,
+
+    output reg [31:0] checkpoint_seq,
+    output reg [23:0] checkpoint_beat,
+    output reg [8:0]  checkpoint_index,
+    output reg [8:0]  append_index,
+    output reg [8:0]  stage_index,
+    output     [9:0]  since_checkpoint
+);
+
+localparam IDLE = 3'd0;
+localparam ENCODE = 3'd1;
+localparam ISSUED = 3'd2;
+localparam READING = 3'd3;
+localparam DECODE = 3'd4;
+
+localparam FOR_COMMIT = 2'd0;
+localparam FOR_FETCH = 2'd1;
+localparam FOR_REGISTER = 2'd2;
+
+reg [2:0]  state;
+reg [1:0]  read_purpose;
+
+// closed extents wait here for a free record
+reg [111:0] stage_entry [0:3];
+reg [1:0]   stage_head;
+reg [2:0]   stage_count;
+
+reg        commit_pending;
+reg        fetch_pending;
+reg [8:0]  fetch_pending_index;
+reg        register_pending;
+reg [8:0]  replay_remaining;
+reg        checkpoint_made;
+reg        base_known;
+
+reg [56:0] record0;
+reg [56:0] record1;
+reg [8:0]  record_index;
+
+reg        memory_enable;
+reg        memory_write;
+reg [8:0]  memory_address;
+reg [63:0] memory_wdata0;
+reg [63:0] memory_wdata1;
+reg [63:0] capture0;
+reg [63:0] capture1;
+
+wire [63:0] memory_rdata0;
+wire [63:0] memory_rdata1;
+wire [63:0] codeword0;
+wire [63:0] codeword1;
+wire [56:0] decoded0;
+wire [56:0] decoded1;
+wire        single0;
+wire        single1;
+wire        double0;
+wire        double1;
+
+// records in use run from the one after the checkpoint to the staging point
+wire [8:0] records_held = stage_index - checkpoint_index - 9'd1;
+wire [8:0] committed_held = append_index - checkpoint_index - 9'd1;
+
+assign since_checkpoint = {1'b0, committed_held};
+// two closes can follow the last beat that the write path lets through
+assign stage_full = (stage_count >= 3'd2);
+assign commit_ready = (state == IDLE) && !commit_pending;
+
+// checkpoint rules, on the ring use before this commit
+wire [31:0] record_last = decoded1[31:0];
+wire [23:0] record_end = decoded1[55:32];
+wire [9:0]  since_next = {1'b0, committed_held} + 10'd1;
+wire [23:0] ring_used = (write_beat - checkpoint_beat) & ring_mask;
+wire        interval_hit = (since_next >= checkpoint_interval);
+wire        space_hit = (ring_used >= ring_mask - 24'd511);
+wire        records_hit = (since_next >= 10'd511);
+wire        checkpoint = interval_hit || space_hit || records_hit;
+
+wire start_commit = (state == IDLE) && commit_pending;
+// a record waits while the journal is full, until a checkpoint frees the ring
+wire stage_waiting = (stage_count != 3'd0) && (records_held < 9'd511);
+wire start_stage = (state == IDLE) && !commit_pending && stage_waiting;
+wire start_fetch = (state == IDLE) && !commit_pending && !stage_waiting && fetch_pending;
+wire start_register = (state == IDLE) && !commit_pending && !stage_waiting && !fetch_pending &&
+                      register_pending;
+wire [111:0] stage_next = stage_entry[stage_head];
+wire start_read = start_commit || start_fetch || start_register;
+wire commit_decode = (state == DECODE) && (read_purpose == FOR_COMMIT);
+
+// requests
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        stage_count <= 3'd0;
+        stage_head <= 2'd0;
+        stage_entry[0] <= 112'd0;
+        stage_entry[1] <= 112'd0;
+        stage_entry[2] <= 112'd0;
+        stage_entry[3] <= 112'd0;
+        commit_pending <= 1'b0;
+        fetch_pending <= 1'b0;
+        fetch_pending_index <= 9'd0;
+        register_pending <= 1'b0;
+    end else begin
+        if (rewind) begin
+            stage_count <= 3'd0;
+        end else begin
+            stage_count <= stage_count + {2'd0, stage} - {2'd0, start_stage};
+            if (start_stage)
+                stage_head <= stage_head + 2'd1;
+            if (stage)
+                stage_entry[stage_head + stage_count[1:0]] <= {stage_last, stage_end, stage_first, stage_start};
+        end
+
+        if (commit)
+            commit_pending <= 1'b1;
+        else if (start_commit)
+            commit_pending <= 1'b0;
+
+        if (rewind || replay_start) begin
+            fetch_pending <= 1'b0;
+        end else if (fetch) begin
+            fetch_pending <= 1'b1;
+            fetch_pending_index <= fetch_index;
+        end else if (start_fetch) begin
+            fetch_pending <= 1'b0;
+        end
+
+        if (register_read)
+            register_pending <= 1'b1;
+        else if (start_register)
+            register_pending <= 1'b0;
+    end
+end
+
+// operations, one at a time
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        state <= IDLE;
+        read_purpose <= FOR_COMMIT;
+        record0 <= 57'd0;
+        record1 <= 57'd0;
+        record_index <= 9'd0;
+        checkpoint_seq <= 32'd0;
+        checkpoint_beat <= 24'd0;
+        checkpoint_index <= 9'd511;
+        append_index <= 9'd0;
+        stage_index <= 9'd0;
+        replay_remaining <= 9'd0;
+        checkpoint_made <= 1'b0;
+        base_known <= 1'b0;
+        fetch_done <= 1'b0;
+        register_done <= 1'b0;
+        read_word0 <= 57'd0;
+        read_word1 <= 57'd0;
+        retire <= 1'b0;
+        retire_skip <= 1'b0;
+        retire_start <= 24'd0;
+        retire_end <= 24'd0;
+        retire_last <= 32'd0;
+    end else begin
+        fetch_done <= 1'b0;
+        register_done <= 1'b0;
+        retire <= 1'b0;
+
+        if (first_header && !checkpoint_made && !base_known) begin
+            checkpoint_seq <= first_seq - 32'd1;
+            base_known <= 1'b1;
+        end
+
+        // records after the checkpoint are kept for a replay and dropped after a dram fault
+        if (rewind) begin
+            append_index <= checkpoint_index + 9'd1;
+            replay_remaining <= 9'd0;
+        end else if (replay_start) begin
+            append_index <= checkpoint_index + 9'd1;
+            replay_remaining <= committed_held;
+        end else if (commit_decode) begin
+            append_index <= append_index + 9'd1;
+            if (replay_remaining != 9'd0)
+                replay_remaining <= replay_remaining - 9'd1;
+            if (checkpoint) begin
+                checkpoint_seq <= record_last;
+                checkpoint_beat <= record_end;
+                checkpoint_index <= append_index;
+                checkpoint_made <= 1'b1;
+            end
+        end
+
+        if (rewind)
+            stage_index <= checkpoint_index + 9'd1;
+        else if (start_stage)
+            stage_index <= stage_index + 9'd1;
+
+        // a commit or a record write in progress at a dram fault is dropped, because its
+        // record is beyond the checkpoint; reads for the register port still finish
+        if (rewind && ((state == ENCODE) || (read_purpose == FOR_COMMIT))) begin
+            state <= IDLE;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (start_stage) begin
+                        state <= ENCODE;
+                        record0 <= {1'b0, stage_next[23:0], stage_next[55:24]};
+                        record1 <= {1'b0, stage_next[79:56], stage_next[111:80]};
+                        record_index <= stage_index;
+                    end else if (start_read) begin
+                        state <= ISSUED;
+                        if (start_commit)
+                            read_purpose <= FOR_COMMIT;
+                        else if (start_fetch)
+                            read_purpose <= FOR_FETCH;
+                        else
+                            read_purpose <= FOR_REGISTER;
+                    end
+                end
+                ENCODE: state <= IDLE;
+                ISSUED: state <= READING;
+                READING: state <= DECODE;
+                default: begin
+                    read_word0 <= decoded0;
+                    read_word1 <= decoded1;
+                    fetch_done <= (read_purpose == FOR_FETCH);
+                    register_done <= (read_purpose == FOR_REGISTER);
+                    if (read_purpose == FOR_COMMIT) begin
+                        state <= ENCODE;
+                        record0 <= {checkpoint, decoded0[55:0]};
+                        record1 <= {1'b1, decoded1[55:0]};
+                        record_index <= append_index;
+                        retire <= 1'b1;
+                        retire_skip <= (replay_remaining != 9'd0);
+                        retire_start <= decoded0[55:32];
+                        retire_end <= record_end;
+                        retire_last <= record_last;
+                    end else begin
+                        state <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+end
+
+// macro ports, shared by both banks
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        memory_enable <= 1'b0;
+        memory_write <= 1'b0;
+        memory_address <= 9'd0;
+        memory_wdata0 <= 64'd0;
+        memory_wdata1 <= 64'd0;
+    end else begin
+        memory_enable <= ((state == ENCODE) && !rewind) || start_read;
+        memory_write <= (state == ENCODE);
+        if (state == ENCODE) begin
+            memory_address <= record_index;
+            memory_wdata0 <= codeword0;
+            memory_wdata1 <= codeword1;
+        end else if (start_commit) begin
+            memory_address <= append_index;
+        end else if (start_fetch) begin
+            memory_address <= fetch_pending_index;
+        end else begin
+            memory_address <= register_index;
+        end
+    end
+end
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        capture0 <= 64'd0;
+        capture1 <= 64'd0;
+    end else begin
+        capture0 <= memory_rdata0;
+        capture1 <= memory_rdata1;
+    end
+end
+
+rbc_secded64_enc u_encode0 (
+    .data (record0),
+    .code (codeword0)
+);
+
+rbc_secded64_enc u_encode1 (
+    .data (record1),
+    .code (codeword1)
+);
+
+rbc_secded64_dec u_decode0 (
+    .code   (capture0),
+    .data   (decoded0),
+    .single (single0),
+    .double (double0)
+);
+
+rbc_secded64_dec u_decode1 (
+    .code   (capture1),
+    .data   (decoded1),
+    .single (single1),
+    .double (double1)
+);
+
+rbc_sram_1p512x64 u_bank0 (
+    .clk   (clk),
+    .en    (memory_enable),
+    .write (memory_write),
+    .addr  (memory_address),
+    .wdata (memory_wdata0),
+    .rdata (memory_rdata0)
+);
+
+rbc_sram_1p512x64 u_bank1 (
+    .clk   (clk),
+    .en    (memory_enable),
+    .write (memory_write),
+    .addr  (memory_address),
+    .wdata (memory_wdata1),
+    .rdata (memory_rdata1)
+);
+
+endmodule

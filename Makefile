@@ -5,11 +5,14 @@ PIN_ORDER ?= constraints/pin_order.txt
 FLOW_DIR ?= build/flow
 THREADS ?= 4
 FLOW_SETTINGS ?= flow/settings.tcl
+VIEWS_DIR ?= build/views
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+ECO_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 
-export DESIGN SDC PIN_ORDER FLOW_DIR THREADS FLOW_SETTINGS
+export DESIGN SDC PIN_ORDER FLOW_DIR THREADS FLOW_SETTINGS ECO_SPEF_DIR
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: synth floorplan place cts route gds views flow-ci picture pin-order check-floorplan FORCE
+.PHONY: synth floorplan place cts route final gds eco views signoff flow-ci picture pin-order check-floorplan FORCE
 FORCE:
 
 $(FLOW_DIR):
@@ -23,7 +26,7 @@ $(FLOW_DIR)/$(1).inputs: FORCE $(2) | $(FLOW_DIR)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SETUP_FILES = $(FLOW_SETTINGS) flow/setup.tcl flow/reports.tcl flow/stage.tcl $(SDC)
+SETUP_FILES = $(FLOW_SETTINGS) flow/setup.tcl flow/reports.tcl flow/stage.tcl $(SDC) constraints/afyon_rbc_shift.sdc
 
 $(eval $(call stamp,1_synth,$(RTL_FILES) $(SDC) flow/settings.tcl tools/synth.tcl))
 $(eval $(call stamp,2_1_macros,$(FLOW_DIR)/1_synth.v $(SETUP_FILES) flow/floorplan.tcl))
@@ -31,12 +34,33 @@ $(eval $(call stamp,2_floorplan,$(FLOW_DIR)/2_1_macros.odb $(SETUP_FILES) $(PIN_
 $(eval $(call stamp,3_place,$(FLOW_DIR)/2_floorplan.odb $(SETUP_FILES) flow/place.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp,4_cts,$(FLOW_DIR)/3_place.odb $(SETUP_FILES) flow/cts.tcl))
 $(eval $(call stamp,5_route,$(FLOW_DIR)/4_cts.odb $(SETUP_FILES) flow/route.tcl))
+$(eval $(call stamp,6_final,$(FLOW_DIR)/5_route.odb $(SETUP_FILES) flow/final.tcl))
+$(eval $(call stamp,6_final_gds,$(FLOW_DIR)/6_final.def flow/merge_gds.py))
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+views: $(VIEWS_DIR)/$(DESIGN).lef
+
+# the kit's cell and SRAM layouts merged into the routed DEF
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.inputs
+	klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_DIR)/6_final.def -rd gds=$@ -rd top=$(DESIGN) > $(FLOW_DIR)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final_gds.log; exit 1; }
+
+# from a clean tree to GDS with the ECO, then the whole sign-off and the project's own checks;
+# the run ends on both verdicts and fails if either fails
+signoff:
+	$(MAKE) final
+	$(MAKE) eco
+	$(MAKE) gds views
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) > $(FLOW_DIR)/signoff.log 2>&1; echo $$? > $(FLOW_DIR)/signoff.status
+	$(MAKE) -k checks > $(FLOW_DIR)/checks.log 2>&1; echo $$? > $(FLOW_DIR)/checks.status
+	@grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(FLOW_DIR)/signoff.log
+	@grep -E '^(PASS|FAIL)' $(FLOW_DIR)/checks.log
+	@[ "$$(cat $(FLOW_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(FLOW_DIR)/checks.status)" = 0 ]
 
 # as CI runs it: through global placement, with the checks that stop the run
 flow-ci: place check-floorplan

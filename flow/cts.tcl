@@ -6,7 +6,10 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
 
 # port budgets count from the mean clock arrival, so the constraints are read again behind the tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_modes
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode flow
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -26,8 +29,9 @@ proc mean_latency {clock pattern} {
     expr {$count ? $sum / $count : 0.0}
 }
 
-# clk_core and clk_nand within 100 ps at the channel registers; the earlier tree gets
-# buffers between its mux and its root, since the handshake between them is one core cycle
+# clk_core and clk_nand within 100 ps at the channel registers, since the handshake between them
+# is one core cycle. The earlier tree gets buffers ahead of its mux's functional input: behind the
+# mux they delayed that tree in shift mode too, against the scan_clk balance of the tree builder.
 set block [ord::get_db_block]
 set added 0
 for {set round 0} {$round < 12} {incr round} {
@@ -36,7 +40,7 @@ for {set round 0} {$round < 12} {incr round} {
     puts [format "channel registers: clk_core %.3f ns, clk_nand %.3f ns" $core_latency $nand_latency]
     if {abs($core_latency - $nand_latency) <= 0.05} break
     set early [expr {$core_latency < $nand_latency ? "u_clk_core_mux" : "u_clk_nand_mux"}]
-    set root [[[$block findInst $early.u_cell] findITerm X] getNet]
+    set root [[[$block findInst $early.u_cell] findITerm A0] getNet]
     set step [expr {abs($core_latency - $nand_latency) > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
     insert_buffer -net [$root getName] -buffer_cell $step -buffer_name ${early}_balance_$added -net_name ${early}_balance_net_$added
     incr added
@@ -65,6 +69,14 @@ report_setup_by_clock $flow_dir/4_cts_before_repair
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
+
+# hold in shift mode, whose port paths the flow constraints leave to the functional clocks
+time_shift_mode
+estimate_parasitics -placement
+set_mode shift
+repair_timing -hold -hold_margin 0.1
+set_mode flow
+
 detailed_placement
 check_placement -verbose
 

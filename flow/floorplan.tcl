@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# outline from the netlist, flops counted at the size of their scan twins
+# the outline is fixed; the utilization that the netlist gives in it is printed
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,21 +18,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
-set site_width 0.48
-set row_height 3.78
-set core_sites [expr {int(ceil(sqrt($core_area * $aspect_ratio) / $site_width))}]
-set core_rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
-set margin_x [expr {round($core_margin / $site_width) * $site_width}]
-set margin_y [expr {round($core_margin / $row_height) * $row_height}]
-set core_x1 [expr {$margin_x + $core_sites * $site_width}]
-set core_y1 [expr {$margin_y + $core_rows * $row_height}]
-initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
-    -core_area [list $margin_x $margin_y $core_x1 $core_y1]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area [expr {$core_x1 - $margin_x}] [expr {$core_y1 - $margin_y}]]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.3f at the start" \
+    $cell_area $macro_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+    [expr {($cell_area + $macro_area) / ($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]]
 
 # routing tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -75,9 +65,6 @@ proc put_macro {inst x y} {
     }
     lappend placed $inst
 }
-
-set core_x0 $margin_x
-set core_y0 $margin_y
 
 # channel buffers, two rows of two against the east edge, pins south to the read return band;
 # the lane data and read data of the upper row pass between the columns, in a channel as wide as

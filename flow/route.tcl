@@ -25,6 +25,14 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.1
+
+# hold in shift mode, whose port paths the flow constraints leave to the functional clocks
+time_shift_mode
+estimate_parasitics -global_routing
+set_mode shift
+repair_timing -hold -hold_margin 0.1
+set_mode flow
+
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -35,9 +43,6 @@ estimate_parasitics -global_routing
 report_setup_by_clock $flow_dir/5_route_global
 report_worst_slack -min
 
-# detailed route, then fill
+# detailed route
 detailed_route -output_drc $flow_dir/5_route_drc.rpt -verbose 0
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
 check_antennas

@@ -125,8 +125,53 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr start $length
 }
 
+# scan_out shows the last flop of its chain in functional mode, and a flop without a reset leaves it
+# unknown there, so each chain ends on the nearest flop of its last tree that has a reset and is
+# no synchronizer stage
+# placement may have put buffers or inverters behind the tie cell of an unused reset
+proc has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of [$reset getNet]]
+    while {$driver ne "NULL"} {
+        set cell [$driver getInst]
+        switch -glob [[$cell getMaster] getName] {
+            sg13g2_tie* { return 0 }
+            sg13g2_buf_* { set driver [driver_of [[$cell findITerm A] getNet]] }
+            sg13g2_inv_* { set driver [driver_of [[$cell findITerm A] getNet]] }
+            default { return 1 }
+        }
+    }
+    return 1
+}
+proc is_stage {inst} {
+    expr {[string match *.stage1* [$inst getName]] || [string match *.stage2* [$inst getName]]}
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lindex $chains $chain]
+    set last [lindex $members end]
+    if {[has_reset $last] && ![string match *.stage1* [$last getName]]} continue
+    set found -1
+    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $members $index]
+        if {[dict get $tree_of $inst] eq [dict get $tree_of $last] && [has_reset $inst] && ![is_stage $inst]} {
+            set found $index
+            break
+        }
+    }
+    if {$found < 0} {
+        error "chain $chain has no flop with a reset in its last tree to end on"
+    }
+    set end [lindex $members $found]
+    lset chains $chain [concat [lreplace $members $found $found] [list $end]]
+    puts "scan chain $chain: ends on [$end getName] in place of [$last getName]"
+}
+
 # stitch; a lock-up latch, open while the launching clock is low, where a chain changes tree
 set lockups 0
+set report [open $flow_dir/3_place_chains.rpt w]
 set tie_net [odb::dbNet_create $block scan_lockup_tie]
 set tie [add_cell sg13g2_tiehi scan_lockup_tie_cell [center_of [lindex $sequence 0]]]
 [$tie findITerm L_HI] connect $tie_net
@@ -134,13 +179,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lindex $chains $chain]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous NULL
+    set latches {}
     foreach inst $members {
         if {$previous ne "NULL" && [dict get $tree_of $previous] ne [dict get $tree_of $inst]} {
             set latch [add_cell $lockup_master scan_lockup_$lockups [center_of $previous]]
+            lappend latches [$latch getName]
             [$latch findITerm D] connect $net
             [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
             [$latch findITerm RESET_B] connect $tie_net
-            set net [odb::dbNet_create $block scan_lockup_$lockups]
+            set net [odb::dbNet_create $block scan_lockup_net_$lockups]
             [$latch findITerm Q] connect $net
             incr lockups
         }
@@ -162,7 +209,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         odb::dbNet_destroy $low_net
     }
     puts "scan chain $chain: [llength $members] flops, [dict get $tree_of [lindex $members 0]] to [dict get $tree_of [lindex $members end]]"
+    puts $report [format "scan chain %d: %d flops, first %s, last %s, lock-up latches %s" $chain [llength $members] \
+        [[lindex $members 0] getName] [[lindex $members end] getName] [expr {[llength $latches] ? [join $latches { }] : "none"}]]
 }
+close $report
 puts "scan: $flop_count flops in $scan_chains chains, $lockups lock-up latches"
 
 # scan_en reaches every SCE pin through a tree of buffers with at most eight loads each

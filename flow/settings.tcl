@@ -17,6 +17,8 @@ set corner_suffix(fast) fast_1p32V_m40C
 set macro_suffix(slow) slow_1p08V_125C
 set macro_suffix(typ) typ_1p20V_25C
 set macro_suffix(fast) fast_1p32V_m55C
+set shift_corners {slow fast}
+set shift_sdc constraints/afyon_rbc_shift.sdc
 foreach corner $corners {
     set liberty($corner) [list $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib]
     foreach master $macro_masters {
@@ -37,7 +39,11 @@ set synth_dont_use {
 # floorplan
 set core_utilization 0.52
 set aspect_ratio 1.6
-set core_margin 20
+
+# outline, fixed at RTL freeze: 767,010 um2 of cells (flops at their scan size) and 973,655 um2 of macros
+# at 0.52 give 3,347,433 um2, which at 1.6:1 rounds up to 4,822 sites by 383 rows, with a 20 um margin
+set core_area {20.16 18.9 2334.72 1466.64}
+set die_area {0 0 2354.88 1485.54}
 set site CoreSite
 set halo_side 10
 set halo_pins 30
@@ -65,3 +71,6 @@ set layout_dont_use {
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
     sg13g2_ebufn_* sg13g2_einvn_*
 }
+
+# finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -30,9 +30,28 @@ if {[file extension $stage_input] eq ".v"} {
     read_db $stage_input
 }
 
+# the flow's constraints, and shift mode beside them: the flow constraints time the functional
+# ports on the functional clocks only, so their shift paths get hold repair in the second mode.
+# Shift mode gets its scenes only for that repair, because the timer's properties (clock
+# arrivals) then take the worst over both modes.
+proc read_modes {} {
+    global shift_sdc
+    read_sdc -mode flow $::env(SDC)
+    read_sdc -mode shift $shift_sdc
+    set_mode flow
+}
+proc time_shift_mode {} {
+    global shift_corners liberty
+    foreach corner $shift_corners {
+        define_scene shift_$corner -mode shift -liberty [lmap file $liberty($corner) { file rootname [file tail $file] }]
+        set_wire_values shift_$corner $corner
+    }
+    set_mode flow
+}
+
 # the run stops on a constraint that matches nothing
 log_begin $flow_dir/sdc_read.log
-read_sdc $::env(SDC)
+read_modes
 log_end
 set handle [open $flow_dir/sdc_read.log]
 set unmatched [regexp -all -inline -line {^.*STA-[0-9]+.*(?:not found|does nothing|no valid objects).*$} [read $handle]]
@@ -43,22 +62,22 @@ if {[llength $unmatched]} {
 set block_of_stage [ord::get_db_block]
 
 # wire parasitics, the kit flow's correlated values spread 11% for the slow and fast corners
-set wire_scale(slow) 1.11
-set wire_scale(typ) 1.0
-set wire_scale(fast) 0.89
-foreach corner $corners {
-    set scale $wire_scale($corner)
-    set_layer_rc -corner $corner -layer Metal1 -resistance [expr {8.55e-3 * $scale}] -capacitance [expr {1.69e-4 * $scale}]
-    set_layer_rc -corner $corner -layer Metal2 -resistance [expr {2.54e-3 * $scale}] -capacitance [expr {1.69e-4 * $scale}]
-    set_layer_rc -corner $corner -layer Metal3 -resistance [expr {1.54e-3 * $scale}] -capacitance [expr {1.83e-4 * $scale}]
-    set_layer_rc -corner $corner -layer Metal4 -resistance [expr {6.31e-4 * $scale}] -capacitance [expr {1.66e-4 * $scale}]
-    set_layer_rc -corner $corner -layer Metal5 -resistance [expr {6.84e-4 * $scale}] -capacitance [expr {8.57e-5 * $scale}]
+proc set_wire_values {scene corner} {
+    set scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+    set_layer_rc -corner $scene -layer Metal1 -resistance [expr {8.55e-3 * $scale}] -capacitance [expr {1.69e-4 * $scale}]
+    set_layer_rc -corner $scene -layer Metal2 -resistance [expr {2.54e-3 * $scale}] -capacitance [expr {1.69e-4 * $scale}]
+    set_layer_rc -corner $scene -layer Metal3 -resistance [expr {1.54e-3 * $scale}] -capacitance [expr {1.83e-4 * $scale}]
+    set_layer_rc -corner $scene -layer Metal4 -resistance [expr {6.31e-4 * $scale}] -capacitance [expr {1.66e-4 * $scale}]
+    set_layer_rc -corner $scene -layer Metal5 -resistance [expr {6.84e-4 * $scale}] -capacitance [expr {8.57e-5 * $scale}]
     foreach via {Via1 Via2 Via3 Via4} {
-        set_layer_rc -corner $corner -via $via -resistance [expr {2.0e-3 * $scale}]
+        set_layer_rc -corner $scene -via $via -resistance [expr {2.0e-3 * $scale}]
     }
-    set_layer_rc -corner $corner -via TopVia1 -resistance [expr {4.0e-4 * $scale}]
-    set_wire_rc -corner $corner -signal -resistance [expr {2.07e-3 * $scale}] -capacitance [expr {1.73e-4 * $scale}]
-    set_wire_rc -corner $corner -clock -resistance [expr {2.49e-3 * $scale}] -capacitance [expr {1.45e-4 * $scale}]
+    set_layer_rc -corner $scene -via TopVia1 -resistance [expr {4.0e-4 * $scale}]
+    set_wire_rc -corner $scene -signal -resistance [expr {2.07e-3 * $scale}] -capacitance [expr {1.73e-4 * $scale}]
+    set_wire_rc -corner $scene -clock -resistance [expr {2.49e-3 * $scale}] -capacitance [expr {1.45e-4 * $scale}]
+}
+foreach corner $corners {
+    set_wire_values $corner $corner
 }
 
 set_dont_use $layout_dont_use

@@ -1,0 +1,44 @@
+# testbench runs, in Verilator (bench) and in Poppy (bench-sim)
+BENCH_DIR = build/bench
+BENCH_TOP = afyon_rbc_tb
+BENCH_SOURCES = tb/rbc_model.sv tb/afyon_rbc_tb.sv
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TESTS = workload read_capacity write_capacity ecc flash_fault dram_fault reset_core reset_in reset_reg regs backpressure ring
+BENCH_SEED ?= 1
+SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+STDCELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+STDCELL_MODELS = $(STDCELL_VERILOG)/sg13g2_udp.v $(STDCELL_VERILOG)/sg13g2_stdcell.v
+SRAM_MODELS = $(STDCELL_MODELS) $(addprefix $(SRAM_VERILOG)/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v)
+
+.PHONY: bench bench-sim
+
+$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_RTL) design.json
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MULTIDRIVEN -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(THREADS) \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(BENCH_DIR)/obj --top-module $(BENCH_TOP) $(SRAM_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+		> $(BENCH_DIR)/build.log 2>&1 || { grep -m 10 %Error $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+	@failed=0; for test in $(BENCH_TESTS); do \
+		$(BENCH_DIR)/obj/V$(BENCH_TOP) +verilator+seed+$(BENCH_SEED) +test=$$test > $(BENCH_DIR)/$$test.log 2>&1; \
+		verdict=$$(grep -h "BENCH \(PASS\|FAIL\)" $(BENCH_DIR)/$$test.log | tail -1); \
+		printf '%-16s %s\n' $$test "$${verdict:-no verdict}"; \
+		grep -h "^FIGURE" $(BENCH_DIR)/$$test.log | sed 's/^/                 /'; \
+		[ "$$(tail -1 $(BENCH_DIR)/$$test.log)" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+$(BENCH_DIR)/files.f: $(BENCH_SOURCES) $(BENCH_RTL) design.json
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' +define+FUNCTIONAL --timescale 1ns/1ps $(SRAM_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $@
+
+bench-sim: $(BENCH_DIR)/files.f
+	@failed=0; for test in $(BENCH_TESTS); do \
+		poppy sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads 1 +test=$$test \
+			> $(BENCH_DIR)/$$test.poppy.log 2>&1; \
+		verdict=$$(grep -h "BENCH \(PASS\|FAIL\)" $(BENCH_DIR)/$$test.poppy.log | tail -1); \
+		printf '%-16s %s\n' $$test "$${verdict:-no verdict}"; \
+		grep -q "^BENCH PASS" $(BENCH_DIR)/$$test.poppy.log || failed=1; \
+	done; exit $$failed

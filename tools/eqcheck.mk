@@ -1,0 +1,33 @@
+# equivalence of the last CI netlist (placed, scan stitched) with the RTL
+EQCHECK ?= eqcheck
+EQ_DIR = $(shell mkdir -p build/cons && cd build/cons && pwd -P)/eqcheck
+EQ_LIBRARY = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQ_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: eqcheck
+
+# eqcheck refuses links and inputs in its own folder, so every input is copied one folder below it
+eqcheck: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/1_synth.v
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(EQ_LIBRARY)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(EQ_DIR)/in/cells.lib
+	cp $(EQ_LIBRARY)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib $(EQ_DIR)/in/sram_2p512x32.lib
+	cp $(EQ_LIBRARY)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib $(EQ_DIR)/in/sram_1p512x64.lib
+	cp $(EQ_LIBRARY)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib $(EQ_DIR)/in/sram_1p256x48.lib
+	cp -rL $(FLOW_DIR)/1_synth_stages $(EQ_DIR)/in/stages
+
+	$(GATESYN) ref --top $(DESIGN) --remove-port scan_out --threads $(THREADS) \
+		$(addprefix --lib $(EQ_DIR)/in/,cells.lib sram_2p512x32.lib sram_1p512x64.lib sram_1p256x48.lib) \
+		--findings $(EQ_DIR)/in/reference.found -o $(EQ_DIR)/in/reference.v $(EQ_DESIGN_FILES) \
+		> $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+
+	EQ_PLACED_DB=$(FLOW_DIR)/3_place.odb EQ_NETLIST=$(EQ_DIR)/in/placed.v \
+		$(LAYPNR) -exit tools/eqcheck_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+
+	cp tools/eqcheck_job.yaml $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+		grep -E "Verdict" eqcheck.log; [ $$status -eq 0 ] || { echo "eqcheck exit $$status"; exit 1; }
+
+# the name that CI and the documents use
+.PHONY: equivalence
+equivalence: eqcheck

@@ -12,7 +12,7 @@ ECO_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 export DESIGN SDC PIN_ORDER FLOW_DIR THREADS FLOW_SETTINGS ECO_SPEF_DIR
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: synth floorplan place cts route final gds eco views signoff flow-ci picture pin-order check-floorplan FORCE
+.PHONY: synth floorplan place cts route final gds eco views signoff flow-ci ci picture pin-order check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 $(FLOW_DIR):
@@ -26,9 +26,10 @@ $(FLOW_DIR)/$(1).inputs: FORCE $(2) | $(FLOW_DIR)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-SETUP_FILES = $(FLOW_SETTINGS) flow/setup.tcl flow/reports.tcl flow/stage.tcl $(SDC) constraints/afyon_rbc_shift.sdc
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+SETUP_FILES = $(FLOW_SETTINGS) flow/setup.tcl flow/reports.tcl flow/stage.tcl $(SDC_FILES)
 
-$(eval $(call stamp,1_synth,$(RTL_FILES) $(SDC) flow/settings.tcl tools/synth.tcl))
+$(eval $(call stamp,1_synth,$(RTL_FILES) $(SDC_FILES) flow/settings.tcl tools/synth.tcl))
 $(eval $(call stamp,2_1_macros,$(FLOW_DIR)/1_synth.v $(SETUP_FILES) flow/floorplan.tcl))
 $(eval $(call stamp,2_floorplan,$(FLOW_DIR)/2_1_macros.odb $(SETUP_FILES) $(PIN_ORDER) flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl))
 $(eval $(call stamp,3_place,$(FLOW_DIR)/2_floorplan.odb $(SETUP_FILES) flow/place.tcl flow/scan_stitch.tcl))
@@ -65,6 +66,10 @@ signoff:
 # as CI runs it: through global placement, with the checks that stop the run
 flow-ci: place check-floorplan
 
+# the test command: function checks, the CI flow, equivalence, early sign-off and the own checks
+ci:
+	scripts/ci.sh
+
 picture: runs/afyon_rbc_placed.png
 
 runs/afyon_rbc_placed.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
@@ -79,5 +84,14 @@ CHECK_SETTINGS ?= $(FLOW_SETTINGS)
 
 check-floorplan: $(FLOORPLAN_DEF)
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOW_SETTINGS=$(CHECK_SETTINGS) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# the same check must fail on settings that put signals on TopMetal1
+check-floorplan-bad: $(FLOORPLAN_DEF)
+	if FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOW_SETTINGS=tests/cases/settings_signals_on_topmetal1.tcl \
+		openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
+		echo "floorplan check passed a bad input"; exit 1; \
+	else \
+		grep -m 3 -i "fail" $(FLOW_DIR)/check_floorplan_bad.log; \
+	fi
 
 -include tools/*.mk

@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one layout run that decided something. Timing is at the slow
+corner, setup WNS and TNS over all clocks, hold the worst over the slow and
+fast corners. Figures before the final stage use estimated parasitics (from
+the placement or the global routes); the rows marked sign-off use the
+parasitics that the sign-off command extracts. Area is standard-cell area.
+
+===== ================================ ============== ======== ======== ======== ======== ===== ============
+Run   Stage reached                    RTL            WNS (ns) TNS (ns) Hold(ns) Overflow DRC   Cell area
+===== ================================ ============== ======== ======== ======== ======== ===== ============
+1     global route, stub netlist       stand-in       n/a      n/a      n/a      1,158    n/r   n/a
+2     global route                     08:09 snapshot 0.98     0        n/r      16       n/r   n/r
+3     detailed route                   08:23 snapshot 0.98     0        0.10     0        0     894,771 um2
+4     final, ECO rounds 1 and 2        08:41 snapshot 0.86     0        0.085    0        0     902,936 um2
+===== ================================ ============== ======== ======== ======== ======== ===== ============
+
+n/a: not applicable. n/r: not recorded for that run. DRC here is the
+router's own count; the kit's DRC deck is run by the whole sign-off, whose
+record is in ``signoff.rst``.
+
+Records
+-------
+
+* ``floorplan.rst``: runs 1 to 3, the descriptor table moved above the
+  upper channel buffers and the buffer columns set 80 um apart.
+* ``hold.rst``: run 3 to 4, shift-mode hold and the ECO rounds.
+* ``signoff.rst``: the whole sign-off runs.

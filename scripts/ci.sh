@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 40 "$log"
+    fi
+    grep -h '^SIGNOFF ' "$log" | tail -n 1 || true
+}
+
+step function signoff run signoff/afyon_rbc.toml --only lock,design,bench,mutants --out build/ci/function
+step flow make flow-ci
+step equivalence make equivalence
+step early signoff run signoff/afyon_rbc.toml --early build/flow/3_place.def --out build/ci/early
+step floorplan make check-floorplan
+step floorplan-bad-input make check-floorplan-bad
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -2,14 +2,14 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
+mkdir -p build/ci_logs
 passed=0
 failed=0
 
 step() {
     local name="$1"
     shift
-    local log="build/ci/$name.log"
+    local log="build/ci_logs/$name.log"
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
         passed=$((passed + 1))
@@ -22,10 +22,10 @@ step() {
     grep -h '^SIGNOFF ' "$log" | tail -n 1 || true
 }
 
-step function signoff run signoff/afyon_rbc.toml --only lock,design,bench,mutants --out build/ci/function
+step function signoff run signoff/afyon_rbc.toml --only lock,design,bench,mutants --out build/ci_function
 step flow make flow-ci
 step equivalence make equivalence
-step early signoff run signoff/afyon_rbc.toml --early build/flow/3_place.def --out build/ci/early
+step early signoff run signoff/afyon_rbc.toml --early build/flow/3_place.def --out build/ci_early
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-bad
 

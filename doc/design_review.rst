@@ -5,9 +5,15 @@ The plan was reviewed before design work against the requirements, by
 working concrete cases through it: area and pins against the floorplan,
 timing budgets across boundaries and corners, clocks, power, and the
 design's own hazards. Each finding below has a failing case, and each led to
-a change in *Afyon-RBC plan* or *Afyon-RBC interface*. No finding relaxes a
-target. Rows R1 to R8 come from the review of the first plan, and rows S1 to
-S6 from a second review of the corrected plan.
+a change in *Afyon-RBC plan*, *Afyon-RBC interface* or *Afyon-RBC
+integration notes*. No finding relaxes a target. Rows R1 to R8 come from the
+review of the first plan, and rows S1 to S6 from a second review of the
+corrected plan. Rows I1 and I2 were found while the block was built, and
+rows M1 to M9 and P1 to P4 come from the two protocol models.
+
+A bench run named in the last column is one of the twelve runs of the
+testbench, each of which passed in sign-off run 1 on the RTL and on the
+synthesized and final netlists. Layout runs are cited by their record.
 
 Severity is high where data are lost or corrupted without an error, the
 block deadlocks, or a target cannot be met, and medium where a margin or a
@@ -62,7 +68,7 @@ Findings
        descriptor table moves to the west. The lower channel row rises to
        320 µm, and the DRAM read and NAND pin groups are placed at fixed
        positions under the channel buffers.
-     - first placement run, with the layout picture and the congestion map
+     - *Floorplan runs*, runs 1 to 3, and row I2 below
    * - R4
      - A 32-bit sequence number and a 24-bit address take 56 bits, more
        than the 48-bit descriptor word before length and state. Two words
@@ -72,8 +78,8 @@ Findings
        number follows from ``OLDEST_SEQ``. The descriptor holds start
        address, length and state. The journal record holds the full
        sequence numbers and beat addresses.
-     - test=workload (sequence numbers across the 2^32 wrap, ring wrap),
-       test=backpressure (descriptor table full)
+     - test=ring (sequence numbers across the 2^32 wrap, ring wrap,
+       descriptor table full), test=workload
    * - R5
      - With the header dropped, a header and 16 payload words take 17 pops
        for 8 beats (2,125 cycles per 1000 beats). With headers kept and
@@ -102,8 +108,9 @@ Findings
      - The DRAM controller must return every write to the address accepted
        before the read. A segment counts as written only when its last beat
        has been accepted.
-     - test=latency (writes posted late by the DRAM model, and an assertion
-       that no read passes the accepted write pointer)
+     - every bench run (the reference model fails a read beyond the
+       accepted writes). No run posts writes, because the bench DRAM model
+       applies each write when it is accepted.
    * - R8
      - At an RRB depth of 10 and a loop of L + 4 = 20 cycles the read
        figure is exactly 2000, and one cycle of ``dram_rd_req_ready`` low
@@ -111,7 +118,8 @@ Findings
      - medium
      - The loop is stated cycle by cycle, and the least depth is 11. The
        cell count chooses only between 11 and 12.
-     - test=read_capacity, test=latency
+     - test=read_capacity (2000 cycles at latency 16),
+       test=backpressure (latencies 1 to 16)
    * - S1
      - A segment starts in the high half of a beat, and a link reset comes
        before it ends. The flush returns the write pointer to that beat and
@@ -137,7 +145,7 @@ Findings
      - medium
      - After ``PAD_TIMEOUT`` core cycles the beat is completed with a zero
        filler word, which can never be taken for a header.
-     - test=workload (traffic ending on an odd word, then idle)
+     - test=regs (a lone last word, then a pause)
    * - S4
      - With a ring of 1,024 beats, or with short extents, the ring or the
        journal fills before the ``CKPT_INTERVAL``-th commit. Writes stop,
@@ -145,8 +153,9 @@ Findings
      - high
      - A checkpoint is forced when the ring has 512 beats or fewer free, or
        the journal holds 511 records since the last checkpoint.
-     - test=backpressure (``CKPT_INTERVAL`` 1023, once with
-       ``RING_LOG2`` 10 and once with ``EXTENT_TARGET`` 1)
+     - test=regs (``CKPT_INTERVAL`` 1023 and ``EXTENT_TARGET`` 1, 530
+       segments), test=ring (``RING_LOG2`` 10, ``CKPT_INTERVAL`` 1000,
+       page reports held back)
    * - S5
      - The paths between ``clk_core`` and ``clk_nand`` are timed with the
        block's own trees only. Skew between the two clock pins in the SoC
@@ -155,8 +164,9 @@ Findings
      - *Afyon-RBC integration notes*, section Clocks, limits the pin skew
        to 100 ps at every corner, and the constraints add it to the setup and hold uncertainty of
        these paths in both directions.
-     - routed run, hold at the fast corner and setup at the slow corner
-       between the two clocks
+     - sign-off run 1 (every hold and setup path passes, with the 100 ps in
+       the constraints), and the project's clock check on its database
+       (40 ps between the trees at the channel registers, slow)
    * - S6
      - The read capacity run times beats at the DRAM read port only. A NAND
        side that drains slower than one beat every two cycles still passes
@@ -165,17 +175,151 @@ Findings
      - The same run also counts core cycles for 1000 beats leaving the
        NAND ports, held to 2000.
      - test=read_capacity
+   * - I1
+     - Segments of the minimum length arrive at the link rate while the
+       flash controllers report pages done slowly. The descriptor table
+       holds 256 uncommitted segments, which is about 10 µs of link traffic
+       at 4 words, and ingress then stops.
+     - medium
+     - Ingress is held off while the table is full, and no data are lost.
+       *Afyon-RBC integration notes*, section Flash controllers, makes the
+       page-done time a condition on the flash controllers.
+     - test=ring (table full with reads held, the link stops, ``COUNTS``
+       reads 256)
+   * - I2
+     - With the descriptor table level with the lower channel row (the fix
+       of R3), global routing overflowed by 1,158 between the table and the
+       lower-west buffer. On the RTL, a 40 µm gap between the buffer columns
+       overflowed by 16.
+     - high
+     - The table is placed above the upper channel row, and the columns
+       stand 80 µm apart (*Afyon-RBC plan*, section Macro placement).
+     - *Floorplan runs*, runs 1 to 3 (overflow 0), and sign-off run 1
+       (no router violation)
 
 One case is covered only in part. The top bits of a descriptor's start
 address (beats near 0xFF_FFF0) are not reached in a bench run, because the
 write pointer starts at beat 0 and a run writes far fewer than 2^24 beats.
 They are covered by the field widths in *Afyon-RBC interface*, section
-Descriptor. No bench run or layout run named above has been made yet.
+Descriptor.
 
 Protocol model findings
 -----------------------
 
-The message model and the commit-pipeline model described in
-*Afyon-RBC plan*, section Verification, have not yet been run. Each
-counterexample they give will be listed here with its fix and the bench run
-that reproduces it.
+The message model and the commit-pipeline model (*Protocol models*) found
+the cases below. Each rule is now part of *Afyon-RBC interface* or, for M3,
+of the integration notes. The bench scenario of each is given in *Protocol
+models*, section Findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - After an odd segment, even segments all end in a low half. No segment
+       end is aligned, the extent grows past a page, and with the ring or
+       the table full nothing closes it.
+     - high
+     - A segment end in a low half is completed with a filler at once when
+       128 beats or more have been written since the last aligned end. This
+       bounds an extent to 510 beats. The rule in this form was not
+       model-checked.
+     - test=regs (a 5-word segment, then 254-word segments)
+   * - M2
+     - A link pause inside a segment puts a filler inside it, and its
+       descriptor no longer describes its words.
+     - high
+     - Only the last word of a segment is completed with a filler.
+     - test=regs (pause inside a segment)
+   * - M3
+     - Two writes to one address are pending, and the controller applies the
+       newer first. The older beat is returned with clean check bits.
+     - high
+     - The DRAM controller applies writes to one address in the order
+       accepted (integration requirement).
+     - test=ring (ring wraps), test=reset_in (a beat written again). The
+       bench DRAM model does not post writes.
+   * - M4
+     - After a core reset or a rewind, ``nandk_done`` arrives with no page
+       outstanding.
+     - high
+     - From a device interrupt or the release of ``rst_core_n`` until the
+       recovery has finished, ``nandk_done`` is ignored, and the extent is
+       sent again.
+     - test=reset_core, test=flash_fault, test=dram_fault (page reports
+       still arriving after the fault or reset)
+   * - M5
+     - After a link reset the first header carries another number than the
+       descriptors give it, and journal records name the wrong segments.
+     - high
+     - A link reset keeps ``EXPECTED_SEQ`` and raises a retransmission
+       request from it. Only a core reset starts a new numbering.
+     - test=reset_in
+   * - M6
+     - A flash fault during the replay waits for a recovery that needs the
+       replay, and the block hangs.
+     - high
+     - A recovery finishes at its last reinitialization handshake. A fault
+       during the replay starts a new recovery at once.
+     - test=flash_fault (second fault during the replay), test=dram_fault
+       (second fault during recovery)
+   * - M7
+     - Slots held for reads that the reinitialized controller never returns
+       are never freed, and reading stops.
+     - high
+     - Every read-return slot is released when ``dram_init_req`` rises, and
+       beats until ``dram_init_done`` falls are dropped and counted.
+     - test=dram_fault (eight reads in flight at latency 16),
+       test=reset_core
+   * - M8
+     - A replayed commit builds its record from ``OLDEST_SEQ``, names the
+       wrong segments and retires descriptors of uncommitted segments.
+     - high
+     - A replayed extent commits with the record read for its replay and
+       retires no descriptor.
+     - test=flash_fault
+   * - M9
+     - The header of ``CKPT_SEQ`` + 1 is already in the FIFO at a DRAM fault.
+       The block accepts it and checkpoints, and the link then resends
+       segments behind the checkpoint.
+     - high
+     - A pending request follows ``EXPECTED_SEQ``. An older header is a
+       duplicate and is dropped without a sequence error.
+     - test=dram_fault (the link resends before it takes the request),
+       test=regs (duplicate header)
+   * - P1
+     - Two extents complete in consecutive ``clk_nand`` cycles. The second
+       commit reads the state that the first is writing, and both records go
+       to one index.
+     - high
+     - One commit at a time. No commit is decided for three core cycles
+       after a decision.
+     - test=regs (two page reports in consecutive cycles on channel 3)
+   * - P2
+     - A DRAM interrupt one cycle after a commit decision. The record is
+       written past the rewind and a descriptor no longer held is retired.
+       A flash interrupt there loses the extent from the replay.
+     - high
+     - No commit is decided after a device interrupt, and the recovery
+       starts once a decided commit has written its record.
+     - commit pipeline model only. No bench run of sign-off run 1 places a
+       fault next to a commit decision.
+   * - P3
+     - A replay read and a register read of the journal meet in one cycle,
+       and an append meets a replay read with 511 records to replay.
+     - high
+     - The append goes first, then the replay read, then the register
+       read, one per cycle.
+     - test=flash_fault (``JOURNAL_FIRST`` read during the replay)
+   * - P4
+     - A second flash fault in the middle of a replay replays only up to the
+       moved journal index, and the records not yet replayed are lost.
+     - high
+     - The journal keeps its end index, and a replay runs from the
+       checkpoint to that end.
+     - test=flash_fault (second fault after one replayed commit)

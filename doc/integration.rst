@@ -10,8 +10,8 @@ when it places the block.
 Views
 -----
 
-All views are built from the repository by make from the final routed
-database.
+All views are written by ``make views`` from the final routed database,
+after the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -20,22 +20,31 @@ database.
    * - View
      - Contents
    * - GDS
-     - full layout, SRAM macros merged
+     - full layout with fill, the kit's cell and SRAM layouts merged
    * - LEF abstract
-     - outline, signal pins, TopMetal1 supply pins, obstructions on Metal1
-       to TopMetal1
+     - outline, 708 signal pins, ``VDD`` and ``VSS`` on TopMetal1,
+       obstructions on Metal1 to TopMetal1
    * - Liberty
-     - timing model at slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
-       fast (1.32 V, -40 °C)
+     - timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C,
+       functional mode only
    * - Netlist
-     - gate-level Verilog with the scan chains stitched
+     - final gate-level Verilog with the scan chains stitched, without fill
+       cells
    * - SPEF
-     - parasitics extracted from the routed block
+     - parasitics of the routed block, one file per corner
    * - SDC
-     - the block's constraints for the modes ``func`` and ``shift``
+     - the block's constraints for ``func`` and for ``shift``, each as
+       applied after clock tree synthesis
    * - Pin order
      - every pin with its edge and position (*Afyon-RBC interface*, section
        Pin order)
+
+Each Liberty model is written in a session of its own with only its corner
+loaded. The models are written from the functional constraints
+without the driving cells of the ports, and they leave out the timing
+exception on ``scan_out``. The SPEF files are those of the sign-off
+extraction when it is newer than the database. Otherwise the flow extracts
+once for all three corners, and the three files are alike.
 
 The PDK's SRAM models for the fast corner are characterized at -55 °C.
 The block's fast-corner Liberty uses them with standard cells at -40 °C, so
@@ -45,12 +54,14 @@ estimates.
 Outline and pins
 ----------------
 
-The block is a 1.6:1 rectangle with the long edge south. The planned die is
-2,255.04 x 1,425.06 µm. This figure rests on an estimated cell area and is
-fixed at RTL freeze. The ingress, DRAM and NAND pins (602) lie on the south
+The block is a 1.6:1 rectangle with the long edge south. The die measures
+2,354.88 x 1,485.54 µm, with a core of 2,314.56 x 1,447.74 µm and a margin of
+about 20 µm on each side. The outline is fixed, and *Afyon-RBC plan*, section
+Outline, derives it. The ingress, DRAM and NAND pins (602) lie on the south
 edge on Metal2, in the order of the SoC spine, west to east. The register
-port, clocks, resets and scan lie on the west edge on Metal3. Signals use
-Metal1 to Metal5, and the block uses no TopMetal2.
+port, clocks, resets and scan (106 pins) lie on the west edge on Metal3.
+Signals use Metal1 to Metal5, the supply pins are on TopMetal1, and the
+block uses no TopMetal2.
 
 Clocks
 ------
@@ -75,16 +86,19 @@ view of the block shows.
 
 Port budgets are counted from the mean clock arrival at the block's
 registers. The SoC must therefore account for the block's mean insertion
-delay on each clock, which is at most 2.7 ns.
+delay on each clock, which is at most 2.7 ns. The table gives the mean
+clock arrival at the registers in sign-off run 1 (*Sign-off runs*, section
+Run 1).
 
-==================== ===================================== ==========
-Clock                Mean insertion delay, per corner      Run
-==================== ===================================== ==========
-``clk_core``         pending                               routed run
-``clk_nand``         pending                               routed run
-``clk_in``           pending                               routed run
-``clk_reg``          pending                               routed run
-==================== ===================================== ==========
+==================== ========= ============ =========
+Clock                Slow (ns) Typical (ns) Fast (ns)
+==================== ========= ============ =========
+``clk_core``         1.772     1.127        0.765
+``clk_nand``         1.699     1.086        0.742
+``clk_in``           1.116     0.711        0.480
+``clk_reg``          0.993     0.630        0.429
+``scan_clk``, shift  1.881     1.194        0.816
+==================== ========= ============ =========
 
 Port timing
 -----------
@@ -105,8 +119,14 @@ Register      ``clk_reg``  16.0        0.0         16.0         0.0
 ============= ============ =========== =========== ============ ============
 
 Every port is registered inside the block, so each budget covers only the
-path between a pin and its port register. The reset pins are asynchronous,
-and the scan pins are used in shift mode only.
+path between a pin and its port register. ``nandk_wr_ready`` and
+``in_retx_ready`` are the exceptions, and pass one level of logic before
+their register. The reset pins are asynchronous.
+
+In shift mode every port has 20 ns, half a ``scan_clk`` period, each way
+against ``scan_clk``. In functional mode ``scan_in`` is ignored and
+``scan_out`` has no meaning, and the constraints bound the ``scan_out`` path
+by one ``clk_core`` period.
 
 Resets
 ------
@@ -119,7 +139,9 @@ reset only while its clock runs. ``in_ready`` and ``reg_ack`` also wait for
 ``clk_core`` to run, because they depend on the core side's reset-done flag.
 What each reset alone does is defined in *Afyon-RBC interface*, section
 Resets. ``scan_mode`` must be 0 in functional operation, because it bypasses
-the reset synchronizers.
+the reset synchronizers. In shift mode the reset pins reach the flops
+directly, so the tester must hold ``rst_core_n``, ``rst_in_n`` and
+``rst_reg_n`` high while shifting.
 
 Link layer
 ----------
@@ -179,7 +201,7 @@ is 10.24 µs of traffic with segments of the minimum length (4 words) and
 650 µs with the maximum (254 words). The link is sustained only if the
 flash controllers report each extent's pages done within that time of its
 first segment's arrival. Otherwise ``in_ready`` falls and the link must
-hold its data. No data are lost.
+hold its data. No data are lost (*Afyon-RBC design review*, row I1).
 
 Power grid
 ----------
@@ -187,8 +209,11 @@ Power grid
 The supply pins are vertical TopMetal1 straps, 2.2 µm wide, in ``VDD`` and
 ``VSS`` pairs at a pitch of 75.6 µm across the whole block. The SoC lands its grid on them
 with horizontal TopMetal2 straps and a via at every crossing. The block is
-designed for TopMetal2 straps of each net at a pitch of at most 200 µm over
-the block. ``VDDARRAY`` of the SRAMs is joined to ``VDD`` inside the block.
+checked with TopMetal2 straps of each net at a pitch of 200 µm over the
+block, the first row 100 µm above the south end of the block's straps, and
+with each rail fed only at those crossings. The SoC grid must be at least as
+dense. If it is not, its pitch must be given and the drop checked again.
+``VDDARRAY`` of the SRAMs is joined to ``VDD`` inside the block.
 
 The static drop limit is 3% of the 1.20 V supply per rail at the typical
 corner, and the drops of the two grids add.
@@ -201,15 +226,15 @@ SoC, from its supply to the TopMetal2 landings  1.5%    18
 =============================================== ======= =======
 
 The block's drop is computed with each rail fed only at the landings of
-200 µm pitch, at the power of the workload run. That figure and the power
-stand below once measured.
+200 µm pitch, at the power of the ``workload`` bench run.
 
 =================================== ========== ================================
 Figure                              Measured   Run
 =================================== ========== ================================
-power at the typical corner (mW)    pending    workload run on the routed netlist
-static drop ``VDD`` (mV)            pending    routed run
-static drop ``VSS`` (mV)            pending    routed run
+power (mW)                          61.1       sign-off run 1, ``workload``
+                                               activity on the routed netlist
+static drop (mV)                    1.05       sign-off run 1
+static drop (% of 1.20 V)           0.087      sign-off run 1
 =================================== ========== ================================
 
 Modes and scan
@@ -230,10 +255,13 @@ another has a lock-up latch there, and there are at most three such latches
 in the block. Capture with ``scan_mode`` 1 and ``scan_en`` 0 is not a timed
 mode of the block.
 
-=================================== ====================== ========================
-Figure                              Planned                Measured (run)
-=================================== ====================== ========================
-flops                               5,600 (estimate)       pending (scan insertion)
-chain length                        700 (estimate)         pending (scan insertion)
-lock-up latches                     at most 3              pending (scan insertion)
-=================================== ====================== ========================
+The chains were stitched by the flow, and the project's scan check shifted
+a pattern through each chain of the final netlist of sign-off run 1.
+
+=================================== ==========================================
+Figure                              Measured
+=================================== ==========================================
+flops                               8,577
+chain length                        1,073 (chain 0) and 1,072 (chains 1 to 7)
+lock-up latches                     3, on chains 0, 1 and 6
+=================================== ==========================================

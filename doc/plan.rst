@@ -7,13 +7,19 @@ with SEC-DED and buffers them in external DRAM, then reads them back,
 corrects them and streams them to four NAND flash channels. A checkpoint
 journal records which extents are safely in flash, so that a flash or DRAM
 fault is recovered by rewinding to the last checkpoint. The block is built
-flat as one level on IHP SG13G2 at 115 MHz, with seven SRAM macros and about
-32,000 standard cells.
+flat as one level on IHP SG13G2 at 115 MHz, with seven SRAM macros and 32,654
+synthesized cells.
 
 This page is the specification of the block below its ports. What is seen at
 the ports and registers, including the segment format, the DRAM stream, the
 journal and descriptor fields, recovery and the effect of each reset, is
 defined in *Afyon-RBC interface* and is not repeated here.
+
+Each measured figure names the run that gave it. Layout runs are numbered as
+in *Runs*, and sign-off run 1 is the first whole run of the sign-off command
+(*Sign-off runs*, section Run 1). The project's own checks were run on the
+database of sign-off run 1. Figures that nothing has measured are marked as
+estimates.
 
 Data flow
 ---------
@@ -70,7 +76,7 @@ through the wrappers in the library row.
      - ``rbc_write_path``
      - core
      - two ``rbc_secded72_enc``, bit interleave, ring write pointer, DRAM
-       write registers with a two-entry skid
+       write registers behind a one-beat holding register
    * - Descriptor table
      - ``rbc_desc_table``
      - core
@@ -88,7 +94,7 @@ through the wrappers in the library row.
      - ``rbc_nand_channel``
      - core, nand
      - 2P 512x32 SRAM, write pointer (core), read pointer (nand), port
-       registers, fault kill, page-done count
+       registers, five-entry output queue, fault kill, page-done count
    * - Journal
      - ``rbc_journal``
      - core
@@ -111,11 +117,17 @@ through the wrappers in the library row.
      - two-flop synchronizer, reset synchronizer with scan bypass,
        ``sg13g2_slgcp_1``, ``sg13g2_mux2_2``, SRAM wrappers
 
-Every port input is captured in a register before any logic, and every
-port output is driven from a register. A ready input is therefore seen one
-cycle late, so each output with a ready (``dram_wr_*``, ``dram_rd_req_*``,
-``nandk_wr_*``) has a two-entry skid register behind it to avoid losing the
-item that is offered in the cycle in which ready falls.
+Every port output is driven from a register. Every port input is captured
+in a register before any logic, with two exceptions. ``nandk_wr_ready`` and
+``in_retx_ready`` pass one level of logic into the output queue and valid
+register that they steer, because a NAND lane must carry a word in every
+``clk_nand`` cycle and ``in_retx_valid`` must stay high until the request is
+taken. With a registered ready the source would learn of a transfer one
+cycle late and could offer a word only every other cycle. The DRAM write and
+read request ports keep the registered ready and offer a beat or a request
+every other core cycle, which is exactly the rate of one beat every two
+cycles. ``in_ready`` is registered and backed by a two-word skid in front of
+the FIFO.
 
 Write path
 ~~~~~~~~~~
@@ -140,26 +152,31 @@ Read path
 ~~~~~~~~~
 
 The read path runs on ``clk_core`` up to the channel buffer write, and on
-``clk_nand`` from the channel buffer read to the pins.
+``clk_nand`` from the channel buffer read to the pins. The table gives the
+loop as built, in rising ``clk_core`` edges, for a DRAM latency L counted at
+the pins.
 
 ============= ===================================================================
 Edge          Step
 ============= ===================================================================
-core 0        request registered into the DRAM request register, slot reserved
-core 1        request accepted at the pins (``dram_rd_req_ready`` high)
-core 1 + L    beat at the pins, captured in the DRAM input register
-core 2 + L    beat written into its RRB slot
-core 3 + L    beat read from the RRB into the decode register, slot freed
-core 4 + L    freed slot counted back into the scheduler's credit register
-core 4 + L    decoded lanes registered in the lane register at each channel
-core 5 + L    lane word written into the channel buffer (port A)
-core 6 + L    write pointer published to the NAND side
-nand          word read from port B into the register beside the macro
-nand + 1      word in the NAND output register, ``nandk_wr_data`` at the pins
+core 0        request loaded into the DRAM request registers
+              (``dram_rd_req_valid`` high), slot reserved
+core 1        request accepted at the pins (``dram_rd_req_ready`` high), ready
+              captured in its port register
+core 1 + L    beat at the pins, captured in the DRAM input registers
+core 2 + L    beat written into its RRB slot (gated slot clock)
+core 3 + L    beat moved into the head register, slot freed
+core 4 + L    decoded lanes loaded into the write registers of each channel
+              buffer, and the freed slot reserved again by the next request
 ============= ===================================================================
 
-A double error found in the decode stage stops the beat before the lane
-registers and starts DRAM-fault recovery.
+A double error found in the decode stage stops the beat before the channel
+buffer write registers and starts DRAM-fault recovery.
+
+The read side of each channel has a loop of its own of five ``clk_nand``
+edges: read issued on port B, macro read, capture register, output queue,
+word taken at the port. The output queue has five entries, so a channel sends
+a word in every ``clk_nand`` cycle while its flash controller is ready.
 
 The write pointer reaches the NAND side one core cycle after the write, so
 port B never reads a word in the cycle in which port A writes it. The macro
@@ -169,10 +186,9 @@ Read-return buffer depth
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A slot is reserved when a request is registered (core edge 0 above) and is
-freed when its beat leaves the buffer (edge 3 + L). The freed credit is
-registered, so the scheduler can reserve the same slot again at edge 4 + L.
-The loop is therefore L + 4 core cycles for a DRAM latency L counted at the
-pins.
+freed when its beat moves to the head register (edge 3 + L). The next
+request can reserve it at edge 4 + L, so a slot is busy for L + 4 core
+cycles.
 
 With D slots, at most D requests are in the loop at a time. One beat every
 two cycles needs D requests per L + 4 cycles to be at least one per two
@@ -183,11 +199,13 @@ beats, and one further cycle anywhere in the loop (for example one cycle of
 therefore 11, which keeps one slot of margin and sustains the rate up to a
 loop of 22 cycles.
 
-``RRB_DEPTH`` is 11 or 12. Each slot adds 144 flops, a clock gate and one
-input to each of 144 read multiplexers, about 300 cells and 11,000 µm²
-after scan (estimate). The depth whose synthesized cell count lies nearer
-32,000 is chosen. If neither lies near it, the planned size on this page is
-corrected, and nothing is padded or cut.
+``RRB_DEPTH`` is 12. The loop allows 11 or 12, and the depth whose
+synthesized cell count lay nearer the planned 32,000 was taken. The
+synthesis of the RTL at bring-up gave 30,929 instances at 12 and 30,491 at
+11, that is 438 instances for each slot of 144 flops, a clock gate and one
+input to each of 144 read multiplexers. At depth 12 the ``read_capacity``
+bench run reads 1000 beats at latency 16 in 2000 core cycles, both at the
+DRAM read port and at the NAND ports (sign-off run 1).
 
 Commit and journal
 ~~~~~~~~~~~~~~~~~~
@@ -331,7 +349,11 @@ The table holds 256 uncommitted segments. At the link rate and the minimum
 segment length that is 256 x 4 x 10 ns = 10.24 µs of traffic, and at the
 maximum length (254 words) it is 650 µs. Ingress is held off (``in_ready``
 low) whenever a segment would be the 257th, so the sustained ingress figure
-assumes that pages are reported done within that window.
+holds only while pages are reported done within that window. This is a
+condition on the flash controllers, stated in *Afyon-RBC integration notes*,
+section Flash controllers. Reads are also held back while 16 extents are sent
+and not committed, or while eight page ends wait in a channel buffer, so
+small extents with slow page-done reports lower the read rate as well.
 
 Floorplan
 ---------
@@ -339,67 +361,90 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline comes from a starting utilization of 52%, counted as standard
-cells and macros over the core area, at an aspect ratio of 1.6:1 with the
-long edge south. The cell area is the estimate of 0.62 mm² after scan, to be
-replaced by the area of the first synthesis run at RTL freeze.
+The outline is fixed. It comes from a starting utilization of 52%, counted
+as standard cells and macros over the core area, at an aspect ratio of 1.6:1
+with the long edge south. The cell area is that of the flow's synthesis of
+the RTL at freeze, with every flop counted at the size of its scan twin.
 
 ================================= ===============================================
 Quantity                          Arithmetic
 ================================= ===============================================
 macro area                        973,655 µm² (from the LEF sizes above)
-standard-cell area (estimate)     620,000 µm²
-core area                         (973,655 + 620,000) / 0.52 = 3,064,722 µm²
-core width                        sqrt(1.6 x 3,064,722) = 2,214.4 µm
-core height                       2,214.4 / 1.6 = 1,384.0 µm
-rounded up to whole sites, rows   4,614 sites x 0.48 = 2,214.72 µm wide,
-                                  367 rows x 3.78 = 1,387.26 µm high
-utilization after rounding        1,593,655 / 3,072,392 = 51.9%
+standard-cell area, synthesis     767,010 µm²
+core area                         (973,655 + 767,010) / 0.52 = 3,347,433 µm²
+core width                        sqrt(1.6 x 3,347,433) = 2,314.3 µm
+core height                       2,314.3 / 1.6 = 1,446.4 µm
+rounded up to whole sites, rows   4,822 sites x 0.48 = 2,314.56 µm wide,
+                                  383 rows x 3.78 = 1,447.74 µm high
+utilization after rounding        1,740,665 / 3,350,881 = 51.9%
 ================================= ===============================================
 
-The die adds a margin of about 20 µm on every side for pin access (42
-sites and 5 rows), so it measures 2,255.04 x 1,425.06 µm. The standard
-cells then fill about 33% of the core area left outside the macros and
-their halos (about 1.90 mm²).
+The die adds a margin of about 20 µm on every side for pin access (42 sites
+and 5 rows), so it measures 2,354.88 x 1,485.54 µm. Hold repair, clock
+trees and buffering then raise the cell area to 894,722 µm² (sign-off run 1).
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 Every macro is placed in orientation R0, so its pins face south. Halos are
-10 µm on the sides without pins and 30 µm on the pin side, and two macros
-side by side are 20 µm apart. Channels that carry signals are at least
-40 µm wide. Heights below are measured from the south core edge.
+10 µm on the sides without pins and 30 µm on the pin side, and are kept
+free of cells. The table gives the placement as built. Heights are measured
+from the south core edge and widths against the core (2,314.56 µm).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 22 44 34
 
    * - Row
      - Place
-     - Width against the core (2,214.72 µm)
+     - Width
    * - journal banks
-     - side by side, flush with the north and east core edges, y from
-       1,195.92 to 1,387.26
-     - 2 x 784.48 + 20 + 10 (west halo) = 1,598.96 µm, leaving 615.76 µm
+     - side by side, 20 µm apart, flush with the north and east core edges,
+       y from 1,256.40 to 1,447.74
+     - 2 x 784.48 + 20 + 10 (west halo) = 1,598.96 µm, leaving 715.60 µm
        in the north-west for the register block
    * - upper channel buffers
-     - two side by side, flush with the east core edge, y from 619.77 to
-       839.54
-     - 2 x 685.49 + 20 + 10 = 1,400.98 µm, leaving 813.74 µm to the west
+     - ``u_nand2`` west and ``u_nand3`` east, 80 µm apart, flush with the
+       east core edge, y from 619.77 to 839.54
+     - 2 x 685.49 + 80 + 10 = 1,460.98 µm, leaving 853.58 µm to the west
    * - lower channel buffers
-     - as the upper row, y from 320.00 to 539.77
-     - 1,400.98 µm, leaving 813.74 µm to the west
+     - ``u_nand0`` west and ``u_nand1`` east, as the upper row, y from
+       320.00 to 539.77
+     - 1,460.98 µm, leaving 853.58 µm to the west
    * - descriptor table
-     - flush with the west core edge, lower edge level with the lower
-       channel row, y from 320.00 to 438.78
-     - 596.48 + 10 (east halo) = 606.48 µm within the 813.74 µm west of the
-       channel buffers
+     - in the west above the upper channel row, its west halo 40 µm in from
+       the west core edge, y from 881.10 to 999.88
+     - 596.48 + 2 x 10 = 616.48 µm
 
-The descriptor table is kept out of the journal row. The three macros
-together measure 596.48 + 2 x 784.48 = 2,165.44 µm, and 2,205.44 µm with the
-two gaps between them even when the row touches both core edges. That
-leaves 9 µm of the core width, and any cell area below about 0.61 mm² at
-RTL freeze would make the row overflow.
+The plan first drew the descriptor table in the west, level with the lower
+channel row, and the two buffer columns 20 µm apart. Both were changed after
+the first global routes (*Floorplan runs*).
+
+============================================ ========= ======== ===========
+Placement                                    Overflow  Run      Netlist
+============================================ ========= ======== ===========
+table beside the lower channel row           1,158     1        stand-in
+table above the upper channel row            0         1        stand-in
+buffer columns 40 µm apart                   16        2        RTL
+buffer columns 80 µm apart                   0         3        RTL
+============================================ ========= ======== ===========
+
+Beside the lower row, every vertical wire between the south band and the
+north half had to pass between the table and the lower-west buffer or in the
+core margin west of the table. All 1,158 overflowing tracks lay there (789 on
+Metal2, 368 on Metal4). The gap between the columns carries the lane and read
+data of the upper row, so it was widened to 80 µm, as wide as the channel
+between the rows. One route cell at the south-east corner of the table still
+overflowed by one or two tracks from run to run until the table's pin edge
+was put on the 7.2 µm route cell grid. The global router keeps its full
+Metal4 capacity, because the TopMetal1 via stacks already take about two
+thirds of the Metal4 tracks in places. Sign-off run 1 reports no router
+violation.
+
+The table is kept out of the journal row. The three macros together measure
+596.48 + 2 x 784.48 = 2,165.44 µm, and 2,205.44 µm with the two gaps, which
+would leave 109 µm of the core width for the register block and the west
+pins.
 
 The east side stacks up as follows.
 
@@ -411,43 +456,46 @@ south band, under the lower channel row       320 µm     DRAM read port registe
 lower channel buffers                         219.77 µm
 channel between the rows, open to the west    80 µm      lane and read registers of the upper row
 upper channel buffers                         219.77 µm
-free band                                     356.38 µm  scheduler and journal control (316.4 µm after halos)
+free band                                     416.86 µm  scheduler and journal control, descriptor table in
+                                                         the west (376.86 µm after halos)
 journal banks                                 191.34 µm
 ============================================= ========== ===================================================
 
 The south band has 290 µm of height below the 30 µm pin-side halo, that is
-1,400.98 x 290 = 406,000 µm² under the channel buffers. The RRB, decoders
+1,460.98 x 290 = 424,000 µm² under the channel buffers. The RRB, decoders
 and port registers need about 160,000 µm² (estimate), so they fill it to
 about 40%. The 80 µm channel keeps 40 µm for cells after the 10 µm halo of
-the lower row and the 30 µm halo of the upper row. Because the macros
-block Metal1 to Metal4 and Metal5 runs horizontally, wires to the upper row
-go round the west end of the lower row, up to about 1.8 mm from the decode
-register to the upper-east buffer.
+the lower row and the 30 µm halo of the upper row. Because the macros block
+Metal1 to Metal4 and Metal5 runs horizontally, wires to the upper row pass
+through the gap between the columns or round the west end of the lower row.
 
 The ingress FIFO and the write path fill the south-west under the ingress
-and DRAM write pins, in 813.74 x 290 µm below the descriptor table. The
+and DRAM write pins, in the 853.58 µm west of the channel buffers. The
 register block sits in the north-west behind the register pins. The read
 scheduler, journal control and recovery fill the centre.
 
 Pins
 ~~~~
 
-The south edge carries 602 signal pins in the order given in
+The south edge carries 602 signal pins on Metal2 in the order given in
 *Afyon-RBC interface*, section Pin order. Groups are placed at fixed
-positions along the edge.
+positions along the edge. Positions are pin centres from the west die edge.
 
-============================ ===== ================================ ===============
-Group                        Pins  Position (x from the west core)  Average pitch
-============================ ===== ================================ ===============
-ingress, DRAM write, status  275   0 to 813 µm                      3.0 µm
-DRAM read                    171   under the lower-west buffer,     4.0 µm
-                                   823.74 to 1,509.23 µm
-NAND channels 0 to 3         156   under the lower-east buffer,     4.4 µm
-                                   1,529.23 to 2,214.72 µm
-============================ ===== ================================ ===============
+============================ ===== ================================== ===============
+Group                        Pins  Position (µm)                      Average pitch
+============================ ===== ================================== ===============
+ingress, DRAM write          272   21.60 to 872.16                    3.1 µm
+DRAM read                    171   under ``u_nand0``, 890.88 to       4.0 µm
+                                   1,562.40
+DRAM fault and init          3     between the columns, 1,582.56 to
+                                   1,635.84
+NAND channels 0 to 3         156   under ``u_nand1``, 1,657.92 to     4.3 µm
+                                   2,325.12
+============================ ===== ================================== ===============
 
-The west edge carries 106 pins: the register port in the north-west, and
-clocks, resets and scan near the middle.
+The west edge carries 106 pins on Metal3: the register port in the
+north-west, ``clk_core`` and ``clk_nand`` side by side near the middle, and
+scan and resets below them.
 
 Power grid
 ~~~~~~~~~~
@@ -470,9 +518,12 @@ block grid, from TopMetal1 down   1.5%         18
 SoC grid, down to TopMetal2       1.5%         18
 ================================= ============ =========
 
-The block is checked with each rail fed only at the landing points,
-assumed at the crossings of the TopMetal1 straps with SoC TopMetal2 straps
-at a pitch of 200 µm. A denser SoC grid only lowers the drop.
+The block is checked with each rail fed only at the landing points. These
+are assumed at the crossings of the TopMetal1 straps with horizontal SoC
+TopMetal2 straps at a pitch of 200 µm, the first row 100 µm above the south
+end of the block's straps. A denser SoC grid only lowers the drop. At the
+power of the workload run, sign-off run 1 gives a static drop of 1.05 mV
+(0.087% of 1.20 V) against the block's share of 18 mV.
 
 Clock trees
 -----------
@@ -487,6 +538,26 @@ early side of that spread, which helps both the SRAM input hold and the
 SRAM read path. Port registers are clocked within 0.15 ns of their clock's
 mean arrival, because the port budgets are counted from that mean.
 
+The buffers that balance ``clk_nand`` against ``clk_core`` stand between the
+clock pin's root buffer and the functional input of the clock mux, where
+``scan_clk`` does not pass. Behind the mux they delayed the ``clk_nand``
+tree by 0.22 ns in shift mode (*Hold runs*).
+
+The project's clock check on the database of sign-off run 1 gives the
+following figures. The difference between ``clk_core`` and ``clk_nand`` at
+the channel registers is 40 ps slow, 23 ps typical and 14 ps fast, and
+sign-off run 1 measures 0.069 ns of clock skew at the port registers.
+
+============= ======================== ========================
+Clock         Insertion delay (ns)     Skew (ns)
+              slow / typical / fast    slow / typical / fast
+============= ======================== ========================
+``clk_core``  1.872 / 1.217 / 0.844    0.194 / 0.116 / 0.087
+``clk_nand``  1.758 / 1.154 / 0.810    0.110 / 0.076 / 0.051
+``clk_in``    1.131 / 0.735 / 0.506    0.032 / 0.023 / 0.018
+``clk_reg``   1.024 / 0.677 / 0.482    0.050 / 0.052 / 0.051
+============= ======================== ========================
+
 Scan
 ----
 
@@ -496,11 +567,24 @@ eight chains of equal length within one flop. A chain then changes tree at
 most at the three tree boundaries of the list, and a lock-up latch
 (``sg13g2_dllrq_1``, transparent while the launching clock is low, reset
 tied inactive) is inserted at each change. Synchronizer stages stay
-consecutive in a chain, and no chain ends on a first stage. ``scan_en`` is
-driven by its own buffer tree.
+consecutive in a chain, and no chain ends on a first stage. Each chain ends
+on a flop of its last tree that has a functional reset, so that
+``scan_out`` is known after reset in functional mode. ``scan_en`` is driven
+by its own buffer tree.
 
-With about 5,600 flops (estimate, counted from the registers of each unit),
-a chain is about 700 flops long, and one load takes 700 x 40 ns = 28 µs.
+The block has 8,577 flops (synthesis of sign-off run 1), so one load takes
+1,073 x 40 ns = 42.9 µs.
+
+=================================== =========================================
+Figure                              Measured
+=================================== =========================================
+chain lengths                       1,073 (chain 0) and 1,072 (chains 1 to 7)
+lock-up latches                     3, on chains 0, 1 and 6
+shift through each chain            exactly its length
+=================================== =========================================
+
+The chains are those that the flow stitched, and the shift figure is from the
+project's scan check on the final netlist of sign-off run 1.
 
 Timing budgets
 --------------
@@ -519,7 +603,10 @@ DOUT at the slow corner and 5% derate, the slack before clock skew and wire
 is 8.695 - 0.261 - 6.48 x 1.05 - 0.34 = 1.29 ns. The capture register is
 therefore placed at the DOUT pins with no logic before it, and the decode
 runs in the next cycle. The descriptor table leaves 2.51 ns the same way.
-The channel buffers are read on ``clk_nand`` and leave 9.58 ns.
+The channel buffers are read on ``clk_nand`` and leave 9.58 ns. On the final
+database of run 4 the worst setup path of the block is this read, from
+journal bank 1 to its capture register, with 1.274 ns of slack at the slow
+corner.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
@@ -535,8 +622,23 @@ counts two. The delay cells stand at the SRAM pins.
 DRAM port
 ~~~~~~~~~
 
-The 288 DRAM data bits (144 in, 144 out) are registered within 50 µm of
-their pins.
+The plan placed the registers of the 288 DRAM data bits (144 in, 144 out)
+within 50 µm of their pins. As built they are not. The distances below are
+Manhattan, from the pin to the register origin, on the final database of
+run 4.
+
+====================== ============ ============
+Port                   Mean (µm)    Worst (µm)
+====================== ============ ============
+``dram_rd_data``       143          570
+``in_data``            84           206
+====================== ============ ============
+
+This is a deviation from the plan, and it was kept because every port path
+meets its budget. On the same database the sign-off slack check gives
+1.27 ns of setup slack and 0.21 ns of output hold slack at the fast corner
+on the port paths, and sign-off run 1 passes every timing check of both
+modes at the three corners.
 
 ============ ================================== ==========================================
 Direction    Budget inside the block            Use
@@ -560,7 +662,7 @@ Flash fault to write valid low
 =============== ==============================================================
 n               ``nandk_fault`` high at the pin, captured in the input register
 n + 1           kill (one gate level, OR of the four faults) clears every
-                ``nandk_wr_valid`` output register and its skid entries
+                ``nandk_wr_valid`` output register and its output queue
 n + 2           first edge at which the neighbour samples valid low
 n + 4           limit
 =============== ==============================================================
@@ -582,49 +684,17 @@ level of logic, and the two trees are balanced as stated above.
 Hold-fix budget
 ~~~~~~~~~~~~~~~
 
-Hold-fix cells must stay under 8% of the standard-cell area, that is
-0.08 x 620,000 = 49,600 µm² at the estimated area. Delay cell areas are from
-the PDK's Liberty (``sg13g2_dlygate4sd3_1`` 16.33 µm², ``sg13g2_dlygate4sd1_1``
-14.52 µm²). Counts are estimates.
+Hold-fix cells must stay under 8% of the standard-cell area. The SRAM data,
+address and enable inputs take one or two delay cells each as derived above,
+the DRAM and NAND outputs two each for the neighbour's hold, and the
+remaining users are inputs with 0 ns minimum delay, the ``clk_core`` to
+``clk_nand`` crossings and shift paths within a tree. The project's hold
+check on the database of sign-off run 1 gives 3.1% of the cell area, with
+a worst hold slack of 0.040 ns at the typical corner in both modes.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 10 30 20
-
-   * - User
-     - Pins
-     - Cells each
-     - Area (µm²)
-   * - SRAM data, address and enable inputs
-     - 427
-     - 2 x dlygate4sd3
-     - 13,945
-   * - DRAM outputs, 0.4 ns neighbour hold
-     - 195
-     - dlygate4sd3 + dlygate4sd1
-     - 6,015
-   * - NAND outputs, 0.6 ns neighbour hold
-     - 140
-     - 2 x dlygate4sd3
-     - 4,572
-   * - inputs with 0 ns minimum delay (NAND, ingress, register)
-     - 130
-     - dlygate4sd1
-     - 1,887
-   * - ``clk_core`` and ``clk_nand`` crossings
-     - 150
-     - dlygate4sd1
-     - 2,177
-   * - shift paths within a tree (10% of flops)
-     - 560
-     - dlygate4sd1
-     - 8,129
-   * - total
-     -
-     -
-     - 36,725 (5.9%)
-
-This leaves 12,875 µm² (2.1% of the cell area) of margin.
+The kit's delay cells must stay usable in layout. With them barred, hold
+repair used 7,072 buffers and 6.3% of the cell area, and with them allowed
+the same repair took 2.5% (run 3, *Hold runs*).
 
 Verification
 ------------
@@ -635,56 +705,91 @@ against a reference model. It has twelve runs.
 =================== ==================================================================================
 Run                 Checks
 =================== ==================================================================================
-``workload``        sustained traffic at the specified clocks, segments of the minimum length;
-                    ingress figure and power activity
-``read_capacity``   reads held until about 4,096 beats are in DRAM, then 1000 beats at latency 16
-                    with NAND always ready, timed at the DRAM read port and at the NAND ports
-``write_capacity``  ``clk_in`` faster than ``clk_core``, 1000 beats timed at the DRAM write port
-``ecc``             single, double and adjacent-bit errors in DRAM beats and journal words
-``flash_fault``     a fault on each channel, replay from the last checkpoint
-``dram_fault``      controller fault and double error, retransmission from ``CKPT_SEQ`` + 1
-``reset_core``      core reset alone in mid-traffic with reads in flight, access in the first cycle after
-``reset_in``        link reset alone in mid-segment, access in the first cycle after
-``reset_reg``       register reset alone with a toggle count odd, access in the first cycle after
-``regs``            every register, reset values, write and clear rules
-``backpressure``    random ready on DRAM and NAND, full descriptor table, forced checkpoints
-``latency``         DRAM latency from 1 to 16, writes posted late by the DRAM model
+``workload``        2,200 segments of the minimum length at the specified clocks; ingress figure and
+                    power activity
+``read_capacity``   reads held by ``CTRL.READ_HOLD`` until about 4,200 beats are in DRAM, then 1000
+                    beats at latency 16 timed at the DRAM read port and at the NAND ports
+``write_capacity``  ``clk_in`` at 6 ns, faster than ``clk_core``, 1000 beats timed at the DRAM write port
+``ecc``             single, adjacent-bit, check-bit and double errors in DRAM beats, retransmission
+                    after the double error
+``flash_fault``     a fault on each channel, a second fault during the replay, flash and DRAM faults
+                    together, register reads of the journal during the replay
+``dram_fault``      eight reads in flight at latency 16, a second fault during recovery, the link
+                    resending before it takes the retransmission request
+``reset_core``      core resets of 0.7 to 180 ns with reads in flight and page reports still arriving,
+                    access in the first cycle after
+``reset_in``        link reset in mid-segment with words in the FIFO, three variants
+``reset_reg``       register reset with an access in flight and a toggle count odd, access in the
+                    first cycle after
+``regs``            every register, reset values, write and clear rules, each sequence error, fillers,
+                    the forced checkpoint at 511 records and two page reports in consecutive cycles
+``backpressure``    random ready on DRAM, NAND and the link at DRAM latencies 1 to 16
+``ring``            ``RING_LOG2`` 10, sequence numbers across the 2^32 wrap, descriptor table full with
+                    reads held, ring full with page reports held back
 =================== ==================================================================================
 
-=================================== ================== =======
-Figure                              Run                Limit
-=================================== ================== =======
-core cycles per 1000 beats read     ``read_capacity``  2000
-core cycles per 1000 beats to NAND  ``read_capacity``  2000
-core cycles per 1000 beats written  ``write_capacity`` 2000
-``clk_in`` cycles per 1000 words    ``workload``       1000
-=================================== ================== =======
+The bench DRAM model applies each write when it is accepted, so no run
+exercises writes that a controller posts. The reference model fails any read
+of a beat beyond the accepted writes. Errors in journal words are not
+injected, because the bench does not reach inside the block.
 
-The recovery and journal rules are checked in two Murphi models before
-their RTL is written. The first is the message protocol (segments, DRAM
+In sign-off run 1 every run passed on the RTL, and on the synthesized and the
+final netlists from four initial states each. Line coverage was 99.8% and
+branch coverage 99.3%. The mutant figures (80% of all mutants caught against
+85%, 60% of control mutants against 70%) are below their limits, and the
+survivors were taken to the testbench.
+
+=================================== ================== ======= ========
+Figure                              Run                Limit   Measured
+=================================== ================== ======= ========
+core cycles per 1000 beats read     ``read_capacity``  2000    2000
+core cycles per 1000 beats to NAND  ``read_capacity``  2000    2000
+core cycles per 1000 beats written  ``write_capacity`` 2000    2000
+``clk_in`` cycles per 1000 words    ``workload``       1000    1000
+=================================== ================== ======= ========
+
+The recovery and journal rules were checked in two Murphi models before
+their RTL was written. The first is the message protocol (segments, DRAM
 writes and reads, NAND writes and page-done reports, commits, checkpoints,
 faults, retransmission and reinitialization) at two channels, a four-slot
 ring and three segments. The second is the commit pipeline, cycle by cycle,
 with its tables and only the stalls and bypasses stated on this page. Both
-check ownership, data, order and deadlock.
+check ownership, data, order and deadlock, and both run without error
+(*Protocol models*). Their findings M1 to M9 and P1 to P4 are listed in
+*Afyon-RBC design review*.
 
-Measured figures
-----------------
+Results
+-------
 
-The figures below replace the estimates on this page when the named run has
-been made. None has been measured yet.
+The table gives the figures of sign-off run 1 against the plan. Timing uses
+the parasitics that the sign-off command extracts, with 5% OCV. The PDK's
+fast-corner SRAM models are characterized at -55 °C, so fast-corner figures
+at SRAM pins are estimates.
 
-=================================== ======================= ============================ ==========
-Figure                              Planned                 Run                          Measured
-=================================== ======================= ============================ ==========
-cell count                          32,000 (estimate)       first synthesis run          pending
-standard-cell area after scan       0.62 mm² (estimate)     first synthesis run          pending
-``RRB_DEPTH``                       11 or 12                first synthesis run          pending
-flop count, chain length            5,600, 700 (estimate)   first synthesis run          pending
-core outline                        2,214.72 x 1,387.26 µm  RTL freeze synthesis run     pending
-placed WNS and TNS per clock        0 or better             first placement run          pending
-congestion in the south band        no overflow             first placement run          pending
-insertion delay and skew per clock  2.7 ns, 0.6 ns          first routed run             pending
-hold-fix area                       36,725 µm² (estimate)   first routed run             pending
-static drop per rail, typical       18 mV                   first routed run             pending
-=================================== ======================= ============================ ==========
+=================================== ======================== ==========================================
+Figure                              Planned                  Measured
+=================================== ======================== ==========================================
+synthesized cells                   about 32,000             32,654 (30,519 logic cells, sign-off
+                                                             size check)
+flops                                                        8,577
+standard-cell area after layout                              894,722 µm²
+utilization                         52% at the outline       52.0% at the outline, 53.8% placed,
+                                                             55.8% final
+worst setup slack, functional       0 ns or more             1.285 ns slow, 2.830 ns typical,
+                                                             3.140 ns fast
+worst hold slack, both modes        0 ns or more             0.136 ns slow, 0.052 ns typical,
+                                                             0.016 ns fast
+router violations                   0                        0
+hold-fix cells                      under 8% of cell area    3.1%
+static drop, typical                18 mV                    1.05 mV (0.087%)
+power, ``workload`` activity                                 61.1 mW
+DRC                                 clean                    3 Metal1 spacing markers (M1.e) at the
+                                                             south edge of the upper channel buffers
+LVS                                 clean                    clean
+=================================== ======================== ==========================================
+
+Of the 61.1 mW, 17.0 mW is in the clock network, 31.7 mW in sequential cells,
+4.0 mW in combinational cells and 8.3 mW in the SRAMs. Leakage is 0.014 mW.
+Placement figures before sign-off are in *Runs*. The placed setup slack of
+run 4 at the slow corner is 0.86 ns on ``clk_core`` and 1.37 ns on
+``clk_nand``, with no negative path on any clock.

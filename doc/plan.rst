@@ -748,8 +748,9 @@ core cycles per 1000 beats written  ``write_capacity`` 2000    2000
 ``clk_in`` cycles per 1000 words    ``workload``       1000    1000
 =================================== ================== ======= ========
 
-The recovery and journal rules were checked in two Murphi models before
-their RTL was written. The first is the message protocol (segments, DRAM
+The recovery and journal rules were checked in two Murphi models while the
+RTL was written, and the journal, recovery and ingress units were revised to
+the rules that the models added. The first is the message protocol (segments, DRAM
 writes and reads, NAND writes and page-done reports, commits, checkpoints,
 faults, retransmission and reinitialization) at two channels, a four-slot
 ring and three segments. The second is the commit pipeline, cycle by cycle,
@@ -793,3 +794,11 @@ Of the 61.1 mW, 17.0 mW is in the clock network, 31.7 mW in sequential cells,
 Placement figures before sign-off are in *Runs*. The placed setup slack of
 run 4 at the slow corner is 0.86 ns on ``clk_core`` and 1.37 ns on
 ``clk_nand``, with no negative path on any clock.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``841f7b7``, the RTL of sign-off run 1, at
+which every bench run passed and coverage stood at 99.8% of lines and 99.3%
+of branches. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it.

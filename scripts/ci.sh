@@ -22,7 +22,7 @@ step() {
     grep -h '^SIGNOFF ' "$log" | tail -n 1 || true
 }
 
-step function signoff run signoff/afyon_rbc.toml --only lock,design,bench,mutants --out build/ci_function
+step function signoff run signoff/afyon_rbc.toml --only lock,design,bench,coverage,mutants --out build/ci_function
 step flow make flow-ci
 step equivalence make equivalence
 step early signoff run signoff/afyon_rbc.toml --early build/flow/3_place.def --out build/ci_early

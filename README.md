@@ -53,6 +53,9 @@ is listed in `signoff/pending` and `tb/pending`:
 * The crossing that run 1 found unlisted is now listed in the sign-off
   configuration; a whole run has not confirmed it yet.
 
+The RTL is frozen as of commit `841f7b7`. A later RTL change needs a reason
+from a report, a review or a failing test.
+
 Closed: the trial netlist at full size, the specification and the review
 table, the two protocol models, the RTL and its testbench with all twelve
 runs passing, constraints by mode, the flow from RTL to GDS with the ECO
@@ -64,8 +67,8 @@ The test command, which CI runs from a clean clone:
 
     $ make ci
 
-It runs the sign-off command on the lock, the design, the testbench and the
-mutants, the layout flow through global placement with its checks, the
+It runs the sign-off command on the lock, the design, the testbench, coverage
+and the mutants, the layout flow through global placement with its checks, the
 equivalence of the placed netlist with the RTL, the sign-off command's early
 checks on the placed DEF, and the floorplan check with its bad input.
 

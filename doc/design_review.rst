@@ -307,8 +307,10 @@ models*, section Findings.
      - high
      - No commit is decided after a device interrupt, and the recovery
        starts once a decided commit has written its record.
-     - commit pipeline model only. No bench run of sign-off run 1 places a
-       fault next to a commit decision.
+     - test=flash_fault and test=dram_fault (the fault from 4 core cycles
+       before to 10 after the last page report of an extent).
+       test=dram_fault fails on the RTL where the interrupt meets the commit
+       decision, an open item.
    * - P3
      - A replay read and a register read of the journal meet in one cycle,
        and an append meets a replay read with 511 records to replay.

@@ -713,20 +713,30 @@ Run                 Checks
 ``ecc``             single, adjacent-bit, check-bit and double errors in DRAM beats, retransmission
                     after the double error
 ``flash_fault``     a fault on each channel, a second fault during the replay, flash and DRAM faults
-                    together, register reads of the journal during the replay
+                    together, register reads of the journal during the replay, ``nand0_fault`` from
+                    4 core cycles before to 10 after the last page report of an extent
 ``dram_fault``      eight reads in flight at latency 16, a second fault during recovery, the link
-                    resending before it takes the retransmission request
+                    resending before it takes the retransmission request, ``dram_fault`` from 4 core
+                    cycles before to 10 after the last page report of an extent
 ``reset_core``      core resets of 0.7 to 180 ns with reads in flight and page reports still arriving,
                     access in the first cycle after
 ``reset_in``        link reset in mid-segment with words in the FIFO, three variants
 ``reset_reg``       register reset with an access in flight and a toggle count odd, access in the
                     first cycle after
 ``regs``            every register, reset values, write and clear rules, each sequence error, fillers,
-                    the forced checkpoint at 511 records and two page reports in consecutive cycles
+                    the forced checkpoint at 511 records and two page reports in consecutive cycles,
+                    unlisted addresses one address bit away from each register
 ``backpressure``    random ready on DRAM, NAND and the link at DRAM latencies 1 to 16
 ``ring``            ``RING_LOG2`` 10, sequence numbers across the 2^32 wrap, descriptor table full with
-                    reads held, ring full with page reports held back
+                    reads held, ring full with page reports held back, extents of several segments
+                    across the end of the ring
 =================== ==================================================================================
+
+Every run also checks that the register port's outputs change only at rising
+``clk_reg`` edges, that an extent ends at an aligned end after which no segment
+was written for ``EXTENT_IDLE`` cycles (with a margin of four cycles), and, at
+each register comparison with a ring of 2^24 beats, that ``RING_LOG2`` takes a
+write when the ring is empty and ignores it otherwise.
 
 The bench DRAM model applies each write when it is accepted, so no run
 exercises writes that a controller posts. The reference model fails any read
@@ -738,6 +748,20 @@ final netlists from four initial states each. Line coverage was 99.8% and
 branch coverage 99.3%. The mutant figures (80% of all mutants caught against
 85%, 60% of control mutants against 70%) are below their limits, and the
 survivors were taken to the testbench.
+
+The series added for finding P2 makes ``dram_fault`` fail on the RTL. A
+``dram_fault`` seen in the cycle of a commit decision lets that commit write
+its journal record after the rewind, against the rule of *Afyon-RBC
+interface*, section Commit, journal and checkpoints, and the extent that the
+link then resends is never read. The mutant check needs every run to pass, so
+it cannot run until the RTL is mended. With only that series left out, the
+bench catches 28 of 30 mutants (93%) and 14 of 20 control mutants (70%). The
+two journal SEC-DED survivors act only on errors in journal words, and the six
+control survivors change no output under stimulus that keeps to the interface:
+a value that is always paired with a cleared valid, a fault stop that the held
+``nandk_fault`` already gives, three registers that the clock edges during
+reset set before any output reads them, and a flush that falls while nothing
+can reach a port.
 
 =================================== ================== ======= ========
 Figure                              Run                Limit   Measured

@@ -27,3 +27,5 @@ Records
   upper channel buffers and the buffer columns set 80 um apart.
 * ``hold.rst``: run 3 to 4, shift-mode hold and the ECO rounds.
 * ``signoff.rst``: the whole sign-off runs.
+* *Bench runs*: the mutant survivors of sign-off run 1, the scenario of
+  finding P2 and the RTL fault that it shows.

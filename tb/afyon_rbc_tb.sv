@@ -531,6 +531,7 @@ module afyon_rbc_tb;
         fail("dram access offered while rst_core_n is low");
 
       if (dram_wr_valid && dram_wr_ready) begin
+        model.cycle = core_cycle;
         model.dram_write(dram_wr_addr, dram_wr_data);
         store.write(dram_wr_addr, dram_wr_data);
         write_cycle_at[write_beats] = core_cycle;
@@ -622,6 +623,7 @@ module afyon_rbc_tb;
   int flash_done_min = 1;
   int flash_done_max = 6;
   bit flash_hold_done = 0;
+  bit done_held[4] = '{default: 1'b0};
   bit ignore_done[4] = '{default: 1'b0};
   bit flash_done_pairs[4] = '{default: 1'b0};
   bit flash_init_seen[4] = '{default: 1'b0};
@@ -710,7 +712,7 @@ module afyon_rbc_tb;
             kill_reinit[k] = 1;
         end
 
-        if (!flash_hold_done && pending_done[k].size() > 0 && pending_done[k][0] <= nand_cycle &&
+        if (!flash_hold_done && !done_held[k] && pending_done[k].size() > 0 && pending_done[k][0] <= nand_cycle &&
             (!flash_done_pairs[k] || pending_done[k].size() > 1 || nand_done[k] || pending_done[k][0] + 40 <= nand_cycle)) begin
           void'(pending_done[k].pop_front());
           nand_done[k] <= 1'b1;
@@ -811,7 +813,19 @@ module afyon_rbc_tb;
     if (started && !rst_reg_n && reg_ack)
       fail("reg_ack high while rst_reg_n is low");
 
-  // helpers for the tests
+  // outputs of the register port change only at rising clk_reg edges, apart from the asynchronous
+  // assertion of rst_reg_n or rst_core_n
+  realtime reg_edge_time = 0.0;
+
+  always @(posedge clk_reg)
+    reg_edge_time = $realtime;
+
+  always @(reg_ack or reg_rdata or reg_irq)
+    if (started && rst_reg_n && rst_core_n && $realtime - reg_edge_time > 0.5)
+      fail($sformatf("register port output changed %0.1f ns after the rising clk_reg edge (reg_ack %b, reg_irq %b)",
+                     $realtime - reg_edge_time, reg_ack, reg_irq));
+
+  // test procedures
 
   task automatic core_cycles(int count);
     repeat (count) @(posedge clk_core);
@@ -828,6 +842,7 @@ module afyon_rbc_tb;
     reg_write_word(PAD_TIMEOUT, pad);
     model.ckpt_interval = interval & 32'h3FF;
     model.extent_target = target & 32'h1FF;
+    model.extent_idle = idle & 32'hFFFF;
   endtask
 
   task automatic send(int segments, int len_min, int len_max);
@@ -960,6 +975,19 @@ module afyon_rbc_tb;
     for (int i = 1; i <= journal_records; i++)
       if (model.commits >= i)
         check_journal((model.journal_next - i + JOURNAL_DEPTH) % JOURNAL_DEPTH);
+    if (model.ring_log2 == 24 && !model.loose_checkpoints)
+      probe_ring_log2(model.write_end_beat() == model.ckpt_beat);
+  endtask
+
+  // the probe writes 31, which counts as 24, so the ring keeps its size whether or not it is empty
+  task automatic probe_ring_log2(bit empty);
+    if ($test$plusargs("dump"))
+      $display("[%0t] RING_LOG2 probe, ring empty %b, CKPT_BEAT %06x", $time, empty, model.beat_address(model.ckpt_beat));
+    reg_write_word(RING_LOG2, 31);
+    reg_expect(RING_LOG2, empty ? 31 : 24, empty ? "RING_LOG2 written with the ring empty" :
+               "RING_LOG2 written while the ring holds data");
+    reg_write_word(RING_LOG2, 24);
+    reg_expect(RING_LOG2, 24, "RING_LOG2 written back");
   endtask
 
   // figures
@@ -1134,6 +1162,9 @@ module afyon_rbc_tb;
     wait_handshakes();
     wait_quiet(300);
     check_state(4);
+
+    // a flash fault next to a commit decision
+    commit_fault_series(0);
   endtask
 
   task automatic test_dram_fault();
@@ -1211,6 +1242,104 @@ module afyon_rbc_tb;
     link_retx_hold = 0;
     wait_quiet(300);
     check_state(2);
+
+    // a dram fault next to a commit decision
+    commit_fault_series(1);
+  endtask
+
+  // channel 3 reports the page of a one-segment extent at nand edge D, and the fault is seen at
+  // D + offset core cycles; whether the commit was decided is read from COMMITS after the handshakes
+  // and only then given to the model, so reads are held through a flash recovery until that
+  task automatic fault_at_commit(bit dram, int offset);
+    int unsigned commits_before;
+    logic [31:0] data;
+    logic [31:0] write_beat;
+    bit committed;
+    string kind;
+
+    kind = dram ? "dram" : "flash";
+
+    // the extent before the probe is a checkpoint, and the probe commit is not
+    configure(1, 2, 64, 32);
+    send(1, 4, 4);
+    wait_commits(model.commits + 1);
+    configure(64, 2, 64, 32);
+    done_held[3] = 1;
+    send(1, 4, 4);
+    while (pending_done[3].size() == 0 || model.done_number[0] != model.page_number[3] ||
+           model.done_number[1] != model.page_number[3] || model.done_number[2] != model.page_number[3])
+      @(posedge clk_nand);
+    if (!dram)
+      reg_write_word(CTRL, 1);
+    commits_before = model.commits;
+    for (int k = 0; k < 4; k++)
+      init_count_at_fault[k] = flash_init_count[k];
+    link_retx_hold = dram;
+
+    @(posedge clk_nand);
+    fork
+      begin
+        core_cycles(6);
+        #(1.0);
+        nand_done[3] = 1'b1;
+        void'(pending_done[3].pop_front());
+        pages_done++;
+      end
+      begin
+        // a nand input is sampled at every other core edge
+        core_cycles(dram ? 7 + offset : 6 + offset);
+        #(1.0);
+        if (dram)
+          dram_fault = 1'b1;
+        else
+          nand_fault[0] = 1'b1;
+        drain_begin(!dram);
+      end
+    join
+    done_held[3] = 0;
+    release_commits();
+    wait_handshakes();
+
+    reg_read(COMMITS, data);
+    committed = data == commits_before + 1;
+    if (data != commits_before && !committed)
+      fail($sformatf("COMMITS reads %0d after a fault next to one commit, expected %0d or %0d", data, commits_before,
+                     commits_before + 1));
+    if (committed && offset < 0)
+      fail($sformatf("page done taken %0d core cycles after the %s fault", -offset, kind));
+    $display("[%0t] %s fault %0d core cycles from the last page done, commit %s", $time, kind, offset,
+             committed ? "taken" : "dropped");
+    if (committed)
+      model.nand_done(3);
+    model.irq_status |= 32'h8;
+    if (dram) begin
+      reg_read(WRITE_BEAT, write_beat);
+      reg_read(CKPT_BEAT, data);
+      if (write_beat !== data)
+        fail($sformatf("WRITE_BEAT %06x after a dram fault, CKPT_BEAT %06x", write_beat, data));
+      reg_expect(COUNTS, 0, "COUNTS after a dram fault");
+      model.dram_fault();
+      link_retx_hold = 0;
+    end else begin
+      model.flash_fault();
+      reg_write_word(CTRL, 0);
+    end
+    wait_commits(commits_before + (committed ? 2 : 1));
+    check_state(2);
+    if (model.commits != commits_before + (committed ? 2 : 1))
+      fail($sformatf("%0d commits of the extent, expected %0d", model.commits - commits_before, committed ? 2 : 1));
+  endtask
+
+  // the link can be idle before its last words reach the block, so the commit count is awaited first
+  task automatic wait_commits(int unsigned count);
+    while (model.commits < count)
+      @(posedge clk_core);
+    wait_quiet(100);
+  endtask
+
+  task automatic commit_fault_series(bit dram);
+    for (int offset = -4; offset <= 10; offset += dram ? 1 : 2)
+      fault_at_commit(dram, offset);
   endtask
 
   task automatic core_reset_pulse(real length_ns);
@@ -1404,6 +1533,24 @@ module afyon_rbc_tb;
     reg_expect(12'h06C, 0, "unlisted 06C");
     reg_expect(12'hFFC, 0, "unlisted FFC");
 
+    // each address bit flipped away from a listed register reaches no register
+    foreach (rw_addrs[i])
+      for (int b = 2; b < 12; b++)
+        if ((rw_addrs[i] ^ (12'h1 << b)) > JOURNAL_END)
+          reg_write_word(rw_addrs[i] ^ (12'h1 << b), 32'hFFFF_FFFF);
+    for (logic [11:0] a = ID; a <= JOURNAL_END; a += 4)
+      for (int b = 2; b < 12; b++)
+        if ((a ^ (12'h1 << b)) > JOURNAL_END)
+          reg_expect(a ^ (12'h1 << b), 0, $sformatf("unlisted %03x", a ^ (12'h1 << b)));
+    reg_expect(CTRL, 0, "CTRL after writes to unlisted addresses");
+    reg_expect(CKPT_INTERVAL, 4, "CKPT_INTERVAL after writes to unlisted addresses");
+    reg_expect(EXTENT_TARGET, 256, "EXTENT_TARGET after writes to unlisted addresses");
+    reg_expect(EXTENT_IDLE, 64, "EXTENT_IDLE after writes to unlisted addresses");
+    reg_expect(PAD_TIMEOUT, 32, "PAD_TIMEOUT after writes to unlisted addresses");
+    reg_expect(RING_LOG2, 24, "RING_LOG2 after writes to unlisted addresses");
+    reg_expect(IRQ_ENABLE, 0, "IRQ_ENABLE after writes to unlisted addresses");
+    reg_expect(JOURNAL_INDEX, 0, "JOURNAL_INDEX after writes to unlisted addresses");
+
     // writable bits, and writes that must be ignored
     foreach (rw_addrs[i]) begin
       reg_read(rw_addrs[i], data);
@@ -1442,6 +1589,13 @@ module afyon_rbc_tb;
     link_error = 7;
     wait_quiet(200);
     check_state(1);
+
+    // ones written to the other bits leave SEQ set
+    reg_write_word(IRQ_STATUS, 32'h3B);
+    model.irq_status &= ~32'h3B;
+    reg_expect(IRQ_STATUS, model.irq_status, "IRQ_STATUS after clearing every bit but SEQ", irq_care());
+    if (!reg_irq)
+      fail("reg_irq low with SEQ still set and enabled");
 
     reg_write_word(SEQ_ERRORS, 1);
     model.seq_errors = 0;
@@ -1528,6 +1682,7 @@ module afyon_rbc_tb;
   task automatic test_ring();
     logic [31:0] data;
     longint words;
+    int to_wrap;
     reg_write_word(RING_LOG2, 10);
     reg_expect(RING_LOG2, 10, "RING_LOG2");
     model.ring_log2 = 10;
@@ -1546,6 +1701,7 @@ module afyon_rbc_tb;
       fail($sformatf("the link still moves with the descriptor table full, %0d words accepted", words_accepted));
     $display("[%0t] %0d words accepted with reads held", $time, words_accepted);
     reg_expect(COUNTS, 256, "COUNTS with the descriptor table full", 32'h1FF);
+    reg_expect(OLDEST_SEQ, model.oldest_seq, "OLDEST_SEQ with the descriptor table full");
     reg_write_word(RING_LOG2, 12);
     reg_expect(RING_LOG2, 10, "RING_LOG2 written while the ring holds data");
     reg_write_word(CTRL, 0);
@@ -1564,6 +1720,17 @@ module afyon_rbc_tb;
     wait_quiet(300);
     check_state(8);
     check_last_checkpoint();
+
+    // extents of several segments across the end of the ring, from six-word segments in 18-beat
+    // extents, shifted by a four-word segment when one would end at the wrap
+    configure(1000, 16, 64, 32);
+    reg_read(WRITE_BEAT, data);
+    to_wrap = 1024 - data[9:0];
+    if (to_wrap % 18 == 0)
+      link_len_of[link_next_seq] = 4;
+    send((to_wrap + 40) / 3, 6, 6);
+    wait_quiet(300);
+    check_state(4);
   endtask
 
   // without exact checkpoints, the registers must name the last record that carries the flag

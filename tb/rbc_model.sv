@@ -4,6 +4,8 @@ package rbc_model_pkg;
 
   localparam int PAGE_BEATS_MAX = 512;
   localparam int JOURNAL_DEPTH = 512;
+  // cycles from a beat's acceptance to the scheduler's idle count, with margin
+  localparam int IDLE_SLACK = 4;
 
   // segment words
 
@@ -210,6 +212,7 @@ package rbc_model_pkg;
     // configuration
     int ckpt_interval;
     int extent_target;
+    int extent_idle;
     int ring_log2;
     bit loose_checkpoints;
 
@@ -251,6 +254,12 @@ package rbc_model_pkg;
     bit pad_after[int unsigned];
     longint write_front;
     longint pruned_word;
+
+    // core cycle of each beat write, for the idle rule
+    longint cycle;
+    longint first_written_at[longint];
+    longint written_at[longint];
+    longint last_word_of[int unsigned];
 
     // extents, numbered from extent_base
     extent_t extents[$];
@@ -298,6 +307,7 @@ package rbc_model_pkg;
     function void reset();
       ckpt_interval = 4;
       extent_target = 256;
+      extent_idle = 64;
       ring_log2 = 24;
       loose_checkpoints = 0;
       expected_known = 0;
@@ -326,6 +336,9 @@ package rbc_model_pkg;
       last_aligned_end = 0;
       write_front = -1;
       pruned_word = 0;
+      first_written_at.delete();
+      written_at.delete();
+      last_word_of.delete();
       extents.delete();
       extent_base = 0;
       committed_number = 0;
@@ -550,6 +563,7 @@ package rbc_model_pkg;
       word_at[w] = header_word(s.seq, s.len);
       for (int i = 1; i < s.len; i++)
         word_at[w + i] = payload_word(s.seq, s.len, i);
+      last_word_of[s.seq] = w + s.len - 1;
       placed_end_word = w + s.len;
       placed = index + 1;
       if (placed_end_word[0])
@@ -642,6 +656,9 @@ package rbc_model_pkg;
       end
       if (beat > write_front)
         write_front = beat;
+      if (!first_written_at.exists(beat))
+        first_written_at[beat] = cycle;
+      written_at[beat] = cycle;
     endfunction
 
     function void dram_read(int unsigned addr);
@@ -690,6 +707,27 @@ package rbc_model_pkg;
         page_end(k);
     endfunction
 
+    // an aligned end that no segment followed within EXTENT_IDLE cycles closes the extent; the next
+    // segment counts from the first write of its last beat, a filler that a link reset restored
+    // from its last write
+    function void check_idle_ends(longint start, longint finish, int k);
+      longint next_beat;
+      longint gap;
+      for (longint b = start + 1; b < finish; b++) begin
+        if (!segments_at_end.exists(b) || segments_at_end[b] >= stream.size())
+          continue;
+        if (!last_word_of.exists(stream[segments_at_end[b]].seq))
+          continue;
+        next_beat = last_word_of[stream[segments_at_end[b]].seq] >> 1;
+        if (!written_at.exists(b - 1) || !first_written_at.exists(next_beat))
+          continue;
+        gap = first_written_at[next_beat] - written_at[b - 1];
+        if (gap > extent_idle + IDLE_SLACK)
+          fail($sformatf("nand%0d page %0d to %0d runs past the aligned end at %0d, after which no segment was written for %0d cycles (EXTENT_IDLE %0d)",
+                         k, start, finish, b, gap, extent_idle));
+      end
+    endfunction
+
     function void page_end(int k);
       longint start;
       longint finish;
@@ -731,6 +769,7 @@ package rbc_model_pkg;
       for (longint b = start + 1; b < finish; b++)
         if (segments_at_end.exists(b) && b - start >= target)
           fail($sformatf("nand%0d page %0d to %0d runs past the aligned end at %0d (target %0d)", k, start, finish, b, target));
+      check_idle_ends(start, finish, k);
       first_index = segments_at_end.exists(start) ? segments_at_end[start] : 0;
       if (first_index >= stream.size()) begin
         fail($sformatf("nand%0d page at beat %0d holds no segment", k, start));
@@ -877,8 +916,16 @@ package rbc_model_pkg;
     endfunction
 
     function void dram_reinitialized();
+      longint keys[$];
       dram.clear();
       write_front = ckpt_beat - 1;
+      foreach (first_written_at[b])
+        if (b >= ckpt_beat)
+          keys.push_back(b);
+      foreach (keys[i]) begin
+        first_written_at.delete(keys[i]);
+        written_at.delete(keys[i]);
+      end
     endfunction
 
     function int committed_after_checkpoint();

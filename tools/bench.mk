@@ -27,7 +27,8 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 		verdict=$$(grep -h "BENCH \(PASS\|FAIL\)" $(BENCH_DIR)/$$test.log | tail -1); \
 		printf '%-16s %s\n' $$test "$${verdict:-no verdict}"; \
 		grep -h "^FIGURE" $(BENCH_DIR)/$$test.log | sed 's/^/                 /'; \
-		[ "$$(tail -1 $(BENCH_DIR)/$$test.log)" = "BENCH PASS" ] || failed=1; \
+		last=$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -1); \
+		[ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|^%Error" $(BENCH_DIR)/$$test.log || failed=1; \
 	done; exit $$failed
 
 $(BENCH_DIR)/files.f: $(BENCH_SOURCES) $(BENCH_RTL) design.json

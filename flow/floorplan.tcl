@@ -125,6 +125,17 @@ foreach inst $placed {
 }
 cut_rows
 
+# Metal1 keepout under the south edges
+# the kit's SRAMs have a 2 um Metal1 bar along the south edge, which their LEF shows only as a
+# plain obstruction, so the router held its wires 0.18 um from it; M1.e wants 0.22 um from metal
+# over 0.3 um wide, and a routing blockage that deep lies under each south edge
+set wide_metal1_space 0.22
+set metal1 [[$db getTech] findLayer Metal1]
+foreach inst $placed {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal1 [$box xMin] [expr {[$box yMin] - round($wide_metal1_space * $dbu)}] [$box xMax] [$box yMin]
+}
+
 # outline and macro boxes for the pin order and the checks
 set outline [open $flow_dir/2_1_outline.txt w]
 set die [$block getDieArea]

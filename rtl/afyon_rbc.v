@@ -347,6 +347,8 @@ wire [23:0] retire_start;
 wire [23:0] retire_end;
 wire [31:0] retire_last;
 wire        retire_ready;
+// the journal or the descriptor table is still working on a commit
+wire        commit_busy = commit || !commit_ready || !retire_ready;
 
 rbc_desc_table u_desc_table (
     .clk           (core_clock),
@@ -633,6 +635,7 @@ rbc_recovery u_recovery (
     .double_error      (uncorrectable),
     .flash_fault       (fault_seen),
     .flash_init_done   (init_done_seen),
+    .commit_busy       (commit_busy),
     .flash_init_req    (flash_init_req),
     .flush             (flush),
     .write_stop        (write_stop),

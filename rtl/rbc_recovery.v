@@ -9,6 +9,7 @@ module rbc_recovery (
     input            double_error,
     input      [3:0] flash_fault,
     input      [3:0] flash_init_done,
+    input            commit_busy,
 
     output reg       flash_init_req,
     output reg       flush,
@@ -130,7 +131,9 @@ always @(posedge clk or negedge rst_n) begin
                 end
             end
             RUN: begin
-                if (pending_dram || dram_event) begin
+                // a commit decided before the interrupt writes its record and registers first,
+                // so that a rewind cannot come between its decision and its journal write
+                if ((pending_dram || dram_event) && !commit_busy) begin
                     pending_dram <= 1'b0;
                     pending_flash <= 1'b0;
                     write_stop <= 1'b1;
@@ -139,7 +142,7 @@ always @(posedge clk or negedge rst_n) begin
                     rewind <= 1'b1;
                     replay_after <= 1'b0;
                     state <= DRAM_STOP;
-                end else if (pending_flash || flash_event) begin
+                end else if ((pending_flash || flash_event) && !commit_busy) begin
                     pending_flash <= 1'b0;
                     read_stop <= 1'b1;
                     flush <= 1'b1;

@@ -40,6 +40,9 @@ foreach mode {shift flow} {
     set_propagated_clock [all_clocks]
 }
 
+# what is left to fix, in both modes at every corner; hold counts as missed under 30 ps, because
+# this extraction read 19 ps more hold than sign-off's at an SRAM data pin at the fast corner
+set hold_floor 0.03
 # what is left to fix, in both modes at every corner
 proc misses {} {
     set found {}
@@ -51,7 +54,7 @@ proc misses {} {
             set hold [sta::worst_slack -min -scene $scene]
             puts [format "eco: %s setup %.3f ns, hold %.3f ns" $scene $setup $hold]
             if {$setup < 0} { lappend found [format "setup %.3f ns in %s" $setup $scene] }
-            if {$hold < 0} { lappend found [format "hold %.3f ns in %s" $hold $scene] }
+            if {$hold < $::hold_floor} { lappend found [format "hold %.3f ns in %s" $hold $scene] }
         }
     }
     set_mode flow
@@ -94,9 +97,9 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin $hold_floor
 set_mode shift
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin $hold_floor
 set_mode flow
 
 # only new and resized cells move

@@ -4,8 +4,9 @@ Runs
 Each row is one layout run that decided something. Timing is at the slow
 corner, setup WNS and TNS over all clocks, hold the worst over the slow and
 fast corners. Figures before the final stage use estimated parasitics (from
-the placement or the global routes); the rows marked sign-off use the
-parasitics that the sign-off command extracts. Area is standard-cell area.
+the placement or the global routes); runs 5 to 8 use the parasitics that
+the sign-off command extracts. The RTL column names the commit of the RTL
+once it was committed. Area is standard-cell area.
 
 ===== ================================ ============== ======== ======== ======== ======== ===== ============
 Run   Stage reached                    RTL            WNS (ns) TNS (ns) Hold(ns) Overflow DRC   Cell area
@@ -14,6 +15,10 @@ Run   Stage reached                    RTL            WNS (ns) TNS (ns) Hold(ns)
 2     global route                     08:09 snapshot 0.98     0        n/r      16       n/r   n/r
 3     detailed route                   08:23 snapshot 0.98     0        0.10     0        0     894,771 um2
 4     final, ECO rounds 1 and 2        08:41 snapshot 0.86     0        0.085    0        0     902,936 um2
+5     final, sign-off run 1            ``841f7b7``    1.285    0        0.016    0        3     894,722 um2
+6     final, Metal1 keep-out           ``841f7b7``    1.285    0        0.015    0        0     n/r
+7     final, sign-off run 3            ``65937e8``    1.274    0        -0.007   0        0     893,245 um2
+8     final, port buffers, ECO floor   ``496b1ad``    1.251    0        0.066    0        0     901,540 um2
 ===== ================================ ============== ======== ======== ======== ======== ===== ============
 
 n/a: not applicable. n/r: not recorded for that run. DRC here is the
@@ -26,6 +31,7 @@ Records
 * ``floorplan.rst``: runs 1 to 3, the descriptor table moved above the
   upper channel buffers and the buffer columns set 80 um apart.
 * ``hold.rst``: run 3 to 4, shift-mode hold and the ECO rounds.
-* ``signoff.rst``: the whole sign-off runs.
+* ``signoff.rst``: the whole sign-off runs (runs 5, 7 and 8), the Metal1
+  keep-out under the SRAMs (run 6) and the port buffers (run 8).
 * *Bench runs*: the mutant survivors of sign-off run 1, the scenario of
   finding P2 and the RTL fault that it shows.

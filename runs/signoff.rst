@@ -23,23 +23,23 @@ It ended in SIGNOFF FAIL with 26 checks passed and four failed.
 
 Every timing, layout and LVS check passed:
 
-================================== ===================================
-Figure                             Run 1
-================================== ===================================
-worst setup slack (func, slow)     +1.285 ns
-worst hold slack (fast, both modes) +0.016 ns
-clock skew (all clocks, worst)     0.219 ns
-clock latency (worst)              1.881 ns (scan_clk, slow)
-port skew                          0.069 ns
-static IR drop                     0.087% (1.05 mV)
-power (workload)                   61.1 mW
-synthesized cells                  32,654
-standard-cell area                 894,722 um2
-utilization                        55.8%
-router violations                  0
-LVS                                12 of 12 items passed
-lines, branches covered            99.8%, 99.3%
-================================== ===================================
+====================================== ==============================
+Figure                                 Run 1
+====================================== ==============================
+worst setup slack (func, slow)         +1.285 ns
+worst hold slack (fast, both modes)    +0.016 ns
+clock skew (all clocks, worst)         0.219 ns
+clock latency (worst)                  1.881 ns (scan_clk, slow)
+port skew                              0.069 ns
+static IR drop                         0.087% (1.05 mV)
+power (workload)                       61.1 mW
+synthesized cells                      32,654
+standard-cell area                     894,722 um2
+utilization                            55.8%
+router violations                      0
+LVS                                    12 of 12 items passed
+lines, branches covered                99.8%, 99.3%
+====================================== ==============================
 
 The crossing is the link-side request flag that the core reads through a
 two-flop synchronizer to know whether a retransmission request is still
@@ -50,3 +50,106 @@ run after it on the same database, all passed: hold-fix cells 3.1% of
 cell area and worst typical hold +0.040 ns in both modes, insertion delay
 at most 1.872 ns and skew at most 0.194 ns (clk_core, slow), and the
 clk_core to clk_nand difference at the channel registers at most 40 ps.
+
+Run 2
+-----
+
+Run 2 was started on the layout with the Metal1 keep-out under the SRAMs
+(layout run 6) and stopped before its DRC finished, because the testbench
+then found an RTL fault (*Bench runs*). Its crossings check passed with the
+new entry (9 of 9). The keep-out itself was checked by a DRC-only run of the
+sign-off command on that layout: 0 violations of the kit's deck, against 3
+before. The cause was a 2.07 um Metal1 bar along the pin edge of the kit's
+SRAM layouts that the LEF shows only as one obstruction, so the router kept
+its 0.18 um minimum space to it where rule M1.e asks for 0.22 um. A Metal1
+routing blockage 0.22 um deep under each macro's south edge now keeps the
+rule by construction.
+
+================================== ========= =========
+Figure                             Run 1     Run 6
+================================== ========= =========
+M1.e markers (kit's deck)          3         0
+closest Metal1 below upper buffers 0.19 um   0.58 um
+worst hold slack, fast             0.016 ns  0.015 ns
+================================== ========= =========
+
+Run 3
+-----
+
+Run 3 was made on the RTL fix for finding P2 (commit ``65937e8``), whose
+synthesis also took in the constraint files committed after run 1. It
+passed DRC, LVS, the bench, coverage, gatesim and the mutants (28 of 30 and
+14 of 20), and failed two items:
+
+::
+
+    FAIL  electrical   18 of 19 items passed, 137 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_in_n
+    FAIL  slack        34 of 36 items passed, 140 s
+            fail hold/func/fast_1p32V_m40C: -0.007377 ns (at least 0), u_journal.memory_wdata1[62]$_DFFE_PN0P_/Q to u_journal.u_bank1.u_macro/A_DIN[62]; 1 of 17549 endpoints miss, by 0.007377 ns in all
+
+Timing repair after the clock tree had removed the buffer on ``rst_in_n``,
+which ``buffer_ports`` had not placed, because the shift mode holds the
+resets by case analysis. Every data input now gets its own buffer at
+placement, marked ``dont_touch``. The ECO had found nothing to fix, because
+its own extraction read the SRAM data pin 19 ps better than the sign-off
+command's; it now repairs hold under 30 ps.
+
+Run 4
+-----
+
+Run 4 was made with ``--record`` on commit ``496b1ad`` (port buffers and the
+ECO's hold floor), and wrote ``runs/signoff.csv``. Every check passed, and
+the verdict was FAIL only on two rows of the pending list that nothing
+failed under any more (the DRC markers of run 1 and the missing record),
+which the sign-off command asks to remove:
+
+::
+
+    FAIL  drc          3 of 4 items passed, 2463 s
+            fail pending/*: nothing fails under the pending row afyon_rbc:drc: remove the row
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row afyon_rbc:record: remove the row
+    SIGNOFF FAIL afyon_rbc (not signed off): 28 passed; failed: drc, record; not applicable: frozen, rebuilt, levels, faults
+
+======================================== =================== ===================
+Figure                                   Run 1               Run 4
+======================================== =================== ===================
+worst setup slack (func, slow)           +1.285 ns           +1.250 ns
+worst hold slack (fast, both modes)      +0.016 ns           +0.066 ns
+worst hold slack (typical, func)         +0.052 ns           +0.140 ns
+clock skew (all clocks, worst)           0.219 ns            0.204 ns
+port skew                                0.069 ns            0.072 ns
+static IR drop                           0.087%              0.096% (1.16 mV)
+power (workload)                         61.1 mW             61.2 mW
+synthesized cells                        32,654              32,622
+standard-cell area                       894,722 um2         901,543 um2
+utilization                              55.8%               56.0%
+DRC markers (kit's deck)                 3                   0
+mutants caught, all and control          80%, 60%            93%, 70%
+======================================== =================== ===================
+
+The rows were removed, and run 5 was made on the same layout with an empty
+pending list.
+
+Own checks on the run 4 layout
+------------------------------
+
+``make checks`` on the same final database, after run 4:
+
+::
+
+    PASS xcheck rtl: 27 control outputs known in reset and after release
+    PASS xcheck netlist: 27 control outputs known in reset and after release
+    PASS scan_shift: 8 chains shift their patterns through in exactly their lengths
+    PASS clock_report slow: insertion delay, skew and the channel difference within their limits
+    PASS clock_report typ: insertion delay, skew and the channel difference within their limits
+    PASS clock_report fast: insertion delay, skew and the channel difference within their limits
+    PASS hold_report func: hold-fix share 3.9%, worst hold slack 0.132 ns at typ
+    PASS hold_report shift: hold-fix share 3.9%, worst hold slack 0.132 ns at typ
+    PASS utilization: 53.8% of the core from a start of 52%, rows 35.4% full
+
+At the slow corner the insertion delay is 1.899 ns on ``clk_core``, 1.749 ns
+on ``clk_nand``, 1.139 ns on ``clk_in`` and 0.960 ns on ``clk_reg``, the
+largest skew is 0.200 ns (``clk_core``), and the two core clocks reach the
+channel registers 77 ps apart.

@@ -825,4 +825,7 @@ RTL freeze
 The RTL is frozen as of commit ``841f7b7``, the RTL of sign-off run 1, at
 which every bench run passed and coverage stood at 99.8% of lines and 99.3%
 of branches. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded with it.
+failing test, and is recorded with it. One such change was made, in commit
+``65937e8``: the testbench run ``test=dram_fault`` failed when a device
+interrupt met a commit decision (finding P2 of *Protocol models*), and the
+recovery unit now waits for a decided commit before it rewinds.

@@ -153,3 +153,54 @@ At the slow corner the insertion delay is 1.899 ns on ``clk_core``, 1.749 ns
 on ``clk_nand``, 1.139 ns on ``clk_in`` and 0.960 ns on ``clk_reg``, the
 largest skew is 0.200 ns (``clk_core``), and the two core clocks reach the
 channel registers 77 ps apart.
+
+Run 5
+-----
+
+Run 5 was made on the layout of run 4 (commit ``496b1ad``) with an empty
+pending list, and without ``--record``, so its figures were compared with
+those of run 4 in ``runs/signoff.csv``. It passed every check:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 48 s
+    PASS  antenna      1 of 1 items passed, 68 s
+    PASS  placement    3 of 3 items passed, 72 s
+    PASS  bench        19 of 19 items passed, 95 s
+    PASS  grid         7 of 7 items passed, 101 s
+    PASS  crossings    9 of 9 items passed, 139 s
+    PASS  equiv        6 of 6 items passed, 139 s
+    PASS  parasitics   3 of 3 items passed, 143 s
+    PASS  electrical   19 of 19 items passed, 144 s
+    PASS  slack        36 of 36 items passed, 151 s
+    PASS  coverage     3 of 3 items passed, 154 s
+    PASS  corners      12 of 12 items passed, 155 s
+    PASS  macros       15 of 15 items passed, 169 s
+    PASS  gatesim      24 of 24 items passed, 357 s
+    PASS  constrained  19 of 19 items passed, 372 s
+    PASS  clocks       19 of 19 items passed, 373 s
+    PASS  exceptions   3 of 3 items passed, 373 s
+    PASS  sdc          24 of 24 items passed, 410 s
+    PASS  power        6 of 6 items passed, 472 s
+    PASS  routing      6 of 6 items passed, 544 s
+    PASS  mutants      2 of 2 items passed, 558 s
+    PASS  rtl          7 of 7 items passed, 643 s
+    PASS  ir           2 of 2 items passed, 696 s
+    PASS  lvs          12 of 12 items passed, 823 s
+    PASS  drc          3 of 3 items passed, 2323 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS afyon_rbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The layout was built by ``make`` (synthesis to GDS with the ECO) from the
+files of commit ``496b1ad``, and the sign-off command and the project's own
+checks were run on it one after the other. ``make signoff``, which does the
+same as one command from a clean checkout, was not run end to end after
+that commit.

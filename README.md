@@ -13,53 +13,62 @@ SG13G2 at 115 MHz with seven SRAM macros, in two modes (`func` and `shift`).
 
 ## Targets and results
 
-Figures are from sign-off run 1 (``runs/signoff.rst``), made on the RTL,
-constraints and flow of commit `a67f0ee`, and from the project's own checks
-on the same database. Timing uses the parasitics that the sign-off command
-extracts, with 5% OCV, at the slow (1.08 V, 125 C), typical and fast (1.32 V,
--40 C) corners. The SRAMs are timed by the kit's Liberty views.
+Figures are from sign-off run 4 (`runs/signoff.rst`), made on the layout of
+commit `496b1ad`, which run 5 then signed off, and from the project's own checks on the same final database.
+Timing uses the parasitics that the sign-off command extracts, with 5% OCV,
+at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners, in
+both modes. The SRAMs are timed by the kit's Liberty views.
 
 | Target | Limit | Measured | By |
 |---|---|---|---|
-| clk_core | 8.695 ns (115 MHz) | worst setup slack +1.285 ns, func, slow | sign-off slack |
+| clk_core | 8.695 ns (115 MHz) | worst setup slack +1.250 ns, func, slow | sign-off slack |
 | clk_nand, clk_in, clk_reg, scan_clk | 17.39, 10, 40, 40 ns | met, no negative slack | sign-off slack |
-| hold, both modes, three corners | 0 ns or more | +0.016 ns worst (fast) | sign-off slack |
-| hold at the typical corner, final database | 0 ns or more | +0.040 ns, both modes | own hold check |
-| hold-fix cells | under 8% of cell area | 3.1% | own hold check |
-| insertion delay, each functional clock | 2.7 ns at most | 1.872 ns (clk_core, slow) | own clock check |
-| skew, each functional clock | 0.6 ns at most | 0.194 ns (clk_core, slow) | own clock check |
-| clk_core to clk_nand at the channel registers | 100 ps | 40 ps (slow) | own clock check |
-| static IR drop per rail | 3% | 0.087% (1.05 mV), SoC landings every 200 um | sign-off ir |
-| utilization at the start | 52% | 52.0% at the outline, 53.8% placed, 55.8% final | own and sign-off |
-| instances | about 32,000 (ceiling 64,000) | 32,654 synthesized, RRB_DEPTH 12 | sign-off size |
+| hold, both modes, three corners | 0 ns or more | +0.066 ns worst (fast) | sign-off slack |
+| hold at the typical corner, final database | 0 ns or more | +0.132 ns, both modes | own hold check |
+| hold-fix cells | under 8% of cell area | 3.9% | own hold check |
+| insertion delay, each functional clock | 2.7 ns at most | 1.899 ns (clk_core, slow) | own clock check |
+| skew, each functional clock | 0.6 ns at most | 0.200 ns (clk_core, slow) | own clock check |
+| clk_core to clk_nand at the channel registers | 100 ps | 77 ps (slow) | own clock check |
+| port budgets, port-register skew | locked limits | met; port skew 0.072 ns | sign-off slack, clocks |
+| static IR drop per rail | 3% | 0.096% (1.16 mV), SoC landings every 200 um | sign-off ir |
+| utilization at the start | 52% | 52.0% at the outline, 53.8% placed, 56.0% final | own and sign-off |
+| instances | about 32,000 (ceiling 64,000) | 32,622 synthesized, RRB_DEPTH 12 | sign-off size |
 | read, write, NAND cycles per 1000 beats | 2000 at most | 2000, 2000, 2000 | testbench |
 | link cycles per 1000 words | 1000 at most | 1000 | testbench |
 | coverage, lines and branches | 90% | 99.8%, 99.3% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 80%, 60% | sign-off mutants |
-| DRC, LVS | clean | 3 Metal1 spacing markers; LVS clean | sign-off decks |
+| mutants caught, all and control | 85%, 70% | 93%, 70% | sign-off mutants |
+| DRC, LVS | clean | clean, clean | sign-off drc, lvs |
 | scan chains | 8 of equal length | 1,073 and 7 of 1,072, each shifted through | own scan check |
+| power (workload) | | 61.2 mW | sign-off power |
 
 ## Status
 
-The block is not signed off. Run 1 of the whole sign-off ended in SIGNOFF
-FAIL with every timing, layout, IR and LVS check passing. What stays open
-is listed in `signoff/pending` and `tb/pending`:
+The block is signed off. Sign-off run 5, on the layout that `make` built
+from commit `496b1ad`, ended in SIGNOFF PASS with 30 checks passed and four
+not applicable (frozen, rebuilt, levels, faults), and the project's own
+checks passed on the same database (`runs/signoff.rst`). The pending list is
+empty. `make signoff`, which does the same as one command from a clean
+checkout, was not run end to end after that commit. The figures above and
+in `runs/signoff.csv` come from run 4 on the same layout.
 
-* Mutants: 24 of 30 and 12 of 20 caught, under the 85% and 70% bars.
-* DRC: three Metal1 spacing markers (M1.e) at the south edge of the upper
-  channel buffers.
-* Record: `runs/signoff.csv` is written by the next whole run with
-  `--record`.
-* The crossing that run 1 found unlisted is now listed in the sign-off
-  configuration; a whole run has not confirmed it yet.
+The RTL was frozen at commit `841f7b7` and changed once since, at commit
+`65937e8`, for the failing test `test=dram_fault` (a device interrupt in the
+cycle of a commit decision). A later RTL change needs a reason from a
+report, a review or a failing test.
 
-The RTL is frozen as of commit `841f7b7`. A later RTL change needs a reason
-from a report, a review or a failing test.
+Closed: the specification, the review table and the two protocol models;
+the RTL at full size and its testbench (twelve runs, all passing); the
+constraints by mode; the flow from RTL to GDS with the ECO stage; the
+hand-off views (`make views`); the project's own checks; and CI.
 
-Closed: the trial netlist at full size, the specification and the review
-table, the two protocol models, the RTL and its testbench with all twelve
-runs passing, constraints by mode, the flow from RTL to GDS with the ECO
-stage, the hand-off views, and the project's own checks.
+Known weaknesses, not failures of any check: the control-mutant figure is
+exactly at its 70% bar; the DRAM read data registers sit up to 570 um from
+their pins, where the plan asked for 50 um, while every port check passes;
+the journal SEC-DED correction cannot be reached from the ports; the bench
+DRAM model applies each write when it is accepted rather than holding it
+back; fast-corner figures at SRAM pins rest on SRAM models characterized at
+-55 C; the IR drop assumes SoC TopMetal2 landings every 200 um; and the
+throughput figures meet their limits with no margin (2000 and 1000).
 
 ## Building and testing
 

@@ -94,3 +94,13 @@ max = 2000
 [[goal]]
 figure = "bench_ingress_cycles_per_kword"
 max = 1000
+
+# the NAND side carries the same rate as the DRAM read port, counted at the four NAND ports
+[[goal]]
+figure = "bench_nand_cycles_per_kbeat"
+max = 2000
+
+# outline fixed at RTL freeze: 52% starting utilization of cells and macros in a 1.6:1 core, die 2354.88 x 1485.54 um
+[[goal]]
+figure = "die_area_um2"
+max = 3500000

@@ -12,7 +12,7 @@ ECO_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 export DESIGN SDC PIN_ORDER FLOW_DIR THREADS FLOW_SETTINGS ECO_SPEF_DIR
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: synth floorplan place cts route final gds eco views signoff flow-ci ci picture pin-order check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route final gds eco eco-repeat views views-commit signoff flow-ci ci picture pin-order check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 $(FLOW_DIR):
@@ -32,11 +32,12 @@ SETUP_FILES = $(FLOW_SETTINGS) flow/setup.tcl flow/reports.tcl flow/stage.tcl $(
 $(eval $(call stamp,1_synth,$(RTL_FILES) $(SDC_FILES) flow/settings.tcl tools/synth.tcl))
 $(eval $(call stamp,2_1_macros,$(FLOW_DIR)/1_synth.v $(SETUP_FILES) flow/floorplan.tcl))
 $(eval $(call stamp,2_floorplan,$(FLOW_DIR)/2_1_macros.odb $(SETUP_FILES) $(PIN_ORDER) flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl))
-$(eval $(call stamp,3_place,$(FLOW_DIR)/2_floorplan.odb $(SETUP_FILES) flow/place.tcl flow/scan_stitch.tcl))
+$(eval $(call stamp,3_place,$(FLOW_DIR)/2_floorplan.odb $(SETUP_FILES) flow/port_registers.tcl flow/place.tcl flow/scan_stitch.tcl))
 $(eval $(call stamp,4_cts,$(FLOW_DIR)/3_place.odb $(SETUP_FILES) flow/cts.tcl))
 $(eval $(call stamp,5_route,$(FLOW_DIR)/4_cts.odb $(SETUP_FILES) flow/route.tcl))
 $(eval $(call stamp,6_final,$(FLOW_DIR)/5_route.odb $(SETUP_FILES) flow/final.tcl))
-$(eval $(call stamp,6_final_gds,$(FLOW_DIR)/6_final.def flow/merge_gds.py))
+$(eval $(call stamp,7_eco,$(FLOW_DIR)/6_final.odb $(SETUP_FILES) flow/extract.tcl flow/eco.tcl flow/final.tcl))
+$(eval $(call stamp,7_eco_gds,$(FLOW_DIR)/7_eco.def flow/merge_gds.py))
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -44,12 +45,13 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 final: $(FLOW_DIR)/6_final.odb
-gds: $(FLOW_DIR)/6_final.gds
+eco: $(FLOW_DIR)/7_eco.odb
+gds: $(FLOW_DIR)/7_eco.gds
 views: $(VIEWS_DIR)/$(DESIGN).lef
 
 # the kit's cell and SRAM layouts merged into the routed DEF
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.inputs
-	klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_DIR)/6_final.def -rd gds=$@ -rd top=$(DESIGN) > $(FLOW_DIR)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final_gds.log; exit 1; }
+$(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco_gds.inputs
+	klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_DIR)/7_eco.def -rd gds=$@ -rd top=$(DESIGN) > $(FLOW_DIR)/7_eco_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/7_eco_gds.log; exit 1; }
 
 # from a clean tree to GDS with the ECO, then the whole sign-off and the project's own checks;
 # the run ends on both verdicts and fails if either fails
@@ -85,13 +87,21 @@ CHECK_SETTINGS ?= $(FLOW_SETTINGS)
 check-floorplan: $(FLOORPLAN_DEF)
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOW_SETTINGS=$(CHECK_SETTINGS) openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# the same check must fail on settings that put signals on TopMetal1
+# the same check must fail on settings that put signals on TopMetal1, and on a port register
+# moved away from its pin
 check-floorplan-bad: $(FLOORPLAN_DEF)
 	if FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOW_SETTINGS=tests/cases/settings_signals_on_topmetal1.tcl \
 		openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_bad.log 2>&1; then \
-		echo "floorplan check passed a bad input"; exit 1; \
+		echo "floorplan check passed signals on TopMetal1"; exit 1; \
 	else \
-		grep -m 3 -i "fail" $(FLOW_DIR)/check_floorplan_bad.log; \
+		grep -A 3 "FAILED" $(FLOW_DIR)/check_floorplan_bad.log; \
+	fi
+	if FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOW_SETTINGS=$(CHECK_SETTINGS) FLOORPLAN_EDIT=tests/cases/port_register_moved.tcl \
+		openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_far.log 2>&1; then \
+		echo "floorplan check passed a port register 300 um from its pin"; exit 1; \
+	else \
+		grep -A 3 "FAILED" $(FLOW_DIR)/check_floorplan_far.log; \
+		grep -q "um from dram_rd_data\[0\]" $(FLOW_DIR)/check_floorplan_far.log; \
 	fi
 
 -include tools/*.mk

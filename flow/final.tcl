@@ -4,4 +4,4 @@ global_connect
 check_placement
 
 # netlist without fill, for simulation and the hand-off
-write_verilog -remove_cells $fill_cells $flow_dir/6_final.v
+write_verilog -remove_cells $fill_cells [file rootname $::env(STAGE_OUTPUT)].v

@@ -1,3 +1,5 @@
+source flow/port_registers.tcl
+
 # global placement, then the scan chains by the places it found
 global_placement -timing_driven -routability_driven -density 0.6
 source flow/scan_stitch.tcl

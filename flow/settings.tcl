@@ -52,6 +52,13 @@ set buffer_row_height 320
 set buffer_row_gap 80
 set buffer_column_gap 80
 
+# port registers, placed in the lowest rows above their pins; the wire-ready inputs of the
+# link and the flash channels feed their handshake logic directly
+set port_register_pattern {^(in_|dram_|nand[0-3]_)}
+set port_unregistered_pattern {^(in_retx_ready|nand[0-3]_wr_ready)$}
+set port_register_rows 7
+set port_register_reach 45
+
 # layers
 set signal_layers {Metal1 Metal5}
 set pin_layer_south Metal2

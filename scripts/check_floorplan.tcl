@@ -26,6 +26,8 @@ set target_row_gap 80
 set target_layers {Metal1 Metal5}
 set target_chains 8
 set south_groups {in_ dram_wr_ dram_rd_ {dram_fault dram_init_} nand0_ nand1_ nand2_ nand3_}
+set target_port_reach 50
+set target_unregistered {in_retx_ready nand0_wr_ready nand1_wr_ready nand2_wr_ready nand3_wr_ready}
 set west_prefixes {reg_ clk_ rst_ scan_}
 
 # the flow's settings
@@ -47,6 +49,11 @@ foreach lef $macro_lefs {
 }
 read_def $def_file
 set block [ord::get_db_block]
+
+# a test case may change the layout before it is checked
+if {[info exists ::env(FLOORPLAN_EDIT)] && $::env(FLOORPLAN_EDIT) ne ""} {
+    source $::env(FLOORPLAN_EDIT)
+}
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 proc um {value} {
     global dbu
@@ -237,6 +244,83 @@ set west_names [lmap entry [lsort -real -index 0 $west] { lindex $entry 1 }]
 expect {abs([lsearch $west_names clk_core] - [lsearch $west_names clk_nand]) == 1} "clk_core and clk_nand are not side by side"
 foreach clock {clk_core clk_nand} {
     expect {[info exists place($clock)] && abs($place($clock) - ($core_y0 + $core_y1) / 2) < 0.15 * $core_height} "$clock is not mid-west"
+}
+
+# port registers: the first register of each ingress, DRAM and NAND input bit and the last of
+# each output bit, found through buffers and inverters, lie within reach of the pin (Manhattan
+# distance from the pin centre to the register centre)
+proc passes_through {master} {
+    regexp {^sg13g2_(buf|inv|dlygate|antenna)} $master
+}
+proc is_register {master} {
+    regexp {^sg13g2_s?dfr} $master
+}
+proc center_um {box} {
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set reach {}
+set unregistered {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![regexp {^(in_|dram_|nand[0-3]_)} $name] || [$port getNet] eq "NULL"} continue
+    set registers {}
+    if {[$port getIoType] eq "INPUT"} {
+        set nets [list [$port getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[passes_through $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                    }
+                } elseif {[is_register $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    lappend registers $inst
+                }
+            }
+        }
+    } else {
+        set net [$port getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_register $master]} {
+                lappend registers $inst
+                break
+            }
+            if {![passes_through $master]} break
+            set net NULL
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} { set net [$input getNet] }
+            }
+        }
+    }
+    if {![llength $registers]} {
+        lappend unregistered $name
+        continue
+    }
+    lassign [center_um [$port getBBox]] pin_x pin_y
+    set group [lindex [regexp -inline {^(in_|dram_wr_|dram_rd_|dram_|nand[0-3]_)} $name] 0]
+    foreach inst $registers {
+        lassign [center_um [$inst getBBox]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        dict lappend reach $group $distance
+        expect {$distance <= $target_port_reach} [format "%s lies %.1f um from %s" [$inst getName] $distance $name]
+    }
+}
+expect {[lsort $unregistered] eq [lsort $target_unregistered]} "ports without a port register: [lsort $unregistered]"
+puts [format "%-10s %9s %9s %9s" group registers mean_um worst_um]
+dict for {group distances} $reach {
+    set total 0.0
+    foreach distance $distances { set total [expr {$total + $distance}] }
+    puts [format "%-10s %9d %9.1f %9.1f" $group [llength $distances] [expr {$total / [llength $distances]}] [tcl::mathfunc::max {*}$distances]]
 }
 
 # scan chains, traced from scan_in through buffers and lock-up latches to scan_out

@@ -1,4 +1,4 @@
-# generates the [power] source lists of signoff/afyon_rbc.toml: python3 scripts/power_sources.py build/flow/6_final.def 200
+# generates the [power] source lists of signoff/afyon_rbc.toml: python3 scripts/power_sources.py build/flow/7_eco.def 200
 import re, sys
 d = open(sys.argv[1]).read()
 pitch = float(sys.argv[2]) if len(sys.argv) > 2 else 200.0

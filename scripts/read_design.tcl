@@ -50,12 +50,14 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
     set parasitics "read from $::env(CHECK_SPEF)"
 } elseif {$routed} {
-    set spef $::env(CHECK_OUT)/[file rootname [file tail $design_file]]_$check_corner.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set flow_dir $::env(CHECK_OUT)
+    source flow/extract.tcl
+    set spef $flow_dir/[file rootname [file tail $design_file]]_$check_corner.spef
+    define_process_corner -ext_model_index 0 $check_corner
+    extract_parasitics -ext_model_file [corner_rules $check_corner]
     write_spef $spef
     read_spef $spef
-    set parasitics "extracted from the routes"
+    set parasitics "extracted from the routes at the $check_corner corner"
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement

@@ -6,7 +6,7 @@ CHECK_LIMITS ?= scripts/limits.tcl
 CHECK_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify --seed 1
 CHECK_PNR = laypnr -threads $(CHECK_THREADS) -exit
 
-FINAL_DB ?= $(FLOW_DIR)/6_final.odb
+FINAL_DB ?= $(FLOW_DIR)/7_eco.odb
 XCHECK_NETLIST ?= $(CHECKS_DIR)/final.v
 CHAIN_REPORT ?= $(FLOW_DIR)/3_place_chains.rpt
 CLOCK_DB ?= $(FINAL_DB)

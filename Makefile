@@ -12,7 +12,7 @@ ECO_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 export DESIGN SDC PIN_ORDER FLOW_DIR THREADS FLOW_SETTINGS ECO_SPEF_DIR
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: synth floorplan place cts route final gds eco eco-repeat views views-commit signoff flow-ci ci picture pin-order check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route final gds eco eco-repeat views views-commit floorplan-as-final signoff flow-ci ci picture pin-order check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 $(FLOW_DIR):
@@ -67,6 +67,10 @@ signoff:
 
 # as CI runs it: through global placement, with the checks that stop the run
 flow-ci: place check-floorplan
+
+# for sign-off's fault runs that need no layout: the floorplan's DEF in place of the final one
+floorplan-as-final: $(FLOW_DIR)/2_floorplan.odb
+	cp $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/7_eco.def
 
 # the test command: function checks, the CI flow, equivalence, early sign-off and the own checks
 ci:

@@ -24,7 +24,7 @@ set spef $views_dir/${design}_$corner_suffix($corner).spef
 
 switch $step {
     abstract {
-        write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+        write_abstract_lef -bloat_occupied_layers $views_dir/raw/$design.lef
     }
     sdc {
         # each mode as it applies behind the tree, with the reference registers of its port budgets
@@ -44,6 +44,6 @@ switch $step {
         set_propagated_clock [all_clocks]
         read_spef $spef
         set name ${design}_${mode}_$corner_suffix($corner)
-        write_timing_model -library_name $name $views_dir/$name.lib
+        write_timing_model -library_name $name $views_dir/raw/$name.lib
     }
 }

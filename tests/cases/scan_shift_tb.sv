@@ -60,6 +60,20 @@ module scan_shift_tb;
 
   afyon_rbc dut (.*);
 
+  // The clock trees are skewed in chain order (register, link, core, NAND) by up to 15 ns of
+  // the 40 ns period. A chain that changes tree without its lock-up latch then skips a bit.
+  logic clk_in_tree;
+  logic clk_core_tree;
+  logic clk_nand_tree;
+  assign #5 clk_in_tree = scan_clk;
+  assign #10 clk_core_tree = scan_clk;
+  assign #15 clk_nand_tree = scan_clk;
+  initial begin
+    force dut.\u_clk_in_mux.u_cell .X = clk_in_tree;
+    force dut.\u_clk_core_mux.u_cell .X = clk_core_tree;
+    force dut.\u_clk_nand_mux.u_cell .X = clk_nand_tree;
+  end
+
   // chain lengths from the flow's chain report, as plusargs
   int length [CHAINS];
   int edges;

@@ -16,8 +16,8 @@ CHECK_SPEF ?=
 
 export PDK_ROOT FLOW_HOME CHECK_SPEF
 
-.PHONY: checks checks-bad xcheck xcheck-netlist scan-shift clock-report hold-report utilization \
-	xcheck-bad scan-shift-bad clock-report-bad hold-report-bad utilization-bad
+.PHONY: checks checks-bad xcheck xcheck-netlist scan-shift clock-report hold-report hold-record utilization \
+	xcheck-bad scan-shift-bad clock-report-bad hold-report-bad utilization-bad fault-no-lockup scan-shift-netlist
 
 checks: xcheck xcheck-netlist scan-shift clock-report hold-report utilization
 
@@ -44,7 +44,11 @@ $(CHECKS_DIR)/final.v: $(FINAL_DB)
 	$(call check_netlist,$@,$<,scripts/write_netlist.tcl)
 
 scan-shift: $(CHECKS_DIR)/final.v
-	SIM="$(CHECK_SIM) --top scan_shift_tb -f" scripts/scan_shift --netlist $< --chains $(CHAIN_REPORT) \
+	$(MAKE) scan-shift-netlist
+
+# the netlist as it stands, with no rule behind it, for sign-off's fault runs in a copy of the build
+scan-shift-netlist:
+	SIM="$(CHECK_SIM) --top scan_shift_tb -f" scripts/scan_shift --netlist $(CHECKS_DIR)/final.v --chains $(CHAIN_REPORT) \
 		--out $(CHECKS_DIR)/scan_shift
 
 clock-report:
@@ -56,6 +60,14 @@ hold-report:
 	@status=0; for mode in func shift; do \
 		$(call pnr_check,hold,$$mode,scripts/hold_report.tcl,CHECK_DB=$(HOLD_DB) CHECK_CORNER=typ CHECK_MODE=$$mode) || status=1; \
 	done; exit $$status
+
+# the hold-closure record: worst hold by mode, corner and path class, and the hold-fix cells
+hold-record:
+	@status=0; for mode in func shift; do for corner in slow typ fast; do \
+		$(call pnr_check,hold_record,$${mode}_$$corner,scripts/hold_record.tcl,CHECK_DB=$(HOLD_DB) CHECK_CORNER=$$corner CHECK_MODE=$$mode) || status=1; \
+	done; done; \
+	grep -h -E '^(RECORD|FIX)' $(CHECKS_DIR)/hold_record/*.log > $(CHECKS_DIR)/hold_record/record.txt; \
+	cat $(CHECKS_DIR)/hold_record/record.txt; exit $$status
 
 utilization:
 	@$(call pnr_check,utilization,placed,scripts/utilization.tcl,CHECK_DB=$(UTILIZATION_DB))
@@ -76,6 +88,10 @@ xcheck-bad:
 
 $(CHECKS_DIR)/bad/cut.v: $(FINAL_DB) tests/cases/scan_cut_link.tcl
 	$(call check_netlist,$@,$<,tests/cases/scan_cut_link.tcl)
+
+# a deliberate fault for sign-off: the netlist that scan-shift reads loses one lock-up latch
+fault-no-lockup:
+	$(call check_netlist,$(CHECKS_DIR)/final.v,$(FINAL_DB),tests/cases/scan_drop_lockup.tcl)
 
 scan-shift-bad: $(CHECKS_DIR)/bad/cut.v
 	@$(call expect_fail,scan_shift,^FAIL scan_shift: chain [0-7] arrives after,\

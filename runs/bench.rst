@@ -78,3 +78,109 @@ interface:
 
 Gate-level simulation was not run. It repeats the bench runs, so
 ``dram_fault`` is expected to fail there too until the RTL is mended.
+
+Error injection and remaining survivors
+---------------------------------------
+
+The ``ecc`` run now injects its DRAM errors by position instead of at
+random. Every one of the 144 bits of a returned beat is flipped once, alone,
+and every pair of neighbouring bits once, one beat each. Each single flip
+must be corrected and counted once in ``ECC_CORRECTED``. Each neighbouring
+pair must be counted twice, because the bit interleaving of *Afyon-RBC
+interface*, section Beat encoding, makes it one error in each codeword. The
+run then places three double errors in one codeword: two data bits in
+codeword 0, a data bit and a check bit in codeword 1, and a check bit and the
+parity bit in codeword 0. Each must be counted in ``ECC_DOUBLE`` and start
+DRAM-fault recovery, no word of the beat may reach a NAND port, and the link
+must be asked to resend from ``CKPT_SEQ`` + 1. The reference model checks
+every NAND word against the written data, and the registers are compared
+after each part.
+
+No error is injected into the journal. The sign-off's design check fails a
+bench that reaches inside the design, as a trial reference to the array of
+a journal bank showed::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/afyon_rbc_tb.sv:1890 dut.u_journal
+
+No port can put an error into a journal word, so the two journal SEC-DED
+survivors stay. *Afyon-RBC interface* states neither a count nor a reaction
+for an error in a journal word, and the RTL leaves the single and double
+outputs of both journal decoders unconnected. A record with a double error
+would be used as read, with no interrupt. This is an open item for the
+interface.
+
+The six control survivors were read in the RTL, and each was applied by
+hand to a copy of the RTL and run through all twelve runs, which passed. None
+of the six changes a port or a register under stimulus that keeps to the
+interface.
+
+=================================== =====================================================================
+Survivor                            Reason that no check shows it
+=================================== =====================================================================
+``u_nand0.read_last`` taken during  the value is paired with the read enable that the flush clears, so it
+a flush (93)                        never enters the output queue
+``u_nand2.kill`` stuck at 0 (97)    a held ``nandk_fault`` stops the channel until the flush, which rises
+                                    before ``nandk_init_req``
+``u_nand1.read_pointer`` without    ``flush_nand`` resets to 1, so the first ``clk_nand`` edge after release
+reset (98)                          clears the pointer before any read
+``u_ingress.ready_seen`` without    ``port_valid`` shares its reset, and the first ``clk_in`` edge after
+reset (103)                         release loads ``in_ready``, which is still low
+``u_recovery.flash_init_req``       the core domain sets the request at its first edge after release, at
+without reset (105)                 least one core cycle before the first ``clk_nand`` edge that samples
+                                    it, and a register read is performed later still
+``flush`` falling on entry to the   after a core reset nothing is sent or read then, and a controller that
+last init phase (108)               keeps to the interface reports no page once it has seen
+                                    ``nandk_init_req``
+=================================== =====================================================================
+
+Survivor 108 would show with a ``nandk_done`` pulse after the controller
+has seen ``nandk_init_req``, which *Afyon-RBC interface*, section NAND
+channels, excludes, so no such check was added.
+
+Two faults were written as patches (``tests/cases/faults``) and run with
+the bench on a copy of the repository.
+
+=============================== ================ ==========================================================
+Fault                           Run that fails   Line printed
+=============================== ================ ==========================================================
+``flash_fault_late_stop.patch`` ``flash_fault``  ``[9132000] BENCH FAIL nand0_wr_valid high 5 clk_nand edges
+                                                 after a flash fault``
+``nand_handshake_slow.patch``   none             ``read_capacity`` prints ``nand_cycles_per_kbeat 2000``
+=============================== ================ ==========================================================
+
+The slower handshake is a miss. The extra core cycle delays each word on
+its way to the ``clk_nand`` side by one core cycle, at most one ``clk_nand``
+cycle at the port, and leaves one word per ``clk_nand`` cycle on each
+channel. *Afyon-RBC interface* gives the rate but
+no latency from a returned beat to the NAND ports, so no check can fail it
+until a latency is stated.
+
+The figures below were read from the sign-off report of the bench with these
+changes (``--only design,bench,coverage,mutants``) and from the report
+before them.
+
+================================ =================== ===================
+Figure                           Before              With these changes
+================================ =================== ===================
+mutants caught, all              28 of 30 (93.3%)    28 of 30 (93.3%)
+mutants caught, control          14 of 20 (70%)      14 of 20 (70%)
+line coverage                    99.826%             99.826%
+branch coverage                  99.301%             99.301%
+================================ =================== ===================
+
+The control figure still stands exactly at its bar. Every run passed in
+Verilator and in the simulator, including the DRAM series of ``dram_fault``
+that was an open item above. The wall times of the Verilator runs were:
+
+================== ======= ================== =======
+Run                Time    Run                Time
+================== ======= ================== =======
+``workload``       0.18 s  ``reset_core``     0.10 s
+``read_capacity``  0.19 s  ``reset_in``       0.13 s
+``write_capacity`` 0.04 s  ``reset_reg``      0.13 s
+``ecc``            0.08 s  ``regs``           0.36 s
+``flash_fault``    0.40 s  ``backpressure``   0.41 s
+``dram_fault``     0.36 s  ``ring``           0.27 s
+================== ======= ================== =======
+
+The twelve runs took 26 s together in the simulator.

@@ -462,7 +462,6 @@ module afyon_rbc_tb;
   bit dram_init_seen = 0;
   int dram_init_wait = 0;
   int dram_init_count = 0;
-  int inject_queue[$];
   int injected = 0;
   longint write_beats = 0;
   longint read_beats = 0;
@@ -475,10 +474,29 @@ module afyon_rbc_tb;
   bit dram_fault_window = 0;
   bit dram_init_fast = 0;
 
-  function automatic logic [143:0] corrupt(logic [143:0] data, int kind, output int corrected, output bit double_error);
-    int j;
-    int m;
-    int bit_index;
+  // dram bits flipped in the next returned beat, second is -1 for a single flip
+  typedef struct {
+    int first;
+    int second;
+  } injection_t;
+
+  injection_t inject_queue[$];
+
+  function automatic injection_t flip_one(int position);
+    injection_t e;
+    e.first = position;
+    e.second = -1;
+    return e;
+  endfunction
+
+  function automatic injection_t flip_two(int first, int second);
+    injection_t e;
+    e.first = first;
+    e.second = second;
+    return e;
+  endfunction
+
+  function automatic logic [143:0] corrupt(logic [143:0] data, injection_t e, output int corrected, output bit double_error);
     logic [143:0] clean;
     logic [127:0] decoded;
     int decoded_corrected;
@@ -486,38 +504,20 @@ module afyon_rbc_tb;
     corrected = 0;
     double_error = 0;
     clean = data;
-    j = $urandom_range(0, 63);
-    case (kind)
-      1: begin
-        bit_index = 2 * j + $urandom_range(0, 1);
-        data[bit_index] ^= 1'b1;
-        corrected = 1;
-      end
-      2: begin
-        data[2 * j] ^= 1'b1;
-        data[2 * j + 1] ^= 1'b1;
-        corrected = 2;
-      end
-      3: begin
-        m = (j + 1 + $urandom_range(0, 60)) % 64;
-        data[2 * j] ^= 1'b1;
-        data[2 * m] ^= 1'b1;
+    data[e.first] ^= 1'b1;
+    if (e.second < 0)
+      corrected = 1;
+    else begin
+      data[e.second] ^= 1'b1;
+      if (e.first % 2 == e.second % 2)
         double_error = 1;
-      end
-      4: begin
-        bit_index = 128 + $urandom_range(0, 13);
-        data[bit_index] ^= 1'b1;
-        corrected = 1;
-      end
-      default: begin
-        bit_index = 142 + $urandom_range(0, 1);
-        data[bit_index] ^= 1'b1;
-        corrected = 1;
-      end
-    endcase
+      else
+        corrected = 2;
+    end
     beat_decode(data, decoded, decoded_corrected, decoded_double);
     if (decoded_corrected != corrected || decoded_double != double_error || (!double_error && decoded !== beat_data(clean)))
-      fail($sformatf("injected error of kind %0d decodes as %0d corrected, double %b", kind, decoded_corrected, decoded_double));
+      fail($sformatf("bits %0d and %0d flipped decode as %0d corrected, double %b", e.first, e.second,
+                     decoded_corrected, decoded_double));
     return data;
   endfunction
 
@@ -1051,18 +1051,19 @@ module afyon_rbc_tb;
   endtask
 
   task automatic test_ecc();
-    logic [31:0] data;
     configure(2, 16, 64, 32);
     irq_enable = 32'h10;
     reg_write_word(IRQ_ENABLE, irq_enable);
-    send(60, 4, 40);
-    for (int i = 0; i < 24; i++) begin
-      core_cycles($urandom_range(20, 80));
-      inject_queue.push_back(i % 5 == 2 ? 2 : (i % 7 == 3 ? 4 : (i % 11 == 5 ? 5 : 1)));
-    end
+
+    // every dram bit flipped alone, then every pair of neighbours, one beat each
+    for (int position = 0; position < 144; position++)
+      inject_queue.push_back(flip_one(position));
+    for (int position = 0; position < 143; position++)
+      inject_queue.push_back(flip_two(position, position + 1));
+    send(150, 4, 40);
     wait_quiet(200);
     if (inject_queue.size() != 0)
-      fail("errors left uninjected, too few reads");
+      fail($sformatf("%0d errors left uninjected, too few reads", inject_queue.size()));
     check_state();
     if (!reg_irq)
       fail("reg_irq low with CORRECTED set and enabled");
@@ -1077,19 +1078,36 @@ module afyon_rbc_tb;
     model.ecc_corrected = 0;
     reg_expect(ECC_CORRECTED, 0, "ECC_CORRECTED after a write");
 
-    // double error, then retransmission
-    send(40, 4, 60);
-    core_cycles(300);
-    quiet_commits();
-    inject_queue.push_back(3);
-    while (inject_queue.size() != 0)
-      @(posedge clk_core);
-    release_commits();
-    wait_handshakes();
-    send(10, 4, 20);
-    wait_quiet(300);
-    model.irq_status |= 32'h8;
-    check_state();
+    // double errors in one codeword: two data bits, a data and a check bit, a check and the parity bit,
+    // each followed by dram-fault recovery and retransmission
+    for (int round = 0; round < 3; round++) begin
+      int codeword;
+      int first;
+      int pair;
+      codeword = round % 2;
+      first = 2 * $urandom_range(0, 63) + codeword;
+      case (round)
+        0: pair = 2 * ((first / 2 + 1 + $urandom_range(0, 61)) % 64) + codeword;
+        1: pair = 2 * $urandom_range(64, 70) + codeword;
+        default: begin
+          first = 2 * $urandom_range(64, 70) + codeword;
+          pair = 142 + codeword;
+        end
+      endcase
+      send(40, 4, 60);
+      core_cycles(300);
+      quiet_commits();
+      inject_queue.push_back(flip_two(first, pair));
+      while (inject_queue.size() != 0)
+        @(posedge clk_core);
+      release_commits();
+      wait_handshakes();
+      send(10, 4, 20);
+      wait_quiet(300);
+      model.irq_status |= 32'h8;
+      check_state();
+      $display("[%0t] double error at dram bits %0d and %0d served", $time, first, pair);
+    end
     reg_write_word(ECC_DOUBLE, 0);
     model.ecc_double = 0;
     reg_expect(ECC_DOUBLE, 0, "ECC_DOUBLE after a write");

@@ -16,10 +16,11 @@ CHECK_SPEF ?=
 
 export PDK_ROOT FLOW_HOME CHECK_SPEF
 
-.PHONY: checks checks-bad xcheck xcheck-netlist scan-shift clock-report hold-report hold-record utilization \
-	xcheck-bad scan-shift-bad clock-report-bad hold-report-bad utilization-bad fault-no-lockup scan-shift-netlist
+.PHONY: checks checks-bad xcheck xcheck-netlist scan-shift clock-report hold-report hold-record correlation utilization \
+	xcheck-bad scan-shift-bad clock-report-bad hold-report-bad utilization-bad fault-no-lockup scan-shift-netlist \
+	secded secded-bad
 
-checks: xcheck xcheck-netlist scan-shift clock-report hold-report utilization
+checks: xcheck xcheck-netlist scan-shift clock-report hold-report utilization secded
 
 # pnr_check NAME RUN SCRIPT SETTINGS: one Tcl check in the layout tool, with its figures and
 # verdict shown; a run that prints no PASS line fails
@@ -39,6 +40,10 @@ xcheck:
 
 xcheck-netlist: $(XCHECK_NETLIST)
 	SIM="$(CHECK_SIM) --top xcheck_tb -f" scripts/xcheck --netlist $< --out $(CHECKS_DIR)/xcheck
+
+# the four SEC-DED codecs as units, against the reference codewords
+secded:
+	SIM="$(CHECK_SIM) --top secded_tb -f" scripts/secded_check --out $(CHECKS_DIR)/secded
 
 $(CHECKS_DIR)/final.v: $(FINAL_DB)
 	$(call check_netlist,$@,$<,scripts/write_netlist.tcl)
@@ -69,11 +74,24 @@ hold-record:
 	grep -h -E '^(RECORD|FIX)' $(CHECKS_DIR)/hold_record/*.log > $(CHECKS_DIR)/hold_record/record.txt; \
 	cat $(CHECKS_DIR)/hold_record/record.txt; exit $$status
 
+# the flow's extraction against sign-off's parasitics of the same layout, for the ECO's hold floor
+CORRELATE_DIR ?= $(SIGNOFF_DIR)/parasitics
+CORRELATE_NEAR ?= 1e9
+correlation:
+	@mkdir -p $(CHECKS_DIR)/correlation; for mode in func shift; do for corner in slow typ fast; do \
+		suffix=$$(grep "corner_suffix($$corner)" $(FLOW_SETTINGS) | awk '{print $$3}'); \
+		CHECK_LIMITS=$(CHECK_LIMITS) CHECK_OUT=$(CHECKS_DIR)/correlation CHECK_DB=$(FINAL_DB) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+		CHECK_SPEF=$(FLOW_DIR)/7_eco_$$corner.spef CORRELATE_SPEF=$(CORRELATE_DIR)/$$suffix.spef CORRELATE_NEAR=$(CORRELATE_NEAR) \
+		timeout $(CHECK_TIMEOUT) $(CHECK_PNR) scripts/correlate_extraction.tcl > $(CHECKS_DIR)/correlation/$${mode}_$$corner.log 2>&1 || \
+		{ tail -5 $(CHECKS_DIR)/correlation/$${mode}_$$corner.log; exit 1; }; \
+		grep -h '^CORRELATION' $(CHECKS_DIR)/correlation/$${mode}_$$corner.log; \
+	done; done
+
 utilization:
 	@$(call pnr_check,utilization,placed,scripts/utilization.tcl,CHECK_DB=$(UTILIZATION_DB))
 
 # each check must fail on its bad input, and for the stated reason
-checks-bad: xcheck-bad scan-shift-bad clock-report-bad hold-report-bad utilization-bad
+checks-bad: xcheck-bad scan-shift-bad clock-report-bad hold-report-bad utilization-bad secded-bad
 
 # expect_fail NAME PATTERN COMMAND
 expect_fail = { mkdir -p $(CHECKS_DIR)/bad && $(3) > $(CHECKS_DIR)/bad/$(1).out 2>&1; result=$$?; \
@@ -85,6 +103,11 @@ xcheck-bad:
 	@$(call expect_fail,xcheck,^FAIL xcheck rtl: unknown control outputs,\
 		SIM="$(CHECK_SIM) --top xcheck_tb -f" scripts/xcheck --replace tests/cases/xcheck_no_reset/rbc_reset_sync.v \
 		--out $(CHECKS_DIR)/bad/xcheck)
+
+secded-bad:
+	@$(call expect_fail,secded,^FAIL secded: dec64 single [0-9]+ of,\
+		SIM="$(CHECK_SIM) --top secded_tb -f" scripts/secded_check --replace tests/cases/secded_bad/rbc_secded64_dec.v \
+		--out $(CHECKS_DIR)/bad/secded)
 
 $(CHECKS_DIR)/bad/cut.v: $(FINAL_DB) tests/cases/scan_cut_link.tcl
 	$(call check_netlist,$@,$<,tests/cases/scan_cut_link.tcl)

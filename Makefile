@@ -53,15 +53,20 @@ views: $(VIEWS_DIR)/$(DESIGN).lef
 $(FLOW_DIR)/7_eco.gds: $(FLOW_DIR)/7_eco_gds.inputs
 	klayout -zz -r flow/merge_gds.py -rd def=$(FLOW_DIR)/7_eco.def -rd gds=$@ -rd top=$(DESIGN) > $(FLOW_DIR)/7_eco_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/7_eco_gds.log; exit 1; }
 
-# from a clean tree to GDS with the ECO, then the whole sign-off and the project's own checks;
-# the run ends on both verdicts and fails if either fails
+# from a clean tree to GDS with the ECO, the views, the project's own checks and then the whole
+# sign-off with the release bars; the run ends on both verdicts and fails if either fails. The
+# own checks run first, because one of sign-off's faults reads the netlist that they write.
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?= --release
 signoff:
-	$(MAKE) final
 	$(MAKE) eco
-	$(MAKE) gds views
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) > $(FLOW_DIR)/signoff.log 2>&1; echo $$? > $(FLOW_DIR)/signoff.status
+	$(MAKE) gds views picture
 	$(MAKE) -k checks > $(FLOW_DIR)/checks.log 2>&1; echo $$? > $(FLOW_DIR)/checks.status
-	@grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $(FLOW_DIR)/signoff.log
+	start=$$(date +%s); signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > $(FLOW_DIR)/signoff.log 2>&1; \
+		echo $$? > $(FLOW_DIR)/signoff.status; echo "signoff $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/runtimes.txt
+	$(MAKE) hold-record correlation > $(FLOW_DIR)/records.log 2>&1 || true
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR) > $(FLOW_DIR)/worst_paths.rst || true
+	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(FLOW_DIR)/signoff.log
 	@grep -E '^(PASS|FAIL)' $(FLOW_DIR)/checks.log
 	@[ "$$(cat $(FLOW_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(FLOW_DIR)/checks.status)" = 0 ]
 
@@ -76,9 +81,9 @@ floorplan-as-final: $(FLOW_DIR)/2_floorplan.odb
 ci:
 	scripts/ci.sh
 
-picture: runs/afyon_rbc_placed.png
+picture: runs/afyon_rbc_routed.png
 
-runs/afyon_rbc_placed.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
+runs/afyon_rbc_routed.png: $(FLOW_DIR)/7_eco.def flow/picture.tcl
 	mkdir -p runs
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 

@@ -619,26 +619,60 @@ fast corner (0.198 + 0.323) x 0.95 = 0.49 ns against 0.45 ns. One delay cell
 per pin is therefore just enough at both corners, and the hold-fix budget
 counts two. The delay cells stand at the SRAM pins.
 
-DRAM port
-~~~~~~~~~
+Port registers
+~~~~~~~~~~~~~~
 
-The plan placed the registers of the 288 DRAM data bits (144 in, 144 out)
-within 50 µm of their pins. As built they are not. The distances below are
-Manhattan, from the pin to the register origin, on the final database of
-run 4.
+The first register of every ingress, DRAM and NAND input bit and the last
+register of every such output bit stand within 50 µm of the pin, counted
+as the Manhattan distance from the pin centre to the register centre. The
+flow finds them by query, through buffers and inverters only, and places
+them in the seven lowest rows above their pins before global placement,
+each in the row that brings it nearest its pin. They are then held in
+place, so the long wires fall on the register-to-RRB and lane-register
+paths, which the pipeline splits. The wire-ready inputs ``in_retx_ready``
+and ``nandk_wr_ready`` feed their handshake logic directly
+(*Afyon-RBC interface*, section Ports) and have no port register.
 
-====================== ============ ============
-Port                   Mean (µm)    Worst (µm)
-====================== ============ ============
-``dram_rd_data``       143          570
-``in_data``            84           206
-====================== ============ ============
+The distances below were measured on the final database of the flow at
+commit 1777035 (before) and at commit 84b0e95 (after), with the same
+flow otherwise. The floorplan check fails above 50 µm.
 
-This is a deviation from the plan, and it was kept because every port path
-meets its budget. On the same database the sign-off slack check gives
-1.27 ns of setup slack and 0.21 ns of output hold slack at the fast corner
-on the port paths, and sign-off run 1 passes every timing check of both
-modes at the three corners.
+============== ========== ================== ==================
+Port group     Registers  Before, mean/worst After, mean/worst
+============== ========== ================== ==================
+``in_``        101        233 / 675 µm       36 / 39 µm
+``dram_wr_``   170        248 / 1,013 µm     35 / 39 µm
+``dram_rd_``   171        219 / 815 µm       32 / 36 µm
+DRAM fault     3          1,142 / 1,339 µm   22 / 24 µm
+``nand0_``     38         142 / 665 µm       29 / 32 µm
+``nand1_``     38         89 / 838 µm        29 / 32 µm
+``nand2_``     38         404 / 582 µm       28 / 32 µm
+``nand3_``     38         154 / 1,164 µm     28 / 36 µm
+============== ========== ================== ==================
+
+On the same two databases, with the flow's extraction at each corner,
+the slack of the port paths and of the paths that start at the port
+registers is as follows (``scripts/port_paths.tcl``, functional mode,
+setup at the slow corner and hold at the fast corner, in ns).
+
+===================================== ================ ================
+Path                                  Before           After
+===================================== ================ ================
+``dram_rd_data`` pin to register      3.063 / 0.589    3.126 / 0.594
+``dram_rd_data`` register onward      6.409 / 0.104    6.325 / 0.101
+``in_data`` pin to register           3.381 / 0.238    3.414 / 0.136
+``in_data`` register onward           6.624 / 0.181    6.324 / 0.173
+NAND inputs, pin to register          4.857 / 0.136    4.917 / 0.176
+NAND input registers onward           6.167 / 0.129    5.999 / 0.157
+``dram_wr_data`` register to pin      2.437 / 0.187    2.445 / 0.203
+===================================== ================ ================
+
+In the slow Liberty model of the functional mode, the setup time at
+``dram_rd_data`` falls from -0.411 ns (worst bit) and -0.591 ns (mean) to
+-0.554 ns and -0.717 ns, taken at the smallest slews of the table. The
+hold time grows from 1.176 ns to 1.341 ns (worst bit), because the data
+now reach the register sooner while the clock tree is unchanged. Both are
+counted from the block's clock pin. The input budgets below hold either way.
 
 ============ ================================== ==========================================
 Direction    Budget inside the block            Use
@@ -695,6 +729,41 @@ a worst hold slack of 0.040 ns at the typical corner in both modes.
 The kit's delay cells must stay usable in layout. With them barred, hold
 repair used 7,072 buffers and 6.3% of the cell area, and with them allowed
 the same repair took 2.5% (run 3, *Hold runs*).
+
+ECO and its hold floor
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage reads the final database and writes a database of its own.
+It extracts the routes once for each corner with the PDK's pattern rules,
+all capacitances raised 11% at the slow corner and lowered 11% at the
+fast corner, and nominal at the typical corner. It counts as missed any
+setup slack under 0, any hold slack under 30 ps, and any slew or
+capacitance limit. It then repairs hold to 40 ps, routes the touched nets
+again and extracts once more. When nothing is missed the database is
+written unchanged.
+
+The floor covers the difference between this extraction and the sign-off
+command's on the same layout. On the final database at commit 84b0e95 and
+the parasitics of sign-off run 6 (``make correlation``), the flow's
+extraction gave at most the following hold slack above sign-off's, over the
+endpoints within 0.3 ns of failing.
+
+=========== =========== ============ ====================================================
+Corner      Endpoints   Largest (ps) Pin
+=========== =========== ============ ====================================================
+slow        50          11.0         ``u_journal.u_bank0.u_macro/A_DIN[36]``
+typical     3,031       15.5         ``u_journal.u_bank1.u_macro/A_DIN[63]``
+fast        15,273      12.9         ``u_nand0.write_pointer_delayed[6]$_DFF_PN0_/SCD``
+=========== =========== ============ ====================================================
+
+The mean difference is under 2 ps at every corner, and the worst hold slack
+of the block was 82 ps on the flow's extraction and 79 ps on sign-off's at
+the fast corner. Over all endpoints the largest difference is 35 ps, on a
+reset net with 2.3 ns of slack. The 30 ps floor covers the 15.5 ps with
+room for the reroute that follows a repair, and the 10 ps between floor and
+repair margin keeps a second round on the repaired database from finding
+anything to do. ``make eco-repeat`` runs the stage again on its input and
+once on its own output, and all three DEFs must be equal.
 
 Verification
 ------------

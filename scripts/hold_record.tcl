@@ -55,12 +55,23 @@ set dram_inputs [lsearch -all -inline -glob $data_inputs dram_*]
 set other_inputs [lsearch -all -inline -not -glob $data_inputs dram_*]
 set lockups [get_pins -quiet scan_lockup_*/D]
 
+# the D pins of each clock's flops; SRAM pins and asynchronous clears form classes of their own
+proc flop_inputs {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        if {[string match */D [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
 if {$check_mode eq "func"} {
     foreach clock {clk_core clk_nand clk_in clk_reg} {
-        record "$clock to $clock" -from [get_clocks $clock] -to [get_clocks $clock]
+        record "$clock to $clock" -from [all_registers -clock $clock] -to [flop_inputs $clock]
     }
-    record "clk_core to clk_nand" -from [get_clocks clk_core] -to [get_clocks clk_nand]
-    record "clk_nand to clk_core" -from [get_clocks clk_nand] -to [get_clocks clk_core]
+    record "clk_core to clk_nand" -from [all_registers -clock clk_core] -to [flop_inputs clk_nand]
+    record "clk_nand to clk_core" -from [all_registers -clock clk_nand] -to [flop_inputs clk_core]
+    record "reset removal" -to [get_pins -hierarchical */RESET_B]
     record "DRAM inputs" -from [get_ports $dram_inputs]
     record "other inputs" -from [get_ports $other_inputs]
     record "outputs" -to [all_outputs]
@@ -70,7 +81,6 @@ if {$check_mode eq "func"} {
     record "across lock-up latches" -through $lockups
     record "SRAM inputs" -to $macro_inputs
 }
-record "all" -from [all_inputs]
 puts [format "RECORD %s %s %-28s %7.3f" $check_mode $check_corner "worst" [sta::worst_slack -min]]
 
 # hold-fix cells by type and by what they drive, followed through buffers and delay cells, once

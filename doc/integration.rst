@@ -10,41 +10,59 @@ when it places the block.
 Views
 -----
 
-All views are written by ``make views`` from the final routed database,
-after the ECO stage.
+All views are written by ``make views`` from the database of the ECO
+stage, the last stage of the flow. The LEF abstract and the six Liberty
+models are kept in the repository under ``views/``, each with a first line
+that names what made it, and the sign-off command compares them with the
+ones it finds built. The other views are rebuilt from the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 30 52
 
    * - View
-     - Contents
+     - File
+     - Contents, and what it leaves out
    * - GDS
+     - ``afyon_rbc.gds``
      - full layout with fill, the kit's cell and SRAM layouts merged
    * - LEF abstract
+     - ``views/afyon_rbc.lef``
      - outline, 708 signal pins, ``VDD`` and ``VSS`` on TopMetal1,
-       obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C,
-       functional mode only
+       obstructions on Metal1 to TopMetal1; no antenna figures
+   * - Liberty, functional
+     - ``views/afyon_rbc_func_CORNER.lib``
+     - timing model of the ``func`` mode at slow_1p08V_125C,
+       typ_1p20V_25C and fast_1p32V_m40C; scan ports held by case analysis
+   * - Liberty, shift
+     - ``views/afyon_rbc_shift_CORNER.lib``
+     - timing model of the ``shift`` mode at the same corners, for timing
+       the SoC's scan chains through ``scan_in``, ``scan_out`` and
+       ``scan_clk``
    * - Netlist
+     - ``afyon_rbc.v``
      - final gate-level Verilog with the scan chains stitched, without fill
        cells
    * - SPEF
-     - parasitics of the routed block, one file per corner
+     - ``afyon_rbc_CORNER.spef``
+     - parasitics of the routed block, one extraction for each corner
+       (capacitance +11% at slow, nominal at typical, -11% at fast)
    * - SDC
-     - the block's constraints for ``func`` and for ``shift``, each as
-       applied after clock tree synthesis
+     - ``afyon_rbc_func.sdc``, ``afyon_rbc_shift.sdc``
+     - the block's constraints for each mode, as applied after clock tree
+       synthesis
    * - Pin order
+     - ``afyon_rbc_pin_order.txt``
      - every pin with its edge and position (*Afyon-RBC interface*, section
        Pin order)
 
-Each Liberty model is written in a session of its own with only its corner
-loaded. The models are written from the functional constraints
-without the driving cells of the ports, and they leave out the timing
-exception on ``scan_out``. The SPEF files are those of the sign-off
-extraction when it is newer than the database. Otherwise the flow extracts
-once for all three corners, and the three files are alike.
+Each Liberty model is written in a session of its own with one mode and one
+corner loaded, because with several corners loaded a model takes the slow
+clock-to-output times at the fast corner too. The models are written from
+the constraints of their mode without the driving cells of the ports, which
+would otherwise count the slow corner's buffer into every arc, and they
+leave out the timing exception on ``scan_out``. Each model reads the SPEF
+of its own corner, which the ECO stage extracted from the final routes.
 
 The PDK's SRAM models for the fast corner are characterized at -55 °C.
 The block's fast-corner Liberty uses them with standard cells at -40 °C, so

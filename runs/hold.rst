@@ -36,6 +36,5 @@ worst setup                              1.335 ns         1.274 ns
 worst hold (fast, SRAM address pins)     0.008 ns         0.085 ns
 ======================================== ================ ================
 
-Not checked in these runs: the kit's DRC and LVS decks (they were started
-and did not finish before the session's processes were stopped), and the
-equivalence of the final netlist.
+Not checked in these runs: the kit's DRC and LVS decks (the runs were
+stopped before they finished), and the equivalence of the final netlist.

@@ -112,6 +112,13 @@ rising edge after it at the latest (input register, one level of logic,
 output register). No word is accepted on any channel after that until the
 recovery described below has finished.
 
+Each lane of a beat returned at the DRAM read port is offered on
+``nandk_wr_valid`` no later than the ninth rising edge of ``clk_nand``,
+counted from the ``clk_core`` edge at which the beat is taken. That edge
+counts as the first when ``clk_nand`` rises with it. The bound holds on a
+channel whose flash controller has held ``nandk_wr_ready`` high since the
+channel last held no word.
+
 Register port (west edge, ``clk_reg``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

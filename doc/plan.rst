@@ -715,6 +715,13 @@ allowed between the two clock pins, and its hold uncertainty is 50 + 100 =
 - 0.435 - 0.34 = 7.30 ns for logic and wire. The pointer compare uses one
 level of logic, and the two trees are balanced as stated above.
 
+A lane of a beat reaches its NAND port at most nine ``clk_nand`` edges after
+the beat's ``clk_core`` edge, the beat's edge counted when ``clk_nand``
+rises with it (*Afyon-RBC interface*, section Ports). The bench measures
+nine at both phases of the two clocks. A handshake with a second core cycle
+gives ten at the phase where the two clocks rise together, which the
+``read_capacity`` run fails.
+
 Hold-fix budget
 ~~~~~~~~~~~~~~~
 

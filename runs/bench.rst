@@ -184,3 +184,76 @@ Run                Time    Run                Time
 ================== ======= ================== =======
 
 The twelve runs took 26 s together in the simulator.
+
+Latency to the NAND ports
+-------------------------
+
+The ``read_capacity`` run now times every returned beat to the NAND ports.
+For a beat at the DRAM read port (``dram_rd_valid`` high at a rising
+``clk_core`` edge), the testbench counts the rising ``clk_nand`` edges from
+that edge to the first edge at which ``nandk_wr_valid`` is high with lane k
+of the beat. The beat's own edge is counted when ``clk_nand`` rises with it.
+A lane is counted only while the flash controller has held
+``nandk_wr_ready`` high since the channel last held no word, so that no
+earlier word waits at the port. Each offered word is compared with lane k of
+the next returned beat, which ties the word to its beat. *Afyon-RBC
+interface*, section Ports, states the bound of nine edges, which is the
+maximum measured on the RTL.
+
+At full rate the block offers a read request every other core cycle, so at a
+fixed DRAM latency every beat returns at the same phase of ``clk_nand``. Once
+the throughput figures are taken, the run reads the remaining beats with
+``dram_rd_req_ready`` high in half the cycles at random and a latency of 15
+or 16 for each request. Two beats never return in adjacent cycles, because
+the words of the second could then wait behind those of the first. The run
+fails when fewer than 1000 lanes are counted at either phase, and prints
+``FIGURE nand_latency_max_edges``.
+
+The RTL and a copy with ``nand_handshake_slow.patch`` applied were measured
+with the same bench (seed 1, the patched copy with ``+keep_going``). Lanes
+are summed over the four channels.
+
+========================== ================== ==================
+Phase of the beat's edge   RTL                Patched copy
+========================== ================== ==================
+``clk_nand`` rises with it 9 to 9, 3,932      10 to 10, 3,912
+between ``clk_nand`` edges 9 to 9, 12,832     9 to 9, 12,852
+========================== ================== ==================
+
+Seeds 2 to 7 gave the same minima and maxima. A copy of the bench with extra
+prints gave them in ``workload`` as well, where the beats fall at both phases
+at latency 8 without any change to the stimulus. The extra core cycle of the
+patch costs a ``clk_nand`` edge only when the beat's edge is aligned with
+``clk_nand``. Without the beat's own edge in the count, the aligned figures
+would be one lower (8 on the RTL, 9 on the patched copy), and no single limit
+would separate the two.
+
+Of the twelve runs in Verilator, the patched copy now fails ``read_capacity``
+alone, in the mixed-latency part::
+
+    [106944000] BENCH FAIL nand0 offers the word of a dram beat 10 clk_nand edges from its return, limit 9
+
+The simulator prints the same line at 106892000 ps in ``read_capacity``. The RTL passes all twelve
+runs in both. ``read_capacity`` takes 0.21 s in Verilator, and the twelve
+runs 2.3 s together.
+
+The sign-off function checks were run once with this bench (``--only
+design,bench,coverage,mutants``, out folder ``build/nl_helper_signoff``).
+
+================================ ========================
+Figure                           Value
+================================ ========================
+design                           14 of 14 items passed
+bench                            19 of 19 items passed
+line coverage                    99.826% (1150 of 1152)
+branch coverage                  99.301% (426 of 429)
+mutants caught, all              28 of 30 (93.3%)
+mutants caught, control          14 of 20 (70%)
+================================ ========================
+
+The figures are those of the previous section, and the control figure still
+stands exactly at its bar. The check is armed only in ``read_capacity``,
+where every flash controller holds ``nandk_wr_ready`` high and no beat is
+dropped or has a double error. The rule that stops counting a lane after
+``nandk_wr_ready`` falls is therefore never exercised, and the latency under
+back-pressure or after a recovery is not checked.

@@ -455,6 +455,7 @@ module afyon_rbc_tb;
 
   read_t read_queue[$];
   int dram_latency = 8;
+  bit dram_latency_mixed = 0;
   int dram_wr_pct = 100;
   int dram_rd_pct = 100;
   bit dram_hold_writes = 0;
@@ -543,6 +544,14 @@ module afyon_rbc_tb;
         read_t r;
         model.dram_read(dram_rd_req_addr);
         r.due = core_cycle + dram_latency;
+
+        // latency 15 or 16 at random, but a beat never returns in the cycle after the one before it,
+        // because its words could then wait at the nand ports behind those of the beat before
+        if (dram_latency_mixed) begin
+          r.due = core_cycle + 16 - $urandom_range(0, 1);
+          if (read_queue.size() > 0 && r.due < read_queue[$].due + 2)
+            r.due = read_queue[$].due + 2;
+        end
         r.addr = dram_rd_req_addr;
         r.data = store.holds(dram_rd_req_addr) ? store.mem[dram_rd_req_addr] : {$urandom, $urandom, $urandom, $urandom, $urandom};
         r.epoch = dram_epoch;
@@ -751,6 +760,76 @@ module afyon_rbc_tb;
         for (int k = 0; k < 4; k++)
           if (nand_wr_valid[k])
             fail($sformatf("nand%0d_wr_valid high %0d clk_nand edges after a flash fault", k, kill_edges));
+    end
+  end
+
+  // latency from a returned dram beat to its words at the nand ports
+
+  localparam int NAND_LATENCY_MAX = 9;
+
+  typedef struct {
+    longint edge_number;
+    bit aligned;
+    bit counted;
+    logic [31:0] word;
+  } returned_lane_t;
+
+  bit latency_watch = 0;
+  returned_lane_t returned_lanes[4][$];
+  longint nand_edges = 0;
+  bit nand_settled[4] = '{default: 1'b1};
+  bit nand_offer_new[4] = '{default: 1'b1};
+  int latency_min[2] = '{default: 1000};
+  int latency_max[2] = '{default: 0};
+  int latency_beats[2] = '{default: 0};
+
+  // edges are counted from the beat's clk_core edge, that edge included when clk_nand rises with it;
+  // a lane counts only while ready has stayed high since the channel last held no word
+  always @(posedge clk_core) begin
+    if (clk_nand && latency_watch) begin
+      nand_edges++;
+      for (int k = 0; k < 4; k++) begin
+        if (nand_wr_valid[k] && nand_offer_new[k]) begin
+          returned_lane_t lane;
+          int edges;
+          if (returned_lanes[k].size() == 0)
+            fail($sformatf("nand%0d offers word %08x with no dram beat returned for it", k, nand_wr_data[k]));
+          lane = returned_lanes[k].pop_front();
+          edges = nand_edges - lane.edge_number + lane.aligned;
+          if (nand_wr_data[k] !== lane.word)
+            fail($sformatf("nand%0d offers word %08x, expected %08x from the next returned beat", k,
+                           nand_wr_data[k], lane.word));
+          if (lane.counted && nand_wr_ready[k]) begin
+            latency_beats[lane.aligned]++;
+            latency_min[lane.aligned] = edges < latency_min[lane.aligned] ? edges : latency_min[lane.aligned];
+            latency_max[lane.aligned] = edges > latency_max[lane.aligned] ? edges : latency_max[lane.aligned];
+            if (edges > NAND_LATENCY_MAX)
+              fail($sformatf("nand%0d offers the word of a dram beat %0d clk_nand edges from its return, limit %0d",
+                             k, edges, NAND_LATENCY_MAX));
+          end
+        end
+        if (!nand_wr_ready[k]) begin
+          nand_settled[k] = 0;
+          foreach (returned_lanes[k][i])
+            returned_lanes[k][i].counted = 0;
+        end
+        if (!nand_wr_valid[k] && returned_lanes[k].size() == 0)
+          nand_settled[k] = 1;
+        nand_offer_new[k] = !nand_wr_valid[k] || nand_wr_ready[k];
+      end
+    end
+
+    if (latency_watch && dram_rd_valid) begin
+      logic [127:0] data;
+      data = beat_data(dram_rd_data);
+      for (int k = 0; k < 4; k++) begin
+        returned_lane_t lane;
+        lane.edge_number = nand_edges;
+        lane.aligned = clk_nand;
+        lane.counted = nand_settled[k];
+        lane.word = data[32 * k +: 32];
+        returned_lanes[k].push_back(lane);
+      end
     end
   end
 
@@ -1012,6 +1091,7 @@ module afyon_rbc_tb;
     longint start, finish, nand_cycles_per_kbeat;
     longint first_read;
     dram_latency = 16;
+    latency_watch = 1;
     reg_write_word(CTRL, 1);
     send(33, 254, 254);
     wait_link_idle();
@@ -1035,7 +1115,20 @@ module afyon_rbc_tb;
       fail($sformatf("1000 beats read in %0d core cycles, above 2000", finish - start));
     if (nand_cycles_per_kbeat > 2000)
       fail($sformatf("1000 beats sent to flash in %0d core cycles, above 2000", nand_cycles_per_kbeat));
+
+    // at full rate every beat returns at the same phase of clk_nand, and an odd latency after a refused
+    // request moves the following ones to the other phase
+    dram_rd_pct = 50;
+    dram_latency_mixed = 1;
     wait_quiet(200);
+    latency_watch = 0;
+    dram_latency_mixed = 0;
+    $display("[%0t] nand latency over %0d lanes aligned with clk_nand, %0d to %0d edges, and %0d between its edges, %0d to %0d",
+             $time, latency_beats[1], latency_min[1], latency_max[1], latency_beats[0], latency_min[0], latency_max[0]);
+    $display("FIGURE nand_latency_max_edges %0d", latency_max[0] > latency_max[1] ? latency_max[0] : latency_max[1]);
+    if (latency_beats[0] < 1000 || latency_beats[1] < 1000)
+      fail($sformatf("nand latency seen on %0d and %0d lanes at the two phases, below 1000 each", latency_beats[1],
+                     latency_beats[0]));
     check_state(2);
   endtask
 

@@ -54,7 +54,7 @@ scan-shift: $(CHECKS_DIR)/final.v
 # the netlist as it stands, written from the final database only where it is missing, with no
 # rule behind it, for sign-off's fault runs in a copy of the build
 scan-shift-netlist:
-	[ -f $(CHECKS_DIR)/final.v ] || $(call check_netlist,$(CHECKS_DIR)/final.v,$(FINAL_DB),scripts/write_netlist.tcl)
+	[ -f $(CHECKS_DIR)/final.v ] || { $(call check_netlist,$(CHECKS_DIR)/final.v,$(FINAL_DB),scripts/write_netlist.tcl); }
 	SIM="$(CHECK_SIM) --top scan_shift_tb -f" scripts/scan_shift --netlist $(CHECKS_DIR)/final.v --chains $(CHAIN_REPORT) \
 		--out $(CHECKS_DIR)/scan_shift
 

@@ -204,3 +204,38 @@ files of commit ``496b1ad``, and the sign-off command and the project's own
 checks were run on it one after the other. ``make signoff``, which does the
 same as one command from a clean checkout, was not run end to end after
 that commit.
+
+Run 6
+-----
+
+Run 6 was made by hand (``signoff run``, 8 cores) on the layout of commit
+``cacf0e3``: port registers at their pins and the ECO as a stage of its
+own, with the same RTL. The testbench was being changed while it ran, and
+the copy that the gate-level check took did not compile there:
+
+::
+
+    ERROR gatesim      12 of 13 items passed, 578 s
+            error synth/build: make exited with 2: Vbench___024root__1_long1.cpp:2040:67: error: cannot convert 'unsigned int' to 'const Vbench_afyon_rbc_tb__DOT__injection_t__struct__0&'
+    FAIL  record       19 of 20 items passed, 0 s
+            fail cell_area_um2: 9.2485e+05, recorded as 9.0154e+05 (within 1.8e+04)
+    SIGNOFF FAIL afyon_rbc (not signed off): 28 passed; failed: gatesim, record; not applicable: frozen, rebuilt, levels, faults
+
+The gate-level check alone (``--only gatesim``) then passed on the finished
+testbench, 24 of 24. The cell area grew by 2.6% over run 4, mostly with the
+655 hold buffers of the ECO's 40 ps margin, and run 7 records it anew. All
+other checks passed, among them the two new goals (die area 3,498,268 µm²,
+NAND cycles per 1000 beats 2000). Setup slack was +1.229 ns (func, slow)
+and hold slack +0.084 ns (fast).
+
+Worst paths of run 6 (``scripts/worst_paths.py``), functional mode:
+
+============== ================================== =================================== ===== ==========================================
+Path group     Startpoint                         Endpoint                            Slack Largest stages (ns)
+============== ================================== =================================== ===== ==========================================
+clk_core setup ``u_journal.u_bank0.u_macro``      ``u_journal.capture0[63]``          1.229 SRAM read 6.777
+clk_nand setup ``scan_lockup_2``                  ``u_nand0.queue[1][2]``             2.204 latch 0.385, buf_16 0.231, buf_8 0.191
+clk_in setup   ``u_ingress.skid_count[1]``        ``u_ingress.u_fifo.storage[7][42]`` 2.999 nor2_1 0.551, sdfrbpq_1 0.452, buf_1 0.452
+clk_core hold  ``u_desc_table.memory_address[0]`` ``u_desc_table.u_table.u_macro``    0.084 dlygate4sd3_1 0.254, sdfrbpq_1 0.137
+clk_nand hold  ``u_nand1.read_address[4]``        ``u_nand1.u_buffer.u_macro``        0.098 dlygate4sd3_1 0.244, sdfrbpq_1 0.136
+============== ================================== =================================== ===== ==========================================

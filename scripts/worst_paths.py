@@ -56,6 +56,16 @@ def paths(report):
     return found
 
 
+def short_name(name):
+    return re.sub(r"\$_\w+$", "", name)
+
+
+def short_cell(cell):
+    if cell.startswith("RM_IHPSG13"):
+        return "SRAM"
+    return cell.replace("sg13g2_", "")
+
+
 def table(rows):
     headers = ["Group", "Startpoint", "Endpoint", "Slack (ns)", "Largest stages (ns)"]
     widths = [max(len(headers[i]), *(len(row[i]) for row in rows)) for i in range(len(headers))]
@@ -83,8 +93,8 @@ def main():
             rows = []
             for group in sorted(worst):
                 path = worst[group]
-                stages = ", ".join(f"{cell} {delay:.3f}" for delay, _, cell in path["stages"])
-                rows.append([group, f"``{path['start']}``", f"``{path['end']}``", f"{path['slack']:.3f}", stages])
+                stages = ", ".join(f"{short_cell(cell)} {delay:.3f}" for delay, _, cell in path["stages"] if delay >= 0.0005)
+                rows.append([group, f"``{short_name(path['start'])}``", f"``{short_name(path['end'])}``", f"{path['slack']:.3f}", stages])
             print(f"{mode}, {check} at {corner}\n")
             print(table(rows))
             print()

@@ -12,7 +12,7 @@ ECO_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 export DESIGN SDC PIN_ORDER FLOW_DIR THREADS FLOW_SETTINGS ECO_SPEF_DIR
 export RTL_FILES := $(RTL_FILES)
 
-.PHONY: synth floorplan place cts route final gds eco eco-repeat views views-commit floorplan-as-final signoff flow-ci ci picture pin-order check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route final gds eco eco-repeat views views-commit floorplan-as-final signoff-record signoff flow-ci ci picture pin-order check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 $(FLOW_DIR):
@@ -69,6 +69,12 @@ signoff:
 	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(FLOW_DIR)/signoff.log
 	@grep -E '^(PASS|FAIL)' $(FLOW_DIR)/checks.log
 	@[ "$$(cat $(FLOW_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(FLOW_DIR)/checks.status)" = 0 ]
+
+# the figures that sign-off compares with runs/signoff.csv, renewed after a change that moves them;
+# a release run compares and never records
+RECORDED_CHECKS = bench,size,placement,routing,slack,power,exceptions,constrained,sdc
+signoff-record:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(SIGNOFF_DIR)_record
 
 # as CI runs it: through global placement, with the checks that stop the run
 flow-ci: place check-floorplan

@@ -4,7 +4,7 @@ Runs
 Each row is one layout run that decided something. Timing is at the slow
 corner, setup WNS and TNS over all clocks, hold the worst over the slow and
 fast corners. Figures before the final stage use estimated parasitics (from
-the placement or the global routes); runs 5 to 8 use the parasitics that
+the placement or the global routes); runs 5 to 9 use the parasitics that
 the sign-off command extracts. The RTL column names the commit of the RTL
 once it was committed. Area is standard-cell area.
 
@@ -19,6 +19,7 @@ Run   Stage reached                    RTL            WNS (ns) TNS (ns) Hold(ns)
 6     final, Metal1 keep-out           ``841f7b7``    1.285    0        0.015    0        0     n/r
 7     final, sign-off run 3            ``65937e8``    1.274    0        -0.007   0        0     893,245 um2
 8     final, port buffers, ECO floor   ``496b1ad``    1.251    0        0.066    0        0     901,540 um2
+9     ECO stage, port registers        ``65937e8``    1.229    0        0.084    0        0     924,854 um2
 ===== ================================ ============== ======== ======== ======== ======== ===== ============
 
 n/a: not applicable. n/r: not recorded for that run. DRC here is the
@@ -31,7 +32,9 @@ Records
 * ``floorplan.rst``: runs 1 to 3, the descriptor table moved above the
   upper channel buffers and the buffer columns set 80 um apart.
 * ``hold.rst``: run 3 to 4, shift-mode hold and the ECO rounds.
-* ``signoff.rst``: the whole sign-off runs (runs 5, 7 and 8), the Metal1
+* ``signoff.rst``: the whole sign-off runs (runs 5, 7, 8 and 9), the Metal1
   keep-out under the SRAMs (run 6) and the port buffers (run 8).
+* ``closure.rst``: run 9, port registers at their pins, one round of the ECO
+  stage, its repeat check and the extraction against sign-off's.
 * *Bench runs*: the mutant survivors of sign-off run 1, the scenario of
   finding P2 and the RTL fault that it shows.

@@ -31,9 +31,9 @@ One ECO round
 -------------
 
 The ECO stage read the final database and its own extraction at each
-corner, found 9 endpoints under 0 ns of hold at the fast corner (all at SRAM
-inputs), and padded every endpoint under 40 ps: 655 hold buffers (636 in the
-flow constraints and 19 in shift mode) and 129 resized cells. It routed
+corner, found 9 endpoints under 0 ns of hold at the fast corner, and padded
+every endpoint under 40 ps: 655 hold buffers (636 in the flow constraints
+and 19 in shift mode) and 129 resized cells. It routed
 1,353 nets again, extracted once more and found nothing left. Slack in ns,
 from ``7_eco_before.rpt`` and ``7_eco_after.rpt``:
 

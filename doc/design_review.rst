@@ -325,3 +325,92 @@ models*, section Findings.
      - The journal keeps its end index, and a replay runs from the
        checkpoint to that end.
      - test=flash_fault (second fault after one replayed commit)
+
+Closure findings
+----------------
+
+A review of the first signed-off release found the cases below, and two
+more (C5, C6) were found while they were fixed. Runs are those of *Sign-off
+runs* and *Closure runs*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ECO rewrote the final database in place and took sign-off's
+       parasitics when their file was newer. Two calls gave two rounds, and
+       a clean build gave one round on other parasitics, so it did not
+       rebuild the layout that was signed off.
+     - high
+     - The ECO is a stage of its own (``7_eco``), redone when the content
+       of its inputs changes. It reads the flow's own extraction at each
+       corner and never a file chosen by date, and a second round on its
+       own output changes nothing. The hold floor is derived in
+       *Afyon-RBC plan*, section ECO and its hold floor.
+     - ``make eco-repeat`` (three equal DEF hashes), *Closure runs*
+   * - C2
+     - DRAM and ingress port registers stood up to 1,339 µm from their pins,
+       so the long wire sat between the pin and the first register and in
+       the setup times of the Liberty model.
+     - medium
+     - Port registers are found by query and placed within 50 µm of their
+       pins before global placement (*Afyon-RBC plan*, section Port
+       registers).
+     - ``make check-floorplan`` in CI (fails over 50 µm, and on a test case
+       that moves one register)
+   * - C3
+     - The journal's (64,57) code was never exercised, and the DRAM path saw
+       errors only at random bits.
+     - medium
+     - The ecc run flips every bit of a DRAM beat alone, every neighbouring
+       pair (two correctable errors through the interleave), and three
+       double errors in one codeword. The journal words cannot take an error
+       from the ports, and the sign-off command bars the testbench from
+       reaching inside the design, so both codecs are checked as units
+       against a reference encoder.
+     - test=ecc; ``make secded`` and its bad input. The two journal code
+       mutants still survive in the sign-off figure (*Bench runs*).
+   * - C4
+     - The run records gave no worst paths, so the margins could not be
+       read from them.
+     - medium
+     - Each sign-off run record gives the worst setup path of each path
+       group at the slow corner and the worst hold path at the fast corner,
+       in both modes (``scripts/worst_paths.py``).
+     - *Sign-off runs*, run 7
+   * - C5
+     - The journal decoders' single and double error outputs are not
+       connected. A journal record with a double error is replayed as read,
+       with no count and no interrupt, and *Afyon-RBC interface* states no
+       reaction.
+     - high
+     - Open. The fix is a count of journal corrections and double errors in
+       a register, an interrupt on a double error, and an error-injection
+       register so that the testbench can reach the code from the ports. It
+       changes the RTL, which is frozen for this release.
+     - open
+   * - C6
+     - A clock-domain handshake from ``clk_core`` to ``clk_nand`` that takes
+       a second core cycle passed every bench run, because the NAND ports
+       keep their rate and no latency was stated.
+     - medium
+     - The latency from a DRAM beat to its words at the NAND ports is
+       stated in *Afyon-RBC interface*, section Ports (at most nine
+       ``clk_nand`` edges), and checked in the bench for every lane of the
+       beats returned at both phases of the two clocks.
+     - test=read_capacity, and the project fault
+       ``nand_handshake_slow``
+   * - C7
+     - The scan shift check ran with every clock tree at the same time, so
+       a chain that changes tree without its lock-up latch still shifted
+       correctly.
+     - medium
+     - The scan shift testbench delays the link, core and NAND trees by 5,
+       10 and 15 ns behind the register tree, in chain order.
+     - ``make scan-shift``, and the project fault ``lockup_latch_removed``

@@ -105,17 +105,17 @@ view of the block shows.
 Port budgets are counted from the mean clock arrival at the block's
 registers. The SoC must therefore account for the block's mean insertion
 delay on each clock, which is at most 2.7 ns. The table gives the mean
-clock arrival at the registers in sign-off run 1 (*Sign-off runs*, section
-Run 1).
+clock arrival at the registers in the release run (*Sign-off runs*, section
+Run 7).
 
 ==================== ========= ============ =========
 Clock                Slow (ns) Typical (ns) Fast (ns)
 ==================== ========= ============ =========
-``clk_core``         1.772     1.127        0.765
-``clk_nand``         1.699     1.086        0.742
-``clk_in``           1.116     0.711        0.480
-``clk_reg``          0.993     0.630        0.429
-``scan_clk``, shift  1.881     1.194        0.816
+``clk_core``         1.908     1.206        0.812
+``clk_nand``         1.853     1.179        0.798
+``clk_in``           1.107     0.702        0.475
+``clk_reg``          0.877     0.555        0.376
+``scan_clk``, shift  2.012     1.272        0.864
 ==================== ========= ============ =========
 
 Port timing
@@ -249,10 +249,10 @@ The block's drop is computed with each rail fed only at the landings of
 =================================== ========== ================================
 Figure                              Measured   Run
 =================================== ========== ================================
-power (mW)                          61.1       sign-off run 1, ``workload``
+power (mW)                          61.9       sign-off run 7, ``workload``
                                                activity on the routed netlist
-static drop (mV)                    1.05       sign-off run 1
-static drop (% of 1.20 V)           0.087      sign-off run 1
+static drop (mV)                    1.41       sign-off run 7, ``VSS``
+static drop (% of 1.20 V)           0.117      sign-off run 7, ``VSS``
 =================================== ========== ================================
 
 Modes and scan
@@ -274,7 +274,9 @@ in the block. Capture with ``scan_mode`` 1 and ``scan_en`` 0 is not a timed
 mode of the block.
 
 The chains were stitched by the flow, and the project's scan check shifted
-a pattern through each chain of the final netlist of sign-off run 1.
+a pattern through each chain of the final netlist of sign-off run 7, with
+the link, core and NAND trees skewed by 5, 10 and 15 ns behind the register
+tree.
 
 =================================== ==========================================
 Figure                              Measured
@@ -283,3 +285,51 @@ flops                               8,577
 chain length                        1,073 (chain 0) and 1,072 (chains 1 to 7)
 lock-up latches                     3, on chains 0, 1 and 6
 =================================== ==========================================
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout that ``make signoff`` builds from a clean checkout
+of the release commit and that sign-off run 7 passed with the release bars
+(*Sign-off runs*, section Run 7).
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+The views are those listed under Views above. ``make views`` rebuilds them
+in ``build/views/`` from the repository alone. The LEF abstract and the six
+Liberty models are also in ``views/``, and the sign-off command compared
+them with the rebuilt ones in run 7 (7 of 7 equal). The GDS, netlist, SPEF
+and SDC are rebuilt and not kept in the repository.
+
+SoC assumptions
+~~~~~~~~~~~~~~~
+
+* The SoC's TopMetal2 straps land on the block's TopMetal1 supply straps at
+  a pitch of 200 µm or less in both nets (Power grid). The block's static
+  drop of 0.117% was computed with those landings only.
+* The skew between the ``clk_core`` and ``clk_nand`` pins is at most 100 ps
+  at every corner, in either direction (Clocks).
+* Each input is driven by the equivalent of ``sg13g2_buf_4`` and each output
+  drives 10 fF, and the port budgets of Port timing hold at the pins.
+* The resets are asserted asynchronously and released at any time. The
+  block synchronizes every release.
+* In shift mode the SoC drives ``scan_clk``, ``scan_en`` and ``scan_mode``
+  and times its chain through ``scan_in`` and ``scan_out`` with the
+  shift-mode Liberty models.
+
+Known limits
+~~~~~~~~~~~~
+
+* A double error in a journal word is not reported: the journal decoders'
+  error outputs are not connected (*Afyon-RBC design review*, row C5).
+* Fast-corner figures at the SRAM pins rest on the PDK's SRAM models
+  characterized at -55 °C.
+* The Liberty models have no antenna or noise data, and the LEF abstract
+  gives no antenna figures for the pins.
+* The Liberty models are written from timing on the flow's extraction. On
+  the same layout and with the same timer, the sign-off command's
+  parasitics gave a worst setup slack 71 ps better and a worst hold slack
+  3 ps worse (*Closure runs*).
+* The read, write and NAND throughputs meet their limits (2000 cycles per
+  1000 beats) with no margin.

@@ -862,38 +862,39 @@ check ownership, data, order and deadlock, and both run without error
 Results
 -------
 
-The table gives the figures of sign-off run 1 against the plan. Timing uses
-the parasitics that the sign-off command extracts, with 5% OCV. The PDK's
-fast-corner SRAM models are characterized at -55 °C, so fast-corner figures
-at SRAM pins are estimates.
+The table gives the figures of sign-off run 7, the release run, against the
+plan. Timing uses the parasitics that the sign-off command extracts, with
+5% OCV. The PDK's fast-corner SRAM models are characterized at -55 °C, so
+fast-corner figures at SRAM pins are estimates.
 
 =================================== ======================== ==========================================
 Figure                              Planned                  Measured
 =================================== ======================== ==========================================
-synthesized cells                   about 32,000             32,654 (30,519 logic cells, sign-off
+synthesized cells                   about 32,000             32,622 (30,510 logic cells, sign-off
                                                              size check)
 flops                                                        8,577
-standard-cell area after layout                              894,722 µm²
-utilization                         52% at the outline       52.0% at the outline, 53.8% placed,
-                                                             55.8% final
-worst setup slack, functional       0 ns or more             1.285 ns slow, 2.830 ns typical,
-                                                             3.140 ns fast
-worst hold slack, both modes        0 ns or more             0.136 ns slow, 0.052 ns typical,
-                                                             0.016 ns fast
+standard-cell area after layout                              924,854 µm²
+utilization                         52% at the outline       52.0% at the outline, 53.9% placed,
+                                                             56.7% final
+worst setup slack, functional       0 ns or more             1.229 ns slow, 2.756 ns typical,
+                                                             3.078 ns fast
+worst hold slack, both modes        0 ns or more             0.247 ns slow, 0.148 ns typical,
+                                                             0.084 ns fast
 router violations                   0                        0
-hold-fix cells                      under 8% of cell area    3.1%
-static drop, typical                18 mV                    1.05 mV (0.087%)
-power, ``workload`` activity                                 61.1 mW
-DRC                                 clean                    3 Metal1 spacing markers (M1.e) at the
-                                                             south edge of the upper channel buffers
+hold-fix cells                      under 8% of cell area    4.0%
+port registers from their pins      50 µm                    39 µm worst
+static drop, typical                18 mV                    1.41 mV (0.117%)
+power, ``workload`` activity                                 61.9 mW
+DRC                                 clean                    clean
 LVS                                 clean                    clean
 =================================== ======================== ==========================================
 
-Of the 61.1 mW, 17.0 mW is in the clock network, 31.7 mW in sequential cells,
-4.0 mW in combinational cells and 8.3 mW in the SRAMs. Leakage is 0.014 mW.
-Placement figures before sign-off are in *Runs*. The placed setup slack of
-run 4 at the slow corner is 0.86 ns on ``clk_core`` and 1.37 ns on
-``clk_nand``, with no negative path on any clock.
+Of the 61.9 mW, 17.9 mW is in the clock network, 31.6 mW in sequential cells,
+4.4 mW in combinational cells and 8.1 mW in the SRAMs. Leakage is 0.014 mW.
+Placement figures before sign-off are in *Runs*. The placed setup slack at
+the slow corner is -0.21 ns on ``clk_core`` (before repair, *Closure runs*)
+and 1.52 ns on ``clk_nand``, and the clock tree stage repairs ``clk_core``
+to +1.02 ns.
 
 RTL freeze
 ----------

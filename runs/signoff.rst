@@ -239,3 +239,110 @@ clk_in setup   ``u_ingress.skid_count[1]``        ``u_ingress.u_fifo.storage[7][
 clk_core hold  ``u_desc_table.memory_address[0]`` ``u_desc_table.u_table.u_macro``    0.084 dlygate4sd3_1 0.254, sdfrbpq_1 0.137
 clk_nand hold  ``u_nand1.read_address[4]``        ``u_nand1.u_buffer.u_macro``        0.098 dlygate4sd3_1 0.244, sdfrbpq_1 0.136
 ============== ================================== =================================== ===== ==========================================
+
+Run 7, release
+--------------
+
+Run 7 is the release run. ``make signoff`` was started in a fresh clone of
+commit ``89ad73f`` with an empty build folder, and ran the flow, the ECO
+stage, the GDS, the views and the project's own checks, then the whole
+sign-off with ``--release`` (8 cores), in 1,281 s in all. Its layout is the
+one of commit ``dde6e29`` (the same ECO DEF hash, ``32ef9f6c…615d``), whose
+figures ``make signoff-record`` had written to ``runs/signoff.csv`` before.
+The lock check had nothing to compare in the clone, which has no lock
+folder beside it; it passed in runs 5 and 6 in the working copy.
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 14 s
+    PASS  crossings    9 of 9 items passed, 110 s
+    PASS  bench        19 of 19 items passed, 116 s
+    PASS  slack        36 of 36 items passed, 175 s
+    PASS  gatesim      24 of 24 items passed, 498 s
+    PASS  ir           2 of 2 items passed, 718 s
+    PASS  lvs          12 of 12 items passed, 832 s
+    PASS  drc          3 of 3 items passed, 833 s
+    PASS  mutants      2 of 2 items passed, 914 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 70 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS afyon_rbc: 31 passed; not applicable: lock, frozen, levels
+
+The project's own checks in the same run::
+
+    PASS xcheck rtl: 27 control outputs known in reset and after release
+    PASS xcheck netlist: 27 control outputs known in reset and after release
+    PASS scan_shift: 8 chains shift their patterns through in exactly their lengths
+    PASS clock_report slow: insertion delay, skew and the channel difference within their limits
+    PASS hold_report func: hold-fix share 4.0%, worst hold slack 0.145 ns at typ
+    PASS hold_report shift: hold-fix share 4.0%, worst hold slack 0.145 ns at typ
+    PASS utilization: 53.9% of the core from a start of 52%, rows 35.6% full
+    PASS secded: both codecs match the reference codewords, correct every single flip and flag every double
+
+The four project faults were each caught:
+
+============================ ============ =========================================================================
+Fault                        Caught by    Line
+============================ ============ =========================================================================
+``flash_fault_late_stop``    bench        ``BENCH FAIL nand0_wr_valid high 5 clk_nand edges after a flash fault``
+``nand_handshake_slow``      bench        ``BENCH FAIL nand0 offers the word of a dram beat 10 clk_nand edges ...``
+``reset_sync_bypass``        crossings    ``rst_core_n to u_nand0.capture_data[0]: stage 1 of 2 ... must feed one
+                                          flip-flop of its own clock and nothing else``
+``lockup_latch_removed``     scan shift   exit 2 and ``FAIL scan_shift``
+============================ ============ =========================================================================
+
+Stage times: synthesis 7 s, floorplan 1 s, placement 17 s, clock tree 55 s,
+route 38 s, final 1 s, ECO 51 s, sign-off 990 s.
+
+============================== ======== ======== ========
+Slack (ns), setup / hold       Slow     Typical  Fast
+============================== ======== ======== ========
+func                           1.229 /  2.756 /  3.078 /
+                               0.247    0.148    0.084
+shift                          15.482 / 16.729 / 17.413 /
+                               0.247    0.148    0.084
+============================== ======== ======== ========
+
+Worst paths of run 7 (``scripts/worst_paths.py``).
+
+Functional mode, setup at the slow corner:
+
+============ =============================== =================================== ========== ===============================================
+Group        Startpoint                      Endpoint                            Slack (ns) Largest stages (ns)
+============ =============================== =================================== ========== ===============================================
+asynchronous ``u_rst_core_core_sync.stage2`` ``u_read_return.input_data[105]``   1.371      sdfrbpq_1 0.328, buf_4 0.212, mux2_1 0.172
+clk_core     ``u_journal.u_bank0.u_macro``   ``u_journal.capture0[63]``          1.229      SRAM 6.777, sdfrbpq_1 0.001
+clk_in       ``u_ingress.skid_count[1]``     ``u_ingress.u_fifo.storage[7][42]`` 2.999      nor2_1 0.551, sdfrbpq_1 0.452, buf_1 0.452
+clk_nand     ``scan_lockup_2``               ``u_nand0.queue[1][2]``             2.204      dllrq_1 0.385, buf_16 0.231, buf_8 0.191
+clk_reg      ``u_regs.reg_rdata[7]``         ``scan_lockup_0``                   18.242     sdfrbpq_1 0.584, dllrq_1 0.004, sdfrbpq_1 0.001
+path delay   ``u_regs.hold_address[9]``      ``u_regs.rdata_hold[16]``           2.814      buf_1 0.749, nand3_1 0.724, nand2_1 0.526
+============ =============================== =================================== ========== ===============================================
+
+Functional mode, hold at the fast corner:
+
+============ ================================== ================================ ========== =================================================
+Group        Startpoint                         Endpoint                         Slack (ns) Largest stages (ns)
+============ ================================== ================================ ========== =================================================
+asynchronous ``u_rst_core_core_sync.stage2``    ``u_recovery.rewind``            0.307      sdfrbpq_1 0.124, buf_4 0.076, buf_1 0.065
+clk_core     ``u_desc_table.memory_address[0]`` ``u_desc_table.u_table.u_macro`` 0.084      dlygate4sd3_1 0.254, sdfrbpq_1 0.137, buf_1 0.056
+clk_in       ``u_ingress.u_fifo.wr_gray[2]``    ``u_ingress.u_fifo.wr_gray[4]``  0.147      sdfrbpq_1 0.129, sdfrbpq_1 0.002
+clk_nand     ``u_nand1.read_address[4]``        ``u_nand1.u_buffer.u_macro``     0.098      dlygate4sd3_1 0.244, sdfrbpq_1 0.136, buf_1 0.060
+clk_reg      ``reg_wdata[5]``                   ``u_regs.wdata_input[5]``        0.162      dlygate4sd2_1 0.113, buf_1 0.035, in 0.002
+============ ================================== ================================ ========== =================================================
+
+Shift mode, setup at the slow corner:
+
+======== ======================== ===================== ========== =============================================================
+Group    Startpoint               Endpoint              Slack (ns) Largest stages (ns)
+======== ======================== ===================== ========== =============================================================
+scan_clk ``u_nand2.queue[0][27]`` ``nand2_wr_data[27]`` 15.482     dlygate4sd3_1 0.728, dlygate4sd3_1 0.645, dlygate4sd3_1 0.637
+======== ======================== ===================== ========== =============================================================
+
+Shift mode, hold at the fast corner:
+
+======== ================================== ================================ ========== =================================================
+Group    Startpoint                         Endpoint                         Slack (ns) Largest stages (ns)
+======== ================================== ================================ ========== =================================================
+scan_clk ``u_desc_table.memory_address[0]`` ``u_desc_table.u_table.u_macro`` 0.084      dlygate4sd3_1 0.254, sdfrbpq_1 0.137, buf_1 0.056
+======== ================================== ================================ ========== =================================================
+

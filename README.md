@@ -9,66 +9,80 @@ flash, so that a flash or DRAM fault is recovered by rewinding to the last
 checkpoint. The block is one level, `afyon_rbc`, implemented flat on IHP
 SG13G2 at 115 MHz with seven SRAM macros, in two modes (`func` and `shift`).
 
-![placed layout](runs/afyon_rbc_placed.png)
+![routed layout](runs/afyon_rbc_routed.png)
 
 ## Targets and results
 
-Figures are from sign-off run 4 (`runs/signoff.rst`), made on the layout of
-commit `496b1ad`, which run 5 then signed off, and from the project's own checks on the same final database.
-Timing uses the parasitics that the sign-off command extracts, with 5% OCV,
-at the slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners, in
-both modes. The SRAMs are timed by the kit's Liberty views.
+Figures are from the release run, sign-off run 7 (`runs/signoff.rst`), which
+`make signoff` made from a clean clone of commit `89ad73f`, and from the
+project's own checks in the same run. Timing uses the parasitics that the
+sign-off command extracts, with 5% OCV, at the slow (1.08 V, 125 C), typical
+and fast (1.32 V, -40 C) corners, in both modes. The SRAMs are timed by the
+kit's Liberty views.
 
 | Target | Limit | Measured | By |
 |---|---|---|---|
-| clk_core | 8.695 ns (115 MHz) | worst setup slack +1.250 ns, func, slow | sign-off slack |
+| clk_core | 8.695 ns (115 MHz) | worst setup slack +1.229 ns, func, slow | sign-off slack |
 | clk_nand, clk_in, clk_reg, scan_clk | 17.39, 10, 40, 40 ns | met, no negative slack | sign-off slack |
-| hold, both modes, three corners | 0 ns or more | +0.066 ns worst (fast) | sign-off slack |
-| hold at the typical corner, final database | 0 ns or more | +0.132 ns, both modes | own hold check |
-| hold-fix cells | under 8% of cell area | 3.9% | own hold check |
-| insertion delay, each functional clock | 2.7 ns at most | 1.899 ns (clk_core, slow) | own clock check |
-| skew, each functional clock | 0.6 ns at most | 0.200 ns (clk_core, slow) | own clock check |
-| clk_core to clk_nand at the channel registers | 100 ps | 77 ps (slow) | own clock check |
-| port budgets, port-register skew | locked limits | met; port skew 0.072 ns | sign-off slack, clocks |
-| static IR drop per rail | 3% | 0.096% (1.16 mV), SoC landings every 200 um | sign-off ir |
-| utilization at the start | 52% | 52.0% at the outline, 53.8% placed, 56.0% final | own and sign-off |
-| instances | about 32,000 (ceiling 64,000) | 32,622 synthesized, RRB_DEPTH 12 | sign-off size |
-| read, write, NAND cycles per 1000 beats | 2000 at most | 2000, 2000, 2000 | testbench |
+| hold, both modes, three corners | 0 ns or more | +0.084 ns worst (fast) | sign-off slack |
+| hold at the typical corner, final database | 0 ns or more | +0.145 ns, both modes | own hold check |
+| hold-fix cells | under 8% of cell area | 4.0% | own hold check |
+| insertion delay, each functional clock | 2.7 ns at most | 2.032 ns (clk_core, slow) | own clock check |
+| skew, each functional clock | 0.6 ns at most | 0.184 ns (clk_core, slow) | own clock check |
+| clk_core to clk_nand at the channel registers | 100 ps | 12 ps (fast) | own clock check |
+| port registers from their pins | 50 um | 39 um worst | floorplan check |
+| port budgets, port-register skew | locked limits | met | sign-off slack, clocks |
+| static IR drop per rail | 3% | 0.117% (1.41 mV), SoC landings every 200 um | sign-off ir |
+| die area | 3,500,000 um2 | 3,498,268 um2 (2354.88 x 1485.54 um) | sign-off goals |
+| instances | about 32,000 (ceiling 64,000) | 32,622 synthesized | sign-off size |
+| read, write, NAND cycles per 1000 beats | 2000 at most | 2000, 2000, 2000 | testbench, sign-off goals |
 | link cycles per 1000 words | 1000 at most | 1000 | testbench |
+| DRAM beat to NAND port | 9 clk_nand edges | 9 | testbench |
 | coverage, lines and branches | 90% | 99.8%, 99.3% | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 93%, 70% | sign-off mutants |
 | DRC, LVS | clean | clean, clean | sign-off drc, lvs |
-| scan chains | 8 of equal length | 1,073 and 7 of 1,072, each shifted through | own scan check |
-| power (workload) | | 61.2 mW | sign-off power |
+| scan chains | 8 of equal length | 1,073 and 7 of 1,072, each shifted through with skewed trees | own scan check |
+| power (workload) | | 61.9 mW | sign-off power |
 
 ## Status
 
-The block is signed off. Sign-off run 5, on the layout that `make` built
-from commit `496b1ad`, ended in SIGNOFF PASS with 30 checks passed and four
-not applicable (frozen, rebuilt, levels, faults), and the project's own
-checks passed on the same database (`runs/signoff.rst`). The pending list is
-empty. `make signoff`, which does the same as one command from a clean
-checkout, was not run end to end after that commit. The figures above and
-in `runs/signoff.csv` come from run 4 on the same layout.
+Release 1.0 is signed off. `make signoff`, run as one command in a fresh
+clone of commit `89ad73f` with an empty build folder, rebuilt the layout,
+the views and the records and ended in SIGNOFF PASS with the release bars
+(31 checks passed; lock, frozen and levels not applicable), with the
+project's own checks passing, in 21 minutes (`runs/signoff.rst`, run 7).
+The committed LEF abstract and Liberty models equal the rebuilt ones, the
+four project faults are each caught, the pending list is empty, and the
+figures above come from that run. The lock check passes in the working copy
+(runs 5 and 6); in the fresh clone it had no lock folder to compare with.
 
 The RTL was frozen at commit `841f7b7` and changed once since, at commit
 `65937e8`, for the failing test `test=dram_fault` (a device interrupt in the
 cycle of a commit decision). A later RTL change needs a reason from a
 report, a review or a failing test.
 
-Closed: the specification, the review table and the two protocol models;
+Closed: the specification, the review tables and the two protocol models;
 the RTL at full size and its testbench (twelve runs, all passing); the
-constraints by mode; the flow from RTL to GDS with the ECO stage; the
-hand-off views (`make views`); the project's own checks; and CI.
+constraints by mode; the flow from RTL to GDS with the ECO as a stage of its
+own, which repeats exactly; port registers at their pins; the hand-off views
+(`make views`, with the LEF abstract and six Liberty models kept in `views/`);
+the project's own checks and four project faults; the hold-closure record
+(`doc/hold_closure.rst`); and CI.
+
+Open: review finding C5 (`doc/design_review.rst`). The journal decoders'
+error outputs are not connected, so a journal record with a double error is
+replayed as read with no count and no interrupt. The fix changes the RTL and
+is not in this release.
 
 Known weaknesses, not failures of any check: the control-mutant figure is
-exactly at its 70% bar; the DRAM read data registers sit up to 570 um from
-their pins, where the plan asked for 50 um, while every port check passes;
-the journal SEC-DED correction cannot be reached from the ports; the bench
-DRAM model applies each write when it is accepted rather than holding it
-back; fast-corner figures at SRAM pins rest on SRAM models characterized at
--55 C; the IR drop assumes SoC TopMetal2 landings every 200 um; and the
-throughput figures meet their limits with no margin (2000 and 1000).
+exactly at its 70% bar, and eight survivors remain, of which two are in the
+journal code, which no port reaches (the codecs are checked as units by
+`make secded`); the bench DRAM model applies each write when it is accepted
+rather than holding it back; the NAND latency is checked only with the flash
+controllers ready; fast-corner figures at SRAM pins rest on SRAM models
+characterized at -55 C; the IR drop assumes SoC TopMetal2 landings every
+200 um; and the throughput figures meet their limits with no margin (2000
+and 1000).
 
 ## Building and testing
 
@@ -79,19 +93,26 @@ The test command, which CI runs from a clean clone:
 It runs the sign-off command on the lock, the design, the testbench, coverage
 and the mutants, the layout flow through global placement with its checks, the
 equivalence of the placed netlist with the RTL, the sign-off command's early
-checks on the placed DEF, and the floorplan check with its bad input.
+checks on the placed DEF, and the floorplan check with its two bad inputs.
 
 | Command | What it does |
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator |
 | `make flow-ci` | synthesis, floorplan, placement and the floorplan check |
-| `make gds` | on to routing, fill and the merged GDS |
-| `make views` | GDS, LEF abstract, Liberty at three corners, netlist, SPEF, SDC and pin order in `build/views/` |
-| `make signoff` | the whole flow with the ECO, the whole sign-off and the project's own checks |
+| `make eco` | on to routing, fill and the ECO stage (`build/flow/7_eco.*`) |
+| `make eco-repeat` | the ECO again on its input and on its own output; all DEFs must be equal |
+| `make gds` | the merged GDS of the ECO database |
+| `make views` | GDS, LEF abstract, Liberty for both modes at three corners, netlist, SPEF per corner, SDC and pin order in `build/views/` |
+| `make views-commit` | copies the LEF abstract and the Liberty models into `views/` |
+| `make checks`, `make checks-bad` | the project's own checks, and each on its bad input |
+| `make hold-record`, `make correlation` | worst hold by path class; the flow's extraction against sign-off's |
+| `make signoff` | from a clean tree: flow, ECO, GDS, views, own checks, then the whole sign-off with the release bars |
+| `make signoff-record` | renews `runs/signoff.csv` after a change that moves the recorded figures |
 | `make -C model model` | the two protocol models (needs the Debian package rumur; not in CI) |
 
 The build folder `build/` is the only output. Every stage runs again only
-when the content of its inputs changes.
+when the content of its inputs changes, and the thread count is pinned
+(`THREADS=4`), so a clean build repeats the layout exactly.
 
 ## Tools
 
@@ -112,8 +133,9 @@ what is missing.
 | `model/` | Murphi models of the message protocol and the commit pipeline |
 | `constraints/` | SDC by mode and the pin order |
 | `flow/` | layout stages (OpenROAD commands) and settings |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification: plan, interface, integration notes, review table, models |
+| `scripts/` | the project's own checks and record scripts |
+| `signoff/` | sign-off configuration, locked limits and project faults |
+| `views/` | LEF abstract and Liberty models, as `make views` builds them |
+| `doc/` | plan, interface, integration notes, hold closure, review tables, models |
 | `runs/` | run table, run records, sign-off excerpts and the layout picture |
-| `tests/cases/` | inputs that the project's checks are seen to fail on |
+| `tests/cases/` | inputs that the project's checks are seen to fail on, and the project faults |

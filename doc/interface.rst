@@ -325,6 +325,19 @@ Bank   Bits     Field
 1      56       valid, 1
 ====== ======== ==========================================
 
+A journal word is decoded each time it is read, for a replay or for the
+``JOURNAL_FIRST`` to ``JOURNAL_END`` registers. A single error is corrected
+and counted in ``JOURNAL_ECC`` bits 15:0. A double error is counted in
+``JOURNAL_ECC`` bits 31:16 and sets ``IRQ_STATUS.JOURNAL``, and the word's
+fields are then used as read. Each read of a word counts once.
+
+``ECC_INJECT`` corrupts the next record that the journal writes, to test
+this path from the register port. While its ``ARM`` bit is 1, the codeword
+of the next record written to bank ``BANK`` has bit ``FIRST`` inverted, and
+bit ``SECOND`` too when ``TWO`` is 1, before it is stored. ``ARM`` returns to
+0 when that record is written, and the other bank's word is written
+unchanged. Bit positions are those of the codeword (Beat encoding).
+
 Descriptor
 ~~~~~~~~~~
 
@@ -438,8 +451,9 @@ Address   Name              Access Reset      Contents
                                               bit 2 recovering, bit 3 expected sequence known,
                                               bit 4 ring full, bits 11:8 channels that faulted
 0x020     ``IRQ_STATUS``    W1C    0          bit 0 ``DRAM``, 1 ``FLASH``, 2 ``SEQ``,
-                                              3 ``DONE``, 4 ``CORRECTED``, 5 ``DROPPED``
-0x024     ``IRQ_ENABLE``    RW     0          bits 5:0, as ``IRQ_STATUS``
+                                              3 ``DONE``, 4 ``CORRECTED``, 5 ``DROPPED``,
+                                              6 ``JOURNAL``
+0x024     ``IRQ_ENABLE``    RW     0          bits 6:0, as ``IRQ_STATUS``
 0x028     ``ECC_CORRECTED`` RO/W   0          bits 15:0, saturating; a write clears
 0x02C     ``ECC_DOUBLE``    RO/W   0          bits 15:0, saturating; a write clears
 0x030     ``SEQ_ERRORS``    RO/W   0          bits 15:0, saturating; a write clears
@@ -458,6 +472,11 @@ Address   Name              Access Reset      Contents
 0x060     ``JOURNAL_LAST``  RO     0          last sequence number of that record
 0x064     ``JOURNAL_START`` RO     0          bits 23:0 start beat, bit 31 checkpoint flag
 0x068     ``JOURNAL_END``   RO     0          bits 23:0 end beat, bit 31 valid
+0x06C     ``JOURNAL_ECC``   RO/W   0          bits 15:0 journal words corrected, bits 31:16
+                                              journal double errors, each saturating; a
+                                              write clears both
+0x070     ``ECC_INJECT``    RW     0          bit 0 ``ARM``, bits 13:8 ``FIRST``, bits 21:16
+                                              ``SECOND``, bit 24 ``TWO``, bit 28 ``BANK``
 ========= ================= ====== ========== ===================================================
 
 ``reg_irq`` is high while ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set

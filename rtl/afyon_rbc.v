@@ -584,6 +584,14 @@ rbc_nand_channel u_nand3 (
 wire       journal_read;
 wire [8:0] journal_index;
 wire       journal_done;
+wire [1:0] journal_corrected;
+wire [1:0] journal_double;
+wire       inject_arm;
+wire [5:0] inject_first;
+wire [5:0] inject_second;
+wire       inject_two;
+wire       inject_bank;
+wire       inject_written;
 
 rbc_journal u_journal (
     .clk                 (core_clock),
@@ -609,6 +617,14 @@ rbc_journal u_journal (
     .register_done       (journal_done),
     .read_word0          (journal_word0),
     .read_word1          (journal_word1),
+    .word_corrected      (journal_corrected),
+    .word_double         (journal_double),
+    .inject_arm          (inject_arm),
+    .inject_first        (inject_first),
+    .inject_second       (inject_second),
+    .inject_two          (inject_two),
+    .inject_bank         (inject_bank),
+    .inject_written      (inject_written),
     .checkpoint_interval (checkpoint_interval),
     .ring_mask           (ring_mask),
     .write_beat          (write_beat),
@@ -701,7 +717,15 @@ rbc_regs u_regs (
     .journal_index       (journal_index),
     .journal_done        (journal_done),
     .journal_word0       (journal_word0),
-    .journal_word1       (journal_word1)
+    .journal_word1       (journal_word1),
+    .journal_corrected   (journal_corrected),
+    .journal_double      (journal_double),
+    .inject_arm          (inject_arm),
+    .inject_first        (inject_first),
+    .inject_second       (inject_second),
+    .inject_two          (inject_two),
+    .inject_bank         (inject_bank),
+    .inject_written      (inject_written)
 );
 
 endmodule

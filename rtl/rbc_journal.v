@@ -26,6 +26,15 @@ module rbc_journal (
     output reg        register_done,
     output reg [56:0] read_word0,
     output reg [56:0] read_word1,
+    output reg [1:0]  word_corrected,
+    output reg [1:0]  word_double,
+
+    input             inject_arm,
+    input      [5:0]  inject_first,
+    input      [5:0]  inject_second,
+    input             inject_two,
+    input             inject_bank,
+    output            inject_written,
 
     input      [9:0]  checkpoint_interval,
     input      [23:0] ring_mask,
@@ -72,6 +81,7 @@ reg        base_known;
 reg [56:0] record0;
 reg [56:0] record1;
 reg [8:0]  record_index;
+reg        record_append;
 
 reg        memory_enable;
 reg        memory_write;
@@ -121,6 +131,14 @@ wire start_register = (state == IDLE) && !commit_pending && !stage_waiting && !f
 wire [111:0] stage_next = stage_entry[stage_head];
 wire start_read = start_commit || start_fetch || start_register;
 wire commit_decode = (state == DECODE) && (read_purpose == FOR_COMMIT);
+
+// error injection, into the next record that a commit writes
+wire [63:0] first_mask = 64'd1 << inject_first;
+wire [63:0] second_mask = inject_two ? (64'd1 << inject_second) : 64'd0;
+wire        inject_now = (state == ENCODE) && record_append && inject_arm;
+wire [63:0] inject_mask = inject_now ? (first_mask | second_mask) : 64'd0;
+
+assign inject_written = inject_now && !rewind;
 
 // requests
 
@@ -177,6 +195,7 @@ always @(posedge clk or negedge rst_n) begin
         record0 <= 57'd0;
         record1 <= 57'd0;
         record_index <= 9'd0;
+        record_append <= 1'b0;
         checkpoint_seq <= 32'd0;
         checkpoint_beat <= 24'd0;
         checkpoint_index <= 9'd511;
@@ -189,6 +208,8 @@ always @(posedge clk or negedge rst_n) begin
         register_done <= 1'b0;
         read_word0 <= 57'd0;
         read_word1 <= 57'd0;
+        word_corrected <= 2'd0;
+        word_double <= 2'd0;
         retire <= 1'b0;
         retire_skip <= 1'b0;
         retire_start <= 24'd0;
@@ -198,6 +219,8 @@ always @(posedge clk or negedge rst_n) begin
         fetch_done <= 1'b0;
         register_done <= 1'b0;
         retire <= 1'b0;
+        word_corrected <= 2'd0;
+        word_double <= 2'd0;
 
         if (first_header && !checkpoint_made && !base_known) begin
             checkpoint_seq <= first_seq - 32'd1;
@@ -240,6 +263,7 @@ always @(posedge clk or negedge rst_n) begin
                         record0 <= {1'b0, stage_next[23:0], stage_next[55:24]};
                         record1 <= {1'b0, stage_next[79:56], stage_next[111:80]};
                         record_index <= stage_index;
+                        record_append <= 1'b0;
                     end else if (start_read) begin
                         state <= ISSUED;
                         if (start_commit)
@@ -263,6 +287,7 @@ always @(posedge clk or negedge rst_n) begin
                         record0 <= {checkpoint, decoded0[55:0]};
                         record1 <= {1'b1, decoded1[55:0]};
                         record_index <= append_index;
+                        record_append <= 1'b1;
                         retire <= 1'b1;
                         retire_skip <= (replay_remaining != 9'd0);
                         retire_start <= decoded0[55:32];
@@ -270,6 +295,8 @@ always @(posedge clk or negedge rst_n) begin
                         retire_last <= record_last;
                     end else begin
                         state <= IDLE;
+                        word_corrected <= {1'b0, single0} + {1'b0, single1};
+                        word_double <= {1'b0, double0} + {1'b0, double1};
                     end
                 end
             endcase
@@ -290,8 +317,8 @@ always @(posedge clk or negedge rst_n) begin
         memory_write <= (state == ENCODE);
         if (state == ENCODE) begin
             memory_address <= record_index;
-            memory_wdata0 <= codeword0;
-            memory_wdata1 <= codeword1;
+            memory_wdata0 <= inject_bank ? codeword0 : (codeword0 ^ inject_mask);
+            memory_wdata1 <= inject_bank ? (codeword1 ^ inject_mask) : codeword1;
         end else if (start_commit) begin
             memory_address <= append_index;
         end else if (start_fetch) begin

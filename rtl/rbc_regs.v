@@ -49,7 +49,16 @@ module rbc_regs (
     output     [8:0]  journal_index,
     input             journal_done,
     input      [56:0] journal_word0,
-    input      [56:0] journal_word1
+    input      [56:0] journal_word1,
+    input      [1:0]  journal_corrected,
+    input      [1:0]  journal_double,
+
+    output reg        inject_arm,
+    output reg [5:0]  inject_first,
+    output reg [5:0]  inject_second,
+    output reg        inject_two,
+    output reg        inject_bank,
+    input             inject_written
 );
 
 // register port side
@@ -192,12 +201,14 @@ reg [8:0]  target_field;
 reg [15:0] idle_field;
 reg [15:0] pad_field;
 reg [4:0]  ring_field;
-reg [5:0]  irq_status;
-reg [5:0]  irq_enable;
+reg [6:0]  irq_status;
+reg [6:0]  irq_enable;
 reg [15:0] corrected_count;
 reg [15:0] double_count;
 reg [15:0] seq_error_count;
 reg [15:0] dropped_count;
+reg [15:0] journal_corrected_count;
+reg [15:0] journal_double_count;
 reg [8:0]  journal_field_index;
 reg [31:0] commit_count;
 reg        irq_level;
@@ -220,8 +231,11 @@ wire write_double = do_write && (hold_address == 10'h00b);
 wire write_seq_error = do_write && (hold_address == 10'h00c);
 wire write_dropped = do_write && (hold_address == 10'h00d);
 wire write_index = do_write && (hold_address == 10'h016);
+wire write_journal_ecc = do_write && (hold_address == 10'h01b);
+wire write_inject = do_write && (hold_address == 10'h01c);
 
-wire [5:0] irq_set = {dropped, (corrected != 2'd0), irq_done, seq_error, irq_flash, irq_dram};
+wire [6:0] irq_set = {(journal_double != 2'd0), dropped, (corrected != 2'd0), irq_done, seq_error, irq_flash,
+                      irq_dram};
 
 function [15:0] saturate_add;
     input [15:0] count;
@@ -241,14 +255,21 @@ always @(posedge clk_core or negedge rst_core_n) begin
         idle_field <= 16'd64;
         pad_field <= 16'd32;
         ring_field <= 5'd24;
-        irq_status <= 6'd0;
-        irq_enable <= 6'd0;
+        irq_status <= 7'd0;
+        irq_enable <= 7'd0;
         corrected_count <= 16'd0;
         double_count <= 16'd0;
         seq_error_count <= 16'd0;
         dropped_count <= 16'd0;
+        journal_corrected_count <= 16'd0;
+        journal_double_count <= 16'd0;
         journal_field_index <= 9'd0;
         commit_count <= 32'd0;
+        inject_arm <= 1'b0;
+        inject_first <= 6'd0;
+        inject_second <= 6'd0;
+        inject_two <= 1'b0;
+        inject_bank <= 1'b0;
     end else begin
         if (commit)
             commit_count <= commit_count + 32'd1;
@@ -265,13 +286,13 @@ always @(posedge clk_core or negedge rst_core_n) begin
         if (write_ring)
             ring_field <= hold_wdata[4:0];
         if (write_irq_enable)
-            irq_enable <= hold_wdata[5:0];
+            irq_enable <= hold_wdata[6:0];
         if (write_index)
             journal_field_index <= hold_wdata[8:0];
 
         // a status bit set in the cycle of its clearing write stays set
         if (write_irq_status)
-            irq_status <= (irq_status & ~hold_wdata[5:0]) | irq_set;
+            irq_status <= (irq_status & ~hold_wdata[6:0]) | irq_set;
         else
             irq_status <= irq_status | irq_set;
 
@@ -292,6 +313,24 @@ always @(posedge clk_core or negedge rst_core_n) begin
             dropped_count <= 16'd0;
         else
             dropped_count <= saturate_add(dropped_count, {1'b0, dropped});
+        if (write_journal_ecc) begin
+            journal_corrected_count <= 16'd0;
+            journal_double_count <= 16'd0;
+        end else begin
+            journal_corrected_count <= saturate_add(journal_corrected_count, journal_corrected);
+            journal_double_count <= saturate_add(journal_double_count, journal_double);
+        end
+
+        // a write in the cycle of the injected record wins and arms for the record after it
+        if (write_inject) begin
+            inject_arm <= hold_wdata[0];
+            inject_first <= hold_wdata[13:8];
+            inject_second <= hold_wdata[21:16];
+            inject_two <= hold_wdata[24];
+            inject_bank <= hold_wdata[28];
+        end else if (inject_written) begin
+            inject_arm <= 1'b0;
+        end
     end
 end
 
@@ -314,7 +353,7 @@ always @(posedge clk_core or negedge rst_core_n) begin
         else
             extent_target <= target_field;
         ring_mask <= ~(24'hffffff << ring_log2);
-        irq_level <= ((irq_status & irq_enable) != 6'd0);
+        irq_level <= ((irq_status & irq_enable) != 7'd0);
     end
 end
 
@@ -339,8 +378,8 @@ always @(*) begin
         10'h005: read_value = {16'd0, pad_field};
         10'h006: read_value = {27'd0, ring_field};
         10'h007: read_value = status;
-        10'h008: read_value = {26'd0, irq_status};
-        10'h009: read_value = {26'd0, irq_enable};
+        10'h008: read_value = {25'd0, irq_status};
+        10'h009: read_value = {25'd0, irq_enable};
         10'h00a: read_value = {16'd0, corrected_count};
         10'h00b: read_value = {16'd0, double_count};
         10'h00c: read_value = {16'd0, seq_error_count};
@@ -354,6 +393,9 @@ always @(*) begin
         10'h014: read_value = {6'd0, records_since, 7'd0, descriptors_held};
         10'h015: read_value = commit_count;
         10'h016: read_value = {23'd0, journal_field_index};
+        10'h01b: read_value = {journal_double_count, journal_corrected_count};
+        10'h01c: read_value = {3'd0, inject_bank, 3'd0, inject_two, 2'd0, inject_second, 2'd0, inject_first, 7'd0,
+                               inject_arm};
         default: read_value = 32'd0;
     endcase
 end

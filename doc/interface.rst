@@ -325,18 +325,22 @@ Bank   Bits     Field
 1      56       valid, 1
 ====== ======== ==========================================
 
-A journal word is decoded each time it is read, for a replay or for the
-``JOURNAL_FIRST`` to ``JOURNAL_END`` registers. A single error is corrected
-and counted in ``JOURNAL_ECC`` bits 15:0. A double error is counted in
+A journal word is decoded each time it is read, for a replay or for a
+register. A read of any of ``JOURNAL_FIRST`` to ``JOURNAL_END`` reads both
+words of the record at ``JOURNAL_INDEX``. A single error is corrected and
+counted in ``JOURNAL_ECC`` bits 15:0. A double error is counted in
 ``JOURNAL_ECC`` bits 31:16 and sets ``IRQ_STATUS.JOURNAL``, and the word's
-fields are then used as read. Each read of a word counts once.
+fields are then used as read. Each read of a word counts once, so a register
+read of a record with an error in both words counts two.
 
-``ECC_INJECT`` corrupts the next record that the journal writes, to test
-this path from the register port. While its ``ARM`` bit is 1, the codeword
-of the next record written to bank ``BANK`` has bit ``FIRST`` inverted, and
-bit ``SECOND`` too when ``TWO`` is 1, before it is stored. ``ARM`` returns to
-0 when that record is written, and the other bank's word is written
-unchanged. Bit positions are those of the codeword (Beat encoding).
+``ECC_INJECT`` corrupts the next record that the journal appends at a
+commit, to test this path from the register port. While its ``ARM`` bit is
+1, the codeword of that record written to bank ``BANK`` has bit ``FIRST``
+inverted, and bit ``SECOND`` too when ``TWO`` is 1 and ``SECOND`` differs
+from ``FIRST``, before it is stored. ``ARM`` returns to 0 when that record
+is written, and the other bank's word is written unchanged. A record
+dropped by a DRAM-fault rewind before it is written leaves ``ARM`` at 1. Bit
+positions are those of the codeword (Beat encoding).
 
 Descriptor
 ~~~~~~~~~~

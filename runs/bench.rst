@@ -257,3 +257,117 @@ where every flash controller holds ``nandk_wr_ready`` high and no beat is
 dropped or has a double error. The rule that stops counting a lane after
 ``nandk_wr_ready`` falls is therefore never exercised, and the latency under
 back-pressure or after a recovery is not checked.
+
+Journal error counts and injection
+----------------------------------
+
+*Afyon-RBC interface*, section Journal record, now gives each journal read
+a decode with counts in ``JOURNAL_ECC``, an interrupt for a double error
+(``IRQ_STATUS.JOURNAL``, bit 6) and the ``ECC_INJECT`` register, which
+inverts chosen codeword bits of the next record that a commit appends. This
+closes the open item on journal errors in section Error injection and
+remaining survivors, and the ``ecc`` run now puts errors into journal words
+from the register port.
+
+The reference model keeps, for each record, the bits that the injection
+inverted in each bank. At every read it encodes the record's fields, applies
+those bits and decodes the word as the (64,57) decoder must, which gives the
+fields that the registers must return and the count that the read adds. A
+read of any of ``JOURNAL_FIRST`` to ``JOURNAL_END`` reads both words, so a
+record read through the four registers counts four times for each word with
+an error. A replay reads each word of a replayed record once.
+
+The journal part of ``ecc`` follows the DRAM part. ``CKPT_INTERVAL`` and
+``EXTENT_TARGET`` are 1, so each segment is an extent and every record is a
+checkpoint, and ``IRQ_ENABLE`` holds only ``JOURNAL``. For each record the
+run writes ``ECC_INJECT``, reads it back armed, sends one segment and waits
+for its commit. It then reads ``ECC_INJECT`` with ``ARM`` at 0 and the other
+fields as written, reads the record through ``JOURNAL_INDEX`` and the four
+field registers, and compares ``JOURNAL_ECC`` with the model.
+
+================================ ================================================================
+Part                             Errors and checks
+================================ ================================================================
+single errors                    each of the 64 codeword bits of each bank, one record each, and
+                                 ``TWO`` with ``SECOND`` equal to ``FIRST`` once; fields true,
+                                 bits 15:0 count, bits 31:16 stay, ``reg_irq`` low
+replay                           a start-beat bit in bank 0 and an end-beat bit in bank 1 of two
+                                 records after the last checkpoint, then a flash fault on channel
+                                 2; the replayed pages must have the true bounds, each word counts
+                                 once, and the rewritten records read clean
+double errors                    two data bits, a data and a check bit, a check bit and the
+                                 parity bit, in each bank; fields as stored, bits 31:16 count,
+                                 bits 15:0 stay, ``JOURNAL`` set and ``reg_irq`` high, both cleared
+                                 by a one written to bit 6
+clearing                         a write to ``JOURNAL_ECC`` clears both counts
+================================ ================================================================
+
+``check_state`` now also compares ``JOURNAL_ECC`` after its journal reads in
+every run. The ``regs`` run knows the two new registers and the seventh
+interrupt bit: ``IRQ_ENABLE`` keeps bits 6:0, ``ECC_INJECT`` keeps bits
+0x113F3F01, ``JOURNAL_ECC`` reads 0 after a write, both read 0 after reset,
+and the unlisted addresses start at 0x074. The reset values of both
+registers are read before any journal field, because record 0 has never been
+written then and reads as unknown in the simulator.
+
+The injection at every data position finds a decoder that does not correct,
+or whose check-bit cover or correction position is wrong at any data bit. A
+wrong cover bit in the encoder shows only in a record that holds a 1 at that
+data bit, whatever the injection. The run starts the link at sequence number
+0xFFFFFE40, so the records read hold every sequence bit at 1 and one wrap to
+zero. The run prints the data bits that were 1 in some word read::
+
+    journal data bits read as 1: bank 0 1000fffffffffff, bank 1 1000fffffffffff
+
+Beat bits 12 to 23 (data bits 44 to 55) are never 1, because the run writes
+fewer than 4096 beats. An encoder cover bit there cannot be seen in any run
+of this length, and is listed as a weakness.
+
+Four faults were applied by hand to copies of the RTL, and the ``ecc`` and
+``regs`` runs were repeated on each in Verilator.
+
+=============================================== ===================================================================
+Fault                                           Line printed
+=============================================== ===================================================================
+journal decoder without correction              ``[131844000] BENCH FAIL journal record 71 reads ffffff10 ffffff11
+                                                80000975 80000977, expected ffffff11 ffffff11 80000975 80000977``
+encoder cover of check bit 3 with data bit 7    ``[43764000] BENCH FAIL IRQ_STATUS reads 00000050, expected
+inverted                                        00000010``, and ``regs`` fails on ``IRQ_STATUS`` too
+bank 1 corrections not counted                  ``[477084000] BENCH FAIL JOURNAL_ECC reads 00000100 after record
+                                                135, written with bit 0 of bank 1 inverted, was read, expected
+                                                00000104``
+encoder cover of check bit 3 with data bit 50   none, both runs pass
+inverted
+=============================================== ===================================================================
+
+Every run passed in Verilator and in the simulator of ``make bench-sim``.
+``ecc`` now simulates 916 us (105,383 core cycles) in 0.75 s in Verilator,
+and the twelve runs take 3.3 s together.
+
+The sign-off function checks were run once with this bench and the RTL
+that counts journal errors (``--only design,bench,coverage,mutants``, out
+folder ``build/tb_c5_signoff``). The first column repeats the figures of the
+previous section, taken on the RTL before the journal counts.
+
+================================ ======================== ========================
+Figure                           Before                   With journal injection
+================================ ======================== ========================
+design                           14 of 14 items passed    14 of 14 items passed
+bench                            19 of 19 items passed    19 of 19 items passed
+line coverage                    99.826% (1150 of 1152)   99.832% (1185 of 1187)
+branch coverage                  99.301% (426 of 429)     99.324% (441 of 444)
+mutants caught, all              28 of 30 (93.3%)         30 of 30 (100%)
+mutants caught, control          14 of 20 (70%)           14 of 20 (70%)
+================================ ======================== ========================
+
+Both journal survivors of the draw are now caught. The mutant list names
+``ecc`` for the missing correction in ``u_journal.u_decode1``
+(``syndrome == POSITION`` stuck at 0, mutant 12) and ``reset_reg`` for bit
+22 of a check-bit cover in ``u_journal.u_encode0`` (mutant 16). The six
+control survivors are those of section Error injection and remaining
+survivors, and the control figure still stands exactly at its bar.
+
+Not checked: ``ARM`` left at 1 when a DRAM-fault rewind drops its record,
+the saturation of both counts, counts during a replay that a second fault
+cuts short, and a register read of a journal field in the cycle of an
+append.

@@ -30,6 +30,8 @@ module afyon_rbc_tb;
   localparam logic [11:0] JOURNAL_LAST = 12'h060;
   localparam logic [11:0] JOURNAL_START = 12'h064;
   localparam logic [11:0] JOURNAL_END = 12'h068;
+  localparam logic [11:0] JOURNAL_ECC = 12'h06C;
+  localparam logic [11:0] ECC_INJECT = 12'h070;
 
   // ports
 
@@ -994,17 +996,31 @@ module afyon_rbc_tb;
     reg_read(JOURNAL_END, finish);
   endtask
 
+  // the fields must be those that the decoder gives for the word as stored, injected flips included;
+  // each of the four reads reads both words
   task automatic check_journal(int index);
     logic [31:0] first, last, start, finish;
-    record_t r;
-    r = model.journal[index];
+    logic [31:0] expected[4];
+    logic [56:0] word[2];
+    int status[2];
     read_journal(index, first, last, start, finish);
-    if (first !== r.first_seq || last !== r.last_seq || start[23:0] !== r.start_beat[23:0] ||
-        finish[23:0] !== r.end_beat[23:0] || finish[31] !== 1'b1 || start[30:24] !== 0 || finish[30:24] !== 0 ||
-        (r.checkpoint_known && start[31] !== r.checkpoint))
-      fail($sformatf("journal record %0d reads %08x %08x %08x %08x, expected %08x %08x %06x%s %06x",
-                     index, first, last, start, finish, r.first_seq, r.last_seq, r.start_beat,
-                     r.checkpoint ? " checkpoint" : "", r.end_beat));
+    for (int bank = 0; bank < 2; bank++) begin
+      status[bank] = model.journal_word(index, bank, word[bank]);
+      model.journal_count(status[bank], 4);
+    end
+    if (!model.journal[index].checkpoint_known)
+      word[0][56] = start[31];
+    expected = '{word[0][31:0], word[1][31:0], {word[0][56], 7'h0, word[0][55:32]}, {word[1][56], 7'h0, word[1][55:32]}};
+    if (first !== expected[0] || last !== expected[1] || start !== expected[2] || finish !== expected[3])
+      fail($sformatf("journal record %0d reads %08x %08x %08x %08x, expected %08x %08x %08x %08x", index, first, last,
+                     start, finish, expected[0], expected[1], expected[2], expected[3]));
+  endtask
+
+  task automatic expect_journal_ecc(string when);
+    logic [31:0] data;
+    reg_read(JOURNAL_ECC, data);
+    if (data !== model.journal_ecc())
+      fail($sformatf("JOURNAL_ECC reads %08x %s, expected %08x", data, when, model.journal_ecc()));
   endtask
 
   int irq_enable = 0;
@@ -1054,6 +1070,7 @@ module afyon_rbc_tb;
     for (int i = 1; i <= journal_records; i++)
       if (model.commits >= i)
         check_journal((model.journal_next - i + JOURNAL_DEPTH) % JOURNAL_DEPTH);
+    expect_journal_ecc("after the journal reads");
     if (model.ring_log2 == 24 && !model.loose_checkpoints)
       probe_ring_log2(model.write_end_beat() == model.ckpt_beat);
   endtask
@@ -1143,7 +1160,32 @@ module afyon_rbc_tb;
     check_state(2);
   endtask
 
+  // arms ECC_INJECT, commits a one-segment extent and reads its record back; second is -1 for a single flip
+  task automatic journal_inject(int bank, int first, int second, output int index);
+    logic [31:0] word;
+    string flips;
+    word = 32'h1 | (first << 8) | (bank << 28);
+    if (second >= 0)
+      word |= (second << 16) | (32'h1 << 24);
+    flips = second >= 0 ? $sformatf("bits %0d and %0d", first, second) : $sformatf("bit %0d", first);
+    reg_write_word(ECC_INJECT, word);
+    model.arm_injection(bank, first, second);
+    reg_expect(ECC_INJECT, word, "ECC_INJECT while armed");
+    send(1, 4, 12);
+    wait_commits(model.commits + 1);
+    index = model.injected_record;
+    reg_expect(ECC_INJECT, word & ~32'h1, $sformatf("ECC_INJECT once the record with %s of bank %0d inverted is written",
+                                                  flips, bank));
+    check_journal(index);
+    expect_journal_ecc($sformatf("after record %0d, written with %s of bank %0d inverted, was read", index, flips, bank));
+  endtask
+
   task automatic test_ecc();
+    int index;
+    int replayed[2];
+
+    // the journal then holds sequence numbers with every bit set, and one wrap to zero
+    link_next_seq = 32'hFFFF_FE40;
     configure(2, 16, 64, 32);
     irq_enable = 32'h10;
     reg_write_word(IRQ_ENABLE, irq_enable);
@@ -1204,6 +1246,72 @@ module afyon_rbc_tb;
     reg_write_word(ECC_DOUBLE, 0);
     model.ecc_double = 0;
     reg_expect(ECC_DOUBLE, 0, "ECC_DOUBLE after a write");
+
+    // every codeword bit of each journal bank inverted alone, one record each, every record a checkpoint
+    configure(1, 1, 64, 32);
+    irq_enable = 32'h40;
+    reg_write_word(IRQ_ENABLE, irq_enable);
+    $display("[%0t] journal injection from sequence number %08x", $time, link_next_seq);
+    for (int bank = 0; bank < 2; bank++)
+      for (int position = 0; position < 64; position++) begin
+        journal_inject(bank, position, -1, index);
+        if (reg_irq)
+          fail($sformatf("reg_irq high after a single error at bit %0d of journal bank %0d", position, bank));
+      end
+    journal_inject(1, 17, 17, index);
+    reg_expect(IRQ_STATUS, model.irq_status, "IRQ_STATUS after single journal errors", 32'h40);
+
+    // a flipped start or end beat must be corrected for the replay after a flash fault, and the replay
+    // read counts each word once
+    configure(1000, 1, 64, 32);
+    journal_inject(0, 32 + $urandom_range(0, 9), -1, replayed[0]);
+    journal_inject(1, 32 + $urandom_range(0, 9), -1, replayed[1]);
+    send(80, 4, 12);
+    while (model.committed_after_checkpoint() < 5 || model.extents.size() == model.committed_after_checkpoint())
+      @(posedge clk_core);
+    flash_fault_on(2);
+    wait_quiet(300);
+    model.irq_status |= 32'h8;
+    expect_journal_ecc("after a replay of records with a corrected word each");
+    check_state(2);
+    check_journal(replayed[0]);
+    check_journal(replayed[1]);
+    expect_journal_ecc("after the replayed records were read again");
+
+    // double errors: two data bits, a data and a check bit, a check and the parity bit, in each bank
+    configure(1, 1, 64, 32);
+    for (int round = 0; round < 6; round++) begin
+      int bank;
+      int first;
+      int second;
+      bank = round % 2;
+      first = $urandom_range(0, 56);
+      case (round / 2)
+        0: second = (first + 1 + $urandom_range(0, 55)) % 57;
+        1: second = $urandom_range(57, 62);
+        default: begin
+          first = $urandom_range(57, 62);
+          second = 63;
+        end
+      endcase
+      journal_inject(bank, first, second, index);
+      reg_expect(IRQ_STATUS, model.irq_status, "IRQ_STATUS after a double journal error", 32'h40);
+      if (!reg_irq)
+        fail("reg_irq low with JOURNAL set and enabled");
+      reg_write_word(IRQ_STATUS, 32'h40);
+      model.irq_status &= ~32'h40;
+      reg_expect(IRQ_STATUS, model.irq_status, "IRQ_STATUS after JOURNAL was cleared", 32'h40);
+      if (reg_irq)
+        fail("reg_irq stays high after JOURNAL was cleared");
+    end
+    check_state(2);
+
+    $display("[%0t] journal data bits read as 1: bank 0 %015x, bank 1 %015x", $time, model.journal_bits_seen[0],
+             model.journal_bits_seen[1]);
+    reg_write_word(JOURNAL_ECC, 32'h1);
+    model.journal_corrected = 0;
+    model.journal_double = 0;
+    expect_journal_ecc("after a write");
   endtask
 
   task automatic flash_fault_on(int k);
@@ -1626,9 +1734,10 @@ module afyon_rbc_tb;
   task automatic test_regs();
     logic [31:0] data;
     int unsigned seq;
-    int unsigned rw_masks[10] = '{32'h1, 32'h3FF, 32'h1FF, 32'hFFFF, 32'hFFFF, 32'h1F, 32'h0, 32'h3F, 32'h1FF, 32'h0};
-    logic [11:0] rw_addrs[10] = '{CTRL, CKPT_INTERVAL, EXTENT_TARGET, EXTENT_IDLE, PAD_TIMEOUT, RING_LOG2, ID,
-                                   IRQ_ENABLE, JOURNAL_INDEX, COMMITS};
+    int unsigned rw_masks[12] = '{32'h1, 32'h3FF, 32'h1FF, 32'hFFFF, 32'hFFFF, 32'h1F, 32'h0, 32'h7F, 32'h1FF, 32'h0,
+                                  32'h113F3F01, 32'h0};
+    logic [11:0] rw_addrs[12] = '{CTRL, CKPT_INTERVAL, EXTENT_TARGET, EXTENT_IDLE, PAD_TIMEOUT, RING_LOG2, ID,
+                                   IRQ_ENABLE, JOURNAL_INDEX, COMMITS, ECC_INJECT, JOURNAL_ECC};
 
     // reset values
     reg_expect(ID, 32'h5242_4301, "ID");
@@ -1641,17 +1750,19 @@ module afyon_rbc_tb;
     reg_expect(STATUS, 0, "STATUS");
     for (logic [11:0] a = IRQ_STATUS; a <= JOURNAL_INDEX; a += 4)
       reg_expect(a, 0, $sformatf("register %03x", a));
-    reg_expect(12'h06C, 0, "unlisted 06C");
+    reg_expect(JOURNAL_ECC, 0, "JOURNAL_ECC");
+    reg_expect(ECC_INJECT, 0, "ECC_INJECT");
+    reg_expect(12'h074, 0, "unlisted 074");
     reg_expect(12'hFFC, 0, "unlisted FFC");
 
     // each address bit flipped away from a listed register reaches no register
     foreach (rw_addrs[i])
       for (int b = 2; b < 12; b++)
-        if ((rw_addrs[i] ^ (12'h1 << b)) > JOURNAL_END)
+        if ((rw_addrs[i] ^ (12'h1 << b)) > ECC_INJECT)
           reg_write_word(rw_addrs[i] ^ (12'h1 << b), 32'hFFFF_FFFF);
-    for (logic [11:0] a = ID; a <= JOURNAL_END; a += 4)
+    for (logic [11:0] a = ID; a <= ECC_INJECT; a += 4)
       for (int b = 2; b < 12; b++)
-        if ((a ^ (12'h1 << b)) > JOURNAL_END)
+        if ((a ^ (12'h1 << b)) > ECC_INJECT)
           reg_expect(a ^ (12'h1 << b), 0, $sformatf("unlisted %03x", a ^ (12'h1 << b)));
     reg_expect(CTRL, 0, "CTRL after writes to unlisted addresses");
     reg_expect(CKPT_INTERVAL, 4, "CKPT_INTERVAL after writes to unlisted addresses");
@@ -1661,6 +1772,7 @@ module afyon_rbc_tb;
     reg_expect(RING_LOG2, 24, "RING_LOG2 after writes to unlisted addresses");
     reg_expect(IRQ_ENABLE, 0, "IRQ_ENABLE after writes to unlisted addresses");
     reg_expect(JOURNAL_INDEX, 0, "JOURNAL_INDEX after writes to unlisted addresses");
+    reg_expect(ECC_INJECT, 0, "ECC_INJECT after writes to unlisted addresses");
 
     // writable bits, and writes that must be ignored
     foreach (rw_addrs[i]) begin
@@ -1670,8 +1782,8 @@ module afyon_rbc_tb;
       reg_write_word(rw_addrs[i], 32'h0);
       reg_expect(rw_addrs[i], rw_masks[i] == 0 ? data : 0, $sformatf("register %03x after zero", rw_addrs[i]));
     end
-    reg_write_word(12'h06C, 32'hFFFF_FFFF);
-    reg_expect(12'h06C, 0, "unlisted 06C after a write");
+    reg_write_word(12'h074, 32'hFFFF_FFFF);
+    reg_expect(12'h074, 0, "unlisted 074 after a write");
     reg_write_word(RING_LOG2, 24);
     reg_write_word(CTRL, 0);
 
@@ -1702,15 +1814,15 @@ module afyon_rbc_tb;
     check_state(1);
 
     // ones written to the other bits leave SEQ set
-    reg_write_word(IRQ_STATUS, 32'h3B);
-    model.irq_status &= ~32'h3B;
+    reg_write_word(IRQ_STATUS, 32'h7B);
+    model.irq_status &= ~32'h7B;
     reg_expect(IRQ_STATUS, model.irq_status, "IRQ_STATUS after clearing every bit but SEQ", irq_care());
     if (!reg_irq)
       fail("reg_irq low with SEQ still set and enabled");
 
     reg_write_word(SEQ_ERRORS, 1);
     model.seq_errors = 0;
-    reg_write_word(IRQ_STATUS, 32'h3F);
+    reg_write_word(IRQ_STATUS, 32'h7F);
     model.irq_status = 0;
     reg_expect(SEQ_ERRORS, 0, "SEQ_ERRORS after a write");
     reg_expect(IRQ_STATUS, 0, "IRQ_STATUS after clearing every bit");
@@ -1878,7 +1990,7 @@ module afyon_rbc_tb;
     store = new();
     model = new(store);
     case (test)
-      "read_capacity", "regs", "backpressure", "flash_fault", "ring": watchdog_us = 3000.0;
+      "read_capacity", "regs", "backpressure", "flash_fault", "ring", "ecc": watchdog_us = 3000.0;
       default: watchdog_us = 2000.0;
     endcase
     start_up();

@@ -205,6 +205,7 @@ package rbc_model_pkg;
     bit checkpoint;
     bit valid;
     bit checkpoint_known;
+    logic [1:0][63:0] flip;
   } record_t;
 
   class rbc_model;
@@ -290,6 +291,15 @@ package rbc_model_pkg;
     int unsigned irq_status;
     bit fault_seen;
 
+    // journal error injection and counts
+    bit inject_armed;
+    int inject_bank;
+    logic [63:0] inject_mask;
+    int injected_record;
+    int unsigned journal_corrected;
+    int unsigned journal_double;
+    logic [1:0][56:0] journal_bits_seen;
+
     function new(rbc_dram_store store);
       dram = store;
       errors = 0;
@@ -352,6 +362,7 @@ package rbc_model_pkg;
         journal[i].valid = 0;
         journal[i].checkpoint = 0;
         journal[i].checkpoint_known = 1;
+        journal[i].flip = '0;
       end
       journal_next = 0;
       ckpt_record = -1;
@@ -368,6 +379,13 @@ package rbc_model_pkg;
       ecc_double = 0;
       irq_status = 0;
       fault_seen = 0;
+      inject_armed = 0;
+      inject_bank = 0;
+      inject_mask = '0;
+      injected_record = -1;
+      journal_corrected = 0;
+      journal_double = 0;
+      journal_bits_seen = '0;
     endfunction
 
     function longint ring_beats();
@@ -827,6 +845,12 @@ package rbc_model_pkg;
       journal[journal_next].checkpoint = rule;
       journal[journal_next].checkpoint_known = !loose_checkpoints;
       journal[journal_next].valid = 1;
+      journal[journal_next].flip = '0;
+      if (inject_armed) begin
+        journal[journal_next].flip[inject_bank] = inject_mask;
+        injected_record = journal_next;
+        inject_armed = 0;
+      end
       if (rule) begin
         ckpt_record = journal_next;
         ckpt_seq = e.last_seq;
@@ -869,8 +893,12 @@ package rbc_model_pkg;
     // faults
 
     function void flash_fault();
+      logic [56:0] fields;
       irq_status |= 32'h2;
       fault_seen = 1;
+      for (int i = 0; i < records_since_ckpt; i++)
+        for (int bank = 0; bank < 2; bank++)
+          journal_count(journal_word((ckpt_record + 1 + i) % JOURNAL_DEPTH, bank, fields), 1);
       while (extents.size() > 0 && !extents[$].committed)
         void'(extents.pop_back());
       foreach (extents[i])
@@ -949,6 +977,53 @@ package rbc_model_pkg;
           ecc_double++;
         dram_fault();
       end
+    endfunction
+
+    // journal words as stored, with the injected flips
+
+    function void arm_injection(int bank, int first, int second);
+      inject_armed = 1;
+      inject_bank = bank;
+      inject_mask = 64'h1 << first;
+      if (second >= 0)
+        inject_mask |= 64'h1 << second;
+    endfunction
+
+    function logic [56:0] record_fields(int index, int bank);
+      record_t r;
+      r = journal[index];
+      if (bank == 0)
+        return {r.checkpoint, 24'(r.start_beat), r.first_seq};
+      return {r.valid, 24'(r.end_beat), r.last_seq};
+    endfunction
+
+    function logic [63:0] stored_word(int index, int bank);
+      logic [71:0] code;
+      code = hamming_encode(6, 57, 64'(record_fields(index, bank)));
+      return code[63:0] ^ journal[index].flip[bank];
+    endfunction
+
+    // status as hamming_decode gives it, fields as the decoder returns them
+    function int journal_word(int index, int bank, output logic [56:0] fields);
+      logic [63:0] data;
+      int status;
+      status = hamming_decode(6, 57, 72'(stored_word(index, bank)), data);
+      fields = data[56:0];
+      journal_bits_seen[bank] |= record_fields(index, bank);
+      return status;
+    endfunction
+
+    function void journal_count(int status, int reads);
+      if (status == 1)
+        journal_corrected = journal_corrected + reads > 16'hFFFF ? 16'hFFFF : journal_corrected + reads;
+      if (status == 2) begin
+        journal_double = journal_double + reads > 16'hFFFF ? 16'hFFFF : journal_double + reads;
+        irq_status |= 32'h40;
+      end
+    endfunction
+
+    function logic [31:0] journal_ecc();
+      return {16'(journal_double), 16'(journal_corrected)};
     endfunction
 
     // registers

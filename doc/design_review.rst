@@ -370,12 +370,12 @@ runs* and *Closure runs*.
      - medium
      - The ecc run flips every bit of a DRAM beat alone, every neighbouring
        pair (two correctable errors through the interleave), and three
-       double errors in one codeword. The journal words cannot take an error
-       from the ports, and the sign-off command bars the testbench from
-       reaching inside the design, so both codecs are checked as units
-       against a reference encoder.
-     - test=ecc; ``make secded`` and its bad input. The two journal code
-       mutants still survive in the sign-off figure (*Bench runs*).
+       double errors in one codeword. The sign-off command bars the
+       testbench from reaching inside the design, so both codecs are also
+       checked as units against a reference encoder, and the journal words
+       take their errors through ``ECC_INJECT`` (row C5).
+     - test=ecc; ``make secded`` and its bad input; row C5 for the journal
+       words
    * - C4
      - The run records gave no worst paths, so the margins could not be
        read from them.
@@ -385,16 +385,19 @@ runs* and *Closure runs*.
        in both modes (``scripts/worst_paths.py``).
      - *Sign-off runs*, run 7
    * - C5
-     - The journal decoders' single and double error outputs are not
-       connected. A journal record with a double error is replayed as read,
-       with no count and no interrupt, and *Afyon-RBC interface* states no
+     - The journal decoders' single and double error outputs were not
+       connected. A journal record with a double error was replayed as read,
+       with no count and no interrupt, and *Afyon-RBC interface* stated no
        reaction.
      - high
-     - Open. The fix is a count of journal corrections and double errors in
-       a register, an interrupt on a double error, and an error-injection
-       register so that the testbench can reach the code from the ports. It
-       changes the RTL, which is frozen for this release.
-     - open
+     - Journal corrections and double errors are counted in
+       ``JOURNAL_ECC``, a double error sets ``IRQ_STATUS.JOURNAL``, and
+       ``ECC_INJECT`` corrupts one or two bits of the next appended record in
+       either bank, so that the code is reached from the register port
+       (*Afyon-RBC interface*, section Journal record). A record with a
+       double error is still used as read; the host decides.
+     - test=ecc (every codeword bit of both banks, three double errors each,
+       a replay), test=regs; both journal code mutants are now caught
    * - C6
      - A clock-domain handshake from ``clk_core`` to ``clk_nand`` that takes
        a second core cycle passed every bench run, because the NAND ports

@@ -902,7 +902,11 @@ RTL freeze
 The RTL is frozen as of commit ``841f7b7``, the RTL of sign-off run 1, at
 which every bench run passed and coverage stood at 99.8% of lines and 99.3%
 of branches. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded with it. One such change was made, in commit
-``65937e8``: the testbench run ``test=dram_fault`` failed when a device
+failing test, and is recorded with it. Two such changes were made. In
+commit ``65937e8`` the testbench run ``test=dram_fault`` failed when a device
 interrupt met a commit decision (finding P2 of *Protocol models*), and the
-recovery unit now waits for a decided commit before it rewinds.
+recovery unit now waits for a decided commit before it rewinds. In commit
+``4752f9d``, for review finding C5 (*Afyon-RBC design review*), the journal
+decoders' error outputs are counted in ``JOURNAL_ECC`` and raise
+``IRQ_STATUS.JOURNAL``, and ``ECC_INJECT`` corrupts the next appended record
+so that the testbench reaches the journal code from the register port.

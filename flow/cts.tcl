@@ -13,22 +13,6 @@ set_mode flow
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# scan_clk reaches every register through the muxes too, so it is held off while the
-# functional arrival is read
-proc mean_latency {clock pattern} {
-    set_case_analysis 0 [get_ports scan_mode]
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        if {[string match $pattern [get_full_name $pin]]} {
-            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-            incr count
-        }
-    }
-    unset_case_analysis [get_ports scan_mode]
-    expr {$count ? $sum / $count : 0.0}
-}
-
 # clk_core and clk_nand within 100 ps at the channel registers, since the handshake between them
 # is one core cycle. The earlier tree gets buffers ahead of its mux's functional input: behind the
 # mux they delayed that tree in shift mode too, against the scan_clk balance of the tree builder.

@@ -16,10 +16,21 @@ foreach mode {shift flow} {
 set hold_floor 0.03
 set hold_margin 0.04
 
+# clk_core and clk_nand within 50 ps at the channel registers on the extraction, against the 100 ps
+# limit; the tree builder balances them on estimated wires, and routing moved them 70 ps apart
+set channel_floor 0.05
+proc channel_difference {} {
+    expr {[mean_latency clk_core u_nand*] - [mean_latency clk_nand u_nand*]}
+}
+
 proc misses {report} {
-    global hold_floor
+    global hold_floor channel_floor
     set found {}
     set handle [open $report w]
+    set difference [channel_difference]
+    puts $handle [format "channel registers: clk_core later than clk_nand by %.3f ns" $difference]
+    puts [format "eco: channel registers, clk_core later than clk_nand by %.3f ns" $difference]
+    if {abs($difference) > $channel_floor} { lappend found [format "channel clock difference %.3f ns" $difference] }
     foreach mode {flow shift} {
         set_mode $mode
         foreach scene [lmap scene [sta::scenes] { $scene name }] {
@@ -73,9 +84,17 @@ foreach inst [$block getInsts] {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# repair with small margins, on the extraction of the routes
+# repair with small margins, on the extraction of the routes; the earlier of the two channel
+# trees first gets buffers ahead of its mux's functional input, as at the clock tree stage
 remove_fillers
 global_route -start_incremental
+set added 0
+while {abs([channel_difference]) > $channel_floor && $added < 4} {
+    set early [expr {[channel_difference] < 0 ? "u_clk_core_mux" : "u_clk_nand_mux"}]
+    set root [[[$block findInst $early.u_cell] findITerm A0] getNet]
+    insert_buffer -net [$root getName] -buffer_cell sg13g2_buf_2 -buffer_name ${early}_eco_balance_$added -net_name ${early}_eco_balance_net_$added
+    incr added
+}
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin

@@ -84,3 +84,26 @@ set_dont_use $layout_dont_use
 if {[$block_of_stage getRows] ne ""} {
     set_routing_layers -signal [join $signal_layers -]
 }
+
+# mean clock arrival at a clock's registers in the flow mode; scan_clk reaches every register
+# through the muxes too, so it is held off while the functional arrival is read, in shift mode as
+# well, because the arrival property takes the worst over the modes that have scenes
+proc mean_latency {clock pattern} {
+    set_mode shift
+    set_case_analysis 0 [get_ports scan_mode]
+    set_mode flow
+    set_case_analysis 0 [get_ports scan_mode]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match $pattern [get_full_name $pin]]} {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    unset_case_analysis [get_ports scan_mode]
+    set_mode shift
+    set_case_analysis 1 [get_ports scan_mode]
+    set_mode flow
+    expr {$count ? $sum / $count : 0.0}
+}

@@ -772,6 +772,15 @@ repair margin keeps a second round on the repaired database from finding
 anything to do. ``make eco-repeat`` runs the stage again on its input and
 once on its own output, and all three DEFs must be equal.
 
+The ECO also reads the mean clock arrival of ``clk_core`` and ``clk_nand``
+at the channel registers on its extraction, and counts a difference of more
+than 50 ps as missed. The clock tree stage balances the two within 50 ps on
+estimated wires, and on the layout with the journal error counts the routes
+moved them 93 ps apart (113 ps at channel 1 in the project's clock check,
+over the 100 ps limit). The ECO then puts a ``sg13g2_buf_2`` ahead of the
+functional input of the earlier tree's mux, as the clock tree stage does,
+before it repairs hold.
+
 Verification
 ------------
 

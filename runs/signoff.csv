@@ -1,20 +1,20 @@
 name,figure,value
-afyon_rbc,bench_cycles,12890
+afyon_rbc,bench_cycles,12936
 afyon_rbc,bench_ingress_cycles_per_kword,1000
 afyon_rbc,bench_nand_cycles_per_kbeat,2000
 afyon_rbc,bench_nand_latency_max_edges,9
 afyon_rbc,bench_read_cycles_per_kbeat,2000
 afyon_rbc,bench_write_cycles_per_kbeat,2000
-afyon_rbc,cell_area_um2,924854
+afyon_rbc,cell_area_um2,940175
 afyon_rbc,core_area_um2,3.35088e+06
 afyon_rbc,die_area_um2,3.49827e+06
-afyon_rbc,excepted_endpoints,716
+afyon_rbc,excepted_endpoints,814
 afyon_rbc,exceptions,18
-afyon_rbc,hold_slack_ns,0.084221
+afyon_rbc,hold_slack_ns,0.081839
 afyon_rbc,max_delays_ns,8.695
 afyon_rbc,period_ns,8.695
-afyon_rbc,power_mw,61.9088
-afyon_rbc,setup_slack_ns,1.22936
-afyon_rbc,synth_cells,32622
-afyon_rbc,timed_endpoints,43494
-afyon_rbc,wire_length_um,3.06773e+06
+afyon_rbc,power_mw,63.1283
+afyon_rbc,setup_slack_ns,1.17888
+afyon_rbc,synth_cells,33386
+afyon_rbc,timed_endpoints,43844
+afyon_rbc,wire_length_um,3.16627e+06

@@ -383,7 +383,7 @@ runs* and *Closure runs*.
      - Each sign-off run record gives the worst setup path of each path
        group at the slow corner and the worst hold path at the fast corner,
        in both modes (``scripts/worst_paths.py``).
-     - *Sign-off runs*, run 7
+     - *Sign-off runs*, runs 6 to 9
    * - C5
      - The journal decoders' single and double error outputs were not
        connected. A journal record with a double error was replayed as read,

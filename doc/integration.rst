@@ -106,16 +106,16 @@ Port budgets are counted from the mean clock arrival at the block's
 registers. The SoC must therefore account for the block's mean insertion
 delay on each clock, which is at most 2.7 ns. The table gives the mean
 clock arrival at the registers in the release run (*Sign-off runs*, section
-Run 7).
+Run 9).
 
 ==================== ========= ============ =========
 Clock                Slow (ns) Typical (ns) Fast (ns)
 ==================== ========= ============ =========
-``clk_core``         1.908     1.206        0.812
-``clk_nand``         1.853     1.179        0.798
-``clk_in``           1.107     0.702        0.475
-``clk_reg``          0.877     0.555        0.376
-``scan_clk``, shift  2.012     1.272        0.864
+``clk_core``         1.953     1.247        0.848
+``clk_nand``         1.938     1.238        0.845
+``clk_in``           1.117     0.715        0.485
+``clk_reg``          0.962     0.612        0.418
+``scan_clk``, shift  2.050     1.306        0.895
 ==================== ========= ============ =========
 
 Port timing
@@ -249,10 +249,10 @@ The block's drop is computed with each rail fed only at the landings of
 =================================== ========== ================================
 Figure                              Measured   Run
 =================================== ========== ================================
-power (mW)                          61.9       sign-off run 7, ``workload``
+power (mW)                          63.1       sign-off run 9, ``workload``
                                                activity on the routed netlist
-static drop (mV)                    1.41       sign-off run 7, ``VSS``
-static drop (% of 1.20 V)           0.117      sign-off run 7, ``VSS``
+static drop (mV)                    1.42       sign-off run 9, ``VSS``
+static drop (% of 1.20 V)           0.119      sign-off run 9, ``VSS``
 =================================== ========== ================================
 
 Modes and scan
@@ -274,7 +274,7 @@ in the block. Capture with ``scan_mode`` 1 and ``scan_en`` 0 is not a timed
 mode of the block.
 
 The chains were stitched by the flow, and the project's scan check shifted
-a pattern through each chain of the final netlist of sign-off run 7, with
+a pattern through each chain of the final netlist of sign-off run 9, with
 the link, core and NAND trees skewed by 5, 10 and 15 ns behind the register
 tree.
 
@@ -290,8 +290,8 @@ Release 1.0
 -----------
 
 Release 1.0 is the layout that ``make signoff`` builds from a clean checkout
-of the release commit and that sign-off run 7 passed with the release bars
-(*Sign-off runs*, section Run 7).
+of the release commit and that sign-off run 9 passed with the release bars
+(*Sign-off runs*, section Run 9).
 
 Views delivered
 ~~~~~~~~~~~~~~~
@@ -299,7 +299,7 @@ Views delivered
 The views are those listed under Views above. ``make views`` rebuilds them
 in ``build/views/`` from the repository alone. The LEF abstract and the six
 Liberty models are also in ``views/``, and the sign-off command compared
-them with the rebuilt ones in run 7 (7 of 7 equal). The GDS, netlist, SPEF
+them with the rebuilt ones in run 9 (7 of 7 equal). The GDS, netlist, SPEF
 and SDC are rebuilt and not kept in the repository.
 
 SoC assumptions
@@ -307,7 +307,7 @@ SoC assumptions
 
 * The SoC's TopMetal2 straps land on the block's TopMetal1 supply straps at
   a pitch of 200 µm or less in both nets (Power grid). The block's static
-  drop of 0.117% was computed with those landings only.
+  drop of 0.119% was computed with those landings only.
 * The skew between the ``clk_core`` and ``clk_nand`` pins is at most 100 ps
   at every corner, in either direction (Clocks).
 * Each input is driven by the equivalent of ``sg13g2_buf_4`` and each output
@@ -321,8 +321,9 @@ SoC assumptions
 Known limits
 ~~~~~~~~~~~~
 
-* A double error in a journal word is not reported: the journal decoders'
-  error outputs are not connected (*Afyon-RBC design review*, row C5).
+* A journal record with a double error is counted and raises
+  ``IRQ_STATUS.JOURNAL``, and is then used as read; the host decides what to
+  do with the flash contents (*Afyon-RBC interface*, section Journal record).
 * Fast-corner figures at the SRAM pins rest on the PDK's SRAM models
   characterized at -55 °C.
 * The Liberty models have no antenna or noise data, and the LEF abstract

@@ -871,7 +871,7 @@ check ownership, data, order and deadlock, and both run without error
 Results
 -------
 
-The table gives the figures of sign-off run 7, the release run, against the
+The table gives the figures of sign-off run 9, the release run, against the
 plan. Timing uses the parasitics that the sign-off command extracts, with
 5% OCV. The PDK's fast-corner SRAM models are characterized at -55 °C, so
 fast-corner figures at SRAM pins are estimates.
@@ -879,31 +879,28 @@ fast-corner figures at SRAM pins are estimates.
 =================================== ======================== ==========================================
 Figure                              Planned                  Measured
 =================================== ======================== ==========================================
-synthesized cells                   about 32,000             32,622 (30,510 logic cells, sign-off
+synthesized cells                   about 32,000             33,386 (31,071 logic cells, sign-off
                                                              size check)
-flops                                                        8,577
-standard-cell area after layout                              924,854 µm²
-utilization                         52% at the outline       52.0% at the outline, 53.9% placed,
-                                                             56.7% final
-worst setup slack, functional       0 ns or more             1.229 ns slow, 2.756 ns typical,
-                                                             3.078 ns fast
-worst hold slack, both modes        0 ns or more             0.247 ns slow, 0.148 ns typical,
-                                                             0.084 ns fast
+flops                                                        8,647
+standard-cell area after layout                              940,175 µm²
+utilization                         52% at the outline       52.0% at the outline, 54.3% placed,
+                                                             57.1% final
+worst setup slack, functional       0 ns or more             1.179 ns slow, 2.680 ns typical,
+                                                             3.042 ns fast
+worst hold slack, both modes        0 ns or more             0.235 ns slow, 0.143 ns typical,
+                                                             0.082 ns fast
 router violations                   0                        0
 hold-fix cells                      under 8% of cell area    4.0%
 port registers from their pins      50 µm                    39 µm worst
-static drop, typical                18 mV                    1.41 mV (0.117%)
-power, ``workload`` activity                                 61.9 mW
+static drop, typical                18 mV                    1.42 mV (0.119%)
+power, ``workload`` activity                                 63.1 mW
 DRC                                 clean                    clean
 LVS                                 clean                    clean
 =================================== ======================== ==========================================
 
-Of the 61.9 mW, 17.9 mW is in the clock network, 31.6 mW in sequential cells,
-4.4 mW in combinational cells and 8.1 mW in the SRAMs. Leakage is 0.014 mW.
-Placement figures before sign-off are in *Runs*. The placed setup slack at
-the slow corner is -0.21 ns on ``clk_core`` (before repair, *Closure runs*)
-and 1.52 ns on ``clk_nand``, and the clock tree stage repairs ``clk_core``
-to +1.02 ns.
+Of the 63.1 mW, 18.8 mW is in the clock network, 31.9 mW in sequential cells,
+4.4 mW in combinational cells and 8.0 mW in the SRAMs. Leakage is 0.015 mW.
+Placement figures before sign-off are in *Runs* and *Closure runs*.
 
 RTL freeze
 ----------

@@ -84,3 +84,37 @@ floorplan    1 s     final        1 s
 placement    16 s    ECO          56 s
 clock tree   61 s    views        about 80 s
 ============ ======= ============ =======
+
+After the journal change
+------------------------
+
+The RTL change for review finding C5 (commit ``4752f9d``) gave a new layout,
+and the project's clock check then failed on it::
+
+    channel 1: clk_core 1.963 ns at 186 flops, clk_nand 1.850 ns at 268 flops
+    FAIL clock_report slow: clk_core_nand_channel_difference_slow 0.113 over 0.100
+
+The clock tree stage had balanced the two trees at the channel registers to
+40 ps on estimated wires, and the routes moved them apart. The ECO stage now
+reads the same difference on its own extraction and puts a buffer ahead of
+the earlier tree's mux when it exceeds 50 ps (*Afyon-RBC plan*, section ECO
+and its hold floor). On the layout of commit ``09b1fc9`` its round went as
+follows (``7_eco_before.rpt`` and ``7_eco_after.rpt``, slack in ns):
+
+=========== ================ ================ ================ ================
+Scene       Setup before     Setup after      Hold before      Hold after
+=========== ================ ================ ================ ================
+slow        1.099            1.097            -0.037           0.229
+typical     2.558            2.617            -0.043           0.139
+fast        2.946            2.987            -0.053           0.072
+shift slow  15.615           15.437           -0.037           0.229
+shift fast  17.517           17.414           -0.053           0.072
+=========== ================ ================ ================ ================
+
+The mean difference at the channel registers went from 93 ps to -13 ps,
+with one ``sg13g2_buf_2`` ahead of the ``clk_nand`` mux. The round added 735
+hold buffers (715 and 20 in shift mode), resized 166 cells and routed 1,492
+nets again. The clock check then read 33 ps at the slow corner, 22 ps at
+the typical and 15 ps at the fast. ``make eco-repeat`` gave one hash for
+the three DEFs, ``2fa4c037e1a37dbec957073a9ca8717b6324ca81f54cb084ba58b5d8929b928d``,
+the same as the fresh clone of sign-off run 9.

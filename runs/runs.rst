@@ -4,7 +4,7 @@ Runs
 Each row is one layout run that decided something. Timing is at the slow
 corner, setup WNS and TNS over all clocks, hold the worst over the slow and
 fast corners. Figures before the final stage use estimated parasitics (from
-the placement or the global routes); runs 5 to 9 use the parasitics that
+the placement or the global routes); runs 5 to 10 use the parasitics that
 the sign-off command extracts. The RTL column names the commit of the RTL
 once it was committed. Area is standard-cell area.
 
@@ -20,6 +20,7 @@ Run   Stage reached                    RTL            WNS (ns) TNS (ns) Hold(ns)
 7     final, sign-off run 3            ``65937e8``    1.274    0        -0.007   0        0     893,245 um2
 8     final, port buffers, ECO floor   ``496b1ad``    1.251    0        0.066    0        0     901,540 um2
 9     ECO stage, port registers        ``65937e8``    1.229    0        0.084    0        0     924,854 um2
+10    journal counts, ECO balance      ``4752f9d``    1.179    0        0.082    0        0     940,175 um2
 ===== ================================ ============== ======== ======== ======== ======== ===== ============
 
 n/a: not applicable. n/r: not recorded for that run. DRC here is the
@@ -32,9 +33,10 @@ Records
 * ``floorplan.rst``: runs 1 to 3, the descriptor table moved above the
   upper channel buffers and the buffer columns set 80 um apart.
 * ``hold.rst``: run 3 to 4, shift-mode hold and the ECO rounds.
-* ``signoff.rst``: the whole sign-off runs (runs 5, 7, 8 and 9), the Metal1
+* ``signoff.rst``: the whole sign-off runs (runs 5 and 7 to 10), the Metal1
   keep-out under the SRAMs (run 6) and the port buffers (run 8).
-* ``closure.rst``: run 9, port registers at their pins, one round of the ECO
-  stage, its repeat check and the extraction against sign-off's.
+* ``closure.rst``: runs 9 and 10, port registers at their pins, rounds of the
+  ECO stage, its repeat check, the extraction against sign-off's and the
+  channel clock balance after the journal change.
 * *Bench runs*: the mutant survivors of sign-off run 1, the scenario of
   finding P2 and the RTL fault that it shows.

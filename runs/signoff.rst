@@ -240,10 +240,10 @@ clk_core hold  ``u_desc_table.memory_address[0]`` ``u_desc_table.u_table.u_macro
 clk_nand hold  ``u_nand1.read_address[4]``        ``u_nand1.u_buffer.u_macro``        0.098 dlygate4sd3_1 0.244, sdfrbpq_1 0.136
 ============== ================================== =================================== ===== ==========================================
 
-Run 7, release
---------------
+Run 7
+-----
 
-Run 7 is the release run. ``make signoff`` was started in a fresh clone of
+Run 7 was the first release run. ``make signoff`` was started in a fresh clone of
 commit ``89ad73f`` with an empty build folder, and ran the flow, the ECO
 stage, the GDS, the views and the project's own checks, then the whole
 sign-off with ``--release`` (8 cores), in 1,281 s in all. Its layout is the
@@ -345,4 +345,134 @@ Group    Startpoint                         Endpoint                         Sla
 ======== ================================== ================================ ========== =================================================
 scan_clk ``u_desc_table.memory_address[0]`` ``u_desc_table.u_table.u_macro`` 0.084      dlygate4sd3_1 0.254, sdfrbpq_1 0.137, buf_1 0.056
 ======== ================================== ================================ ========== =================================================
+
+
+The journal change of review finding C5 followed run 7, and runs 8 and 9
+were made on its layout.
+
+Run 8
+-----
+
+Run 8 was ``make signoff`` in a fresh clone of commit ``12f2239``, the
+layout with journal error counts, the error-injection register and the
+ECO's channel clock balance. It failed one check, because the sign-off
+configuration still listed as unread the register write-data bits that the
+injection register now reads::
+
+    FAIL  structure    6 of 7 items passed, 47 s
+            fail listed: 8 [[allow]] names that match no finding: unread_input reg_wdata[16], unread_input reg_wdata[17], unread_input reg_wdata[18], unread_input reg_wdata[19], unread_input reg_wdata[20] and 3 more
+    SIGNOFF FAIL afyon_rbc (not signed off): 30 passed; failed: structure; not applicable: lock, frozen, levels
+
+Every other check passed, the project's own checks too. Commit ``09b1fc9``
+takes the eight names off the list, and ``--only structure`` then passed
+7 of 7 on the same layout.
+
+Run 9, release
+--------------
+
+Run 9 is the release run. ``make signoff`` was started in a fresh clone of
+commit ``09b1fc9`` with an empty build folder, and ran the flow, the ECO
+stage, the GDS, the views and the project's own checks, then the whole
+sign-off with ``--release`` (8 cores), in 1,305 s in all. Its ECO DEF has
+the hash of the working copy's (``2fa4c037…928d``), whose figures ``make
+signoff-record`` had written to ``runs/signoff.csv`` before. The lock check
+had nothing to compare in the clone, which has no lock folder beside it.
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 14 s
+    PASS  structure    7 of 7 items passed, 45 s
+    PASS  crossings    9 of 9 items passed, 111 s
+    PASS  bench        19 of 19 items passed, 185 s
+    PASS  slack        36 of 36 items passed, 265 s
+    PASS  coverage     3 of 3 items passed, 463 s
+    PASS  gatesim      24 of 24 items passed, 586 s
+    PASS  ir           2 of 2 items passed, 746 s
+    PASS  lvs          12 of 12 items passed, 808 s
+    PASS  drc          3 of 3 items passed, 823 s
+    PASS  mutants      2 of 2 items passed, 893 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 75 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS afyon_rbc: 31 passed; not applicable: lock, frozen, levels
+
+The project's own checks in the same run::
+
+    PASS xcheck rtl: 27 control outputs known in reset and after release
+    PASS xcheck netlist: 27 control outputs known in reset and after release
+    PASS scan_shift: 8 chains shift their patterns through in exactly their lengths
+    PASS clock_report slow: insertion delay, skew and the channel difference within their limits
+    PASS hold_report func: hold-fix share 4.0%, worst hold slack 0.139 ns at typ
+    PASS hold_report shift: hold-fix share 4.0%, worst hold slack 0.139 ns at typ
+    PASS utilization: 54.3% of the core from a start of 52%, rows 36.2% full
+    PASS secded: both codecs match the reference codewords, correct every single flip and flag every double
+
+The four project faults were each caught:
+
+============================ ============ =========================================================================
+Fault                        Caught by    Line
+============================ ============ =========================================================================
+``flash_fault_late_stop``    bench        ``BENCH FAIL nand0_wr_valid high 5 clk_nand edges after a flash fault``
+``nand_handshake_slow``      bench        ``BENCH FAIL nand0 offers the word of a dram beat 10 clk_nand edges ...``
+``reset_sync_bypass``        crossings    ``rst_core_n to u_nand0.capture_data[0]: stage 1 of 2 ... must feed one
+                                          flip-flop of its own clock and nothing else``
+``lockup_latch_removed``     scan shift   exit 2 and ``FAIL scan_shift``
+============================ ============ =========================================================================
+
+Mutants were caught at 30 of 30 over all modules and 14 of 20 in control
+logic, coverage stood at 99.8% of lines and 99.3% of branches, and power at
+63.1 mW. Stage times: synthesis 7 s, floorplan 1 s, placement 18 s, clock
+tree 77 s, route 41 s, final 0 s, ECO 61 s, sign-off 975 s.
+
+============================== ======== ======== ========
+Slack (ns), setup / hold       Slow     Typical  Fast
+============================== ======== ======== ========
+func                           1.179 /  2.680 /  3.042 /
+                               0.235    0.143    0.082
+shift                          15.544 / 16.775 / 17.443 /
+                               0.235    0.143    0.082
+============================== ======== ======== ========
+
+Worst paths of run 9 (``scripts/worst_paths.py``).
+
+Functional mode, setup at the slow corner:
+
+============ =============================== =============================== ========== ===============================================
+Group        Startpoint                      Endpoint                        Slack (ns) Largest stages (ns)
+============ =============================== =============================== ========== ===============================================
+asynchronous ``u_rst_core_core_sync.stage2`` ``u_read_return.input_data[5]`` 1.212      sdfrbpq_1 0.331, mux2_2 0.231, buf_8 0.153
+clk_core     ``u_journal.u_bank0.u_macro``   ``u_journal.capture0[43]``      1.179      SRAM 6.791, sdfrbpq_1 0.001
+clk_in       ``in_data[57]``                 ``u_ingress.port_data[57]``     3.417      dlygate4sd3_1 0.667, buf_1 0.130, in 0.009
+clk_nand     ``scan_lockup_2``               ``u_nand0.queue[1][2]``         2.050      dllrq_1 0.398, inv_4 0.107, inv_8 0.091
+clk_reg      ``u_regs.reg_rdata[13]``        ``scan_lockup_0``               18.284     sdfrbpq_1 0.557, sdfrbpq_1 0.003, dllrq_1 0.002
+path delay   ``u_regs.hold_address[8]``      ``u_regs.rdata_hold[1]``        2.281      nand4_1 0.966, a21oi_1 0.891, sdfrbpq_1 0.836
+============ =============================== =============================== ========== ===============================================
+
+Functional mode, hold at the fast corner:
+
+============ =============================== ================================ ========== =================================================
+Group        Startpoint                      Endpoint                         Slack (ns) Largest stages (ns)
+============ =============================== ================================ ========== =================================================
+asynchronous ``u_rst_core_core_sync.stage2`` ``u_write_path.segment_written`` 0.286      sdfrbpq_1 0.125, mux2_2 0.084, buf_1 0.061
+clk_core     ``u_journal.memory_address[1]`` ``u_journal.u_bank0.u_macro``    0.082      dlygate4sd2_1 0.185, sdfrbpq_1 0.133, inv_1 0.107
+clk_in       ``u_rst_in_in_sync.stage2``     ``scan_lockup_1``                0.127      sdfrbpq_1 0.126, sdfrbpq_1 0.001
+clk_nand     ``u_nand1.read_address[0]``     ``u_nand1.u_buffer.u_macro``     0.102      dlygate4sd3_1 0.254, sdfrbpq_2 0.152, buf_1 0.055
+clk_reg      ``u_rst_reg_reg_sync.stage1``   ``u_rst_reg_reg_sync.stage2``    0.173      sdfrbpq_1 0.127, sdfrbpq_1 0.001
+============ =============================== ================================ ========== =================================================
+
+Shift mode, setup at the slow corner:
+
+======== ======================== ===================== ========== =============================================================
+Group    Startpoint               Endpoint              Slack (ns) Largest stages (ns)
+======== ======================== ===================== ========== =============================================================
+scan_clk ``u_nand2.queue[0][13]`` ``nand2_wr_data[13]`` 15.544     dlygate4sd3_1 0.780, dlygate4sd3_1 0.671, dlygate4sd3_1 0.658
+======== ======================== ===================== ========== =============================================================
+
+Shift mode, hold at the fast corner:
+
+======== =============================== ============================= ========== =================================================
+Group    Startpoint                      Endpoint                      Slack (ns) Largest stages (ns)
+======== =============================== ============================= ========== =================================================
+scan_clk ``u_journal.memory_address[1]`` ``u_journal.u_bank0.u_macro`` 0.082      dlygate4sd2_1 0.185, sdfrbpq_1 0.133, inv_1 0.107
+======== =============================== ============================= ========== =================================================
 

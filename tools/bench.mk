@@ -1,9 +1,10 @@
 # testbench runs, in Verilator (bench) and in Poppy (bench-sim)
-BENCH_DIR = build/bench
+BENCH_DIR ?= build/bench
+BENCH_JSON ?= design.json
 BENCH_TOP = afyon_rbc_tb
-BENCH_SOURCES = tb/rbc_model.sv tb/afyon_rbc_tb.sv
-BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_TESTS = workload read_capacity write_capacity ecc flash_fault dram_fault reset_core reset_in reset_reg regs backpressure ring
+BENCH_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["bench"]["files"]))')
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["files"]))')
+BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]))')
 BENCH_SEED ?= 1
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 STDCELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -14,7 +15,7 @@ SRAM_MODELS = $(STDCELL_MODELS) $(addprefix $(SRAM_VERILOG)/,RM_IHPSG13_1P_core_
 
 .PHONY: bench bench-sim
 
-$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_RTL) design.json
+$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_JSON)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		-Wno-MULTIDRIVEN -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(THREADS) \
@@ -31,7 +32,7 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 		[ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|^%Error" $(BENCH_DIR)/$$test.log || failed=1; \
 	done; exit $$failed
 
-$(BENCH_DIR)/files.f: $(BENCH_SOURCES) $(BENCH_RTL) design.json
+$(BENCH_DIR)/files.f: $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_JSON)
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' +define+FUNCTIONAL --timescale 1ns/1ps $(SRAM_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $@
 

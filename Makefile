@@ -119,4 +119,29 @@ check-floorplan-bad: $(FLOORPLAN_DEF)
 		grep -q "um from dram_rd_data\[0\]" $(FLOW_DIR)/check_floorplan_far.log; \
 	fi
 
+# release 1.1: the RTL and testbench with the patches in eco/, as a copy in the build folder
+ECO_DIR ?= build/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/*.sv)) design.json
+
+$(ECO_DIR):
+	mkdir -p $@
+
+$(ECO_DIR)/src.inputs: FORCE $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py | $(ECO_DIR)
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_design.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/src.inputs
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	cp -r rtl tb $(ECO_DIR)/src/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_DIR)/src -p1 < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_DIR)/src > $@
+
+.PHONY: eco-src eco-bench
+eco-src: $(ECO_DIR)/design.json
+
+eco-bench: $(ECO_DIR)/design.json
+	$(MAKE) bench BENCH_JSON=$(ECO_DIR)/design.json BENCH_DIR=$(ECO_DIR)/bench
+
 -include tools/*.mk

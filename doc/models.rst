@@ -19,13 +19,18 @@ set to false and keeps the counterexample (``build/model/*.trace``).
 ========================= ============ ============= ==============================
 Model                     States       Rules fired   Run time, four threads
 ========================= ============ ============= ==============================
-``rbc_protocol``          3,594,585    24,871,493    87 s (18 s search, rest liveness)
-``rbc_commit_pipe``       124,594      4,495,940     61 s (15 s search, rest liveness)
+``rbc_protocol``          4,196,100    29,797,127    128 s (24 s search, rest liveness)
+``rbc_commit_pipe``       124,594      4,634,750     61 s (14 s search, rest liveness)
 ========================= ============ ============= ==============================
 
-Both runs report no error. A full ``make -C model model`` took 2 min 36 s,
-compilation included. Earlier runs of the same protocol model took 82 s and
-103 s, so the 300 s limit leaves a margin of about three.
+These are the runs with the journal double-error fallback in force
+(Journal double errors, below), and both report no error. Before it, on the
+same machine, the models had 3,594,585 and 124,594 states and took 104 s and
+61 s. The fallback adds 17% to the protocol model's states. An earlier run of
+the extended protocol model took 120 s, and the full ``make -C model model``
+took 2 min 15 s, compilation included. The 300 s limit leaves a margin of about
+two and a half. ``make -C model findings`` gave all 16 counterexamples in
+59 s, most of it compilation.
 
 Message protocol model
 ----------------------
@@ -107,6 +112,8 @@ every state.
 
 The model leaves out the word-level FIFO and its clock crossing, the register
 port and ``rst_reg_n``, ``CTRL.READ_HOLD``, single ECC errors and the counters.
+Journal fetches and commit reads are modelled for their double errors only
+(Journal double errors, below).
 A segment in error stands for every kind of format or sequence error.
 ``PAD_TIMEOUT``, ``EXTENT_IDLE``, the DRAM latency and the flash programming
 time are free delays. Data returned while ``dram_fault`` is high is taken as
@@ -176,12 +183,61 @@ message model covers them) and the contents returned by a register read. The
 scheduler writes and closes an extent in one cycle, and a channel sends a page
 in one cycle.
 
+Journal double errors
+---------------------
+
+Both models hold the fallback of release 1.1, under the constant
+``JOURNAL_DOUBLE_FALLBACK``. A fetch or commit read that meets a double error
+uses no field of the record and becomes a DRAM interrupt.
+
+In the message model a double error is chosen when a journal word is read,
+in the same way as a double error in a returned beat. No rule but a read looks
+at a stored word, and with the fallback every read that meets the error ends
+in a rewind that drops the record. A choice at the read therefore stands for
+an upset at any earlier time and for a record written through
+``ECC_INJECT``, with no state for the stored word. Errors can be met at
+three points:
+
+============================= =====================================================
+Point                         Model
+============================= =====================================================
+fetch                         taken with the first read request of an extent, in
+                              normal reading and in a replay
+commit read                   the commit rule, for a new or a replayed extent
+fetch already in the journal  at a device interrupt, when an extent still waits
+at an interrupt               for its fetch, the journal decodes it before the
+                              recovery's handshakes end, and an error there waits
+                              as a DRAM interrupt
+============================= =====================================================
+
+Without the fallback the record's fields are used as read. The model then
+marks the extent (a ghost flag) and checks two properties, no page word of
+an extent whose bounds came from a word with a double error, and no
+checkpoint taken from such a record. With the fallback the flag is never set,
+and the liveness property shows that a checkpoint is still reached after
+every such recovery.
+
+At the model sizes a replay holds one record from the journal, because the
+ring's free-space rule makes the second commit after a checkpoint a
+checkpoint. That record is both the first and the last of its replay, and it
+is the smallest size at which a journal error meets a replay. The first,
+middle and last positions of a longer replay differ only in how many
+extents before the record have been sent again, which the rules do not look
+at.
+
+In the pipeline model a double error can be met by the read decoded in a
+cycle: the commit read of the extent in stage J, otherwise the replay read in
+its capture cycle. With the fallback the commit writes no record and the
+replay read is not queued, and the DRAM interrupt is seen from the next
+cycle. It is taken, as for any interrupt, once no commit is in flight.
+
 Findings
 --------
 
 Each finding gives the rule that the specification gains, the counterexample
-and the bench test that repeats it. Rules M1 to M9 come from the message model
-and P1 to P4 from the pipeline model. M8 is needed by both.
+and the bench test that repeats it. Rules M1 to M10 come from the message model
+and P1 to P5 from the pipeline model. M8 is needed by both. M10 and P5 are the
+release 1.1 journal fallback, which both models check.
 
 M1. Extents close at the target (``PAD_AT_TARGET``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,6 +528,52 @@ cannot mark the end, because records from the previous lap keep it set.
 :Expected: The second replay sends E1, E2 and E3, the journal holds their
    records with their first bounds, and the segments after E3 follow.
 
+M10. Journal double errors fall back to DRAM recovery (``JOURNAL_DOUBLE_FALLBACK``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 a journal word with a double error is used as read. Switched
+off, the model needs no replay to fail. In 17 steps after the start state the
+reset handshakes finish, the link sends one segment of two words, its beat is
+written and its extent closes, the fetch of the extent's record meets a double
+error, and channel 1 sends the first page word from the bounds read. The
+property that fails is "page word addressed by a journal record with a double
+error" (17,910 states).
+
+:Rule: A fetch or commit read that meets a double error in either word is
+   not completed, writes nothing and moves no checkpoint. One core cycle
+   later it is a DRAM-kind device interrupt.
+
+:Bench test: With ``CKPT_INTERVAL`` = 4, two extents commit with no
+   checkpoint. ``ECC_INJECT`` is armed for a double error in bank 1 before the
+   second commits. ``nand0_fault`` then rises.
+
+:Expected: The replay sends the first extent again, and its fetch of the
+   second record counts one double error in ``JOURNAL_ECC`` bits 31:16 and
+   sets ``IRQ_STATUS.JOURNAL`` and ``IRQ_STATUS.DRAM``. No word of the second
+   extent reaches a NAND port before ``dram_init_req`` rises. ``in_retx_seq``
+   is ``CKPT_SEQ`` + 1, and ``CKPT_SEQ`` and ``CKPT_BEAT`` are those from
+   before the fault.
+
+P5. A commit read with a double error writes nothing (``JOURNAL_DOUBLE_FALLBACK``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Switched off, the pipeline model writes, in its seventh cycle, a record whose
+last sequence number is not that of its extent. A one-beat extent is closed
+and sent, both channels report its page, the commit is decided, and its
+commit read in stage J meets a double error. The property that fails is
+"record does not hold its extent".
+
+:Rule: As M10. The commit unit writes no record and retires no descriptor,
+   and the recovery waits for no further commit.
+
+:Bench test: While the first extent after a checkpoint is being sent, bank 0
+   of its record is corrupted by a bench force on the journal SRAM with two
+   bits of one word inverted, before the last channel reports its page.
+
+:Expected: ``JOURNAL_ECC`` bits 31:16 count one, ``CKPT_SEQ``, ``CKPT_BEAT``
+   and ``OLDEST_SEQ`` do not change, the DRAM-fault recovery follows, and the
+   extent's segments are sent again after the link has resent them.
+
 Decisions
 ---------
 
@@ -498,4 +600,15 @@ in it.
 #. The link must be able to resend every segment after ``CKPT_SEQ``. The block
    has no port that tells the link ``CKPT_SEQ``, so the integration notes must
    state the size of that window.
+#. A journal double error is chosen at the read that meets it, and journal
+   faults stop with the other faults at ``calm``. A fault that stays at one
+   journal address is outside the model, and the liveness property does not
+   hold for it (the plan's section on release 1.1 has the case).
+#. A fetch is taken with the first read request of its extent. The block
+   fetches one extent ahead, so the error can arrive while the extent before
+   it is still read, and the model gets the same cut from the DRAM
+   interrupts that it already has.
+#. The read that a journal double error hits is the only read in the
+   journal. A fetch that the journal has begun before an interrupt is decoded
+   during the recovery that follows, and its error is served after it.
 

@@ -20,6 +20,7 @@ const
   JOURNAL_PORT_ORDER: true;
   REPLAY_KEEPS_RECORD: true;
   REPLAY_TO_JOURNAL_END: true;
+  JOURNAL_DOUBLE_FALLBACK: true;
 
 type
   seq_t: 0..SEQS-1;
@@ -365,13 +366,15 @@ begin
 end;
 
 -- push: 0 none, else beats and segments of a new extent
--- fault: 0 none, 1 flash, 2 DRAM
+-- fault: 0 none, 1 flash, 2 DRAM, 3 double error in the journal read decoded
+-- in this cycle (the commit read in J, else the replay read in capture)
 ruleset pulse0: boolean; pulse1: boolean; send: boolean; push: 0..4;
-        fault: 0..2; reg: boolean do
+        fault: 0..3; reg: boolean do
 rule "clock"
   (nand_edge | (!pulse0 & !pulse1))
   & (!pulse0 | cnt[0] < xs) & (!pulse1 | cnt[1] < xs)
   & (fault = 0 | (!calm & irq = IRQ_NONE))
+  & (fault != 3 | p1_valid | rc_valid)
   & (!reg | !reg_pending)
 ==>
 var
@@ -471,6 +474,16 @@ begin
     undefine n2;
   end;
 
+  -- a commit read with a double error writes nothing
+  if fault = 3 & p1_valid then
+    if JOURNAL_DOUBLE_FALLBACK then
+      n2_valid := false;
+      undefine n2;
+    else
+      n2.rec.b.last := (n2.rec.b.last + 1) % SEQS;
+    end;
+  end;
+
   -- C stage
   commit := xs > 0 & cnt[0] > 0 & cnt[1] > 0
           & !(COMMIT_ONE_AT_A_TIME & (p1_valid | p2_valid))
@@ -514,6 +527,17 @@ begin
   p1 := n1;
   p2_valid := n2_valid;
   p2 := n2;
+
+  -- a replay read with a double error is never queued
+  if fault = 3 & !p1_valid & rc_valid then
+    if JOURNAL_DOUBLE_FALLBACK then
+      rc_valid := false;
+      undefine rc_idx;
+      undefine rc_data;
+    else
+      rc_data.stop := (rc_data.stop + 1) % RING;
+    end;
+  end;
 
   -- replay record into the extent queue, after the replays already there
   if rc_valid then
@@ -592,7 +616,7 @@ begin
   -- device interrupts
   if fault = 1 then
     irq := IRQ_FLASH;
-  elsif fault = 2 then
+  elsif fault = 2 | (fault = 3 & JOURNAL_DOUBLE_FALLBACK) then
     irq := IRQ_DRAM;
   end;
   take := irq != IRQ_NONE & (!IRQ_AFTER_COMMIT | (!p1_valid & !p2_valid));

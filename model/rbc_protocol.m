@@ -32,6 +32,7 @@ const
   REPLAY_KEEPS_RECORD: true;
   DUPLICATE_DROP: true;
   RETX_FOLLOWS_EXPECTED: true;
+  JOURNAL_DOUBLE_FALLBACK: true;
 
   TAG_OLD: 0;
   TAG_FILL: 1;
@@ -114,6 +115,11 @@ var
   nclosed: ext_count_t;
   ncommit: ext_count_t;
   nretired: ext_count_t;
+
+  -- ghost, set only without the fallback: the extent's bounds or its record
+  -- hold fields read from a journal word with a double error
+  jused: array [ext_t] of boolean;
+  stale_fetch: boolean;
 
   -- read scheduler, read return and channels
   rd_beat: beat_count_t;
@@ -254,6 +260,7 @@ begin
   assert seg_last_word(j) / 2 - open_first_beat() + 1 <= EXTENT_MAX "extent longer than a page";
   ext[nclosed].last_beat := seg_last_word(j) / 2;
   ext[nclosed].last_seg := j;
+  jused[nclosed] := false;
   nclosed := nclosed + 1;
 end;
 
@@ -317,8 +324,10 @@ begin
     if x + ne < nclosed then
       ext[x].last_beat := ext[x + ne].last_beat - db;
       ext[x].last_seg := ext[x + ne].last_seg - ds;
+      jused[x] := jused[x + ne];
     else
       undefine ext[x];
+      jused[x] := false;
     end;
   end;
   nclosed := nclosed - ne;
@@ -409,6 +418,9 @@ begin
   undefine segs;
   nsegs := 0;
   undefine ext;
+  for x: ext_t do
+    jused[x] := false;
+  end;
   nclosed := 0;
   ncommit := 0;
   nretired := 0;
@@ -448,6 +460,7 @@ begin
   for x: ext_t do
     if x >= nretired then
       undefine ext[x];
+      jused[x] := false;
     end;
   end;
   nclosed := nretired;
@@ -497,11 +510,34 @@ begin
        | (rec = REC_REPLAY & !RECOVERY_ENDS_AT_INIT);
 end;
 
+-- the record that the scheduler fetches next, RING - 1 when none is due
+function next_fetch(): beat_count_t;
+begin
+  for x: ext_t do
+    if x < nclosed then
+      if ext_first_beat(x) = rd_beat then
+        return x;
+      end;
+    end;
+  end;
+  return RING - 1;
+end;
+
+-- A fetch of the next record may be in the journal when an interrupt
+-- arrives. It is decoded while the recovery runs.
+procedure note_fetch_in_flight();
+begin
+  if next_fetch() < RING - 1 then
+    stale_fetch := true;
+  end;
+end;
+
 procedure dram_interrupt();
 begin
   if recovering() then
     pend_dram := true;
   else
+    note_fetch_in_flight();
     start_dram_recovery();
   end;
 end;
@@ -512,7 +548,21 @@ begin
   if recovering() then
     pend_flash := true;
   else
+    note_fetch_in_flight();
     start_flash_recovery();
+  end;
+end;
+
+-- a fetch or commit read that met a double error
+procedure journal_fault(commit_read: boolean);
+begin
+  if recovering() then
+    pend_dram := true;
+  else
+    if commit_read then
+      note_fetch_in_flight();
+    end;
+    start_dram_recovery();
   end;
 end;
 
@@ -536,6 +586,7 @@ begin
   pend_flash := false;
   dram_fault_seen := false;
   nand_fault_seen := false;
+  stale_fetch := false;
   nand_init_req := true;
   dram_init_req := true;
   rec := REC_INIT;
@@ -770,6 +821,20 @@ begin
   return true;
 end;
 
+-- A double error is chosen when a journal word is read, as for a returned
+-- beat. Nothing but a read sees the word, so this stands for an upset at any
+-- earlier time and for a record written through ECC_INJECT.
+rule "read scheduler fetches a record with a double error"
+  !calm & reads_open() & next_fetch() < RING - 1
+==>
+begin
+  if JOURNAL_DOUBLE_FALLBACK then
+    journal_fault(false);
+  else
+    jused[next_fetch()] := true;
+  end;
+end;
+
 -- choice POSTED_WRITES returns memory
 ruleset c: 0..POSTED_WRITES do
   rule "dram accepts a read request"
@@ -836,6 +901,7 @@ ruleset k: ch_t do
   ==>
   begin
     assert ch_ext[k] < nclosed "page word without an extent";
+    assert !jused[ch_ext[k]] "page word addressed by a journal record with a double error";
     cb_n[k] := cb_n[k] - 1;
     ch_pos[k] := ch_pos[k] + 1;
     if ch_pos[k] = ext_beats(ch_ext[k]) then
@@ -908,24 +974,47 @@ begin
   end;
 end;
 
-rule "extent commits"
-  (rec = REC_IDLE | rec = REC_REPLAY) & ncommit < nclosed
-  & forall k: ch_t do ch_done[k] > ncommit end
-==>
-var e: ext_t;
-begin
-  e := ncommit;
-  if e < nretired then
-    if !REPLAY_KEEPS_RECORD then
-      assert oldest() = ext_first_seg(e) "journal record does not follow the one before";
+ruleset bad: boolean do
+  rule "extent commits"
+    (rec = REC_IDLE | rec = REC_REPLAY) & ncommit < nclosed
+    & forall k: ch_t do ch_done[k] > ncommit end & (!bad | !calm)
+  ==>
+  var e: ext_t;
+  begin
+    e := ncommit;
+    if bad & JOURNAL_DOUBLE_FALLBACK then
+      journal_fault(true);
+    else
+      -- without the fallback the record is written back with the fields read
+      if bad then
+        jused[e] := true;
+      end;
+      if e < nretired then
+        if !REPLAY_KEEPS_RECORD then
+          assert oldest() = ext_first_seg(e) "journal record does not follow the one before";
+        end;
+      else
+        assert oldest() = ext_first_seg(e) "commit out of order";
+        nretired := nretired + 1;
+      end;
+      ncommit := ncommit + 1;
+      if ncommit >= CKPT_INTERVAL | RING - 1 - wb <= CKPT_FREE | ncommit >= JOURNAL_RECORDS - 1 then
+        assert !jused[e] "checkpoint taken from a journal record with a double error";
+        rebase(e);
+      end;
     end;
-  else
-    assert oldest() = ext_first_seg(e) "commit out of order";
-    nretired := nretired + 1;
   end;
-  ncommit := ncommit + 1;
-  if ncommit >= CKPT_INTERVAL | RING - 1 - wb <= CKPT_FREE | ncommit >= JOURNAL_RECORDS - 1 then
-    rebase(e);
+end;
+
+ruleset bad: boolean do
+  rule "journal decodes a fetch begun before the recovery"
+    stale_fetch & (!bad | !calm)
+  ==>
+  begin
+    stale_fetch := false;
+    if bad & JOURNAL_DOUBLE_FALLBACK then
+      dram_interrupt();
+    end;
   end;
 end;
 
@@ -974,7 +1063,7 @@ end;
 
 rule "block sees every init done"
   rec = REC_INIT & (!dram_init_req | dram_init_done)
-  & (!nand_init_req | nand_init_done)
+  & (!nand_init_req | nand_init_done) & !stale_fetch
 ==>
 begin
   dram_init_req := false;

@@ -325,13 +325,38 @@ Bank   Bits     Field
 1      56       valid, 1
 ====== ======== ==========================================
 
-A journal word is decoded each time it is read, for a replay or for a
-register. A read of any of ``JOURNAL_FIRST`` to ``JOURNAL_END`` reads both
-words of the record at ``JOURNAL_INDEX``. A single error is corrected and
-counted in ``JOURNAL_ECC`` bits 15:0. A double error is counted in
-``JOURNAL_ECC`` bits 31:16 and sets ``IRQ_STATUS.JOURNAL``, and the word's
-fields are then used as read. Each read of a word counts once, so a register
-read of a record with an error in both words counts two.
+A journal word is decoded each time it is read. Every read takes both words
+of a record and is one of three kinds.
+
+=============== ================================================================
+Read            Made
+=============== ================================================================
+fetch           by the read scheduler, for the record of the next extent to be
+                read from DRAM, in normal reading and in a replay
+commit read     by the commit unit, at the append point, before the record is
+                written again with its checkpoint flag
+register read   for a read of any of ``JOURNAL_FIRST`` to ``JOURNAL_END``, at
+                ``JOURNAL_INDEX``
+=============== ================================================================
+
+A single error is corrected. It is counted in ``JOURNAL_ECC`` bits 15:0 for a
+fetch or a register read, and not counted for a commit read. A double error
+in a read of any kind is counted in ``JOURNAL_ECC`` bits 31:16 and sets
+``IRQ_STATUS.JOURNAL``. Each read of a word counts once, so a read of a
+record with an error in both words counts two.
+
+A register read returns the fields of a word with a double error as read and
+has no further effect. A fetch or a commit read that meets a double error in
+either word uses no field of the record:
+
+* The fetch is never completed. The read scheduler does not load the start
+  and end beats, issues no DRAM read from them and sends nothing of the
+  extent.
+* The commit read writes no record and retires no descriptor. ``OLDEST_SEQ``,
+  ``CKPT_SEQ``, ``CKPT_BEAT`` and the checkpoint index keep their values.
+
+In the next core cycle the error is a device interrupt of the DRAM kind
+(Recovery).
 
 ``ECC_INJECT`` corrupts the next record that the journal appends at a
 commit, to test this path from the register port. While its ``ARM`` bit is
@@ -339,8 +364,11 @@ commit, to test this path from the register port. While its ``ARM`` bit is
 inverted, and bit ``SECOND`` too when ``TWO`` is 1 and ``SECOND`` differs
 from ``FIRST``, before it is stored. ``ARM`` returns to 0 when that record
 is written, and the other bank's word is written unchanged. A record
-dropped by a DRAM-fault rewind before it is written leaves ``ARM`` at 1. Bit
-positions are those of the codeword (Beat encoding).
+dropped by a DRAM-fault rewind before it is written leaves ``ARM`` at 1, and
+so does a commit whose read met a double error. Bit positions are those of
+the codeword (Beat encoding). Apart from a register read, an injected double
+error is met only when a replay fetches the record, and never when the record
+became a checkpoint.
 
 Descriptor
 ~~~~~~~~~~
@@ -365,7 +393,10 @@ Recovery
 --------
 
 A device interrupt is a rising edge of ``dram_fault``, a double error in a
-returned beat, or a rising edge of any ``nandk_fault``.
+returned beat, a double error met by a journal fetch or commit read, or a
+rising edge of any ``nandk_fault``. The first three are of the DRAM kind and
+the last is of the flash kind. ``IRQ_STATUS.DRAM`` records a journal double
+error as it does the other two, and ``ECC_DOUBLE`` does not count it.
 
 After a flash fault, every channel stops as stated for ``nandk_fault``. The
 block discards the channel buffers and the read-return buffer, lets every
@@ -399,7 +430,58 @@ Replay is normal reading after that, so a device interrupt during replay
 starts a new recovery at once. ``IRQ_STATUS`` records each interrupt, and
 ``IRQ_STATUS.DONE`` is set when recovery has finished. A device interrupt
 during the init handshakes of a recovery is served when that recovery has
-finished, a DRAM fault first where both are waiting.
+finished, a DRAM fault first where both are waiting. Interrupts of both kinds
+that arrive in one cycle, or wait together, start one DRAM-fault recovery,
+which also reinitializes the flash controllers. Nothing is then replayed,
+because everything after the checkpoint is discarded.
+
+Journal double errors
+~~~~~~~~~~~~~~~~~~~~~
+
+A journal double error in a fetch or a commit read turns the fault of one
+journal word into a DRAM-fault recovery, so that no field of the record
+addresses DRAM, reaches flash or moves the checkpoint. The link then resends
+every segment after ``CKPT_SEQ``, and these are written, formed into extents
+and sent as new data.
+
+A replay fetches the records from the one after the checkpoint up to the
+journal end, in order. The record of an extent is fetched while the extent
+before it is read, so the extents before a record with a double error may
+already have been sent again, in whole or in part, and may have committed
+again. A replayed commit that becomes a checkpoint moves ``CKPT_SEQ`` and
+``CKPT_BEAT`` as usual, and the recovery then discards only what follows it.
+
+=============================== ================================================================
+Double error met by             NAND ports
+=============================== ================================================================
+fetch of the first record after No replayed word. After the recovery every segment after the
+the checkpoint                  checkpoint is sent once the link has resent it.
+fetch of a record in the middle Extents of the records before it may have been sent again,
+of the replay                   whole or cut short. Nothing of the bad record's extent is sent.
+                                After the recovery every segment after the checkpoint is sent
+                                again once the link has resent it.
+fetch of the last record before As for a record in the middle. Every earlier replayed extent may
+the journal end                 have been sent.
+commit read in a replay         The extent has been sent again whole and reported done by every
+                                channel, but it is not committed, and it is sent again after the
+                                recovery like every other segment after the checkpoint.
+fetch in normal reading         Extents before the record may have been sent, whole or cut short,
+                                and may have committed. Nothing of the bad record's extent is
+                                sent, and it is sent after the recovery with every segment after
+                                the checkpoint.
+commit read in normal reading   As for a commit read in a replay.
+=============================== ================================================================
+
+Partial pages are discarded by the flash controllers when they are
+reinitialized, and pages reported from the interrupt until the recovery has
+finished are not committed.
+
+As for every device interrupt, recovery starts once a commit already decided
+has written its record and registers, and no further commit is decided from
+the interrupt on. A fetch that the journal has already started when a
+recovery begins is still decoded. If it meets a double error, that error is
+served as a DRAM fault when the recovery has finished, also after a flash
+recovery, whose replay is then abandoned.
 
 Resets
 ------
@@ -429,6 +511,18 @@ Reset alone     What happens
                 an access in flight is abandoned before or after it takes effect (the
                 host cannot tell which). Register contents in the core domain are kept.
 =============== ================================================================================
+
+The journal, the recovery unit, ``IRQ_STATUS`` and ``JOURNAL_ECC`` are in
+the core domain. A core reset therefore drops a journal double error that
+waits for its recovery, together with its counts and status bits, and the
+block starts as after any core reset. The journal then starts at record 0,
+and every record is written whole before it is fetched, so a word with a
+double error is not read again. A link reset does not touch a waiting
+journal double error. Its recovery runs, and the retransmission request that
+the link takes once its side is out of reset names ``CKPT_SEQ`` + 1 or a later
+number accepted since. A register-domain reset leaves the fallback, the counts
+and the status bits as they are. A register read of the journal that it
+abandons may or may not have been counted.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``in_ready`` is low until both sides of the FIFO are out of reset, and
@@ -503,6 +597,13 @@ cycle
 Journal append, replay read and register     The append first, then the replay read, then the
 read of the journal in one cycle             register read, one in each cycle.
 DRAM fault and flash fault together          DRAM-fault recovery, which also reinitializes flash.
+Journal double error in a fetch or commit    One DRAM-fault recovery.
+read, and a ``dram_fault`` edge or a beat
+double error in one cycle
+Journal double error in a fetch or commit    DRAM-fault recovery, which also reinitializes flash.
+read, and a flash fault in one cycle         Nothing is replayed.
+Journal double error during the init         Served as a DRAM fault when that recovery has
+handshakes of a recovery                     finished.
 Sequence error while a retransmission        The pending request is replaced by the new expected
 request is pending                           number.
 Register access while ``rst_core_n`` is low  ``reg_ack`` waits for the core to leave reset.

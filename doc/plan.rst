@@ -916,3 +916,86 @@ recovery unit now waits for a decided commit before it rewinds. In commit
 decoders' error outputs are counted in ``JOURNAL_ECC`` and raise
 ``IRQ_STATUS.JOURNAL``, and ``ECC_INJECT`` corrupts the next appended record
 so that the testbench reaches the journal code from the register port.
+
+Release 1.1: journal double errors in recovery
+----------------------------------------------
+
+In release 1.0 a journal word with a double error is counted, raises
+``IRQ_STATUS.JOURNAL`` and is then used as read. In a flash-fault replay the
+record's bounds then address DRAM, and its sequence numbers and bounds reach
+flash and the checkpoint registers. Release 1.1 keeps the register map and
+turns a double error met by a fetch or a commit read into a DRAM-fault
+recovery. The fetch is not completed, and the commit read writes no record,
+retires nothing and moves no checkpoint. The rules are in *Afyon-RBC
+interface*, sections *Journal record* and *Journal double errors*. A register
+read behaves as in 1.0.
+
+Both protocol models carry the change as finding M10 and P5 of *Protocol
+models*. With it switched off, each gives a counterexample, and with it in
+force both pass.
+
+=================== ============ ========== ============================================
+Model run           States       Time       Result
+=================== ============ ========== ============================================
+``rbc_protocol``    4,196,100    128 s      no error, checkpoint reachable from every
+                                            state
+``rbc_commit_pipe`` 124,594      61 s       no error
+1.0 behaviour,      17,910       under 1 s  page word addressed by a journal record
+message model                               with a double error, 17 steps
+1.0 behaviour,      4,254        under 1 s  record does not hold its extent, 7 cycles
+pipeline model
+=================== ============ ========== ============================================
+
+The RTL change was read against the specification. It was not simulated,
+and no bench test for it has been run. The findings below are open.
+
+J1. ``COMMITS`` counts a commit that writes nothing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``COMMITS`` is specified as extents committed since reset. The register unit
+counts the commit decision, which comes before the commit read, and the
+change leaves that count alone. When a commit read meets a double error,
+``COMMITS`` rises by one although no record is written and no descriptor is
+retired, and the DRAM-fault recovery then discards the extent. Either the
+count moves to the record write, or the register's description changes to
+commit decisions.
+
+J2. ``COUNTS`` shows a record that was not written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The journal still advances its append index and its replay count in the cycle
+of a commit read with a double error. ``COUNTS`` bits 25:16 then read one
+record more than the journal holds for two core cycles, until the rewind
+moves the index back. Counterexample: a commit read meets a double error in
+core cycle t, and a register read of ``COUNTS`` samples it in cycle t + 1.
+Nothing else reads the index in that window, because no commit can be decided
+and stage writes and fetches use their own indices. The count should stay
+where it was, as the record index does.
+
+J3. A journal fault that stays at one address never ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the rewind, the first extent after the checkpoint is staged at the
+same journal index as before. If two bits of that word are stuck, its fetch
+meets the double error again and a new DRAM-fault recovery follows, every
+time. No checkpoint is reached, and the link is asked for the same segments
+without end. Counterexample: two bits of bank 0 at the index after the
+checkpoint index stuck at the inverse of the record written there. Release
+1.0 would have sent wrong data instead. The models assume that faults stop,
+so they do not cover this case. The specification gives no limit on repeated
+recoveries, and none is proposed here.
+
+J4. A fetch decoded during a recovery starts a second one
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A rewind stops a commit read or record write in the journal, but a fetch that
+the journal has already started is decoded, and its double error is taken as
+a DRAM fault. After a DRAM-fault recovery this starts a second one, with a
+second set of handshakes and a second retransmission request, for a record
+that the first one has already discarded. Counterexample: ``dram_fault``
+rises while the journal reads record i for a fetch, and record i holds a
+double error. The message model holds this case (a fetch left in the
+journal at an interrupt) and checks that a checkpoint is still reached
+afterwards. The extra recovery costs time but
+loses no data. Masking the error of a fetch that completes after a rewind
+would avoid it.

@@ -122,7 +122,7 @@ check-floorplan-bad: $(FLOORPLAN_DEF)
 # release 1.1: the RTL and testbench with the patches in eco/, as a copy in the build folder
 ECO_DIR ?= build/eco
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/*.sv)) design.json
+ECO_SOURCES = $(sort $(wildcard rtl/*.v tb/*.sv)) design.json
 
 $(ECO_DIR):
 	mkdir -p $@
@@ -138,10 +138,70 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.inputs
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_DIR)/src -p1 < $$patch || exit 1; done
 	python3 scripts/eco_design.py design.json $(ECO_DIR)/src > $@
 
-.PHONY: eco-src eco-bench
+.PHONY: eco-src eco-bench eco-synth eco-patch eco-layout eco-gds eco-views
 eco-src: $(ECO_DIR)/design.json
+
+eco-synth: $(ECO_DIR)/1_synth.v
+
+# the patch on the release database, its GDS and its views
+eco-patch: $(ECO_DIR)/patch_edits.tcl
+eco-layout: $(ECO_DIR)/8_patch.odb
+eco-gds: $(ECO_DIR)/8_patch.gds
+eco-views: $(ECO_DIR)/views/$(DESIGN).lef
+
+$(ECO_DIR)/8_patch.gds: $(ECO_DIR)/8_patch.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def=$< -rd gds=$@ -rd top=$(DESIGN) > $(ECO_DIR)/8_patch_gds.log 2>&1 || { tail -20 $(ECO_DIR)/8_patch_gds.log; exit 1; }
 
 eco-bench: $(ECO_DIR)/design.json
 	$(MAKE) bench BENCH_JSON=$(ECO_DIR)/design.json BENCH_DIR=$(ECO_DIR)/bench
+
+# the frozen table's exceptions follow the patch: the committed list must equal a fresh one
+ECO_FROZEN_LIST = signoff/afyon_rbc_eco.removed.toml
+ECO_SPARE_FLOPS = spare_*_sg13g2_sdfrbpq_1_*
+.PHONY: eco-frozen-list eco-frozen-check eco-lef-check eco-checks eco-picture signoff-eco signoff-eco-record
+eco-frozen-list: $(ECO_DIR)/patch.rpt
+	python3 scripts/eco_frozen.py $< $(ECO_FROZEN_LIST) '$(ECO_SPARE_FLOPS)'
+
+eco-frozen-check: $(ECO_DIR)/patch.rpt
+	python3 scripts/eco_frozen.py $< $(ECO_DIR)/removed.toml '$(ECO_SPARE_FLOPS)'
+	diff $(ECO_FROZEN_LIST) $(ECO_DIR)/removed.toml || { echo "the committed exceptions differ from the patch: make eco-frozen-list"; exit 1; }
+
+# pins and outline are frozen, so the abstract of release 1.1 must equal release 1.0's
+eco-lef-check: $(ECO_DIR)/views/$(DESIGN).lef
+	sed 1d views/$(DESIGN).lef > $(ECO_DIR)/release_1v0.lef
+	sed 1d $(ECO_DIR)/views/$(DESIGN).lef > $(ECO_DIR)/release_1v1.lef
+	diff $(ECO_DIR)/release_1v0.lef $(ECO_DIR)/release_1v1.lef > $(ECO_DIR)/lef.diff || \
+		{ head -20 $(ECO_DIR)/lef.diff; echo "the LEF abstract of release 1.1 differs from release 1.0's"; exit 1; }
+	@echo "the LEF abstract of release 1.1 equals release 1.0's"
+
+# the project's own checks on the patched database and RTL
+ECO_CHECK_VARS = FINAL_DB=$(ECO_DIR)/8_patch.odb CHECKS_DIR=$(ECO_DIR)/checks FLOORPLAN_DEF=$(ECO_DIR)/8_patch.def \
+	RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.v))"
+eco-checks: $(ECO_DIR)/8_patch.odb
+	$(MAKE) -k checks check-floorplan $(ECO_CHECK_VARS)
+
+eco-picture: runs/afyon_rbc_1v1_routed.png
+runs/afyon_rbc_1v1_routed.png: $(ECO_DIR)/8_patch.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1
+
+# release 1.1 from a clean tree: release 1.0's layout, the patch, its GDS and views, the own
+# checks, then the whole sign-off of the ECO configuration with the release bars
+ECO_SIGNOFF_DIR ?= build/signoff/afyon_rbc_eco
+signoff-eco:
+	$(MAKE) eco
+	$(MAKE) eco-layout
+	$(MAKE) eco-gds eco-views eco-picture
+	$(MAKE) eco-frozen-check eco-lef-check
+	$(MAKE) -k eco-checks > $(ECO_DIR)/checks.log 2>&1; echo $$? > $(ECO_DIR)/checks.status
+	start=$$(date +%s); signoff run signoff/afyon_rbc_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) > $(ECO_DIR)/signoff.log 2>&1; \
+		echo $$? > $(ECO_DIR)/signoff.status; echo "signoff $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/runtimes.txt
+	$(MAKE) hold-record $(ECO_CHECK_VARS) > $(ECO_DIR)/records.log 2>&1 || true
+	python3 scripts/worst_paths.py $(ECO_SIGNOFF_DIR) > $(ECO_DIR)/worst_paths.rst || true
+	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(ECO_DIR)/signoff.log
+	@grep -E '^(PASS|FAIL)' $(ECO_DIR)/checks.log
+	@[ "$$(cat $(ECO_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(ECO_DIR)/checks.status)" = 0 ]
+
+signoff-eco-record:
+	signoff run signoff/afyon_rbc_eco.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(ECO_SIGNOFF_DIR)_record
 
 -include tools/*.mk

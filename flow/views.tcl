@@ -17,7 +17,7 @@ set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "typ"
 foreach file $liberty($corner) {
     read_liberty $file
 }
-read_db $flow_dir/7_eco.odb
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$flow_dir/7_eco.odb"}]
 
 # the parasitics of each corner come from the ECO stage's own extraction at that corner
 set spef $views_dir/${design}_$corner_suffix($corner).spef

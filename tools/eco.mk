@@ -59,3 +59,12 @@ $(ECO_VIEWS_DIR)/$(DESIGN).lef: $(ECO_DIR)/8_patch.odb $(ECO_DIR)/8_patch.gds fl
 	done
 	{ echo '# $(ECO_VIEW_NOTE)'; sed '1{/generated-by/d}' $(ECO_VIEWS_DIR)/raw/$(DESIGN).lef; } > $(ECO_VIEWS_DIR)/$(DESIGN).lef
 	ls $(ECO_VIEWS_DIR)
+
+# the patch stage again on the same inputs: both DEFs must be equal
+eco-repeat: $(ECO_DIR)/8_patch.odb
+	rm -rf $(ECO_DIR)/repeat
+	mkdir -p $(ECO_DIR)/repeat
+	STAGE_INPUT=$(FLOW_DIR)/7_eco.odb STAGE_OUTPUT=$(ECO_DIR)/repeat/8_patch.odb STAGE_SCRIPTS=flow/patch.tcl \
+		FLOW_DIR=$(ECO_DIR)/repeat PATCH_EDITS=$(ECO_DIR)/patch_edits.tcl $(LAYPNR) -exit flow/stage.tcl > $(ECO_DIR)/repeat/8_patch.log 2>&1 || { tail -30 $(ECO_DIR)/repeat/8_patch.log; exit 1; }
+	sha256sum $(ECO_DIR)/8_patch.def $(ECO_DIR)/repeat/8_patch.def | tee $(ECO_DIR)/repeat/hashes.txt
+	@[ $$(cut -d' ' -f1 $(ECO_DIR)/repeat/hashes.txt | sort -u | wc -l) = 1 ] || { echo "the patch stage does not repeat"; exit 1; }

@@ -158,7 +158,7 @@ eco-bench: $(ECO_DIR)/design.json
 # the frozen table's exceptions follow the patch: the committed list must equal a fresh one
 ECO_FROZEN_LIST = signoff/afyon_rbc_eco.removed.toml
 ECO_SPARE_FLOPS = spare_*_sg13g2_sdfrbpq_1_*
-.PHONY: eco-frozen-list eco-frozen-check eco-lef-check eco-checks eco-picture signoff-eco signoff-eco-record
+.PHONY: eco-frozen-list eco-frozen-check eco-lef-check eco-checks eco-picture eco-views-commit eco-repeat signoff-eco signoff-eco-record
 eco-frozen-list: $(ECO_DIR)/patch.rpt
 	python3 scripts/eco_frozen.py $< $(ECO_FROZEN_LIST) '$(ECO_SPARE_FLOPS)'
 
@@ -179,6 +179,11 @@ ECO_CHECK_VARS = FINAL_DB=$(ECO_DIR)/8_patch.odb CHECKS_DIR=$(ECO_DIR)/checks FL
 	RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.v))"
 eco-checks: $(ECO_DIR)/8_patch.odb
 	$(MAKE) -k checks check-floorplan $(ECO_CHECK_VARS)
+
+# the LEF abstract and Liberty models of release 1.1, kept beside release 1.0's
+eco-views-commit: $(ECO_DIR)/views/$(DESIGN).lef
+	mkdir -p views/release-1.1
+	cp $(ECO_DIR)/views/$(DESIGN).lef $(addprefix $(ECO_DIR)/views/,$(VIEW_LIBERTY)) views/release-1.1/
 
 eco-picture: runs/afyon_rbc_1v1_routed.png
 runs/afyon_rbc_1v1_routed.png: $(ECO_DIR)/8_patch.def flow/picture.tcl

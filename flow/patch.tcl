@@ -205,7 +205,21 @@ foreach inst $spares {
         if {[spare_input $iterm] && [$iterm getNet] eq "NULL"} { error "patch: spare input [$inst getName]/[[$iterm getMTerm] getName] left open" }
     }
 }
-puts "patch: [llength $spares] spare and tie cells in $group groups"
+# a spare's output has no net and its inputs meet only its group's tie cells, so no timing path
+# of the design can pass through a spare
+foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            error "patch: spare output [$inst getName]/[[$iterm getMTerm] getName] is connected"
+        }
+        foreach other [$net getITerms] {
+            if {![string match spare_* [[$other getInst] getName]]} { error "patch: spare net [$net getName] reaches [[$other getInst] getName]" }
+        }
+    }
+}
+puts "patch: [llength $spares] spare and tie cells in $group groups, joined to no other net"
 
 # only new cells move
 proc legalize_new {} {

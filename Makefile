@@ -158,7 +158,7 @@ eco-bench: $(ECO_DIR)/design.json
 # the frozen table's exceptions follow the patch: the committed list must equal a fresh one
 ECO_FROZEN_LIST = signoff/afyon_rbc_eco.removed.toml
 ECO_SPARE_FLOPS = spare_*_sg13g2_sdfrbpq_1_*
-.PHONY: eco-frozen-list eco-frozen-check eco-lef-check eco-checks eco-picture eco-views-commit eco-repeat signoff-eco signoff-eco-record
+.PHONY: eco-frozen-list eco-frozen-check eco-lef-check eco-checks eco-picture eco-views-commit patch-repeat signoff-eco signoff-eco-record
 eco-frozen-list: $(ECO_DIR)/patch.rpt
 	python3 scripts/eco_frozen.py $< $(ECO_FROZEN_LIST) '$(ECO_SPARE_FLOPS)'
 

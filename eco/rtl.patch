@@ -25,6 +25,15 @@
      .flash_fault       (fault_seen),
      .flash_init_done   (init_done_seen),
      .commit_busy       (commit_busy),
+@@ -695,7 +697,7 @@
+     .uncorrectable       (uncorrectable),
+     .seq_error           (seq_error),
+     .dropped             (dropped),
+-    .commit              (commit),
++    .commit              (retire),
+     .irq_dram            (irq_dram),
+     .irq_flash           (irq_flash),
+     .irq_done            (irq_done),
 --- a/rtl/rbc_journal.v
 +++ b/rtl/rbc_journal.v
 @@ -28,6 +28,7 @@
@@ -43,7 +52,18 @@
  
  // records in use run from the one after the checkpoint to the staging point
  wire [8:0] records_held = stage_index - checkpoint_index - 9'd1;
-@@ -140,6 +142,10 @@
+@@ -126,8 +128,9 @@
+ wire stage_waiting = (stage_count != 3'd0) && (records_held < 9'd511);
+ wire start_stage = (state == IDLE) && !commit_pending && stage_waiting;
+ wire start_fetch = (state == IDLE) && !commit_pending && !stage_waiting && fetch_pending;
++// no register read starts in a rewind cycle, whose abort would drop it with its request
+ wire start_register = (state == IDLE) && !commit_pending && !stage_waiting && !fetch_pending &&
+-                      register_pending;
++                      register_pending && !rewind;
+ wire [111:0] stage_next = stage_entry[stage_head];
+ wire start_read = start_commit || start_fetch || start_register;
+ wire commit_decode = (state == DECODE) && (read_purpose == FOR_COMMIT);
+@@ -140,6 +143,10 @@
  
  assign inject_written = inject_now && !rewind;
  
@@ -54,16 +74,16 @@
  // requests
  
  always @(posedge clk or negedge rst_n) begin
-@@ -238,7 +244,7 @@
+@@ -234,7 +241,7 @@
+         end else if (replay_start) begin
+             append_index <= checkpoint_index + 9'd1;
+             replay_remaining <= committed_held;
+-        end else if (commit_decode) begin
++        end else if (commit_decode && !read_double) begin
              append_index <= append_index + 9'd1;
              if (replay_remaining != 9'd0)
                  replay_remaining <= replay_remaining - 9'd1;
--            if (checkpoint) begin
-+            if (checkpoint && !read_double) begin
-                 checkpoint_seq <= record_last;
-                 checkpoint_beat <= record_end;
-                 checkpoint_index <= append_index;
-@@ -280,15 +286,19 @@
+@@ -280,15 +287,19 @@
                  default: begin
                      read_word0 <= decoded0;
                      read_word1 <= decoded1;

@@ -61,7 +61,7 @@ $(ECO_VIEWS_DIR)/$(DESIGN).lef: $(ECO_DIR)/8_patch.odb $(ECO_DIR)/8_patch.gds fl
 	ls $(ECO_VIEWS_DIR)
 
 # the patch stage again on the same inputs: both DEFs must be equal
-eco-repeat: $(ECO_DIR)/8_patch.odb
+patch-repeat: $(ECO_DIR)/8_patch.odb
 	rm -rf $(ECO_DIR)/repeat
 	mkdir -p $(ECO_DIR)/repeat
 	STAGE_INPUT=$(FLOW_DIR)/7_eco.odb STAGE_OUTPUT=$(ECO_DIR)/repeat/8_patch.odb STAGE_SCRIPTS=flow/patch.tcl \

@@ -26,8 +26,12 @@ proc net_signatures {} {
 }
 set release_signatures [net_signatures]
 set release_masters {}
+set release_places {}
 foreach inst [$block getInsts] {
     dict set release_masters [$inst getName] [[$inst getMaster] getName]
+    if {![[$inst getMaster] isFiller]} {
+        dict set release_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
 }
 
 remove_fillers
@@ -221,13 +225,24 @@ foreach inst $spares {
 }
 puts "patch: [llength $spares] spare and tie cells in $group groups, joined to no other net"
 
-# only new cells move
+# only new cells move; a release cell that the legalizer moves anyway stops the run
 proc legalize_new {} {
-    global release_masters
+    global release_masters release_places
+
+    # the repair can shift a held cell by a site; it goes back to its release place
+    dict for {name place} $release_places {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign $place x y orient
+        if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+            puts "patch: [$inst getName] returned to its release place"
+            $inst setLocation $x $y
+            $inst setOrient $orient
+        }
+    }
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $release_masters $name] && [dict get $release_masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $release_masters [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -237,6 +252,16 @@ proc legalize_new {} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
+    check_release_places
+}
+proc check_release_places {} {
+    global release_places
+    set moved {}
+    dict for {name place} $release_places {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne $place} { lappend moved $name }
+    }
+    if {[llength $moved]} { error "patch: release cells moved: [lrange $moved 0 9]" }
 }
 legalize_new
 foreach inst $spares {
@@ -365,6 +390,7 @@ if {[llength $before]} {
     global_connect
 }
 check_placement
+check_release_places
 
 # the final figures and the views' parasitics, on an extraction of the final routes
 read_corner_parasitics [extract_corners $flow_dir/8_patch]

@@ -417,3 +417,95 @@ runs* and *Closure runs*.
      - The scan shift testbench delays the link, core and NAND trees by 5,
        10 and 15 ns behind the register tree, in chain order.
      - ``make scan-shift``, and the project fault ``lockup_latch_removed``
+
+Release 1.1 findings
+--------------------
+
+The release 1.1 change (a journal double error met by a fetch or a commit
+read falls back to DRAM-fault recovery) was reviewed on the requirements,
+the plan and the change alone: the specification text, the model change and
+the RTL patch. The review read and reasoned and ran nothing. Its findings
+are below with J1 to J4 of *Afyon-RBC plan*, section Release 1.1, which
+were found while the specification and the models were written. Runs are
+those of *Release 1.1 runs*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The change had been read against the specification but not
+       simulated, and no bench test reached a journal double error in a
+       fetch or a commit read.
+     - high
+     - The flash_fault run injects a double error with ``ECC_INJECT`` into
+       the first, a middle and the last record of a replay and checks the
+       fallback at the ports and registers. The patched copy passes all
+       twelve runs, coverage and mutants, and the final netlist is proved
+       equal to the patched RTL.
+     - test=flash_fault; the release 1.1 sign-off run; ``make
+       equivalence-final-eco``
+   * - R2
+     - Two stuck bits in one journal word stop recording for good (J3).
+       After each recovery the same record is written to the same word, its
+       fetch fails again and a new recovery follows, with no checkpoint.
+       The host has no register that names the failing index.
+     - high
+     - Not fixed in 1.1. Mapping out a journal index needs new state and a
+       new register, which is a larger change than this ECO. The failure is
+       visible to the host as ``IRQ_STATUS.DRAM`` and ``JOURNAL`` raised
+       again after every ``DONE`` with ``CKPT_SEQ`` unchanged. It is listed
+       as a known limit of release 1.1 (*Afyon-RBC integration notes*).
+     - open; no test
+   * - R3
+     - A register read of the journal requested in the cycle of a rewind
+       was dropped with its request while the journal was idle after a
+       commit read, and the register port then waited for ever. This is in
+       release 1.0 as well; the change made the case more likely, because a
+       commit read with a double error leaves the journal idle one cycle
+       before its rewind.
+     - high
+     - No register read of the journal starts in a rewind cycle. The
+       request waits and starts in the next cycle.
+     - the release 1.1 RTL patch; listed as a known limit of release 1.0
+   * - R4
+     - ``COMMITS`` counted a commit decision, so a commit read with a
+       double error raised it although no record was written (J1).
+     - medium
+     - ``COMMITS`` counts the records that a commit writes.
+     - test=regs and test=flash_fault compare ``COMMITS`` with the model
+   * - R5
+     - A commit read with a double error still advanced the append index
+       and the replay count, so ``COUNTS`` read one record too many for two
+       core cycles, and the scheduler could request a fetch a cycle early
+       (J2).
+     - low
+     - Both stay as they are when the commit read meets a double error.
+     - the release 1.1 RTL patch; not observed in a bench run
+   * - R6
+     - A fetch that the journal started before a rewind is still decoded,
+       and its double error starts a second DRAM-fault recovery with a
+       second retransmission request (J4). A commit read with a double
+       error can now let a waiting fetch start one cycle before its rewind.
+     - low
+     - Not fixed. The second recovery loses no data and follows the first
+       at once; masking it would need a new register in the journal. The
+       specification states it (*Afyon-RBC interface*, section Journal
+       double errors).
+     - protocol model (a fetch left in the journal at an interrupt)
+   * - R7
+     - The message model takes a fetch left in the journal at an interrupt
+       as decoded before the recovery's handshakes end. The RTL gives no
+       such rule, and the fetch's three cycles end first only because a
+       DRAM initialization takes longer.
+     - low
+     - Not changed. A fetch ends at most three core cycles after its start.
+       A DRAM-fault recovery takes at least five, because the request and
+       the answer of each init handshake are registered and the flash
+       controllers' answers pass synchronizers (``rbc_recovery``).
+     - reasoning on the RTL only

@@ -999,3 +999,119 @@ journal at an interrupt) and checks that a checkpoint is still reached
 afterwards. The extra recovery costs time but
 loses no data. Masking the error of a fetch that completes after a rewind
 would avoid it.
+
+Release 1.1 implementation
+--------------------------
+
+Release 1.1 is made as a functional ECO on the release 1.0 database (the
+ECO stage's output), which ``make signoff`` still rebuilds unchanged. The
+RTL and testbench changes are the patches in ``eco/``, which make applies to
+a copy in ``build/eco/src``. The 1.0 RTL, constraints and layout scripts are
+not changed.
+
+Patch cone
+~~~~~~~~~~
+
+The patched RTL is synthesized with the release's synthesis script. The
+equivalence tool then compares the two synthesized netlists register by
+register, and the compare points that differ are the changed registers.
+
+============================== ======= ==========================================
+Unit                           Points  Registers
+============================== ======= ==========================================
+journal                        95      checkpoint sequence, beat, index and flag;
+                                       append index, replay count, state, read
+                                       purpose, fetch done, retire, double-error
+                                       count, memory enable, register request
+registers                      32      ``COMMITS``
+recovery                       9       state, pending DRAM fault, DRAM interrupt,
+                                       flush, stops, rewind, replay flag
+read scheduler                 6       commit and its count
+============================== ======= ==========================================
+
+``scripts/eco_patch.py`` copies the fan-in cone of each changed register
+from the patched synthesis into the release netlist. The copy stops at
+release registers, macro outputs and ports, which keep their names, and at
+every net whose values over 8,192 random patterns equal those of a release
+net (or its complement, through a new inverter). Agreement over random
+patterns is not a proof, and the register enables near the change differ
+from the release ones in only a few patterns in a thousand. The patched
+netlist is therefore proved equal to the patched synthesis, and where the
+proof refuses a compare point, every cut in that point's cone is copied
+instead and the patch is made again. The gates of the release netlist that
+are left without a load are swept.
+
+===== =============== ===========
+Round Points refused  Cuts copied
+===== =============== ===========
+1     68              109
+2     45              201
+3     2               206
+4     1               219
+5     none, proved    219
+===== =============== ===========
+
+The proved patch copies 581 cells and sweeps 398.
+The copied cone is 32% two-input gates, 31% and-or-invert gates, 17%
+inverters and 13% exclusive-or gates, with 1,935 pins in all.
+
+Patch stage
+~~~~~~~~~~~
+
+The stage (``flow/patch.tcl``) applies the edits to the release database,
+then places each new cell at the mean of the cells it connects to and moves
+it there again twenty times, so that a chain of new cells spreads along its
+way. Nets of more than sixteen pins (resets, enables) pull no cell.
+Legalization moves new cells only, and a release cell found away from its
+release place stops the run. The new paths are sized and buffered on
+placement estimates with every release cell and every release net that
+meets no new cell held as it is. The touched nets are then routed
+incrementally, and the result is extracted at the three corners with the
+flow's own rules and checked against the release's hold floor of 30 ps
+(section ECO and its hold floor). A repair round on the extraction, with a
+second incremental route, follows only where a check is missed.
+
+Bounds of the patch
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off goals of the ECO configuration bound the patch by the size of
+its cone.
+
+============== ============================================================ =======
+Figure         Arithmetic                                                   Bound
+============== ============================================================ =======
+cells added    581 copied + 25% of them for sizing and buffering (145)      1,110
+               + 380 spare and tie cells = 1,106
+cells removed  no more than the cells copied                                581
+nets rerouted  one net for each pin of a copied cell (1,935), two for each  2,400
+               repair buffer (290) and one tie net for each spare tie
+               cell (100) = 2,325
+============== ============================================================ =======
+
+Spare cells
+~~~~~~~~~~~
+
+The spare set is 1% of the 33,383 synthesized cells, about 334 cells, so
+that a later fix of the size of this patch's control logic can be made in
+metal alone. It is placed as groups of fourteen cells, in the proportions of
+the copied cone, with one scan flop in each group.
+
+========================================= ===== ============ ============
+Cell                                      Group Group share  Cone share
+========================================= ===== ============ ============
+inverter                                  4     29%          17%
+and-or-invert (a22oi, o21ai, a21oi)       5     36%          31%
+two-input nand and nor                    3     21%          32%
+xnor2                                     1     7%           13%
+scan flop                                 1     7%           none
+========================================= ===== ============ ============
+
+Inverters take a larger share than in the cone because a fix in metal
+often needs a polarity change. A group stands at each point of an 8 by 4
+grid over the core that lies at least 20 µm from every SRAM; 20 of the 32
+points qualify, which gives 280 spare cells and 100 tie cells, 380 in all.
+Each input is tied low through a tie cell of its own group, with no more
+than eight inputs on a tie cell, and every output is left open. The flop's
+clock input is tied low as well, so that no clock tree reaches it. The
+spares are ``dont_touch``. The stage checks that no pin of a spare meets a
+net outside its group, so the spares add no timing path.

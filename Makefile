@@ -158,21 +158,33 @@ eco-bench: $(ECO_DIR)/design.json
 # the frozen table's exceptions follow the patch: the committed list must equal a fresh one
 ECO_FROZEN_LIST = signoff/afyon_rbc_eco.removed.toml
 ECO_SPARE_FLOPS = spare_*_sg13g2_sdfrbpq_1_*
-.PHONY: eco-frozen-list eco-frozen-check eco-lef-check eco-checks eco-picture eco-views-commit patch-repeat signoff-eco signoff-eco-record
+.PHONY: eco-checks-bad eco-frozen-list eco-frozen-check eco-lef-check eco-checks eco-picture eco-views-commit patch-repeat signoff-eco signoff-eco-record
 eco-frozen-list: $(ECO_DIR)/patch.rpt
 	python3 scripts/eco_frozen.py $< $(ECO_FROZEN_LIST) '$(ECO_SPARE_FLOPS)'
 
-eco-frozen-check: $(ECO_DIR)/patch.rpt
+ECO_PATCH_REPORT ?= $(ECO_DIR)/patch.rpt
+eco-frozen-check: $(ECO_PATCH_REPORT)
 	python3 scripts/eco_frozen.py $< $(ECO_DIR)/removed.toml '$(ECO_SPARE_FLOPS)'
 	diff $(ECO_FROZEN_LIST) $(ECO_DIR)/removed.toml || { echo "the committed exceptions differ from the patch: make eco-frozen-list"; exit 1; }
 
 # pins and outline are frozen, so the abstract of release 1.1 must equal release 1.0's
-eco-lef-check: $(ECO_DIR)/views/$(DESIGN).lef
+ECO_LEF_BUILT ?= $(ECO_DIR)/views/$(DESIGN).lef
+eco-lef-check: $(ECO_LEF_BUILT)
 	sed 1d views/$(DESIGN).lef > $(ECO_DIR)/release_1v0.lef
-	sed 1d $(ECO_DIR)/views/$(DESIGN).lef > $(ECO_DIR)/release_1v1.lef
+	sed 1d $(ECO_LEF_BUILT) > $(ECO_DIR)/release_1v1.lef
 	diff $(ECO_DIR)/release_1v0.lef $(ECO_DIR)/release_1v1.lef > $(ECO_DIR)/lef.diff || \
 		{ head -20 $(ECO_DIR)/lef.diff; echo "the LEF abstract of release 1.1 differs from release 1.0's"; exit 1; }
 	@echo "the LEF abstract of release 1.1 equals release 1.0's"
+
+# the two checks above, each on its bad input
+eco-checks-bad: $(ECO_DIR)/views/$(DESIGN).lef $(ECO_DIR)/patch.rpt
+	mkdir -p $(ECO_DIR)/bad
+	sed -f tests/cases/lef_pin_moved.sed $(ECO_DIR)/views/$(DESIGN).lef > $(ECO_DIR)/bad/moved.lef
+	! $(MAKE) eco-lef-check ECO_LEF_BUILT=$(ECO_DIR)/bad/moved.lef > $(ECO_DIR)/bad/lef.log 2>&1
+	grep -q "differs from release 1.0" $(ECO_DIR)/bad/lef.log && echo "the LEF check failed on a moved pin, as it must"
+	cat $(ECO_DIR)/patch.rpt tests/cases/patch_report_extra_removed.txt > $(ECO_DIR)/bad/patch.rpt
+	! $(MAKE) eco-frozen-check ECO_PATCH_REPORT=$(ECO_DIR)/bad/patch.rpt > $(ECO_DIR)/bad/frozen.log 2>&1
+	grep -q "the committed exceptions differ" $(ECO_DIR)/bad/frozen.log && echo "the exception check failed on an extra removed cell, as it must"
 
 # the project's own checks on the patched database and RTL
 ECO_CHECK_VARS = FINAL_DB=$(ECO_DIR)/8_patch.odb CHECKS_DIR=$(ECO_DIR)/checks FLOORPLAN_DEF=$(ECO_DIR)/8_patch.def \

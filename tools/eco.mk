@@ -68,3 +68,14 @@ patch-repeat: $(ECO_DIR)/8_patch.odb
 		FLOW_DIR=$(ECO_DIR)/repeat PATCH_EDITS=$(ECO_DIR)/patch_edits.tcl $(LAYPNR) -exit flow/stage.tcl > $(ECO_DIR)/repeat/8_patch.log 2>&1 || { tail -30 $(ECO_DIR)/repeat/8_patch.log; exit 1; }
 	sha256sum $(ECO_DIR)/8_patch.def $(ECO_DIR)/repeat/8_patch.def | tee $(ECO_DIR)/repeat/hashes.txt
 	@[ $$(cut -d' ' -f1 $(ECO_DIR)/repeat/hashes.txt | sort -u | wc -l) = 1 ] || { echo "the patch stage does not repeat"; exit 1; }
+
+# the proof of the patch on a bad input: one copied gate changed must be refused
+.PHONY: eco-proof-bad
+eco-proof-bad: $(ECO_DIR)/patch_edits.tcl
+	proof=$$(cd $(ECO_DIR) && pwd -P)/proof; rm -rf $$proof/bad; mkdir -p $$proof/bad/in; \
+	cp $$proof/in/*.lib $$proof/in/golden.v $$proof/bad/in/; \
+	sed -f tests/cases/patch_gate_swapped.sed $$proof/in/candidate.v > $$proof/bad/in/candidate.v; \
+	cmp -s $$proof/in/candidate.v $$proof/bad/in/candidate.v && { echo "the bad input changes nothing"; exit 1; }; \
+	cp tools/eco_proof.yaml $$proof/bad/proof.yaml; \
+	cd $$proof/bad && eqcheck --config proof.yaml > proof.log 2>&1; status=$$?; grep -h Verdict proof.log | tail -1; \
+	[ $$status -eq 1 ] && echo "the proof refused the patch with a changed gate, as it must"

@@ -181,12 +181,12 @@
 +
 +    // the request waits for the link, which takes it only now
 +    waited = 0;
-+    while (!in_retx_valid) begin
++    while (!in_retx_valid && waited < 2000) begin
 +      @(posedge clk_in);
 +      waited++;
-+      if (waited > 2000)
-+        fail("no retransmission request after the recovery from a journal double error");
 +    end
++    if (!in_retx_valid)
++      fail("no retransmission request within 2000 clk_in cycles of the recovery from a journal double error");
 +    if (in_retx_seq !== ckpt_seq + 1)
 +      fail($sformatf("in_retx_seq %08x after the recovery from a journal double error, expected CKPT_SEQ + 1 = %08x",
 +                     in_retx_seq, ckpt_seq + 1));

@@ -371,3 +371,204 @@ Not checked: ``ARM`` left at 1 when a DRAM-fault rewind drops its record,
 the saturation of both counts, counts during a replay that a second fault
 cuts short, and a register read of a journal field in the cycle of an
 append.
+
+Release 1.1 bench
+-----------------
+
+In release 1.1 a journal fetch or commit read that meets a double error uses
+no field of its record and starts DRAM-fault recovery (*Afyon-RBC
+interface*, sections Journal record and Journal double errors). The bench
+change is kept as a patch, ``eco/tb.patch``, which ``make eco-bench`` applies
+with the RTL patch to a copy in the build folder. The ``flash_fault`` run
+ends with three rounds of a new case, and no run is added.
+
+Each round commits one extent as a checkpoint, sets ``CKPT_INTERVAL`` to 100
+and ``EXTENT_TARGET`` to 1, and commits five one-segment extents of 40 to 60
+words. ``ECC_INJECT`` is armed with ``TWO`` set before one of the five, and
+that record is read back through the registers as in the ``ecc`` run.
+``JOURNAL_ECC``, ``DROPPED_BEATS`` and ``IRQ_STATUS`` are then cleared, and
+``IRQ_ENABLE`` holds ``JOURNAL``. With page reports held and the link
+holding any retransmission request, three segments of 100 to 200 words are
+sent, and ``nandk_fault`` is raised while channel k offers a word. The
+flash controllers reinitialize, and the replay then fetches the records after
+the checkpoint.
+
+===== ====================== ======= ==== ===================================
+Round Bad record             Channel Bank Codeword bits inverted
+===== ====================== ======= ==== ===================================
+1     first after checkpoint 3       0    5 and 20, two sequence-number bits
+2     third of five          1       1    40 and 59, an end-beat bit and check
+                                          bit 2
+3     fifth, before the      2       0    60 and 63, check bit 3 and the
+      journal end                         overall parity
+===== ====================== ======= ==== ===================================
+
+At the flash fault, the reference model reads the records after the
+checkpoint in order, counts each word once and stops at the first record
+with a double error in either word. It keeps the beats of that record's
+extent, and until the recovery has finished a DRAM read request for one of
+them, or a NAND word at one of them, fails the run. This holds on the normal
+path and while a channel drains after a fault. The bench takes the DRAM-fault
+recovery when ``dram_init_req`` rises, which in this case follows no input of
+the bench. The model then discards everything after the checkpoint and
+expects a request for ``CKPT_SEQ`` + 1, as for a rising ``dram_fault``.
+Page reports stay held during the replay, so that no replayed extent commits
+before the block reads the bad record, and the DRAM controller holds
+``dram_init_done`` low until the registers have been read.
+
+=================================================== =======================================================
+Check                                               When
+=================================================== =======================================================
+no DRAM read request and no NAND word of the bad    from the flash fault until the recovery has finished
+extent
+``dram_init_req`` rises                             within 20,000 core cycles of the flash fault
+``STATUS`` bits 0 and 2 set, ``IRQ_STATUS`` with    while ``dram_init_done`` is held low
+``FLASH``, ``DONE``, ``JOURNAL`` and ``DRAM``,
+``reg_irq`` high
+``DONE`` cleared by a write of 1, then set again    write during the hold, read after the handshakes
+``CKPT_SEQ`` and ``CKPT_BEAT`` as before the fault, while ``dram_init_done`` is held low
+``WRITE_BEAT`` at ``CKPT_BEAT``, ``COUNTS`` 0,
+``JOURNAL_ECC`` 0x00010000
+one DRAM reinitialization and two of each flash     after the handshakes
+controller
+``in_retx_seq`` is ``CKPT_SEQ`` + 1                 while the link holds the request
+the bad record reads as stored through the          after the handshakes, before the link resends
+registers, adds four double errors and starts no
+recovery
+every NAND word equal to the written data, the      after the link has resent and all is committed
+registers of ``check_state`` and the last four
+records, the bad record's slot written clean
+=================================================== =======================================================
+
+The run prints where each replay stopped, with the beats that every channel
+had taken from the replay by the time ``dram_init_req`` rose::
+
+    [500995000] replay stopped at journal record 251, 1 after the checkpoint, bits 5 and 20 of bank 0, beats 0 to 26 of the replay barred, channels 0 to 3 at 0 0 0 0
+    [570754000] replay stopped at journal record 257, 3 after the checkpoint, bits 40 and 59 of bank 1, beats 47 to 70 of the replay barred, channels 0 to 3 at 14 16 10 14
+    [642314000] replay stopped at journal record 265, 5 after the checkpoint, bits 60 and 63 of bank 0, beats 97 to 122 of the replay barred, channels 0 to 3 at 44 64 39 46
+
+In rounds 2 and 3 the replay had sent part of the extents before the bad
+record, which the specification allows, and the flash controllers discarded
+the partial pages.
+
+The bench first took the drain positions and rewound the model in one step
+of an ``always`` block, and Verilator then read the positions of channels 2
+and 3 after the rewind. The rewind now follows half a core cycle later. The
+DRAM double error of the ``ecc`` run still does both in one step, and its
+drain positions were not examined.
+
+Release 1.0 RTL
+~~~~~~~~~~~~~~~
+
+``make eco-bench ECO_DIR=build/eco_tb10 ECO_PATCHES=eco/tb.patch`` runs the
+patched bench on the 1.0 RTL. Eleven runs pass, and ``flash_fault`` fails at
+the first DRAM read of the bad extent in round 1::
+
+    flash_fault      [493977000] BENCH FAIL dram read of 001e0c, beat 7692 of the extent of journal record 251, which has a double error
+
+With ``+keep_going`` the 1.0 RTL goes on to send the bad extent's beats on
+the NAND ports and raises no ``dram_init_req`` within 20,000 core cycles.
+``STATUS`` then reads 0x08, ``COUNTS`` 0x3 and ``WRITE_BEAT`` 0x1F67 against
+0x1E0C for ``CKPT_BEAT``, and each flash controller is reinitialized once. The
+simulator of ``make bench-sim`` fails the same run on the same check at
+485786000 ps, on record 232 of its own random stream.
+
+Runs on the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench ECO_DIR=build/eco_tb`` passed all twelve runs with
+``eco/rtl.patch`` at commit 3783a5b, and ``make bench-sim`` on the same copy
+(``BENCH_JSON=build/eco_tb/design.json``) passed all twelve too. The
+figures are those that the sign-off records for release 1.0 in
+``runs/signoff.csv``.
+
+============================== ======== ============
+Figure                         1.0      1.1 patched
+============================== ======== ============
+``ingress_cycles_per_kword``   1000     1000
+``read_cycles_per_kbeat``      2000     2000
+``nand_cycles_per_kbeat``      2000     2000
+``write_cycles_per_kbeat``     2000     2000
+``nand_latency_max_edges``     9        9
+``cycles`` of ``workload``     12936    12936
+============================== ======== ============
+
+``flash_fault`` now simulates 77,853 core cycles in 0.66 s of Verilator wall
+time, against 53,667 cycles with the 1.0 bench on the patched RTL. The
+twelve runs took 3.4 s together. Every other run simulates the same number
+of cycles on the 1.0 RTL and on the patched RTL with this bench.
+
+Sign-off function checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures were read from the report of ``make eco-src ECO_DIR=build/eco_tb
+&& signoff run signoff/afyon_rbc_eco.toml -D eco_dir=build/eco_tb --only
+design,bench,coverage,mutants -j 8 --out build/eco_tb_sign``. The first
+column repeats the 1.0 figures of section Journal error counts and
+injection.
+
+================================ ======================== ========================
+Figure                           1.0                      1.1 patched
+================================ ======================== ========================
+design                           14 of 14 items passed    14 of 14 items passed
+bench                            19 of 19 items passed    19 of 19 items passed
+line coverage                    99.832% (1185 of 1187)   99.832% (1186 of 1188)
+branch coverage                  99.324% (441 of 444)     99.103% (442 of 446)
+mutants caught, all              30 of 30 (100%)          30 of 30 (100%)
+mutants caught, control          14 of 20 (70%)           14 of 20 (70%), one more
+                                                          proved equivalent
+================================ ======================== ========================
+
+The new uncovered branch is the ``cond_then`` of ``rbc_journal.v`` line 296,
+``state <= read_double ? IDLE : ENCODE``. Its text places it on a double
+error met on the way to a record write, that is a commit read, which the
+bench cannot corrupt (see Not checked). The RTL change itself was not read.
+The other three uncovered branches have the same source text as those in
+the reports of the earlier 1.0 sign-off runs in the build folder. The control
+figure still stands exactly at its bar.
+
+Every drawn mutant in the journal's fetch, commit read and rewind logic was
+caught (0, 22, 94, 101 and 103), apart from mutant 91, which the sign-off
+proved equivalent. It holds the rewind condition ``rewind && ((state ==
+ENCODE) || (read_purpose == FOR_COMMIT))`` at 0 in the logic of
+``u_journal.record_index``. The six survivors are the six control survivors
+of 1.0, three of them under new numbers. None is in the journal, and the two
+in the recovery unit concern the start after a core reset, as stated for
+them in section Error injection and remaining survivors.
+
+=========== =========== ===============================================================
+1.0 number  1.1 number  Survivor
+=========== =========== ===============================================================
+93          93          ``u_nand0.read_last`` taken during a flush
+97          97          ``u_nand2.kill`` stuck at 0
+98          98          ``u_nand1.read_pointer`` without reset
+103         104         ``u_ingress.ready_seen`` without reset
+105         106         ``u_recovery.flash_init_req`` without reset
+108         109         ``flush`` falling on entry to the last init phase
+=========== =========== ===============================================================
+
+No check was added for them. Their reasons are given for the 1.0 RTL in
+section Error injection and remaining survivors, and the hand-applied
+mutants of that section were not repeated on the patched RTL.
+
+Not checked
+~~~~~~~~~~~
+
+``ECC_INJECT`` corrupts only the record that a commit writes, and the
+specification states that such an error is met only by a replay fetch. A
+double error met by a commit read, or by a fetch in normal reading, cannot
+be placed from the ports, so the following are not checked: ``ARM`` staying
+at 1 after a commit read with a double error, ``COMMITS`` and ``COUNTS``
+after one, and the uncovered branch above. Page reports are held during the
+replay, so replayed extents that commit before the bad record is read, and a
+replayed checkpoint that moves ``CKPT_SEQ`` before it, are not exercised.
+How much of the earlier extents is replayed is printed and not checked,
+because the specification leaves it open. Not exercised either: a journal
+double error that meets another interrupt or the init handshakes of a
+recovery, a fetch decoded after a rewind, each reset during the fallback, and
+the one-cycle delay from the read to the interrupt. ``OLDEST_SEQ`` is not
+compared while no descriptor is held after the rewind, because the
+specification gives no value for it with the table empty. A copy of the
+bench with an extra read showed ``CKPT_SEQ`` + 6 in each round, the number
+after the last retired segment, where the model's rewind gives ``CKPT_SEQ``
++ 1.

@@ -187,10 +187,14 @@ eco-checks-bad: $(ECO_DIR)/views/$(DESIGN).lef $(ECO_DIR)/patch.rpt
 	grep -q "the committed exceptions differ" $(ECO_DIR)/bad/frozen.log && echo "the exception check failed on an extra removed cell, as it must"
 
 # the project's own checks on the patched database and RTL
-ECO_CHECK_VARS = FINAL_DB=$(ECO_DIR)/8_patch.odb CHECKS_DIR=$(ECO_DIR)/checks FLOORPLAN_DEF=$(ECO_DIR)/8_patch.def \
-	RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.v))"
+# RTL_FILES is given to the four-state check alone, which builds nothing: given to the others, it
+# would resynthesize the release from the patched RTL
+ECO_CHECK_VARS = FINAL_DB=$(ECO_DIR)/8_patch.odb CHECKS_DIR=$(ECO_DIR)/checks FLOORPLAN_DEF=$(ECO_DIR)/8_patch.def
 eco-checks: $(ECO_DIR)/8_patch.odb
-	$(MAKE) -k checks check-floorplan $(ECO_CHECK_VARS)
+	status=0; \
+	$(MAKE) xcheck CHECKS_DIR=$(ECO_DIR)/checks RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.v))" || status=1; \
+	$(MAKE) -k xcheck-netlist scan-shift clock-report hold-report utilization secded check-floorplan $(ECO_CHECK_VARS) || status=1; \
+	exit $$status
 
 # the LEF abstract and Liberty models of release 1.1, kept beside release 1.0's
 eco-views-commit: $(ECO_DIR)/views/$(DESIGN).lef

@@ -322,8 +322,14 @@ Known limits
 ~~~~~~~~~~~~
 
 * A journal record with a double error is counted and raises
-  ``IRQ_STATUS.JOURNAL``, and is then used as read; the host decides what to
-  do with the flash contents (*Afyon-RBC interface*, section Journal record).
+  ``IRQ_STATUS.JOURNAL``, and is then used as read, so a double upset in a
+  journal bank can send wrong data to flash in a replay. Release 1.1 falls
+  back to a DRAM-fault recovery instead.
+* A register read of a journal field that arrives in the cycle in which a
+  DRAM-fault recovery rewinds the journal, while the journal is idle after a
+  commit, is dropped, and the register port then waits until ``rst_reg_n``.
+  This was found in the review of release 1.1 (*Afyon-RBC design review*,
+  row R3) and is fixed there.
 * Fast-corner figures at the SRAM pins rest on the PDK's SRAM models
   characterized at -55 °C.
 * The Liberty models have no antenna or noise data, and the LEF abstract
@@ -334,3 +340,99 @@ Known limits
   3 ps worse (*Closure runs*).
 * The read, write and NAND throughputs meet their limits (2000 cycles per
   1000 beats) with no margin.
+
+What the sign-off command leaves out
+------------------------------------
+
+The sign-off command prints a note where a check covers less than its name
+says. These apply to both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Left out
+     - What covers it
+   * - DRC
+     - With the release bars, a block of over 10,000 cells is checked with
+       the kit's main rules only (590 KLayout rules in release 1.0's run).
+       The kit's extra rules are left out, and the metal density rules are
+       not checked in any run.
+     - The extra rules were run once on each release layout, in a DRC-only
+       run of the sign-off command without the release bars (862 rules, no
+       marker on either layout; *Release 1.1 runs*). Nothing covers
+       density: the block has filler cells but no metal fill, and the
+       SoC's fill and density check must include it.
+   * - RTL against the final netlist
+     - The sign-off RTL check proves most compare points and rests the rest
+       on 20,000 random cycles: 906 of 28,375 in release 1.0 and 919 of
+       28,375 in release 1.1, mostly journal checkpoint registers.
+     - The equivalence tool proves the final netlist of each release equal
+       to its RTL with no random part (``make equivalence-final``, ``make
+       equivalence-final-eco``), from a reset and with ``scan_en`` at 0.
+       It looks for no glitch on clocks and resets. The sign-off equiv check
+       proves the final netlist equal to the synthesized one.
+   * - LVS
+     - The SRAM macros are black boxes: their pins are compared, not their
+       insides.
+     - Nothing in the project. The SRAMs are the kit's, taken as delivered.
+   * - Power
+     - The activity comes from a simulation without cell delays, so glitch
+       power is left out.
+     - Nothing. The figures (63.1 mW in release 1.0) are without glitches.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO: a journal word with a
+double error that a fetch or a commit read meets is never used, and the
+block falls back to a DRAM-fault recovery (*Afyon-RBC interface*, section
+Journal double errors). The same change fixes the register-port hang of
+release 1.0 (row R3 of *Afyon-RBC design review*) and makes ``COMMITS``
+count records written.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+The ports, pins, pin order and outline are those of release 1.0, and the LEF
+abstract of release 1.1 equals release 1.0's (``make eco-lef-check``). The
+register map is unchanged. What the SoC's software sees differently:
+
+* A fetch or commit read with a journal double error sets
+  ``IRQ_STATUS.JOURNAL`` and then ``IRQ_STATUS.DRAM`` and, when the recovery
+  has finished, ``DONE``. The block requests retransmission from
+  ``CKPT_SEQ`` + 1 on the link port and reinitializes the DRAM and flash
+  controllers, as after a ``dram_fault``. ``ECC_DOUBLE`` does not count it.
+* ``JOURNAL_ECC`` bits 31:16 also count double errors met by commit reads.
+* ``COMMITS`` counts the records written by commits, a few core cycles after
+  the commit decision that release 1.0 counted.
+* Two stuck bits in one journal word make the block fall back at that
+  record again after every recovery, so recording stops making progress.
+  The host sees ``IRQ_STATUS.DRAM`` and ``JOURNAL`` again after each
+  ``DONE`` with ``CKPT_SEQ`` unchanged. Release 1.1 has no way to map a
+  journal word out (row R2 of *Afyon-RBC design review*).
+
+Views
+~~~~~
+
+``make eco-views`` writes the views of release 1.1 to ``build/eco/views/``
+from the database of the patch stage, in the same form and with the same
+one-session-a-corner rule as release 1.0's. The LEF abstract and the six
+Liberty models are kept in ``views/release-1.1/``, beside release 1.0's in
+``views/``, and the sign-off command of release 1.1 compares them with the
+rebuilt ones.
+
+How each release is rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both releases are rebuilt from one checkout. ``make signoff`` builds
+release 1.0 from its RTL, runs its checks and signs it off, and repeats the
+release 1.0 layout exactly (the DEF hash of the ECO stage is the same in
+every clean build). ``make signoff-eco`` builds release 1.0 in the same way,
+applies ``eco/rtl.patch`` and ``eco/tb.patch`` to a copy in
+``build/eco/src``, synthesizes the patched RTL, makes and proves the patch,
+runs the patch stage on the release 1.0 database, writes the GDS and views
+and signs off the configuration ``signoff/afyon_rbc_eco.toml``. The spare
+cells of release 1.1 (*Afyon-RBC plan*, section Spare cells) let a later
+fix of similar size be made in metal only.

@@ -355,10 +355,18 @@ proc scan_successors {net} {
     return $found
 }
 set scan_masters [lmap {plain twin} [array get scan_twin] { set twin }]
+# spare flops of a functional ECO have their inputs tied and stand on no chain
 set scan_total 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} { incr scan_total }
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        incr scan_total
+    }
 }
+if {$spare_flops} { puts "spare scan flops, on no chain: $spare_flops" }
 set lengths {}
 set seen 0
 for {set chain 0} {$chain < $target_chains} {incr chain} {

@@ -23,6 +23,8 @@ step() {
 }
 
 step function signoff run signoff/afyon_rbc.toml --only lock,design,bench,coverage,mutants --out build/ci_function
+step eco-copy make eco-src
+step eco-function signoff run signoff/afyon_rbc_eco.toml --only lock,design,bench,coverage,mutants --out build/ci_eco_function
 step flow make flow-ci
 step equivalence make equivalence
 step early signoff run signoff/afyon_rbc.toml --early build/flow/3_place.def --out build/ci_early

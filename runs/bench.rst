@@ -454,8 +454,10 @@ the partial pages.
 The bench first took the drain positions and rewound the model in one step
 of an ``always`` block, and Verilator then read the positions of channels 2
 and 3 after the rewind. The rewind now follows half a core cycle later. The
-DRAM double error of the ``ecc`` run still does both in one step, and its
-drain positions were not examined.
+DRAM double errors of the ``ecc`` run still do both in one step. A copy of
+the bench with prints around that step showed the positions of all four
+channels taken before the rewind in each of the three double errors, so it
+was left as it is.
 
 Release 1.0 RTL
 ~~~~~~~~~~~~~~~

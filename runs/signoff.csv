@@ -18,3 +18,22 @@ afyon_rbc,setup_slack_ns,1.17888
 afyon_rbc,synth_cells,33386
 afyon_rbc,timed_endpoints,43844
 afyon_rbc,wire_length_um,3.16627e+06
+afyon_rbc_eco,bench_cycles,12936
+afyon_rbc_eco,bench_ingress_cycles_per_kword,1000
+afyon_rbc_eco,bench_nand_cycles_per_kbeat,2000
+afyon_rbc_eco,bench_nand_latency_max_edges,9
+afyon_rbc_eco,bench_read_cycles_per_kbeat,2000
+afyon_rbc_eco,bench_write_cycles_per_kbeat,2000
+afyon_rbc_eco,cell_area_um2,946790
+afyon_rbc_eco,core_area_um2,3.35088e+06
+afyon_rbc_eco,die_area_um2,3.49827e+06
+afyon_rbc_eco,excepted_endpoints,814
+afyon_rbc_eco,exceptions,18
+afyon_rbc_eco,hold_slack_ns,0.085508
+afyon_rbc_eco,max_delays_ns,8.695
+afyon_rbc_eco,period_ns,8.695
+afyon_rbc_eco,power_mw,63.1427
+afyon_rbc_eco,setup_slack_ns,1.14221
+afyon_rbc_eco,synth_cells,33376
+afyon_rbc_eco,timed_endpoints,43844
+afyon_rbc_eco,wire_length_um,3.23589e+06

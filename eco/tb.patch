@@ -17,7 +17,15 @@
            dram_init_done <= 1'b1;
            dram_fault_window = 0;
            // nothing returns after init_done for requests taken before init_req
-@@ -670,6 +671,9 @@
+@@ -635,6 +636,7 @@
+   int flash_done_max = 6;
+   bit flash_hold_done = 0;
+   bit done_held[4] = '{default: 1'b0};
++  longint done_limit[4] = '{default: -1};
+   bit ignore_done[4] = '{default: 1'b0};
+   bit flash_done_pairs[4] = '{default: 1'b0};
+   bit flash_init_seen[4] = '{default: 1'b0};
+@@ -670,6 +672,9 @@
      logic [31:0] expected;
      if (poisoned_address >= 0 && model.beat_address(drain_beat[k]) == poisoned_address && !drain_data[k])
        fail($sformatf("nand%0d carries a word of the beat at %06x, which had a double error", k, poisoned_address));
@@ -27,7 +35,17 @@
      if (drain_data[k]) begin
        expected = model.expected_lane(k, drain_beat[k], ok);
        if (!ok || data !== expected)
-@@ -765,6 +769,20 @@
+@@ -723,7 +728,8 @@
+             kill_reinit[k] = 1;
+         end
+ 
+-        if (!flash_hold_done && !done_held[k] && pending_done[k].size() > 0 && pending_done[k][0] <= nand_cycle &&
++        if (!flash_hold_done && !done_held[k] && (done_limit[k] < 0 || model.done_number[k] < done_limit[k]) &&
++            pending_done[k].size() > 0 && pending_done[k][0] <= nand_cycle &&
+             (!flash_done_pairs[k] || pending_done[k].size() > 1 || nand_done[k] || pending_done[k][0] + 40 <= nand_cycle)) begin
+           void'(pending_done[k].pop_front());
+           nand_done[k] <= 1'b1;
+@@ -765,6 +771,20 @@
      end
    end
  
@@ -48,7 +66,7 @@
    // latency from a returned dram beat to its words at the nand ports
  
    localparam int NAND_LATENCY_MAX = 9;
-@@ -1161,7 +1179,8 @@
+@@ -1161,7 +1181,8 @@
    endtask
  
    // arms ECC_INJECT, commits a one-segment extent and reads its record back; second is -1 for a single flip
@@ -58,7 +76,7 @@
      logic [31:0] word;
      string flips;
      word = 32'h1 | (first << 8) | (bank << 28);
-@@ -1171,7 +1190,7 @@
+@@ -1171,7 +1192,7 @@
      reg_write_word(ECC_INJECT, word);
      model.arm_injection(bank, first, second);
      reg_expect(ECC_INJECT, word, "ECC_INJECT while armed");
@@ -67,7 +85,7 @@
      wait_commits(model.commits + 1);
      index = model.injected_record;
      reg_expect(ECC_INJECT, word & ~32'h1, $sformatf("ECC_INJECT once the record with %s of bank %0d inverted is written",
-@@ -1384,6 +1403,146 @@
+@@ -1384,6 +1405,171 @@
  
      // a flash fault next to a commit decision
      commit_fault_series(0);
@@ -77,17 +95,26 @@
 +    replay_journal_fault(0, 3, 0, 5, 20);
 +    replay_journal_fault(2, 1, 1, 40, 59);
 +    replay_journal_fault(4, 2, 0, 60, 63);
++
++    // the replay commits the first two extents, the second as a checkpoint, before it reaches the bad
++    // record behind two long extents
++    replay_journal_fault(4, 0, 1, 12, 33, 1);
 +  endtask
 +
-+  // five one-segment extents follow a checkpoint, the one at position has a double error in its record,
-+  // and a flash fault on channel then replays them
-+  task automatic replay_journal_fault(int position, int channel, int bank, int first, int second);
++  // Five one-segment extents follow a checkpoint, the one at position has a double error in its record,
++  // and a flash fault on channel then replays them. With replay_commits set, CKPT_INTERVAL is 2 for the
++  // replay and channel 3 reports its first two replayed pages only.
++  task automatic replay_journal_fault(int position, int channel, int bank, int first, int second,
++                                      bit replay_commits = 0);
 +    logic [31:0] ckpt_seq;
 +    logic [31:0] ckpt_beat;
++    logic [31:0] before_seq;
 +    int index;
 +    int dram_inits;
 +    int waited;
 +    int taken;
++    int len_min[5] = replay_commits ? '{4, 4, 254, 254, 40} : '{40, 40, 40, 40, 40};
++    int len_max[5] = replay_commits ? '{12, 12, 254, 254, 60} : '{60, 60, 60, 60, 60};
 +
 +    configure(1, 1, 64, 32);
 +    send(1, 4, 12);
@@ -95,11 +122,13 @@
 +    configure(100, 1, 64, 32);
 +    for (int i = 0; i < 5; i++)
 +      if (i == position)
-+        journal_inject(bank, first, second, index, 40, 60);
++        journal_inject(bank, first, second, index, len_min[i], len_max[i]);
 +      else begin
-+        send(1, 40, 60);
++        send(1, len_min[i], len_max[i]);
 +        wait_commits(model.commits + 1);
 +      end
++    if (replay_commits)
++      configure(2, 1, 64, 32);
 +
 +    // counts and interrupts cleared, so that what follows comes from the replay
 +    reg_write_word(JOURNAL_ECC, 0);
@@ -134,10 +163,15 @@
 +    model.flash_fault();
 +    if (!model.journal_fault_pending || model.journal_fault_record != index)
 +      fail($sformatf("the model does not stop the replay at journal record %0d", index));
++    before_seq = ckpt_seq;
 +
-+    // Replayed pages stay unreported, so that no replayed extent commits before the block reads the
-+    // bad record. Beats returned from here on may be dropped by the recovery that follows.
-+    flash_hold_done = 1;
++    // Replayed pages that may be reported close to the block's read of the bad record stay unreported,
++    // so that the model commits exactly what the block commits. Beats returned from here on may be
++    // dropped by the recovery that follows.
++    if (replay_commits)
++      done_limit[3] = model.extent_base + 2;
++    else
++      flash_hold_done = 1;
 +    dram_fault_window = 1;
 +    dram_init_hold = 1;
 +    release_commits();
@@ -149,6 +183,15 @@
 +    if (waited >= 20000)
 +      fail($sformatf("no dram_init_req within 20000 core cycles of a flash fault whose replay reads journal record %0d, %0d after the checkpoint, with bits %0d and %0d of bank %0d inverted",
 +                     index, position + 1, first, second, bank));
++    done_limit[3] = -1;
++
++    // a replayed checkpoint moves CKPT_SEQ and CKPT_BEAT, and the recovery keeps them
++    if (replay_commits) begin
++      if (model.ckpt_seq == before_seq)
++        fail("the replay took no checkpoint before it reached the bad record");
++      ckpt_seq = model.ckpt_seq;
++      ckpt_beat = model.beat_address(model.ckpt_beat);
++    end
 +
 +    // registers while the dram handshake is held open
 +    model.irq_status |= 32'h8;
@@ -197,10 +240,10 @@
 +    core_cycles(50);
 +    if (dram_init_count != dram_inits + 1 || dram_init_req)
 +      fail($sformatf("a register read of journal record %0d started a recovery", index));
-+    $display("[%0t] replay stopped at journal record %0d, %0d after the checkpoint, bits %0d and %0d of bank %0d, beats %0d to %0d of the replay barred, channels 0 to 3 at %0d %0d %0d %0d",
++    $display("[%0t] replay stopped at journal record %0d, %0d after the checkpoint, bits %0d and %0d of bank %0d, beats %0d to %0d of the replay barred, channels 0 to 3 at %0d %0d %0d %0d, CKPT_SEQ %08x to %08x",
 +             $time, index, position + 1, first, second, bank, model.journal_fault_start - model.ckpt_beat,
 +             model.journal_fault_end - model.ckpt_beat, replayed_beats[0], replayed_beats[1], replayed_beats[2],
-+             replayed_beats[3]);
++             replayed_beats[3], before_seq, ckpt_seq);
 +
 +    // wait_quiet alone could return before the link has taken the request
 +    taken = link_retx_taken;

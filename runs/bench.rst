@@ -380,11 +380,11 @@ no field of its record and starts DRAM-fault recovery (*Afyon-RBC
 interface*, sections Journal record and Journal double errors). The bench
 change is kept as a patch, ``eco/tb.patch``, which ``make eco-bench`` applies
 with the RTL patch to a copy in the build folder. The ``flash_fault`` run
-ends with three rounds of a new case, and no run is added.
+ends with four rounds of a new case, and no run is added.
 
 Each round commits one extent as a checkpoint, sets ``CKPT_INTERVAL`` to 100
 and ``EXTENT_TARGET`` to 1, and commits five one-segment extents of 40 to 60
-words. ``ECC_INJECT`` is armed with ``TWO`` set before one of the five, and
+words (4 to 12, 4 to 12, 254, 254 and 40 to 60 in round 4). ``ECC_INJECT`` is armed with ``TWO`` set before one of the five, and
 that record is read back through the registers as in the ``ecc`` run.
 ``JOURNAL_ECC``, ``DROPPED_BEATS`` and ``IRQ_STATUS`` are then cleared, and
 ``IRQ_ENABLE`` holds ``JOURNAL``. With page reports held and the link
@@ -401,6 +401,8 @@ Round Bad record             Channel Bank Codeword bits inverted
                                           bit 2
 3     fifth, before the      2       0    60 and 63, check bit 3 and the
       journal end                         overall parity
+4     fifth, after two long  0       1    12 and 33, a last-sequence bit and
+      extents                             an end-beat bit
 ===== ====================== ======= ==== ===================================
 
 At the flash fault, the reference model reads the records after the
@@ -412,9 +414,15 @@ path and while a channel drains after a fault. The bench takes the DRAM-fault
 recovery when ``dram_init_req`` rises, which in this case follows no input of
 the bench. The model then discards everything after the checkpoint and
 expects a request for ``CKPT_SEQ`` + 1, as for a rising ``dram_fault``.
-Page reports stay held during the replay, so that no replayed extent commits
-before the block reads the bad record, and the DRAM controller holds
-``dram_init_done`` low until the registers have been read.
+In rounds 1 to 3, page reports stay held during the replay, so that no
+replayed extent commits before the block reads the bad record. Round 4 sets
+``CKPT_INTERVAL`` to 2 before the fault, and channel 3 reports only the
+first two replayed pages. The replay then commits the two short extents, the
+second as a checkpoint, well before it reads the bad record behind the two
+long ones, and commits nothing after them. ``CKPT_SEQ`` and ``CKPT_BEAT``
+must then name that checkpoint, and the request must name the sequence number
+after it. In every round the DRAM controller holds ``dram_init_done`` low
+until the registers have been read.
 
 =================================================== =======================================================
 Check                                               When
@@ -427,6 +435,7 @@ extent
 ``reg_irq`` high
 ``DONE`` cleared by a write of 1, then set again    write during the hold, read after the handshakes
 ``CKPT_SEQ`` and ``CKPT_BEAT`` as before the fault, while ``dram_init_done`` is held low
+or at the replayed checkpoint in round 4,
 ``WRITE_BEAT`` at ``CKPT_BEAT``, ``COUNTS`` 0,
 ``JOURNAL_ECC`` 0x00010000
 one DRAM reinitialization and two of each flash     after the handshakes
@@ -441,13 +450,15 @@ records, the bad record's slot written clean
 =================================================== =======================================================
 
 The run prints where each replay stopped, with the beats that every channel
-had taken from the replay by the time ``dram_init_req`` rose::
+had taken from the replay by the time ``dram_init_req`` rose, both counted
+from the checkpoint in force then::
 
-    [500995000] replay stopped at journal record 251, 1 after the checkpoint, bits 5 and 20 of bank 0, beats 0 to 26 of the replay barred, channels 0 to 3 at 0 0 0 0
-    [570754000] replay stopped at journal record 257, 3 after the checkpoint, bits 40 and 59 of bank 1, beats 47 to 70 of the replay barred, channels 0 to 3 at 14 16 10 14
-    [642314000] replay stopped at journal record 265, 5 after the checkpoint, bits 60 and 63 of bank 0, beats 97 to 122 of the replay barred, channels 0 to 3 at 44 64 39 46
+    [500995000] replay stopped at journal record 251, 1 after the checkpoint, bits 5 and 20 of bank 0, beats 0 to 26 of the replay barred, channels 0 to 3 at 0 0 0 0, CKPT_SEQ 100002b8 to 100002b8
+    [570754000] replay stopped at journal record 257, 3 after the checkpoint, bits 40 and 59 of bank 1, beats 47 to 70 of the replay barred, channels 0 to 3 at 14 16 10 14, CKPT_SEQ 100002c1 to 100002c1
+    [642314000] replay stopped at journal record 265, 5 after the checkpoint, bits 60 and 63 of bank 0, beats 97 to 122 of the replay barred, channels 0 to 3 at 44 64 39 46, CKPT_SEQ 100002ca to 100002ca
+    [725473000] replay stopped at journal record 270, 5 after the checkpoint, bits 12 and 33 of bank 1, beats 254 to 284 of the replay barred, channels 0 to 3 at 88 118 69 87, CKPT_SEQ 100002d3 to 100002d5
 
-In rounds 2 and 3 the replay had sent part of the extents before the bad
+In rounds 2 to 4 the replay had sent part of the extents before the bad
 record, which the specification allows, and the flash controllers discarded
 the partial pages.
 
@@ -495,9 +506,9 @@ Figure                         1.0      1.1 patched
 ``cycles`` of ``workload``     12936    12936
 ============================== ======== ============
 
-``flash_fault`` now simulates 77,853 core cycles in 0.66 s of Verilator wall
+``flash_fault`` now simulates 87,986 core cycles in 0.71 s of Verilator wall
 time, against 53,667 cycles with the 1.0 bench on the patched RTL. The
-twelve runs took 3.4 s together. Every other run simulates the same number
+twelve runs took 3.9 s together. Every other run simulates the same number
 of cycles on the 1.0 RTL and on the patched RTL with this bench.
 
 Sign-off function checks
@@ -561,11 +572,11 @@ specification states that such an error is met only by a replay fetch. A
 double error met by a commit read, or by a fetch in normal reading, cannot
 be placed from the ports, so the following are not checked: ``ARM`` staying
 at 1 after a commit read with a double error, ``COMMITS`` and ``COUNTS``
-after one, and the uncovered branch above. Page reports are held during the
-replay, so replayed extents that commit before the bad record is read, and a
-replayed checkpoint that moves ``CKPT_SEQ`` before it, are not exercised.
-How much of the earlier extents is replayed is printed and not checked,
-because the specification leaves it open. Not exercised either: a journal
+after one, and the uncovered branch above. Replayed commits are let through
+only in round 4, and only far from the read of the bad record, so a commit
+decided close to that read is not exercised. How much of the earlier extents
+is replayed is printed and not checked, because the specification leaves it
+open. Not exercised either: a journal
 double error that meets another interrupt or the init handshakes of a
 recovery, a fetch decoded after a rewind, each reset during the fallback, and
 the one-cycle delay from the read to the interrupt. ``OLDEST_SEQ`` is not

@@ -444,10 +444,11 @@ those of *Release 1.1 runs*.
        fetch or a commit read.
      - high
      - The flash_fault run injects a double error with ``ECC_INJECT`` into
-       the first, a middle and the last record of a replay and checks the
-       fallback at the ports and registers. The patched copy passes all
-       twelve runs, coverage and mutants, and the final netlist is proved
-       equal to the patched RTL.
+       the first, a middle and the last record of a replay, and once after
+       a replayed checkpoint, and checks the fallback at the ports and
+       registers. It fails on the release 1.0 RTL. The patched copy passes
+       all twelve runs, coverage and mutants, and the final netlist is
+       proved equal to the patched RTL.
      - test=flash_fault; the release 1.1 sign-off run; ``make
        equivalence-final-eco``
    * - R2
@@ -472,13 +473,17 @@ those of *Release 1.1 runs*.
      - high
      - No register read of the journal starts in a rewind cycle. The
        request waits and starts in the next cycle.
-     - the release 1.1 RTL patch; listed as a known limit of release 1.0
+     - the release 1.1 RTL patch; not tested, because the bench cannot
+       place a register request in the cycle of a rewind; listed as a
+       known limit of release 1.0
    * - R4
      - ``COMMITS`` counted a commit decision, so a commit read with a
        double error raised it although no record was written (J1).
      - medium
      - ``COMMITS`` counts the records that a commit writes.
-     - test=regs and test=flash_fault compare ``COMMITS`` with the model
+     - the runs that end with a state check compare ``COMMITS`` with the
+       model; a commit read with a double error cannot be placed from the
+       ports, so that case is not tested
    * - R5
      - A commit read with a double error still advanced the append index
        and the replay count, so ``COUNTS`` read one record too many for two
@@ -486,7 +491,7 @@ those of *Release 1.1 runs*.
        (J2).
      - low
      - Both stay as they are when the commit read meets a double error.
-     - the release 1.1 RTL patch; not observed in a bench run
+     - the release 1.1 RTL patch; not tested, for the reason of R4
    * - R6
      - A fetch that the journal started before a rewind is still decoded,
        and its double error starts a second DRAM-fault recovery with a

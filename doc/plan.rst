@@ -946,8 +946,11 @@ message model                               with a double error, 17 steps
 pipeline model
 =================== ============ ========== ============================================
 
-The RTL change was read against the specification. It was not simulated,
-and no bench test for it has been run. The findings below are open.
+The findings below came from reading the RTL change against the
+specification. J1 and J2 are fixed in the patch (rows R4 and R5 of
+*Afyon-RBC design review*), and J3 and J4 stay open (rows R2 and R6). The
+change is simulated by the flash_fault run (*Bench runs*, section Release
+1.1 bench).
 
 J1. ``COMMITS`` counts a commit that writes nothing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

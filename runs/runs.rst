@@ -21,9 +21,17 @@ Run   Stage reached                    RTL            WNS (ns) TNS (ns) Hold(ns)
 8     final, port buffers, ECO floor   ``496b1ad``    1.251    0        0.066    0        0     901,540 um2
 9     ECO stage, port registers        ``65937e8``    1.229    0        0.084    0        0     924,854 um2
 10    journal counts, ECO balance      ``4752f9d``    1.179    0        0.082    0        0     940,175 um2
+11    patch stage, cone at the mean    ``197d19c``    -7.698   n/r      0.075    n/a      0     n/r
+      of its placed neighbours
+12    patch stage, cone spread and     ``197d19c``    0.775    0        0.075    n/a      0     945,730 um2
+      sized before routing
+13    patch stage after the review     ``3783a5b``    1.142    0        0.086    n/a      0     946,790 um2
 ===== ================================ ============== ======== ======== ======== ======== ===== ============
 
-n/a: not applicable. n/r: not recorded for that run. DRC here is the
+n/a: not applicable. n/r: not recorded for that run. Runs 11 to 13 are
+release 1.1's patch stage on the database of run 10, with the RTL column
+naming the commit of ``eco/rtl.patch``; runs 11 and 12 give the timing of
+the stage's own extraction, and run 13 that of the sign-off command. DRC here is the
 router's own count; the kit's DRC deck is run by the whole sign-off, whose
 record is in ``signoff.rst``.
 
@@ -38,5 +46,8 @@ Records
 * ``closure.rst``: runs 9 and 10, port registers at their pins, rounds of the
   ECO stage, its repeat check, the extraction against sign-off's and the
   channel clock balance after the journal change.
+* ``eco.rst``: release 1.1, runs 11 to 13, the patch and its proof, the
+  patch stage, the spares, the DRC runs with the kit's extra rules and the
+  release runs of both releases.
 * *Bench runs*: the mutant survivors of sign-off run 1, the scenario of
   finding P2 and the RTL fault that it shows.

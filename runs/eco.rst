@@ -111,7 +111,7 @@ in a DRC-only run without the release bars
 Release      Layout                         Rules run  Markers  Time
 ============ ============================== ========== ======== ==========
 1.0          ECO DEF ``2fa4c037…928d``      862        0        2,316 s
-1.1          patch DEF ``7c1d77d4…aff0``    862        0        see below
+1.1          patch DEF ``7c1d77d4…aff0``    862        0        2,032 s
 ============ ============================== ========== ======== ==========
 
 Both runs noted that the density rules were not checked.

@@ -380,7 +380,8 @@ says. These apply to both releases.
    * - Power
      - The activity comes from a simulation without cell delays, so glitch
        power is left out.
-     - Nothing. The figures (63.1 mW in release 1.0) are without glitches.
+     - Nothing. The figures (63.1 mW in both releases) are without
+       glitches.
 
 Release 1.1
 -----------

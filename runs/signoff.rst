@@ -476,3 +476,13 @@ Group    Startpoint                      Endpoint                      Slack (ns
 scan_clk ``u_journal.memory_address[1]`` ``u_journal.u_bank0.u_macro`` 0.082      dlygate4sd2_1 0.185, sdfrbpq_1 0.133, inv_1 0.107
 ======== =============================== ============================= ========== =================================================
 
+
+Run 10, release 1.0 again
+-------------------------
+
+Run 10 repeated the release run of release 1.0 at commit ``44c0ae7``, in a
+fresh clone with the lock folder beside it, before release 1.1 was built in
+the same clone. It rebuilt the same ECO DEF (``2fa4c037…928d``) and ended
+``SIGNOFF PASS afyon_rbc: 32 passed; not applicable: frozen, levels``, the
+lock included, with every figure equal to run 9's. Its record is in
+*Release 1.1 runs*, section Release runs.

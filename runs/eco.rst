@@ -58,11 +58,12 @@ site, and the first sign-off run of the frozen check failed on it. The stage
 now puts such a cell back before legalization and stops if a release cell is
 still away from its place.
 
-The stage repeats exactly. The stage run in a folder of its own and the
-stage run by make, on the same inputs, wrote the same DEF::
+The stage repeats exactly. ``make patch-repeat`` ran it again in a folder of
+its own on the same inputs and wrote the same DEF, and so did the fresh
+clone of runs E1 and E2::
 
     7c1d77d48d5a5f4b0368c88c922cb669e002b7091d7545ba2f7529cb1170aff0  build/eco/8_patch.def
-    7c1d77d48d5a5f4b0368c88c922cb669e002b7091d7545ba2f7529cb1170aff0  build/eco/try5/8_patch.def
+    7c1d77d48d5a5f4b0368c88c922cb669e002b7091d7545ba2f7529cb1170aff0  build/eco/repeat/8_patch.def
 
 Spare cells
 -----------
@@ -313,4 +314,6 @@ The fetch gating of the patch is shown by no test (run E1). A journal double
 error in a commit read, in a fetch of normal reading, together with another
 interrupt or during a reset is not placed by the bench (*Bench runs*,
 section Release 1.1 bench). The metal density rules are checked by no run.
-The patch stage was repeated once, not on its own output.
+The patch stage was repeated on its input, not on its own output, since a
+second patch on the patched database would find no changed register to
+copy.

@@ -426,8 +426,11 @@ read falls back to DRAM-fault recovery) was reviewed on the requirements,
 the plan and the change alone: the specification text, the model change and
 the RTL patch. The review read and reasoned and ran nothing. Its findings
 are below with J1 to J4 of *Afyon-RBC plan*, section Release 1.1, which
-were found while the specification and the models were written. Runs are
-those of *Release 1.1 runs*.
+were found while the specification and the models were written. The
+review's report ended after its seventh finding, so a second reviewer, who
+had seen neither the project nor the first review, read the final change on
+the same inputs; its findings are rows R8 to R13, and those that repeat an
+earlier row are folded into it. Runs are those of *Release 1.1 runs*.
 
 .. list-table::
    :header-rows: 1
@@ -514,3 +517,56 @@ those of *Release 1.1 runs*.
        the answer of each init handshake are registered and the flash
        controllers' answers pass synchronizers (``rbc_recovery``).
      - reasoning on the RTL only
+   * - R8
+     - The second review: a journal word with two stuck bits stops
+       recording for good (as R2). A core reset does not get past it, since
+       the journal reaches the same index within one lap, and the interface
+       text said that a word with a double error is not read again.
+     - high
+     - Not fixed (R2). The interface text now excepts stuck bits, and the
+       integration notes tell the SoC's fault management how to recognize
+       a failed journal.
+     - open; no test
+   * - R9
+     - A fetch can start in the cycle of a rewind while the read purpose
+       holds a stale non-commit value, and its double error then starts a
+       second recovery (adds to R6).
+     - low
+     - Not fixed, with R6.
+     - open
+   * - R10
+     - The models hold one record in a replay, so they do not cover a
+       replayed commit that moves the checkpoint before the bad record.
+     - medium
+     - Covered by the bench instead: its fourth round lets the replay
+       commit two extents, the second a checkpoint, before the bad record,
+       and checks ``CKPT_SEQ``, ``CKPT_BEAT`` and the retransmission.
+     - test=flash_fault, round 4
+   * - R11
+     - The new commit-read path and the fetch of normal reading can be
+       reached only with a double error in a staged record, which
+       ``ECC_INJECT`` cannot write, and the plan's verification text still
+       said that no journal error is injected.
+     - medium
+     - The plan's text is corrected. No test reaches these paths; a project
+       fault in the fetch gating was not caught (run E1).
+     - open; proofs of the netlist against the RTL only
+   * - R12
+     - ``COMMITS`` was described as extents committed, while the patch
+       counts records written at commits, replayed commits included, a few
+       cycles after the decision.
+     - low
+     - The register table now says records written by commits, replayed
+       commits included.
+     - the runs that end with a state check compare ``COMMITS`` with the
+       model
+   * - R13
+     - Software cannot tell a journal-caused recovery from a DRAM fault by
+       ``IRQ_STATUS.DRAM`` alone, and a journal-caused recovery costs a
+       full retransmission after the checkpoint, with duplicate pages in
+       flash.
+     - low
+     - Stated in *Afyon-RBC integration notes*, Release 1.1: read
+       ``JOURNAL`` and ``JOURNAL_ECC`` with ``DRAM``, and keep everything
+       after the last checkpoint for a resend.
+     - documentation

@@ -409,10 +409,23 @@ register map is unchanged. What the SoC's software sees differently:
 * ``COMMITS`` counts the records written by commits, a few core cycles after
   the commit decision that release 1.0 counted.
 * Two stuck bits in one journal word make the block fall back at that
-  record again after every recovery, so recording stops making progress.
-  The host sees ``IRQ_STATUS.DRAM`` and ``JOURNAL`` again after each
-  ``DONE`` with ``CKPT_SEQ`` unchanged. Release 1.1 has no way to map a
-  journal word out (row R2 of *Afyon-RBC design review*).
+  record again after every recovery, so recording stops making progress,
+  and a core reset reaches the same word again within one lap of 512
+  records. The host sees ``IRQ_STATUS.DRAM`` and ``JOURNAL`` again after
+  each ``DONE`` with ``CKPT_SEQ`` unchanged. Release 1.1 has no way to map a
+  journal word out (rows R2 and R8 of *Afyon-RBC design review*), so the
+  SoC's fault management must treat repeated journal-caused recoveries with
+  no checkpoint progress as a failed journal.
+* A journal-caused recovery costs what a DRAM fault costs: every segment
+  after ``CKPT_SEQ`` is discarded and sent again, also where it was already
+  in flash, so flash may hold duplicate pages, and the link must hold
+  everything after the last checkpoint for a resend.
+* Software tells a journal-caused recovery from a DRAM fault by
+  ``IRQ_STATUS.JOURNAL``, which is set one core cycle before
+  ``IRQ_STATUS.DRAM``, together with ``JOURNAL_ECC`` bits 31:16. A register
+  read of a record with a double error sets ``JOURNAL`` too, with no
+  recovery, so the two bits are read together, and a journal-caused
+  recovery should not be counted against the DRAM's health.
 
 Views
 ~~~~~

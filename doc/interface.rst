@@ -517,7 +517,9 @@ the core domain. A core reset therefore drops a journal double error that
 waits for its recovery, together with its counts and status bits, and the
 block starts as after any core reset. The journal then starts at record 0,
 and every record is written whole before it is fetched, so a word with a
-double error is not read again. A link reset does not touch a waiting
+double error from an upset is not read again. A word that holds two stuck
+bits fails again when the journal reaches its index, and every recovery
+then stops at it (*Afyon-RBC integration notes*, Release 1.1). A link reset does not touch a waiting
 journal double error. Its recovery runs, and the retransmission request that
 the link takes once its side is out of reset names ``CKPT_SEQ`` + 1 or a later
 number accepted since. A register-domain reset leaves the fallback, the counts
@@ -564,7 +566,8 @@ Address   Name              Access Reset      Contents
 0x04C     ``READ_BEAT``     RO     0          bits 23:0, next beat to be requested
 0x050     ``COUNTS``        RO     0          bits 8:0 descriptors held, bits 25:16 journal
                                               records since the last checkpoint
-0x054     ``COMMITS``       RO     0          extents committed since reset, wrapping
+0x054     ``COMMITS``       RO     0          records written by commits since reset, replayed
+                                              commits included, wrapping
 0x058     ``JOURNAL_INDEX`` RW     0          bits 8:0, record read by the next four registers
 0x05C     ``JOURNAL_FIRST`` RO     0          first sequence number of that record
 0x060     ``JOURNAL_LAST``  RO     0          last sequence number of that record

@@ -825,8 +825,11 @@ write when the ring is empty and ignores it otherwise.
 
 The bench DRAM model applies each write when it is accepted, so no run
 exercises writes that a controller posts. The reference model fails any read
-of a beat beyond the accepted writes. Errors in journal words are not
-injected, because the bench does not reach inside the block.
+of a beat beyond the accepted writes. The bench does not reach inside the
+block, so errors reach the journal words only through ``ECC_INJECT``, which
+corrupts a record that a commit writes. A staged record, and so a double
+error in a commit read or in a fetch of normal reading, cannot be corrupted
+from the ports.
 
 In sign-off run 1 every run passed on the RTL, and on the synthesized and the
 final netlists from four initial states each. Line coverage was 99.8% and

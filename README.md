@@ -82,7 +82,7 @@ which no case that the bench can place reaches; that gating is therefore
 shown by no test, and the fault was replaced by one on the fallback's
 connection to the recovery unit. The RTL and testbench changes are the patches
 in `eco/`, specified in `doc/interface.rst`, modelled in `model/` and
-reviewed in `doc/design_review.rst` (rows R1 to R7). The patch was made on
+reviewed in `doc/design_review.rst` (rows R1 to R13). The patch was made on
 the release 1.0 database by a stage of its own, proved equal to the patched
 RTL, and keeps the release 1.0 ports, pins, outline, clock trees and the
 place of every release cell; the 398 removed cells are listed in

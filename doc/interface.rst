@@ -356,7 +356,8 @@ either word uses no field of the record:
   ``CKPT_SEQ``, ``CKPT_BEAT`` and the checkpoint index keep their values.
 
 In the next core cycle the error is a device interrupt of the DRAM kind
-(Recovery).
+(Recovery), unless a DRAM-fault rewind has discarded the read (changed in
+release 1.2, Journal double errors).
 
 ``ECC_INJECT`` corrupts the next record that the journal appends at a
 commit, to test this path from the register port. While its ``ARM`` bit is
@@ -393,8 +394,9 @@ Recovery
 --------
 
 A device interrupt is a rising edge of ``dram_fault``, a double error in a
-returned beat, a double error met by a journal fetch or commit read, or a
-rising edge of any ``nandk_fault``. The first three are of the DRAM kind and
+returned beat, a double error met by a journal fetch or commit read that no
+rewind has discarded (changed in release 1.2), or a rising edge of any
+``nandk_fault``. The first three are of the DRAM kind and
 the last is of the flash kind. ``IRQ_STATUS.DRAM`` records a journal double
 error as it does the other two, and ``ECC_DOUBLE`` does not count it.
 
@@ -478,10 +480,71 @@ finished are not committed.
 
 As for every device interrupt, recovery starts once a commit already decided
 has written its record and registers, and no further commit is decided from
-the interrupt on. A fetch that the journal has already started when a
-recovery begins is still decoded. If it meets a double error, that error is
-served as a DRAM fault when the recovery has finished, also after a flash
-recovery, whose replay is then abandoned.
+the interrupt on. A flash recovery does not rewind the journal. A fetch that
+is in the journal while a flash recovery runs is still decoded, and a double
+error in it is served as a DRAM fault when the recovery has finished, whose
+replay is then abandoned. A DRAM-fault recovery discards such a fetch
+(changed in release 1.2, below).
+
+Reads discarded by a rewind
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+*New in release 1.2.* A DRAM-fault recovery rewinds the journal in the core
+cycle after the one in which it is decided, and ``dram_init_req`` rises at
+the end of that rewind cycle. The recovery is decided only in a cycle in
+which the journal is idle and no commit is pending. A read is started in the
+cycle in which the journal leaves idle for it, and its result (fetch done,
+corrected data, error counts, interrupt) follows four cycles later. A fetch
+that is started in the cycle before the rewind or in the rewind cycle is
+decoded after the rewind and is then discarded:
+
+* The fetch is not completed, and no field of the record is used.
+* A double error in it is counted in ``JOURNAL_ECC`` bits 31:16 and sets
+  ``IRQ_STATUS.JOURNAL``, and a corrected word is counted in bits 15:0, as
+  for every fetch. The double error is not a device interrupt. It starts no
+  recovery, raises no retransmission request and does not set
+  ``IRQ_STATUS.DRAM``.
+
+A commit read is never in the journal at a rewind. A register read is never
+discarded, and one in flight at a rewind returns its data and counts its
+errors as in release 1.1.
+
+=================== ==========================================================================
+Read started        Outcome
+=================== ==========================================================================
+five or more cycles Decoded as usual, with its result in the decision cycle at the latest. A
+before the rewind   double error in a fetch or a commit read is a DRAM-kind interrupt, and it
+cycle               may be the one that starts this recovery.
+two, three or four  Not possible. Such a read is still in the journal in the cycle in which
+cycles before       the recovery would be decided, so the decision waits until the read has
+                    been decoded, and the read falls in the row above. Its double error joins
+                    this recovery.
+one cycle before    A fetch is discarded. A register read completes. No commit read can start,
+                    because none is pending in the decision cycle.
+in the rewind cycle A fetch is discarded. When the journal's last read since the core reset was
+                    a commit read, or there was none, the rewind keeps the journal idle and the
+                    fetch is dropped before it starts. A register read waits for a later cycle.
+                    No commit read can start.
+after the rewind    No fetch or commit read starts until the recovery has finished. A
+cycle               register read completes.
+=================== ==========================================================================
+
+A discarded double error is not merged with any other interrupt. A
+``dram_fault`` rise, a beat double error or a flash fault seen in the
+decision cycle joins the recovery being decided, as in release 1.1. A
+``dram_fault`` rise or a flash fault seen later, including in the cycle in
+which a discarded fetch reports its double error, is served when the
+recovery has finished: a DRAM fault by a second DRAM-fault recovery, and a
+flash fault by a flash recovery with its replay. In release 1.1 the
+discarded error and a flash fault in one cycle were served as one DRAM-fault
+recovery with no replay.
+
+``rst_core_n`` clears the journal, the recovery unit and the counts. A read
+whose result has not come by the core reset is neither decoded nor counted,
+and no read is discarded after the release, because the block then runs its
+initialization handshakes without a rewind. ``rst_in_n`` and ``rst_reg_n``
+do not reach the journal or the recovery unit, so a read is discarded and
+counted during either reset as without it.
 
 Resets
 ------
@@ -606,7 +669,9 @@ double error in one cycle
 Journal double error in a fetch or commit    DRAM-fault recovery, which also reinitializes flash.
 read, and a flash fault in one cycle         Nothing is replayed.
 Journal double error during the init         Served as a DRAM fault when that recovery has
-handshakes of a recovery                     finished.
+handshakes of a flash recovery               finished.
+Journal double error in a fetch discarded    Counted and sets ``IRQ_STATUS.JOURNAL``. No recovery
+by a DRAM-fault rewind                       (new in release 1.2).
 Sequence error while a retransmission        The pending request is replaced by the new expected
 request is pending                           number.
 Register access while ``rst_core_n`` is low  ``reg_ack`` waits for the core to leave reset.

@@ -19,18 +19,19 @@ set to false and keeps the counterexample (``build/model/*.trace``).
 ========================= ============ ============= ==============================
 Model                     States       Rules fired   Run time, four threads
 ========================= ============ ============= ==============================
-``rbc_protocol``          4,196,100    29,797,127    128 s (24 s search, rest liveness)
-``rbc_commit_pipe``       124,594      4,634,750     61 s (14 s search, rest liveness)
+``rbc_protocol``          4,135,614    29,329,774    96 s (20 s search, rest liveness)
+``rbc_commit_pipe``       124,594      4,634,750     54 s (13 s search, rest liveness)
 ========================= ============ ============= ==============================
 
-These are the runs with the journal double-error fallback in force
-(Journal double errors, below), and both report no error. Before it, on the
-same machine, the models had 3,594,585 and 124,594 states and took 104 s and
-61 s. The fallback adds 17% to the protocol model's states. An earlier run of
-the extended protocol model took 120 s, and the full ``make -C model model``
-took 2 min 15 s, compilation included. The 300 s limit leaves a margin of about
-two and a half. ``make -C model findings`` gave all 16 counterexamples in
-59 s, most of it compilation.
+These are the runs with the release 1.2 rule for reads discarded by a rewind
+in force (Journal double errors, below), and both report no error. The full
+``make -C model model`` took 2 min 41 s, compilation included, and the
+300 s limit leaves a margin of about three on the larger model. With the
+release 1.1 rules the models had 4,196,100 and 124,594 states and took 128 s
+and 61 s, and before the release 1.1 fallback 3,594,585 and 124,594 states.
+``make -C model findings`` gives 18 counterexamples. In the release 1.2 run
+the 16 older ones took 4 min 45 s, most of it compilation, and the two new
+ones 13 s.
 
 Message protocol model
 ----------------------
@@ -187,8 +188,10 @@ Journal double errors
 ---------------------
 
 Both models hold the fallback of release 1.1, under the constant
-``JOURNAL_DOUBLE_FALLBACK``. A fetch or commit read that meets a double error
-uses no field of the record and becomes a DRAM interrupt.
+``JOURNAL_DOUBLE_FALLBACK``, and the discard of release 1.2, under
+``STALE_READ_DISCARD``. A fetch or commit read that meets a double error
+uses no field of the record and becomes a DRAM interrupt, unless a
+DRAM-fault rewind has discarded it.
 
 In the message model a double error is chosen when a journal word is read,
 in the same way as a double error in a returned beat. No rule but a read looks
@@ -206,8 +209,9 @@ fetch                         taken with the first read request of an extent, in
 commit read                   the commit rule, for a new or a replayed extent
 fetch already in the journal  at a device interrupt, when an extent still waits
 at an interrupt               for its fetch, the journal decodes it before the
-                              recovery's handshakes end, and an error there waits
-                              as a DRAM interrupt
+                              recovery's handshakes end. After a flash interrupt an
+                              error there waits as a DRAM interrupt, and after a
+                              DRAM interrupt the rewind has discarded the fetch
 ============================= =====================================================
 
 Without the fallback the record's fields are used as read. The model then
@@ -231,13 +235,38 @@ its capture cycle. With the fallback the commit writes no record and the
 replay read is not queued, and the DRAM interrupt is seen from the next
 cycle. It is taken, as for any interrupt, once no commit is in flight.
 
+Without ``STALE_READ_DISCARD`` the message model serves the error of a fetch
+left in the journal at a DRAM interrupt as it does after a flash interrupt.
+The error waits as a DRAM interrupt, and a second DRAM-fault recovery, with a
+second retransmission request, follows the first. A ghost flag is set while
+the waiting DRAM interrupt has no other cause, and the model fails when a
+recovery starts with the flag set. A DRAM fault or another journal error
+that arrives in the meantime clears it, because the second recovery is then
+needed anyway.
+With the rule the fetch is discarded after a DRAM interrupt, and the flag is
+never set.
+
+The pipeline model takes a DRAM interrupt as soon as no commit is in flight,
+also while a replay read is on the journal port, and the rewind drops that
+read with the replay. This is the release 1.2 rule, and the model already
+behaved so, which is why its state count has not changed. Without the rule
+the read stays on the port, is decoded in its capture cycle and is not
+queued, and its double error is a DRAM interrupt. A ghost flag marks an
+interrupt that comes from such a read alone, and the model fails when it is
+taken. The block decides a recovery only while the journal is idle, so only
+a read started in the cycle before the rewind or in the rewind cycle is on the
+port then. The model takes the interrupt with the read at either of its two
+stages on the port, which covers both. It has no fetches of normal reading,
+and the message model covers those.
+
 Findings
 --------
 
 Each finding gives the rule that the specification gains, the counterexample
-and the bench test that repeats it. Rules M1 to M10 come from the message model
-and P1 to P5 from the pipeline model. M8 is needed by both. M10 and P5 are the
-release 1.1 journal fallback, which both models check.
+and the bench test that repeats it. Rules M1 to M11 come from the message model
+and P1 to P6 from the pipeline model. M8 is needed by both. M10 and P5 are the
+release 1.1 journal fallback, and M11 and P6 the release 1.2 discard, which
+both models check.
 
 M1. Extents close at the target (``PAD_AT_TARGET``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -574,6 +603,54 @@ commit read in stage J meets a double error. The property that fails is
    and ``OLDEST_SEQ`` do not change, the DRAM-fault recovery follows, and the
    extent's segments are sent again after the link has resent them.
 
+M11. A fetch discarded by a rewind starts no recovery (``STALE_READ_DISCARD``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 a fetch in the journal at a DRAM-fault rewind is still
+decoded, and its double error is served after the recovery. Switched off, the
+model fails 21 steps after the start state. The link sends one segment of
+two words, the reset handshakes finish, the segment's beat is written and its
+extent closes. ``dram_fault`` rises while the record of that extent is being
+fetched, and the recovery rewinds. The fetch is then decoded with a double
+error, and when the handshakes have finished a second DRAM-fault recovery
+starts for a record that the first has already dropped. The property that
+fails is "second recovery for a fetch that a rewind discarded" (186,864
+states, 1 s).
+
+:Rule: A fetch started in the cycle before a DRAM-fault rewind, or in the
+   rewind cycle, is decoded and counted but discarded. It is not completed,
+   and its double error is not a device interrupt. A fetch decoded during a
+   flash recovery is served as in release 1.1.
+
+:Bench test: With ``CKPT_INTERVAL`` = 4, two extents commit with no
+   checkpoint, and ``ECC_INJECT`` is armed for a double error in bank 1 of
+   the second record. ``nand0_fault`` rises. In a series of runs,
+   ``dram_fault`` is seen in each core cycle of the window in which the
+   replay fetches the second record.
+
+:Expected: ``dram_init_req`` rises once, and the link is asked once for
+   ``CKPT_SEQ`` + 1, in every run in which ``dram_fault`` is seen no later
+   than the cycle in which the fetch reports its double error. In the later
+   runs the error starts the first recovery and the fault a second one.
+   ``JOURNAL_ECC`` bits 31:16 count one, with ``IRQ_STATUS.JOURNAL`` set, in
+   every run in which the fetch has started. The bench does not hold this
+   series yet.
+
+P6. A replay read on the port at a rewind starts no recovery (``STALE_READ_DISCARD``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Switched off, the pipeline model fails in its ninth cycle. A one-beat extent
+is closed and sent, both channels report its page, and it commits without a
+checkpoint. A flash interrupt starts a replay, whose read of the record takes
+the journal port in the next cycle. A DRAM interrupt is taken in the cycle
+after, while the read is captured, and the read's double error in the cycle
+after that is a second DRAM interrupt. The property that fails is "recovery
+started by a read that a rewind discarded" (35,883 states, 3 s).
+
+:Rule: As M11.
+
+:Bench test: As M11.
+
 Decisions
 ---------
 
@@ -610,5 +687,6 @@ in it.
    interrupts that it already has.
 #. The read that a journal double error hits is the only read in the
    journal. A fetch that the journal has begun before an interrupt is decoded
-   during the recovery that follows, and its error is served after it.
+   during the recovery that follows. Its error is served after a flash
+   recovery, and after a DRAM-fault rewind it is discarded.
 

@@ -21,6 +21,7 @@ const
   REPLAY_KEEPS_RECORD: true;
   REPLAY_TO_JOURNAL_END: true;
   JOURNAL_DOUBLE_FALLBACK: true;
+  STALE_READ_DISCARD: true;
 
 type
   seq_t: 0..SEQS-1;
@@ -112,6 +113,7 @@ var
   rc_valid: boolean;
   rc_idx: jidx_t;
   rc_data: bounds_t;
+  read_discarded: boolean;
   reg_pending: boolean;
 
   -- ghost state of a sequential commit unit
@@ -122,6 +124,9 @@ var
   g_ckpt_seq: seq_t;
   g_ckpt_beat: beat_t;
   g_ckpt_idx: jidx_t;
+
+  -- the waiting interrupt comes only from a read that a rewind discarded
+  irq_discarded: boolean;
 
   calm: boolean;
   progress: boolean;
@@ -166,6 +171,7 @@ begin
   rc_valid := false;
   undefine rc_idx;
   undefine rc_data;
+  read_discarded := false;
 end;
 
 procedure take_flash_irq();
@@ -215,7 +221,14 @@ begin
   xn := 0;
   xs := 0;
   xr := 0;
-  clear_replay_reads();
+  if STALE_READ_DISCARD then
+    clear_replay_reads();
+  else
+    -- a replay read already on the journal port is still decoded
+    rp_left := 0;
+    undefine rp_idx;
+    read_discarded := rr_valid | rc_valid;
+  end;
   g_seq := (g_ckpt_seq + 1) % SEQS;
   g_first := g_seq;
   g_jidx := (g_ckpt_idx + 1) % JOURNAL;
@@ -353,6 +366,7 @@ begin
   nand_edge := true;
   clear_pipe();
   irq := IRQ_NONE;
+  irq_discarded := false;
   clear_replay_reads();
   reg_pending := false;
   g_seq := 1;
@@ -396,6 +410,7 @@ var
   replay_req: boolean;
   insert: extent_t;
   take: boolean;
+  discarded_double: boolean;
 begin
   s_oldest := oldest_seq;
   s_jidx := jidx;
@@ -529,14 +544,24 @@ begin
   p2 := n2;
 
   -- a replay read with a double error is never queued
+  discarded_double := fault = 3 & !p1_valid & rc_valid & read_discarded;
   if fault = 3 & !p1_valid & rc_valid then
     if JOURNAL_DOUBLE_FALLBACK then
       rc_valid := false;
       undefine rc_idx;
       undefine rc_data;
+      read_discarded := false;
     else
       rc_data.stop := (rc_data.stop + 1) % RING;
     end;
+  end;
+
+  -- a read that was on the port at a rewind is dropped
+  if rc_valid & read_discarded then
+    rc_valid := false;
+    undefine rc_idx;
+    undefine rc_data;
+    read_discarded := false;
   end;
 
   -- replay record into the extent queue, after the replays already there
@@ -618,9 +643,12 @@ begin
     irq := IRQ_FLASH;
   elsif fault = 2 | (fault = 3 & JOURNAL_DOUBLE_FALLBACK) then
     irq := IRQ_DRAM;
+    irq_discarded := discarded_double;
   end;
   take := irq != IRQ_NONE & (!IRQ_AFTER_COMMIT | (!p1_valid & !p2_valid));
   if take then
+    assert !irq_discarded "recovery started by a read that a rewind discarded";
+    irq_discarded := false;
     if irq = IRQ_FLASH then
       take_flash_irq();
     else

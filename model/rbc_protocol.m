@@ -33,6 +33,7 @@ const
   DUPLICATE_DROP: true;
   RETX_FOLLOWS_EXPECTED: true;
   JOURNAL_DOUBLE_FALLBACK: true;
+  STALE_READ_DISCARD: true;
 
   TAG_OLD: 0;
   TAG_FILL: 1;
@@ -120,6 +121,10 @@ var
   -- hold fields read from a journal word with a double error
   jused: array [ext_t] of boolean;
   stale_fetch: boolean;
+
+  -- ghost: the waiting dram interrupt comes only from a fetch that the rewind
+  -- of the recovery before it discarded
+  pending_discarded: boolean;
 
   -- read scheduler, read return and channels
   rd_beat: beat_count_t;
@@ -496,6 +501,7 @@ end;
 procedure serve_pending();
 begin
   if pend_dram then
+    assert !pending_discarded "second recovery for a fetch that a rewind discarded";
     pend_dram := false;
     start_dram_recovery();
   elsif pend_flash then
@@ -536,6 +542,7 @@ procedure dram_interrupt();
 begin
   if recovering() then
     pend_dram := true;
+    pending_discarded := false;
   else
     note_fetch_in_flight();
     start_dram_recovery();
@@ -558,6 +565,7 @@ procedure journal_fault(commit_read: boolean);
 begin
   if recovering() then
     pend_dram := true;
+    pending_discarded := false;
   else
     if commit_read then
       note_fetch_in_flight();
@@ -587,6 +595,7 @@ begin
   dram_fault_seen := false;
   nand_fault_seen := false;
   stale_fetch := false;
+  pending_discarded := false;
   nand_init_req := true;
   dram_init_req := true;
   rec := REC_INIT;
@@ -1006,14 +1015,20 @@ ruleset bad: boolean do
   end;
 end;
 
+-- Only a DRAM-fault recovery rewinds the journal, and its dram_init_req stays
+-- high until this fetch has been decoded.
 ruleset bad: boolean do
   rule "journal decodes a fetch begun before the recovery"
     stale_fetch & (!bad | !calm)
   ==>
+  var discarded: boolean;
   begin
     stale_fetch := false;
-    if bad & JOURNAL_DOUBLE_FALLBACK then
+    discarded := dram_init_req;
+    if bad & JOURNAL_DOUBLE_FALLBACK & !(discarded & STALE_READ_DISCARD) then
+      discarded := discarded & !pend_dram;
       dram_interrupt();
+      pending_discarded := discarded;
     end;
   end;
 end;

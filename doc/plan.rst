@@ -1121,3 +1121,72 @@ than eight inputs on a tie cell, and every output is left open. The flop's
 clock input is tied low as well, so that no clock tree reaches it. The
 spares are ``dont_touch``. The stage checks that no pin of a spare meets a
 net outside its group, so the spares add no timing path.
+
+Release 1.2: reads discarded after a rewind
+-------------------------------------------
+
+In release 1.1 a fetch that the journal has started before a DRAM-fault
+rewind, or in the rewind cycle, is still decoded (finding J4, rows R6 and R9
+of *Afyon-RBC design review*). If it meets a double error, that error starts
+a second DRAM-fault recovery once the first has finished, with a second set
+of handshakes and a second retransmission request, for a record that the
+first recovery has already dropped. Release 1.2 discards such a fetch. It is
+decoded, its errors are counted in ``JOURNAL_ECC`` and a double error sets
+``IRQ_STATUS.JOURNAL``, so that software still sees the upset. It is not
+reported done, and its double error does not reach the recovery unit. Register
+reads and flash recoveries behave as in 1.1, and no port, register field or
+address changes. The rules are in *Afyon-RBC interface*, section Journal
+double errors.
+
+The change is one register in the journal because at most one read can be
+affected. The recovery unit decides a rewind only in a cycle in which the
+journal is idle and no commit is pending, and it rewinds in the next cycle. A
+read that is in the journal in the decision cycle (started two, three or four
+cycles before the rewind would come) therefore delays the decision until it
+has been decoded, and its double error joins that recovery. What remains is a
+fetch started in the decision cycle, which is in the journal's issue state at
+the rewind, and a fetch started in the rewind cycle itself, because the
+rewind clears the pending fetch request only at the end of that cycle. No
+commit read is pending at a rewind, and a register read cannot start in the
+rewind cycle. The register (``read_stale``) is set by the rewind and kept
+while the journal is in its issue, read or decode state, so it marks that
+one read until the cycle after its decode, in which the fetch-done pulse, the
+counts and the fault are reported. It falls in the cycle after the
+journal's next idle or encode cycle, so a read started in that idle cycle or
+later is decoded with it clear. It gates the fetch-done pulse and the fault
+to the recovery unit, and leaves the decoders, the counts and the register
+path as they are. Gating the fault in the recovery unit by its DRAM-recovery
+states would rely on the init handshakes outlasting the read (row R7), while
+the mark in the journal ends with the read itself.
+
+J4 is closed for DRAM-fault recoveries. A fetch that is decoded during a
+flash recovery is still served as a DRAM fault afterwards, as in 1.1. That
+recovery is the first DRAM-fault recovery for the record, because a flash
+recovery drops no record and its replay would fetch the same word again. Two
+stuck bits in one journal word (J3, rows R2 and R8) are outside this change
+and stay open. Every recovery still stops at that word, and release 1.2 only
+removes the second recovery that a discarded fetch could add to each.
+
+Both protocol models carry the change as findings M11 and P6 of *Protocol
+models*, under the constant ``STALE_READ_DISCARD``. Switched off, the
+message model starts a second recovery from a fetch that a rewind has
+discarded, and the pipeline model takes an interrupt that comes from such a
+read alone. With it in force both pass. The figures are those of the release
+1.2 runs of ``make -C model model`` and ``make -C model findings``.
+
+=================== ============ ========== ============================================
+Model run           States       Time       Result
+=================== ============ ========== ============================================
+``rbc_protocol``    4,135,614    96 s       no error, checkpoint reachable from every
+                                            state
+``rbc_commit_pipe`` 124,594      54 s       no error
+1.1 behaviour,      186,864      1 s        second recovery for a fetch that a rewind
+message model                               discarded, 21 steps
+1.1 behaviour,      35,883       3 s        recovery started by a read that a rewind
+pipeline model                              discarded, 9 cycles
+=================== ============ ========== ============================================
+
+The cycle offsets were read from the patched RTL. No bench run places a
+fetch at a rewind yet. The series of M11 would do it from the ports, by
+sweeping ``dram_fault`` across the replay's fetch of a record with an
+injected double error, and it is not in the bench.

@@ -12,6 +12,17 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.inputs
 		$(GATESYN) tools/synth.tcl > $(ECO_DIR)/1_synth.log 2>&1 || { tail -20 $(ECO_DIR)/1_synth.log; exit 1; }
 	grep -E "^cells|^area" $(ECO_DIR)/1_synth.log
 
+# release 1.2's RTL, synthesized in the same way, as the reference of its metal-only patch
+$(E12_DIR)/1_synth.inputs: FORCE $(E12_DIR)/design.json $(SDC_FILES) flow/settings.tcl tools/synth.tcl | $(E12_DIR)
+	@{ echo "$(DESIGN) $(SDC)"; sha256sum $(filter-out FORCE,$^) $(E12_DIR)/src/rtl/*.v; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E12_DIR)/1_synth.v: $(E12_DIR)/1_synth.inputs
+	rm -rf $(E12_DIR)/1_synth_stages
+	FLOW_DIR=$(E12_DIR) RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(E12_DIR)/design.json"))["files"]))')" \
+		$(GATESYN) tools/synth.tcl > $(E12_DIR)/1_synth.log 2>&1 || { tail -20 $(E12_DIR)/1_synth.log; exit 1; }
+	grep -E "^cells|^area" $(E12_DIR)/1_synth.log
+
 $(ECO_DIR)/patch.inputs: FORCE $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(FLOW_DIR)/7_eco.v scripts/eco_patch.py \
 		tools/eco_patch.sh tools/eco_changed.yaml tools/eco_proof.yaml | $(ECO_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new

@@ -27,6 +27,7 @@ eqcheck: $(EQ_DB) $(FLOW_DIR)/1_synth.v
 
 	EQ_PLACED_DB=$(EQ_DB) EQ_NETLIST=$(EQ_DIR)/in/placed.v \
 		$(LAYPNR) -exit tools/eqcheck_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	$(if $(EQ_RENAME),sed -i -f $(EQ_RENAME) $(EQ_DIR)/in/placed.v)
 
 	cp tools/eqcheck_job.yaml $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \

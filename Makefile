@@ -225,4 +225,99 @@ signoff-eco:
 signoff-eco-record:
 	signoff run signoff/afyon_rbc_eco.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(ECO_SIGNOFF_DIR)_record
 
+# release 1.2: release 1.1's patches and then those in eco/release-1.2, as a copy in the build folder
+E12_DIR ?= build/eco12
+E12_PATCHES = $(ECO_PATCHES) $(sort $(wildcard eco/release-1.2/*.patch))
+
+$(E12_DIR):
+	mkdir -p $@
+
+$(E12_DIR)/src.inputs: FORCE $(ECO_SOURCES) $(E12_PATCHES) scripts/eco_design.py | $(E12_DIR)
+	@sha256sum $(ECO_SOURCES) $(E12_PATCHES) scripts/eco_design.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E12_DIR)/design.json: $(E12_DIR)/src.inputs
+	rm -rf $(E12_DIR)/src
+	mkdir -p $(E12_DIR)/src
+	cp -r rtl tb $(E12_DIR)/src/
+	for patch in $(E12_PATCHES); do patch -s -d $(E12_DIR)/src -p1 < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(E12_DIR)/src > $@
+
+.PHONY: eco12-src eco12-bench eco12-synth eco12-layout eco12-gds eco12-views
+eco12-src: $(E12_DIR)/design.json
+eco12-synth: $(E12_DIR)/1_synth.v
+
+eco12-bench: $(E12_DIR)/design.json
+	$(MAKE) bench BENCH_JSON=$(E12_DIR)/design.json BENCH_DIR=$(E12_DIR)/bench
+
+# the metal-only patch on release 1.1's routed database, its GDS and its views
+eco12-layout: $(E12_DIR)/9_metal.odb
+eco12-gds: $(E12_DIR)/9_metal.gds
+eco12-views: $(E12_DIR)/views/$(DESIGN).lef
+
+$(E12_DIR)/9_metal.gds: $(E12_DIR)/9_metal.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def=$< -rd gds=$@ -rd top=$(DESIGN) > $(E12_DIR)/9_metal_gds.log 2>&1 || { tail -20 $(E12_DIR)/9_metal_gds.log; exit 1; }
+
+# the masks that the change re-makes: the layers on which the GDS of release 1.2 differs from
+# release 1.1's must be exactly those that the plan lists
+E12_MASKS = Metal1,Via1,Metal2,Via2,Metal3
+.PHONY: mask-list mask-list-bad eco12-lef-check eco12-checks eco12-picture eco12-views-commit signoff-1v2 signoff-1v2-record
+mask-list: $(ECO_DIR)/8_patch.gds $(E12_DIR)/9_metal.gds
+	python3 scripts/mask_diff.py $(ECO_DIR)/8_patch.gds $(E12_DIR)/9_metal.gds --top $(DESIGN) --expect $(E12_MASKS) \
+		> $(E12_DIR)/masks.txt; status=$$?; cat $(E12_DIR)/masks.txt; exit $$status
+
+# the same check on a copy of the 1.2 GDS with one shape added on Metal4
+mask-list-bad: $(E12_DIR)/9_metal.gds
+	mkdir -p $(E12_DIR)/bad
+	klayout -zz -r tests/cases/mask_metal4_added.py -rd gds=$(E12_DIR)/9_metal.gds -rd out=$(E12_DIR)/bad/metal4.gds -rd top=$(DESIGN)
+	! python3 scripts/mask_diff.py $(ECO_DIR)/8_patch.gds $(E12_DIR)/bad/metal4.gds --top $(DESIGN) --expect $(E12_MASKS) \
+		> $(E12_DIR)/bad/masks.log 2>&1
+	grep -q "^Metal4 " $(E12_DIR)/bad/masks.log && grep FAILED $(E12_DIR)/bad/masks.log
+	@echo "the mask list failed on a GDS with one more Metal4 shape, as it must"
+
+# pins and outline are frozen, so the abstract of release 1.2 must equal release 1.0's
+eco12-lef-check: $(E12_DIR)/views/$(DESIGN).lef
+	sed 1d views/$(DESIGN).lef > $(E12_DIR)/release_1v0.lef
+	sed 1d $(E12_DIR)/views/$(DESIGN).lef > $(E12_DIR)/release_1v2.lef
+	diff $(E12_DIR)/release_1v0.lef $(E12_DIR)/release_1v2.lef > $(E12_DIR)/lef.diff || \
+		{ head -20 $(E12_DIR)/lef.diff; echo "the LEF abstract of release 1.2 differs from release 1.0's"; exit 1; }
+	@echo "the LEF abstract of release 1.2 equals release 1.0's"
+
+# the project's own checks on the database of the metal stage and the 1.2 RTL
+E12_CHECK_VARS = FINAL_DB=$(E12_DIR)/9_metal.odb CHECKS_DIR=$(E12_DIR)/checks FLOORPLAN_DEF=$(E12_DIR)/9_metal.def
+eco12-checks: $(E12_DIR)/9_metal.odb
+	status=0; \
+	$(MAKE) xcheck CHECKS_DIR=$(E12_DIR)/checks RTL_FILES="$(sort $(wildcard $(E12_DIR)/src/rtl/*.v))" || status=1; \
+	$(MAKE) -k xcheck-netlist scan-shift clock-report hold-report utilization secded check-floorplan $(E12_CHECK_VARS) || status=1; \
+	exit $$status
+
+eco12-views-commit: $(E12_DIR)/views/$(DESIGN).lef
+	mkdir -p views/release-1.2
+	cp $(E12_DIR)/views/$(DESIGN).lef $(addprefix $(E12_DIR)/views/,$(VIEW_LIBERTY)) views/release-1.2/
+
+eco12-picture: runs/afyon_rbc_1v2_routed.png
+runs/afyon_rbc_1v2_routed.png: $(E12_DIR)/9_metal.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(E12_DIR)/picture.log 2>&1
+
+# release 1.2 from a clean tree: releases 1.0 and 1.1 as recorded, the metal stage, its GDS and
+# views, the mask list, the own checks, then the whole sign-off of the 1.2 configuration
+E12_SIGNOFF_DIR ?= build/signoff/afyon_rbc_1v2
+signoff-1v2:
+	$(MAKE) eco eco-layout
+	sha256sum $(FLOW_DIR)/7_eco.def $(ECO_DIR)/8_patch.def | tee $(E12_DIR)/release_hashes.txt
+	$(MAKE) eco12-synth eco12-layout
+	$(MAKE) eco12-gds eco12-views eco12-picture
+	$(MAKE) mask-list eco12-lef-check
+	$(MAKE) -k eco12-checks > $(E12_DIR)/checks.log 2>&1; echo $$? > $(E12_DIR)/checks.status
+	start=$$(date +%s); signoff run signoff/afyon_rbc_1v2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(E12_SIGNOFF_DIR) > $(E12_DIR)/signoff.log 2>&1; \
+		echo $$? > $(E12_DIR)/signoff.status; echo "signoff $$(( $$(date +%s) - start )) s" >> $(E12_DIR)/runtimes.txt
+	$(MAKE) hold-record $(E12_CHECK_VARS) > $(E12_DIR)/records.log 2>&1 || true
+	python3 scripts/worst_paths.py $(E12_SIGNOFF_DIR) > $(E12_DIR)/worst_paths.rst || true
+	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(E12_DIR)/signoff.log
+	@grep -E '^(PASS|FAIL)' $(E12_DIR)/checks.log
+	@[ "$$(cat $(E12_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(E12_DIR)/checks.status)" = 0 ]
+
+signoff-1v2-record:
+	signoff run signoff/afyon_rbc_1v2.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(E12_SIGNOFF_DIR)_record
+
 -include tools/*.mk

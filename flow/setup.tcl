@@ -26,6 +26,8 @@ set stage_input $::env(STAGE_INPUT)
 if {[file extension $stage_input] eq ".v"} {
     read_verilog $stage_input
     link_design $::env(DESIGN)
+} elseif {[file extension $stage_input] eq ".def"} {
+    read_def $stage_input
 } else {
     read_db $stage_input
 }

@@ -1149,11 +1149,12 @@ the rewind, and a fetch started in the rewind cycle itself, because the
 rewind clears the pending fetch request only at the end of that cycle. No
 commit read is pending at a rewind, and a register read cannot start in the
 rewind cycle. The register (``read_stale``) is set by the rewind and kept
-while the journal is in its issue, read or decode state, so it marks that
-one read until the cycle after its decode, in which the fetch-done pulse, the
-counts and the fault are reported. It falls in the cycle after the
-journal's next idle or encode cycle, so a read started in that idle cycle or
-later is decoded with it clear. It gates the fetch-done pulse and the fault
+until the journal is idle again, so it marks that one read until the cycle
+after its decode, in which the fetch-done pulse, the counts and the fault are
+reported. It falls in the cycle after the journal's next idle cycle, so a
+read started in that idle cycle or later is decoded with it clear. A record
+write started in the rewind cycle keeps it set through the encode cycle,
+which reads nothing. It gates the fetch-done pulse and the fault
 to the recovery unit, and leaves the decoders, the counts and the register
 path as they are. Gating the fault in the recovery unit by its DRAM-recovery
 states would rely on the init handshakes outlasting the read (row R7), while
@@ -1190,3 +1191,130 @@ The cycle offsets were read from the patched RTL. No bench run places a
 fetch at a rewind yet. The series of M11 would do it from the ports, by
 sweeping ``dram_fault`` across the replay's fetch of a record with an
 injected double error, and it is not in the bench.
+
+Release 1.2 implementation
+--------------------------
+
+Release 1.2 is made in metal alone on release 1.1's routed database (the
+patch stage's DEF, which make rebuilds unchanged). No cell is added, removed,
+moved, resized or swapped, fill and tap cells included. The patch is made of
+the spare cells that release 1.1 placed, and the RTL change is
+``eco/release-1.2/rtl.patch``, which make applies after release 1.1's
+patches to a copy in ``build/eco12/src``.
+
+Patch logic
+~~~~~~~~~~~
+
+The synthesis of the 1.2 RTL differs from release 1.1's in the new register
+and in the next state of the registers that ``fetch_done`` and the journal
+fault reach. In release 1.1's netlist each of the two gated signals enters at
+one gate input, and the register's next state can be made from nets that
+exist already.
+
+=========================== ========================================== ==========================================
+Signal                      Release 1.1 netlist                        Release 1.2
+=========================== ========================================== ==========================================
+``read_stale`` next state   none                                       ``rewind`` or (``read_stale`` and the
+                                                                       journal not idle)
+``fetch_done`` next state   and4 ``eco_patch_cell_772``, input B from  input B from ``!read_purpose[1]`` and
+                            ``!read_purpose[1]`` (net ``_23574_``)     ``!read_stale``
+journal fault               inverter ``eco_patch_cell_919`` of         the inverter's input from
+                            ``register_done``, which enables the       ``register_done`` or ``read_stale``
+                            journal fault in ``eco_patch_cell_920``
+=========================== ========================================== ==========================================
+
+The journal is not idle when any state bit is set. Net ``_00921_`` is the
+NOR of state bits 0 and 1, and net ``net7768`` is the inverse of
+``rewind``, from an inverter of the rewind's buffer tree.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register's logic sits in group 13, 70 µm from the journal's state
+registers, and the journal fault's in group 12, 80 µm from ``register_done``
+and 100 µm from ``eco_patch_cell_919``. The mix has no buffer and no OR gate,
+so an a21oi with its two A inputs joined serves as a NOR, and the OR is a NOR
+and an inverter.
+
+================================ ========================================= ===========================
+Spare cell                       Inputs                                    Output
+================================ ========================================= ===========================
+``spare_13_sg13g2_inv_1_0``      ``_00921_``                               ``journal_busy``
+``spare_13_sg13g2_o21ai_1_0``    A1 ``journal_busy``, A2 ``state[2]``,     ``read_stale_hold_n``
+                                 B1 ``read_stale``
+``spare_13_sg13g2_nand2_1_0``    ``read_stale_hold_n``, ``net7768``        ``read_stale_next``
+``spare_13_sg13g2_sdfrbpq_1_0``  D ``read_stale_next``, clock and reset    ``u_journal.read_stale``
+                                 below, SCD and SCE tied low
+``spare_13_sg13g2_a21oi_1_0``    A1 and A2 ``read_purpose[1]``,            ``fetch_done_enable``, to
+                                 B1 ``read_stale``                         ``eco_patch_cell_772`` B
+``spare_12_sg13g2_nor2_1_0``     ``register_done``, ``read_stale``         ``journal_fault_mask_n``
+``spare_12_sg13g2_inv_1_2``      ``journal_fault_mask_n``                  ``journal_fault_mask``, to
+                                                                           ``eco_patch_cell_919`` A
+================================ ========================================= ===========================
+
+The edits are the list ``eco/release-1.2/spares.txt``. Each used input leaves
+the tie net of its group, and ``eco_patch_cell_772`` B and
+``eco_patch_cell_919`` A leave ``_23574_`` and ``register_done``. Seven of
+the 280 spare cells are used, five in group 13 and two in group 12, and 19 of
+the 20 spare flops are left. No cell is missing from the mix.
+
+The flop's clock input joins ``clknet_leaf_637__00482_``, the nearest leaf of
+the core clock tree (48 µm) with fewer than eight sinks, because a leaf with
+eight is at the library's fanout limit. Its reset input joins ``net11377``, a
+branch of the core domain's synchronized reset 50 µm away with six loads. Its
+scan inputs stay tied low. Joining a chain would cut a chain link in metal
+and change the chain's length and order, and so every scan pattern, for one
+flop. The register and the gates that only it drives are therefore tested by
+the functional bench alone. The chains themselves are unchanged, so the own
+scan check shifts them as before.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+The patch moves pins on 22 nets: seven new nets, eight that gain a pin, six
+tie nets and ``_23574_`` that lose pins, and ``register_done``, which does
+both. The stage writes a scratch layout in which every other net is special
+wiring of the same shapes, so that the router sees it as fixed, and routes
+the touched nets on Metal1 to Metal3 alone. A touched net whose wiring stays
+below Metal4 is routed again whole. A net whose wiring climbs to Metal4 or
+higher keeps it. Where it lost a pin, the wiring below Metal3 that leads only
+to that pin is removed up to the first via onto Metal3, and what lies above
+stays in place as part of the net. Where it gained a pin, a branch is routed
+from the new pin to the nearest point of its old wiring on Metal2 or Metal3.
+Three nets get a branch (``net7768``, ``register_done`` and the clock leaf),
+and two tie nets are trimmed this way. In the scratch layout a branch is a
+net of its own that ends on a pin laid over the old wiring, so the router
+reports one short at each join. The stage fails on any other marker.
+
+The masks that change are therefore Metal1, Via1, Metal2, Via2 and Metal3.
+Via3 and every layer above it stay as they are. Metal1 changes because pin
+access and the trimmed pin connections are drawn on it. ``make mask-list``
+compares the GDS of both releases layer by layer and fails unless exactly
+these layers differ.
+
+The sign-off goals follow from the list. Cells added, removed, moved and
+resized are 0, and nets rerouted are at most the 22 nets whose pins move.
+
+Timing and hold
+~~~~~~~~~~~~~~~
+
+A hold repair could use only spare inverter pairs, so the hold margin of the
+new paths was derived before routing. Each new path to a register leaves a
+flop, passes at least two gates and ends at a register on the core clock
+tree. The shortest, from ``state[2]`` through the o21ai and the nand2 to the
+new register, has about 80 µm of wire at each end, and both flops hang on
+leaves within 100 µm of each other, where release 1.1's fast-corner skew
+between neighbouring leaves is under 50 ps. Two gate delays of at least 40 ps
+each and the flop's clock-to-output leave over 100 ps against the hold floor
+of 30 ps. The stage's own extraction gives the paths through the patch.
+
+====== ====================== ======================
+Corner Setup slack, ns        Hold slack, ns
+====== ====================== ======================
+slow   1.589                  0.944
+typ    4.375                  0.534
+fast   5.938                  0.315
+====== ====================== ======================
+
+The block's worst setup and hold slacks are those of release 1.1, because
+no path through the patch is the worst.

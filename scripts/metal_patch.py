@@ -464,6 +464,16 @@ def splice(arguments):
             line += "\n      + ROUTED " + "\n      NEW ".join(statements)
         blocks.append(line + " ;")
     output = text[:start] + f"\nNETS {len(blocks)} ;\n" + "\n".join(blocks) + text[end:]
+
+    # the DEF lists supply pins first, but release 1.1's database holds them after the signal
+    # pins; listed in that order, they keep the pin order of the abstract
+    pins_start = output.index("\nPINS ")
+    pins_body_start = output.index(";", pins_start) + 1
+    pins_end = output.index("\nEND PINS", pins_start)
+    entries = re.split(r"\n(?=    - )", output[pins_body_start:pins_end])
+    supply = [entry for entry in entries if "+ SPECIAL" in entry.split("\n", 1)[0]]
+    signal = [entry for entry in entries if entry not in supply]
+    output = output[:pins_body_start] + "\n".join(signal + supply) + output[pins_end:]
     open(arguments.out, "w").write(output)
     print(f"metal patch: {len(touched)} nets rewired, {len(blocks)} nets written")
 

@@ -12,7 +12,7 @@ net journal_fault_mask
 # group 13, beside the journal's state: the new register and its next state
 connect spare_13_sg13g2_sdfrbpq_1_0 Q u_journal.read_stale
 connect spare_13_sg13g2_sdfrbpq_1_0 D read_stale_next
-connect spare_13_sg13g2_sdfrbpq_1_0 CLK clknet_leaf_565__00482_
+connect spare_13_sg13g2_sdfrbpq_1_0 CLK clknet_leaf_637__00482_
 connect spare_13_sg13g2_sdfrbpq_1_0 RESET_B net11377
 connect spare_13_sg13g2_inv_1_0 A _00921_
 connect spare_13_sg13g2_inv_1_0 Y journal_busy

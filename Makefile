@@ -275,6 +275,12 @@ mask-list-bad: $(E12_DIR)/9_metal.gds
 	grep -q "^Metal4 " $(E12_DIR)/bad/masks.log && grep FAILED $(E12_DIR)/bad/masks.log
 	@echo "the mask list failed on a GDS with one more Metal4 shape, as it must"
 
+# the stage's check of the router's markers, on a report with one marker away from a branch's join
+.PHONY: metal-route-check-bad
+metal-route-check-bad:
+	! python3 scripts/metal_patch.py check-route tests/cases/metal_route_marker.rpt --branches tests/cases/metal_route_branches.txt
+	@echo "the marker check failed on a report with a spacing marker, as it must"
+
 # pins and outline are frozen, so the abstract of release 1.2 must equal release 1.0's
 eco12-lef-check: $(E12_DIR)/views/$(DESIGN).lef
 	sed 1d views/$(DESIGN).lef > $(E12_DIR)/release_1v0.lef

@@ -425,7 +425,9 @@ def scratch(arguments):
               + text[end:])
     open(arguments.out, "w").write(output)
     with open(arguments.branches, "w") as handle:
-        handle.write("".join(f"{name}\n" for name in branches))
+        for name in branches:
+            layer, x, y = touched[name]["tap"]
+            handle.write(f"{name} {layer} {x} {y}\n")
     with open(arguments.touched, "w") as handle:
         for name in order:
             if name in touched:
@@ -479,16 +481,25 @@ def splice(arguments):
 
 
 def check_route(arguments):
-    """The router's markers may only be where a branch meets its own net's old wiring."""
+    """The router's markers may only be where a branch meets its own net's old wiring, on the
+    pin laid there."""
+    taps = {}
+    for line in open(arguments.branches):
+        name, layer, x, y = line.split()
+        taps[name] = (layer, int(x) / 1000, int(y) / 1000)
     expected = 0
     unexpected = []
-    sources = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)", open(arguments.report).read())
-    for kind, source, box in sources:
+    pattern = r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)"
+    for kind, source, x1, y1, x2, y2, layer in re.findall(pattern, open(arguments.report).read()):
         nets = sorted(word[4:] for word in source.split() if word.startswith("net:"))
-        if kind.strip() == "Short" and len(nets) == 2 and nets[1] == branch_name(nets[0]) and len(source.split()) == 2:
+        tap = taps.get(nets[0]) if nets else None
+        at_tap = (tap is not None and tap[0] == layer and float(x1) - 0.2 <= tap[1] <= float(x2) + 0.2
+                  and float(y1) - 0.2 <= tap[2] <= float(y2) + 0.2)
+        if kind.strip() == "Short" and len(nets) == 2 and nets[1] == branch_name(nets[0]) \
+                and len(source.split()) == 2 and at_tap:
             expected += 1
         else:
-            unexpected.append(f"{kind.strip()}: {source.strip()} at {box.strip()}")
+            unexpected.append(f"{kind.strip()}: {source.strip()} at ({x1}, {y1}) - ({x2}, {y2}) on {layer}")
     for line in unexpected:
         print(f"metal patch: router marker {line}")
     print(f"metal patch: {expected} markers where a branch joins its own net, {len(unexpected)} others")
@@ -518,6 +529,7 @@ def main():
     second.add_argument("--out", required=True)
     third = commands.add_parser("check-route")
     third.add_argument("report")
+    third.add_argument("--branches", required=True)
     arguments = parser.parse_args()
     {"scratch": scratch, "splice": splice, "check-route": check_route}[arguments.command](arguments)
 

@@ -11,7 +11,7 @@ define metal_patch
 		--out $(1)/metal/scratch.def --touched $(1)/metal/touched.txt --branches $(1)/metal/branches.txt
 	FLOW_DIR=$(1)/metal METAL_SCRATCH=$(1)/metal/scratch.def METAL_ROUTED=$(1)/metal/routed.def METAL_DRC=$(1)/metal/route_drc.rpt \
 		$(LAYPNR) -exit flow/metal_route.tcl > $(1)/metal/route.log 2>&1 || { tail -30 $(1)/metal/route.log; exit 1; }
-	python3 scripts/metal_patch.py check-route $(1)/metal/route_drc.rpt
+	python3 scripts/metal_patch.py check-route $(1)/metal/route_drc.rpt --branches $(1)/metal/branches.txt
 	python3 scripts/metal_patch.py splice --base $(ECO_DIR)/8_patch.def --edits $(E12_EDITS) $(E12_LEFS) \
 		--routed $(1)/metal/routed.def --out $(1)/metal/spliced.def
 	STAGE_INPUT=$(1)/metal/spliced.def STAGE_OUTPUT=$(1)/9_metal.odb STAGE_SCRIPTS=flow/metal_patch.tcl FLOW_DIR=$(1) \

@@ -450,3 +450,79 @@ runs the patch stage on the release 1.0 database, writes the GDS and views
 and signs off the configuration ``signoff/afyon_rbc_eco.toml``. The spare
 cells of release 1.1 (*Afyon-RBC plan*, section Spare cells) let a later
 fix of similar size be made in metal only.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one metal-only ECO: a fetch that the journal
+started in the cycle before a DRAM-fault rewind, or in the rewind cycle, is
+discarded when it is decoded after the rewind. It is not reported done, and
+its double error no longer starts a second DRAM-fault recovery with a second
+retransmission request (*Afyon-RBC interface*, section Journal double
+errors, Reads discarded by a rewind). Every base layer is release 1.1's, so
+wafers of release 1.1 held before Metal1 can be finished with five new
+masks.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+The ports, pins, pin order, outline and register map are release 1.1's, and
+the LEF abstract equals release 1.0's (``make eco12-lef-check``). What the
+SoC's software sees differently:
+
+* A DRAM fault, or a journal double error, that comes while the journal is
+  starting a fetch leads to one recovery, one ``DONE`` and one retransmission
+  request, where release 1.1 could add a second of each when the fetch met a
+  double error.
+* The discarded fetch's errors are still counted in ``JOURNAL_ECC``, and a
+  double error sets ``IRQ_STATUS.JOURNAL``, with no ``IRQ_STATUS.DRAM`` of its
+  own, as a register read's double error does.
+* A flash fault seen in the cycle in which such a discarded fetch is reported
+  now gets its own flash recovery with replay after the DRAM-fault recovery.
+  Release 1.1 folded it into a second DRAM-fault recovery.
+* Two stuck bits in one journal word still stop recording (rows R2 and R8 of
+  *Afyon-RBC design review*), as in release 1.1.
+
+Masks
+~~~~~
+
+The change is made of seven spare cells of release 1.1 (*Afyon-RBC plan*,
+section Release 1.2 implementation) and moves pins on 22 nets. It changes
+these layers of the GDS and no other, as ``make mask-list`` compares the
+GDS of both releases and requires:
+
+========= ================ ==============
+Layer     Shapes removed   Shapes added
+========= ================ ==============
+Metal1    35               37
+Via1      19               31
+Metal2    129              330
+Via2      40               113
+Metal3    70               252
+========= ================ ==============
+
+Shapes count the top cell's own shapes and the placed vias on each layer, in
+the run of ``make mask-list`` on the layout of release 1.2's release run.
+Via3 and every layer above it, and every base layer, are release 1.1's.
+
+Views
+~~~~~
+
+``make eco12-views`` writes the views of release 1.2 to ``build/eco12/views/``
+from the database of the metal stage, in the same form as the other
+releases': GDS, LEF abstract, Liberty for both modes at three corners,
+netlist, SPEF for each corner and SDC. The LEF abstract and the six Liberty
+models are kept in ``views/release-1.2/``, and the sign-off command of
+release 1.2 compares them with the rebuilt ones.
+
+How each release is rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-1v2`` builds releases 1.0 and 1.1 as their own targets do,
+records the hashes of their DEFs (``2fa4c037…928d`` and ``7c1d77d4…aff0``),
+applies the patches of ``eco/release-1.2`` after release 1.1's to a copy in
+``build/eco12/src``, synthesizes it, runs the metal stage on release 1.1's
+DEF, writes the GDS, views and mask list, runs the own checks and signs off
+the configuration ``signoff/afyon_rbc_1v2.toml``. ``make metal-repeat`` runs
+the metal stage again and compares the DEFs. Spare cells left after release
+1.2: 273 of 280, with 19 of the 20 spare flops.

@@ -152,8 +152,10 @@ eco-views: $(ECO_DIR)/views/$(DESIGN).lef
 $(ECO_DIR)/8_patch.gds: $(ECO_DIR)/8_patch.def flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd def=$< -rd gds=$@ -rd top=$(DESIGN) > $(ECO_DIR)/8_patch_gds.log 2>&1 || { tail -20 $(ECO_DIR)/8_patch_gds.log; exit 1; }
 
+# the journal macro takes the model that places upsets for the bench
 eco-bench: $(ECO_DIR)/design.json
-	$(MAKE) bench BENCH_JSON=$(ECO_DIR)/design.json BENCH_DIR=$(ECO_DIR)/bench
+	$(MAKE) bench BENCH_JSON=$(ECO_DIR)/design.json BENCH_DIR=$(ECO_DIR)/bench \
+		JOURNAL_SRAM_MODEL=$(ECO_DIR)/src/tb/rbc_journal_sram.sv
 
 # the frozen table's exceptions follow the patch: the committed list must equal a fresh one
 ECO_FROZEN_LIST = signoff/afyon_rbc_eco.removed.toml

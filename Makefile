@@ -250,7 +250,8 @@ eco12-src: $(E12_DIR)/design.json
 eco12-synth: $(E12_DIR)/1_synth.v
 
 eco12-bench: $(E12_DIR)/design.json
-	$(MAKE) bench BENCH_JSON=$(E12_DIR)/design.json BENCH_DIR=$(E12_DIR)/bench
+	$(MAKE) bench BENCH_JSON=$(E12_DIR)/design.json BENCH_DIR=$(E12_DIR)/bench \
+		JOURNAL_SRAM_MODEL=$(E12_DIR)/src/tb/rbc_journal_sram.sv
 
 # the metal-only patch on release 1.1's routed database, its GDS and its views
 eco12-layout: $(E12_DIR)/9_metal.odb

@@ -25,6 +25,10 @@ step() {
 step function signoff run signoff/afyon_rbc.toml --only lock,design,bench,coverage,mutants --out build/ci_function
 step eco-copy make eco-src
 step eco-function signoff run signoff/afyon_rbc_eco.toml --only lock,design,bench,coverage,mutants --out build/ci_eco_function
+step eco12-copy make eco12-src
+step eco12-function signoff run signoff/afyon_rbc_1v2.toml --only lock,design,bench,coverage,mutants --out build/ci_eco12_function
+step journal-model make journal-sram-check
+step metal-marker-bad-input make metal-route-check-bad
 step flow make flow-ci
 step equivalence make equivalence
 step early signoff run signoff/afyon_rbc.toml --early build/flow/3_place.def --out build/ci_early

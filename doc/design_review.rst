@@ -476,17 +476,19 @@ earlier row are folded into it. Runs are those of *Release 1.1 runs*.
      - high
      - No register read of the journal starts in a rewind cycle. The
        request waits and starts in the next cycle.
-     - the release 1.1 RTL patch; not tested, because the bench cannot
-       place a register request in the cycle of a rewind; listed as a
-       known limit of release 1.0
+     - test=regs, from the release 1.1 bench with the journal upset model:
+       a register read stepped from two cycles before to two after a
+       rewind, with a monitor that fails unless one round hits the rewind
+       cycle; the project fault ``eco_register_read_in_rewind`` is caught;
+       listed as a known limit of release 1.0
    * - R4
      - ``COMMITS`` counted a commit decision, so a commit read with a
        double error raised it although no record was written (J1).
      - medium
      - ``COMMITS`` counts the records that a commit writes.
      - the runs that end with a state check compare ``COMMITS`` with the
-       model; a commit read with a double error cannot be placed from the
-       ports, so that case is not tested
+       model; test=dram_fault places an upset in a record before its commit
+       read and checks that ``COMMITS`` and ``COUNTS`` do not move
    * - R5
      - A commit read with a double error still advanced the append index
        and the replay count, so ``COUNTS`` read one record too many for two
@@ -494,18 +496,19 @@ earlier row are folded into it. Runs are those of *Release 1.1 runs*.
        (J2).
      - low
      - Both stay as they are when the commit read meets a double error.
-     - the release 1.1 RTL patch; not tested, for the reason of R4
+     - test=dram_fault, the commit-read round of R4
    * - R6
      - A fetch that the journal started before a rewind is still decoded,
        and its double error starts a second DRAM-fault recovery with a
        second retransmission request (J4). A commit read with a double
        error can now let a waiting fetch start one cycle before its rewind.
      - low
-     - Not fixed. The second recovery loses no data and follows the first
-       at once; masking it would need a new register in the journal. The
-       specification states it (*Afyon-RBC interface*, section Journal
-       double errors).
-     - protocol model (a fetch left in the journal at an interrupt)
+     - Not fixed in 1.1, where the second recovery loses no data and
+       follows the first at once. Fixed in release 1.2 by one register in
+       the journal (*Afyon-RBC plan*, section Release 1.2).
+     - release 1.2: test=dram_fault with the release 1.2 bench (a fetch one
+       cycle before the rewind), which fails on the 1.1 RTL with two
+       recoveries; the project fault ``eco12_stale_fault_reaches_recovery``
    * - R7
      - The message model takes a fetch left in the journal at an interrupt
        as decoded before the recovery's handshakes end. The RTL gives no
@@ -532,8 +535,9 @@ earlier row are folded into it. Runs are those of *Release 1.1 runs*.
        holds a stale non-commit value, and its double error then starts a
        second recovery (adds to R6).
      - low
-     - Not fixed, with R6.
-     - open
+     - Fixed in release 1.2, with R6.
+     - release 1.2: test=dram_fault with the release 1.2 bench, rewind
+       placed in the fetch's first cycle
    * - R10
      - The models hold one record in a replay, so they do not cover a
        replayed commit that moves the checkpoint before the bad record.
@@ -548,9 +552,11 @@ earlier row are folded into it. Runs are those of *Release 1.1 runs*.
        ``ECC_INJECT`` cannot write, and the plan's verification text still
        said that no journal error is injected.
      - medium
-     - The plan's text is corrected. No test reaches these paths; a project
-       fault in the fetch gating was not caught (run E1).
-     - open; proofs of the netlist against the RTL only
+     - The plan's text is corrected. The bench's journal model now takes
+       upsets in the SRAM array, so the bench reaches both paths.
+     - test=dram_fault: a fetch held while a commit retires meets an upset
+       record, and a commit read meets another; the project fault
+       ``eco_fetch_not_gated``, missed in run E1, is caught
    * - R12
      - ``COMMITS`` was described as extents committed, while the patch
        counts records written at commits, replayed commits included, a few
@@ -570,3 +576,106 @@ earlier row are folded into it. Runs are those of *Release 1.1 runs*.
        ``JOURNAL`` and ``JOURNAL_ECC`` with ``DRAM``, and keep everything
        after the last checkpoint for a resend.
      - documentation
+
+Release 1.2 findings
+--------------------
+
+The release 1.2 change (a fetch that a DRAM-fault rewind comes upon is
+discarded) was reviewed on the requirements, the plan and the change alone:
+the RTL patch, its specification and the list of pins that the metal-only
+patch moves onto spare cells. The reviewer, who had seen neither the
+project nor the earlier reviews, also simulated the journal and recovery
+units of both releases in a testbench of its own, not kept, with reads of
+each purpose started from ten cycles before a rewind to four after it, and
+checked the spare-cell logic against the RTL over every input combination.
+It did not run the project's bench, timing or proofs. It found no fault.
+Rows R14 to R20 are its findings, with the bench and runs that now cover
+them. Runs are those of *Release 1.2 runs*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - At review, no bench run placed a fetch at a rewind, so the change
+       had no test at the ports. The ``fetch_done`` gate of a discarded
+       fetch cannot be seen at the ports at all, because the read scheduler
+       ignores ``fetch_done`` while ``flush`` is high, at least until the
+       sixth cycle after the rewind, and the discarded pulse comes in the
+       third or fourth.
+     - medium
+     - The release 1.2 bench places the rewind three, two and one cycles
+       after a held fetch starts and in its first cycle, and requires
+       exactly one recovery and one retransmission request. It fails on
+       the release 1.1 RTL. The ``fetch_done`` gate is kept, because the
+       specification says that no field of a discarded fetch is used, and
+       it stays shown by no test.
+     - test=dram_fault (release 1.2 bench); the project fault
+       ``eco12_stale_fault_reaches_recovery`` is caught; the gate alone by
+       the proofs of the netlist against the RTL only
+   * - R15
+     - The flop that holds the new register is on no scan chain, so the
+       register and the gates that only it drives cannot be set or seen in
+       scan test.
+     - low
+     - Not changed. A chain would need a link cut in metal, and would
+       change a chain's length and every scan pattern for one flop
+       (*Afyon-RBC plan*, section Release 1.2 implementation). The chains
+       themselves are unchanged.
+     - the own scan check on the release 1.2 database (chains unchanged);
+       the flop by the functional bench only
+   * - R16
+     - The new nets are long (the new register's output runs 290 µm to
+       group 12, and the rewind's inverse gains a load 300 µm away), the
+       flop joins a clock leaf of another unit, the plan's rule that no
+       spare pin meets a net outside its group no longer holds, and no
+       proof of the metal change was stated.
+     - medium
+     - The metal stage extracts the result at three corners against the
+       hold floor of 30 ps and stops on a miss. The paths through the patch
+       have at least 1.589 ns of setup and 0.315 ns of hold slack, with no
+       slew or capacitance miss. The flop's clock joins the nearest core
+       leaf with room for a sink. The rule on spare pins applies to spares
+       that are not used. The final netlist is proved against the 1.2
+       synthesis and the 1.2 RTL.
+     - the metal stage's report; the release 1.2 sign-off run (slack,
+       electrical, clocks, equiv); ``make equivalence-final-1v2``
+   * - R17
+     - The plan said that ``read_stale`` falls after the journal's next
+       idle or encode cycle, while the RTL keeps it through an encode
+       cycle.
+     - low
+     - The plan's text is corrected. An encode cycle reads nothing, so the
+       behaviour is as specified.
+     - documentation
+   * - R18
+     - A record write started in the rewind cycle (a stage in the decision
+       cycle) is not dropped, although the journal's comment says that a
+       record write in progress at a DRAM fault is. The record lies past
+       the checkpoint, so a new stage overwrites it before a fetch can read
+       it, but a register read of that index shows an extent that the
+       recovery dropped. This is the behaviour of release 1.0 as well.
+     - low
+     - Not fixed. It is outside this change, and a register read past the
+       append index is not defined to return a record.
+     - open; no test
+   * - R19
+     - The specification's list said that a fetch started in the rewind
+       cycle is decoded and counted, while its table says that the fetch
+       is dropped before it starts when the journal's last read was a
+       commit read or there was none.
+     - low
+     - The list now refers to the table for the rewind cycle.
+     - documentation
+   * - R20
+     - Gating ``fetch_done`` for a discarded fetch is redundant, because
+       the scheduler ignores it during the recovery (R14).
+     - low
+     - Kept as specified; it costs one spare cell.
+     - no test (R14)
+

@@ -495,8 +495,9 @@ the end of that rewind cycle. The recovery is decided only in a cycle in
 which the journal is idle and no commit is pending. A read is started in the
 cycle in which the journal leaves idle for it, and its result (fetch done,
 corrected data, error counts, interrupt) follows four cycles later. A fetch
-that is started in the cycle before the rewind or in the rewind cycle is
-decoded after the rewind and is then discarded:
+that is started in the cycle before the rewind, or in the rewind cycle where
+the table below lets it start, is decoded after the rewind and is then
+discarded:
 
 * The fetch is not completed, and no field of the record is used.
 * A double error in it is counted in ``JOURNAL_ECC`` bits 31:16 and sets

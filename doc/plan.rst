@@ -1187,10 +1187,10 @@ message model                               discarded, 21 steps
 pipeline model                              discarded, 9 cycles
 =================== ============ ========== ============================================
 
-The cycle offsets were read from the patched RTL. No bench run places a
-fetch at a rewind yet. The series of M11 would do it from the ports, by
-sweeping ``dram_fault`` across the replay's fetch of a record with an
-injected double error, and it is not in the bench.
+The cycle offsets were read from the patched RTL and are checked by the
+release 1.2 bench, which places the rewind three, two and one cycles after a
+held fetch starts and in its first cycle, with an upset in the fetched
+record (*Bench runs*, section Release 1.2 bench).
 
 Release 1.2 implementation
 --------------------------

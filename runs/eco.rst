@@ -310,10 +310,12 @@ scan_clk ``u_journal.memory_address[1]`` ``u_journal.u_bank0.u_macro`` 0.086    
 Not checked
 ~~~~~~~~~~~
 
-The fetch gating of the patch is shown by no test (run E1). A journal double
-error in a commit read, in a fetch of normal reading, together with another
-interrupt or during a reset is not placed by the bench (*Bench runs*,
-section Release 1.1 bench). The metal density rules are checked by no run.
+At the time of these runs the fetch gating of the patch was shown by no
+test (run E1), and a journal double error in a commit read or in a fetch of
+normal reading was not placed by the bench. The bench's journal model now
+places both, and run E3 of *Release 1.2 runs* catches the fault of run E1.
+A double error together with another interrupt or during a reset is still
+not placed (*Bench runs*, section Release 1.1 bench). The metal density rules are checked by no run.
 The patch stage was repeated on its input, not on its own output, since a
 second patch on the patched database would find no changed register to
 copy.

@@ -18,6 +18,25 @@ afyon_rbc,setup_slack_ns,1.17888
 afyon_rbc,synth_cells,33386
 afyon_rbc,timed_endpoints,43844
 afyon_rbc,wire_length_um,3.16627e+06
+afyon_rbc_1v2,bench_cycles,12936
+afyon_rbc_1v2,bench_ingress_cycles_per_kword,1000
+afyon_rbc_1v2,bench_nand_cycles_per_kbeat,2000
+afyon_rbc_1v2,bench_nand_latency_max_edges,9
+afyon_rbc_1v2,bench_read_cycles_per_kbeat,2000
+afyon_rbc_1v2,bench_write_cycles_per_kbeat,2000
+afyon_rbc_1v2,cell_area_um2,946790
+afyon_rbc_1v2,core_area_um2,3.35088e+06
+afyon_rbc_1v2,die_area_um2,3.49827e+06
+afyon_rbc_1v2,excepted_endpoints,814
+afyon_rbc_1v2,exceptions,18
+afyon_rbc_1v2,hold_slack_ns,0.085517
+afyon_rbc_1v2,max_delays_ns,8.695
+afyon_rbc_1v2,period_ns,8.695
+afyon_rbc_1v2,power_mw,63.1505
+afyon_rbc_1v2,setup_slack_ns,1.14208
+afyon_rbc_1v2,synth_cells,33403
+afyon_rbc_1v2,timed_endpoints,43847
+afyon_rbc_1v2,wire_length_um,3.2374e+06
 afyon_rbc_eco,bench_cycles,12936
 afyon_rbc_eco,bench_ingress_cycles_per_kword,1000
 afyon_rbc_eco,bench_nand_cycles_per_kbeat,2000

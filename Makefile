@@ -308,12 +308,13 @@ eco12-picture: runs/afyon_rbc_1v2_routed.png
 runs/afyon_rbc_1v2_routed.png: $(E12_DIR)/9_metal.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(E12_DIR)/picture.log 2>&1
 
-# release 1.2 from a clean tree: releases 1.0 and 1.1 as recorded, the metal stage, its GDS and
-# views, the mask list, the own checks, then the whole sign-off of the 1.2 configuration
+# release 1.2 from a clean tree: releases 1.0 and 1.1, whose DEFs must be those that the patch
+# was made on (eco/release-1.2/base.sha256), the metal stage, its GDS and views, the mask list,
+# the own checks, then the whole sign-off of the 1.2 configuration
 E12_SIGNOFF_DIR ?= build/signoff/afyon_rbc_1v2
 signoff-1v2:
 	$(MAKE) eco eco-layout
-	sha256sum $(FLOW_DIR)/7_eco.def $(ECO_DIR)/8_patch.def | tee $(E12_DIR)/release_hashes.txt
+	sha256sum -c eco/release-1.2/base.sha256
 	$(MAKE) eco12-synth eco12-layout
 	$(MAKE) eco12-gds eco12-views eco12-picture
 	$(MAKE) mask-list eco12-lef-check

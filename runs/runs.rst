@@ -26,14 +26,26 @@ Run   Stage reached                    RTL            WNS (ns) TNS (ns) Hold(ns)
 12    patch stage, cone spread and     ``197d19c``    0.775    0        0.075    n/a      0     945,730 um2
       sized before routing
 13    patch stage after the review     ``3783a5b``    1.142    0        0.086    n/a      0     946,790 um2
+14    metal stage, touched nets        ``9f25c5e``    0.870    0        0.075    n/a      0     946,790 um2
+      routed again whole
+15    metal stage, branches to the     ``9f25c5e``    n/r      n/r      n/r      n/a      103   946,790 um2
+      nearest old pin
+16    metal stage, branches onto the   ``9f25c5e``    1.142    0        0.086    n/a      0     946,790 um2
+      old wiring (run E4)
 ===== ================================ ============== ======== ======== ======== ======== ===== ============
 
 n/a: not applicable. n/r: not recorded for that run. Runs 11 to 13 are
 release 1.1's patch stage on the database of run 10, with the RTL column
 naming the commit of ``eco/rtl.patch``; runs 11 and 12 give the timing of
-the stage's own extraction, and run 13 that of the sign-off command. DRC here is the
-router's own count; the kit's DRC deck is run by the whole sign-off, whose
-record is in ``signoff.rst``.
+the stage's own extraction, and run 13 that of the sign-off command. Runs
+14 to 16 are release 1.2's metal stage on the database of run 13, with the
+RTL column naming the commit of ``eco/release-1.2/rtl.patch``; run 14 gives
+the stage's own extraction and run 16 the sign-off command's. Run 14
+changed Metal4 and Metal5 too, run 15 was not spliced, and run 16 changed
+Metal1 to Metal3 alone. DRC here is the router's own count (for runs 14 to
+16 in the scratch layout, where run 16's three markers are the joins of its
+branches to their own nets, and the sign-off command found none); the kit's
+DRC deck is run by the whole sign-off, whose record is in ``signoff.rst``.
 
 Records
 -------
@@ -49,5 +61,8 @@ Records
 * ``eco.rst``: release 1.1, runs 11 to 13, the patch and its proof, the
   patch stage, the spares, the DRC runs with the kit's extra rules and the
   release runs of both releases.
+* ``eco12.rst``: release 1.2, runs 14 to 16 of the metal stage, the mask
+  list, the DRC run with the kit's extra rules, run E3 (release 1.1 again
+  with the journal upset bench) and run E4 (the release run of 1.2).
 * *Bench runs*: the mutant survivors of sign-off run 1, the scenario of
   finding P2 and the RTL fault that it shows.

@@ -485,4 +485,6 @@ fresh clone with the lock folder beside it, before release 1.1 was built in
 the same clone. It rebuilt the same ECO DEF (``2fa4c037…928d``) and ended
 ``SIGNOFF PASS afyon_rbc: 32 passed; not applicable: frozen, levels``, the
 lock included, with every figure equal to run 9's. Its record is in
-*Release 1.1 runs*, section Release runs.
+*Release 1.1 runs*, section Release runs. The whole sign-off runs of
+releases 1.1 and 1.2 that followed, E3 and E4, are recorded in *Release
+1.2 runs*.

@@ -9,57 +9,68 @@ flash, so that a flash or DRAM fault is recovered by rewinding to the last
 checkpoint. The block is one level, `afyon_rbc`, implemented flat on IHP
 SG13G2 at 115 MHz with seven SRAM macros, in two modes (`func` and `shift`).
 
-Two releases are built from this repository. Release 1.0 is the block as
+Three releases are built from this repository. Release 1.0 is the block as
 first signed off. Release 1.1 is release 1.0 with one functional ECO on its
 routed database: a journal word with a double error that a replay or any
 other fetch or commit read meets is never used, and the block falls back to
 a DRAM-fault recovery instead (*Afyon-RBC interface*, section Journal double
-errors).
+errors). Release 1.2 is release 1.1 with one metal-only ECO made of its
+spare cells: a fetch that a DRAM-fault rewind comes upon is discarded, so
+that its double error no longer starts a second recovery (same section,
+Reads discarded by a rewind). Its base layers, and every layer from Via3
+up, are release 1.1's.
 
 | Release | Built by | Sign-off configuration | Signed off in |
 |---|---|---|---|
 | 1.0 | `make signoff` | `signoff/afyon_rbc.toml` | run 9 at commit `09b1fc9`, repeated as run 10 (`runs/signoff.rst`) |
-| 1.1 | `make signoff-eco` | `signoff/afyon_rbc_eco.toml` | run E2 (`runs/eco.rst`) |
+| 1.1 | `make signoff-eco` | `signoff/afyon_rbc_eco.toml` | run E2 (`runs/eco.rst`), repeated with the new bench as run E3 (`runs/eco12.rst`) |
+| 1.2 | `make signoff-1v2` | `signoff/afyon_rbc_1v2.toml` | run E4 (`runs/eco12.rst`) |
 
-![routed layout of release 1.1](runs/afyon_rbc_1v1_routed.png)
+![routed layout of release 1.2](runs/afyon_rbc_1v2_routed.png)
 
 ## Targets and results
 
 Release 1.0 figures are from its release run, sign-off run 9
 (`runs/signoff.rst`), which `make signoff` made from a clean clone of commit
-`09b1fc9`. Release 1.1 figures are from its release run, run E2
-(`runs/eco.rst`), which `make signoff-eco` made at commit `6d18138` in the
-clone of run 10, a fresh clone in which release 1.0 had been rebuilt. Each includes the project's own checks of the same run. Timing
-uses the parasitics that the sign-off command extracts, with 5% OCV, at the
-slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners, in both
-modes. The SRAMs are timed by the kit's Liberty views.
+`09b1fc9`. Release 1.1 figures are from its release run E2 (`runs/eco.rst`),
+made by `make signoff-eco` at commit `6d18138`, and run E3 repeated it on
+the same layout with the journal upset bench at commit `1961941`. Release
+1.2 figures are from its release run E4 (`runs/eco12.rst`), which `make
+signoff-1v2` made from a clean clone of commit `8b9401b`. Each includes the
+project's own checks of the same run. Timing uses the parasitics that the
+sign-off command extracts, with 5% OCV, at the slow (1.08 V, 125 C),
+typical and fast (1.32 V, -40 C) corners, in both modes. The SRAMs are
+timed by the kit's Liberty views.
 
-| Target | Limit | Release 1.0 | Release 1.1 | By |
-|---|---|---|---|---|
-| clk_core | 8.695 ns (115 MHz) | setup slack +1.179 ns, func, slow | +1.142 ns | sign-off slack |
-| clk_nand, clk_in, clk_reg, scan_clk | 17.39, 10, 40, 40 ns | met | met | sign-off slack |
-| hold, both modes, three corners | 0 ns or more | +0.082 ns worst (fast) | +0.086 ns (fast) | sign-off slack |
-| hold at the typical corner, final database | 0 ns or more | +0.139 ns | +0.139 ns | own hold check |
-| hold-fix cells | under 8% of cell area | 4.0% | 4.0% | own hold check |
-| insertion delay, each functional clock | 2.7 ns at most | 2.067 ns (clk_core, slow) | 2.065 ns | own clock check |
-| skew, each functional clock | 0.6 ns at most | 0.186 ns (clk_core, slow) | 0.186 ns | own clock check |
-| clk_core to clk_nand at the channel registers | 100 ps | 33 ps (slow) | 35 ps | own clock check |
-| port registers from their pins | 50 um | 39 um worst | 39 um | floorplan check |
-| port budgets, port-register skew | locked limits | met | met | sign-off slack, clocks |
-| static IR drop per rail | 3% | 0.119% (1.42 mV) | 0.119% (1.42 mV) | sign-off ir |
-| die area | 3,500,000 um2 | 3,498,268 um2 (2354.88 x 1485.54 um) | the same outline | sign-off goals |
-| instances | about 32,000 (ceiling 64,000) | 33,386 synthesized | 33,376 synthesized | sign-off size |
-| cell area | | 940,175 um2 | 946,790 um2 | sign-off placement |
-| cells added, removed; nets rerouted (1.1 only) | 1,110; 581; 2,400 | | 1,047; 398; 1,974 | sign-off frozen, goals |
-| read, write, NAND cycles per 1000 beats | 2000 at most | 2000, 2000, 2000 | the same | testbench, sign-off goals |
-| link cycles per 1000 words | 1000 at most | 1000 | 1000 | testbench |
-| DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | testbench |
-| coverage, lines and branches | 90% | 99.8%, 99.3% | 99.8%, 99.1% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 100%, 70% | 100%, 70% | sign-off mutants |
-| DRC, LVS | clean | clean, clean | clean, clean | sign-off drc, lvs |
-| DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | DRC-only sign-off runs |
-| scan chains | 8 of equal length | each shifted through with skewed trees | the same | own scan check |
-| power (workload) | | 63.1 mW | 63.1 mW | sign-off power |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | By |
+|---|---|---|---|---|---|
+| clk_core | 8.695 ns (115 MHz) | setup slack +1.179 ns, func, slow | +1.142 ns | +1.142 ns | sign-off slack |
+| clk_nand, clk_in, clk_reg, scan_clk | 17.39, 10, 40, 40 ns | met | met | met | sign-off slack |
+| hold, both modes, three corners | 0 ns or more | +0.082 ns worst (fast) | +0.086 ns (fast) | +0.086 ns (fast) | sign-off slack |
+| hold at the typical corner, final database | 0 ns or more | +0.139 ns | +0.139 ns | +0.139 ns | own hold check |
+| hold-fix cells | under 8% of cell area | 4.0% | 4.0% | 4.0% | own hold check |
+| insertion delay, each functional clock | 2.7 ns at most | 2.067 ns (clk_core, slow) | 2.065 ns | 2.065 ns | own clock check |
+| skew, each functional clock | 0.6 ns at most | 0.186 ns (clk_core, slow) | 0.186 ns | 0.186 ns | own clock check |
+| clk_core to clk_nand at the channel registers | 100 ps | 33 ps (slow) | 35 ps | 35 ps | own clock check |
+| port registers from their pins | 50 um | 39 um worst | 39 um | 39 um | floorplan check |
+| port budgets, port-register skew | locked limits | met | met | met | sign-off slack, clocks |
+| static IR drop per rail | 3% | 0.119% (1.42 mV) | 0.119% (1.42 mV) | 0.119% (1.42 mV) | sign-off ir |
+| die area | 3,500,000 um2 | 3,498,268 um2 (2354.88 x 1485.54 um) | the same outline | the same outline | sign-off goals |
+| instances | about 32,000 (ceiling 64,000) | 33,386 synthesized | 33,376 synthesized | 33,403 synthesized | sign-off size |
+| cell area | | 940,175 um2 | 946,790 um2 | 946,790 um2 | sign-off placement |
+| cells added, removed (1.1) | 1,110; 581 | | 1,047; 398 | | sign-off frozen, goals |
+| cells added, removed, moved, resized (1.2) | 0 each | | | 0, 0, 0, 0 | sign-off frozen, goals |
+| nets rerouted | 2,400 (1.1), 22 (1.2) | | 1,974 | 22 | sign-off goals |
+| masks changed | fewest; base layers and Via3 up held (1.2) | | | Metal1, Via1, Metal2, Via2, Metal3 | `make mask-list`, sign-off frozen |
+| read, write, NAND cycles per 1000 beats | 2000 at most | 2000, 2000, 2000 | the same | the same | testbench, sign-off goals |
+| link cycles per 1000 words | 1000 at most | 1000 | 1000 | 1000 | testbench |
+| DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | 9 | testbench |
+| coverage, lines and branches | 90% | 99.8%, 99.3% | 99.8%, 99.1% (E2), 99.3% (E3) | 99.8%, 99.3% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 100%, 70% | 100%, 70% | 100%, 70% | sign-off mutants |
+| DRC, LVS | clean | clean, clean | clean, clean | clean, clean | sign-off drc, lvs |
+| DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | clean (862 rules) | DRC-only sign-off runs |
+| scan chains | 8 of equal length | each shifted through with skewed trees | the same | the same (the new register on none) | own scan check |
+| power (workload) | | 63.1 mW | 63.1 mW | 63.2 mW | sign-off power |
 
 ## Status
 
@@ -68,49 +79,66 @@ fresh clone of commit `09b1fc9` with an empty build folder, rebuilt the
 layout, the views and the records and ended in SIGNOFF PASS with the
 release bars (run 9). The same command at commit `44c0ae7` rebuilt the
 same layout (ECO DEF `2fa4c037…928d`) and passed again, with the lock
-compared (run 10). Its known limits are in `doc/integration.rst`: a journal
-record with a double error is used as read, and a register read of the
-journal in the cycle of a DRAM-fault rewind can hang the register port
-(both fixed in 1.1).
+compared (run 10). Every later clean build gave the same DEF. Its known
+limits are in `doc/integration.rst`: a journal record with a double error is
+used as read, and a register read of the journal in the cycle of a
+DRAM-fault rewind can hang the register port (both fixed in 1.1).
 
-**Release 1.1** is signed off. `make signoff-eco` in the clone of run 10,
-at commit `6d18138`, ended in SIGNOFF PASS with the release bars, 33 checks
-passed with the lock and the frozen table against release 1.0, and its own
-checks passing (run E2). The run before it (E1, commit `46c163a`) failed on
-one project fault, which planted the 1.0 behaviour in the fetch gating and
-which no case that the bench can place reaches; that gating is therefore
-shown by no test, and the fault was replaced by one on the fallback's
-connection to the recovery unit. The RTL and testbench changes are the patches
-in `eco/`, specified in `doc/interface.rst`, modelled in `model/` and
-reviewed in `doc/design_review.rst` (rows R1 to R13). The patch was made on
+**Release 1.1** is signed off. `make signoff-eco` at commit `6d18138`
+ended in SIGNOFF PASS with the release bars, 33 checks with the lock and
+the frozen table against release 1.0 (run E2). The journal upset model then
+let the bench place a double error in a commit read, in a fetch of normal
+reading while a commit retires and in a fetch in flight at a rewind, and
+step a register read across a rewind. With it, run E3 (`make signoff-eco`
+in a fresh clone of `1961941`) rebuilt the same patch DEF
+(`7c1d77d4…aff0`) and passed again, 33 checks, with all five project faults
+caught, among them the fetch-gating fault that run E2's bench had missed
+(run E1). No new case failed on the release 1.1 RTL. The patch was made on
 the release 1.0 database by a stage of its own, proved equal to the patched
 RTL, and keeps the release 1.0 ports, pins, outline, clock trees and the
-place of every release cell; the 398 removed cells are listed in
-`signoff/afyon_rbc_eco.removed.toml`, each removed because the patch left it
-without a load. Its LEF abstract equals release 1.0's, and 380 spare and
-tie cells are placed for later metal-only fixes.
+place of every release cell.
 
-Closed for both releases: the specification, the review tables and the
+**Release 1.2** is signed off. `make signoff-1v2`, run as one command in a
+fresh clone of commit `8b9401b`, rebuilt releases 1.0 and 1.1 with their
+recorded DEF hashes, ran the metal-only stage, the GDS, views, mask list and
+own checks, and ended in `SIGNOFF PASS afyon_rbc_1v2: 33 passed` with the
+release bars, the lock, and the frozen table against release 1.1 holding
+the base layers and every layer from Via3 up (run E4). The change is
+specified in `doc/interface.rst`, modelled in `model/` (the 1.1 rule gives a
+second recovery, the 1.2 rule none), reviewed afresh in
+`doc/design_review.rst` (rows R14 to R20, no fault found) and tested by the
+release 1.2 bench, which fails on the 1.1 RTL with two recoveries. It is made
+of seven spare cells of release 1.1, re-makes five masks, and its LEF
+abstract equals release 1.0's. Review rows R6 and R9 are closed by it.
+
+Closed for all three releases: the specification, the review tables and the
 protocol models; the RTL and its testbench (twelve runs, all passing); the
-constraints by mode; the flow from RTL to GDS, the ECO stage and the patch
-stage, each of which repeats exactly; port registers at their pins; the
-hand-off views (`views/` for 1.0, `views/release-1.1/` for 1.1); the
-project's own checks and project faults; the proofs of each final netlist
-against its RTL; a DRC run with the kit's extra rules on each layout; and CI.
+constraints by mode; the flow from RTL to GDS, the ECO stage, the patch
+stage and the metal stage, each of which repeats exactly; port registers at
+their pins; the hand-off views (`views/` for 1.0, `views/release-1.1/` and
+`views/release-1.2/`); the project's own checks and project faults; the
+proofs of each final netlist against its RTL; a DRC run with the kit's
+extra rules on each layout; and CI.
 
 Open, and known weaknesses that no check fails:
 
-- Two stuck bits in one journal word make release 1.1 fall back at that
-  record after every recovery, so recording stops making progress; nothing
-  maps a journal word out (review row R2). A fetch decoded after a rewind
-  can start a second recovery (row R6).
-- The bench cannot place a double error in a commit read or in a fetch of
-  normal reading from the ports, nor a register read in the cycle of a
-  rewind, so those cases of release 1.1 rest on the protocol models and on
-  reading the RTL. For the same reason the fetch gating of the patch is
-  shown by no test: a fault planted there was not caught (run E1).
-- The control-mutant figure is exactly at its 70% bar in both releases, with
-  six survivors that the ports cannot show (`runs/bench.rst`).
+- Two stuck bits in one journal word make releases 1.1 and 1.2 fall back at
+  that record after every recovery, so recording stops making progress;
+  nothing maps a journal word out (review rows R2 and R8).
+- The `fetch_done` gate of a fetch discarded by release 1.2 can be seen at
+  no port, because the read scheduler ignores `fetch_done` during the
+  recovery, so it rests on the proofs of the netlist against the RTL (row
+  R14). The register that release 1.2 adds is on no scan chain (row R15). A
+  record write started in a rewind cycle is not dropped (row R18, all
+  releases).
+- The bench places journal upsets as one bit pair at a time; single-bit and
+  stuck bits, a commit read during a replay, a fetch during a flash
+  recovery, and a double error together with another interrupt or a reset
+  are not placed. Its rewind monitors use two internal latencies read from
+  the RTL (`runs/bench.rst`).
+- The control-mutant figure is exactly at its 70% bar in all releases, with
+  six survivors that neither the ports nor a placed upset can show
+  (`runs/bench.rst`).
 - The metal density rules are checked by no run, the SRAMs are black boxes
   to LVS, and power leaves out glitches (`doc/integration.rst`, section What
   the sign-off command leaves out).
@@ -120,6 +148,8 @@ Open, and known weaknesses that no check fails:
   figures at SRAM pins rest on SRAM models characterized at -55 C; the IR
   drop assumes SoC TopMetal2 landings every 200 um; and the throughput
   figures meet their limits with no margin.
+- No limit in the locked file was found to misstate the requirements, so
+  there is no `signoff/pending`.
 
 ## Building and testing
 
@@ -128,10 +158,12 @@ The test command, which CI runs from a clean clone:
     $ make ci
 
 It runs the sign-off command on the lock, the design, the testbench, coverage
-and the mutants, for release 1.0 and on the patched copy of release 1.1, the
-layout flow through global placement with its checks, the equivalence of the
-placed netlist with the RTL, the sign-off command's early checks on the
-placed DEF, and the floorplan check with its two bad inputs.
+and the mutants, for release 1.0 and on the patched copies of releases 1.1
+and 1.2, the bench's journal SRAM model against the kit's, the metal stage's
+marker check on its bad input, the layout flow through global placement
+with its checks, the equivalence of the placed netlist with the RTL, the
+sign-off command's early checks on the placed DEF, and the floorplan check
+with its two bad inputs. A clean run took 498 s at commit `286a260`.
 
 | Command | What it does |
 |---|---|
@@ -156,6 +188,16 @@ placed DEF, and the floorplan check with its two bad inputs.
 | `make equivalence-final-eco` | the final netlist of release 1.1 proved equal to the patched RTL |
 | `make signoff-eco` | release 1.1 from a clean tree: release 1.0, the patch, GDS, views, own checks, then the whole sign-off of the ECO configuration with the release bars |
 | `make signoff-eco-record` | renews the release 1.1 rows of `runs/signoff.csv` |
+| `make eco12-src`, `make eco12-bench` | the release 1.2 copy of the RTL and testbench in `build/eco12/src`, and its twelve bench runs |
+| `make eco12-synth` | synthesis of the 1.2 RTL, the reference of the metal patch |
+| `make eco12-layout`, `make metal-repeat` | the metal-only stage on the release 1.1 DEF (`build/eco12/9_metal.*`), and the stage again; the DEFs must be equal |
+| `make eco12-gds`, `make eco12-views`, `make eco12-views-commit` | GDS and views of release 1.2 in `build/eco12/views/`; LEF and Liberty into `views/release-1.2/` |
+| `make mask-list`, `make mask-list-bad` | the GDS layers on which 1.2 differs from 1.1 must be exactly the plan's; the check on a GDS with one more Metal4 shape |
+| `make eco12-checks`, `make eco12-lef-check`, `make metal-route-check-bad` | own checks on the 1.2 database; the 1.2 LEF equals 1.0's; the router-marker check on its bad input |
+| `make journal-sram-check` | the bench's journal SRAM model against the kit's model, over random cycles |
+| `make equivalence-final-1v2` | the final netlist of release 1.2 proved equal to its RTL |
+| `make signoff-1v2` | release 1.2 from a clean tree: releases 1.0 and 1.1 with their recorded hashes, the metal stage, GDS, views, mask list, own checks, then the whole sign-off of the 1.2 configuration with the release bars |
+| `make signoff-1v2-record` | renews the release 1.2 rows of `runs/signoff.csv` |
 | `make -C model model` | the two protocol models (needs the Debian package rumur; not in CI) |
 
 The build folder `build/` is the only output. Every stage runs again only
@@ -165,9 +207,10 @@ when the content of its inputs changes, and the thread count is pinned
 ## Tools
 
 The sign-off command `signoff` (version 1.6d) is required: it is the
-project's sign-off, configured in `signoff/afyon_rbc.toml` (release 1.0)
-and `signoff/afyon_rbc_eco.toml` (release 1.1), both with the locked limits
-in `signoff/afyon_rbc.limits.toml`. Synthesis, layout, simulation and
+project's sign-off, configured in `signoff/afyon_rbc.toml` (release 1.0),
+`signoff/afyon_rbc_eco.toml` (release 1.1) and `signoff/afyon_rbc_1v2.toml`
+(release 1.2), each with the locked limits in
+`signoff/afyon_rbc.limits.toml`. Synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are listed in
 [tools/README.rst](tools/README.rst). Verilator, OpenROAD, KLayout, Python 3
 and Tcl are used as installed on the build machine and `.ci/run` installs
@@ -178,14 +221,14 @@ what is missing.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file (release 1.0) |
-| `eco/` | the release 1.1 patches to the RTL and the testbench |
-| `tb/` | reference model and self-checking testbench |
+| `eco/` | the release 1.1 patches to the RTL and the testbench; in `eco/release-1.2/` release 1.2's, the spare-cell edits of the metal patch and the hashes of the DEFs it is made on |
+| `tb/` | reference model, self-checking testbench and the journal SRAM model that takes upsets |
 | `model/` | Murphi models of the message protocol and the commit pipeline |
 | `constraints/` | SDC by mode and the pin order |
 | `flow/` | layout stages (OpenROAD commands) and settings |
-| `scripts/` | the project's own checks and record scripts |
+| `scripts/` | the project's own checks, record scripts and the metal patch and mask-list scripts |
 | `signoff/` | sign-off configuration, locked limits and project faults |
-| `views/` | LEF abstract and Liberty models, as `make views` builds them; release 1.1's in `views/release-1.1/` |
+| `views/` | LEF abstract and Liberty models, as `make views` builds them; release 1.1's and 1.2's in `views/release-1.1/` and `views/release-1.2/` |
 | `doc/` | plan, interface, integration notes, hold closure, review tables, models |
 | `runs/` | run table, run records, sign-off excerpts and the layout picture |
 | `tests/cases/` | inputs that the project's checks are seen to fail on, and the project faults |

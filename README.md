@@ -22,20 +22,20 @@ up, are release 1.1's.
 
 | Release | Built by | Sign-off configuration | Signed off in |
 |---|---|---|---|
-| 1.0 | `make signoff` | `signoff/afyon_rbc.toml` | run 9 at commit `09b1fc9`, repeated as run 10 (`runs/signoff.rst`) |
-| 1.1 | `make signoff-eco` | `signoff/afyon_rbc_eco.toml` | run E2 (`runs/eco.rst`), repeated with the new bench as run E3 (`runs/eco12.rst`) |
-| 1.2 | `make signoff-1v2` | `signoff/afyon_rbc_1v2.toml` | run E4 (`runs/eco12.rst`) |
+| 1.0 | `make signoff` | `signoff/afyon_rbc.toml` | run 9 at commit `09b1fc9`, repeated as run 10 (*Sign-off runs*) |
+| 1.1 | `make signoff-eco` | `signoff/afyon_rbc_eco.toml` | run E2 (*Release 1.1 runs*), repeated with the new bench as run E3 (*Release 1.2 runs*) |
+| 1.2 | `make signoff-1v2` | `signoff/afyon_rbc_1v2.toml` | run E4 (*Release 1.2 runs*) |
 
 ![routed layout of release 1.2](runs/afyon_rbc_1v2_routed.png)
 
 ## Targets and results
 
 Release 1.0 figures are from its release run, sign-off run 9
-(`runs/signoff.rst`), which `make signoff` made from a clean clone of commit
-`09b1fc9`. Release 1.1 figures are from its release run E2 (`runs/eco.rst`),
+(*Sign-off runs*), which `make signoff` made from a clean clone of commit
+`09b1fc9`. Release 1.1 figures are from its release run E2 (*Release 1.1 runs*),
 made by `make signoff-eco` at commit `6d18138`, and run E3 repeated it on
 the same layout with the journal upset bench at commit `1961941`. Release
-1.2 figures are from its release run E4 (`runs/eco12.rst`), which `make
+1.2 figures are from its release run E4 (*Release 1.2 runs*), which `make
 signoff-1v2` made from a clean clone of commit `8b9401b`. Each includes the
 project's own checks of the same run. Timing uses the parasitics that the
 sign-off command extracts, with 5% OCV, at the slow (1.08 V, 125 C),
@@ -80,7 +80,7 @@ layout, the views and the records and ended in SIGNOFF PASS with the
 release bars (run 9). The same command at commit `44c0ae7` rebuilt the
 same layout (ECO DEF `2fa4c037…928d`) and passed again, with the lock
 compared (run 10). Every later clean build gave the same DEF. Its known
-limits are in `doc/integration.rst`: a journal record with a double error is
+limits are in *Afyon-RBC integration notes*: a journal record with a double error is
 used as read, and a register read of the journal in the cycle of a
 DRAM-fault rewind can hang the register port (both fixed in 1.1).
 
@@ -104,9 +104,9 @@ recorded DEF hashes, ran the metal-only stage, the GDS, views, mask list and
 own checks, and ended in `SIGNOFF PASS afyon_rbc_1v2: 33 passed` with the
 release bars, the lock, and the frozen table against release 1.1 holding
 the base layers and every layer from Via3 up (run E4). The change is
-specified in `doc/interface.rst`, modelled in `model/` (the 1.1 rule gives a
+specified in *Afyon-RBC interface*, modelled in `model/` (the 1.1 rule gives a
 second recovery, the 1.2 rule none), reviewed afresh in
-`doc/design_review.rst` (rows R14 to R20, no fault found) and tested by the
+*Afyon-RBC design review* (rows R14 to R20, no fault found) and tested by the
 release 1.2 bench, which fails on the 1.1 RTL with two recoveries. It is made
 of seven spare cells of release 1.1, re-makes five masks, and its LEF
 abstract equals release 1.0's. Review rows R6 and R9 are closed by it.
@@ -135,12 +135,12 @@ Open, and known weaknesses that no check fails:
   stuck bits, a commit read during a replay, a fetch during a flash
   recovery, and a double error together with another interrupt or a reset
   are not placed. Its rewind monitors use two internal latencies read from
-  the RTL (`runs/bench.rst`).
+  the RTL (*Bench runs*).
 - The control-mutant figure is exactly at its 70% bar in all releases, with
   six survivors that neither the ports nor a placed upset can show
-  (`runs/bench.rst`).
+  (*Bench runs*).
 - The metal density rules are checked by no run, the SRAMs are black boxes
-  to LVS, and power leaves out glitches (`doc/integration.rst`, section What
+  to LVS, and power leaves out glitches (*Afyon-RBC integration notes*, section What
   the sign-off command leaves out).
 - The beat fields of a journal record never set bits 12 to 23 in a bench
   run; the bench DRAM model applies each write when it is accepted; the NAND

@@ -162,7 +162,23 @@ the lock folder beside it, on 4 threads for the layout and 8 for the
 sign-off command. It rebuilt both earlier releases and checked their DEFs
 against ``eco/release-1.2/base.sha256``, then ran the metal stage (34 s, DEF
 ``35ef0636…9078``), the GDS, the views, the mask list, the own checks and
-the sign-off (730 s), 1,073 s in all. The first attempt at this run, at
+the sign-off (730 s), 1,073 s in all.
+
+======================================= ==========
+Stage                                   Time
+======================================= ==========
+release 1.0: synthesis to ECO stage     115 s
+release 1.1: synthesis, patch, proof    39 s
+release 1.1: patch stage                40 s
+release 1.2: synthesis                  5 s
+metal stage                             34 s
+GDS, views, picture, mask list          55 s
+own checks                              30 s
+sign-off                                730 s
+======================================= ==========
+
+The times of the stages between the logged ones are read from the times of
+their output files. The first attempt at this run, at
 commit ``5a3ee51``, stopped after the earlier releases, because the target
 wrote their hashes into a folder that a clean clone did not yet have.
 

@@ -163,7 +163,7 @@ and 1.2, the bench's journal SRAM model against the kit's, the metal stage's
 marker check on its bad input, the layout flow through global placement
 with its checks, the equivalence of the placed netlist with the RTL, the
 sign-off command's early checks on the placed DEF, and the floorplan check
-with its two bad inputs. A clean run took 498 s at commit `286a260`.
+with its two bad inputs. A clean run took 481 s at commit `255275f`.
 
 | Command | What it does |
 |---|---|

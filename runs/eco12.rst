@@ -66,6 +66,13 @@ typ    4.375                  0.534
 fast   5.938                  0.315
 ====== ====================== ======================
 
+The first database of the stage was read from a DEF that lists the supply
+pins before the signal pins, and its LEF abstract listed them first too.
+``make eco12-lef-check`` failed on it (``the LEF abstract of release 1.2
+differs from release 1.0's``, 158 lines of difference, all of them the two
+supply pins in another place), and the splice now lists the supply pins
+after the signal pins, as release 1.1's database held them.
+
 ``make metal-repeat`` ran the whole stage again on the same inputs and wrote
 the same DEF (``35ef0636…9078``). The stage takes 35 to 40 seconds, 10 of
 them in the router.

@@ -253,6 +253,31 @@ eco12-bench: $(E12_DIR)/design.json
 	$(MAKE) bench BENCH_JSON=$(E12_DIR)/design.json BENCH_DIR=$(E12_DIR)/bench \
 		JOURNAL_SRAM_MODEL=$(E12_DIR)/src/tb/rbc_journal_sram.sv
 
+# release 1.3: release 1.2's patches and then those in eco/release-1.3, as a copy in the build folder
+E13_DIR ?= build/eco13
+E13_PATCHES = $(E12_PATCHES) $(sort $(wildcard eco/release-1.3/*.patch))
+
+$(E13_DIR):
+	mkdir -p $@
+
+$(E13_DIR)/src.inputs: FORCE $(ECO_SOURCES) $(E13_PATCHES) scripts/eco_design.py | $(E13_DIR)
+	@sha256sum $(ECO_SOURCES) $(E13_PATCHES) scripts/eco_design.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(E13_DIR)/design.json: $(E13_DIR)/src.inputs
+	rm -rf $(E13_DIR)/src
+	mkdir -p $(E13_DIR)/src
+	cp -r rtl tb $(E13_DIR)/src/
+	for patch in $(E13_PATCHES); do patch -s -d $(E13_DIR)/src -p1 < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(E13_DIR)/src > $@
+
+.PHONY: eco13-src eco13-bench
+eco13-src: $(E13_DIR)/design.json
+
+eco13-bench: $(E13_DIR)/design.json
+	$(MAKE) bench BENCH_JSON=$(E13_DIR)/design.json BENCH_DIR=$(E13_DIR)/bench \
+		JOURNAL_SRAM_MODEL=$(E13_DIR)/src/tb/rbc_journal_sram.sv
+
 # the metal-only patch on release 1.1's routed database, its GDS and its views
 eco12-layout: $(E12_DIR)/9_metal.odb
 eco12-gds: $(E12_DIR)/9_metal.gds

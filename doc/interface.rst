@@ -297,7 +297,8 @@ A committed extent becomes a checkpoint when its commit count since the last
 checkpoint reaches ``CKPT_INTERVAL`` or more (the host may write the
 register below the count), when the ring's free space after its commit is
 512 beats or fewer, or when the journal then holds 511 records since the
-last checkpoint. The free space is 2^``RING_LOG2`` - 1 - (``WRITE_BEAT`` -
+last checkpoint (in release 1.3, 511 - n indices with n indices mapped out,
+section Mapped-out records). The free space is 2^``RING_LOG2`` - 1 - (``WRITE_BEAT`` -
 ``CKPT_BEAT``) modulo the ring size, with ``CKPT_BEAT`` as it was before
 that commit. The DRAM space up to the end of the last
 checkpoint is free, and ``CKPT_SEQ`` and ``CKPT_BEAT`` give its last
@@ -357,7 +358,8 @@ either word uses no field of the record:
 
 In the next core cycle the error is a device interrupt of the DRAM kind
 (Recovery), unless a DRAM-fault rewind has discarded the read (changed in
-release 1.2, Journal double errors).
+release 1.2, Journal double errors). In release 1.3 a second such error at
+one index maps the index out (section Mapped-out records).
 
 ``ECC_INJECT`` corrupts the next record that the journal appends at a
 commit, to test this path from the register port. While its ``ARM`` bit is
@@ -547,6 +549,96 @@ initialization handshakes without a rewind. ``rst_in_n`` and ``rst_reg_n``
 do not reach the journal or the recovery unit, so a read is discarded and
 counted during either reset as without it.
 
+Mapped-out records
+~~~~~~~~~~~~~~~~~~
+
+*New in release 1.3.* A journal word that fails at every read, because two
+of its cells are stuck, is mapped out, so that recording passes it. In
+releases 1.1 and 1.2 every recovery falls back at such a word and
+``CKPT_SEQ`` never moves past it again.
+
+A failure is a double error in either word of a record, met by a fetch or a
+commit read that no rewind discards. Register reads and discarded fetches
+never count as failures and never clear one. The journal keeps the index of
+the last failure, the suspect:
+
+* A failure at an index that is not the suspect makes that index the suspect.
+* A failure at the suspect index maps the index out, and the suspect is
+  cleared. The record there was written again between the two failures,
+  because a failure always leads to a DRAM-fault recovery, which drops every
+  record after the last checkpoint, and the index lies after it.
+* A fetch or commit read of the suspect index with no double error in either
+  word clears the suspect. An upset that the rewrite has cured therefore maps
+  nothing out.
+
+The suspect and the map change in the cycle after the read's decode, in
+which the journal fault reaches the recovery unit. Every failure, the one
+that maps the index out included, leads to a DRAM-fault recovery exactly as
+in release 1.2, because no field of the record can be used. A word that
+fails at every read therefore costs two DRAM-fault recoveries, each with its
+retransmission request from ``CKPT_SEQ`` + 1, and after the second the
+record is written at the next index that is not mapped, and recording goes
+on. A single stuck bit is corrected at every read, counted in ``JOURNAL_ECC``
+bits 15:0 for a fetch or a register read, and never mapped. Two stuck bits
+fail only while the record written over them differs from both stuck
+values, so a word may fail at some records and not at others.
+
+The map holds four indices (*Afyon-RBC plan*, Release 1.3). The hardware
+enters an index in the lowest-numbered entry that is not valid, and sets
+``IRQ_STATUS.MAPPED``. When all four entries are valid and a word fails at
+the suspect index, nothing is mapped, the suspect stays, and
+``IRQ_STATUS.MAP_FULL`` is set, again at each further failure there. The
+recovery runs as in release 1.2, so recording falls back at that record after
+every recovery and no longer makes progress; the host sees ``MAP_FULL``
+with ``CKPT_SEQ`` unchanged and treats the journal as failed.
+
+An index that is mapped out holds no record:
+
+* No record is staged there. The append point, the commit reads, and the
+  fetches in normal reading and in a replay pass over it, from the index
+  before it to the next index that is not mapped. A pointer that lands on a
+  mapped index moves on in the next core cycle, one index a cycle.
+* The first record after the checkpoint, where a rewind or a replay starts,
+  is at the first index after the checkpoint's that is not mapped.
+* The journal is full when the next index to be staged is the checkpoint's
+  own, whether or not indices between are mapped. With n valid map entries
+  the journal holds at most 511 - n records after the checkpoint, 512 - n
+  with the checkpoint's record: this is its degraded capacity.
+* The 511-record checkpoint rule counts indices: a committed extent becomes a
+  checkpoint when its record lies 511 - n or more indices after the
+  checkpoint's record, n being the number of valid map entries. With no
+  entry this is the rule of release 1.2, and with entries it may make a
+  checkpoint up to n records earlier than the full journal needs.
+* ``COUNTS`` bits 25:16 count the records written by commits since the last
+  checkpoint, so a mapped index is not counted.
+* A register read at a mapped ``JOURNAL_INDEX`` reads the words stored there
+  as in release 1.2: the last record written there before the map-out, with
+  its errors counted in ``JOURNAL_ECC`` and a double error setting
+  ``IRQ_STATUS.JOURNAL``, and no other effect.
+
+The map is in the core domain. ``rst_core_n`` clears every entry and the
+suspect, as it clears the journal. After a core reset a word that still
+fails is therefore mapped out again at its first two failures, with two
+recoveries, unless the host restores the map first. ``rst_in_n`` and
+``rst_reg_n`` leave the map and the suspect as they are.
+
+The host reads the map in ``JOURNAL_MAP_A`` and ``JOURNAL_MAP_B`` and its
+state in ``MAP_STATE``, and may write the two map registers while
+the ring is empty (``WRITE_BEAT`` equal to ``CKPT_BEAT``), as ``RING_LOG2``:
+for example after a core reset and before the link sends its first segment,
+to restore the map that it read before the reset, or to map out words that
+the SRAMs' built-in self test found failing. A write at any other time is
+ignored. A written entry with its valid bit set maps its index out, one with
+the bit clear frees it, and two valid entries may name one index. The write
+changes no record, and a pointer that stands on an index newly mapped moves
+on as above. The hardware fills entries only after failures, which come
+while the ring holds records, so a host write and a hardware entry never
+meet in one cycle.
+
+Software tells release 1.3 from the earlier releases by ``RELEASE``, which
+reads 0x00010003 in release 1.3 and 0, as any unused address, in releases
+1.0 to 1.2. ``ID`` is unchanged.
+
 Resets
 ------
 
@@ -582,8 +674,10 @@ waits for its recovery, together with its counts and status bits, and the
 block starts as after any core reset. The journal then starts at record 0,
 and every record is written whole before it is fetched, so a word with a
 double error from an upset is not read again. A word that holds two stuck
-bits fails again when the journal reaches its index, and every recovery
-then stops at it (*Afyon-RBC integration notes*, Release 1.1). A link reset does not touch a waiting
+bits fails again when the journal reaches its index. In releases 1.1 and
+1.2 every recovery then stops at it (*Afyon-RBC integration notes*, Release
+1.1). In release 1.3 the core reset clears the map, and the word is mapped
+out again after two failures (section Mapped-out records). A link reset does not touch a waiting
 journal double error. Its recovery runs, and the retransmission request that
 the link takes once its side is out of reset names ``CKPT_SEQ`` + 1 or a later
 number accepted since. A register-domain reset leaves the fallback, the counts
@@ -616,8 +710,10 @@ Address   Name              Access Reset      Contents
                                               bit 4 ring full, bits 11:8 channels that faulted
 0x020     ``IRQ_STATUS``    W1C    0          bit 0 ``DRAM``, 1 ``FLASH``, 2 ``SEQ``,
                                               3 ``DONE``, 4 ``CORRECTED``, 5 ``DROPPED``,
-                                              6 ``JOURNAL``
-0x024     ``IRQ_ENABLE``    RW     0          bits 6:0, as ``IRQ_STATUS``
+                                              6 ``JOURNAL``, 7 ``MAPPED`` and 8
+                                              ``MAP_FULL`` (both from release 1.3)
+0x024     ``IRQ_ENABLE``    RW     0          bits 6:0, as ``IRQ_STATUS``; bits 8:0 from
+                                              release 1.3
 0x028     ``ECC_CORRECTED`` RO/W   0          bits 15:0, saturating; a write clears
 0x02C     ``ECC_DOUBLE``    RO/W   0          bits 15:0, saturating; a write clears
 0x030     ``SEQ_ERRORS``    RO/W   0          bits 15:0, saturating; a write clears
@@ -629,7 +725,8 @@ Address   Name              Access Reset      Contents
 0x048     ``WRITE_BEAT``    RO     0          bits 23:0, next beat to be written
 0x04C     ``READ_BEAT``     RO     0          bits 23:0, next beat to be requested
 0x050     ``COUNTS``        RO     0          bits 8:0 descriptors held, bits 25:16 journal
-                                              records since the last checkpoint
+                                              records since the last checkpoint, mapped
+                                              indices not counted
 0x054     ``COMMITS``       RO     0          records written by commits since reset, replayed
                                               commits included, wrapping
 0x058     ``JOURNAL_INDEX`` RW     0          bits 8:0, record read by the next four registers
@@ -642,6 +739,16 @@ Address   Name              Access Reset      Contents
                                               write clears both
 0x070     ``ECC_INJECT``    RW     0          bit 0 ``ARM``, bits 13:8 ``FIRST``, bits 21:16
                                               ``SECOND``, bit 24 ``TWO``, bit 28 ``BANK``
+0x074     ``JOURNAL_MAP_A`` RW     0          from release 1.3: bits 8:0 index of map entry
+                                              0, bit 15 its valid bit, bits 24:16 index of
+                                              entry 1, bit 31 its valid bit; written only
+                                              while the ring is empty
+0x078     ``JOURNAL_MAP_B`` RW     0          from release 1.3: entries 2 and 3, as
+                                              ``JOURNAL_MAP_A``
+0x07C     ``MAP_STATE``     RO     0          from release 1.3: bits 2:0 valid map entries,
+                                              bits 24:16 suspect index, bit 31 suspect valid
+0x080     ``RELEASE``       RO     0x00010003 from release 1.3: release, 1 in bits 31:16
+                                              and 3 in bits 15:0
 ========= ================= ====== ========== ===================================================
 
 ``reg_irq`` is high while ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set
@@ -672,7 +779,12 @@ read, and a flash fault in one cycle         Nothing is replayed.
 Journal double error during the init         Served as a DRAM fault when that recovery has
 handshakes of a flash recovery               finished.
 Journal double error in a fetch discarded    Counted and sets ``IRQ_STATUS.JOURNAL``. No recovery
-by a DRAM-fault rewind                       (new in release 1.2).
+by a DRAM-fault rewind                       (new in release 1.2). The suspect and the map are
+                                             unchanged (release 1.3).
+Write to ``JOURNAL_MAP_A`` or ``_B`` while   Ignored (release 1.3).
+the ring holds segments
+Second failure at the suspect index with     Nothing mapped, ``IRQ_STATUS.MAP_FULL`` set, the
+four valid map entries                       recovery runs as in release 1.2 (release 1.3).
 Sequence error while a retransmission        The pending request is replaced by the new expected
 request is pending                           number.
 Register access while ``rst_core_n`` is low  ``reg_ack`` waits for the core to leave reset.

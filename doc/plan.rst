@@ -1318,3 +1318,74 @@ fast   5.938                  0.315
 
 The block's worst setup and hold slacks are those of release 1.1, because
 no path through the patch is the worst.
+
+Release 1.3: mapping out failed journal words
+---------------------------------------------
+
+Two stuck bits in one journal word make releases 1.1 and 1.2 fall back at
+that record after every recovery, so ``CKPT_SEQ`` never moves again, and a
+core reset reaches the same word within one lap (finding J3, rows R2 and R8
+of *Afyon-RBC design review*). Release 1.3 maps such a word out. The rules
+are in *Afyon-RBC interface*, section Mapped-out records. The fix needs new
+state (a map of failed indices and the last failed index), so it is a
+functional ECO in the base layers, made on release 1.2's routed database.
+
+Failed or upset
+~~~~~~~~~~~~~~~
+
+A double error cannot tell two stuck bits from a double upset. The
+difference is what a rewrite does: every journal double error in a fetch or
+commit read leads to a DRAM-fault recovery, which drops every record after
+the checkpoint, and the failed index lies after the checkpoint, so the next
+fetch or commit read of that index reads a record written after the failure.
+An upset is gone then, and stuck bits are still there. The journal therefore
+keeps one suspect index and maps an index out at its second failure in a
+row. A clean read of the suspect index clears it, so an upset that a later
+upset at the same index follows, laps later, is not taken for a stuck word.
+One suspect suffices because the rewind returns every pointer to the
+checkpoint and the journal is read in ring order after it: with two stuck
+words after the checkpoint, the earlier one fails again before the later one
+is read, and is mapped first. Register reads do not count, because the host
+can read any index at any time, including one that holds a record of an
+earlier lap, and a discarded fetch does not count, because release 1.2 has
+already taken it out of the recovery.
+
+Size of the map
+~~~~~~~~~~~~~~~
+
+Two stuck cells make a word fail only when they lie in one word of one bank.
+With k stuck cells spread at random over the 2 x 512 x 64 = 65,536 cells of
+both banks, a pair falls in one word with the chance 63 / 65,535, so about
+k (k - 1) / 2 x 63 / 65,535 words fail: one at k = 46, four at k = 91 and
+five at k = 102. A defect confined to one word takes one entry. Single stuck
+cells are corrected at every read and need no entry, but each one turns an
+upset of another bit of its word into a double error, which the rewrite cures
+without a map entry. At about 100 stuck cells some 10% of the
+journal's words are upset prone in this way, and the host would be better served
+by the ``MAP_FULL`` interrupt than by a larger map. Each entry costs ten
+flops, a 9-bit compare at each of the three pointers that pass over mapped
+indices, and one field of a register. The map has four entries, which holds
+the failed words expected up to about 90 stuck cells and keeps the degraded
+capacity at 508 records or more.
+
+How the RTL makes it
+~~~~~~~~~~~~~~~~~~~~
+
+The change stays in the journal, the read scheduler and the register unit,
+and keeps the map lookup off the journal's worst path (``checkpoint_beat``
+to ``checkpoint_seq`` through the free-space rule, +1.142 ns in run E4):
+
+* The map, the suspect and the failure decision sit in the journal and take
+  the read's index from a register loaded when the read starts.
+* A pointer that stands on a mapped index (the staging index and the append
+  index in the journal, the fetch index in the read scheduler) steps on by
+  one in the next cycle, and no staging, commit read or fetch starts at a
+  mapped index. A rewind and a replay set the pointers to the index after
+  the checkpoint as before, and they step on from there. No pointer steps
+  from the checkpoint's own index, so the journal stays full there.
+* The 511-record rule compares the record's distance from the checkpoint
+  with a registered limit, 511 less the number of valid entries, in place of
+  the constant, so the lookup adds no gate to the checkpoint decision.
+* ``COUNTS`` bits 25:16 come from a counter of records committed since the
+  checkpoint in place of the index difference.
+

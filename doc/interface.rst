@@ -571,8 +571,9 @@ the last failure, the suspect:
   word clears the suspect. An upset that the rewrite has cured therefore maps
   nothing out.
 
-The suspect and the map change in the cycle after the read's decode, in
-which the journal fault reaches the recovery unit. Every failure, the one
+The suspect, the map, ``IRQ_STATUS.MAPPED`` and ``MAP_FULL`` take their new
+values at the clock edge at which ``IRQ_STATUS.JOURNAL`` is set for the
+failure, or at which the clean read completes. Every failure, the one
 that maps the index out included, leads to a DRAM-fault recovery exactly as
 in release 1.2, because no field of the record can be used. A word that
 fails at every read therefore costs two DRAM-fault recoveries, each with its
@@ -596,8 +597,10 @@ An index that is mapped out holds no record:
 
 * No record is staged there. The append point, the commit reads, and the
   fetches in normal reading and in a replay pass over it, from the index
-  before it to the next index that is not mapped. A pointer that lands on a
-  mapped index moves on in the next core cycle, one index a cycle.
+  before it to the next index that is not mapped. A pointer that stands on a
+  mapped index moves on by one index a core cycle as soon as nothing waits
+  on it (a fetch that has not ended, or a recovery that has stopped the
+  reads), and no staging, commit read or fetch starts at a mapped index.
 * The first record after the checkpoint, where a rewind or a replay starts,
   is at the first index after the checkpoint's that is not mapped.
 * The journal is full when the next index to be staged is the checkpoint's

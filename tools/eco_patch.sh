@@ -4,7 +4,7 @@
 # a cut point in the cone of a point that the proof refuses is copied instead, and the patch
 # is made again
 set -euo pipefail
-release_synth=$1 patched_synth=$2 release_netlist=$3 out=$4
+release_synth=$1 patched_synth=$2 release_netlist=$3 out=$4 prefix=${5:-eco_patch}
 proof=$(mkdir -p "$out" && cd "$out" && pwd -P)/proof
 library=$PDK_ROOT/ihp-sg13g2/libs.ref
 
@@ -24,6 +24,18 @@ set +e
 (cd "$proof" && eqcheck --config changed.yaml > changed.log 2>&1)
 status=$?
 set -e
+# registers that only the patched synthesis has leave that comparison without an answer (exit 2):
+# the release synthesis then gets a stand-in of each, and the comparison is made again
+unpartnered=$(grep -o 'registers without partner (none found): .*' "$proof/changed.log" | head -1 || true)
+if [ $status -eq 2 ] && [ -n "$unpartnered" ] && ! grep -q 'golden ' <<< "$unpartnered"; then
+    mv "$proof/changed.log" "$proof/unpartnered.log"
+    python3 scripts/eco_pair_registers.py --release "$release_synth" --patched "$patched_synth" \
+        --liberty "$proof/in/cells.lib" --out "$proof/in/release.v"
+    set +e
+    (cd "$proof" && eqcheck --config changed.yaml > changed.log 2>&1)
+    status=$?
+    set -e
+fi
 if [ $status -ne 1 ]; then
     echo "eqcheck exit $status on the two syntheses: expected exit 1, a difference"
     tail -5 "$proof/changed.log"
@@ -41,11 +53,15 @@ points() {
 points "$proof/changed.log" > "$out/changed_points.txt"
 echo "eco: $(wc -l < "$out/changed_points.txt") compare points changed"
 
+# a new register becomes the scan flop that the flow swaps its master for
+twins=$(sed -n 's/^set scan_twin(\(.*\)) \(.*\)$/--scan-twin \1=\2/p' flow/settings.tcl)
+[ -n "$twins" ] || { echo "no scan twins in flow/settings.tcl"; exit 1; }
+
 : > "$out/forbidden_cuts.txt"
 for round in 1 2 3 4 5 6 7 8; do
     python3 scripts/eco_patch.py --old "$release_netlist" --new "$patched_synth" --liberty "$proof/in/cells.lib" \
         --changed "$out/changed_points.txt" --forbid "$out/forbidden_cuts.txt" --cuts "$out/cuts.txt" \
-        --ignore-port 'scan_out*' --scan-latch 'sg13g2_dllrq*' \
+        --ignore-port 'scan_out*' --scan-latch 'sg13g2_dllrq*' $twins --prefix "$prefix" \
         --tcl "$out/patch_edits.tcl" --report "$out/patch.rpt" --verilog "$out/patch_netlist.v" \
         --proof-candidate "$proof/in/candidate.v" --proof-golden "$proof/in/golden.v"
     set +e

@@ -355,4 +355,79 @@ signoff-1v2:
 signoff-1v2-record:
 	signoff run signoff/afyon_rbc_1v2.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(E12_SIGNOFF_DIR)_record
 
+# release 1.3: the functional patch on release 1.2's routed database, its GDS, views and checks
+.PHONY: eco13-synth eco13-patch eco13-layout eco13-gds eco13-views eco13-views-commit eco13-picture \
+	eco13-frozen-list eco13-frozen-check eco13-lef-check eco13-checks mask-list-1v3 signoff-1v3 signoff-1v3-record
+eco13-synth: $(E13_DIR)/1_synth.v
+eco13-patch: $(E13_DIR)/patch_edits.tcl
+eco13-layout: $(E13_DIR)/10_patch.odb
+eco13-gds: $(E13_DIR)/10_patch.gds
+eco13-views: $(E13_DIR)/views/$(DESIGN).lef
+
+$(E13_DIR)/10_patch.gds: $(E13_DIR)/10_patch.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def=$< -rd gds=$@ -rd top=$(DESIGN) > $(E13_DIR)/10_patch_gds.log 2>&1 || { tail -20 $(E13_DIR)/10_patch_gds.log; exit 1; }
+
+# the new flops, whose clock pins join leaves of the tree, as the frozen table's exceptions
+E13_FROZEN_LIST = signoff/afyon_rbc_1v3.flops.toml
+E13_PATCH_REPORT ?= $(E13_DIR)/patch.rpt
+eco13-frozen-list: $(E13_DIR)/patch.rpt
+	python3 scripts/eco_frozen.py --kind new $< $(E13_FROZEN_LIST)
+
+eco13-frozen-check: $(E13_PATCH_REPORT)
+	python3 scripts/eco_frozen.py --kind new $< $(E13_DIR)/flops.toml
+	diff $(E13_FROZEN_LIST) $(E13_DIR)/flops.toml || { echo "the committed exceptions differ from the patch: make eco13-frozen-list"; exit 1; }
+
+# the layers on which release 1.3 differs from release 1.2, with their shape counts
+E13_MASKS ?=
+mask-list-1v3: $(E12_DIR)/9_metal.gds $(E13_DIR)/10_patch.gds
+	python3 scripts/mask_diff.py $(E12_DIR)/9_metal.gds $(E13_DIR)/10_patch.gds --top $(DESIGN) $(if $(E13_MASKS),--expect $(E13_MASKS)) \
+		> $(E13_DIR)/masks.txt; status=$$?; cat $(E13_DIR)/masks.txt; exit $$status
+
+eco13-lef-check: $(E13_DIR)/views/$(DESIGN).lef
+	sed 1d views/$(DESIGN).lef > $(E13_DIR)/release_1v0.lef
+	sed 1d $(E13_DIR)/views/$(DESIGN).lef > $(E13_DIR)/release_1v3.lef
+	diff $(E13_DIR)/release_1v0.lef $(E13_DIR)/release_1v3.lef > $(E13_DIR)/lef.diff || \
+		{ head -20 $(E13_DIR)/lef.diff; echo "the LEF abstract of release 1.3 differs from release 1.0's"; exit 1; }
+	@echo "the LEF abstract of release 1.3 equals release 1.0's"
+
+# the own checks on the database of the patch stage, with the chains as the stage left them
+E13_CHECK_VARS = FINAL_DB=$(E13_DIR)/10_patch.odb CHECKS_DIR=$(E13_DIR)/checks FLOORPLAN_DEF=$(E13_DIR)/10_patch.def \
+	CHAIN_REPORT=$(E13_DIR)/10_patch_chains.rpt
+eco13-checks: $(E13_DIR)/10_patch.odb
+	status=0; \
+	$(MAKE) xcheck CHECKS_DIR=$(E13_DIR)/checks RTL_FILES="$(sort $(wildcard $(E13_DIR)/src/rtl/*.v))" || status=1; \
+	$(MAKE) -k xcheck-netlist scan-shift clock-report hold-report utilization secded check-floorplan $(E13_CHECK_VARS) || status=1; \
+	exit $$status
+
+eco13-views-commit: $(E13_DIR)/views/$(DESIGN).lef
+	mkdir -p views/release-1.3
+	cp $(E13_DIR)/views/$(DESIGN).lef $(addprefix $(E13_DIR)/views/,$(VIEW_LIBERTY)) views/release-1.3/
+
+eco13-picture: runs/afyon_rbc_1v3_routed.png
+runs/afyon_rbc_1v3_routed.png: $(E13_DIR)/10_patch.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(E13_DIR)/picture.log 2>&1
+
+# release 1.3 from a clean tree: releases 1.0 to 1.2, whose DEFs must be those that the patch was
+# made on (eco/release-1.3/base.sha256), the patch and its stage, GDS, views, mask list, the own
+# checks, then the whole sign-off of the 1.3 configuration
+E13_SIGNOFF_DIR ?= build/signoff/afyon_rbc_1v3
+signoff-1v3:
+	$(MAKE) eco eco-layout
+	$(MAKE) eco12-synth eco12-layout
+	sha256sum -c eco/release-1.3/base.sha256
+	$(MAKE) eco13-synth eco13-layout
+	$(MAKE) eco12-gds eco13-gds eco13-views eco13-picture
+	$(MAKE) eco13-frozen-check eco13-lef-check mask-list-1v3
+	$(MAKE) -k eco13-checks > $(E13_DIR)/checks.log 2>&1; echo $$? > $(E13_DIR)/checks.status
+	start=$$(date +%s); signoff run signoff/afyon_rbc_1v3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(E13_SIGNOFF_DIR) > $(E13_DIR)/signoff.log 2>&1; \
+		echo $$? > $(E13_DIR)/signoff.status; echo "signoff $$(( $$(date +%s) - start )) s" >> $(E13_DIR)/runtimes.txt
+	$(MAKE) hold-record $(E13_CHECK_VARS) > $(E13_DIR)/records.log 2>&1 || true
+	python3 scripts/worst_paths.py $(E13_SIGNOFF_DIR) > $(E13_DIR)/worst_paths.rst || true
+	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(E13_DIR)/signoff.log
+	@grep -E '^(PASS|FAIL)' $(E13_DIR)/checks.log
+	@[ "$$(cat $(E13_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(E13_DIR)/checks.status)" = 0 ]
+
+signoff-1v3-record:
+	signoff run signoff/afyon_rbc_1v3.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(E13_SIGNOFF_DIR)_record
+
 -include tools/*.mk

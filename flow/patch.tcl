@@ -2,6 +2,9 @@ set block [ord::get_db_block]
 time_shift_mode
 source flow/extract.tcl
 source flow/patch_settings.tcl
+if {[info exists ::env(PATCH_SETTINGS)]} {
+    source $::env(PATCH_SETTINGS)
+}
 
 set ::clock_tree_built 1
 read_modes
@@ -79,6 +82,10 @@ proc patch_remove {name master} {
     }
     odb::dbInst_destroy $inst
 }
+proc patch_flop {name clock reset} {
+    lappend ::patch_flops [list $name $clock $reset]
+}
+set ::patch_flops {}
 source $::env(PATCH_EDITS)
 
 # nets that the sweep left without a pin go, with their wires
@@ -145,6 +152,9 @@ foreach inst [$block getInsts] {
 }
 place_near_neighbours $new_cells
 puts "patch: [llength $new_cells] cells added"
+if {[llength $::patch_flops] || [llength $patch_chain_joins]} {
+    source flow/patch_flops.tcl
+}
 
 # spare cells, in groups spread over the rows; each group has its own tie cells, no more than
 # eight inputs on each, and its outputs left open
@@ -301,7 +311,7 @@ repair_design
 repair_timing -setup -setup_margin 0.1
 hold_release 0
 legalize_new
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $flow_dir/8_patch_placed_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $flow_dir/${patch_stage}_placed_paths.rpt
 
 # the touched nets lose their wires and are routed again
 proc reroute_touched {} {
@@ -322,7 +332,7 @@ proc reroute_touched {} {
 }
 puts "patch: [reroute_touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $flow_dir/8_patch_drc.rpt -verbose 0
+detailed_route -output_drc $flow_dir/${patch_stage}_drc.rpt -verbose 0
 repair_antennas -iterations 5 -ratio_margin 30
 check_antennas
 
@@ -354,11 +364,11 @@ proc misses {report} {
 }
 filler_placement $fill_cells
 global_connect
-read_corner_parasitics [extract_corners $flow_dir/8_patch_routed]
-set before [misses $flow_dir/8_patch_before.rpt]
+read_corner_parasitics [extract_corners $flow_dir/${patch_stage}_routed]
+set before [misses $flow_dir/${patch_stage}_before.rpt]
 
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $flow_dir/8_patch_routed_paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $flow_dir/8_patch_routed_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $flow_dir/${patch_stage}_routed_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $flow_dir/${patch_stage}_routed_paths.rpt
 
 # repair on the extraction, release cells held as they are
 if {[llength $before]} {
@@ -383,7 +393,7 @@ if {[llength $before]} {
     legalize_new
     puts "patch: [reroute_touched] nets routed again after repair"
     global_route -end_incremental
-    detailed_route -output_drc $flow_dir/8_patch_drc.rpt -verbose 0
+    detailed_route -output_drc $flow_dir/${patch_stage}_drc.rpt -verbose 0
     repair_antennas -iterations 5 -ratio_margin 30
     check_antennas
     filler_placement $fill_cells
@@ -393,8 +403,8 @@ check_placement
 check_release_places
 
 # the final figures and the views' parasitics, on an extraction of the final routes
-read_corner_parasitics [extract_corners $flow_dir/8_patch]
-set after [misses $flow_dir/8_patch_after.rpt]
+read_corner_parasitics [extract_corners $flow_dir/${patch_stage}]
+set after [misses $flow_dir/${patch_stage}_after.rpt]
 puts "patch: left: [expr {[llength $after] ? [join $after {, }] : "nothing"}]"
 puts "patch: [array size touched_nets] nets routed in all"
-write_verilog -remove_cells $fill_cells $flow_dir/8_patch.v
+write_verilog -remove_cells $fill_cells $flow_dir/${patch_stage}.v

@@ -17,3 +17,8 @@ set spare_group {
     sg13g2_sdfrbpq_1 1
 }
 set spare_tie_fanout 8
+
+# new flops take a clock leaf, a reset branch and a scan enable branch below this many loads
+set patch_fanout_limit 8
+set patch_chain_joins {}
+set patch_stage 8_patch

@@ -8,12 +8,13 @@
 import argparse
 import fnmatch
 import hashlib
+import os
 import random
 import re
 import sys
 from collections import defaultdict
 
-WIDTH = 8192
+WIDTH = int(os.environ.get("PATCH_PATTERNS", "8192"))
 MASK = (1 << WIDTH) - 1
 # a net with fewer ones or zeros than this is not trusted as a cut point
 BALANCE = 64
@@ -427,7 +428,12 @@ def main():
     parser.add_argument("--ignore-port", action="append", default=[])
     parser.add_argument("--scan-latch", action="append", default=[])
     parser.add_argument("--prefix", default="eco_patch")
+    parser.add_argument("--changed-by-simulation", action="store_true",
+                        help="add the points that simulation separates to the changed list, and write it back")
+    parser.add_argument("--scan-twin", action="append", default=[],
+                        help="PLAIN=SCAN: the scan flop that a new register of master PLAIN becomes")
     args = parser.parse_args()
+    scan_twin = dict(pair.split("=") for pair in args.scan_twin)
 
     def read_points(path):
         points = []
@@ -457,19 +463,34 @@ def main():
     old_points = compare_points(old, library)
     new_points = compare_points(new, library)
     # the changed points come from the proof; simulation must find no other
-    changed = read_points(args.changed)
+    # registers of the new netlist with no namesake in the old one are made as scan flops
+    new_registers = sorted(inst for inst, (master, _) in new.cells.items()
+                           if inst not in old.cells and master in library.cells
+                           and library.cells[master]["sequential"])
+    for inst in new_registers:
+        if new.cells[inst][0] not in scan_twin:
+            raise SystemExit(f"new register {inst} is a {new.cells[inst][0]}, which has no scan twin")
+    changed = [key for key in read_points(args.changed) if key[0] not in new_registers]
     forbidden = set(line.strip() for line in open(args.forbid)) if args.forbid else set()
     cuts_below = {}
     for key in changed:
         if key not in new_points or key not in old_points:
-            raise SystemExit(f"changed point {key} is missing from a netlist: new registers are not handled")
+            raise SystemExit(f"changed point {key} is missing from a netlist")
     for key, new_net in sorted(new_points.items(), key=lambda item: str(item[0])):
         if key[1] in ("SCD", "SCE") or (key[0] == "port" and any(fnmatch.fnmatch(key[1], p) for p in args.ignore_port)):
             continue
+        if key[0] in new_registers:
+            continue
         if key not in old_points:
-            raise SystemExit(f"compare point {key} is not in the old netlist: new registers are not handled")
+            raise SystemExit(f"compare point {key} is not in the old netlist")
         if key not in changed and signature(new_value, new_net) != signature(old_value, old_points[key]):
-            raise SystemExit(f"{key[0]}/{key[1]} differs in simulation but is not listed as changed")
+            if not args.changed_by_simulation:
+                raise SystemExit(f"{key[0]}/{key[1]} differs in simulation but is not listed as changed")
+            changed.append(key)
+    if args.changed_by_simulation:
+        with open(args.changed, "w") as out:
+            for key in changed:
+                out.write(f"{key[0]} {key[1]}\n")
     vanished = sorted(inst for inst, (master, _) in old.cells.items()
                       if inst not in new.cells and master.startswith("sg13g2_")
                       and library.cells[master]["sequential"] and not master.startswith("sg13g2_dllrq"))
@@ -497,6 +518,8 @@ def main():
     added = []
     new_net_names = {}
     counter = [0]
+    made_registers = {}
+    flop_roots = []
 
     def fresh(kind):
         counter[0] += 1
@@ -521,6 +544,9 @@ def main():
             result = net
         elif new.cells[source[0]][0] not in library.cells or library.cells[new.cells[source[0]][0]]["sequential"]:
             inst, pin = source
+            if inst in new_registers:
+                new_net_names[net] = make_register(inst, pin)
+                return new_net_names[net]
             if inst not in old.cells:
                 raise SystemExit(f"state element {inst} is not in the old netlist")
             old_pins = old.cells[inst][1]
@@ -560,6 +586,50 @@ def main():
                 added.append((fresh("cell"), master, connections))
         new_net_names[net] = result
         return result
+
+    # a new register: its output net is named before its inputs are brought, since its own cone
+    # may read it; clock and reset take the old nets of a register that shares them in the new
+    # netlist, and the layout stage moves them to the nearest branches of those trees
+    siblings = {}
+    for inst, (master, pins) in sorted(new.cells.items()):
+        cell = library.cells.get(master)
+        if inst not in old.cells or cell is None or not cell["sequential"]:
+            continue
+        for pin in cell["clocks"] + ["RESET_B"]:
+            net = pins.get(pin)
+            if isinstance(net, str) and (net, pin) not in siblings and isinstance(old.cells[inst][1].get(pin), str):
+                siblings[(net, pin)] = old.cells[inst][1][pin]
+
+    def make_register(inst, pin):
+        if inst in made_registers:
+            return made_registers[inst][pin]
+        master, pins = new.cells[inst]
+        cell = library.cells[master]
+        outputs = {out_pin: fresh("net") for out_pin in cell["outputs"] if isinstance(pins.get(out_pin), str)}
+        made_registers[inst] = outputs
+        connections = dict(outputs)
+        for input_pin in cell["inputs"]:
+            net = pins[input_pin]
+            if input_pin in cell["clocks"] or input_pin == "RESET_B":
+                if isinstance(net, tuple) or net in new.inputs:
+                    connections[input_pin] = net
+                elif (net, input_pin) in siblings:
+                    connections[input_pin] = siblings[(net, input_pin)]
+                else:
+                    raise SystemExit(f"{input_pin} of {inst} is shared by no register of the old netlist")
+                continue
+            mapped = bring(net)
+            if isinstance(mapped, tuple):
+                mapped = constant(mapped[1])
+            connections[input_pin] = mapped
+        connections["SCD"] = ("const", 0)
+        connections["SCE"] = ("const", 0)
+        added.append((inst, scan_twin[master], connections))
+        flop_roots.append((inst, connections[cell["clocks"][0]], connections.get("RESET_B")))
+        return outputs[pin]
+
+    for inst in new_registers:
+        make_register(inst, library.cells[new.cells[inst][0]]["outputs"][0])
 
     reconnect = []
     for key in changed:
@@ -628,7 +698,7 @@ def main():
         if master.startswith("sg13g2_antenna") and any(n in dead_nets for n in pins.values() if isinstance(n, str)):
             diodes.append((inst, master))
 
-    write_tcl(args.tcl, added, reconnect, removed + diodes)
+    write_tcl(args.tcl, added, reconnect, removed + diodes, flop_roots, args.prefix + "_")
     if args.cuts:
         with open(args.cuts, "w") as out:
             for key in changed:
@@ -658,6 +728,9 @@ def main():
         report.write(f"old state elements not in the new netlist: {len(vanished)}\n")
         for inst in vanished:
             report.write(f"  vanished {inst}\n")
+        report.write(f"new registers: {len(new_registers)}\n")
+        for inst in new_registers:
+            report.write(f"  new {inst}\n")
         report.write(f"changed: {len(changed)}\n")
         for key in changed:
             report.write(f"  changed {key[0]}/{key[1]}\n")
@@ -670,7 +743,7 @@ def main():
         report.write(f"cells removed: {len(removed) + len(diodes)}\n")
         for inst, master in removed + diodes:
             report.write(f"  removed {inst} {master}\n")
-    print(f"patch: {len(changed)} compare points changed, {len(added)} cells added, "
+    print(f"patch: {len(changed)} compare points changed, {len(new_registers)} new registers, {len(added)} cells added, "
           f"{len(removed) + len(diodes)} removed")
 
 
@@ -680,16 +753,22 @@ def tcl_word(name):
     return "{" + name + "}"
 
 
-def write_tcl(path, added, reconnect, removed):
+def write_tcl(path, added, reconnect, removed, flop_roots, prefix):
     with open(path, "w") as out:
         out.write("# generated by scripts/eco_patch.py from the release netlist and the patched synthesis\n")
         new_nets = sorted({net for _, _, connections in added for net in connections.values()
-                           if net.startswith("eco_")} | {t for _, _, t in reconnect if t.startswith("eco_")})
+                           if isinstance(net, str) and net.startswith(prefix)}
+                          | {t for _, _, t in reconnect if t.startswith(prefix)})
         for net in new_nets:
             out.write(f"patch_net {tcl_word(net)}\n")
+        # a new flop's clock and reset are joined to the trees once it is placed
+        flops = {inst for inst, _, _ in flop_roots}
         for inst, master, connections in added:
-            pins = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(connections.items()))
+            pins = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(connections.items())
+                            if isinstance(net, str) and not (inst in flops and pin in ("CLK", "RESET_B")))
             out.write(f"patch_cell {tcl_word(inst)} {master} {{{pins}}}\n")
+        for inst, clock, reset in flop_roots:
+            out.write(f"patch_flop {tcl_word(inst)} {tcl_word(clock)} {tcl_word(reset)}\n")
         for key, old_net, target in reconnect:
             out.write(f"patch_connect {tcl_word(key[0])} {tcl_word(key[1])} {tcl_word(target)}\n")
         for inst, master in removed:

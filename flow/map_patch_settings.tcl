@@ -1,0 +1,5 @@
+# release 1.3 on release 1.2's database: the spare groups are there already, and the spare flop
+# that holds read_stale since release 1.2 joins a scan chain
+set patch_stage 10_patch
+set spare_rows 0
+set patch_chain_joins {spare_13_sg13g2_sdfrbpq_1_0}

@@ -129,9 +129,13 @@ diff -ru a/rtl/rbc_journal.v b/rtl/rbc_journal.v
  // two closes can follow the last beat that the write path lets through
  assign stage_full = (stage_count >= 3'd2);
  assign commit_ready = (state == IDLE) && !commit_pending;
-@@ -123,13 +157,13 @@
+@@ -121,15 +155,16 @@
+ wire [23:0] record_end = decoded1[55:32];
+ wire [9:0]  since_next = {1'b0, committed_held} + 10'd1;
  wire [23:0] ring_used = (write_beat - checkpoint_beat) & ring_mask;
- wire        interval_hit = (since_next >= checkpoint_interval);
+-wire        interval_hit = (since_next >= checkpoint_interval);
++// commits, not indices, count towards the interval, since a mapped index holds no record
++wire        interval_hit = ({1'b0, records_since} + 10'd1 >= checkpoint_interval);
  wire        space_hit = (ring_used >= ring_mask - 24'd511);
 -wire        records_hit = (since_next >= 10'd511);
 +wire        records_hit = (since_next >= {1'b0, records_limit});
@@ -146,7 +150,7 @@ diff -ru a/rtl/rbc_journal.v b/rtl/rbc_journal.v
  wire start_fetch = (state == IDLE) && !commit_pending && !stage_waiting && fetch_pending;
  // no register read starts in a rewind cycle, whose abort would drop it with its request
  wire start_register = (state == IDLE) && !commit_pending && !stage_waiting && !fetch_pending &&
-@@ -252,7 +286,7 @@
+@@ -252,7 +287,7 @@
              replay_remaining <= 9'd0;
          end else if (replay_start) begin
              append_index <= checkpoint_index + 9'd1;
@@ -155,7 +159,7 @@ diff -ru a/rtl/rbc_journal.v b/rtl/rbc_journal.v
          end else if (commit_decode && !read_double) begin
              append_index <= append_index + 9'd1;
              if (replay_remaining != 9'd0)
-@@ -263,11 +297,13 @@
+@@ -263,11 +298,13 @@
                  checkpoint_index <= append_index;
                  checkpoint_made <= 1'b1;
              end
@@ -170,7 +174,7 @@ diff -ru a/rtl/rbc_journal.v b/rtl/rbc_journal.v
              stage_index <= stage_index + 9'd1;
  
          // a commit or a record write in progress at a dram fault is dropped, because its
-@@ -327,6 +363,65 @@
+@@ -327,6 +364,65 @@
      end
  end
  

@@ -54,6 +54,8 @@ equivalence-final-1v3: $(E13_DIR)/10_patch.odb
 
 # views of a release from its database, each Liberty model in a session with one mode and one
 # corner loaded: $(1) release folder, $(2) stage name, $(3) views folder
+view_run = FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_DIR=$(1) VIEW_DB=$(1)/$(2).odb VIEWS_DIR=$(3) $(LAYPNR) -exit flow/views.tcl
+
 define release_views
 	rm -rf $(3)
 	mkdir -p $(3)/sdc_without_drivers $(3)/raw
@@ -65,12 +67,11 @@ define release_views
 		cp $(1)/$(2)_$$corner.spef $(3)/$(DESIGN)_$$suffix.spef; \
 	done
 	for file in constraints/*.sdc; do grep -v '^set_driving_cell' $$file > $(3)/sdc_without_drivers/$$(basename $$file); done
-	run="FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_DIR=$(1) VIEW_DB=$(1)/$(2).odb VIEWS_DIR=$(3) $(LAYPNR) -exit flow/views.tcl"; \
-	VIEW_STEP=abstract eval $$run > $(3)/abstract.log 2>&1 || { tail -20 $(3)/abstract.log; exit 1; }; \
+	VIEW_STEP=abstract $(call view_run,$(1),$(2),$(3)) > $(3)/abstract.log 2>&1 || { tail -20 $(3)/abstract.log; exit 1; }
 	for mode in func shift; do \
-		VIEW_STEP=sdc VIEW_MODE=$$mode eval $$run > $(3)/sdc_$$mode.log 2>&1 || { tail -20 $(3)/sdc_$$mode.log; exit 1; }; \
+		VIEW_STEP=sdc VIEW_MODE=$$mode $(call view_run,$(1),$(2),$(3)) > $(3)/sdc_$$mode.log 2>&1 || { tail -20 $(3)/sdc_$$mode.log; exit 1; }; \
 		for corner in slow typ fast; do \
-			VIEW_STEP=liberty VIEW_MODE=$$mode VIEW_CORNER=$$corner eval $$run > $(3)/liberty_$${mode}_$$corner.log 2>&1 || \
+			VIEW_STEP=liberty VIEW_MODE=$$mode VIEW_CORNER=$$corner $(call view_run,$(1),$(2),$(3)) > $(3)/liberty_$${mode}_$$corner.log 2>&1 || \
 				{ tail -20 $(3)/liberty_$${mode}_$$corner.log; exit 1; }; \
 		done; \
 	done

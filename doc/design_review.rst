@@ -679,3 +679,126 @@ them. Runs are those of *Release 1.2 runs*.
      - Kept as specified; it costs one spare cell.
      - no test (R14)
 
+Release 1.3 review
+------------------
+
+The release 1.3 change (journal words that fail twice are mapped out) was
+read against *Afyon-RBC plan*, section Release 1.3, and the earlier release
+sections that it cites, and against *Afyon-RBC interface*, sections Commit,
+journal and checkpoints, Journal double errors, Reads discarded by a rewind,
+Mapped-out records, Resets, Registers and Where requests meet. The patched
+journal, read scheduler, register unit and top level were read in full, and
+the recovery unit and the descriptor table as far as the change meets them.
+The testbench patch, the models and the run records were not read before
+these rows were written.
+
+The journal was simulated alone in a testbench of its own, not kept, with a
+stand-in for the read scheduler and a journal SRAM model that inverts two
+bits of one address. It ran a host-written map entry with four commits at
+``CKPT_INTERVAL`` 4, two fetch failures at one index followed by staging,
+commits and a register read at that index, and ``ECC_INJECT`` met twice by
+replay fetches at one index. The map-out, the suspect, the pass-over by
+staging, fetch and append, ``COUNTS`` and the register read behaved as
+specified in that testbench. The project's bench, the top level, timing,
+the patch stage and the proofs were not run.
+
+The cases that were checked and found right are the failure and upset
+rules, the setting and clearing of the suspect, a full map, the pass-over by
+all three pointers in normal reading and in a replay, the first index after
+the checkpoint at a rewind and a replay, the full journal at the
+checkpoint's index, the 511 - n rule, ``COUNTS``, register reads, resets,
+the register map with ``RELEASE`` and the interrupt bits, the discarded
+fetch, and a fetch that fails during a flash recovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - The ``CKPT_INTERVAL`` rule still compares the record's index distance
+       from the checkpoint, so a mapped index between counts as a commit and
+       the checkpoint comes early. With index 2 mapped and ``CKPT_INTERVAL``
+       at 4, the third commit (index 3) became the checkpoint while
+       ``COUNTS`` bits 25:16 read 2 (simulated, journal testbench). The
+       specification counts commits since the checkpoint.
+     - medium
+     - Compare the record counter plus one with ``CKPT_INTERVAL`` and keep
+       the index distance for the 511 - n rule alone. The counter is a
+       register, so the map lookup stays off the checkpoint path.
+     - open
+   * - R22
+     - ``ECC_INJECT`` cannot map an index out or raise ``MAPPED`` or
+       ``MAP_FULL``. An injected record is met only by a replay fetch, and
+       between two such failures at one index the record is staged again,
+       fetched and commit-read clean, which clears the suspect. Two rounds at
+       index 0 left the suspect set and the map empty (simulated, journal
+       testbench). Software can test only the pass-over, by writing the map.
+     - medium
+     - No RTL change is proposed. The bench needs a journal SRAM model with
+       stuck cells to reach the map-out path, and the interface text on
+       ``ECC_INJECT`` should say that it does not reach it.
+     - open
+   * - R23
+     - A commit writes bank 1 again with the valid bit set, so a stuck pair
+       can fail on the committed word and read clean on the staged one. The
+       fetch and the commit read of the staged word then clear the suspect
+       after every failure, and the index is not mapped. Every flash
+       recovery whose replay reaches that record then adds a DRAM-fault
+       recovery with a retransmission from ``CKPT_SEQ`` + 1. Recording
+       still makes progress.
+     - low
+     - Not fixed. It should be listed as a limit in *Afyon-RBC integration
+       notes* beside ``MAP_FULL``.
+     - open
+   * - R24
+     - The scheduler's count of extents in flight is the fetch index less
+       the append index, which includes mapped indices. When a fetch maps
+       its own index out with no extent in flight, the append pointer steps
+       past the fetch pointer, which waits on that fetch, and the count
+       reads 511 until the rewind. No commit can be decided in that window,
+       because the fault is pending and then ``flush`` is high, and the
+       rewind resets both pointers. The interface text says that no
+       pointer moves while a recovery has stopped the reads, but the
+       staging and append pointers do.
+     - low
+     - No RTL change is proposed. The interface text should limit that rule
+       to the fetch pointer and note that the window of 16 extents counts
+       mapped indices.
+     - open
+   * - R25
+     - The ring is empty after every DRAM-fault rewind, which follows each
+       hardware map entry, so a host that writes a saved copy of the map in
+       its recovery handler frees the entry just made. The word then costs
+       two further recoveries. The ring also becomes empty when a commit
+       makes a checkpoint, one cycle before that record is written again, so
+       a host write in that cycle can map the checkpoint's index just before
+       a record is written there.
+     - low
+     - The integration notes should tell software to read the map before
+       writing it and to restore a saved map only after a core reset.
+     - open
+   * - R26
+     - The interface says that with n valid entries the journal holds at
+       most 511 - n records after the checkpoint. Two entries may name one
+       index, and an entry may name the checkpoint's own index, and in
+       either case the journal holds more. The 511 - n rule is then only
+       earlier than needed, which is safe.
+     - low
+     - The text should count distinct mapped indices after the checkpoint
+       and state that the rule counts valid entries.
+     - open
+   * - R27
+     - ``COUNTS`` bits 25:16 are described as records written by commits
+       since the last checkpoint, but the counter returns to 0 when a replay
+       starts, although those records stand, and counts the replayed
+       commits again. Release 1.2 behaved the same way through the index
+       difference.
+     - low
+     - The register description should say that a replay restarts the
+       count.
+     - open

@@ -598,22 +598,27 @@ An index that is mapped out holds no record:
 * No record is staged there. The append point, the commit reads, and the
   fetches in normal reading and in a replay pass over it, from the index
   before it to the next index that is not mapped. A pointer that stands on a
-  mapped index moves on by one index a core cycle as soon as nothing waits
-  on it (a fetch that has not ended, or a recovery that has stopped the
-  reads), and no staging, commit read or fetch starts at a mapped index.
+  mapped index moves on by one index a core cycle, and no staging, commit
+  read or fetch starts at a mapped index. The fetch pointer first waits for
+  its own fetch to end and for a recovery to restart the reads. The read
+  scheduler's window of 16 extents in flight counts mapped indices too.
 * The first record after the checkpoint, where a rewind or a replay starts,
   is at the first index after the checkpoint's that is not mapped.
 * The journal is full when the next index to be staged is the checkpoint's
-  own, whether or not indices between are mapped. With n valid map entries
-  the journal holds at most 511 - n records after the checkpoint, 512 - n
-  with the checkpoint's record: this is its degraded capacity.
+  own, whether or not indices between are mapped. With n distinct indices
+  mapped, none of them the checkpoint's, the journal holds at most 511 - n
+  records after the checkpoint, 512 - n with the checkpoint's record: this is
+  its degraded capacity.
 * The 511-record checkpoint rule counts indices: a committed extent becomes a
   checkpoint when its record lies 511 - n or more indices after the
-  checkpoint's record, n being the number of valid map entries. With no
-  entry this is the rule of release 1.2, and with entries it may make a
-  checkpoint up to n records earlier than the full journal needs.
+  checkpoint's record, n being the number of valid map entries, duplicates
+  included. With no entry this is the rule of release 1.2, and with entries
+  it may make a checkpoint up to n records earlier than the full journal
+  needs. The ``CKPT_INTERVAL`` rule counts commits, so a mapped index does
+  not count towards it.
 * ``COUNTS`` bits 25:16 count the records written by commits since the last
-  checkpoint, so a mapped index is not counted.
+  checkpoint, so a mapped index is not counted. As in release 1.2, the count
+  restarts at 0 when a replay starts and counts the replayed commits again.
 * A register read at a mapped ``JOURNAL_INDEX`` reads the words stored there
   as in release 1.2: the last record written there before the map-out, with
   its errors counted in ``JOURNAL_ECC`` and a double error setting
@@ -631,12 +636,27 @@ the ring is empty (``WRITE_BEAT`` equal to ``CKPT_BEAT``), as ``RING_LOG2``:
 for example after a core reset and before the link sends its first segment,
 to restore the map that it read before the reset, or to map out words that
 the SRAMs' built-in self test found failing. A write at any other time is
-ignored. A written entry with its valid bit set maps its index out, one with
+ignored. The ring is empty after every DRAM-fault rewind too, so a write
+from a recovery handler replaces what the hardware has just entered: the
+host reads the map before it writes it, and restores a saved map only after
+a core reset. A written entry with its valid bit set maps its index out, one with
 the bit clear frees it, and two valid entries may name one index. The write
 changes no record, and a pointer that stands on an index newly mapped moves
 on as above. The hardware fills entries only after failures, which come
 while the ring holds records, so a host write and a hardware entry never
 meet in one cycle.
+
+``ECC_INJECT`` cannot reach the map. An injected double error is met only by
+a replay fetch, and the record is staged again and read clean before the
+same index can fail again, which clears the suspect. Software can try the
+pass-over by writing the map.
+
+A stuck pair whose cells match every staged record but not the committed
+one (bank 1 bit 56 is written 0 at staging and 1 at the commit) fails only
+when a replay fetches the committed record. The rewrite then reads clean,
+which clears the suspect, so that index is not mapped, and each flash
+recovery whose replay reaches the record adds a DRAM-fault recovery.
+Recording still makes progress.
 
 Software tells release 1.3 from the earlier releases by ``RELEASE``, which
 reads 0x00010003 in release 1.3 and 0, as any unused address, in releases

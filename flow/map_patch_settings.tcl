@@ -3,3 +3,6 @@
 set patch_stage 10_patch
 set spare_rows 0
 set patch_chain_joins {spare_13_sg13g2_sdfrbpq_1_0}
+
+# the patch is some 2,300 cells, most of them in the journal's and the register unit's cones
+set patch_spread_density 0.6

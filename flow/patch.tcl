@@ -152,6 +152,22 @@ foreach inst [$block getInsts] {
 }
 place_near_neighbours $new_cells
 puts "patch: [llength $new_cells] cells added"
+
+# a large patch piles its cells up where its nets meet: the global placer then spreads the new
+# cells from there, with every release cell fixed in its place
+if {$patch_spread_density > 0} {
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $release_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+    global_placement -incremental -skip_io -density $patch_spread_density
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+}
 if {[llength $::patch_flops] || [llength $patch_chain_joins]} {
     source flow/patch_flops.tcl
 }
@@ -286,9 +302,10 @@ proc hold_release {on} {
     set block [ord::get_db_block]
     if {$on} {
         set held_objects {}
+        # fill cells go before a repair, and the filler names of the release come back on new ones
         dict for {name master} $release_masters {
             set inst [$block findInst $name]
-            if {$inst ne "NULL" && ![$inst isDoNotTouch]} { lappend held_objects $inst }
+            if {$inst ne "NULL" && ![$inst isDoNotTouch] && ![[$inst getMaster] isFiller]} { lappend held_objects $inst }
         }
         foreach net [$block getNets] {
             if {[$net isSpecial] || [$net isDoNotTouch]} continue

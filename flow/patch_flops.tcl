@@ -53,14 +53,20 @@ proc tree_root {net} {
     }
 }
 
-# the net of a tree nearest to a place that has room for one more load; with sinks_only, only nets
-# that already clock a flop (the leaves)
+# the leaf of a tree nearest to a place that has room for one more load; a net that drives a
+# buffer of the tree is no leaf, because a load there slows every branch below it; with
+# sinks_only, only leaves that already clock a flop
 proc nearest_branch {nets place sinks_only} {
     set best NULL
     set best_gap 0
     foreach net $nets {
         set loads [loads_of $net]
         if {[llength $loads] >= $::patch_fanout_limit} continue
+        set inner 0
+        foreach iterm $loads {
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set inner 1 }
+        }
+        if {$inner} continue
         set points {}
         foreach iterm $loads {
             set inst [$iterm getInst]
@@ -218,7 +224,8 @@ foreach pair [lsort -integer -decreasing -index 1 $lengths] {
 }
 
 # the first chain holds only the register and link trees; where their new flops leave it room,
-# the head of the second chain moves to its end, so that the other chains take the core flops
+# flops of those trees leave the second chain to join the first, so that the second can take
+# more core flops and every length stays within one flop
 proc member_tree {scan_input} {
     clock_port [[$scan_input getInst] findITerm CLK]
 }
@@ -243,38 +250,26 @@ foreach inst $joining {
     if {[dict exists $first_trees [clock_port [$inst findITerm CLK]]]} { incr first_joining }
 }
 set shift [expr {[dict get $quota 0] - $first_joining}]
+set moved {}
 if {$shift > 0} {
-    set last [[lindex $chains 0 end] getInst]
-    set head [lrange [lindex $chains 1] 0 $shift]
-    set tree [member_tree [lindex $chains 0 end]]
-    foreach scan_input $head {
-        if {[member_tree $scan_input] ne $tree} { error "patch: the second chain's head leaves the tree $tree" }
+    set members [lindex $chains 1]
+    for {set index 0} {[llength $moved] < $shift && $index < [llength $members] - 1} {incr index} {
+        set scan_input [lindex $members $index]
+        set inst [$scan_input getInst]
+        if {![dict exists $first_trees [member_tree $scan_input]] || [string match *.stage* [$inst getName]]} continue
+        if {$index > 0 && [string match *.stage1* [[[lindex $members [expr {$index - 1}]] getInst] getName]]} continue
+        lassign [chain_next [[$inst findITerm Q] getNet]] kind element next_hop
+        set in_net [$scan_input getNet]
+        $next_hop disconnect
+        $next_hop connect $in_net
+        $scan_input disconnect
+        lappend moved $inst
     }
-    for {set index 0} {$index < $shift} {incr index} {
-        lassign [chain_next [[[[lindex $head $index] getInst] findITerm Q] getNet]] kind element
-        if {$kind ne "flop" || $element ne [lindex $head [expr {$index + 1}]]} { error "patch: the second chain's head holds a latch" }
-    }
-    set new_end [[lindex $head [expr {$shift - 1}]] getInst]
-    set follower [[lindex $head $shift] getInst]
-    if {![has_reset $new_end] || [string match *.stage* [$new_end getName]] || [string match *.stage2* [$follower getName]]} {
-        error "patch: [$new_end getName] cannot end the first chain"
-    }
-    set last_net [[$last findITerm Q] getNet]
-    set end_net [[$new_end findITerm Q] getNet]
-    lassign [chain_next $last_net] kind port out_hop
-    lassign [chain_next $end_net] kind element next_hop
-    set head_input [lindex $head 0]
-    set in_net [$head_input getNet]
-    $out_hop disconnect
-    $out_hop connect $end_net
-    $head_input disconnect
-    $head_input connect $last_net
-    $next_hop disconnect
-    $next_hop connect $in_net
-    puts "patch: the first $shift flops of scan chain 1 now end scan chain 0, after [$last getName]"
+    if {[llength $moved] < $shift} { error "patch: only [llength $moved] of $shift flops can leave the second chain" }
+    puts "patch: $shift flops leave scan chain 1 for scan chain 0, first [[lindex $moved 0] getName]"
     set chains [trace_chains]
-    dict incr quota 0 -$shift
     dict incr quota 1 $shift
+    set joining [concat $moved $joining]
 }
 
 # links where a flop can go: both ends on one clock tree and no synchronizer pair split
@@ -310,12 +305,14 @@ foreach inst $joining {
         incr index
     }
     foreach entry [lsort -integer -index 2 [lsort -integer -index 1 $costs]] {
+        if {$inst in $moved && [lindex $entry 0] != 0} continue
         lappend ranked($inst,[lindex $entry 0]) [lrange $entry 1 2]
     }
 }
 
 # the cheapest flop and chain first, while the chain has room; flops of a tree that few chains
-# cross go first, so that the others leave them room
+# cross go first, so that the others leave them room; several flops may share a link, each going
+# in just ahead of the link's end
 set chains_of_tree {}
 foreach link $links {
     dict set chains_of_tree [lindex $link 1] [lindex $link 0] 1
@@ -332,7 +329,6 @@ dict for {chain left} $quota {
 dict for {tree chains_crossed} $chains_of_tree {
     puts "patch: tree $tree has links in chains [lsort -integer [dict keys $chains_crossed]]"
 }
-set used {}
 set insertions {}
 foreach size [lsort -integer [dict keys $groups]] {
     set waiting [dict get $groups $size]
@@ -341,10 +337,6 @@ foreach size [lsort -integer [dict keys $groups]] {
         foreach inst $waiting {
             dict for {chain left} $quota {
                 if {$left == 0 || ![info exists ranked($inst,$chain)]} continue
-                while {[llength $ranked($inst,$chain)] && [dict exists $used [lindex $ranked($inst,$chain) 0 0]]} {
-                    set ranked($inst,$chain) [lrange $ranked($inst,$chain) 1 end]
-                }
-                if {![llength $ranked($inst,$chain)]} continue
                 lassign [lindex $ranked($inst,$chain) 0] index cost
                 if {$choice eq {} || $cost < [lindex $choice 3]} {
                     set choice [list $inst $chain $index $cost]
@@ -353,14 +345,13 @@ foreach size [lsort -integer [dict keys $groups]] {
         }
         if {$choice eq {}} { error "patch: no chain link left for [llength $waiting] flops, [[lindex $waiting 0] getName] first" }
         lassign $choice inst chain index cost
-        dict set used $index 1
         dict incr quota $chain -1
         set waiting [lsearch -all -inline -not -exact $waiting $inst]
         lappend insertions [list $inst $chain $index $cost]
     }
 }
 
-# stitch: the new flop takes the link's scan net, and the flop after it the new flop's output
+# stitch: the new flop takes the scan net of the link's end, and the end the new flop's output
 foreach insertion $insertions {
     lassign $insertion inst chain index cost
     lassign [lindex $links $index] link_chain tree before scan_input

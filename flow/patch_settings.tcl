@@ -22,3 +22,5 @@ set spare_tie_fanout 8
 set patch_fanout_limit 8
 set patch_chain_joins {}
 set patch_stage 8_patch
+# 0 leaves the new cells where their neighbours pull them
+set patch_spread_density 0

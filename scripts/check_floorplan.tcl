@@ -355,12 +355,17 @@ proc scan_successors {net} {
     return $found
 }
 set scan_masters [lmap {plain twin} [array get scan_twin] { set twin }]
-# spare flops of a functional ECO have their inputs tied and stand on no chain
+# spare flops of a functional ECO have their inputs tied and stand on no chain, until a later
+# release puts one to use
+proc unused_spare {inst} {
+    set scan_input [[$inst findITerm SCD] getNet]
+    expr {[string match spare_* [$inst getName]] && $scan_input ne "NULL" && [string match spare_*_tie_net_* [$scan_input getName]]}
+}
 set scan_total 0
 set spare_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
-    if {[string match spare_* [$inst getName]]} {
+    if {[unused_spare $inst]} {
         incr spare_flops
     } else {
         incr scan_total

@@ -27,6 +27,8 @@ step eco-copy make eco-src
 step eco-function signoff run signoff/afyon_rbc_eco.toml --only lock,design,bench,coverage,mutants --out build/ci_eco_function
 step eco12-copy make eco12-src
 step eco12-function signoff run signoff/afyon_rbc_1v2.toml --only lock,design,bench,coverage,mutants --out build/ci_eco12_function
+step eco13-copy make eco13-src
+step eco13-function signoff run signoff/afyon_rbc_1v3.toml --only lock,design,bench,coverage,mutants --out build/ci_eco13_function
 step journal-model make journal-sram-check
 step metal-marker-bad-input make metal-route-check-bad
 step flow make flow-ci

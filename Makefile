@@ -377,8 +377,9 @@ eco13-frozen-check: $(E13_PATCH_REPORT)
 	python3 scripts/eco_frozen.py --kind new $< $(E13_DIR)/flops.toml
 	diff $(E13_FROZEN_LIST) $(E13_DIR)/flops.toml || { echo "the committed exceptions differ from the patch: make eco13-frozen-list"; exit 1; }
 
-# the layers on which release 1.3 differs from release 1.2, with their shape counts
-E13_MASKS ?=
+# the layers on which release 1.3 differs from release 1.2, with their shape counts: every base
+# layer and the metals up to Metal5, while the grid above it stays
+E13_MASKS = Activ,GatPoly,Cont,Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,pSD,NWell,Metal1.pin,Metal1.text,prBoundary
 mask-list-1v3: $(E12_DIR)/9_metal.gds $(E13_DIR)/10_patch.gds
 	python3 scripts/mask_diff.py $(E12_DIR)/9_metal.gds $(E13_DIR)/10_patch.gds --top $(DESIGN) $(if $(E13_MASKS),--expect $(E13_MASKS)) \
 		> $(E13_DIR)/masks.txt; status=$$?; cat $(E13_DIR)/masks.txt; exit $$status

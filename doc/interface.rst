@@ -326,6 +326,10 @@ Bank   Bits     Field
 1      56       valid, 1
 ====== ======== ==========================================
 
+A record is written twice: when its extent is staged, with the checkpoint
+flag and the valid bit at 0, and by its commit, with the valid bit at 1 and
+the checkpoint flag as the commit decides.
+
 A journal word is decoded each time it is read. Every read takes both words
 of a record and is one of three kinds.
 
@@ -769,7 +773,8 @@ Address   Name              Access Reset      Contents
 0x078     ``JOURNAL_MAP_B`` RW     0          from release 1.3: entries 2 and 3, as
                                               ``JOURNAL_MAP_A``
 0x07C     ``MAP_STATE``     RO     0          from release 1.3: bits 2:0 valid map entries,
-                                              bits 24:16 suspect index, bit 31 suspect valid
+                                              bits 24:16 suspect index (the last one while
+                                              bit 31 is 0), bit 31 suspect valid
 0x080     ``RELEASE``       RO     0x00010003 from release 1.3: release, 1 in bits 31:16
                                               and 3 in bits 15:0
 ========= ================= ====== ========== ===================================================

@@ -60,8 +60,10 @@ proc find_net {name} {
 proc patch_net {name} {
     odb::dbNet_create [ord::get_db_block] $name
 }
+# a name with a bus index is escaped as the flow's own register names are, so that the netlist,
+# the DEF and the parasitics name the same instance
 proc patch_cell {name master pins} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
     dict for {pin net} $pins {
         [$inst findITerm $pin] connect [find_net $net]
     }

@@ -17,6 +17,7 @@ LAYER_NAMES = {
     (10, 0): "Metal2", (29, 0): "Via2", (30, 0): "Metal3", (49, 0): "Via3", (50, 0): "Metal4",
     (66, 0): "Via4", (67, 0): "Metal5", (125, 0): "TopVia1", (126, 0): "TopMetal1",
     (133, 0): "TopVia2", (134, 0): "TopMetal2",
+    (14, 0): "pSD", (31, 0): "NWell", (8, 2): "Metal1.pin", (8, 25): "Metal1.text", (189, 4): "prBoundary",
 }
 
 

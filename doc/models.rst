@@ -11,27 +11,44 @@ and every rule that they needed beyond it is listed under Findings below.
 
 ``make -C model model`` generates, compiles (``-O2 -mcx16``) and runs both
 models with four threads and writes the products to ``build/model``. The
-target fails when a run reports an error or does not finish within 300 s.
+target fails when a run reports an error or does not finish within 450 s.
 Every added rule is a boolean constant at the top of its model.
 ``make -C model findings`` runs each model once with each of these constants
 set to false and keeps the counterexample (``build/model/*.trace``).
+A liveness failure counts as a counterexample.
 
 ========================= ============ ============= ==============================
 Model                     States       Rules fired   Run time, four threads
 ========================= ============ ============= ==============================
-``rbc_protocol``          4,135,614    29,329,774    96 s (20 s search, rest liveness)
-``rbc_commit_pipe``       124,594      4,634,750     54 s (13 s search, rest liveness)
+``rbc_protocol``          4,822,720    32,356,945    131 s (27 s search, rest liveness)
+``rbc_commit_pipe``       406,348      13,219,944    191 s (48 s search, rest liveness)
 ========================= ============ ============= ==============================
 
-These are the runs with the release 1.2 rule for reads discarded by a rewind
-in force (Journal double errors, below), and both report no error. The full
-``make -C model model`` took 2 min 41 s, compilation included, and the
-300 s limit leaves a margin of about three on the larger model. With the
-release 1.1 rules the models had 4,196,100 and 124,594 states and took 128 s
-and 61 s, and before the release 1.1 fallback 3,594,585 and 124,594 states.
-``make -C model findings`` gives 18 counterexamples. In the release 1.2 run
-the 16 older ones took 4 min 45 s, most of it compilation, and the two new
-ones 13 s.
+These are the runs with the release 1.3 map-out in force (Mapped-out
+journal words, below), and both report no error. The full
+``make -C model model`` took 5 min 35 s, compilation included.
+
+================= ========================== ==========================
+Release rules     ``rbc_protocol``           ``rbc_commit_pipe``
+================= ========================== ==========================
+1.0               3,594,585 states           124,594 states
+1.1               4,196,100 states, 128 s    124,594 states, 61 s
+1.2               4,135,614 states, 96 s     124,594 states, 54 s
+1.3               4,822,720 states, 131 s    406,348 states, 191 s
+================= ========================== ==========================
+
+The pipeline model grew most, because its suspect follows the upsets, and
+its liveness part is slow. The run without the map-out (P7) took 259 s, and
+the limit was raised from 300 s to 450 s after the release 1.3 runs, which
+were all made under 300 s. ``make -C model findings`` gives 20
+counterexamples. The release 1.3 run was made in two parts, because the
+first stopped at M12, whose liveness report the trace rule did not yet
+accept. The first part (17 counterexamples and the M12 run) took 5 min 31 s,
+most of it compilation, and the second (M12 again, P6 and P7) 7 min 9 s.
+The added state also changed the figures of the older counterexamples (M10
+now 45,341 states and 16 steps, M11 153,429 states and 19 steps, P5 2,066
+states, P6 47,063 states and 9 cycles). The findings below give them as
+first found.
 
 Message protocol model
 ----------------------
@@ -81,6 +98,7 @@ segment length         2, 3    even and odd lengths from 4 to 254 words
 ``CKPT_INTERVAL``      3       ``CKPT_INTERVAL``
 ``CKPT_FREE``          1       512 beats of free space after a commit
 ``JOURNAL_RECORDS``    4       512 records, checkpoint at 511
+``MAP_ENTRIES``        1       four map entries
 ====================== ======= ============================================
 
 With the DRAM ordering rule in force, a posted write cannot be told from an
@@ -113,8 +131,9 @@ every state.
 
 The model leaves out the word-level FIFO and its clock crossing, the register
 port and ``rst_reg_n``, ``CTRL.READ_HOLD``, single ECC errors and the counters.
-Journal fetches and commit reads are modelled for their double errors only
-(Journal double errors, below).
+Journal fetches and commit reads are modelled for their double errors and
+the index that they read (Journal double errors and Mapped-out journal words,
+below).
 A segment in error stands for every kind of format or sequence error.
 ``PAD_TIMEOUT``, ``EXTENT_IDLE``, the DRAM latency and the flash programming
 time are free delays. Data returned while ``dram_fault`` is high is taken as
@@ -169,6 +188,7 @@ Constant          Model   Stands for
 ``DESCRIPTORS``   3       256 descriptors
 ``CKPT_INTERVAL`` 2       ``CKPT_INTERVAL``
 ``CKPT_FREE``     1       512 beats
+``MAP_ENTRIES``   1       four map entries
 ================= ======= ===========================================
 
 A ghost copy of a sequential commit unit gives the record that each commit
@@ -259,14 +279,98 @@ port then. The model takes the interrupt with the read at either of its two
 stages on the port, which covers both. It has no fetches of normal reading,
 and the message model covers those.
 
+Mapped-out journal words
+------------------------
+
+Both models hold the map-out of release 1.3 under the constant
+``JOURNAL_MAP_OUT``. Set to false, the journal keeps no suspect and no map,
+as in release 1.2. A stuck word is a journal word that fails at every fetch
+and commit read. Stuck words are placed in the step that sets ``calm``, and
+unlike every other fault they go on failing after it, so the liveness
+property meets them.
+
+Journal indices are held relative to the checkpoint's record, and the stuck
+words, the map and the suspect are rotated with it. The map has one entry,
+which stands for the four of the block. With one index mapped the journal of
+four indices holds two records after the checkpoint, as the block's holds
+507 with four. A stuck word is placed only while nothing after the
+checkpoint has been written, at the first or the second index after the
+checkpoint's record, or at both. The property is met by the first checkpoint
+after ``calm``, and at the model sizes the records before it lie at those
+two indices unless one of them is mapped out, so a word placed further on
+would test nothing. Two stuck words with one map entry fill the map, and the
+block then sets ``IRQ_STATUS.MAP_FULL`` and makes no further progress, as
+specified. The liveness property of both models is therefore that a
+checkpoint or ``MAP_FULL`` can be reached from every state.
+
+================= ============================================ ============================================
+Rule              Message model                                Pipeline model
+================= ============================================ ============================================
+failures          fetch in normal reading and in a replay,     commit read in stage J, replay read in its
+                  commit read, fetch decoded at an interrupt   capture cycle
+suspect and map   updated with the DRAM interrupt that the     updated at the end of the cycle in which the
+                  failure raises                               read is decoded, with the interrupt
+pass-over         the record of the x-th extent after the      the append index and the replay index stand
+                  checkpoint lies at the x-th index that is    one cycle on a mapped index and move on at
+                  not mapped, for staging, fetch, replay and   its end. No commit is decided and no replay
+                  commit read                                  read is issued meanwhile
+full journal      an extent closes (its record is staged)      a record written at the checkpoint's own
+                  only while an index before the checkpoint's  index fails "live journal record
+                  own is free                                  overwritten"
+checkpoint rule   record index plus mapped indices of 3 or     as in the message model
+                  more
+upsets            chosen before ``calm``, leave the suspect    chosen before ``calm``, set and clear the
+                  as it is                                     suspect as specified
+================= ============================================ ============================================
+
+The specification changes the suspect and the map one cycle after the
+decode. The pipeline model changes them with the interrupt, one cycle
+earlier. Nothing reads them in that cycle, because no commit is decided and
+no replay read is issued while an interrupt waits. The ghost sequential unit
+of the pipeline model passes over mapped indices at once, and the model
+checks as before that each record is written at the ghost's next index.
+The pipeline model has no fetches of normal reading, so a stuck word is met
+there by a commit read or, in a replay, by a replay read.
+
+An upset is a double error that the rewrite cures. The pipeline model keeps
+a ghost index of the last failure that an upset caused, chooses no upset at
+the next commit or replay read of that index, and fails with "journal word
+mapped out after an upset" when it maps out an index that is not stuck. Two
+upsets in a row at one index, with the rewrite between them, are mapped out
+by the specified rule, and the model leaves them out. In the message model
+upsets leave the suspect alone. With upsets setting the suspect there, the
+search found about 14 million states in 76 s, and the liveness part was
+stopped at the 300 s limit. A suspect left by an upset can only map a stuck
+word out one failure earlier, because the first failure of the stuck word
+then finds it as the suspect. The suspect under upsets at fetches of normal
+reading and at fetches decoded at an interrupt is therefore not checked.
+
+Separate runs of the release 1.3 models, each with one added invariant that
+was expected to fail, showed which cases the search reaches. Both models
+reach a mapped index and a full map, the message model reaches an extent
+that waits for a free journal index, and the pipeline model reaches a sent
+extent while the append index stands on a mapped index. A pipeline model in
+which a clean read does not clear the suspect fails "journal word mapped out
+after an upset" (206,656 states, 17 steps). The pipeline model never
+reached a replay that passes a mapped index. A map-out follows ``calm``,
+after which no flash fault comes, and with one index mapped the first record
+at or beyond the second index is already a checkpoint, so no replay holds a
+record past it. The same holds in the message model, which was not run for
+this case. The replay pass-over is modelled in both models but is checked by
+neither.
+
+Host writes of ``JOURNAL_MAP_A`` and ``JOURNAL_MAP_B``, the core reset with
+stuck words in place (both models place them at ``calm``, after the last
+reset), register reads and the order of the map entries are not modelled.
+
 Findings
 --------
 
 Each finding gives the rule that the specification gains, the counterexample
-and the bench test that repeats it. Rules M1 to M11 come from the message model
-and P1 to P6 from the pipeline model. M8 is needed by both. M10 and P5 are the
-release 1.1 journal fallback, and M11 and P6 the release 1.2 discard, which
-both models check.
+and the bench test that repeats it. Rules M1 to M12 come from the message model
+and P1 to P7 from the pipeline model. M8 is needed by both. M10 and P5 are the
+release 1.1 journal fallback, M11 and P6 the release 1.2 discard, and M12 and
+P7 the release 1.3 map-out, which both models check.
 
 M1. Extents close at the target (``PAD_AT_TARGET``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -651,6 +755,60 @@ started by a read that a rewind discarded" (35,883 states, 3 s).
 
 :Bench test: As M11.
 
+M12. A word that fails twice in a row is mapped out (``JOURNAL_MAP_OUT``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 a stuck journal word fails again after every recovery.
+Switched off, the message model breaks the liveness property (4,613,763
+states, 155 s). Its trace has 33 steps. Faults and the reset handshakes run
+first, and ``calm`` then places stuck words at the first and second index
+after the checkpoint's record. The link sends segments, and their beats fill
+the ring. From that state every fetch or commit read of the first record
+fails, each DRAM-fault recovery asks for the same segments, and no
+checkpoint can be reached.
+
+:Rule: The journal keeps the index of the last failure (the suspect). A
+   second failure in a row at it maps the index out, and staging, the append
+   point, the commit reads and the fetches of normal reading and of a replay
+   pass over a mapped index. A committed extent becomes a checkpoint when its
+   record lies 511 - n or more indices after the checkpoint's, with n valid
+   map entries. A clean fetch or commit read of the suspect index clears it.
+   With the map full, ``IRQ_STATUS.MAP_FULL`` is set and nothing is mapped.
+
+:Bench test: The bench's journal model holds two bits of bank 0 at index c+1
+   (c is the checkpoint index) stuck at the inverse of every record written
+   there, and the link sends eight extents.
+
+:Expected: Two DRAM-fault recoveries, each with ``in_retx_seq`` =
+   ``CKPT_SEQ`` + 1. After the second, ``MAP_STATE`` reads one valid entry,
+   ``JOURNAL_MAP_A`` holds index c+1 with its valid bit, ``IRQ_STATUS.MAPPED``
+   is set, the first record after the checkpoint is at c+2, and ``CKPT_SEQ``
+   moves past the resent segments. ``JOURNAL_ECC`` bits 31:16 count two.
+   The bench does not hold this test yet.
+
+P7. The append and replay pointers pass a mapped index (``JOURNAL_MAP_OUT``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Switched off, the pipeline model breaks the liveness property (311,314
+states, 259 s). Its trace has 20 steps. An upset and a flash fault come
+first, and ``calm`` then places a stuck word at the first index after the
+checkpoint's record. Two extents of two beats and one beat are closed and
+sent, which fills the ring, and the channels report the first page. The
+first commit read meets the stuck word, and so does every commit read of that
+record after each DRAM-fault recovery.
+
+:Rule: As M12. A pointer that lands on a mapped index moves on in the next
+   core cycle, and no commit is decided and no replay read is issued while
+   the append index or the replay index stands on it.
+
+:Bench test: As M12, with ``CKPT_INTERVAL`` = 8. After the map-out,
+   ``nand1_fault`` rises once three extents have committed.
+
+:Expected: As M12. The replay reads the three records from c+2 and skips
+   c+1, each replayed commit writes its record at the index it was read
+   from, and ``COUNTS`` bits 25:16 read 3 before the fault. The bench does
+   not hold this test yet.
+
 Decisions
 ---------
 
@@ -678,13 +836,23 @@ in it.
    has no port that tells the link ``CKPT_SEQ``, so the integration notes must
    state the size of that window.
 #. A journal double error is chosen at the read that meets it, and journal
-   faults stop with the other faults at ``calm``. A fault that stays at one
-   journal address is outside the model, and the liveness property does not
-   hold for it (the plan's section on release 1.1 has the case).
+   upsets stop with the other faults at ``calm``. A word that stays stuck is
+   placed at ``calm`` and fails at every fetch and commit read after it
+   (Mapped-out journal words). Without the map-out the liveness property does
+   not hold for it.
 #. A fetch is taken with the first read request of its extent. The block
    fetches one extent ahead, so the error can arrive while the extent before
    it is still read, and the model gets the same cut from the DRAM
    interrupts that it already has.
+#. The journal is full when the next index to be staged is the
+   checkpoint's own. The models let an extent close only when its record
+   can be staged. The specification states the full journal but not that
+   staging waits, which the models take as meant.
+#. The suspect and the map change with the failure's DRAM interrupt, one
+   cycle before the specified cycle. Nothing reads them in between.
+#. A stuck word fails at every read. Two stuck bits can read clean under a
+   record that matches them, which clears the suspect as the specification
+   states and lets that record commit.
 #. The read that a journal double error hits is the only read in the
    journal. A fetch that the journal has begun before an interrupt is decoded
    during the recovery that follows. Its error is served after a flash

@@ -3,7 +3,8 @@ RUMUR := rumur
 CC := cc
 CFLAGS := -O2 -mcx16
 THREADS := 4
-TIME_LIMIT := 300
+# the pipeline model's liveness part takes up to 260 s with the release 1.3 map-out
+TIME_LIMIT := 450
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck
 
@@ -12,10 +13,10 @@ MODELS := rbc_protocol rbc_commit_pipe
 PROTOCOL_RULES := PAD_AT_TARGET PAD_LAST_WORD_ONLY DRAM_WRITE_ORDER \
 	DROP_DONE_IN_RECOVERY LINK_RESET_RETX RECOVERY_ENDS_AT_INIT \
 	RRB_FREE_AT_DRAM_INIT REPLAY_KEEPS_RECORD RETX_FOLLOWS_EXPECTED \
-	JOURNAL_DOUBLE_FALLBACK STALE_READ_DISCARD
+	JOURNAL_DOUBLE_FALLBACK STALE_READ_DISCARD JOURNAL_MAP_OUT
 PIPE_RULES := COMMIT_ONE_AT_A_TIME IRQ_AFTER_COMMIT JOURNAL_PORT_ORDER \
 	REPLAY_KEEPS_RECORD REPLAY_TO_JOURNAL_END JOURNAL_DOUBLE_FALLBACK \
-	STALE_READ_DISCARD
+	STALE_READ_DISCARD JOURNAL_MAP_OUT
 
 .PHONY: model findings clean
 .SECONDARY:
@@ -50,11 +51,12 @@ $(BUILD)/%.log: $(BUILD)/%
 	grep -q "No error found" $@.part
 	mv $@.part $@
 
+# a liveness failure is reported without the words error trace
 $(BUILD)/%.trace: $(BUILD)/%
 	! timeout $(TIME_LIMIT) $< > $@.part 2>&1
-	grep -q "error trace" $@.part
+	grep -q -e "error trace" -e "liveness property .* violated" $@.part
 	mv $@.part $@
-	grep -A2 "error trace for" $@ | tail -n 1
+	sed -n -e '/error trace for/{n;n;p;}' -e '/liveness property .* violated/p' $@
 
 clean:
 	rm -f $(BUILD)/rbc_*

@@ -2,7 +2,8 @@
 -- that cycle. Every stage reads the registers as they were at the start of the
 -- cycle, and the W stage writes them at its end. Sequence numbers, beats and
 -- journal indices wrap at the model sizes, and every cycle ends by rotating
--- them so that the checkpoint is at zero.
+-- them so that the checkpoint is at zero. Stuck journal words appear when
+-- calm is set and fail at every read after it.
 
 const
   CHANNELS: 2;
@@ -13,6 +14,7 @@ const
   DESCRIPTORS: 3;
   CKPT_INTERVAL: 2;
   CKPT_FREE: 1;
+  MAP_ENTRIES: 1;
 
   -- rules that the model adds to the specification, false restores the old text
   COMMIT_ONE_AT_A_TIME: true;
@@ -22,6 +24,9 @@ const
   REPLAY_TO_JOURNAL_END: true;
   JOURNAL_DOUBLE_FALLBACK: true;
   STALE_READ_DISCARD: true;
+  JOURNAL_MAP_OUT: true;
+
+  NO_INDEX: JOURNAL;
 
 type
   seq_t: 0..SEQS-1;
@@ -34,6 +39,8 @@ type
   recs_t: 0..JOURNAL-1;
   held_t: 0..DESCRIPTORS;
   irq_t: enum { IRQ_NONE, IRQ_FLASH, IRQ_DRAM };
+  jref_t: 0..NO_INDEX;
+  map_count_t: 0..JOURNAL;
 
   bounds_t: record
     first: seq_t;
@@ -128,6 +135,16 @@ var
   -- the waiting interrupt comes only from a read that a rewind discarded
   irq_discarded: boolean;
 
+  -- failed journal words
+  stuck: array [jidx_t] of boolean;
+  mapped: array [jidx_t] of boolean;
+  suspect: jref_t;
+  map_full: boolean;
+
+  -- ghost: index of the last failure that an upset caused, whose next
+  -- counted read sees the rewritten record and is clean
+  upset_at: jref_t;
+
   calm: boolean;
   progress: boolean;
 
@@ -139,6 +156,75 @@ end;
 function jdist(a: jidx_t; b: jidx_t): jidx_t;
 begin
   return (a + JOURNAL - b) % JOURNAL;
+end;
+
+function nmapped(): map_count_t;
+var n: map_count_t;
+begin
+  n := 0;
+  for i: jidx_t do
+    if mapped[i] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- where a sequential journal puts the record after the one at i
+function next_record(i: jidx_t): jidx_t;
+var j: jidx_t;
+begin
+  j := (i + 1) % JOURNAL;
+  while mapped[j] & j != g_ckpt_idx do
+    j := (j + 1) % JOURNAL;
+  end;
+  return j;
+end;
+
+-- records stored from first up to but not including stop
+function records_between(first: jidx_t; stop: jidx_t): qn_t;
+var
+  i: jidx_t;
+  n: qn_t;
+begin
+  n := 0;
+  i := first;
+  while i != stop do
+    if !mapped[i] & n < QUEUE then
+      n := n + 1;
+    end;
+    i := (i + 1) % JOURNAL;
+  end;
+  return n;
+end;
+
+procedure journal_clean(i: jidx_t);
+begin
+  if suspect = i then
+    suspect := NO_INDEX;
+  end;
+  if upset_at = i then
+    upset_at := NO_INDEX;
+  end;
+end;
+
+-- a double error in a commit read or replay read that no rewind discards
+procedure journal_failure(i: jidx_t);
+begin
+  if !stuck[i] then
+    upset_at := i;
+  end;
+  if JOURNAL_MAP_OUT then
+    if suspect != i then
+      suspect := i;
+    elsif nmapped() < MAP_ENTRIES then
+      assert stuck[i] "journal word mapped out after an upset";
+      mapped[i] := true;
+      suspect := NO_INDEX;
+    else
+      map_full := true;
+    end;
+  end;
 end;
 
 -- records between two indices, from first up to but not including stop
@@ -187,7 +273,7 @@ begin
     end;
   end;
   xn := xn - xr;
-  n := jdist(REPLAY_TO_JOURNAL_END ? jend : jidx, (ckpt_idx + 1) % JOURNAL);
+  n := records_between((ckpt_idx + 1) % JOURNAL, REPLAY_TO_JOURNAL_END ? jend : jidx);
   assert n + xn <= QUEUE "replay does not fit the extent queue";
   jidx := (ckpt_idx + 1) % JOURNAL;
   recs := 0;
@@ -200,7 +286,7 @@ begin
   clear_replay_reads();
   rp_left := n;
   rp_idx := jidx;
-  g_jidx := (g_ckpt_idx + 1) % JOURNAL;
+  g_jidx := next_record(g_ckpt_idx);
   g_first := (g_ckpt_seq + 1) % SEQS;
 end;
 
@@ -231,7 +317,7 @@ begin
   end;
   g_seq := (g_ckpt_seq + 1) % SEQS;
   g_first := g_seq;
-  g_jidx := (g_ckpt_idx + 1) % JOURNAL;
+  g_jidx := next_record(g_ckpt_idx);
 end;
 
 -- rotation to the checkpoint
@@ -249,6 +335,11 @@ end;
 function rj(v: jidx_t; d: jidx_t): jidx_t;
 begin
   return (v + JOURNAL - d) % JOURNAL;
+end;
+
+function rr(v: jref_t; d: jidx_t): jref_t;
+begin
+  return v = NO_INDEX ? NO_INDEX : (v + JOURNAL - d) % JOURNAL;
 end;
 
 procedure rot_bounds(var b: bounds_t; ds: seq_t; db: beat_t);
@@ -274,6 +365,8 @@ var
   dj: jidx_t;
   old_journal: array [jidx_t] of record_t;
   old_gj: array [jidx_t] of record_t;
+  old_stuck: array [jidx_t] of boolean;
+  old_mapped: array [jidx_t] of boolean;
 begin
   ds := g_ckpt_seq;
   db := g_ckpt_beat;
@@ -294,11 +387,18 @@ begin
   g_jidx := rj(g_jidx, dj);
   g_ckpt_idx := 0;
 
+  suspect := rr(suspect, dj);
+  upset_at := rr(upset_at, dj);
+
   for i: jidx_t do
     old_journal[i] := journal[i];
     old_gj[i] := gj[i];
+    old_stuck[i] := stuck[i];
+    old_mapped[i] := mapped[i];
   end;
   for i: jidx_t do
+    stuck[i] := old_stuck[(i + dj) % JOURNAL];
+    mapped[i] := old_mapped[(i + dj) % JOURNAL];
     journal[i] := old_journal[(i + dj) % JOURNAL];
     rot_bounds(journal[i].b, ds, db);
     gj[i] := old_gj[(i + dj) % JOURNAL];
@@ -375,6 +475,13 @@ begin
   g_ckpt_seq := 0;
   g_ckpt_beat := 0;
   g_ckpt_idx := 0;
+  for i: jidx_t do
+    stuck[i] := false;
+    mapped[i] := false;
+  end;
+  suspect := NO_INDEX;
+  map_full := false;
+  upset_at := NO_INDEX;
   calm := false;
   progress := false;
 end;
@@ -389,6 +496,7 @@ rule "clock"
   & (!pulse0 | cnt[0] < xs) & (!pulse1 | cnt[1] < xs)
   & (fault = 0 | (!calm & irq = IRQ_NONE))
   & (fault != 3 | p1_valid | rc_valid)
+  & (fault != 3 | ((!p1_valid | p1.jidx != upset_at) & (!rc_valid | rc_idx != upset_at)))
   & (!reg | !reg_pending)
 ==>
 var
@@ -411,6 +519,10 @@ var
   insert: extent_t;
   take: boolean;
   discarded_double: boolean;
+  commit_fail: boolean;
+  replay_fail: boolean;
+  step_append: boolean;
+  step_replay: boolean;
 begin
   s_oldest := oldest_seq;
   s_jidx := jidx;
@@ -420,9 +532,16 @@ begin
   s_ckpt_beat := ckpt_beat;
   s_held := held;
 
+  -- a pointer on a mapped index steps on at the end of the cycle
+  step_append := mapped[jidx];
+  step_replay := false;
+  if rp_left > 0 then
+    step_replay := mapped[rp_idx];
+  end;
+
   -- journal port
   append := p2_valid;
-  replay_req := rp_left > 0 & !rr_valid & !rc_valid & irq = IRQ_NONE;
+  replay_req := rp_left > 0 & !rr_valid & !rc_valid & irq = IRQ_NONE & !step_replay;
   if !JOURNAL_PORT_ORDER then
     assert !(append & replay_req) "append and replay read meet on the journal port";
     assert !(replay_req & reg_pending) "replay read and register read meet on the journal port";
@@ -438,7 +557,7 @@ begin
     end;
     journal[p2.jidx] := p2.rec;
     gj[p2.jidx] := p2.rec;
-    g_jidx := (g_jidx + 1) % JOURNAL;
+    g_jidx := next_record(g_jidx);
     g_first := (p2.want.last + 1) % SEQS;
     jidx := (p2.jidx + 1) % JOURNAL;
     if !p2.replay then
@@ -480,7 +599,9 @@ begin
     end;
     n2.rec.ckpt := p1.recs + 1 >= CKPT_INTERVAL
                  | RING - 1 - used(p1.wbeat, p1.ckpt_beat) <= CKPT_FREE
-                 | p1.recs + 1 >= JOURNAL - 1;
+                 | (JOURNAL_MAP_OUT
+                    ? jdist(p1.jidx, ckpt_idx) + nmapped() >= JOURNAL - 1
+                    : p1.recs + 1 >= JOURNAL - 1);
     n2.want := p1.ext.want;
     n2.replay := p1.ext.replay;
     n2.jidx := p1.jidx;
@@ -490,8 +611,16 @@ begin
   end;
 
   -- a commit read with a double error writes nothing
-  if fault = 3 & p1_valid then
+  commit_fail := false;
+  if p1_valid then
+    commit_fail := fault = 3 | stuck[p1.jidx];
+    if !commit_fail then
+      journal_clean(p1.jidx);
+    end;
+  end;
+  if commit_fail then
     if JOURNAL_DOUBLE_FALLBACK then
+      journal_failure(p1.jidx);
       n2_valid := false;
       undefine n2;
     else
@@ -500,7 +629,7 @@ begin
   end;
 
   -- C stage
-  commit := xs > 0 & cnt[0] > 0 & cnt[1] > 0
+  commit := xs > 0 & cnt[0] > 0 & cnt[1] > 0 & !step_append
           & !(COMMIT_ONE_AT_A_TIME & (p1_valid | p2_valid))
           & !(IRQ_AFTER_COMMIT & irq != IRQ_NONE);
   n1_valid := commit;
@@ -544,8 +673,19 @@ begin
   p2 := n2;
 
   -- a replay read with a double error is never queued
-  discarded_double := fault = 3 & !p1_valid & rc_valid & read_discarded;
-  if fault = 3 & !p1_valid & rc_valid then
+  replay_fail := false;
+  if rc_valid then
+    replay_fail := (fault = 3 & !p1_valid) | stuck[rc_idx];
+    if !read_discarded then
+      if !replay_fail then
+        journal_clean(rc_idx);
+      elsif JOURNAL_DOUBLE_FALLBACK then
+        journal_failure(rc_idx);
+      end;
+    end;
+  end;
+  discarded_double := replay_fail & read_discarded;
+  if replay_fail then
     if JOURNAL_DOUBLE_FALLBACK then
       rc_valid := false;
       undefine rc_idx;
@@ -638,12 +778,19 @@ begin
     end;
   end;
 
+  if step_append & jidx = s_jidx then
+    jidx := (jidx + 1) % JOURNAL;
+  end;
+  if step_replay & rp_left > 0 then
+    rp_idx := (rp_idx + 1) % JOURNAL;
+  end;
+
   -- device interrupts
-  if fault = 1 then
-    irq := IRQ_FLASH;
-  elsif fault = 2 | (fault = 3 & JOURNAL_DOUBLE_FALLBACK) then
+  if fault = 2 | ((fault = 3 | commit_fail | replay_fail) & JOURNAL_DOUBLE_FALLBACK) then
+    irq_discarded := discarded_double & (irq = IRQ_NONE | irq_discarded);
     irq := IRQ_DRAM;
-    irq_discarded := discarded_double;
+  elsif fault = 1 then
+    irq := IRQ_FLASH;
   end;
   take := irq != IRQ_NONE & (!IRQ_AFTER_COMMIT | (!p1_valid & !p2_valid));
   if take then
@@ -662,12 +809,29 @@ begin
 end;
 end;
 
-rule "environment settles"
-  !calm
-==>
-begin
-  calm := true;
-  progress := false;
+-- Stuck words appear only while nothing after the checkpoint is written, at 1
+-- or 2, or at both for a full map. The property holds once the first
+-- checkpoint after calm is taken, and the records before it lie at 1 and 2
+-- unless one of them is mapped out.
+ruleset first: jref_t; second: jref_t do
+  rule "environment settles"
+    !calm
+    & (first = NO_INDEX
+       ? second = NO_INDEX
+       : (first = 1 | first = 2) & (second = NO_INDEX | (first = 1 & second = 2))
+         & xn = 0 & write_beat = ckpt_beat & !p1_valid & !p2_valid & irq = IRQ_NONE
+         & rp_left = 0 & !rr_valid & !rc_valid)
+  ==>
+  begin
+    calm := true;
+    progress := false;
+    if first != NO_INDEX then
+      stuck[first] := true;
+    end;
+    if second != NO_INDEX then
+      stuck[second] := true;
+    end;
+  end;
 end;
 
 invariant "page counts within the queue"
@@ -676,5 +840,6 @@ invariant "page counts within the queue"
 invariant "descriptors within the table"
   held <= DESCRIPTORS;
 
+-- MAP_FULL tells the host that the journal has failed
 liveness "a checkpoint can always be reached"
-  calm & progress;
+  calm & (progress | map_full);

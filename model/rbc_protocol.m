@@ -4,7 +4,9 @@
 --
 -- Faults, resets and bad segments stop once calm is set. Every state is also
 -- reachable before that, so the liveness property asks that from every state a
--- checkpoint can still be reached without any further fault.
+-- checkpoint can still be reached without any further fault. Stuck journal
+-- words are the exception: they appear when calm is set and fail at every read
+-- after it.
 
 const
   RING: 4;
@@ -20,6 +22,7 @@ const
   CKPT_INTERVAL: 3;
   CKPT_FREE: 1;
   JOURNAL_RECORDS: 4;
+  MAP_ENTRIES: 1;
 
   -- rules that the model adds to the specification, false restores the old text
   PAD_AT_TARGET: true;
@@ -34,11 +37,13 @@ const
   RETX_FOLLOWS_EXPECTED: true;
   JOURNAL_DOUBLE_FALLBACK: true;
   STALE_READ_DISCARD: true;
+  JOURNAL_MAP_OUT: true;
 
   TAG_OLD: 0;
   TAG_FILL: 1;
   TAG_TOP: 10;
   SEQ_OLD: 4;
+  NO_INDEX: JOURNAL_RECORDS;
 
 type
   beat_t: 0..RING-1;
@@ -58,6 +63,9 @@ type
   cb_count_t: 0..CHANNEL_WORDS;
   posted_count_t: 0..POSTED_WRITES;
   rec_t: enum { REC_IDLE, REC_INIT, REC_RELEASE, REC_REPLAY };
+  jidx_t: 0..JOURNAL_RECORDS-1;
+  jref_t: 0..NO_INDEX;
+  map_count_t: 0..JOURNAL_RECORDS;
 
   beat_data_t: record
     lo: tag_t;
@@ -121,6 +129,13 @@ var
   -- hold fields read from a journal word with a double error
   jused: array [ext_t] of boolean;
   stale_fetch: boolean;
+  stale_idx: jref_t;
+
+  -- journal indices counted from the checkpoint's record, rotated with it
+  stuck: array [jidx_t] of boolean;
+  mapped: array [jidx_t] of boolean;
+  suspect: jref_t;
+  map_full: boolean;
 
   -- ghost: the waiting dram interrupt comes only from a fetch that the rewind
   -- of the recovery before it discarded
@@ -217,6 +232,81 @@ begin
   return r;
 end;
 
+-- journal indices
+
+function nmapped(): map_count_t;
+var n: map_count_t;
+begin
+  n := 0;
+  for i: jidx_t do
+    if mapped[i] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- index of the record of extent x, the (x+1)-th index after the checkpoint's
+-- that is not mapped out
+function rec_index(x: ext_count_t): jref_t;
+var n: ext_count_t;
+begin
+  n := 0;
+  for i: jidx_t do
+    if i > 0 & !mapped[i] then
+      if n = x then
+        return i;
+      end;
+      if n < RING - 1 then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return NO_INDEX;
+end;
+
+function stuck_at(i: jref_t): boolean;
+begin
+  return i != NO_INDEX & stuck[i];
+end;
+
+-- whether a fetch or commit read of index i may meet a double error (bad) or
+-- may read clean
+function read_allowed(i: jref_t; bad: boolean): boolean;
+begin
+  return bad ? stuck_at(i) | !calm : !stuck_at(i);
+end;
+
+procedure journal_clean(i: jref_t);
+begin
+  if suspect = i then
+    suspect := NO_INDEX;
+  end;
+end;
+
+-- A double error in a fetch or commit read that no rewind discards. Upsets
+-- leave the suspect alone here to keep the state count down, because they
+-- end before a word sticks. The pipeline model checks the suspect under upsets.
+procedure journal_failure(i: jref_t);
+begin
+  assert i != NO_INDEX "journal read outside the records";
+  if JOURNAL_MAP_OUT & stuck[i] then
+    if suspect != i then
+      suspect := i;
+    elsif nmapped() < MAP_ENTRIES then
+      mapped[i] := true;
+      suspect := NO_INDEX;
+    else
+      map_full := true;
+    end;
+  end;
+end;
+
+function rotate_index(i: jref_t; d: jidx_t): jref_t;
+begin
+  return i = NO_INDEX ? NO_INDEX : (i + JOURNAL_RECORDS - d) % JOURNAL_RECORDS;
+end;
+
 -- extents
 
 function seg_last_word(j: seg_t): word_t;
@@ -259,9 +349,16 @@ begin
   return nretired = 0 ? 0 : ext[nretired - 1].last_seg + 1;
 end;
 
+-- an extent closes when its record is staged, so it waits for a free index
+function can_stage(): boolean;
+begin
+  return nclosed < RING - 1 & rec_index(nclosed) != NO_INDEX;
+end;
+
 procedure close_extent(j: seg_t);
 begin
   assert nclosed < RING - 1 "extent table overflow";
+  assert rec_index(nclosed) != NO_INDEX "record staged in a full journal";
   assert seg_last_word(j) / 2 - open_first_beat() + 1 <= EXTENT_MAX "extent longer than a page";
   ext[nclosed].last_beat := seg_last_word(j) / 2;
   ext[nclosed].last_seg := j;
@@ -289,7 +386,7 @@ begin
   while !done do
     done := true;
     for j: seg_t do
-      if done & j < nsegs & j >= open_first_seg() & nclosed < RING - 1 then
+      if done & j < nsegs & j >= open_first_seg() & can_stage() then
         if segs[j].written & seg_aligned(j)
            & seg_last_word(j) / 2 - open_first_beat() + 1 >= EXTENT_TARGET then
           close_extent(j);
@@ -307,11 +404,26 @@ var
   db: beat_count_t;
   ds: seg_count_t;
   ne: ext_count_t;
+  dj: jidx_t;
   old_mem: array [beat_t] of beat_data_t;
+  old_stuck: array [jidx_t] of boolean;
+  old_mapped: array [jidx_t] of boolean;
 begin
   db := ext[e].last_beat + 1;
   ds := ext[e].last_seg + 1;
   ne := e + 1;
+  dj := rec_index(e);
+
+  for i: jidx_t do
+    old_stuck[i] := stuck[i];
+    old_mapped[i] := mapped[i];
+  end;
+  for i: jidx_t do
+    stuck[i] := old_stuck[(i + dj) % JOURNAL_RECORDS];
+    mapped[i] := old_mapped[(i + dj) % JOURNAL_RECORDS];
+  end;
+  suspect := rotate_index(suspect, dj);
+  stale_idx := rotate_index(stale_idx, dj);
 
   for j: seg_t do
     if j + ds < nsegs then
@@ -529,12 +641,18 @@ begin
   return RING - 1;
 end;
 
+function fetch_index(): jref_t;
+begin
+  return next_fetch() < RING - 1 ? rec_index(next_fetch()) : NO_INDEX;
+end;
+
 -- A fetch of the next record may be in the journal when an interrupt
 -- arrives. It is decoded while the recovery runs.
 procedure note_fetch_in_flight();
 begin
   if next_fetch() < RING - 1 then
     stale_fetch := true;
+    stale_idx := fetch_index();
   end;
 end;
 
@@ -595,7 +713,13 @@ begin
   dram_fault_seen := false;
   nand_fault_seen := false;
   stale_fetch := false;
+  stale_idx := NO_INDEX;
   pending_discarded := false;
+  for i: jidx_t do
+    mapped[i] := false;
+  end;
+  suspect := NO_INDEX;
+  map_full := false;
   nand_init_req := true;
   dram_init_req := true;
   rec := REC_INIT;
@@ -644,6 +768,9 @@ begin
   end;
   nand_fault := false;
   nand_init_done := false;
+  for i: jidx_t do
+    stuck[i] := false;
+  end;
   calm := false;
   progress := false;
   core_reset();
@@ -834,10 +961,11 @@ end;
 -- beat. Nothing but a read sees the word, so this stands for an upset at any
 -- earlier time and for a record written through ECC_INJECT.
 rule "read scheduler fetches a record with a double error"
-  !calm & reads_open() & next_fetch() < RING - 1
+  reads_open() & next_fetch() < RING - 1 & read_allowed(fetch_index(), true)
 ==>
 begin
   if JOURNAL_DOUBLE_FALLBACK then
+    journal_failure(fetch_index());
     journal_fault(false);
   else
     jused[next_fetch()] := true;
@@ -853,9 +981,13 @@ ruleset c: 0..POSTED_WRITES do
        ? newest_posted(rd_beat) = POSTED_WRITES
        : (c < posted_n
           & (DRAM_WRITE_ORDER ? newest_posted(rd_beat) = c : posted[c].addr = rd_beat)))
+    & !stuck_at(fetch_index())
   ==>
   begin
     assert rd_beat < wb "read of a beat whose write was not accepted";
+    if next_fetch() < RING - 1 then
+      journal_clean(fetch_index());
+    end;
     if c = POSTED_WRITES then
       rdq[rdq_n] := mem[rd_beat];
     else
@@ -968,7 +1100,7 @@ end;
 -- commit and checkpoint
 
 rule "extent closes after idle"
-  nclosed < RING - 1 & exists j: seg_t do
+  can_stage() & exists j: seg_t do
     j < nsegs & j >= open_first_seg() & segs[j].written & seg_aligned(j)
     & (j + 1 = nsegs | !segs[j + 1].written)
   end
@@ -976,7 +1108,8 @@ rule "extent closes after idle"
 begin
   for j: seg_t do
     if j < nsegs & j >= open_first_seg() then
-      if segs[j].written & seg_aligned(j) & (j + 1 = nsegs | !segs[j + 1].written) then
+      if segs[j].written & seg_aligned(j) & (j + 1 = nsegs | !segs[j + 1].written)
+         & can_stage() then
         close_extent(j);
       end;
     end;
@@ -986,17 +1119,23 @@ end;
 ruleset bad: boolean do
   rule "extent commits"
     (rec = REC_IDLE | rec = REC_REPLAY) & ncommit < nclosed
-    & forall k: ch_t do ch_done[k] > ncommit end & (!bad | !calm)
+    & forall k: ch_t do ch_done[k] > ncommit end & read_allowed(rec_index(ncommit), bad)
   ==>
-  var e: ext_t;
+  var
+    e: ext_t;
+    i: jref_t;
   begin
     e := ncommit;
+    i := rec_index(e);
     if bad & JOURNAL_DOUBLE_FALLBACK then
+      journal_failure(i);
       journal_fault(true);
     else
       -- without the fallback the record is written back with the fields read
       if bad then
         jused[e] := true;
+      else
+        journal_clean(i);
       end;
       if e < nretired then
         if !REPLAY_KEEPS_RECORD then
@@ -1007,7 +1146,8 @@ ruleset bad: boolean do
         nretired := nretired + 1;
       end;
       ncommit := ncommit + 1;
-      if ncommit >= CKPT_INTERVAL | RING - 1 - wb <= CKPT_FREE | ncommit >= JOURNAL_RECORDS - 1 then
+      if ncommit >= CKPT_INTERVAL | RING - 1 - wb <= CKPT_FREE
+         | i + nmapped() >= JOURNAL_RECORDS - 1 then
         assert !jused[e] "checkpoint taken from a journal record with a double error";
         rebase(e);
       end;
@@ -1019,17 +1159,23 @@ end;
 -- high until this fetch has been decoded.
 ruleset bad: boolean do
   rule "journal decodes a fetch begun before the recovery"
-    stale_fetch & (!bad | !calm)
+    stale_fetch & read_allowed(stale_idx, bad)
   ==>
   var discarded: boolean;
   begin
     stale_fetch := false;
     discarded := dram_init_req;
-    if bad & JOURNAL_DOUBLE_FALLBACK & !(discarded & STALE_READ_DISCARD) then
+    if discarded & STALE_READ_DISCARD then
+      -- counted only
+    elsif bad & JOURNAL_DOUBLE_FALLBACK then
+      journal_failure(stale_idx);
       discarded := discarded & !pend_dram;
       dram_interrupt();
       pending_discarded := discarded;
+    elsif !bad then
+      journal_clean(stale_idx);
     end;
+    stale_idx := NO_INDEX;
   end;
 end;
 
@@ -1171,12 +1317,28 @@ ruleset next: seg_t do
   end;
 end;
 
-rule "environment settles"
-  !calm
-==>
-begin
-  calm := true;
-  progress := false;
+-- Stuck words appear only while nothing after the checkpoint has been
+-- written, at 1 or 2, or at both for a full map. The property holds once the
+-- first checkpoint after calm is taken, and the records before it lie at 1
+-- and 2 unless one of them is mapped out.
+ruleset first: jref_t; second: jref_t do
+  rule "environment settles"
+    !calm
+    & (first = NO_INDEX
+       ? second = NO_INDEX
+       : (first = 1 | first = 2) & (second = NO_INDEX | (first = 1 & second = 2))
+         & nsegs = 0 & wp = 0 & !seg_open & rec = REC_IDLE)
+  ==>
+  begin
+    calm := true;
+    progress := false;
+    if first != NO_INDEX then
+      stuck[first] := true;
+    end;
+    if second != NO_INDEX then
+      stuck[second] := true;
+    end;
+  end;
 end;
 
 invariant "descriptors within the table"
@@ -1185,5 +1347,6 @@ invariant "descriptors within the table"
 invariant "no page word outside the ring"
   rd_beat <= wb;
 
+-- MAP_FULL tells the host that the journal has failed
 liveness "a checkpoint can always be reached"
-  calm & progress;
+  calm & (progress | map_full);

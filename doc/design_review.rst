@@ -465,7 +465,11 @@ earlier row are folded into it. Runs are those of *Release 1.1 runs*.
        visible to the host as ``IRQ_STATUS.DRAM`` and ``JOURNAL`` raised
        again after every ``DONE`` with ``CKPT_SEQ`` unchanged. It is listed
        as a known limit of release 1.1 (*Afyon-RBC integration notes*).
-     - open; no test
+       Fixed in release 1.3, which maps the word out at its second failure.
+     - closed in release 1.3: test=dram_fault (two stuck cells met first by
+       a fetch and by a commit read, in each bank, and a fifth word with the
+       map full), test=flash_fault (met first by a replay fetch, in each
+       bank); the release 1.3 bench fails on the 1.2 RTL
    * - R3
      - A register read of the journal requested in the cycle of a rewind
        was dropped with its request while the journal was idle after a
@@ -528,8 +532,11 @@ earlier row are folded into it. Runs are those of *Release 1.1 runs*.
      - high
      - Not fixed (R2). The interface text now excepts stuck bits, and the
        integration notes tell the SoC's fault management how to recognize
-       a failed journal.
-     - open; no test
+       a failed journal. Fixed in release 1.3: a core reset clears the map,
+       the word is mapped again after two failures, and a map that the host
+       restores before the first header costs no recovery.
+     - closed in release 1.3: test=reset_core (two core resets with the word
+       stuck, and a restore of the map)
    * - R9
      - A fetch can start in the cycle of a rewind while the read purpose
        holds a stale non-commit value, and its double error then starts a
@@ -628,7 +635,9 @@ them. Runs are those of *Release 1.2 runs*.
        (*Afyon-RBC plan*, section Release 1.2 implementation). The chains
        themselves are unchanged.
      - the own scan check on the release 1.2 database (chains unchanged);
-       the flop by the functional bench only
+       the flop by the functional bench only. Closed in release 1.3, which
+       puts the flop on a chain; the own scan check shifts every chain of
+       the 1.3 netlist
    * - R16
      - The new nets are long (the new register's output runs 290 µm to
        group 12, and the rewind's inverse gains a load 300 µm away), the

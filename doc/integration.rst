@@ -281,9 +281,9 @@ tree.
 =================================== ==========================================
 Figure                              Measured
 =================================== ==========================================
-flops                               8,577
-chain length                        1,073 (chain 0) and 1,072 (chains 1 to 7)
-lock-up latches                     3, on chains 0, 1 and 6
+flops                               8,647
+chain length                        1,081 (chains 0 to 6) and 1,080 (chain 7)
+lock-up latches                     3, on chains 0, 1 and 7
 =================================== ==========================================
 
 Release 1.0
@@ -526,3 +526,107 @@ DEF, writes the GDS, views and mask list, runs the own checks and signs off
 the configuration ``signoff/afyon_rbc_1v2.toml``. ``make metal-repeat`` runs
 the metal stage again and compares the DEFs. Spare cells left after release
 1.2: 273 of 280, with 19 of the 20 spare flops.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one functional ECO: a journal word that
+fails twice in a row, as one with two stuck cells does, is mapped out, and
+recording passes it (*Afyon-RBC interface*, section Mapped-out records). In
+releases 1.1 and 1.2 such a word makes every recovery fall back at its
+record, and a core reset reaches it again. The change is made in the base
+layers on release 1.2's routed database.
+
+Behaviour
+~~~~~~~~~
+
+A double error that a fetch or a commit read meets still leads to a
+DRAM-fault recovery, as in release 1.2. The journal remembers its index, and
+a second failure at that index, after the record was written there again,
+enters the index in a map of four entries. Staging, commit reads and
+fetches then pass over that index, so a word that fails at every read costs
+two recoveries, each with its retransmission request from ``CKPT_SEQ`` + 1,
+and recording goes on. An upset is cured by the rewrite and maps nothing
+out, and a single stuck cell is corrected at every read. With n indices
+mapped the journal holds 512 - n records. When the map is full and another
+word fails twice, ``IRQ_STATUS.MAP_FULL`` is set and the block behaves as
+release 1.2 at that record, so recording stops making progress there.
+
+New registers
+~~~~~~~~~~~~~
+
+The new registers sit at addresses that read 0 in the earlier releases, and
+every earlier register keeps its meaning. ``IRQ_STATUS`` and ``IRQ_ENABLE``
+gain bits 7 and 8.
+
+=========== ===================== ======================================================
+Address     Name                  Use
+=========== ===================== ======================================================
+0x074       ``JOURNAL_MAP_A``     map entries 0 and 1 (index and valid bit each),
+                                  writable while the ring is empty
+0x078       ``JOURNAL_MAP_B``     map entries 2 and 3
+0x07C       ``MAP_STATE``         number of valid entries, the suspect index and its
+                                  valid bit
+0x080       ``RELEASE``           0x00010003; 0 in releases 1.0 to 1.2
+0x020 bit 7 ``IRQ_STATUS.MAPPED`` an index was mapped out
+0x020 bit 8 ``MAP_FULL``          a word failed twice with the map full
+=========== ===================== ======================================================
+
+Software reads ``RELEASE`` once to know whether the map exists. On
+``MAPPED`` it reads the map and keeps a copy, for example in non-volatile
+memory with the SRAMs' self-test result. The map is in the core domain, so
+``rst_core_n`` clears it. After a core reset, and before the link sends its
+first segment, software writes the saved map back; a word that still fails
+then costs no recovery. The ring is also empty after every DRAM-fault
+rewind, so the map is written only after a core reset, and read before it
+is written. On ``MAP_FULL`` the journal has failed in more words than it can
+pass over, and the fault management takes the recorder out of service or
+resets it with a map of its choosing. A register read at a mapped
+``JOURNAL_INDEX`` returns the words stored there, with their errors
+counted.
+
+Scan
+~~~~
+
+The 87 new flops and the register that release 1.2 added join the scan
+chains, and five link-domain flops move from chain 1 to chain 0 so that
+the lengths stay within one flop.
+
+========= ============================== ==================
+Release   Chain lengths                  Lock-up latches
+========= ============================== ==================
+1.0 to    1,081 (chains 0 to 6), 1,080   3, on chains 0, 1
+1.2       (chain 7)                      and 7
+1.3       1,092 (chains 0 to 6), 1,091   the same 3
+          (chain 7)
+========= ============================== ==================
+
+Every scan pattern of release 1.3 differs from release 1.2's, so the SoC's
+test program needs the chains of the 1.3 netlist. The ports, the modes and
+the shift frequency are unchanged, and the project's scan check shifts
+every chain of the final netlist.
+
+Ports, views and masks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, pins, pin order, outline and clock trees are release 1.2's, and
+the LEF abstract equals release 1.0's (``make eco13-lef-check``). The
+Liberty models change with the new timing and are kept with the LEF in
+``views/release-1.3/``. ``make eco13-views`` writes all views to
+``build/eco13/views/``: GDS, LEF, Liberty for both modes at three corners,
+netlist, SPEF for each corner and SDC. Being a functional ECO, release 1.3
+re-makes every base layer and every metal and via layer up to Metal5;
+TopVia1 and the layers above it, which carry the power grid, are release
+1.2's (``make mask-list-1v3``).
+
+How each release is rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-1v3`` builds releases 1.0, 1.1 and 1.2 as their own targets
+do and checks their DEF hashes against ``eco/release-1.3/base.sha256``,
+applies the patches of ``eco/release-1.3`` after release 1.2's to a copy in
+``build/eco13/src``, synthesizes it, makes and proves the patch, runs the
+patch stage on release 1.2's database, writes the GDS, views and mask list,
+runs the own checks and signs off ``signoff/afyon_rbc_1v3.toml``.
+``make map-patch-repeat`` runs the patch stage again and compares the
+DEFs. Releases 1.0, 1.1 and 1.2 are rebuilt by their own targets, as above.

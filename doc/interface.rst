@@ -767,8 +767,8 @@ Address   Name              Access Reset      Contents
 0x070     ``ECC_INJECT``    RW     0          bit 0 ``ARM``, bits 13:8 ``FIRST``, bits 21:16
                                               ``SECOND``, bit 24 ``TWO``, bit 28 ``BANK``
 0x074     ``JOURNAL_MAP_A`` RW     0          from release 1.3: bits 8:0 index of map entry
-                                              0, bit 15 its valid bit, bits 24:16 index of
-                                              entry 1, bit 31 its valid bit; written only
+                                              0, bit 9 its valid bit, bits 18:10 index of
+                                              entry 1, bit 19 its valid bit; written only
                                               while the ring is empty
 0x078     ``JOURNAL_MAP_B`` RW     0          from release 1.3: entries 2 and 3, as
                                               ``JOURNAL_MAP_A``

@@ -22,13 +22,39 @@ step() {
     grep -h '^SIGNOFF ' "$log" | tail -n 1 || true
 }
 
-step function signoff run signoff/afyon_rbc.toml --only lock,design,bench,coverage,mutants --out build/ci_function
+# the function checks of the four releases run side by side, four cores each
+started() {
+    local name="$1"
+    shift
+    ( start=$SECONDS; "$@" >"build/ci_logs/$name.log" 2>&1; echo "$? $((SECONDS - start))" >"build/ci_logs/$name.status" ) &
+}
+finished() {
+    local name="$1" code seconds
+    read -r code seconds <"build/ci_logs/$name.status" || { code=1; seconds=0; }
+    if [ "$code" = 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS $name ($seconds s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($seconds s), last lines of build/ci_logs/$name.log:"
+        tail -n 40 "build/ci_logs/$name.log"
+    fi
+    grep -h '^SIGNOFF ' "build/ci_logs/$name.log" | tail -n 1 || true
+}
+
 step eco-copy make eco-src
-step eco-function signoff run signoff/afyon_rbc_eco.toml --only lock,design,bench,coverage,mutants --out build/ci_eco_function
 step eco12-copy make eco12-src
-step eco12-function signoff run signoff/afyon_rbc_1v2.toml --only lock,design,bench,coverage,mutants --out build/ci_eco12_function
 step eco13-copy make eco13-src
-step eco13-function signoff run signoff/afyon_rbc_1v3.toml --only lock,design,bench,coverage,mutants --out build/ci_eco13_function
+functions="function:afyon_rbc eco-function:afyon_rbc_eco eco12-function:afyon_rbc_1v2 eco13-function:afyon_rbc_1v3"
+for pair in $functions; do
+    rm -f "build/ci_logs/${pair%%:*}.status"
+    started "${pair%%:*}" signoff run "signoff/${pair#*:}.toml" --only lock,design,bench,coverage,mutants -j 4 \
+        --out "build/ci_${pair%%:*}"
+done
+wait
+for pair in $functions; do
+    finished "${pair%%:*}"
+done
 step journal-model make journal-sram-check
 step metal-marker-bad-input make metal-route-check-bad
 step flow make flow-ci

@@ -313,7 +313,7 @@ diff -ru a/rtl/rbc_regs.v b/rtl/rbc_regs.v
 +// the map is written as ring_log2, only while the ring is empty
 +assign map_write_a = do_write && (hold_address == 10'h01d) && ring_empty;
 +assign map_write_b = do_write && (hold_address == 10'h01e) && ring_empty;
-+assign map_wdata = {hold_wdata[31], hold_wdata[24:16], hold_wdata[15], hold_wdata[8:0]};
++assign map_wdata = hold_wdata[19:0];
 +
 +wire [8:0] irq_set = {irq_map_full, irq_mapped, (journal_double != 2'd0), dropped, (corrected != 2'd0), irq_done,
 +                      seq_error, irq_flash, irq_dram};
@@ -379,8 +379,8 @@ diff -ru a/rtl/rbc_regs.v b/rtl/rbc_regs.v
          10'h01b: read_value = {journal_double_count, journal_corrected_count};
          10'h01c: read_value = {3'd0, inject_bank, 3'd0, inject_two, 2'd0, inject_second, 2'd0, inject_first, 7'd0,
                                 inject_arm};
-+        10'h01d: read_value = {map_valid[1], 6'd0, map_index[17:9], map_valid[0], 6'd0, map_index[8:0]};
-+        10'h01e: read_value = {map_valid[3], 6'd0, map_index[35:27], map_valid[2], 6'd0, map_index[26:18]};
++        10'h01d: read_value = {12'd0, map_valid[1], map_index[17:9], map_valid[0], map_index[8:0]};
++        10'h01e: read_value = {12'd0, map_valid[3], map_index[35:27], map_valid[2], map_index[26:18]};
 +        10'h01f: read_value = {suspect_valid, 6'd0, suspect_index, 13'd0, map_count};
 +        10'h020: read_value = 32'h00010003;
          default: read_value = 32'd0;

@@ -659,7 +659,7 @@
 -    logic [11:0] rw_addrs[12] = '{CTRL, CKPT_INTERVAL, EXTENT_TARGET, EXTENT_IDLE, PAD_TIMEOUT, RING_LOG2, ID,
 -                                   IRQ_ENABLE, JOURNAL_INDEX, COMMITS, ECC_INJECT, JOURNAL_ECC};
 +    int unsigned rw_masks[16] = '{32'h1, 32'h3FF, 32'h1FF, 32'hFFFF, 32'hFFFF, 32'h1F, 32'h0, 32'h1FF, 32'h1FF, 32'h0,
-+                                  32'h113F3F01, 32'h0, 32'h81FF81FF, 32'h81FF81FF, 32'h0, 32'h0};
++                                  32'h113F3F01, 32'h0, 32'h000FFFFF, 32'h000FFFFF, 32'h0, 32'h0};
 +    logic [11:0] rw_addrs[16] = '{CTRL, CKPT_INTERVAL, EXTENT_TARGET, EXTENT_IDLE, PAD_TIMEOUT, RING_LOG2, ID,
 +                                   IRQ_ENABLE, JOURNAL_INDEX, COMMITS, ECC_INJECT, JOURNAL_ECC, JOURNAL_MAP_A,
 +                                   JOURNAL_MAP_B, MAP_STATE, RELEASE};
@@ -719,8 +719,8 @@
 +    wait_link_idle();
 +    while (write_beats < model.write_end_beat() || core_cycle - last_activity < 50)
 +      @(posedge clk_core);
-+    reg_write_word(JOURNAL_MAP_A, 32'h8005_8003);
-+    reg_write_word(JOURNAL_MAP_B, 32'h8009_8007);
++    reg_write_word(JOURNAL_MAP_A, 32'h0008_1603);
++    reg_write_word(JOURNAL_MAP_B, 32'h0008_2607);
 +    reg_expect(JOURNAL_MAP_A, 0, "JOURNAL_MAP_A written while the ring holds segments");
 +    reg_expect(JOURNAL_MAP_B, 0, "JOURNAL_MAP_B written while the ring holds segments");
 +    reg_expect(MAP_STATE, 0, "MAP_STATE after map writes while the ring holds segments");
@@ -1045,15 +1045,15 @@
 +    endfunction
 +
 +    function logic [31:0] map_register(int pair);
-+      return {map_valid[2 * pair + 1], 6'h0, 9'(map_index[2 * pair + 1]), map_valid[2 * pair], 6'h0,
++      return {12'h0, map_valid[2 * pair + 1], 9'(map_index[2 * pair + 1]), map_valid[2 * pair],
 +              9'(map_index[2 * pair])};
 +    endfunction
 +
 +    function void map_write(int pair, logic [31:0] data);
 +      map_index[2 * pair] = data[8:0];
-+      map_valid[2 * pair] = data[15];
-+      map_index[2 * pair + 1] = data[24:16];
-+      map_valid[2 * pair + 1] = data[31];
++      map_valid[2 * pair] = data[9];
++      map_index[2 * pair + 1] = data[18:10];
++      map_valid[2 * pair + 1] = data[19];
 +      if (mapped(journal_next))
 +        journal_next = index_after(journal_next);
 +    endfunction

@@ -588,8 +588,8 @@ counted.
 Scan
 ~~~~
 
-The 87 new flops and the register that release 1.2 added join the scan
-chains, and five link-domain flops move from chain 1 to chain 0 so that
+The 81 new flops and the register that release 1.2 added join the scan
+chains, and eleven link-domain flops move from chain 1 to chain 0 so that
 the lengths stay within one flop.
 
 ========= ============================== ==================
@@ -597,8 +597,8 @@ Release   Chain lengths                  Lock-up latches
 ========= ============================== ==================
 1.0 to    1,081 (chains 0 to 6), 1,080   3, on chains 0, 1
 1.2       (chain 7)                      and 7
-1.3       1,092 (chains 0 to 6), 1,091   the same 3
-          (chain 7)
+1.3       1,092 (chain 0), 1,091         the same 3
+          (chains 1 to 7)
 ========= ============================== ==================
 
 Every scan pattern of release 1.3 differs from release 1.2's, so the SoC's

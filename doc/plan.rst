@@ -1408,14 +1408,15 @@ unchanged). The RTL and bench changes are ``eco/release-1.3/rtl.patch`` and
 Patch cone
 ~~~~~~~~~~
 
-The synthesis of the 1.3 RTL has 34,318 cells against release 1.2's 33,410.
-Its 87 new registers have no partner in release 1.2's synthesis, which
+The synthesis of the 1.3 RTL has 34,246 cells against release 1.2's 33,410.
+Its 81 new registers have no partner in release 1.2's synthesis, which
 leaves the register-by-register comparison without an answer, so the
 comparison is made against a copy of release 1.2's synthesis that holds a
 stand-in for each new register, with the new register's name, clock and
 reset and a constant next state (``scripts/eco_pair_registers.py``). It
-then lists 350 compare points: the 81 next states of new registers whose
-stand-in differs, and 269 registers of release 1.2 whose next state changes.
+then lists 350 compare points: the next states of 75 new registers (the
+six upper bits of the records limit, which always hold 1, are not listed),
+and 275 registers of release 1.2 whose next state changes.
 
 ========================= ======= ==============================================
 Unit                      Points  Registers
@@ -1427,10 +1428,8 @@ journal, changed          237     both record words (staging and commit write),
                                   staging queue, commit request
 journal, new              77      map (40), suspect (10), read index, records
                                   limit and records count (9 each)
-registers, changed        21      read data, interrupt level
-registers, new            10      ``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 7 and 8,
-                                  write data bits 22, 23 and 31 on both sides
-                                  of the register port
+registers, changed        27      read data, interrupt level
+registers, new            4       ``IRQ_STATUS`` and ``IRQ_ENABLE`` bits 7 and 8
 read scheduler, changed   11      fetch index, fetch request and flag
 ========================= ======= ==============================================
 
@@ -1446,12 +1445,12 @@ the proof refused points in every round and did not close in eight. Over
 ===== =============== ===========
 Round Points refused  Cuts copied
 ===== =============== ===========
-1     50              148
-2     11              200
-3     none, proved    200
+1     49              146
+2     8               192
+3     none, proved    192
 ===== =============== ===========
 
-The proved patch adds 2,395 cells (87 of them scan flops) and sweeps 1,476
+The proved patch adds 2,425 cells (81 of them scan flops) and sweeps 1,573
 cells of release 1.2. The copy is larger than the change because every
 register of the record words and the checkpoint takes a copy of its enable
 and select logic, and the map lookups are twelve 9-bit compares.
@@ -1461,7 +1460,7 @@ Patch stage
 
 The stage is release 1.1's (``flow/patch.tcl``) with the settings of
 ``flow/map_patch_settings.tcl``, and it starts from release 1.2's database.
-With 2,395 cells pulled to the mean of their neighbours, the new cells
+With some 2,400 cells pulled to the mean of their neighbours, the new cells
 piled up at the register unit's read multiplexer and the journal's
 checkpoint logic, and global routing left a demand of up to 344% of the
 tracks there, with 13,325 markers after detailed routing. The new cells are
@@ -1474,11 +1473,11 @@ Each new flop takes its clock from the nearest leaf of its own clock tree
 that has fewer than eight loads, and its reset from the nearest leaf of its
 domain's synchronized reset tree with fewer than eight loads, a leaf being
 a net that drives no buffer of the tree. No clock or reset buffer is added.
-The leaves near the journal are full, so 31 of the 87 flops reach a leaf
-more than 100 µm away (358 µm at most), and the clock check below covers
-them. Resets reach a leaf within 71 µm.
+The leaves near the journal are full, so 35 of the 81 flops reach a leaf
+more than 100 µm away (345 µm at most), and the clock check covers them.
+Resets reach a leaf within 49 µm.
 
-Spare cells are not used. The patch needs 87 flops and some 2,300 gates,
+Spare cells are not used. The patch needs 81 flops and some 2,300 gates,
 while the 20 spare groups hold one flop and thirteen gates each, spread over
 the die. None is removed, because the spread new cells fit around them.
 
@@ -1495,23 +1494,23 @@ total  7                  273 (19 flops)     0
 Scan chains
 ~~~~~~~~~~~
 
-The 87 new flops and release 1.2's ``read_stale`` flop join the chains, which
+The 81 new flops and release 1.2's ``read_stale`` flop join the chains, which
 closes row R15. A flop goes in just ahead of a chain flop of its own clock
 tree, at the link that adds the least wire, and several may share a link.
 Each chain takes as many as keeps the eight lengths within one flop. The
-first chain holds only the register-port and link trees, and their six new
-flops leave it five short, so five link-domain FIFO flops move from the
-head of the second chain to the first, and the second takes five more core
-flops. The shift check runs every chain of the final netlist.
+first chain holds only the register-port and link trees, on which no flop
+is new, so eleven link-domain FIFO flops leave the head of the second chain
+for the first, and the second takes eleven more core flops. The shift check
+runs every chain of the final netlist.
 
 ============ ============================== ===============================
 Release      Chain lengths                  Flops in the chains
 ============ ============================== ===============================
 1.2          1,081 (chains 0 to 6), 1,080   8,647
-1.3          1,092 (chains 0 to 6), 1,091   8,735
+1.3          1,092 (chain 0), 1,091         8,729
 ============ ============================== ===============================
 
-Because the core flops near the journal lie on only some of the chains, 55
+Because the core flops near the journal lie on only some of the chains, 57
 of the 93 links that the change makes add over 100 µm of wire, up to 1.8 mm.
 Scan shift runs at 25 MHz, with over 15 ns of setup slack at the slow
 corner. Every scan pattern of release 1.3 differs from release 1.2's.
@@ -1525,13 +1524,13 @@ the stage runs.
 ============== ============================================================ =======
 Figure         Arithmetic                                                   Bound
 ============== ============================================================ =======
-cells added    2,395 copied + 20% of them for sizing, buffering and hold    2,874
-               repair (479)
-cells removed  the 1,476 swept cells, since every other release cell is     1,476
+cells added    2,425 copied + 20% of them for sizing, buffering and hold    2,910
+               repair (485)
+cells removed  the 1,573 swept cells, since every other release cell is     1,573
                held
 cells moved    none                                                         0
 cells resized  none: release cells are held, and the patch replaces none    0
-nets rerouted  two for each of the 3,836 nets that the edits name: the net  7,672
+nets rerouted  two for each of the 3,952 nets that the edits name: the net  7,904
                itself and one neighbour or repair net
 ============== ============================================================ =======
 
@@ -1546,5 +1545,5 @@ rule. It now ends in the patch's copy of the checkpoint decision, which
 selects the checkpoint registers' next values through new gates and
 buffers, and it is slower than release 1.2's (figures in *Release 1.3
 runs*). The hold floor
-and margin are release 1.1's, 30 ps and 40 ps. One repair round was needed,
-for 15 ps of hold on a scan enable in shift mode at the fast corner.
+and margin are release 1.1's, 30 ps and 40 ps, and on the stage's own
+extraction no repair round was needed.

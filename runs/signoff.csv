@@ -37,6 +37,25 @@ afyon_rbc_1v2,setup_slack_ns,1.14208
 afyon_rbc_1v2,synth_cells,33403
 afyon_rbc_1v2,timed_endpoints,43847
 afyon_rbc_1v2,wire_length_um,3.2374e+06
+afyon_rbc_1v3,bench_cycles,13074
+afyon_rbc_1v3,bench_ingress_cycles_per_kword,1000
+afyon_rbc_1v3,bench_nand_cycles_per_kbeat,2000
+afyon_rbc_1v3,bench_nand_latency_max_edges,9
+afyon_rbc_1v3,bench_read_cycles_per_kbeat,2000
+afyon_rbc_1v3,bench_write_cycles_per_kbeat,2000
+afyon_rbc_1v3,cell_area_um2,961102
+afyon_rbc_1v3,core_area_um2,3.35088e+06
+afyon_rbc_1v3,die_area_um2,3.49827e+06
+afyon_rbc_1v3,excepted_endpoints,902
+afyon_rbc_1v3,exceptions,18
+afyon_rbc_1v3,hold_slack_ns,0.088334
+afyon_rbc_1v3,max_delays_ns,8.695
+afyon_rbc_1v3,period_ns,8.695
+afyon_rbc_1v3,power_mw,63.5814
+afyon_rbc_1v3,setup_slack_ns,0.844793
+afyon_rbc_1v3,synth_cells,34239
+afyon_rbc_1v3,timed_endpoints,44242
+afyon_rbc_1v3,wire_length_um,3.37013e+06
 afyon_rbc_eco,bench_cycles,12936
 afyon_rbc_eco,bench_ingress_cycles_per_kword,1000
 afyon_rbc_eco,bench_nand_cycles_per_kbeat,2000

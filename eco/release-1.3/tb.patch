@@ -650,7 +650,11 @@
    endtask
  
    task automatic test_reset_in();
-@@ -2375,10 +2844,11 @@
+@@ -2372,13 +2841,18 @@
+ 
+   task automatic test_regs();
+     logic [31:0] data;
++    logic [31:0] map;
      int unsigned seq;
      bit hit;
      int hits;
@@ -658,6 +662,9 @@
 -                                  32'h113F3F01, 32'h0};
 -    logic [11:0] rw_addrs[12] = '{CTRL, CKPT_INTERVAL, EXTENT_TARGET, EXTENT_IDLE, PAD_TIMEOUT, RING_LOG2, ID,
 -                                   IRQ_ENABLE, JOURNAL_INDEX, COMMITS, ECC_INJECT, JOURNAL_ECC};
++    int mapped_index;
++    string step;
++    string counts_seen;
 +    int unsigned rw_masks[16] = '{32'h1, 32'h3FF, 32'h1FF, 32'hFFFF, 32'hFFFF, 32'h1F, 32'h0, 32'h1FF, 32'h1FF, 32'h0,
 +                                  32'h113F3F01, 32'h0, 32'h000FFFFF, 32'h000FFFFF, 32'h0, 32'h0};
 +    logic [11:0] rw_addrs[16] = '{CTRL, CKPT_INTERVAL, EXTENT_TARGET, EXTENT_IDLE, PAD_TIMEOUT, RING_LOG2, ID,
@@ -666,7 +673,7 @@
  
      // reset values
      reg_expect(ID, 32'h5242_4301, "ID");
-@@ -2393,17 +2863,21 @@
+@@ -2393,17 +2867,21 @@
        reg_expect(a, 0, $sformatf("register %03x", a));
      reg_expect(JOURNAL_ECC, 0, "JOURNAL_ECC");
      reg_expect(ECC_INJECT, 0, "ECC_INJECT");
@@ -692,7 +699,7 @@
            reg_expect(a ^ (12'h1 << b), 0, $sformatf("unlisted %03x", a ^ (12'h1 << b)));
      reg_expect(CTRL, 0, "CTRL after writes to unlisted addresses");
      reg_expect(CKPT_INTERVAL, 4, "CKPT_INTERVAL after writes to unlisted addresses");
-@@ -2414,6 +2888,8 @@
+@@ -2414,6 +2892,8 @@
      reg_expect(IRQ_ENABLE, 0, "IRQ_ENABLE after writes to unlisted addresses");
      reg_expect(JOURNAL_INDEX, 0, "JOURNAL_INDEX after writes to unlisted addresses");
      reg_expect(ECC_INJECT, 0, "ECC_INJECT after writes to unlisted addresses");
@@ -701,7 +708,7 @@
  
      // writable bits, and writes that must be ignored
      foreach (rw_addrs[i]) begin
-@@ -2423,11 +2899,27 @@
+@@ -2423,11 +2903,56 @@
        reg_write_word(rw_addrs[i], 32'h0);
        reg_expect(rw_addrs[i], rw_masks[i] == 0 ? data : 0, $sformatf("register %03x after zero", rw_addrs[i]));
      end
@@ -727,6 +734,35 @@
 +    reg_write_word(CTRL, 0);
 +    wait_quiet(200);
 +    check_state(1);
++
++    // a mapped index between two commits does not count towards CKPT_INTERVAL
++    if (model.write_end_beat() != model.ckpt_beat)
++      fail("ring holds segments before the journal map is written");
++    mapped_index = model.index_after(model.journal_next);
++    map = {22'h0, 1'b1, 9'(mapped_index)};
++    reg_write_word(JOURNAL_MAP_A, map);
++    model.map_write(0, map);
++    reg_expect(JOURNAL_MAP_A, map, "JOURNAL_MAP_A written with the ring empty");
++    configure(3, 1, 64, 32);
++    counts_seen = "";
++    for (int commit = 1; commit <= 6; commit++) begin
++      send(1, 4, 12);
++      wait_commits(model.commits + 1);
++      step = $sformatf("after commit %0d with CKPT_INTERVAL 3 and journal record %0d mapped out", commit, mapped_index);
++      reg_expect(CKPT_SEQ, model.ckpt_seq, {"CKPT_SEQ ", step});
++      reg_expect(CKPT_BEAT, model.beat_address(model.ckpt_beat), {"CKPT_BEAT ", step});
++      reg_expect(COUNTS, model.counts(), {"COUNTS ", step});
++      counts_seen = {counts_seen, $sformatf(" %08x", model.counts())};
++    end
++    check_state(6);
++    $display("[%0t] journal record %0d mapped out by the host, CKPT_INTERVAL 3: COUNTS after each commit%s, CKPT_SEQ %08x",
++             $time, mapped_index, counts_seen, model.ckpt_seq);
++
++    // the last commit was a checkpoint, so the ring is empty and the map can be cleared
++    reg_write_word(JOURNAL_MAP_A, 0);
++    model.map_write(0, 0);
++    reg_expect(JOURNAL_MAP_A, 0, "JOURNAL_MAP_A cleared with the ring empty");
++    reg_expect(MAP_STATE, 0, "MAP_STATE after the map is cleared");
 +
      // interval 0 counts as 1, target 0 counts as 1
      irq_enable = 32'h4;

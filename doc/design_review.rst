@@ -739,7 +739,10 @@ fetch, and a fetch that fails during a flash recovery.
      - Compare the record counter plus one with ``CKPT_INTERVAL`` and keep
        the index distance for the 511 - n rule alone. The counter is a
        register, so the map lookup stays off the checkpoint path.
-     - open
+     - fixed: the interval rule compares the record count plus one. test=regs
+       (a host-mapped index and ``CKPT_INTERVAL`` 3); on the RTL with the old
+       rule it fails with ``BENCH FAIL CKPT_SEQ after commit 2 with
+       CKPT_INTERVAL 3 and journal record 2 mapped out``
    * - R22
      - ``ECC_INJECT`` cannot map an index out or raise ``MAPPED`` or
        ``MAP_FULL``. An injected record is met only by a replay fetch, and
@@ -751,7 +754,8 @@ fetch, and a fetch that fails during a flash recovery.
      - No RTL change is proposed. The bench needs a journal SRAM model with
        stuck cells to reach the map-out path, and the interface text on
        ``ECC_INJECT`` should say that it does not reach it.
-     - open
+     - interface text (Mapped-out records) says that ``ECC_INJECT`` does not
+       reach the map; no test
    * - R23
      - A commit writes bank 1 again with the valid bit set, so a stuck pair
        can fail on the committed word and read clean on the staged one. The
@@ -763,7 +767,8 @@ fetch, and a fetch that fails during a flash recovery.
      - low
      - Not fixed. It should be listed as a limit in *Afyon-RBC integration
        notes* beside ``MAP_FULL``.
-     - open
+     - interface text (Mapped-out records) and integration notes list it; no
+       test places a pair that fails only on committed records
    * - R24
      - The scheduler's count of extents in flight is the fetch index less
        the append index, which includes mapped indices. When a fetch maps
@@ -778,7 +783,8 @@ fetch, and a fetch that fails during a flash recovery.
      - No RTL change is proposed. The interface text should limit that rule
        to the fetch pointer and note that the window of 16 extents counts
        mapped indices.
-     - open
+     - interface text limits the rule to the fetch pointer and states the
+       window; no test
    * - R25
      - The ring is empty after every DRAM-fault rewind, which follows each
        hardware map entry, so a host that writes a saved copy of the map in
@@ -790,7 +796,8 @@ fetch, and a fetch that fails during a flash recovery.
      - low
      - The integration notes should tell software to read the map before
        writing it and to restore a saved map only after a core reset.
-     - open
+     - interface and integration notes tell software to restore a map only
+       after a core reset; no test
    * - R26
      - The interface says that with n valid entries the journal holds at
        most 511 - n records after the checkpoint. Two entries may name one
@@ -800,7 +807,8 @@ fetch, and a fetch that fails during a flash recovery.
      - low
      - The text should count distinct mapped indices after the checkpoint
        and state that the rule counts valid entries.
-     - open
+     - interface text counts distinct indices and states that the rule counts
+       entries; no test
    * - R27
      - ``COUNTS`` bits 25:16 are described as records written by commits
        since the last checkpoint, but the counter returns to 0 when a replay
@@ -810,4 +818,5 @@ fetch, and a fetch that fails during a flash recovery.
      - low
      - The register description should say that a replay restarts the
        count.
-     - open
+     - interface text states the restart; the bench's ``COUNTS`` comparisons
+       after replays in test=flash_fault

@@ -552,6 +552,14 @@ mapped the journal holds 512 - n records. When the map is full and another
 word fails twice, ``IRQ_STATUS.MAP_FULL`` is set and the block behaves as
 release 1.2 at that record, so recording stops making progress there.
 
+Two limits remain. A pair of stuck cells that matches every staged record
+but not the committed one fails only when a replay fetches the committed
+record, and the rewrite then reads clean, so the word is never mapped, and
+each flash recovery whose replay reaches it adds a DRAM-fault recovery
+(recording still goes on). Two upsets in a row at one index, the second
+after the rewrite and before its fetch, map a good word out, which costs
+one record of capacity until the next core reset.
+
 New registers
 ~~~~~~~~~~~~~
 

@@ -43,3 +43,35 @@ was left out.
 
 The stage of attempt 6 on its own output (``make map-patch-repeat``) gave the
 same DEF, ``c1460342…ae10``, in the working copy, at four and at eight threads.
+
+Kit's extra DRC rules
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1.3 layout (DEF ``c1460342…ae10``) was checked once with the kit's extra
+rules, in a whole sign-off run without the release bars on the working copy
+(``signoff run signoff/afyon_rbc_1v3.toml -D e13_dir=build/eco13b -j 8``,
+in which ``drc`` takes the extra rules): 862 rules, 0 markers, 1,868 s. The
+density rules were not checked.
+
+Project faults
+~~~~~~~~~~~~~~
+
+The first sign-off run on the working copy planted three faults. Release
+1.1's fetch gating and release 1.2's discard, carried into the 1.3 copy,
+were caught by the bench. The third, a journal that stages a record at a
+mapped index (``tests/cases/faults/eco13_mapped_stage_not_skipped.patch``),
+was not: ``no item of bench went from pass to fail``. The staging index
+reaches a mapped index only in the cycle after a staging, while the journal
+encodes the record and no new staging can start, and it steps on in that
+same cycle. Right after a rewind the staging queue is empty, and the ring is
+empty when the host writes the map, so no staging waits either. The gate on
+the start of a staging is therefore shown by no test, and rests on the
+proof of the netlist against the RTL, and that fault stays in the folder as
+a miss. The configuration plants in its place a read scheduler that neither
+waits at nor steps over a mapped index
+(``eco13_mapped_fetch_not_skipped.patch``), which the bench catches in
+``dram_fault``, ``flash_fault`` and ``reset_core``::
+
+    dram_fault       [560324000] BENCH FAIL dram-fault recovery 3 at journal record 131, met first by a fetch
+                     in normal reading, two stuck cells of bank 0: recording stops, CKPT_SEQ reads 10000192
+                     and does not pass segment 10000195

@@ -9,7 +9,7 @@ flash, so that a flash or DRAM fault is recovered by rewinding to the last
 checkpoint. The block is one level, `afyon_rbc`, implemented flat on IHP
 SG13G2 at 115 MHz with seven SRAM macros, in two modes (`func` and `shift`).
 
-Three releases are built from this repository. Release 1.0 is the block as
+Four releases are built from this repository. Release 1.0 is the block as
 first signed off. Release 1.1 is release 1.0 with one functional ECO on its
 routed database: a journal word with a double error that a replay or any
 other fetch or commit read meets is never used, and the block falls back to
@@ -18,15 +18,19 @@ errors). Release 1.2 is release 1.1 with one metal-only ECO made of its
 spare cells: a fetch that a DRAM-fault rewind comes upon is discarded, so
 that its double error no longer starts a second recovery (same section,
 Reads discarded by a rewind). Its base layers, and every layer from Via3
-up, are release 1.1's.
+up, are release 1.1's. Release 1.3 is release 1.2 with one functional ECO in
+the base layers: a journal word that fails twice in a row, as one with two
+stuck cells does, is mapped out, so that recording goes on past it
+(*Afyon-RBC interface*, section Mapped-out records).
 
 | Release | Built by | Sign-off configuration | Signed off in |
 |---|---|---|---|
 | 1.0 | `make signoff` | `signoff/afyon_rbc.toml` | run 9 at commit `09b1fc9`, repeated as run 10 (*Sign-off runs*) |
 | 1.1 | `make signoff-eco` | `signoff/afyon_rbc_eco.toml` | run E2 (*Release 1.1 runs*), repeated with the new bench as run E3 (*Release 1.2 runs*) |
 | 1.2 | `make signoff-1v2` | `signoff/afyon_rbc_1v2.toml` | run E4 (*Release 1.2 runs*) |
+| 1.3 | `make signoff-1v3` | `signoff/afyon_rbc_1v3.toml` | run E5 (*Release 1.3 runs*) |
 
-![routed layout of release 1.2](runs/afyon_rbc_1v2_routed.png)
+![routed layout of release 1.3](runs/afyon_rbc_1v3_routed.png)
 
 ## Targets and results
 
@@ -111,26 +115,42 @@ release 1.2 bench, which fails on the 1.1 RTL with two recoveries. It is made
 of seven spare cells of release 1.1, re-makes five masks, and its LEF
 abstract equals release 1.0's. Review rows R6 and R9 are closed by it.
 
-Closed for all three releases: the specification, the review tables and the
+Closed for all four releases: the specification, the review tables and the
 protocol models; the RTL and its testbench (twelve runs, all passing); the
 constraints by mode; the flow from RTL to GDS, the ECO stage, the patch
-stage and the metal stage, each of which repeats exactly; port registers at
-their pins; the hand-off views (`views/` for 1.0, `views/release-1.1/` and
-`views/release-1.2/`); the project's own checks and project faults; the
-proofs of each final netlist against its RTL; a DRC run with the kit's
-extra rules on each layout; and CI.
+stages and the metal stage, each of which repeats exactly; port registers at
+their pins; the hand-off views (`views/` for 1.0, `views/release-1.1/`,
+`views/release-1.2/` and `views/release-1.3/`); the project's own checks
+and project faults; the proofs of each final netlist against its RTL; a DRC
+run with the kit's extra rules on each layout; and CI.
 
 Open, and known weaknesses that no check fails:
 
 - Two stuck bits in one journal word make releases 1.1 and 1.2 fall back at
-  that record after every recovery, so recording stops making progress;
-  nothing maps a journal word out (review rows R2 and R8).
+  that record after every recovery, so recording stops making progress
+  (review rows R2 and R8). Release 1.3 maps such a word out; with its map of
+  four entries full, a fifth failed word stops recording as in 1.2, with
+  `IRQ_STATUS.MAP_FULL` set. A stuck pair that fails only on committed
+  records is never mapped, and two upsets in a row at one index map a good
+  word out (row R23; *Afyon-RBC integration notes*, Release 1.3).
 - The `fetch_done` gate of a fetch discarded by release 1.2 can be seen at
   no port, because the read scheduler ignores `fetch_done` during the
   recovery, so it rests on the proofs of the netlist against the RTL (row
-  R14). The register that release 1.2 adds is on no scan chain (row R15). A
-  record write started in a rewind cycle is not dropped (row R18, all
-  releases).
+  R14). The register that release 1.2 adds is on no scan chain in release
+  1.2 (row R15, closed in 1.3). A record write started in a rewind cycle is
+  not dropped (row R18, all releases).
+- Release 1.3's bench does not place: the 511 - n rule and a full journal
+  with map entries, a host write that maps the index a pointer stands on or
+  frees an entry, duplicate entries, a second failing word behind a
+  suspect, `MAP_FULL` at a third failure, a replay's commit read meeting
+  stuck cells, and link or register resets with a map present (*Bench
+  runs*). The protocol models check no replay that passes a mapped index
+  (*Protocol models*, M12). Review rows R22 and R24 to R26 are met by
+  specification text alone.
+- Release 1.3's scan links add up to 1.8 mm of wire, and 35 of its 81 new
+  flops take a clock leaf more than 100 um away (345 um at most), because
+  the leaves and chains near the journal were full (*Afyon-RBC plan*,
+  Release 1.3 implementation).
 - The bench places journal upsets as one bit pair at a time; single-bit and
   stuck bits, a commit read during a replay, a fetch during a flash
   recovery, and a double error together with another interrupt or a reset
@@ -158,8 +178,9 @@ The test command, which CI runs from a clean clone:
     $ make ci
 
 It runs the sign-off command on the lock, the design, the testbench, coverage
-and the mutants, for release 1.0 and on the patched copies of releases 1.1
-and 1.2, the bench's journal SRAM model against the kit's, the metal stage's
+and the mutants, for release 1.0 and on the patched copies of releases 1.1,
+1.2 and 1.3, four runs side by side, the bench's journal SRAM model against
+the kit's, the metal stage's
 marker check on its bad input, the layout flow through global placement
 with its checks, the equivalence of the placed netlist with the RTL, the
 sign-off command's early checks on the placed DEF, and the floorplan check
@@ -198,6 +219,15 @@ with its two bad inputs. A clean run took 481 s at commit `255275f`.
 | `make equivalence-final-1v2` | the final netlist of release 1.2 proved equal to its RTL |
 | `make signoff-1v2` | release 1.2 from a clean tree: releases 1.0 and 1.1 with their recorded hashes, the metal stage, GDS, views, mask list, own checks, then the whole sign-off of the 1.2 configuration with the release bars |
 | `make signoff-1v2-record` | renews the release 1.2 rows of `runs/signoff.csv` |
+| `make eco13-src`, `make eco13-bench` | the release 1.3 copy of the RTL and testbench in `build/eco13/src`, and its twelve bench runs |
+| `make eco13-synth`, `make eco13-patch` | synthesis of the 1.3 RTL; the changed and new registers, the patch and its proof |
+| `make eco13-layout`, `make map-patch-repeat` | the patch stage on the release 1.2 database (`build/eco13/10_patch.*`), and the stage again; the DEFs must be equal |
+| `make eco13-gds`, `make eco13-views`, `make eco13-views-commit` | GDS and views of release 1.3 in `build/eco13/views/`; LEF and Liberty into `views/release-1.3/` |
+| `make mask-list-1v3` | the GDS layers on which 1.3 differs from 1.2, with shape counts; every layer above Metal5 must be unchanged |
+| `make eco13-checks`, `make eco13-lef-check`, `make eco13-frozen-check` | own checks on the 1.3 database; the 1.3 LEF equals 1.0's; the committed list of new flops equals the patch's |
+| `make equivalence-final-1v3` | the final netlist of release 1.3 proved equal to its RTL |
+| `make signoff-1v3` | release 1.3 from a clean tree: releases 1.0 to 1.2 with their recorded hashes, the patch and its stage, GDS, views, mask list, own checks, then the whole sign-off of the 1.3 configuration with the release bars |
+| `make signoff-1v3-record` | renews the release 1.3 rows of `runs/signoff.csv` |
 | `make -C model model` | the two protocol models (needs the Debian package rumur; not in CI) |
 
 The build folder `build/` is the only output. Every stage runs again only
@@ -208,8 +238,9 @@ when the content of its inputs changes, and the thread count is pinned
 
 The sign-off command `signoff` (version 1.6d) is required: it is the
 project's sign-off, configured in `signoff/afyon_rbc.toml` (release 1.0),
-`signoff/afyon_rbc_eco.toml` (release 1.1) and `signoff/afyon_rbc_1v2.toml`
-(release 1.2), each with the locked limits in
+`signoff/afyon_rbc_eco.toml` (release 1.1), `signoff/afyon_rbc_1v2.toml`
+(release 1.2) and `signoff/afyon_rbc_1v3.toml` (release 1.3), each with the
+locked limits in
 `signoff/afyon_rbc.limits.toml`. Synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are listed in
 [tools/README.rst](tools/README.rst). Verilator, OpenROAD, KLayout, Python 3
@@ -221,14 +252,14 @@ what is missing.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file (release 1.0) |
-| `eco/` | the release 1.1 patches to the RTL and the testbench; in `eco/release-1.2/` release 1.2's, the spare-cell edits of the metal patch and the hashes of the DEFs it is made on |
+| `eco/` | the release 1.1 patches to the RTL and the testbench; in `eco/release-1.2/` release 1.2's, the spare-cell edits of the metal patch and the hashes of the DEFs it is made on; in `eco/release-1.3/` release 1.3's patches and the hashes of the DEFs it is made on |
 | `tb/` | reference model, self-checking testbench and the journal SRAM model that takes upsets |
 | `model/` | Murphi models of the message protocol and the commit pipeline |
 | `constraints/` | SDC by mode and the pin order |
 | `flow/` | layout stages (OpenROAD commands) and settings |
 | `scripts/` | the project's own checks, record scripts and the metal patch and mask-list scripts |
 | `signoff/` | sign-off configuration, locked limits and project faults |
-| `views/` | LEF abstract and Liberty models, as `make views` builds them; release 1.1's and 1.2's in `views/release-1.1/` and `views/release-1.2/` |
+| `views/` | LEF abstract and Liberty models, as `make views` builds them; those of releases 1.1 to 1.3 in `views/release-1.1/` to `views/release-1.3/` |
 | `doc/` | plan, interface, integration notes, hold closure, review tables, models |
 | `runs/` | run table, run records, sign-off excerpts and the layout picture |
 | `tests/cases/` | inputs that the project's checks are seen to fail on, and the project faults |

@@ -784,7 +784,8 @@ checkpoint can be reached.
    ``JOURNAL_MAP_A`` holds index c+1 with its valid bit, ``IRQ_STATUS.MAPPED``
    is set, the first record after the checkpoint is at c+2, and ``CKPT_SEQ``
    moves past the resent segments. ``JOURNAL_ECC`` bits 31:16 count two.
-   The bench does not hold this test yet.
+   The release 1.3 bench holds it in ``dram_fault`` (*Bench runs*, Release
+   1.3 bench), with the word three records after the checkpoint.
 
 P7. The append and replay pointers pass a mapped index (``JOURNAL_MAP_OUT``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1368,6 +1368,25 @@ indices, and one field of a register. The map has four entries, which holds
 the failed words expected up to about 90 stuck cells and keeps the degraded
 capacity at 508 records or more.
 
+Both protocol models carry the change as findings M12 and P7 of *Protocol
+models*, under the constant ``JOURNAL_MAP_OUT``, with a map of one entry
+standing for four. Switched off, a stuck word leaves no checkpoint
+reachable in either model, and with it in force both pass. The figures are
+those of the release 1.3 runs of ``make -C model model`` and ``make -C
+model findings``.
+
+=================== ============ ========== ============================================
+Model run           States       Time       Result
+=================== ============ ========== ============================================
+``rbc_protocol``    4,822,720    131 s      no error, checkpoint or a full map reachable
+                                            from every state
+``rbc_commit_pipe`` 406,348      191 s      no error
+1.2 behaviour,      4,613,763    155 s      no checkpoint reachable after a stuck word,
+message model                               33 steps
+1.2 behaviour,      311,314      259 s      the same, 20 steps
+pipeline model
+=================== ============ ========== ============================================
+
 How the RTL makes it
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -143,8 +143,10 @@ Open, and known weaknesses that no check fails:
   with map entries, a host write that maps the index a pointer stands on or
   frees an entry, duplicate entries, a second failing word behind a
   suspect, `MAP_FULL` at a third failure, a replay's commit read meeting
-  stuck cells, and link or register resets with a map present (*Bench
-  runs*). The protocol models check no replay that passes a mapped index
+  stuck cells, a replay that passes an index already mapped (the test of
+  finding P7), and link or register resets with a map present (*Bench
+  runs*). No run catches a journal that stages a record at a mapped index,
+  so that gate rests on the proofs (*Release 1.3 runs*). The protocol models check no replay that passes a mapped index
   (*Protocol models*, M12). Review rows R22 and R24 to R26 are met by
   specification text alone.
 - Release 1.3's scan links add up to 1.8 mm of wire, and 35 of its 81 new

@@ -1562,7 +1562,7 @@ on the checkpoint decision. The journal's worst path is still
 ``checkpoint_beat`` to the checkpoint registers through the free-space
 rule. It now ends in the patch's copy of the checkpoint decision, which
 selects the checkpoint registers' next values through new gates and
-buffers, and it is slower than release 1.2's (figures in *Release 1.3
-runs*). The hold floor
+buffers, and its slack fell from +1.142 ns (run E4) to +0.845 ns (run E5,
+*Release 1.3 runs*). The hold floor
 and margin are release 1.1's, 30 ps and 40 ps, and on the stage's own
 extraction no repair round was needed.

@@ -32,6 +32,12 @@ Run   Stage reached                    RTL            WNS (ns) TNS (ns) Hold(ns)
       nearest old pin
 16    metal stage, branches onto the   ``9f25c5e``    1.142    0        0.086    n/a      0     946,790 um2
       old wiring (run E4)
+17    patch stage 1.3, new cells at    ``321e394``    n/r      n/r      n/r      n/a      13325 n/r
+      the mean of their neighbours
+18    patch stage 1.3, new cells       ``9cd6b00``    0.532    0        0.082    n/a      0     n/r
+      spread by the global placer
+19    patch stage 1.3, map fields in   ``75c7c51``    0.845    0        0.088    n/a      0     961,102 um2
+      write-data bits 19:0 (run E5)
 ===== ================================ ============== ======== ======== ======== ======== ===== ============
 
 n/a: not applicable. n/r: not recorded for that run. Runs 11 to 13 are
@@ -42,7 +48,10 @@ the stage's own extraction, and run 13 that of the sign-off command. Runs
 RTL column naming the commit of ``eco/release-1.2/rtl.patch``; run 14 gives
 the stage's own extraction and run 16 the sign-off command's. Run 14
 changed Metal4 and Metal5 too, run 15 was not spliced, and run 16 changed
-Metal1 to Metal3 alone. DRC here is the router's own count (for runs 14 to
+Metal1 to Metal3 alone. Runs 17 to 19 are release 1.3's patch stage on the
+database of run 16, with the RTL column naming the commit of
+``eco/release-1.3/rtl.patch``; run 18 gives the stage's own extraction and
+run 19 the sign-off command's. DRC here is the router's own count (for runs 14 to
 16 in the scratch layout, where run 16's three markers are the joins of its
 branches to their own nets, and the sign-off command found none); the kit's
 DRC deck is run by the whole sign-off, whose record is in ``signoff.rst``.
@@ -64,5 +73,8 @@ Records
 * ``eco12.rst``: release 1.2, runs 14 to 16 of the metal stage, the mask
   list, the DRC run with the kit's extra rules, run E3 (release 1.1 again
   with the journal upset bench) and run E4 (the release run of 1.2).
+* ``eco13.rst``: release 1.3, runs 17 to 19 of the patch stage, the DRC run
+  with the kit's extra rules, the project faults and run E5 (the release run
+  of 1.3).
 * *Bench runs*: the mutant survivors of sign-off run 1, the scenario of
   finding P2 and the RTL fault that it shows.

@@ -40,41 +40,44 @@ Release 1.0 figures are from its release run, sign-off run 9
 made by `make signoff-eco` at commit `6d18138`, and run E3 repeated it on
 the same layout with the journal upset bench at commit `1961941`. Release
 1.2 figures are from its release run E4 (*Release 1.2 runs*), which `make
-signoff-1v2` made from a clean clone of commit `8b9401b`. Each includes the
+signoff-1v2` made from a clean clone of commit `8b9401b`, and release 1.3
+figures from its release run E5 (*Release 1.3 runs*), which `make
+signoff-1v3` made from a clean clone of commit `efd8aa9`. Each includes the
 project's own checks of the same run. Timing uses the parasitics that the
 sign-off command extracts, with 5% OCV, at the slow (1.08 V, 125 C),
 typical and fast (1.32 V, -40 C) corners, in both modes. The SRAMs are
 timed by the kit's Liberty views.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | By |
-|---|---|---|---|---|---|
-| clk_core | 8.695 ns (115 MHz) | setup slack +1.179 ns, func, slow | +1.142 ns | +1.142 ns | sign-off slack |
-| clk_nand, clk_in, clk_reg, scan_clk | 17.39, 10, 40, 40 ns | met | met | met | sign-off slack |
-| hold, both modes, three corners | 0 ns or more | +0.082 ns worst (fast) | +0.086 ns (fast) | +0.086 ns (fast) | sign-off slack |
-| hold at the typical corner, final database | 0 ns or more | +0.139 ns | +0.139 ns | +0.139 ns | own hold check |
-| hold-fix cells | under 8% of cell area | 4.0% | 4.0% | 4.0% | own hold check |
-| insertion delay, each functional clock | 2.7 ns at most | 2.067 ns (clk_core, slow) | 2.065 ns | 2.065 ns | own clock check |
-| skew, each functional clock | 0.6 ns at most | 0.186 ns (clk_core, slow) | 0.186 ns | 0.186 ns | own clock check |
-| clk_core to clk_nand at the channel registers | 100 ps | 33 ps (slow) | 35 ps | 35 ps | own clock check |
-| port registers from their pins | 50 um | 39 um worst | 39 um | 39 um | floorplan check |
-| port budgets, port-register skew | locked limits | met | met | met | sign-off slack, clocks |
-| static IR drop per rail | 3% | 0.119% (1.42 mV) | 0.119% (1.42 mV) | 0.119% (1.42 mV) | sign-off ir |
-| die area | 3,500,000 um2 | 3,498,268 um2 (2354.88 x 1485.54 um) | the same outline | the same outline | sign-off goals |
-| instances | about 32,000 (ceiling 64,000) | 33,386 synthesized | 33,376 synthesized | 33,403 synthesized | sign-off size |
-| cell area | | 940,175 um2 | 946,790 um2 | 946,790 um2 | sign-off placement |
-| cells added, removed (1.1) | 1,110; 581 | | 1,047; 398 | | sign-off frozen, goals |
-| cells added, removed, moved, resized (1.2) | 0 each | | | 0, 0, 0, 0 | sign-off frozen, goals |
-| nets rerouted | 2,400 (1.1), 22 (1.2) | | 1,974 | 22 | sign-off goals |
-| masks changed | fewest; base layers and Via3 up held (1.2) | | | Metal1, Via1, Metal2, Via2, Metal3 | `make mask-list`, sign-off frozen |
-| read, write, NAND cycles per 1000 beats | 2000 at most | 2000, 2000, 2000 | the same | the same | testbench, sign-off goals |
-| link cycles per 1000 words | 1000 at most | 1000 | 1000 | 1000 | testbench |
-| DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | 9 | testbench |
-| coverage, lines and branches | 90% | 99.8%, 99.3% | 99.8%, 99.1% (E2), 99.3% (E3) | 99.8%, 99.3% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 100%, 70% | 100%, 70% | 100%, 70% | sign-off mutants |
-| DRC, LVS | clean | clean, clean | clean, clean | clean, clean | sign-off drc, lvs |
-| DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | clean (862 rules) | DRC-only sign-off runs |
-| scan chains | 8 of equal length | each shifted through with skewed trees | the same | the same (the new register on none) | own scan check |
-| power (workload) | | 63.1 mW | 63.1 mW | 63.2 mW | sign-off power |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | By |
+| --- | --- | --- | --- | --- | --- | --- |
+| clk_core | 8.695 ns (115 MHz) | setup slack +1.179 ns, func, slow | +1.142 ns | +1.142 ns | +0.845 ns | sign-off slack |
+| clk_nand, clk_in, clk_reg, scan_clk | 17.39, 10, 40, 40 ns | met | met | met | met | sign-off slack |
+| hold, both modes, three corners | 0 ns or more | +0.082 ns worst (fast) | +0.086 ns (fast) | +0.086 ns (fast) | +0.088 ns (fast) | sign-off slack |
+| hold at the typical corner, final database | 0 ns or more | +0.139 ns | +0.139 ns | +0.139 ns | +0.139 ns | own hold check |
+| hold-fix cells | under 8% of cell area | 4.0% | 4.0% | 4.0% | 3.9% | own hold check |
+| insertion delay, each functional clock | 2.7 ns at most | 2.067 ns (clk_core, slow) | 2.065 ns | 2.065 ns | 2.088 ns | own clock check |
+| skew, each functional clock | 0.6 ns at most | 0.186 ns (clk_core, slow) | 0.186 ns | 0.186 ns | 0.204 ns | own clock check |
+| clk_core to clk_nand at the channel registers | 100 ps | 33 ps (slow) | 35 ps | 35 ps | 29 ps | own clock check |
+| port registers from their pins | 50 um | 39 um worst | 39 um | 39 um | 39 um | floorplan check |
+| port budgets, port-register skew | locked limits | met | met | met | met | sign-off slack, clocks |
+| static IR drop per rail | 3% | 0.119% (1.42 mV) | 0.119% (1.42 mV) | 0.119% (1.42 mV) | 0.118% (1.42 mV) | sign-off ir |
+| die area | 3,500,000 um2 | 3,498,268 um2 (2354.88 x 1485.54 um) | the same outline | the same outline | the same outline | sign-off goals |
+| instances | about 32,000 (ceiling 64,000) | 33,386 synthesized | 33,376 synthesized | 33,403 synthesized | 34,239 synthesized | sign-off size |
+| cell area |  | 940,175 um2 | 946,790 um2 | 946,790 um2 | 961,102 um2 | sign-off placement |
+| cells added, removed (1.1) | 1,110; 581 |  | 1,047; 398 |  |  | sign-off frozen, goals |
+| cells added, removed, moved, resized (1.2) | 0 each |  |  | 0, 0, 0, 0 |  | sign-off frozen, goals |
+| cells added, removed, moved, resized (1.3) | 2,910; 1,573; 0; 0 |  |  |  | 2,761; 1,573; 0; 0 | sign-off frozen, goals |
+| nets rerouted | 2,400 (1.1), 22 (1.2), 7,904 (1.3) |  | 1,974 | 22 | 7,051 | sign-off goals |
+| masks changed | fewest; base layers and Via3 up held (1.2), TopVia1 up held (1.3) |  |  | Metal1, Via1, Metal2, Via2, Metal3 | base layers, Metal1 to Metal5, Via1 to Via4 | `make mask-list`, `make mask-list-1v3`, sign-off frozen |
+| read, write, NAND cycles per 1000 beats | 2000 at most | 2000, 2000, 2000 | the same | the same | the same | testbench, sign-off goals |
+| link cycles per 1000 words | 1000 at most | 1000 | 1000 | 1000 | 1000 | testbench |
+| DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | 9 | 9 | testbench |
+| coverage, lines and branches | 90% | 99.8%, 99.3% | 99.8%, 99.1% (E2), 99.3% (E3) | 99.8%, 99.3% | 99.8%, 99.4% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 100%, 70% | 100%, 70% | 100%, 70% | 100%, 75% | sign-off mutants |
+| DRC, LVS | clean | clean, clean | clean, clean | clean, clean | clean, clean | sign-off drc, lvs |
+| DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | sign-off runs without the release bars |
+| scan chains | 8 of equal length | each shifted through with skewed trees | the same | the same (the new register on none) | the same, 1,092 and 1,091 flops (the new flops and the 1.2 register on chains) | own scan check |
+| power (workload) |  | 63.1 mW | 63.1 mW | 63.2 mW | 63.6 mW | sign-off power |
 
 ## Status
 
@@ -101,6 +104,24 @@ caught, among them the fetch-gating fault that run E2's bench had missed
 the release 1.0 database by a stage of its own, proved equal to the patched
 RTL, and keeps the release 1.0 ports, pins, outline, clock trees and the
 place of every release cell.
+
+**Release 1.3** is signed off. `make signoff-1v3`, run as one command in a
+fresh clone of commit `efd8aa9`, rebuilt releases 1.0, 1.1 and 1.2 with
+their recorded DEF hashes, made and proved the patch, ran the patch stage
+on release 1.2's database, the GDS, views, mask list and own checks, and
+ended in `SIGNOFF PASS afyon_rbc_1v3: 33 passed` with the release bars, the
+lock, the frozen table against release 1.2 (ports, pins, pin order,
+outline and clock trees, with the 81 new flops excepted), the goals and
+three project faults caught (run E5, 1,691 s). The change is specified in
+*Afyon-RBC interface* (section Mapped-out records), modelled in `model/`
+(findings M12 and P7: the 1.2 rule leaves no checkpoint reachable after a
+stuck word, the 1.3 rule passes), reviewed afresh in *Afyon-RBC design
+review* (rows R21 to R27; R21, a checkpoint interval that counted mapped
+indices, was fixed and is caught by `test=regs`), and tested by the 1.3
+bench, which fails on the 1.2 RTL where recording stops. Rows R2, R8 and
+R15 are closed by it. Its LEF abstract equals release 1.0's, the final
+netlist is proved equal to the 1.3 RTL, and its scan chains hold every new
+flop, within one flop of each other.
 
 **Release 1.2** is signed off. `make signoff-1v2`, run as one command in a
 fresh clone of commit `8b9401b`, rebuilt releases 1.0 and 1.1 with their

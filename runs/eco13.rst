@@ -167,6 +167,19 @@ added, 2,425 are the patch and 336 the buffers and sized copies of the
 stage. Control mutants rose to 75%, because the new rounds catch one more
 survivor of release 1.2.
 
+Slack by mode and corner in run E5, from the sign-off command:
+
+====== ========================= =========================
+Corner Setup, func / shift (ns)  Hold, func / shift (ns)
+====== ========================= =========================
+slow   +0.845 / +15.552          +0.235 / +0.235
+typ    +2.664 / +16.779          +0.143 / +0.143
+fast   +3.033 / +17.446          +0.088 / +0.088
+====== ========================= =========================
+
+The patch stage's own extraction met the hold floor of 30 ps everywhere
+(+0.081 ns at the fast corner), so it made no repair round.
+
 The worst paths of run E5 (``build/eco13/worst_paths.rst``):
 
 ============ ================================ ================================= ==========

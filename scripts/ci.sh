@@ -6,26 +6,12 @@ mkdir -p build/ci_logs
 passed=0
 failed=0
 
-step() {
-    local name="$1"
-    shift
-    local log="build/ci_logs/$name.log"
-    local start=$SECONDS
-    if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 40 "$log"
-    fi
-    grep -h '^SIGNOFF ' "$log" | tail -n 1 || true
-}
-
-# the function checks of the four releases run side by side, four cores each
+# a step runs in the background and reports when it is collected, so that several can run side
+# by side; a missing status file counts as a failure
 started() {
     local name="$1"
     shift
+    rm -f "build/ci_logs/$name.status"
     ( start=$SECONDS; "$@" >"build/ci_logs/$name.log" 2>&1; echo "$? $((SECONDS - start))" >"build/ci_logs/$name.status" ) &
 }
 finished() {
@@ -41,13 +27,18 @@ finished() {
     fi
     grep -h '^SIGNOFF ' "build/ci_logs/$name.log" | tail -n 1 || true
 }
+step() {
+    started "$@"
+    wait
+    finished "$1"
+}
 
 step eco-copy make eco-src
 step eco12-copy make eco12-src
 step eco13-copy make eco13-src
+# the function checks of the four releases run side by side, four cores each
 functions="function:afyon_rbc eco-function:afyon_rbc_eco eco12-function:afyon_rbc_1v2 eco13-function:afyon_rbc_1v3"
 for pair in $functions; do
-    rm -f "build/ci_logs/${pair%%:*}.status"
     started "${pair%%:*}" signoff run "signoff/${pair#*:}.toml" --only lock,design,bench,coverage,mutants -j 4 \
         --out "build/ci_${pair%%:*}"
 done

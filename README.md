@@ -207,8 +207,8 @@ the kit's, the metal stage's
 marker check on its bad input, the layout flow through global placement
 with its checks, the equivalence of the placed netlist with the RTL, the
 sign-off command's early checks on the placed DEF, and the floorplan check
-with its two bad inputs. A clean run took 461 s at commit `7b6d9ab` (14 steps,
-all passed; later commits change records and documents only).
+with its two bad inputs. A clean run took 504 s at commit `0a83b2e` (14 steps,
+all passed).
 
 | Command | What it does |
 |---|---|

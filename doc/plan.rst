@@ -1566,3 +1566,274 @@ buffers, and its slack fell from +1.142 ns (run E4) to +0.845 ns (run E5,
 *Release 1.3 runs*). The hold floor
 and margin are release 1.1's, 30 ps and 40 ps, and on the stage's own
 extraction no repair round was needed.
+
+Release 1.4: power
+------------------
+
+Release 1.4 is release 1.3's function and register map, ``RELEASE``
+included, built again from RTL to GDS with clock gates, a leaner clock
+tree and SRAM enables raised only for an access. Its ports, pins, pin
+order, outline and LEF abstract are release 1.0's, so it replaces release
+1.3 in the SoC without any other change. The 1.4 RTL is ordinary source in
+``rtl/release-1.4``: the release 1.3 RTL that ``make eco13-src`` builds was
+copied there unchanged in one commit and then changed in place, while
+``rtl/`` and the patches in ``eco/`` stay as the builds of releases 1.0 to
+1.3 need them. It is held to the release 1.3 testbench, which is locked in
+``tb/release-1.3``. The power goal of the release is 48.0 mW on the
+workload, 25% below run E5, derived below.
+
+Power of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Run E5 (*Release 1.3 runs*) gives 63.58 mW on the ``workload`` test at the
+typical corner. The figures below come from the sign-off command's power of
+each instance in that run, grouped by ``scripts/power_groups.py``, which
+also takes each flop's clock from the toggle rate at its clock pin and each
+register's new-value rate from its bits' toggle rates.
+
+================= ========= ===============================================
+Group             mW        Made of
+================= ========= ===============================================
+clock             19.09     1,929 ``sg13g2_buf_8`` (14.59 mW) and 242
+                            ``sg13g2_buf_16`` (4.46 mW) in the trees, twelve
+                            slot gates and four clock muxes
+sequential        32.27     8,758 flops and latches
+combinational     4.32      logic, repair and hold-fix buffers
+macro             7.90      four channel buffers (6.28), descriptor table
+                            (1.42), two journal banks (0.19)
+total             63.58
+================= ========= ===============================================
+
+================= ======== =========== ======== =====================
+Unit              Flops    Sequential  Macro    Clock
+                           (mW)        (mW)
+================= ======== =========== ======== =====================
+``u_ingress``     1,818    7.89                 ``clk_in`` 1,318,
+                                                ``clk_core`` 500
+``u_journal``     1,234    5.82        0.19     ``clk_core``
+``u_read_return`` 2,075    3.71                 ``clk_core``, 1,728
+                                                behind slot gates
+``u_write_path``  632      3.24                 ``clk_core``
+``u_nand0..3``    4 x 454  6.52        6.28     ``clk_nand`` 268 and
+                                                ``clk_core`` 186 each
+``u_desc_table``  274      1.29        1.42     ``clk_core``
+``u_read_sched``  410      1.93                 ``clk_core``
+``u_regs``        423      1.65                 ``clk_core`` 310,
+                                                ``clk_reg`` 113
+``u_recovery``    30       0.15                 ``clk_core``
+other             39       0.07                 reset synchronizers,
+                                                lock-up latches, spares
+================= ======== =========== ======== =====================
+
+The netlist is flat, so combinational cells carry no unit name. By clock,
+``clk_core`` takes 13.52 mW of tree and 24.00 mW of flops for 6,224 sinks,
+``clk_in`` 3.77 and 5.22 mW for 1,323, ``clk_nand`` 1.70 and 2.92 mW for
+1,078 and ``clk_reg`` 0.11 and 0.13 mW for 118. Four fifths of the block's
+power is therefore the clock at the flops and in the trees, and most of it
+is spent on flops that keep their value.
+
+Cost of a clock gate
+~~~~~~~~~~~~~~~~~~~~
+
+In run E5 a ``clk_core`` flop that keeps its value costs 5.03 uW (the mean
+of the 516 such flops), nearly all of it in its clock pin, and the trees
+cost 2.18 uW per sink. A ``clk_in`` flop costs 4.36 uW, a ``clk_nand`` flop
+2.25 uW and a ``clk_reg`` flop 1.07 uW. A read-return slot flop behind its
+gate, which is enabled in 2.8% of cycles, costs 0.97 uW, and each
+``sg13g2_slgcp_1`` costs 2.1 uW, most of it in its own clock pin, which
+toggles at every edge. A gate and the tree sink that it adds therefore cost
+4.3 uW, the clock power of 0.6 ungated core flops, and a flop behind a gate
+saves about 5 uW times the share of cycles in which it does not load. A gate
+pays for itself with one flop that loads in fewer than 14% of cycles, or
+with two that load in fewer than 57%. A gate is nevertheless given only to
+groups of eight flops or more, which save more than four times its cost at
+any load rate under one half, because every gate adds a gating check and a
+subtree that the tree builder balances against the rest.
+
+Registers that get a gate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register group gets a gate when it has eight flops or more, loads well
+below every cycle and has an enable that comes from registers through a few
+gate levels (a 9-bit compare at most). The enable is the group's own load
+condition in release 1.3, and the registers behind it load at every edge of
+the gated clock, so their hold multiplexers go. Registers of one module with
+the same load condition share one gate. Every gate is an
+``rbc_clock_gate`` with ``test_enable`` on ``scan_en``, so every flop
+clocks while the chains shift. The following stay ungated:
+
+* synchronizer stages and reset synchronizers, which must see every edge,
+* registers of the listed crossings (the link FIFO's storage and pointers,
+  the toggles and the data they qualify), whose timing rests on a free
+  clock,
+* port registers, which keep the clock arrival that the port budgets are
+  counted from,
+* registers that load in most cycles or have no load condition,
+* groups whose load condition passes a compare or adder of 16 bits or more
+  or a SEC-DED decode, whose enable would not meet the gate's setup at the
+  slow corner, where the gate's clock comes about 0.5 ns before its flops'
+  by the subtree below it,
+* groups under eight flops, and four ``u_regs`` fields with a reset value
+  other than zero (51 flops), because the testbench holds the resets low
+  from time zero and a register behind a closed gate would then never take
+  its reset value in simulation.
+
+*Afyon-RBC clock gating* lists every register of run E5 with its flops,
+clock, new-value rate and decision. The totals are:
+
+=================================================== ========
+Class                                               Flops
+=================================================== ========
+behind the 26 new gates                             1,566
+behind the twelve slot gates of release 1.3         1,728
+loads every cycle or on most cycles                 1,960
+long enable                                         1,471
+crossing                                            1,173
+port register                                       596
+under eight flops                                   129
+synchronizer stage                                  54
+reset value other than zero                         51
+lock-up latches and spare flops (layout only)       23
+=================================================== ========
+
+=================================== ========= ======== ==================================================
+Gate (each a ``u_cell`` below) Clock     Flops    Enable
+=================================== ========= ======== ==================================================
+``u_journal.g_entry[0..3].u_gate`` clk_core  4 x 112  a staging write to entry N outside a rewind
+``u_journal.u_gate_record``         clk_core  124      a record taken from staging or from a commit read
+``u_journal.u_gate_wdata``          clk_core  128      state ``ENCODE``
+``u_journal.u_gate_read_word``      clk_core  114      a decode step not aborted by a rewind
+``u_journal.u_gate_retire``         clk_core  81       a commit read's decode step
+``u_journal.u_gate_stage_index``    clk_core  9        rewind, staging start or a step over a mapped index
+``u_journal.u_gate_read_index``     clk_core  9        commit read or fetch start
+``u_journal.u_gate_fetch_index``    clk_core  9        a fetch request outside a rewind or replay start
+``u_journal.u_gate_suspect``        clk_core  9        a journal fault at an index other than the suspect
+``u_read_return.u_gate_out``        clk_core  145      a beat departs the head register
+``u_write_path.u_gate_port``        clk_core  69       a held header is loaded into the port stage
+``u_desc_table.u_gate_extent``      clk_core  80       a retire that is not skipped
+``u_desc_table.u_gate_wdata``       clk_core  48       an append
+``u_desc_table.u_gate_tail``        clk_core  8        an append outside a clear
+``u_read_sched.u_gate_next``        clk_core  48       a fetch done while fetching
+``u_read_sched.u_gate_fetch_index`` clk_core  9        a fetch step, clear or replay start
+``u_regs.u_gate_commit_count``      clk_core  32       a commit
+``u_regs.u_gate_inject``            clk_core  14       a write to ``ECC_INJECT``
+``u_regs.u_gate_irq_enable``        clk_core  9        a write to ``IRQ_ENABLE``
+``u_regs.u_gate_index``             clk_core  9        a write to ``JOURNAL_INDEX``
+``u_regs.u_gate_rdata``             clk_reg   32       read data returned to the register port
+``u_ingress.u_gate_skid0``          clk_in    66       a word into skid entry 0
+``u_ingress.u_gate_skid1``          clk_in    66       a word into skid entry 1
+=================================== ========= ======== ==================================================
+
+The deepest enables are those of ``u_gate_stage_index``, ``u_gate_record``
+and ``u_gate_read_index`` in the journal (the 9-bit records-held difference
+and four 9-bit map compares), ``u_read_sched.u_gate_fetch_index`` (four map
+compares), ``u_write_path.u_gate_port`` (the 9-bit descriptor count) and
+``u_read_return.u_gate_out`` (the twelve-way slot select). The 1,471 flops
+with long enables are the reserve for a second round, should a later
+release need it.
+
+SRAMs
+~~~~~
+
+Each SRAM is enabled only for an access whose data is used, and the
+workload's enable rates agree with the traffic:
+
+========================= ==================== ===========================================
+SRAM                      Chip enable raised   Accesses
+========================= ==================== ===========================================
+channel buffer, write     33.7% of core cycles one write per word, 38.7 M words/s
+channel buffer, read      67.3% of NAND cycles one read per word, 38.7 M words/s; at most
+                                               five reads in flight, none repeated at a stall
+descriptor table          34.1% of core cycles appends, retire reads and up to three
+                                               reads ahead after an extent ends (0.4% of
+                                               cycles), which keep retirement at full rate
+journal banks             0.67% of core cycles record writes, commit reads, fetches and
+                                               register reads
+========================= ==================== ===========================================
+
+One needless access was found and removed: a fetch started in the cycle of
+a rewind, while a commit read was still the journal's operation, enabled
+the banks, and its data was never decoded. No port sees the change. The
+macro power is expected to stay at 7.90 mW, because every other enable is
+already an access.
+
+Clock tree
+~~~~~~~~~~
+
+Releases 1.0 to 1.3 keep release 1.0's trees, built by the tree builder
+with ``sg13g2_buf_16`` at the root and ``sg13g2_buf_8`` or
+``sg13g2_buf_16`` everywhere else, leaves of at most eight sinks within
+80 um and a skew bound of 0.2 ns. Clock nets are routed on Metal3 to
+Metal5, and the upper half of each tree's levels takes the tree builder's
+non-default rule.
+
+=============== ======== ========= ======== ============== ===========
+Clock           Sinks    Buffers   Levels   Leaf buffers   Wire (mm)
+=============== ======== ========= ======== ============== ===========
+``clk_core``    6,142    1,568     12       1,266          171
+``clk_nand``    1,078    192       9        154            26
+``clk_in``      1,323    203       7        170            23
+``clk_reg``     118      27        7        18             2.9
+=============== ======== ========= ======== ============== ===========
+
+A leaf holds 4.9 sinks on average, and every leaf is driven by a buffer
+sized for a trunk, so the leaves take most of the 19.09 mW. Release 1.4
+drives each leaf with ``sg13g2_buf_2`` and fills leaves of up to eight sinks
+within 150 um, within the fanout limit of 8. The root and the levels above
+the leaves keep the two strong buffers, so the insertion delay stays near
+2 ns. The clock wire keeps its layers and rule. Each gate is placed at the
+centre of the registers that it clocks before the tree is built, and the
+tree builder builds a subtree below it and balances it against the ungated
+branches, so insertion delay and skew are judged over gated and ungated
+sinks alike. The choice was judged on the tree stage's workload estimate
+(``scripts/power_estimate.tcl``) of the release 1.3 RTL, which counts the
+clock exactly and the data at the timer's default rate:
+
+============================ ============== =========================
+Leaf buffer, leaf span       Clock group    ``clk_core`` latency,
+                             (estimate)     slow, min to max (ns)
+============================ ============== =========================
+``sg13g2_buf_8``/``16``,     10.5 mW        1.894 to 2.046
+80 um
+``sg13g2_buf_4``, 80 um      7.8 mW         2.131 to 2.296
+``sg13g2_buf_4``, 150 um     7.3 mW         1.862 to 2.006
+``sg13g2_buf_2``, 80 um      6.8 mW         1.833 to 1.996
+``sg13g2_buf_2``, 150 um     6.3 mW         1.791 to 1.972
+============================ ============== =========================
+
+The last, routed and signed off for power on the release 1.3 RTL, gave a
+clock group of 10.44 mW against 19.09 mW and 54.31 mW in all (*Release 1.4
+runs*, attempt A0).
+
+Core reset
+~~~~~~~~~~
+
+On the release 1.3 RTL the placer put the core reset synchronizer of
+``clk_core`` at the west edge, and the recovery checks of the farthest flops
+missed by 0.113 ns at the slow corner after the ECO stage. Release 1.4 fixes
+``u_rst_core_core_sync`` at the free spot nearest the core centre before
+global placement, which left 1.185 ns of setup slack on the same RTL.
+
+Power goal
+~~~~~~~~~~
+
+=============== ========== ============ =============================================
+Group           Run E5     Expected     From
+                (mW)       (mW)
+=============== ========== ============ =============================================
+clock           19.09      9.8          the new tree (10.44 mW), less the leaves
+                                        below the new gates, plus 26 gates
+sequential      32.27      25.3         the tree trial's 31.72 mW, less 6.4 mW for
+                                        the 1,566 flops behind new gates at their
+                                        upper new-value rates
+combinational   4.32       4.0          about 3,100 fewer cells without the hold
+                                        multiplexers
+macro           7.90       7.9          no SRAM access removed beyond one in a rewind
+total           63.58      47.0
+=============== ========== ============ =============================================
+
+The goal is 48.0 mW, the expected 47.0 mW and 1 mW for the wire of the
+gated subtrees and the enables, which the estimate leaves out. It is 15.6 mW
+(25%) below run E5 and 6 mW below the 54.0 mW that the release must reach.
+``clock_power_mw`` and ``sequential_power_mw`` are recorded beside it in the
+sign-off configuration.

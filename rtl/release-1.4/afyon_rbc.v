@@ -283,7 +283,8 @@ rbc_ingress u_ingress (
     .first_header   (first_header),
     .first_seq      (first_seq),
     .expected_known (expected_known),
-    .expected_seq   (expected_seq)
+    .expected_seq   (expected_seq),
+    .scan_en        (scan_en)
 );
 
 // write path
@@ -334,7 +335,8 @@ rbc_write_path u_write_path (
     .segment_seq      (segment_seq),
     .end_written      (end_written),
     .end_aligned      (end_aligned),
-    .end_beat         (end_beat)
+    .end_beat         (end_beat),
+    .scan_en          (scan_en)
 );
 
 // commit
@@ -367,7 +369,8 @@ rbc_desc_table u_desc_table (
     .clear         (rewind),
     .ring_mask     (ring_mask),
     .held          (descriptors_held),
-    .oldest_seq    (oldest_seq)
+    .oldest_seq    (oldest_seq),
+    .scan_en       (scan_en)
 );
 
 // read scheduler
@@ -433,7 +436,8 @@ rbc_read_sched u_read_sched (
     .replay_start      (replay_start),
     .clear             (rewind),
     .rewind_beat       (checkpoint_beat),
-    .read_beat         (read_beat)
+    .read_beat         (read_beat),
+    .scan_en           (scan_en)
 );
 
 // read return
@@ -660,7 +664,8 @@ rbc_journal u_journal (
     .suspect_valid       (suspect_valid),
     .suspect_index       (suspect_index),
     .map_added           (map_added),
-    .map_overflow        (map_overflow)
+    .map_overflow        (map_overflow),
+    .scan_en             (scan_en)
 );
 
 // recovery
@@ -757,7 +762,8 @@ rbc_regs u_regs (
     .suspect_valid       (suspect_valid),
     .suspect_index       (suspect_index),
     .irq_mapped          (map_added),
-    .irq_map_full        (map_overflow)
+    .irq_map_full        (map_overflow),
+    .scan_en             (scan_en)
 );
 
 endmodule

@@ -18,7 +18,9 @@ module rbc_desc_table (
     input             clear,
     input      [23:0] ring_mask,
     output reg [8:0]  held,
-    output reg [31:0] oldest_seq
+    output reg [31:0] oldest_seq,
+
+    input             scan_en
 );
 
 reg        retiring;
@@ -61,14 +63,10 @@ always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         retiring <= 1'b0;
         head <= 8'd0;
-        tail <= 8'd0;
         read_pointer <= 8'd0;
         reads_left <= 9'd0;
         read_stage <= 4'd0;
         held <= 9'd0;
-        extent_start <= 24'd0;
-        span <= 24'd0;
-        extent_last <= 32'd0;
         oldest_seq <= 32'd0;
     end else if (clear) begin
         retiring <= 1'b0;
@@ -76,8 +74,6 @@ always @(posedge clk or negedge rst_n) begin
         head <= tail;
         held <= 9'd0;
     end else begin
-        if (append)
-            tail <= tail + 8'd1;
         if (retire_one)
             head <= head + 8'd1;
         held <= held + {8'd0, append} - {8'd0, retire_one};
@@ -94,9 +90,6 @@ always @(posedge clk or negedge rst_n) begin
             read_pointer <= head;
             reads_left <= held;
             read_stage <= 4'd0;
-            extent_start <= retire_start;
-            span <= (retire_end - retire_start) & ring_mask;
-            extent_last <= retire_last;
         end else if (stop_retire) begin
             retiring <= 1'b0;
             read_stage <= 4'd0;
@@ -110,20 +103,74 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
+// extent being retired
+
+wire extent_clock;
+
+rbc_clock_gate u_gate_extent (
+    .clk         (clk),
+    .enable      (!clear && !retiring && retire && !retire_skip),
+    .test_enable (scan_en),
+    .gclk        (extent_clock)
+);
+
+always @(posedge extent_clock or negedge rst_n) begin
+    if (!rst_n) begin
+        extent_start <= 24'd0;
+        span <= 24'd0;
+        extent_last <= 32'd0;
+    end else begin
+        extent_start <= retire_start;
+        span <= (retire_end - retire_start) & ring_mask;
+        extent_last <= retire_last;
+    end
+end
+
+// append point
+
+wire tail_clock;
+
+rbc_clock_gate u_gate_tail (
+    .clk         (clk),
+    .enable      (!clear && append),
+    .test_enable (scan_en),
+    .gclk        (tail_clock)
+);
+
+always @(posedge tail_clock or negedge rst_n) begin
+    if (!rst_n)
+        tail <= 8'd0;
+    else
+        tail <= tail + 8'd1;
+end
+
 // macro port, writes first
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         memory_enable <= 1'b0;
         memory_write <= 1'b0;
         memory_address <= 8'd0;
-        memory_wdata <= 48'd0;
     end else begin
         memory_enable <= (append || issue_read) && !clear;
         memory_write <= append;
         memory_address <= append ? tail : read_pointer;
-        if (append)
-            memory_wdata <= {12'd0, 2'b01, append_pad, append_length, append_start};
     end
+end
+
+wire wdata_clock;
+
+rbc_clock_gate u_gate_wdata (
+    .clk         (clk),
+    .enable      (append),
+    .test_enable (scan_en),
+    .gclk        (wdata_clock)
+);
+
+always @(posedge wdata_clock or negedge rst_n) begin
+    if (!rst_n)
+        memory_wdata <= 48'd0;
+    else
+        memory_wdata <= {12'd0, 2'b01, append_pad, append_length, append_start};
 end
 
 always @(posedge clk or negedge rst_n) begin

@@ -37,7 +37,9 @@ module rbc_ingress (
     output reg         first_header,
     output reg [31:0]  first_seq,
     output reg         expected_known,
-    output reg [31:0]  expected_seq
+    output reg [31:0]  expected_seq,
+
+    input              scan_en
 );
 
 // link side: port registers and a two-word skid in front of the fifo
@@ -70,8 +72,6 @@ always @(posedge clk_in or negedge rst_link_n) begin
         port_eop <= 1'b0;
         ready_seen <= 1'b0;
         in_ready <= 1'b0;
-        skid0 <= 66'd0;
-        skid1 <= 66'd0;
         skid_count <= 2'd0;
     end else begin
         port_valid <= in_valid;
@@ -83,26 +83,47 @@ always @(posedge clk_in or negedge rst_link_n) begin
 
         // a word accepted now and one at the next edge must both find room
         in_ready <= core_running_link && ({1'b0, skid_count_next} + {2'd0, in_ready} <= 3'd1);
-
-        case (skid_count)
-            2'd0: begin
-                if (taken && !fifo_push)
-                    skid0 <= port_word;
-            end
-            2'd1: begin
-                if (fifo_push && taken)
-                    skid0 <= port_word;
-                else if (!fifo_push && taken)
-                    skid1 <= port_word;
-            end
-            default: begin
-                if (fifo_push)
-                    skid0 <= skid1;
-                if (taken)
-                    skid1 <= port_word;
-            end
-        endcase
     end
+end
+
+// skid words
+
+wire skid_full = skid_count[1];
+wire skid0_load = ((skid_count == 2'd0) && taken && !fifo_push) ||
+                  ((skid_count == 2'd1) && fifo_push && taken) ||
+                  (skid_full && fifo_push);
+wire skid1_load = ((skid_count == 2'd1) && !fifo_push && taken) || (skid_full && taken);
+wire skid0_clock;
+wire skid1_clock;
+
+rbc_clock_gate u_gate_skid0 (
+    .clk         (clk_in),
+    .enable      (skid0_load),
+    .test_enable (scan_en),
+    .gclk        (skid0_clock)
+);
+
+rbc_clock_gate u_gate_skid1 (
+    .clk         (clk_in),
+    .enable      (skid1_load),
+    .test_enable (scan_en),
+    .gclk        (skid1_clock)
+);
+
+always @(posedge skid0_clock or negedge rst_link_n) begin
+    if (!rst_link_n)
+        skid0 <= 66'd0;
+    else if (skid_full)
+        skid0 <= skid1;
+    else
+        skid0 <= port_word;
+end
+
+always @(posedge skid1_clock or negedge rst_link_n) begin
+    if (!rst_link_n)
+        skid1 <= 66'd0;
+    else
+        skid1 <= port_word;
 end
 
 // link side: retransmission request

@@ -61,7 +61,9 @@ module rbc_journal (
     output reg        suspect_valid,
     output reg [8:0]  suspect_index,
     output            map_added,
-    output            map_overflow
+    output            map_overflow,
+
+    input             scan_en
 );
 
 localparam IDLE = 3'd0;
@@ -77,8 +79,11 @@ localparam FOR_REGISTER = 2'd2;
 reg [2:0]  state;
 reg [1:0]  read_purpose;
 
-// closed extents wait here for a free record
+// closed extents wait here for a free record; each entry is written on its own gated clock
+// under the array's name, which the sign-off configuration uses
+/* verilator lint_off MULTIDRIVEN */
 reg [111:0] stage_entry [0:3];
+/* verilator lint_on MULTIDRIVEN */
 reg [1:0]   stage_head;
 reg [2:0]   stage_count;
 
@@ -200,13 +205,8 @@ always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         stage_count <= 3'd0;
         stage_head <= 2'd0;
-        stage_entry[0] <= 112'd0;
-        stage_entry[1] <= 112'd0;
-        stage_entry[2] <= 112'd0;
-        stage_entry[3] <= 112'd0;
         commit_pending <= 1'b0;
         fetch_pending <= 1'b0;
-        fetch_pending_index <= 9'd0;
         register_pending <= 1'b0;
     end else begin
         if (rewind) begin
@@ -215,8 +215,6 @@ always @(posedge clk or negedge rst_n) begin
             stage_count <= stage_count + {2'd0, stage} - {2'd0, start_stage};
             if (start_stage)
                 stage_head <= stage_head + 2'd1;
-            if (stage)
-                stage_entry[stage_head + stage_count[1:0]] <= {stage_last, stage_end, stage_first, stage_start};
         end
 
         if (commit)
@@ -228,7 +226,6 @@ always @(posedge clk or negedge rst_n) begin
             fetch_pending <= 1'b0;
         end else if (fetch) begin
             fetch_pending <= 1'b1;
-            fetch_pending_index <= fetch_index;
         end else if (start_fetch) begin
             fetch_pending <= 1'b0;
         end
@@ -240,35 +237,70 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
+// staging entries, each on its own gated clock
+
+wire [1:0] stage_tail = stage_head + stage_count[1:0];
+wire [3:0] entry_clock;
+
+genvar g;
+generate
+    for (g = 0; g < 4; g = g + 1) begin : g_entry
+        rbc_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (!rewind && stage && (stage_tail == g)),
+            .test_enable (scan_en),
+            .gclk        (entry_clock[g])
+        );
+
+        always @(posedge entry_clock[g] or negedge rst_n) begin
+            if (!rst_n)
+                stage_entry[g] <= 112'd0;
+            else
+                stage_entry[g] <= {stage_last, stage_end, stage_first, stage_start};
+        end
+    end
+endgenerate
+
+wire fetch_index_clock;
+
+rbc_clock_gate u_gate_fetch_index (
+    .clk         (clk),
+    .enable      (!rewind && !replay_start && fetch),
+    .test_enable (scan_en),
+    .gclk        (fetch_index_clock)
+);
+
+always @(posedge fetch_index_clock or negedge rst_n) begin
+    if (!rst_n)
+        fetch_pending_index <= 9'd0;
+    else
+        fetch_pending_index <= fetch_index;
+end
+
 // operations, one at a time
+
+wire operation_abort = rewind && ((state == ENCODE) || (read_purpose == FOR_COMMIT));
+wire decode_step = !operation_abort && (state >= DECODE);
+wire commit_step = decode_step && (read_purpose == FOR_COMMIT);
+wire record_load = (!operation_abort && (state == IDLE) && start_stage) || commit_step;
+wire stage_step = rewind || start_stage || (stage_mapped && (stage_index != checkpoint_index));
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         state <= IDLE;
         read_purpose <= FOR_COMMIT;
-        record0 <= 57'd0;
-        record1 <= 57'd0;
-        record_index <= 9'd0;
-        record_append <= 1'b0;
         checkpoint_seq <= 32'd0;
         checkpoint_beat <= 24'd0;
         checkpoint_index <= 9'd511;
         append_index <= 9'd0;
-        stage_index <= 9'd0;
         replay_remaining <= 9'd0;
         checkpoint_made <= 1'b0;
         base_known <= 1'b0;
         fetch_done <= 1'b0;
         register_done <= 1'b0;
-        read_word0 <= 57'd0;
-        read_word1 <= 57'd0;
         word_corrected <= 2'd0;
         word_double <= 2'd0;
         retire <= 1'b0;
-        retire_skip <= 1'b0;
-        retire_start <= 24'd0;
-        retire_end <= 24'd0;
-        retire_last <= 32'd0;
     end else begin
         fetch_done <= 1'b0;
         register_done <= 1'b0;
@@ -302,24 +334,15 @@ always @(posedge clk or negedge rst_n) begin
             append_index <= append_index + 9'd1;
         end
 
-        if (rewind)
-            stage_index <= checkpoint_index + 9'd1;
-        else if (start_stage || (stage_mapped && (stage_index != checkpoint_index)))
-            stage_index <= stage_index + 9'd1;
-
         // a commit or a record write in progress at a dram fault is dropped, because its
         // record is beyond the checkpoint; reads for the register port still finish
-        if (rewind && ((state == ENCODE) || (read_purpose == FOR_COMMIT))) begin
+        if (operation_abort) begin
             state <= IDLE;
         end else begin
             case (state)
                 IDLE: begin
                     if (start_stage) begin
                         state <= ENCODE;
-                        record0 <= {1'b0, stage_next[23:0], stage_next[55:24]};
-                        record1 <= {1'b0, stage_next[79:56], stage_next[111:80]};
-                        record_index <= stage_index;
-                        record_append <= 1'b0;
                     end else if (start_read) begin
                         state <= ISSUED;
                         if (start_commit)
@@ -334,8 +357,6 @@ always @(posedge clk or negedge rst_n) begin
                 ISSUED: state <= READING;
                 READING: state <= DECODE;
                 default: begin
-                    read_word0 <= decoded0;
-                    read_word1 <= decoded1;
                     // a fetch that meets a double error is never reported done
                     fetch_done <= (read_purpose == FOR_FETCH) && !read_double && !read_stale;
                     register_done <= (read_purpose == FOR_REGISTER);
@@ -344,15 +365,7 @@ always @(posedge clk or negedge rst_n) begin
                         // nothing and moves no checkpoint
                         state <= read_double ? IDLE : ENCODE;
                         word_double <= {1'b0, double0} + {1'b0, double1};
-                        record0 <= {checkpoint, decoded0[55:0]};
-                        record1 <= {1'b1, decoded1[55:0]};
-                        record_index <= append_index;
-                        record_append <= 1'b1;
                         retire <= !read_double;
-                        retire_skip <= (replay_remaining != 9'd0);
-                        retire_start <= decoded0[55:32];
-                        retire_end <= record_end;
-                        retire_last <= record_last;
                     end else begin
                         state <= IDLE;
                         word_corrected <= {1'b0, single0} + {1'b0, single1};
@@ -361,6 +374,99 @@ always @(posedge clk or negedge rst_n) begin
                 end
             endcase
         end
+    end
+end
+
+wire stage_index_clock;
+
+rbc_clock_gate u_gate_stage_index (
+    .clk         (clk),
+    .enable      (stage_step),
+    .test_enable (scan_en),
+    .gclk        (stage_index_clock)
+);
+
+always @(posedge stage_index_clock or negedge rst_n) begin
+    if (!rst_n)
+        stage_index <= 9'd0;
+    else if (rewind)
+        stage_index <= checkpoint_index + 9'd1;
+    else
+        stage_index <= stage_index + 9'd1;
+end
+
+// record for the next write, from the staged extent or the commit read
+wire record_clock;
+
+rbc_clock_gate u_gate_record (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gclk        (record_clock)
+);
+
+always @(posedge record_clock or negedge rst_n) begin
+    if (!rst_n) begin
+        record0 <= 57'd0;
+        record1 <= 57'd0;
+        record_index <= 9'd0;
+        record_append <= 1'b0;
+    end else if (state == IDLE) begin
+        record0 <= {1'b0, stage_next[23:0], stage_next[55:24]};
+        record1 <= {1'b0, stage_next[79:56], stage_next[111:80]};
+        record_index <= stage_index;
+        record_append <= 1'b0;
+    end else begin
+        record0 <= {checkpoint, decoded0[55:0]};
+        record1 <= {1'b1, decoded1[55:0]};
+        record_index <= append_index;
+        record_append <= 1'b1;
+    end
+end
+
+// decoded words
+
+wire read_word_clock;
+
+rbc_clock_gate u_gate_read_word (
+    .clk         (clk),
+    .enable      (decode_step),
+    .test_enable (scan_en),
+    .gclk        (read_word_clock)
+);
+
+always @(posedge read_word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+        read_word0 <= 57'd0;
+        read_word1 <= 57'd0;
+    end else begin
+        read_word0 <= decoded0;
+        read_word1 <= decoded1;
+    end
+end
+
+// extent retired by a commit
+
+wire retire_clock;
+
+rbc_clock_gate u_gate_retire (
+    .clk         (clk),
+    .enable      (commit_step),
+    .test_enable (scan_en),
+    .gclk        (retire_clock)
+);
+
+always @(posedge retire_clock or negedge rst_n) begin
+    if (!rst_n) begin
+        retire_skip <= 1'b0;
+        retire_start <= 24'd0;
+        retire_end <= 24'd0;
+        retire_last <= 32'd0;
+    end else begin
+        retire_skip <= (replay_remaining != 9'd0);
+        retire_start <= decoded0[55:32];
+        retire_end <= record_end;
+        retire_last <= record_last;
     end
 end
 
@@ -375,24 +481,16 @@ assign map_overflow = journal_fault && read_suspect && (map_valid == 4'hf);
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        read_index <= 9'd0;
         suspect_valid <= 1'b0;
-        suspect_index <= 9'd0;
         map_valid <= 4'd0;
         map_index <= 36'd0;
         records_limit <= 9'd511;
         records_since <= 9'd0;
     end else begin
-        if (start_commit)
-            read_index <= append_index;
-        else if (start_fetch)
-            read_index <= fetch_pending_index;
-
         // fetch_done and retire mark a fetch or commit read that was decoded clean and kept
         if (journal_fault) begin
             if (!read_suspect) begin
                 suspect_valid <= 1'b1;
-                suspect_index <= read_index;
             end else if (map_added) begin
                 suspect_valid <= 1'b0;
             end
@@ -423,21 +521,55 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
+wire read_index_clock;
+
+rbc_clock_gate u_gate_read_index (
+    .clk         (clk),
+    .enable      (start_commit || start_fetch),
+    .test_enable (scan_en),
+    .gclk        (read_index_clock)
+);
+
+always @(posedge read_index_clock or negedge rst_n) begin
+    if (!rst_n)
+        read_index <= 9'd0;
+    else if (start_commit)
+        read_index <= append_index;
+    else
+        read_index <= fetch_pending_index;
+end
+
+wire suspect_clock;
+
+rbc_clock_gate u_gate_suspect (
+    .clk         (clk),
+    .enable      (journal_fault && !read_suspect),
+    .test_enable (scan_en),
+    .gclk        (suspect_clock)
+);
+
+always @(posedge suspect_clock or negedge rst_n) begin
+    if (!rst_n)
+        suspect_index <= 9'd0;
+    else
+        suspect_index <= read_index;
+end
+
 // macro ports, shared by both banks
+
+// a read started in a rewind cycle that drops it would never be decoded, so the banks stay off
+wire read_dropped = rewind && (read_purpose == FOR_COMMIT);
+
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         memory_enable <= 1'b0;
         memory_write <= 1'b0;
         memory_address <= 9'd0;
-        memory_wdata0 <= 64'd0;
-        memory_wdata1 <= 64'd0;
     end else begin
-        memory_enable <= ((state == ENCODE) && !rewind) || start_read;
+        memory_enable <= ((state == ENCODE) && !rewind) || (start_read && !read_dropped);
         memory_write <= (state == ENCODE);
         if (state == ENCODE) begin
             memory_address <= record_index;
-            memory_wdata0 <= inject_bank ? codeword0 : (codeword0 ^ inject_mask);
-            memory_wdata1 <= inject_bank ? (codeword1 ^ inject_mask) : codeword1;
         end else if (start_commit) begin
             memory_address <= append_index;
         end else if (start_fetch) begin
@@ -445,6 +577,25 @@ always @(posedge clk or negedge rst_n) begin
         end else begin
             memory_address <= register_index;
         end
+    end
+end
+
+wire wdata_clock;
+
+rbc_clock_gate u_gate_wdata (
+    .clk         (clk),
+    .enable      (state == ENCODE),
+    .test_enable (scan_en),
+    .gclk        (wdata_clock)
+);
+
+always @(posedge wdata_clock or negedge rst_n) begin
+    if (!rst_n) begin
+        memory_wdata0 <= 64'd0;
+        memory_wdata1 <= 64'd0;
+    end else begin
+        memory_wdata0 <= inject_bank ? codeword0 : (codeword0 ^ inject_mask);
+        memory_wdata1 <= inject_bank ? (codeword1 ^ inject_mask) : codeword1;
     end
 end
 

@@ -179,14 +179,27 @@ end
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         out_valid <= 1'b0;
+    end else begin
+        out_valid <= depart;
+    end
+end
+
+wire out_clock;
+
+rbc_clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      (depart),
+    .test_enable (scan_en),
+    .gclk        (out_clock)
+);
+
+always @(posedge out_clock or negedge rst_n) begin
+    if (!rst_n) begin
         out_last <= 1'b0;
         out_data <= 144'd0;
     end else begin
-        out_valid <= depart;
-        if (depart) begin
-            out_last <= head_last;
-            out_data <= head_data;
-        end
+        out_last <= head_last;
+        out_data <= head_data;
     end
 end
 

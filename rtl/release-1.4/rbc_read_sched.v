@@ -49,7 +49,9 @@ module rbc_read_sched (
     input             replay_start,
     input             clear,
     input      [23:0] rewind_beat,
-    output reg [23:0] read_beat
+    output reg [23:0] read_beat,
+
+    input             scan_en
 );
 
 // open extent
@@ -133,6 +135,47 @@ wire [8:0] sent_extents = fetch_index - append_index;
 wire       start_fetch = !next_valid && !fetching && (fetch_index != stage_index) && !fetch_mapped &&
                          (sent_extents < 9'd16) && !flush && !clear && !replay_start;
 
+wire fetch_step = (clear || replay_start) ||
+                  (!flush && ((fetching && fetch_done) || (fetch_mapped && !fetching && (fetch_index != stage_index))));
+wire fetch_index_clock;
+
+rbc_clock_gate u_gate_fetch_index (
+    .clk         (clk),
+    .enable      (fetch_step),
+    .test_enable (scan_en),
+    .gclk        (fetch_index_clock)
+);
+
+always @(posedge fetch_index_clock or negedge rst_n) begin
+    if (!rst_n)
+        fetch_index <= 9'd0;
+    else if (clear || replay_start)
+        fetch_index <= checkpoint_index + 9'd1;
+    else
+        fetch_index <= fetch_index + 9'd1;
+end
+
+// extent of the fetched record
+
+wire next_clock;
+
+rbc_clock_gate u_gate_next (
+    .clk         (clk),
+    .enable      (!clear && !replay_start && !flush && fetching && fetch_done),
+    .test_enable (scan_en),
+    .gclk        (next_clock)
+);
+
+always @(posedge next_clock or negedge rst_n) begin
+    if (!rst_n) begin
+        next_start <= 24'd0;
+        next_end <= 24'd0;
+    end else begin
+        next_start <= fetch_word0[55:32];
+        next_end <= fetch_word1[55:32];
+    end
+end
+
 // request port: offered for one cycle, answered through the ready register
 
 reg ready_seen;
@@ -156,10 +199,7 @@ always @(posedge clk or negedge rst_n) begin
         reading <= 1'b0;
         fetching <= 1'b0;
         next_valid <= 1'b0;
-        next_start <= 24'd0;
-        next_end <= 24'd0;
         fetch <= 1'b0;
-        fetch_index <= 9'd0;
         read_next <= 24'd0;
         read_stop <= 24'd0;
     end else if (clear || replay_start) begin
@@ -167,7 +207,6 @@ always @(posedge clk or negedge rst_n) begin
         fetching <= 1'b0;
         next_valid <= 1'b0;
         fetch <= 1'b0;
-        fetch_index <= checkpoint_index + 9'd1;
     end else if (flush) begin
         reading <= 1'b0;
         fetching <= 1'b0;
@@ -177,12 +216,8 @@ always @(posedge clk or negedge rst_n) begin
         fetch <= start_fetch;
         if (start_fetch)
             fetching <= 1'b1;
-        if (fetching && fetch_done) begin
+        if (fetching && fetch_done)
             fetching <= 1'b0;
-            fetch_index <= fetch_index + 9'd1;
-        end else if (fetch_mapped && !fetching && (fetch_index != stage_index)) begin
-            fetch_index <= fetch_index + 9'd1;
-        end
 
         if (!reading || (issue && issue_last)) begin
             reading <= next_valid;
@@ -194,8 +229,6 @@ always @(posedge clk or negedge rst_n) begin
 
         if (fetching && fetch_done) begin
             next_valid <= 1'b1;
-            next_start <= fetch_word0[55:32];
-            next_end <= fetch_word1[55:32];
         end else if (!reading || (issue && issue_last)) begin
             next_valid <= 1'b0;
         end

@@ -38,7 +38,9 @@ module rbc_write_path (
     output reg [31:0]  segment_seq,
     output reg         end_written,
     output reg         end_aligned,
-    output reg [23:0]  end_beat
+    output reg [23:0]  end_beat,
+
+    input              scan_en
 );
 
 // ring write pointer and segment start
@@ -198,13 +200,6 @@ always @(posedge clk or negedge rst_n) begin
         ready_seen <= 1'b0;
         valid_seen <= 1'b0;
         port_full <= 1'b0;
-        port_end <= 1'b0;
-        port_aligned <= 1'b0;
-        port_pad <= 1'b0;
-        port_realign <= 1'b0;
-        port_seq <= 32'd0;
-        port_length <= 8'd0;
-        port_start <= 25'd0;
     end else begin
         ready_seen <= dram_wr_ready;
         valid_seen <= dram_wr_valid;
@@ -216,14 +211,38 @@ always @(posedge clk or negedge rst_n) begin
         if (load) begin
             dram_wr_addr <= hold_address;
             dram_wr_data <= encoded;
-            port_end <= hold_end;
-            port_aligned <= hold_aligned;
-            port_pad <= hold_pad;
-            port_realign <= hold_realign;
-            port_seq <= hold_seq;
-            port_length <= hold_length;
-            port_start <= hold_start;
         end
+    end
+end
+
+// segment fields of the beat on the port
+
+wire port_clock;
+
+rbc_clock_gate u_gate_port (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (port_clock)
+);
+
+always @(posedge port_clock or negedge rst_n) begin
+    if (!rst_n) begin
+        port_end <= 1'b0;
+        port_aligned <= 1'b0;
+        port_pad <= 1'b0;
+        port_realign <= 1'b0;
+        port_seq <= 32'd0;
+        port_length <= 8'd0;
+        port_start <= 25'd0;
+    end else begin
+        port_end <= hold_end;
+        port_aligned <= hold_aligned;
+        port_pad <= hold_pad;
+        port_realign <= hold_realign;
+        port_seq <= hold_seq;
+        port_length <= hold_length;
+        port_start <= hold_start;
     end
 end
 

@@ -10,7 +10,9 @@ Selection rules
 
 A register group is gated when it has at least 8 flops, it loads well below every cycle (new-value upper bound below 0.5 in the power data of run E5, or a rare load condition in the RTL), and its enable is short. An enable is taken as short when it comes from registers through a few gate levels, a 9-bit compare at most. Groups whose load condition passes a compare or adder of 16 bits or more, or the SEC-DED decode of SRAM or DRAM read data, stay ungated and are marked "long enable". The gate's clock arrives about 0.5 ns ahead of its flops at the slow corner, and these groups were left out rather than checked against that budget.
 
-The following stay ungated by rule: synchronizer stages, the registers of the listed clock crossings, port registers of the ``in_*``, ``dram_*`` and ``nand0..3_*`` ports, registers without a load condition or that load on most cycles, and groups under 8 flops. The register port (``reg_*``) is not among the port interfaces, so ``u_regs.reg_rdata`` is gated. The twelve read-return slot gates of release 1.3 are kept as they are.
+The following stay ungated by rule: synchronizer stages, the registers of the listed clock crossings, port registers of the ``in_*``, ``dram_*`` and ``nand0..3_*`` ports, registers without a load condition or that load on most cycles, and groups under 8 flops. The registers of the register port count as port registers too, and the core registers written from it stay ungated, because their load condition comes from the held address and data of the register handshake, a crossing from ``clk_reg``. The twelve read-return slot gates of release 1.3 are kept as they are.
+
+Every new gate is also enabled while the reset of its registers is asserted. In silicon the asynchronous reset needs no clock, but a simulation that starts in reset sees no edge of the reset, and a register behind a closed gate then keeps its start value. The testbench and the sign-off command's netlist runs start in reset, the latter from random states, so without this term the netlist runs failed (*Release 1.4 runs*, attempt A1).
 
 Registers
 ---------
@@ -434,33 +436,33 @@ u_regs.extent_target                   9     clk_core 0.0000          no        
 u_regs.hold_address                    10    clk_reg  0.0296          no                              crossing
 u_regs.hold_wdata                      24    clk_reg  0.0148          no                              crossing
 u_regs.hold_write                      1     clk_reg  0.0049          no                              crossing
-u_regs.idle_field                      16    clk_core 0.0000          no                              reset value not zero (see below)
+u_regs.idle_field                      16    clk_core 0.0000          no                              enable from the register handshake, a crossing
 u_regs.inject_arm                      1     clk_core 0.0000          no                              too small
-u_regs.inject_bank                     1     clk_core 0.0000          u_regs.u_gate_inject            ``write_inject``
-u_regs.inject_first                    6     clk_core 0.0000          u_regs.u_gate_inject            ``write_inject``
-u_regs.inject_second                   6     clk_core 0.0000          u_regs.u_gate_inject            ``write_inject``
-u_regs.inject_two                      1     clk_core 0.0000          u_regs.u_gate_inject            ``write_inject``
-u_regs.interval_field                  10    clk_core 0.0000          no                              reset value not zero (see below)
-u_regs.irq_enable                      9     clk_core 0.0000          u_regs.u_gate_irq_enable        ``write_irq_enable``
+u_regs.inject_bank                     1     clk_core 0.0000          no                              enable from the register handshake, a crossing
+u_regs.inject_first                    6     clk_core 0.0000          no                              enable from the register handshake, a crossing
+u_regs.inject_second                   6     clk_core 0.0000          no                              enable from the register handshake, a crossing
+u_regs.inject_two                      1     clk_core 0.0000          no                              enable from the register handshake, a crossing
+u_regs.interval_field                  10    clk_core 0.0000          no                              enable from the register handshake, a crossing
+u_regs.irq_enable                      9     clk_core 0.0000          no                              enable from the register handshake, a crossing
 u_regs.irq_level                       1     clk_core 0.0000          no                              crossing
 u_regs.irq_status                      9     clk_core 0.0000          no                              loads every cycle (no load condition)
 u_regs.journal_corrected_count         16    clk_core 0.0000          no                              loads every cycle (no load condition)
 u_regs.journal_double_count            16    clk_core 0.0000          no                              loads every cycle (no load condition)
-u_regs.journal_field_index             9     clk_core 0.0007          u_regs.u_gate_index             ``write_index``
+u_regs.journal_field_index             9     clk_core 0.0007          no                              enable from the register handshake, a crossing
 u_regs.journal_read                    1     clk_core 0.0024          no                              loads every cycle (no load condition)
 u_regs.journal_wait                    1     clk_core 0.0024          no                              too small
-u_regs.pad_field                       16    clk_core 0.0000          no                              reset value not zero (see below)
+u_regs.pad_field                       16    clk_core 0.0000          no                              enable from the register handshake, a crossing
 u_regs.port_state                      2     clk_reg  0.0647          no                              too small
 u_regs.rdata_hold                      32    clk_core 0.0118          no                              crossing
 u_regs.reg_ack                         1     clk_reg  0.0324          no                              too small
-u_regs.reg_rdata                       32    clk_reg  0.0542          u_regs.u_gate_rdata             ``(port_state == PORT_WAIT) && (ack_toggle_port == request_toggle)``
+u_regs.reg_rdata                       32    clk_reg  0.0542          no                              port register of the register port
 u_regs.request_input                   1     clk_reg  0.0324          no                              loads every cycle (no load condition)
 u_regs.request_seen                    1     clk_core 0.0035          no                              too small
 u_regs.request_toggle                  1     clk_reg  0.0162          no                              crossing
 u_regs.ring_field                      5     clk_core 0.0000          no                              too small
 u_regs.ring_mask                       24    clk_core 0.0000          no                              loads every cycle (no load condition)
 u_regs.seq_error_count                 16    clk_core 0.0000          no                              loads every cycle (no load condition)
-u_regs.target_field                    9     clk_core 0.0000          no                              reset value not zero (see below)
+u_regs.target_field                    9     clk_core 0.0000          no                              enable from the register handshake, a crossing
 u_regs.u_ack_sync.stage1               1     clk_reg  0.0162          no                              synchronizer
 u_regs.u_ack_sync.stage2               1     clk_reg  0.0162          no                              synchronizer
 u_regs.u_core_running_sync.stage1      1     clk_reg  0.0004          no                              synchronizer
@@ -540,7 +542,7 @@ Four configuration fields of ``u_regs`` (``interval_field``, ``target_field``, `
 Gates
 -----
 
-The 26 new gates are listed below, and the twelve ``u_read_return.g_slot[N].u_gate`` of release 1.3 (144 flops each, enable ``stored_slot[N]``) are unchanged. Each instance path ends in ``.u_cell``, the ``sg13g2_slgcp_1``.
+The 22 new gates are listed below, and the twelve ``u_read_return.g_slot[N].u_gate`` of release 1.3 (144 flops each, enable ``stored_slot[N]``) are unchanged. Each instance path ends in ``.u_cell``, the ``sg13g2_slgcp_1``.
 
 ====================================== ======== ===== ================================================================================ =================================================================================
 gate instance                          clock    flops enable                                                                           registers
@@ -563,10 +565,6 @@ u_read_return.u_gate_out.u_cell        clk_core 145   ``depart``                
 u_read_sched.u_gate_fetch_index.u_cell clk_core 9     ``fetch_step``                                                                   fetch_index
 u_read_sched.u_gate_next.u_cell        clk_core 48    ``!clear && !replay_start && !flush && fetching && fetch_done``                  next_end, next_start
 u_regs.u_gate_commit_count.u_cell      clk_core 32    ``commit``                                                                       commit_count
-u_regs.u_gate_inject.u_cell            clk_core 14    ``write_inject``                                                                 inject_bank, inject_first, inject_second, inject_two
-u_regs.u_gate_irq_enable.u_cell        clk_core 9     ``write_irq_enable``                                                             irq_enable
-u_regs.u_gate_index.u_cell             clk_core 9     ``write_index``                                                                  journal_field_index
-u_regs.u_gate_rdata.u_cell             clk_reg  32    ``(port_state == PORT_WAIT) && (ack_toggle_port == request_toggle)``             reg_rdata
 u_write_path.u_gate_port.u_cell        clk_core 69    ``load``                                                                         port_aligned, port_end, port_length, port_pad, port_realign, port_seq, port_start
 ====================================== ======== ===== ================================================================================ =================================================================================
 
@@ -597,8 +595,8 @@ Totals
 ======================================= ======== ====== ======= ======== =====
 item                                    clk_core clk_in clk_reg clk_nand total
 ======================================= ======== ====== ======= ======== =====
-new gates                               23       2      1       0        26
-flops behind new gates                  1402     132    32      0        1566
+new gates                               20       2      0       0        22
+flops behind new gates                  1370     132    0       0        1502
 flops behind the release 1.3 slot gates 1728     0      0       0        1728
 ======================================= ======== ====== ======= ======== =====
 
@@ -607,15 +605,15 @@ The 8751 flops of the power data split as follows.
 =================================================== =====
 class                                               flops
 =================================================== =====
-gated, new gates                                    1566
+gated, new gates                                    1502
 gated, slot gates of release 1.3                    1728
 ungated, loads every cycle or on most cycles        1960
 ungated, long enable                                1471
 ungated, crossing                                   1173
-ungated, port register                              596
+ungated, port register                              628
+ungated, enable from the register handshake         83
 ungated, too small                                  129
 ungated, synchronizer                               54
-ungated, reset value not zero                       51
 ungated, not in the RTL (scan lockups, spare cells) 23
 =================================================== =====
 

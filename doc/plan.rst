@@ -1670,13 +1670,21 @@ clocks while the chains shift. The following stay ungated:
   counted from,
 * registers that load in most cycles or have no load condition,
 * groups whose load condition passes a compare or adder of 16 bits or more
-  or a SEC-DED decode, whose enable would not meet the gate's setup at the
-  slow corner, where the gate's clock comes about 0.5 ns before its flops'
-  by the subtree below it,
-* groups under eight flops, and four ``u_regs`` fields with a reset value
-  other than zero (51 flops), because the testbench holds the resets low
-  from time zero and a register behind a closed gate would then never take
-  its reset value in simulation.
+  or a SEC-DED decode, which were left out rather than checked against the
+  gate's setup at the slow corner, where the gate's clock comes about 0.5 ns
+  before its flops' by the subtree below it,
+* groups under eight flops,
+* the registers of the register port and the core registers that host
+  writes load, whose load condition comes from the held address and data of
+  the register handshake, a crossing from ``clk_reg`` (64 and 83 flops).
+
+Every new gate is also enabled while the reset of its registers is
+asserted. The asynchronous reset needs no clock in silicon, but a
+simulation that starts in reset sees no edge of the reset, and a register
+behind a closed gate would keep its start value there. The testbench starts
+in reset, and the sign-off command's netlist runs start in reset from random
+states. The term opens the gate only while its registers are held in reset,
+so it changes no register's value.
 
 *Afyon-RBC clock gating* lists every register of run E5 with its flops,
 clock, new-value rate and decision. The totals are:
@@ -1684,22 +1692,22 @@ clock, new-value rate and decision. The totals are:
 =================================================== ========
 Class                                               Flops
 =================================================== ========
-behind the 26 new gates                             1,566
+behind the 22 new gates                             1,502
 behind the twelve slot gates of release 1.3         1,728
 loads every cycle or on most cycles                 1,960
 long enable                                         1,471
 crossing                                            1,173
-port register                                       596
+port register                                       628
+enable from the register handshake                  83
 under eight flops                                   129
 synchronizer stage                                  54
-reset value other than zero                         51
 lock-up latches and spare flops (layout only)       23
 =================================================== ========
 
 =================================== ========= ======== ==================================================
-Gate (each a ``u_cell`` below) Clock     Flops    Enable
+Gate (``u_cell`` below each)        Clock     Flops    Enable
 =================================== ========= ======== ==================================================
-``u_journal.g_entry[0..3].u_gate`` clk_core  4 x 112  a staging write to entry N outside a rewind
+``u_journal.g_entry[0..3].u_gate``  clk_core  4 x 112  a staging write to entry N outside a rewind
 ``u_journal.u_gate_record``         clk_core  124      a record taken from staging or from a commit read
 ``u_journal.u_gate_wdata``          clk_core  128      state ``ENCODE``
 ``u_journal.u_gate_read_word``      clk_core  114      a decode step not aborted by a rewind
@@ -1716,10 +1724,6 @@ Gate (each a ``u_cell`` below) Clock     Flops    Enable
 ``u_read_sched.u_gate_next``        clk_core  48       a fetch done while fetching
 ``u_read_sched.u_gate_fetch_index`` clk_core  9        a fetch step, clear or replay start
 ``u_regs.u_gate_commit_count``      clk_core  32       a commit
-``u_regs.u_gate_inject``            clk_core  14       a write to ``ECC_INJECT``
-``u_regs.u_gate_irq_enable``        clk_core  9        a write to ``IRQ_ENABLE``
-``u_regs.u_gate_index``             clk_core  9        a write to ``JOURNAL_INDEX``
-``u_regs.u_gate_rdata``             clk_reg   32       read data returned to the register port
 ``u_ingress.u_gate_skid0``          clk_in    66       a word into skid entry 0
 ``u_ingress.u_gate_skid1``          clk_in    66       a word into skid entry 1
 =================================== ========= ======== ==================================================
@@ -1729,8 +1733,8 @@ and ``u_gate_read_index`` in the journal (the 9-bit records-held difference
 and four 9-bit map compares), ``u_read_sched.u_gate_fetch_index`` (four map
 compares), ``u_write_path.u_gate_port`` (the 9-bit descriptor count) and
 ``u_read_return.u_gate_out`` (the twelve-way slot select). The 1,471 flops
-with long enables are the reserve for a second round, should a later
-release need it.
+with long enables were not checked against the gate's setup, and are the
+reserve for a second round, should a later release need it.
 
 SRAMs
 ~~~~~
@@ -1822,18 +1826,23 @@ Group           Run E5     Expected     From
                 (mW)       (mW)
 =============== ========== ============ =============================================
 clock           19.09      9.8          the new tree (10.44 mW), less the leaves
-                                        below the new gates, plus 26 gates
-sequential      32.27      25.3         the tree trial's 31.72 mW, less 6.4 mW for
-                                        the 1,566 flops behind new gates at their
+                                        below the new gates, plus 22 gates
+sequential      32.27      25.5         the tree trial's 31.72 mW, less 6.2 mW for
+                                        the 1,502 flops behind new gates at their
                                         upper new-value rates
-combinational   4.32       4.0          about 3,100 fewer cells without the hold
-                                        multiplexers
+combinational   4.32       4.0          the logic without the hold multiplexers
+                                        (31,144 synthesized cells against 34,239)
 macro           7.90       7.9          no SRAM access removed beyond one in a rewind
-total           63.58      47.0
+total           63.58      47.2
 =============== ========== ============ =============================================
 
-The goal is 48.0 mW, the expected 47.0 mW and 1 mW for the wire of the
+The goal is 48.0 mW, the expected 47.2 mW and 0.8 mW for the wire of the
 gated subtrees and the enables, which the estimate leaves out. It is 15.6 mW
-(25%) below run E5 and 6 mW below the 54.0 mW that the release must reach.
+(25%) below run E5, and 6 mW below 54.0 mW, which is 15% below run E5.
+The estimate takes 5 uW for each cycle in which a gated flop does not load.
+The slot flops show that a flop behind a closed gate still costs about
+0.8 uW at its data pin, which the 0.8 mW allowance covers for the 1,502
+flops only in part, so the goal is checked on the first routed layout
+(*Release 1.4 runs*) before the release.
 ``clock_power_mw`` and ``sequential_power_mw`` are recorded beside it in the
 sign-off configuration.

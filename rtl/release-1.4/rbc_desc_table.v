@@ -107,9 +107,11 @@ end
 
 wire extent_clock;
 
+// gates open in reset, so that the registers behind them take their reset values also in a
+// simulation that starts in reset, where no clock or reset edge would reach a closed gate
 rbc_clock_gate u_gate_extent (
     .clk         (clk),
-    .enable      (!clear && !retiring && retire && !retire_skip),
+    .enable      (!rst_n || (!clear && !retiring && retire && !retire_skip)),
     .test_enable (scan_en),
     .gclk        (extent_clock)
 );
@@ -132,7 +134,7 @@ wire tail_clock;
 
 rbc_clock_gate u_gate_tail (
     .clk         (clk),
-    .enable      (!clear && append),
+    .enable      (!rst_n || (!clear && append)),
     .test_enable (scan_en),
     .gclk        (tail_clock)
 );
@@ -161,7 +163,7 @@ wire wdata_clock;
 
 rbc_clock_gate u_gate_wdata (
     .clk         (clk),
-    .enable      (append),
+    .enable      (!rst_n || append),
     .test_enable (scan_en),
     .gclk        (wdata_clock)
 );

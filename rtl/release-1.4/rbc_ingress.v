@@ -96,16 +96,18 @@ wire skid1_load = ((skid_count == 2'd1) && !fifo_push && taken) || (skid_full &&
 wire skid0_clock;
 wire skid1_clock;
 
+// gates open in reset, so that the registers behind them take their reset values also in a
+// simulation that starts in reset, where no clock or reset edge would reach a closed gate
 rbc_clock_gate u_gate_skid0 (
     .clk         (clk_in),
-    .enable      (skid0_load),
+    .enable      (!rst_link_n || skid0_load),
     .test_enable (scan_en),
     .gclk        (skid0_clock)
 );
 
 rbc_clock_gate u_gate_skid1 (
     .clk         (clk_in),
-    .enable      (skid1_load),
+    .enable      (!rst_link_n || skid1_load),
     .test_enable (scan_en),
     .gclk        (skid1_clock)
 );

@@ -245,9 +245,11 @@ wire [3:0] entry_clock;
 genvar g;
 generate
     for (g = 0; g < 4; g = g + 1) begin : g_entry
+        // gates open in reset, so that the registers behind them take their reset values also in a
+        // simulation that starts in reset, where no clock or reset edge would reach a closed gate
         rbc_clock_gate u_gate (
             .clk         (clk),
-            .enable      (!rewind && stage && (stage_tail == g)),
+            .enable      (!rst_n || (!rewind && stage && (stage_tail == g))),
             .test_enable (scan_en),
             .gclk        (entry_clock[g])
         );
@@ -265,7 +267,7 @@ wire fetch_index_clock;
 
 rbc_clock_gate u_gate_fetch_index (
     .clk         (clk),
-    .enable      (!rewind && !replay_start && fetch),
+    .enable      (!rst_n || (!rewind && !replay_start && fetch)),
     .test_enable (scan_en),
     .gclk        (fetch_index_clock)
 );
@@ -381,7 +383,7 @@ wire stage_index_clock;
 
 rbc_clock_gate u_gate_stage_index (
     .clk         (clk),
-    .enable      (stage_step),
+    .enable      (!rst_n || stage_step),
     .test_enable (scan_en),
     .gclk        (stage_index_clock)
 );
@@ -400,7 +402,7 @@ wire record_clock;
 
 rbc_clock_gate u_gate_record (
     .clk         (clk),
-    .enable      (record_load),
+    .enable      (!rst_n || record_load),
     .test_enable (scan_en),
     .gclk        (record_clock)
 );
@@ -430,7 +432,7 @@ wire read_word_clock;
 
 rbc_clock_gate u_gate_read_word (
     .clk         (clk),
-    .enable      (decode_step),
+    .enable      (!rst_n || decode_step),
     .test_enable (scan_en),
     .gclk        (read_word_clock)
 );
@@ -451,7 +453,7 @@ wire retire_clock;
 
 rbc_clock_gate u_gate_retire (
     .clk         (clk),
-    .enable      (commit_step),
+    .enable      (!rst_n || commit_step),
     .test_enable (scan_en),
     .gclk        (retire_clock)
 );
@@ -525,7 +527,7 @@ wire read_index_clock;
 
 rbc_clock_gate u_gate_read_index (
     .clk         (clk),
-    .enable      (start_commit || start_fetch),
+    .enable      (!rst_n || (start_commit || start_fetch)),
     .test_enable (scan_en),
     .gclk        (read_index_clock)
 );
@@ -543,7 +545,7 @@ wire suspect_clock;
 
 rbc_clock_gate u_gate_suspect (
     .clk         (clk),
-    .enable      (journal_fault && !read_suspect),
+    .enable      (!rst_n || (journal_fault && !read_suspect)),
     .test_enable (scan_en),
     .gclk        (suspect_clock)
 );
@@ -584,7 +586,7 @@ wire wdata_clock;
 
 rbc_clock_gate u_gate_wdata (
     .clk         (clk),
-    .enable      (state == ENCODE),
+    .enable      (!rst_n || (state == ENCODE)),
     .test_enable (scan_en),
     .gclk        (wdata_clock)
 );

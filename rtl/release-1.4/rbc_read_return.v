@@ -186,9 +186,11 @@ end
 
 wire out_clock;
 
+// gates open in reset, so that the registers behind them take their reset values also in a
+// simulation that starts in reset, where no clock or reset edge would reach a closed gate
 rbc_clock_gate u_gate_out (
     .clk         (clk),
-    .enable      (depart),
+    .enable      (!rst_n || depart),
     .test_enable (scan_en),
     .gclk        (out_clock)
 );

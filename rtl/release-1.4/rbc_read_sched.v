@@ -139,9 +139,11 @@ wire fetch_step = (clear || replay_start) ||
                   (!flush && ((fetching && fetch_done) || (fetch_mapped && !fetching && (fetch_index != stage_index))));
 wire fetch_index_clock;
 
+// gates open in reset, so that the registers behind them take their reset values also in a
+// simulation that starts in reset, where no clock or reset edge would reach a closed gate
 rbc_clock_gate u_gate_fetch_index (
     .clk         (clk),
-    .enable      (fetch_step),
+    .enable      (!rst_n || fetch_step),
     .test_enable (scan_en),
     .gclk        (fetch_index_clock)
 );
@@ -161,7 +163,7 @@ wire next_clock;
 
 rbc_clock_gate u_gate_next (
     .clk         (clk),
-    .enable      (!clear && !replay_start && !flush && fetching && fetch_done),
+    .enable      (!rst_n || (!clear && !replay_start && !flush && fetching && fetch_done)),
     .test_enable (scan_en),
     .gclk        (next_clock)
 );

@@ -107,6 +107,7 @@ always @(posedge clk_reg or negedge rst_port_n) begin
         hold_wdata <= 32'd0;
         request_toggle <= 1'b0;
         reg_ack <= 1'b0;
+        reg_rdata <= 32'd0;
     end else begin
         request_input <= reg_req;
         write_input <= reg_write;
@@ -124,6 +125,7 @@ always @(posedge clk_reg or negedge rst_port_n) begin
             end
             PORT_WAIT: begin
                 if (ack_toggle_port == request_toggle) begin
+                    reg_rdata <= rdata_hold;
                     reg_ack <= 1'b1;
                     port_state <= PORT_DONE;
                 end
@@ -136,22 +138,6 @@ always @(posedge clk_reg or negedge rst_port_n) begin
             end
         endcase
     end
-end
-
-wire rdata_clock;
-
-rbc_clock_gate u_gate_rdata (
-    .clk         (clk_reg),
-    .enable      ((port_state == PORT_WAIT) && (ack_toggle_port == request_toggle)),
-    .test_enable (scan_en),
-    .gclk        (rdata_clock)
-);
-
-always @(posedge rdata_clock or negedge rst_port_n) begin
-    if (!rst_port_n)
-        reg_rdata <= 32'd0;
-    else
-        reg_rdata <= rdata_hold;
 end
 
 rbc_sync u_core_running_sync (
@@ -287,13 +273,19 @@ always @(posedge clk_core or negedge rst_core_n) begin
         pad_field <= 16'd32;
         ring_field <= 5'd24;
         irq_status <= 9'd0;
+        irq_enable <= 9'd0;
         corrected_count <= 16'd0;
         double_count <= 16'd0;
         seq_error_count <= 16'd0;
         dropped_count <= 16'd0;
         journal_corrected_count <= 16'd0;
         journal_double_count <= 16'd0;
+        journal_field_index <= 9'd0;
         inject_arm <= 1'b0;
+        inject_first <= 6'd0;
+        inject_second <= 6'd0;
+        inject_two <= 1'b0;
+        inject_bank <= 1'b0;
     end else begin
         if (write_control)
             control_hold <= hold_wdata[0];
@@ -307,6 +299,10 @@ always @(posedge clk_core or negedge rst_core_n) begin
             pad_field <= hold_wdata[15:0];
         if (write_ring)
             ring_field <= hold_wdata[4:0];
+        if (write_irq_enable)
+            irq_enable <= hold_wdata[8:0];
+        if (write_index)
+            journal_field_index <= hold_wdata[8:0];
 
         // a status bit set in the cycle of its clearing write stays set
         if (write_irq_status)
@@ -340,48 +336,28 @@ always @(posedge clk_core or negedge rst_core_n) begin
         end
 
         // a write in the cycle of the injected record wins and arms for the record after it
-        if (write_inject)
+        if (write_inject) begin
             inject_arm <= hold_wdata[0];
-        else if (inject_written)
+            inject_first <= hold_wdata[13:8];
+            inject_second <= hold_wdata[21:16];
+            inject_two <= hold_wdata[24];
+            inject_bank <= hold_wdata[28];
+        end else if (inject_written) begin
             inject_arm <= 1'b0;
+        end
     end
 end
 
-// rarely loaded fields, each on its own gated clock; only fields that reset to zero are gated,
-// because the testbench holds reset low from time zero, and a gated register would then keep
-// its initial value in a two-state simulator rather than take a nonzero reset value
+// commit counter on its own gated clock, opened in reset so that it takes its reset value in a
+// simulation that starts in reset
 
 wire commit_clock;
-wire irq_enable_clock;
-wire index_clock;
-wire inject_clock;
 
 rbc_clock_gate u_gate_commit_count (
     .clk         (clk_core),
-    .enable      (commit),
+    .enable      (!rst_core_n || commit),
     .test_enable (scan_en),
     .gclk        (commit_clock)
-);
-
-rbc_clock_gate u_gate_irq_enable (
-    .clk         (clk_core),
-    .enable      (write_irq_enable),
-    .test_enable (scan_en),
-    .gclk        (irq_enable_clock)
-);
-
-rbc_clock_gate u_gate_index (
-    .clk         (clk_core),
-    .enable      (write_index),
-    .test_enable (scan_en),
-    .gclk        (index_clock)
-);
-
-rbc_clock_gate u_gate_inject (
-    .clk         (clk_core),
-    .enable      (write_inject),
-    .test_enable (scan_en),
-    .gclk        (inject_clock)
 );
 
 always @(posedge commit_clock or negedge rst_core_n) begin
@@ -389,34 +365,6 @@ always @(posedge commit_clock or negedge rst_core_n) begin
         commit_count <= 32'd0;
     else
         commit_count <= commit_count + 32'd1;
-end
-
-always @(posedge irq_enable_clock or negedge rst_core_n) begin
-    if (!rst_core_n)
-        irq_enable <= 9'd0;
-    else
-        irq_enable <= hold_wdata[8:0];
-end
-
-always @(posedge index_clock or negedge rst_core_n) begin
-    if (!rst_core_n)
-        journal_field_index <= 9'd0;
-    else
-        journal_field_index <= hold_wdata[8:0];
-end
-
-always @(posedge inject_clock or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-        inject_first <= 6'd0;
-        inject_second <= 6'd0;
-        inject_two <= 1'b0;
-        inject_bank <= 1'b0;
-    end else begin
-        inject_first <= hold_wdata[13:8];
-        inject_second <= hold_wdata[21:16];
-        inject_two <= hold_wdata[24];
-        inject_bank <= hold_wdata[28];
-    end
 end
 
 // effective configuration, registered for the users across the core

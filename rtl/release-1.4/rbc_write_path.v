@@ -219,9 +219,11 @@ end
 
 wire port_clock;
 
+// gates open in reset, so that the registers behind them take their reset values also in a
+// simulation that starts in reset, where no clock or reset edge would reach a closed gate
 rbc_clock_gate u_gate_port (
     .clk         (clk),
-    .enable      (load),
+    .enable      (!rst_n || load),
     .test_enable (scan_en),
     .gclk        (port_clock)
 );

@@ -29,12 +29,19 @@ endef
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 SETUP_FILES = $(FLOW_SETTINGS) flow/setup.tcl flow/reports.tcl flow/stage.tcl $(SDC_FILES)
 
+# stage scripts; a release built again from its RTL may take its own for a stage
+FLOORPLAN_SCRIPTS ?= flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_SCRIPTS ?= flow/place.tcl
+CTS_SCRIPTS ?= flow/cts.tcl
+ROUTE_SCRIPTS ?= flow/route.tcl
+export FLOORPLAN_SCRIPTS PLACE_SCRIPTS CTS_SCRIPTS ROUTE_SCRIPTS
+
 $(eval $(call stamp,1_synth,$(RTL_FILES) $(SDC_FILES) flow/settings.tcl tools/synth.tcl))
 $(eval $(call stamp,2_1_macros,$(FLOW_DIR)/1_synth.v $(SETUP_FILES) flow/floorplan.tcl))
-$(eval $(call stamp,2_floorplan,$(FLOW_DIR)/2_1_macros.odb $(SETUP_FILES) $(PIN_ORDER) flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl))
-$(eval $(call stamp,3_place,$(FLOW_DIR)/2_floorplan.odb $(SETUP_FILES) flow/port_registers.tcl flow/place.tcl flow/scan_stitch.tcl))
-$(eval $(call stamp,4_cts,$(FLOW_DIR)/3_place.odb $(SETUP_FILES) flow/cts.tcl))
-$(eval $(call stamp,5_route,$(FLOW_DIR)/4_cts.odb $(SETUP_FILES) flow/route.tcl))
+$(eval $(call stamp,2_floorplan,$(FLOW_DIR)/2_1_macros.odb $(SETUP_FILES) $(PIN_ORDER) $(FLOORPLAN_SCRIPTS)))
+$(eval $(call stamp,3_place,$(FLOW_DIR)/2_floorplan.odb $(SETUP_FILES) flow/port_registers.tcl $(PLACE_SCRIPTS) flow/scan_stitch.tcl))
+$(eval $(call stamp,4_cts,$(FLOW_DIR)/3_place.odb $(SETUP_FILES) $(CTS_SCRIPTS)))
+$(eval $(call stamp,5_route,$(FLOW_DIR)/4_cts.odb $(SETUP_FILES) $(ROUTE_SCRIPTS)))
 $(eval $(call stamp,6_final,$(FLOW_DIR)/5_route.odb $(SETUP_FILES) flow/final.tcl))
 $(eval $(call stamp,7_eco,$(FLOW_DIR)/6_final.odb $(SETUP_FILES) flow/extract.tcl flow/eco.tcl flow/final.tcl))
 $(eval $(call stamp,7_eco_gds,$(FLOW_DIR)/7_eco.def flow/merge_gds.py))
@@ -430,5 +437,89 @@ signoff-1v3:
 
 signoff-1v3-record:
 	signoff run signoff/afyon_rbc_1v3.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(E13_SIGNOFF_DIR)_record
+
+# release 1.4: release 1.3's function with clock gating, built again from rtl/release-1.4 through the
+# whole flow in a build folder of its own, with its own settings, placement of the clock gates and
+# clock tree stage
+R14_DIR ?= build/rel14
+R14_RTL = $(sort $(wildcard rtl/release-1.4/*.v))
+R14_SIGNOFF_DIR ?= build/signoff/afyon_rbc_1v4
+R14_VARS = FLOW_DIR=$(R14_DIR)/flow RTL_FILES="$(R14_RTL)" FLOW_SETTINGS=flow/settings_1v4.tcl \
+	PLACE_SCRIPTS="flow/place_resets.tcl flow/place.tcl flow/place_gates.tcl" CTS_SCRIPTS=flow/cts_1v4.tcl \
+	VIEWS_DIR=$(R14_DIR)/views SIGNOFF_DIR=$(R14_SIGNOFF_DIR) CHECKS_DIR=$(R14_DIR)/checks
+R14_CHECK_VARS = $(R14_VARS) FINAL_DB=$(R14_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(R14_DIR)/flow/3_place.def \
+	CHAIN_REPORT=$(R14_DIR)/flow/3_place_chains.rpt UTILIZATION_DB=$(R14_DIR)/flow/3_place.odb
+
+.PHONY: rel14-synth rel14-place rel14-cts rel14-route rel14-eco rel14-gds rel14-views rel14-views-commit \
+	rel14-picture rel14-bench rel14-flow-ci rel14-checks rel14-checks-bad rel14-lef-check gate-check \
+	gate-check-bad rel14-early signoff-1v4 signoff-1v4-record
+rel14-synth rel14-place rel14-cts rel14-route rel14-eco rel14-gds rel14-views: rel14-%:
+	$(MAKE) $* $(R14_VARS)
+
+rel14-views-commit: rel14-views
+	mkdir -p views/release-1.4
+	cp $(R14_DIR)/views/$(DESIGN).lef $(addprefix $(R14_DIR)/views/,$(VIEW_LIBERTY)) views/release-1.4/
+
+rel14-picture: runs/afyon_rbc_1v4_routed.png
+runs/afyon_rbc_1v4_routed.png: $(R14_DIR)/flow/7_eco.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(R14_DIR)/picture.log 2>&1
+
+# the locked release 1.3 bench on the 1.4 RTL; the journal banks take its SRAM model
+rel14-bench:
+	$(MAKE) bench BENCH_JSON=design_1v4.json BENCH_DIR=$(R14_DIR)/bench JOURNAL_SRAM_MODEL=tb/release-1.3/rbc_journal_sram.sv
+
+# as CI runs it: through global placement, with the floorplan check
+rel14-flow-ci:
+	$(MAKE) place check-floorplan $(R14_CHECK_VARS)
+
+rel14-early: rel14-place
+	signoff run signoff/afyon_rbc_1v4.toml --early $(R14_DIR)/flow/3_place.def --out build/signoff/afyon_rbc_1v4_early
+
+# pins and outline stay, so the abstract of release 1.4 must equal release 1.0's
+rel14-lef-check: rel14-views
+	sed 1d views/$(DESIGN).lef > $(R14_DIR)/release_1v0.lef
+	sed 1d $(R14_DIR)/views/$(DESIGN).lef > $(R14_DIR)/release_1v4.lef
+	diff $(R14_DIR)/release_1v0.lef $(R14_DIR)/release_1v4.lef > $(R14_DIR)/lef.diff || \
+		{ head -20 $(R14_DIR)/lef.diff; echo "the LEF abstract of release 1.4 differs from release 1.0's"; exit 1; }
+	@echo "the LEF abstract of release 1.4 equals release 1.0's"
+
+# each clock gate among the registers that it clocks
+GATES_DB ?= $(FINAL_DB)
+gate-check:
+	@$(call pnr_check,gates,final,scripts/check_gates.tcl,CHECK_DB=$(GATES_DB))
+
+gate-check-bad:
+	@$(call expect_fail,gates,^FAIL check_gates: .* um from the centre,\
+		$(call pnr_check,bad,gates,scripts/check_gates.tcl,CHECK_DB=$(GATES_DB) GATES_EDIT=tests/cases/clock_gate_moved.tcl))
+
+# the project's own checks on the final database of release 1.4 and its RTL
+rel14-checks: rel14-eco
+	status=0; \
+	$(MAKE) xcheck CHECKS_DIR=$(R14_DIR)/checks RTL_FILES="$(R14_RTL)" || status=1; \
+	$(MAKE) -k xcheck-netlist scan-shift clock-report hold-report utilization secded check-floorplan gate-check $(R14_CHECK_VARS) || status=1; \
+	exit $$status
+
+rel14-checks-bad: rel14-eco
+	$(MAKE) -k checks-bad gate-check-bad $(R14_CHECK_VARS)
+
+# release 1.4 from a clean tree: the whole flow from its RTL, GDS, views, the LEF check, the own
+# checks, then the whole sign-off of the 1.4 configuration with the release bars
+signoff-1v4:
+	$(MAKE) rel14-eco
+	$(MAKE) rel14-gds rel14-views rel14-picture
+	$(MAKE) rel14-lef-check
+	$(MAKE) -k rel14-checks > $(R14_DIR)/checks.log 2>&1; echo $$? > $(R14_DIR)/checks.status
+	start=$$(date +%s); signoff run signoff/afyon_rbc_1v4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(R14_SIGNOFF_DIR) > $(R14_DIR)/signoff.log 2>&1; \
+		echo $$? > $(R14_DIR)/signoff.status; echo "signoff $$(( $$(date +%s) - start )) s" >> $(R14_DIR)/flow/runtimes.txt
+	$(MAKE) hold-record $(R14_CHECK_VARS) > $(R14_DIR)/records.log 2>&1 || true
+	python3 scripts/worst_paths.py $(R14_SIGNOFF_DIR) > $(R14_DIR)/worst_paths.rst || true
+	python3 scripts/power_groups.py $(R14_SIGNOFF_DIR) --registers $(R14_DIR)/registers.tsv > $(R14_DIR)/power_groups.md || true
+	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(R14_DIR)/signoff.log
+	@grep -E '^(PASS|FAIL)' $(R14_DIR)/checks.log
+	@[ "$$(cat $(R14_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(R14_DIR)/checks.status)" = 0 ]
+
+signoff-1v4-record:
+	signoff run signoff/afyon_rbc_1v4.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(R14_SIGNOFF_DIR)_record
+
 
 -include tools/*.mk

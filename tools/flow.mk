@@ -18,16 +18,16 @@ $(FLOW_DIR)/2_1_macros.odb $(FLOW_DIR)/2_1_outline.txt &: $(FLOW_DIR)/2_1_macros
 	$(call run_stage,$(FLOW_DIR)/2_1_macros.odb,$(FLOW_DIR)/1_synth.v,flow/floorplan.tcl)
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
-	$(call run_stage,$@,$(FLOW_DIR)/2_1_macros.odb,flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl)
+	$(call run_stage,$@,$(FLOW_DIR)/2_1_macros.odb,$(FLOORPLAN_SCRIPTS))
 
 $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place_chains.rpt &: $(FLOW_DIR)/3_place.inputs
-	$(call run_stage,$(FLOW_DIR)/3_place.odb,$(FLOW_DIR)/2_floorplan.odb,flow/place.tcl)
+	$(call run_stage,$(FLOW_DIR)/3_place.odb,$(FLOW_DIR)/2_floorplan.odb,$(PLACE_SCRIPTS))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.inputs
-	$(call run_stage,$@,$(FLOW_DIR)/3_place.odb,flow/cts.tcl)
+	$(call run_stage,$@,$(FLOW_DIR)/3_place.odb,$(CTS_SCRIPTS))
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.inputs
-	$(call run_stage,$@,$(FLOW_DIR)/4_cts.odb,flow/route.tcl)
+	$(call run_stage,$@,$(FLOW_DIR)/4_cts.odb,$(ROUTE_SCRIPTS))
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_DIR)/6_final.inputs
 	$(call run_stage,$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/5_route.odb,flow/final.tcl)

@@ -451,7 +451,7 @@ R14_CHECK_VARS = $(R14_VARS) FINAL_DB=$(R14_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(
 	CHAIN_REPORT=$(R14_DIR)/flow/3_place_chains.rpt UTILIZATION_DB=$(R14_DIR)/flow/3_place.odb
 
 .PHONY: rel14-synth rel14-place rel14-cts rel14-route rel14-eco rel14-gds rel14-views rel14-views-commit \
-	rel14-picture rel14-bench rel14-flow-ci rel14-checks rel14-checks-bad rel14-lef-check gate-check \
+	rel14-picture rel14-bench rel14-flow-ci rel14-checks rel14-checks-bad rel14-lef-check rel14-lef-check-bad gate-check \
 	gate-check-bad rel14-early signoff-1v4 signoff-1v4-record
 rel14-synth rel14-place rel14-cts rel14-route rel14-eco rel14-gds rel14-views: rel14-%:
 	$(MAKE) $* $(R14_VARS)
@@ -475,13 +475,26 @@ rel14-flow-ci:
 rel14-early: rel14-place
 	signoff run signoff/afyon_rbc_1v4.toml --early $(R14_DIR)/flow/3_place.def --out build/signoff/afyon_rbc_1v4_early
 
-# pins and outline stay, so the abstract of release 1.4 must equal release 1.0's
-rel14-lef-check: rel14-views
+# pins and outline stay, so the abstract of release 1.4 must equal release 1.0's in every pin,
+# layer and shape; its antenna figures follow the wires inside the block, which release 1.4 routes
+# anew, and are listed apart
+R14_LEF_BUILT ?= $(R14_DIR)/views/$(DESIGN).lef
+rel14-lef-check:
+	grep -v ANTENNA views/$(DESIGN).lef | sed 1d > $(R14_DIR)/release_1v0_shapes.lef
+	grep -v ANTENNA $(R14_LEF_BUILT) | sed 1d > $(R14_DIR)/release_1v4_shapes.lef
+	diff $(R14_DIR)/release_1v0_shapes.lef $(R14_DIR)/release_1v4_shapes.lef > $(R14_DIR)/lef_shapes.diff || \
+		{ head -20 $(R14_DIR)/lef_shapes.diff; echo "the LEF abstract of release 1.4 differs from release 1.0's in its pins or shapes"; exit 1; }
+	@echo "the LEF abstract of release 1.4 equals release 1.0's in every pin, layer and shape"
 	sed 1d views/$(DESIGN).lef > $(R14_DIR)/release_1v0.lef
-	sed 1d $(R14_DIR)/views/$(DESIGN).lef > $(R14_DIR)/release_1v4.lef
-	diff $(R14_DIR)/release_1v0.lef $(R14_DIR)/release_1v4.lef > $(R14_DIR)/lef.diff || \
-		{ head -20 $(R14_DIR)/lef.diff; echo "the LEF abstract of release 1.4 differs from release 1.0's"; exit 1; }
-	@echo "the LEF abstract of release 1.4 equals release 1.0's"
+	sed 1d $(R14_LEF_BUILT) > $(R14_DIR)/release_1v4.lef
+	diff $(R14_DIR)/release_1v0.lef $(R14_DIR)/release_1v4.lef | grep -c '^>' > $(R14_DIR)/lef_antenna_lines.txt || true
+	@echo "antenna statements that differ from release 1.0's: $$(cat $(R14_DIR)/lef_antenna_lines.txt)"
+
+rel14-lef-check-bad:
+	mkdir -p $(R14_DIR)/bad
+	sed -f tests/cases/lef_pin_moved.sed $(R14_LEF_BUILT) > $(R14_DIR)/bad/moved.lef
+	! $(MAKE) rel14-lef-check R14_LEF_BUILT=$(R14_DIR)/bad/moved.lef > $(R14_DIR)/bad/lef.log 2>&1
+	grep -q "differs from release 1.0's in its pins" $(R14_DIR)/bad/lef.log && echo "the LEF check failed on a moved pin, as it must"
 
 # each clock gate among the registers that it clocks
 GATES_DB ?= $(FINAL_DB)

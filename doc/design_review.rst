@@ -820,3 +820,143 @@ fetch, and a fetch that fails during a flash recovery.
        count.
      - interface text states the restart; the bench's ``COUNTS`` comparisons
        after replays in test=flash_fault
+
+Release 1.4 review
+------------------
+
+The release 1.4 power plan was read against the project requirements,
+*Afyon-RBC interface*, *Afyon-RBC plan* (section Release 1.4: power and the
+sections on clocks, resets, clock trees, scan, timing budgets and port
+registers) and *Afyon-RBC clock gating*, as they stood at the first 1.4
+RTL. The RTL, testbench, constraints, flow scripts and run records were not
+read, no tool was run, and the figures that the documents quote from runs
+were taken as given. The rows below carry the review's findings, with what
+was changed and the check that covers each. Rows R28 to R30 changed the RTL
+before the release run.
+
+The cases that were worked through and found sound are the counts of gates,
+flops and classes, the registers left ungated (no gate on ``clk_nand``, the
+core-to-NAND crossing, a synchronizer, the link FIFO or a port register of
+the link, DRAM or NAND ports), gating setup at the slow corner and gating
+hold at the fast corner for the listed enables, shift with ``scan_en`` on
+every gate's test enable, throughput, the SRAM enable rates against the
+traffic, the power arithmetic, and static IR drop, which can only fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - ``u_regs.reg_rdata`` was gated, though it drives the ``reg_rdata``
+       pins under the register port budgets and takes the held read data of
+       the register handshake, against the plan's own rule for port and
+       crossing registers.
+     - medium
+     - Put ``reg_rdata`` back on the free ``clk_reg`` and count the
+       register port's registers as port registers.
+     - fixed in the RTL; sign-off crossings and slack of the release run
+   * - R29
+     - The enables of the gates of ``ECC_INJECT``, ``IRQ_ENABLE`` and
+       ``JOURNAL_INDEX`` took ``hold_address`` and ``hold_write`` straight
+       from ``clk_reg``, so a crossing ended at a gate enable pin.
+     - medium
+     - Leave the fields that host writes load ungated.
+     - fixed in the RTL (83 flops ungated); sign-off crossings of the
+       release run
+   * - R30
+     - A register behind a closed gate takes its reset value in no
+       simulation that starts in reset, since neither a clock nor a reset
+       edge reaches it. It reads zero in the testbench only because the
+       simulator starts it at zero, and the sign-off netlist runs start from
+       random states.
+     - high
+     - Enable each gate while its registers' reset is asserted.
+     - fixed in the RTL: without it the netlist runs failed in four tests
+       (attempt A1 of *Release 1.4 runs*); sign-off gatesim and the
+       four-state check of the release run
+   * - R31
+     - Release 1.3's function rests on the locked testbench alone, which
+       cannot corrupt a staged record from the ports, where the newly gated
+       journal registers sit.
+     - medium
+     - Prove the 1.4 RTL against the 1.3 RTL with each gate read as an
+       enable.
+     - tried: ``make rtl-proof-1v4`` ends NOT-EQUIVALENT with its first
+       difference at a descriptor table data pin and no explained cause
+       (*Release 1.4 runs*); open, the locked bench stands
+   * - R32
+     - The small leaf buffers and 150 um leaves were chosen on power and
+       latency alone, with no figure for skew, the channel difference,
+       the port-register window or hold.
+     - medium
+     - Run the own clock check and sign-off timing on the 1.4 layout.
+     - own clock check and sign-off slack and clocks of the release run
+   * - R33
+     - Gated and ungated flops of one path share less clock path, so OCV
+       adds to hold, the SRAM data pins included, and the hold-fix share
+       can grow.
+     - medium
+     - Check hold at three corners in both modes and the hold-fix share.
+     - own hold check and sign-off slack of the release run
+   * - R34
+     - Nothing showed that the tree builder balances the gated subtrees,
+       and the gates' own clock pins must not count as sinks.
+     - medium
+     - Judge insertion delay and skew over all register clock pins behind
+       the gates.
+     - own clock check (register and SRAM clock pins only) and sign-off
+       clocks of the release run
+   * - R35
+     - The power goal left 1 mW for the data pins of gated flops, which
+       still toggle behind a closed gate.
+     - medium
+     - Check the goal on the first routed layout.
+     - sign-off power on attempts A1 to A3 and the release run (goal
+       ``power_mw`` at most 48.0)
+   * - R36
+     - Rebuilt from RTL, release 1.4 changes its timing views, scan order
+       and patterns, and the antenna figures of its abstract, so it replaces
+       release 1.3 without change only in pins, outline and function.
+     - medium
+     - Compare the abstract with release 1.0's and tell integration what
+       changes.
+     - ``make rel14-lef-check`` (pins and shapes equal, antenna figures
+       differ); *Afyon-RBC integration notes*, Release 1.4
+   * - R37
+     - ``RELEASE`` stays 0x00010003, so software cannot tell release 1.4
+       from 1.3.
+     - low
+     - State that ``RELEASE`` names the behaviour and register map, and say
+       how the SoC tells the layouts apart.
+     - *Afyon-RBC interface*, Registers, and *Afyon-RBC integration notes*,
+       Release 1.4; no test
+   * - R38
+     - The plan said that long enables would miss the gate's setup, though
+       they were not checked.
+     - low
+     - Say that they were not checked.
+     - plan text
+   * - R39
+     - The one removed journal access changes the bank enable against
+       release 1.3 and saves no measurable power.
+     - low
+     - Name it as an expected difference of the RTL proof.
+     - plan text; no test reaches it
+   * - R40
+     - In shift every gate is held open, so no scan check reaches the
+       enable logic, and capture is timed in no mode.
+     - low
+     - None planned.
+     - open: the own scan check covers shift only
+   * - R41
+     - Leaves filled to eight sinks leave few free clock loads for a later
+       ECO flop.
+     - low
+     - Record how a later ECO flop takes its clock.
+     - open: a later ECO takes a leaf of fewer than eight sinks, as release
+       1.3 did, or a buffer of its own

@@ -664,7 +664,9 @@ Recording still makes progress.
 
 Software tells release 1.3 from the earlier releases by ``RELEASE``, which
 reads 0x00010003 in release 1.3 and 0, as any unused address, in releases
-1.0 to 1.2. ``ID`` is unchanged.
+1.0 to 1.2. ``ID`` is unchanged. ``RELEASE`` names the behaviour and the
+register map that software sees, so release 1.4, which has release 1.3's,
+reads 0x00010003 too.
 
 Resets
 ------

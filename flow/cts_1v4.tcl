@@ -4,6 +4,13 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew
 
+# the gates, fixed among their registers while the tree was built, may move again for repair
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_master} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # port budgets count from the mean clock arrival, so the constraints are read again behind the tree
 set ::clock_tree_built 1
 read_modes

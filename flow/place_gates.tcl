@@ -28,3 +28,10 @@ foreach inst [$block getInsts] {
 puts "clock gates moved to their registers: $moved"
 detailed_placement
 check_placement -verbose
+
+# the tree builder and the repairs otherwise move gates towards the root, away from their registers
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_master} {
+        $inst setPlacementStatus $clock_gate_status
+    }
+}

@@ -149,14 +149,40 @@ proc has_reset {inst} {
 proc is_stage {inst} {
     expr {[string match *.stage1* [$inst getName]] || [string match *.stage2* [$inst getName]]}
 }
+
+# with scan_end_off_macros set, a chain also ends on no flop that takes an SRAM's read data
+# straight from its pins, because that data is unknown after reset until the SRAM is read
+proc takes_macro_data {inst} {
+    global scan_end_off_macros
+    if {![info exists scan_end_off_macros] || !$scan_end_off_macros} {
+        return 0
+    }
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of [$data getNet]]
+    while {$driver ne "NULL"} {
+        set cell [$driver getInst]
+        if {[[$cell getMaster] isBlock]} {
+            return 1
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+            return 0
+        }
+        set driver [driver_of [[$cell findITerm A] getNet]]
+    }
+    return 0
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lindex $chains $chain]
     set last [lindex $members end]
-    if {[has_reset $last] && ![string match *.stage1* [$last getName]]} continue
+    if {[has_reset $last] && ![string match *.stage1* [$last getName]] && ![takes_macro_data $last]} continue
     set found -1
     for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
         set inst [lindex $members $index]
-        if {[dict get $tree_of $inst] eq [dict get $tree_of $last] && [has_reset $inst] && ![is_stage $inst]} {
+        if {[dict get $tree_of $inst] eq [dict get $tree_of $last] && [has_reset $inst] && ![is_stage $inst] &&
+            ![takes_macro_data $inst]} {
             set found $index
             break
         }

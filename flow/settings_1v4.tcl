@@ -3,6 +3,8 @@ source flow/settings.tcl
 # placement
 set reset_sync_centred u_rst_core_core_sync
 set clock_gate_master sg13g2_slgcp_1
+set clock_gate_status FIRM
+set scan_end_off_macros 1
 
 # clock tree
 # Leaves of up to eight sinks within 150 um are driven by sg13g2_buf_2, the levels above by the

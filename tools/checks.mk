@@ -81,7 +81,7 @@ CORRELATE_DIR ?= $(SIGNOFF_DIR)/parasitics
 CORRELATE_NEAR ?= 1e9
 correlation:
 	@mkdir -p $(CHECKS_DIR)/correlation; for mode in func shift; do for corner in slow typ fast; do \
-		suffix=$$(grep "corner_suffix($$corner)" $(FLOW_SETTINGS) | awk '{print $$3}'); \
+		suffix=$$(grep "corner_suffix($$corner)" flow/settings.tcl | awk '{print $$3}'); \
 		CHECK_LIMITS=$(CHECK_LIMITS) CHECK_OUT=$(CHECKS_DIR)/correlation CHECK_DB=$(FINAL_DB) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
 		CHECK_SPEF=$(FLOW_DIR)/7_eco_$$corner.spef CORRELATE_SPEF=$(CORRELATE_DIR)/$$suffix.spef CORRELATE_NEAR=$(CORRELATE_NEAR) \
 		timeout $(CHECK_TIMEOUT) $(CHECK_PNR) scripts/correlate_extraction.tcl > $(CHECKS_DIR)/correlation/$${mode}_$$corner.log 2>&1 || \

@@ -62,7 +62,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.gds flow/vie
 	cp $(FLOW_DIR)/7_eco.v $(VIEWS_DIR)/$(DESIGN).v
 	cp $(PIN_ORDER) $(VIEWS_DIR)/$(DESIGN)_pin_order.txt
 	for corner in slow typ fast; do \
-		suffix=$$(grep "corner_suffix($$corner)" $(FLOW_SETTINGS) | awk '{print $$3}'); \
+		suffix=$$(grep "corner_suffix($$corner)" flow/settings.tcl | awk '{print $$3}'); \
 		cp $(FLOW_DIR)/7_eco_$$corner.spef $(VIEWS_DIR)/$(DESIGN)_$$suffix.spef; \
 	done
 	for file in constraints/*.sdc; do grep -v '^set_driving_cell' $$file > $(VIEWS_DIR)/sdc_without_drivers/$$(basename $$file); done

@@ -531,6 +531,12 @@ signoff-1v4:
 	@grep -E '^(PASS|FAIL)' $(R14_DIR)/checks.log
 	@[ "$$(cat $(R14_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(R14_DIR)/checks.status)" = 0 ]
 
+# releases 1.0 to 1.3 rebuilt from their sources, each DEF against its recorded hash
+.PHONY: rebuild-check
+rebuild-check:
+	$(MAKE) eco eco-layout eco12-synth eco12-layout eco13-synth eco13-layout
+	sha256sum -c eco/release_hashes.sha256
+
 signoff-1v4-record:
 	signoff run signoff/afyon_rbc_1v4.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(R14_SIGNOFF_DIR)_record
 

@@ -36,10 +36,10 @@ step() {
 step eco-copy make eco-src
 step eco12-copy make eco12-src
 step eco13-copy make eco13-src
-# the function checks of the four releases run side by side, four cores each
-functions="function:afyon_rbc eco-function:afyon_rbc_eco eco12-function:afyon_rbc_1v2 eco13-function:afyon_rbc_1v3"
+# the function checks of the five releases run side by side, three cores each
+functions="function:afyon_rbc eco-function:afyon_rbc_eco eco12-function:afyon_rbc_1v2 eco13-function:afyon_rbc_1v3 rel14-function:afyon_rbc_1v4"
 for pair in $functions; do
-    started "${pair%%:*}" signoff run "signoff/${pair#*:}.toml" --only lock,design,bench,coverage,mutants -j 4 \
+    started "${pair%%:*}" signoff run "signoff/${pair#*:}.toml" --only lock,design,bench,coverage,mutants -j 3 \
         --out "build/ci_${pair%%:*}"
 done
 wait
@@ -53,6 +53,13 @@ step equivalence make equivalence
 step early signoff run signoff/afyon_rbc.toml --early build/flow/3_place.def --out build/ci_early
 step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-bad
+
+# release 1.4 through global placement, with its proof, early check, floorplan and gate checks
+step rel14-flow make rel14-flow-ci
+step rel14-equivalence make equivalence-1v4
+step rel14-early signoff run signoff/afyon_rbc_1v4.toml --early build/rel14/flow/3_place.def --out build/ci_rel14_early
+step rel14-gates make gate-check GATES_DB=build/rel14/flow/3_place.odb CHECKS_DIR=build/rel14/checks
+step rel14-gates-bad-input make gate-check-bad GATES_DB=build/rel14/flow/3_place.odb CHECKS_DIR=build/rel14/checks
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -56,6 +56,25 @@ afyon_rbc_1v3,setup_slack_ns,0.844793
 afyon_rbc_1v3,synth_cells,34239
 afyon_rbc_1v3,timed_endpoints,44242
 afyon_rbc_1v3,wire_length_um,3.37013e+06
+afyon_rbc_1v4,bench_cycles,13074
+afyon_rbc_1v4,bench_ingress_cycles_per_kword,1000
+afyon_rbc_1v4,bench_nand_cycles_per_kbeat,2000
+afyon_rbc_1v4,bench_nand_latency_max_edges,9
+afyon_rbc_1v4,bench_read_cycles_per_kbeat,2000
+afyon_rbc_1v4,bench_write_cycles_per_kbeat,2000
+afyon_rbc_1v4,cell_area_um2,894389
+afyon_rbc_1v4,core_area_um2,3.35088e+06
+afyon_rbc_1v4,die_area_um2,3.49827e+06
+afyon_rbc_1v4,excepted_endpoints,902
+afyon_rbc_1v4,exceptions,18
+afyon_rbc_1v4,hold_slack_ns,0.075912
+afyon_rbc_1v4,max_delays_ns,8.695
+afyon_rbc_1v4,period_ns,8.695
+afyon_rbc_1v4,power_mw,47.0026
+afyon_rbc_1v4,setup_slack_ns,1.13047
+afyon_rbc_1v4,synth_cells,31355
+afyon_rbc_1v4,timed_endpoints,44258
+afyon_rbc_1v4,wire_length_um,3.15906e+06
 afyon_rbc_eco,bench_cycles,12936
 afyon_rbc_eco,bench_ingress_cycles_per_kword,1000
 afyon_rbc_eco,bench_nand_cycles_per_kbeat,2000

@@ -452,7 +452,7 @@ R14_CHECK_VARS = $(R14_VARS) FINAL_DB=$(R14_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(
 
 .PHONY: rel14-synth rel14-place rel14-cts rel14-route rel14-eco rel14-gds rel14-views rel14-views-commit \
 	rel14-picture rel14-bench rel14-flow-ci rel14-checks rel14-checks-bad rel14-lef-check rel14-lef-check-bad gate-check \
-	gate-check-bad rel14-early signoff-1v4 signoff-1v4-record
+	gate-check-bad gate-timing gate-timing-bad rel14-early signoff-1v4 signoff-1v4-record
 rel14-synth rel14-place rel14-cts rel14-route rel14-eco rel14-gds rel14-views: rel14-%:
 	$(MAKE) $* $(R14_VARS)
 
@@ -505,15 +505,27 @@ gate-check-bad:
 	@$(call expect_fail,gates,^FAIL check_gates: .* um from the centre,\
 		$(call pnr_check,bad,gates,scripts/check_gates.tcl,CHECK_DB=$(GATES_DB) GATES_EDIT=tests/cases/clock_gate_moved.tcl))
 
+# setup and hold at the enable pin of every clock gate, at three corners on the flow's extraction
+gate-timing:
+	@status=0; for corner in slow typ fast; do \
+		$(call pnr_check,gate_timing,$$corner,scripts/gate_timing.tcl,CHECK_DB=$(GATES_DB) CHECK_CORNER=$$corner CHECK_MODE=func \
+		CHECK_SPEF=$(FLOW_DIR)/7_eco_$$corner.spef) || status=1; \
+	done; exit $$status
+
+gate-timing-bad:
+	@$(call expect_fail,gate_timing,^FAIL gate_timing: gate setup slack,\
+		$(call pnr_check,bad,gate_timing,scripts/gate_timing.tcl,CHECK_DB=$(GATES_DB) CHECK_CORNER=slow CHECK_MODE=func \
+		CHECK_SPEF=$(FLOW_DIR)/7_eco_slow.spef CHECK_LIMITS=tests/cases/limits_gate_slack_10.tcl))
+
 # the project's own checks on the final database of release 1.4 and its RTL
 rel14-checks: rel14-eco
 	status=0; \
 	$(MAKE) xcheck CHECKS_DIR=$(R14_DIR)/checks RTL_FILES="$(R14_RTL)" || status=1; \
-	$(MAKE) -k xcheck-netlist scan-shift clock-report hold-report utilization secded check-floorplan gate-check $(R14_CHECK_VARS) || status=1; \
+	$(MAKE) -k xcheck-netlist scan-shift clock-report hold-report utilization secded check-floorplan gate-check gate-timing $(R14_CHECK_VARS) || status=1; \
 	exit $$status
 
 rel14-checks-bad: rel14-eco
-	$(MAKE) -k checks-bad gate-check-bad $(R14_CHECK_VARS)
+	$(MAKE) -k checks-bad gate-check-bad gate-timing-bad rel14-lef-check-bad $(R14_CHECK_VARS)
 
 # release 1.4 from a clean tree: the whole flow from its RTL, GDS, views, the LEF check, the own
 # checks, then the whole sign-off of the 1.4 configuration with the release bars

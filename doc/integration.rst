@@ -638,3 +638,71 @@ patch stage on release 1.2's database, writes the GDS, views and mask list,
 runs the own checks and signs off ``signoff/afyon_rbc_1v3.toml``.
 ``make map-patch-repeat`` runs the patch stage again and compares the
 DEFs. Releases 1.0, 1.1 and 1.2 are rebuilt by their own targets, as above.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's function and register map built again from RTL
+to GDS for power. It replaces release 1.3 in the SoC: the ports, pins, pin
+order and outline are release 1.0's, and so is every pin and shape of the
+LEF abstract. The clocks, port budgets, modes and reset behaviour are
+unchanged. Its power on the workload is about 47.0 mW against 63.6 mW for
+release 1.3 (*Release 1.4 runs*, run R1).
+
+What changes
+~~~~~~~~~~~~
+
+========================== ===========================================================
+Item                       Release 1.4 against release 1.3
+========================== ===========================================================
+function, registers        none; ``RELEASE`` reads 0x00010003, as in release 1.3
+clocks                     22 more clock gates (34 in all), each with its test enable
+                           on ``scan_en``; leaves driven by ``sg13g2_buf_2``
+SRAM enables               one journal bank read in the cycle of a DRAM-fault rewind,
+                           whose data was never used, is no longer made
+timing views               new Liberty models for both modes at three corners
+LEF abstract               pins and shapes equal; antenna figures of the pins differ
+                           (3,377 statements), because the nets at the pins are
+                           routed anew
+scan                       new chains and order (8 chains of 1,092 and 1,091 flops,
+                           3 lock-up latches); every scan pattern must be generated
+                           again from the 1.4 netlist
+GDS                        every layer differs
+========================== ===========================================================
+
+Software cannot tell release 1.4 from release 1.3, because ``RELEASE`` names
+the behaviour and register map that it sees. The SoC tells the layouts
+apart by the views that it integrates: the 1.4 netlist, Liberty models and
+GDS in ``views/release-1.4/`` and ``build/rel14/views/``, and the DEF and GDS
+hashes given in *Release 1.4 runs*. The SoC's static timing, its scan
+patterns and its antenna check must be run again with the 1.4 views.
+
+Power and the activity behind it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are the sign-off command's, on the ``workload`` test at the
+typical corner, in the layout of run R1. The clock trees and the flops'
+clock pins take less because 3,230 flops sit behind gates that open only
+when their registers load (a few percent of cycles for most), and because
+each leaf of the trees is driven by a small buffer. A workload that writes
+the journal or the descriptor table more often, or reads the register port
+in most cycles, spends more, up to about the ungated figure of each gated
+group (*Afyon-RBC plan*, section Release 1.4: power).
+
+Views
+~~~~~
+
+``make rel14-views`` writes the GDS, LEF, Liberty for both modes at three
+corners, netlist, SPEF for each corner and SDC to ``build/rel14/views/``,
+each Liberty model in a session of its own with one corner loaded. The LEF
+and Liberty are kept in ``views/release-1.4/``.
+
+How each release is rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-1v4`` synthesizes ``rtl/release-1.4``, runs every layout
+stage with ``flow/settings_1v4.tcl`` into ``build/rel14/flow``, writes the
+GDS, views and picture, checks the abstract against release 1.0's, runs the
+own checks and signs off ``signoff/afyon_rbc_1v4.toml``. Releases 1.0 to 1.3
+are rebuilt by their own targets, and ``make rebuild-check`` builds all four
+and compares their DEFs with ``eco/release_hashes.sha256``.

@@ -1786,9 +1786,9 @@ drives each leaf with ``sg13g2_buf_2`` and fills leaves of up to eight sinks
 within 150 um, within the fanout limit of 8. The root and the levels above
 the leaves keep the two strong buffers, so the insertion delay stays near
 2 ns. The clock wire keeps its layers and rule. Each gate is placed at the
-centre of the registers that it clocks before the tree is built, and the
-tree builder builds a subtree below it and balances it against the ungated
-branches, so insertion delay and skew are judged over gated and ungated
+centre of the registers that it clocks before the tree is built, and is
+held there while the tree builder builds a subtree below it and balances it
+against the ungated branches, so insertion delay and skew are judged over gated and ungated
 sinks alike. The choice was judged on the tree stage's workload estimate
 (``scripts/power_estimate.tcl``) of the release 1.3 RTL, which counts the
 clock exactly and the data at the timer's default rate:
@@ -1808,6 +1808,18 @@ Leaf buffer, leaf span       Clock group    ``clk_core`` latency,
 The last, routed and signed off for power on the release 1.3 RTL, gave a
 clock group of 10.44 mW against 19.09 mW and 54.31 mW in all (*Release 1.4
 runs*, attempt A0).
+
+Scan
+~~~~
+
+The gated flops join the chains as every other flop, since ``scan_en``
+holds every gate open while shifting, and the chains are cut and stitched
+by clock tree as before, with lock-up latches where a chain passes from one
+tree to the next. A gated subtree belongs to its root clock's tree. A chain
+of release 1.4 also never ends on a flop that takes an SRAM's read data
+straight from its pins: ``scan_out`` shows the chain's last flop in
+functional mode, and such a flop is unknown after reset until the SRAM is
+read.
 
 Core reset
 ~~~~~~~~~~

@@ -6,3 +6,4 @@ set limit(hold_fix_share) 0.08
 set limit(hold_slack) 0.0
 set limit(start_utilization) 0.52
 set limit(gate_distance) 100
+set limit(gate_slack) 0.0

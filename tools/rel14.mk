@@ -1,6 +1,6 @@
 # release 1.4: proofs by eqcheck of the placed and final netlists against the 1.4 RTL, and of the
 # 1.4 RTL against the 1.3 RTL with each clock gate read as an enable of its registers
-R14_EQ = EQ_JSON=design_1v4.json FLOW_DIR=$(R14_DIR)/flow EQ_STAGES=$(R14_DIR)/flow/1_synth_stages
+R14_EQ = $(R14_VARS) EQ_JSON=design_1v4.json EQ_STAGES=$(R14_DIR)/flow/1_synth_stages
 
 .PHONY: equivalence-1v4 equivalence-final-1v4 rtl-proof-1v4
 equivalence-1v4:
@@ -12,7 +12,7 @@ equivalence-final-1v4:
 # golden: the release 1.3 RTL as make eco13-src builds it; candidate: the synthesis of the 1.4 RTL,
 # which sign-off's own proof holds to the 1.4 RTL, with each clock gate read as an enable
 R14_PROOF_DIR = $(shell mkdir -p build/cons && cd build/cons && pwd -P)/rtl_proof_1v4
-rtl-proof-1v4: $(E13_DIR)/design.json
+rtl-proof-1v4: $(E13_DIR)/design.json rel14-synth
 	rm -rf $(R14_PROOF_DIR)
 	mkdir -p $(R14_PROOF_DIR)/in
 	cp $(EQ_LIBRARY)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(R14_PROOF_DIR)/in/cells.lib

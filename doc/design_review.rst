@@ -886,9 +886,11 @@ traffic, the power arithmetic, and static IR drop, which can only fall.
      - medium
      - Prove the 1.4 RTL against the 1.3 RTL with each gate read as an
        enable.
-     - tried: ``make rtl-proof-1v4`` ends NOT-EQUIVALENT with its first
-       difference at a descriptor table data pin and no explained cause
-       (*Release 1.4 runs*); open, the locked bench stands
+     - tried: ``make rtl-proof-1v4`` ends NOT-EQUIVALENT in frame 6 at a
+       descriptor table data pin, and a trial without the gates' reset term
+       ended INCONCLUSIVE (*Release 1.4 runs*); open, the locked bench, the
+       netlist runs and the proofs of each 1.4 netlist against the 1.4 RTL
+       stand
    * - R32
      - The small leaf buffers and 150 um leaves were chosen on power and
        latency alone, with no figure for skew, the channel difference,

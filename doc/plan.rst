@@ -1594,7 +1594,7 @@ register's new-value rate from its bits' toggle rates.
 ================= ========= ===============================================
 Group             mW        Made of
 ================= ========= ===============================================
-clock             19.09     1,929 ``sg13g2_buf_8`` (14.59 mW) and 242
+clock             19.09     1,770 ``sg13g2_buf_8`` (14.59 mW) and 220
                             ``sg13g2_buf_16`` (4.46 mW) in the trees, twelve
                             slot gates and four clock muxes
 sequential        32.27     8,758 flops and latches

@@ -38,6 +38,17 @@ Run   Stage reached                    RTL            WNS (ns) TNS (ns) Hold(ns)
       spread by the global placer
 19    patch stage 1.3, map fields in   ``75c7c51``    0.845    0        0.088    n/a      0     961,102 um2
       write-data bits 19:0 (run E5)
+20    ECO stage 1.4 flow, 1.3 RTL      ``8a81a5c``    -0.113   n/r      0.089    0        0     n/r
+      (A0)
+21    ECO stage, core reset            ``8a81a5c``    1.185    0        0.078    0        0     n/r
+      synchronizer centred (A0)
+22    ECO stage, 26 gates (A1)         ``6e1feb4``    0.673    0        0.094    0        0     n/r
+23    ECO stage, gates open in reset   ``f0b0900``    0.944    0        0.090    0        0     n/r
+      (A2)
+24    global route, gates fixed        ``f0b0900``    n/r      n/r      n/r      1        n/r   n/r
+      throughout (A3)
+25    ECO stage, gates fixed for the   ``f0b0900``    1.130    0        0.076    0        0     894,389 um2
+      tree stage (A3, run R1)
 ===== ================================ ============== ======== ======== ======== ======== ===== ============
 
 n/a: not applicable. n/r: not recorded for that run. Runs 11 to 13 are
@@ -51,7 +62,9 @@ changed Metal4 and Metal5 too, run 15 was not spliced, and run 16 changed
 Metal1 to Metal3 alone. Runs 17 to 19 are release 1.3's patch stage on the
 database of run 16, with the RTL column naming the commit of
 ``eco/release-1.3/rtl.patch``; run 18 gives the stage's own extraction and
-run 19 the sign-off command's. DRC here is the router's own count (for runs 14 to
+run 19 the sign-off command's. Runs 20 to 25 are release 1.4's whole flow,
+with the RTL column naming the commit of ``rtl/release-1.4``; runs 20 to 24
+give the ECO stage's own extraction, and run 25 the sign-off command's. DRC here is the router's own count (for runs 14 to
 16 in the scratch layout, where run 16's three markers are the joins of its
 branches to their own nets, and the sign-off command found none); the kit's
 DRC deck is run by the whole sign-off, whose record is in ``signoff.rst``.
@@ -76,5 +89,8 @@ Records
 * ``eco13.rst``: release 1.3, runs 17 to 19 of the patch stage, the DRC run
   with the kit's extra rules, the project faults and run E5 (the release run
   of 1.3).
+* ``rel14.rst``: release 1.4, the clock tree trials, attempts A0 to A3 (runs
+  20 to 25), the working-copy sign-off W1 with the kit's extra rules, the
+  rebuild of releases 1.0 to 1.3 (B1) and run R1 (the release run of 1.4).
 * *Bench runs*: the mutant survivors of sign-off run 1, the scenario of
   finding P2 and the RTL fault that it shows.

@@ -487,4 +487,5 @@ the same clone. It rebuilt the same ECO DEF (``2fa4c037…928d``) and ended
 lock included, with every figure equal to run 9's. Its record is in
 *Release 1.1 runs*, section Release runs. The whole sign-off runs of
 releases 1.1 and 1.2 that followed, E3 and E4, are recorded in *Release
-1.2 runs*, and that of release 1.3, E5, in *Release 1.3 runs*.
+1.2 runs*, and that of release 1.3, E5, in *Release 1.3 runs*. The whole sign-off runs of release 1.4,
+W1 and the release run R1, are recorded in *Release 1.4 runs*.

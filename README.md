@@ -9,7 +9,7 @@ flash, so that a flash or DRAM fault is recovered by rewinding to the last
 checkpoint. The block is one level, `afyon_rbc`, implemented flat on IHP
 SG13G2 at 115 MHz with seven SRAM macros, in two modes (`func` and `shift`).
 
-Four releases are built from this repository. Release 1.0 is the block as
+Five releases are built from this repository. Release 1.0 is the block as
 first signed off. Release 1.1 is release 1.0 with one functional ECO on its
 routed database: a journal word with a double error that a replay or any
 other fetch or commit read meets is never used, and the block falls back to
@@ -21,7 +21,11 @@ Reads discarded by a rewind). Its base layers, and every layer from Via3
 up, are release 1.1's. Release 1.3 is release 1.2 with one functional ECO in
 the base layers: a journal word that fails twice in a row, as one with two
 stuck cells does, is mapped out, so that recording goes on past it
-(*Afyon-RBC interface*, section Mapped-out records).
+(*Afyon-RBC interface*, section Mapped-out records). Release 1.4 is release
+1.3's function and register map built again from RTL to GDS for power, with
+clock gates, small clock leaf buffers and SRAM enables raised only for an
+access, to replace release 1.3 in the SoC (*Afyon-RBC plan*, section Release
+1.4: power).
 
 | Release | Built by | Sign-off configuration | Signed off in |
 |---|---|---|---|
@@ -29,8 +33,9 @@ stuck cells does, is mapped out, so that recording goes on past it
 | 1.1 | `make signoff-eco` | `signoff/afyon_rbc_eco.toml` | run E2 (*Release 1.1 runs*), repeated with the new bench as run E3 (*Release 1.2 runs*) |
 | 1.2 | `make signoff-1v2` | `signoff/afyon_rbc_1v2.toml` | run E4 (*Release 1.2 runs*) |
 | 1.3 | `make signoff-1v3` | `signoff/afyon_rbc_1v3.toml` | run E5 (*Release 1.3 runs*) |
+| 1.4 | `make signoff-1v4` | `signoff/afyon_rbc_1v4.toml` | run R1 (*Release 1.4 runs*) |
 
-![routed layout of release 1.3](runs/afyon_rbc_1v3_routed.png)
+![routed layout of release 1.4](runs/afyon_rbc_1v4_routed.png)
 
 ## Targets and results
 
@@ -42,42 +47,44 @@ the same layout with the journal upset bench at commit `1961941`. Release
 1.2 figures are from its release run E4 (*Release 1.2 runs*), which `make
 signoff-1v2` made from a clean clone of commit `8b9401b`, and release 1.3
 figures from its release run E5 (*Release 1.3 runs*), which `make
-signoff-1v3` made from a clean clone of commit `efd8aa9`. Each includes the
+signoff-1v3` made from a clean clone of commit `efd8aa9`. Release 1.4
+figures are from its release run R1 (*Release 1.4 runs*), which `make
+signoff-1v4` made from a clean clone of commit `edcf943`. Each includes the
 project's own checks of the same run. Timing uses the parasitics that the
 sign-off command extracts, with 5% OCV, at the slow (1.08 V, 125 C),
 typical and fast (1.32 V, -40 C) corners, in both modes. The SRAMs are
 timed by the kit's Liberty views.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | By |
-| --- | --- | --- | --- | --- | --- | --- |
-| clk_core | 8.695 ns (115 MHz) | setup slack +1.179 ns, func, slow | +1.142 ns | +1.142 ns | +0.845 ns | sign-off slack |
-| clk_nand, clk_in, clk_reg, scan_clk | 17.39, 10, 40, 40 ns | met | met | met | met | sign-off slack |
-| hold, both modes, three corners | 0 ns or more | +0.082 ns worst (fast) | +0.086 ns (fast) | +0.086 ns (fast) | +0.088 ns (fast) | sign-off slack |
-| hold at the typical corner, final database | 0 ns or more | +0.139 ns | +0.139 ns | +0.139 ns | +0.139 ns | own hold check |
-| hold-fix cells | under 8% of cell area | 4.0% | 4.0% | 4.0% | 3.9% | own hold check |
-| insertion delay, each functional clock | 2.7 ns at most | 2.067 ns (clk_core, slow) | 2.065 ns | 2.065 ns | 2.088 ns | own clock check |
-| skew, each functional clock | 0.6 ns at most | 0.186 ns (clk_core, slow) | 0.186 ns | 0.186 ns | 0.204 ns | own clock check |
-| clk_core to clk_nand at the channel registers | 100 ps | 33 ps (slow) | 35 ps | 35 ps | 29 ps | own clock check |
-| port registers from their pins | 50 um | 39 um worst | 39 um | 39 um | 39 um | floorplan check |
-| port budgets, port-register skew | locked limits | met | met | met | met | sign-off slack, clocks |
-| static IR drop per rail | 3% | 0.119% (1.42 mV) | 0.119% (1.42 mV) | 0.119% (1.42 mV) | 0.118% (1.42 mV) | sign-off ir |
-| die area | 3,500,000 um2 | 3,498,268 um2 (2354.88 x 1485.54 um) | the same outline | the same outline | the same outline | sign-off goals |
-| instances | about 32,000 (ceiling 64,000) | 33,386 synthesized | 33,376 synthesized | 33,403 synthesized | 34,239 synthesized | sign-off size |
-| cell area |  | 940,175 um2 | 946,790 um2 | 946,790 um2 | 961,102 um2 | sign-off placement |
-| cells added, removed (1.1) | 1,110; 581 |  | 1,047; 398 |  |  | sign-off frozen, goals |
-| cells added, removed, moved, resized (1.2) | 0 each |  |  | 0, 0, 0, 0 |  | sign-off frozen, goals |
-| cells added, removed, moved, resized (1.3) | 2,910; 1,573; 0; 0 |  |  |  | 2,761; 1,573; 0; 0 | sign-off frozen, goals |
-| nets rerouted | 2,400 (1.1), 22 (1.2), 7,904 (1.3) |  | 1,974 | 22 | 7,051 | sign-off goals |
-| masks changed | fewest; base layers and Via3 up held (1.2), TopVia1 up held (1.3) |  |  | Metal1, Via1, Metal2, Via2, Metal3 | base layers, Metal1 to Metal5, Via1 to Via4 | `make mask-list`, `make mask-list-1v3`, sign-off frozen |
-| read, write, NAND cycles per 1000 beats | 2000 at most | 2000, 2000, 2000 | the same | the same | the same | testbench, sign-off goals |
-| link cycles per 1000 words | 1000 at most | 1000 | 1000 | 1000 | 1000 | testbench |
-| DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | 9 | 9 | testbench |
-| coverage, lines and branches | 90% | 99.8%, 99.3% | 99.8%, 99.1% (E2), 99.3% (E3) | 99.8%, 99.3% | 99.8%, 99.4% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 100%, 70% | 100%, 70% | 100%, 70% | 100%, 75% | sign-off mutants |
-| DRC, LVS | clean | clean, clean | clean, clean | clean, clean | clean, clean | sign-off drc, lvs |
-| DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | sign-off runs without the release bars |
-| scan chains | 8 of equal length | each shifted through with skewed trees | the same | the same (the new register on none) | the same, 1,092 and 1,091 flops (the new flops and the 1.2 register on chains) | own scan check |
-| power (workload) |  | 63.1 mW | 63.1 mW | 63.2 mW | 63.6 mW | sign-off power |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | By |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| clk_core | 8.695 ns (115 MHz) | setup slack +1.179 ns, func, slow | +1.142 ns | +1.142 ns | +0.845 ns | +1.130 ns | sign-off slack |
+| clk_nand, clk_in, clk_reg, scan_clk | 17.39, 10, 40, 40 ns | met | met | met | met | met | sign-off slack |
+| hold, both modes, three corners | 0 ns or more | +0.082 ns worst (fast) | +0.086 ns (fast) | +0.086 ns (fast) | +0.088 ns (fast) | +0.076 ns (fast) | sign-off slack |
+| hold at the typical corner, final database | 0 ns or more | +0.139 ns | +0.139 ns | +0.139 ns | +0.139 ns | +0.147 ns | own hold check |
+| hold-fix cells | under 8% of cell area | 4.0% | 4.0% | 4.0% | 3.9% | 4.6% | own hold check |
+| insertion delay, each functional clock | 2.7 ns at most | 2.067 ns (clk_core, slow) | 2.065 ns | 2.065 ns | 2.088 ns | 2.175 ns | own clock check |
+| skew, each functional clock | 0.6 ns at most | 0.186 ns (clk_core, slow) | 0.186 ns | 0.186 ns | 0.204 ns | 0.338 ns | own clock check |
+| clk_core to clk_nand at the channel registers | 100 ps | 33 ps (slow) | 35 ps | 35 ps | 29 ps | 68 ps | own clock check |
+| port registers from their pins | 50 um | 39 um worst | 39 um | 39 um | 39 um | 39 um | floorplan check |
+| port budgets, port-register skew | locked limits | met | met | met | met | met | sign-off slack, clocks |
+| static IR drop per rail | 3% | 0.119% (1.42 mV) | 0.119% (1.42 mV) | 0.119% (1.42 mV) | 0.118% (1.42 mV) | 0.123% (1.47 mV) | sign-off ir |
+| die area | 3,500,000 um2 | 3,498,268 um2 (2354.88 x 1485.54 um) | the same outline | the same outline | the same outline | the same outline | sign-off goals |
+| instances | about 32,000 (ceiling 64,000) | 33,386 synthesized | 33,376 synthesized | 33,403 synthesized | 34,239 synthesized | 31,355 synthesized | sign-off size |
+| cell area |  | 940,175 um2 | 946,790 um2 | 946,790 um2 | 961,102 um2 | 894,389 um2 | sign-off placement |
+| cells added, removed (1.1) | 1,110; 581 |  | 1,047; 398 |  |  |  | sign-off frozen, goals |
+| cells added, removed, moved, resized (1.2) | 0 each |  |  | 0, 0, 0, 0 |  |  | sign-off frozen, goals |
+| cells added, removed, moved, resized (1.3) | 2,910; 1,573; 0; 0 |  |  |  | 2,761; 1,573; 0; 0 |  | sign-off frozen, goals |
+| nets rerouted | 2,400 (1.1), 22 (1.2), 7,904 (1.3) |  | 1,974 | 22 | 7,051 |  | sign-off goals |
+| masks changed | fewest; base layers and Via3 up held (1.2), TopVia1 up held (1.3) |  |  | Metal1, Via1, Metal2, Via2, Metal3 | base layers, Metal1 to Metal5, Via1 to Via4 | every layer (a new layout) | `make mask-list`, `make mask-list-1v3`, sign-off frozen |
+| read, write, NAND cycles per 1000 beats | 2000 at most | 2000, 2000, 2000 | the same | the same | the same | the same | testbench, sign-off goals |
+| link cycles per 1000 words | 1000 at most | 1000 | 1000 | 1000 | 1000 | 1000 | testbench |
+| DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | 9 | 9 | 9 | testbench |
+| coverage, lines and branches | 90% | 99.8%, 99.3% | 99.8%, 99.1% (E2), 99.3% (E3) | 99.8%, 99.3% | 99.8%, 99.4% | 100%, 99.6% | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 100%, 70% | 100%, 70% | 100%, 70% | 100%, 75% | 96.7%, 70% | sign-off mutants |
+| DRC, LVS | clean | clean, clean | clean, clean | clean, clean | clean, clean | clean, clean | sign-off drc, lvs |
+| DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | sign-off runs without the release bars |
+| scan chains | 8 of equal length | each shifted through with skewed trees | the same | the same (the new register on none) | the same, 1,092 and 1,091 flops (the new flops and the 1.2 register on chains) | 1,092 and 1,091 flops, gated flops on the chains | own scan check |
+| power (workload) |  | 63.1 mW | 63.1 mW | 63.2 mW | 63.6 mW | 47.0 mW (goal 48.0 mW) | sign-off power |
 
 ## Status
 
@@ -104,6 +111,22 @@ caught, among them the fetch-gating fault that run E2's bench had missed
 the release 1.0 database by a stage of its own, proved equal to the patched
 RTL, and keeps the release 1.0 ports, pins, outline, clock trees and the
 place of every release cell.
+
+**Release 1.4** is signed off. `make signoff-1v4`, run as one command in a
+fresh clone of commit `edcf943`, synthesized `rtl/release-1.4`, ran every
+layout stage with the release 1.4 settings, wrote the GDS, views and
+picture, checked the abstract against release 1.0's, ran the own checks
+(all PASS) and ended in `SIGNOFF PASS afyon_rbc_1v4` with the release bars,
+the lock, the power goal (47.0 mW against 48.0 mW, 26% below release 1.3's
+63.6 mW) and four project faults caught (run R1). The DEF
+(`c600bc9b…95fc`) is the one that the working-copy run W1 checked with the
+kit's extra DRC rules (862 rules, no marker). The power plan, its fresh
+review (rows R28 to R41 of *Afyon-RBC design review*) and the per-register
+gating decisions are in *Afyon-RBC plan*, section Release 1.4: power, and
+*Afyon-RBC clock gating*. The locked release 1.3 bench passes all twelve
+runs on the 1.4 RTL and on its netlists. `make rebuild-check` in a fresh
+clone of `f025064` rebuilt releases 1.0 to 1.3 with their recorded DEF hashes
+after this release's changes to shared scripts (run B1).
 
 **Release 1.3** is signed off. `make signoff-1v3`, run as one command in a
 fresh clone of commit `efd8aa9`, rebuilt releases 1.0, 1.1 and 1.2 with
@@ -136,16 +159,39 @@ release 1.2 bench, which fails on the 1.1 RTL with two recoveries. It is made
 of seven spare cells of release 1.1, re-makes five masks, and its LEF
 abstract equals release 1.0's. Review rows R6 and R9 are closed by it.
 
-Closed for all four releases: the specification, the review tables and the
+Closed for all five releases: the specification, the review tables and the
 protocol models; the RTL and its testbench (twelve runs, all passing); the
 constraints by mode; the flow from RTL to GDS, the ECO stage, the patch
 stages and the metal stage, each of which repeats exactly; port registers at
 their pins; the hand-off views (`views/` for 1.0, `views/release-1.1/`,
-`views/release-1.2/` and `views/release-1.3/`); the project's own checks
+`views/release-1.2/`, `views/release-1.3/` and `views/release-1.4/`); the project's own checks
 and project faults; the proofs of each final netlist against its RTL; a DRC
 run with the kit's extra rules on each layout; and CI.
 
 Open, and known weaknesses that no check fails:
+
+- Release 1.4's LEF abstract equals release 1.0's in every pin and shape,
+  but 3,377 antenna statements of its pins differ, because the nets at the
+  pins are routed anew; the target of an abstract equal to release 1.0's
+  is met for pins and shapes only (`make rel14-lef-check`). The SoC must run
+  its antenna check, its timing and its scan pattern generation again with
+  the 1.4 views (*Afyon-RBC integration notes*, Release 1.4).
+- The proof of the 1.4 RTL against the 1.3 RTL (`make rtl-proof-1v4`, the
+  1.3 RTL against the 1.4 synthesis with clock gates read as enables) ends
+  NOT-EQUIVALENT in frame 6 at a descriptor table data pin, with the link's
+  skid gates among the suspects; a trial without the gates' reset term ended
+  INCONCLUSIVE. The cause is not settled. The equality of function rests on
+  the locked bench, the netlist runs and the proofs of each 1.4 netlist
+  against the 1.4 RTL, which pass (row R31, *Release 1.4 runs*).
+- Mutant 28 of release 1.4 (the enable of staging entry 0's gate without
+  its staging term) survives, because no bench run fills all four staging
+  entries with the head at entry 0; the locked bench takes no new test.
+- Release 1.4's gates open while their registers' reset is asserted, a term
+  that only simulations starting in reset need. The core fields that host
+  writes load (83 flops) stay ungated because their enable would come from
+  the register handshake, and 1,471 flops with long enables were not tried. In shift every gate is open,
+  so no scan check reaches the enable logic (row R40). The control-mutant
+  figure of 1.4 is exactly 70%.
 
 - Two stuck bits in one journal word make releases 1.1 and 1.2 fall back at
   that record after every recovery, so recording stops making progress
@@ -201,14 +247,16 @@ The test command, which CI runs from a clean clone:
     $ make ci
 
 It runs the sign-off command on the lock, the design, the testbench, coverage
-and the mutants, for release 1.0 and on the patched copies of releases 1.1,
-1.2 and 1.3, four runs side by side, the bench's journal SRAM model against
-the kit's, the metal stage's
-marker check on its bad input, the layout flow through global placement
-with its checks, the equivalence of the placed netlist with the RTL, the
-sign-off command's early checks on the placed DEF, and the floorplan check
-with its two bad inputs. A clean run took 504 s at commit `0a83b2e` (14 steps,
-all passed).
+and the mutants, for release 1.0, on the patched copies of releases 1.1,
+1.2 and 1.3 and on release 1.4, five runs side by side, the bench's journal
+SRAM model against the kit's, the metal stage's marker check on its bad
+input, the layout flow through global placement with its checks, the
+equivalence of the placed netlist with the RTL, the sign-off command's
+early checks on the placed DEF, and the floorplan check with its two bad
+inputs; then, for release 1.4, its flow through global placement with the
+scan chains and the floorplan check, the proof of its placed netlist, its
+early checks and the gate placement check with its bad input. A clean run
+took 674 s at commit `2af0112` (20 steps, all passed).
 
 | Command | What it does |
 |---|---|
@@ -252,6 +300,14 @@ all passed).
 | `make equivalence-final-1v3` | the final netlist of release 1.3 proved equal to its RTL |
 | `make signoff-1v3` | release 1.3 from a clean tree: releases 1.0 to 1.2 with their recorded hashes, the patch and its stage, GDS, views, mask list, own checks, then the whole sign-off of the 1.3 configuration with the release bars |
 | `make signoff-1v3-record` | renews the release 1.3 rows of `runs/signoff.csv` |
+| `make rel14-bench` | the locked release 1.3 bench's twelve runs on the 1.4 RTL |
+| `make rel14-place`, `make rel14-eco`, `make rel14-views`, `make rel14-views-commit`, `make rel14-picture` | the release 1.4 flow from its RTL in `build/rel14/flow`, its views in `build/rel14/views`, LEF and Liberty into `views/release-1.4/` |
+| `make rel14-checks`, `make rel14-checks-bad` | own checks on the 1.4 database and RTL, and each on its bad input |
+| `make gate-check`, `make gate-check-bad` | each clock gate within 100 um of its registers' centre; the check on a gate moved 300 um |
+| `make rel14-lef-check`, `make rel14-lef-check-bad` | the 1.4 abstract's pins and shapes equal release 1.0's, with the count of antenna statements that differ; the check on a moved pin |
+| `make equivalence-1v4`, `make equivalence-final-1v4`, `make rtl-proof-1v4` | the placed and final 1.4 netlists proved equal to the 1.4 RTL; the 1.3 RTL against the 1.4 synthesis with gates read as enables |
+| `make signoff-1v4`, `make signoff-1v4-record` | release 1.4 from a clean tree: flow, GDS, views, LEF check, own checks, then the whole sign-off with the release bars; the 1.4 rows of `runs/signoff.csv` |
+| `make rebuild-check` | releases 1.0 to 1.3 rebuilt, each DEF against `eco/release_hashes.sha256` |
 | `make -C model model` | the two protocol models (needs the Debian package rumur; not in CI) |
 
 The build folder `build/` is the only output. Every stage runs again only
@@ -263,7 +319,8 @@ when the content of its inputs changes, and the thread count is pinned
 The sign-off command `signoff` (version 1.6d) is required: it is the
 project's sign-off, configured in `signoff/afyon_rbc.toml` (release 1.0),
 `signoff/afyon_rbc_eco.toml` (release 1.1), `signoff/afyon_rbc_1v2.toml`
-(release 1.2) and `signoff/afyon_rbc_1v3.toml` (release 1.3), each with the
+(release 1.2), `signoff/afyon_rbc_1v3.toml` (release 1.3) and
+`signoff/afyon_rbc_1v4.toml` (release 1.4), each with the
 locked limits in
 `signoff/afyon_rbc.limits.toml`. Synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are listed in
@@ -275,9 +332,9 @@ what is missing.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file (release 1.0) |
+| `rtl/` | Verilog, one module per file (release 1.0); in `rtl/release-1.4/` release 1.4's |
 | `eco/` | the release 1.1 patches to the RTL and the testbench; in `eco/release-1.2/` release 1.2's, the spare-cell edits of the metal patch and the hashes of the DEFs it is made on; in `eco/release-1.3/` release 1.3's patches and the hashes of the DEFs it is made on |
-| `tb/` | reference model, self-checking testbench and the journal SRAM model that takes upsets |
+| `tb/` | reference model, self-checking testbench and the journal SRAM model that takes upsets; in `tb/release-1.3/` the locked release 1.3 bench, which release 1.4 runs |
 | `model/` | Murphi models of the message protocol and the commit pipeline |
 | `constraints/` | SDC by mode and the pin order |
 | `flow/` | layout stages (OpenROAD commands) and settings |

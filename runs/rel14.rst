@@ -6,7 +6,7 @@ gates, a leaner clock tree and SRAM enables raised only for an access
 (*Afyon-RBC plan*, section Release 1.4: power). This record covers the
 attempts that brought the flow up, each judged at the tree stage or on the
 routed layout by the sign-off command's power and the flow's own timing,
-and run R1, the release run.
+and runs R1 and R2, the release runs.
 
 Clock tree trials
 -----------------
@@ -146,6 +146,13 @@ sign-off                939
     PASS  faults       4 of 4 items passed, 139 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS afyon_rbc_1v4: 32 passed; not applicable: frozen, levels
+
+Run R2 repeated the release run at commit ``4c28449``, the last code
+commit, in a fresh clone, after the gate timing check had joined the own
+checks and the proof targets had been mended. It rebuilt the same DEF
+(``c600bc9b…95fc``), every own check passed, the gate timing check
+included, and it ended ``SIGNOFF PASS afyon_rbc_1v4: 32 passed; not
+applicable: frozen, levels`` in 1,022 s (sign-off 806 s).
 
 Before and after
 ~~~~~~~~~~~~~~~~

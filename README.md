@@ -118,7 +118,8 @@ layout stage with the release 1.4 settings, wrote the GDS, views and
 picture, checked the abstract against release 1.0's, ran the own checks
 (all PASS) and ended in `SIGNOFF PASS afyon_rbc_1v4` with the release bars,
 the lock, the power goal (47.0 mW against 48.0 mW, 26% below release 1.3's
-63.6 mW) and four project faults caught (run R1). The DEF
+63.6 mW) and four project faults caught (run R1). Run R2 repeated it at
+commit `4c28449`, the last code commit, with the same DEF and verdict. The DEF
 (`c600bc9b…95fc`) is the one that the working-copy run W1 checked with the
 kit's extra DRC rules (862 rules, no marker). The power plan, its fresh
 review (rows R28 to R41 of *Afyon-RBC design review*) and the per-register

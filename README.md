@@ -257,7 +257,7 @@ early checks on the placed DEF, and the floorplan check with its two bad
 inputs; then, for release 1.4, its flow through global placement with the
 scan chains and the floorplan check, the proof of its placed netlist, its
 early checks and the gate placement check with its bad input. A clean run
-took 674 s at commit `2af0112` (20 steps, all passed).
+took 643 s at commit `4d4b330` (20 steps, all passed).
 
 | Command | What it does |
 |---|---|

@@ -285,6 +285,15 @@ eco13-bench: $(E13_DIR)/design.json
 	$(MAKE) bench BENCH_JSON=$(E13_DIR)/design.json BENCH_DIR=$(E13_DIR)/bench \
 		JOURNAL_SRAM_MODEL=$(E13_DIR)/src/tb/rbc_journal_sram.sv
 
+# the release 1.3 copy with the completed bench tb/complete, which the 1.3 sign-off takes
+$(E13_DIR)/design_complete.json: $(E13_DIR)/design.json $(wildcard tb/complete/*.sv)
+	python3 scripts/eco_design.py design.json $(E13_DIR)/src tb/complete > $@
+
+.PHONY: eco13-bench-complete
+eco13-bench-complete: $(E13_DIR)/design_complete.json
+	$(MAKE) bench BENCH_JSON=$(E13_DIR)/design_complete.json BENCH_DIR=$(E13_DIR)/bench_complete \
+		JOURNAL_SRAM_MODEL=tb/complete/rbc_journal_sram.sv
+
 # the metal-only patch on release 1.1's routed database, its GDS and its views
 eco12-layout: $(E12_DIR)/9_metal.odb
 eco12-gds: $(E12_DIR)/9_metal.gds
@@ -468,6 +477,16 @@ runs/afyon_rbc_1v4_routed.png: $(R14_DIR)/flow/7_eco.def flow/picture.tcl
 rel14-bench:
 	$(MAKE) bench BENCH_JSON=design_1v4.json BENCH_DIR=$(R14_DIR)/bench JOURNAL_SRAM_MODEL=tb/release-1.3/rbc_journal_sram.sv
 
+# the completed bench tb/complete on the 1.4 RTL
+$(R14_DIR)/design_complete.json: design_1v4.json
+	mkdir -p $(R14_DIR)
+	sed 's#tb/release-1.3/#tb/complete/#g' design_1v4.json > $@
+
+.PHONY: rel14-bench-complete
+rel14-bench-complete: $(R14_DIR)/design_complete.json
+	$(MAKE) bench BENCH_JSON=$(R14_DIR)/design_complete.json BENCH_DIR=$(R14_DIR)/bench_complete \
+		JOURNAL_SRAM_MODEL=tb/complete/rbc_journal_sram.sv
+
 # as CI runs it: through global placement, with the floorplan check
 rel14-flow-ci:
 	$(MAKE) place check-floorplan $(R14_CHECK_VARS)
@@ -554,3 +573,30 @@ signoff-1v4-record:
 
 
 -include tools/*.mk
+
+# the counterexample of the first 1.4 RTL proof, replayed on the 1.3 and 1.4 RTL in simulation, with
+# the clears ending after the clock edge of their frame and, in early_clear, before it
+REPLAY_DIR ?= build/proof_replay
+REPLAY_TRACE ?= tests/cases/proof/rtl_proof_1v4_frame6.txt
+.PHONY: proof-replay
+proof-replay: $(E13_DIR)/design.json
+	rm -rf $(REPLAY_DIR)
+	for release in 1v3 1v4; do \
+		if [ $$release = 1v3 ]; then rtl="$$(python3 -c 'import json; print(" ".join(json.load(open("$(E13_DIR)/design.json"))["files"]))')"; \
+		else rtl="$(R14_RTL)"; fi; \
+		mkdir -p $(REPLAY_DIR)/$$release; cp $(REPLAY_TRACE) $(REPLAY_DIR)/$$release/trace.txt; \
+		verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -DFUNCTIONAL \
+			-DUNIT_DELAY= -j $(THREADS) --Mdir $(REPLAY_DIR)/$$release/obj --top-module replay_tb $(SRAM_MODELS) $$rtl \
+			tests/cases/proof/replay_tb.sv > $(REPLAY_DIR)/$$release/build.log 2>&1 || { grep -m 10 %Error $(REPLAY_DIR)/$$release/build.log; exit 1; }; \
+		for mode in plain early_clear; do \
+			(cd $(REPLAY_DIR)/$$release && obj/Vreplay_tb $$([ $$mode = early_clear ] && echo +early_clear) > $$mode.log 2>&1); \
+			grep -q "^REPLAY DONE" $(REPLAY_DIR)/$$release/$$mode.log || { cat $(REPLAY_DIR)/$$release/$$mode.log; exit 1; }; \
+		done; \
+	done
+	for mode in plain early_clear; do \
+		echo "$$mode: frames of release 1.3 and 1.4 that differ"; \
+		grep ^frame $(REPLAY_DIR)/1v3/$$mode.log > $(REPLAY_DIR)/1v3/$$mode.frames; \
+		grep ^frame $(REPLAY_DIR)/1v4/$$mode.log > $(REPLAY_DIR)/1v4/$$mode.frames; \
+		if cmp -s $(REPLAY_DIR)/1v3/$$mode.frames $(REPLAY_DIR)/1v4/$$mode.frames; then echo "  none"; \
+		else diff $(REPLAY_DIR)/1v3/$$mode.frames $(REPLAY_DIR)/1v4/$$mode.frames | grep '^[<>]' | cut -c1-90; fi; \
+	done

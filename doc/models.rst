@@ -20,13 +20,15 @@ A liveness failure counts as a counterexample.
 ========================= ============ ============= ==============================
 Model                     States       Rules fired   Run time, four threads
 ========================= ============ ============= ==============================
-``rbc_protocol``          4,822,720    32,356,945    131 s (27 s search, rest liveness)
-``rbc_commit_pipe``       406,348      13,219,944    191 s (48 s search, rest liveness)
+``rbc_protocol``          5,205,844    34,053,401    158 s (32 s search, rest liveness)
+``rbc_commit_pipe``       406,348      13,219,944    182 s (44 s search, rest liveness)
 ========================= ============ ============= ==============================
 
-These are the runs with the release 1.3 map-out in force (Mapped-out
-journal words, below), and both report no error. The full
-``make -C model model`` took 5 min 35 s, compilation included.
+These figures come from one run of ``make -C model model`` into a build
+folder of its own, with the release 1.3 map-out and the replay check of M13
+in force (Mapped-out journal words, below). Both models report no error,
+and the run took 5 min 52 s, compilation included. The pipeline model is
+unchanged since the release 1.3 run.
 
 ================= ========================== ==========================
 Release rules     ``rbc_protocol``           ``rbc_commit_pipe``
@@ -35,20 +37,28 @@ Release rules     ``rbc_protocol``           ``rbc_commit_pipe``
 1.1               4,196,100 states, 128 s    124,594 states, 61 s
 1.2               4,135,614 states, 96 s     124,594 states, 54 s
 1.3               4,822,720 states, 131 s    406,348 states, 191 s
+1.3, replay check 5,205,844 states, 158 s    406,348 states, 182 s
 ================= ========================== ==========================
 
 The pipeline model grew most, because its suspect follows the upsets, and
 its liveness part is slow. The run without the map-out (P7) took 259 s, and
 the limit was raised from 300 s to 450 s after the release 1.3 runs, which
-were all made under 300 s. ``make -C model findings`` gives 20
-counterexamples. The release 1.3 run was made in two parts, because the
-first stopped at M12, whose liveness report the trace rule did not yet
-accept. The first part (17 counterexamples and the M12 run) took 5 min 31 s,
-most of it compilation, and the second (M12 again, P6 and P7) 7 min 9 s.
-The added state also changed the figures of the older counterexamples (M10
-now 45,341 states and 16 steps, M11 153,429 states and 19 steps, P5 2,066
-states, P6 47,063 states and 9 cycles). The findings below give them as
-first found.
+were all made under 300 s. The release 1.3 run of
+``make -C model findings`` was made in two parts, because the first stopped
+at M12, whose liveness report the trace rule did not yet accept. The first
+part (17 counterexamples and the M12 run) took 5 min 31 s, most of it
+compilation, and the second (M12 again, P6 and P7) 7 min 9 s. The added
+state also changed the figures of the older counterexamples (M10 now 45,341
+states and 16 steps, M11 153,429 states and 19 steps, P5 2,066 states, P6
+47,063 states and 9 cycles). The findings below give them as first found.
+
+With the replay check, ``make -C model findings`` gives 21 counterexamples
+in one run of 10 min 46 s into the same build folder as the table above.
+The slowest runs were M12 (172 s) and P7 (258 s). M12 keeps its 4,613,763
+states, because without the map-out no record lies beyond the second index.
+A search that stops at its first error reaches a count that varies from run
+to run with four threads (M10 gave 30,469, 26,281 and 20,567 states in
+three runs of one binary).
 
 Message protocol model
 ----------------------
@@ -97,7 +107,7 @@ segment length         2, 3    even and odd lengths from 4 to 254 words
 ``EXTENT_TARGET``      1       ``EXTENT_TARGET``
 ``CKPT_INTERVAL``      3       ``CKPT_INTERVAL``
 ``CKPT_FREE``          1       512 beats of free space after a commit
-``JOURNAL_RECORDS``    4       512 records, checkpoint at 511
+``JOURNAL_RECORDS``    5       512 records, checkpoint at 511
 ``MAP_ENTRIES``        1       four map entries
 ====================== ======= ============================================
 
@@ -127,7 +137,8 @@ Deadlock                       no state without a successor, and from every stat
 
 Faults, resets and segments in error stop once the model sets a flag (``calm``).
 Every state is also reachable before that, so the liveness property covers
-every state.
+every state. Flash faults after a map-out are the one exception (Mapped-out
+journal words, below).
 
 The model leaves out the word-level FIFO and its clock crossing, the register
 port and ``rst_reg_n``, ``CTRL.READ_HOLD``, single ECC errors and the counters.
@@ -291,11 +302,12 @@ property meets them.
 
 Journal indices are held relative to the checkpoint's record, and the stuck
 words, the map and the suspect are rotated with it. The map has one entry,
-which stands for the four of the block. With one index mapped the journal of
-four indices holds two records after the checkpoint, as the block's holds
-507 with four. A stuck word is placed only while nothing after the
-checkpoint has been written, at the first or the second index after the
-checkpoint's record, or at both. The property is met by the first checkpoint
+which stands for the four of the block. The message model's journal has five
+indices and the pipeline model's four. With one index mapped they hold three
+and two records after the checkpoint, as the block's holds 507 with four. A
+stuck word is placed only while nothing after the checkpoint has been
+written, at the first or the second index after the checkpoint's record, or
+at both. The property is met by the first checkpoint
 after ``calm``, and at the model sizes the records before it lie at those
 two indices unless one of them is mapped out, so a word placed further on
 would test nothing. Two stuck words with one map entry fill the map, and the
@@ -317,8 +329,8 @@ pass-over         the record of the x-th extent after the      the append index 
 full journal      an extent closes (its record is staged)      a record written at the checkpoint's own
                   only while an index before the checkpoint's  index fails "live journal record
                   own is free                                  overwritten"
-checkpoint rule   record index plus mapped indices of 3 or     as in the message model
-                  more
+checkpoint rule   record index plus mapped indices of 4 or     record index plus mapped indices of 3 or
+                  more                                         more
 upsets            chosen before ``calm``, leave the suspect    chosen before ``calm``, set and clear the
                   as it is                                     suspect as specified
 ================= ============================================ ============================================
@@ -351,13 +363,49 @@ reach a mapped index and a full map, the message model reaches an extent
 that waits for a free journal index, and the pipeline model reaches a sent
 extent while the append index stands on a mapped index. A pipeline model in
 which a clean read does not clear the suspect fails "journal word mapped out
-after an upset" (206,656 states, 17 steps). The pipeline model never
-reached a replay that passes a mapped index. A map-out follows ``calm``,
-after which no flash fault comes, and with one index mapped the first record
-at or beyond the second index is already a checkpoint, so no replay holds a
-record past it. The same holds in the message model, which was not run for
-this case. The replay pass-over is modelled in both models but is checked by
-neither.
+after an upset" (206,656 states, 17 steps). These runs were made with the
+message model's journal at four indices.
+
+The pipeline model never reaches a replay that passes a mapped index. A
+map-out follows ``calm``, after which no flash fault comes there, and with
+one index mapped the first record at or beyond the second index is already a
+checkpoint, so no replay holds a record past it. Its replay pass-over is
+modelled but not checked.
+
+The message model checks that case (M13). Two changes make it reachable.
+The journal has five indices, so that with the first index after the
+checkpoint's mapped out, a record at the second is not a checkpoint (its
+index plus one mapped index is 3, below 4). Flash faults also go on after a
+map-out, once a record has been committed, until the first checkpoint after
+``calm``. A run at four
+indices with these faults reached no such replay (4,879,042 states).
+
+A ghost array holds the index at which each retired extent's record was
+appended, rotated at each checkpoint. Every fetch of a retired extent's
+record, taken or left in the journal at an interrupt, and every replayed
+commit read must read an index that is not mapped and is the one held. This
+fails for a replay that reads the mapped index, stands on it or moves past
+the record. A replay stages nothing, and the extents formed again after a
+flash fault are staged by the same index function as new ones, so staging
+needs no check of its own. Two cover statements must each be met, or the run
+reports an error: a replay fetch and a replayed commit read with a mapped
+index between the checkpoint's record and the record read. The run in the
+first table met them 2,884 and 15,552 times. A copy in which the replay reads
+one record further once an index is mapped fails "replay reads another index
+than the record's own" (3,420,951 states, 51 steps).
+
+Rumur counts an unmet cover as an error and then skips the liveness check.
+The run without the map-out needs that check for M12, so with
+``JOURNAL_MAP_OUT`` false any replay read meets the covers.
+
+Five indices alone give 4,857,012 states, and the flash faults after a
+map-out the rest of the growth. The run time grew more than the state count
+because the liveness part needs more passes (126 against 101 at four
+indices). The fifth index costs one case. With one map entry three indices
+stay free after the checkpoint's, as many as the ring holds extents, so no
+extent waits for a free journal index any more, and a run with a cover for
+that wait met none. The wait was reached at four indices, and the rule is
+unchanged.
 
 Host writes of ``JOURNAL_MAP_A`` and ``JOURNAL_MAP_B``, the core reset with
 stuck words in place (both models place them at ``calm``, after the last
@@ -367,10 +415,11 @@ Findings
 --------
 
 Each finding gives the rule that the specification gains, the counterexample
-and the bench test that repeats it. Rules M1 to M12 come from the message model
+and the bench test that repeats it. Rules M1 to M13 come from the message model
 and P1 to P7 from the pipeline model. M8 is needed by both. M10 and P5 are the
-release 1.1 journal fallback, M11 and P6 the release 1.2 discard, and M12 and
-P7 the release 1.3 map-out, which both models check.
+release 1.1 journal fallback, M11 and P6 the release 1.2 discard, and M12,
+M13 and P7 the release 1.3 map-out. Only the message model checks the replay
+part of it (M13).
 
 M1. Extents close at the target (``PAD_AT_TARGET``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -765,7 +814,9 @@ first, and ``calm`` then places stuck words at the first and second index
 after the checkpoint's record. The link sends segments, and their beats fill
 the ring. From that state every fetch or commit read of the first record
 fails, each DRAM-fault recovery asks for the same segments, and no
-checkpoint can be reached.
+checkpoint can be reached. With the map-out in force the model also checks
+that a later replay reads each record past the mapped index where it was
+appended (M13).
 
 :Rule: The journal keeps the index of the last failure (the suspect). A
    second failure in a row at it maps the index out, and staging, the append
@@ -796,7 +847,8 @@ first, and ``calm`` then places a stuck word at the first index after the
 checkpoint's record. Two extents of two beats and one beat are closed and
 sent, which fills the ring, and the channels report the first page. The
 first commit read meets the stuck word, and so does every commit read of that
-record after each DRAM-fault recovery.
+record after each DRAM-fault recovery. The replay that meets a mapped index
+is not reached here, and the message model checks it (M13).
 
 :Rule: As M12. A pointer that lands on a mapped index moves on in the next
    core cycle, and no commit is decided and no replay read is issued while
@@ -809,6 +861,33 @@ record after each DRAM-fault recovery.
    c+1, each replayed commit writes its record at the index it was read
    from, and ``COUNTS`` bits 25:16 read 3 before the fault. The bench does
    not hold this test yet.
+
+M13. A replay passes a mapped index (``REPLAY_PASSES_MAPPED``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constant covers the replay part of M12 alone. Switched off, a replay
+reads its records one index apart from the record after the checkpoint's, as
+in release 1.2, while staging, commit reads of new extents and fetches of
+normal reading still pass the map. The model fails 49 steps after the start
+state. The reset handshakes finish, and ``calm`` places a stuck word at the
+first index after the checkpoint's record. The fetch of the first extent's
+record fails there twice, each time with a DRAM-fault recovery, and the index
+is mapped out. The extent is then staged at the second index, sent, and
+committed there without a checkpoint. A flash fault follows, and the replay
+fetches the record at the first index. The property that fails is "replay
+reads a mapped journal index" (3,540,519 states, 21 s).
+
+:Rule: As M12. A replay starts at the first index after the checkpoint's
+   that is not mapped and reads every record at the index at which it was
+   appended.
+
+:Bench test: The bench case is described in the bench record (*Bench
+   runs*).
+
+:Expected: After the map-out of c+1 and the commit of one extent at c+2,
+   ``nand0_fault`` starts a replay that fetches the record at c+2 and skips
+   c+1. The replayed commit writes the record again at c+2, and
+   ``JOURNAL_ECC`` bits 31:16 count no further error.
 
 Decisions
 ---------

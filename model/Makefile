@@ -13,7 +13,8 @@ MODELS := rbc_protocol rbc_commit_pipe
 PROTOCOL_RULES := PAD_AT_TARGET PAD_LAST_WORD_ONLY DRAM_WRITE_ORDER \
 	DROP_DONE_IN_RECOVERY LINK_RESET_RETX RECOVERY_ENDS_AT_INIT \
 	RRB_FREE_AT_DRAM_INIT REPLAY_KEEPS_RECORD RETX_FOLLOWS_EXPECTED \
-	JOURNAL_DOUBLE_FALLBACK STALE_READ_DISCARD JOURNAL_MAP_OUT
+	JOURNAL_DOUBLE_FALLBACK STALE_READ_DISCARD JOURNAL_MAP_OUT \
+	REPLAY_PASSES_MAPPED
 PIPE_RULES := COMMIT_ONE_AT_A_TIME IRQ_AFTER_COMMIT JOURNAL_PORT_ORDER \
 	REPLAY_KEEPS_RECORD REPLAY_TO_JOURNAL_END JOURNAL_DOUBLE_FALLBACK \
 	STALE_READ_DISCARD JOURNAL_MAP_OUT

@@ -6,7 +6,8 @@
 -- reachable before that, so the liveness property asks that from every state a
 -- checkpoint can still be reached without any further fault. Stuck journal
 -- words are the exception: they appear when calm is set and fail at every read
--- after it.
+-- after it, and flash faults go on after a map-out until the next checkpoint,
+-- so that a replay meets the mapped index.
 
 const
   RING: 4;
@@ -21,7 +22,7 @@ const
   EXTENT_TARGET: 1;
   CKPT_INTERVAL: 3;
   CKPT_FREE: 1;
-  JOURNAL_RECORDS: 4;
+  JOURNAL_RECORDS: 5;
   MAP_ENTRIES: 1;
 
   -- rules that the model adds to the specification, false restores the old text
@@ -38,6 +39,7 @@ const
   JOURNAL_DOUBLE_FALLBACK: true;
   STALE_READ_DISCARD: true;
   JOURNAL_MAP_OUT: true;
+  REPLAY_PASSES_MAPPED: true;
 
   TAG_OLD: 0;
   TAG_FILL: 1;
@@ -136,6 +138,9 @@ var
   mapped: array [jidx_t] of boolean;
   suspect: jref_t;
   map_full: boolean;
+
+  -- ghost: index at which each retired extent's record was appended
+  appended: array [ext_t] of jref_t;
 
   -- ghost: the waiting dram interrupt comes only from a fetch that the rewind
   -- of the recovery before it discarded
@@ -263,6 +268,34 @@ begin
     end;
   end;
   return NO_INDEX;
+end;
+
+-- index that a fetch or commit read of extent x's record reads
+function read_index(x: ext_count_t): jref_t;
+begin
+  if x < nretired & !REPLAY_PASSES_MAPPED then
+    -- release 1.2 replay pointer
+    return x + 1;
+  end;
+  return rec_index(x);
+end;
+
+-- replay reads of retired extents' records
+procedure replay_read(x: ext_count_t; i: jref_t; commit_read: boolean);
+var passed: boolean;
+begin
+  if x < nretired then
+    assert i != NO_INDEX "replay reads outside the records";
+    assert !mapped[i] "replay reads a mapped journal index";
+    assert i = appended[x] "replay reads another index than the record's own";
+    passed := exists m: jidx_t do m > 0 & m < i & mapped[m] end;
+
+    -- A cover never met is an error, and it stops the liveness check that the
+    -- run without the map-out needs, so that run takes any replay read.
+    passed := passed | !JOURNAL_MAP_OUT;
+    cover "replay fetch passes a mapped index" passed & !commit_read;
+    cover "replayed commit passes a mapped index" passed & commit_read;
+  end;
 end;
 
 function stuck_at(i: jref_t): boolean;
@@ -446,6 +479,11 @@ begin
       undefine ext[x];
       jused[x] := false;
     end;
+    if x + ne < nretired then
+      appended[x] := rotate_index(appended[x + ne], dj);
+    else
+      undefine appended[x];
+    end;
   end;
   nclosed := nclosed - ne;
   ncommit := ncommit - ne;
@@ -541,6 +579,7 @@ begin
   nclosed := 0;
   ncommit := 0;
   nretired := 0;
+  undefine appended;
   rd_beat := 0;
   clear_channels();
 end;
@@ -643,7 +682,7 @@ end;
 
 function fetch_index(): jref_t;
 begin
-  return next_fetch() < RING - 1 ? rec_index(next_fetch()) : NO_INDEX;
+  return next_fetch() < RING - 1 ? read_index(next_fetch()) : NO_INDEX;
 end;
 
 -- A fetch of the next record may be in the journal when an interrupt
@@ -651,6 +690,7 @@ end;
 procedure note_fetch_in_flight();
 begin
   if next_fetch() < RING - 1 then
+    replay_read(next_fetch(), fetch_index(), false);
     stale_fetch := true;
     stale_idx := fetch_index();
   end;
@@ -964,6 +1004,7 @@ rule "read scheduler fetches a record with a double error"
   reads_open() & next_fetch() < RING - 1 & read_allowed(fetch_index(), true)
 ==>
 begin
+  replay_read(next_fetch(), fetch_index(), false);
   if JOURNAL_DOUBLE_FALLBACK then
     journal_failure(fetch_index());
     journal_fault(false);
@@ -986,6 +1027,7 @@ ruleset c: 0..POSTED_WRITES do
   begin
     assert rd_beat < wb "read of a beat whose write was not accepted";
     if next_fetch() < RING - 1 then
+      replay_read(next_fetch(), fetch_index(), false);
       journal_clean(fetch_index());
     end;
     if c = POSTED_WRITES then
@@ -1069,6 +1111,16 @@ begin
   nand_fault := true;
 end;
 
+-- Flash faults after calm stop at the first checkpoint after it, which is enough
+-- for a replay to meet the mapped index and keeps the state count down.
+rule "flash controller faults after a map-out"
+  calm & !progress & nmapped() > 0 & nretired > 0
+  & !nand_fault & !nand_init_req & !nand_init_done
+==>
+begin
+  nand_fault := true;
+end;
+
 rule "flash controllers reinitialize"
   nand_init_req & !nand_init_done
 ==>
@@ -1119,14 +1171,15 @@ end;
 ruleset bad: boolean do
   rule "extent commits"
     (rec = REC_IDLE | rec = REC_REPLAY) & ncommit < nclosed
-    & forall k: ch_t do ch_done[k] > ncommit end & read_allowed(rec_index(ncommit), bad)
+    & forall k: ch_t do ch_done[k] > ncommit end & read_allowed(read_index(ncommit), bad)
   ==>
   var
     e: ext_t;
     i: jref_t;
   begin
     e := ncommit;
-    i := rec_index(e);
+    i := read_index(e);
+    replay_read(e, i, true);
     if bad & JOURNAL_DOUBLE_FALLBACK then
       journal_failure(i);
       journal_fault(true);
@@ -1143,6 +1196,7 @@ ruleset bad: boolean do
         end;
       else
         assert oldest() = ext_first_seg(e) "commit out of order";
+        appended[e] := i;
         nretired := nretired + 1;
       end;
       ncommit := ncommit + 1;

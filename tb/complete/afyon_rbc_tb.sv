@@ -3151,10 +3151,534 @@ module afyon_rbc_tb;
     fail("no checkpoint among the last 32 journal records");
   endtask
 
+  // map-out rounds
+
+  // The rounds below run only under +map_rounds, so that the twelve runs without it are those of
+  // the release 1.3 bench; with +added_only a run skips its older rounds and goes to these.
+  bit added_only = 0;
+  bit map_rounds = 0;
+
+  function automatic int position_index(int position);
+    int index;
+    index = model.index_after(model.ckpt_record);
+    for (int i = 1; i < position; i++)
+      index = model.index_after(index);
+    return index;
+  endfunction
+
+  function automatic logic [31:0] map_pair(int first, bit first_valid, int second, bit second_valid);
+    return {12'h0, second_valid, 9'(second), first_valid, 9'(first)};
+  endfunction
+
+  // a one-segment checkpoint empties the ring, so that the map can be written
+  task automatic empty_ring();
+    configure(1, 1, 64, 32);
+    send(1, 4, 12);
+    wait_commits(model.commits + 1);
+    if (model.write_end_beat() != model.ckpt_beat)
+      fail("ring holds segments after a one-segment checkpoint");
+  endtask
+
+  task automatic write_map(logic [31:0] pair_a, logic [31:0] pair_b, string what);
+    reg_write_word(JOURNAL_MAP_A, pair_a);
+    model.map_write(0, pair_a);
+    reg_write_word(JOURNAL_MAP_B, pair_b);
+    model.map_write(1, pair_b);
+    reg_expect(JOURNAL_MAP_A, pair_a, {"JOURNAL_MAP_A ", what});
+    reg_expect(JOURNAL_MAP_B, pair_b, {"JOURNAL_MAP_B ", what});
+    reg_expect(MAP_STATE, model.map_state(), {"MAP_STATE ", what}, model.map_state_mask());
+  endtask
+
+  // Stuck cells in bank 0 fail the record at each listed position after the checkpoint, one failure
+  // for each entry, met by fetches in normal reading of the segments of 4, 4 and 6 words. With
+  // replay_first the first failure is met instead by the commit read of a replay after a flash fault
+  // on channel 1, with the cells posted once the replay has sent the record's pages. The cells move
+  // to the next position's index during a recovery, and are let go in the last recovery when that
+  // index is not mapped. With side_resets the register port and then the link are reset in the first
+  // recovery, and the map registers must keep their values.
+  task automatic stuck_series(string what, int positions[$], output int indices[$], input bit replay_first = 0,
+                              input int interval = 100, input bit clear_full = 0, input bit side_resets = 0);
+    int unsigned seq;
+    longint bounds[7];
+    int lengths[6];
+    int segments;
+    int count;
+    int index;
+    int next;
+    int rises;
+    int requests;
+    int inits;
+    int waited;
+    logic [31:0] data;
+
+    count = positions.size();
+    indices.delete();
+    empty_ring();
+    configure(interval, 1, 64, 32);
+    clear_journal_counts();
+    irq_enable = 32'h1C0;
+    reg_write_word(IRQ_ENABLE, irq_enable);
+    for (int k = 0; k < 4; k++)
+      init_count_at_fault[k] = flash_init_count[k];
+    rises = init_rises;
+    requests = retx_rises;
+    inits = dram_init_count;
+    deferred.delete();
+
+    // even lengths and one-beat targets, so that every segment ends its own extent
+    if (replay_first) begin
+      segments = 6;
+      lengths = '{40, 50, 60, 120, 160, 200};
+    end else begin
+      segments = 3;
+      lengths = '{4, 4, 6, 0, 0, 0};
+    end
+    seq = link_next_seq;
+    bounds[0] = model.ckpt_beat;
+    for (int i = 0; i < segments; i++) begin
+      link_len_of[seq + i] = lengths[i];
+      bounds[i + 1] = bounds[i] + (lengths[i] + 1) / 2;
+    end
+
+    // first failure
+    index = position_index(positions[0]);
+    if (!replay_first) begin
+      stick_pair(index, 0);
+      model.journal_upset(index, bounds[positions[0] - 1], bounds[positions[0]], 1);
+      reports_off = 1;
+      dram_fault_window = 1;
+      dram_init_hold = 1;
+      link_retx_hold = 1;
+      send(3, 4, 6);
+    end else begin
+      longint base;
+      for (int i = 0; i < 3; i++) begin
+        send(1, 4, 254);
+        wait_commits(model.commits + 1);
+      end
+
+      // channel 3 reports the replayed pages before the bad record's only
+      base = model.extent_base;
+      done_limit[3] = base + positions[0] - 1;
+      send(3, 4, 254);
+      flash_fault_on(1);
+      model.irq_status |= 32'h8;
+      while (model.committed_number < base + positions[0] - 1 || model.page_number[3] < base + positions[0] ||
+             pending_done[3].size() == 0 || model.done_number[0] < base + positions[0] ||
+             model.done_number[1] < base + positions[0] || model.done_number[2] < base + positions[0])
+        @(posedge clk_nand);
+      core_cycles(40);
+      stick_pair(index, 0);
+      model.journal_upset(index, bounds[positions[0] - 1], bounds[positions[0]], 1);
+      reports_off = 1;
+      dram_fault_window = 1;
+      dram_init_hold = 1;
+      link_retx_hold = 1;
+      @(posedge clk_nand);
+      #(1.0);
+      nand_done[3] = 1'b1;
+      void'(pending_done[3].pop_front());
+      pages_done++;
+      done_limit[3] = -1;
+    end
+
+    for (int failure = 1; failure <= count; failure++) begin
+      indices.push_back(index);
+      waited = 0;
+      while ((init_rises < rises + failure || model.journal_fault_pending) && waited < 20000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (waited >= 20000)
+        fail($sformatf("no dram-fault recovery %0d within 20000 core cycles, journal record %0d, %s", failure, index,
+                       what));
+      model.journal_count(2, 1);
+      model.journal_failure(index);
+      stuck_recovery_registers(failure, what);
+
+      // MAP_FULL cleared, so that the next failure must set it again
+      if (clear_full && model.irq_status[8]) begin
+        reg_write_word(IRQ_STATUS, 32'h100);
+        model.irq_status &= ~32'h100;
+        defer_expect(IRQ_STATUS, model.irq_status, $sformatf("IRQ_STATUS with MAP_FULL cleared in recovery %0d from %s",
+                     failure, what), irq_care() & ~32'h20);
+      end
+
+      // the resets are applied while the link holds the request of the recovery
+      if (side_resets && failure == 1) begin
+        @(posedge clk_reg);
+        #(3.0);
+        rst_reg_n = 1'b0;
+        repeat (2) @(posedge clk_reg);
+        #(5.0);
+        rst_reg_n = 1'b1;
+        reg_expect(MAP_STATE, model.map_state(), $sformatf("MAP_STATE after rst_reg_n in recovery 1 from %s", what),
+                   model.map_state_mask());
+        reg_expect(JOURNAL_MAP_A, model.map_register(0), $sformatf("JOURNAL_MAP_A after rst_reg_n in recovery 1 from %s",
+                   what));
+        reg_expect(JOURNAL_MAP_B, model.map_register(1), $sformatf("JOURNAL_MAP_B after rst_reg_n in recovery 1 from %s",
+                   what));
+        @(posedge clk_in);
+        #(0.9);
+        rst_in_n = 1'b0;
+        model.link_reset(reset_window);
+        repeat (3) @(posedge clk_in);
+        #(1.1);
+        rst_in_n = 1'b1;
+        reg_expect(MAP_STATE, model.map_state(), $sformatf("MAP_STATE after rst_in_n in recovery 1 from %s", what),
+                   model.map_state_mask());
+        reg_expect(JOURNAL_MAP_A, model.map_register(0), $sformatf("JOURNAL_MAP_A after rst_in_n in recovery 1 from %s",
+                   what));
+        reg_expect(JOURNAL_MAP_B, model.map_register(1), $sformatf("JOURNAL_MAP_B after rst_in_n in recovery 1 from %s",
+                   what));
+      end
+
+      take_request(failure, what);
+      if (failure < count) begin
+        next = position_index(positions[failure]);
+        if (next != index) begin
+          stick_pair(index, 0, 1);
+          stick_pair(next, 0);
+        end
+      end else begin
+        if (!model.mapped(index))
+          stick_pair(index, 0, 1);
+        model.journal_fault_served();
+        reports_off = 0;
+      end
+      dram_init_hold = 0;
+      wait_handshakes();
+      last_activity = core_cycle;
+      if (failure < count) begin
+        model.irq_status |= 32'h8;
+        dram_fault_window = 1;
+        dram_init_hold = 1;
+        index = next;
+        model.journal_upset(index, bounds[positions[failure] - 1], bounds[positions[failure]], 1);
+      end
+    end
+
+    // recording goes on: no further recovery while the link resends and every segment commits
+    waited = 0;
+    while (init_rises == rises + count && waited < 20000 && (core_cycle - last_activity < 300 ||
+           link_segments_left != 0 || link_queue.size() > 0 || read_queue.size() > 0)) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (init_rises != rises + count) begin
+      reg_read(CKPT_SEQ, data);
+      fail($sformatf("dram-fault recovery %0d after %s: recording stops, CKPT_SEQ reads %08x", init_rises - rises, what,
+                     data));
+    end
+    link_retx_hold = 0;
+    settle_deferred();
+    wait_quiet(300);
+    if (dram_init_count - inits != count || retx_rises - requests != count + side_resets)
+      fail($sformatf("%0d dram reinitializations and %0d retransmission requests after %s, expected %0d and %0d",
+                     dram_init_count - inits, retx_rises - requests, what, count, count + side_resets));
+    for (int k = 0; k < 4; k++)
+      if (flash_init_count[k] - init_count_at_fault[k] != count + replay_first)
+        fail($sformatf("nand%0d reinitialized %0d times after %s, expected %0d", k,
+                       flash_init_count[k] - init_count_at_fault[k], what, count + replay_first));
+    model.irq_status |= 32'h8;
+    check_state(segments + 1);
+    $display("[%0t] %s: %0d recoveries, %0d retransmission requests, MAP_STATE %08x, JOURNAL_MAP_A %08x, JOURNAL_MAP_B %08x, IRQ_STATUS %03x",
+             $time, what, init_rises - rises, retx_rises - requests, model.map_state(), model.map_register(0),
+             model.map_register(1), model.irq_status);
+  endtask
+
+  // A host write maps the index on which the pointers stand, together with the one two further on, and
+  // a second write frees that one: the next records pass the first index and use the second.
+  task automatic map_write_round();
+    int stand;
+    int ahead;
+    logic [31:0] map;
+
+    empty_ring();
+    stand = model.journal_next;
+    ahead = (stand + 2) % JOURNAL_DEPTH;
+    write_map(map_pair(stand, 1, ahead, 1), 0, "written with the ring empty");
+    if (model.journal_next != (stand + 1) % JOURNAL_DEPTH)
+      fail($sformatf("the model does not move the append point from mapped journal record %0d", stand));
+    map = map_pair(stand, 1, ahead, 0);
+    write_map(map, 0, "written again with its second entry freed");
+    configure(100, 1, 64, 32);
+    send(3, 4, 12);
+    wait_commits(model.commits + 3);
+    if (model.journal_next != (stand + 4) % JOURNAL_DEPTH)
+      fail($sformatf("the model puts three records after mapped journal record %0d elsewhere than %0d to %0d", stand,
+                     (stand + 1) % JOURNAL_DEPTH, (stand + 3) % JOURNAL_DEPTH));
+    check_state(4);
+    if (model.journal[stand].valid)
+      check_journal(stand);
+    expect_journal_ecc($sformatf("after the records around mapped journal record %0d were read", stand));
+    $display("[%0t] journal record %0d mapped by the host under the pointers, record %0d mapped and freed: records at %0d to %0d, COUNTS %08x",
+             $time, stand, ahead, (stand + 1) % JOURNAL_DEPTH, (stand + 3) % JOURNAL_DEPTH, model.counts());
+    empty_ring();
+    write_map(0, 0, "cleared with the ring empty");
+  endtask
+
+  // Four map entries, two of them naming one index, leave 508 free indices after the checkpoint's
+  // record, and 507 indices make a checkpoint. Page reports are held once 300 records are committed,
+  // so that the journal fills and closed extents wait to be staged. The reports are then let through
+  // up to the commit that takes the checkpoint, and no further, so that staging resumes with records
+  // waiting and no commit between them. The mapped pair follows the checkpoint's old record, which is
+  // where staging resumes.
+  task automatic full_journal_round();
+    int checkpoint_index;
+    int far;
+    int limit;
+    int capacity;
+    int checkpoint_records;
+    int last_index;
+    int unsigned seq;
+    longint base;
+    longint words;
+    longint waiting_beats;
+    logic [31:0] data;
+    string what;
+
+    empty_ring();
+    checkpoint_index = model.ckpt_record;
+    far = (checkpoint_index + 256) % JOURNAL_DEPTH;
+    write_map(map_pair((checkpoint_index + 1) % JOURNAL_DEPTH, 1, (checkpoint_index + 2) % JOURNAL_DEPTH, 1),
+              map_pair((checkpoint_index + 2) % JOURNAL_DEPTH, 1, far, 1),
+              "written with four entries, two naming one index");
+    limit = 511 - model.map_count();
+    capacity = 0;
+    checkpoint_records = 0;
+    for (int distance = 1; distance < JOURNAL_DEPTH; distance++)
+      if (!model.mapped((checkpoint_index + distance) % JOURNAL_DEPTH)) begin
+        capacity++;
+        if (distance <= limit)
+          checkpoint_records++;
+      end
+    what = $sformatf("journal record %0d the checkpoint's, %0d, %0d (twice) and %0d mapped", checkpoint_index,
+                     (checkpoint_index + 1) % JOURNAL_DEPTH, (checkpoint_index + 2) % JOURNAL_DEPTH, far);
+
+    configure(1023, 1, 64, 32);
+    seq = link_next_seq;
+    send(300, 4, 4);
+    wait_commits(model.commits + 300);
+    reg_expect(COUNTS, model.counts(), $sformatf("COUNTS after 300 commits, %s", what));
+
+    // the journal fills, and the link stops once extents wait to be staged
+    base = model.extent_base;
+    flash_hold_done = 1;
+    send(capacity - 300 + 16, 4, 4);
+    do begin
+      words = words_accepted;
+      core_cycles(1000);
+    end while (words_accepted != words);
+    if (link_segments_left == 0 && link_queue.size() == 0)
+      fail($sformatf("the link sent every segment while the journal was full, %s", what));
+    check_journal(checkpoint_index);
+    last_index = model.index_before(checkpoint_index);
+    model.journal[last_index].first_seq = seq + capacity - 1;
+    model.journal[last_index].last_seq = seq + capacity - 1;
+    model.journal[last_index].start_beat = model.beat_address(model.ckpt_beat + 2 * (capacity - 1));
+    model.journal[last_index].end_beat = model.beat_address(model.ckpt_beat + 2 * capacity);
+    model.journal[last_index].checkpoint = 0;
+    model.journal[last_index].valid = 0;
+    model.journal[last_index].checkpoint_known = 1;
+    model.journal[last_index].staged = 0;
+    model.journal[last_index].flip = '0;
+    check_journal(last_index);
+    reg_expect(COUNTS, model.counts(), $sformatf("COUNTS with the journal full, %s", what), 32'h03FF_0000);
+    reg_expect(CKPT_SEQ, model.ckpt_seq, $sformatf("CKPT_SEQ with the journal full, %s", what));
+    reg_read(WRITE_BEAT, data);
+    waiting_beats = (data - model.beat_address(model.ckpt_beat + 2 * capacity)) & (model.ring_beats() - 1);
+
+    // reports up to the checkpoint's commit
+    for (int k = 0; k < 4; k++)
+      done_limit[k] = base + checkpoint_records;
+    flash_hold_done = 0;
+    while (model.ckpt_record == checkpoint_index)
+      @(posedge clk_core);
+    if (model.ckpt_record != (checkpoint_index + limit) % JOURNAL_DEPTH)
+      fail($sformatf("the model takes its checkpoint at journal record %0d, %0d after the checkpoint's record",
+                     model.ckpt_record, limit));
+    core_cycles(300);
+    reg_expect(CKPT_SEQ, model.ckpt_seq, $sformatf("CKPT_SEQ after the commit %0d indices after the checkpoint's record, %s",
+               limit, what));
+    reg_expect(CKPT_BEAT, model.beat_address(model.ckpt_beat), $sformatf("CKPT_BEAT after the commit %0d indices after the checkpoint's record, %s",
+               limit, what));
+    reg_expect(COUNTS, model.counts(), $sformatf("COUNTS after the commit %0d indices after the checkpoint's record, %s",
+               limit, what), 32'h03FF_0000);
+
+    done_limit = '{default: -1};
+    wait_quiet(300);
+    check_state(16);
+    $display("[%0t] %s: %0d records staged after the checkpoint's record, %0d beats written behind them, checkpoint at record %0d (%0d indices), CKPT_SEQ %08x",
+             $time, what, capacity, waiting_beats, checkpoint_records, limit, model.ckpt_seq);
+    empty_ring();
+    write_map(0, 0, "cleared with the ring empty");
+  endtask
+
+  // P7: M12 with CKPT_INTERVAL 8, then a flash fault on channel 1 once three extents have committed
+  // after the map-out, whose replay passes the mapped index after the checkpoint's record
+  task automatic mapped_replay_round();
+    int indices[$];
+    int mapped_index;
+    int index[3];
+    logic [31:0] saved[3][4];
+    logic [31:0] after[4];
+    int dram_count;
+    string what;
+
+    empty_ring();
+    write_map(0, 0, "cleared with the ring empty");
+    stuck_series("journal record after the checkpoint's, two stuck cells of bank 0, CKPT_INTERVAL 8", '{1, 1}, indices,
+                 0, 8);
+    mapped_index = indices[0];
+    what = $sformatf("mapped journal record %0d", mapped_index);
+    if (!model.mapped(mapped_index) || model.counts() >> 16 != 3)
+      fail($sformatf("the model holds %0d records after %s, expected 3", model.counts() >> 16, what));
+    reg_expect(COUNTS, model.counts(), $sformatf("COUNTS before the flash fault, three commits after %s", what),
+               32'h03FF_0000);
+    for (int i = 0; i < 3; i++) begin
+      index[i] = position_index(i + 1);
+      read_journal(index[i], saved[i][0], saved[i][1], saved[i][2], saved[i][3]);
+    end
+    if (index[0] != (mapped_index + 1) % JOURNAL_DEPTH)
+      fail($sformatf("the model puts the first record after %s at %0d", what, index[0]));
+    dram_count = dram_init_count;
+
+    send(3, 40, 60);
+    flash_fault_on(1);
+    wait_quiet(300);
+    model.irq_status |= 32'h8;
+    if (dram_init_count != dram_count)
+      fail($sformatf("%0d dram-fault recoveries in a replay after %s", dram_init_count - dram_count, what));
+    expect_journal_ecc($sformatf("after a replay that passes %s", what));
+    for (int i = 0; i < 3; i++) begin
+      read_journal(index[i], after[0], after[1], after[2], after[3]);
+      if (after[0] !== saved[i][0] || after[1] !== saved[i][1] || after[2][23:0] !== saved[i][2][23:0] ||
+          after[3] !== saved[i][3])
+        fail($sformatf("journal record %0d reads %08x %08x %08x %08x after the replay, %08x %08x %08x %08x before it",
+                       index[i], after[0], after[1], after[2], after[3], saved[i][0], saved[i][1], saved[i][2],
+                       saved[i][3]));
+    end
+    check_state(6);
+    $display("[%0t] replay after %s read records %0d, %0d and %0d and wrote them back, COUNTS %08x",
+             $time, what, index[0], index[1], index[2], model.counts());
+    stick_pair(mapped_index, 0, 1);
+  endtask
+
+  // a failure behind the suspect moves it, and a full map sets MAP_FULL at every failure at the suspect
+  task automatic suspect_rounds();
+    int indices[$];
+    int checkpoint_index;
+
+    empty_ring();
+    write_map(0, 0, "cleared with the ring empty");
+    stuck_series("two stuck cells of bank 0 in the third record, then in the second", '{3, 2, 2}, indices);
+    if (model.mapped(indices[0]) || !model.mapped(indices[1]))
+      fail($sformatf("the model maps journal record %0d and not %0d", indices[0], indices[1]));
+    stick_pair(indices[1], 0, 1);
+
+    empty_ring();
+    checkpoint_index = model.ckpt_record;
+    write_map(map_pair((checkpoint_index + 100) % JOURNAL_DEPTH, 1, (checkpoint_index + 101) % JOURNAL_DEPTH, 1),
+              map_pair((checkpoint_index + 102) % JOURNAL_DEPTH, 1, (checkpoint_index + 103) % JOURNAL_DEPTH, 1),
+              "filled by the host with the ring empty");
+    stuck_series("two stuck cells of bank 0 in the third record with the map full", '{3, 3, 3}, indices, 0, 100, 1);
+    empty_ring();
+    write_map(0, 0, "cleared with the ring empty");
+  endtask
+
+  // a replayed commit read meets two stuck cells, and the fetch after the recovery maps the word out
+  task automatic replay_commit_round();
+    int indices[$];
+    empty_ring();
+    write_map(0, 0, "cleared with the ring empty");
+    stuck_series("two stuck cells of bank 0 met first by a replayed commit read", '{2, 2}, indices, 1);
+    stick_pair(indices[0], 0, 1);
+  endtask
+
+  // The register port and the link are reset with a host entry and a suspect in place, and the next
+  // failure maps the suspect out. A core reset with a further suspect then clears both.
+  task automatic map_reset_round();
+    int indices[$];
+    int index;
+    int dram_count;
+    int rises;
+    int waited;
+    int unsigned seq;
+
+    empty_ring();
+    write_map(0, map_pair((model.ckpt_record + 40) % JOURNAL_DEPTH, 1, 0, 0), "written by the host with the ring empty");
+    stuck_series("two stuck cells of bank 0 in the third record, rst_reg_n and rst_in_n in the first recovery", '{3, 3},
+                 indices, 0, 100, 0, 1);
+    stick_pair(indices[0], 0, 1);
+
+    // a suspect, with the link holding the request once the recovery has finished
+    empty_ring();
+    configure(100, 1, 64, 32);
+    clear_journal_counts();
+    index = position_index(3);
+    seq = link_next_seq;
+    link_len_of[seq] = 4;
+    link_len_of[seq + 1] = 4;
+    link_len_of[seq + 2] = 6;
+    stick_pair(index, 0);
+    model.journal_upset(index, model.ckpt_beat + 4, model.ckpt_beat + 7, 1);
+    reports_off = 1;
+    dram_fault_window = 1;
+    link_retx_hold = 1;
+    rises = init_rises;
+    send(3, 4, 6);
+    waited = 0;
+    while ((init_rises == rises || model.journal_fault_pending) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("no dram-fault recovery within 20000 core cycles, two stuck cells in journal record %0d", index));
+    model.journal_count(2, 1);
+    model.journal_failure(index);
+    wait_handshakes();
+    model.irq_status |= 32'h8;
+    reg_expect(MAP_STATE, model.map_state(), $sformatf("MAP_STATE with journal record %0d the suspect, before a core reset",
+               index), model.map_state_mask());
+    reg_expect(JOURNAL_MAP_A, model.map_register(0), "JOURNAL_MAP_A before a core reset");
+    reg_expect(JOURNAL_MAP_B, model.map_register(1), "JOURNAL_MAP_B before a core reset");
+
+    dram_count = dram_init_count;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    dram_epoch++;
+    model.reset();
+    orphan_early = 0;
+    orphan_late = 0;
+    irq_enable = 0;
+    #(100.0);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    model.reset();
+    while (dram_init_count == dram_count)
+      @(posedge clk_core);
+    wait_handshakes();
+    reports_off = 0;
+    link_retx_hold = 0;
+    reg_expect(JOURNAL_MAP_A, 0, "JOURNAL_MAP_A after a core reset with a suspect");
+    reg_expect(JOURNAL_MAP_B, 0, "JOURNAL_MAP_B after a core reset with a suspect");
+    reg_expect(MAP_STATE, 0, "MAP_STATE after a core reset with a suspect");
+    stick_pair(index, 0, 1);
+    configure(3, 16, 64, 32);
+    send(20, 4, 30);
+    wait_quiet(300);
+    check_state(2);
+    $display("[%0t] map and suspect kept through rst_reg_n and rst_in_n, cleared by rst_core_n with journal record %0d the suspect",
+             $time, index);
+  endtask
+
 
   initial begin
     int seed;
     keep_going = $test$plusargs("keep_going");
+    added_only = $test$plusargs("added_only");
+    map_rounds = $test$plusargs("map_rounds") || added_only;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -3224,7 +3748,12 @@ module afyon_rbc_tb;
   initial begin
     wait (test_ready);
     if (test == "flash_fault") begin
-      test_flash_fault();
+      if (!added_only)
+        test_flash_fault();
+      if (map_rounds) begin
+        mapped_replay_round();
+        replay_commit_round();
+      end
       finish_test();
     end
   end
@@ -3232,7 +3761,10 @@ module afyon_rbc_tb;
   initial begin
     wait (test_ready);
     if (test == "dram_fault") begin
-      test_dram_fault();
+      if (!added_only)
+        test_dram_fault();
+      if (map_rounds)
+        suspect_rounds();
       finish_test();
     end
   end
@@ -3240,7 +3772,10 @@ module afyon_rbc_tb;
   initial begin
     wait (test_ready);
     if (test == "reset_core") begin
-      test_reset_core();
+      if (!added_only)
+        test_reset_core();
+      if (map_rounds)
+        map_reset_round();
       finish_test();
     end
   end
@@ -3264,7 +3799,12 @@ module afyon_rbc_tb;
   initial begin
     wait (test_ready);
     if (test == "regs") begin
-      test_regs();
+      if (!added_only)
+        test_regs();
+      if (map_rounds) begin
+        map_write_round();
+        full_journal_round();
+      end
       finish_test();
     end
   end

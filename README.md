@@ -171,6 +171,26 @@ run with the kit's extra rules on each layout; and CI.
 
 Open, and known weaknesses that no check fails:
 
+- Release 1.4 against release 1.3 (open work, figures from commit `48cf377`
+  in a working copy, not yet in a run record): `make rtl-proof-1v4` now ends
+  EQUIVALENT (certificate checked, 2,481 compare points) with the assumptions
+  in its verdict line: scan_en and scan_mode held low, a start from reset,
+  registers read as holding at a clock edge that ends a clear (recovery and
+  removal are timed by sign-off), and the one stated difference, the journal
+  read that 1.4 no longer makes in a rewind cycle. The first proof's
+  counterexample, replayed on both RTLs by `make proof-replay`, gave no frame
+  that differs; its cause was that clear-edge reading, at the descriptor
+  table's write data while the macro was not enabled. CI runs the proof. Not
+  done: the proof fails to decide its bad inputs (mutant 28 and the
+  descriptor table's tail gate without its clear term each end INCONCLUSIVE,
+  about 20 minutes), so the proof is not yet seen to fail on a bad input; the
+  map-out rounds of the completed bench `tb/complete` (under `+map_rounds`)
+  have not run to a verdict on either RTL; no test yet fills all four staging
+  entries with the head at entry 0, so mutant 28 still survives; the fresh
+  review of the mapped-out records, the new faults in the 1.3 and 1.4
+  sign-off configurations and the re-sign of both releases are not done. The
+  1.3 and 1.4 sign-offs still take the locked release 1.3 bench.
+
 - Release 1.4's LEF abstract equals release 1.0's in every pin and shape,
   but 3,377 antenna statements of its pins differ, because the nets at the
   pins are routed anew; the target of an abstract equal to release 1.0's

@@ -56,8 +56,15 @@ endif
 			*) exit 1 ;; \
 		esac
 
-# the bad input: release 1.4 with the enable of staging entry 0's gate lacking its staging term
-.PHONY: rtl-proof-1v4-bad
+# the bad input: release 1.4 with the enable of the journal's decoded-word gate lacking the term
+# of fetch and register reads; eqcheck ends NOT-EQUIVALENT at reg_rdata in about two minutes
+.PHONY: rtl-proof-1v4-bad rtl-proof-1v4-mutant28
 rtl-proof-1v4-bad: $(E13_DIR)/design.json
 	$(MAKE) rtl-proof-1v4 R14_PROOF_NAME=rtl_proof_1v4_bad R14_PROOF_EXPECT=NOT-EQUIVALENT \
+		R14_PROOF_FAULT=tests/cases/faults/rel14_read_word_gate_term.patch
+
+# release 1.4 with the enable of staging entry 0's gate lacking its staging term (mutant 28);
+# eqcheck has ended INCONCLUSIVE on it within its budget, so this target fails, as listed
+rtl-proof-1v4-mutant28: $(E13_DIR)/design.json
+	$(MAKE) rtl-proof-1v4 R14_PROOF_NAME=rtl_proof_1v4_mutant28 R14_PROOF_EXPECT=NOT-EQUIVALENT \
 		R14_PROOF_FAULT=tests/cases/faults/rel14_stage_entry0_gate.patch

@@ -21,7 +21,7 @@ $(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_JSON) $(JO
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		-Wno-MULTIDRIVEN -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(THREADS) \
-		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(BENCH_DIR)/obj --top-module $(BENCH_TOP) $(SRAM_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(BENCH_DIR)/obj --top-module $(BENCH_TOP) $(SRAM_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) \
 		> $(BENCH_DIR)/build.log 2>&1 || { grep -m 10 %Error $(BENCH_DIR)/build.log; exit 1; }
 
 bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)

@@ -547,12 +547,14 @@ rel14-checks-bad: rel14-eco
 	$(MAKE) -k checks-bad gate-check-bad gate-timing-bad rel14-lef-check-bad $(R14_CHECK_VARS)
 
 # release 1.4 from a clean tree: the whole flow from its RTL, GDS, views, the LEF check, the own
-# checks, then the whole sign-off of the 1.4 configuration with the release bars
+# checks, the proof of the 1.4 RTL against release 1.3 with its bad input, then the whole sign-off
+# of the 1.4 configuration with the release bars
 signoff-1v4:
 	$(MAKE) rel14-eco
 	$(MAKE) rel14-gds rel14-views rel14-picture
 	$(MAKE) rel14-lef-check
 	$(MAKE) -k rel14-checks > $(R14_DIR)/checks.log 2>&1; echo $$? > $(R14_DIR)/checks.status
+	{ $(MAKE) rtl-proof-1v4 && $(MAKE) rtl-proof-1v4-bad; } > $(R14_DIR)/rtl_proof.log 2>&1; echo $$? > $(R14_DIR)/rtl_proof.status
 	start=$$(date +%s); signoff run signoff/afyon_rbc_1v4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(R14_SIGNOFF_DIR) > $(R14_DIR)/signoff.log 2>&1; \
 		echo $$? > $(R14_DIR)/signoff.status; echo "signoff $$(( $$(date +%s) - start )) s" >> $(R14_DIR)/flow/runtimes.txt
 	$(MAKE) hold-record $(R14_CHECK_VARS) > $(R14_DIR)/records.log 2>&1 || true
@@ -560,7 +562,9 @@ signoff-1v4:
 	python3 scripts/power_groups.py $(R14_SIGNOFF_DIR) --registers $(R14_DIR)/registers.tsv > $(R14_DIR)/power_groups.md || true
 	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(R14_DIR)/signoff.log
 	@grep -E '^(PASS|FAIL)' $(R14_DIR)/checks.log
-	@[ "$$(cat $(R14_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(R14_DIR)/checks.status)" = 0 ]
+	@grep -E '^rtl-proof-1v4:' $(R14_DIR)/rtl_proof.log
+	@[ "$$(cat $(R14_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(R14_DIR)/checks.status)" = 0 ] && \
+		[ "$$(cat $(R14_DIR)/rtl_proof.status)" = 0 ]
 
 # releases 1.0 to 1.3 rebuilt from their sources, each DEF against its recorded hash
 .PHONY: rebuild-check

@@ -58,6 +58,7 @@ step floorplan-bad-input make check-floorplan-bad
 step rel14-flow make rel14-flow-ci
 step rel14-equivalence make equivalence-1v4
 step rel14-rtl-proof make rtl-proof-1v4
+step rel14-rtl-proof-bad-input make rtl-proof-1v4-bad
 step rel14-early signoff run signoff/afyon_rbc_1v4.toml --early build/rel14/flow/3_place.def --out build/ci_rel14_early
 step rel14-gates make gate-check GATES_DB=build/rel14/flow/3_place.odb CHECKS_DIR=build/rel14/checks
 step rel14-gates-bad-input make gate-check-bad GATES_DB=build/rel14/flow/3_place.odb CHECKS_DIR=build/rel14/checks

@@ -436,6 +436,7 @@ signoff-1v3:
 	$(MAKE) eco12-gds eco13-gds eco13-views eco13-picture
 	$(MAKE) eco13-frozen-check eco13-lef-check mask-list-1v3
 	$(MAKE) -k eco13-checks > $(E13_DIR)/checks.log 2>&1; echo $$? > $(E13_DIR)/checks.status
+	$(MAKE) $(E13_DIR)/design_complete.json
 	start=$$(date +%s); signoff run signoff/afyon_rbc_1v3.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(E13_SIGNOFF_DIR) > $(E13_DIR)/signoff.log 2>&1; \
 		echo $$? > $(E13_DIR)/signoff.status; echo "signoff $$(( $$(date +%s) - start )) s" >> $(E13_DIR)/runtimes.txt
 	$(MAKE) hold-record $(E13_CHECK_VARS) > $(E13_DIR)/records.log 2>&1 || true
@@ -475,17 +476,7 @@ runs/afyon_rbc_1v4_routed.png: $(R14_DIR)/flow/7_eco.def flow/picture.tcl
 
 # the locked release 1.3 bench on the 1.4 RTL; the journal banks take its SRAM model
 rel14-bench:
-	$(MAKE) bench BENCH_JSON=design_1v4.json BENCH_DIR=$(R14_DIR)/bench JOURNAL_SRAM_MODEL=tb/release-1.3/rbc_journal_sram.sv
-
-# the completed bench tb/complete on the 1.4 RTL
-$(R14_DIR)/design_complete.json: design_1v4.json
-	mkdir -p $(R14_DIR)
-	sed 's#tb/release-1.3/#tb/complete/#g' design_1v4.json > $@
-
-.PHONY: rel14-bench-complete
-rel14-bench-complete: $(R14_DIR)/design_complete.json
-	$(MAKE) bench BENCH_JSON=$(R14_DIR)/design_complete.json BENCH_DIR=$(R14_DIR)/bench_complete \
-		JOURNAL_SRAM_MODEL=tb/complete/rbc_journal_sram.sv
+	$(MAKE) bench BENCH_JSON=design_1v4.json BENCH_DIR=$(R14_DIR)/bench JOURNAL_SRAM_MODEL=tb/complete/rbc_journal_sram.sv
 
 # as CI runs it: through global placement, with the floorplan check
 rel14-flow-ci:

@@ -35,7 +35,7 @@ step() {
 
 step eco-copy make eco-src
 step eco12-copy make eco12-src
-step eco13-copy make eco13-src
+step eco13-copy make eco13-src build/eco13/design_complete.json
 # the function checks of the five releases run side by side, three cores each
 functions="function:afyon_rbc eco-function:afyon_rbc_eco eco12-function:afyon_rbc_1v2 eco13-function:afyon_rbc_1v3 rel14-function:afyon_rbc_1v4"
 for pair in $functions; do

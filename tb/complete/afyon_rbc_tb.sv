@@ -3153,10 +3153,10 @@ module afyon_rbc_tb;
 
   // map-out rounds
 
-  // The rounds below run only under +map_rounds, so that the twelve runs without it are those of
-  // the release 1.3 bench; with +added_only a run skips its older rounds and goes to these.
+  // The rounds below follow the older rounds of their runs; +added_only skips the older rounds, and
+  // +no_map_rounds gives the runs of the release 1.3 bench.
   bit added_only = 0;
-  bit map_rounds = 0;
+  bit map_rounds = 1;
 
   function automatic int position_index(int position);
     int index;
@@ -3403,7 +3403,7 @@ module afyon_rbc_tb;
     map = map_pair(stand, 1, ahead, 0);
     write_map(map, 0, "written again with its second entry freed");
     configure(100, 1, 64, 32);
-    send(3, 4, 12);
+    send(3, 4, 4);
     wait_commits(model.commits + 3);
     if (model.journal_next != (stand + 4) % JOURNAL_DEPTH)
       fail($sformatf("the model puts three records after mapped journal record %0d elsewhere than %0d to %0d", stand,
@@ -3678,7 +3678,7 @@ module afyon_rbc_tb;
     int seed;
     keep_going = $test$plusargs("keep_going");
     added_only = $test$plusargs("added_only");
-    map_rounds = $test$plusargs("map_rounds") || added_only;
+    map_rounds = !$test$plusargs("no_map_rounds") || added_only;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     void'($value$plusargs("period_ns=%f", period_ns));

@@ -29,7 +29,7 @@ $(ECO_DIR)/patch.inputs: FORCE $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(FLOW
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_DIR)/patch_edits.tcl $(ECO_DIR)/patch.rpt &: $(ECO_DIR)/patch.inputs
-	tools/eco_patch.sh $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(FLOW_DIR)/7_eco.v $(ECO_DIR) > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	PATCH_CHANGED_BY_SIMULATION=1 tools/eco_patch.sh $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(FLOW_DIR)/7_eco.v $(ECO_DIR) > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/patch.log
 
 $(ECO_DIR)/8_patch.inputs: FORCE $(FLOW_DIR)/7_eco.odb $(ECO_DIR)/patch_edits.tcl flow/patch.tcl $(ECO_SETUP_FILES) | $(ECO_DIR)

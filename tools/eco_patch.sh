@@ -61,7 +61,7 @@ twins=$(sed -n 's/^set scan_twin(\(.*\)) \(.*\)$/--scan-twin \1=\2/p' flow/setti
 for round in 1 2 3 4 5 6 7 8; do
     python3 scripts/eco_patch.py --old "$release_netlist" --new "$patched_synth" --liberty "$proof/in/cells.lib" \
         --changed "$out/changed_points.txt" --forbid "$out/forbidden_cuts.txt" --cuts "$out/cuts.txt" \
-        --ignore-port 'scan_out*' --scan-latch 'sg13g2_dllrq*' $twins --prefix "$prefix" \
+        ${PATCH_CHANGED_BY_SIMULATION:+--changed-by-simulation} --ignore-port 'scan_out*' --scan-latch 'sg13g2_dllrq*' $twins --prefix "$prefix" \
         --tcl "$out/patch_edits.tcl" --report "$out/patch.rpt" --verilog "$out/patch_netlist.v" \
         --proof-candidate "$proof/in/candidate.v" --proof-golden "$proof/in/golden.v"
     set +e

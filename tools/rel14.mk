@@ -63,8 +63,9 @@ rtl-proof-1v4-bad: $(E13_DIR)/design.json
 	$(MAKE) rtl-proof-1v4 R14_PROOF_NAME=rtl_proof_1v4_bad R14_PROOF_EXPECT=NOT-EQUIVALENT \
 		R14_PROOF_FAULT=tests/cases/faults/rel14_read_word_gate_term.patch
 
-# release 1.4 with the enable of staging entry 0's gate lacking its staging term (mutant 28);
-# eqcheck has ended INCONCLUSIVE on it within its budget, so this target fails, as listed
+# release 1.4 with the enable of staging entry 0's gate lacking its staging term (mutant 28), which
+# changes nothing reachable, since no more than three staging entries are ever full; eqcheck ended
+# INCONCLUSIVE on it after 1,301 s and cannot end NOT-EQUIVALENT, so this target fails, as listed
 rtl-proof-1v4-mutant28: $(E13_DIR)/design.json
 	$(MAKE) rtl-proof-1v4 R14_PROOF_NAME=rtl_proof_1v4_mutant28 R14_PROOF_EXPECT=NOT-EQUIVALENT \
 		R14_PROOF_FAULT=tests/cases/faults/rel14_stage_entry0_gate.patch

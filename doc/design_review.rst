@@ -886,11 +886,10 @@ traffic, the power arithmetic, and static IR drop, which can only fall.
      - medium
      - Prove the 1.4 RTL against the 1.3 RTL with each gate read as an
        enable.
-     - tried: ``make rtl-proof-1v4`` ends NOT-EQUIVALENT in frame 6 at a
-       descriptor table data pin, and a trial without the gates' reset term
-       ended INCONCLUSIVE (*Release 1.4 runs*); open, the locked bench, the
-       netlist runs and the proofs of each 1.4 netlist against the 1.4 RTL
-       stand
+     - closed: ``make rtl-proof-1v4`` ends EQUIVALENT, unbounded, with the
+       assumptions and the one stated difference of R39 listed in *Release
+       1.4 proof and completed bench*, and ``make rtl-proof-1v4-bad`` ends
+       NOT-EQUIVALENT on a gate enable that misses a load term
    * - R32
      - The small leaf buffers and 150 um leaves were chosen on power and
        latency alone, with no figure for skew, the channel difference,
@@ -962,3 +961,132 @@ traffic, the power arithmetic, and static IR drop, which can only fall.
      - Record how a later ECO flop takes its clock.
      - open: a later ECO takes a leaf of fewer than eight sinks, as release
        1.3 did, or a buffer of its own
+
+Release 1.4 test review
+-----------------------
+
+The section Mapped-out records and the other journal map rules of
+*Afyon-RBC interface*, *Afyon-RBC clock gating* and the clock gates of the
+release 1.4 RTL were read against the test list of the completed testbench
+(``tb/complete``: the twelve runs and the map rounds that follow their older
+rounds) and against rows R1 to R41. No simulation was run for the review.
+The cases worked through and found covered are P7's replay past a mapped
+index, host map writes under the pointers and one that frees an entry,
+duplicate entries with a full journal under the 511 - n rule, a second
+failing word behind a suspect, ``MAP_FULL`` with the map full, a replayed
+commit read that meets stuck cells, the map through register and link
+resets, and the staging of a record at a mapped index. The rows below are
+the cases that the list misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R42
+     - No test accepts the last beat of a segment at the DRAM port in the
+       cycle in which a DRAM-fault recovery is decided. This is the only
+       case in which the ``!clear`` term of ``u_desc_table.u_gate_tail``
+       matters, since the append then falls in the rewind cycle.
+     - medium
+     - Step a DRAM fault over the cycles around the acceptance of a
+       segment's last beat, as the commit fault series does around a commit
+       decision, and add ``rel14_tail_gate_term.patch`` to the 1.4 faults
+       once a run catches it.
+     - open, no test. The DRAM faults of the ecc, flash_fault and dram_fault
+       runs fall at random against segment ends.
+   * - R43
+     - No test maps the checkpoint's own journal index, so the
+       ``stage_index != checkpoint_index`` term of
+       ``u_journal.u_gate_stage_index`` and the ``fetch_index !=
+       stage_index`` term of ``u_read_sched.u_gate_fetch_index`` are never
+       met with the journal full at a mapped checkpoint index.
+     - medium
+     - Add a full-journal round whose map names the checkpoint's record, and
+       check ``CKPT_SEQ`` and ``COUNTS`` at the checkpoint that the 511 - n
+       rule takes with one entry.
+     - open, no test. The full-journal round maps the indices 1, 2 (twice)
+       and 256 after the checkpoint's record.
+   * - R44
+     - No test reads the suspect index clean while the suspect is valid
+       through the registers, or by a fetch that a rewind discards, so the
+       rule that such reads never clear the suspect is not checked, nor is
+       the ``!read_stale`` term of ``fetch_done``.
+     - medium
+     - Fail one index once, let the cells go in that recovery, read the
+       record through ``JOURNAL_INDEX`` and place a DRAM fault so that the
+       rewind discards the clean fetch. ``MAP_STATE`` must still name the
+       suspect.
+     - open, no test
+   * - R45
+     - Mutant 28 of release 1.4 (``rel14_stage_entry0_gate.patch``) harms a
+       record only with all four staging entries full and the head at entry
+       0, and the RTL never holds more than three staged extents (see
+       below), so no test can catch it.
+     - medium
+     - State that mutant 28 has no reachable effect, and keep
+       ``make rtl-proof-1v4-bad`` as the proof's bad input.
+     - reasoning below; no test can. The proof with mutant 28 ended
+       INCONCLUSIVE after 1,301 s.
+   * - R46
+     - Every comparison of ``MAP_STATE`` masks bits 24:16 while bit 31 is 0,
+       so the last suspect index that ``u_journal.u_gate_suspect`` holds
+       after a map-out or a clean read is not checked.
+     - low
+     - Let the model keep the last suspect index and compare bits 24:16 at
+       all times.
+     - open, no test
+   * - R47
+     - The 511 - n rule is reached only with no map entry and with four
+       host entries, two of which name one index, and never with one to
+       three entries or with entries that a failure made.
+     - low
+     - Extend the full-journal round to maps of one and of three entries.
+     - regs run (n = 0) and the full-journal round of the regs run (n = 4);
+       open for n = 1 to 3
+   * - R48
+     - Several enable terms of the 1.4 gates have no effect at the ports or
+       registers, because the registers behind them are not read before
+       their next load: ``!rewind`` of ``u_journal.g_entry[N].u_gate``,
+       ``!rewind && !replay_start`` of ``u_journal.u_gate_fetch_index``,
+       ``!clear``, ``!retiring`` and ``!retire_skip`` of
+       ``u_desc_table.u_gate_extent``, and ``!operation_abort`` in the
+       staging term of ``record_load``.
+     - low
+     - Name them as release 1.3 load terms without effect, so that a mutant
+       that drops one counts as equivalent.
+     - no test can; the RTL proof of R31 covers them
+   * - R49
+     - A clean commit read is never the read that clears the suspect (the
+       ``retire`` term of the clear), because every commit read of an index
+       follows a fetch of the same record, which has either cleared the
+       suspect or failed.
+     - low
+     - State in *Afyon-RBC interface* that the fetch of a record clears the
+       suspect before its commit read can.
+     - no test can (from reading ``rbc_read_sched.v`` and ``rbc_journal.v``)
+
+The bound of R45 follows from the write path and the read scheduler. A beat
+that ``load`` passes in cycle t, which needs fewer than two staged extents
+because ``extents_full`` is the journal's ``stage_full``, is accepted at the
+DRAM port in t + 2 at the earliest, closes its extent in t + 3 and is
+counted in t + 5. ``load`` needs ``dram_wr_valid`` low, so beats enter the
+port at least two cycles apart, and a segment of four words or more puts
+two aligned ends at least two beats apart. ``close_idle`` is blocked while
+``stage_full`` is high and cannot follow a close in the next cycle, since
+every close clears ``candidate_valid``. Let T be the first cycle with a
+count of 2. The close that made it 2 fell in T - 2, and from T on loads and
+idle closes are blocked, so only a close in T - 1 and the beats loaded
+before T can still add. Those beats are the one in the port in T - 1 and one
+loaded in T - 1, and at most one of them is an aligned end. If the close in
+T - 2 was a close event, no close falls in T - 1 and the two beats add one
+at most. If it was an idle close, a close event in T - 1 adds one, and the
+beat after that end is no end. Either way the count stops at 3. It reaches 3 with staging held (the
+journal full, or a commit read in progress) when ``EXTENT_IDLE`` runs out in
+the cycle before the port accepts the last beat of a segment. Entry 0 is
+still written in its turn, so ``u_journal.g_entry[0].u_gate`` opens in every
+run, but never while the entry holds a waiting extent.

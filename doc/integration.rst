@@ -677,6 +677,37 @@ GDS in ``views/release-1.4/`` and ``build/rel14/views/``, and the DEF and GDS
 hashes given in *Release 1.4 runs*. The SoC's static timing, its scan
 patterns and its antenna check must be run again with the 1.4 views.
 
+Equal function, and what the proof covers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rtl-proof-1v4`` proves the release 1.3 RTL and the synthesized
+netlist of release 1.4 equal at every output port and at every pin of the
+seven SRAMs, in every cycle from reset on, with no bound on depth. Each
+clock gate is read as the enable of its registers, and the netlist itself is
+proved equal to the 1.4 RTL by the sign-off command. The proof assumes the
+following.
+
+* ``scan_en`` and ``scan_mode`` are held low, so functional mode alone is
+  covered. Shift and capture are covered by the scan checks and the SoC's
+  own pattern runs.
+* The block starts from a reset of all three reset inputs together.
+* A register is taken to hold at a clock edge at which its clear ends. The
+  sign-off command times recovery and removal at every clear, so no clock
+  edge meets the end of a clear in the block.
+* The journal banks are not enabled for a commit read that starts in the
+  cycle of a DRAM-fault rewind (the one stated difference). That read's
+  data were never decoded in release 1.3, so nothing that the SoC sees
+  changes. Only the bank enable pin of the journal SRAMs differs, in that
+  cycle.
+
+Glitches on clocks and resets, and the crossings between the five clocks,
+are outside the proof. They are checked by the sign-off command's crossing
+and timing checks, as for every release. A fault in a gate enable is seen
+by the proof (``make rtl-proof-1v4-bad`` ends NOT-EQUIVALENT at
+``reg_rdata``). The completed testbench ``tb/complete`` passes on the 1.3
+and 1.4 RTL and on the 1.4 netlists, and the SoC can take release 1.4 in
+place of release 1.3 with no change to its software or its own tests.
+
 Power and the activity behind it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -258,6 +258,8 @@ Mutant 28, ``!rewind && stage`` held at 1 in the enable of staging entry 0's
 gate, survives: it rewrites entry 0 only while the tail stands there, which
 harms a record only when all four staging entries are full with the head at
 entry 0, a case that no bench run reaches. The locked bench cannot take a new
-test, and no own test covers it. The density rules, the SRAMs' insides in
+test, and no own test covers it. The RTL never holds more than three staged
+extents, so the mutant has no reachable effect (*Release 1.4 proof and
+completed bench*). The density rules, the SRAMs' insides in
 LVS, glitch power and the scan capture of the gates' enable logic are
 checked by nothing.

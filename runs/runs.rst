@@ -92,5 +92,9 @@ Records
 * ``rel14.rst``: release 1.4, the clock tree trials, attempts A0 to A3 (runs
   20 to 25), the working-copy sign-off W1 with the kit's extra rules, the
   rebuild of releases 1.0 to 1.3 (B1) and run R1 (the release run of 1.4).
+* ``rel14_proof.rst``: the proof of the 1.4 RTL against the 1.3 RTL, the
+  first proof's counterexample and its replay, the completed bench with the
+  faults that its map rounds catch, and runs S1 and S2 (releases 1.4 and
+  1.3 signed off again on it, on their existing layouts).
 * *Bench runs*: the mutant survivors of sign-off run 1, the scenario of
   finding P2 and the RTL fault that it shows.

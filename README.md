@@ -32,8 +32,8 @@ access, to replace release 1.3 in the SoC (*Afyon-RBC plan*, section Release
 | 1.0 | `make signoff` | `signoff/afyon_rbc.toml` | run 9 at commit `09b1fc9`, repeated as run 10 (*Sign-off runs*) |
 | 1.1 | `make signoff-eco` | `signoff/afyon_rbc_eco.toml` | run E2 (*Release 1.1 runs*), repeated with the new bench as run E3 (*Release 1.2 runs*) |
 | 1.2 | `make signoff-1v2` | `signoff/afyon_rbc_1v2.toml` | run E4 (*Release 1.2 runs*) |
-| 1.3 | `make signoff-1v3` | `signoff/afyon_rbc_1v3.toml` | run E5 (*Release 1.3 runs*) |
-| 1.4 | `make signoff-1v4` | `signoff/afyon_rbc_1v4.toml` | run R1 (*Release 1.4 runs*) |
+| 1.3 | `make signoff-1v3` | `signoff/afyon_rbc_1v3.toml` | run E5 (*Release 1.3 runs*), again on the completed bench as run S2 (*Release 1.4 proof and completed bench*) |
+| 1.4 | `make signoff-1v4` | `signoff/afyon_rbc_1v4.toml` | run R1 (*Release 1.4 runs*), again on the completed bench with the proof against 1.3 as run S1 (*Release 1.4 proof and completed bench*) |
 
 ![routed layout of release 1.4](runs/afyon_rbc_1v4_routed.png)
 
@@ -49,7 +49,9 @@ signoff-1v2` made from a clean clone of commit `8b9401b`, and release 1.3
 figures from its release run E5 (*Release 1.3 runs*), which `make
 signoff-1v3` made from a clean clone of commit `efd8aa9`. Release 1.4
 figures are from its release run R1 (*Release 1.4 runs*), which `make
-signoff-1v4` made from a clean clone of commit `edcf943`. Each includes the
+signoff-1v4` made from a clean clone of commit `edcf943`. Runs S2 (1.3, at
+commit `44568f8`) and S1 (1.4, at commit `25dab61`) signed both off again on
+the same DEFs with the completed bench, and gave the same figures. Each includes the
 project's own checks of the same run. Timing uses the parasitics that the
 sign-off command extracts, with 5% OCV, at the slow (1.08 V, 125 C),
 typical and fast (1.32 V, -40 C) corners, in both modes. The SRAMs are
@@ -79,8 +81,8 @@ timed by the kit's Liberty views.
 | read, write, NAND cycles per 1000 beats | 2000 at most | 2000, 2000, 2000 | the same | the same | the same | the same | testbench, sign-off goals |
 | link cycles per 1000 words | 1000 at most | 1000 | 1000 | 1000 | 1000 | 1000 | testbench |
 | DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | 9 | 9 | 9 | testbench |
-| coverage, lines and branches | 90% | 99.8%, 99.3% | 99.8%, 99.1% (E2), 99.3% (E3) | 99.8%, 99.3% | 99.8%, 99.4% | 100%, 99.6% | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 100%, 70% | 100%, 70% | 100%, 70% | 100%, 75% | 96.7%, 70% | sign-off mutants |
+| coverage, lines and branches | 90% | 99.8%, 99.3% | 99.8%, 99.1% (E2), 99.3% (E3) | 99.8%, 99.3% | 99.8%, 99.4% (E5 and S2) | 100%, 99.6% (R1 and S1) | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 100%, 70% | 100%, 70% | 100%, 70% | 100%, 75% (E5 and S2) | 96.7%, 70% (R1 and S1) | sign-off mutants |
 | DRC, LVS | clean | clean, clean | clean, clean | clean, clean | clean, clean | clean, clean | sign-off drc, lvs |
 | DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | sign-off runs without the release bars |
 | scan chains | 8 of equal length | each shifted through with skewed trees | the same | the same (the new register on none) | the same, 1,092 and 1,091 flops (the new flops and the 1.2 register on chains) | 1,092 and 1,091 flops, gated flops on the chains | own scan check |
@@ -129,6 +131,25 @@ runs on the 1.4 RTL and on its netlists. `make rebuild-check` in a fresh
 clone of `f025064` rebuilt releases 1.0 to 1.3 with their recorded DEF hashes
 after this release's changes to shared scripts (run B1).
 
+Release 1.4 is proved equal to release 1.3, and both are signed off again on
+the completed bench `tb/complete` (*Release 1.4 proof and completed bench*).
+`make rtl-proof-1v4` proves the 1.3 RTL and the 1.4 synthesis equal at every
+output and SRAM pin from reset, unbounded, with the one stated difference of
+row R39 and the assumptions listed in *Afyon-RBC integration notes*
+(Release 1.4), and `make rtl-proof-1v4-bad` ends NOT-EQUIVALENT on a gate
+enable without a load term (row R31 closed). The first proof's
+counterexample was the proof's reading of the clock edge at which the clears
+end; `make proof-replay` finds no frame that differs. The completed bench
+adds map rounds to four runs (finding P7, the map writes, duplicate entries
+with a full journal under the 511 - n rule, a failure behind a suspect,
+`MAP_FULL`, the map through resets) and catches release 1.3's staging at a
+mapped index, which the locked bench missed, and four new map-rule faults.
+Run S1, `make signoff-1v4` in a fresh clone of `25dab61`, rebuilt the same
+DEF (`c600bc9b…95fc`), ran both proofs and ended in `SIGNOFF PASS
+afyon_rbc_1v4: 32 passed` with nine project faults caught (3,555 s). No
+run of the completed bench fails on either release's RTL or netlists, so
+there is no `tb/pending`.
+
 **Release 1.3** is signed off. `make signoff-1v3`, run as one command in a
 fresh clone of commit `efd8aa9`, rebuilt releases 1.0, 1.1 and 1.2 with
 their recorded DEF hashes, made and proved the patch, ran the patch stage
@@ -145,7 +166,14 @@ indices, was fixed and is caught by `test=regs`), and tested by the 1.3
 bench, which fails on the 1.2 RTL where recording stops. Rows R2, R8 and
 R15 are closed by it. Its LEF abstract equals release 1.0's, the final
 netlist is proved equal to the 1.3 RTL, and its scan chains hold every new
-flop, within one flop of each other.
+flop, within one flop of each other. Run S2, `make signoff-1v3` in a fresh
+clone of `44568f8`, signed it off again on the completed bench `tb/complete`:
+it rebuilt releases 1.0 to 1.2 and the patch stage with their recorded DEF
+hashes (1.3: `c1460342…ae10`) and ended in `SIGNOFF PASS afyon_rbc_1v3: 33
+passed` with eight project faults caught, release 1.3's staging at a mapped
+index among them (3,541 s; *Release 1.4 proof and completed bench*). Its
+patch stage needs a machine without other heavy jobs, because the
+equivalence tool names fewer differing points under load (*Tools*).
 
 **Release 1.2** is signed off. `make signoff-1v2`, run as one command in a
 fresh clone of commit `8b9401b`, rebuilt releases 1.0 and 1.1 with their
@@ -166,30 +194,23 @@ constraints by mode; the flow from RTL to GDS, the ECO stage, the patch
 stages and the metal stage, each of which repeats exactly; port registers at
 their pins; the hand-off views (`views/` for 1.0, `views/release-1.1/`,
 `views/release-1.2/`, `views/release-1.3/` and `views/release-1.4/`); the project's own checks
-and project faults; the proofs of each final netlist against its RTL; a DRC
-run with the kit's extra rules on each layout; and CI.
+and project faults; the proofs of each final netlist against its RTL, and
+of the 1.4 RTL against the 1.3 RTL; a DRC run with the kit's extra rules on
+each layout; and CI.
 
 Open, and known weaknesses that no check fails:
 
-- Release 1.4 against release 1.3 (open work, figures from commit `48cf377`
-  in a working copy, not yet in a run record): `make rtl-proof-1v4` now ends
-  EQUIVALENT (certificate checked, 2,481 compare points) with the assumptions
-  in its verdict line: scan_en and scan_mode held low, a start from reset,
-  registers read as holding at a clock edge that ends a clear (recovery and
-  removal are timed by sign-off), and the one stated difference, the journal
-  read that 1.4 no longer makes in a rewind cycle. The first proof's
-  counterexample, replayed on both RTLs by `make proof-replay`, gave no frame
-  that differs; its cause was that clear-edge reading, at the descriptor
-  table's write data while the macro was not enabled. CI runs the proof. Not
-  done: the proof fails to decide its bad inputs (mutant 28 and the
-  descriptor table's tail gate without its clear term each end INCONCLUSIVE,
-  about 20 minutes), so the proof is not yet seen to fail on a bad input; the
-  map-out rounds of the completed bench `tb/complete` (under `+map_rounds`)
-  have not run to a verdict on either RTL; no test yet fills all four staging
-  entries with the head at entry 0, so mutant 28 still survives; the fresh
-  review of the mapped-out records, the new faults in the 1.3 and 1.4
-  sign-off configurations and the re-sign of both releases are not done. The
-  1.3 and 1.4 sign-offs still take the locked release 1.3 bench.
+- Release 1.4 against release 1.3 (*Release 1.4 proof and completed
+  bench*): the cases that the fresh review of the completed bench names as
+  missed stay open (rows R42 to R44, R46 and R47 of *Afyon-RBC design
+  review*): an append in the rewind cycle, which the descriptor table's
+  tail gate term covers, a map entry at the checkpoint's own index, a clean
+  read of the suspect index while it is valid, the suspect index in
+  `MAP_STATE` bits 24:16, and the 511 - n rule with one to three entries.
+  The proof's fault of the tail gate term and mutant 28 end INCONCLUSIVE;
+  mutant 28 has no reachable effect, because the RTL never holds more than
+  three staged extents (row R45), so it survives and is no project fault.
+  No separate fault shows the replayed commit read meeting stuck cells.
 
 - Release 1.4's LEF abstract equals release 1.0's in every pin and shape,
   but 3,377 antenna statements of its pins differ, because the nets at the
@@ -197,16 +218,6 @@ Open, and known weaknesses that no check fails:
   is met for pins and shapes only (`make rel14-lef-check`). The SoC must run
   its antenna check, its timing and its scan pattern generation again with
   the 1.4 views (*Afyon-RBC integration notes*, Release 1.4).
-- The proof of the 1.4 RTL against the 1.3 RTL (`make rtl-proof-1v4`, the
-  1.3 RTL against the 1.4 synthesis with clock gates read as enables) ends
-  NOT-EQUIVALENT in frame 6 at a descriptor table data pin, with the link's
-  skid gates among the suspects; a trial without the gates' reset term ended
-  INCONCLUSIVE. The cause is not settled. The equality of function rests on
-  the locked bench, the netlist runs and the proofs of each 1.4 netlist
-  against the 1.4 RTL, which pass (row R31, *Release 1.4 runs*).
-- Mutant 28 of release 1.4 (the enable of staging entry 0's gate without
-  its staging term) survives, because no bench run fills all four staging
-  entries with the head at entry 0; the locked bench takes no new test.
 - Release 1.4's gates open while their registers' reset is asserted, a term
   that only simulations starting in reset need. The core fields that host
   writes load (83 flops) stay ungated because their enable would come from
@@ -227,16 +238,11 @@ Open, and known weaknesses that no check fails:
   R14). The register that release 1.2 adds is on no scan chain in release
   1.2 (row R15, closed in 1.3). A record write started in a rewind cycle is
   not dropped (row R18, all releases).
-- Release 1.3's bench does not place: the 511 - n rule and a full journal
-  with map entries, a host write that maps the index a pointer stands on or
-  frees an entry, duplicate entries, a second failing word behind a
-  suspect, `MAP_FULL` at a third failure, a replay's commit read meeting
-  stuck cells, a replay that passes an index already mapped (the test of
-  finding P7), and link or register resets with a map present (*Bench
-  runs*). No run catches a journal that stages a record at a mapped index,
-  so that gate rests on the proofs (*Release 1.3 runs*). The protocol models check no replay that passes a mapped index
-  (*Protocol models*, M12). Review rows R22 and R24 to R26 are met by
-  specification text alone.
+- The locked release 1.3 bench (`tb/release-1.3`) does not place the map
+  cases that the completed bench `tb/complete` adds; releases 1.3 and 1.4
+  are signed off on the completed bench (*Release 1.4 proof and completed
+  bench*). Review rows R22 and R24 to R26 are met by specification text
+  alone.
 - Release 1.3's scan links add up to 1.8 mm of wire, and 35 of its 81 new
   flops take a clock leaf more than 100 um away (345 um at most), because
   the leaves and chains near the journal were full (*Afyon-RBC plan*,
@@ -275,9 +281,13 @@ input, the layout flow through global placement with its checks, the
 equivalence of the placed netlist with the RTL, the sign-off command's
 early checks on the placed DEF, and the floorplan check with its two bad
 inputs; then, for release 1.4, its flow through global placement with the
-scan chains and the floorplan check, the proof of its placed netlist, its
-early checks and the gate placement check with its bad input. A clean run
-took 643 s at commit `4d4b330` (20 steps, all passed).
+scan chains and the floorplan check, the proof of its placed netlist, the
+proof of its RTL against release 1.3's with its bad input, its early checks
+and the gate placement check with its bad input. The function checks of
+releases 1.3 and 1.4 run the completed bench. A clean run took 1,865 s at
+commit `44568f8` (22 steps, all passed), with a release sign-off running
+beside it on the same machine; the function checks of the five releases
+took 957 to 1,320 s of it.
 
 | Command | What it does |
 |---|---|
@@ -321,13 +331,16 @@ took 643 s at commit `4d4b330` (20 steps, all passed).
 | `make equivalence-final-1v3` | the final netlist of release 1.3 proved equal to its RTL |
 | `make signoff-1v3` | release 1.3 from a clean tree: releases 1.0 to 1.2 with their recorded hashes, the patch and its stage, GDS, views, mask list, own checks, then the whole sign-off of the 1.3 configuration with the release bars |
 | `make signoff-1v3-record` | renews the release 1.3 rows of `runs/signoff.csv` |
-| `make rel14-bench` | the locked release 1.3 bench's twelve runs on the 1.4 RTL |
+| `make rel14-bench` | the completed bench's twelve runs on the 1.4 RTL |
+| `make eco13-bench-complete` | the completed bench's twelve runs on the release 1.3 copy |
 | `make rel14-place`, `make rel14-eco`, `make rel14-views`, `make rel14-views-commit`, `make rel14-picture` | the release 1.4 flow from its RTL in `build/rel14/flow`, its views in `build/rel14/views`, LEF and Liberty into `views/release-1.4/` |
 | `make rel14-checks`, `make rel14-checks-bad` | own checks on the 1.4 database and RTL, and each on its bad input |
 | `make gate-check`, `make gate-check-bad` | each clock gate within 100 um of its registers' centre; the check on a gate moved 300 um |
 | `make rel14-lef-check`, `make rel14-lef-check-bad` | the 1.4 abstract's pins and shapes equal release 1.0's, with the count of antenna statements that differ; the check on a moved pin |
 | `make equivalence-1v4`, `make equivalence-final-1v4`, `make rtl-proof-1v4` | the placed and final 1.4 netlists proved equal to the 1.4 RTL; the 1.3 RTL against the 1.4 synthesis with gates read as enables |
-| `make signoff-1v4`, `make signoff-1v4-record` | release 1.4 from a clean tree: flow, GDS, views, LEF check, own checks, then the whole sign-off with the release bars; the 1.4 rows of `runs/signoff.csv` |
+| `make rtl-proof-1v4-bad`, `make rtl-proof-1v4-mutant28` | the same proof on a 1.4 gate enable without a load term (must end NOT-EQUIVALENT); on mutant 28, which cannot (listed) |
+| `make proof-replay` | the first proof's counterexample replayed on the 1.3 and 1.4 RTL, with the frames that differ |
+| `make signoff-1v4`, `make signoff-1v4-record` | release 1.4 from a clean tree: flow, GDS, views, LEF check, own checks, the proof against release 1.3 and its bad input, then the whole sign-off with the release bars; the 1.4 rows of `runs/signoff.csv` |
 | `make rebuild-check` | releases 1.0 to 1.3 rebuilt, each DEF against `eco/release_hashes.sha256` |
 | `make -C model model` | the two protocol models (needs the Debian package rumur; not in CI) |
 
@@ -355,7 +368,7 @@ what is missing.
 |---|---|
 | `rtl/` | Verilog, one module per file (release 1.0); in `rtl/release-1.4/` release 1.4's |
 | `eco/` | the release 1.1 patches to the RTL and the testbench; in `eco/release-1.2/` release 1.2's, the spare-cell edits of the metal patch and the hashes of the DEFs it is made on; in `eco/release-1.3/` release 1.3's patches and the hashes of the DEFs it is made on |
-| `tb/` | reference model, self-checking testbench and the journal SRAM model that takes upsets; in `tb/release-1.3/` the locked release 1.3 bench, which release 1.4 runs |
+| `tb/` | reference model, self-checking testbench and the journal SRAM model that takes upsets; in `tb/release-1.3/` the locked release 1.3 bench, and in `tb/complete/` the completed bench (the release 1.3 bench with the map rounds added), which the 1.3 and 1.4 sign-offs run |
 | `model/` | Murphi models of the message protocol and the commit pipeline |
 | `constraints/` | SDC by mode and the pin order |
 | `flow/` | layout stages (OpenROAD commands) and settings |

@@ -211,6 +211,11 @@ Open, and known weaknesses that no check fails:
   mutant 28 has no reachable effect, because the RTL never holds more than
   three staged extents (row R45), so it survives and is no project fault.
   No separate fault shows the replayed commit read meeting stuck cells.
+- The equivalence tool names fewer differing points on a loaded machine,
+  and the release 1.1 and 1.3 patches take their changed registers from
+  that list. Release 1.1's patch now adds the points that simulation
+  separates and repeats under load; release 1.3's patch repeats only on a
+  machine without other heavy jobs (*Tools*, section Release 1.1 patch).
 
 - Release 1.4's LEF abstract equals release 1.0's in every pin and shape,
   but 3,377 antenna statements of its pins differ, because the nets at the

@@ -289,10 +289,10 @@ inputs; then, for release 1.4, its flow through global placement with the
 scan chains and the floorplan check, the proof of its placed netlist, the
 proof of its RTL against release 1.3's with its bad input, its early checks
 and the gate placement check with its bad input. The function checks of
-releases 1.3 and 1.4 run the completed bench. A clean run took 1,865 s at
-commit `44568f8` (22 steps, all passed), with a release sign-off running
-beside it on the same machine; the function checks of the five releases
-took 957 to 1,320 s of it.
+releases 1.3 and 1.4 run the completed bench. A clean run took 1,177 s at
+commit `2eef154` on an otherwise idle machine (22 steps, all passed); the
+function checks of the five releases, side by side, took 474 to 759 s of
+it.
 
 | Command | What it does |
 |---|---|

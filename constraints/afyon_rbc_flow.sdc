@@ -24,6 +24,6 @@ set_output_delay {*}$scan_clock -min 0.0 [get_ports scan_out*]
 # scan_mode
 # scan_mode changes only while the clocks are stopped. It is bounded by one clk_core period, so that the
 # reset bypass that it selects is buffered like any other path, instead of being cut.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports scan_mode]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_mode]
 # it never changes near a clock edge
 set_false_path -hold -from [get_ports scan_mode]

@@ -17,6 +17,6 @@ source $constraints/afyon_rbc_ports.sdc
 # scan_out
 # scan_out shows the last register of each chain and is read only while shifting. Here it is bounded by one
 # clk_core period, like an asynchronous output, since no clock of this mode is the tester's.
-set_max_delay 8.695 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 # no neighbour samples it in this mode
 set_false_path -hold -to [get_ports scan_out*]

@@ -595,3 +595,106 @@ proof-replay: $(E13_DIR)/design.json
 		if cmp -s $(REPLAY_DIR)/1v3/$$mode.frames $(REPLAY_DIR)/1v4/$$mode.frames; then echo "  none"; \
 		else diff $(REPLAY_DIR)/1v3/$$mode.frames $(REPLAY_DIR)/1v4/$$mode.frames | grep '^[<>]' | cut -c1-90; fi; \
 	done
+
+# release 1.5, the 130 MHz speed grade: release 1.4's RTL, pins and outline, laid out again at the
+# grade's clocks in a build folder of its own
+R15_DIR ?= build/rel15
+R15_SIGNOFF_DIR ?= build/signoff/afyon_rbc_130
+R15_VARS = AFYON_RBC_GRADE=130 FLOW_DIR=$(R15_DIR)/flow RTL_FILES="$(R14_RTL)" FLOW_SETTINGS=flow/settings_1v5.tcl \
+	PLACE_SCRIPTS="flow/place_resets.tcl flow/place.tcl flow/place_gates.tcl" CTS_SCRIPTS=flow/cts_1v4.tcl \
+	VIEWS_DIR=$(R15_DIR)/views SIGNOFF_DIR=$(R15_SIGNOFF_DIR) CHECKS_DIR=$(R15_DIR)/checks
+R15_CHECK_VARS = $(R15_VARS) FINAL_DB=$(R15_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(R15_DIR)/flow/3_place.def \
+	CHAIN_REPORT=$(R15_DIR)/flow/3_place_chains.rpt UTILIZATION_DB=$(R15_DIR)/flow/3_place.odb
+
+.PHONY: rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views rel15-views-commit rel15-picture \
+	rel15-eco-repeat rel15-flow-ci rel15-plan rel15-lef-check rel15-lef-check-bad rel15-checks rel15-checks-bad \
+	signoff-130 signoff-130-record
+rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views rel15-eco-repeat: rel15-%:
+	$(MAKE) $* $(R15_VARS)
+
+rel15-views-commit: rel15-views
+	mkdir -p views/release-1.5
+	cp $(R15_DIR)/views/$(DESIGN).lef $(addprefix $(R15_DIR)/views/,$(VIEW_LIBERTY)) views/release-1.5/
+
+rel15-picture: runs/afyon_rbc_1v5_routed.png
+runs/afyon_rbc_1v5_routed.png: $(R15_DIR)/flow/7_eco.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(R15_DIR)/picture.log 2>&1
+
+# as CI runs it: through global placement, with the floorplan check
+rel15-flow-ci:
+	$(MAKE) place check-floorplan $(R15_CHECK_VARS)
+
+# the timing plan: every path of a routed database that keeps less than PLAN_MARGIN at the grade's
+# clocks, setup at the slow and typical corners and hold at the fast one, in both modes, sorted
+# into classes by scripts/timing_plan.py; by default release 1.4's database
+PLAN_DB ?= $(R14_DIR)/flow/7_eco.odb
+PLAN_DIR ?= $(R15_DIR)/plan
+PLAN_SETUP_MARGIN ?= 1.0
+PLAN_HOLD_MARGIN ?= 0.1
+rel15-plan: CHECKS_DIR = $(PLAN_DIR)
+rel15-plan:
+	rm -rf $(PLAN_DIR)
+	mkdir -p $(PLAN_DIR)
+	status=0; for run in func:slow:max shift:slow:max func:typ:max func:fast:min shift:fast:min; do \
+		mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; delay=$${rest#*:}; \
+		margin=$$([ $$delay = max ] && echo $(PLAN_SETUP_MARGIN) || echo $(PLAN_HOLD_MARGIN)); \
+		$(call pnr_check,plan,$${mode}_$${corner}_$$delay,scripts/timing_plan.tcl,AFYON_RBC_GRADE=130 \
+			PLAN_MARGIN=$$margin PLAN_DELAY=$$delay CHECK_DB=$(PLAN_DB) CHECK_CORNER=$$corner \
+			CHECK_MODE=$$mode CHECK_SPEF=$(basename $(PLAN_DB))_$$corner.spef) || status=1; \
+	done; exit $$status
+	python3 scripts/timing_plan.py $(PLAN_DIR)/plan/paths_*.rpt > $(PLAN_DIR)/classes.rst
+	cat $(PLAN_DIR)/classes.rst
+
+# pins and outline stay, so the abstract of the grade must equal release 1.4's in every pin, layer
+# and shape; its antenna figures follow the wires inside the block and are counted apart
+R15_LEF_BUILT ?= $(R15_DIR)/views/$(DESIGN).lef
+rel15-lef-check:
+	grep -v ANTENNA views/release-1.4/$(DESIGN).lef | sed 1d > $(R15_DIR)/release_1v4_shapes.lef
+	grep -v ANTENNA $(R15_LEF_BUILT) | sed 1d > $(R15_DIR)/release_1v5_shapes.lef
+	diff $(R15_DIR)/release_1v4_shapes.lef $(R15_DIR)/release_1v5_shapes.lef > $(R15_DIR)/lef_shapes.diff || \
+		{ head -20 $(R15_DIR)/lef_shapes.diff; echo "the LEF abstract of release 1.5 differs from release 1.4's in its pins or shapes"; exit 1; }
+	@echo "the LEF abstract of release 1.5 equals release 1.4's in every pin, layer and shape"
+	sed 1d views/release-1.4/$(DESIGN).lef > $(R15_DIR)/release_1v4.lef
+	sed 1d $(R15_LEF_BUILT) > $(R15_DIR)/release_1v5.lef
+	diff $(R15_DIR)/release_1v4.lef $(R15_DIR)/release_1v5.lef | grep -c '^>' > $(R15_DIR)/lef_antenna_lines.txt || true
+	@echo "antenna statements that differ from release 1.4's: $$(cat $(R15_DIR)/lef_antenna_lines.txt)"
+
+rel15-lef-check-bad:
+	mkdir -p $(R15_DIR)/bad
+	sed -f tests/cases/lef_pin_moved.sed $(R15_LEF_BUILT) > $(R15_DIR)/bad/moved.lef
+	! $(MAKE) rel15-lef-check R15_LEF_BUILT=$(R15_DIR)/bad/moved.lef > $(R15_DIR)/bad/lef.log 2>&1
+	grep -q "differs from release 1.4's in its pins" $(R15_DIR)/bad/lef.log && echo "the LEF check failed on a moved pin, as it must"
+
+# the project's own checks on the final database of the grade, at the grade's clocks
+rel15-checks: rel15-eco
+	status=0; \
+	$(MAKE) xcheck CHECKS_DIR=$(R15_DIR)/checks RTL_FILES="$(R14_RTL)" || status=1; \
+	$(MAKE) -k xcheck-netlist scan-shift clock-report hold-report utilization secded check-floorplan gate-check gate-timing $(R15_CHECK_VARS) || status=1; \
+	exit $$status
+
+rel15-checks-bad: rel15-eco
+	$(MAKE) -k checks-bad gate-check-bad gate-timing-bad rel15-lef-check-bad $(R15_CHECK_VARS)
+
+# the grade from a clean tree: the whole flow from the 1.4 RTL at the grade's clocks, the ECO stage
+# twice more on the same input and on its own output, GDS, views, the LEF check against release
+# 1.4, the own checks, the timing plan of the grade's own layout, then the whole sign-off of the
+# grade's configuration with the release bars
+signoff-130:
+	$(MAKE) rel15-eco
+	$(MAKE) rel15-eco-repeat
+	$(MAKE) rel15-gds rel15-views rel15-picture
+	$(MAKE) rel15-lef-check
+	$(MAKE) -k rel15-checks > $(R15_DIR)/checks.log 2>&1; echo $$? > $(R15_DIR)/checks.status
+	$(MAKE) rel15-plan PLAN_DB=$(R15_DIR)/flow/7_eco.odb PLAN_DIR=$(R15_DIR)/plan_final PLAN_SETUP_MARGIN=0.5 > $(R15_DIR)/plan_final.log 2>&1 || true
+	start=$$(date +%s); signoff run signoff/afyon_rbc_130.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(R15_SIGNOFF_DIR) > $(R15_DIR)/signoff.log 2>&1; \
+		echo $$? > $(R15_DIR)/signoff.status; echo "signoff $$(( $$(date +%s) - start )) s" >> $(R15_DIR)/flow/runtimes.txt
+	$(MAKE) hold-record $(R15_CHECK_VARS) > $(R15_DIR)/records.log 2>&1 || true
+	python3 scripts/worst_paths.py $(R15_SIGNOFF_DIR) > $(R15_DIR)/worst_paths.rst || true
+	python3 scripts/power_groups.py $(R15_SIGNOFF_DIR) > $(R15_DIR)/power_groups.md || true
+	sha256sum $(R15_DIR)/flow/7_eco.def
+	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(R15_DIR)/signoff.log
+	@grep -E '^(PASS|FAIL)' $(R15_DIR)/checks.log
+	@[ "$$(cat $(R15_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(R15_DIR)/checks.status)" = 0 ]
+
+signoff-130-record:
+	signoff run signoff/afyon_rbc_130.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(R15_SIGNOFF_DIR)_record

@@ -1,0 +1,1 @@
+source flow/settings_1v4.tcl

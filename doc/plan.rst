@@ -1858,3 +1858,101 @@ flops only in part, so the goal is checked on the first routed layout
 (*Release 1.4 runs*) before the release.
 ``clock_power_mw`` and ``sequential_power_mw`` are recorded beside it in the
 sign-off configuration.
+
+Release 1.5: 130 MHz speed grade
+--------------------------------
+
+Release 1.5 is release 1.4's function at a ``clk_core`` of 130 MHz
+(7.692 ns, setup uncertainty 0.231 ns), with ``clk_nand`` at 65 MHz
+(15.384 ns, 0.462 ns), still the core clock divided by two and timed against
+it on every path. ``clk_in``, ``clk_reg`` and ``scan_clk``, the hold
+uncertainty, the port budgets in ns, the IR drop limit, the routing layers,
+the cell ceiling, the throughput goals in cycles and the outline are the same
+as at 115 MHz, and the grade keeps release 1.4's pins, pin order and LEF
+abstract, so that it drops into the same SoC floorplan. It is built from
+``rtl/release-1.4`` in ``build/rel15`` by ``make signoff-130``, whose
+sign-off level is ``afyon_rbc_130``. Release 1.4 stays as it is.
+
+The constraints of both grades come from one source. The periods and setup
+uncertainties of ``clk_core`` and ``clk_nand`` are set in
+``constraints/afyon_rbc_grade.sdc`` by grade, chosen by the variable
+``AFYON_RBC_GRADE`` (``130`` for this grade, 115 MHz when it is unset), and
+every bound that is one core period (the crossings, the resets,
+``scan_mode`` and ``scan_out``) follows ``clk_core``. Between ``clk_core``
+and ``clk_nand`` the setup uncertainty is the capturing clock's plus 0.1 ns
+(0.562 ns and 0.331 ns), and the hold uncertainty stays at 0.15 ns.
+
+Timing plan
+~~~~~~~~~~~
+
+Release 1.4's routed database was timed at the grade's clocks before any
+new layout (``make rel15-plan``, which reads the 1.4 ECO database with the
+flow's extraction, 5% OCV and the grade's uncertainties). No path fails.
+Setup in ``func`` mode at the slow corner keeps +0.138 ns at worst, the typical
+corner and ``shift`` mode keep more than 1 ns everywhere, and hold does not
+depend on the period. The classes that keep less than 0.5 ns of setup are
+these, by start and end unit; launch and capture are the clock arrivals and
+the logic column counts cells on the data path:
+
+============================== ============= ===== ========= ====== ====== ============= =======
+From                           To            Paths Worst     Launch SRAM   Logic         Capture
+                               (registers)         (ns)      (ns)   (ns)   (ns, cells)   (ns)
+============================== ============= ===== ========= ====== ====== ============= =======
+``u_journal`` SRAM read        capture0/1    128   +0.138    2.13   6.81   0.18, 1       1.91
+``u_desc_table.last_beat``     ``held``      74    +0.210    2.23          6.71, 43      1.91
+``u_desc_table`` SRAM read     ``read_word`` 31    +0.318    2.17   5.57   0.89, 1       1.96
+``u_ingress.expected_seq``     ``ring_ok``   1     +0.327    2.19          6.68, 42      1.93
+``u_journal.retire_start``     ``span``      3     +0.372    2.19          6.63, 38      1.96
+``u_write_path.beat_pointer``  ``u_journal`` 75    +0.376    2.18          6.62, 37      1.93
+``u_write_path.end_beat``      read sched.   220   +0.380    2.21          6.53, 40      1.91
+``u_write_path.beat_pointer``  write path    3     +0.383    2.17          6.63, 33      1.91
+``u_read_sched.read_next``     read sched.   47    +0.408    2.18          6.64, 20      1.92
+============================== ============= ===== ========= ====== ====== ============= =======
+
+The journal read is release 1.4's worst path: 6.81 ns of SRAM access in a
+9.12 ns arrival against 9.25 ns required. The descriptor table's read comes
+next among the SRAM paths. The rest are the beat and sequence comparisons
+of the write path, the read scheduler and the descriptor table, each a
+30-bit magnitude compare with its select logic, sized by the repair for
+8.695 ns. The channel paths from ``u_read_return`` to the four NAND channels
+keep 0.59 ns or more, and the ``clk_core`` to ``clk_nand`` paths, at
+15.384 ns, more than 1.7 ns.
+
+Hold, at the fast corner, has 27 endpoints under 0.1 ns in ``func`` mode and
+20 in ``shift`` mode, the least +0.070 ns, into the SRAM data and address
+pins and at the ``reg_wdata`` input registers, as in release 1.4. The
+settling time of the synchronizers falls with the core period: the first to
+second stage keeps 6.44 ns of slack on ``clk_core`` (7.41 ns at 115 MHz),
+8.91 ns on ``clk_in``, 14.18 ns on ``clk_nand`` and 38.06 ns on
+``clk_reg``, each far above the few tens of picoseconds of a flop's
+resolution time constant. The clock gates' enables keep 1.09 ns of setup
+(``u_journal.u_gate_record``). The scan shift at 40 ns keeps more than 15 ns.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+No pipeline stage is added, since every port's latency must stay release
+1.4's, and the plan changes no RTL.
+
+* SRAM reads into their capture registers. The registers sit at the
+  SRAMs' pins already (no wire to save) and behind one buffer, so placement
+  and sizing gain nothing. The fix at the cause is useful skew on the capture
+  side: a later clock on ``capture0`` and ``capture1`` (and ``read_word``),
+  which costs the registers' own outgoing paths, whose slack is over 1 ns,
+  and gains hold at those registers, which the SRAM's clock-to-output
+  already covers by far. It is taken only if the grade's own layout keeps
+  less than 0.1 ns on the class at sign-off.
+* Magnitude compares. Synthesis at 7.692 ns and the repair at the new
+  period size them; the registers of each class lie within one unit and the
+  unit placement of release 1.4 stays.
+* Channel and crossing paths, gates and synchronizers. Nothing is needed.
+* Hold. The flow's margins of release 1.4 stay (0.1 ns in both modes, the
+  ECO stage's repair at three corners); useful skew, if taken, changes
+  only capture clocks that are later.
+
+The clock trees keep release 1.4's structure, leaf buffers and gates. The
+insertion delay (2.2 ns) and skew (0.34 ns) limits are absolute and the tree
+makes no class worse than another, so no new tree is needed for the grade.
+The power goal is 55.0 mW on the workload: release 1.4's 47.00 mW (run R1)
+scaled by 130/115 is 53.1 mW, and the faster clock's upsizing and buffering
+may add under 2 mW.

@@ -615,6 +615,9 @@ rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views re
 rel15-views-commit: rel15-views
 	mkdir -p views/release-1.5
 	cp $(R15_DIR)/views/$(DESIGN).lef $(addprefix $(R15_DIR)/views/,$(VIEW_LIBERTY)) views/release-1.5/
+	for mode in func shift; do \
+		{ echo '# $(VIEW_NOTE), at the grade'"'"'s clocks'; grep -v 'generated-by' $(R15_DIR)/views/$(DESIGN)_$$mode.sdc; } > views/release-1.5/$(DESIGN)_$$mode.sdc; \
+	done
 
 rel15-picture: runs/afyon_rbc_1v5_routed.png
 runs/afyon_rbc_1v5_routed.png: $(R15_DIR)/flow/7_eco.def flow/picture.tcl

@@ -437,6 +437,61 @@ Liberty models are kept in ``views/release-1.1/``, beside release 1.0's in
 ``views/``, and the sign-off command of release 1.1 compares them with the
 rebuilt ones.
 
+Release 1.5: 130 MHz speed grade
+--------------------------------
+
+Release 1.5 is release 1.4 at a core clock of 130 MHz, for the SoC's faster
+product. Its RTL is ``rtl/release-1.4`` unchanged, so its function,
+registers, cycle timing at every port and ``RELEASE`` value (0x00010003)
+are release 1.4's, and its pins, pin order, outline and every pin and shape
+of the LEF abstract are release 1.4's too. It drops into the same place in
+the SoC floorplan. Release 1.4 stays the 115 MHz grade.
+
+What the SoC changes
+~~~~~~~~~~~~~~~~~~~~
+
+========================== ===========================================================
+Item                       Release 1.5 against release 1.4
+========================== ===========================================================
+``clk_core``               130 MHz (7.692 ns), setup uncertainty 0.231 ns
+``clk_nand``               65 MHz (15.384 ns), still ``clk_core`` divided by two, with
+                           the two pins within 0.1 ns of each other
+``clk_in``, ``clk_reg``,   unchanged (10, 40 and 40 ns)
+``scan_clk``
+port budgets               unchanged in ns, so each neighbour meets the same input and
+                           output delays at the faster clock
+power (workload)           49.7 mW against 47.0 mW
+timing views               new Liberty models for both modes at three corners, and the
+                           written SDC of both modes at the grade's clocks
+                           (``views/release-1.5/``)
+constraints                the sources in ``constraints/`` give the grade with
+                           ``AFYON_RBC_GRADE=130`` set as a Tcl or environment
+                           variable; without it they give 115 MHz
+LEF abstract               pins and shapes equal; antenna figures of the pins differ
+                           (3,290 statements), because the nets at the pins are
+                           routed anew
+scan                       8 chains of 1,092 and 1,091 flops, in a new order; scan
+                           patterns must be generated again from the 1.5 netlist
+GDS, netlist, SPEF         new
+========================== ===========================================================
+
+Software cannot tell the grades apart, because ``RELEASE`` names the
+function and register map, which are the same. The SoC tells them apart by
+the views that it integrates and by the DEF and GDS hashes given in
+*Release 1.5 runs*. The throughput goals hold in cycles, so the block moves
+13% more data per second at 130 MHz, within the DRAM and flash ports' own
+rates. The SoC's static timing must be run again with the 1.5 views at
+the grade's clocks, and the SoC's clock tree must keep ``clk_core`` and
+``clk_nand`` within 0.1 ns of each other at the block's pins, as before.
+
+Views
+~~~~~
+
+``make rel15-views`` writes the GDS, LEF, Liberty for both modes at three
+corners, netlist, SPEF for each corner and the SDC of both modes to
+``build/rel15/views/``, each Liberty model in a session of its own with one
+corner loaded. The LEF, Liberty and SDC are kept in ``views/release-1.5/``.
+
 How each release is rebuilt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -734,6 +789,9 @@ How each release is rebuilt
 ``make signoff-1v4`` synthesizes ``rtl/release-1.4``, runs every layout
 stage with ``flow/settings_1v4.tcl`` into ``build/rel14/flow``, writes the
 GDS, views and picture, checks the abstract against release 1.0's, runs the
-own checks and signs off ``signoff/afyon_rbc_1v4.toml``. Releases 1.0 to 1.3
+own checks and signs off ``signoff/afyon_rbc_1v4.toml``. ``make signoff-130``
+does the same for release 1.5 from the same RTL at the grade's clocks, into
+``build/rel15/flow`` with ``flow/settings_1v5.tcl``, and checks its abstract
+against release 1.4's. Releases 1.0 to 1.3
 are rebuilt by their own targets, and ``make rebuild-check`` builds all four
 and compares their DEFs with ``eco/release_hashes.sha256``.

@@ -23,14 +23,35 @@ $(E12_DIR)/1_synth.v: $(E12_DIR)/1_synth.inputs
 		$(GATESYN) tools/synth.tcl > $(E12_DIR)/1_synth.log 2>&1 || { tail -20 $(E12_DIR)/1_synth.log; exit 1; }
 	grep -E "^cells|^area" $(E12_DIR)/1_synth.log
 
+# the committed changed points, which eqcheck's sweep must name exactly (empty for no check)
+ECO_POINTS ?= eco/changed_points.txt
+
 $(ECO_DIR)/patch.inputs: FORCE $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(FLOW_DIR)/7_eco.v scripts/eco_patch.py \
-		tools/eco_patch.sh tools/eco_changed.yaml tools/eco_proof.yaml | $(ECO_DIR)
+		tools/eco_patch.sh tools/eco_changed.yaml tools/eco_proof.yaml $(ECO_POINTS) | $(ECO_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_DIR)/patch_edits.tcl $(ECO_DIR)/patch.rpt &: $(ECO_DIR)/patch.inputs
-	PATCH_CHANGED_BY_SIMULATION=1 tools/eco_patch.sh $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(FLOW_DIR)/7_eco.v $(ECO_DIR) > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	PATCH_POINTS=$(ECO_POINTS) tools/eco_patch.sh $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v $(FLOW_DIR)/7_eco.v $(ECO_DIR) > $(ECO_DIR)/patch.log 2>&1 || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
 	grep "^eco:" $(ECO_DIR)/patch.log
+
+# the committed list from the sweep of a patch run without it
+.PHONY: eco-points-list eco-points-bad
+eco-points-list:
+	$(MAKE) eco-patch ECO_POINTS=
+	cp $(ECO_DIR)/changed_points.txt eco/changed_points.txt
+
+# the point check on a bad input: the committed list less one point must stop the patch
+eco-points-bad: $(ECO_DIR)/patch_edits.tcl
+	rm -rf $(ECO_DIR)/bad_points
+	mkdir -p $(ECO_DIR)/bad_points
+	sed -f tests/cases/changed_points_one_removed.sed $(ECO_POINTS) > $(ECO_DIR)/bad_points/committed.txt
+	! cmp -s $(ECO_POINTS) $(ECO_DIR)/bad_points/committed.txt || { echo "the bad input changes nothing"; exit 1; }
+	! PATCH_POINTS=$(ECO_DIR)/bad_points/committed.txt tools/eco_patch.sh $(FLOW_DIR)/1_synth.v $(ECO_DIR)/1_synth.v \
+		$(FLOW_DIR)/7_eco.v $(ECO_DIR)/bad_points > $(ECO_DIR)/bad_points/patch.log 2>&1
+	grep "^eco:" $(ECO_DIR)/bad_points/patch.log
+	grep -q "^eco: the changed points differ from" $(ECO_DIR)/bad_points/patch.log && \
+		echo "the point check stopped the patch on a list with one point removed, as it must"
 
 $(ECO_DIR)/8_patch.inputs: FORCE $(FLOW_DIR)/7_eco.odb $(ECO_DIR)/patch_edits.tcl flow/patch.tcl $(ECO_SETUP_FILES) | $(ECO_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new

@@ -13,17 +13,35 @@ $(E13_DIR)/1_synth.v: $(E13_DIR)/1_synth.inputs
 		$(GATESYN) tools/synth.tcl > $(E13_DIR)/1_synth.log 2>&1 || { tail -20 $(E13_DIR)/1_synth.log; exit 1; }
 	grep -E "^cells|^area" $(E13_DIR)/1_synth.log
 
+E13_POINTS ?= eco/release-1.3/changed_points.txt
+
 $(E13_DIR)/patch.inputs: FORCE $(E12_DIR)/1_synth.v $(E13_DIR)/1_synth.v $(E12_DIR)/9_metal.v $(E13_RENAME) scripts/eco_patch.py \
-		tools/eco_patch.sh tools/eco_changed.yaml tools/eco_proof.yaml | $(E13_DIR)
+		tools/eco_patch.sh tools/eco_changed.yaml tools/eco_proof.yaml $(E13_POINTS) | $(E13_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the spare flop goes by the register's name through the patch and back to its own in the edits
 $(E13_DIR)/patch_edits.tcl $(E13_DIR)/patch.rpt &: $(E13_DIR)/patch.inputs
 	sed -f $(E13_RENAME) $(E12_DIR)/9_metal.v > $(E13_DIR)/release_1v2.v
-	PATCH_PATTERNS=65536 tools/eco_patch.sh $(E12_DIR)/1_synth.v $(E13_DIR)/1_synth.v $(E13_DIR)/release_1v2.v $(E13_DIR) map_patch > $(E13_DIR)/patch.log 2>&1 || { tail -20 $(E13_DIR)/patch.log; exit 1; }
+	PATCH_PATTERNS=65536 PATCH_POINTS=$(E13_POINTS) tools/eco_patch.sh $(E12_DIR)/1_synth.v $(E13_DIR)/1_synth.v $(E13_DIR)/release_1v2.v $(E13_DIR) map_patch > $(E13_DIR)/patch.log 2>&1 || { tail -20 $(E13_DIR)/patch.log; exit 1; }
 	sed -i 's/{u_journal\.read_stale\$$_DFF_PN0_}/{spare_13_sg13g2_sdfrbpq_1_0}/g' $(E13_DIR)/patch_edits.tcl
 	grep "^eco:" $(E13_DIR)/patch.log
+
+.PHONY: eco13-points-list eco13-points-bad
+eco13-points-list:
+	$(MAKE) eco13-patch E13_POINTS=
+	cp $(E13_DIR)/changed_points.txt eco/release-1.3/changed_points.txt
+
+eco13-points-bad: $(E13_DIR)/patch_edits.tcl
+	rm -rf $(E13_DIR)/bad_points
+	mkdir -p $(E13_DIR)/bad_points
+	sed -f tests/cases/changed_points_one_removed.sed $(E13_POINTS) > $(E13_DIR)/bad_points/committed.txt
+	! cmp -s $(E13_POINTS) $(E13_DIR)/bad_points/committed.txt || { echo "the bad input changes nothing"; exit 1; }
+	! PATCH_PATTERNS=65536 PATCH_POINTS=$(E13_DIR)/bad_points/committed.txt tools/eco_patch.sh $(E12_DIR)/1_synth.v $(E13_DIR)/1_synth.v \
+		$(E13_DIR)/release_1v2.v $(E13_DIR)/bad_points map_patch > $(E13_DIR)/bad_points/patch.log 2>&1
+	grep "^eco:" $(E13_DIR)/bad_points/patch.log
+	grep -q "^eco: the changed points differ from" $(E13_DIR)/bad_points/patch.log && \
+		echo "the point check stopped the patch on a list with one point removed, as it must"
 
 $(E13_DIR)/10_patch.inputs: FORCE $(E12_DIR)/9_metal.odb $(E13_DIR)/patch_edits.tcl flow/patch.tcl flow/patch_flops.tcl $(E13_SETUP_FILES) | $(E13_DIR)
 	@sha256sum $(filter-out FORCE,$^) > $@.new

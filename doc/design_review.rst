@@ -1090,3 +1090,319 @@ journal full, or a commit read in progress) when ``EXTENT_IDLE`` runs out in
 the cycle before the port accepts the last beat of a segment. Entry 0 is
 still written in its turn, so ``u_journal.g_entry[0].u_gate`` opens in every
 run, but never while the entry holds a waiting extent.
+
+Release 1.5 timing review
+-------------------------
+
+The section Release 1.5: 130 MHz speed grade of *Afyon-RBC plan* was read
+against the requirements, the architecture's clocks, ports, budgets and scan
+chains, the grade's locked limits and the constraints. The evidence read was
+the timing plan's classes and path reports on release 1.4's database at the
+grade's clocks (``make rel15-plan``), the sign-off command's timing checks of
+the grade's first layout (DEF ``7c5e6bf8``, timing checks only, with their
+per-endpoint slack tables), the hand-off views of releases 1.4 and 1.5, and
+*Afyon-RBC hold closure*. The timer was also run on the ECO databases of the
+grade and of release 1.4, loaded as ``scripts/read_design.tcl`` loads them
+with the flow's extraction, for the paths between ``clk_core`` and
+``clk_nand``, the paths out of the SRAM capture registers, the DRAM ports,
+the lock-up latches, the 34 clock gate enables at three corners in both
+modes, and the settling slack of every synchronizer. Figures marked "flow
+extraction" come from these sessions, and the others from the sign-off
+checks. The hold-fix share was counted from the grade's DEF. IR drop, power
+analysis, the scan shift simulation and the bench were not run for the
+review, and the SoC's own timing was not seen. OCV is the flat 5% of the
+requirements in every report read.
+
+The first layout meets every timing check of the grade, with +0.279 ns of
+setup on the journal read and +0.085 ns of hold in ``shift`` mode at the
+fast corner. The rows below are the classes and concerns that the plan
+misses or misstates, each worked through on that layout or on release 1.4's
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R50
+     - The plan gives the ``clk_core`` to ``clk_nand`` paths 15.384 ns and
+       more than 1.7 ns of slack. The timer gives both directions one core
+       period. A path launched at the ``clk_core`` edge at 7.692 ns is
+       captured by the ``clk_nand`` edge at 15.384 ns, with 0.562 ns of
+       inter-clock uncertainty, and hold is checked on the shared edge with
+       0.15 ns. A half-cycle path crosses too: ``scan_lockup_2``, open while
+       ``clk_core`` is low, launches at the falling edge at 11.538 ns into
+       the scan input of ``u_nand0.queue[1][*]``, a 3.846 ns window in
+       ``func`` mode. On release 1.4's database at the grade's clocks that
+       path keeps +1.532 ns and the worst functional one
+       (``u_recovery.flush`` to ``u_nand2.nand_wr_valid``, the flash-fault
+       kill) +1.675 ns, both under the plan's figure.
+     - medium
+     - State the window of each crossing in the plan (one core period each
+       way, the shared edge for hold, half a core period through
+       ``scan_lockup_2``) and list these paths as classes of their own. On
+       the first layout they keep: the lock-up latch +1.799 ns,
+       ``u_nand0.page_end`` to ``u_nand0.end_read`` (11 cells) +2.216 ns,
+       ``clk_nand`` to ``clk_core`` +5.002 ns (``fault_input`` to
+       ``fault_seen``), and at the fast corner hold +0.157 ns
+       (``write_pointer_public`` to ``write_pointer_nand``) and +0.167 ns
+       (``done_count`` to ``pages_done``). The 96 channel register pairs lie
+       within 0.091 ns of each other at the slow corner and 0.035 ns at the
+       fast one.
+     - sign-off slack of the grade's release run, ``func`` at the slow and
+       fast corners. The timer's worst path from ``clk_core`` to
+       ``clk_nand`` and back on both databases (slow, flow extraction).
+   * - R51
+     - The plan says that a later clock on ``capture0``, ``capture1`` and
+       ``read_word`` gains hold at those registers. It costs hold there, by
+       the whole skew, at every input that the SRAM does not drive, and
+       those are the scan inputs, which are timed in both modes. At the fast
+       corner of the first layout ``scan_in[7]`` reaches
+       ``u_journal.capture0[16]`` with +0.138 ns in ``shift``,
+       ``u_journal.memory_wdata0[50]`` reaches ``capture0[46]`` with
+       +0.164 ns in both modes, ``memory_wdata1[20]`` reaches
+       ``capture1[13]`` with +0.212 ns and ``u_regs.ring_mask[7]`` reaches
+       ``u_desc_table.read_word[32]`` with +0.207 ns. A skew of 0.04 ns at
+       the fast corner takes ``capture0[16]`` under the flow's 0.1 ns margin,
+       and 0.14 ns fails it.
+     - medium
+     - Correct the plan. Skew on the capture side costs hold at the chain
+       entries into the group and gains it at the chain exits (among them
+       ``scan_lockup_2``, whose input is ``capture0[0]``). Chain hops inside
+       the group, the SRAM outputs (+2.15 ns) and removal (+0.757 ns) keep
+       their slack, and the outgoing setup allows over 1 ns (worst
+       ``capture0[17]`` to ``u_journal.checkpoint_seq[27]`` +1.457 ns and
+       ``read_word[1]`` to ``last_beat[23]`` +1.456 ns, slow, flow
+       extraction). Any skew must be followed by the ECO hold repair in both
+       modes at three corners, because 1,194 ``func`` and 1,290 ``shift``
+       hold endpoints lie under 0.15 ns at the fast corner. R52 gains the
+       same margin without it.
+     - per-endpoint hold of the first layout's sign-off checks (fast, both
+       modes), the timer's paths out of the capture registers. Then the
+       sign-off hold of the grade's release run in ``shift`` at the fast
+       corner.
+   * - R52
+     - The plan takes the journal read's margin at the capture registers,
+       but part of the loss is at the SRAM clock. The architecture taps SRAM
+       clock pins on the early side of the spread, and they are reached
+       late: ``u_journal.u_bank0`` at 2.126 ns against 1.908 ns at
+       ``capture0`` in release 1.4's database, and ``u_bank1`` at 1.718 ns
+       against 1.588 ns at ``capture1[59]`` on the first layout (slow). The
+       journal read is the only class under 0.8 ns on the first layout
+       (128 endpoints, +0.279 ns), and the grade's view gives ``clk_core`` a
+       minimum period of 7.424 ns at the slow corner (release 1.4:
+       7.584 ns).
+     - medium
+     - Tap the clocks of the journal banks and the descriptor table ahead of
+       the leaves of their capture registers, as the architecture states.
+       Each 0.1 ns taken there adds 0.1 ns to the read and to hold at the
+       SRAM inputs, whose worst ``func`` path is the tightest hold of the
+       block (+0.097 ns, ``u_journal.memory_address[5]`` to ``A_ADDR[5]``,
+       fast). It costs SRAM input setup, which keeps +4.603 ns
+       (``u_bank1`` ``A_WEN``, slow). Keep the capture-side skew of R51 as
+       the last resort.
+     - sign-off setup slack of the grade's release run, and the SRAM clock
+       pin arrivals in its clock report.
+   * - R53
+     - The plan says that the capture registers sit behind one buffer, so
+       that placement and sizing gain nothing. In release 1.4's database
+       each of the 31 descriptor-table read paths under 1.0 ns passes a
+       ``max_cap`` ``sg13g2_buf_1`` of 0.40 to 0.89 ns, whose slow edge
+       raises the register's setup time to 0.43 to 0.57 ns
+       (``read_word[29]``: 0.890 ns and 0.573 ns, +0.318 ns).
+     - low
+     - Drop the statement and leave the class to sizing. The grade's
+       repair took it to +0.797 ns (``read_word[9]``) on the first layout.
+     - sign-off setup slack of the first layout. ``make rel15-plan`` on the
+       grade's database.
+   * - R54
+     - Nothing checks the SRAMs' own cycle time at 7.692 ns. Their Liberty
+       models give a minimum pulse width of 0.4 ns and no minimum period,
+       so the sign-off minimum-period report is empty, and their datasheets
+       state a one-cycle access with 6.48 ns from clock to data out at
+       1.08 V and 125 °C but no cycle time. The two-port datasheet states
+       that the ports have no conflict handling and gives no
+       write-to-read separation, which the channel keeps as a fixed number
+       of core cycles and so shortens by 11.5% in ns. The fast corner also
+       times the macros at -55 °C beside cells at -40 °C.
+     - medium
+     - Obtain the minimum cycle time of the three macros and the
+       write-to-read separation of the two-port macro at the slow corner
+       from the macros' provider, and state them in the plan beside
+       7.692 ns. Mark the grade's SRAM timing as an estimate until then.
+     - open, the timer cannot check it. The access itself is covered by the
+       sign-off setup slack (+0.279 ns).
+   * - R55
+     - The plan gives the gate enables' setup at the slow and typical
+       corners in ``func`` only (1.09 ns), with no hold, no fast corner and
+       no ``shift`` mode. Each gate sits high in its tree, so its enable
+       loses the difference: ``u_journal.u_gate_record`` is clocked at
+       0.960 ns and ``u_recovery.rewind``, which starts its 13-cell enable
+       path, at 1.759 ns (slow).
+     - low
+     - Add the gates to the plan's classes with both checks at three
+       corners in both modes, and run ``scripts/gate_timing.tcl`` in
+       ``shift`` as well, which ``make gate-timing`` does not. On the first
+       layout every check holds (flow extraction). Setup keeps +1.151,
+       +3.662 and +5.066 ns at the slow, typical and fast corners, and hold
+       +0.997, +0.588 and +0.358 ns (``u_read_sched.fetch`` to
+       ``u_journal.u_gate_fetch_index``). In ``shift`` setup keeps over
+       32 ns and hold +0.359 ns at the fast corner. The sign-off extraction
+       gives +1.298 ns of setup.
+     - the timer on the grade's ECO database, 34 gates, six runs.
+       ``make gate-timing`` of the grade's release run.
+   * - R56
+     - The settling slack is the right resolution time (first to second
+       stage, slow corner, after uncertainty and derate), but the plan
+       weighs it against a resolution time constant τ that it does not
+       state, and the failure rate is what changes. From 115 to 130 MHz the
+       worst ``clk_core`` stage loses 0.97 ns (7.41 to 6.44 ns in the plan,
+       6.461 ns at ``u_ingress.u_retx_valid_sync`` on the first layout) and
+       is clocked 13% faster, so its MTBF falls by exp(0.97 ns / τ) ×
+       130/115: 1.9e4 times at τ = 0.1 ns and 3.1e8 times at τ = 50 ps.
+     - low
+     - State τ and the window T0 of ``sg13g2_sdfrbpq_1`` at the slow
+       corner, which the PDK's Liberty does not carry, and give the MTBF of
+       each of the 27 second stages, reset synchronizers included (12 on
+       ``clk_core``, 9 on ``clk_in``, 5 on ``clk_reg``, 1 on ``clk_nand``),
+       and of all together at their data rates, against a life goal for the
+       payload. Keep the settling slack as the layout's check.
+     - settling slack of every second stage on the first layout (timer,
+       slow, flow extraction). The MTBF is open, no characterization of the
+       flop was run.
+   * - R57
+     - The plan keeps release 1.4's trees and calls their insertion delay of
+       2.2 ns and skew of 0.34 ns limits, while the specification's limits
+       are 2.7 ns and 0.6 ns. The grade's layout builds its trees anew with
+       release 1.4's script, and their latencies differ. At the slow corner
+       the views give ``clk_core`` a tree latency of 1.56 to 1.83 ns against
+       1.75 to 2.12 ns in release 1.4, and ``clk_nand`` 1.60 to 1.72 ns
+       against 1.84 to 1.99 ns. At the
+       fast corner ``clk_core`` and ``clk_nand`` arrive about 0.1 ns
+       earlier and ``clk_reg`` 0.03 to 0.04 ns later. With an SoC tree
+       balanced to release 1.4, the NAND output hold of +0.171 ns
+       (``nand3_wr_data[9]``, fast) shrinks by about 0.1 ns and the register
+       port's input hold of +0.098 ns (``reg_wdata``) by about 0.04 ns.
+     - medium
+     - Give the specification's limits and the grade's own tree in the plan
+       (first layout: ``clk_core`` 1.634 to 1.870 ns over 6,217 register
+       clock pins, gated ones included, skew 0.236 ns, slow), and the
+       grade's mean arrivals (slow: 1.736, 1.740, 1.237 and 1.088 ns on
+       ``clk_core``, ``clk_nand``, ``clk_in`` and ``clk_reg``) in
+       *Afyon-RBC integration notes*, section Clocks, whose table is an
+       earlier release's.
+     - clock report of the grade's release run. The clock tree paths of the
+       views of releases 1.4 and 1.5.
+   * - R58
+     - The plan's hold figures come from release 1.4's database at the fast
+       corner, on the ground that hold does not depend on the period. It
+       depends on the layout, and the grade has its own tree and repair.
+       ``make rel15-plan`` checks no hold at the typical or slow corner and
+       none in ``shift`` at the typical corner, which the specification
+       requires.
+     - low
+     - Take hold from the grade's layout at three corners in both modes,
+       and add the typical and slow hold runs to ``make rel15-plan``. The
+       first layout holds: ``func`` +0.097 ns (``u_journal`` bank 0 address,
+       fast), ``shift`` +0.085 ns (``reg_wdata[18]``, fast), +0.164 ns at
+       the typical and +0.269 ns at the slow corner in both modes, with 2
+       and 7 endpoints under 0.1 ns. Hold-fix cells take 37,275 µm², 4.15%
+       of 897,252 µm² of standard cells, against 8%.
+     - sign-off hold of the grade's release run, ``make hold-record`` on its
+       database. The hold-fix count from the grade's DEF (instances named
+       ``hold*``).
+   * - R59
+     - Worked through: the bounds that follow ``clk_core``. The Gray write
+       pointer (``clk_in`` to ``clk_core``) must keep its bits within the
+       shorter period, 7.692 ns, and the Gray read pointer within its
+       source period, also 7.692 ns. The FIFO words and held register data
+       read on ``clk_core`` wait for a two-stage synchronizer on
+       ``clk_core``, so their bound scales with the core period, as it does.
+       The data that ``clk_core`` hands to ``clk_in`` and ``clk_reg`` wait
+       for synchronizers on 10 ns and 40 ns clocks, so 7.692 ns is tighter
+       than needed and costs nothing. The rule would fail only for a grade
+       with a core period over 10 ns. The ``in_`` and ``reg_`` budgets are
+       untouched, because their port registers sit on their own clocks.
+     - low
+     - Give this reasoning in the plan. On the first layout (slow)
+       ``clk_reg`` to ``clk_core`` keeps +1.475 ns
+       (``u_regs.hold_address[4]`` to ``rdata_hold[11]``), ``clk_in`` to
+       ``clk_core`` +5.061 ns, ``clk_core`` to ``clk_in`` +6.069 ns,
+       ``clk_core`` to ``clk_reg`` +6.413 ns, the reset pins to their
+       synchronizers +5.606 ns or more and ``scan_out`` in ``func``
+       +6.067 ns. The ``scan_mode`` bound stands only in the flow's
+       constraints, since both sign-off modes hold ``scan_mode`` constant.
+     - sign-off crossings check and slack of the grade's release run.
+   * - R60
+     - Worked through: with the budgets fixed in ns, the block's share of a
+       DRAM port cycle falls from 4.53 to 3.56 ns for inputs
+       (7.692 - 3.9 - 0.231) and from 4.93 to 3.96 ns for outputs
+       (7.692 - 3.5 - 0.231), where the architecture states 4.5 and 4.9 ns.
+       The outputs also carry the padding for the neighbour's 0.4 ns hold.
+       ``dram_wr_data[123]`` passes three delay cells of 2.01 ns together
+       after its port register at the slow corner.
+     - low
+     - State both budgets at 130 MHz in the plan and bound the hold padding
+       on DRAM outputs by the output setup slack. The first layout fits:
+       inputs +2.187 ns (``dram_rd_data[41]``, behind a 0.69 ns delay
+       cell), outputs +1.450 ns (``dram_wr_data[123]``), input hold
+       +0.637 ns and output hold +0.277 ns at the fast corner. The NAND,
+       ingress and register budgets keep their own clocks' periods.
+     - sign-off input and output slack of the grade's release run.
+   * - R61
+     - The plan does not mention the resets. Recovery scales with the core
+       period: ``u_rst_core_core_sync.stage2`` reaches 6,210 ``clk_core``
+       registers through the scan bypass mux and a buffer tree, and must
+       release all of them within 7.692 ns.
+     - low
+     - Add recovery and removal to the plan's classes. The first layout
+       keeps recovery +2.282 ns (``u_nand1.page_end[1][6]``, slow) and
+       removal +0.347 ns (``u_nand2.write_pointer_delayed[6]``, fast).
+     - sign-off recovery and removal of the grade's release run.
+   * - R62
+     - The constraints give the clocks an ideal duty cycle, and at 130 MHz
+       ``func`` mode has paths that start or end at a falling edge: the
+       lock-up latches (``capture0[0]`` to ``scan_lockup_2`` +2.879 ns,
+       ``scan_lockup_2`` to ``u_nand0.queue[1][*]`` +1.766 ns in 3.846 ns,
+       flow extraction) and the latch in each clock gate. Nothing states how
+       far the SoC may move the falling edge of ``clk_core``.
+     - low
+     - State the duty cycle that the SoC must hold on ``clk_core`` and
+       ``clk_nand`` in the integration notes. A falling edge 0.38 ns off
+       (45/55 at 7.692 ns) leaves over 1.3 ns on these paths. Minimum pulse
+       width holds with +3.443 ns at the slow corner (``capture1[35]``),
+       and the grade's view asks 0.57 ns high and 0.63 ns low at the
+       ``clk_core`` pin.
+     - sign-off pulse width of the grade's release run. The duty cycle is
+       open.
+   * - R63
+     - The plan gives scan shift only its setup (over 15 ns). The grade's
+       layout stitches the chains in a new order on a new tree, so shift
+       hold at the fast corner and the lock-up latches are new figures, and
+       the chain entries that R51 names are among them.
+     - low
+     - Add shift hold and the lock-up latches to the plan's classes. At the
+       fast corner of the first layout the worst shift hold is +0.085 ns at
+       the ``reg_wdata`` input registers (all 7 endpoints under 0.1 ns are
+       there), the worst chain hop +0.113 ns
+       (``u_desc_table.memory_wdata[43]`` to ``u_regs.target_field[3]``),
+       the lock-up latch inputs +0.155 ns (``scan_lockup_1``, from
+       ``u_rst_in_in_sync.stage2``), +0.227 and +0.251 ns, and the latch
+       outputs +20.25 ns. Shift setup keeps +15.405 ns
+       (``nand0_wr_data[11]``, slow).
+     - sign-off ``shift`` hold of the grade's release run.
+       ``make scan-shift`` on the grade's netlist, not run for the review.
+   * - R64
+     - Worked through: 47.00 mW × 130/115 is 53.13 mW, so the plan's
+       allowance of under 2 mW for the faster clock's upsizing and
+       buffering reaches up to 55.13 mW, over the 55.0 mW goal.
+     - low
+     - State the headroom as 1.87 mW and take the figure from the grade's
+       layout. The first layout records 49.70 mW on the workload, under the
+       scaled 53.13 mW.
+     - power figure of the grade's first layout in ``runs/signoff.csv``.
+       Power of the grade's release run.

@@ -1915,8 +1915,12 @@ next among the SRAM paths. The rest are the beat and sequence comparisons
 of the write path, the read scheduler and the descriptor table, each a
 30-bit magnitude compare with its select logic, sized by the repair for
 8.695 ns. The channel paths from ``u_read_return`` to the four NAND channels
-keep 0.59 ns or more, and the ``clk_core`` to ``clk_nand`` paths, at
-15.384 ns, more than 1.7 ns.
+keep 0.59 ns or more. The paths between ``clk_core`` and ``clk_nand`` are
+timed over one core period each way, and over half a core period from the
+lock-up latch ``scan_lockup_2`` into ``u_nand0``. They keep +1.532 ns
+(the lock-up latch) and +1.675 ns (``u_recovery.flush`` to
+``u_nand2.nand_wr_valid``) at worst (row R50 of *Afyon-RBC design
+review*).
 
 Hold, at the fast corner, has 27 endpoints under 0.1 ns in ``func`` mode and
 20 in ``shift`` mode, the least +0.070 ns, into the SRAM data and address
@@ -1938,10 +1942,12 @@ No pipeline stage is added, since every port's latency must stay release
   SRAMs' pins already (no wire to save) and behind one buffer, so placement
   and sizing gain nothing. The fix at the cause is useful skew on the capture
   side: a later clock on ``capture0`` and ``capture1`` (and ``read_word``),
-  which costs the registers' own outgoing paths, whose slack is over 1 ns,
-  and gains hold at those registers, which the SRAM's clock-to-output
-  already covers by far. It is taken only if the grade's own layout keeps
-  less than 0.1 ns on the class at sign-off.
+  which costs the registers' own outgoing paths, whose slack is over 1 ns.
+  Hold from the SRAM's data pins gains, but hold at the registers' scan
+  inputs loses (+0.138 ns from ``scan_in[7]`` in ``shift`` mode at the fast
+  corner, row R51), so the hold repair must follow the skew. It is taken
+  only if the grade's own layout keeps less than 0.1 ns on the class at
+  sign-off.
 * Magnitude compares. Synthesis at 7.692 ns and the repair at the new
   period size them; the registers of each class lie within one unit and the
   unit placement of release 1.4 stays.
@@ -1950,9 +1956,11 @@ No pipeline stage is added, since every port's latency must stay release
   ECO stage's repair at three corners); useful skew, if taken, changes
   only capture clocks that are later.
 
-The clock trees keep release 1.4's structure, leaf buffers and gates. The
-insertion delay (2.2 ns) and skew (0.34 ns) limits are absolute and the tree
-makes no class worse than another, so no new tree is needed for the grade.
-The power goal is 55.0 mW on the workload: release 1.4's 47.00 mW (run R1)
-scaled by 130/115 is 53.1 mW, and the faster clock's upsizing and buffering
-may add under 2 mW.
+The clock trees keep release 1.4's structure, leaf buffers and gates.
+Release 1.4's ``clk_core`` tree kept 2.175 ns of insertion delay and 0.338 ns
+of skew against limits of 2.7 ns and 0.6 ns, which do not depend on the
+period, and the tree makes no class worse than another, so the grade builds
+its own tree with release 1.4's settings.
+The power goal is 55.0 mW on the workload. Release 1.4's 47.00 mW (run R1)
+scaled by 130/115 is 53.1 mW, which leaves 1.9 mW for the faster clock's
+upsizing and buffering.

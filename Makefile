@@ -557,10 +557,11 @@ signoff-1v4:
 	@[ "$$(cat $(R14_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(R14_DIR)/checks.status)" = 0 ] && \
 		[ "$$(cat $(R14_DIR)/rtl_proof.status)" = 0 ]
 
-# releases 1.0 to 1.3 rebuilt from their sources, each DEF against its recorded hash
+# releases 1.0 to 1.4 rebuilt from their sources, each DEF against its recorded hash
 .PHONY: rebuild-check
 rebuild-check:
 	$(MAKE) eco eco-layout eco12-synth eco12-layout eco13-synth eco13-layout
+	$(MAKE) rel14-eco
 	sha256sum -c eco/release_hashes.sha256
 
 signoff-1v4-record:

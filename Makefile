@@ -601,8 +601,11 @@ proof-replay: $(E13_DIR)/design.json
 # grade's clocks in a build folder of its own
 R15_DIR ?= build/rel15
 R15_SIGNOFF_DIR ?= build/signoff/afyon_rbc_130
+# with R15_CTS_SCRIPTS="flow/cts_1v4.tcl flow/sram_taps.tcl" this is layout run G2 of the grade's record,
+# whose global route overflowed, so the grade keeps the first
+R15_CTS_SCRIPTS ?= flow/cts_1v4.tcl
 R15_VARS = AFYON_RBC_GRADE=130 FLOW_DIR=$(R15_DIR)/flow RTL_FILES="$(R14_RTL)" FLOW_SETTINGS=flow/settings_1v5.tcl \
-	PLACE_SCRIPTS="flow/place_resets.tcl flow/place.tcl flow/place_gates.tcl" CTS_SCRIPTS=flow/cts_1v4.tcl \
+	PLACE_SCRIPTS="flow/place_resets.tcl flow/place.tcl flow/place_gates.tcl" CTS_SCRIPTS="$(R15_CTS_SCRIPTS)" \
 	VIEWS_DIR=$(R15_DIR)/views SIGNOFF_DIR=$(R15_SIGNOFF_DIR) CHECKS_DIR=$(R15_DIR)/checks
 R15_CHECK_VARS = $(R15_VARS) FINAL_DB=$(R15_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(R15_DIR)/flow/3_place.def \
 	CHAIN_REPORT=$(R15_DIR)/flow/3_place_chains.rpt UTILIZATION_DB=$(R15_DIR)/flow/3_place.odb

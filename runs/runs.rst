@@ -96,5 +96,8 @@ Records
   first proof's counterexample and its replay, the completed bench with the
   faults that its map rounds catch, and runs S1 and S2 (releases 1.4 and
   1.3 signed off again on it, on their existing layouts).
+* ``rel15.rst``: release 1.5, the 130 MHz speed grade: the timing plan on
+  release 1.4's database, layout runs G1 and G2, release runs F1 and F2, the
+  grade's failing bench run and the rebuild of releases 1.0 to 1.4 (B2).
 * *Bench runs*: the mutant survivors of sign-off run 1, the scenario of
   finding P2 and the RTL fault that it shows.

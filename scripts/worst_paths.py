@@ -3,12 +3,14 @@
 corner, in each mode, from the timing reports of a sign-off run, as reStructuredText tables.
 
 usage: scripts/worst_paths.py SIGNOFF_OUT [MODE ...]
+       scripts/worst_paths.py --every-corner SIGNOFF_OUT [MODE ...]   (setup and hold at all three corners)
 """
 import pathlib
 import re
 import sys
 
 CORNERS = {"setup": "slow_1p08V_125C", "hold": "fast_1p32V_m40C"}
+EVERY_CORNER = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 ROW = re.compile(r"^\s*(?:\d+\s+[-\d.]+\s+)?[-\d.]+\s+([-\d.]+)\s+[-\d.]+\s+([\^v])\s+(\S+)(?:\s+\((\S+)\))?")
 
 
@@ -77,12 +79,19 @@ def table(rows):
 
 
 def main():
-    if len(sys.argv) < 2:
-        fail("usage: scripts/worst_paths.py SIGNOFF_OUT [MODE ...]")
-    out = pathlib.Path(sys.argv[1])
-    modes = sys.argv[2:] or ["func", "shift"]
+    arguments = sys.argv[1:]
+    every_corner = "--every-corner" in arguments
+    arguments = [argument for argument in arguments if argument != "--every-corner"]
+    if not arguments:
+        fail("usage: scripts/worst_paths.py [--every-corner] SIGNOFF_OUT [MODE ...]")
+    out = pathlib.Path(arguments[0])
+    modes = arguments[1:] or ["func", "shift"]
+    if every_corner:
+        runs = [(check, corner) for check in ("setup", "hold") for corner in EVERY_CORNER]
+    else:
+        runs = list(CORNERS.items())
     for mode in modes:
-        for check, corner in CORNERS.items():
+        for check, corner in runs:
             report = out / "timing" / mode / corner / f"{check}.rpt"
             if not report.is_file():
                 fail(f"no report {report}")

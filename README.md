@@ -8,8 +8,9 @@ channels. A checkpoint journal in two SRAMs records which extents are in
 flash, so that a flash or DRAM fault is recovered by rewinding to the last
 checkpoint. The block is one level, `afyon_rbc`, implemented flat on IHP
 SG13G2 at 115 MHz with seven SRAM macros, in two modes (`func` and `shift`).
+A faster speed grade, release 1.5, runs the same RTL at 130 MHz.
 
-Five releases are built from this repository. Release 1.0 is the block as
+Six releases are built from this repository. Release 1.0 is the block as
 first signed off. Release 1.1 is release 1.0 with one functional ECO on its
 routed database: a journal word with a double error that a replay or any
 other fetch or commit read meets is never used, and the block falls back to
@@ -25,7 +26,9 @@ stuck cells does, is mapped out, so that recording goes on past it
 1.3's function and register map built again from RTL to GDS for power, with
 clock gates, small clock leaf buffers and SRAM enables raised only for an
 access, to replace release 1.3 in the SoC (*Afyon-RBC plan*, section Release
-1.4: power).
+1.4: power). Release 1.5 is release 1.4's RTL, pins and outline laid out
+again at a core clock of 130 MHz, the speed grade of the SoC's faster
+product (*Afyon-RBC plan*, section Release 1.5: 130 MHz speed grade).
 
 | Release | Built by | Sign-off configuration | Signed off in |
 |---|---|---|---|
@@ -34,6 +37,7 @@ access, to replace release 1.3 in the SoC (*Afyon-RBC plan*, section Release
 | 1.2 | `make signoff-1v2` | `signoff/afyon_rbc_1v2.toml` | run E4 (*Release 1.2 runs*) |
 | 1.3 | `make signoff-1v3` | `signoff/afyon_rbc_1v3.toml` | run E5 (*Release 1.3 runs*), again on the completed bench as run S2 (*Release 1.4 proof and completed bench*) |
 | 1.4 | `make signoff-1v4` | `signoff/afyon_rbc_1v4.toml` | run R1 (*Release 1.4 runs*), again on the completed bench with the proof against 1.3 as run S1 (*Release 1.4 proof and completed bench*) |
+| 1.5 (130 MHz) | `make signoff-130` | `signoff/afyon_rbc_130.toml` | not signed off: one run of the locked bench fails at 7.692 ns; runs F1 and F2 (*Release 1.5 runs*) |
 
 ![routed layout of release 1.4](runs/afyon_rbc_1v4_routed.png)
 
@@ -57,38 +61,62 @@ sign-off command extracts, with 5% OCV, at the slow (1.08 V, 125 C),
 typical and fast (1.32 V, -40 C) corners, in both modes. The SRAMs are
 timed by the kit's Liberty views.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | By |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| clk_core | 8.695 ns (115 MHz) | setup slack +1.179 ns, func, slow | +1.142 ns | +1.142 ns | +0.845 ns | +1.130 ns | sign-off slack |
-| clk_nand, clk_in, clk_reg, scan_clk | 17.39, 10, 40, 40 ns | met | met | met | met | met | sign-off slack |
-| hold, both modes, three corners | 0 ns or more | +0.082 ns worst (fast) | +0.086 ns (fast) | +0.086 ns (fast) | +0.088 ns (fast) | +0.076 ns (fast) | sign-off slack |
-| hold at the typical corner, final database | 0 ns or more | +0.139 ns | +0.139 ns | +0.139 ns | +0.139 ns | +0.147 ns | own hold check |
-| hold-fix cells | under 8% of cell area | 4.0% | 4.0% | 4.0% | 3.9% | 4.6% | own hold check |
-| insertion delay, each functional clock | 2.7 ns at most | 2.067 ns (clk_core, slow) | 2.065 ns | 2.065 ns | 2.088 ns | 2.175 ns | own clock check |
-| skew, each functional clock | 0.6 ns at most | 0.186 ns (clk_core, slow) | 0.186 ns | 0.186 ns | 0.204 ns | 0.338 ns | own clock check |
-| clk_core to clk_nand at the channel registers | 100 ps | 33 ps (slow) | 35 ps | 35 ps | 29 ps | 68 ps | own clock check |
-| port registers from their pins | 50 um | 39 um worst | 39 um | 39 um | 39 um | 39 um | floorplan check |
-| port budgets, port-register skew | locked limits | met | met | met | met | met | sign-off slack, clocks |
-| static IR drop per rail | 3% | 0.119% (1.42 mV) | 0.119% (1.42 mV) | 0.119% (1.42 mV) | 0.118% (1.42 mV) | 0.123% (1.47 mV) | sign-off ir |
-| die area | 3,500,000 um2 | 3,498,268 um2 (2354.88 x 1485.54 um) | the same outline | the same outline | the same outline | the same outline | sign-off goals |
-| instances | about 32,000 (ceiling 64,000) | 33,386 synthesized | 33,376 synthesized | 33,403 synthesized | 34,239 synthesized | 31,355 synthesized | sign-off size |
-| cell area |  | 940,175 um2 | 946,790 um2 | 946,790 um2 | 961,102 um2 | 894,389 um2 | sign-off placement |
-| cells added, removed (1.1) | 1,110; 581 |  | 1,047; 398 |  |  |  | sign-off frozen, goals |
-| cells added, removed, moved, resized (1.2) | 0 each |  |  | 0, 0, 0, 0 |  |  | sign-off frozen, goals |
-| cells added, removed, moved, resized (1.3) | 2,910; 1,573; 0; 0 |  |  |  | 2,761; 1,573; 0; 0 |  | sign-off frozen, goals |
-| nets rerouted | 2,400 (1.1), 22 (1.2), 7,904 (1.3) |  | 1,974 | 22 | 7,051 |  | sign-off goals |
-| masks changed | fewest; base layers and Via3 up held (1.2), TopVia1 up held (1.3) |  |  | Metal1, Via1, Metal2, Via2, Metal3 | base layers, Metal1 to Metal5, Via1 to Via4 | every layer (a new layout) | `make mask-list`, `make mask-list-1v3`, sign-off frozen |
-| read, write, NAND cycles per 1000 beats | 2000 at most | 2000, 2000, 2000 | the same | the same | the same | the same | testbench, sign-off goals |
-| link cycles per 1000 words | 1000 at most | 1000 | 1000 | 1000 | 1000 | 1000 | testbench |
-| DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | 9 | 9 | 9 | testbench |
-| coverage, lines and branches | 90% | 99.8%, 99.3% | 99.8%, 99.1% (E2), 99.3% (E3) | 99.8%, 99.3% | 99.8%, 99.4% (E5 and S2) | 100%, 99.6% (R1 and S1) | sign-off coverage |
-| mutants caught, all and control | 85%, 70% | 100%, 70% | 100%, 70% | 100%, 70% | 100%, 75% (E5 and S2) | 96.7%, 70% (R1 and S1) | sign-off mutants |
-| DRC, LVS | clean | clean, clean | clean, clean | clean, clean | clean, clean | clean, clean | sign-off drc, lvs |
-| DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | sign-off runs without the release bars |
-| scan chains | 8 of equal length | each shifted through with skewed trees | the same | the same (the new register on none) | the same, 1,092 and 1,091 flops (the new flops and the 1.2 register on chains) | 1,092 and 1,091 flops, gated flops on the chains | own scan check |
-| power (workload) |  | 63.1 mW | 63.1 mW | 63.2 mW | 63.6 mW | 47.0 mW (goal 48.0 mW) | sign-off power |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 (130 MHz) | By |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| clk_core | 8.695 ns (115 MHz); 7.692 ns (130 MHz) for 1.5 | setup slack +1.179 ns, func, slow | +1.142 ns | +1.142 ns | +0.845 ns | +1.130 ns | setup slack +0.279 ns against 7.692 ns (130 MHz) | sign-off slack |
+| clk_nand, clk_in, clk_reg, scan_clk | 17.39, 10, 40, 40 ns | met | met | met | met | met | met (clk_nand at 15.384 ns) | sign-off slack |
+| hold, both modes, three corners | 0 ns or more | +0.082 ns worst (fast) | +0.086 ns (fast) | +0.086 ns (fast) | +0.088 ns (fast) | +0.076 ns (fast) | +0.085 ns (fast) | sign-off slack |
+| hold at the typical corner, final database | 0 ns or more | +0.139 ns | +0.139 ns | +0.139 ns | +0.139 ns | +0.147 ns | +0.137 ns | own hold check |
+| hold-fix cells | under 8% of cell area | 4.0% | 4.0% | 4.0% | 3.9% | 4.6% | 4.2% | own hold check |
+| insertion delay, each functional clock | 2.7 ns at most | 2.067 ns (clk_core, slow) | 2.065 ns | 2.065 ns | 2.088 ns | 2.175 ns | 1.886 ns | own clock check |
+| skew, each functional clock | 0.6 ns at most | 0.186 ns (clk_core, slow) | 0.186 ns | 0.186 ns | 0.204 ns | 0.338 ns | 0.232 ns | own clock check |
+| clk_core to clk_nand at the channel registers | 100 ps | 33 ps (slow) | 35 ps | 35 ps | 29 ps | 68 ps | 36 ps | own clock check |
+| port registers from their pins | 50 um | 39 um worst | 39 um | 39 um | 39 um | 39 um | 39 um | floorplan check |
+| port budgets, port-register skew | locked limits | met | met | met | met | met | met | sign-off slack, clocks |
+| static IR drop per rail | 3% | 0.119% (1.42 mV) | 0.119% (1.42 mV) | 0.119% (1.42 mV) | 0.118% (1.42 mV) | 0.123% (1.47 mV) | 0.214% (2.57 mV) | sign-off ir |
+| die area | 3,500,000 um2 | 3,498,268 um2 (2354.88 x 1485.54 um) | the same outline | the same outline | the same outline | the same outline | the same outline | sign-off goals |
+| instances | about 32,000 (ceiling 64,000) | 33,386 synthesized | 33,376 synthesized | 33,403 synthesized | 34,239 synthesized | 31,355 synthesized | 31,386 synthesized | sign-off size |
+| cell area | | 940,175 um2 | 946,790 um2 | 946,790 um2 | 961,102 um2 | 894,389 um2 | 903,000 um2 | sign-off placement |
+| cells added, removed (1.1) | 1,110; 581 | | 1,047; 398 | |  | |  | sign-off frozen, goals |
+| cells added, removed, moved, resized (1.2) | 0 each | |  | 0, 0, 0, 0 | |  | | sign-off frozen, goals |
+| cells added, removed, moved, resized (1.3) | 2,910; 1,573; 0; 0 | |  | | 2,761; 1,573; 0; 0 | |  | sign-off frozen, goals |
+| nets rerouted | 2,400 (1.1), 22 (1.2), 7,904 (1.3) | | 1,974 | 22 | 7,051 | |  | sign-off goals |
+| masks changed | fewest; base layers and Via3 up held (1.2), TopVia1 up held (1.3) | |  | Metal1, Via1, Metal2, Via2, Metal3 | base layers, Metal1 to Metal5, Via1 to Via4 | every layer (a new layout) | every layer (a new layout) | `make mask-list`, `make mask-list-1v3`, sign-off frozen |
+| read, write, NAND cycles per 1000 beats | 2000 at most | 2000, 2000, 2000 | the same | the same | the same | the same | the same | testbench, sign-off goals |
+| link cycles per 1000 words | 1000 at most | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | testbench |
+| DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | 9 | 9 | 9 | 9 | testbench |
+| coverage, lines and branches | 90% | 99.8%, 99.3% | 99.8%, 99.1% (E2), 99.3% (E3) | 99.8%, 99.3% | 99.8%, 99.4% (E5 and S2) | 100%, 99.6% (R1 and S1) | not measured: the failing bench run stops it | sign-off coverage |
+| mutants caught, all and control | 85%, 70% | 100%, 70% | 100%, 70% | 100%, 70% | 100%, 75% (E5 and S2) | 96.7%, 70% (R1 and S1) | not measured: the failing bench run stops it | sign-off mutants |
+| DRC, LVS | clean | clean, clean | clean, clean | clean, clean | clean, clean | clean, clean | clean, clean | sign-off drc, lvs |
+| DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | see run F2 | sign-off runs without the release bars |
+| scan chains | 8 of equal length | each shifted through with skewed trees | the same | the same (the new register on none) | the same, 1,092 and 1,091 flops (the new flops and the 1.2 register on chains) | 1,092 and 1,091 flops, gated flops on the chains | 1,092 and 1,091 flops | own scan check |
+| power (workload) | | 63.1 mW | 63.1 mW | 63.2 mW | 63.6 mW | 47.0 mW (goal 48.0 mW) | 49.7 mW (goal 55.0 mW) | sign-off power |
 
 ## Status
+
+**Release 1.5 (130 MHz)** is built and meets every limit and goal of its
+grade, but it is not signed off, because one run of the locked bench fails
+at the grade's period. `make signoff-130`, run as one command in a fresh
+clone of commit `968dd4a`, laid out `rtl/release-1.4` at the grade's clocks
+(DEF `7c5e6bf8…0627`), ran the ECO stage again on its input and on its own
+output with the same DEF, wrote the GDS, views and picture, found the
+abstract equal to release 1.4's in every pin and shape, passed every own
+check and ran the whole sign-off with the release bars (run F1, 2,439 s).
+Timing met with +0.279 ns of setup (journal read, slow corner) and
++0.085 ns of hold (fast corner, `shift`), the power was 49.7 mW against the
+goal of 55.0 mW, and all nine project faults were caught. The run
+`test=flash_fault` fails at 7.692 ns and passes at 7.8 ns and slower: it
+reads six journal records through the 40 ns register port during a replay
+and then requires that the replay has not yet taken its next checkpoint,
+which a core 13% faster does. Its RTL and netlist runs are listed in
+`tb/pending` with their figures, and the coverage and mutant runs, which
+stop on it, with them, so F1 ended `SIGNOFF FAIL` on those four checks only
+(28 passed). F2_STATUS The timing plan on release 1.4's database, the
+layout runs and the fresh review of the plan (rows R50 to R64 of
+*Afyon-RBC design review*) are in *Release 1.5 runs* and *Afyon-RBC plan*.
+The plan changed no RTL, so the grade has no RTL proof of its own.
+`make rebuild-check`, in a fresh clone of `a6fcf67` beside F1's sign-off,
+rebuilt releases 1.0 to 1.4 with their recorded DEF hashes (run B2).
 
 **Release 1.0** is signed off. `make signoff`, run as one command in a
 fresh clone of commit `09b1fc9` with an empty build folder, rebuilt the
@@ -172,8 +200,9 @@ it rebuilt releases 1.0 to 1.2 and the patch stage with their recorded DEF
 hashes (1.3: `c1460342…ae10`) and ended in `SIGNOFF PASS afyon_rbc_1v3: 33
 passed` with eight project faults caught, release 1.3's staging at a mapped
 index among them (3,541 s; *Release 1.4 proof and completed bench*). Its
-patch stage needs a machine without other heavy jobs, because the
-equivalence tool names fewer differing points under load (*Tools*).
+patch stage once needed a quiet machine, because the equivalence tool
+named fewer differing points under load; it now takes them from a sweep
+over every point and rebuilds under load (*Tools*, run B2).
 
 **Release 1.2** is signed off. `make signoff-1v2`, run as one command in a
 fresh clone of commit `8b9401b`, rebuilt releases 1.0 and 1.1 with their
@@ -188,12 +217,12 @@ release 1.2 bench, which fails on the 1.1 RTL with two recoveries. It is made
 of seven spare cells of release 1.1, re-makes five masks, and its LEF
 abstract equals release 1.0's. Review rows R6 and R9 are closed by it.
 
-Closed for all five releases: the specification, the review tables and the
+Closed for all six releases, with the grade's bench item aside: the specification, the review tables and the
 protocol models; the RTL and its testbench (twelve runs, all passing); the
 constraints by mode; the flow from RTL to GDS, the ECO stage, the patch
 stages and the metal stage, each of which repeats exactly; port registers at
 their pins; the hand-off views (`views/` for 1.0, `views/release-1.1/`,
-`views/release-1.2/`, `views/release-1.3/` and `views/release-1.4/`); the project's own checks
+`views/release-1.2/`, `views/release-1.3/`, `views/release-1.4/` and `views/release-1.5/`); the project's own checks
 and project faults; the proofs of each final netlist against its RTL, and
 of the 1.4 RTL against the 1.3 RTL; a DRC run with the kit's extra rules on
 each layout; and CI.
@@ -211,11 +240,18 @@ Open, and known weaknesses that no check fails:
   mutant 28 has no reachable effect, because the RTL never holds more than
   three staged extents (row R45), so it survives and is no project fault.
   No separate fault shows the replayed commit read meeting stuck cells.
-- The equivalence tool names fewer differing points on a loaded machine,
-  and the release 1.1 and 1.3 patches take their changed registers from
-  that list. Release 1.1's patch now adds the points that simulation
-  separates and repeats under load; release 1.3's patch repeats only on a
-  machine without other heavy jobs (*Tools*, section Release 1.1 patch).
+- Release 1.5 (130 MHz): the locked bench's `test=flash_fault` fails at
+  7.692 ns (`tb/pending`), so coverage and mutants are not measured for the
+  grade. No SRAM minimum cycle time or write-to-read separation is checked
+  at 7.692 ns, because the SRAM views give none (row R54), and metastability
+  is judged by settling slack without an MTBF figure (row R56). The journal
+  read is the only class under 0.5 ns (+0.279 ns); tapping the SRAM clocks
+  early (row R52) overflowed global routing in run G2 and was not taken.
+  `RELEASE` reads the same in both grades.
+- The equivalence tool's list of differing points was cut short on a
+  loaded machine. The release 1.1 and 1.3 patches now take it from a sweep
+  over every point and check it against a committed list, and both rebuild
+  under load (*Tools*, section Release 1.1 patch; run B2).
 
 - Release 1.4's LEF abstract equals release 1.0's in every pin and shape,
   but 3,377 antenna statements of its pins differ, because the nets at the
@@ -346,7 +382,12 @@ it.
 | `make rtl-proof-1v4-bad`, `make rtl-proof-1v4-mutant28` | the same proof on a 1.4 gate enable without a load term (must end NOT-EQUIVALENT); on mutant 28, which cannot (listed) |
 | `make proof-replay` | the first proof's counterexample replayed on the 1.3 and 1.4 RTL, with the frames that differ |
 | `make signoff-1v4`, `make signoff-1v4-record` | release 1.4 from a clean tree: flow, GDS, views, LEF check, own checks, the proof against release 1.3 and its bad input, then the whole sign-off with the release bars; the 1.4 rows of `runs/signoff.csv` |
-| `make rebuild-check` | releases 1.0 to 1.3 rebuilt, each DEF against `eco/release_hashes.sha256` |
+| `make rel15-eco`, `make rel15-views`, `make rel15-views-commit`, `make rel15-picture`, `make rel15-eco-repeat` | release 1.5 from the 1.4 RTL at 130 MHz in `build/rel15/flow`, its views in `build/rel15/views`, LEF, Liberty and SDC into `views/release-1.5/`, the ECO stage repeated |
+| `make rel15-plan` | the grade's timing plan: a routed database (release 1.4's by default, `PLAN_DB=`) timed at 130 MHz, paths under the margin sorted into classes |
+| `make rel15-checks`, `make rel15-checks-bad`, `make rel15-lef-check`, `make rel15-lef-check-bad` | own checks on the 1.5 database at the grade's clocks, and on their bad inputs; the 1.5 abstract against release 1.4's, and on a moved pin |
+| `make signoff-130`, `make signoff-130-record` | release 1.5 from a clean tree: flow, ECO repeat, GDS, views, LEF check, own checks, the timing plan of its own layout, then the whole sign-off with the release bars (`SIGNOFF_FLAGS=` leaves them out); the grade's rows of `runs/signoff.csv` |
+| `make eco-points-list`, `make eco13-points-list`, `make eco-points-bad`, `make eco13-points-bad` | the compare points that the 1.1 and 1.3 patches change, written again; the check of the list on a list less one point |
+| `make rebuild-check` | releases 1.0 to 1.4 rebuilt, each DEF against `eco/release_hashes.sha256` |
 | `make -C model model` | the two protocol models (needs the Debian package rumur; not in CI) |
 
 The build folder `build/` is the only output. Every stage runs again only
@@ -361,7 +402,9 @@ project's sign-off, configured in `signoff/afyon_rbc.toml` (release 1.0),
 (release 1.2), `signoff/afyon_rbc_1v3.toml` (release 1.3) and
 `signoff/afyon_rbc_1v4.toml` (release 1.4), each with the
 locked limits in
-`signoff/afyon_rbc.limits.toml`. Synthesis, layout, simulation and
+`signoff/afyon_rbc.limits.toml`, and `signoff/afyon_rbc_130.toml`
+(release 1.5) with the 130 MHz grade's locked limits in
+`signoff/afyon_rbc_130.limits.toml`. Synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are listed in
 [tools/README.rst](tools/README.rst). Verilator, OpenROAD, KLayout, Python 3
 and Tcl are used as installed on the build machine and `.ci/run` installs
@@ -375,11 +418,11 @@ what is missing.
 | `eco/` | the release 1.1 patches to the RTL and the testbench; in `eco/release-1.2/` release 1.2's, the spare-cell edits of the metal patch and the hashes of the DEFs it is made on; in `eco/release-1.3/` release 1.3's patches and the hashes of the DEFs it is made on |
 | `tb/` | reference model, self-checking testbench and the journal SRAM model that takes upsets; in `tb/release-1.3/` the locked release 1.3 bench, and in `tb/complete/` the completed bench (the release 1.3 bench with the map rounds added), which the 1.3 and 1.4 sign-offs run |
 | `model/` | Murphi models of the message protocol and the commit pipeline |
-| `constraints/` | SDC by mode and the pin order |
+| `constraints/` | SDC by mode, by clock and interface, with the periods of each speed grade, and the pin order |
 | `flow/` | layout stages (OpenROAD commands) and settings |
 | `scripts/` | the project's own checks, record scripts and the metal patch and mask-list scripts |
 | `signoff/` | sign-off configuration, locked limits and project faults |
-| `views/` | LEF abstract and Liberty models, as `make views` builds them; those of releases 1.1 to 1.3 in `views/release-1.1/` to `views/release-1.3/` |
+| `views/` | LEF abstract and Liberty models, as `make views` builds them; those of releases 1.1 to 1.5 in `views/release-1.1/` to `views/release-1.5/`, with the SDC of both modes for 1.5 |
 | `doc/` | plan, interface, integration notes, hold closure, review tables, models |
 | `runs/` | run table, run records, sign-off excerpts and the layout picture |
 | `tests/cases/` | inputs that the project's checks are seen to fail on, and the project faults |

@@ -63,5 +63,9 @@ step rel14-early signoff run signoff/afyon_rbc_1v4.toml --early build/rel14/flow
 step rel14-gates make gate-check GATES_DB=build/rel14/flow/3_place.odb CHECKS_DIR=build/rel14/checks
 step rel14-gates-bad-input make gate-check-bad GATES_DB=build/rel14/flow/3_place.odb CHECKS_DIR=build/rel14/checks
 
+# release 1.5, the 130 MHz grade, through global placement, with its early check at the grade's clocks
+step rel15-flow make rel15-flow-ci
+step rel15-early signoff run signoff/afyon_rbc_130.toml --early build/rel15/flow/3_place.def --out build/ci_rel15_early
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -428,8 +428,6 @@ def main():
     parser.add_argument("--ignore-port", action="append", default=[])
     parser.add_argument("--scan-latch", action="append", default=[])
     parser.add_argument("--prefix", default="eco_patch")
-    parser.add_argument("--changed-by-simulation", action="store_true",
-                        help="add the points that simulation separates to the changed list, and write it back")
     parser.add_argument("--scan-twin", action="append", default=[],
                         help="PLAIN=SCAN: the scan flop that a new register of master PLAIN becomes")
     args = parser.parse_args()
@@ -484,13 +482,7 @@ def main():
         if key not in old_points:
             raise SystemExit(f"compare point {key} is not in the old netlist")
         if key not in changed and signature(new_value, new_net) != signature(old_value, old_points[key]):
-            if not args.changed_by_simulation:
-                raise SystemExit(f"{key[0]}/{key[1]} differs in simulation but is not listed as changed")
-            changed.append(key)
-    if args.changed_by_simulation:
-        with open(args.changed, "w") as out:
-            for key in changed:
-                out.write(f"{key[0]} {key[1]}\n")
+            raise SystemExit(f"{key[0]}/{key[1]} differs in simulation but is not listed as changed")
     vanished = sorted(inst for inst, (master, _) in old.cells.items()
                       if inst not in new.cells and master.startswith("sg13g2_")
                       and library.cells[master]["sequential"] and not master.startswith("sg13g2_dllrq"))

@@ -478,9 +478,9 @@ GDS, netlist, SPEF         new
 Software cannot tell the grades apart, because ``RELEASE`` names the
 function and register map, which are the same. The SoC tells them apart by
 the views that it integrates and by the DEF and GDS hashes given in
-*Release 1.5 runs*. The throughput goals hold in cycles, so the block moves
-13% more data per second at 130 MHz, within the DRAM and flash ports' own
-rates. The SoC's static timing must be run again with the 1.5 views at
+*Release 1.5 runs*. The throughput goals hold in cycles of each clock. The link
+clock is unchanged, so sustained recording, which the link paces, is the
+same as at 115 MHz, while the DRAM and flash sides run 13% faster in time. The SoC's static timing must be run again with the 1.5 views at
 the grade's clocks, and the SoC's clock tree must keep ``clk_core`` and
 ``clk_nand`` within 0.1 ns of each other at the block's pins, as before.
 

@@ -484,6 +484,20 @@ same as at 115 MHz, while the DRAM and flash sides run 13% faster in time. The S
 the grade's clocks, and the SoC's clock tree must keep ``clk_core`` and
 ``clk_nand`` within 0.1 ns of each other at the block's pins, as before.
 
+The port budgets count from the mean clock arrival at the port registers,
+which the grade's own tree sets. The SoC balances its clocks to these
+figures of run F1 (*Release 1.5 runs*), not to release 1.4's:
+
+==================== ========= ============ =========
+Clock                Slow (ns) Typical (ns) Fast (ns)
+==================== ========= ============ =========
+``clk_core``         1.736     1.103        0.744
+``clk_nand``         1.740     1.105        0.745
+``clk_in``           1.237     0.781        0.526
+``clk_reg``          1.088     0.691        0.472
+``scan_clk``, shift  1.860     1.176        0.797
+==================== ========= ============ =========
+
 Views
 ~~~~~
 

@@ -42,10 +42,14 @@ for pair in $functions; do
     started "${pair%%:*}" signoff run "signoff/${pair#*:}.toml" --only lock,design,bench,coverage,mutants -j 3 \
         --out "build/ci_${pair%%:*}"
 done
+# release 1.5, the 130 MHz grade, through global placement with its early check at the grade's
+# clocks, beside them
+started rel15-flow-early sh -c "make rel15-flow-ci && signoff run signoff/afyon_rbc_130.toml --early build/rel15/flow/3_place.def --out build/ci_rel15_early"
 wait
 for pair in $functions; do
     finished "${pair%%:*}"
 done
+finished rel15-flow-early
 step journal-model make journal-sram-check
 step metal-marker-bad-input make metal-route-check-bad
 step flow make flow-ci
@@ -62,10 +66,6 @@ step rel14-rtl-proof-bad-input make rtl-proof-1v4-bad
 step rel14-early signoff run signoff/afyon_rbc_1v4.toml --early build/rel14/flow/3_place.def --out build/ci_rel14_early
 step rel14-gates make gate-check GATES_DB=build/rel14/flow/3_place.odb CHECKS_DIR=build/rel14/checks
 step rel14-gates-bad-input make gate-check-bad GATES_DB=build/rel14/flow/3_place.odb CHECKS_DIR=build/rel14/checks
-
-# release 1.5, the 130 MHz grade, through global placement, with its early check at the grade's clocks
-step rel15-flow make rel15-flow-ci
-step rel15-early signoff run signoff/afyon_rbc_130.toml --early build/rel15/flow/3_place.def --out build/ci_rel15_early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

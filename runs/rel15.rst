@@ -4,7 +4,8 @@ Release 1.5 runs
 Release 1.5 is release 1.4's RTL laid out again at 130 MHz
 (*Afyon-RBC plan*, section Release 1.5: 130 MHz speed grade). This record
 covers the timing plan on release 1.4's database, the two layout runs, the
-release runs F1 and F2 and the rebuild of releases 1.0 to 1.4 (B2). Every
+release runs F1 and F2 and the rebuilds of releases 1.0 to 1.4 (B2 and
+B3). Every
 figure below is the sign-off command's unless it names the flow's
 extraction.
 
@@ -16,8 +17,29 @@ Timing plan
 the flow's extraction. No path failed. The worst setup was +0.138 ns at the
 slow corner in ``func`` mode, on the journal SRAM read into ``capture0``,
 with 6.81 ns of SRAM access in a 9.12 ns arrival, and 844 endpoints kept
-less than 1 ns. The classes under 0.5 ns, the fix named for each and the
-figures of the synchronizers, gates and scan shift are in the plan. The
+less than 1 ns. The classes under 0.5 ns of setup, by start and end unit,
+from ``scripts/timing_plan.py``:
+
+============================== ============= ===== ========= ====== ====== =============
+From                           To            Paths Worst     Launch SRAM   Logic
+                                                   (ns)      (ns)   (ns)   (ns, cells)
+============================== ============= ===== ========= ====== ====== =============
+``u_journal`` SRAM read        capture0/1    128   +0.138    2.13   6.81   0.18, 1
+``u_desc_table.last_beat``     ``held``      74    +0.210    2.23          6.71, 43
+``u_desc_table`` SRAM read     ``read_word`` 31    +0.318    2.17   5.57   0.89, 1
+``u_ingress.expected_seq``     ``ring_ok``   1     +0.327    2.19          6.68, 42
+``u_journal.retire_start``     ``span``      3     +0.372    2.19          6.63, 38
+``u_write_path.beat_pointer``  ``u_journal`` 75    +0.376    2.18          6.62, 37
+``u_write_path.end_beat``      read sched.   220   +0.380    2.21          6.53, 40
+``u_write_path.beat_pointer``  write path    3     +0.383    2.17          6.63, 33
+``u_read_sched.read_next``     read sched.   47    +0.408    2.18          6.64, 20
+============================== ============= ===== ========= ====== ====== =============
+
+Hold kept +0.070 ns at worst (fast corner, into the journal SRAM's data
+pins), the synchronizers 6.44 ns of settling slack on ``clk_core`` and the
+clock gate enables 1.09 ns of setup. The fix named for each class is in
+the plan. On G1's own layout the same target, with a margin of 0.5 ns,
+finds only the journal read (128 endpoints, +0.268 ns). The
 plan changed no RTL, so there is no ``rtl/release-1.5`` and no RTL proof
 for the grade. Rows R50 to R64 of *Afyon-RBC design review* came from a
 fresh reading of the plan, and the plan was corrected where they found it
@@ -164,8 +186,8 @@ The own gate timing check gave +1.151 ns of setup and +0.997 ns of hold at
 the gate enables at the slow corner, +0.358 ns of hold at the fast corner,
 with the flow's extraction.
 
-Rebuild of releases 1.0 to 1.4 (B2)
------------------------------------
+Rebuild of releases 1.0 to 1.4 (B2, B3)
+---------------------------------------
 
 ``make rebuild-check`` ran in a fresh clone of commit ``a6fcf67`` at four
 threads while F1's sign-off ran beside it on eight cores, in 1,133 s. The
@@ -178,6 +200,10 @@ equalled the committed ones (141 and 350 points)::
     build/eco12/9_metal.def: OK
     build/eco13/10_patch.def: OK
     build/rel14/flow/7_eco.def: OK
+
+The same target in a fresh clone of commit ``669893a``, after the patch
+script's unused simulation option was removed, ran beside F2's sign-off and
+gave the same five OK lines in 1,006 s (run B3).
 
 Not checked
 -----------

@@ -55,7 +55,9 @@ signoff-1v3` made from a clean clone of commit `efd8aa9`. Release 1.4
 figures are from its release run R1 (*Release 1.4 runs*), which `make
 signoff-1v4` made from a clean clone of commit `edcf943`. Runs S2 (1.3, at
 commit `44568f8`) and S1 (1.4, at commit `25dab61`) signed both off again on
-the same DEFs with the completed bench, and gave the same figures. Each includes the
+the same DEFs with the completed bench, and gave the same figures. Release 1.5
+figures are from its run F1 (*Release 1.5 runs*), which `make signoff-130`
+made from a clean clone of commit `968dd4a`, at the grade's clocks. Each includes the
 project's own checks of the same run. Timing uses the parasitics that the
 sign-off command extracts, with 5% OCV, at the slow (1.08 V, 125 C),
 typical and fast (1.32 V, -40 C) corners, in both modes. The SRAMs are
@@ -324,11 +326,14 @@ early checks on the placed DEF, and the floorplan check with its two bad
 inputs; then, for release 1.4, its flow through global placement with the
 scan chains and the floorplan check, the proof of its placed netlist, the
 proof of its RTL against release 1.3's with its bad input, its early checks
-and the gate placement check with its bad input. The function checks of
-releases 1.3 and 1.4 run the completed bench. A clean run took 1,177 s at
-commit `2eef154` on an otherwise idle machine (22 steps, all passed); the
-function checks of the five releases, side by side, took 474 to 759 s of
-it.
+and the gate placement check with its bad input; and, beside the
+function checks, release 1.5 through global placement at the grade's
+clocks with its floorplan check and early checks. The function checks of
+releases 1.3 and 1.4 run the completed bench. A clean run took 1,504 s at
+commit `b326605` while a whole sign-off (run F2) used eight cores beside it
+(23 steps, all passed); the five function checks, side by side, took 694
+to 996 s of it. The last run on an otherwise idle machine, at commit
+`2eef154` before the grade's step, took 1,177 s.
 
 | Command | What it does |
 |---|---|

@@ -130,6 +130,30 @@ on it. The bench is locked, so its four items are listed in ``tb/pending``
 with their figures, and the release bars, which allow no open item, fail.
 The nine project faults were all caught.
 
+Release run F2
+--------------
+
+``make signoff-130 SIGNOFF_FLAGS=`` ran in a fresh clone of commit
+``3480242``, whose ``tb/pending`` lists the four items of the failing run,
+without the release bars, so that the kit's extra DRC rules ran. It rebuilt
+the same DEF (``7c5e6bf8…0627``), the ECO stage repeated it twice, the
+abstract equalled release 1.4's and every own check passed. Sign-off took
+4,426 s, 3,333 s of it in DRC::
+
+    OPEN  coverage     1 of 2 items passed, 466 s
+    OPEN  bench        18 of 19 items passed, 477 s
+    OPEN  mutants      0 of 1 items passed, 502 s
+    PASS  slack        36 of 36 items passed, 526 s
+    OPEN  gatesim      22 of 24 items passed, 941 s
+    PASS  power        6 of 6 items passed, 947 s
+    PASS  lvs          12 of 12 items passed, 1131 s
+    PASS  ir           2 of 2 items passed, 1240 s
+    PASS  drc          3 of 3 items passed, 3333 s
+            note: density was not checked
+    PASS  faults       9 of 9 items passed, 1080 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN afyon_rbc_130 (not signed off): 28 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels
+
 Before and after
 ----------------
 
@@ -214,4 +238,5 @@ separation is checked at 7.692 ns, because neither the SRAMs' Liberty
 views nor their datasheets give one (row R54). Metastability is judged by
 settling slack, not by an MTBF figure, since no resolution time constant of
 the kit's flops is at hand (row R56). F1 ran with the release bars, which
-leave out the kit's extra DRC rules and density.
+leave out the kit's extra DRC rules; F2 ran them. Density was checked by
+neither.

@@ -37,7 +37,7 @@ product (*Afyon-RBC plan*, section Release 1.5: 130 MHz speed grade).
 | 1.2 | `make signoff-1v2` | `signoff/afyon_rbc_1v2.toml` | run E4 (*Release 1.2 runs*) |
 | 1.3 | `make signoff-1v3` | `signoff/afyon_rbc_1v3.toml` | run E5 (*Release 1.3 runs*), again on the completed bench as run S2 (*Release 1.4 proof and completed bench*) |
 | 1.4 | `make signoff-1v4` | `signoff/afyon_rbc_1v4.toml` | run R1 (*Release 1.4 runs*), again on the completed bench with the proof against 1.3 as run S1 (*Release 1.4 proof and completed bench*) |
-| 1.5 (130 MHz) | `make signoff-130` | `signoff/afyon_rbc_130.toml` | not signed off: one run of the locked bench fails at 7.692 ns; runs F1 and F2 (*Release 1.5 runs*) |
+| 1.5 (130 MHz) | `make signoff-130` | `signoff/afyon_rbc_130.toml` | not signed off: one run of the locked bench fails at 7.692 ns; run F1 (release bars, FAIL on that run only) and run F2 (SIGNOFF OPEN, same DEF) at commits `968dd4a` and `3480242` (*Release 1.5 runs*) |
 
 ![routed layout of release 1.4](runs/afyon_rbc_1v4_routed.png)
 
@@ -90,7 +90,7 @@ timed by the kit's Liberty views.
 | coverage, lines and branches | 90% | 99.8%, 99.3% | 99.8%, 99.1% (E2), 99.3% (E3) | 99.8%, 99.3% | 99.8%, 99.4% (E5 and S2) | 100%, 99.6% (R1 and S1) | not measured: the failing bench run stops it | sign-off coverage |
 | mutants caught, all and control | 85%, 70% | 100%, 70% | 100%, 70% | 100%, 70% | 100%, 75% (E5 and S2) | 96.7%, 70% (R1 and S1) | not measured: the failing bench run stops it | sign-off mutants |
 | DRC, LVS | clean | clean, clean | clean, clean | clean, clean | clean, clean | clean, clean | clean, clean | sign-off drc, lvs |
-| DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | see run F2 | sign-off runs without the release bars |
+| DRC with the kit's extra rules | clean | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (862 rules) | clean (run F2) | sign-off runs without the release bars |
 | scan chains | 8 of equal length | each shifted through with skewed trees | the same | the same (the new register on none) | the same, 1,092 and 1,091 flops (the new flops and the 1.2 register on chains) | 1,092 and 1,091 flops, gated flops on the chains | 1,092 and 1,091 flops | own scan check |
 | power (workload) | | 63.1 mW | 63.1 mW | 63.2 mW | 63.6 mW | 47.0 mW (goal 48.0 mW) | 49.7 mW (goal 55.0 mW) | sign-off power |
 
@@ -113,7 +113,11 @@ and then requires that the replay has not yet taken its next checkpoint,
 which a core 13% faster does. Its RTL and netlist runs are listed in
 `tb/pending` with their figures, and the coverage and mutant runs, which
 stop on it, with them, so F1 ended `SIGNOFF FAIL` on those four checks only
-(28 passed). F2_STATUS The timing plan on release 1.4's database, the
+(28 passed). Run F2, the same command without the release bars in a fresh
+clone of `3480242`, rebuilt the same DEF, ran the kit's extra DRC rules
+with no marker and ended in `SIGNOFF OPEN afyon_rbc_130: 28 passed; open:
+bench, coverage, mutants, gatesim` (4,426 s), every failing item on the
+pending list. The timing plan on release 1.4's database, the
 layout runs and the fresh review of the plan (rows R50 to R64 of
 *Afyon-RBC design review*) are in *Release 1.5 runs* and *Afyon-RBC plan*.
 The plan changed no RTL, so the grade has no RTL proof of its own.

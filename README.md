@@ -96,9 +96,10 @@ timed by the kit's Liberty views.
 
 ## Status
 
-**Release 1.5 (130 MHz)** is built and meets every limit and goal of its
-grade, but it is not signed off, because one run of the locked bench fails
-at the grade's period. `make signoff-130`, run as one command in a fresh
+**Release 1.5 (130 MHz)** is built and meets every timing, layout, power
+and own-check limit of its grade, but it is not signed off, because one run
+of the locked bench fails at the grade's period, and its coverage and mutant
+figures are not measured, because that run stops them. `make signoff-130`, run as one command in a fresh
 clone of commit `968dd4a`, laid out `rtl/release-1.4` at the grade's clocks
 (DEF `7c5e6bf8…0627`), ran the ECO stage again on its input and on its own
 output with the same DEF, wrote the GDS, views and picture, found the
@@ -110,10 +111,10 @@ goal of 55.0 mW, and all nine project faults were caught. The run
 `test=flash_fault` fails at 7.692 ns and passes at 7.8 ns and slower: it
 reads six journal records through the 40 ns register port during a replay
 and then requires that the replay has not yet taken its next checkpoint,
-which a core 13% faster does. Its RTL and netlist runs are listed in
-`tb/pending` with their figures, and the coverage and mutant runs, which
-stop on it, with them, so F1 ended `SIGNOFF FAIL` on those four checks only
-(28 passed). Run F2, the same command without the release bars in a fresh
+which a core 13% faster does. F1 ended `SIGNOFF FAIL` on the four checks
+that this run fails or stops (bench, gatesim, coverage, mutants), with 28
+passed. Its RTL and netlist runs, and the coverage and mutant runs that
+stop on it, are now listed in `tb/pending` with their figures. Run F2, the same command without the release bars in a fresh
 clone of `3480242`, rebuilt the same DEF, ran the kit's extra DRC rules
 with no marker and ended in `SIGNOFF OPEN afyon_rbc_130: 28 passed; open:
 bench, coverage, mutants, gatesim` (4,426 s), every failing item on the
@@ -121,8 +122,9 @@ pending list. The timing plan on release 1.4's database, the
 layout runs and the fresh review of the plan (rows R50 to R64 of
 *Afyon-RBC design review*) are in *Release 1.5 runs* and *Afyon-RBC plan*.
 The plan changed no RTL, so the grade has no RTL proof of its own.
-`make rebuild-check`, in a fresh clone of `a6fcf67` beside F1's sign-off,
-rebuilt releases 1.0 to 1.4 with their recorded DEF hashes (run B2).
+`make rebuild-check`, in fresh clones of `a6fcf67` and `669893a` beside
+the sign-offs of F1 and F2, rebuilt releases 1.0 to 1.4 with their recorded
+DEF hashes (runs B2 and B3).
 
 **Release 1.0** is signed off. `make signoff`, run as one command in a
 fresh clone of commit `09b1fc9` with an empty build folder, rebuilt the

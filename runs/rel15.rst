@@ -125,8 +125,11 @@ changed:
                before the second fault
 ============== =========================================================
 
-The same run fails on both netlists, and coverage and the mutant runs stop
-on it. The bench is locked, so its four items are listed in ``tb/pending``
+With ``+keep_going``, which the bench takes to report a mismatch and go on,
+the run at 7.692 ns reported that one mismatch alone, and every later round
+of the run passed, the second flash fault, the DRAM and flash faults together
+and the map rounds among them (``BENCH PASS``). The same run fails on both
+netlists, and coverage and the mutant runs stop on it. The bench is locked, so its four items are listed in ``tb/pending``
 with their figures, and the release bars, which allow no open item, fail.
 The nine project faults were all caught.
 

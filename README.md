@@ -335,10 +335,10 @@ proof of its RTL against release 1.3's with its bad input, its early checks
 and the gate placement check with its bad input; and, beside the
 function checks, release 1.5 through global placement at the grade's
 clocks with its floorplan check and early checks. The function checks of
-releases 1.3 and 1.4 run the completed bench. A clean run took 1,493 s at
-commit `310e22f` on an otherwise idle machine (23 steps, all passed), over
-the 20 minutes aimed at; the five function checks, side by side, took 617
-to 968 s of it, against 474 to 759 s in the idle run at commit `2eef154`
+releases 1.3 and 1.4 run the completed bench. A clean run took 1,478 s at
+commit `00b7898` on an otherwise idle machine (23 steps, all passed), over
+the 20 minutes aimed at; the five function checks, side by side, took 649
+to 1,001 s of it, against 474 to 759 s in the idle run at commit `2eef154`
 (1,177 s) before the grade's step was added. A run at `b326605` with a
 whole sign-off beside it took 1,504 s.
 

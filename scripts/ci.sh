@@ -36,36 +36,71 @@ step() {
 step eco-copy make eco-src
 step eco12-copy make eco12-src
 step eco13-copy make eco13-src build/eco13/design_complete.json
-# the function checks of the five releases run side by side, three cores each
+
+# a run of several steps in order, in the background, each with its own log and status
+sequence() {
+    local name
+    while [ $# -gt 0 ]; do
+        name="$1"
+        shift
+        local words=()
+        while [ $# -gt 0 ] && [ "$1" != ";" ]; do
+            words+=("$1")
+            shift
+        done
+        [ $# -gt 0 ] && shift
+        rm -f "build/ci_logs/$name.status"
+        local start=$SECONDS
+        "${words[@]}" >"build/ci_logs/$name.log" 2>&1
+        echo "$? $((SECONDS - start))" >"build/ci_logs/$name.status"
+    done
+}
+
+# the function checks of the five releases run side by side, three cores each; the layout steps
+# start once two of them have ended, so that the cores are never oversubscribed
 functions="function:afyon_rbc eco-function:afyon_rbc_eco eco12-function:afyon_rbc_1v2 eco13-function:afyon_rbc_1v3 rel14-function:afyon_rbc_1v4"
 for pair in $functions; do
     started "${pair%%:*}" signoff run "signoff/${pair#*:}.toml" --only lock,design,bench,coverage,mutants -j 3 \
         --out "build/ci_${pair%%:*}"
 done
-# release 1.5, the 130 MHz grade, through global placement with its early check at the grade's
-# clocks, beside them
-started rel15-flow-early sh -c "make rel15-flow-ci && signoff run signoff/afyon_rbc_130.toml --early build/rel15/flow/3_place.def --out build/ci_rel15_early"
+wait -n
+wait -n
+
+# release 1.0 through global placement, with its proof, early check and floorplan checks
+sequence flow make flow-ci \; \
+    equivalence make equivalence \; \
+    early signoff run signoff/afyon_rbc.toml --early build/flow/3_place.def --out build/ci_early \; \
+    floorplan make check-floorplan \; \
+    floorplan-bad-input make check-floorplan-bad &
+
+# release 1.4 through global placement, then its proofs beside its early check and gate checks
+(
+    sequence rel14-flow make rel14-flow-ci
+    sequence rel14-equivalence make equivalence-1v4 \; \
+        rel14-rtl-proof make rtl-proof-1v4 \; \
+        rel14-rtl-proof-bad-input make rtl-proof-1v4-bad &
+    sequence rel14-early signoff run signoff/afyon_rbc_1v4.toml --early build/rel14/flow/3_place.def \
+            --out build/ci_rel14_early \; \
+        rel14-gates make gate-check GATES_DB=build/rel14/flow/3_place.odb CHECKS_DIR=build/rel14/checks \; \
+        rel14-gates-bad-input make gate-check-bad GATES_DB=build/rel14/flow/3_place.odb CHECKS_DIR=build/rel14/checks
+    wait
+) &
+
+# release 1.5, the 130 MHz grade, through global placement with its early check at the grade's clocks
+sequence rel15-flow-early sh -c "make rel15-flow-ci && signoff run signoff/afyon_rbc_130.toml --early build/rel15/flow/3_place.def --out build/ci_rel15_early" &
+
+sequence journal-model make journal-sram-check \; \
+    metal-marker-bad-input make metal-route-check-bad &
 wait
+
 for pair in $functions; do
     finished "${pair%%:*}"
 done
-finished rel15-flow-early
-step journal-model make journal-sram-check
-step metal-marker-bad-input make metal-route-check-bad
-step flow make flow-ci
-step equivalence make equivalence
-step early signoff run signoff/afyon_rbc.toml --early build/flow/3_place.def --out build/ci_early
-step floorplan make check-floorplan
-step floorplan-bad-input make check-floorplan-bad
-
-# release 1.4 through global placement, with its proof, early check, floorplan and gate checks
-step rel14-flow make rel14-flow-ci
-step rel14-equivalence make equivalence-1v4
-step rel14-rtl-proof make rtl-proof-1v4
-step rel14-rtl-proof-bad-input make rtl-proof-1v4-bad
-step rel14-early signoff run signoff/afyon_rbc_1v4.toml --early build/rel14/flow/3_place.def --out build/ci_rel14_early
-step rel14-gates make gate-check GATES_DB=build/rel14/flow/3_place.odb CHECKS_DIR=build/rel14/checks
-step rel14-gates-bad-input make gate-check-bad GATES_DB=build/rel14/flow/3_place.odb CHECKS_DIR=build/rel14/checks
+for name in rel15-flow-early journal-model metal-marker-bad-input flow equivalence early floorplan \
+    floorplan-bad-input rel14-flow rel14-equivalence rel14-rtl-proof rel14-rtl-proof-bad-input rel14-early \
+    rel14-gates rel14-gates-bad-input; do
+    finished "$name"
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -612,7 +612,7 @@ R15_CHECK_VARS = $(R15_VARS) FINAL_DB=$(R15_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(
 
 .PHONY: rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views rel15-views-commit rel15-picture \
 	rel15-eco-repeat rel15-flow-ci rel15-plan rel15-lef-check rel15-lef-check-bad rel15-checks rel15-checks-bad \
-	signoff-130 signoff-130-record
+	signoff-130 signoff-130-record rel15-density
 rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views rel15-eco-repeat: rel15-%:
 	$(MAKE) $* $(R15_VARS)
 
@@ -702,6 +702,22 @@ signoff-130:
 	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(R15_DIR)/signoff.log
 	@grep -E '^(PASS|FAIL)' $(R15_DIR)/checks.log
 	@[ "$$(cat $(R15_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(R15_DIR)/checks.status)" = 0 ]
+
+# the kit's density rules on the grade's GDS as it stands, with no fill. They are rules of the whole
+# chip, which the block alone cannot meet without the SoC's fill, so the run reports the table and
+# fails only when the table is missing
+PDK_ROOT ?= /opt/pdk
+DENSITY_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_GDS ?= $(R15_DIR)/flow/7_eco.gds
+rel15-density:
+	$(MAKE) rel15-gds
+	rm -rf $(R15_DIR)/density
+	python3 $(DENSITY_DECK) --path=$(DENSITY_GDS) --topcell=$(DESIGN) --density_only \
+		--density_thr=$(THREADS) --run_dir=$(R15_DIR)/density > $(R15_DIR)/density.log 2>&1 || true
+	grep -h 'Density % =' $(R15_DIR)/density/*_density.log | sed 's/^.* : *//' > $(R15_DIR)/density.txt
+	grep -ho "Violated rules are : .*" $(R15_DIR)/density.log >> $(R15_DIR)/density.txt || true
+	@cat $(R15_DIR)/density.txt
+	@[ "$$(wc -l < $(R15_DIR)/density.txt)" -ge 10 ] || { echo "the density run gave no table"; tail -5 $(R15_DIR)/density.log; exit 1; }
 
 signoff-130-record:
 	signoff run signoff/afyon_rbc_130.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(R15_SIGNOFF_DIR)_record

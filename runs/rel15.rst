@@ -232,6 +232,34 @@ The same target in a fresh clone of commit ``669893a``, after the patch
 script's unused simulation option was removed, ran beside F2's sign-off and
 gave the same five OK lines in 1,006 s (run B3).
 
+Density (D1)
+------------
+
+The sign-off command does not check density at block level, so ``make
+rel15-density`` ran the kit's density deck alone on the grade's GDS (from
+DEF ``7c5e6bf8…0627``, no fill) at commit ``788c30b``. It took 942 s and kept about one core busy. The global figures:
+
+========== ======= =========== ======
+Layer      Density Limit       Met
+========== ======= =========== ======
+Activ      31.77%  35% to 55%  no
+GatPoly    22.15%  15% or more yes
+Metal1     26.41%  35% to 60%  no
+Metal2     16.27%  35% to 60%  no
+Metal3     20.15%  35% to 60%  no
+Metal4     16.67%  35% to 60%  no
+Metal5     7.81%   35% to 60%  no
+TopMetal1  5.67%   25% to 70%  no
+TopMetal2  0.00%   25% to 70%  no
+========== ======= =========== ======
+
+The 800 um windows under 25% were 3 on Metal1, 15 on Metal2, 9 on Metal3
+and 15 each on Metal4 and Metal5. No layer is over its maximum. The block
+carries filler cells but no metal or active fill, and TopMetal2 belongs to
+the SoC, so these are the figures that the SoC's fill must raise inside the
+block's outline (*Afyon-RBC integration notes*, Release 1.5). Release 1.4's
+GDS was not measured.
+
 Not checked
 -----------
 
@@ -242,4 +270,5 @@ views nor their datasheets give one (row R54). Metastability is judged by
 settling slack, not by an MTBF figure, since no resolution time constant of
 the kit's flops is at hand (row R56). F1 ran with the release bars, which
 leave out the kit's extra DRC rules; F2 ran them. Density was checked by
-neither.
+neither, and D1 measured it without fill: it fails on every layer but
+GatPoly, as a block without fill is expected to.

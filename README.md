@@ -304,7 +304,11 @@ Open, and known weaknesses that no check fails:
 - The control-mutant figure is exactly at its 70% bar in all releases, with
   six survivors that neither the ports nor a placed upset can show
   (*Bench runs*).
-- The metal density rules are checked by no run, the SRAMs are black boxes
+- The density rules are checked by no sign-off run. `make rel15-density`
+  measured the grade's GDS without fill (run D1 at `788c30b`): every layer
+  but GatPoly is under its minimum (Metal5 7.8%, TopMetal2 0%), so the
+  SoC's fill must reach inside the block (*Afyon-RBC integration notes*,
+  Release 1.5, Metal density). The SRAMs are black boxes
   to LVS, and power leaves out glitches (*Afyon-RBC integration notes*, section What
   the sign-off command leaves out).
 - The beat fields of a journal record never set bits 12 to 23 in a bench
@@ -396,6 +400,7 @@ whole sign-off beside it took 1,504 s.
 | `make signoff-1v4`, `make signoff-1v4-record` | release 1.4 from a clean tree: flow, GDS, views, LEF check, own checks, the proof against release 1.3 and its bad input, then the whole sign-off with the release bars; the 1.4 rows of `runs/signoff.csv` |
 | `make rel15-eco`, `make rel15-views`, `make rel15-views-commit`, `make rel15-picture`, `make rel15-eco-repeat` | release 1.5 from the 1.4 RTL at 130 MHz in `build/rel15/flow`, its views in `build/rel15/views`, LEF, Liberty and SDC into `views/release-1.5/`, the ECO stage repeated |
 | `make rel15-plan` | the grade's timing plan: a routed database (release 1.4's by default, `PLAN_DB=`) timed at 130 MHz, paths under the margin sorted into classes |
+| `make rel15-density` | the kit's density deck on the grade's GDS, without fill; prints the table of global densities and the rules under their limits, and fails only when the table is missing |
 | `make rel15-checks`, `make rel15-checks-bad`, `make rel15-lef-check`, `make rel15-lef-check-bad` | own checks on the 1.5 database at the grade's clocks, and on their bad inputs; the 1.5 abstract against release 1.4's, and on a moved pin |
 | `make signoff-130`, `make signoff-130-record` | release 1.5 from a clean tree: flow, ECO repeat, GDS, views, LEF check, own checks, the timing plan of its own layout, then the whole sign-off with the release bars (`SIGNOFF_FLAGS=` leaves them out); the grade's rows of `runs/signoff.csv` |
 | `make eco-points-list`, `make eco13-points-list`, `make eco-points-bad`, `make eco13-points-bad` | the compare points that the 1.1 and 1.3 patches change, written again; the check of the list on a list less one point |

@@ -612,7 +612,7 @@ R15_CHECK_VARS = $(R15_VARS) FINAL_DB=$(R15_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(
 
 .PHONY: rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views rel15-views-commit rel15-picture \
 	rel15-eco-repeat rel15-flow-ci rel15-plan rel15-lef-check rel15-lef-check-bad rel15-checks rel15-checks-bad \
-	signoff-130 signoff-130-record rel15-density
+	signoff-130 signoff-130-record rel15-density rel15-mtbf rel15-mtbf-bad rel15-mtbf-cold
 rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views rel15-eco-repeat: rel15-%:
 	$(MAKE) $* $(R15_VARS)
 
@@ -718,6 +718,25 @@ rel15-density:
 	grep -ho "Violated rules are : .*" $(R15_DIR)/density.log >> $(R15_DIR)/density.txt || true
 	@cat $(R15_DIR)/density.txt
 	@[ "$$(wc -l < $(R15_DIR)/density.txt)" -ge 10 ] || { echo "the density run gave no table"; tail -5 $(R15_DIR)/density.log; exit 1; }
+
+# synchronizer MTBF: the flop's resolution time constant and window from transistor-level runs, and
+# the MTBF of every second stage from the grade's settling slack (the plan on the grade's layout)
+MTBF_DIR ?= build/mtbf
+$(MTBF_DIR)/char.json: scripts/mtbf/characterize.py
+	python3 scripts/mtbf/characterize.py --out $(MTBF_DIR)
+$(MTBF_DIR)/cold/char.json: scripts/mtbf/characterize.py
+	python3 scripts/mtbf/characterize.py --out $(MTBF_DIR)/cold --corners slow_cold --arcs d_rise
+rel15-mtbf: $(MTBF_DIR)/char.json
+	$(MAKE) rel15-plan PLAN_DB=$(R15_DIR)/flow/7_eco.odb PLAN_DIR=$(MTBF_DIR)/plan_rel15 > $(MTBF_DIR)/plan_rel15.log 2>&1 || true
+	python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_rel15/plan/func_slow_max.log --char $(MTBF_DIR)/char.json
+rel15-mtbf-bad: $(MTBF_DIR)/char.json
+	python3 scripts/mtbf/mtbf.py --plan tests/cases/mtbf_short_settling.log --char $(MTBF_DIR)/char.json; \
+		status=$$?; [ $$status = 1 ] || { echo "the MTBF check gave exit $$status on a settling slack of 0.2 ns"; exit 1; }
+	@echo "the MTBF check failed on a settling slack of 0.2 ns, as it must"
+# the slow MOS corner at -40 C, which no Liberty of the kit covers: fails (runs/mtbf.rst, Cold check)
+rel15-mtbf-cold: $(MTBF_DIR)/cold/char.json
+	python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_rel15/plan/func_slow_max.log --char $(MTBF_DIR)/cold/char.json \
+		--corner slow_cold --plan-corner slow --data-arcs d_rise
 
 signoff-130-record:
 	signoff run signoff/afyon_rbc_130.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(R15_SIGNOFF_DIR)_record

@@ -1271,9 +1271,16 @@ database.
        ``clk_core``, 9 on ``clk_in``, 5 on ``clk_reg``, 1 on ``clk_nand``),
        and of all together at their data rates, against a life goal for the
        payload. Keep the settling slack as the layout's check.
-     - settling slack of every second stage on the first layout (timer,
-       slow, flow extraction). The MTBF is open, no characterization of the
-       flop was run.
+     - ``make rel15-mtbf`` (*Synchronizer MTBF runs*). The flop's τ and T0
+       from ngspice on the kit's netlist are 109.5 ps and 51 ps at the slow
+       corner (falling data, the worse edge) and 59.0 ps and 29 ps at
+       typical. With the settling slack of the grade's layout and data
+       rates bounded by each crossing's protocol, all 27 second stages keep
+       6.0e11 years at the slow corner, against 1.5e7 years assumed as the
+       goal (15 years with a margin of 1e6), and
+       ``u_ingress.u_retx_valid_sync`` alone 3.6e12 years. ``make
+       rel15-mtbf-bad`` fails on 0.2 ns of settling. The cold slow corner
+       is row R65.
    * - R57
      - The plan keeps release 1.4's trees and calls their insertion delay of
        2.2 ns and skew of 0.34 ns limits, while the specification's limits
@@ -1406,3 +1413,28 @@ database.
        scaled 53.13 mW.
      - power figure of the grade's first layout in ``runs/signoff.csv``.
        Power of the grade's release run.
+   * - R65
+     - The synchronizers' resolution time constant grows as the slow
+       devices cool, because the latch hovers at mid-rail close to their
+       threshold. At the slow MOS corner and 1.08 V, τ is 109 ps at 125 °C,
+       171 ps at 25 °C and 274 ps at -40 °C, a point inside the
+       specification's temperature range that no Liberty corner of the kit
+       covers. With the slow corner's settling slack, the 12 ``clk_core``
+       second stages together keep 477 years at 25 °C and 3.4 hours at
+       -40 °C, and the 9 ``clk_in`` stages 4.7 years at -40 °C. Release 1.4
+       and the earlier releases, with 0.97 ns more settling on
+       ``clk_core``, keep about 32 times longer (an estimate from τ, not a
+       run).
+     - high
+     - A third stage on the ``clk_core`` and ``clk_in`` crossings gives each
+       about one more period of settling (about 26 τ at -40 °C on
+       ``clk_core``). It adds a cycle to the link FIFO's flags, the
+       retransmission handshake and the register port, which changes the
+       cycle timing at those ports, so it is a change of the interface and
+       not open to release 1.5, whose function must equal release 1.4's.
+       The kit has no flop made for synchronizing. Decide the temperature
+       range and the goal for the synchronizers, and the release that takes
+       the third stage.
+     - open. ``make rel15-mtbf-cold`` fails (*Synchronizer MTBF runs*,
+       Cold check). The 25 °C and typical -40 °C points come from the
+       same script's trend corners.

@@ -1928,8 +1928,12 @@ pins and at the ``reg_wdata`` input registers, as in release 1.4. The
 settling time of the synchronizers falls with the core period: the first to
 second stage keeps 6.44 ns of slack on ``clk_core`` (7.41 ns at 115 MHz),
 8.91 ns on ``clk_in``, 14.18 ns on ``clk_nand`` and 38.06 ns on
-``clk_reg``, each far above the few tens of picoseconds of a flop's
-resolution time constant. The clock gates' enables keep 1.09 ns of setup
+``clk_reg``. The synchronizer flop's resolution time constant is 109.5 ps at
+the slow corner and 59.0 ps at typical, from a transistor-level
+characterization (*Synchronizer MTBF runs*), so every second stage keeps an
+MTBF over 1e11 years at both corners. The slow MOS corner at -40 C, which
+the kit's Liberty does not cover, gives 274 ps and about 3 hours for the
+``clk_core`` stages together (row R65 of *Afyon-RBC design review*). The clock gates' enables keep 1.09 ns of setup
 (``u_journal.u_gate_record``). The scan shift at 40 ns keeps more than 15 ns.
 
 Fixes by class

@@ -209,6 +209,25 @@ stage adds about one period (7.692 ns less a flop's delay and setup). The fallin
 capturing side scattered by up to 180 ps about the law and the fit was
 refused (the command exits 1); on its missing side the latch gives 275 ps.
 
+Two further points show the trend, rising data only (``--corners
+slow_room,typ_cold``, 3 minutes), with the slow corner's slack on the
+grade's layout for every row, so that only the flop changes:
+
+============================ ====== ===== =========================
+Corner                       τ (ps) T0    All stages (years)
+============================ ====== ===== =========================
+slow MOS, 1.08 V, 125 °C     109.3  33.1  9.98e11
+slow MOS, 1.08 V, 25 °C      170.9  38.6  477
+slow MOS, 1.08 V, -40 °C     273.8  32.0  3.9e-4 (3.4 hours)
+typical MOS, 1.20 V, 25 °C   58.7   18.8  2.4e34
+typical MOS, 1.20 V, -40 °C  66.8   21.4  3.3e28
+============================ ====== ===== =========================
+
+τ grows as the slow devices cool and much less at the typical supply and
+corner, which agrees with a latch that hovers near the devices' threshold.
+The ``clk_core`` stages set every figure under the goal. Row R65 of
+*Afyon-RBC design review* keeps the finding open.
+
 What the figures rest on
 ------------------------
 
@@ -264,6 +283,11 @@ times):
    python3 scripts/mtbf/mtbf.py --plan build/rel15/plan/plan/func_slow_max.log --char build/mtbf/cold/char.json \
      --corner slow_cold --plan-corner slow --data-arcs d_rise
    # FAIL, exit 1 (cold check)
+   python3 scripts/mtbf/characterize.py --out build/mtbf/trend --corners slow_room,typ_cold --arcs d_rise
+   # 3 min 19 s wall
+   python3 scripts/mtbf/mtbf.py --plan build/mtbf/plan_rel15/plan/func_slow_max.log --char build/mtbf/trend/char.json \
+     --corner slow_room --plan-corner slow --data-arcs d_rise
+   # FAIL, exit 1 (477 years); the same with --corner typ_cold passes
 
 Rerunning ``characterize.py`` reuses every deck whose log is kept and whose
 text is unchanged; ``--fresh`` runs them all again. The simulator is

@@ -612,7 +612,7 @@ R15_CHECK_VARS = $(R15_VARS) FINAL_DB=$(R15_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(
 
 .PHONY: rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views rel15-views-commit rel15-picture \
 	rel15-eco-repeat rel15-flow-ci rel15-plan rel15-lef-check rel15-lef-check-bad rel15-checks rel15-checks-bad \
-	signoff-130 signoff-130-record rel15-density rel15-mtbf rel15-mtbf-bad rel15-mtbf-cold
+	signoff-130 signoff-130-record rel15-density rel15-mtbf rel15-mtbf-bad rel15-mtbf-cold sram-cycle sram-cycle-bad
 rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views rel15-eco-repeat: rel15-%:
 	$(MAKE) $* $(R15_VARS)
 
@@ -737,6 +737,16 @@ rel15-mtbf-bad: $(MTBF_DIR)/char.json
 rel15-mtbf-cold: $(MTBF_DIR)/cold/char.json
 	python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_rel15/plan/func_slow_max.log --char $(MTBF_DIR)/cold/char.json \
 		--corner slow_cold --plan-corner slow --data-arcs d_rise
+
+# a transistor-level run of the smallest SRAM at the slow corner and the grade's period (about an hour),
+# and the reader of its measurements on a run with one wrong read bit
+SRAM_CYCLE_MACRO ?= 1p256x48
+sram-cycle:
+	python3 scripts/sram_cycle/characterize.py run $(SRAM_CYCLE_MACRO) --corner slow --test feasibility --period 7.692
+sram-cycle-bad:
+	! python3 scripts/sram_cycle/characterize.py read tests/cases/sram_cycle_wrong_bit.log > build/sram_cycle_bad.log 2>&1
+	grep "bit 17: read 1.080 V, expected 0" build/sram_cycle_bad.log
+	@echo "the SRAM read check failed on a wrong read bit, as it must"
 
 signoff-130-record:
 	signoff run signoff/afyon_rbc_130.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(R15_SIGNOFF_DIR)_record

@@ -1234,8 +1234,15 @@ database.
        write-to-read separation of the two-port macro at the slow corner
        from the macros' provider, and state them in the plan beside
        7.692 ns. Mark the grade's SRAM timing as an estimate until then.
-     - open, the timer cannot check it. The access itself is covered by the
-       sign-off setup slack (+0.279 ns).
+     - open, the timer cannot check it and no macro was swept. One
+       transistor-level run of the 256x48 macro at the slow corner and
+       7.692 ns wrote two words and read both back correctly, with 4.15 ns
+       from clock to data against 5.34 ns in the Liberty, since the kit's
+       schematic holds no wiring (*SRAM cycle runs*, run S3, 57 minutes). A
+       sweep of the three macros would take about 40 hours. The channel
+       keeps six or seven core cycles (46.2 or 53.8 ns) between the port A
+       write and the port B read of a word, read from the RTL. The access
+       itself is covered by the sign-off setup slack (+0.279 ns).
    * - R55
      - The plan gives the gate enables' setup at the slow and typical
        corners in ``func`` only (1.09 ns), with no hold, no fast corner and

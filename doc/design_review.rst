@@ -997,8 +997,12 @@ the cases that the list misses.
        segment's last beat, as the commit fault series does around a commit
        decision, and add ``rel14_tail_gate_term.patch`` to the 1.4 faults
        once a run catches it.
-     - open, no test. The DRAM faults of the ecc, flash_fault and dram_fault
-       runs fall at random against segment ends.
+     - ``tail_gate`` run of the release 1.4 rounds (``make rounds``,
+       *Release 1.4 rounds*): a DRAM fault stepped from 4 cycles before to 6
+       after the descriptor append of a segment's last beat, with the
+       append in the rewind cycle at offset 0. ``rel14_tail_gate_term.patch``
+       fails it (``make rounds-faults``). The locked bench catches that
+       patch only when a random DRAM fault meets a segment end.
    * - R43
      - No test maps the checkpoint's own journal index, so the
        ``stage_index != checkpoint_index`` term of
@@ -1009,8 +1013,13 @@ the cases that the list misses.
      - Add a full-journal round whose map names the checkpoint's record, and
        check ``CKPT_SEQ`` and ``COUNTS`` at the checkpoint that the 511 - n
        rule takes with one entry.
-     - open, no test. The full-journal round maps the indices 1, 2 (twice)
-       and 256 after the checkpoint's record.
+     - ``map_checkpoint`` run of the rounds: the checkpoint's own record
+       mapped (n = 1), the journal full, its first and last records read
+       back, ``CKPT_SEQ`` and ``COUNTS`` compared one commit short of and
+       at the checkpoint at 510 indices. The new
+       ``rel14_stage_index_checkpoint_term.patch`` and
+       ``rel14_fetch_index_stage_term.patch`` fail it, and the locked bench
+       misses both.
    * - R44
      - No test reads the suspect index clean while the suspect is valid
        through the registers, or by a fetch that a rewind discards, so the
@@ -1021,7 +1030,13 @@ the cases that the list misses.
        record through ``JOURNAL_INDEX`` and place a DRAM fault so that the
        rewind discards the clean fetch. ``MAP_STATE`` must still name the
        suspect.
-     - open, no test
+     - ``suspect_clean_read`` run of the rounds: register reads of the
+       suspect's record during and after its recovery, then clean fetches
+       discarded by rewinds one cycle after and in the fetch's first cycle,
+       with ``MAP_STATE`` still naming the suspect, and the next fetch
+       clearing it. ``rel14_stale_fetch_reported_done.patch``,
+       ``rel14_register_read_clears_suspect.patch`` and
+       ``rel14_suspect_kept_on_clean_read.patch`` fail it.
    * - R45
      - Mutant 28 of release 1.4 (``rel14_stage_entry0_gate.patch``) harms a
        record only with all four staging entries full and the head at entry
@@ -1039,7 +1054,11 @@ the cases that the list misses.
      - low
      - Let the model keep the last suspect index and compare bits 24:16 at
        all times.
-     - open, no test
+     - the rounds: every ``MAP_STATE`` comparison unmasked through a
+       subclass of the model, and the ``map_state_suspect`` run (clean
+       read, a move, a map-out, resets and host writes).
+       ``rel14_map_state_index_masked.patch`` fails it. The locked bench
+       still masks.
    * - R47
      - The 511 - n rule is reached only with no map entry and with four
        host entries, two of which name one index, and never with one to
@@ -1047,7 +1066,9 @@ the cases that the list misses.
      - low
      - Extend the full-journal round to maps of one and of three entries.
      - regs run (n = 0) and the full-journal round of the regs run (n = 4);
-       open for n = 1 to 3
+       ``map_sizes`` run of the rounds for n = 1 (made by failures), 2 (one
+       added by the host) and 3 (a second made by failures).
+       ``rel14_records_limit_full_map_only.patch`` fails it.
    * - R48
      - Several enable terms of the 1.4 gates have no effect at the ports or
        registers, because the registers behind them are not read before

@@ -90,13 +90,14 @@ sequence flow make flow-ci \; \
 sequence rel15-flow-early sh -c "make rel15-flow-ci && signoff run signoff/afyon_rbc_130.toml --early build/rel15/flow/3_place.def --out build/ci_rel15_early" &
 
 sequence journal-model make journal-sram-check \; \
-    metal-marker-bad-input make metal-route-check-bad &
+    metal-marker-bad-input make metal-route-check-bad \; \
+    rel14-rounds make rounds &
 wait
 
 for pair in $functions; do
     finished "${pair%%:*}"
 done
-for name in rel15-flow-early journal-model metal-marker-bad-input flow equivalence early floorplan \
+for name in rel15-flow-early journal-model metal-marker-bad-input rel14-rounds flow equivalence early floorplan \
     floorplan-bad-input rel14-flow rel14-equivalence rel14-rtl-proof rel14-rtl-proof-bad-input rel14-early \
     rel14-gates rel14-gates-bad-input; do
     finished "$name"

@@ -4,8 +4,8 @@ Release 1.5 runs
 Release 1.5 is release 1.4's RTL laid out again at 130 MHz
 (*Afyon-RBC plan*, section Release 1.5: 130 MHz speed grade). This record
 covers the timing plan on release 1.4's database, the two layout runs, the
-release runs F1 and F2 and the rebuilds of releases 1.0 to 1.4 (B2 and
-B3). Every
+release runs F1 and F2, the rebuilds of releases 1.0 to 1.4 (B2 to B4)
+and the density of its GDS (D1). Every
 figure below is the sign-off command's unless it names the flow's
 extraction.
 
@@ -213,8 +213,8 @@ The own gate timing check gave +1.151 ns of setup and +0.997 ns of hold at
 the gate enables at the slow corner, +0.358 ns of hold at the fast corner,
 with the flow's extraction.
 
-Rebuild of releases 1.0 to 1.4 (B2, B3)
----------------------------------------
+Rebuild of releases 1.0 to 1.4 (B2 to B4)
+-----------------------------------------
 
 ``make rebuild-check`` ran in a fresh clone of commit ``a6fcf67`` at four
 threads while F1's sign-off ran beside it on eight cores, in 1,133 s. The
@@ -230,7 +230,10 @@ equalled the committed ones (141 and 350 points)::
 
 The same target in a fresh clone of commit ``669893a``, after the patch
 script's unused simulation option was removed, ran beside F2's sign-off and
-gave the same five OK lines in 1,006 s (run B3).
+gave the same five OK lines in 1,006 s (run B3). Run B4, in a fresh clone
+of ``884f362`` beside the transistor-level runs of *Synchronizer MTBF runs*
+and *SRAM cycle runs* and the builds of *Release 1.4 rounds*, gave them
+again in 1,142 s.
 
 Density (D1)
 ------------

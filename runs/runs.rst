@@ -98,6 +98,14 @@ Records
   1.3 signed off again on it, on their existing layouts).
 * ``rel15.rst``: release 1.5, the 130 MHz speed grade: the timing plan on
   release 1.4's database, layout runs G1 and G2, release runs F1 and F2, the
-  grade's failing bench run and the rebuild of releases 1.0 to 1.4 (B2).
+  grade's failing bench run, the rebuilds of releases 1.0 to 1.4 (B2 to
+  B4) and the density of the grade's GDS without fill (D1).
+* ``mtbf.rst``: the synchronizer flop characterized at five MOS corners and
+  the MTBF of the grade's 27 second stages, which falls short cold (row
+  R65).
+* ``sram_cycle.rst``: transistor-level runs of the SRAM macros at
+  7.692 ns (run S3 of the 256x48 macro).
+* ``rounds.rst``: the release 1.4 rounds of rows R42 to R47 and their fault
+  patches.
 * *Bench runs*: the mutant survivors of sign-off run 1, the scenario of
   finding P2 and the RTL fault that it shows.

@@ -123,8 +123,15 @@ layout runs and the fresh review of the plan (rows R50 to R64 of
 *Afyon-RBC design review*) are in *Release 1.5 runs* and *Afyon-RBC plan*.
 The plan changed no RTL, so the grade has no RTL proof of its own.
 `make rebuild-check`, in fresh clones of `a6fcf67` and `669893a` beside
-the sign-offs of F1 and F2, rebuilt releases 1.0 to 1.4 with their recorded
-DEF hashes (runs B2 and B3).
+the sign-offs of F1 and F2 and of `884f362` beside transistor-level runs,
+rebuilt releases 1.0 to 1.4 with their recorded DEF hashes (runs B2 to B4).
+The synchronizer flop, characterized at the transistor level, has a
+resolution time constant of 109.5 ps at the slow corner, and all 27 second
+stages keep an MTBF of 6.0e11 years on the grade's layout (`make
+rel15-mtbf`, *Synchronizer MTBF runs*). Cold at the slow MOS corner they do
+not (row R65, below). One transistor-level run of the 256x48 SRAM at the
+slow corner read back correctly at 7.692 ns (run S3, *SRAM cycle runs*),
+and the density of the grade's GDS without fill was measured (run D1).
 
 **Release 1.0** is signed off. `make signoff`, run as one command in a
 fresh clone of commit `09b1fc9` with an empty build folder, rebuilt the
@@ -237,13 +244,22 @@ each layout; and CI.
 
 Open, and known weaknesses that no check fails:
 
+- The two-stage synchronizers do not reach the MTBF goal assumed in
+  *Synchronizer MTBF runs* (15 years with a margin of 1e6) at the slow MOS
+  corner below 125 C: the 12 `clk_core` second stages of release 1.5 keep
+  477 years at 25 C and 3.4 hours at -40 C, and releases 1.0 to 1.4 about
+  32 times longer (row R65, high, open; `make rel15-mtbf-cold` fails). A
+  third stage would add a cycle at the link, retransmission and register
+  ports, which no release so far may change, so the temperature range, the
+  goal and the release that takes it must be decided.
 - Release 1.4 against release 1.3 (*Release 1.4 proof and completed
   bench*): the cases that the fresh review of the completed bench names as
-  missed stay open (rows R42 to R44, R46 and R47 of *Afyon-RBC design
-  review*): an append in the rewind cycle, which the descriptor table's
-  tail gate term covers, a map entry at the checkpoint's own index, a clean
-  read of the suspect index while it is valid, the suspect index in
-  `MAP_STATE` bits 24:16, and the 511 - n rule with one to three entries.
+  missed (rows R42 to R44, R46 and R47 of *Afyon-RBC design review*) are
+  now placed by a second testbench, the release 1.4 rounds, which pass on
+  the 1.4 RTL at both periods and fail on each of eight fault patches
+  (`make rounds`, in CI, and `make rounds-faults`; *Release 1.4 rounds*).
+  They are not part of any sign-off configuration, and the locked bench
+  still misses six of the patches.
   The proof's fault of the tail gate term and mutant 28 end INCONCLUSIVE;
   mutant 28 has no reachable effect, because the RTL never holds more than
   three staged extents (row R45), so it survives and is no project fault.
@@ -251,8 +267,9 @@ Open, and known weaknesses that no check fails:
 - Release 1.5 (130 MHz): the locked bench's `test=flash_fault` fails at
   7.692 ns (`tb/pending`), so coverage and mutants are not measured for the
   grade. No SRAM minimum cycle time or write-to-read separation is checked
-  at 7.692 ns, because the SRAM views give none (row R54), and metastability
-  is judged by settling slack without an MTBF figure (row R56). The journal
+  at 7.692 ns, because the SRAM views give none (row R54). One
+  transistor-level run of the smallest macro took 57 minutes, on a
+  schematic without wiring, so the three macros were not swept. The journal
   read is the only class under 0.5 ns (+0.279 ns); tapping the SRAM clocks
   early (row R52) overflowed global routing in run G2 and was not taken.
   `RELEASE` reads the same in both grades.
@@ -401,6 +418,10 @@ whole sign-off beside it took 1,504 s.
 | `make rel15-eco`, `make rel15-views`, `make rel15-views-commit`, `make rel15-picture`, `make rel15-eco-repeat` | release 1.5 from the 1.4 RTL at 130 MHz in `build/rel15/flow`, its views in `build/rel15/views`, LEF, Liberty and SDC into `views/release-1.5/`, the ECO stage repeated |
 | `make rel15-plan` | the grade's timing plan: a routed database (release 1.4's by default, `PLAN_DB=`) timed at 130 MHz, paths under the margin sorted into classes |
 | `make rel15-density` | the kit's density deck on the grade's GDS, without fill; prints the table of global densities and the rules under their limits, and fails only when the table is missing |
+| `make rel15-mtbf`, `make rel15-mtbf-bad` | the synchronizer flop characterized in ngspice at the slow and typical corners (cached in `build/mtbf`), and the MTBF of every second stage from the plan on the grade's layout; the bad input has 0.2 ns of settling |
+| `make rel15-mtbf-cold` | the same at the slow MOS corner at -40 C; fails (row R65) |
+| `make sram-cycle`, `make sram-cycle-bad` | a transistor-level run of the 256x48 SRAM at the slow corner and 7.692 ns (about an hour), and its reader on a run with one wrong bit |
+| `make rounds`, `make rounds-faults` | the release 1.4 rounds of rows R42 to R47 on `rtl/release-1.4` at 8.695 and 7.692 ns, and each of their fault patches on a copy, which must fail its round |
 | `make rel15-checks`, `make rel15-checks-bad`, `make rel15-lef-check`, `make rel15-lef-check-bad` | own checks on the 1.5 database at the grade's clocks, and on their bad inputs; the 1.5 abstract against release 1.4's, and on a moved pin |
 | `make signoff-130`, `make signoff-130-record` | release 1.5 from a clean tree: flow, ECO repeat, GDS, views, LEF check, own checks, the timing plan of its own layout, then the whole sign-off with the release bars (`SIGNOFF_FLAGS=` leaves them out); the grade's rows of `runs/signoff.csv` |
 | `make eco-points-list`, `make eco13-points-list`, `make eco-points-bad`, `make eco13-points-bad` | the compare points that the 1.1 and 1.3 patches change, written again; the check of the list on a list less one point |

@@ -498,6 +498,19 @@ Clock                Slow (ns) Typical (ns) Fast (ns)
 ``scan_clk``, shift  1.860     1.176        0.797
 ==================== ========= ============ =========
 
+Synchronizers
+~~~~~~~~~~~~~
+
+Every crossing is synchronized by two flops of ``sg13g2_sdfrbpq_1``. At the
+slow corner (1.08 V, 125 C) the flop resolves with a time constant of
+109.5 ps, and all 27 second stages together keep an MTBF of 6.0e11 years at
+130 MHz. The time constant grows as slow silicon cools, to 171 ps at 25 C
+and 274 ps at -40 C, where the 12 ``clk_core`` stages keep 477 years and
+3.4 hours (*Synchronizer MTBF runs*). Release 1.4 keeps about 32 times
+longer at each point. An SoC that runs the block cold at the low supply
+must weigh this against its own goal until a release with a third stage
+(row R65 of *Afyon-RBC design review*).
+
 Metal density
 ~~~~~~~~~~~~~
 

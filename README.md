@@ -345,23 +345,22 @@ The test command, which CI runs from a clean clone:
 
 It runs the sign-off command on the lock, the design, the testbench, coverage
 and the mutants, for release 1.0, on the patched copies of releases 1.1,
-1.2 and 1.3 and on release 1.4, five runs side by side, the bench's journal
-SRAM model against the kit's, the metal stage's marker check on its bad
-input, the layout flow through global placement with its checks, the
-equivalence of the placed netlist with the RTL, the sign-off command's
-early checks on the placed DEF, and the floorplan check with its two bad
-inputs; then, for release 1.4, its flow through global placement with the
-scan chains and the floorplan check, the proof of its placed netlist, the
-proof of its RTL against release 1.3's with its bad input, its early checks
-and the gate placement check with its bad input; and, beside the
-function checks, release 1.5 through global placement at the grade's
-clocks with its floorplan check and early checks. The function checks of
-releases 1.3 and 1.4 run the completed bench. A clean run took 1,478 s at
-commit `00b7898` on an otherwise idle machine (23 steps, all passed), over
-the 20 minutes aimed at; the five function checks, side by side, took 649
-to 1,001 s of it, against 474 to 759 s in the idle run at commit `2eef154`
-(1,177 s) before the grade's step was added. A run at `b326605` with a
-whole sign-off beside it took 1,504 s.
+1.2 and 1.3 and on release 1.4, five runs side by side at three cores each.
+Once two of them have ended, the rest starts in sequences that run side by
+side: the layout flow of release 1.0 through global placement with the
+equivalence of the placed netlist, the sign-off command's early checks and
+the floorplan check with its two bad inputs; release 1.4 through global
+placement, then the proof of its placed netlist, the proof of its RTL
+against release 1.3's with its bad input, its early checks and the gate
+placement check with its bad input; release 1.5 through global placement
+at the grade's clocks with its floorplan and early checks; and the bench's
+journal SRAM model against the kit's, the metal stage's marker check on its
+bad input and the release 1.4 rounds. The function checks of releases 1.3
+and 1.4 run the completed bench. A clean run at commit `0bc3e51` took
+1,110 s (24 steps, all passed) with one transistor-level simulation beside
+it. The five function checks took 712 to 1,108 s of it, and release 1.4's
+sets the time. Before the layout steps waited for the function checks, a
+clean run at `00b7898` took 1,478 s.
 
 | Command | What it does |
 |---|---|

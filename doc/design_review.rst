@@ -1259,8 +1259,10 @@ database.
        transistor-level run of the 256x48 macro at the slow corner and
        7.692 ns wrote two words and read both back correctly, with 4.15 ns
        from clock to data against 5.34 ns in the Liberty, since the kit's
-       schematic holds no wiring (*SRAM cycle runs*, run S3, 57 minutes). A
-       sweep of the three macros would take about 40 hours. The channel
+       schematic holds no wiring (*SRAM cycle runs*, run S3, 57 minutes),
+       and run S4 read a word in the cycle after its write (86 minutes). The
+       same deck on the 512x64 and two-port macros was stopped after an
+       hour, and a sweep of the three macros would take about 40 hours. The channel
        keeps six or seven core cycles (46.2 or 53.8 ns) between the port A
        write and the port B read of a word, read from the RTL. The access
        itself is covered by the sign-off setup slack (+0.279 ns).

@@ -97,6 +97,12 @@ R1    ``characterize.py read`` on the log of S3             0.6 s        pass, e
 R2    ``characterize.py read`` on the log of S1             0.5 s        run did not finish, exit 1
 R3    ``characterize.py read``                              0.3 s        wrong bit 17, exit 1
       ``tests/cases/sram_cycle_wrong_bit.log``
+S4    ``characterize.py run 1p256x48 --test cycle``         86.4 min     finished, all reads correct
+      ``--threads 2``
+S5    ``characterize.py run 1p512x64 --test cycle``         57 min       stopped at 3.15 ns simulated
+      ``--threads 2``
+S6    ``characterize.py run 2p512x32 --test cycle``         57 min       stopped in the operating point
+      ``--threads 2``                                                    (dynamic gmin stepping)
 ===== ===================================================== ============ =====================================
 
 S3 spent about 6 minutes on loading and on the operating point, which
@@ -118,6 +124,15 @@ clock to data, rising                 4.154 ns   5.336 ns   5.32 ns
 clock to data, falling                4.052 ns   5.223 ns   5.21 ns
 spread over the 48 bits               < 0.1 ps
 ===================================== ========== ========== ==========
+
+S4 ran the cycle deck of the same macro at 7.692 ns, with the script of
+commit ``de749f0``: write the complement to 0x5A and to 0xA5, read 0x5A, write the
+pattern to 0x5A, read it in the next cycle, then read 0xA5. Every read was
+correct and settled before the next edge, the read right after its write
+included, with 3.96 to 4.15 ns from clock to data. S5 and S6, the same deck
+on the other two macros beside S4, were stopped after 57 minutes: the
+512x64 macro had simulated 3.15 ns of 55 ns, and the two-port macro had not
+left its operating point.
 
 The Liberty figures are its tables at 0.2 ns clock slew and 5 fF. Lines from
 the log of S3:
@@ -189,10 +204,10 @@ or 60.9 ns at 115 MHz. This was read from the RTL and not simulated.
 Not checked
 -----------
 
-* The cycle test and the shortest period of each macro, the 512x64 and
-  two-port macros, the typical corner and the two-port separation.
-* Write then read of the same address in consecutive cycles. S3 read each
-  address two cycles after its write.
+* The shortest period of each macro, the cycle test of the 512x64 and
+  two-port macros (S5 and S6 were stopped), the typical corner and the
+  two-port separation. Only the 256x48 macro read a word in the cycle after
+  its write (S4).
 * Addresses other than 0x5A and 0xA5, other data patterns and the bit mask.
 * Wiring parasitics, which the schematic netlist does not hold.
 * The skewed corners ``mos_sf`` and ``mos_fs``, mismatch and supply droop.

@@ -129,8 +129,8 @@ The synchronizer flop, characterized at the transistor level, has a
 resolution time constant of 109.5 ps at the slow corner, and all 27 second
 stages keep an MTBF of 6.0e11 years on the grade's layout (`make
 rel15-mtbf`, *Synchronizer MTBF runs*). Cold at the slow MOS corner they do
-not (row R65, below). One transistor-level run of the 256x48 SRAM at the
-slow corner read back correctly at 7.692 ns (run S3, *SRAM cycle runs*),
+not (row R65, below). Transistor-level runs of the 256x48 SRAM at the slow
+corner read back correctly at 7.692 ns (runs S3 and S4, *SRAM cycle runs*),
 and the density of the grade's GDS without fill was measured (run D1).
 
 **Release 1.0** is signed off. `make signoff`, run as one command in a
@@ -269,7 +269,9 @@ Open, and known weaknesses that no check fails:
   grade. No SRAM minimum cycle time or write-to-read separation is checked
   at 7.692 ns, because the SRAM views give none (row R54). One
   transistor-level run of the smallest macro took 57 minutes, on a
-  schematic without wiring, so the three macros were not swept. The journal
+  schematic without wiring, so the three macros were not swept. That macro
+  read correctly at 7.692 ns, a word in the cycle after its write included
+  (runs S3 and S4); the runs of the other two were stopped after an hour. The journal
   read is the only class under 0.5 ns (+0.279 ns); tapping the SRAM clocks
   early (row R52) overflowed global routing in run G2 and was not taken.
   `RELEASE` reads the same in both grades.

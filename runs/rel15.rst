@@ -4,7 +4,7 @@ Release 1.5 runs
 Release 1.5 is release 1.4's RTL laid out again at 130 MHz
 (*Afyon-RBC plan*, section Release 1.5: 130 MHz speed grade). This record
 covers the timing plan on release 1.4's database, the two layout runs, the
-release runs F1 and F2, the rebuilds of releases 1.0 to 1.4 (B2 to B4)
+release runs F1 to F3, the rebuilds of releases 1.0 to 1.4 (B2 to B5)
 and the density of its GDS (D1). Every
 figure below is the sign-off command's unless it names the flow's
 extraction.
@@ -157,6 +157,21 @@ abstract equalled release 1.4's and every own check passed. Sign-off took
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF OPEN afyon_rbc_130 (not signed off): 28 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels
 
+Release run F3
+--------------
+
+The same command as F2 ran in a fresh clone of ``1d03708``, after this
+record's transistor-level, density and rounds work, with ``make
+rebuild-check`` (B5) beside it. It rebuilt the same DEF
+(``7c5e6bf8…0627``), passed every own check and gave F1's figures (setup
++0.279 ns, hold +0.085 ns, 49.70 mW, 0.214%), with the record check
+within 2%. Sign-off took 4,396 s, 3,427 s of it in DRC, and the whole
+command 4,934 s::
+
+    PASS  drc          3 of 3 items passed, 3427 s
+    PASS  faults       9 of 9 items passed, 957 s
+    SIGNOFF OPEN afyon_rbc_130 (not signed off): 28 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels
+
 Before and after
 ----------------
 
@@ -213,7 +228,7 @@ The own gate timing check gave +1.151 ns of setup and +0.997 ns of hold at
 the gate enables at the slow corner, +0.358 ns of hold at the fast corner,
 with the flow's extraction.
 
-Rebuild of releases 1.0 to 1.4 (B2 to B4)
+Rebuild of releases 1.0 to 1.4 (B2 to B5)
 -----------------------------------------
 
 ``make rebuild-check`` ran in a fresh clone of commit ``a6fcf67`` at four
@@ -233,7 +248,9 @@ script's unused simulation option was removed, ran beside F2's sign-off and
 gave the same five OK lines in 1,006 s (run B3). Run B4, in a fresh clone
 of ``884f362`` beside the transistor-level runs of *Synchronizer MTBF runs*
 and *SRAM cycle runs* and the builds of *Release 1.4 rounds*, gave them
-again in 1,142 s.
+again in 1,142 s. Run B5, in a fresh clone of ``1d03708``, beside the
+sign-off run F3, gave them in 1,083 s. Later commits change documents and
+one test input of the SRAM reader only.
 
 Density (D1)
 ------------

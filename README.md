@@ -37,7 +37,7 @@ product (*Afyon-RBC plan*, section Release 1.5: 130 MHz speed grade).
 | 1.2 | `make signoff-1v2` | `signoff/afyon_rbc_1v2.toml` | run E4 (*Release 1.2 runs*) |
 | 1.3 | `make signoff-1v3` | `signoff/afyon_rbc_1v3.toml` | run E5 (*Release 1.3 runs*), again on the completed bench as run S2 (*Release 1.4 proof and completed bench*) |
 | 1.4 | `make signoff-1v4` | `signoff/afyon_rbc_1v4.toml` | run R1 (*Release 1.4 runs*), again on the completed bench with the proof against 1.3 as run S1 (*Release 1.4 proof and completed bench*) |
-| 1.5 (130 MHz) | `make signoff-130` | `signoff/afyon_rbc_130.toml` | not signed off: one run of the locked bench fails at 7.692 ns; run F1 (release bars, FAIL on that run only) and run F2 (SIGNOFF OPEN, same DEF) at commits `968dd4a` and `3480242` (*Release 1.5 runs*) |
+| 1.5 (130 MHz) | `make signoff-130` | `signoff/afyon_rbc_130.toml` | not signed off: one run of the locked bench fails at 7.692 ns; run F1 (release bars, FAIL on that run only) and runs F2 and F3 (SIGNOFF OPEN, same DEF) at commits `968dd4a`, `3480242` and `1d03708` (*Release 1.5 runs*) |
 
 ![routed layout of release 1.4](runs/afyon_rbc_1v4_routed.png)
 
@@ -118,13 +118,15 @@ stop on it, are now listed in `tb/pending` with their figures. Run F2, the same 
 clone of `3480242`, rebuilt the same DEF, ran the kit's extra DRC rules
 with no marker and ended in `SIGNOFF OPEN afyon_rbc_130: 28 passed; open:
 bench, coverage, mutants, gatesim` (4,426 s), every failing item on the
-pending list. The timing plan on release 1.4's database, the
+pending list. Run F3, the same at `1d03708`, the last commit with a
+figure, rebuilt the same DEF and ended the same way (4,396 s). The timing plan on release 1.4's database, the
 layout runs and the fresh review of the plan (rows R50 to R64 of
 *Afyon-RBC design review*) are in *Release 1.5 runs* and *Afyon-RBC plan*.
 The plan changed no RTL, so the grade has no RTL proof of its own.
 `make rebuild-check`, in fresh clones of `a6fcf67` and `669893a` beside
-the sign-offs of F1 and F2 and of `884f362` beside transistor-level runs,
-rebuilt releases 1.0 to 1.4 with their recorded DEF hashes (runs B2 to B4).
+the sign-offs of F1 and F2, of `884f362` beside transistor-level runs and
+of `1d03708` beside run F3, rebuilt releases 1.0 to 1.4 with their recorded
+DEF hashes (runs B2 to B5).
 The synchronizer flop, characterized at the transistor level, has a
 resolution time constant of 109.5 ps at the slow corner, and all 27 second
 stages keep an MTBF of 6.0e11 years on the grade's layout (`make

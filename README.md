@@ -118,8 +118,8 @@ stop on it, are now listed in `tb/pending` with their figures. Run F2, the same 
 clone of `3480242`, rebuilt the same DEF, ran the kit's extra DRC rules
 with no marker and ended in `SIGNOFF OPEN afyon_rbc_130: 28 passed; open:
 bench, coverage, mutants, gatesim` (4,426 s), every failing item on the
-pending list. Run F3, the same at `1d03708`, the last commit with a
-figure, rebuilt the same DEF and ended the same way (4,396 s). The timing plan on release 1.4's database, the
+pending list. Run F3, the same at `1d03708`, after which only documents and one test input
+changed, rebuilt the same DEF and ended the same way (4,396 s). The timing plan on release 1.4's database, the
 layout runs and the fresh review of the plan (rows R50 to R64 of
 *Afyon-RBC design review*) are in *Release 1.5 runs* and *Afyon-RBC plan*.
 The plan changed no RTL, so the grade has no RTL proof of its own.

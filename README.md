@@ -360,10 +360,10 @@ placement check with its bad input; release 1.5 through global placement
 at the grade's clocks with its floorplan and early checks; and the bench's
 journal SRAM model against the kit's, the metal stage's marker check on its
 bad input and the release 1.4 rounds. The function checks of releases 1.3
-and 1.4 run the completed bench. A clean run at commit `0bc3e51` took
-1,110 s (24 steps, all passed) with one transistor-level simulation beside
-it. The five function checks took 712 to 1,108 s of it, and release 1.4's
-sets the time. Before the layout steps waited for the function checks, a
+and 1.4 run the completed bench. A clean run at commit `2e471ba` on an
+otherwise idle machine took 1,087 s (24 steps, all passed), and one at
+`0bc3e51` beside a transistor-level simulation 1,110 s. The five function
+checks took 659 to 1,084 s of the first, and release 1.4's sets the time. Before the layout steps waited for the function checks, a
 clean run at `00b7898` took 1,478 s.
 
 | Command | What it does |

@@ -127,7 +127,9 @@ wire link_reset_core_n;
 wire host_reset_host_n;
 wire host_reset_core_n;
 
-rbc_reset_sync u_rst_core_core_sync (
+rbc_reset_sync #(
+    .STAGES (3)
+) u_rst_core_core_sync (
     .clk       (core_clock),
     .rst_n     (rst_core_n),
     .scan_mode (scan_mode),
@@ -141,7 +143,9 @@ rbc_reset_sync u_rst_core_nand_sync (
     .rst_n_out (core_reset_nand_n)
 );
 
-rbc_reset_sync u_rst_core_in_sync (
+rbc_reset_sync #(
+    .STAGES (3)
+) u_rst_core_in_sync (
     .clk       (link_clock),
     .rst_n     (rst_core_n),
     .scan_mode (scan_mode),
@@ -155,14 +159,18 @@ rbc_reset_sync u_rst_core_reg_sync (
     .rst_n_out (core_reset_host_n)
 );
 
-rbc_reset_sync u_rst_in_in_sync (
+rbc_reset_sync #(
+    .STAGES (3)
+) u_rst_in_in_sync (
     .clk       (link_clock),
     .rst_n     (rst_in_n),
     .scan_mode (scan_mode),
     .rst_n_out (link_reset_link_n)
 );
 
-rbc_reset_sync u_rst_in_core_sync (
+rbc_reset_sync #(
+    .STAGES (3)
+) u_rst_in_core_sync (
     .clk       (core_clock),
     .rst_n     (rst_in_n),
     .scan_mode (scan_mode),
@@ -176,7 +184,9 @@ rbc_reset_sync u_rst_reg_reg_sync (
     .rst_n_out (host_reset_host_n)
 );
 
-rbc_reset_sync u_rst_reg_core_sync (
+rbc_reset_sync #(
+    .STAGES (3)
+) u_rst_reg_core_sync (
     .clk       (core_clock),
     .rst_n     (rst_reg_n),
     .scan_mode (scan_mode),

@@ -1,6 +1,7 @@
 module rbc_async_fifo #(
     parameter WIDTH      = 66,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2 = 4,
+    parameter SYNC_STAGES = 2
 ) (
     input              wr_clk,
     input              wr_rst_n,
@@ -52,7 +53,8 @@ always @(posedge wr_clk) begin
 end
 
 rbc_sync #(
-    .WIDTH (DEPTH_LOG2 + 1)
+    .WIDTH  (DEPTH_LOG2 + 1),
+    .STAGES (SYNC_STAGES)
 ) u_rd_gray_sync (
     .clk   (wr_clk),
     .rst_n (wr_rst_n),
@@ -81,7 +83,8 @@ always @(posedge rd_clk or negedge rd_rst_n) begin
 end
 
 rbc_sync #(
-    .WIDTH (DEPTH_LOG2 + 1)
+    .WIDTH  (DEPTH_LOG2 + 1),
+    .STAGES (SYNC_STAGES)
 ) u_wr_gray_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
@@ -91,7 +94,7 @@ rbc_sync #(
 
 assign rd_valid = rd_valid_reg;
 
-// the head entry was written at least two read clocks before rd_valid rose, so the
+// the head entry was written at least SYNC_STAGES read clocks before rd_valid rose, so the
 // unregistered read mux is stable while it is shown
 assign rd_data = storage[rd_binary[DEPTH_LOG2-1:0]];
 

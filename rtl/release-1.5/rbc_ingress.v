@@ -150,7 +150,9 @@ always @(posedge clk_in or negedge rst_link_n) begin
     end
 end
 
-rbc_sync u_retx_toggle_sync (
+rbc_sync #(
+    .STAGES (3)
+) u_retx_toggle_sync (
     .clk   (clk_in),
     .rst_n (rst_link_n),
     .d     (retx_toggle),
@@ -165,7 +167,8 @@ wire [65:0] fifo_rd_data;
 
 rbc_async_fifo #(
     .WIDTH      (66),
-    .DEPTH_LOG2 (4)
+    .DEPTH_LOG2  (4),
+    .SYNC_STAGES (3)
 ) u_fifo (
     .wr_clk   (clk_in),
     .wr_rst_n (rst_link_n),
@@ -192,14 +195,18 @@ always @(posedge clk_core or negedge rst_fifo_n) begin
         core_running <= 1'b1;
 end
 
-rbc_sync u_core_running_sync (
+rbc_sync #(
+    .STAGES (3)
+) u_core_running_sync (
     .clk   (clk_in),
     .rst_n (rst_link_n),
     .d     (core_running),
     .q     (core_running_link)
 );
 
-rbc_sync u_retx_ack_sync (
+rbc_sync #(
+    .STAGES (3)
+) u_retx_ack_sync (
     .clk   (clk_core),
     .rst_n (rst_fifo_n),
     .d     (retx_seen),
@@ -207,7 +214,9 @@ rbc_sync u_retx_ack_sync (
 );
 
 // a link reset is seen as a level, synchronized because it asserts at any time
-rbc_sync u_link_reset_sync (
+rbc_sync #(
+    .STAGES (3)
+) u_link_reset_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),
     .d     (link_reset_n),
@@ -464,7 +473,9 @@ always @(*) begin
         retx_request_seq = expected_seq;
 end
 
-rbc_sync u_retx_valid_sync (
+rbc_sync #(
+    .STAGES (3)
+) u_retx_valid_sync (
     .clk   (clk_core),
     .rst_n (rst_fifo_n),
     .d     (in_retx_valid),

@@ -160,7 +160,9 @@ reg  request_seen;
 reg  journal_wait;
 wire request_toggle_core;
 
-rbc_sync u_request_sync (
+rbc_sync #(
+    .STAGES (3)
+) u_request_sync (
     .clk   (clk_core),
     .rst_n (rst_handshake_n),
     .d     (request_toggle),

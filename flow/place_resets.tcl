@@ -27,7 +27,12 @@ proc clear {x y width obstacles margin row_height} {
     }
     return 1
 }
-set width [expr {12 * 4 * $site_width}]
+# two stages and the bypass, or from release 1.5 on three stages and the bypass, which take a wider spot
+set cells 0
+foreach inst [$block getInsts] {
+    if {[string match "${reset_sync_centred}.*" [$inst getName]]} { incr cells }
+}
+set width [expr {($cells > 3 ? 16 : 12) * 4 * $site_width}]
 set spot {}
 for {set step 0} {$step < 2000 && ![llength $spot]} {incr step} {
     foreach dy [list [expr {$step * $row_height}] [expr {-$step * $row_height}]] {
@@ -63,8 +68,8 @@ foreach inst [$block getInsts] {
     set x [expr {$x + [[$inst getMaster] getWidth] + 4 * $site_width}]
     incr fixed
 }
-if {$fixed != 3} {
-    error "expected the two stages and the bypass of $reset_sync_centred, found $fixed cells"
+if {$fixed != 3 && $fixed != 4} {
+    error "expected the two or three stages and the bypass of $reset_sync_centred, found $fixed cells"
 }
 puts [format "reset synchronizer %s fixed at (%.1f, %.1f) um" $reset_sync_centred \
     [expr {double($spot_x) / [$block getDbUnitsPerMicron]}] [expr {double($spot_y) / [$block getDbUnitsPerMicron]}]]

@@ -68,7 +68,8 @@ foreach inst [$block getInsts] {
     incr flop_count
 }
 
-# a synchronizer's two stages shift as one unit, first stage ahead, placed where the first is
+# a synchronizer's stages (two, or three from release 1.5 on) shift as one unit, first stage ahead,
+# placed where the first is
 set band_height [expr {50 * [$block getDbUnitsPerMicron]}]
 set sequence {}
 set tree_of {}
@@ -80,7 +81,7 @@ foreach tree $tree_order {
     set units {}
     foreach inst $flops($tree) {
         set name [$inst getName]
-        if {[string match *.stage2* $name]} continue
+        if {[string match *.stage2* $name] || [string match *.stage3* $name]} continue
         set unit [list $inst]
         if {[string match *.stage1* $name]} {
             set second [string map {.stage1 .stage2} $name]
@@ -88,6 +89,10 @@ foreach tree $tree_order {
                 error "synchronizer stage $name has no second stage in its tree"
             }
             lappend unit [dict get $names $second]
+            set third [string map {.stage1 .stage3} $name]
+            if {[dict exists $names $third]} {
+                lappend unit [dict get $names $third]
+            }
         }
         lassign [center_of $inst] x y
         set band [expr {$y / $band_height}]
@@ -103,7 +108,18 @@ foreach tree $tree_order {
     }
 }
 
-# eight chains, lengths within one flop, none ending on a first stage
+# eight chains, lengths within one flop, none ending inside a synchronizer: on a first stage, or on a
+# second stage that a third follows
+proc inside_unit {sequence index} {
+    set name [[lindex $sequence $index] getName]
+    if {[string match *.stage1* $name]} {
+        return 1
+    }
+    if {[string match *.stage2* $name] && $index + 1 < [llength $sequence]} {
+        return [string match [string map {.stage2 .stage3} $name] [[lindex $sequence [expr {$index + 1}]] getName]]
+    }
+    return 0
+}
 set short [expr {$flop_count / $scan_chains}]
 set long_left [expr {$flop_count % $scan_chains}]
 set chains {}
@@ -111,11 +127,14 @@ set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set chains_left [expr {$scan_chains - $chain}]
     set length [expr {$long_left > 0 ? $short + 1 : $short}]
-    if {[string match *.stage1* [[lindex $sequence [expr {$start + $length - 1}]] getName]]} {
-        if {$length > $short && $long_left < $chains_left} {
+    if {[inside_unit $sequence [expr {$start + $length - 1}]]} {
+        # one flop shorter or, when that also ends inside a unit, one longer
+        if {$length > $short && $long_left < $chains_left && ![inside_unit $sequence [expr {$start + $length - 2}]]} {
             set length $short
+        } elseif {$length == $short && $long_left > 0 && ![inside_unit $sequence [expr {$start + $length}]]} {
+            set length [expr {$short + 1}]
         } else {
-            error "chain $chain cannot end clear of a synchronizer first stage"
+            error "chain $chain cannot end clear of a synchronizer"
         }
     }
     if {$length > $short} {
@@ -147,7 +166,8 @@ proc has_reset {inst} {
     return 1
 }
 proc is_stage {inst} {
-    expr {[string match *.stage1* [$inst getName]] || [string match *.stage2* [$inst getName]]}
+    expr {[string match *.stage1* [$inst getName]] || [string match *.stage2* [$inst getName]] ||
+          [string match *.stage3* [$inst getName]]}
 }
 
 # with scan_end_off_macros set, a chain also ends on no flop that takes an SRAM's read data
@@ -177,7 +197,7 @@ proc takes_macro_data {inst} {
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lindex $chains $chain]
     set last [lindex $members end]
-    if {[has_reset $last] && ![string match *.stage1* [$last getName]] && ![takes_macro_data $last]} continue
+    if {[has_reset $last] && ![inside_unit $members [expr {[llength $members] - 1}]] && ![takes_macro_data $last]} continue
     set found -1
     for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
         set inst [lindex $members $index]

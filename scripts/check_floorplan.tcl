@@ -407,6 +407,10 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     expect {$ended eq "scan_out\[$chain\]"} "scan chain $chain $ended"
     if {$last ne "NULL"} {
         expect {![string match *.stage1* [$last getName]]} "scan chain $chain ends on the first synchronizer stage [$last getName]"
+        if {[string match *.stage2* [$last getName]]} {
+            set third [$block findInst [string map {.stage2 .stage3} [$last getName]]]
+            expect {$third eq "NULL"} "scan chain $chain ends on the second synchronizer stage [$last getName], ahead of its third"
+        }
     }
     lappend lengths $length
     incr seen $length

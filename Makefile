@@ -598,14 +598,16 @@ proof-replay: $(E13_DIR)/design.json
 		else diff $(REPLAY_DIR)/1v3/$$mode.frames $(REPLAY_DIR)/1v4/$$mode.frames | grep '^[<>]' | cut -c1-90; fi; \
 	done
 
-# release 1.5, the 130 MHz speed grade: release 1.4's RTL, pins and outline, laid out again at the
+# release 1.5, the 130 MHz speed grade: release 1.4's RTL with a third synchronizer stage where the
+# receiving domain needs one (rtl/release-1.5), and release 1.4's pins and outline, laid out at the
 # grade's clocks in a build folder of its own
 R15_DIR ?= build/rel15
 R15_SIGNOFF_DIR ?= build/signoff/afyon_rbc_130
 # with R15_CTS_SCRIPTS="flow/cts_1v4.tcl flow/sram_taps.tcl" this is layout run G2 of the grade's record,
 # whose global route overflowed, so the grade keeps the first
 R15_CTS_SCRIPTS ?= flow/cts_1v4.tcl
-R15_VARS = AFYON_RBC_GRADE=130 FLOW_DIR=$(R15_DIR)/flow RTL_FILES="$(R14_RTL)" FLOW_SETTINGS=flow/settings_1v5.tcl \
+R15_RTL = $(sort $(wildcard rtl/release-1.5/*.v))
+R15_VARS = AFYON_RBC_GRADE=130 FLOW_DIR=$(R15_DIR)/flow RTL_FILES="$(R15_RTL)" FLOW_SETTINGS=flow/settings_1v5.tcl \
 	PLACE_SCRIPTS="flow/place_resets.tcl flow/place.tcl flow/place_gates.tcl" CTS_SCRIPTS="$(R15_CTS_SCRIPTS)" \
 	VIEWS_DIR=$(R15_DIR)/views SIGNOFF_DIR=$(R15_SIGNOFF_DIR) CHECKS_DIR=$(R15_DIR)/checks
 R15_CHECK_VARS = $(R15_VARS) FINAL_DB=$(R15_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(R15_DIR)/flow/3_place.def \
@@ -676,14 +678,14 @@ rel15-lef-check-bad:
 # the project's own checks on the final database of the grade, at the grade's clocks
 rel15-checks: rel15-eco
 	status=0; \
-	$(MAKE) xcheck CHECKS_DIR=$(R15_DIR)/checks RTL_FILES="$(R14_RTL)" || status=1; \
+	$(MAKE) xcheck CHECKS_DIR=$(R15_DIR)/checks RTL_FILES="$(R15_RTL)" || status=1; \
 	$(MAKE) -k xcheck-netlist scan-shift clock-report hold-report utilization secded check-floorplan gate-check gate-timing $(R15_CHECK_VARS) || status=1; \
 	exit $$status
 
 rel15-checks-bad: rel15-eco
 	$(MAKE) -k checks-bad gate-check-bad gate-timing-bad rel15-lef-check-bad $(R15_CHECK_VARS)
 
-# the grade from a clean tree: the whole flow from the 1.4 RTL at the grade's clocks, the ECO stage
+# the grade from a clean tree: the whole flow from the 1.5 RTL at the grade's clocks, the ECO stage
 # twice more on the same input and on its own output, GDS, views, the LEF check against release
 # 1.4, the own checks, the timing plan of the grade's own layout, then the whole sign-off of the
 # grade's configuration with the release bars

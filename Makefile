@@ -570,6 +570,7 @@ signoff-1v4-record:
 
 -include tools/*.mk
 include tests/rounds/rounds.mk
+-include tests/rel15/*.mk
 
 # the counterexample of the first 1.4 RTL proof, replayed on the 1.3 and 1.4 RTL in simulation, with
 # the clears ending after the clock edge of their frame and, in early_clear, before it

@@ -68,44 +68,46 @@ give the ECO stage's own extraction, and run 25 the sign-off command's. DRC here
 16 in the scratch layout, where run 16's three markers are the joins of its
 branches to their own nets, and the sign-off command found none); the kit's
 DRC deck is run by the whole sign-off, whose record is in ``signoff.rst``.
+The status and figures of each release are in
+`Afyon-RBC releases <../doc/releases.rst>`__.
 
 Records
 -------
 
-* ``floorplan.rst``: runs 1 to 3, the descriptor table moved above the
+* `Floorplan runs <floorplan.rst>`__: runs 1 to 3, the descriptor table moved above the
   upper channel buffers and the buffer columns set 80 um apart.
-* ``hold.rst``: run 3 to 4, shift-mode hold and the ECO rounds.
-* ``signoff.rst``: the whole sign-off runs (runs 5 and 7 to 10), the Metal1
+* `Hold runs <hold.rst>`__: run 3 to 4, shift-mode hold and the ECO rounds.
+* `Sign-off runs <signoff.rst>`__: the whole sign-off runs (runs 5 and 7 to 10), the Metal1
   keep-out under the SRAMs (run 6) and the port buffers (run 8).
-* ``closure.rst``: runs 9 and 10, port registers at their pins, rounds of the
+* `Closure runs <closure.rst>`__: runs 9 and 10, port registers at their pins, rounds of the
   ECO stage, its repeat check, the extraction against sign-off's and the
   channel clock balance after the journal change.
-* ``eco.rst``: release 1.1, runs 11 to 13, the patch and its proof, the
+* `Release 1.1 runs <eco.rst>`__: release 1.1, runs 11 to 13, the patch and its proof, the
   patch stage, the spares, the DRC runs with the kit's extra rules and the
   release runs of both releases.
-* ``eco12.rst``: release 1.2, runs 14 to 16 of the metal stage, the mask
+* `Release 1.2 runs <eco12.rst>`__: release 1.2, runs 14 to 16 of the metal stage, the mask
   list, the DRC run with the kit's extra rules, run E3 (release 1.1 again
   with the journal upset bench) and run E4 (the release run of 1.2).
-* ``eco13.rst``: release 1.3, runs 17 to 19 of the patch stage, the DRC run
+* `Release 1.3 runs <eco13.rst>`__: release 1.3, runs 17 to 19 of the patch stage, the DRC run
   with the kit's extra rules, the project faults and run E5 (the release run
   of 1.3).
-* ``rel14.rst``: release 1.4, the clock tree trials, attempts A0 to A3 (runs
+* `Release 1.4 runs <rel14.rst>`__: release 1.4, the clock tree trials, attempts A0 to A3 (runs
   20 to 25), the working-copy sign-off W1 with the kit's extra rules, the
   rebuild of releases 1.0 to 1.3 (B1) and run R1 (the release run of 1.4).
-* ``rel14_proof.rst``: the proof of the 1.4 RTL against the 1.3 RTL, the
+* `Release 1.4 proof and completed bench <rel14_proof.rst>`__: the proof of the 1.4 RTL against the 1.3 RTL, the
   first proof's counterexample and its replay, the completed bench with the
   faults that its map rounds catch, and runs S1 and S2 (releases 1.4 and
   1.3 signed off again on it, on their existing layouts).
-* ``rel15.rst``: release 1.5, the 130 MHz speed grade: the timing plan on
+* `Release 1.5 runs <rel15.rst>`__: release 1.5, the 130 MHz speed grade: the timing plan on
   release 1.4's database, layout runs G1 and G2, release runs F1 and F2, the
   grade's failing bench run, the rebuilds of releases 1.0 to 1.4 (B2 to
   B4) and the density of the grade's GDS without fill (D1).
-* ``mtbf.rst``: the synchronizer flop characterized at five MOS corners and
+* `Synchronizer MTBF runs <mtbf.rst>`__: the synchronizer flop characterized at five MOS corners and
   the MTBF of the grade's 27 second stages, which falls short cold (row
   R65).
-* ``sram_cycle.rst``: transistor-level runs of the SRAM macros at
+* `SRAM cycle runs <sram_cycle.rst>`__: transistor-level runs of the SRAM macros at
   7.692 ns (run S3 of the 256x48 macro).
-* ``rounds.rst``: the release 1.4 rounds of rows R42 to R47 and their fault
+* `Release 1.4 rounds <rounds.rst>`__: the release 1.4 rounds of rows R42 to R47 and their fault
   patches.
-* *Bench runs*: the mutant survivors of sign-off run 1, the scenario of
+* `Bench runs <bench.rst>`__: the mutant survivors of sign-off run 1, the scenario of
   finding P2 and the RTL fault that it shows.

@@ -609,14 +609,15 @@ R15_SIGNOFF_DIR ?= build/signoff/afyon_rbc_130
 R15_CTS_SCRIPTS ?= flow/cts_1v4.tcl
 R15_RTL = $(sort $(wildcard rtl/release-1.5/*.v))
 R15_VARS = AFYON_RBC_GRADE=130 FLOW_DIR=$(R15_DIR)/flow RTL_FILES="$(R15_RTL)" FLOW_SETTINGS=flow/settings_1v5.tcl \
-	PLACE_SCRIPTS="flow/place_resets.tcl flow/place.tcl flow/place_gates.tcl" CTS_SCRIPTS="$(R15_CTS_SCRIPTS)" \
+	PLACE_SCRIPTS="flow/place_resets.tcl flow/place.tcl flow/place_gates.tcl flow/place_syncs.tcl" CTS_SCRIPTS="$(R15_CTS_SCRIPTS)" \
 	VIEWS_DIR=$(R15_DIR)/views SIGNOFF_DIR=$(R15_SIGNOFF_DIR) CHECKS_DIR=$(R15_DIR)/checks
 R15_CHECK_VARS = $(R15_VARS) FINAL_DB=$(R15_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(R15_DIR)/flow/3_place.def \
 	CHAIN_REPORT=$(R15_DIR)/flow/3_place_chains.rpt UTILIZATION_DB=$(R15_DIR)/flow/3_place.odb
 
 .PHONY: rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views rel15-views-commit rel15-picture \
 	rel15-eco-repeat rel15-flow-ci rel15-plan rel15-lef-check rel15-lef-check-bad rel15-checks rel15-checks-bad \
-	signoff-130 signoff-130-record rel15-density rel15-mtbf rel15-mtbf-bad rel15-mtbf-cold sram-cycle sram-cycle-bad
+	signoff-130 signoff-130-record rel15-density rel15-mtbf rel15-mtbf-bad rel15-mtbf-cold rel14-mtbf-cold \
+	rel15-sync-chains rel15-sync-chains-bad sram-cycle sram-cycle-bad
 rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views rel15-eco-repeat: rel15-%:
 	$(MAKE) $* $(R15_VARS)
 
@@ -642,6 +643,7 @@ PLAN_DB ?= $(R14_DIR)/flow/7_eco.odb
 PLAN_DIR ?= $(R15_DIR)/plan
 PLAN_SETUP_MARGIN ?= 1.0
 PLAN_HOLD_MARGIN ?= 0.1
+PLAN_GRADE ?= 130
 rel15-plan: CHECKS_DIR = $(PLAN_DIR)
 rel15-plan:
 	rm -rf $(PLAN_DIR)
@@ -649,7 +651,7 @@ rel15-plan:
 	status=0; for run in func:slow:max shift:slow:max func:typ:max func:fast:min shift:fast:min; do \
 		mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; delay=$${rest#*:}; \
 		margin=$$([ $$delay = max ] && echo $(PLAN_SETUP_MARGIN) || echo $(PLAN_HOLD_MARGIN)); \
-		$(call pnr_check,plan,$${mode}_$${corner}_$$delay,scripts/timing_plan.tcl,AFYON_RBC_GRADE=130 \
+		$(call pnr_check,plan,$${mode}_$${corner}_$$delay,scripts/timing_plan.tcl,AFYON_RBC_GRADE=$(PLAN_GRADE) \
 			PLAN_MARGIN=$$margin PLAN_DELAY=$$delay CHECK_DB=$(PLAN_DB) CHECK_CORNER=$$corner \
 			CHECK_MODE=$$mode CHECK_SPEF=$(basename $(PLAN_DB))_$$corner.spef) || status=1; \
 	done; exit $$status
@@ -729,7 +731,7 @@ MTBF_DIR ?= build/mtbf
 $(MTBF_DIR)/char.json: scripts/mtbf/characterize.py
 	python3 scripts/mtbf/characterize.py --out $(MTBF_DIR)
 $(MTBF_DIR)/cold/char.json: scripts/mtbf/characterize.py
-	python3 scripts/mtbf/characterize.py --out $(MTBF_DIR)/cold --corners slow_cold --arcs d_rise
+	python3 scripts/mtbf/characterize.py --out $(MTBF_DIR)/cold --corners slow_cold --arcs d_rise,d_fall,rst_release
 rel15-mtbf: $(MTBF_DIR)/char.json
 	$(MAKE) rel15-plan PLAN_DB=$(R15_DIR)/flow/7_eco.odb PLAN_DIR=$(MTBF_DIR)/plan_rel15 > $(MTBF_DIR)/plan_rel15.log 2>&1 || true
 	python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_rel15/plan/func_slow_max.log --char $(MTBF_DIR)/char.json
@@ -737,10 +739,37 @@ rel15-mtbf-bad: $(MTBF_DIR)/char.json
 	python3 scripts/mtbf/mtbf.py --plan tests/cases/mtbf_short_settling.log --char $(MTBF_DIR)/char.json; \
 		status=$$?; [ $$status = 1 ] || { echo "the MTBF check gave exit $$status on a settling slack of 0.2 ns"; exit 1; }
 	@echo "the MTBF check failed on a settling slack of 0.2 ns, as it must"
-# the slow MOS corner at -40 C, which no Liberty of the kit covers: fails (runs/mtbf.rst, Cold check)
+# the slow MOS corner at -40 C, which no Liberty of the kit covers, with the slow corner's settling slack
 rel15-mtbf-cold: $(MTBF_DIR)/cold/char.json
+	$(MAKE) rel15-plan PLAN_DB=$(R15_DIR)/flow/7_eco.odb PLAN_DIR=$(MTBF_DIR)/plan_rel15 > $(MTBF_DIR)/plan_rel15.log 2>&1 || true
 	python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_rel15/plan/func_slow_max.log --char $(MTBF_DIR)/cold/char.json \
-		--corner slow_cold --plan-corner slow --data-arcs d_rise
+		--corner slow_cold --plan-corner slow
+
+# the cold figure of releases 1.0 and 1.4 at 115 MHz on their own layouts, a known erratum of those
+# releases (releases 1.1 to 1.3 keep 1.0's synchronizers and their wiring); a record, which fails
+# only when an input is missing
+rel14-mtbf-cold: $(MTBF_DIR)/cold/char.json
+	for release in 1v0:build/flow 1v4:$(R14_DIR)/flow; do \
+		name=$${release%%:*}; flow=$${release#*:}; \
+		$(MAKE) rel15-plan PLAN_GRADE=115 PLAN_DB=$$flow/7_eco.odb PLAN_DIR=$(MTBF_DIR)/plan_$$name > $(MTBF_DIR)/plan_$$name.log 2>&1 || true; \
+		python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_$$name/plan/func_slow_max.log --char $(MTBF_DIR)/cold/char.json \
+			--corner slow_cold --plan-corner slow --design design.json --netlist $$flow/7_eco.v > $(MTBF_DIR)/cold_$$name.txt; \
+		status=$$?; grep -E "^(clk_|all |PASS|FAIL)" $(MTBF_DIR)/cold_$$name.txt | sed "s/^/$$name: /"; \
+		[ $$status -le 1 ] || exit 1; \
+	done
+
+# the stages of each synchronizer beside each other on the grade's layout, with their wires and
+# settling slack; the bad input moves one third stage to (100, 100) um
+rel15-sync-chains:
+	$(MAKE) rel15-plan PLAN_DB=$(R15_DIR)/flow/7_eco.odb PLAN_DIR=$(MTBF_DIR)/plan_rel15 > $(MTBF_DIR)/plan_rel15.log 2>&1 || true
+	python3 scripts/sync_chains.py $(R15_DIR)/flow/7_eco.def --plan $(MTBF_DIR)/plan_rel15/plan/func_slow_max.log
+rel15-sync-chains-bad:
+	mkdir -p $(R15_DIR)/bad
+	sed -f tests/cases/sync_stage_moved.sed $(R15_DIR)/flow/7_eco.def > $(R15_DIR)/bad/sync_moved.def
+	python3 scripts/sync_chains.py $(R15_DIR)/bad/sync_moved.def > $(R15_DIR)/bad/sync_chains.log; status=$$?; \
+		[ $$status = 1 ] || { echo "the chain check gave exit $$status on a moved stage"; exit 1; }
+	grep "FAIL sync_chains: u_ingress.u_retx_valid_sync stage 2 to 3" $(R15_DIR)/bad/sync_chains.log
+	@echo "the chain check failed on a third stage moved to (100, 100) um, as it must"
 
 # a transistor-level run of the smallest SRAM at the slow corner and the grade's period (about an hour),
 # and the reader of its measurements on a run with one wrong read bit

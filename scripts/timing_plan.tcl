@@ -10,14 +10,18 @@ report_checks -path_delay $delay_type -group_path_count 100000 -endpoint_path_co
 set count [llength [find_timing_paths -path_delay $delay_type -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]]
 puts "FIGURE paths $check_mode $check_corner $delay_type under $margin ns: $count"
 
-# settling time of each synchronizer: the setup slack from its first stage to its second, by clock
+# settling time of each synchronizer: the setup slack from each stage to the next (first to second,
+# and second to third where there is one), by stage and as the worst of each clock
 if {$delay_type eq "max"} {
     set settle {}
-    foreach pin [get_pins -hierarchical *stage2*/D] {
+    foreach pin [concat [get_pins -hierarchical *stage2*/D] [get_pins -hierarchical *stage3*/D]] {
         set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
         if {$path eq ""} continue
         set clock [get_name [get_property $path endpoint_clock]]
         set slack [get_property $path slack]
+        set stage [get_full_name [get_cells -of_objects $pin]]
+        puts [format "FIGURE synchronizer stage slack %s %s %s %s: %.3f ns" $check_mode $check_corner $clock \
+            [string map {" " ""} $stage] $slack]
         if {![dict exists $settle $clock] || $slack < [dict get $settle $clock]} {
             dict set settle $clock $slack
         }

@@ -26,14 +26,14 @@ better than either law extrapolated from the deepest points.
 
 Arcs: d_rise and d_fall (the data pin, scan enable low, reset inactive), and rst_release (the
 reset pin released against the clock with D high, the arc by which a reset synchronizer's first
-stage goes metastable) at the slow corner. The extra corner slow_cold (slow MOS, 1.08 V,
+stage goes metastable) at the slow corner and at slow_cold. The extra corner slow_cold (slow MOS, 1.08 V,
 -40 C), which no Liberty of the kit covers, is run only when asked for with --corners.
 
 The netlists are included from the kit, not copied. Decks and logs are written under OUT/decks,
 every run's measurements to OUT/char_runs.csv and the fits to OUT/char.json.
 
 usage: scripts/mtbf/characterize.py --out build/mtbf [--jobs 4] [--corners slow,typ]
-           [--arcs d_rise,d_fall,rst_release] [--numerics-check] [--fresh]
+           [--arcs d_rise,d_fall,rst_release] [--numerics-check] [--fresh] [--settings default|tight]
 
 --numerics-check repeats the d_rise case of the first corner around its balance point with a
 five times shorter step and ten times tighter relative and voltage tolerances, and compares the
@@ -59,7 +59,7 @@ CORNERS = {
     "slow": {"lib": "mos_ss", "vdd": 1.08, "temp": 125.0},
     "typ": {"lib": "mos_tt", "vdd": 1.20, "temp": 25.0},
     # not a corner of the kit's Liberty: the slow MOS corner cold, a check for temperature inversion
-    "slow_cold": {"lib": "mos_ss", "vdd": 1.08, "temp": -40.0},
+    "slow_cold": {"lib": "mos_ss", "vdd": 1.08, "temp": -40.0, "after": 9.0},
     # the trend between them
     "slow_room": {"lib": "mos_ss", "vdd": 1.08, "temp": 25.0},
     "typ_cold": {"lib": "mos_tt", "vdd": 1.20, "temp": -40.0},
@@ -72,7 +72,7 @@ ARCS = {
 }
 # the reset arc is run at the slow corner only: a reset synchronizer's rate is bounded by reset events
 ARC_CORNERS = {"d_rise": ("slow", "typ", "slow_cold", "slow_room", "typ_cold"), "d_fall": ("slow", "typ", "slow_cold"),
-               "rst_release": ("slow",)}
+               "rst_release": ("slow", "slow_cold")}
 
 # timing of the bench (ns): the clock loads the old value at T_LOAD, falls at T_FALL, and rises for the
 # test at T_EDGE + offset; the data (or reset) edge starts at T_EDGE; the run ends T_AFTER after the test
@@ -92,6 +92,8 @@ SETTINGS = {
     "tight": ("1p", ".options reltol=1e-7 abstol=1e-15 vntol=1e-10"),
 }
 
+RUN_SETTINGS = "default"   # the settings of every run but the numerics check's, chosen by --settings
+
 COARSE = [-100.0, 0.0, 100.0, 200.0, 250.0, 300.0, 350.0, 400.0, 500.0, 1000.0]   # offsets in ps
 NOMINAL_OFFSET = 1000.0      # ps: setup (or recovery) far beyond the window, gives tcq_nom
 BISECT_TO = 0.005e-3         # ps: bracket width at which bisection stops (5 as)
@@ -109,7 +111,8 @@ def deck_text(corner, arc, offset_ps, settings="default"):
     vdd = c["vdd"]
     pin, edge, d_value, old = ARCS[arc]
     t_test = T_EDGE + offset_ps * 1e-3
-    t_stop = T_EDGE + T_AFTER
+    # the cold corner hovers for longer than T_AFTER at the bisection's deepest points
+    t_stop = T_EDGE + c.get("after", T_AFTER)
     ck = (f"0 0 {T_LOAD}n 0 {T_LOAD + RAMP}n {vdd} {T_FALL}n {vdd} {T_FALL + RAMP}n 0 "
           f"{t_test!r}n 0 {t_test + RAMP!r}n {vdd}")
     lo, hi = (0.0, vdd) if edge == "rise" else (vdd, 0.0)
@@ -218,7 +221,8 @@ class Runner:
             self.rows.append(row)
         return row
 
-    def batch(self, corner, arc, offsets, settings="default"):
+    def batch(self, corner, arc, offsets, settings=None):
+        settings = settings or RUN_SETTINGS
         futures = [self.pool.submit(self._run, corner, arc, o, settings) for o in offsets]
         return [f.result() for f in futures]
 
@@ -265,7 +269,7 @@ def pooled_slope(groups):
     return slope, icpts, res
 
 
-def bisect(runner, corner, arc, lo, hi, settings="default"):
+def bisect(runner, corner, arc, lo, hi, settings=None):
     steps = 0
     while hi - lo > BISECT_TO:
         mid = (lo + hi) / 2
@@ -438,7 +442,11 @@ def main():
     ap.add_argument("--numerics-check", action="store_true",
                     help="repeat the d_rise case of the first corner around its balance point with tighter settings")
     ap.add_argument("--fresh", action="store_true", help="run every deck again, even where its log is kept")
+    ap.add_argument("--settings", default="default", choices=sorted(SETTINGS),
+                    help="simulator settings of every run (tight: for a case whose default fit scatters)")
     args = ap.parse_args()
+    global RUN_SETTINGS
+    RUN_SETTINGS = args.settings
     jobs = max(1, min(args.jobs, 4))
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -511,7 +519,7 @@ def main():
                       "offset window whose clock-to-Q exceeds tcq_nom + t is T0 exp(-t / tau), per data edge",
         "bench": {"clock_driver": "sg13g2_buf_2", "clock_extra_load_f": C_CLOCK, "data_driver": "sg13g2_buf_1",
                   "data_wire_f": C_DATA, "q_load": f"{CELL} D pin + {C_Q} F", "source_ramp_ns": RAMP,
-                  "settings": SETTINGS["default"], "sce": 0, "scd": 0},
+                  "settings": SETTINGS[RUN_SETTINGS], "sce": 0, "scd": 0},
         "runs": len(runner.rows), "runs_simulated": sum(1 for r in runner.rows if not r["cached"]),
         "simulation_seconds": round(runner.seconds, 1), "wall_seconds": round(wall, 1), "jobs": jobs,
         "results": results, "numerics_check": numerics,

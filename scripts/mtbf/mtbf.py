@@ -3,15 +3,17 @@
 
     MTBF = exp(t_settle / tau) / (T0 * f_clock * f_data)
 
-for each second stage, with t_settle the worst settling slack of its clock domain from the plan
-log (first stage's clock to the second stage's D, slow corner, after uncertainty and derate),
+for each synchronizer, with t_settle the sum of the settling slacks of its stage-to-stage paths
+(first stage to second, and second to third where the netlist has a third stage), each the setup
+slack at the slow corner after uncertainty and derate from the plan log's per-stage lines, or the
+worst settling slack of its clock domain where the log has none (logs of two-stage designs),
 tau and T0 from scripts/mtbf/characterize.py at the same corner (the worse of the two data edges
 for data synchronizers, the reset release for reset synchronizers), f_clock the receiving clock
 from the design file and f_data the rate of transitions at the first stage's input (below).
 Failure rates add: a domain's MTBF and the block's are the inverse of the sums.
 
-The goal (an assumption of this analysis, not a figure of the specification, which gives none):
-15 years of continuous operation with a margin of 1e6, that is 1.5e7 years for every figure.
+The goal, the specification's MTBF target: 15 years of continuous operation with a margin of 1e6,
+that is 1.5e7 years for every figure.
 
 Exit status: 0 when every figure meets the goal, 1 when one does not, 2 when an input is missing
 or cannot be read (a check that cannot run fails).
@@ -32,12 +34,15 @@ DOMAINS = ("clk_core", "clk_in", "clk_reg", "clk_nand")
 
 # Every second stage of the block (rtl/release-1.4 and the netlist's names), its receiving domain,
 # the sending side and the bound on the rate of transitions at its first stage's input:
-#   gray     a bit of a Gray pointer: one bit changes per increment, at most one increment per sending
-#            cycle, and a bit changes at most every second increment: f_send / 2
-#   hs1      a toggle of a handshake (retransmission: core toggles, link sees it through two clk_in
-#            flops and answers, core sees the answer through two clk_core flops and toggles again
-#            one cycle later): at most one per 2 T_in + 2 T_core
-#   hs2      a level set once and cleared once per such handshake (in_retx_valid): two per 2 T_in + 2 T_core
+#   gray     bit i of an n-bit Gray pointer: exactly one bit changes per increment, at most one
+#            increment per sending cycle, and bit i changes on one increment in 2^(i+1) (the top bit
+#            on one in 2^(n-1)): f_send / 2^(i+1), f_send / 2^(n-1) for the top bit, so that the n
+#            bits together see at most f_send transitions
+#   hs1      a toggle of a handshake (retransmission: core toggles, link sees it through the stages of
+#            its clk_in synchronizer and answers, core sees the answer through the stages of its
+#            clk_core synchronizer and toggles again one cycle later): at most one per
+#            S_in T_in + S_core T_core, with S the stage counts of those two synchronizers
+#   hs2      a level set once and cleared once per such handshake (in_retx_valid): two per round trip
 #   reg1     a toggle of the register handshake: one per access, and an access takes at least
 #            4 clk_reg periods (toggle, answer through two clk_reg flops, done, idle): one per 4 T_reg
 #   reg2     the interrupt level: it falls only after a register write (IRQ_STATUS or IRQ_ENABLE) or
@@ -49,7 +54,7 @@ DOMAINS = ("clk_core", "clk_in", "clk_reg", "clk_nand")
 #            two transitions per reset event
 STAGES = [
     # (instance of the second stage, receiving domain, sending, rate rule, arc)
-    *[(f"u_ingress.u_fifo.u_wr_gray_sync.stage2[{i}]", "clk_core", "clk_in", "gray", "d") for i in range(5)],
+    *[(f"u_ingress.u_fifo.u_wr_gray_sync.stage2[{i}]", "clk_core", "clk_in", f"gray{i}", "d") for i in range(5)],
     ("u_ingress.u_retx_ack_sync.stage2", "clk_core", "clk_in", "hs1", "d"),
     ("u_ingress.u_retx_valid_sync.stage2", "clk_core", "clk_in", "hs2", "d"),
     ("u_ingress.u_link_reset_sync.stage2", "clk_core", "rst_in_n", "reset_level", "d"),
@@ -57,7 +62,7 @@ STAGES = [
     ("u_rst_core_core_sync.stage2", "clk_core", "rst_core_n", "reset", "rst"),
     ("u_rst_in_core_sync.stage2", "clk_core", "rst_in_n", "reset", "rst"),
     ("u_rst_reg_core_sync.stage2", "clk_core", "rst_reg_n", "reset", "rst"),
-    *[(f"u_ingress.u_fifo.u_rd_gray_sync.stage2[{i}]", "clk_in", "clk_core", "gray", "d") for i in range(5)],
+    *[(f"u_ingress.u_fifo.u_rd_gray_sync.stage2[{i}]", "clk_in", "clk_core", f"gray{i}", "d") for i in range(5)],
     ("u_ingress.u_retx_toggle_sync.stage2", "clk_in", "clk_core", "hs1", "d"),
     ("u_ingress.u_core_running_sync.stage2", "clk_in", "clk_core", "reset_level", "d"),
     ("u_rst_core_in_sync.stage2", "clk_in", "rst_core_n", "reset", "rst"),
@@ -70,7 +75,9 @@ STAGES = [
     ("u_rst_core_nand_sync.stage2", "clk_nand", "rst_core_n", "reset", "rst"),
 ]
 
+GRAY_BITS = 5
 FIGURE = re.compile(r"^FIGURE synchronizer settling slack (\S+) (\S+) (\S+): (-?\d+(?:\.\d+)?) ns\s*$")
+STAGE_FIGURE = re.compile(r"^FIGURE synchronizer stage slack (\S+) (\S+) (\S+) (\S+): (-?\d+(?:\.\d+)?) ns\s*$")
 DESIGN = re.compile(r"^design (\S+), corner (\S+), mode (\S+),")
 
 
@@ -83,11 +90,23 @@ def read_plan(path, corner):
     if not p.is_file():
         raise InputError(f"plan log {path} missing")
     slack = {}
+    stage_slack = {}
     design = None
     for n, line in enumerate(p.read_text(errors="replace").splitlines(), 1):
         m = DESIGN.match(line)
         if m:
             design = m.groups()
+        if line.startswith("FIGURE synchronizer stage slack"):
+            m = STAGE_FIGURE.match(line)
+            if not m:
+                raise InputError(f"{path}:{n}: cannot parse '{line.strip()}'")
+            mode, c, clock, stage, value = m.groups()
+            if mode != "func" or c != corner:
+                raise InputError(f"{path}:{n}: stage slack of mode {mode} at corner {c}, not func at {corner}")
+            stage = instance_name(stage)
+            if stage in stage_slack:
+                raise InputError(f"{path}:{n}: second slack for {stage}")
+            stage_slack[stage] = (clock, float(value))
         if line.startswith("FIGURE synchronizer settling slack"):
             m = FIGURE.match(line)
             if not m:
@@ -106,7 +125,12 @@ def read_plan(path, corner):
     missing = [d for d in DOMAINS if d not in slack]
     if missing:
         raise InputError(f"{path}: no settling slack for {', '.join(missing)}")
-    return slack, design[0]
+    return slack, stage_slack, design[0]
+
+
+def instance_name(name):
+    """A flop's name as the table writes it: no escapes, no register suffix of synthesis."""
+    return re.sub(r"\$_DFF\w*$", "", name.replace("\\", ""))
 
 
 def read_char(path, corner, data_arcs):
@@ -145,13 +169,17 @@ def read_clocks(path):
 
 def check_netlist(path):
     """The second stages in the netlist must be those of the table, and the table's domains must
-    group them as their clock nets do (each leaf net is named after the root of its tree)."""
+    group them as their clock nets do (each leaf net is named after the root of its tree). Returns
+    each second stage's cell and its synchronizer's stage count (3 where a third stage follows)."""
     p = pathlib.Path(path)
     if not p.is_file():
         raise InputError(f"netlist {path} missing")
     found = {}
+    text = p.read_text(errors="replace")
+    thirds = {re.sub(r"\$_DFF\w*$", "", m.group(1)) for m in
+              re.finditer(r"^\s*sg13g2_\w+\s+\\(\S*sync\S*stage3\S*)\s*\(", text, re.M)}
     inst_re = re.compile(r"^\s*(sg13g2_\w+)\s+\\(\S*sync\S*stage2\S*)\s*\((.*?)\);", re.S | re.M)
-    for m in inst_re.finditer(p.read_text(errors="replace")):
+    for m in inst_re.finditer(text):
         cell, name, body = m.groups()
         name = re.sub(r"\$_DFF\w*$", "", name)
         clk = re.search(r"\.CLK\s*\(\s*([^)\s]*)\s*\)", body)
@@ -161,6 +189,9 @@ def check_netlist(path):
         root = net.split("__")[-1] if net.startswith("clknet_") else net
         found[name] = (cell, root)
     table = {s[0]: s[1] for s in STAGES}
+    orphans = sorted(thirds - {name.replace(".stage2", ".stage3") for name in found})
+    if orphans:
+        raise InputError(f"{path}: third stages without a second stage in the table: {orphans}")
     extra = sorted(set(found) - set(table))
     lacking = sorted(set(table) - set(found))
     if extra or lacking:
@@ -176,15 +207,16 @@ def check_netlist(path):
     if any(len(rs) != 1 for rs in roots.values()) or any(len(d) != 1 for d in owners.values()):
         raise InputError(f"{path}: the table's domains do not match the clock trees of the second stages "
                          f"({ {d: sorted(r) for d, r in roots.items()} })")
-    return {name: cell for name, (cell, root) in found.items()}
+    return {name: (cell, 3 if name.replace(".stage2", ".stage3") in thirds else 2)
+            for name, (cell, root) in found.items()}
 
 
-def rate(rule, periods, reset_rate):
-    t_core, t_in, t_reg = periods["clk_core"], periods["clk_in"], periods["clk_reg"]
+def rate(rule, periods, reset_rate, round_trip_ns):
+    t_reg = periods["clk_reg"]
     if rule == "hs1":
-        return 1 / ((2 * t_in + 2 * t_core) * 1e-9)
+        return 1 / (round_trip_ns * 1e-9)
     if rule == "hs2":
-        return 2 / ((2 * t_in + 2 * t_core) * 1e-9)
+        return 2 / (round_trip_ns * 1e-9)
     if rule == "reg1":
         return 1 / (4 * t_reg * 1e-9)
     if rule == "reg2":
@@ -220,7 +252,7 @@ def main():
     goal_years = args.life_years * args.margin
     data_arcs = [a for a in args.data_arcs.split(",") if a]
     try:
-        slack, design = read_plan(args.plan, args.plan_corner or args.corner)
+        slack, stage_slack, design = read_plan(args.plan, args.plan_corner or args.corner)
         doc, char = read_char(args.char, args.corner, data_arcs)
         periods = read_clocks(args.design)
         cells = check_netlist(args.netlist) if args.netlist != "none" else None
@@ -229,8 +261,23 @@ def main():
         return 2
 
     if cells is not None:
-        kinds = sorted(set(cells.values()))
-        print(f"netlist {args.netlist}: {len(cells)} second stages ({', '.join(kinds)}), as in the table")
+        kinds = sorted(set(cell for cell, count in cells.values()))
+        three = sum(1 for cell, count in cells.values() if count == 3)
+        print(f"netlist {args.netlist}: {len(cells)} second stages ({', '.join(kinds)}), as in the table; "
+              f"{three} of them ahead of a third stage")
+    stage_count = {name: (cells[name][1] if cells is not None else 2) for name, *rest in STAGES}
+    if stage_slack:
+        hops = [name for name, *rest in STAGES]
+        hops += [name.replace(".stage2", ".stage3") for name in hops if stage_count[name] == 3]
+        lacking = [h for h in hops if h not in stage_slack]
+        if lacking:
+            print(f"mtbf: FAIL input: {args.plan}: no stage slack for {', '.join(lacking)}", file=sys.stderr)
+            return 2
+        print(f"plan log: per-stage settling slacks of {len(hops)} stage-to-stage paths")
+    else:
+        print("plan log: no per-stage slacks; every stage takes its domain's worst settling slack")
+    round_trip = (stage_count["u_ingress.u_retx_toggle_sync.stage2"] * periods["clk_in"] +
+                  stage_count["u_ingress.u_retx_ack_sync.stage2"] * periods["clk_core"])
     for d in DOMAINS:
         print(f"{d}: {1e3 / periods[d]:.3f} MHz ({periods[d]} ns), worst settling slack {slack[d]:.3f} ns")
     print(f"plan log {args.plan}: design {design}")
@@ -247,22 +294,34 @@ def main():
     rows = []
     for name, domain, sender, rule, arc in STAGES:
         f_clock = 1 / (periods[domain] * 1e-9)
-        if rule == "gray":
-            f_data = 1 / (2 * periods[sender] * 1e-9)
+        if rule.startswith("gray"):
+            bit = int(rule[4:])
+            f_data = 1 / (2 ** min(bit + 1, GRAY_BITS - 1) * periods[sender] * 1e-9)
         else:
-            f_data = rate(rule, periods, args.reset_rate)
-        t = slack[domain] * 1e3  # ps
+            f_data = rate(rule, periods, args.reset_rate, round_trip)
+        hops = [name] + ([name.replace(".stage2", ".stage3")] if stage_count[name] == 3 else [])
+        if stage_slack:
+            for h in hops:
+                if stage_slack[h][0] != domain:
+                    print(f"mtbf: FAIL input: {h} is timed on {stage_slack[h][0]}, not {domain}", file=sys.stderr)
+                    return 2
+            settle_ns = sum(stage_slack[h][1] for h in hops)
+        else:
+            settle_ns = slack[domain] * len(hops)
+        t = settle_ns * 1e3  # ps
         cands = [rst] if (arc == "rst" and rst) else arcs_d
         # failure rate per arc; the worse arc is kept
         lam = max(r["T0_ps"] * 1e-12 * f_clock * f_data * math.exp(-t / r["tau_ps"]) for r in cands)
         rows.append({"stage": name, "domain": domain, "sender": sender, "rule": rule,
-                     "f_data": f_data, "rate": lam})
+                     "f_data": f_data, "rate": lam, "stages": len(hops) + 1, "settle": settle_ns})
 
     failed = []
-    print(f"{'second stage':42} {'domain':8} {'from':10} {'rule':11} {'f_data /s':>10} {'MTBF years':>11}")
+    print(f"{'second stage':42} {'domain':8} {'from':10} {'rule':11} {'stages':>6} {'settle ns':>9} "
+          f"{'f_data /s':>10} {'MTBF years':>11}")
     for r in rows:
         mtbf_y = years(1 / r["rate"]) if r["rate"] > 0 else math.inf
-        print(f"{r['stage']:42} {r['domain']:8} {r['sender']:10} {r['rule']:11} {r['f_data']:10.3g} {mtbf_y:11.3g}")
+        print(f"{r['stage']:42} {r['domain']:8} {r['sender']:10} {r['rule']:11} {r['stages']:6d} {r['settle']:9.3f} "
+              f"{r['f_data']:10.3g} {mtbf_y:11.3g}")
     print()
     print(f"{'domain':8} {'stages':>6} {'slack ns':>8} {'worst stage':42} {'MTBF years':>11} {'all stages':>11}")
     total = 0.0

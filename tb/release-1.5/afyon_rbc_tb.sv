@@ -613,7 +613,8 @@ module afyon_rbc_tb;
           if (r.epoch != dram_epoch) begin
             if (release_cycle >= 0 && core_cycle + 1 > release_cycle)
               orphan_early++;
-            if (release_cycle >= 0 && core_cycle + 1 > release_cycle + 6)
+            // the core's reset synchronizer has a third stage, so the block leaves reset one cycle later
+            if (release_cycle >= 0 && core_cycle + 1 > release_cycle + 7)
               orphan_late++;
           end else if (inject_queue.size() > 0) begin
             data = corrupt(data, inject_queue.pop_front(), corrected, double_error);
@@ -1370,8 +1371,29 @@ module afyon_rbc_tb;
     wait_handshakes();
   endtask
 
+  // The premise is checked with the page reports held, just before the fault is raised, so that no
+  // commit of the replay can come between the check and the fault.
+  task automatic replay_fault_on(int k, int replay_ckpt, int replayed, ref int reads_done);
+    quiet_commits();
+    while (!nand_wr_valid[k])
+      @(posedge clk_nand);
+    #(1.0);
+    if (model.ckpt_record != replay_ckpt || model.committed_after_checkpoint() < replayed)
+      fail("the replay took a checkpoint before the second fault");
+    $display("[%0t] CASE second flash fault in the replay before its checkpoint: %0d of %0d extents committed again, %0d of 6 journal reads done",
+             $time, model.committed_number - model.extent_base, replayed, reads_done);
+    nand_fault[k] = 1'b1;
+    drain_begin(1);
+    model.flash_fault();
+    release_commits();
+    wait_handshakes();
+  endtask
+
   task automatic test_flash_fault();
     int index;
+    int replay_ckpt;
+    int replayed;
+    int reads_done;
     configure(3, 16, 64, 32);
     flash_ready_mode = '{1, 0, 2, 1};
     flash_ready_pct = 70;
@@ -1393,21 +1415,30 @@ module afyon_rbc_tb;
     while (model.committed_after_checkpoint() < 3 || model.extents.size() == model.committed_after_checkpoint())
       @(posedge clk_core);
     flash_fault_on(1);
-    for (int i = 0; i < 6; i++) begin
-      logic [31:0] first;
-      int index;
-      index = (model.ckpt_record + 1 + i % model.committed_after_checkpoint()) % JOURNAL_DEPTH;
-      reg_write_word(JOURNAL_INDEX, index);
-      reg_read(JOURNAL_FIRST, first);
-      if (first !== model.journal[index].first_seq)
-        fail($sformatf("JOURNAL_FIRST of record %0d reads %08x during the replay, expected %08x", index, first,
-                       model.journal[index].first_seq));
-    end
-    while (model.committed_number - model.extent_base < 1)
-      @(posedge clk_nand);
-    if (model.committed_after_checkpoint() < 3)
-      fail("the replay took a checkpoint before the second fault");
-    flash_fault_on(0);
+    replay_ckpt = model.ckpt_record;
+    replayed = model.committed_after_checkpoint();
+    reads_done = 0;
+
+    // The journal reads run beside the replay and the second fault follows the replay's own commits,
+    // because reads at the 40 ns register port let a faster core reach the next checkpoint first.
+    fork
+      for (int i = 0; i < 6; i++) begin
+        logic [31:0] first;
+        int index;
+        index = (model.ckpt_record + 1 + i % model.committed_after_checkpoint()) % JOURNAL_DEPTH;
+        reg_write_word(JOURNAL_INDEX, index);
+        reg_read(JOURNAL_FIRST, first);
+        if (first !== model.journal[index].first_seq)
+          fail($sformatf("JOURNAL_FIRST of record %0d reads %08x during the replay, expected %08x", index, first,
+                         model.journal[index].first_seq));
+        reads_done++;
+      end
+      begin
+        while (model.committed_number - model.extent_base < 1)
+          @(posedge clk_nand);
+        replay_fault_on(0, replay_ckpt, replayed, reads_done);
+      end
+    join
     wait_quiet(300);
     check_state(4);
 
@@ -2772,8 +2803,10 @@ module afyon_rbc_tb;
   // A register read of JOURNAL_FIRST meets a dram fault while the journal's last operation was a
   // commit read. The core's synchronizer takes the port's request toggle at the first core edge after
   // it (c1), and the decode register and the journal's request register follow, so the journal can
-  // start the read in the cycle of edge c1 + 3. offset places the rewind that many cycles after it,
-  // and hit tells whether the rise of dram_init_req showed the rewind in that very cycle.
+  // start the read in the cycle of edge c1 + 4. offset places the rewind that many cycles after it,
+  // and hit tells whether the rise of dram_init_req showed the rewind in that very cycle. The request
+  // synchronizer has three stages from release 1.5 on, one core cycle more than before, so the read
+  // cycle and the sweep of rewinds around it are both one cycle later.
   task automatic register_read_at_rewind(int offset, output bit hit);
     logic [31:0] data;
     int index;
@@ -2797,7 +2830,7 @@ module afyon_rbc_tb;
       c1 = core_cycle + longint'($floor((toggle_at - core_edge_at[core_cycle % 256]) / period_ns)) + 1;
     end while (core_edge_at[core_cycle % 256] + (c1 - core_cycle) * period_ns - toggle_at < 1.0 ||
                toggle_at - (core_edge_at[core_cycle % 256] + (c1 - core_cycle - 1) * period_ns) < 1.0);
-    k = c1 + 1 + offset;
+    k = c1 + 2 + offset;
     if ($test$plusargs("dump"))
       $display("[%0t] register read launched, toggle expected at %0t before edge %0d, dram_fault after edge %0d",
                $time, toggle_at, c1, k);
@@ -2819,9 +2852,9 @@ module afyon_rbc_tb;
       @(negedge clk_core);
     rewind_cycle = init_rise - 1;
     c1 = core_edge_after(reg_toggle_time);
-    hit = rewind_cycle == c1 + 3;
+    hit = rewind_cycle == c1 + 4;
     $display("[%0t] register read of journal record %0d, rewind placed %0d core cycles after its first cycle: read in cycle %0d, rewind in cycle %0d",
-             $time, index, offset, c1 + 3, rewind_cycle);
+             $time, index, offset, c1 + 4, rewind_cycle);
     wait_handshakes();
     core_cycles(100);
     if (init_rises != rises + 1)

@@ -730,8 +730,12 @@ rel15-density:
 MTBF_DIR ?= build/mtbf
 $(MTBF_DIR)/char.json: scripts/mtbf/characterize.py
 	python3 scripts/mtbf/characterize.py --out $(MTBF_DIR)
+# the falling data edge cold scatters about the law with the default settings and fits with the tight ones
 $(MTBF_DIR)/cold/char.json: scripts/mtbf/characterize.py
-	python3 scripts/mtbf/characterize.py --out $(MTBF_DIR)/cold --corners slow_cold --arcs d_rise,d_fall,rst_release
+	python3 scripts/mtbf/characterize.py --out $(MTBF_DIR)/cold --corners slow_cold --arcs d_rise,rst_release --numerics-check
+$(MTBF_DIR)/cold_fall/char.json: scripts/mtbf/characterize.py
+	python3 scripts/mtbf/characterize.py --out $(MTBF_DIR)/cold_fall --corners slow_cold --arcs d_fall --settings tight
+MTBF_COLD = $(MTBF_DIR)/cold/char.json $(MTBF_DIR)/cold_fall/char.json
 rel15-mtbf: $(MTBF_DIR)/char.json
 	$(MAKE) rel15-plan PLAN_DB=$(R15_DIR)/flow/7_eco.odb PLAN_DIR=$(MTBF_DIR)/plan_rel15 > $(MTBF_DIR)/plan_rel15.log 2>&1 || true
 	python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_rel15/plan/func_slow_max.log --char $(MTBF_DIR)/char.json
@@ -740,19 +744,19 @@ rel15-mtbf-bad: $(MTBF_DIR)/char.json
 		status=$$?; [ $$status = 1 ] || { echo "the MTBF check gave exit $$status on a settling slack of 0.2 ns"; exit 1; }
 	@echo "the MTBF check failed on a settling slack of 0.2 ns, as it must"
 # the slow MOS corner at -40 C, which no Liberty of the kit covers, with the slow corner's settling slack
-rel15-mtbf-cold: $(MTBF_DIR)/cold/char.json
+rel15-mtbf-cold: $(MTBF_COLD)
 	$(MAKE) rel15-plan PLAN_DB=$(R15_DIR)/flow/7_eco.odb PLAN_DIR=$(MTBF_DIR)/plan_rel15 > $(MTBF_DIR)/plan_rel15.log 2>&1 || true
-	python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_rel15/plan/func_slow_max.log --char $(MTBF_DIR)/cold/char.json \
+	python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_rel15/plan/func_slow_max.log $(addprefix --char ,$(MTBF_COLD)) \
 		--corner slow_cold --plan-corner slow
 
 # the cold figure of releases 1.0 and 1.4 at 115 MHz on their own layouts, a known erratum of those
 # releases (releases 1.1 to 1.3 keep 1.0's synchronizers and their wiring); a record, which fails
 # only when an input is missing
-rel14-mtbf-cold: $(MTBF_DIR)/cold/char.json
+rel14-mtbf-cold: $(MTBF_COLD)
 	for release in 1v0:build/flow 1v4:$(R14_DIR)/flow; do \
 		name=$${release%%:*}; flow=$${release#*:}; \
 		$(MAKE) rel15-plan PLAN_GRADE=115 PLAN_DB=$$flow/7_eco.odb PLAN_DIR=$(MTBF_DIR)/plan_$$name > $(MTBF_DIR)/plan_$$name.log 2>&1 || true; \
-		python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_$$name/plan/func_slow_max.log --char $(MTBF_DIR)/cold/char.json \
+		python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_$$name/plan/func_slow_max.log $(addprefix --char ,$(MTBF_COLD)) \
 			--corner slow_cold --plan-corner slow --design design.json --netlist $$flow/7_eco.v > $(MTBF_DIR)/cold_$$name.txt; \
 		status=$$?; grep -E "^(clk_|all |PASS|FAIL)" $(MTBF_DIR)/cold_$$name.txt | sed "s/^/$$name: /"; \
 		[ $$status -le 1 ] || exit 1; \

@@ -18,7 +18,7 @@ that is 1.5e7 years for every figure.
 Exit status: 0 when every figure meets the goal, 1 when one does not, 2 when an input is missing
 or cannot be read (a check that cannot run fails).
 
-usage: scripts/mtbf/mtbf.py --plan PLAN_LOG --char CHAR_JSON [--corner slow] [--plan-corner CORNER]
+usage: scripts/mtbf/mtbf.py --plan PLAN_LOG --char CHAR_JSON [--char CHAR_JSON] [--corner slow] [--plan-corner CORNER]
            [--design design_130.json] [--netlist build/rel15/flow/7_eco.v] [--data-arcs d_rise,d_fall]
            [--life-years 15] [--margin 1e6] [--reset-rate 1e6]
 """
@@ -133,23 +133,30 @@ def instance_name(name):
     return re.sub(r"\$_DFF\w*$", "", name.replace("\\", ""))
 
 
-def read_char(path, corner, data_arcs):
-    p = pathlib.Path(path)
-    if not p.is_file():
-        raise InputError(f"characterization {path} missing")
-    try:
-        doc = json.loads(p.read_text())
-        results = {r["arc"]: r for r in doc["results"] if r["corner"] == corner}
-        for r in results.values():
-            for key in ("tau_ps", "T0_ps"):
-                if not (isinstance(r[key], (int, float)) and r[key] > 0 and math.isfinite(r[key])):
-                    raise InputError(f"{path}: {corner} {r['arc']} {key} is {r[key]!r}")
-    except (ValueError, KeyError, TypeError) as e:
-        raise InputError(f"{path}: cannot read the characterization ({e})")
+def read_char(paths, corner, data_arcs):
+    """The results at one corner from one or more characterizations; an arc given twice is refused."""
+    results = {}
+    for path in paths:
+        p = pathlib.Path(path)
+        if not p.is_file():
+            raise InputError(f"characterization {path} missing")
+        try:
+            doc = json.loads(p.read_text())
+            for r in doc["results"]:
+                if r["corner"] != corner:
+                    continue
+                for key in ("tau_ps", "T0_ps"):
+                    if not (isinstance(r[key], (int, float)) and r[key] > 0 and math.isfinite(r[key])):
+                        raise InputError(f"{path}: {corner} {r['arc']} {key} is {r[key]!r}")
+                if r["arc"] in results:
+                    raise InputError(f"{path}: a second {corner} {r['arc']} result")
+                results[r["arc"]] = r
+        except (ValueError, KeyError, TypeError) as e:
+            raise InputError(f"{path}: cannot read the characterization ({e})")
     for arc in data_arcs:
         if arc not in results:
-            raise InputError(f"{path}: no {arc} result at corner {corner}")
-    return doc, results
+            raise InputError(f"{', '.join(paths)}: no {arc} result at corner {corner}")
+    return results
 
 
 def read_clocks(path):
@@ -235,7 +242,8 @@ def years(seconds):
 def main():
     ap = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     ap.add_argument("--plan", required=True, help="timing plan log with the settling slack lines")
-    ap.add_argument("--char", required=True, help="char.json written by scripts/mtbf/characterize.py")
+    ap.add_argument("--char", required=True, action="append",
+                    help="char.json written by scripts/mtbf/characterize.py (more than one: their results together)")
     ap.add_argument("--corner", default="slow", help="corner of the characterization and of the plan log")
     ap.add_argument("--plan-corner", default=None, help="corner of the plan log, when it differs (default: --corner)")
     ap.add_argument("--design", default="design_130.json", help="design file with the clock periods")
@@ -253,7 +261,7 @@ def main():
     data_arcs = [a for a in args.data_arcs.split(",") if a]
     try:
         slack, stage_slack, design = read_plan(args.plan, args.plan_corner or args.corner)
-        doc, char = read_char(args.char, args.corner, data_arcs)
+        char = read_char(args.char, args.corner, data_arcs)
         periods = read_clocks(args.design)
         cells = check_netlist(args.netlist) if args.netlist != "none" else None
     except InputError as e:

@@ -717,6 +717,70 @@ No port accepts a transfer while the logic behind it is in reset:
 ``in_ready`` is low until both sides of the FIFO are out of reset, and
 ``reg_ack`` does not rise until the core domain has performed the access.
 
+Clock domain crossings
+----------------------
+
+Every signal that passes from one of the four functional clocks to another
+goes through a synchronizer of S flops in the receiving domain. A change at
+its input appears at its output on the S-th receiving edge after the first
+edge that samples it. That first edge is the one just after the change, or
+the next one when the change comes too close to it, so each crossing has one
+receiving cycle of uncertainty. Release 1.5 takes three stages on every
+crossing into ``clk_core`` and ``clk_in``, where releases 1.0 to 1.4 take
+two, because those domains would otherwise miss the MTBF target at the slow
+MOS corner, 1.08 V and -40 °C (*Afyon-RBC plan*, section Synchronizer MTBF).
+Pins, protocols and the clock periods do not change.
+
+The latency below counts receiving edges from the first one that samples the
+sending register's change to the first receiving register that acts on it
+(S + 1, or S where the synchronizer drives a port), with the cycle of
+uncertainty as the second figure.
+
+=================================== ============= ====== ====== ====== ====== ==================================
+Crossing                            From, to      S 1.4  S 1.5  1.4    1.5    Seen at the ports in 1.5
+=================================== ============= ====== ====== ====== ====== ==================================
+ingress FIFO write pointer (Gray)   in, core      2      3      3, 4   4, 5   a word reaches the core one
+                                                                              ``clk_core`` cycle later
+ingress FIFO read pointer (Gray)    core, in      2      3      3, 4   4, 5   room freed by the core reaches
+                                                                              ``in_ready`` one ``clk_in``
+                                                                              cycle later
+retransmission request toggle       core, in      2      3      3, 4   4, 5   ``in_retx_valid`` rises one
+                                                                              ``clk_in`` cycle later
+retransmission seen toggle          in, core      2      3      3, 4   4, 5   the next request can be raised
+                                                                              one ``clk_core`` cycle later
+link request pending level          in, core      2      3      3, 4   4, 5   as the row above
+register request toggle             reg, core     2      3      3, 4   4, 5   ``reg_ack`` rises one
+                                                                              ``clk_core`` cycle later, in the
+                                                                              same or the next ``clk_reg``
+                                                                              cycle
+register acknowledge toggle         core, reg     2      2      3, 4   3, 4   unchanged
+interrupt level                     core, reg     2      2      2, 3   2, 3   ``reg_irq`` unchanged
+core reset done, to the register    core, reg     2      2      3, 4   3, 4   unchanged
+port
+core reset done, to the link        core, in      2      3      3, 4   4, 5   ``in_ready`` after a core reset
+                                                                              one ``clk_in`` cycle later
+link reset level                    in, core      2      3      3, 4   4, 5   the open segment is dropped one
+                                                                              ``clk_core`` cycle later
+=================================== ============= ====== ====== ====== ====== ==================================
+
+Each reset is released through a reset synchronizer in every domain that it
+reaches, which ends the reset on the S-th edge after the pin rises, with the
+same cycle of uncertainty.
+
+=============== ================= ================= ============ ============
+Reset           ``clk_core``      ``clk_in``        ``clk_reg``  ``clk_nand``
+=============== ================= ================= ============ ============
+``rst_core_n``  2 in 1.4, 3 in    2 in 1.4, 3 in    2            2
+                1.5               1.5
+``rst_in_n``    2 in 1.4, 3 in    2 in 1.4, 3 in
+                1.5               1.5
+``rst_reg_n``   2 in 1.4, 3 in                      2
+                1.5
+=============== ================= ================= ============ ============
+
+In shift mode every reset synchronizer is bypassed, so the stage count does
+not reach the scan protocol.
+
 Registers
 ---------
 

@@ -1869,8 +1869,10 @@ it on every path. ``clk_in``, ``clk_reg`` and ``scan_clk``, the hold
 uncertainty, the port budgets in ns, the IR drop limit, the routing layers,
 the cell ceiling, the throughput goals in cycles and the outline are the same
 as at 115 MHz, and the grade keeps release 1.4's pins, pin order and LEF
-abstract, so that it drops into the same SoC floorplan. It is built from
-``rtl/release-1.4`` in ``build/rel15`` by ``make signoff-130``, whose
+abstract, so that it drops into the same SoC floorplan. Its RTL,
+``rtl/release-1.5``, is release 1.4's with a third synchronizer stage on
+every crossing into ``clk_core`` and ``clk_in`` (section Synchronizer
+MTBF). It is built in ``build/rel15`` by ``make signoff-130``, whose
 sign-off level is ``afyon_rbc_130``. Release 1.4 stays as it is.
 
 The constraints of both grades come from one source. The periods and setup
@@ -1928,19 +1930,18 @@ pins and at the ``reg_wdata`` input registers, as in release 1.4. The
 settling time of the synchronizers falls with the core period: the first to
 second stage keeps 6.44 ns of slack on ``clk_core`` (7.41 ns at 115 MHz),
 8.91 ns on ``clk_in``, 14.18 ns on ``clk_nand`` and 38.06 ns on
-``clk_reg``. The synchronizer flop's resolution time constant is 109.5 ps at
-the slow corner and 59.0 ps at typical, from a transistor-level
-characterization (*Synchronizer MTBF runs*), so every second stage keeps an
-MTBF over 1e11 years at both corners. The slow MOS corner at -40 C, which
-the kit's Liberty does not cover, gives 274 ps and about 3 hours for the
-``clk_core`` stages together (row R65 of *Afyon-RBC design review*). The clock gates' enables keep 1.09 ns of setup
+``clk_reg``. With two stages the ``clk_core``
+synchronizers miss the MTBF target at the slow MOS corner at -40 °C, which
+the kit's Liberty does not cover (row R65 of *Afyon-RBC design review*), and
+release 1.5 takes a third stage (section Synchronizer MTBF). The clock gates' enables keep 1.09 ns of setup
 (``u_journal.u_gate_record``). The scan shift at 40 ns keeps more than 15 ns.
 
 Fixes by class
 ~~~~~~~~~~~~~~
 
-No pipeline stage is added, since every port's latency must stay release
-1.4's, and the plan changes no RTL.
+No pipeline stage is added for timing, and the timing plan changes no RTL.
+The only change of the RTL is the synchronizers' third stage, which the MTBF
+target needs (section Synchronizer MTBF).
 
 * SRAM reads into their capture registers. The registers sit at the
   SRAMs' pins already (no wire to save) and behind one buffer, so placement
@@ -1968,3 +1969,94 @@ its own tree with release 1.4's settings.
 The power goal is 55.0 mW on the workload. Release 1.4's 47.00 mW (run R1)
 scaled by 130/115 is 53.1 mW, which leaves 1.9 mW for the faster clock's
 upsizing and buffering.
+
+Synchronizer MTBF
+~~~~~~~~~~~~~~~~~
+
+The block must work over the specification's corners, -40 °C to 125 °C,
+1.08 V to 1.32 V and slow to fast silicon. Its synchronizers are held to an
+MTBF target: the synchronizers of each receiving clock domain together keep
+at least 1.5e7 years, 15 years of continuous operation with a margin of 1e6,
+at every characterized point. For one synchronizer
+
+   MTBF = exp(t_s / τ) / (T0 · f_clock · f_data)
+
+where t_s is its settling time, the sum of the setup slacks of its
+stage-to-stage paths, and a domain's failure rates add. τ and T0 come from a
+transistor-level characterization of ``sg13g2_sdfrbpq_1``, the flop of every
+stage (*Synchronizer MTBF runs*):
+
+================================ ========== ========= ==============
+Point                            Arc        τ (ps)    T0 (ps)
+================================ ========== ========= ==============
+slow MOS, 1.08 V, 125 °C         D falling  109.5     51.2
+typical MOS, 1.20 V, 25 °C       D falling  59.0      28.9
+slow MOS, 1.08 V, 25 °C          D rising   170.9     38.6
+slow MOS, 1.08 V, -40 °C         D falling  274.5     30.6
+slow MOS, 1.08 V, -40 °C         reset      273.3     33.0
+================================ ========== ========= ==============
+
+The slow devices hover near their threshold at mid-rail when cold, so the
+cold slow point sets the design. f_data is bounded by each crossing's
+protocol: bit i of a Gray pointer changes on one increment in 2^(i+1), so the
+five bits together change at most once per sending cycle, the
+retransmission handshake toggles at most once per round trip through its
+two synchronizers, a register request once per four ``clk_reg`` cycles, and
+a reset synchronizer or a reset level at most 1e6 times a second (an
+assumption, since the specification bounds no reset rate).
+
+Each stage-to-stage path keeps the period less the flop's clock-to-output
+and setup, the uncertainty and the 5% derate. On the grade's layout that is
+6.70 to 6.81 ns on ``clk_core``, 8.94 to 8.99 ns on ``clk_in``, 14.21 ns on
+``clk_nand`` and 37.8 to 38.1 ns on ``clk_reg`` at the slow corner, because
+every stage sits beside the one before it. With two stages, 6.72 ns of
+settling is 24.5 τ at -40 °C: the ``clk_core`` synchronizers of release
+1.4's RTL at 130 MHz kept 3.4 hours together and the ``clk_in`` ones 3.8
+years, and a single ``clk_core`` reset synchronizer 0.35 years. ``clk_reg``
+and ``clk_nand`` meet the target with two stages by a wide margin. Release
+1.5 therefore gives every synchronizer into ``clk_core`` and ``clk_in`` a
+third stage, the reset synchronizers of those domains included, which
+doubles their settling time:
+
+========== ====== ============= ============ ============ ============
+Domain     Stages 125 °C, slow  typical      25 °C, slow  -40 °C, slow
+========== ====== ============= ============ ============ ============
+clk_core   3      8.7e39        9.5e89       6.7e20       1.0e8
+clk_in     3      6.7e57        1.1e123      2.2e32       1.7e15
+clk_reg    2      1.3e139       5.4e270      7.9e84       3.2e48
+clk_nand   2      4.0e45        7.1e95       1.6e25       5.6e11
+========== ====== ============= ============ ============ ============
+
+The figures are years for each domain's synchronizers together on the
+grade's layout. The 25 °C column takes the rising data edge for every stage,
+the only arc run there. At -40 °C the ``clk_core`` domain keeps 6.7 times
+the target, which is 0.52 ns of its 13.4 ns of settling. A build of this
+RTL at 115 MHz would keep about 1.9 ns more settling on each ``clk_core``
+chain.
+
+Ingress FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+The third stage lengthens the pointer round trip of the link FIFO. A word
+written at a ``clk_in`` edge reaches the core's ingress register after the
+write pointer's three ``clk_core`` stages and the valid register, and the
+slot it frees returns to the link side after the read pointer's three
+``clk_in`` stages and the ready register. With one cycle of uncertainty on
+each side the round trip is 5 ``clk_core`` plus 5 ``clk_in`` cycles, in
+which the link writes one word per ``clk_in`` cycle at 6.4 Gb/s:
+
+============= ============== ================== ===================
+Release       ``clk_core``   Round trip (ns)    Words in flight
+============= ============== ================== ===================
+1.4           115 MHz        4 x 8.695 + 40     7.5
+1.5           130 MHz        5 x 7.692 + 50     8.8
+1.5 RTL       115 MHz        5 x 8.695 + 50     9.3
+============= ============== ================== ===================
+
+The core pops one word per cycle, faster than the link writes, so the write
+side sees at most the words in flight as occupied, 10 at most, and the 16
+entries never fill at full rate while the write path takes words.
+Ingress stalls only when the write path itself holds the core back (DRAM
+writes held off, or the descriptor table full), as in release 1.4. The
+bench's ``workload`` run keeps 1000 ``clk_in`` cycles per 1000 words at
+7.692 ns (*Release 1.5 bench runs*).

@@ -1,21 +1,24 @@
 Synchronizer MTBF runs
 ======================
 
-Row R56 of *Afyon-RBC design review* asks for the resolution time constant
-τ and the window T0 of ``sg13g2_sdfrbpq_1``, which the kit's Liberty does
-not carry, and for the MTBF of the 27 second stages of release 1.5
-(130 MHz). This record characterizes the flop with ngspice at the slow
-(1.08 V, 125 °C, slow MOS) and typical (1.20 V, 25 °C) corners and weighs
-the result against the settling slack of the timing plan.
+The synchronizers of afyon_rbc are held to the specification's MTBF target:
+the synchronizers of each receiving clock domain together keep at least
+1.5e7 years (15 years of continuous operation with a margin of 1e6) at every
+characterized point. This record characterizes ``sg13g2_sdfrbpq_1``, the
+flop of every stage, with ngspice at the slow (1.08 V, 125 °C, slow MOS) and
+typical (1.20 V, 25 °C) corners and at slow MOS, 1.08 V and -40 °C, which
+the kit's Liberty does not cover, and weighs the result against the settling
+slack of the grade's layout.
 
-At the slow corner τ is 109.5 ps and T0 51 ps (falling D, the worse edge).
-With the plan's slack (6.438 ns on ``clk_core``) and data rates bounded by
-each crossing's protocol, all 27 stages together keep an MTBF of 4.8e11
-years, 3.2e4 times the goal assumed here (15 years × 1e6). The goal holds
-down to 5.30 ns of ``clk_core`` settling slack. One further corner
-does not hold: the slow MOS corner at -40 °C, which no Liberty of the kit
-covers, gives τ = 274 ps and an MTBF of about 3 hours for the ``clk_core``
-stages (section Cold check).
+τ is 109.5 ps at the slow corner and 274.5 ps at -40 °C. With two stages the
+``clk_core`` synchronizers of release 1.4's RTL at 130 MHz kept about 3.4
+hours cold (row R65). Release 1.5 (``rtl/release-1.5``) has three stages on
+every crossing into ``clk_core`` and ``clk_in``. On its layout every domain
+meets the target at every point: the ``clk_core`` synchronizers keep 1.0e8
+years together at -40 °C, 6.7 times the target, and 8.7e39 years at the
+slow corner (section Release 1.5). Releases 1.0 to 1.4 keep two stages and
+miss it cold, by the same script on their own layouts (section Releases 1.0
+to 1.4).
 
 Method
 ------
@@ -67,6 +70,13 @@ added; the script sets ``PDK=ihp-sg13g2``). Each deck includes
   over 1 fs to 1 ps do not (latch 109.31 and 109.33 ps, ``Q`` 104.59 and
   104.57 ps), and clock-to-Q at 1 fs, 10 fs, 100 fs and 1 ps agrees within
   0.2 ps.
+* The cold corner runs 9 ns past the data edge (5 ns elsewhere), because its
+  deepest points hover for longer. Its falling data edge scatters about the
+  law with the default settings (residuals over 10% of τ at a few points
+  near 10 fs), so it is run with the tight settings throughout
+  (``--settings tight``), where it fits cleanly. The numerics check of the
+  cold rising edge moves the balance point 61 fs and the slopes from 273.9
+  to 274.3 ps (latch) and from 269.8 to 270.3 ps (``Q``).
 
 Flop
 ----
@@ -84,7 +94,9 @@ slow        d_fall      109.46 109.46  105.79 311.5   297.0   51.2  70.5
 slow        rst_release 109.32 109.32  104.71 308.0   175.7   33.0  48.5
 typical     d_rise      58.69  58.69   55.58  191.1   170.4   18.8  29.5
 typical     d_fall      58.96  58.96   56.24  195.6   185.7   28.9  44.1
-slow, -40 C d_rise      273.83 273.83  270.15 312.5   282.3   32.0  35.7
+slow, -40 C d_rise      273.84 273.84  270.23 312.5   282.3   32.1  35.7
+slow, -40 C d_fall      274.53 274.53  270.45 318.2   313.9   30.6  34.7
+slow, -40 C rst_release 273.28 273.28  269.58 313.6   176.5   33.0  36.9
 =========== =========== ====== ======= ====== ======= ======= ===== =========
 
 The falling data edge is the worse at both corners (larger τ and T0);
@@ -114,26 +126,27 @@ about the line).
 MTBF
 ----
 
-MTBF = exp(t_settle/τ) / (T0 · f_clock · f_data) for each second stage, the
-worse data edge kept, with t_settle the worst settling slack of its domain
-from the plan log (first stage's clock to the second stage's ``D``, slow,
-after uncertainty and derate) given to every stage of that domain. Clock
-periods are read from ``design_130.json``: ``clk_core`` 7.692 ns,
-``clk_nand`` 15.384 ns, ``clk_in`` 10.0 ns and ``clk_reg`` 40.0 ns (the same
-as ``constraints/afyon_rbc_clocks.sdc``). f_data counts transitions at the
-first stage's input per second, since T0 is the window of one data edge;
-a signal that toggles every sending cycle has f_send transitions per second
-(a square wave of f_send/2). No stage reaches that rate: each is bounded
-by its protocol in the RTL (``rtl/release-1.4``).
+MTBF = exp(t_settle/τ) / (T0 · f_clock · f_data) for each synchronizer, the
+worse data edge kept, with t_settle the sum of the settling slacks of its
+stage-to-stage paths (first to second stage, and second to third where the
+netlist has one). Each slack is the setup slack at the slow corner after
+uncertainty and derate, from the plan log's per-stage lines (``FIGURE
+synchronizer stage slack``). A plan log without them, of a design from
+before these lines, gives each stage its domain's worst slack. Clock periods
+are read from the design file (``design_130.json`` for the grade). f_data
+counts transitions at the first stage's input per second, since T0 is the
+window of one data edge, and is bounded by each crossing's protocol in the
+RTL:
 
-================= ======================================================= ==============
-Rule              Bound                                                   f_data (1/s)
-================= ======================================================= ==============
-Gray pointer bit  one increment a sending cycle, a bit every second one:  5.0e7 (to core),
-                  f_send/2                                                6.5e7 (to link)
-retransmission    one toggle per round trip, at least 2 T_in + 2 T_core   2.83e7
-toggle, ack
-``in_retx_valid`` set and cleared once per round trip                     5.65e7
+================= ======================================================= ====================
+Rule              Bound                                                   f_data (1/s), 1.5
+================= ======================================================= ====================
+Gray pointer bit  bit i changes on one increment in 2^(i+1), the top bit  5.0e7 to 6.25e6 to
+i of 5            on one in 16, and one increment a sending cycle at      the core, 6.5e7 to
+                  most, so the five bits see f_send together              8.1e6 to the link
+retransmission    one toggle per round trip, at least S_in T_in +         1.88e7
+toggle, ack       S_core T_core through the two synchronizers
+``in_retx_valid`` set and cleared once per round trip                     3.77e7
 register request  one per access, at least 4 T_reg (toggle, answer        6.25e6
 and ack           through two ``clk_reg`` flops, done, idle)
 interrupt level   falls only after a register write or a core reset:      1.25e7
@@ -142,91 +155,78 @@ reset             reset synchronizers (``RESET_B`` arc) and the levels    1e6 ev
                   that change only with a reset (``core_running`` twice,
                   ``link_reset_n``): assumed at most 1e6 reset events a
                   second, two transitions for a level
-================= ======================================================= ==============
+================= ======================================================= ====================
 
-Taking f_send/2 instead for every data stage with a sending clock changes
-the ``clk_core`` sum by 6%. The goal is an assumption of this analysis, not
-of the specification, which states none: 15 years of continuous operation
-with a margin of 1e6, 1.5e7 years, for each domain's worst stage, each
-domain's stages together and all 27 together.
+The target is the specification's, 15 years of continuous operation with a
+margin of 1e6, 1.5e7 years. The script holds each domain's worst stage, each
+domain's synchronizers together and all 27 together to it.
 
-The plan log of ``make rel15-plan``, ``build/rel15/plan/plan/func_slow_max.log``,
-is the plan on release 1.4's database at the grade's clocks (its design
-line reads ``build/rel14/flow/7_eco.odb``), not the grade's layout. The
-same plan script on the grade's database (``build/rel15/flow/7_eco.odb``,
-flow extraction, slow) gives 6.461 ns on ``clk_core`` (R56's figure for the
-first layout), 8.973 ns on ``clk_in``, 38.041 ns on
-``clk_reg`` and 14.185 ns on ``clk_nand``. MTBF in years at the slow corner:
+Release 1.5
+-----------
 
-========== ====== ============ ========================================== =========== =========== ===========
-Domain     Stages Slack (ns)   Worst stage                                Worst stage All stages  All stages,
-           (plan) (plan)                                                  (plan)      (plan)      layout
-========== ====== ============ ========================================== =========== =========== ===========
-clk_core   12     6.438        ``u_ingress.u_retx_valid_sync``            2.95e12     4.84e11     5.97e11
-clk_in     9      8.914        ``u_ingress.u_fifo.u_rd_gray_sync[0]``     2.23e22     4.06e21     6.96e21
-clk_reg    5      38.063       ``u_regs.u_irq_sync``                      2.1e139     1.22e139    9.95e138
-clk_nand   1      14.184       ``u_rst_core_nand_sync``                   3.3e45      3.3e45      3.33e45
-all        27                                                                         4.84e11     5.97e11
-========== ====== ============ ========================================== =========== =========== ===========
+The grade's layout from ``rtl/release-1.5`` (run L2 of *Release 1.5 runs*)
+has 27 synchronizers, 21 of them with a third stage, and every stage sits
+beside the one before it (``make rel15-sync-chains``: 18.7 um apart at
+most). Its plan (``make rel15-plan PLAN_DB=build/rel15/flow/7_eco.odb``)
+gives 48 stage-to-stage slacks at the slow corner: 6.706 to 6.806 ns on
+``clk_core``, 8.941 to 8.992 ns on ``clk_in``, 37.824 to 38.092 ns on
+``clk_reg`` and 14.206 ns on ``clk_nand``. MTBF in years:
 
-Every figure meets the goal; all stages together keep 3.2e4 times it on the
-plan and 4.0e4 times it on the layout. At the typical corner, with the
-plan's typical slack (6.845 ns on ``clk_core``), all stages keep 6.4e36
-years. The netlist ``build/rel15/flow/7_eco.v`` has the 27 second stages of
-R56, 12 on ``clk_core``, 9 on ``clk_in``, 5 on ``clk_reg`` and 1 on
-``clk_nand``, reset synchronizers included: ``mtbf.py`` checks the names
-against its table and that the table's domains group them as their clock
-trees do. All of them and all their first stages are
-``sg13g2_sdfrbpq_1`` except the second stage of
-``u_ingress.u_link_reset_sync``, an ``sg13g2_sdfrbpq_2``, whose first stage
-is the characterized cell.
+========== ====== ============================================ ============ ============ ============ ============
+Domain     Stages Worst synchronizer                           Worst, slow  All, slow    Worst, -40   All, -40
+                                                                                         °C           °C
+========== ====== ============================================ ============ ============ ============ ============
+clk_core   3      ``u_ingress.u_fifo.u_wr_gray_sync[0]``       3.14e40      8.69e39      3.46e8       1.00e8
+clk_in     3      ``u_ingress.u_fifo.u_rd_gray_sync[0]``       1.60e58      6.70e57      3.98e15      1.69e15
+clk_reg    2      ``u_regs.u_irq_sync``                        2.2e139      1.28e139     5.53e48      3.18e48
+clk_nand   2      ``u_rst_core_nand_sync``                     4.03e45      4.03e45      5.57e11      5.57e11
+all                                                                         8.69e39                   1.00e8
+========== ====== ============================================ ============ ============ ============ ============
 
-The check fails as it should on ``tests/cases/mtbf_short_settling.log``,
-the plan log with the ``clk_core`` settling slack cut to 0.200 ns: the
-worst ``clk_core`` stage then keeps 5.2e-13 years, and the script prints
-three FAIL lines and exits 1. It exits 2, without a figure, when the plan
-log, the characterization, the design file or the netlist is missing, when
-a settling slack line cannot be parsed or a domain has none, when the log is
-of another corner or mode, or when the netlist's second stages differ from
-its table.
+Every figure meets the target. At -40 °C, with the slow corner's slack,
+which the cold point cannot be timed for, the ``clk_core`` synchronizers
+keep 6.7 times it. At the typical corner with the typical plan
+(``func_typ_max.log``) all keep 9.5e89 years. The trend points, rising data
+only and the reset synchronizers given that arc, keep 6.7e20 years (slow
+MOS, 25 °C) and 2.7e74 years (typical MOS, -40 °C). ``mtbf.py`` checks the
+27 second stages and the 21 third stages of ``build/rel15/flow/7_eco.v``
+against its table, and that the table's domains group them as their clock
+trees do. Every stage is an ``sg13g2_sdfrbpq_1``.
 
-Cold check
-----------
+Release 1.4's RTL at the grade's clocks, laid out with two stages (run F1),
+kept 5.97e11 years at the slow corner and 3.9e-4 years (3.4 hours) at
+-40 °C for the ``clk_core`` synchronizers, by the script's earlier form (each
+stage given its domain's worst slack, and f_send/2 for every Gray bit).
 
-This check takes the slow MOS corner at 1.08 V and -40 °C. The
-kit's Liberty has no such corner, but the block's fast corner runs at
--40 °C, so the range of temperature that the corners imply includes it.
-τ is 273.8 ps there, 2.5 times the hot figure, most likely because the
-slow devices are close to their threshold at mid-rail, where the latch
-hovers, when cold (clean fit, residual
-16 ps; the numerics check gives 273.9 and 274.3 ps over 1 fs to 1 ps with
-the two settings). With the slow corner's slack, which the cold corner
-cannot be timed for, the ``clk_core`` stages keep 3.6e-4 years together
-(3.1 hours) and ``u_ingress.u_retx_valid_sync`` 19 hours; ``clk_in`` keeps
-3.8 years together; ``clk_reg`` and ``clk_nand`` meet the goal.
-``clk_core`` would need about 13.1 ns of settling time there; a third
-stage adds about one period (7.692 ns less a flop's delay and setup). The falling edge was also run cold, but its
-capturing side scattered by up to 180 ps about the law and the fit was
-refused (the command exits 1); on its missing side the latch gives 275 ps.
+The check fails as it should on ``tests/cases/mtbf_short_settling.log``, a
+plan log with the ``clk_core`` settling slack cut to 0.200 ns and no
+per-stage lines: the worst ``clk_core`` synchronizer then keeps 3.7e-12
+years, and the script prints three FAIL lines and exits 1. It exits 2,
+without a figure, when the plan log, a characterization, the design file or
+the netlist is missing, when a slack line cannot be parsed, a domain has
+none or a stage of the netlist has none, when the log is of another corner
+or mode, when an arc is given twice, or when the netlist's stages differ
+from its table.
 
-Two further points show the trend, rising data only (``--corners
-slow_room,typ_cold``, 3 minutes), with the slow corner's slack on the
-grade's layout for every row, so that only the flop changes:
+Releases 1.0 to 1.4
+-------------------
 
-============================ ====== ===== =========================
-Corner                       τ (ps) T0    All stages (years)
-============================ ====== ===== =========================
-slow MOS, 1.08 V, 125 °C     109.3  33.1  9.98e11
-slow MOS, 1.08 V, 25 °C      170.9  38.6  477
-slow MOS, 1.08 V, -40 °C     273.8  32.0  3.9e-4 (3.4 hours)
-typical MOS, 1.20 V, 25 °C   58.7   18.8  2.4e34
-typical MOS, 1.20 V, -40 °C  66.8   21.4  3.3e28
-============================ ====== ===== =========================
+``make rel14-mtbf-cold`` runs the same script on release 1.0's and release
+1.4's own layouts at 115 MHz, with their plans (``PLAN_GRADE=115``) and the
+cold characterization. Releases 1.1 to 1.3 keep release 1.0's synchronizers
+and placement. Both keep two stages and miss the target at -40 °C, which is
+a known erratum of those releases:
 
-τ grows as the slow devices cool and much less at the typical supply and
-corner, which agrees with a latch that hovers near the devices' threshold.
-The ``clk_core`` stages set every figure under the goal. Row R65 of
-*Afyon-RBC design review* keeps the finding open.
+========= ============================= ============== ============= =============
+Release   Worst ``clk_core`` settling   ``clk_core``   ``clk_in``    All (years)
+          (ns)                          (years)        (years)
+========= ============================= ============== ============= =============
+1.0       7.343                         0.0409         11.9          0.0407
+1.4       7.411                         0.0488         10.3          0.0486
+========= ============================= ============== ============= =============
+
+``clk_core`` keeps about 15 days (1.0) and 18 days (1.4). At the slow corner
+(125 °C) both meet the target with two stages.
 
 What the figures rest on
 ------------------------
@@ -235,21 +235,23 @@ What the figures rest on
   cell, the nominal model of each MOS corner (no mismatch, no Monte
   Carlo), no supply noise and no IR drop (the plan allows 36 mV, which
   would lower the 1.08 V at the cells and raise τ).
-* One bench: the slews and loads above. In the layout each first stage
-  also drives the second stage's ``SCD`` pin; a heavier load moves the
-  nominal delay and t0 together and leaves T0 nearly as it is. The plan's
-  slack uses the Liberty delay at the real load, T0 the bench's nominal
-  delay.
+* One bench: the slews and loads above. In the layout each stage also
+  drives the next stage's ``SCD`` pin; a heavier load moves the nominal
+  delay and t0 together and leaves T0 nearly as it is. The plan's slack
+  uses the Liberty delay at the real load, T0 the bench's nominal delay.
 * The log law fitted from 1 fs to 1 ps and extrapolated to the offsets that
-  matter (about exp(-59)·T0 at the slow corner), with the latch's slope,
-  which is the larger one.
-* Each domain's worst slack given to all its stages; the data-rate bounds
-  above and the assumed reset rate.
-* Not checked: the other MOS corners (slow at 25 °C, typical or fast when
-  cold), the supply below 1.08 V, the slow corner cold at the other edge
-  and at the reset arc, the ``sg13g2_sdfrbpq_2`` cell, and the chance that
-  a late first stage sends the second stage itself into metastability (a
-  late first stage is already counted as a failure).
+  matter (about exp(-49)·T0 at -40 °C), with the latch's slope, which is
+  the larger one.
+* A three-stage synchronizer counted as one with the two stages' settling
+  added. This is the usual bound: it takes the second stage to fail whenever
+  the first is still unresolved at its edge.
+* The slow corner's settling slack at -40 °C, where the Liberty has no
+  delay; the cold clock-to-output of the characterized flop is within 7 ps
+  of the hot one.
+* The data-rate bounds above and the assumed reset rate.
+* Not checked: fast MOS at any temperature, typical MOS at other supplies,
+  the supply below 1.08 V, the reset arc and the falling edge at 25 °C, and
+  any cell other than ``sg13g2_sdfrbpq_1``.
 
 Commands
 --------
@@ -264,30 +266,22 @@ times):
    # 288 runs, 275 s wall, 1,094 s of simulation (build/mtbf/characterize.log)
    python3 scripts/mtbf/characterize.py --out build/mtbf --numerics-check
    # the same 288 runs kept, 29 more with the tight settings: 309 s wall
-   python3 scripts/mtbf/characterize.py --out build/mtbf/cold --corners slow_cold --arcs d_rise,d_fall
-   # exits 1: slow_cold d_fall, the log law does not hold in the fit range (57 new runs, 157 s)
-   python3 scripts/mtbf/characterize.py --out build/mtbf/cold --corners slow_cold --arcs d_rise --numerics-check --fresh
-   # 86 runs, 579 s wall
-
-   python3 scripts/mtbf/mtbf.py --plan build/rel15/plan/plan/func_slow_max.log --char build/mtbf/char.json
-   # PASS, exit 0
-   python3 scripts/mtbf/mtbf.py --plan tests/cases/mtbf_short_settling.log --char build/mtbf/char.json
-   # FAIL, exit 1
-
-   make rel15-plan PLAN_DB=build/rel15/flow/7_eco.odb PLAN_DIR=build/mtbf/plan_rel15
-   # the plan on the grade's layout; its slow run took 7 s
-   python3 scripts/mtbf/mtbf.py --plan build/mtbf/plan_rel15/plan/func_slow_max.log --char build/mtbf/char.json
-   # PASS, exit 0
-   python3 scripts/mtbf/mtbf.py --plan build/rel15/plan/plan/func_typ_max.log --char build/mtbf/char.json --corner typ
-   # PASS, exit 0
-   python3 scripts/mtbf/mtbf.py --plan build/rel15/plan/plan/func_slow_max.log --char build/mtbf/cold/char.json \
-     --corner slow_cold --plan-corner slow --data-arcs d_rise
-   # FAIL, exit 1 (cold check)
+   python3 scripts/mtbf/characterize.py --out build/mtbf/cold --corners slow_cold --arcs d_rise,rst_release --numerics-check
+   # the 9 ns cold decks; d_rise and rst_release fit, then the numerics check
+   python3 scripts/mtbf/characterize.py --out build/mtbf/cold_fall --corners slow_cold --arcs d_fall --settings tight
+   # 57 runs, 888 s wall (the same arc with the default settings exits 1: residuals over 10% of tau)
    python3 scripts/mtbf/characterize.py --out build/mtbf/trend --corners slow_room,typ_cold --arcs d_rise
    # 3 min 19 s wall
+
+   make rel15-mtbf        # PASS: the plan on the grade's layout, slow corner
+   make rel15-mtbf-cold   # PASS: slow MOS, 1.08 V, -40 C, with the slow corner's slack
+   make rel15-mtbf-bad    # the check fails on a settling slack of 0.2 ns, as it must
+   make rel14-mtbf-cold   # the erratum of releases 1.0 and 1.4: FAIL lines for clk_core and clk_in
+   python3 scripts/mtbf/mtbf.py --plan build/mtbf/plan_rel15/plan/func_typ_max.log --char build/mtbf/char.json --corner typ
+   # PASS
    python3 scripts/mtbf/mtbf.py --plan build/mtbf/plan_rel15/plan/func_slow_max.log --char build/mtbf/trend/char.json \
      --corner slow_room --plan-corner slow --data-arcs d_rise
-   # FAIL, exit 1 (477 years); the same with --corner typ_cold passes
+   # PASS (and the same with --corner typ_cold)
 
 Rerunning ``characterize.py`` reuses every deck whose log is kept and whose
 text is unchanged; ``--fresh`` runs them all again. The simulator is

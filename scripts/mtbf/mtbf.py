@@ -295,7 +295,7 @@ def main():
         print(f"note: no rst_release result at {args.corner}: reset synchronizers take the data arcs' values")
     for r in arcs_d + ([rst] if rst else []):
         print(f"flop at {args.corner}, {r['arc']}: tau {r['tau_ps']:.2f} ps, T0 {r['T0_ps']:.3g} ps")
-    print(f"goal (assumption of this analysis): {args.life_years:g} years x {args.margin:.0e} = "
+    print(f"target (the specification's): {args.life_years:g} years x {args.margin:.0e} = "
           f"{goal_years:.3g} years for each figure; reset events bounded at {args.reset_rate:.3g} per s")
     print()
 

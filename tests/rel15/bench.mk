@@ -3,6 +3,7 @@ REL15_BENCH_DIR ?= build/rel15_bench
 REL15_JSON ?= design_130.json
 REL15_RELEASE_DIR ?= $(REL15_BENCH_DIR)/release
 REL15_COMPLETE_DIR ?= $(REL15_BENCH_DIR)/complete
+REL15_COMPLETE_RTL ?= rtl/release-1.5
 REL15_THREADS ?= 4
 REL15_JOBS ?= 5
 REL15_TIMEOUT ?= 1800
@@ -54,10 +55,11 @@ rel15-bench:
 	@$(call rel15_build,$(REL15_RELEASE_DIR),$(REL15_JSON),tb/release-1.5) > /dev/null
 	tests/rel15/bench_runs.sh pass $(REL15_RELEASE_DIR)/obj/Vafyon_rbc_tb $(REL15_RELEASE_DIR)/logs $(REL15_RUNS)
 
-# a record of the locked bench at six core periods: fails only on a run without a verdict
+# a record of the locked bench at six core periods, on the 1.5 RTL or on REL15_COMPLETE_RTL: fails only
+# on a run without a verdict
 rel15-bench-complete:
 	mkdir -p $(REL15_COMPLETE_DIR)
-	$(call rel15_json,tb/complete,rtl/release-1.5) > $(REL15_COMPLETE_DIR)/design.json.new
+	$(call rel15_json,tb/complete,$(REL15_COMPLETE_RTL)) > $(REL15_COMPLETE_DIR)/design.json.new
 	cmp -s $(REL15_COMPLETE_DIR)/design.json.new $(REL15_COMPLETE_DIR)/design.json || \
 		mv $(REL15_COMPLETE_DIR)/design.json.new $(REL15_COMPLETE_DIR)/design.json
 	@$(call rel15_build,$(REL15_COMPLETE_DIR),$(REL15_COMPLETE_DIR)/design.json,tb/complete) > /dev/null

@@ -1,0 +1,156 @@
+Release 1.5 testbench runs
+==========================
+
+Release 1.5 gives every synchronizer into ``clk_core`` and ``clk_in`` a
+third stage (*Afyon-RBC plan*, section Synchronizer MTBF), and the grade
+runs its core at 7.692 ns. Its bench, ``tb/release-1.5``, is the locked
+bench ``tb/complete`` changed only where release 1.5 differs. The
+reference model ``rbc_model.sv`` and the journal SRAM model are unchanged,
+because neither holds the latency of a crossing. ``design_130.json`` names
+``rtl/release-1.5`` and ``tb/release-1.5``, and ``tb/complete`` stays as
+locked for releases 1.3 and 1.4. The runs below were made on the files of commit
+``538603d`` with ``tests/rel15/bench.mk``, seed 1, on the RTL.
+
+Changes against the locked bench
+--------------------------------
+
+``diff -r tb/complete tb/release-1.5`` shows three groups of lines, all in
+``afyon_rbc_tb.sv``:
+
+========================= ====================================================================
+Lines                     Change and reason
+========================= ====================================================================
+core reset check          the block must leave a core reset by the core edge after
+(about line 616)          ``release_cycle + 7``, one later than before, because the core's
+                          reset synchronizer has a third stage
+``flash_fault``, second   the six ``JOURNAL_FIRST`` reads run beside the replay instead of
+fault (task               before the fault, and the second fault is raised once the replay
+``replay_fault_on`` and   has committed one extent again, as the model sees it on
+lines 1418 to 1441)       ``clk_nand``. The premise check stays: with the page reports held,
+                          just before the fault, it fails the run when the replay has taken a
+                          checkpoint or committed fewer records than at its start. The run
+                          prints a ``CASE`` line at the fault. In the locked bench the reads
+                          took a fixed time at the 40 ns port, in which a 130 MHz replay can
+                          reach its next checkpoint first
+journal read probe        the journal read is started in the cycle of edge ``c1 + 4`` and the
+(about line 2806)         sweep of rewinds around it one cycle later, because the register
+                          request synchronizer has a third stage
+========================= ====================================================================
+
+Runs on the 1.5 RTL
+-------------------
+
+``make rel15-bench`` built the bench into ``build/rel15_bench/release`` and
+ran every test at both core periods, and ``flash_fault`` also at 7.3 and
+8.0 ns. All 26 runs ended ``BENCH PASS``. The ``CASE`` line of
+``flash_fault`` is the fifth line of each log, and shows the second fault
+raised after the replay committed one of its three extents again, with two
+of the six journal reads done:
+
+========== ================== ==============================================
+Period     Fault at (ps)      Log line 5
+========== ================== ==============================================
+7.3 ns     145,987,000        CASE second flash fault in the replay before
+                              its checkpoint: 1 of 3 extents committed
+                              again, 2 of 6 journal reads done
+7.692 ns   151,104,000        the same
+8.0 ns     158,386,000        the same
+8.695 ns   170,722,000        the same
+========== ================== ==============================================
+
+The trial release run T1 (*Release 1.5 runs*) ran the same twelve tests
+through the sign-off command on the RTL and both netlists, with coverage
+and mutants.
+
+The locked bench at 7.692 ns
+----------------------------
+
+``make rel15-bench-complete`` runs the locked bench's ``flash_fault`` at
+six core periods. With ``REL15_COMPLETE_RTL=rtl/release-1.4`` it repeats
+the failure of release run F1, at the same time, and the run at 7.3 ns
+passes, so the case is reached or missed by where the fixed-time reads end
+against the replay's commits:
+
+========== =============================================== ====================
+Period     Locked bench, release 1.4 RTL                   Locked bench, 1.5 RTL
+========== =============================================== ====================
+7.3 ns     BENCH PASS                                      BENCH PASS
+7.692 ns   BENCH FAIL at 158,810,000 ps, the replay took   BENCH PASS
+           a checkpoint before the second fault
+7.8 ns     BENCH PASS                                      BENCH PASS
+8.0 ns     BENCH PASS                                      BENCH PASS
+8.3 ns     BENCH PASS                                      BENCH PASS
+8.695 ns   BENCH PASS                                      BENCH PASS
+========== =============================================== ====================
+
+On the 1.5 RTL the locked bench passes at every period. Its margin there
+was not measured, and the grade does not rest on it.
+
+Faults
+------
+
+``make rel15-bench-faults`` applies each fault patch to a copy of
+``rtl/release-1.5`` and runs all twelve tests of ``tb/release-1.5`` at
+7.692 ns and of ``tb/complete`` at 8.695 ns, where its ``flash_fault``
+passes. They are release 1.4's nine project faults, which include release
+1.3's staging fault and the four map-rule faults, and the grade's added
+fault. Each of the nine was caught by both benches, and the added fault by
+the grade's bench alone:
+
+=================================== ============ ============================================
+Fault                               Caught by    First failing run of ``tb/release-1.5``
+                                    (runs of 12,
+                                    1.5 / locked)
+=================================== ============ ============================================
+``rel15_fetch_not_gated``           1 / 1        ``dram_fault``, read of a record with a
+                                                 double error
+``rel15_stale_fault_reaches_``      1 / 1        ``dram_fault``, ``MAP_STATE`` after a
+``recovery``                                     rewind placed after the fetch start
+``rel15_mapped_fetch_not_skipped``  4 / 4        ``flash_fault``, recovery met first by a
+                                                 fetch in a replay
+``rel15_gate_enable_missing``       4 / 4        ``ecc``, read of a word never written
+``rel15_mapped_stage_not_skipped``  1 / 1        ``regs``, ``nand0`` beat 3411
+``rel15_records_limit_no_map``      1 / 1        ``regs``, ``CKPT_SEQ`` after 507 commits
+``rel15_map_full_not_flagged``      1 / 1        ``dram_fault``, ``IRQ_STATUS`` in recovery 2
+``rel15_suspect_kept_on_clean_``    2 / 2        ``flash_fault``, ``MAP_STATE`` reads
+``read``                                         80f40000
+``rel15_map_write_cannot_free``     4 / 4        ``flash_fault``, ``JOURNAL_MAP_A`` cleared
+                                                 with the ring empty
+``rel15_second_replay_not_``        1 / missed   ``flash_fault``, stream not committed:
+``rewound`` (added)                              written to beat 6468, committed to 4210
+=================================== ============ ============================================
+
+The added fault lets the journal take a flash replay only while no replay
+is in progress, so a second flash fault during a replay leaves the commit
+point where the first replay had brought it. ``make rel15-bench-bad``
+applies it and requires ``make rel15-bench`` to fail. All four
+``flash_fault`` runs failed, for example at 7.692 ns::
+
+    flash_fault    7.692      1 s  [192539000] BENCH FAIL stream not committed: written to beat 6468, committed to 4210, 205 of 205 segments placed
+
+The locked bench's ``flash_fault`` raises its second fault after a fixed
+time and does not fail on it at 8.695 ns. The other eleven runs of both
+benches pass with it.
+
+Rounds
+------
+
+``make rel15-rounds`` built the rounds of *Release 1.4 rounds* on
+``rtl/release-1.5`` and ran each at 8.695 and 7.692 ns. All ten runs
+ended ``BENCH PASS``:
+
+====================== ============ ============
+Round                  8.695 ns     7.692 ns
+====================== ============ ============
+``tail_gate``          BENCH PASS   BENCH PASS
+``map_checkpoint``     BENCH PASS   BENCH PASS
+``suspect_clean_read`` BENCH PASS   BENCH PASS
+``map_state_suspect``  BENCH PASS   BENCH PASS
+``map_sizes``          BENCH PASS   BENCH PASS
+====================== ============ ============
+
+Not checked
+-----------
+
+The bench ran with seed 1 alone. The locked bench's own margin at 7.692 ns
+on the 1.5 RTL was not measured.

@@ -1,0 +1,2 @@
+source scripts/limits.tcl
+set limit(hold_slack) 1.0

@@ -11,6 +11,13 @@ review of the first plan, and rows S1 to S6 from a second review of the
 corrected plan. Rows I1 and I2 were found while the block was built, and
 rows M1 to M9 and P1 to P4 come from the two protocol models.
 
+Rows R66 to R75 come from a review of release 1.5's third synchronizer
+stage. Its cases were run on the 1.5 RTL in the grade's bench with three
+monitors bound into the block, on the link FIFO alone, and on the grade's
+layout (DEF ``ff26362c``) with the timer, the scan checks and the sign-off
+command's crossing check, by the ``review15`` make targets. Release 1.4's
+layout was not available, so nothing was compared on it.
+
 A bench run named in the last column is one of the twelve runs of the
 testbench, each of which passed in sign-off run 1 on the RTL and on the
 synthesized and final netlists. Layout runs are cited by their record.
@@ -1468,3 +1475,172 @@ database.
      - open. ``make rel15-mtbf-cold`` fails (*Synchronizer MTBF runs*,
        Cold check). The 25 °C and typical -40 °C points come from the
        same script's trend corners.
+   * - R66
+     - Worked through: the link FIFO at full ingress, a word written at
+       every ``clk_in`` edge and popped at every core edge that shows one.
+       With three stages each way the write side sees at most 6 of the 16
+       entries taken at 7.692 ns and 7 at 8.695 ns (5 with two stages), and
+       ``wr_ready`` never falls in 2,000 words at either period and three
+       clock phases. A word is popped 5 or 6 core edges after its write (4 or
+       5 with two stages). The simulation has no metastability, so silicon
+       can add one cycle on each side, which the plan's bound of 10 entries
+       holds. A FIFO of 8 entries would stall at 8.695 ns (``wr_ready`` low
+       in 220 of 2,000 cycles).
+     - low
+     - None needed.
+     - ``make review15-fifo`` (the FIFO alone), which fails at a depth of 4
+       (``make review15-fifo-bad``). At the ports test=workload keeps
+       ``FIGURE ingress_cycles_per_kword 1000`` at 7.692 and 8.695 ns
+       (``make review15-bench``).
+   * - R67
+     - Worked through: a reset of each domain alone in mid-traffic, and an
+       access in the first cycle after it ends. The bench reads a register
+       in the cycle in which ``rst_core_n`` is released while the link
+       offers words from its first edge (pulses of 0.7 to 180 ns), offers
+       ``in_valid`` at the first ``clk_in`` edge after a mid-segment
+       ``rst_in_n`` (three rounds), and reads a register in the first
+       ``clk_reg`` cycle after ``rst_reg_n`` (three rounds). A monitor bound
+       into the block found no link word, retransmission handshake,
+       ``reg_ack`` rise or NAND word with either side of its crossing in
+       reset in the 24 runs, and ``in_ready`` rose 60.6 to 71.7 ns after
+       the reset pin. The NAND domain keeps two stages and now leaves reset
+       in the same edge as the core domain (5 of 10 core resets at
+       7.692 ns), and with a cycle of uncertainty one core cycle before it.
+       It then samples the core's reset values, ``flush`` high and
+       ``init_request`` low, which keep its queue and page count cleared.
+     - low
+     - None needed.
+     - test=reset_core, test=reset_in and test=reset_reg at 7.692 and
+       8.695 ns with ``reset_window_monitor`` (``make review15-bench``). The
+       monitor fails on an RTL whose link side ignores a core reset (``make
+       review15-bench-bad``). The NAND order by reading ``rbc_nand_channel.v``
+       and ``rbc_recovery.v``.
+   * - R68
+     - Worked through: the register port's round trip. The request toggle
+       reaches the core on the third core edge after the first one that
+       samples it in every counted access (1,302 in test=regs at 7.692 ns),
+       so a journal read starts at c1 + 4, where the bench's sweep across a
+       rewind places it. Reads and writes take 5 ``clk_reg`` edges from the
+       first edge that samples ``reg_req`` to ``reg_ack`` at both periods,
+       as with two stages. Journal reads take 6 at 7.692 ns. At 8.695 ns 195
+       of 273 take 7 against 6 with two stages, one ``clk_reg`` cycle more,
+       as *Afyon-RBC interface*, section Clock domain crossings, allows.
+     - low
+     - None needed.
+     - ``register_round_trip_probe`` in every bench run (``make
+       review15-bench``). It fails on the 1.5 RTL with the request
+       synchronizer at two stages (``rel15_request_sync_two_stages.patch``,
+       ``make review15-bench-bad``), which passes the bench and is caught by
+       ``make rtl-proof-1v5-bad``.
+   * - R69
+     - No bench run makes a retransmission request while another waits for
+       the toggle handshake, so the rule that a newer request replaces a
+       waiting one is never exercised, and the third stage lengthens that
+       wait to a toggle round trip of 4 to 5 ``clk_in`` and 4 to 5 core
+       edges. Of 62 requests in each test=dram_fault run, 21 found the
+       handshake busy, none while a request was pending and at most 2 with
+       a toggle in flight, none of them a rewind. An RTL that keeps the
+       older number (``retx_newer_request_dropped.sed``) passes all 24 runs
+       and the review's monitor.
+     - medium
+     - Add a dram_fault round that makes a sequence error and raises
+       ``dram_fault`` 0 to 20 core cycles after it at both periods, so that
+       the rewind finds a request pending and a toggle in flight, and check
+       that the link takes ``CKPT_SEQ`` + 1. Add the fault to the release
+       1.5 fault patches once a run catches it.
+     - open. ``make review15-retx-replace`` records the gap: every run
+       passes on the faulty RTL. Reading ``rbc_ingress.v`` found no fault
+       in the path.
+   * - R70
+     - After a DRAM fault in test=dram_fault the link resends before it
+       takes the request, and each header accepted meanwhile moves the
+       request to the next number, which must replace the one on
+       ``in_retx_seq``. An RTL whose link side keeps the number that it
+       holds (``retx_held_request_kept.sed``) passes test=dram_fault at both
+       periods, because the bench does not compare ``in_retx_seq`` with the
+       newest request.
+     - medium
+     - Let the bench's link compare ``in_retx_seq`` with the newest number
+       that the model expects when it takes a request, and add the fault to
+       the release 1.5 fault patches.
+     - ``retx_rewind_monitor`` (``make review15-bench``, all runs pass) fails
+       on that RTL with a request not on the port 41 core cycles after it
+       was made (``make review15-bench-bad``). The bench's own check is open.
+   * - R71
+     - Worked through: the new flops on the scan chains. In the ECO netlist
+       each of the 27 synchronizers has its stages in order on one chain with
+       no chain ending inside it, three stages on ``clk_core`` and
+       ``clk_in`` and two on ``clk_reg`` and ``clk_nand``, and the 8 chains
+       hold 1,094 and 1,093 flops (8,750). Every chain shifts a pattern
+       through in exactly its length with the trees delayed as in row C7.
+       In ``shift`` the stage-to-stage paths keep +0.160 ns of hold at the
+       fast corner (``u_ingress.u_fifo.u_rd_gray_sync.stage2[4]``, scan
+       input) and +38.032 ns of setup at the slow corner.
+     - low
+     - None needed.
+     - ``make review15-scan``, which fails on a netlist with a stage skipped
+       on its chain and one with a third stage renamed (``make
+       review15-scan-bad``). ``make review15-scan-shift`` (the project's
+       shift simulation on the grade's netlist), ``make
+       review15-sync-timing`` in ``shift``.
+   * - R72
+     - The sign-off command's crossing check passes the grade's layout (9 of
+       9 items, 4,268 crossings) and passes it as well with
+       ``u_regs.u_request_sync`` cut back to two stages, because no crossing
+       entry of the grade's configuration asks for three. A synchronizer into
+       ``clk_core`` or ``clk_in`` that loses its third stage in a later ECO
+       or rebuild passes the check. ``u_ingress.u_link_reset_sync`` is no
+       crossing to the check, since its input comes from a ``clk_core``
+       reset synchronizer, and the reset entry counts no stages.
+     - medium
+     - Give the synchronizer entries of the grade's configuration
+       ``stages = 3`` for ``wr_gray``, ``rd_gray``, ``retx_toggle``,
+       ``retx_seen``, ``request_toggle``, ``in_retx_valid`` and the
+       ingress ``core_running``. With that entry the grade's layout passes
+       and the two-stage layout fails (``stage 2 of 3
+       (u_regs.u_request_sync.stage2) must feed one flip-flop of its own
+       clock and nothing else``).
+     - ``make review15-crossings`` (the grade's configuration, PASS) and
+       ``make review15-crossings-stages`` (both configurations on both
+       layouts). Until the configuration changes, ``make review15-scan`` and
+       the netlist table of ``make rel15-mtbf`` hold the stage count.
+   * - R73
+     - Worked through: hold on the 48 stage-to-stage paths at the fast
+       corner, at the functional and the scan input of each stage, with the
+       ECO stage's extraction. The worst is +0.160 ns in both modes
+       (``u_ingress.u_fifo.u_rd_gray_sync.stage1[4]`` to ``stage2[4]``,
+       scan input), and no path is under the flow's 0.1 ns margin: +0.161 ns
+       on ``clk_core``, +0.160 ns on ``clk_in``, +0.176 ns on ``clk_reg`` and
+       +0.165 ns on ``clk_nand``. Setup at the slow corner keeps 6.717 ns on
+       ``clk_core`` (``u_wr_gray_sync`` bit 2, stage 2 to 3), 8.941 ns on
+       ``clk_in``, 14.206 ns on ``clk_nand`` and 38.032 ns on ``clk_reg``.
+     - low
+     - None needed.
+     - ``make review15-sync-timing`` (the timer on the grade's ECO database
+       with its SPEF, four sessions), which fails with a hold limit of 1 ns
+       (``make review15-sync-timing-bad``).
+   * - R74
+     - Worked through: the stages of one chain placed together. On the
+       grade's DEF every stage lies within 18.7 µm of the one before it
+       (``u_rst_core_core_sync`` stage 1 to 2) over 27 chains and 48 paths,
+       and the longest stage-to-stage wire is 30.0 µm
+       (``u_ingress.u_fifo.u_wr_gray_sync[3]``).
+     - low
+     - None needed.
+     - ``make review15-chains`` (``scripts/sync_chains.py`` with its 30 µm
+       limit), which also fails on the project's bad input, a third stage
+       moved 538.4 µm away.
+   * - R75
+     - *Afyon-RBC integration notes*, section Release 1.5, as committed,
+       says that the grade's RTL is release 1.4's unchanged with release
+       1.4's cycle timing at every port, that every crossing has two flops
+       and that the ``clk_core`` synchronizers keep 3.4 hours cold until a
+       release with a third stage. The grade has the third stage and the
+       latencies of *Afyon-RBC interface*, section Clock domain crossings,
+       and a link layer or host built to the notes expects the wrong
+       ``in_ready``, ``in_retx_valid`` and ``reg_ack`` timing.
+     - medium
+     - Give the third stage, each port's added cycle and the MTBF figures
+       of *Synchronizer MTBF runs* in that section.
+     - documentation. The latencies at the ports by ``make review15-bench``
+       and ``make review15-fifo``.

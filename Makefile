@@ -617,7 +617,7 @@ R15_CHECK_VARS = $(R15_VARS) FINAL_DB=$(R15_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(
 .PHONY: rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views rel15-views-commit rel15-picture \
 	rel15-eco-repeat rel15-flow-ci rel15-plan rel15-lef-check rel15-lef-check-bad rel15-checks rel15-checks-bad \
 	signoff-130 signoff-130-record rel15-density rel15-mtbf rel15-mtbf-bad rel15-mtbf-cold rel14-mtbf-cold \
-	rel15-sync-chains rel15-sync-chains-bad rel15-clock-means sram-cycle sram-cycle-bad
+	rel15-sync-chains rel15-sync-chains-bad sram-cycle sram-cycle-bad
 rel15-synth rel15-place rel15-cts rel15-route rel15-eco rel15-gds rel15-views rel15-eco-repeat: rel15-%:
 	$(MAKE) $* $(R15_VARS)
 
@@ -761,15 +761,6 @@ rel14-mtbf-cold: $(MTBF_COLD)
 		status=$$?; grep -E "^(clk_|all |PASS|FAIL)" $(MTBF_DIR)/cold_$$name.txt | sed "s/^/$$name: /"; \
 		[ $$status -le 1 ] || exit 1; \
 	done
-
-# the mean clock arrival at the registers of each clock, from which the port budgets count, at three
-# corners in both modes on the grade's final database; a record for the integration notes
-rel15-clock-means: CHECKS_DIR = $(R15_DIR)/checks
-rel15-clock-means:
-	@status=0; for mode in func shift; do for corner in slow typ fast; do \
-		$(call pnr_check,means,$${mode}_$$corner,scripts/clock_means.tcl,CHECK_DB=$(R15_DIR)/flow/7_eco.odb \
-			CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SPEF=$(R15_DIR)/flow/7_eco_$$corner.spef) || status=1; \
-	done; done; exit $$status
 
 # the stages of each synchronizer beside each other on the grade's layout, with their wires and
 # settling slack; the bad input moves one third stage to (100, 100) um

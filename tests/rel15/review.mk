@@ -10,7 +10,7 @@ REVIEW15_MONITORS = $(addprefix $(REVIEW15_CASES)/,reset_window_monitor.sv regis
 REVIEW15_RUNS = $(foreach period,$(REVIEW15_PERIODS),$(addsuffix @$(period),$(REL15_TESTS)))
 
 .PHONY: review15-bench review15-bench-bad review15-retx-replace review15-chains review15-fifo review15-fifo-bad review15-scan review15-scan-bad \
-	review15-sync-timing review15-sync-timing-bad review15-crossings review15-crossings-stages review15-scan-shift
+	review15-sync-timing review15-sync-timing-bad review15-crossings review15-crossings-stages review15-scan-shift review15-retx review15-retx-bad
 
 # $(1) variant folder, $(2) RTL folder: the grade's bench with the monitors, built in the variant folder
 define review15_build
@@ -173,3 +173,47 @@ review15-crossings-stages:
 # the scan shift simulation of the grade's netlist, with the chains of its placement
 review15-scan-shift:
 	$(MAKE) --no-print-directory scan-shift $(R15_CHECK_VARS) CHECKS_DIR=$(REVIEW15_DIR)/checks
+
+# The ingress alone: a sequence error asks for a retransmission, and a DRAM fault's rewind follows it
+# 0 to 24 core cycles later, while the request is pending, while its toggle is in flight and while
+# the link holds it. The rewind's number must reach in_retx_seq and nothing may follow it. $(1) RTL
+# folder, $(2) object folder
+REVIEW15_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+define review15_retx_build
+mkdir -p $(2); \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
+	-DFUNCTIONAL -DUNIT_DELAY= -j $(REVIEW15_THREADS) --Mdir $(2) --top-module retx_replace_tb \
+	$(REVIEW15_CELLS)/sg13g2_udp.v $(REVIEW15_CELLS)/sg13g2_stdcell.v \
+	$(addprefix $(1)/,rbc_sync.v rbc_async_fifo.v rbc_clock_gate.v rbc_ingress.v) $(REVIEW15_CASES)/retx_replace_tb.sv \
+	> $(2)/../build.log 2>&1 || { grep -m 5 %Error $(2)/../build.log; exit 2; }
+endef
+
+# $(1) object folder, $(2) log folder; the verdict of every run of one build
+define review15_retx_runs
+mkdir -p $(2); for period in $(REVIEW15_PERIODS); do for take in 0 1; do \
+	$(1)/Vretx_replace_tb +core_period=$$period +take=$$take > $(2)/run_$${period}_$$take.log 2>&1; \
+	grep -h "^core period\|^FAIL" $(2)/run_$${period}_$$take.log | head -3; \
+	grep -h "^PASS retx_replace\|^FAIL retx_replace:" $(2)/run_$${period}_$$take.log || echo "no verdict"; \
+done; done
+endef
+
+review15-retx:
+	@$(call review15_retx_build,rtl/release-1.5,$(REVIEW15_DIR)/retx/obj)
+	@$(call review15_retx_runs,$(REVIEW15_DIR)/retx/obj,$(REVIEW15_DIR)/retx/logs) > $(REVIEW15_DIR)/retx/runs.txt
+	@cat $(REVIEW15_DIR)/retx/runs.txt
+	@[ $$(grep -c "^PASS retx_replace" $(REVIEW15_DIR)/retx/runs.txt) = 4 ]
+
+review15-retx-bad:
+	@for fault in retx_newer_request_dropped retx_held_request_kept; do \
+		rm -rf $(REVIEW15_DIR)/retx_$$fault; mkdir -p $(REVIEW15_DIR)/retx_$$fault; \
+		cp -r rtl/release-1.5 $(REVIEW15_DIR)/retx_$$fault/rtl; \
+		sed -i -f $(REVIEW15_CASES)/$$fault.sed $(REVIEW15_DIR)/retx_$$fault/rtl/rbc_ingress.v; \
+		if diff -q rtl/release-1.5/rbc_ingress.v $(REVIEW15_DIR)/retx_$$fault/rtl/rbc_ingress.v > /dev/null; then exit 2; fi; \
+		$(call review15_retx_build,$(REVIEW15_DIR)/retx_$$fault/rtl,$(REVIEW15_DIR)/retx_$$fault/obj); \
+		$(call review15_retx_runs,$(REVIEW15_DIR)/retx_$$fault/obj,$(REVIEW15_DIR)/retx_$$fault/logs) \
+			> $(REVIEW15_DIR)/retx_$$fault/runs.txt; \
+		grep -m 2 "^FAIL retx_replace offset" $(REVIEW15_DIR)/retx_$$fault/runs.txt; \
+		! grep -q "no verdict" $(REVIEW15_DIR)/retx_$$fault/runs.txt || exit 1; \
+		grep -q "^FAIL retx_replace:" $(REVIEW15_DIR)/retx_$$fault/runs.txt || { echo "$$fault: no run failed"; exit 1; }; \
+		echo "the retransmission run failed on $$fault, as it must"; \
+	done

@@ -1535,22 +1535,28 @@ database.
    * - R69
      - No bench run makes a retransmission request while another waits for
        the toggle handshake, so the rule that a newer request replaces a
-       waiting one is never exercised, and the third stage lengthens that
-       wait to a toggle round trip of 4 to 5 ``clk_in`` and 4 to 5 core
-       edges. Of 62 requests in each test=dram_fault run, 21 found the
-       handshake busy, none while a request was pending and at most 2 with
-       a toggle in flight, none of them a rewind. An RTL that keeps the
-       older number (``retx_newer_request_dropped.sed``) passes all 24 runs
-       and the review's monitor.
+       waiting one is not exercised in the block, and the third stage
+       lengthens that wait to a toggle round trip of 4 to 5 ``clk_in`` and
+       4 to 5 core edges. Of 62 requests in each test=dram_fault run, 21
+       found the handshake busy, none while a request was pending and at
+       most 2 with a toggle in flight, none of them a rewind. An RTL that
+       keeps the older number (``retx_newer_request_dropped.sed``) passes
+       all 24 runs. The ingress alone holds the rule: a DRAM fault's rewind
+       0 to 24 core cycles after a sequence error's request meets it
+       pending, with its toggle in flight (7 offsets at 7.692 ns, 6 at
+       8.695 ns) and held by the link, and its number reaches
+       ``in_retx_seq`` 5 to 13 core cycles after the rewind with nothing
+       after it.
      - medium
-     - Add a dram_fault round that makes a sequence error and raises
-       ``dram_fault`` 0 to 20 core cycles after it at both periods, so that
-       the rewind finds a request pending and a toggle in flight, and check
-       that the link takes ``CKPT_SEQ`` + 1. Add the fault to the release
-       1.5 fault patches once a run catches it.
-     - open. ``make review15-retx-replace`` records the gap: every run
-       passes on the faulty RTL. Reading ``rbc_ingress.v`` found no fault
-       in the path.
+     - Add a dram_fault round to the bench that makes a sequence error and
+       raises ``dram_fault`` 0 to 20 core cycles after it at both periods,
+       and checks that the link takes ``CKPT_SEQ`` + 1 last. Add the fault
+       to the release 1.5 fault patches once a run of the bench catches it.
+     - ``make review15-retx`` (the ingress alone, both periods, the link
+       holding or taking requests), which fails on the older number kept
+       and on the link keeping its number (``make review15-retx-bad``). In
+       the bench the gap stays open: ``make review15-retx-replace`` passes
+       every run on the faulty RTL.
    * - R70
      - After a DRAM fault in test=dram_fault the link resends before it
        takes the request, and each header accepted meanwhile moves the
@@ -1565,7 +1571,8 @@ database.
        the release 1.5 fault patches.
      - ``retx_rewind_monitor`` (``make review15-bench``, all runs pass) fails
        on that RTL with a request not on the port 41 core cycles after it
-       was made (``make review15-bench-bad``). The bench's own check is open.
+       was made (``make review15-bench-bad``), and so does ``make
+       review15-retx-bad``. The bench's own check is open.
    * - R71
      - Worked through: the new flops on the scan chains. In the ECO netlist
        each of the 27 synchronizers has its stages in order on one chain with

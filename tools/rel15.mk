@@ -10,7 +10,7 @@ R15_PROOF_FAULT ?=
 R15_PROOF_EXPECT ?= EQUIVALENT
 R15_PROOF_GOLDEN_FILES = $(shell python3 -c "import json, os; print(' '.join(os.path.basename(f) for f in json.load(open('design_1v4.json'))['files']))")
 
-.PHONY: rtl-proof-1v5 rtl-proof-1v5-bad
+.PHONY: rtl-proof-1v5 rtl-proof-1v5-bad rtl-proof-1v5-bad-reset
 rtl-proof-1v5: $(if $(R15_PROOF_FAULT),,rel15-synth)
 	rm -rf $(R15_PROOF_DIR)
 	mkdir -p $(R15_PROOF_DIR)/in $(R15_PROOF_DIR)/golden
@@ -56,3 +56,10 @@ endif
 rtl-proof-1v5-bad:
 	$(MAKE) rtl-proof-1v5 R15_PROOF_NAME=rtl_proof_1v5_bad R15_PROOF_EXPECT=NOT-EQUIVALENT \
 		R15_PROOF_FAULT=tests/cases/faults/rel15_request_sync_two_stages.patch
+
+# mutant 15 of the grade's sign-off mutant run, which the bench does not catch: the middle stage of
+# the core reset's synchronizer into clk_in stuck at 1; eqcheck ended NOT-EQUIVALENT at in_ready
+# after 42 s on 4 threads
+rtl-proof-1v5-bad-reset:
+	$(MAKE) rtl-proof-1v5 R15_PROOF_NAME=rtl_proof_1v5_bad_reset R15_PROOF_EXPECT=NOT-EQUIVALENT \
+		R15_PROOF_FAULT=tests/cases/faults/rel15_core_link_reset_stage_stuck.patch

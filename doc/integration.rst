@@ -440,15 +440,54 @@ rebuilt ones.
 Release 1.5: 130 MHz speed grade
 --------------------------------
 
-Release 1.5 is release 1.4 at a core clock of 130 MHz, for the SoC's faster
-product. Its RTL is ``rtl/release-1.4`` unchanged, so its function,
-registers, cycle timing at every port and ``RELEASE`` value (0x00010003)
-are release 1.4's, and its pins, pin order, outline and every pin and shape
-of the LEF abstract are release 1.4's too. It drops into the same place in
-the SoC floorplan. Release 1.4 stays the 115 MHz grade.
+Release 1.5 is release 1.4's function at a core clock of 130 MHz, for the
+SoC's faster product. Its RTL is ``rtl/release-1.5``, which is
+``rtl/release-1.4`` with a third flop on every synchronizer into
+``clk_core`` and ``clk_in``, the reset synchronizers of those domains
+included (section Synchronizers below). Nothing else in the RTL changes, so
+the registers, the ``RELEASE`` value (0x00010003) and every port's protocol
+are release 1.4's. The pins, pin order, outline, power pins and every pin
+and shape of the LEF abstract are release 1.4's too, and the block drops
+into the same place in the SoC floorplan. Release 1.4 stays the 115 MHz
+grade.
 
-What the SoC changes
-~~~~~~~~~~~~~~~~~~~~
+What the SoC sees differently
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each crossing with a third stage takes one more receiving cycle, and that
+is the only change seen at a port. The table gives what it means at each
+interface, and *Afyon-RBC interface*, section Clock domain crossings, gives
+every crossing's latency with its cycle of uncertainty.
+
+=========================== ==================================================================
+Interface                   Release 1.5 against release 1.4
+=========================== ==================================================================
+link FIFO, ``in_ready``     room freed by the core reaches ``in_ready`` one ``clk_in`` cycle
+                            later, and a word reaches the core one ``clk_core`` cycle later.
+                            The FIFO keeps its 16 words, which cover the longer pointer round
+                            trip of 8.8 words at full ingress, so ``in_ready`` never falls at
+                            the full 6.4 Gb/s for the FIFO's own latency (*Afyon-RBC plan*,
+                            section Ingress FIFO depth)
+retransmission handshake    ``in_retx_valid`` rises one ``clk_in`` cycle later after the core
+                            asks, and the core can ask again one ``clk_core`` cycle later after
+                            ``in_retx_ready``
+register port               ``reg_ack`` rises one ``clk_core`` cycle later, which falls in the
+                            same or the next ``clk_reg`` cycle, so an access can take one more
+                            ``clk_reg`` cycle. A host that waits for ``reg_ack``, as the
+                            protocol requires, needs no change
+resets                      each reset ends one cycle later in ``clk_core`` and ``clk_in``,
+                            and ``in_ready`` returns after a core reset one ``clk_in`` cycle
+                            later. ``clk_reg`` and ``clk_nand`` release as before
+=========================== ==================================================================
+
+Unchanged are the pins and their order, the outline, the LEF pins and
+shapes, the power pins and grid landings, the register map, every
+protocol, the clock periods of the grade, the port budgets in ns and the
+throughput in cycles of each clock. The link clock paces sustained
+recording, so recording is as fast as at 115 MHz, while the DRAM and flash
+sides run 13% faster in time. The bench of the grade, ``tb/release-1.5``,
+runs the locked bench's twelve tests with the latency checks of the changed
+crossings moved by one cycle (*Release 1.5 testbench runs*).
 
 ========================== ===========================================================
 Item                       Release 1.5 against release 1.4
@@ -460,7 +499,7 @@ Item                       Release 1.5 against release 1.4
 ``scan_clk``
 port budgets               unchanged in ns, so each neighbour meets the same input and
                            output delays at the faster clock
-power (workload)           49.7 mW against 47.0 mW
+power (workload)           49.7 mW against 47.0 mW (limit 55.0 mW)
 timing views               new Liberty models for both modes at three corners, and the
                            written SDC of both modes at the grade's clocks
                            (``views/release-1.5/``)
@@ -468,48 +507,72 @@ constraints                the sources in ``constraints/`` give the grade with
                            ``AFYON_RBC_GRADE=130`` set as a Tcl or environment
                            variable; without it they give 115 MHz
 LEF abstract               pins and shapes equal; antenna figures of the pins differ
-                           (3,290 statements), because the nets at the pins are
+                           (3,427 statements), because the nets at the pins are
                            routed anew
-scan                       8 chains of 1,092 and 1,091 flops, in a new order; scan
-                           patterns must be generated again from the 1.5 netlist
+scan                       6 chains of 1,094 flops and 2 of 1,093 (1,092 and 7 of 1,091
+                           in release 1.4), with the 21 third stages, in a new order; scan
+                           patterns must be generated again from the 1.5 netlist. A
+                           three-stage synchronizer shifts as one unit of its chain
 GDS, netlist, SPEF         new
 ========================== ===========================================================
 
 Software cannot tell the grades apart, because ``RELEASE`` names the
 function and register map, which are the same. The SoC tells them apart by
 the views that it integrates and by the DEF and GDS hashes given in
-*Release 1.5 runs*. The throughput goals hold in cycles of each clock. The link
-clock is unchanged, so sustained recording, which the link paces, is the
-same as at 115 MHz, while the DRAM and flash sides run 13% faster in time. The SoC's static timing must be run again with the 1.5 views at
-the grade's clocks, and the SoC's clock tree must keep ``clk_core`` and
-``clk_nand`` within 0.1 ns of each other at the block's pins, as before.
+*Release 1.5 runs*. The SoC's static timing must be run again with the 1.5
+views at the grade's clocks, and the SoC's clock tree must keep
+``clk_core`` and ``clk_nand`` within 0.1 ns of each other at the block's
+pins, as before.
 
 The port budgets count from the mean clock arrival at the port registers,
 which the grade's own tree sets. The SoC balances its clocks to these
-figures of run F1 (*Release 1.5 runs*), not to release 1.4's:
+figures of trial run T1 (*Release 1.5 runs*), the sign-off command's
+``clock_arrival`` figures, not to release 1.4's:
 
 ==================== ========= ============ =========
 Clock                Slow (ns) Typical (ns) Fast (ns)
 ==================== ========= ============ =========
-``clk_core``         1.736     1.103        0.744
-``clk_nand``         1.740     1.105        0.745
-``clk_in``           1.237     0.781        0.526
-``clk_reg``          1.088     0.691        0.472
-``scan_clk``, shift  1.860     1.176        0.797
+``clk_core``         2.001     1.271        0.862
+``clk_nand``         1.938     1.237        0.844
+``clk_in``           1.254     0.792        0.534
+``clk_reg``          1.007     0.639        0.435
+``scan_clk``, shift  2.088     1.323        0.903
 ==================== ========= ============ =========
 
 Synchronizers
 ~~~~~~~~~~~~~
 
-Every crossing is synchronized by two flops of ``sg13g2_sdfrbpq_1``. At the
-slow corner (1.08 V, 125 C) the flop resolves with a time constant of
-109.5 ps, and all 27 second stages together keep an MTBF of 6.0e11 years at
-130 MHz. The time constant grows as slow silicon cools, to 171 ps at 25 C
-and 274 ps at -40 C, where the 12 ``clk_core`` stages keep 477 years and
-3.4 hours (*Synchronizer MTBF runs*). Release 1.4 keeps about 32 times
-longer at each point. An SoC that runs the block cold at the low supply
-must weigh this against its own goal until a release with a third stage
-(row R65 of *Afyon-RBC design review*).
+Every synchronizer is a chain of ``sg13g2_sdfrbpq_1`` flops in the
+receiving domain, placed next to each other. The specification holds the
+synchronizers of each receiving domain together to an MTBF of at least
+1.5e7 years at every characterized point, and the worst point is slow
+silicon at 1.08 V and -40 °C, where the flop resolves with a time constant
+of 274 ps. Release 1.5 keeps these figures on its layout (``make
+rel15-mtbf`` and ``make rel15-mtbf-cold``, *Synchronizer MTBF runs*):
+
+========== ====== ================= ================
+Domain     Stages 1.08 V, 125 °C    1.08 V, -40 °C
+                  (years)           (years)
+========== ====== ================= ================
+clk_core   3      8.7e39            1.0e8
+clk_in     3      6.7e57            1.7e15
+clk_reg    2      1.3e139          3.2e48
+clk_nand   2      4.0e45         5.6e11
+========== ====== ================= ================
+
+Known erratum of releases 1.0 to 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.4 keep two stages on every synchronizer and miss the
+target at slow silicon, 1.08 V and -40 °C. The same script on their own
+layouts at 115 MHz (``make rel14-mtbf-cold``, *Synchronizer MTBF runs*,
+section Releases 1.0 to 1.4) gives the ``clk_core`` synchronizers together
+an MTBF of 0.0409 years, about 15 days, in release 1.0 (releases 1.1 to 1.3
+keep its synchronizers) and 0.0488 years, about 18 days, in release 1.4,
+and the ``clk_in`` ones 11.9 and 10.3 years. Those releases were run at
+this point alone. They stay as released. An SoC that
+runs one of them cold at the low supply must accept a metastable failure
+at that rate, or take release 1.5, or a later 115 MHz build of the 1.5 RTL.
 
 Metal density
 ~~~~~~~~~~~~~

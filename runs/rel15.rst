@@ -1,13 +1,17 @@
 Release 1.5 runs
 ================
 
-Release 1.5 is release 1.4's RTL laid out again at 130 MHz
-(*Afyon-RBC plan*, section Release 1.5: 130 MHz speed grade). This record
-covers the timing plan on release 1.4's database, the two layout runs, the
-release runs F1 to F3, the rebuilds of releases 1.0 to 1.4 (B2 to B5)
-and the density of its GDS (D1). Every
-figure below is the sign-off command's unless it names the flow's
-extraction.
+Release 1.5 is the 130 MHz speed grade of release 1.4's function
+(*Afyon-RBC plan*, section Release 1.5: 130 MHz speed grade). Its first
+layouts (G1, G2) and release runs F1 to F3 took release 1.4's RTL
+unchanged. The grade now builds from ``rtl/release-1.5``, which adds a
+third stage to every synchronizer into ``clk_core`` and ``clk_in``
+(*Afyon-RBC plan*, section Synchronizer MTBF), and from run L1 on every
+layout is of that RTL. This record covers the timing plan on release 1.4's
+database, the layout runs, the release runs F1 to F3 and the trial runs T1
+and T2, the rebuilds of releases 1.0 to 1.4 (B2 to B6) and the density of
+the grade's GDS (D1, D2). Every figure below is the sign-off command's
+unless it names the flow's extraction.
 
 Timing plan
 -----------
@@ -74,6 +78,68 @@ stage, but global routing then left one track of overflow on Metal2 at
 (691, 892) um, in the logic south of the channel buffers, and the stage
 stopped. G1 already meets every limit with +0.279 ns, so the grade keeps it
 and the script stays as an option (``R15_CTS_SCRIPTS``).
+
+Layout of the 1.5 RTL
+---------------------
+
+Runs L1 and L2 lay out ``rtl/release-1.5`` with G1's flow, floorplan,
+clock plan and ECO stage. The third stages add 21 flops (16 on data
+crossings and 5 on reset synchronizers), and the scan stitch keeps each
+synchronizer in one unit, so six chains hold 1,094 flops and two 1,093.
+
+===== ======================================== ========== ========= ======== ======== =================
+Run   Change                                   Worst hop  Settling  Setup    Hold     Result
+                                               (um)       (ns)      (ns)     (ns)
+===== ======================================== ========== ========= ======== ======== =================
+L1    G1's flow on the 1.5 RTL                 161        6.560     n/r      n/r      replaced
+L2    as L1, with ``flow/place_syncs.tcl``     18.7       6.717     +0.289   +0.092   kept, DEF
+      after global placement                                                          ``ff26362c…5c4c``
+===== ======================================== ========== ========= ======== ======== =================
+
+The worst hop is the largest distance between two neighbouring stages of
+one synchronizer, and the settling is the worst ``clk_core`` stage-to-stage
+setup slack at the slow corner, both from ``make rel15-sync-chains``. Setup
+and hold are the ECO stage's own report with the flow's extraction. In L1
+the placer spread some chains over 161 um, because a synchronizer flop has
+no timing pull towards its neighbour. ``flow/place_syncs.tcl`` moves every
+later stage beside the first stage of its chain after global placement,
+legalizes it and fixes it in place, which in L2 lifted the worst settling
+by 0.157 ns. L2's ECO stage left setup +0.289 ns, +2.198 ns and +2.543 ns
+and hold +0.244 ns, +0.155 ns and +0.092 ns at the slow, typical and fast
+corners, with no DRC violation.
+
+``make rel15-sync-chains`` on L2 (27 chains, 48 stage-to-stage paths),
+the ``clk_core`` chains and the worst of the others:
+
+==================================== ====== ========= ========= ==========
+Synchronizer                         Hop    Distance  Wire      Settling
+                                            (um)      (um)      (ns)
+==================================== ====== ========= ========= ==========
+``u_ingress.u_fifo.u_wr_gray_sync``  1->2   5.2-16.8  3.8-25.8  6.724-6.756
+(5 bits)                             2->3   9.0-16.8  3.8-30.0  6.717-6.751
+``u_ingress.u_link_reset_sync``      1->2   7.6       22.0      6.742
+                                     2->3   3.8       17.7      6.747
+``u_ingress.u_retx_ack_sync``        1->2   7.6       21.9      6.735
+                                     2->3   3.8       18.2      6.744
+``u_ingress.u_retx_valid_sync``      1->2   3.8       16.9      6.744
+                                     2->3   7.6       22.5      6.738
+``u_regs.u_request_sync``            1->2   7.6       13.0      6.723
+                                     2->3   3.8       18.2      6.739
+``u_rst_core_core_sync``             1->2   18.7      5.7       6.752
+                                     2->3   18.7      5.7       6.753
+``u_rst_in_core_sync``               1->2   3.8       17.7      6.748
+                                     2->3   7.6       21.5      6.744
+``u_rst_reg_core_sync``              1->2   3.8       16.9      6.749
+                                     2->3   3.8       18.2      6.735
+``clk_in`` chains (9)                both   3.8-16.8  3.8-28.7  8.941-8.985
+``clk_nand`` (1), ``clk_reg`` (5)    1->2   3.8-7.6   16.9-21.1 14.206, 38.03-38.09
+==================================== ====== ========= ========= ==========
+
+``make rel15-sync-chains-bad`` moves the third stage of
+``u_ingress.u_retx_valid_sync`` to (100, 100) um, and the check fails on
+it, 538.4 um from its second stage. ``make rel15-mtbf`` and ``make
+rel15-mtbf-cold`` take their settling from the same layout
+(*Synchronizer MTBF runs*).
 
 Release run F1
 --------------
@@ -172,63 +238,131 @@ command 4,934 s::
     PASS  faults       9 of 9 items passed, 957 s
     SIGNOFF OPEN afyon_rbc_130 (not signed off): 28 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, levels
 
+Trial run T1
+------------
+
+``make signoff-130 SIGNOFF_FLAGS=`` ran in a fresh clone of commit
+``ed985e1``, the first with ``tb/release-1.5`` in the grade's configuration
+and an empty ``tb/pending``, at four layout threads and eight sign-off
+cores. It rebuilt L2 (DEF ``ff26362c30bda859…6c4c``), the ECO stage run
+again on its input and on its own output gave the same DEF, the views
+equalled those kept in ``views/release-1.5/``, and ``rel15-lef-check``
+found the abstract equal to release 1.4's in every pin, layer and shape
+(3,427 antenna statements differ). Every own check passed
+(``checks.status`` 0). Sign-off took 2,258 s, 1,770 s of it in DRC with
+the kit's extra rules::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  crossings    9 of 9 items passed, 76 s
+    PASS  slack        36 of 36 items passed, 103 s
+    PASS  equiv        6 of 6 items passed, 149 s
+    PASS  bench        19 of 19 items passed, 277 s
+    PASS  clocks       19 of 19 items passed, 380 s
+    PASS  coverage     3 of 3 items passed, 538 s
+    PASS  power        6 of 6 items passed, 562 s
+    PASS  gatesim      24 of 24 items passed, 603 s
+    PASS  lvs          12 of 12 items passed, 665 s
+    PASS  ir           2 of 2 items passed, 690 s
+    PASS  rtl          7 of 7 items passed, 695 s
+    PASS  mutants      2 of 2 items passed, 894 s
+    PASS  drc          3 of 3 items passed, 1770 s
+    PASS  faults       10 of 10 items passed, 482 s
+    FAIL  record       20 of 21 items passed, 0 s
+            fail excepted_endpoints: 912, recorded as 902 (within 0.02)
+    SIGNOFF FAIL afyon_rbc_130 (not signed off): 31 passed; failed: record; not applicable: frozen, levels
+
+The lock check compares only the files already locked (the limits and
+the benches ``tb/complete`` and ``tb/release-1.3``), so ``tb/release-1.5``
+was not part of it. Every bench item passed on the RTL and on both
+netlists. The one failure is the record of the grade's figures in
+``runs/signoff.csv``, which still held G1's. The new layout has 912
+endpoints under exceptions, ten more than the recorded 902.
+``make signoff-130-record`` wrote the layout's figures (commit
+``32763a2``), and run T2 repeats the whole command on them.
+
+Coverage and mutants, beside release 1.4's run S1 on the same bench
+design at 115 MHz:
+
+=============================== =================== ===================
+Figure                          1.4, run S1         1.5, run T1
+=============================== =================== ===================
+lines                           100%                100%
+branches                        99.6%               99.6%
+mutants, all                    96.7%               90.0% (27 of 30)
+mutants, control                70%                 70% (14 of 20)
+=============================== =================== ===================
+
+The two runs mutate different RTL, so their mutant sets differ. The three survivors of the whole set in T1 are two clock gate
+enables of the journal's staging entries (``stage_tail == g`` stuck at 1
+on entry 1, and ``!rewind && stage`` stuck at 1 on entry 0) and the middle
+stage of ``u_rst_core_in_sync`` stuck at 1, which lets the link side leave
+a core reset on the first ``clk_in`` edge instead of the third. Six control
+mutants survive, as in every earlier release. The ten faults of the
+configuration, release 1.4's nine on the 1.5 RTL and the grade's added
+fault, were all caught.
+
 Before and after
 ----------------
 
-Run R1 is release 1.4's release run (*Release 1.4 runs*). Power is on the
-``workload`` test at the typical corner.
+Run R1 is release 1.4's release run (*Release 1.4 runs*), F1 the grade's
+first release run on release 1.4's RTL, and T1 the trial run of the 1.5
+RTL. Power is on the ``workload`` test at the typical corner.
 
-=================================== =============================== ===============================
-Figure                              Run R1 (release 1.4, 115 MHz)   Run F1 (release 1.5, 130 MHz)
-=================================== =============================== ===============================
-power                               47.00 mW                        49.70 mW (goal 55.0 mW)
-clock, sequential                   9.29, 25.63 mW                  10.25, 27.83 mW
-combinational, macro                4.19, 7.90 mW                   4.29, 7.34 mW
-setup WNS, TNS (func, slow)         +1.130 ns, 0                    +0.279 ns, 0
-hold, fast / typical / slow         +0.076 / +0.154 / +0.252 ns     +0.085 / +0.164 / +0.269 ns
-cell area                           894,389 um2                     903,000 um2
-synthesized cells                   31,355                          31,386
-hold-fix share                      4.6%                            4.2%
-insertion, skew (``clk_core``,      2.175 ns, 0.338 ns              1.886 ns, 0.232 ns
+=================================== ======================= ======================= =======================
+Figure                              R1 (1.4, 115 MHz)       F1 (1.4 RTL, 130 MHz)   T1 (1.5 RTL, 130 MHz)
+=================================== ======================= ======================= =======================
+power (goal 48.0 / 55.0 mW)         47.00 mW                49.70 mW                49.66 mW
+clock, sequential                   9.29, 25.63 mW          10.25, 27.83 mW         10.17, 27.87 mW
+combinational, macro                4.19, 7.90 mW           4.29, 7.34 mW           4.28, 7.34 mW
+setup WNS, TNS (func, slow)         +1.130 ns, 0            +0.279 ns, 0            +0.309 ns, 0
+hold, fast / typical / slow         +0.076 / +0.154 /       +0.085 / +0.164 /       +0.093 / +0.159 /
+                                    +0.252 ns               +0.269 ns               +0.251 ns
+cell area                           894,389 um2             903,000 um2             901,691 um2
+synthesized cells                   31,355                  31,386                  31,355
+hold-fix share                      4.6%                    4.2%                    4.4%
+insertion, skew (``clk_core``,      2.175, 0.338 ns         1.886, 0.232 ns         2.136, 0.221 ns
 slow, own clock check)
-channel difference (slow)           68 ps                           36 ps
-IR drop                             0.123% (1.47 mV)                0.214% (2.57 mV)
-DRC, LVS                            clean, clean                    clean, clean
-coverage, lines and branches        100%, 99.6%                     not measured (the failing run)
-mutants, all and control            96.7%, 70%                      not measured (the failing run)
-scan chains                         1,092 and 7 x 1,091             1,092 and 7 x 1,091
-throughput (read, write, NAND per   2000, 2000, 2000; 1000; 9       the same
-1000 beats; link; NAND latency)
-=================================== =============================== ===============================
+channel difference (slow)           68 ps                   36 ps                   44 ps
+IR drop                             0.123% (1.47 mV)        0.214% (2.57 mV)        0.092% (1.10 mV)
+DRC, LVS                            clean, clean            clean, clean            clean, clean
+coverage, lines and branches        100%, 99.6%             not measured            100%, 99.6%
+mutants, all and control            96.7%, 70%              not measured            90.0%, 70%
+scan chains                         1,092 and 7 x 1,091     1,092 and 7 x 1,091     6 x 1,094 and 2 x 1,093
+throughput (read, write, NAND per   2000, 2000, 2000;       the same                the same
+1000 beats; link; NAND latency)     1000; 9
+=================================== ======================= ======================= =======================
 
 Worst paths
 -----------
 
-From ``scripts/worst_paths.py --every-corner`` on F1's sign-off output, the
+From ``scripts/worst_paths.py --every-corner`` on T1's sign-off output, the
 worst path of each mode, check and corner:
 
 ====== ===== ======= ============ ====================================== ===================================== ==========
 Mode   Check Corner  Group        Startpoint                             Endpoint                              Slack (ns)
 ====== ===== ======= ============ ====================================== ===================================== ==========
-func   setup slow    clk_core     ``u_journal.u_bank1.u_macro``          ``u_journal.capture1[59]``            +0.279
-func   setup typical clk_nand     ``scan_lockup_2``                      ``u_nand0.queue[1][1]``               +2.311
-func   setup fast    clk_nand     ``scan_lockup_2``                      ``u_nand0.queue[1][1]``               +2.612
-func   hold  slow    clk_core     ``u_nand0.write_data[24]``             ``u_nand0.u_buffer.u_macro``          +0.269
-func   hold  typical clk_core     ``u_nand2.write_data[14]``             ``u_nand2.u_buffer.u_macro``          +0.164
-func   hold  fast    clk_core     ``u_journal.memory_address[5]``        ``u_journal.u_bank0.u_macro``         +0.097
-shift  setup slow    scan_clk     ``u_nand0.queue[0][11]``               ``nand0_wr_data[11]``                 +15.405
-shift  setup typical scan_clk     ``u_nand2.queue[0][32]``               ``nand2_wr_last``                     +16.693
-shift  setup fast    scan_clk     ``u_nand2.queue[0][32]``               ``nand2_wr_last``                     +17.396
-shift  hold  slow    scan_clk     ``u_nand0.write_data[24]``             ``u_nand0.u_buffer.u_macro``          +0.269
-shift  hold  typical scan_clk     ``u_nand2.write_data[14]``             ``u_nand2.u_buffer.u_macro``          +0.164
-shift  hold  fast    scan_clk     ``reg_wdata[18]``                      ``u_regs.wdata_input[18]``            +0.085
+func   setup slow    clk_core     ``u_journal.u_bank0.u_macro``          ``u_journal.capture0[1]``             +0.309
+func   setup typical clk_nand     ``scan_lockup_2``                      ``u_nand0.queue[1][2]``               +2.261
+func   setup fast    clk_nand     ``scan_lockup_2``                      ``u_nand0.queue[1][2]``               +2.598
+func   hold  slow    clk_core     ``u_nand2.write_data[12]``             ``u_nand2.u_buffer.u_macro``          +0.251
+func   hold  typical clk_core     ``u_nand2.write_data[0]``              ``u_nand2.u_buffer.u_macro``          +0.159
+func   hold  fast    clk_core     ``u_journal.memory_write``             ``u_journal.u_bank0.u_macro``         +0.093
+shift  setup slow    scan_clk     ``u_nand3.queue[0][31]``               ``nand3_wr_data[31]``                 +15.529
+shift  setup typical scan_clk     ``u_nand3.queue[0][31]``               ``nand3_wr_data[31]``                 +16.762
+shift  setup fast    scan_clk     ``u_nand3.queue[0][31]``               ``nand3_wr_data[31]``                 +17.437
+shift  hold  slow    scan_clk     ``u_nand2.write_data[12]``             ``u_nand2.u_buffer.u_macro``          +0.251
+shift  hold  typical scan_clk     ``u_nand2.write_data[0]``              ``u_nand2.u_buffer.u_macro``          +0.159
+shift  hold  fast    scan_clk     ``u_journal.memory_write``             ``u_journal.u_bank0.u_macro``         +0.093
 ====== ===== ======= ============ ====================================== ===================================== ==========
 
-The own gate timing check gave +1.151 ns of setup and +0.997 ns of hold at
-the gate enables at the slow corner, +0.358 ns of hold at the fast corner,
-with the flow's extraction.
+The journal SRAM read into its capture registers stays the worst setup
+class (128 endpoints, +0.309 ns), as in F1. The asynchronous group, the
+recovery checks of the reset synchronizers' outputs, keeps 1.422 ns at
+worst (``u_rst_core_core_sync.stage3`` to ``u_ingress.core_running``). The
+own gate timing check passed at all three corners, with the flow's
+extraction.
 
-Rebuild of releases 1.0 to 1.4 (B2 to B5)
+Rebuild of releases 1.0 to 1.4 (B2 to B6)
 -----------------------------------------
 
 ``make rebuild-check`` ran in a fresh clone of commit ``a6fcf67`` at four
@@ -249,8 +383,11 @@ gave the same five OK lines in 1,006 s (run B3). Run B4, in a fresh clone
 of ``884f362`` beside the transistor-level runs of *Synchronizer MTBF runs*
 and *SRAM cycle runs* and the builds of *Release 1.4 rounds*, gave them
 again in 1,142 s. Run B5, in a fresh clone of ``1d03708``, beside the
-sign-off run F3, gave them in 1,083 s. Later commits change documents and
-one test input of the SRAM reader only.
+sign-off run F3, gave them in 1,083 s. Run B6, in a fresh clone of
+``538603d``, after the scan stitch, reset placement, floorplan check and
+synchronizer placement had learnt three-stage synchronizers, gave the same
+five lines in 508 s, beside trial run T1. Those scripts leave the
+two-stage releases exactly as they were.
 
 Density (D1)
 ------------
@@ -283,12 +420,20 @@ GDS was not measured.
 Not checked
 -----------
 
-Coverage and mutants were not measured for the grade, since the failing
-bench run stops both. No SRAM minimum cycle time or write-to-read
-separation is checked at 7.692 ns, because neither the SRAMs' Liberty
-views nor their datasheets give one (row R54). Metastability is judged by
-settling slack, not by an MTBF figure, since no resolution time constant of
-the kit's flops is at hand (row R56). F1 ran with the release bars, which
-leave out the kit's extra DRC rules; F2 ran them. Density was checked by
-neither, and D1 measured it without fill: it fails on every layer but
-GatPoly, as a block without fill is expected to.
+No SRAM minimum cycle time or write-to-read separation is checked at
+7.692 ns, because neither the SRAMs' Liberty views nor their datasheets
+give one (row R54). Metastability is now judged by an MTBF figure against
+the specification's target, from the resolution time constant and window
+of ``sg13g2_sdfrbpq_1`` characterized at five MOS corners (*Synchronizer
+MTBF runs*), and the settling slack stays the layout's check. The
+characterization covers one flop type with one load, so a synchronizer on
+another cell would need its own run. F1 ran with the release
+bars, which leave out the kit's extra DRC rules, and F2, F3 and T1 ran
+them. No sign-off run checks density, and D1 and D2 measured it without
+fill: it fails on every layer but GatPoly, as a block without fill is
+expected to. The trial runs T1 and T2 are not release runs: the grade's
+bench is not locked, so their lock check covers only the files already
+locked. Two staging-gate mutants and one reset synchronizer mutant
+survived T1's mutant run (section Trial run T1), and the bench has no run
+that catches the third. The RTL proof catches it (``make
+rtl-proof-1v5-bad-reset``, NOT-EQUIVALENT at ``in_ready`` in 43 s).

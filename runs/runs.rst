@@ -99,12 +99,17 @@ Records
   faults that its map rounds catch, and runs S1 and S2 (releases 1.4 and
   1.3 signed off again on it, on their existing layouts).
 * `Release 1.5 runs <rel15.rst>`__: release 1.5, the 130 MHz speed grade: the timing plan on
-  release 1.4's database, layout runs G1 and G2, release runs F1 and F2, the
-  grade's failing bench run, the rebuilds of releases 1.0 to 1.4 (B2 to
-  B4) and the density of the grade's GDS without fill (D1).
-* `Synchronizer MTBF runs <mtbf.rst>`__: the synchronizer flop characterized at five MOS corners and
-  the MTBF of the grade's 27 second stages, which falls short cold (row
-  R65).
+  release 1.4's database, layout runs G1 and G2 and release runs F1 to F3
+  of release 1.4's RTL, layout runs L1 and L2 of ``rtl/release-1.5`` with
+  their synchronizer chains, trial runs T1 and T2, the rebuilds of releases
+  1.0 to 1.4 (B2 to B6) and the density of the grade's GDS without fill
+  (D1, D2).
+* `Release 1.5 testbench runs <rel15_bench.rst>`__: the grade's bench ``tb/release-1.5``, its changes
+  against the locked bench, its runs at four core periods, the locked
+  bench's period table on both RTLs, the faults and the rounds.
+* `Synchronizer MTBF runs <mtbf.rst>`__: the synchronizer flop characterized at five MOS corners,
+  the MTBF of every receiving domain of release 1.5 against the
+  specification's target, and the cold erratum of releases 1.0 to 1.4.
 * `SRAM cycle runs <sram_cycle.rst>`__: transistor-level runs of the SRAM macros at
   7.692 ns (run S3 of the 256x48 macro).
 * `Release 1.4 rounds <rounds.rst>`__: the release 1.4 rounds of rows R42 to R47 and their fault

@@ -1485,7 +1485,7 @@ database.
        5 with two stages). The simulation has no metastability, so silicon
        can add one cycle on each side, which the plan's bound of 10 entries
        holds. A FIFO of 8 entries would stall at 8.695 ns (``wr_ready`` low
-       in 220 of 2,000 cycles).
+       in 219 or 220 of 2,000 cycles).
      - low
      - None needed.
      - ``make review15-fifo`` (the FIFO alone), which fails at a depth of 4
@@ -1517,14 +1517,15 @@ database.
        and ``rbc_recovery.v``.
    * - R68
      - Worked through: the register port's round trip. The request toggle
-       reaches the core on the third core edge after the first one that
-       samples it in every counted access (1,302 in test=regs at 7.692 ns),
-       so a journal read starts at c1 + 4, where the bench's sweep across a
-       rewind places it. Reads and writes take 5 ``clk_reg`` edges from the
-       first edge that samples ``reg_req`` to ``reg_ack`` at both periods,
-       as with two stages. Journal reads take 6 at 7.692 ns. At 8.695 ns 195
-       of 273 take 7 against 6 with two stages, one ``clk_reg`` cycle more,
-       as *Afyon-RBC interface*, section Clock domain crossings, allows.
+       leaves the core's synchronizer at edge c3, counting the first edge
+       that samples it as c1, in every counted access (1,302 in test=regs
+       at 7.692 ns), so a journal read starts at c1 + 4, where the bench's
+       sweep across a rewind places it. Reads and writes take 5 ``clk_reg``
+       edges from the first edge that samples ``reg_req`` to ``reg_ack`` at
+       both periods (6 in a few accesses after a reset), as with two
+       stages. Journal reads take 6 at 7.692 ns. At 8.695 ns 195 of 273
+       take 7 against 6 with two stages, one ``clk_reg`` cycle more, as
+       *Afyon-RBC interface*, section Clock domain crossings, allows.
      - low
      - None needed.
      - ``register_round_trip_probe`` in every bench run (``make

@@ -1483,8 +1483,8 @@ database.
        ``wr_ready`` never falls in 2,000 words at either period and three
        clock phases. A word is popped 5 or 6 core edges after its write (4 or
        5 with two stages). The simulation has no metastability, so silicon
-       can add one cycle on each side, which the plan's bound of 10 entries
-       holds. A FIFO of 8 entries would stall at 8.695 ns (``wr_ready`` low
+       can add one cycle on each side, which stays within the plan's bound
+       of 10 entries. A FIFO of 8 entries would stall at 8.695 ns (``wr_ready`` low
        in 219 or 220 of 2,000 cycles).
      - low
      - None needed.
@@ -1531,8 +1531,9 @@ database.
      - ``register_round_trip_probe`` in every bench run (``make
        review15-bench``). It fails on the 1.5 RTL with the request
        synchronizer at two stages (``rel15_request_sync_two_stages.patch``,
-       ``make review15-bench-bad``), which passes the bench and is caught by
-       ``make rtl-proof-1v5-bad``.
+       ``make review15-bench-bad``), which passes the bench. The RTL proof's
+       bad input is the same patch (``make rtl-proof-1v5-bad``, not run for
+       the review).
    * - R69
      - No bench run makes a retransmission request while another waits for
        the toggle handshake, so the rule that a newer request replaces a

@@ -1640,16 +1640,18 @@ database.
        limit), which also fails on the project's bad input, a third stage
        moved 538.4 µm away.
    * - R75
-     - *Afyon-RBC integration notes*, section Release 1.5, as committed,
-       says that the grade's RTL is release 1.4's unchanged with release
+     - *Afyon-RBC integration notes*, section Release 1.5, as the review read
+       it, said that the grade's RTL is release 1.4's unchanged with release
        1.4's cycle timing at every port, that every crossing has two flops
        and that the ``clk_core`` synchronizers keep 3.4 hours cold until a
        release with a third stage. The grade has the third stage and the
        latencies of *Afyon-RBC interface*, section Clock domain crossings,
-       and a link layer or host built to the notes expects the wrong
+       and a link layer or host built to the notes would expect the wrong
        ``in_ready``, ``in_retx_valid`` and ``reg_ack`` timing.
      - medium
      - Give the third stage, each port's added cycle and the MTBF figures
        of *Synchronizer MTBF runs* in that section.
-     - documentation. The latencies at the ports by ``make review15-bench``
-       and ``make review15-fifo``.
+     - closed: the section now gives the third stage, the added cycle at
+       each interface, the grade's chains and the MTBF per domain. The
+       latencies at the ports by ``make review15-bench`` and ``make
+       review15-fifo``.

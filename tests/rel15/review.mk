@@ -152,7 +152,7 @@ review15-chains:
 
 # The same check with every synchronizer into clk_core and clk_in held to three stages, on the
 # grade's layout and on its DEF with the register request synchronizer cut back to two stages,
-# where it must fail. The project's entries alone pass both.
+# where it must fail. The grade's own entries carry the stage counts, and so do the added ones.
 review15-crossings-stages:
 	mkdir -p $(REVIEW15_DIR)/two_stage/flow
 	python3 $(REVIEW15_CASES)/def_request_sync_two_stages.py $(R15_DIR)/flow/7_eco.def $(REVIEW15_DIR)/two_stage/flow/7_eco.def
@@ -164,7 +164,7 @@ review15-crossings-stages:
 			code=$$?; verdict=$$(grep -E '^(PASS|FAIL|ERROR) ' $$out.log | head -1); \
 			echo "$${config#*:} entries, $${layout#*:} layout: exit $$code, $${verdict:-no verdict}"; \
 			case $${config#*:}/$${layout#*:}/$$code in \
-				project/*/0|stages/grade/0|stages/two_stage/1) ;; \
+				project/grade/0|project/two_stage/1|stages/grade/0|stages/two_stage/1) ;; \
 				*) status=1 ;; \
 			esac; \
 		done; \

@@ -1472,9 +1472,16 @@ database.
        The kit has no flop made for synchronizing. Decide the temperature
        range and the goal for the synchronizers, and the release that takes
        the third stage.
-     - open. ``make rel15-mtbf-cold`` fails (*Synchronizer MTBF runs*,
-       Cold check). The 25 °C and typical -40 °C points come from the
-       same script's trend corners.
+     - closed by release 1.5. The specification now sets the target at
+       1.5e7 years per receiving domain at every characterized point, and
+       ``rtl/release-1.5`` gives every synchronizer into ``clk_core`` and
+       ``clk_in`` a third stage. On its layout ``make rel15-mtbf-cold``
+       passes with 1.0e8 years on ``clk_core`` and 1.7e15 years on
+       ``clk_in`` at -40 °C, and ``make rel15-mtbf`` with 8.7e39 years at
+       125 °C (*Synchronizer MTBF runs*). Releases 1.0 to 1.4 keep two
+       stages and miss the target cold, 0.0409 and 0.0488 years on
+       ``clk_core`` (``make rel14-mtbf-cold``), a known erratum stated in
+       *Afyon-RBC integration notes*.
    * - R66
      - Worked through: the link FIFO at full ingress, a word written at
        every ``clk_in`` edge and popped at every core edge that shows one.
@@ -1609,10 +1616,10 @@ database.
        and the two-stage layout fails (``stage 2 of 3
        (u_regs.u_request_sync.stage2) must feed one flip-flop of its own
        clock and nothing else``).
-     - ``make review15-crossings`` (the grade's configuration, PASS) and
-       ``make review15-crossings-stages`` (both configurations on both
-       layouts). Until the configuration changes, ``make review15-scan`` and
-       the netlist table of ``make rel15-mtbf`` hold the stage count.
+     - closed. The grade's configuration gives these entries
+       ``stages = 3`` (commit ``b73d4bd``), and ``make
+       review15-crossings-stages`` shows it passing the grade's layout
+       (11 of 11 items) and failing the two-stage copy (10 of 11).
    * - R73
      - Worked through: hold on the 48 stage-to-stage paths at the fast
        corner, at the functional and the scan input of each stage, with the

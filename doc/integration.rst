@@ -581,27 +581,26 @@ The block is delivered with filler cells and without metal or active fill.
 The kit's density rules hold for the whole chip, so the SoC's fill must
 reach inside the block's outline, on every layer from Activ to TopMetal1
 outside the block's shapes, and on TopMetal2, which the block leaves to the
-SoC. Without fill the grade's GDS has these global densities (run D1 of
+SoC. Without fill the grade's GDS has these global densities (run D2 of
 *Release 1.5 runs*):
 
 ========== ======= ===========
 Layer      Density Limit
 ========== ======= ===========
-Activ      31.77%  35% to 55%
+Activ      31.75%  35% to 55%
 GatPoly    22.15%  15% or more
-Metal1     26.41%  35% to 60%
-Metal2     16.27%  35% to 60%
-Metal3     20.15%  35% to 60%
-Metal4     16.67%  35% to 60%
-Metal5     7.81%   35% to 60%
+Metal1     26.44%  35% to 60%
+Metal2     16.26%  35% to 60%
+Metal3     19.91%  35% to 60%
+Metal4     16.66%  35% to 60%
+Metal5     7.79%   35% to 60%
 TopMetal1  5.67%   25% to 70%
 TopMetal2  0.00%   25% to 70%
 ========== ======= ===========
 
-Every 800 um window on Metal2, Metal4 and Metal5 is under the 25% minimum,
-and so are 9 on Metal3 and 3 on Metal1. Fill adds coupling that the
-block's timing views do not include. The grade's worst setup slack is
-+0.279 ns, so the SoC should time the filled block again.
+Fill adds coupling that the block's timing views do not include. The
+grade's worst setup slack is +0.309 ns, so the SoC should time the filled
+block again.
 
 Views
 ~~~~~

@@ -389,33 +389,37 @@ synchronizer placement had learnt three-stage synchronizers, gave the same
 five lines in 508 s, beside trial run T1. Those scripts leave the
 two-stage releases exactly as they were.
 
-Density (D1)
-------------
+Density (D1, D2)
+----------------
 
 The sign-off command does not check density at block level, so ``make
-rel15-density`` ran the kit's density deck alone on the grade's GDS (from
-DEF ``7c5e6bf8…0627``, no fill) at commit ``788c30b``. It took 942 s and kept about one core busy. The global figures:
+rel15-density`` ran the kit's density deck alone on the grade's GDS, with
+no fill. D1 measured the earlier layout (DEF ``7c5e6bf8…0627``) at commit
+``788c30b`` in 942 s on about one core, and D2 the layout of the 1.5 RTL
+(DEF ``ff26362c…5c4c``, T1's GDS) at commit ``e1332d9``. The global
+figures:
 
-========== ======= =========== ======
-Layer      Density Limit       Met
-========== ======= =========== ======
-Activ      31.77%  35% to 55%  no
-GatPoly    22.15%  15% or more yes
-Metal1     26.41%  35% to 60%  no
-Metal2     16.27%  35% to 60%  no
-Metal3     20.15%  35% to 60%  no
-Metal4     16.67%  35% to 60%  no
-Metal5     7.81%   35% to 60%  no
-TopMetal1  5.67%   25% to 70%  no
-TopMetal2  0.00%   25% to 70%  no
-========== ======= =========== ======
+========== ======= ======= =========== ======
+Layer      D1      D2      Limit       Met
+========== ======= ======= =========== ======
+Activ      31.77%  31.75%  35% to 55%  no
+GatPoly    22.15%  22.15%  15% or more yes
+Metal1     26.41%  26.44%  35% to 60%  no
+Metal2     16.27%  16.26%  35% to 60%  no
+Metal3     20.15%  19.91%  35% to 60%  no
+Metal4     16.67%  16.66%  35% to 60%  no
+Metal5     7.81%   7.79%   35% to 60%  no
+TopMetal1  5.67%   5.67%   25% to 70%  no
+TopMetal2  0.00%   0.00%   25% to 70%  no
+========== ======= ======= =========== ======
 
-The 800 um windows under 25% were 3 on Metal1, 15 on Metal2, 9 on Metal3
-and 15 each on Metal4 and Metal5. No layer is over its maximum. The block
-carries filler cells but no metal or active fill, and TopMetal2 belongs to
-the SoC, so these are the figures that the SoC's fill must raise inside the
-block's outline (*Afyon-RBC integration notes*, Release 1.5). Release 1.4's
-GDS was not measured.
+In D1 the 800 um windows under 25% were 3 on Metal1, 15 on Metal2, 9 on
+Metal3 and 15 each on Metal4 and Metal5. The window counts of D2 were not
+read. No layer is over its maximum in either run. The block carries filler
+cells but no metal or active fill, and TopMetal2 belongs to the SoC, so
+these are the figures that the SoC's fill must raise inside the block's
+outline (*Afyon-RBC integration notes*, Release 1.5). Release 1.4's GDS was
+not measured.
 
 Not checked
 -----------

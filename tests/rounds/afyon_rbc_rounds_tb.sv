@@ -1854,6 +1854,89 @@ module afyon_rbc_rounds_tb;
     check_state(2);
   endtask
 
+  // The journal fills with page reports held, so closed extents wait for staging until the next
+  // checkpoint frees it. With no rewind or mapped index since the core reset, the first waiting
+  // extent takes staging entry c modulo 4 for checkpoint record c, so the four rounds start the
+  // queue at each entry.
+  task automatic stage_queue_round(int position);
+    int checkpoint_index;
+    int index;
+    int unsigned seq;
+    longint base;
+    longint base_beat;
+    longint words;
+    longint taken_beats;
+    logic [31:0] data;
+    string what;
+
+    empty_ring();
+    while (model.ckpt_record % 4 != position)
+      empty_ring();
+    checkpoint_index = model.ckpt_record;
+    base_beat = model.ckpt_beat;
+    what = $sformatf("journal full at record %0d", checkpoint_index);
+
+    // 300 commits first, since 511 held descriptors would stop the writes before the journal fills
+    configure(1023, 1, 64, 32);
+    seq = link_next_seq;
+    send(300, 4, 4);
+    wait_commits(model.commits + 300);
+
+    // each segment is one extent of two beats
+    base = model.extent_base;
+    flash_hold_done = 1;
+    send(211 + 16, 4, 4);
+    do begin
+      words = words_accepted;
+      core_cycles(1000);
+    end while (words_accepted != words);
+    if (link_segments_left == 0 && link_queue.size() == 0)
+      fail($sformatf("the link sent every segment while the journal was full, %s", what));
+    reg_read(WRITE_BEAT, data);
+    taken_beats = (data - model.beat_address(base_beat + 2 * 511)) & (model.ring_beats() - 1);
+    index = model.index_before(checkpoint_index);
+    set_staged_record(index, seq + 510, model.beat_address(base_beat + 2 * 510), model.beat_address(base_beat + 2 * 511));
+    check_journal(index);
+    reg_expect(CKPT_SEQ, model.ckpt_seq, $sformatf("CKPT_SEQ with the %s", what));
+
+    // the 511th commit becomes the checkpoint and frees the journal
+    for (int k = 0; k < 4; k++)
+      done_limit[k] = base + 511;
+    flash_hold_done = 0;
+    while (model.ckpt_record == checkpoint_index)
+      @(posedge clk_core);
+    if (model.ckpt_record != index)
+      fail($sformatf("the model takes its checkpoint at record %0d, expected %0d, %s", model.ckpt_record, index, what));
+    do begin
+      words = words_accepted;
+      core_cycles(1000);
+    end while (words_accepted != words);
+    reg_expect(CKPT_SEQ, seq + 510, $sformatf("CKPT_SEQ after the checkpoint that frees the %s", what));
+    reg_expect(CKPT_BEAT, model.beat_address(base_beat + 2 * 511),
+               $sformatf("CKPT_BEAT after the checkpoint that frees the %s", what));
+
+    // the queue holds fewer than four extents, so the first four records cover it
+    index = checkpoint_index;
+    for (int i = 0; i < 4; i++) begin
+      set_staged_record(index, seq + 511 + i, model.beat_address(base_beat + 2 * (511 + i)),
+                        model.beat_address(base_beat + 2 * (512 + i)));
+      check_journal(index);
+      index = model.index_after(index);
+    end
+    expect_journal_ecc($sformatf("after the staged records were read, %s", what));
+
+    done_limit = '{default: -1};
+    wait_quiet(300);
+    check_state(24);
+    $display("[%0t] %s (staging entry %0d first): %0d beats taken behind it, records %0d to %0d read back staged, CKPT_SEQ %08x",
+             $time, what, position, taken_beats, checkpoint_index, (checkpoint_index + 3) % JOURNAL_DEPTH, model.ckpt_seq);
+  endtask
+
+  task automatic test_stage_queue();
+    for (int position = 0; position < 4; position++)
+      stage_queue_round(position);
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test))
@@ -1864,7 +1947,7 @@ module afyon_rbc_rounds_tb;
     store = new();
     model = new(store);
     case (test)
-      "map_checkpoint", "map_sizes": watchdog_us = 3000.0;
+      "map_checkpoint", "map_sizes", "stage_queue": watchdog_us = 3000.0;
       default: watchdog_us = 2000.0;
     endcase
     start_up();
@@ -1888,6 +1971,7 @@ module afyon_rbc_rounds_tb;
       "suspect_clean_read": test_suspect_clean_read();
       "map_state_suspect": test_map_state_suspect();
       "map_sizes": test_map_sizes();
+      "stage_queue": test_stage_queue();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_test();

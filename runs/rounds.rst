@@ -174,3 +174,161 @@ Not placed
   placed.
 * No one-line fault was found for R46 in the suspect index register itself.
   The patch used masks the index in the register read.
+
+Release 1.5 staging survivors
+-----------------------------
+
+Sign-off run T1 of release 1.5 (*Release 1.5 runs*, section Trial run T1)
+left two mutants uncaught, both in the clock gate enables of the journal's
+staging entries, ``rtl/release-1.5/rbc_journal.v`` line 252. Each is kept
+as a fault patch on one entry of the generate loop.
+
+========================================= ============================= ===============================================
+Patch (``tests/cases/faults``)            Mutant                        Effect
+========================================= ============================= ===============================================
+``rel15_stage_entry1_tail_ignored``       ``stage_tail == g`` held at   entry 1 loads on every staged extent, so a
+                                          1 in ``g_entry[1].u_gate``    later extent overwrites it while it waits
+``rel15_stage_entry0_loads_unstaged``     ``!rewind && stage`` held at  entry 0 loads the scheduler's staging outputs
+                                          1 in ``g_entry[0].u_gate``    whenever the tail stands on it
+========================================= ============================= ===============================================
+
+``make rel15-bench-faults`` with these two patches (``REL15_JOBS=3``,
+build folder ``build/rounds15/bench``) confirmed that ``tb/release-1.5``
+misses both. The locked bench catches entry 1's mutant at 8.695 ns, in two
+of its twelve runs::
+
+    rel15_stage_entry1_tail_ignored      tb/release-1.5 MISSED
+    rel15_stage_entry1_tail_ignored      tb/complete  caught by 2 runs of 12: ecc  8.695  4 s
+      [863227000] BENCH FAIL nand0 beat 3146 (address 000c4a): ffffffbf, expected ffffffbe
+    rel15_stage_entry0_loads_unstaged    tb/release-1.5 MISSED
+    rel15_stage_entry0_loads_unstaged    tb/complete  MISSED
+
+The ``stage_queue`` round
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The staging queue fills when the journal cannot stage, and the write path
+stops taking beats once two extents wait. The round fills the journal with
+page reports held, as ``map_checkpoint`` does without a map: 300 commits
+of four-word segments with ``CKPT_INTERVAL`` 1023 and ``EXTENT_TARGET`` 1,
+then 227 more segments, of which 211 fill the 511 records after the
+checkpoint and the rest wait or stay on the link. The round fails unless
+the link stalls. It reads the last record before the checkpoint's index
+and ``CKPT_SEQ``, lets the reports through up to the 511th commit, which
+becomes the checkpoint, and checks ``CKPT_SEQ`` and ``CKPT_BEAT``. The
+first four records staged after it (the waiting extents and the next) are
+then read through ``JOURNAL_INDEX`` before their commits, with the valid bit
+and checkpoint flag at 0, and ``check_state`` compares the registers and the
+last 24 records once everything has committed. The reference model checks
+every word and page at the NAND ports throughout.
+
+With no rewind and no mapped index since the core reset, the staging entry
+of record i is i modulo 4, so the first waiting extent takes entry c modulo 4
+for checkpoint record c. The round runs four times, at checkpoint records 0,
+17, 34 and 51, so that the queue starts once at each entry. The queue depth
+itself is not visible at the ports. ``WRITE_BEAT`` gives the next beat that
+the write path takes, so the 6 or 7 beats logged behind the full journal
+include the beat held in its first stage.
+
+``make rounds ROUNDS_DIR=build/rounds15/r14`` and ``make rel15-rounds
+REL15_BENCH_DIR=build/rounds15/r15`` passed all twelve runs each, with
+``stage_queue`` added to ``ROUNDS_TESTS``. The target times were 58 s and
+60 s with their builds.
+
+========================= ================= ================== ================= ==================
+``stage_queue``           8.695 ns          cycles, time       7.692 ns          cycles, time
+========================= ================= ================== ================= ==================
+``rtl/release-1.4``       BENCH PASS        85,852, 3.4 s      BENCH PASS        90,261, 3.3 s
+``rtl/release-1.5``       BENCH PASS        87,269, 3.5 s      BENCH PASS        90,318, 3.5 s
+========================= ================= ================== ================= ==================
+
+The lines of the first two fills, from release 1.5 at 7.692 ns::
+
+    [171564000] journal full at record 0 (staging entry 0 first): 6 beats taken behind it,
+      records 0 to 3 read back staged, CKPT_SEQ 100001ff
+    [346004000] journal full at record 17 (staging entry 1 first): 6 beats taken behind it,
+      records 17 to 20 read back staged, CKPT_SEQ 10000410
+
+Fault runs
+~~~~~~~~~~
+
+``make -f tests/rounds/rounds.mk rounds-faults ROUNDS_JSON=design_130.json``
+with both patches (build folder ``build/rounds15/f15``) ran ``stage_queue``
+at 8.695 ns on copies of the 1.5 RTL. The target failed, as it must, on
+entry 0's patch. The same binaries were run by hand at 7.692 ns.
+
+====================================== ======== ============================================================
+Patch                                  Period   First failure of ``stage_queue``
+====================================== ======== ============================================================
+``rel15_stage_entry1_tail_ignored``    8.695    ``[9836000] BENCH FAIL nand0 beat 74 (address 00004a):
+                                                10000026, expected 10000025``
+``rel15_stage_entry1_tail_ignored``    7.692    ``[259152000] BENCH FAIL nand0 beat 2089 (address 000829):
+                                                10000412, expected 10000411``
+``rel15_stage_entry0_loads_unstaged``  8.695    none, ``BENCH PASS``
+``rel15_stage_entry0_loads_unstaged``  7.692    none, ``BENCH PASS``
+====================================== ======== ============================================================
+
+At 7.692 ns the failure comes at the fill that starts the queue at entry 1
+(checkpoint record 17). Its first waiting extent, sequence 10000411, is sent
+as the next one, 10000412, which overwrote entry 1 when it went to entry 2. At
+8.695 ns it comes earlier, in the 300 commits before the first fill, where a
+commit read holds staging while two extents close with the head on entry 1.
+On the 1.5 copy the patch also fails ``map_checkpoint`` at 8.695 ns and
+``map_sizes`` at both periods, and passes the other rounds.
+
+Entry 1's patch is added to ``ROUNDS_FAULTS``. ``make rounds-faults
+ROUNDS_DIR=build/rounds15/f14`` then ran all nine patches on copies of the
+1.4 RTL, whose journal is release 1.5's, and each made its round fail
+(6 min 24 s). The new line::
+
+    rel15_stage_entry1_tail_ignored        stage_queue          caught: [8706000] BENCH FAIL nand0
+      beat 58 (address 00003a): 1000001e, expected 1000001d
+
+Scratch copies with ``stage_tail == g`` held at 1 on entries 0, 2 and 3
+(built in ``build/rounds15/scratch``, not kept) also failed
+``stage_queue`` at both periods. At 7.692 ns entries 0 and 2 failed at the
+fill that starts the queue at that entry (``10000201, expected 10000200``
+and ``10000623, expected 10000622``), and entry 3 in the first commits.
+
+Entry 0's mutant
+~~~~~~~~~~~~~~~~
+
+No round can catch ``rel15_stage_entry0_loads_unstaged``, and it is left out
+of ``ROUNDS_FAULTS``. The extra loads of entry 0 come with ``stage`` low
+(or in a rewind cycle), when the tail, ``stage_head + stage_count[1:0]``,
+stands on entry 0. A staging entry is read only through ``stage_next``, from
+the head, at ``start_stage``. Entry 0 therefore holds a waiting extent while
+the tail stands on it only with ``stage_count`` at 4 and the head at entry
+0. The write path's ``load`` is blocked by ``extents_full``, the journal's
+``stage_full`` (``stage_count`` of 2 or more), and at most one more close
+follows, so ``stage_count`` stops at 3 (the bound of row R45 of *Afyon-RBC
+design review*). A rewind cycle sets ``stage_count`` to 0 at the same edge,
+which drops whatever entry 0 loads. The mutant therefore changes no port.
+
+A scratch copy of the bench (``build/rounds15/probe``, not kept) counted
+the cycles at each ``stage_count`` through the hierarchy. A sweep of 189
+settings at each period, with DRAM write ready 100, 70 or 40 percent of
+cycles, ``EXTENT_IDLE`` from 1 to 64, segment lengths from 4 to 30 words and
+``CKPT_INTERVAL`` 1023, so that the journal fills every 511 records, made
+about 133,600 commits per period:
+
+=========== ========================= ============================ ===============
+Period      Cycles at count 3         of them with head at entry 0 Cycles at count 4
+=========== ========================= ============================ ===============
+7.692 ns    21,798                    7,073                        0
+8.695 ns    19,815                    5,243                        0
+=========== ========================= ============================ ===============
+
+On a draft of ``stage_queue`` that read back fewer records, the count
+reached 3 in one fill only (8.695 ns, queue starting at entry 1) and never
+at 7.692 ns, where every fill held two extents.
+
+Not run
+~~~~~~~
+
+* The sign-off command was not run again. Its mutant run takes
+  ``tb/release-1.5``, which is unchanged, so it still reports both
+  survivors.
+* ``stage_queue`` ran in Verilator on the RTL with seed 1 only, not in the
+  simulator of ``make bench-sim``, on the netlists or with other seeds.
+* ``rel15-bench-faults`` was run on the two new patches only.
+* The probe counts support the bound but do not prove it for every input.

@@ -298,6 +298,7 @@ module afyon_rbc_rounds_tb;
   bit link_retx_hold = 0;
   bit link_retx_taking = 0;
   int link_retx_taken = 0;
+  bit link_retx_newest = 0;
   int link_len_of[int unsigned];
   longint words_accepted = 0;
   int reset_window = 40;
@@ -346,6 +347,8 @@ module afyon_rbc_rounds_tb;
       if ((!rst_in_n || !rst_core_n) && in_retx_valid)
         fail("in_retx_valid high while a link-side reset is asserted");
       if (in_retx_valid && in_retx_ready) begin
+        if (link_retx_newest && in_retx_seq !== model.retx_seq)
+          fail($sformatf("the link took a request for %08x, the newest request is %08x", in_retx_seq, model.retx_seq));
         model.retx_taken(in_retx_seq);
         // the link sends again every segment from the requested one on
         if (link_next_seq - in_retx_seq < 32'h1000)
@@ -1937,6 +1940,136 @@ module afyon_rbc_rounds_tb;
       stage_queue_round(position);
   endtask
 
+  // The request handshake of the ingress in the rewind cycle, read through the hierarchy for the
+  // record only. A cycle is numbered by the edge that starts it.
+  longint rewind_cycle_seen = -1;
+  bit rewind_met_pending = 0;
+  bit rewind_met_flight = 0;
+  bit rewind_met_holding = 0;
+
+  always @(negedge clk_core)
+    if (started && dut.u_ingress.rewind) begin
+      rewind_cycle_seen = core_cycle;
+      rewind_met_pending = dut.u_ingress.retx_pending;
+      rewind_met_flight = !dut.u_ingress.retx_idle;
+      rewind_met_holding = dut.u_ingress.link_retx_valid;
+    end
+
+  // The link resends six segments from CKPT_SEQ + 1 while it holds the request of a recovery, so that
+  // each header moves the request on. Once the link has been idle for 200 core cycles the held number
+  // must be the newest request, and the link takes it.
+  task automatic resend_before_take(string what);
+    int taken;
+    link_restart(model.ckpt_seq + 1);
+    send(6, 4, 4);
+    wait_link_idle();
+    core_cycles(200);
+    if (!in_retx_valid || in_retx_seq !== model.retx_seq)
+      fail($sformatf("in_retx_valid %b, in_retx_seq %08x after six segments resent from %08x, expected %08x, %s",
+                     in_retx_valid, in_retx_seq, model.ckpt_seq + 1, model.retx_seq, what));
+    taken = link_retx_taken;
+    link_retx_hold = 0;
+    while (link_retx_taken == taken)
+      @(posedge clk_in);
+  endtask
+
+  // A segment with a wrong number is followed at once by the expected ones, and the link holds the
+  // requests. Each header accepted after the error asks for the next number while the toggle of the
+  // last request is in flight. dram_fault is raised offset core cycles after the ingress flags the
+  // error, and the rewind follows two or more cycles later. With offset below 0 the fault comes with
+  // the link idle.
+  task automatic retx_replace_round(int offset, ref int met_pending, ref int met_flight, ref int met_holding);
+    int unsigned seq;
+    int unsigned commits_before;
+    int rises;
+    int waited;
+    longint request_cycle;
+    string what;
+
+    empty_ring();
+    configure(64, 1, 64, 32);
+    send(3, 4, 4);
+    wait_commits(model.commits + 3);
+    quiet_commits();
+    commits_before = model.commits;
+    rises = init_rises;
+    link_retx_hold = 1;
+    rewind_cycle_seen = -1;
+    seq = link_next_seq;
+
+    // The error reaches no port before SEQ_ERRORS is read, so the ingress flag, set at the edge after
+    // the request, is read through the hierarchy.
+    if (offset >= 0) begin
+      @(negedge clk_in);
+      push_word(header_word(seq + 7, 4), 1, 0);
+      for (int i = 1; i < 4; i++)
+        push_word(payload_word(seq + 7, 4, i), 0, i == 3);
+      send(12, 4, 4);
+      waited = 0;
+      do begin
+        @(negedge clk_core);
+        waited++;
+      end while (!dut.u_ingress.seq_error && waited < 2000);
+      if (waited >= 2000)
+        fail($sformatf("no sequence error within 2000 core cycles of the header for %08x sent as %08x", seq, seq + 7));
+      request_cycle = core_cycle - 1;
+      while (core_cycle < request_cycle + 1 + offset)
+        @(negedge clk_core);
+    end
+
+    // The rewind replaces every older request, so the lowest number that the model lets the link
+    // take becomes CKPT_SEQ + 1.
+    dram_fault = 1'b1;
+    drain_begin(0);
+    model.dram_fault();
+    model.retx_oldest = model.ckpt_seq + 1;
+    wait_recovery(rises, $sformatf("dram fault %0d cycles after the sequence error at %08x", offset, seq));
+    if (offset < 0)
+      what = $sformatf("dram fault with the link idle after segment %08x", seq - 1);
+    else
+      what = $sformatf("dram fault %2d cycles after the sequence error at %08x, rewind %2d cycles after its request",
+                       offset, seq, rewind_cycle_seen - request_cycle);
+    what = {what, $sformatf(" (pending %b, toggle in flight %b, link holding %b)", rewind_met_pending, rewind_met_flight,
+                            rewind_met_holding)};
+    if (offset >= 0) begin
+      met_pending += rewind_met_pending;
+      met_flight += rewind_met_flight;
+      met_holding += rewind_met_holding;
+    end
+    release_commits();
+    wait_handshakes();
+    model.irq_status |= 32'h8;
+
+    // the segments after the error are dropped, and the link must be left with CKPT_SEQ + 1
+    wait_link_idle();
+    core_cycles(200);
+    if (!in_retx_valid || in_retx_seq !== model.ckpt_seq + 1 || model.retx_seq !== model.ckpt_seq + 1)
+      fail($sformatf("in_retx_valid %b, in_retx_seq %08x after the %s, expected CKPT_SEQ + 1 = %08x", in_retx_valid,
+                     in_retx_seq, what, model.ckpt_seq + 1));
+
+    resend_before_take(what);
+    wait_commits(commits_before + 6);
+    check_state(2);
+    $display("[%0t] %s: CKPT_SEQ + 1 = %08x held, %08x taken after the resend", $time, what, model.ckpt_seq + 1,
+             link_next_seq);
+  endtask
+
+  task automatic test_retx_replace();
+    int met_pending;
+    int met_flight;
+    int met_holding;
+    met_pending = 0;
+    met_flight = 0;
+    met_holding = 0;
+    link_retx_newest = 1;
+    for (int offset = -1; offset <= 20; offset++)
+      retx_replace_round(offset, met_pending, met_flight, met_holding);
+    $display("[%0t] rewinds after a sequence error with a request pending %0d, with a toggle in flight %0d, with the link holding one %0d, of 21",
+             $time, met_pending, met_flight, met_holding);
+    if (met_pending == 0)
+      fail("no rewind met a request waiting for the toggle handshake");
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test))
@@ -1972,6 +2105,7 @@ module afyon_rbc_rounds_tb;
       "map_state_suspect": test_map_state_suspect();
       "map_sizes": test_map_sizes();
       "stage_queue": test_stage_queue();
+      "retx_replace": test_retx_replace();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_test();

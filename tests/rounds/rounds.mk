@@ -3,7 +3,7 @@ ROUNDS_DIR ?= build/rounds
 ROUNDS_JSON ?= design_1v4.json
 ROUNDS_THREADS ?= 4
 ROUNDS_TOP = afyon_rbc_rounds_tb
-ROUNDS_TESTS = tail_gate map_checkpoint suspect_clean_read map_state_suspect map_sizes stage_queue
+ROUNDS_TESTS = tail_gate map_checkpoint suspect_clean_read map_state_suspect map_sizes stage_queue retx_replace
 ROUNDS_PERIODS ?= 8.695 7.692
 ROUNDS_SEED ?= 1
 ROUNDS_TIMEOUT ?= 120
@@ -16,8 +16,9 @@ ROUNDS_MODELS = $(ROUNDS_CELLS)/sg13g2_udp.v $(ROUNDS_CELLS)/sg13g2_stdcell.v \
 	RM_IHPSG13_2P_512x32_c2_bm_bist.v) tb/complete/rbc_journal_sram.sv $(ROUNDS_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 
 # Fault patch and the round that it must fail. Release 1.5 keeps 1.4's journal, so the 1.5 staging
-# patch applies to either copy. rel15_stage_entry0_loads_unstaged is left out, because it harms a
-# record only with four extents waiting, and the write path stops at three.
+# patch applies to either copy, and its ingress differs only in synchronizer stages, so the two
+# retransmission patches apply to the 1.4 copy with an offset. rel15_stage_entry0_loads_unstaged is
+# left out, because it harms a record only with four extents waiting, and the write path stops at three.
 ROUNDS_FAULTS ?= \
 	rel14_tail_gate_term:tail_gate \
 	rel14_stage_index_checkpoint_term:map_checkpoint \
@@ -27,7 +28,9 @@ ROUNDS_FAULTS ?= \
 	rel14_register_read_clears_suspect:suspect_clean_read \
 	rel14_map_state_index_masked:map_state_suspect \
 	rel14_records_limit_full_map_only:map_sizes \
-	rel15_stage_entry1_tail_ignored:stage_queue
+	rel15_stage_entry1_tail_ignored:stage_queue \
+	rel15_retx_newer_request_dropped:retx_replace \
+	rel15_retx_held_request_kept:retx_replace
 
 # $(1) object folder, $(2) RTL files
 define rounds_build

@@ -332,3 +332,171 @@ Not run
   simulator of ``make bench-sim``, on the netlists or with other seeds.
 * ``rel15-bench-faults`` was run on the two new patches only.
 * The probe counts support the bound but do not prove it for every input.
+
+Release 1.5 retransmission requests
+-----------------------------------
+
+The ingress keeps one retransmission request. A request made while an
+older one waits for the toggle handshake replaces its number, and a header
+accepted while a request is outstanding moves the request to the next
+number, which must then replace the number that the link holds on
+``in_retx_seq`` (*Afyon-RBC interface*, sections Ports and Segment format).
+Rows R69 and R70 of *Afyon-RBC design review* found that no run of
+``tb/release-1.5`` makes a request while another waits for the handshake,
+and that the bench's model accepts any number that the link takes between
+the oldest and the newest request, so a stale number on ``in_retx_seq`` costs only duplicates
+that the block drops. The two faults of the review are kept as patches.
+
+========================================= ================================== ==============================================
+Patch (``tests/cases/faults``)            Change in ``rbc_ingress.v``        Effect
+========================================= ================================== ==============================================
+``rel15_retx_newer_request_dropped``      ``retx_pending_seq`` loads only    a request that comes while another waits for
+                                          with no request pending            the handshake is lost, a rewind included
+``rel15_retx_held_request_kept``          ``in_retx_seq`` loads only with    the link keeps the number that it holds when
+                                          ``in_retx_valid`` low              a newer request replaces it
+========================================= ================================== ==============================================
+
+The 1.4 ingress differs from 1.5's only in its synchronizer stages, so
+both patches apply to a flat copy of either RTL (with a line offset on
+1.4's).
+
+The ``retx_replace`` round
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sub-round starts from an empty ring with ``CKPT_INTERVAL`` 64 and
+``EXTENT_TARGET`` 1, commits three four-word segments after the checkpoint
+and holds the page reports, as ``tail_gate`` does. The link holds every
+request. It then sends a segment whose header carries its number + 7,
+followed at once by twelve segments from the expected number on. The error
+asks for the expected number, and each header accepted after it asks for
+the next one, often while the toggle of the request before it is in flight.
+``dram_fault`` is raised 0 to 20 core cycles after the ingress flags the
+error, one sub-round for each offset, and one more sub-round raises it with
+the link idle. The sequence error reaches no port until ``SEQ_ERRORS`` is
+read through the register port, so the round times the fault from the
+ingress's ``seq_error`` flag, read through the hierarchy. The state of the
+handshake in the rewind cycle is read the same way for the record. The
+stimulus and the three checks below use the ports only.
+
+Three checks are made against the reference model:
+
+* Once the recovery has finished and the link has been idle for 200 core
+  cycles, ``in_retx_valid`` is high with ``CKPT_SEQ`` + 1, and the model's
+  newest request is the same number (R69).
+* The link then resends six segments from ``CKPT_SEQ`` + 1 before it takes
+  the request. After 200 idle core cycles it must hold the model's newest
+  request, ``CKPT_SEQ`` + 7 (R70).
+* Every number that the link takes in the round, when ``in_retx_valid``
+  and ``in_retx_ready`` are both high, must be the model's newest request.
+  Every take in the round comes after such an idle wait, so no crossing
+  delay is allowed for.
+
+``check_state`` compares the registers after each sub-round. The round
+fails if no rewind met a request waiting for the handshake. The rewind came
+3 to 24 core cycles after the error's request. At offsets below 13 it came
+two cycles after ``dram_fault`` in every run, and at higher offsets up to
+three cycles later than that.
+
+``make rounds ROUNDS_DIR=build/rounds16/r14`` and ``make rel15-rounds
+REL15_BENCH_DIR=build/rounds16/r15`` passed all fourteen runs each, with
+``retx_replace`` added to ``ROUNDS_TESTS``. The targets took 1 min 11 s
+and 1 min 12 s with their builds.
+
+========================= ================= ================== ================= ==================
+``retx_replace``          8.695 ns          cycles, time       7.692 ns          cycles, time
+========================= ================= ================== ================= ==================
+``rtl/release-1.4``       BENCH PASS        61,588, 2.4 s      BENCH PASS        67,198, 2.6 s
+``rtl/release-1.5``       BENCH PASS        62,236, 2.5 s      BENCH PASS        67,250, 2.5 s
+========================= ================= ================== ================= ==================
+
+State of the handshake at the rewinds of the 21 sub-rounds after an error,
+from the same runs (a rewind can count in more than one column):
+
+=================== ======== =============== ================ ======================
+RTL                 Period   Request waiting Toggle in flight Link holding a request
+=================== ======== =============== ================ ======================
+``release-1.4``     8.695    10              16               17
+``release-1.4``     7.692    11              17               17
+``release-1.5``     8.695    15              18               16
+``release-1.5``     7.692    12              19               15
+=================== ======== =============== ================ ======================
+
+Lines from release 1.5 at 8.695 ns::
+
+    [24444000] dram fault with the link idle after segment 10000003 (pending 0, toggle in flight 0,
+      link holding 0): CKPT_SEQ + 1 = 10000001 held, 10000007 taken after the resend
+    [122764000] dram fault  3 cycles after the sequence error at 10000020, rewind  6 cycles after
+      its request (pending 1, toggle in flight 1, link holding 0): CKPT_SEQ + 1 = 1000001d held,
+      10000023 taken after the resend
+    [541204000] rewinds after a sequence error with a request pending 15, with a toggle in flight
+      18, with the link holding one 16, of 21
+
+Fault runs
+~~~~~~~~~~
+
+``make rounds-faults ROUNDS_DIR=build/rounds16/f14all`` ran all eleven
+patches on copies of the 1.4 RTL, and each made its round fail (8 min
+24 s). ``make -f tests/rounds/rounds.mk rounds-faults
+ROUNDS_JSON=design_130.json`` with the two new patches (build folder
+``build/rounds16/f15``) ran them on copies of the 1.5 RTL. The same
+binaries were run by hand at 7.692 ns. Every run failed:
+
+==================================== ====== ======== ===================================================
+Patch                                Copy   Period   First failure of ``retx_replace``
+==================================== ====== ======== ===================================================
+``rel15_retx_newer_request_dropped`` 1.4    8.695    ``[60108000] in_retx_seq 10000014 after six segments
+                                                     resent from 1000000f, expected 10000015``, offset 1
+``rel15_retx_newer_request_dropped`` 1.4    7.692    ``[102705000] in_retx_seq 10000021 after the dram
+                                                     fault 3 cycles after the sequence error ... (pending
+                                                     1, ...), expected CKPT_SEQ + 1 = 1000001d``
+``rel15_retx_newer_request_dropped`` 1.5    8.695    ``[11097000] in_retx_seq 10000006 after six segments
+                                                     resent from 10000001, expected 10000007``, link idle
+``rel15_retx_newer_request_dropped`` 1.5    7.692    ``[81105000] in_retx_seq 1000001b after six segments
+                                                     resent from 10000016, expected 1000001c``, offset 2
+``rel15_retx_held_request_kept``     1.4    8.695    ``[11123000] in_retx_seq 10000001 after six segments
+                                                     resent from 10000001, expected 10000007``, link idle
+``rel15_retx_held_request_kept``     1.4    7.692    ``[10585000]``, the same line
+``rel15_retx_held_request_kept``     1.5    8.695    ``[11097000]``, the same line
+``rel15_retx_held_request_kept``     1.5    7.692    ``[10570000]``, the same line
+==================================== ====== ======== ===================================================
+
+The resend check catches the dropped newer request as well, because the
+headers of the resend make requests faster than the toggle returns, and the
+last one is lost when it comes while the one before it waits. Both patches
+are added to ``ROUNDS_FAULTS``.
+
+Three scratch copies of the bench (``build/rounds16/scratch`` and
+``build/rounds16/scratch2``, not kept) showed each of the other checks fail
+once on the 1.5 RTL:
+
+* With the resend left out, the rewind check alone fails on the dropped
+  newer request at the first rewind that meets a waiting request::
+
+      [46751000] BENCH FAIL in_retx_valid 1, in_retx_seq 10000039 after the dram fault  3 cycles
+        after the sequence error at 10000038, rewind  6 cycles after its request (pending 1,
+        toggle in flight 1, link holding 0), expected CKPT_SEQ + 1 = 10000035
+
+  At 7.692 ns it failed at offset 4 (``in_retx_seq 10000049``, expected
+  ``10000045``).
+* With both held-number checks removed, the check at the take fails on the
+  held request kept, ``[11112000] BENCH FAIL the link took a request for
+  10000001, the newest request is 10000007`` (8.695 ns, and at 10582000 at
+  7.692 ns).
+* With no good segments after the error, so that the error makes the only
+  request, no rewind meets a waiting request on the unchanged RTL, and the
+  round fails with ``no rewind met a request waiting for the toggle
+  handshake`` (0 of 21 at both periods).
+
+Not run
+~~~~~~~
+
+* The link holds every request until the recovery is over. A link that
+  takes the error's request before the rewind is placed only by the review's
+  ingress test.
+* No rewind is placed before the ingress flags the error, so a bad header
+  still in the link FIFO at the rewind is not covered.
+* ``retx_replace`` ran in Verilator on the RTL with seed 1 only, not in the
+  simulator of ``make bench-sim``, on the netlists or with other seeds.
+* ``tb/release-1.5`` and the locked bench were not run on the two patches.
+  They are not in the fault list of ``rel15-bench-faults``, and the
+  sign-off command was not run again.

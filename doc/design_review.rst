@@ -1565,7 +1565,11 @@ database.
        holding or taking requests), which fails on the older number kept
        and on the link keeping its number (``make review15-retx-bad``). In
        the bench the gap stays open: ``make review15-retx-replace`` passes
-       every run on the faulty RTL.
+       every run on the faulty RTL. The round ``retx_replace`` of *Release
+       1.4 rounds* places the case through the link and ``dram_fault``
+       ports on release 1.4 and 1.5 at both periods, and fails on the
+       older number kept (``rel15_retx_newer_request_dropped.patch``,
+       ``make rounds-faults``).
    * - R70
      - After a DRAM fault in test=dram_fault the link resends before it
        takes the request, and each header accepted meanwhile moves the
@@ -1581,7 +1585,10 @@ database.
      - ``retx_rewind_monitor`` (``make review15-bench``, all runs pass) fails
        on that RTL with a request not on the port 41 core cycles after it
        was made (``make review15-bench-bad``), and so does ``make
-       review15-retx-bad``. The bench's own check is open.
+       review15-retx-bad``. The bench's own check is open. The round
+       ``retx_replace`` checks that every number the link takes is the
+       model's newest request, and fails on the held number
+       (``rel15_retx_held_request_kept.patch``, ``make rounds-faults``).
    * - R71
      - Worked through: the new flops on the scan chains. In the ECO netlist
        each of the 27 synchronizers has its stages in order on one chain with

@@ -19,8 +19,9 @@ to GDS for power, with clock gates, small clock leaf buffers and SRAM
 enables raised only for an access. It replaces release 1.3 in the SoC
 (*Afyon-RBC plan*, section Release 1.4: power). Release 1.5 is the speed
 grade of the SoC's faster product, with release 1.4's pins and outline at a
-core clock of 130 MHz (*Afyon-RBC plan*, section Release 1.5: 130 MHz speed
-grade).
+core clock of 130 MHz and a third stage on every synchronizer into
+``clk_core`` and ``clk_in`` (*Afyon-RBC plan*, section Release 1.5: 130 MHz
+speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -53,10 +54,11 @@ grade).
    * - 1.5 (130 MHz)
      - ``make signoff-130``
      - ``signoff/afyon_rbc_130.toml``
-     - in progress, RTL with a third synchronizer stage, not yet signed
-       off; the earlier layout from release 1.4's RTL was not signed off
-       (runs F1 to F3 at commits ``968dd4a``, ``3480242`` and ``1d03708``,
-       *Release 1.5 runs*)
+     - not yet signed off: trial runs T1 at ``ed985e1`` and T3 at
+       ``c11098b`` (``SIGNOFF PASS`` without the release bars) of
+       ``rtl/release-1.5`` with a third synchronizer stage
+       (*Release 1.5 runs*); the release run waits for the grade's bench
+       to be locked
 
 Each release's runs are recorded in ``runs/``, whose index is
 `Runs <../runs/runs.rst>`__.
@@ -468,20 +470,25 @@ RTL or netlists, so there is no ``tb/pending``.
 Release 1.5
 -----------
 
-Release 1.5 is in progress. Its RTL (``rtl/release-1.5``) is release 1.4's
-with a third synchronizer stage on every crossing into ``clk_core`` and
-``clk_in``, and it runs its own bench (``tb/release-1.5``). No figure of
-this RTL has been measured yet.
+Release 1.5 is release 1.4's function at 130 MHz with a third stage on
+every synchronizer into ``clk_core`` and ``clk_in`` (``rtl/release-1.5``),
+so that the synchronizers of each receiving domain keep the
+specification's MTBF target of 1.5e7 years at slow silicon, 1.08 V and
+-40 °C (*Afyon-RBC plan*, section Synchronizer MTBF). It runs its own
+bench, ``tb/release-1.5``, which is the completed bench with three groups
+of lines changed for the third stage and the faster replay
+(`Release 1.5 testbench runs <../runs/rel15_bench.rst>`__). The RTL is
+proved equal to release 1.4's with one flop ahead of each changed
+synchronizer (``make rtl-proof-1v5``, *Tools*). The release is not signed
+off: it passed its trial runs, and its release run waits for the grade's
+bench to be locked.
 
-Earlier layout from release 1.4's RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The figures of this section are of the earlier 1.5 layout, which is
-release 1.4's RTL laid out at the grade's clocks. They are from run F1
-(`Release 1.5 runs <../runs/rel15.rst>`__), which ``make signoff-130`` made
-from a clean clone of commit ``968dd4a``, except the DRC with the kit's
-extra rules, which is from run F2 at commit ``3480242``. Conditions are
-those of releases 1.0 to 1.4, at the grade's clocks.
+The figures below are of the 1.5 RTL's layout (DEF ``ff26362c…5c4c``),
+from trial run T1 (`Release 1.5 runs <../runs/rel15.rst>`__), which ``make
+signoff-130 SIGNOFF_FLAGS=`` made from a fresh clone of commit
+``ed985e1``, and which trial run T3 repeated at commit ``c11098b`` with
+the same DEF and figures. Conditions are those of releases 1.0 to 1.4, at
+the grade's clocks.
 
 .. list-table::
    :header-rows: 1
@@ -489,11 +496,11 @@ those of releases 1.0 to 1.4, at the grade's clocks.
 
    * - Target
      - Limit
-     - Earlier 1.5 layout
+     - Release 1.5, run T1
      - By
    * - clk_core
      - 7.692 ns (130 MHz)
-     - setup slack +0.279 ns, func, slow (journal read)
+     - setup slack +0.309 ns, func, slow (journal read)
      - sign-off slack
    * - clk_nand, clk_in, clk_reg, scan_clk
      - 15.384, 10, 40, 40 ns
@@ -501,56 +508,52 @@ those of releases 1.0 to 1.4, at the grade's clocks.
      - sign-off slack
    * - hold, both modes, three corners
      - 0 ns or more
-     - +0.085 ns (fast, ``shift``)
+     - +0.093 ns (fast)
      - sign-off slack
    * - hold at the typical corner, final database
      - 0 ns or more
-     - +0.137 ns
+     - +0.155 ns
      - own hold check
    * - hold-fix cells
      - under 8% of cell area
-     - 4.2%
+     - 4.4%
      - own hold check
    * - insertion delay, each functional clock
      - 2.7 ns at most
-     - 1.886 ns
+     - 2.136 ns
      - own clock check
    * - skew, each functional clock
      - 0.6 ns at most
-     - 0.232 ns
+     - 0.221 ns
      - own clock check
    * - clk_core to clk_nand at the channel registers
      - 100 ps
-     - 36 ps
+     - 44 ps
      - own clock check
-   * - port registers from their pins
-     - 50 um
-     - 39 um
-     - floorplan check
+   * - synchronizer stages, neighbour to neighbour
+     - 30 um
+     - 18.7 um
+     - ``make rel15-sync-chains``
+   * - synchronizer MTBF per receiving domain
+     - 1.5e7 years
+     - 1.0e8 years (``clk_core``, -40 °C)
+     - ``make rel15-mtbf``, ``make rel15-mtbf-cold``
    * - port budgets, port-register skew
      - locked limits
      - met
      - sign-off slack, clocks
    * - static IR drop per rail
      - 3%
-     - 0.214% (2.57 mV)
+     - 0.092% (1.10 mV)
      - sign-off ir
    * - die area
      - 3,500,000 um2
      - release 1.4's outline
      - sign-off goals
-   * - instances
-     - about 32,000 (ceiling 64,000)
-     - 31,386 synthesized
-     - sign-off size
    * - cell area
      -
-     - 903,000 um2
+     - 901,691 um2
      - sign-off placement
-   * - masks changed
-     -
-     - every layer (a new layout)
-     - sign-off frozen
    * - read, write, NAND cycles per 1000 beats
      - 2000 at most
      - 2000, 2000, 2000
@@ -565,76 +568,48 @@ those of releases 1.0 to 1.4, at the grade's clocks.
      - testbench
    * - coverage, lines and branches
      - 90%
-     - not measured, the failing bench run stops it
+     - 100%, 99.6%
      - sign-off coverage
    * - mutants caught, all and control
      - 85%, 70%
-     - not measured, the failing bench run stops it
+     - 90.0%, 70%
      - sign-off mutants
-   * - DRC, LVS
+   * - DRC with the kit's extra rules, LVS
      - clean
      - clean, clean
      - sign-off drc, lvs
-   * - DRC with the kit's extra rules
-     - clean
-     - clean (run F2)
-     - sign-off runs without the release bars
    * - scan chains
      - 8 of equal length
-     - 1,092 and 1,091 flops
+     - 6 of 1,094 and 2 of 1,093 flops
      - own scan check
    * - power (workload)
      - 55.0 mW goal
      - 49.7 mW
      - sign-off power
 
-This layout meets every timing, layout, power and own-check limit of the
-grade, but it is not signed off, because one run of the locked bench fails
-at the grade's period. Its coverage and mutant figures are not measured,
-because that run stops them. ``make signoff-130``, run as one command in a
-fresh clone of commit ``968dd4a``, laid out ``rtl/release-1.4`` at the
-grade's clocks (DEF ``7c5e6bf8…0627``) and ran the ECO stage again on its
-input and on its own output with the same DEF. It wrote the GDS, views and
-picture, found the abstract equal to release 1.4's in every pin and shape,
-passed every own check and ran the whole sign-off with the release bars
-(run F1, 2,439 s). Timing met with +0.279 ns of setup (journal read, slow
-corner) and +0.085 ns of hold (fast corner, ``shift``), the power was
-49.7 mW against the goal of 55.0 mW, and all nine project faults were
-caught.
+T1 passed 31 checks and failed one, the record of the grade's figures,
+which still held the earlier layout's. ``make signoff-130-record`` wrote
+the new figures, and T3, the same command at ``c11098b`` with the
+crossing entries asking for three stages, ended ``SIGNOFF PASS
+afyon_rbc_130: 32 passed`` in 2,053 s of sign-off. The ten project faults were caught, the
+abstract equalled release 1.4's in every pin and shape, and the ECO stage
+repeated its DEF on its input and on its own output. ``make
+rebuild-check`` in a fresh clone of ``538603d`` gave releases 1.0 to 1.4
+their recorded DEF hashes (run B6).
 
-The run ``test=flash_fault`` fails at 7.692 ns and passes at 7.8 ns and
-slower. It reads six journal records through the 40 ns register port
-during a replay and then requires that the replay has not yet taken its
-next checkpoint, which a core 13% faster does. F1 ended ``SIGNOFF FAIL`` on
-the four checks that this run fails or stops (bench, gatesim, coverage,
-mutants), with 28 passed. Its RTL and netlist runs, and the coverage and
-mutant runs that stop on it, are listed in ``tb/pending`` with their
-figures.
+Earlier layout from release 1.4's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run F2, the same command without the release bars in a fresh clone of
-``3480242``, rebuilt the same DEF, ran the kit's extra DRC rules with no
-marker and ended in ``SIGNOFF OPEN afyon_rbc_130: 28 passed; open: bench,
-coverage, mutants, gatesim`` (4,426 s), every failing item on the pending
-list. Run F3, the same at ``1d03708``, after which only documents and one
-test input changed, rebuilt the same DEF and ended the same way (4,396 s).
-The timing plan on release 1.4's database, the layout runs and the fresh
-review of the plan (rows R50 to R64 of *Afyon-RBC design review*) are in
-*Release 1.5 runs* and *Afyon-RBC plan*. That plan changed no RTL, so this
-layout has no RTL proof of its own.
-
-``make rebuild-check`` rebuilt releases 1.0 to 1.4 with their recorded DEF
-hashes in fresh clones of ``a6fcf67`` and ``669893a`` beside the sign-offs
-of F1 and F2, of ``884f362`` beside transistor-level runs and of
-``1d03708`` beside run F3 (runs B2 to B5).
-
-The synchronizer flop, characterized at the transistor level, has a
-resolution time constant of 109.5 ps at the slow corner, and all 27 second
-stages keep an MTBF of 6.0e11 years on this layout (``make rel15-mtbf``,
-`Synchronizer MTBF runs <../runs/mtbf.rst>`__). Cold at the slow MOS corner
-they do not (row R65, under Open items). Transistor-level runs of the
-256x48 SRAM at the slow corner read back correctly at 7.692 ns (runs S3 and
-S4, `SRAM cycle runs <../runs/sram_cycle.rst>`__), and the density of the
-grade's GDS without fill was measured (run D1).
+Before the third stage, the grade was release 1.4's RTL laid out at
+130 MHz (runs G1, F1 to F3 at commits ``968dd4a``, ``3480242`` and
+``1d03708``, *Release 1.5 runs*). That layout met every timing, layout and
+power limit (setup +0.279 ns, hold +0.085 ns, 49.7 mW) but was not signed
+off, because run ``test=flash_fault`` of the locked bench fails at
+7.692 ns: it reads six journal records through the 40 ns register port
+during a replay, in which time a 13% faster core takes its next checkpoint.
+Its synchronizers keep 3.4 hours of MTBF on ``clk_core`` at slow silicon,
+1.08 V and -40 °C (row R65), which the third stage of ``rtl/release-1.5``
+fixes.
 
 Closed items
 ------------
@@ -648,24 +623,23 @@ of which repeats exactly; port registers at their pins; the hand-off views
 ``views/release-1.3/``, ``views/release-1.4/`` and ``views/release-1.5/``);
 the project's own checks and project faults; the proofs of each final
 netlist against its RTL, and of the 1.4 RTL against the 1.3 RTL; a DRC run
-with the kit's extra rules on each layout; and CI. The release 1.5 items
-are those of its earlier layout.
+with the kit's extra rules on each layout; and CI. Release 1.5 has passed
+trial runs only, and its release run waits for its bench to be locked.
 
 Open items
 ----------
 
 These are open, or are known weaknesses that no check fails.
 
-* The two-stage synchronizers do not reach the MTBF goal assumed in
-  `Synchronizer MTBF runs <../runs/mtbf.rst>`__ (15 years with a margin of 1e6) at the slow MOS
-  corner below 125 C: the 12 ``clk_core`` second stages of release 1.5 keep
-  477 years at 25 C and 3.4 hours at -40 C, and releases 1.0 to 1.4 about
-  32 times longer (row R65, high, open; ``make rel15-mtbf-cold`` fails). A
-  third stage would add a cycle at the link, retransmission and register
-  ports, which no release so far may change, so the temperature range, the
-  goal and the release that takes it must be decided. Release 1.5 is now
-  being changed to take a third stage, and the item stays open until that
-  RTL is measured.
+* Known erratum of releases 1.0 to 1.4: their two-stage synchronizers miss
+  the specification's MTBF target of 1.5e7 years per receiving domain at
+  slow silicon, 1.08 V and -40 °C. The ``clk_core`` synchronizers keep
+  0.0409 years in release 1.0 (and 1.1 to 1.3, which keep its
+  synchronizers) and 0.0488 years in release 1.4, the ``clk_in`` ones 11.9
+  and 10.3 years (``make rel14-mtbf-cold``, `Synchronizer MTBF runs
+  <../runs/mtbf.rst>`__, section Releases 1.0 to 1.4). Those releases stay
+  as released, and release 1.5 fixes it at 130 MHz (row R65, closed by
+  1.5). A 115 MHz build of the 1.5 RTL would be a later release.
 * Release 1.4 against release 1.3 (*Release 1.4 proof and completed
   bench*): the cases that the fresh review of the completed bench names as
   missed (rows R42 to R44, R46 and R47 of *Afyon-RBC design review*) are
@@ -678,18 +652,23 @@ These are open, or are known weaknesses that no check fails.
   mutant 28 has no reachable effect, because the RTL never holds more than
   three staged extents (row R45), so it survives and is no project fault.
   No separate fault shows the replayed commit read meeting stuck cells.
-* Release 1.5 (130 MHz), earlier layout from release 1.4's RTL: the
-  locked bench's ``test=flash_fault`` fails at
-  7.692 ns (``tb/pending``), so coverage and mutants are not measured for the
-  grade. No SRAM minimum cycle time or write-to-read separation is checked
-  at 7.692 ns, because the SRAM views give none (row R54). One
-  transistor-level run of the smallest macro took 57 minutes, on a
-  schematic without wiring, so the three macros were not swept. That macro
-  read correctly at 7.692 ns, a word in the cycle after its write included
-  (runs S3 and S4); the runs of the other two were stopped after an hour. The journal
-  read is the only class under 0.5 ns (+0.279 ns); tapping the SRAM clocks
-  early (row R52) overflowed global routing in run G2 and was not taken.
-  ``RELEASE`` reads the same in both grades.
+* Release 1.5 (130 MHz) is not signed off, because its bench
+  ``tb/release-1.5`` is not locked. Its mutant run in trial T1 left three
+  mutants of the whole set uncaught by the bench: two clock gate enables of
+  the journal's staging entries and the middle stage of the core reset's
+  synchronizer into ``clk_in``, which the RTL proof catches (``make
+  rtl-proof-1v5-bad-reset``), and entry 1's gate, which the round
+  ``stage_queue`` catches. The bench makes no retransmission request while
+  an older one waits, and does not compare ``in_retx_seq`` with the newest
+  request (rows R69 and R70), which the round ``retx_replace`` places. The
+  rounds run in CI and in no sign-off configuration. No SRAM minimum cycle time or
+  write-to-read separation is checked at 7.692 ns, because the SRAM views
+  give none (row R54). One transistor-level run of the smallest macro took
+  57 minutes, on a schematic without wiring, so the three macros were not
+  swept. That macro read correctly at 7.692 ns, a word in the cycle after
+  its write included (runs S3 and S4); the runs of the other two were
+  stopped after an hour. The journal read is the only class under 0.5 ns
+  (+0.309 ns). ``RELEASE`` reads the same in both grades.
 * The equivalence tool's list of differing points was cut short on a
   loaded machine. The release 1.1 and 1.3 patches now take it from a sweep
   over every point and check it against a committed list, and both rebuild
@@ -737,7 +716,7 @@ These are open, or are known weaknesses that no check fails.
   six survivors that neither the ports nor a placed upset can show
   (`Bench runs <../runs/bench.rst>`__).
 * The density rules are checked by no sign-off run. ``make rel15-density``
-  measured the grade's GDS without fill (run D1 at ``788c30b``): every layer
+  measured the grade's GDS without fill (runs D1 and D2): every layer
   but GatPoly is under its minimum (Metal5 7.8%, TopMetal2 0%), so the
   SoC's fill must reach inside the block (*Afyon-RBC integration notes*,
   Release 1.5, Metal density). The SRAMs are black boxes

@@ -9,7 +9,7 @@ third stage to every synchronizer into ``clk_core`` and ``clk_in``
 (*Afyon-RBC plan*, section Synchronizer MTBF), and from run L1 on every
 layout is of that RTL. This record covers the timing plan on release 1.4's
 database, the layout runs, the release runs F1 to F3 and the trial runs T1
-and T2, the rebuilds of releases 1.0 to 1.4 (B2 to B6) and the density of
+and T3, the rebuilds of releases 1.0 to 1.4 (B2 to B6) and the density of
 the grade's GDS (D1, D2). Every figure below is the sign-off command's
 unless it names the flow's extraction.
 
@@ -278,7 +278,8 @@ netlists. The one failure is the record of the grade's figures in
 ``runs/signoff.csv``, which still held G1's. The new layout has 912
 endpoints under exceptions, ten more than the recorded 902.
 ``make signoff-130-record`` wrote the layout's figures (commit
-``32763a2``), and run T2 repeats the whole command on them.
+``32763a2``). Run T2, the same command at that commit, was stopped in its
+sign-off, when the crossing entries changed, and run T3 took its place.
 
 Coverage and mutants, beside release 1.4's run S1 on the same bench
 design at 115 MHz:
@@ -300,6 +301,47 @@ a core reset on the first ``clk_in`` edge instead of the third. Six control
 mutants survive, as in every earlier release. The ten faults of the
 configuration, release 1.4's nine on the 1.5 RTL and the grade's added
 fault, were all caught.
+
+Trial run T3
+------------
+
+The same command ran in a fresh clone of commit ``c11098b``, in which the
+record holds the new layout's figures and the grade's crossing entries ask
+for three stages (row R72). It rebuilt the same DEF
+(``ff26362c30bda859…6c4c``), repeated it in the ECO stage, found the
+abstract equal to release 1.4's and passed every own check. Sign-off took
+2,053 s, 1,579 s of it in DRC with the kit's extra rules, and every check
+passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  crossings    11 of 11 items passed, 70 s
+    PASS  slack        36 of 36 items passed, 103 s
+    PASS  equiv        6 of 6 items passed, 192 s
+    PASS  bench        19 of 19 items passed, 203 s
+    PASS  coverage     3 of 3 items passed, 332 s
+    PASS  gatesim      24 of 24 items passed, 576 s
+    PASS  power        6 of 6 items passed, 576 s
+    PASS  ir           2 of 2 items passed, 690 s
+    PASS  rtl          7 of 7 items passed, 697 s
+    PASS  mutants      2 of 2 items passed, 832 s
+    PASS  drc          3 of 3 items passed, 1579 s
+    PASS  faults       10 of 10 items passed, 469 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS afyon_rbc_130: 32 passed; not applicable: frozen, levels
+
+Its figures equal T1's (setup +0.309 ns, hold +0.093 ns, 49.66 mW, IR drop
+0.092%, coverage 100% and 99.6%, mutants 90% and 70% with the same nine
+survivors). T3 ran without the release bars and with a bench that is not
+locked, so it is a trial and not the grade's release run. Its lock check
+covers only the locked files.
+
+The mutant survivors have better tests outside the bench: the middle stage
+of ``u_rst_core_in_sync`` is caught by ``make rtl-proof-1v5-bad-reset``
+(NOT-EQUIVALENT at ``in_ready``, 43 s), entry 1's staging gate by the
+round ``stage_queue``, and the retransmission gaps of rows R69 and R70 by
+the round ``retx_replace`` (*Release 1.4 rounds*). Entry 0's staging gate
+has no effect at the ports, since at most three extents are ever staged
+(row R45).
 
 Before and after
 ----------------
@@ -435,9 +477,8 @@ another cell would need its own run. F1 ran with the release
 bars, which leave out the kit's extra DRC rules, and F2, F3 and T1 ran
 them. No sign-off run checks density, and D1 and D2 measured it without
 fill: it fails on every layer but GatPoly, as a block without fill is
-expected to. The trial runs T1 and T2 are not release runs: the grade's
+expected to. The trial runs T1 and T3 are not release runs: the grade's
 bench is not locked, so their lock check covers only the files already
-locked. Two staging-gate mutants and one reset synchronizer mutant
-survived T1's mutant run (section Trial run T1), and the bench has no run
-that catches the third. The RTL proof catches it (``make
-rtl-proof-1v5-bad-reset``, NOT-EQUIVALENT at ``in_ready`` in 43 s).
+locked. Three mutants of the whole set survive the bench in T1 and T3,
+and the tests that catch them lie outside the sign-off configuration
+(section Trial run T3).

@@ -101,7 +101,7 @@ Records
 * `Release 1.5 runs <rel15.rst>`__: release 1.5, the 130 MHz speed grade: the timing plan on
   release 1.4's database, layout runs G1 and G2 and release runs F1 to F3
   of release 1.4's RTL, layout runs L1 and L2 of ``rtl/release-1.5`` with
-  their synchronizer chains, trial runs T1 and T2, the rebuilds of releases
+  their synchronizer chains, trial runs T1 and T3, the rebuilds of releases
   1.0 to 1.4 (B2 to B6) and the density of the grade's GDS without fill
   (D1, D2).
 * `Release 1.5 testbench runs <rel15_bench.rst>`__: the grade's bench ``tb/release-1.5``, its changes

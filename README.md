@@ -22,7 +22,13 @@ speed grade).
 | 1.2 | signed off, metal-only ECO | run E4 at `8b9401b` | `make signoff-1v2` |
 | 1.3 | signed off, mapped-out records | run E5 at `efd8aa9` (again as S2 at `44568f8`) | `make signoff-1v3` |
 | 1.4 | signed off, clock gating for power | run R1 at `edcf943` (again as S1 at `25dab61`) | `make signoff-1v4` |
-| 1.5 | in progress: RTL with a third synchronizer stage; figures to follow | earlier layout from 1.4's RTL: run F1 at `968dd4a`, not signed off | `make signoff-130` |
+| 1.5 | trial runs passed, not signed off until its bench is locked; third synchronizer stage | trial runs T1 at `ed985e1` and T3 at `c11098b` (SIGNOFF PASS without the release bars) | `make signoff-130` |
+
+Release 1.5's own items are closed except its release run: the third
+stage with its MTBF figures (row R65), the RTL proof, the grade's bench,
+the layout and the trial runs. Rows R66 to R75 of the fresh review of 1.5
+in [Afyon-RBC design review](doc/design_review.rst) are closed or placed
+by tests. What stays open is listed under Open items below.
 
 The history of each release, with its runs, proofs and full table of
 figures, is in [Afyon-RBC releases](doc/releases.rst). The run records are
@@ -31,33 +37,35 @@ indexed in [Runs](runs/runs.rst).
 ## Targets and results
 
 Release 1.4 figures are from its release run R1 at commit `edcf943`
-([Release 1.4 runs](runs/rel14.rst)). The release 1.5 figures are of its
-earlier layout, release 1.4's RTL at 130 MHz, from run F1 at commit
-`968dd4a` ([Release 1.5 runs](runs/rel15.rst)). Timing uses the sign-off
-extraction with 5% OCV at the slow, typical and fast corners in both modes.
+([Release 1.4 runs](runs/rel14.rst)). Release 1.5 figures are of the
+layout of `rtl/release-1.5`, from trial run T1 at commit `ed985e1`
+([Release 1.5 runs](runs/rel15.rst)), which trial run T3 at `c11098b`
+repeated with the same DEF and figures. Timing uses the sign-off extraction
+with 5% OCV at the slow, typical and fast corners in both modes.
 
-| Target | Limit | 1.4, run R1 | 1.5 earlier layout, run F1 | By |
+| Target | Limit | 1.4, run R1 | 1.5, run T1 | By |
 |---|---|---|---|---|
-| clk_core setup slack | period 8.695 ns (1.4), 7.692 ns (1.5) | +1.130 ns | +0.279 ns | sign-off |
+| clk_core setup slack | period 8.695 ns (1.4), 7.692 ns (1.5) | +1.130 ns | +0.309 ns | sign-off |
 | other clocks | clk_nand 17.39 ns (15.384 ns for 1.5), clk_in 10, clk_reg and scan_clk 40 ns | met | met | sign-off |
-| hold, both modes, three corners | 0 ns or more | +0.076 ns | +0.085 ns | sign-off |
-| hold, typical corner, final database | 0 ns or more | +0.147 ns | +0.137 ns | own check |
-| hold-fix cells | under 8% of cell area | 4.6% | 4.2% | own check |
-| clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.175 ns, 0.338 ns | 1.886 ns, 0.232 ns | own check |
-| clk_core to clk_nand at the channel registers | 100 ps | 68 ps | 36 ps | own check |
+| hold, both modes, three corners | 0 ns or more | +0.076 ns | +0.093 ns | sign-off |
+| hold, typical corner, final database | 0 ns or more | +0.147 ns | +0.155 ns | own check |
+| hold-fix cells | under 8% of cell area | 4.6% | 4.4% | own check |
+| clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.175 ns, 0.338 ns | 2.136 ns, 0.221 ns | own check |
+| clk_core to clk_nand at the channel registers | 100 ps | 68 ps | 44 ps | own check |
+| synchronizer MTBF per receiving domain, every characterized point | 1.5e7 years | 0.049 years cold (erratum) | 1.0e8 years cold | own check |
 | port registers from their pins | 50 um | 39 um | 39 um | floorplan check |
-| static IR drop per rail | 3% | 0.123% | 0.214% | sign-off |
+| static IR drop per rail | 3% | 0.123% | 0.092% | sign-off |
 | die area | 3,500,000 um2 | 3,498,268 um2 | the same outline | sign-off |
-| instances, cell area | about 32,000 | 31,355, 894,389 um2 | 31,386, 903,000 um2 | sign-off |
+| instances, cell area | about 32,000 | 31,355, 894,389 um2 | 31,355, 901,691 um2 | sign-off |
 | port budgets, port-register skew | locked limits | met | met | sign-off |
 | read, write, NAND cycles per 1000 beats | 2000 | 2000 each | 2000 each | testbench |
 | link cycles per 1000 words | 1000 | 1000 | 1000 | testbench |
 | DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | testbench |
-| coverage, lines and branches | 90% | 100%, 99.6% (R1, S1) | not measured | sign-off |
-| mutants caught, all and control | 85%, 70% | 96.7%, 70% (R1, S1) | not measured | sign-off |
+| coverage, lines and branches | 90% | 100%, 99.6% (R1, S1) | 100%, 99.6% | sign-off |
+| mutants caught, all and control | 85%, 70% | 96.7%, 70% (R1, S1) | 90.0%, 70% | sign-off |
 | DRC, LVS | clean | clean | clean | sign-off |
-| DRC with the kit's extra rules | clean | clean (run W1) | clean (run F2) | sign-off |
-| scan chains | 8 of equal length | 1,092 and 1,091 flops | 1,092 and 1,091 flops | own check |
+| DRC with the kit's extra rules | clean | clean (run W1) | clean | sign-off |
+| scan chains | 8 of equal length | 1,092 and 1,091 flops | 1,094 and 1,093 flops | own check |
 | power (workload) | 48.0 mW (1.4), 55.0 mW (1.5) | 47.0 mW | 49.7 mW | sign-off |
 
 ## Building and testing
@@ -68,8 +76,8 @@ The test command, which CI runs from a clean clone:
 
 It runs the function checks of releases 1.0 to 1.4, then the layout flows
 of releases 1.0, 1.4 and 1.5 through global placement with their early
-checks, the proofs of 1.0 and 1.4, and the project's checks on their bad
-inputs. A clean run at `2e471ba` took 1,087 s
+checks, the proofs of 1.0 and 1.4, the proof of the 1.5 RTL with its two
+bad inputs, and the project's checks on their bad inputs. A clean run at `2e471ba` took 1,087 s
 with 24 steps passed. Each release is built and signed off from a clean tree
 by the command in the table above, and `make rebuild-check` rebuilds
 releases 1.0 to 1.4 against their recorded DEF hashes. Every make target is
@@ -93,17 +101,24 @@ missing.
 Each item is described in full in [Afyon-RBC releases](doc/releases.rst),
 section Open items.
 
-- Two-stage synchronizers miss the MTBF goal cold at the slow MOS corner
-  (row R65, `make rel15-mtbf-cold` fails); release 1.5's third stage is in
-  progress.
+- Known erratum of releases 1.0 to 1.4: their two-stage synchronizers
+  miss the MTBF target at slow silicon, 1.08 V and -40 °C. The `clk_core`
+  ones keep 0.0409 years (about 15 days) in 1.0 to 1.3 and 0.0488 years
+  (about 18 days) in 1.4, the `clk_in` ones 11.9 and 10.3 years (`make
+  rel14-mtbf-cold`, [Synchronizer MTBF runs](runs/mtbf.rst)). Release 1.5
+  fixes it at 130 MHz, and a 115 MHz build of its RTL would be a later
+  release.
+- Release 1.5 is not signed off: its bench `tb/release-1.5` is not locked,
+  so it has had trial runs only. Three mutants survive its bench: the RTL
+  proof catches a reset synchronizer stage, a round catches one staging
+  gate, and the other cannot reach a port. Two retransmission gaps of the
+  bench (rows R69, R70) are placed by a round. The rounds are in CI and in
+  no sign-off configuration. `RELEASE` reads the same in both grades, and
+  SRAM cycle time is checked by no view (row R54).
 - The release 1.4 rounds are in no sign-off configuration, and the locked
   bench misses six of their patches. The proof's tail gate fault and mutant
   28 end INCONCLUSIVE, and no fault shows a replayed commit read meeting
   stuck cells.
-- Release 1.5's earlier layout fails `test=flash_fault` at 7.692 ns, so its
-  coverage and mutants are unmeasured. SRAM cycle time is checked by no view
-  (row R54), only the smallest macro was simulated, and `RELEASE` reads the
-  same in both grades.
 - The equivalence checker's list of differing points was cut short under
   load. The patches now take it from a sweep.
 - Release 1.4's abstract differs from 1.0's in 3,377 antenna statements, so
@@ -124,7 +139,7 @@ section Open items.
   monitors use two internal latencies from the RTL.
 - The control-mutant figure is exactly 70% in every release, with six
   survivors.
-- No sign-off run checks density. Run D1 found every layer of the grade's
+- No sign-off run checks density. Runs D1 and D2 found every layer of the grade's
   GDS but GatPoly under its minimum without fill, so the SoC's fill must
   reach inside the block. The SRAMs are black boxes to LVS, and power leaves
   out glitches.

@@ -132,6 +132,29 @@ The locked bench's ``flash_fault`` raises its second fault after a fixed
 time and does not fail on it at 8.695 ns. The other eleven runs of both
 benches pass with it.
 
+Mutant survivors
+----------------
+
+Trial runs T1 and T3 (*Release 1.5 runs*) left three mutants of the whole
+set uncaught by this bench. Each was written as a fault patch and run
+through ``make rel15-bench-faults``, where ``tb/release-1.5`` misses all
+three at 7.692 ns:
+
+======================================== ======================= ===============================================
+Patch                                    Locked bench, 8.695 ns  Test that catches it
+======================================== ======================= ===============================================
+``rel15_core_link_reset_stage_stuck``    not run                 ``make rtl-proof-1v5-bad-reset``
+                                                                 (NOT-EQUIVALENT at ``in_ready``)
+``rel15_stage_entry1_tail_ignored``      caught by 2 runs of 12  round ``stage_queue`` at both periods
+``rel15_stage_entry0_loads_unstaged``    missed                  none; no effect at the ports, since at most
+                                                                 three extents are staged (row R45)
+======================================== ======================= ===============================================
+
+The locked bench catches entry 1's patch in ``ecc`` and ``regs`` at
+8.695 ns, which ``tb/release-1.5`` at 7.692 ns does not, so the catch
+depends on the period and not on the bench's changed lines.
+``tb/release-1.5`` was not run on it at 8.695 ns.
+
 Rounds
 ------
 

@@ -145,15 +145,18 @@ Patch                                    Locked bench, 8.695 ns  Test that catch
 ======================================== ======================= ===============================================
 ``rel15_core_link_reset_stage_stuck``    not run                 ``make rtl-proof-1v5-bad-reset``
                                                                  (NOT-EQUIVALENT at ``in_ready``)
-``rel15_stage_entry1_tail_ignored``      caught by 2 runs of 12  round ``stage_queue`` at both periods
+``rel15_stage_entry1_tail_ignored``      caught by 2 runs of 12  round ``stage_queue`` at both periods,
+                                                                 both benches at 8.695 ns
 ``rel15_stage_entry0_loads_unstaged``    missed                  none; no effect at the ports, since at most
                                                                  three extents are staged (row R45)
 ======================================== ======================= ===============================================
 
 The locked bench catches entry 1's patch in ``ecc`` and ``regs`` at
-8.695 ns, which ``tb/release-1.5`` at 7.692 ns does not, so the catch
-depends on the period and not on the bench's changed lines.
-``tb/release-1.5`` was not run on it at 8.695 ns.
+8.695 ns, and so does ``tb/release-1.5`` at 8.695 ns, run by hand on the
+same build (``ecc`` fails at 863,227,000 ps on ``nand0`` beat 3146,
+``regs`` at 459,524,000 ps on beat 1365). At the grade's 7.692 ns no run
+of either bench stages extents so that entry 1 is overwritten, so the
+catch depends on the period and not on the bench's changed lines.
 
 Rounds
 ------

@@ -154,9 +154,9 @@ Patch                                    Locked bench, 8.695 ns  Test that catch
 The locked bench catches entry 1's patch in ``ecc`` and ``regs`` at
 8.695 ns, and so does ``tb/release-1.5`` at 8.695 ns, run by hand on the
 same build (``ecc`` fails at 863,227,000 ps on ``nand0`` beat 3146,
-``regs`` at 459,524,000 ps on beat 1365). At the grade's 7.692 ns no run
-of either bench stages extents so that entry 1 is overwritten, so the
-catch depends on the period and not on the bench's changed lines.
+``regs`` at 459,524,000 ps on beat 1365). At the grade's 7.692 ns every
+run of ``tb/release-1.5`` passes on it, so the catch depends on the
+period. The locked bench was not run on it at 7.692 ns.
 
 Rounds
 ------

@@ -78,8 +78,8 @@ It runs the function checks of releases 1.0 to 1.4, then the layout flows
 of releases 1.0, 1.4 and 1.5 through global placement with their early
 checks, the proofs of 1.0 and 1.4, the proof of the 1.5 RTL with its two
 bad inputs and the function checks of the 1.5 bench, and the project's
-checks on their bad inputs. A clean run at `2e471ba` took 1,087 s
-with 24 steps passed. Each release is built and signed off from a clean tree
+checks on their bad inputs. A clean run at `f7bc72e` took 1,025 s
+with 28 steps passed. Each release is built and signed off from a clean tree
 by the command in the table above, and `make rebuild-check` rebuilds
 releases 1.0 to 1.4 against their recorded DEF hashes. Every make target is
 listed in [Afyon-RBC releases](doc/releases.rst), section Commands. The only

@@ -37,7 +37,11 @@ A retransmission request stays on ``in_retx_valid`` and ``in_retx_seq``
 until it is taken. Once taken, the link must send segments again starting
 with the segment whose sequence number is ``in_retx_seq``. A new request
 while one is pending replaces its sequence number (there is one pending
-request at most).
+request at most). When a header is accepted while the link's take of a
+request is still crossing to the core, the block raises the request again
+with the new expected number. It can appear on ``in_retx_valid`` as soon as
+the ``clk_in`` cycle after the take, so the link may take two requests in a
+row.
 
 DRAM (south edge, ``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,9 +119,12 @@ recovery described below has finished.
 Each lane of a beat returned at the DRAM read port is offered on
 ``nandk_wr_valid`` no later than the ninth rising edge of ``clk_nand``,
 counted from the ``clk_core`` edge at which the beat is taken. That edge
-counts as the first when ``clk_nand`` rises with it. The bound holds on a
-channel whose flash controller has held ``nandk_wr_ready`` high since the
-channel last held no word.
+counts as the first when ``clk_nand`` rises with it. A beat taken less than
+two ``clk_core`` cycles after the edge from which the beat before it is
+counted is counted from two ``clk_core`` cycles after that edge, because a
+channel sends one word per ``clk_nand`` cycle. The bound holds while every
+flash controller has held ``nandk_wr_ready`` high since its channel last
+held no word.
 
 Register port (west edge, ``clk_reg``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,10 +189,18 @@ Bits       Header field
 Sequence numbers are consecutive modulo 2^32. The first header accepted
 after a core reset may carry any sequence number.
 It sets the expected number, and every later header must carry the number
-after that of the previous accepted segment. A header whose number lies
-before the expected one (modulo 2^32, as serial numbers) is a duplicate,
-usually sent before the link took a retransmission request. Its segment is
-dropped with no sequence error and no new request.
+after that of the previous accepted segment. A header whose number lies 1
+to 2^31 - 1 before the expected one (modulo 2^32) is a duplicate, usually
+sent before the link took a retransmission request. It is dropped with
+every word after it up to the next header, with no sequence error and no
+new request. A header 2^31 away from the expected number is a sequence
+error.
+
+Before the first header after a core reset, a word without ``in_sop``, or a
+header with ``in_eop`` or a length outside 4 to 254, is dropped and counted
+in ``SEQ_ERRORS``, and ``IRQ_STATUS.SEQ`` is set. The words after it are
+dropped without a further count. No expected number is set and no request is
+raised, and the next good header is taken as the first.
 
 A segment is in error when its header carries another sequence number or a
 length outside 4 to 254, when ``in_eop`` comes on another word than the
@@ -196,7 +211,9 @@ block then drops every word until a header with the expected sequence
 number, and requests retransmission from that number. When a header is
 accepted while a request is still pending, the pending request takes the new
 expected number, so that a request never names a segment that has already
-been accepted.
+been accepted. A header that comes inside a segment is dropped with that
+segment, also when it carries the segment's own number, and the request
+names the segment in error.
 
 DRAM stream
 -----------
@@ -210,8 +227,9 @@ beat.
 When the last word of a segment waits alone in the low half of a beat for
 ``PAD_TIMEOUT`` core cycles with no next word, the beat is completed with a
 filler word, which is zero, and the next segment starts in the low half of
-the next beat. A pause inside a segment never inserts a filler. A filler
-word is never a header, because its length field is zero.
+the next beat. A pause inside a segment never inserts a filler. A word
+that the block drops neither ends nor restarts this wait. A filler word is
+never a header, because its length field is zero.
 
 A segment's last word that lands in the low half of a beat is also
 completed with a filler at once when 128 beats or more have been written
@@ -221,10 +239,10 @@ extent could close.
 
 A segment is written once the beat with its last word (and the filler, if
 any) has been accepted at the DRAM port. The write pointer starts at beat 0
-after a core reset, and the ring holds 2^``RING_LOG2`` beats. The block
-offers no write beat that would bring the ring to full, where full is one
-beat short of the ring size counted from the first beat after the last
-checkpoint.
+after a core reset, and the ring holds 2^``RING_LOG2`` beats. At most
+2^``RING_LOG2`` - 2 beats after ``CKPT_BEAT`` are written (1022 in a ring
+of 1024), and the block offers no further write beat until a checkpoint
+frees space.
 
 Beat encoding
 ~~~~~~~~~~~~~
@@ -271,7 +289,15 @@ each extent is one page of up to 512 words on each channel, and
 A single error in a codeword is corrected and counted in ``ECC_CORRECTED``
 (each codeword counts once). A double error is counted in ``ECC_DOUBLE`` and
 starts DRAM-fault recovery. No word of a beat with a double error reaches a
-NAND port.
+NAND port, and no beat behind it is decoded or counted in ``ECC_CORRECTED``
+or ``ECC_DOUBLE``. Beats behind it that arrive before ``dram_init_req``
+rises are discarded without a count, and later ones are dropped and counted
+as stated in Recovery.
+
+A beat is decoded, and its errors counted, as it leaves the read-return
+buffer, which it does only when all four channels have room for its lanes.
+Back-pressure from the flash controllers can therefore delay the count, and
+the recovery from a double error, by hundreds of core cycles.
 
 Read requests are issued only while ``CTRL.READ_HOLD`` is 0 and a
 read-return slot is free. The block sustains one beat every two core cycles
@@ -286,12 +312,22 @@ done. Extents commit in order. At commit, the journal appends the extent's
 record, the descriptors of the segments whose last word lies in the extent
 are retired, and ``OLDEST_SEQ`` moves past them.
 
-The commit unit takes one extent at a time. From the commit decision until
-its journal record, ``OLDEST_SEQ``, the counts and the checkpoint registers
-are written (three core cycles), no further commit is decided, and page-done
-reports are counted meanwhile. From a device interrupt no further commit is
-decided, and recovery starts once a commit already decided has written its
-record and registers.
+The commit unit takes one extent at a time. A commit is decided once all
+four page-done reports of the extent are in, the journal is idle with no
+commit pending, the descriptors of the commit before it are retired, and no
+device interrupt is waiting. Page-done reports that arrive meanwhile are
+counted. The journal then starts the commit read as soon as it has finished
+any read or record write under way. The record count and the checkpoint
+registers take their new values three core cycles after that start, and
+within eight core cycles of the decision, and the record is written to both
+banks two cycles later.
+
+The descriptors are then read from the SRAM one at a time, an append taking
+the port first, and retired at about one a core cycle. ``OLDEST_SEQ`` and
+``COUNTS`` bits 8:0 move with each. The n descriptors of an extent are all
+retired within 13 + 2n core cycles of the decision. From a
+device interrupt no further commit is decided, and recovery starts once a
+commit already decided has written its record and retired its descriptors.
 
 A committed extent becomes a checkpoint when its commit count since the last
 checkpoint reaches ``CKPT_INTERVAL`` or more (the host may write the
@@ -322,7 +358,7 @@ Bank   Bits     Field
 0      55:32    start beat
 0      56       checkpoint flag
 1      31:0     last sequence number of the extent
-1      55:32    end beat
+1      55:32    end beat, the beat after the extent
 1      56       valid, 1
 ====== ======== ==========================================
 
@@ -383,6 +419,8 @@ Descriptor
 The descriptor table is a ring of 256 entries in arrival order, one for each
 written segment that is not yet retired. The sequence number of the entry at
 the oldest position is ``OLDEST_SEQ``, and those of the others follow.
+With no descriptor held, ``OLDEST_SEQ`` keeps its last value, for example
+after a DRAM-fault rewind has emptied the table.
 While 256 descriptors are held, no further segment can be written, and the
 ingress FIFO fills.
 
@@ -439,9 +477,16 @@ starts a new recovery at once. ``IRQ_STATUS`` records each interrupt, and
 ``IRQ_STATUS.DONE`` is set when recovery has finished. A device interrupt
 during the init handshakes of a recovery is served when that recovery has
 finished, a DRAM fault first where both are waiting. Interrupts of both kinds
-that arrive in one cycle, or wait together, start one DRAM-fault recovery,
-which also reinitializes the flash controllers. Nothing is then replayed,
-because everything after the checkpoint is discarded.
+that reach the recovery unit in one cycle, or wait together, start one
+DRAM-fault recovery, which also reinitializes the flash controllers. Nothing
+is then replayed, because everything after the checkpoint is discarded. A
+``nandk_fault`` reaches the recovery unit one ``clk_core`` cycle later than
+a ``dram_fault`` rise seen at the same edge. The two therefore arrive in one
+cycle when the first ``clk_nand`` edge at which ``nandk_fault`` is high
+comes one ``clk_core`` cycle before the first edge at which ``dram_fault``
+is high. When both are first high at one edge, a DRAM-fault recovery is
+followed by a flash recovery, unless the recovery decision waits for a
+commit.
 
 Journal double errors
 ~~~~~~~~~~~~~~~~~~~~~
@@ -485,8 +530,8 @@ reinitialized, and pages reported from the interrupt until the recovery has
 finished are not committed.
 
 As for every device interrupt, recovery starts once a commit already decided
-has written its record and registers, and no further commit is decided from
-the interrupt on. A flash recovery does not rewind the journal. A fetch that
+has written its record and retired its descriptors, and no further commit is
+decided from the interrupt on. A flash recovery does not rewind the journal. A fetch that
 is in the journal while a flash recovery runs is still decoded, and a double
 error in it is served as a DRAM fault when the recovery has finished, whose
 replay is then abandoned. A DRAM-fault recovery discards such a fetch
@@ -815,8 +860,8 @@ Address   Name              Access Reset      Contents
 0x03C     ``EXPECTED_SEQ``  RO     0          sequence number of the next header
 0x040     ``CKPT_SEQ``      RO     0          last sequence number of the last checkpoint
 0x044     ``CKPT_BEAT``     RO     0          bits 23:0, beat after the last checkpoint
-0x048     ``WRITE_BEAT``    RO     0          bits 23:0, next beat to be written
-0x04C     ``READ_BEAT``     RO     0          bits 23:0, next beat to be requested
+0x048     ``WRITE_BEAT``    RO     0          bits 23:0, next beat to be formed
+0x04C     ``READ_BEAT``     RO     0          bits 23:0, next read request to be formed
 0x050     ``COUNTS``        RO     0          bits 8:0 descriptors held, bits 25:16 journal
                                               records since the last checkpoint, mapped
                                               indices not counted
@@ -826,7 +871,8 @@ Address   Name              Access Reset      Contents
 0x05C     ``JOURNAL_FIRST`` RO     0          first sequence number of that record
 0x060     ``JOURNAL_LAST``  RO     0          last sequence number of that record
 0x064     ``JOURNAL_START`` RO     0          bits 23:0 start beat, bit 31 checkpoint flag
-0x068     ``JOURNAL_END``   RO     0          bits 23:0 end beat, bit 31 valid
+0x068     ``JOURNAL_END``   RO     0          bits 23:0 end beat, the beat after the
+                                              extent, bit 31 valid
 0x06C     ``JOURNAL_ECC``   RO/W   0          bits 15:0 journal words corrected, bits 31:16
                                               journal double errors, each saturating; a
                                               write clears both
@@ -848,6 +894,12 @@ Address   Name              Access Reset      Contents
 ``reg_irq`` is high while ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set
 bit.
 
+``WRITE_BEAT`` and ``READ_BEAT`` count beats and read requests as they are
+formed. While the DRAM port holds them back, ``WRITE_BEAT`` runs up to two
+beats ahead of the beats accepted there and ``READ_BEAT`` one request ahead.
+With the ring full (``RING_LOG2`` 10, ``CKPT_BEAT`` 0), ``WRITE_BEAT`` reads
+1023 while 1022 beats have been written.
+
 Where requests meet
 -------------------
 
@@ -860,11 +912,15 @@ Write to a counter in the cycle in which it  The write wins. The event is lost.
 counts
 Write of 1 to an ``IRQ_STATUS`` bit in the   The bit stays set.
 cycle in which it is set
-Descriptor append and scheduler read in one  Both complete. Their order in the SRAM is free.
+Descriptor append and retire read in one     The append first, the read in the next cycle.
 cycle
 Journal append, replay read and register     The append first, then the replay read, then the
 read of the journal in one cycle             register read, one in each cycle.
-DRAM fault and flash fault together          DRAM-fault recovery, which also reinitializes flash.
+DRAM fault and flash fault in one cycle      DRAM-fault recovery, which also reinitializes flash.
+(``nandk_fault`` high one ``clk_core`` cycle
+before ``dram_fault``), or waiting together
+``dram_fault`` and ``nandk_fault`` first     DRAM-fault recovery, then a flash recovery, unless
+high at one edge                             the recovery decision waits for a commit.
 Journal double error in a fetch or commit    One DRAM-fault recovery.
 read, and a ``dram_fault`` edge or a beat
 double error in one cycle

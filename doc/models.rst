@@ -609,9 +609,9 @@ jumped ahead, and no request is left to bring it back.
 
 :Rule: While a retransmission request is pending, each header accepted
    replaces ``in_retx_seq`` with the new ``EXPECTED_SEQ``. A header whose
-   number is older than ``EXPECTED_SEQ`` (the difference, taken modulo 2^32 as
-   a signed number, is negative) is a duplicate. Its segment is dropped
-   without a sequence error and raises no request.
+   number lies 1 to 2^31 − 1 before ``EXPECTED_SEQ`` (modulo 2^32) is a
+   duplicate. Its segment is dropped without a sequence error and raises no
+   request. A header 2^31 away from ``EXPECTED_SEQ`` is a sequence error.
 
 :Bench test: Inputs in order.
 
@@ -895,9 +895,9 @@ Decisions
 The models needed these readings of the specification. Each should be stated
 in it.
 
-#. The ring holds at most 2^``RING_LOG2`` − 1 beats after ``CKPT_BEAT``. The
-   text "no write beat that would bring the ring to full" allows one beat
-   less, which is safe but wastes a beat.
+#. The ring holds at most 2^``RING_LOG2`` − 2 beats after ``CKPT_BEAT``,
+   which is what the design writes. The models let it fill to
+   2^``RING_LOG2`` − 1 beats, one more.
 #. The free space after a commit is 2^``RING_LOG2`` − 1 − (``WRITE_BEAT`` −
    ``CKPT_BEAT``), with ``CKPT_BEAT`` as it was before that commit, and
    ``WRITE_BEAT`` as read at the commit decision.

@@ -80,7 +80,7 @@ through the wrappers in the library row.
    * - Descriptor table
      - ``rbc_desc_table``
      - core
-     - 256x48 SRAM, append, lookup, retire, ``OLDEST_SEQ``
+     - 256x48 SRAM, append, retire reads, ``OLDEST_SEQ``
    * - Read scheduler
      - ``rbc_read_sched``
      - core
@@ -213,8 +213,10 @@ Commit and journal
 ``nandk_done`` is registered on ``clk_nand``, counted per channel and passed
 to the core with the one-cycle handshake. When the four counts show the
 oldest open extent done, the journal writes the record into both banks in
-one cycle, each word encoded as (64,57). Descriptors are retired by moving
-the oldest pointer and ``OLDEST_SEQ``, without an SRAM access.
+one cycle, each word encoded as (64,57). The descriptor table then reads the
+descriptors back from its SRAM, oldest first and one a cycle behind any
+append, and retires each whose last word lies in the extent by moving the
+oldest pointer and ``OLDEST_SEQ``.
 
 A checkpoint is forced when the ring has 512 beats or fewer of free space,
 or when 511 records stand in the journal since the last checkpoint. Without
@@ -340,10 +342,10 @@ appends.
 
 The descriptor table has one port. In the fastest case, a segment of the
 minimum length (4 words) ends every 4 core cycles. Each segment needs one
-append (a write) and one lookup by the scheduler (a read), and retirement
-does not touch the SRAM, so the port is busy 2 cycles in 4. When an append
-and a lookup fall in the same cycle, one of them waits a cycle in a holding
-register. A minimum of 2 words would need every cycle and leave no slack.
+append (a write) and one read when its extent commits, and each extent a
+few reads more at its end, so the port is busy about 2 cycles in 4. When an
+append and a retire read fall in the same cycle, the read waits a cycle. A
+minimum of 2 words would need every cycle and leave no slack.
 
 The table holds 256 uncommitted segments. At the link rate and the minimum
 segment length that is 256 x 4 x 10 ns = 10.24 µs of traffic, and at the

@@ -289,6 +289,8 @@ module afyon_rbc_tb;
   longint link_pause_at = -1;
   int unsigned link_next_seq = 32'h1000_0000;
   int link_error = 0;
+  int link_error_after_retx = 0;
+  int link_bad_length = 0;
   bit link_retx_hold = 0;
   bit link_wait_retx = 0;
   bit link_retx_taking = 0;
@@ -315,7 +317,8 @@ module afyon_rbc_tb;
   endfunction
 
   // error kinds: 1 wrong sequence, 2 bad length, 3 early eop, 4 late eop, 5 sop inside, 6 word without sop,
-  // 7 a duplicate of an earlier segment, which is no error
+  // 7 a duplicate of an earlier segment, which is no error, 8 the expected segment with link_bad_length in
+  // its length field, or with in_eop on its header when link_bad_length is -1, after which the link goes on
   function automatic void generate_segment();
     int unsigned seq;
     int len;
@@ -379,6 +382,16 @@ module afyon_rbc_tb;
         link_error = 0;
         return;
       end
+      8: begin
+        push_word(header_word(seq, link_bad_length < 0 ? len : link_bad_length), 1, link_bad_length < 0);
+        for (int i = 1; i < len; i++)
+          push_word(payload_word(seq, len, i), 0, i == len - 1);
+        link_error = 0;
+        link_next_seq = seq + 1;
+        if (link_segments_left > 0)
+          link_segments_left--;
+        return;
+      end
       default: ;
     endcase
     if (link_pause_inside > 0) begin
@@ -429,6 +442,10 @@ module afyon_rbc_tb;
         link_restart(in_retx_seq);
         link_wait_retx = 0;
         link_retx_taken++;
+        if (link_error_after_retx != 0) begin
+          link_error = link_error_after_retx;
+          link_error_after_retx = 0;
+        end
       end
 
       if (link_gap_left > 0)
@@ -482,6 +499,49 @@ module afyon_rbc_tb;
   bit dram_fault_window = 0;
   bit dram_init_fast = 0;
   bit dram_init_hold = 0;
+
+  // With dram_ready_parity at 0 or 1, both readies are high at the edges of that parity only. With
+  // dram_offer_strict set, an offer may not be withdrawn before it is taken, and with dram_offer_bound
+  // above 0 the port must take a beat within that many core cycles of an offer, withdrawn or not.
+  int dram_ready_parity = -1;
+  bit dram_offer_strict = 0;
+  int dram_offer_bound = 0;
+
+  // untaken offers, 0 the write port and 1 the read port
+  string offer_port[2] = '{"write", "read"};
+  bit offer_waiting[2] = '{default: 0};
+  bit offer_untaken[2] = '{default: 0};
+  longint offer_since[2] = '{default: 0};
+  logic [23:0] offer_addr[2];
+  logic [143:0] offer_data[2];
+
+  // an offer that no edge has taken must be on the port unchanged at the next edge
+  function automatic void watch_offer(int port, logic valid, logic ready, logic [23:0] addr, logic [143:0] data);
+    if (offer_waiting[port]) begin
+      if (!valid) begin
+        if (dram_offer_strict)
+          fail($sformatf("dram %s offer of beat %06x withdrawn at core edge %0d, untaken since edge %0d",
+                         offer_port[port], offer_addr[port], core_cycle, offer_since[port]));
+      end else if (addr !== offer_addr[port] || data !== offer_data[port]) begin
+        fail($sformatf("dram %s offer of beat %06x changed to beat %06x at core edge %0d, untaken since edge %0d",
+                       offer_port[port], offer_addr[port], addr, core_cycle, offer_since[port]));
+      end
+    end
+    if (offer_untaken[port] && dram_offer_bound > 0 && core_cycle - offer_since[port] >= dram_offer_bound)
+      fail($sformatf("dram %s port takes no beat within %0d core cycles of the offer of beat %06x at edge %0d",
+                     offer_port[port], dram_offer_bound, offer_addr[port], offer_since[port]));
+    if (valid && !ready) begin
+      if (!offer_untaken[port])
+        offer_since[port] = core_cycle;
+      offer_waiting[port] = 1;
+      offer_untaken[port] = 1;
+      offer_addr[port] = addr;
+      offer_data[port] = data;
+    end else begin
+      offer_waiting[port] = 0;
+      offer_untaken[port] = offer_untaken[port] && !valid;
+    end
+  endfunction
 
   // dram bits flipped in the next returned beat, second is -1 for a single flip
   typedef struct {
@@ -539,6 +599,15 @@ module afyon_rbc_tb;
                        dram_init_req, dram_init_done));
       if (!rst_core_n && (dram_wr_valid || dram_rd_req_valid))
         fail("dram access offered while rst_core_n is low");
+
+      // a fault, a reinitialization or a core reset may withdraw an offer
+      if (!rst_core_n || dram_fault || dram_init_req || dram_init_done) begin
+        offer_waiting = '{default: 0};
+        offer_untaken = '{default: 0};
+      end else begin
+        watch_offer(0, dram_wr_valid, dram_wr_ready, dram_wr_addr, dram_wr_data);
+        watch_offer(1, dram_rd_req_valid, dram_rd_req_ready, dram_rd_req_addr, '0);
+      end
 
       if (dram_wr_valid && dram_wr_ready) begin
         model.cycle = core_cycle;
@@ -630,8 +699,13 @@ module afyon_rbc_tb;
         end
       end
 
-      dram_wr_ready <= !dram_hold_writes && ($urandom_range(1, 100) <= dram_wr_pct);
-      dram_rd_req_ready <= $urandom_range(1, 100) <= dram_rd_pct;
+      if (dram_ready_parity >= 0) begin
+        dram_wr_ready <= !dram_hold_writes && (core_cycle + 1) % 2 == dram_ready_parity;
+        dram_rd_req_ready <= (core_cycle + 1) % 2 == dram_ready_parity;
+      end else begin
+        dram_wr_ready <= !dram_hold_writes && ($urandom_range(1, 100) <= dram_wr_pct);
+        dram_rd_req_ready <= $urandom_range(1, 100) <= dram_rd_pct;
+      end
     end
   end
 
@@ -656,6 +730,7 @@ module afyon_rbc_tb;
   bit drain_data[4] = '{default: 1'b0};
   longint drain_beat[4] = '{default: 0};
   longint nand_words[4] = '{default: 0};
+  longint nand_word_cycle[4][longint];
   longint nand_beat_cycle[longint];
   longint nand_beats_out = 0;
   int kill_edges = -1;
@@ -703,6 +778,7 @@ module afyon_rbc_tb;
           fail($sformatf("nand%0d word offered while rst_core_n is low", k));
         if (nand_wr_valid[k] && nand_wr_ready[k]) begin
           last_activity = core_cycle;
+          nand_word_cycle[k][nand_words[k]] = nand_cycle;
           nand_words[k]++;
           if (k == 0)
             beat_sends[draining[0] ? drain_beat[0] : model.nand_beat[0]]++;
@@ -1148,10 +1224,29 @@ module afyon_rbc_tb;
   task automatic test_read_capacity();
     longint start, finish, nand_cycles_per_kbeat;
     longint first_read;
+    longint first_word[4];
+    longint full_rate = 2400;
+    longint worst_read;
+    longint worst_read_at;
+    longint worst_words;
+    longint worst_words_at;
+    int worst_channel;
     dram_latency = 16;
     latency_watch = 1;
+    configure(4, 256, 200, 32);
     reg_write_word(CTRL, 1);
-    send(33, 254, 254);
+
+    // A long segment takes longer to arrive than EXTENT_IDLE, so each is an extent of its own. After the
+    // ninth, pauses set a two-beat extent apart, past the beats that the figures below measure.
+    send(9, 254, 254);
+    for (int i = 0; i < 2; i++) begin
+      wait_link_idle();
+      while (core_cycle - last_activity < 300)
+        @(posedge clk_core);
+      if (i == 0)
+        send(1, 4, 4);
+    end
+    send(24, 254, 254);
     wait_link_idle();
     while (write_beats < model.write_end_beat() || core_cycle - last_activity < 100)
       @(posedge clk_core);
@@ -1159,7 +1254,10 @@ module afyon_rbc_tb;
       fail("dram read requested while READ_HOLD is set");
     $display("[%0t] %0d beats in dram, releasing reads", $time, write_beats);
     first_read = read_beats;
+    for (int k = 0; k < 4; k++)
+      first_word[k] = nand_words[k];
     reg_write_word(CTRL, 0);
+    send(3, 254, 254);
     while (read_beats < first_read + 1001)
       @(posedge clk_core);
     start = read_cycle_at[first_read];
@@ -1173,6 +1271,38 @@ module afyon_rbc_tb;
       fail($sformatf("1000 beats read in %0d core cycles, above 2000", finish - start));
     if (nand_cycles_per_kbeat > 2000)
       fail($sformatf("1000 beats sent to flash in %0d core cycles, above 2000", nand_cycles_per_kbeat));
+
+    // the slowest 1000 beats of those read at full rate, across the short extent
+    while (read_beats < first_read + full_rate || nand_words[0] < first_word[0] + full_rate ||
+           nand_words[1] < first_word[1] + full_rate || nand_words[2] < first_word[2] + full_rate ||
+           nand_words[3] < first_word[3] + full_rate)
+      @(posedge clk_core);
+    worst_read = 0;
+    worst_read_at = first_read;
+    for (longint i = first_read; i + 1000 < first_read + full_rate; i++)
+      if (read_cycle_at[i + 1000] - read_cycle_at[i] > worst_read) begin
+        worst_read = read_cycle_at[i + 1000] - read_cycle_at[i];
+        worst_read_at = i;
+      end
+    worst_words = 0;
+    worst_words_at = 0;
+    worst_channel = 0;
+    for (int k = 0; k < 4; k++)
+      for (longint i = first_word[k]; i + 1000 < first_word[k] + full_rate; i++)
+        if (nand_word_cycle[k][i + 1000] - nand_word_cycle[k][i] > worst_words) begin
+          worst_words = nand_word_cycle[k][i + 1000] - nand_word_cycle[k][i];
+          worst_words_at = i;
+          worst_channel = k;
+        end
+    $display("[%0t] over the first %0d beats: slowest 1000 read requests %0d core cycles from request %0d, slowest 1000 words %0d clk_nand cycles from word %0d of nand%0d",
+             $time, full_rate, worst_read, worst_read_at - first_read, worst_words, worst_words_at - first_word[worst_channel],
+             worst_channel);
+    if (worst_read > 2000)
+      fail($sformatf("1000 read requests from request %0d after the release take %0d core cycles, above 2000",
+                     worst_read_at - first_read, worst_read));
+    if (worst_words > 1000)
+      fail($sformatf("1000 words on nand%0d from word %0d after the release take %0d clk_nand cycles, above 1000",
+                     worst_channel, worst_words_at - first_word[worst_channel], worst_words));
 
     // at full rate every beat returns at the same phase of clk_nand, and an odd latency after a refused
     // request moves the following ones to the other phase
@@ -3184,6 +3314,251 @@ module afyon_rbc_tb;
     fail("no checkpoint among the last 32 journal records");
   endtask
 
+  // dram ports ready at alternate edges
+
+  // Short segments are recorded with both readies high before the edges of one parity only. Long
+  // segments then fill the path with reads held, and each port must take a beat every two cycles.
+  task automatic dram_alternate_part(int parity, int latency);
+    string edges;
+    longint beats;
+    longint first_read;
+    longint write_cycles;
+    longint read_cycles;
+
+    edges = parity == 0 ? "even" : "odd";
+    wait_quiet(100);
+    dram_ready_parity = parity;
+    dram_latency = latency;
+    $display("[%0t] CASE dram readies high before %s core edges only, latency %0d", $time, edges, latency);
+    configure(4, 32, 64, 32);
+    send(100, 4, 60);
+    wait_quiet(200);
+    check_state(2);
+
+    configure(4, 64, 64, 32);
+    reg_write_word(CTRL, 1);
+    beats = write_beats;
+    first_read = read_beats;
+    send(4, 254, 254);
+    while (write_beats <= beats + 500)
+      @(posedge clk_core);
+    write_cycles = write_cycle_at[beats + 500] - write_cycle_at[beats + 100];
+    wait_link_idle();
+    while (core_cycle - last_activity < 100)
+      @(posedge clk_core);
+    if (read_beats != first_read)
+      fail("dram read requested while READ_HOLD is set");
+    reg_write_word(CTRL, 0);
+    while (read_beats <= first_read + 400)
+      @(posedge clk_core);
+    read_cycles = read_cycle_at[first_read + 400] - read_cycle_at[first_read];
+    $display("[%0t] readies before %s edges: 400 beats written in %0d core cycles, 400 read in %0d", $time, edges,
+             write_cycles, read_cycles);
+    if (write_cycles > 800)
+      fail($sformatf("400 beats written in %0d core cycles with dram_wr_ready high before %s edges only, above 800",
+                     write_cycles, edges));
+    if (read_cycles > 800)
+      fail($sformatf("400 beats read in %0d core cycles with dram_rd_req_ready high before %s edges only, above 800",
+                     read_cycles, edges));
+    wait_quiet(200);
+    check_state(2);
+  endtask
+
+  task automatic test_dram_alternate();
+    dram_offer_strict = 1;
+    dram_offer_bound = 8;
+    dram_alternate_part(0, 16);
+    dram_alternate_part(1, 9);
+  endtask
+
+  // sequence errors
+
+  // Segments s to s + 3 are accepted, a word without in_sop asks for s + 4, and the link answers with
+  // the header of s + 4 spoilt and goes on to s + 9. That header ends the drop and is an error itself.
+  task automatic resent_header_round(int length);
+    int unsigned seq;
+    int taken;
+    int waited;
+    string what;
+
+    what = length < 0 ? "with in_eop on its header" : $sformatf("with length field %0d", length);
+    reg_write_word(SEQ_ERRORS, 0);
+    model.seq_errors = 0;
+    seq = link_next_seq;
+    $display("[%0t] CASE segment %08x resent %s after a word without in_sop", $time, seq + 4, what);
+    send(4, 4, 12);
+    wait_link_idle();
+
+    // IRQ_STATUS.SEQ is cleared while the first request waits, so that only the resent header can set it
+    link_bad_length = length;
+    link_error_after_retx = 8;
+    taken = link_retx_taken;
+    link_retx_hold = 1;
+    link_error = 6;
+    send(6, 4, 12);
+    waited = 0;
+    while (!in_retx_valid && waited < 300) begin
+      @(posedge clk_in);
+      waited++;
+    end
+    if (!in_retx_valid || in_retx_seq !== seq + 4)
+      fail($sformatf("in_retx_valid %b, in_retx_seq %08x after a word without in_sop, expected a request for segment %08x",
+                     in_retx_valid, in_retx_seq, seq + 4));
+    reg_write_word(IRQ_STATUS, 32'h4);
+    model.irq_status &= ~32'h4;
+    reg_expect(IRQ_STATUS, 0, "IRQ_STATUS with SEQ cleared after a word without in_sop", 32'h4);
+    link_retx_hold = 0;
+    while (link_retx_taken == taken)
+      @(posedge clk_in);
+    link_retx_hold = 1;
+    wait_link_idle();
+    waited = 0;
+    while (!in_retx_valid && waited < 300) begin
+      @(posedge clk_in);
+      waited++;
+    end
+
+    reg_expect(SEQ_ERRORS, 2, $sformatf("SEQ_ERRORS after segment %08x was resent %s", seq + 4, what));
+    reg_expect(IRQ_STATUS, 32'h4, $sformatf("IRQ_STATUS after segment %08x was resent %s", seq + 4, what), 32'h4);
+    if (!in_retx_valid || in_retx_seq !== seq + 4)
+      fail($sformatf("in_retx_valid %b, in_retx_seq %08x after segment %08x was resent %s, expected a request for it",
+                     in_retx_valid, in_retx_seq, seq + 4, what));
+    reg_expect(EXPECTED_SEQ, seq + 4, $sformatf("EXPECTED_SEQ after segment %08x was resent %s", seq + 4, what));
+
+    // wait_quiet alone could return before the link has taken the request
+    taken = link_retx_taken;
+    link_retx_hold = 0;
+    while (link_retx_taken == taken)
+      @(posedge clk_in);
+    wait_quiet(200);
+    check_state(2);
+  endtask
+
+  task automatic test_resent_header();
+    int lengths[5] = '{0, 3, 255, 1, -1};
+    configure(2, 16, 64, 32);
+    irq_enable = 32'h4;
+    reg_write_word(IRQ_ENABLE, irq_enable);
+    foreach (lengths[i])
+      resent_header_round(lengths[i]);
+  endtask
+
+  // dram fault before the first header
+
+  // A dram fault comes after a core reset, before the link has sent a word. It must request nothing,
+  // and the stream then starts at any number.
+  task automatic fault_before_header(string when, int unsigned seq);
+    int requests;
+    logic [31:0] data;
+
+    $display("[%0t] CASE dram fault before the first header after %s, stream from %08x", $time, when, seq);
+    requests = retx_rises;
+    link_retx_hold = 1;
+    reg_expect(STATUS, 0, $sformatf("STATUS after %s", when), 32'h8);
+    @(negedge clk_core);
+    dram_fault = 1'b1;
+    drain_begin(0);
+    model.dram_fault();
+    while (!dram_init_req)
+      @(posedge clk_core);
+    wait_handshakes();
+    model.irq_status |= 32'h8;
+    repeat (200)
+      @(posedge clk_in);
+    if (retx_rises != requests || in_retx_valid)
+      fail($sformatf("retransmission request from %08x after a dram fault before the first header after %s",
+                     in_retx_seq, when));
+    reg_read(STATUS, data);
+    if (data[3] || data[2])
+      fail($sformatf("STATUS reads %08x after the recovery from a dram fault before the first header after %s, expected bits 3 and 2 clear",
+                     data, when));
+    link_retx_hold = 0;
+    link_restart(seq);
+    configure(3, 16, 64, 32);
+    send(30, 4, 40);
+    wait_quiet(300);
+    check_state(2);
+  endtask
+
+  task automatic test_fault_before_header();
+    fault_before_header("power-up", 32'h7000_0000);
+    send(20, 4, 40);
+    wait_quiet(200);
+    core_reset_quiet();
+    fault_before_header("a core reset", 32'hFFFF_FFFE);
+  endtask
+
+  // replay cut short
+
+  // Each six-word segment is an extent. After the third commit from the checkpoint, the fourth extent
+  // is sent with its page reports held, and a flash fault on channel 1 starts a replay, which a second
+  // fault cuts before its first commit. The replayed commits must leave OLDEST_SEQ at the held segment.
+  task automatic test_cut_replay();
+    int unsigned seq;
+    int unsigned expected;
+    int unsigned commits;
+    longint base;
+
+    configure(1, 1, 0, 32);
+    send(1, 6, 6);
+    wait_commits(model.commits + 1);
+    configure(100, 1, 0, 32);
+    seq = link_next_seq;
+    send(3, 6, 6);
+    wait_commits(model.commits + 3);
+    base = model.extent_base;
+    flash_hold_done = 1;
+    send(1, 6, 6);
+    while (model.page_number[0] < base + 4 || model.page_number[1] < base + 4 || model.page_number[2] < base + 4 ||
+           model.page_number[3] < base + 4)
+      @(posedge clk_nand);
+    core_cycles(100);
+    reg_expect(OLDEST_SEQ, seq + 3, $sformatf("OLDEST_SEQ with segment %08x sent and unreported", seq + 3));
+    $display("[%0t] CASE segments %08x to %08x committed, %08x held, two flash faults on channel 1", $time, seq, seq + 2,
+             seq + 3);
+
+    quiet_commits();
+    #(1.0);
+    nand_fault[1] = 1'b1;
+    drain_begin(1);
+    model.flash_fault();
+    flash_hold_done = 1;
+    release_commits();
+    wait_handshakes();
+    model.irq_status |= 32'h8;
+
+    // the reports stay held, so the replay cannot commit
+    for (int k = 0; k < 4; k++)
+      init_count_at_fault[k] = flash_init_count[k];
+    while (!nand_wr_valid[1])
+      @(posedge clk_nand);
+    #(1.0);
+    if (model.committed_number != base)
+      fail("the replay committed before the second flash fault");
+    nand_fault[1] = 1'b1;
+    drain_begin(1);
+    model.flash_fault();
+    done_limit = '{default: base};
+    release_commits();
+    wait_handshakes();
+
+    // one commit at a time
+    commits = model.commits;
+    for (int i = 1; i <= 4; i++) begin
+      done_limit = '{default: base + i};
+      while (model.commits < commits + i)
+        @(posedge clk_core);
+      core_cycles(20);
+      expected = i < 4 ? seq + 3 : seq + 4;
+      reg_expect(OLDEST_SEQ, expected, i < 4 ?
+                 $sformatf("OLDEST_SEQ after the replayed commit of segment %08x", seq + i - 1) :
+                 $sformatf("OLDEST_SEQ after the commit of segment %08x", seq + 3));
+    end
+    done_limit = '{default: -1};
+    wait_quiet(300);
+    check_state(4);
+  endtask
+
   // map-out rounds
 
   // The rounds below follow the older rounds of their runs; +added_only skips the older rounds, and
@@ -3715,7 +4090,7 @@ module afyon_rbc_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     void'($value$plusargs("period_ns=%f", period_ns));
-    if (test == "write_capacity")
+    if (test == "write_capacity" || test == "dram_alternate")
       in_period_ns = 6.0;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
@@ -3742,7 +4117,8 @@ module afyon_rbc_tb;
     wait (test_ready);
     if (test != "workload" && test != "read_capacity" && test != "write_capacity" && test != "ecc" &&
         test != "flash_fault" && test != "dram_fault" && test != "reset_core" && test != "reset_in" &&
-        test != "reset_reg" && test != "regs" && test != "backpressure" && test != "ring")
+        test != "reset_reg" && test != "regs" && test != "backpressure" && test != "ring" &&
+        test != "dram_alternate" && test != "resent_header" && test != "fault_before_header" && test != "cut_replay")
       fail($sformatf("unknown test %s", test));
   end
 
@@ -3854,6 +4230,38 @@ module afyon_rbc_tb;
     wait (test_ready);
     if (test == "ring") begin
       test_ring();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "dram_alternate") begin
+      test_dram_alternate();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "resent_header") begin
+      test_resent_header();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "fault_before_header") begin
+      test_fault_before_header();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test == "cut_replay") begin
+      test_cut_replay();
       finish_test();
     end
   end

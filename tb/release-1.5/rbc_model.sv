@@ -488,11 +488,13 @@ package rbc_model_pkg;
           duplicate = !eop;
           return;
         end
+        // the expected number ends a drop, and a bad length then makes the segment an error
         if (dropping) begin
-          if (!(expected_known && seq == expected_seq && len >= 4 && len <= 254))
+          if (!(expected_known && seq == expected_seq))
             return;
           dropping = 0;
-        end else if (len < 4 || len > 254 || (expected_known && seq != expected_seq)) begin
+        end
+        if (len < 4 || len > 254 || (expected_known && seq != expected_seq)) begin
           count_seq_error();
           return;
         end
@@ -1000,13 +1002,16 @@ package rbc_model_pkg;
       segments_at_end[ckpt_beat] = 0;
       descriptors = 0;
       oldest_seq = ckpt_seq + 1;
-      expected_known = 1;
-      expected_seq = ckpt_seq + 1;
       in_segment = 0;
-      dropping = 1;
       duplicate = 0;
       cut_pending = 0;
-      request_retx(ckpt_seq + 1);
+
+      // before the first header after a core reset no segment is needed again
+      if (expected_known) begin
+        expected_seq = ckpt_seq + 1;
+        dropping = 1;
+        request_retx(ckpt_seq + 1);
+      end
     endfunction
 
     function void journal_recovery();

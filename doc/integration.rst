@@ -444,9 +444,9 @@ Release 1.5 is release 1.4's function at a core clock of 130 MHz, for the
 SoC's faster product. Its RTL is ``rtl/release-1.5``, which is
 ``rtl/release-1.4`` with a third flop on every synchronizer into
 ``clk_core`` and ``clk_in``, the reset synchronizers of those domains
-included (section Synchronizers below). Nothing else in the RTL changes, so
-the registers, the ``RELEASE`` value (0x00010003) and every port's protocol
-are release 1.4's. The pins, pin order, outline, power pins and every pin
+included (section Synchronizers below), and with the seven mends of section
+Mends against release 1.4. The registers and the ``RELEASE`` value
+(0x00010003) are release 1.4's. The pins, pin order, outline, power pins and every pin
 and shape of the LEF abstract are release 1.4's too, and the block drops
 into the same place in the SoC floorplan. Release 1.4 stays the 115 MHz
 grade.
@@ -454,8 +454,8 @@ grade.
 What the SoC sees differently
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each crossing with a third stage takes one more receiving cycle, and that
-is the only change seen at a port. The table gives what it means at each
+Each crossing with a third stage takes one more receiving cycle. The table
+gives what it means at each
 interface, and *Afyon-RBC interface*, section Clock domain crossings, gives
 every crossing's latency with its cycle of uncertainty.
 
@@ -481,13 +481,55 @@ resets                      each reset ends one cycle later in ``clk_core`` and 
 =========================== ==================================================================
 
 Unchanged are the pins and their order, the outline, the LEF pins and
-shapes, the power pins and grid landings, the register map, every
-protocol, the clock periods of the grade, the port budgets in ns and the
+shapes, the power pins and grid landings, the register map, the clock
+periods of the grade, the port budgets in ns and the
 throughput in cycles of each clock. The link clock paces sustained
 recording, so recording is as fast as at 115 MHz, while the DRAM and flash
 sides run 13% faster in time. The bench of the grade, ``tb/release-1.5``,
 runs the locked bench's twelve tests with the latency checks of the changed
-crossings moved by one cycle (*Release 1.5 testbench runs*).
+crossings moved by one cycle, and a test for each mend (*Release 1.5
+testbench runs*).
+
+Mends against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 mends seven faults that release 1.4 keeps. The rules are those
+of *Afyon-RBC interface*, and the last column names the check that fails on
+release 1.4 and passes on release 1.5.
+
+== ========================================= =============================================== ======================
+#  Release 1.4                               Release 1.5                                     Check
+== ========================================= =============================================== ======================
+1  a write beat or read request not taken    the offer stays until an edge with ready high   bench ``dram_alternate``
+   is withdrawn and offered again two cycles takes it
+   later, so a controller whose ready is
+   high at every other edge never takes one
+2  a resent header with the expected number  the header ends the drop as a segment in error, bench ``resent_header``
+   and a bad length is dropped silently, and with ``SEQ_ERRORS``, ``IRQ_STATUS.SEQ`` and a
+   recording stops                           new request
+3  a DRAM fault before the first header      nothing is requested, and the next header       bench
+   requests segment 1 and drops the stream   starts the stream                               ``fault_before_header``
+4  after a replay cut short, replayed        ``OLDEST_SEQ`` stays until the commit of the    bench ``cut_replay``
+   commits move ``OLDEST_SEQ`` back          held segment
+5  the read port idles about 5 cycles after  no pause, 2000 cycles per 1000 requests         bench ``read_capacity``
+   an extent of one or two beats
+6  ``rst_in_n`` clears the ingress word      the link reset asserts in ``clk_core`` at the   reset-domain crossing
+   register and FIFO read side between core  second core edge, through a synchronizer        check (``make
+   edges                                                                                     rdc-1v5``)
+7  ``rst_reg_n`` clears the held register    the held access has no reset, and the port      as for 6
+   access and the core side of the           reset asserts in ``clk_core`` through a
+   handshake between core edges              synchronizer
+== ========================================= =============================================== ======================
+
+Faults 1 and 5 change what the SoC sees: the DRAM controller may now hold
+its ready low for any number of cycles with the offer kept, and reads no
+longer pause after short extents. Faults 6 and 7 make the core side of the
+link FIFO and of the register handshake leave a reset two core cycles after
+the pin falls rather than at once. An SoC that keeps release 1.4 must drive
+the DRAM readies high whenever the controller can take a beat, avoid
+resending a header with a bad length, start the link before any DRAM fault
+can come, and assert ``rst_in_n`` and ``rst_reg_n`` only while the link and
+the register port are idle.
 
 ========================== ===========================================================
 Item                       Release 1.5 against release 1.4
@@ -556,8 +598,8 @@ Domain     Stages 1.08 V, 125 °C    1.08 V, -40 °C
 ========== ====== ================= ================
 clk_core   3      8.7e39            1.0e8
 clk_in     3      6.7e57            1.7e15
-clk_reg    2      1.3e139          3.2e48
-clk_nand   2      4.0e45         5.6e11
+clk_reg    2      1.3e139           3.2e48
+clk_nand   2      4.0e45            5.6e11
 ========== ====== ================= ================
 
 Known erratum of releases 1.0 to 1.4

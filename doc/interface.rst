@@ -67,6 +67,14 @@ The DRAM latency L is counted at the pins. A request accepted at rising
 edge t returns its beat with ``dram_rd_valid`` high at rising edge t + L,
 with L from 1 to 16. Beats return in request order.
 
+A write beat or read request stays offered, with the same address and
+data, until a rising edge with its ready high takes it. The block withdraws
+an offer that has not been taken only when it stops for a device interrupt,
+and a read request also while ``CTRL.READ_HOLD`` is set, after which the
+request is offered again unchanged. The block learns of a take one cycle
+after its edge, so each port carries at most one beat or request every two
+core cycles, and it does so whenever its ready is high at every other edge.
+
 The DRAM controller must return, for a read request, the data of the last
 write to that address that it accepted before the read request. Writes to
 one address take effect in the order in which they were accepted, because
@@ -208,7 +216,10 @@ one that the length gives, when ``in_sop`` comes inside a segment, or when a
 word without ``in_sop`` comes between segments. A segment in error is
 dropped whole, ``SEQ_ERRORS`` counts it and ``IRQ_STATUS.SEQ`` is set. The
 block then drops every word until a header with the expected sequence
-number, and requests retransmission from that number. When a header is
+number, and requests retransmission from that number. Such a header ends
+the drop also when its length is outside 4 to 254 or ``in_eop`` is set on
+it, and its segment is then in error as above, with a new request for the
+same number. When a header is
 accepted while a request is still pending, the pending request takes the new
 expected number, so that a request never names a segment that has already
 been accepted. A header that comes inside a segment is dropped with that
@@ -302,7 +313,10 @@ the recovery from a double error, by hundreds of core cycles.
 Read requests are issued only while ``CTRL.READ_HOLD`` is 0 and a
 read-return slot is free. The block sustains one beat every two core cycles
 at latency 16 with the NAND ports always ready, and the four NAND channels
-together carry one beat every two core cycles.
+together carry one beat every two core cycles. This holds across extents of
+one to three beats between longer ones, because the record of the extent
+after such a short extent is fetched while the extent before the short one
+is still read.
 
 Commit, journal and checkpoints
 -------------------------------
@@ -462,7 +476,10 @@ all four flash controllers as well. Every segment after the last checkpoint
 is discarded: the write pointer returns to ``CKPT_BEAT``, the descriptors
 are emptied and the journal keeps only the records up to the last
 checkpoint. The block requests retransmission from ``CKPT_SEQ`` + 1 and
-drops words until that header arrives.
+drops words until that header arrives. A DRAM fault before the first header
+after a core reset discards nothing and requests nothing. ``EXPECTED_SEQ``
+stays unknown (``STATUS`` bit 3 clear), and the next header starts the
+stream as after the core reset.
 
 From a device interrupt or a core reset until recovery has finished,
 ``nandk_done`` pulses are ignored, because a flash controller can report a
@@ -499,7 +516,9 @@ and sent as new data.
 
 A replay fetches the records from the one after the checkpoint up to the
 journal end, in order. The record of an extent is fetched while the extent
-before it is read, so the extents before a record with a double error may
+before it is read, or, when that extent has fewer than four beats, while the
+extent before that one is read. The extents before a record with a double
+error may
 already have been sent again, in whole or in part, and may have committed
 again. A replayed commit that becomes a checkpoint moves ``CKPT_SEQ`` and
 ``CKPT_BEAT`` as usual, and the recovery then discards only what follows it.
@@ -810,7 +829,11 @@ link reset level                    in, core      2      3      3, 4   4, 5   th
 
 Each reset is released through a reset synchronizer in every domain that it
 reaches, which ends the reset on the S-th edge after the pin rises, with the
-same cycle of uncertainty.
+same cycle of uncertainty. ``rst_in_n`` and ``rst_reg_n`` also assert in the
+core domain through their synchronizer, at the second ``clk_core`` edge after
+the pin falls, because the core side of the ingress FIFO and of the register
+handshake is read by registers that only a core reset clears. The held
+register access has no reset, and a port reset leaves it as it is.
 
 =============== ================= ================= ============ ============
 Reset           ``clk_core``      ``clk_in``        ``clk_reg``  ``clk_nand``

@@ -168,13 +168,17 @@ rbc_reset_sync #(
     .rst_n_out (link_reset_link_n)
 );
 
-rbc_reset_sync #(
+// The link and register-port resets reach the core's registers through synchronizers whose
+// output asserts at a core edge, because the registers that they clear are read by others on
+// the core reset alone.
+rbc_reset_sync_clocked #(
     .STAGES (3)
 ) u_rst_in_core_sync (
-    .clk       (core_clock),
-    .rst_n     (rst_in_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (link_reset_core_n)
+    .clk         (core_clock),
+    .rst_n       (rst_in_n),
+    .local_rst_n (core_reset_core_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (link_reset_core_n)
 );
 
 rbc_reset_sync u_rst_reg_reg_sync (
@@ -184,13 +188,14 @@ rbc_reset_sync u_rst_reg_reg_sync (
     .rst_n_out (host_reset_host_n)
 );
 
-rbc_reset_sync #(
+rbc_reset_sync_clocked #(
     .STAGES (3)
 ) u_rst_reg_core_sync (
-    .clk       (core_clock),
-    .rst_n     (rst_reg_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (host_reset_core_n)
+    .clk         (core_clock),
+    .rst_n       (rst_reg_n),
+    .local_rst_n (core_reset_core_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (host_reset_core_n)
 );
 
 // either side's reset clears both sides of a crossing

@@ -266,6 +266,7 @@ wire [31:0] seq_behind = expected_seq - header_seq;
 wire        length_ok = (header_length >= 8'd4) && (header_length <= 8'd254);
 wire        seq_ok = !expected_known || (header_seq == expected_seq);
 wire        header_good = word_sop && !word_eop && length_ok && seq_ok;
+wire        header_named = word_sop && expected_known && (header_seq == expected_seq);
 wire        duplicate = word_sop && expected_known && (seq_behind != 32'd0) && !seq_behind[31];
 wire        segment_last = (remaining == 8'd1);
 wire        active = word_valid && !link_flush && !rewind;
@@ -274,7 +275,8 @@ wire        active = word_valid && !link_flush && !rewind;
 wire        start_good = active && !in_segment && header_good;
 wire        start_duplicate = active && !in_segment && !header_good && duplicate;
 wire        between_drop = active && !in_segment && !header_good && !duplicate;
-wire        between_error = between_drop && !dropping && !(skipping && !word_sop);
+// a malformed header with the expected number ends a drop as an error of its own
+wire        between_error = between_drop && (!dropping || header_named) && !(skipping && !word_sop);
 wire        sop_error = active && in_segment && word_sop;
 wire        word_good = active && in_segment && !word_sop && (word_eop == segment_last);
 wire        word_error = active && in_segment && !word_sop && (word_eop != segment_last);
@@ -325,6 +327,10 @@ assign abort = segment_fault || (link_flush && in_segment);
 // that segment is dropped
 reg retx_after_reset;
 
+// A rewind before the first header leaves the sequence unknown. In the cycle after the first
+// header the journal is still learning its number, so that number is taken directly.
+wire [31:0] rewind_next = first_header ? first_seq : rewind_seq;
+
 always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
         in_segment <= 1'b0;
@@ -348,11 +354,12 @@ always @(posedge clk_core or negedge rst_core_n) begin
         // a request made while the link side is in reset is raised again after it
         if (rewind) begin
             in_segment <= 1'b0;
-            dropping <= 1'b1;
             skipping <= 1'b0;
-            expected_known <= 1'b1;
-            expected_seq <= rewind_seq;
-            retx_after_reset <= link_flush;
+            if (expected_known) begin
+                dropping <= 1'b1;
+                expected_seq <= rewind_next;
+            end
+            retx_after_reset <= link_flush && expected_known;
         end else if (link_flush) begin
             in_segment <= 1'b0;
             skipping <= 1'b0;
@@ -458,13 +465,13 @@ wire retx_outstanding = retx_pending || !retx_idle || link_retx_valid;
 wire retx_error = (between_error || segment_fault) && expected_known;
 wire retx_follow = place && start_good && retx_outstanding;
 wire retx_resume = retx_after_reset && !link_flush;
-wire retx_request = rewind || retx_error || retx_follow || retx_resume;
+wire retx_request = (rewind && expected_known) || retx_error || retx_follow || retx_resume;
 
 reg [31:0] retx_request_seq;
 
 always @(*) begin
     if (rewind)
-        retx_request_seq = rewind_seq;
+        retx_request_seq = rewind_next;
     else if (segment_fault)
         retx_request_seq = segment_seq;
     else if (retx_follow)

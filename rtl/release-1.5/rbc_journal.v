@@ -320,8 +320,9 @@ always @(posedge clk or negedge rst_n) begin
             append_index <= checkpoint_index + 9'd1;
             replay_remaining <= 9'd0;
         end else if (replay_start) begin
+            // a replay cut short leaves the journal end as far as the records replayed plus those still to replay
             append_index <= checkpoint_index + 9'd1;
-            replay_remaining <= records_since;
+            replay_remaining <= records_since + replay_remaining;
         end else if (commit_decode && !read_double) begin
             append_index <= append_index + 9'd1;
             if (replay_remaining != 9'd0)

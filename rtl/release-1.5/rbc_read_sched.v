@@ -120,20 +120,33 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-// extents are read from their journal records, which follow the append point; the
-// next record is fetched while the current extent is read, so extents follow without a gap
+// Extents are read from their journal records, which follow the append point. The record after
+// the next extent is fetched early when that extent has fewer than four beats, because a fetch
+// takes about six cycles and such an extent is read in less, which would leave a gap after it.
 
 reg        reading;
 reg        fetching;
 reg        next_valid;
 reg [23:0] next_start;
 reg [23:0] next_end;
+reg        after_valid;
+reg [23:0] after_start;
+reg [23:0] after_end;
 reg [23:0] read_next;
 reg [23:0] read_stop;
 
-wire [8:0] sent_extents = fetch_index - append_index;
-wire       start_fetch = !next_valid && !fetching && (fetch_index != stage_index) && !fetch_mapped &&
-                         (sent_extents < 9'd16) && !flush && !clear && !replay_start;
+wire [8:0]  sent_extents = fetch_index - append_index;
+wire [23:0] next_span = (next_end - next_start) & ring_mask;
+wire        next_short = (next_span < 24'd4);
+wire        queue_room = !next_valid || (next_short && !after_valid);
+wire        start_fetch = queue_room && !fetching && (fetch_index != stage_index) && !fetch_mapped &&
+                          (sent_extents < 9'd16) && !flush && !clear && !replay_start;
+wire        fetch_arrives = fetching && fetch_done;
+wire        advance;
+wire        queue_held = !clear && !replay_start && !flush;
+wire        next_from_after = queue_held && advance && after_valid;
+wire        next_from_fetch = queue_held && fetch_arrives && (!next_valid || advance);
+wire        after_from_fetch = queue_held && fetch_arrives && next_valid && !advance;
 
 wire fetch_step = (clear || replay_start) ||
                   (!flush && ((fetching && fetch_done) || (fetch_mapped && !fetching && (fetch_index != stage_index))));
@@ -163,7 +176,7 @@ wire next_clock;
 
 rbc_clock_gate u_gate_next (
     .clk         (clk),
-    .enable      (!rst_n || (!clear && !replay_start && !flush && fetching && fetch_done)),
+    .enable      (!rst_n || next_from_after || next_from_fetch),
     .test_enable (scan_en),
     .gclk        (next_clock)
 );
@@ -172,13 +185,27 @@ always @(posedge next_clock or negedge rst_n) begin
     if (!rst_n) begin
         next_start <= 24'd0;
         next_end <= 24'd0;
+    end else if (next_from_after) begin
+        next_start <= after_start;
+        next_end <= after_end;
     end else begin
         next_start <= fetch_word0[55:32];
         next_end <= fetch_word1[55:32];
     end
 end
 
-// request port: offered for one cycle, answered through the ready register
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        after_start <= 24'd0;
+        after_end <= 24'd0;
+    end else if (after_from_fetch) begin
+        after_start <= fetch_word0[55:32];
+        after_end <= fetch_word1[55:32];
+    end
+end
+
+// request port: an offer stays until an edge with ready high takes it, and the take is
+// known one cycle later through the ready register
 
 reg ready_seen;
 reg valid_seen;
@@ -189,8 +216,11 @@ wire halted = stop || flush || read_hold;
 wire can_issue = !dram_rd_req_valid && (!request_pending || accepted_now);
 wire issue = can_issue && reading && credit && !halted;
 wire reoffer = !dram_rd_req_valid && request_pending && !accepted_now && !halted;
+wire offer_held = dram_rd_req_valid && !dram_rd_req_ready && !halted;
 wire [23:0] read_following = (read_next + 24'd1) & ring_mask;
 wire issue_last = (read_following == read_stop);
+
+assign advance = !reading || (issue && issue_last);
 
 assign reserve = issue;
 assign reserve_last = issue_last;
@@ -201,6 +231,7 @@ always @(posedge clk or negedge rst_n) begin
         reading <= 1'b0;
         fetching <= 1'b0;
         next_valid <= 1'b0;
+        after_valid <= 1'b0;
         fetch <= 1'b0;
         read_next <= 24'd0;
         read_stop <= 24'd0;
@@ -208,11 +239,13 @@ always @(posedge clk or negedge rst_n) begin
         reading <= 1'b0;
         fetching <= 1'b0;
         next_valid <= 1'b0;
+        after_valid <= 1'b0;
         fetch <= 1'b0;
     end else if (flush) begin
         reading <= 1'b0;
         fetching <= 1'b0;
         next_valid <= 1'b0;
+        after_valid <= 1'b0;
         fetch <= 1'b0;
     end else begin
         fetch <= start_fetch;
@@ -221,7 +254,7 @@ always @(posedge clk or negedge rst_n) begin
         if (fetching && fetch_done)
             fetching <= 1'b0;
 
-        if (!reading || (issue && issue_last)) begin
+        if (advance) begin
             reading <= next_valid;
             read_next <= next_start;
             read_stop <= next_end;
@@ -229,11 +262,15 @@ always @(posedge clk or negedge rst_n) begin
             read_next <= read_following;
         end
 
-        if (fetching && fetch_done) begin
+        if (advance)
+            next_valid <= after_valid || fetch_arrives;
+        else if (fetch_arrives)
             next_valid <= 1'b1;
-        end else if (!reading || (issue && issue_last)) begin
-            next_valid <= 1'b0;
-        end
+
+        if (advance)
+            after_valid <= 1'b0;
+        else if (fetch_arrives && next_valid)
+            after_valid <= 1'b1;
     end
 end
 
@@ -248,7 +285,7 @@ always @(posedge clk or negedge rst_n) begin
     end else begin
         ready_seen <= dram_rd_req_ready;
         valid_seen <= dram_rd_req_valid;
-        dram_rd_req_valid <= issue || reoffer;
+        dram_rd_req_valid <= issue || reoffer || offer_held;
         if (flush || clear)
             request_pending <= 1'b0;
         else

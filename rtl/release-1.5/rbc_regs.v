@@ -102,9 +102,6 @@ always @(posedge clk_reg or negedge rst_port_n) begin
         write_input <= 1'b0;
         address_input <= 12'd0;
         wdata_input <= 32'd0;
-        hold_write <= 1'b0;
-        hold_address <= 10'd0;
-        hold_wdata <= 32'd0;
         request_toggle <= 1'b0;
         reg_ack <= 1'b0;
         reg_rdata <= 32'd0;
@@ -116,9 +113,6 @@ always @(posedge clk_reg or negedge rst_port_n) begin
         case (port_state)
             PORT_IDLE: begin
                 if (request_input && core_running_port) begin
-                    hold_write <= write_input;
-                    hold_address <= address_input[11:2];
-                    hold_wdata <= wdata_input;
                     request_toggle <= !request_toggle;
                     port_state <= PORT_WAIT;
                 end
@@ -137,6 +131,16 @@ always @(posedge clk_reg or negedge rst_port_n) begin
                 end
             end
         endcase
+    end
+end
+
+// The held access has no reset, because the core reads it only while the request toggle
+// differs, and a port reset must not change it under a core edge.
+always @(posedge clk_reg) begin
+    if (port_state == PORT_IDLE && request_input && core_running_port) begin
+        hold_write <= write_input;
+        hold_address <= address_input[11:2];
+        hold_wdata <= wdata_input;
     end
 end
 

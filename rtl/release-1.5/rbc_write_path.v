@@ -75,8 +75,9 @@ reg [31:0] port_seq;
 reg [7:0]  port_length;
 reg [24:0] port_start;
 
-// a beat is offered for one cycle and offered again after the answer has been
-// registered, because the ready input passes a port register first
+// An offer stays on the port until an edge with ready high takes it. The ready input only
+// holds the valid register; the rest of the path learns of the take one cycle later from
+// the registered pair, so a new beat follows no sooner than two cycles after the last.
 wire accepted = valid_seen && ready_seen;
 wire port_free = !port_full || accepted;
 
@@ -90,6 +91,7 @@ reg         ring_ok;
 wire        load = !dram_wr_valid && port_free && hold_valid && ring_ok && !stop && !rewind &&
                    !descriptors_full && !extents_full;
 wire        reoffer = !dram_wr_valid && port_full && !accepted && !stop && !rewind;
+wire        offer_held = dram_wr_valid && !dram_wr_ready && !stop && !rewind;
 
 assign beat_ready = !hold_valid || load;
 assign write_beat = beat_pointer;
@@ -203,7 +205,7 @@ always @(posedge clk or negedge rst_n) begin
     end else begin
         ready_seen <= dram_wr_ready;
         valid_seen <= dram_wr_valid;
-        dram_wr_valid <= load || reoffer;
+        dram_wr_valid <= load || reoffer || offer_held;
         if (rewind)
             port_full <= 1'b0;
         else

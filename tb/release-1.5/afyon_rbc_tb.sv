@@ -2033,11 +2033,11 @@ module afyon_rbc_tb;
     configure(1, 1, 2000, 32);
     seq = link_next_seq;
     link_len_of[seq] = 4;
-    link_len_of[seq + 1] = 4;
+    link_len_of[seq + 1] = 8;
     link_len_of[seq + 2] = 6;
     beats = write_beats;
-    send(3, 4, 6);
-    while (write_beats < beats + 7)
+    send(3, 4, 8);
+    while (write_beats < beats + 9)
       @(posedge clk_core);
     core_cycles(100);
     index = model.journal_next;
@@ -2099,9 +2099,9 @@ module afyon_rbc_tb;
     if (retiring)
       core_cycles(16);
 
-    // The refused request is offered again in every other cycle. The reads resume from a cycle
-    // without it, so that the fetch starts at the same distance in every round.
-    held_address = model.beat_address(model.beat_of(start[23:0]) - 4);
+    // The refused request stays offered. The reads resume from a fixed edge after it is seen, so
+    // that the fetch starts at the same distance in every round.
+    held_address = model.beat_address(model.beat_of(start[23:0]) - 6);
     waited = 0;
     do begin
       @(negedge clk_core);
@@ -3868,6 +3868,7 @@ module afyon_rbc_tb;
     seq = link_next_seq;
     send(300, 4, 4);
     wait_commits(model.commits + 300);
+    wait_quiet(300);
     reg_expect(COUNTS, model.counts(), $sformatf("COUNTS after 300 commits, %s", what));
 
     // the journal fills, and the link stops once extents wait to be staged

@@ -13,6 +13,8 @@ REL15_FLASH_PERIODS ?= 7.3 8.0
 REL15_COMPLETE_PERIODS ?= 7.3 7.692 7.8 8.0 8.3 8.695
 REL15_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_130.json"))["files"]))')
 REL15_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design_130.json"))["bench"]["plusargs"]))')
+# the locked bench knows only the twelve tests of release 1.4
+REL15_LOCKED_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design_1v4.json"))["bench"]["plusargs"]))')
 export REL15_JOBS REL15_TIMEOUT REL15_SEED
 
 # fault patch on rtl/release-1.5; the last is the grade's own
@@ -26,7 +28,12 @@ REL15_FAULTS ?= \
 	rel15_map_full_not_flagged \
 	rel15_suspect_kept_on_clean_read \
 	rel15_map_write_cannot_free \
-	rel15_second_replay_not_rewound
+	rel15_second_replay_not_rewound \
+	rel15_dram_offer_one_cycle \
+	rel15_named_header_error_masked \
+	rel15_rewind_before_first_header \
+	rel15_cut_replay_count_restarts \
+	rel15_short_extent_fetch_late
 REL15_ADDED_FAULT ?= rel15_second_replay_not_rewound
 
 # The C++ compile of a fault copy repeats most of the last one, so a compiler cache is taken when
@@ -81,7 +88,8 @@ rel15-bench-faults:
 			$(call rel15_json,tb/$$bench,$$dir/rtl) > $$dir/$$bench.json; \
 			if ! $(call rel15_build,$$dir/$$bench,$$dir/$$bench.json,tb/$$bench) > $$dir/$$bench.make.log 2>&1; then \
 				echo "$$fault $$bench: build failed"; tail -5 $$dir/$$bench.make.log; failed=1; continue; fi; \
-			runs=$$(for test in $(REL15_TESTS); do echo $$test@$$period; done); \
+			[ $$bench = complete ] && tests="$(REL15_LOCKED_TESTS)" || tests="$(REL15_TESTS)"; \
+			runs=$$(for test in $$tests; do echo $$test@$$period; done); \
 			tests/rel15/bench_runs.sh catch $$dir/$$bench/obj/Vafyon_rbc_tb $$dir/$$bench/logs $$runs > $$dir/$$bench.runs.txt; \
 			status=$$?; \
 			caught=$$(grep -c "BENCH FAIL\|no verdict" $$dir/$$bench.runs.txt); \

@@ -1,5 +1,13 @@
-# release 1.5: proof by eqcheck of the 1.5 RTL against the 1.4 RTL with one flop ahead of each
-# synchronizer that release 1.5 gives a third stage
+# release 1.5: eqcheck of the placed netlist of CI's flow against the 1.5 RTL
+R15_EQ = $(R15_VARS) EQ_JSON=design_130.json EQ_STAGES=$(R15_DIR)/flow/1_synth_stages
+
+.PHONY: equivalence-1v5
+equivalence-1v5:
+	$(MAKE) eqcheck EQ_NAME=eqcheck_1v5 EQ_DB=$(R15_DIR)/flow/3_place.odb $(R15_EQ)
+
+# Proof by eqcheck of the 1.5 RTL against the 1.4 RTL with one flop ahead of each synchronizer that
+# release 1.5 gives a third stage. It holds for the RTL of commit 428b040, before the seven mends,
+# and runs there; the mends make the 1.5 RTL differ from 1.4's by design, so CI no longer runs it.
 
 # golden: the release 1.4 RTL with tests/cases/proof/release-1.4_sync_input_flops.patch; candidate:
 # the release 1.5 synthesis. For a bad input, R15_PROOF_FAULT names a fault patch of the 1.5 RTL,

@@ -980,11 +980,11 @@ module afyon_rbc_rounds_tb;
     configure(1, 1, 2000, 32);
     seq = link_next_seq;
     link_len_of[seq] = 4;
-    link_len_of[seq + 1] = 4;
+    link_len_of[seq + 1] = 8;
     link_len_of[seq + 2] = 6;
     beats = write_beats;
-    send(3, 4, 6);
-    while (write_beats < beats + 7)
+    send(3, 4, 8);
+    while (write_beats < beats + 9)
       @(posedge clk_core);
     core_cycles(100);
     index = model.journal_next;
@@ -1400,6 +1400,7 @@ module afyon_rbc_rounds_tb;
     seq = link_next_seq;
     send(300, 4, 4);
     wait_commits(model.commits + 300);
+    wait_quiet(300);
     reg_expect(COUNTS, model.counts(), $sformatf("COUNTS after 300 commits, %s", what));
 
     // the journal fills, and the link stops once extents wait to be staged
@@ -1479,12 +1480,12 @@ module afyon_rbc_rounds_tb;
     end
   endtask
 
-  // The refused request for the first held beat is offered in every other cycle, and the reads resume
-  // from a cycle without it, so that the held fetch starts at the same distance from anchor each time.
+  // The reads resume from a fixed edge after the refused request for the first held beat is seen, so
+  // that the held fetch starts at the same distance from anchor each time.
   task automatic resume_held_reads(logic [31:0] start, output longint anchor);
     int unsigned held_address;
     int waited;
-    held_address = model.beat_address(model.beat_of(start[23:0]) - 4);
+    held_address = model.beat_address(model.beat_of(start[23:0]) - 6);
     waited = 0;
     do begin
       @(negedge clk_core);
@@ -1698,7 +1699,7 @@ module afyon_rbc_rounds_tb;
 
       // the resent record, staged clean, read through the registers
       waited = 0;
-      while (write_beats < beats + 7 && waited < 20000) begin
+      while (write_beats < beats + 9 && waited < 20000) begin
         @(posedge clk_core);
         waited++;
       end
@@ -1884,6 +1885,7 @@ module afyon_rbc_rounds_tb;
     seq = link_next_seq;
     send(300, 4, 4);
     wait_commits(model.commits + 300);
+    wait_quiet(300);
 
     // each segment is one extent of two beats
     base = model.extent_base;

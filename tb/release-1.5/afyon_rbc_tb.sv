@@ -4091,7 +4091,7 @@ module afyon_rbc_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     void'($value$plusargs("period_ns=%f", period_ns));
-    if (test == "write_capacity" || test == "dram_alternate")
+    if (test == "write_capacity")
       in_period_ns = 6.0;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
@@ -4118,8 +4118,7 @@ module afyon_rbc_tb;
     wait (test_ready);
     if (test != "workload" && test != "read_capacity" && test != "write_capacity" && test != "ecc" &&
         test != "flash_fault" && test != "dram_fault" && test != "reset_core" && test != "reset_in" &&
-        test != "reset_reg" && test != "regs" && test != "backpressure" && test != "ring" &&
-        test != "dram_alternate" && test != "resent_header" && test != "fault_before_header" && test != "cut_replay")
+        test != "reset_reg" && test != "regs" && test != "backpressure" && test != "ring")
       fail($sformatf("unknown test %s", test));
   end
 
@@ -4143,6 +4142,7 @@ module afyon_rbc_tb;
     wait (test_ready);
     if (test == "write_capacity") begin
       test_write_capacity();
+      test_dram_alternate();
       finish_test();
     end
   end
@@ -4164,6 +4164,7 @@ module afyon_rbc_tb;
         mapped_replay_round();
         replay_commit_round();
       end
+      test_cut_replay();
       finish_test();
     end
   end
@@ -4171,6 +4172,8 @@ module afyon_rbc_tb;
   initial begin
     wait (test_ready);
     if (test == "dram_fault") begin
+      test_fault_before_header();
+      core_reset_quiet();
       if (!added_only)
         test_dram_fault();
       if (map_rounds)
@@ -4194,6 +4197,7 @@ module afyon_rbc_tb;
     wait (test_ready);
     if (test == "reset_in") begin
       test_reset_in();
+      test_resent_header();
       finish_test();
     end
   end
@@ -4231,38 +4235,6 @@ module afyon_rbc_tb;
     wait (test_ready);
     if (test == "ring") begin
       test_ring();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test == "dram_alternate") begin
-      test_dram_alternate();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test == "resent_header") begin
-      test_resent_header();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test == "fault_before_header") begin
-      test_fault_before_header();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test == "cut_replay") begin
-      test_cut_replay();
       finish_test();
     end
   end

@@ -765,6 +765,7 @@ rel14-mtbf-cold: $(MTBF_COLD)
 # the stages of each synchronizer beside each other on the grade's layout, with their wires and
 # settling slack; the bad input moves one third stage to (100, 100) um
 rel15-sync-chains:
+	mkdir -p $(MTBF_DIR)
 	$(MAKE) rel15-plan PLAN_DB=$(R15_DIR)/flow/7_eco.odb PLAN_DIR=$(MTBF_DIR)/plan_rel15 > $(MTBF_DIR)/plan_rel15.log 2>&1 || true
 	python3 scripts/sync_chains.py $(R15_DIR)/flow/7_eco.def --plan $(MTBF_DIR)/plan_rel15/plan/func_slow_max.log
 rel15-sync-chains-bad:

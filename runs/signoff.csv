@@ -24,19 +24,19 @@ afyon_rbc_130,bench_nand_cycles_per_kbeat,2000
 afyon_rbc_130,bench_nand_latency_max_edges,9
 afyon_rbc_130,bench_read_cycles_per_kbeat,2000
 afyon_rbc_130,bench_write_cycles_per_kbeat,2000
-afyon_rbc_130,cell_area_um2,901691
+afyon_rbc_130,cell_area_um2,911235
 afyon_rbc_130,core_area_um2,3.35088e+06
 afyon_rbc_130,die_area_um2,3.49827e+06
-afyon_rbc_130,excepted_endpoints,912
+afyon_rbc_130,excepted_endpoints,904
 afyon_rbc_130,exceptions,18
-afyon_rbc_130,hold_slack_ns,0.093397
+afyon_rbc_130,hold_slack_ns,0.093528
 afyon_rbc_130,max_delays_ns,7.692
 afyon_rbc_130,period_ns,7.692
-afyon_rbc_130,power_mw,49.6586
-afyon_rbc_130,setup_slack_ns,0.30874
-afyon_rbc_130,synth_cells,31355
-afyon_rbc_130,timed_endpoints,44363
-afyon_rbc_130,wire_length_um,3.1472e+06
+afyon_rbc_130,power_mw,49.7865
+afyon_rbc_130,setup_slack_ns,0.357178
+afyon_rbc_130,synth_cells,31901
+afyon_rbc_130,timed_endpoints,44573
+afyon_rbc_130,wire_length_um,3.18247e+06
 afyon_rbc_1v2,bench_cycles,12936
 afyon_rbc_1v2,bench_ingress_cycles_per_kword,1000
 afyon_rbc_1v2,bench_nand_cycles_per_kbeat,2000

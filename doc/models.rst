@@ -638,8 +638,8 @@ cycles, two core cycles apart. The second commit then reads the journal index,
 records go to one index, and the second names the first's segments.
 
 :Rule: The commit unit takes one extent at a time. From the commit decision
-   until its record, ``OLDEST_SEQ``, the counts and the checkpoint registers
-   are written (three core cycles), no further commit is decided. Page-done
+   until its record, the counts and the checkpoint registers are written and
+   its descriptors are retired, no further commit is decided. Page-done
    pulses are counted meanwhile, and the extents commit in turn.
 
 :Bench test: Extents A and B of one 4-word segment each. Every channel but
@@ -658,7 +658,8 @@ the rewind and retires a descriptor that is no longer held. A flash interrupt
 in the same place loses the extent from the replay.
 
 :Rule: From a device interrupt no further commit is decided, and the recovery
-   starts after a commit already decided has written its record and registers.
+   starts after a commit already decided has written its record and retired
+   its descriptors.
 
 :Bench test: The last ``nandk_done`` of an extent reaches the core in cycle t,
    and ``dram_fault`` is seen in each cycle from t − 1 to t + 4 in six runs. A

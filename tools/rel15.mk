@@ -16,7 +16,10 @@ R15_PROOF_NAME ?= rtl_proof_1v5
 R15_PROOF_DIR = $(shell mkdir -p build/proof15 && cd build/proof15 && pwd -P)/$(R15_PROOF_NAME)
 R15_PROOF_FAULT ?=
 R15_PROOF_EXPECT ?= EQUIVALENT
-R15_PROOF_GOLDEN_FILES = $(shell python3 -c "import json, os; print(' '.join(os.path.basename(f) for f in json.load(open('design_1v4.json'))['files']))")
+# with R15_PROOF_SELF=1 the golden is the 1.5 RTL itself, for a fault patch of the mended RTL
+R15_PROOF_SELF ?=
+R15_PROOF_GOLDEN_JSON = $(if $(R15_PROOF_SELF),design_130.json,design_1v4.json)
+R15_PROOF_GOLDEN_FILES = $(shell python3 -c "import json, os; print(' '.join(os.path.basename(f) for f in json.load(open('$(R15_PROOF_GOLDEN_JSON)'))['files']))")
 
 .PHONY: rtl-proof-1v5 rtl-proof-1v5-bad rtl-proof-1v5-bad-reset
 rtl-proof-1v5: $(if $(R15_PROOF_FAULT),,rel15-synth)
@@ -27,8 +30,12 @@ rtl-proof-1v5: $(if $(R15_PROOF_FAULT),,rel15-synth)
 	cp $(EQ_LIBRARY)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib $(R15_PROOF_DIR)/in/sram_1p512x64.lib
 	cp $(EQ_LIBRARY)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib $(R15_PROOF_DIR)/in/sram_1p256x48.lib
 
+ifeq ($(R15_PROOF_SELF),)
 	cp rtl/release-1.4/*.v $(R15_PROOF_DIR)/golden/
 	patch -s -d $(R15_PROOF_DIR)/golden -p3 < tests/cases/proof/release-1.4_sync_input_flops.patch
+else
+	cp rtl/release-1.5/*.v $(R15_PROOF_DIR)/golden/
+endif
 	$(GATESYN) ref --top $(DESIGN) --threads $(THREADS) \
 		$(addprefix --lib $(R15_PROOF_DIR)/in/,cells.lib sram_2p512x32.lib sram_1p512x64.lib sram_1p256x48.lib) \
 		--findings $(R15_PROOF_DIR)/in/golden.found -o $(R15_PROOF_DIR)/in/golden.v \
@@ -64,6 +71,17 @@ endif
 rtl-proof-1v5-bad:
 	$(MAKE) rtl-proof-1v5 R15_PROOF_NAME=rtl_proof_1v5_bad R15_PROOF_EXPECT=NOT-EQUIVALENT \
 		R15_PROOF_FAULT=tests/cases/faults/rel15_request_sync_two_stages.patch
+
+# The same mutant against the mended 1.5 RTL itself, which CI runs since the proof against 1.4 ends
+# with the mends; rtl-self-1v5 is the proof without the patch, EQUIVALENT in 6 s, and the patch makes
+# eqcheck end NOT-EQUIVALENT at in_ready after 44 s on 4 threads.
+.PHONY: rtl-self-1v5 rtl-fault-1v5-reset
+rtl-self-1v5:
+	$(MAKE) rtl-proof-1v5 R15_PROOF_SELF=1 R15_PROOF_NAME=rtl_self_1v5
+
+rtl-fault-1v5-reset:
+	$(MAKE) rtl-proof-1v5 R15_PROOF_SELF=1 R15_PROOF_NAME=rtl_fault_1v5_reset R15_PROOF_EXPECT=NOT-EQUIVALENT \
+		R15_PROOF_FAULT=tests/cases/faults/rel15_core_link_reset_stage_stuck.patch
 
 # mutant 15 of the grade's sign-off mutant run, which the bench does not catch: the middle stage of
 # the core reset's synchronizer into clk_in stuck at 1; eqcheck ended NOT-EQUIVALENT at in_ready

@@ -87,10 +87,11 @@ sequence flow make flow-ci \; \
 ) &
 
 # release 1.5, the 130 MHz grade, through global placement with its early check at the grade's clocks,
-# then the equivalence of that netlist, the reset-domain crossing check with its bad input, and the
-# function checks of its bench
+# then the equivalence of that netlist, the proof that catches a stuck reset synchronizer stage, the
+# reset-domain crossing check with its bad input, and the function checks of its bench
 sequence rel15-flow-early sh -c "make rel15-flow-ci && signoff run signoff/afyon_rbc_130.toml --early build/rel15/flow/3_place.def --out build/ci_rel15_early" \; \
     rel15-equivalence make equivalence-1v5 \; \
+    rel15-reset-stage-bad-input make rtl-fault-1v5-reset \; \
     rel15-rdc make rdc-1v5 \; \
     rdc-bad-input make rdc-bad \; \
     rel15-function signoff run signoff/afyon_rbc_130.toml --only lock,design,bench,coverage,mutants -j 3 \
@@ -104,7 +105,7 @@ wait
 for pair in $functions; do
     finished "${pair%%:*}"
 done
-for name in rel15-flow-early rel15-equivalence rel15-rdc rdc-bad-input rel15-function journal-model metal-marker-bad-input rel14-rounds flow equivalence early floorplan \
+for name in rel15-flow-early rel15-equivalence rel15-reset-stage-bad-input rel15-rdc rdc-bad-input rel15-function journal-model metal-marker-bad-input rel14-rounds flow equivalence early floorplan \
     floorplan-bad-input rel14-flow rel14-equivalence rel14-rtl-proof rel14-rtl-proof-bad-input rel14-early \
     rel14-gates rel14-gates-bad-input; do
     finished "$name"

@@ -541,7 +541,7 @@ Item                       Release 1.5 against release 1.4
 ``scan_clk``
 port budgets               unchanged in ns, so each neighbour meets the same input and
                            output delays at the faster clock
-power (workload)           49.7 mW against 47.0 mW (limit 55.0 mW)
+power (workload)           49.8 mW against 47.0 mW (limit 55.0 mW)
 timing views               new Liberty models for both modes at three corners, and the
                            written SDC of both modes at the grade's clocks
                            (``views/release-1.5/``)
@@ -549,10 +549,11 @@ constraints                the sources in ``constraints/`` give the grade with
                            ``AFYON_RBC_GRADE=130`` set as a Tcl or environment
                            variable; without it they give 115 MHz
 LEF abstract               pins and shapes equal; antenna figures of the pins differ
-                           (3,427 statements), because the nets at the pins are
+                           (3,479 statements), because the nets at the pins are
                            routed anew
-scan                       6 chains of 1,094 flops and 2 of 1,093 (1,092 and 7 of 1,091
-                           in release 1.4), with the 21 third stages, in a new order; scan
+scan                       7 chains of 1,100 flops and 1 of 1,099 (1,092 and 7 of 1,091
+                           in release 1.4), with the 21 third stages and the flops of the
+                           mends, in a new order; scan
                            patterns must be generated again from the 1.5 netlist. A
                            three-stage synchronizer shifts as one unit of its chain
 GDS, netlist, SPEF         new
@@ -568,17 +569,17 @@ pins, as before.
 
 The port budgets count from the mean clock arrival at the port registers,
 which the grade's own tree sets. The SoC balances its clocks to these
-figures of trial run T1 (*Release 1.5 runs*), the sign-off command's
+figures of trial run T6 (*Release 1.5 mends*), the sign-off command's
 ``clock_arrival`` figures, not to release 1.4's:
 
 ==================== ========= ============ =========
 Clock                Slow (ns) Typical (ns) Fast (ns)
 ==================== ========= ============ =========
-``clk_core``         2.001     1.271        0.862
-``clk_nand``         1.938     1.237        0.844
-``clk_in``           1.254     0.792        0.534
-``clk_reg``          1.007     0.639        0.435
-``scan_clk``, shift  2.088     1.323        0.903
+``clk_core``         1.958     1.242        0.838
+``clk_nand``         1.937     1.238        0.845
+``clk_in``           1.242     0.785        0.530
+``clk_reg``          0.908     0.573        0.387
+``scan_clk``, shift  2.056     1.301        0.885
 ==================== ========= ============ =========
 
 Synchronizers
@@ -596,10 +597,10 @@ rel15-mtbf`` and ``make rel15-mtbf-cold``, *Synchronizer MTBF runs*):
 Domain     Stages 1.08 V, 125 °C    1.08 V, -40 °C
                   (years)           (years)
 ========== ====== ================= ================
-clk_core   3      8.7e39            1.0e8
-clk_in     3      6.7e57            1.7e15
-clk_reg    2      1.3e139           3.2e48
-clk_nand   2      4.0e45            5.6e11
+clk_core   3      5.3e39            8.4e7
+clk_in     3      5.8e57            1.6e15
+clk_reg    2      1.6e139           3.5e48
+clk_nand   2      4.3e45            5.7e11
 ========== ====== ================= ================
 
 Known erratum of releases 1.0 to 1.4
@@ -623,25 +624,25 @@ The block is delivered with filler cells and without metal or active fill.
 The kit's density rules hold for the whole chip, so the SoC's fill must
 reach inside the block's outline, on every layer from Activ to TopMetal1
 outside the block's shapes, and on TopMetal2, which the block leaves to the
-SoC. Without fill the grade's GDS has these global densities (run D2 of
-*Release 1.5 runs*):
+SoC. Without fill the grade's GDS has these global densities (run D3 of
+*Release 1.5 mends*):
 
 ========== ======= ===========
 Layer      Density Limit
 ========== ======= ===========
-Activ      31.75%  35% to 55%
-GatPoly    22.15%  15% or more
-Metal1     26.44%  35% to 60%
+Activ      31.79%  35% to 55%
+GatPoly    22.10%  15% or more
+Metal1     26.48%  35% to 60%
 Metal2     16.26%  35% to 60%
-Metal3     19.91%  35% to 60%
-Metal4     16.66%  35% to 60%
-Metal5     7.79%   35% to 60%
+Metal3     20.17%  35% to 60%
+Metal4     16.70%  35% to 60%
+Metal5     7.75%   35% to 60%
 TopMetal1  5.67%   25% to 70%
 TopMetal2  0.00%   25% to 70%
 ========== ======= ===========
 
 Fill adds coupling that the block's timing views do not include. The
-grade's worst setup slack is +0.309 ns, so the SoC should time the filled
+grade's worst setup slack is +0.357 ns, so the SoC should time the filled
 block again.
 
 Views

@@ -832,8 +832,11 @@ reaches, which ends the reset on the S-th edge after the pin rises, with the
 same cycle of uncertainty. ``rst_in_n`` and ``rst_reg_n`` also assert in the
 core domain through their synchronizer, at the second ``clk_core`` edge after
 the pin falls, because the core side of the ingress FIFO and of the register
-handshake is read by registers that only a core reset clears. The held
-register access has no reset, and a port reset leaves it as it is.
+handshake is read by registers that only a core reset clears. A core reset
+holds these two synchronizers too, so after it the core side of the FIFO
+and of the handshake leaves reset two ``clk_core`` edges after the rest of
+the core. The held register access has no reset, and a port reset leaves
+it as it is.
 
 =============== ================= ================= ============ ============
 Reset           ``clk_core``      ``clk_in``        ``clk_reg``  ``clk_nand``

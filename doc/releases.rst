@@ -474,21 +474,29 @@ Release 1.5 is release 1.4's function at 130 MHz with a third stage on
 every synchronizer into ``clk_core`` and ``clk_in`` (``rtl/release-1.5``),
 so that the synchronizers of each receiving domain keep the
 specification's MTBF target of 1.5e7 years at slow silicon, 1.08 V and
--40 °C (*Afyon-RBC plan*, section Synchronizer MTBF). It runs its own
-bench, ``tb/release-1.5``, which is the completed bench with three groups
-of lines changed for the third stage and the faster replay
-(`Release 1.5 testbench runs <../runs/rel15_bench.rst>`__). The RTL is
-proved equal to release 1.4's with one flop ahead of each changed
-synchronizer (``make rtl-proof-1v5``, *Tools*). The release is not signed
-off: it passed its trial runs, and its release run waits for the grade's
-bench to be locked.
+-40 °C (*Afyon-RBC plan*, section Synchronizer MTBF). It also mends seven
+faults that release 1.4 keeps (*Afyon-RBC integration notes*, section
+Mends against release 1.4): DRAM offers that ready at alternate edges never
+takes, a resent header with a bad length that stops recording, a DRAM
+fault before the first header, ``OLDEST_SEQ`` after a replay cut short, a
+read pause after short extents, and the link and register-port resets
+clearing core registers between core edges (`Release 1.5 mends
+<../runs/rel15_mends.rst>`__). It runs its own bench, ``tb/release-1.5``,
+which is the completed bench with the lines changed for the third stage,
+the faster replay and the mends, and five rounds that fail on the RTL
+before the mends (`Release 1.5 testbench runs <../runs/rel15_bench.rst>`__).
+The RTL before the mends was proved equal to release 1.4's with one flop
+ahead of each changed synchronizer (``make rtl-proof-1v5`` at commit
+``428b040``, *Tools*). The mended RTL differs from 1.4's by design, and
+its placed netlist is proved equal to it (``make equivalence-1v5``). The
+release is not signed off: it passed its trial runs, and its release run
+waits for the grade's bench to be locked.
 
-The figures below are of the 1.5 RTL's layout (DEF ``ff26362c…5c4c``),
-from trial run T1 (`Release 1.5 runs <../runs/rel15.rst>`__), which ``make
-signoff-130 SIGNOFF_FLAGS=`` made from a fresh clone of commit
-``ed985e1``, and which trial run T3 repeated at commit ``c11098b`` with
-the same DEF and figures. Conditions are those of releases 1.0 to 1.4, at
-the grade's clocks.
+The figures below are of the mended RTL's layout L3 (DEF
+``fb5c6f22…2dd5``), from trial run T6 (`Release 1.5 mends
+<../runs/rel15_mends.rst>`__), which ``make signoff-130 SIGNOFF_FLAGS=``
+made from a fresh clone of commit ``c417a52``. Conditions are those of
+releases 1.0 to 1.4, at the grade's clocks.
 
 .. list-table::
    :header-rows: 1
@@ -496,11 +504,11 @@ the grade's clocks.
 
    * - Target
      - Limit
-     - Release 1.5, run T1
+     - Release 1.5, run T6
      - By
    * - clk_core
      - 7.692 ns (130 MHz)
-     - setup slack +0.309 ns, func, slow (journal read)
+     - setup slack +0.357 ns, func, slow
      - sign-off slack
    * - clk_nand, clk_in, clk_reg, scan_clk
      - 15.384, 10, 40, 40 ns
@@ -508,35 +516,35 @@ the grade's clocks.
      - sign-off slack
    * - hold, both modes, three corners
      - 0 ns or more
-     - +0.093 ns (fast)
+     - +0.094 ns (fast)
      - sign-off slack
    * - hold at the typical corner, final database
      - 0 ns or more
-     - +0.155 ns
+     - +0.154 ns
      - own hold check
    * - hold-fix cells
      - under 8% of cell area
-     - 4.4%
+     - 4.3%
      - own hold check
    * - insertion delay, each functional clock
      - 2.7 ns at most
-     - 2.136 ns
+     - 2.116 ns
      - own clock check
    * - skew, each functional clock
      - 0.6 ns at most
-     - 0.221 ns
+     - 0.258 ns
      - own clock check
    * - clk_core to clk_nand at the channel registers
      - 100 ps
-     - 44 ps
+     - 37 ps
      - own clock check
    * - synchronizer stages, neighbour to neighbour
      - 30 um
-     - 18.7 um
+     - 19.0 um
      - ``make rel15-sync-chains``
    * - synchronizer MTBF per receiving domain
      - 1.5e7 years
-     - 1.0e8 years (``clk_core``, -40 °C)
+     - 8.4e7 years (``clk_core``, -40 °C)
      - ``make rel15-mtbf``, ``make rel15-mtbf-cold``
    * - port budgets, port-register skew
      - locked limits
@@ -544,7 +552,7 @@ the grade's clocks.
      - sign-off slack, clocks
    * - static IR drop per rail
      - 3%
-     - 0.092% (1.10 mV)
+     - 0.109% (1.31 mV)
      - sign-off ir
    * - die area
      - 3,500,000 um2
@@ -552,7 +560,7 @@ the grade's clocks.
      - sign-off goals
    * - cell area
      -
-     - 901,691 um2
+     - 911,235 um2
      - sign-off placement
    * - read, write, NAND cycles per 1000 beats
      - 2000 at most
@@ -580,22 +588,23 @@ the grade's clocks.
      - sign-off drc, lvs
    * - scan chains
      - 8 of equal length
-     - 6 of 1,094 and 2 of 1,093 flops
+     - 7 of 1,100 and 1 of 1,099 flops
      - own scan check
    * - power (workload)
      - 55.0 mW goal
-     - 49.7 mW
+     - 49.8 mW
      - sign-off power
 
-T1 passed 31 checks and failed one, the record of the grade's figures,
-which still held the earlier layout's. ``make signoff-130-record`` wrote
-the new figures, and T3, the same command at ``c11098b`` with the
-crossing entries asking for three stages, ended ``SIGNOFF PASS
-afyon_rbc_130: 32 passed`` in 2,053 s of sign-off. The ten project faults were caught, the
-abstract equalled release 1.4's in every pin and shape, and the ECO stage
-repeated its DEF on its input and on its own output. ``make
-rebuild-check`` in a fresh clone of ``538603d`` gave releases 1.0 to 1.4
-their recorded DEF hashes (run B6).
+Run T5, the same command in the working copy, failed only the record of
+the grade's figures, which still held the earlier layout's. ``make
+signoff-130-record`` wrote the new figures, and T6, in a fresh clone of
+``c417a52``, ended ``SIGNOFF PASS afyon_rbc_130: 32 passed`` with 2,644 s
+of sign-off. The fifteen project faults were caught, the abstract equalled
+release 1.4's in every pin and shape, and the ECO stage repeated its DEF.
+``make rebuild-check`` in a fresh clone of ``74fc3aa`` gave releases 1.0 to
+1.4 their recorded DEF hashes (run B7). The earlier layout of the 1.5 RTL
+before the mends, L2 (DEF ``ff26362c…5c4c``), passed its trial runs T1 and
+T3 in the same way (`Release 1.5 runs <../runs/rel15.rst>`__).
 
 Earlier layout from release 1.4's RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -652,13 +661,23 @@ These are open, or are known weaknesses that no check fails.
   mutant 28 has no reachable effect, because the RTL never holds more than
   three staged extents (row R45), so it survives and is no project fault.
   No separate fault shows the replayed commit read meeting stuck cells.
+* Release 1.4 keeps the seven faults that release 1.5 mends (*Afyon-RBC
+  integration notes*, section Mends against release 1.4). It stays as
+  signed off, and a 115 MHz build of the mended 1.5 RTL would be a later
+  release.
 * Release 1.5 (130 MHz) is not signed off, because its bench
-  ``tb/release-1.5`` is not locked. Its mutant run in trial T1 left three
-  mutants of the whole set uncaught by the bench: two clock gate enables of
-  the journal's staging entries and the middle stage of the core reset's
-  synchronizer into ``clk_in``, which the RTL proof catches (``make
-  rtl-proof-1v5-bad-reset``), and entry 1's gate, which the round
-  ``stage_queue`` catches. The bench makes no retransmission request while
+  ``tb/release-1.5`` is not locked. Its mutant runs in trials T1 and T5
+  left the same three mutants of the whole set uncaught by the bench: two
+  clock gate enables of the journal's staging entries and the middle stage
+  of the core reset's synchronizer into ``clk_in``, which the proof against
+  the 1.5 RTL catches (``make rtl-fault-1v5-reset``, in CI), and entry 1's
+  gate, which the round
+  ``stage_queue`` catches. One of the six control survivors of T5 is a
+  stage of the new core-side link reset synchronizer left without reset,
+  which reaches ``in_ready`` only inside its cycle of uncertainty and has
+  no test. The reset-domain crossing check passes the mended RTL with three
+  waivers that rest on the order of clock edges and on the clock ratio,
+  not on a simulation with delays, and the mends had no fresh review. The bench makes no retransmission request while
   an older one waits, and does not compare ``in_retx_seq`` with the newest
   request (rows R69 and R70), which the round ``retx_replace`` places. The
   rounds run in CI and in no sign-off configuration. No SRAM minimum cycle time or
@@ -667,8 +686,8 @@ These are open, or are known weaknesses that no check fails.
   57 minutes, on a schematic without wiring, so the three macros were not
   swept. That macro read correctly at 7.692 ns, a word in the cycle after
   its write included (runs S3 and S4); the runs of the other two were
-  stopped after an hour. The journal read is the only class under 0.5 ns
-  (+0.309 ns). ``RELEASE`` reads the same in both grades.
+  stopped after an hour. ``RELEASE`` reads the same in both grades and
+  before and after the mends.
 * The equivalence tool's list of differing points was cut short on a
   loaded machine. The release 1.1 and 1.3 patches now take it from a sweep
   over every point and check it against a committed list, and both rebuild
@@ -747,7 +766,9 @@ starts in sequences that run side by side:
   netlist, the proof of its RTL against release 1.3's with its bad input,
   its early checks and the gate placement check with its bad input
 * release 1.5 through global placement at the grade's clocks, with its
-  floorplan and early checks
+  floorplan and early checks, then the proof of its placed netlist, the
+  reset-domain crossing check with its bad input and the function checks
+  of its bench
 * the bench's journal SRAM model against the kit's, the metal stage's
   marker check on its bad input and the release 1.4 rounds
 

@@ -2,14 +2,15 @@ Release 1.5 testbench runs
 ==========================
 
 Release 1.5 gives every synchronizer into ``clk_core`` and ``clk_in`` a
-third stage (*Afyon-RBC plan*, section Synchronizer MTBF), and the grade
-runs its core at 7.692 ns. Its bench, ``tb/release-1.5``, is the locked
-bench ``tb/complete`` changed only where release 1.5 differs. The
-reference model ``rbc_model.sv`` and the journal SRAM model are unchanged,
-because neither holds the latency of a crossing. ``design_130.json`` names
-``rtl/release-1.5`` and ``tb/release-1.5``, and ``tb/complete`` stays as
-locked for releases 1.3 and 1.4. The runs below were made on the files of commit
-``538603d`` with ``tests/rel15/bench.mk``, seed 1, on the RTL.
+third stage (*Afyon-RBC plan*, section Synchronizer MTBF), mends seven
+faults of the 1.4 RTL, and runs its core at 7.692 ns. Its bench,
+``tb/release-1.5``, is the locked bench ``tb/complete`` changed only where
+release 1.5 differs. The journal SRAM model is unchanged, and the
+reference model ``rbc_model.sv`` changes only for the mends of the ingress.
+``design_130.json`` names ``rtl/release-1.5`` and ``tb/release-1.5``, and
+``tb/complete`` stays as locked for releases 1.3 and 1.4. The runs below
+were made with ``tests/rel15/bench.mk``, seed 1, on the RTL, on the files
+of commit ``39b0594`` (the mends) and before them of commit ``538603d``.
 
 Changes against the locked bench
 --------------------------------
@@ -35,14 +36,49 @@ lines 1418 to 1441)       ``clk_nand``. The premise check stays: with the page r
 journal read probe        the journal read is started in the cycle of edge ``c1 + 4`` and the
 (about line 2806)         sweep of rewinds around it one cycle later, because the register
                           request synchronizer has a third stage
+held-fetch setup          the second held extent has 8 words instead of 4, and the refused
+(``held_fetch_setup``)    request is found by its held offer, because the record after an
+                          extent of fewer than four beats is now fetched while the extent
+                          before it is read, which fetched the held record early
+full-journal round        300 quiet core cycles before ``COUNTS`` is read after 300 commits,
+                          because 2-beat extents now read faster than their commits retire
+                          (``COUNTS`` read ``01280005`` at once and ``012c0000`` 520 ns later)
+DRAM model                an offer not taken must stay on the port unchanged, except at a
+                          device interrupt or a reset
+five rounds, one for      ``dram_alternate`` in ``write_capacity``, ``resent_header`` in
+each mend that a bench    ``reset_in``, ``fault_before_header`` at the start of
+can place                 ``dram_fault``, ``cut_replay`` in ``flash_fault``, and a 2-beat
+                          extent with limits of 2000 and 1000 cycles in ``read_capacity``;
+                          the sign-off command takes at most twelve runs, so the rounds run
+                          inside the twelve tests
+reference model           a header with the expected number ends a drop, and a DRAM fault
+                          before the first header requests nothing
 ========================= ====================================================================
+
+The five rounds fail on the RTL before the mends (commit ``428b040``) at
+both core periods and pass on the mended RTL:
+
+==================== ============================================================================
+Round (test)         First failure on the RTL before the mends, 7.692 ns
+==================== ============================================================================
+dram_alternate       [42930000] dram write offer of beat 0005f4 withdrawn at core edge 5582,
+(write_capacity)     untaken since edge 5581
+resent_header        [78044000] SEQ_ERRORS after segment 1000010a was resent with length field
+(reset_in)           0 reads 00000001, expected 00000002
+fault_before_header  [2722000] retransmission request from 00000001 after a dram fault before
+(dram_fault)         the first header after power-up
+cut_replay           [1022364000] OLDEST_SEQ after the replayed commit of segment 100002fd
+(flash_fault)        reads 100002fe, expected 10000300
+short extent         [126511000] 1000 read requests from request 145 after the release take
+(read_capacity)      2003 core cycles, above 2000
+==================== ============================================================================
 
 Runs on the 1.5 RTL
 -------------------
 
 ``make rel15-bench`` built the bench into ``build/rel15_bench/release`` and
 ran every test at both core periods, and ``flash_fault`` also at 7.3 and
-8.0 ns. All 26 runs ended ``BENCH PASS``. The ``CASE`` line of
+8.0 ns. All 26 runs ended ``BENCH PASS`` on the mended RTL. The ``CASE`` line of
 ``flash_fault`` is the fifth line of each log, and shows the second fault
 raised after the replay committed one of its three extents again, with two
 of the six journal reads done:
@@ -100,7 +136,7 @@ the grade's bench alone:
 =================================== ============ ============================================
 Fault                               Caught by    First failing run of ``tb/release-1.5``
                                     (runs of 12,
-                                    1.5 / locked)
+                                    1.5/locked)
 =================================== ============ ============================================
 ``rel15_fetch_not_gated``           1 / 1        ``dram_fault``, read of a record with a
                                                  double error

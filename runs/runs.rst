@@ -104,6 +104,9 @@ Records
   their synchronizer chains, trial runs T1 and T3, the rebuilds of releases
   1.0 to 1.4 (B2 to B6) and the density of the grade's GDS without fill
   (D1, D2).
+* `Release 1.5 mends <rel15_mends.rst>`__: the seven faults of the 1.4 RTL that release 1.5 mends,
+  their tests, the reset-domain crossing check, the bench changes that the
+  mends forced, layout L3 of the mended RTL and trial runs T4 to T6.
 * `Release 1.5 testbench runs <rel15_bench.rst>`__: the grade's bench ``tb/release-1.5``, its changes
   against the locked bench, its runs at four core periods, the locked
   bench's period table on both RTLs, the faults and the rounds.

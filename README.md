@@ -22,13 +22,20 @@ speed grade).
 | 1.2 | signed off, metal-only ECO | run E4 at `8b9401b` | `make signoff-1v2` |
 | 1.3 | signed off, mapped-out records | run E5 at `efd8aa9` (again as S2 at `44568f8`) | `make signoff-1v3` |
 | 1.4 | signed off, clock gating for power | run R1 at `edcf943` (again as S1 at `25dab61`) | `make signoff-1v4` |
-| 1.5 | trial runs passed, not signed off until its bench is locked; third synchronizer stage | trial runs T1 at `ed985e1` and T3 at `c11098b` (SIGNOFF PASS without the release bars) | `make signoff-130` |
+| 1.5 | trial runs passed, not signed off until its bench is locked; third synchronizer stage and seven mends of the 1.4 RTL | trial run T6 at `c417a52` (SIGNOFF PASS without the release bars) | `make signoff-130` |
 
-Release 1.5's own items are closed except its release run: the third
-stage with its MTBF figures (row R65), the RTL proof, the grade's bench,
-the layout and the trial runs. Rows R66 to R75 of the fresh review of 1.5
-in [Afyon-RBC design review](doc/design_review.rst) are closed or placed
-by tests. What stays open is listed under Open items below.
+Release 1.5 carries the third synchronizer stage (row R65) and mends seven
+faults that the 1.4 RTL keeps: DRAM offers that a ready high at alternate
+edges never takes, a resent header with a bad length that stops recording,
+a DRAM fault before the first header, `OLDEST_SEQ` after a replay cut
+short, a read pause after extents of one or two beats, and the link and
+register-port resets clearing core registers between core edges. Each mend
+has a test that fails before it: five rounds of the grade's bench, and for
+the resets a reset-domain crossing check (`make rdc-1v5`, which fails on
+release 1.4). The table and figures are in
+[Release 1.5 mends](runs/rel15_mends.rst) and
+[Afyon-RBC integration notes](doc/integration.rst), section Mends against
+release 1.4. Release 1.5's own items are closed except its release run.
 
 The history of each release, with its runs, proofs and full table of
 figures, is in [Afyon-RBC releases](doc/releases.rst). The run records are
@@ -37,36 +44,35 @@ indexed in [Runs](runs/runs.rst).
 ## Targets and results
 
 Release 1.4 figures are from its release run R1 at commit `edcf943`
-([Release 1.4 runs](runs/rel14.rst)). Release 1.5 figures are of the
-layout of `rtl/release-1.5`, from trial run T1 at commit `ed985e1`
-([Release 1.5 runs](runs/rel15.rst)), which trial run T3 at `c11098b`
-repeated with the same DEF and figures. Timing uses the sign-off extraction
+([Release 1.4 runs](runs/rel14.rst)). Release 1.5 figures are of layout L3
+of the mended `rtl/release-1.5`, from trial run T6 in a fresh clone of
+commit `c417a52` ([Release 1.5 mends](runs/rel15_mends.rst)). Timing uses the sign-off extraction
 with 5% OCV at the slow, typical and fast corners in both modes.
 
-| Target | Limit | 1.4, run R1 | 1.5, run T1 | By |
+| Target | Limit | 1.4, run R1 | 1.5, run T6 | By |
 |---|---|---|---|---|
-| clk_core setup slack | period 8.695 ns (1.4), 7.692 ns (1.5) | +1.130 ns | +0.309 ns | sign-off |
+| clk_core setup slack | period 8.695 ns (1.4), 7.692 ns (1.5) | +1.130 ns | +0.357 ns | sign-off |
 | other clocks | clk_nand 17.39 ns (15.384 ns for 1.5), clk_in 10, clk_reg and scan_clk 40 ns | met | met | sign-off |
-| hold, both modes, three corners | 0 ns or more | +0.076 ns | +0.093 ns | sign-off |
-| hold, typical corner, final database | 0 ns or more | +0.147 ns | +0.155 ns | own check |
-| hold-fix cells | under 8% of cell area | 4.6% | 4.4% | own check |
-| clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.175 ns, 0.338 ns | 2.136 ns, 0.221 ns | own check |
-| clk_core to clk_nand at the channel registers | 100 ps | 68 ps | 44 ps | own check |
-| synchronizer MTBF per receiving domain, every characterized point | 1.5e7 years | 0.049 years cold (erratum) | 1.0e8 years cold | own check |
+| hold, both modes, three corners | 0 ns or more | +0.076 ns | +0.094 ns | sign-off |
+| hold, typical corner, final database | 0 ns or more | +0.147 ns | +0.154 ns | own check |
+| hold-fix cells | under 8% of cell area | 4.6% | 4.3% | own check |
+| clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.175 ns, 0.338 ns | 2.116 ns, 0.258 ns | own check |
+| clk_core to clk_nand at the channel registers | 100 ps | 68 ps | 37 ps | own check |
+| synchronizer MTBF per receiving domain, every characterized point | 1.5e7 years | 0.049 years cold (erratum) | 8.4e7 years cold | own check |
 | port registers from their pins | 50 um | 39 um | 39 um | floorplan check |
-| static IR drop per rail | 3% | 0.123% | 0.092% | sign-off |
+| static IR drop per rail | 3% | 0.123% | 0.109% | sign-off |
 | die area | 3,500,000 um2 | 3,498,268 um2 | the same outline | sign-off |
-| instances, cell area | about 32,000 | 31,355, 894,389 um2 | 31,355, 901,691 um2 | sign-off |
+| instances, cell area | about 32,000 | 31,355, 894,389 um2 | 31,901, 911,235 um2 | sign-off |
 | port budgets, port-register skew | locked limits | met | met | sign-off |
-| read, write, NAND cycles per 1000 beats | 2000 | 2000 each | 2000 each | testbench |
+| read, write, NAND cycles per 1000 beats | 2000 | 2000 each | 2000 each, also across a 2-beat extent and with DRAM ready at every other edge | testbench |
 | link cycles per 1000 words | 1000 | 1000 | 1000 | testbench |
 | DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | testbench |
 | coverage, lines and branches | 90% | 100%, 99.6% (R1, S1) | 100%, 99.6% | sign-off |
 | mutants caught, all and control | 85%, 70% | 96.7%, 70% (R1, S1) | 90.0%, 70% | sign-off |
 | DRC, LVS | clean | clean | clean | sign-off |
 | DRC with the kit's extra rules | clean | clean (run W1) | clean | sign-off |
-| scan chains | 8 of equal length | 1,092 and 1,091 flops | 1,094 and 1,093 flops | own check |
-| power (workload) | 48.0 mW (1.4), 55.0 mW (1.5) | 47.0 mW | 49.7 mW | sign-off |
+| scan chains | 8 of equal length | 1,092 and 1,091 flops | 1,100 and 1,099 flops | own check |
+| power (workload) | 48.0 mW (1.4), 55.0 mW (1.5) | 47.0 mW | 49.8 mW | sign-off |
 
 ## Building and testing
 
@@ -76,10 +82,10 @@ The test command, which CI runs from a clean clone:
 
 It runs the function checks of releases 1.0 to 1.4, then the layout flows
 of releases 1.0, 1.4 and 1.5 through global placement with their early
-checks, the proofs of 1.0 and 1.4, the proof of the 1.5 RTL with its two
-bad inputs and the function checks of the 1.5 bench, and the project's
-checks on their bad inputs. A clean run at `f7bc72e` took 1,025 s
-with 28 steps passed. Each release is built and signed off from a clean tree
+checks, the proofs of 1.0, 1.4 and 1.5, the reset-domain crossing check
+of 1.5 with its bad input, the function checks of the 1.5 bench, and the
+project's checks on their bad inputs. A clean run at CI_COMMIT took CI_SECONDS s
+with CI_STEPS steps passed. Each release is built and signed off from a clean tree
 by the command in the table above, and `make rebuild-check` rebuilds
 releases 1.0 to 1.4 against their recorded DEF hashes. Every make target is
 listed in [Afyon-RBC releases](doc/releases.rst), section Commands. The only
@@ -109,13 +115,24 @@ section Open items.
   rel14-mtbf-cold`, [Synchronizer MTBF runs](runs/mtbf.rst)). Release 1.5
   fixes it at 130 MHz, and a 115 MHz build of its RTL would be a later
   release.
+- Release 1.4 keeps the seven faults that release 1.5 mends (DRAM offers,
+  a resent header, a DRAM fault before the first header, `OLDEST_SEQ` after
+  a cut replay, read pauses after short extents, reset crossings), as
+  listed in the integration notes. It stays as signed off, and a 115 MHz
+  build of the 1.5 RTL would be a later release.
 - Release 1.5 is not signed off: its bench `tb/release-1.5` is not locked,
-  so it has had trial runs only. Three mutants survive its bench: the RTL
-  proof catches a reset synchronizer stage, a round catches one staging
-  gate, and the other cannot reach a port. Two retransmission gaps of the
-  bench (rows R69, R70) are placed by a round. The rounds are in CI and in
-  no sign-off configuration. `RELEASE` reads the same in both grades, and
-  SRAM cycle time is checked by no view (row R54).
+  so it has had trial runs only. Three mutants survive its bench: a reset
+  synchronizer stage (caught by the proof `make rtl-fault-1v5-reset`, in
+  CI), one staging gate (caught by a round) and one that cannot reach a
+  port. The proof of the 1.5 RTL against 1.4's holds before the mends and
+  runs at `428b040`. One of the six control survivors, a
+  stage of the new core-side link reset synchronizer left without reset,
+  has no test. The reset-domain crossing check passes 1.5 with three waivers that
+  rest on edge order and clock ratio, not on a simulation. The mends were
+  not given a fresh review. The rounds are in CI and in no sign-off
+  configuration. `RELEASE` reads the same in both grades and in both
+  versions of the 1.5 RTL, and SRAM cycle time is checked by no view (row
+  R54).
 - The release 1.4 rounds are in no sign-off configuration, and the locked
   bench misses six of their patches. The proof's tail gate fault and mutant
   28 end INCONCLUSIVE, and no fault shows a replayed commit read meeting
@@ -140,7 +157,7 @@ section Open items.
   monitors use two internal latencies from the RTL.
 - The control-mutant figure is exactly 70% in every release, with six
   survivors.
-- No sign-off run checks density. Runs D1 and D2 found every layer of the grade's
+- No sign-off run checks density. Runs D1 to D3 found every layer of the grade's
   GDS but GatPoly under its minimum without fill, so the SoC's fill must
   reach inside the block. The SRAMs are black boxes to LVS, and power leaves
   out glitches.

@@ -31,7 +31,7 @@ a DRAM fault before the first header, `OLDEST_SEQ` after a replay cut
 short, a read pause after extents of one or two beats, and the link and
 register-port resets clearing core registers between core edges. Each mend
 has a test that fails before it: five rounds of the grade's bench, and for
-the resets a reset-domain crossing check (`make rdc-1v5`, which fails on
+the resets a reset-domain crossing check (`make rdc-1v5`; `make rdc-1v4` fails on
 release 1.4). The table and figures are in
 [Release 1.5 mends](runs/rel15_mends.rst) and
 [Afyon-RBC integration notes](doc/integration.rst), section Mends against

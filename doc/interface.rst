@@ -313,10 +313,14 @@ the recovery from a double error, by hundreds of core cycles.
 Read requests are issued only while ``CTRL.READ_HOLD`` is 0 and a
 read-return slot is free. The block sustains one beat every two core cycles
 at latency 16 with the NAND ports always ready, and the four NAND channels
-together carry one beat every two core cycles. This holds across extents of
-one to three beats between longer ones, because the record of the extent
-after such a short extent is fetched while the extent before the short one
-is still read.
+together carry one beat every two core cycles. This holds across runs of up
+to eight extents of one to three beats between extents of at least 48
+beats. Each extent is read from its journal record, and record fetches
+start at most one every seven core cycles, which is longer than an extent
+of one to three beats takes to read. Records are therefore fetched ahead,
+up to eight of them, for as long as every record waiting is of an extent
+of fewer than four beats, and the extent before a run is long enough for
+the run's records to be fetched while it is read.
 
 Commit, journal and checkpoints
 -------------------------------
@@ -516,10 +520,9 @@ and sent as new data.
 
 A replay fetches the records from the one after the checkpoint up to the
 journal end, in order. The record of an extent is fetched while the extent
-before it is read, or, when that extent has fewer than four beats, while the
-extent before that one is read. The extents before a record with a double
-error may
-already have been sent again, in whole or in part, and may have committed
+before it is read or, when every extent between them has fewer than four
+beats, up to eight extents earlier. The extents before a record with a
+double error may already have been sent again, in whole or in part, and may have committed
 again. A replayed commit that becomes a checkpoint moves ``CKPT_SEQ`` and
 ``CKPT_BEAT`` as usual, and the recovery then discards only what follows it.
 

@@ -120,33 +120,38 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-// Extents are read from their journal records, which follow the append point. The record after
-// the next extent is fetched early when that extent has fewer than four beats, because a fetch
-// takes about six cycles and such an extent is read in less, which would leave a gap after it.
+// Extents are read from their journal records, which follow the append point. A fetch takes about
+// seven cycles from one start to the next, and an extent of fewer than four beats is read in less,
+// so records are fetched ahead into a queue for as long as every record in it is short. A run of
+// short extents then starts with its records waiting, and the record of the longer extent after
+// the run is fetched while the run is read.
+
+localparam QUEUE_DEPTH = 8;
 
 reg        reading;
 reg        fetching;
-reg        next_valid;
-reg [23:0] next_start;
-reg [23:0] next_end;
-reg        after_valid;
-reg [23:0] after_start;
-reg [23:0] after_end;
 reg [23:0] read_next;
 reg [23:0] read_stop;
+reg [2:0]  queue_head;
+reg [2:0]  queue_tail;
+reg [3:0]  queue_count;
+/* verilator lint_off MULTIDRIVEN */
+reg [23:0] queue_start [0:QUEUE_DEPTH-1];
+reg [23:0] queue_end [0:QUEUE_DEPTH-1];
+/* verilator lint_on MULTIDRIVEN */
 
 wire [8:0]  sent_extents = fetch_index - append_index;
-wire [23:0] next_span = (next_end - next_start) & ring_mask;
-wire        next_short = (next_span < 24'd4);
-wire        queue_room = !next_valid || (next_short && !after_valid);
+wire [2:0]  queue_last = queue_tail - 3'd1;
+wire [23:0] last_span = (queue_end[queue_last] - queue_start[queue_last]) & ring_mask;
+wire        last_short = (last_span < 24'd4);
+wire        queue_room = (queue_count == 4'd0) || (last_short && (queue_count < QUEUE_DEPTH));
 wire        start_fetch = queue_room && !fetching && (fetch_index != stage_index) && !fetch_mapped &&
                           (sent_extents < 9'd16) && !flush && !clear && !replay_start;
 wire        fetch_arrives = fetching && fetch_done;
 wire        advance;
 wire        queue_held = !clear && !replay_start && !flush;
-wire        next_from_after = queue_held && advance && after_valid;
-wire        next_from_fetch = queue_held && fetch_arrives && (!next_valid || advance);
-wire        after_from_fetch = queue_held && fetch_arrives && next_valid && !advance;
+wire        enqueue = queue_held && fetch_arrives;
+wire        dequeue = queue_held && advance && (queue_count != 4'd0);
 
 wire fetch_step = (clear || replay_start) ||
                   (!flush && ((fetching && fetch_done) || (fetch_mapped && !fetching && (fetch_index != stage_index))));
@@ -170,39 +175,31 @@ always @(posedge fetch_index_clock or negedge rst_n) begin
         fetch_index <= fetch_index + 9'd1;
 end
 
-// extent of the fetched record
+// fetched extents, each entry on its own gated clock
 
-wire next_clock;
+wire [QUEUE_DEPTH-1:0] entry_clock;
 
-rbc_clock_gate u_gate_next (
-    .clk         (clk),
-    .enable      (!rst_n || next_from_after || next_from_fetch),
-    .test_enable (scan_en),
-    .gclk        (next_clock)
-);
+genvar g;
+generate
+    for (g = 0; g < QUEUE_DEPTH; g = g + 1) begin : g_queue
+        rbc_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (!rst_n || (enqueue && (queue_tail == g))),
+            .test_enable (scan_en),
+            .gclk        (entry_clock[g])
+        );
 
-always @(posedge next_clock or negedge rst_n) begin
-    if (!rst_n) begin
-        next_start <= 24'd0;
-        next_end <= 24'd0;
-    end else if (next_from_after) begin
-        next_start <= after_start;
-        next_end <= after_end;
-    end else begin
-        next_start <= fetch_word0[55:32];
-        next_end <= fetch_word1[55:32];
+        always @(posedge entry_clock[g] or negedge rst_n) begin
+            if (!rst_n) begin
+                queue_start[g] <= 24'd0;
+                queue_end[g] <= 24'd0;
+            end else begin
+                queue_start[g] <= fetch_word0[55:32];
+                queue_end[g] <= fetch_word1[55:32];
+            end
+        end
     end
-end
-
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-        after_start <= 24'd0;
-        after_end <= 24'd0;
-    end else if (after_from_fetch) begin
-        after_start <= fetch_word0[55:32];
-        after_end <= fetch_word1[55:32];
-    end
-end
+endgenerate
 
 // request port: an offer stays until an edge with ready high takes it, and the take is
 // known one cycle later through the ready register
@@ -230,47 +227,39 @@ always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         reading <= 1'b0;
         fetching <= 1'b0;
-        next_valid <= 1'b0;
-        after_valid <= 1'b0;
+        queue_head <= 3'd0;
+        queue_tail <= 3'd0;
+        queue_count <= 4'd0;
         fetch <= 1'b0;
         read_next <= 24'd0;
         read_stop <= 24'd0;
-    end else if (clear || replay_start) begin
+    end else if (!queue_held) begin
         reading <= 1'b0;
         fetching <= 1'b0;
-        next_valid <= 1'b0;
-        after_valid <= 1'b0;
-        fetch <= 1'b0;
-    end else if (flush) begin
-        reading <= 1'b0;
-        fetching <= 1'b0;
-        next_valid <= 1'b0;
-        after_valid <= 1'b0;
+        queue_head <= 3'd0;
+        queue_tail <= 3'd0;
+        queue_count <= 4'd0;
         fetch <= 1'b0;
     end else begin
         fetch <= start_fetch;
         if (start_fetch)
             fetching <= 1'b1;
-        if (fetching && fetch_done)
+        if (fetch_arrives)
             fetching <= 1'b0;
 
         if (advance) begin
-            reading <= next_valid;
-            read_next <= next_start;
-            read_stop <= next_end;
+            reading <= (queue_count != 4'd0);
+            read_next <= queue_start[queue_head];
+            read_stop <= queue_end[queue_head];
         end else if (issue) begin
             read_next <= read_following;
         end
 
-        if (advance)
-            next_valid <= after_valid || fetch_arrives;
-        else if (fetch_arrives)
-            next_valid <= 1'b1;
-
-        if (advance)
-            after_valid <= 1'b0;
-        else if (fetch_arrives && next_valid)
-            after_valid <= 1'b1;
+        if (enqueue)
+            queue_tail <= queue_tail + 3'd1;
+        if (dequeue)
+            queue_head <= queue_head + 3'd1;
+        queue_count <= queue_count + {3'd0, enqueue} - {3'd0, dequeue};
     end
 end
 

@@ -403,6 +403,11 @@ module afyon_rbc_rounds_tb;
   // with writes held, each grant lets exactly one beat through the port
   int dram_write_grants = 0;
 
+  // read-back trace
+  bit read_trace = 0;
+  longint request_cycle[$];
+  int unsigned request_address[$];
+
   always @(posedge clk_core) begin
     core_cycle++;
     if (started) begin
@@ -433,6 +438,10 @@ module afyon_rbc_rounds_tb;
         read_queue.push_back(r);
         read_beats++;
         last_activity = core_cycle;
+        if (read_trace) begin
+          request_cycle.push_back(core_cycle);
+          request_address.push_back(dram_rd_req_addr);
+        end
       end
 
       // reinitialization
@@ -509,6 +518,8 @@ module afyon_rbc_rounds_tb;
   int kill_edges = -1;
   bit kill_reinit[4] = '{default: 1'b0};
   int pages_done = 0;
+  longint lane_word_cycle[4][$];
+  int lane_page_end[4][$];
 
   // a fault stops the pages in flight, which are then checked against the old position
   function automatic void drain_begin(bit check_data);
@@ -549,6 +560,11 @@ module afyon_rbc_rounds_tb;
         if (nand_wr_valid[k] && nand_wr_ready[k]) begin
           last_activity = core_cycle;
           nand_words[k]++;
+          if (read_trace) begin
+            lane_word_cycle[k].push_back(nand_cycle);
+            if (nand_wr_last[k])
+              lane_page_end[k].push_back(lane_word_cycle[k].size());
+          end
           if (draining[k])
             drain_word(k, nand_wr_data[k]);
           else begin
@@ -2072,6 +2088,209 @@ module afyon_rbc_rounds_tb;
       fail("no rewind met a request waiting for the toggle handshake");
   endtask
 
+  // short extent runs
+
+  int group_extents[$];
+
+  // the idle time counts from the last beat accepted at the dram port
+  task automatic settle_writes(longint beats, int cycles);
+    wait_link_idle();
+    while (write_beats < beats || core_cycle - last_activity < cycles)
+      @(posedge clk_core);
+  endtask
+
+  function automatic int extent_at(longint beat);
+    longint extent_end;
+    extent_end = 0;
+    foreach (group_extents[e]) begin
+      extent_end += group_extents[e];
+      if (beat < extent_end)
+        return e;
+    end
+    return group_extents.size();
+  endfunction
+
+  // seven extents to a group: three of 100 beats, then the short run of four 2-beat extents
+  function automatic string extent_name(int e);
+    int group;
+    int position;
+    string ordinal[4] = '{"first", "second", "third", "fourth"};
+    group = e / 7 + 1;
+    position = e % 7;
+    if (e >= group_extents.size())
+      return "past the written extents";
+    if (position >= 3)
+      return $sformatf("extent %0d of %0d, 2 beats, %s of the short run of group %0d", e + 1, group_extents.size(),
+                       ordinal[position - 3], group);
+    if (position == 0 && group > 1)
+      return $sformatf("extent %0d of %0d, 100 beats, first of group %0d, after the short run of group %0d", e + 1,
+                       group_extents.size(), group, group - 1);
+    return $sformatf("extent %0d of %0d, 100 beats, %s of group %0d", e + 1, group_extents.size(), ordinal[position],
+                     group);
+  endfunction
+
+  // the span from entry i to entry i + count, largest over the trace
+  function automatic longint worst_span(ref longint cycles[$], input int count, output int first);
+    longint worst;
+    worst = 0;
+    first = 0;
+    for (int i = 0; i + count < cycles.size(); i++)
+      if (cycles[i + count] - cycles[i] > worst) begin
+        worst = cycles[i + count] - cycles[i];
+        first = i;
+      end
+    return worst;
+  endfunction
+
+  // Eight groups of three 100-beat extents and four 2-beat extents are written with READ_HOLD set, and
+  // then read back at latency 16 with every flash controller ready. A request may come no later than
+  // two core cycles after the one before it, at every extent boundary too.
+  task automatic test_short_extent_runs();
+    longint total;
+    longint base_beat;
+    longint beat;
+    longint gap;
+    longint largest_gap;
+    longint worst_read;
+    longint worst_words;
+    longint lane_words;
+    longint position_gap[7];
+    int largest_at;
+    int first_pause;
+    int pauses;
+    int worst_read_at;
+    int worst_word_at;
+    int worst_channel;
+    int page_start;
+    int at;
+    int e;
+    int extent_of_request[$];
+    string summary;
+    string names[7] = '{"long 1", "long 2", "long 3", "short 1", "short 2", "short 3", "short 4"};
+
+    dram_latency = 16;
+    flash_done_min = 1;
+    flash_done_max = 40;
+    configure(8, 256, 40, 32);
+    reg_write_word(CTRL, 1);
+    base_beat = model.ckpt_beat;
+
+    // 200-word segments take longer to arrive than EXTENT_IDLE, so each closes an extent of its own
+    total = 0;
+    for (int group = 0; group < 8; group++) begin
+      send(3, 200, 200);
+      total += 300;
+      settle_writes(total, 120);
+      repeat (3)
+        group_extents.push_back(100);
+      for (int i = 0; i < 4; i++) begin
+        send(1, 4, 4);
+        total += 2;
+        settle_writes(total, 120);
+        group_extents.push_back(2);
+      end
+    end
+    if (read_beats != 0)
+      fail($sformatf("%0d dram reads requested while READ_HOLD is set", read_beats));
+    if (write_beats != total)
+      fail($sformatf("%0d beats written, expected %0d", write_beats, total));
+    $display("[%0t] %0d beats in dram in %0d extents, releasing reads", $time, total, group_extents.size());
+
+    // read-back
+    read_trace = 1;
+    reg_write_word(CTRL, 0);
+    while (request_cycle.size() < total || lane_word_cycle[0].size() < total || lane_word_cycle[1].size() < total ||
+           lane_word_cycle[2].size() < total || lane_word_cycle[3].size() < total)
+      @(posedge clk_core);
+    read_trace = 0;
+    model.resolve_all();
+    if (model.write_end_beat() - base_beat != total)
+      fail($sformatf("the model places %0d beats, expected %0d", model.write_end_beat() - base_beat, total));
+
+    // every channel's pages must follow the extents as written
+    for (int k = 0; k < 4; k++) begin
+      if (lane_page_end[k].size() != group_extents.size())
+        fail($sformatf("nand%0d sent %0d pages in the read-back, expected %0d", k, lane_page_end[k].size(),
+                       group_extents.size()));
+      page_start = 0;
+      foreach (lane_page_end[k][p]) begin
+        if (lane_page_end[k][p] - page_start != group_extents[p])
+          fail($sformatf("nand%0d page %0d of the read-back holds %0d words, expected %0d for %s", k, p + 1,
+                         lane_page_end[k][p] - page_start, group_extents[p], extent_name(p)));
+        page_start = lane_page_end[k][p];
+      end
+    end
+
+    // gaps between requests, and the one before the first request of each extent
+    largest_gap = 0;
+    largest_at = 0;
+    first_pause = -1;
+    pauses = 0;
+    position_gap = '{default: 0};
+    foreach (request_address[n]) begin
+      beat = (longint'(request_address[n]) - model.beat_address(base_beat)) & (model.ring_beats() - 1);
+      extent_of_request.push_back(extent_at(beat));
+    end
+    for (int n = 1; n < request_cycle.size(); n++) begin
+      gap = request_cycle[n] - request_cycle[n - 1];
+      if (gap > largest_gap) begin
+        largest_gap = gap;
+        largest_at = n;
+      end
+      if (gap > 2) begin
+        pauses++;
+        if (first_pause < 0)
+          first_pause = n;
+      end
+      e = extent_of_request[n];
+      if (e != extent_of_request[n - 1] && e < group_extents.size() && gap > position_gap[e % 7])
+        position_gap[e % 7] = gap;
+    end
+    summary = "";
+    foreach (names[i])
+      summary = {summary, i == 0 ? "" : ", ", $sformatf("%s %0d", names[i], position_gap[i])};
+    $display("[%0t] gap in core cycles before the first request of each extent, largest of the eight groups: %s",
+             $time, summary);
+
+    // worst 1000 requests, and worst 1000 words of any channel
+    worst_read = worst_span(request_cycle, 1000, worst_read_at);
+    worst_words = 0;
+    worst_word_at = 0;
+    worst_channel = 0;
+    for (int k = 0; k < 4; k++) begin
+      lane_words = worst_span(lane_word_cycle[k], 1000, at);
+      if (lane_words > worst_words) begin
+        worst_words = lane_words;
+        worst_word_at = at;
+        worst_channel = k;
+      end
+    end
+    $display("[%0t] read-back of %0d requests: slowest 1000 requests %0d core cycles from request %0d, largest gap %0d core cycles before request %0d (%s), %0d pauses; slowest 1000 words %0d clk_nand cycles from word %0d of nand%0d",
+             $time, request_cycle.size(), worst_read, worst_read_at, largest_gap, largest_at,
+             extent_name(extent_of_request[largest_at]), pauses, worst_words, worst_word_at, worst_channel);
+    $display("FIGURE read_cycles_per_krequest %0d", worst_read);
+    $display("FIGURE read_gap_max_cycles %0d", largest_gap);
+    $display("FIGURE nand_cycles_per_kword %0d", worst_words);
+
+    // the data and the registers first, so that a throughput failure is seen with the stream intact
+    wait_quiet(300);
+    check_state(8);
+
+    if (first_pause >= 0)
+      fail($sformatf("read pause before request %0d of the read-back (address %06x, %s %s): taken %0d core cycles after request %0d, with %0d idle cycles between them (1 at one request every two cycles); slowest 1000 requests %0d core cycles",
+                     first_pause, request_address[first_pause],
+                     extent_of_request[first_pause] != extent_of_request[first_pause - 1] ? "first of" : "inside",
+                     extent_name(extent_of_request[first_pause]),
+                     request_cycle[first_pause] - request_cycle[first_pause - 1], first_pause - 1,
+                     request_cycle[first_pause] - request_cycle[first_pause - 1] - 1, worst_read));
+    if (worst_read > 2000)
+      fail($sformatf("1000 read requests from request %0d of the read-back take %0d core cycles, above 2000",
+                     worst_read_at, worst_read));
+    if (worst_words > 1000)
+      fail($sformatf("1000 words on nand%0d from word %0d of the read-back take %0d clk_nand cycles, above 1000",
+                     worst_channel, worst_word_at, worst_words));
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test))
@@ -2108,6 +2327,7 @@ module afyon_rbc_rounds_tb;
       "map_sizes": test_map_sizes();
       "stage_queue": test_stage_queue();
       "retx_replace": test_retx_replace();
+      "short_extent_runs": test_short_extent_runs();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_test();

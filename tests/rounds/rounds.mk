@@ -1,4 +1,4 @@
-# release 1.4 rounds beside the locked bench, and their fault patches
+# rounds beside the locked bench on release 1.4 and 1.5, and their fault patches
 ROUNDS_DIR ?= build/rounds
 ROUNDS_JSON ?= design_1v4.json
 ROUNDS_THREADS ?= 4
@@ -41,7 +41,7 @@ define rounds_build
 		$(ROUNDS_MODELS) $(2) $(ROUNDS_SOURCES) > $(1)/../build.log 2>&1 || { grep -m 10 %Error $(1)/../build.log; exit 1; }
 endef
 
-.PHONY: rounds rounds-faults
+.PHONY: rounds rounds-faults rounds-1v5 rounds-1v5-faults
 
 $(ROUNDS_DIR)/obj/V$(ROUNDS_TOP): $(ROUNDS_SOURCES) $(ROUNDS_RTL) $(ROUNDS_JSON) tb/complete/rbc_journal_sram.sv
 	$(call rounds_build,$(ROUNDS_DIR)/obj,$(ROUNDS_RTL))
@@ -68,6 +68,8 @@ rounds: $(ROUNDS_DIR)/obj/V$(ROUNDS_TOP)
 rounds-faults:
 	@failed=0; for pair in $(ROUNDS_FAULTS); do \
 		fault=$${pair%%:*}; test=$${pair##*:}; dir=$(ROUNDS_DIR)/faults/$$fault; \
+		if [ ! -f tests/cases/faults/$$fault.patch ]; then \
+			echo "$$fault: no patch tests/cases/faults/$$fault.patch"; failed=1; continue; fi; \
 		rm -rf $$dir; mkdir -p $$dir/rtl; \
 		cp $(ROUNDS_RTL) $$dir/rtl/; \
 		if ! patch -s -d $$dir/rtl -p3 < tests/cases/faults/$$fault.patch; then \
@@ -89,3 +91,18 @@ rounds-faults:
 
 $(ROUNDS_DIR)/faults/%/obj/V$(ROUNDS_TOP): $(ROUNDS_SOURCES)
 	$(call rounds_build,$(ROUNDS_DIR)/faults/$*/obj,$(ROUNDS_FAULT_RTL))
+
+# Release 1.5 runs the same rounds in its own folder, with short_extent_runs added. Release 1.4 is
+# frozen with the read pause after short extents, so short_extent_runs stays out of its list.
+ROUNDS_1V5_DIR ?= build/rounds15
+ROUNDS_1V5_TESTS = $(ROUNDS_TESTS) short_extent_runs
+ROUNDS_1V5_FAULTS ?= rel15_fetch_queue_two:short_extent_runs
+
+rounds-1v5:
+	@$(MAKE) --no-print-directory -f tests/rounds/rounds.mk rounds PDK_ROOT=$(PDK_ROOT) ROUNDS_JSON=design_130.json \
+		ROUNDS_DIR=$(ROUNDS_1V5_DIR) ROUNDS_TESTS="$(ROUNDS_1V5_TESTS)"
+
+# each patch on a copy of the 1.5 RTL, as in rounds-faults
+rounds-1v5-faults:
+	@$(MAKE) --no-print-directory -f tests/rounds/rounds.mk rounds-faults PDK_ROOT=$(PDK_ROOT) \
+		ROUNDS_JSON=design_130.json ROUNDS_DIR=$(ROUNDS_1V5_DIR) ROUNDS_FAULTS="$(ROUNDS_1V5_FAULTS)"

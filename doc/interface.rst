@@ -314,10 +314,10 @@ Read requests are issued only while ``CTRL.READ_HOLD`` is 0 and a
 read-return slot is free. The block sustains one beat every two core cycles
 at latency 16 with the NAND ports always ready, and the four NAND channels
 together carry one beat every two core cycles. This holds across runs of up
-to eight extents of one to three beats between extents of at least 48
+to eight extents of fewer than four beats between extents of at least 48
 beats. Each extent is read from its journal record, and record fetches
 start at most one every seven core cycles, which is longer than an extent
-of one to three beats takes to read. Records are therefore fetched ahead,
+of two or three beats takes to read. Records are therefore fetched ahead,
 up to eight of them, for as long as every record waiting is of an extent
 of fewer than four beats, and the extent before a run is long enough for
 the run's records to be fetched while it is read.

@@ -2090,7 +2090,19 @@ module afyon_rbc_rounds_tb;
 
   // short extent runs
 
+  typedef struct {
+    int groups;
+    int long_segments;
+    int long_words;
+    int short_segments;
+    int short_words;
+  } group_shape_t;
+
+  group_shape_t run_shapes[$];
   int group_extents[$];
+  int extent_shape[$];
+  int extent_group[$];
+  int extent_position[$];
 
   // the idle time counts from the last beat accepted at the dram port
   task automatic settle_writes(longint beats, int cycles);
@@ -2098,6 +2110,13 @@ module afyon_rbc_rounds_tb;
     while (write_beats < beats || core_cycle - last_activity < cycles)
       @(posedge clk_core);
   endtask
+
+  function automatic void add_extent(int beats, int shape, int group, int position);
+    group_extents.push_back(beats);
+    extent_shape.push_back(shape);
+    extent_group.push_back(group);
+    extent_position.push_back(position);
+  endfunction
 
   function automatic int extent_at(longint beat);
     longint extent_end;
@@ -2110,23 +2129,38 @@ module afyon_rbc_rounds_tb;
     return group_extents.size();
   endfunction
 
-  // seven extents to a group: three of 100 beats, then the short run of four 2-beat extents
+  function automatic string number_word(int count);
+    string words[9] = '{"no", "one", "two", "three", "four", "five", "six", "seven", "eight"};
+    return count >= 0 && count < 9 ? words[count] : $sformatf("%0d", count);
+  endfunction
+
+  function automatic string ordinal(int count);
+    string words[8] = '{"first", "second", "third", "fourth", "fifth", "sixth", "seventh", "eighth"};
+    return count >= 1 && count <= 8 ? words[count - 1] : $sformatf("number %0d", count);
+  endfunction
+
+  function automatic string beats_text(int beats);
+    return $sformatf("%0d beat%s", beats, beats == 1 ? "" : "s");
+  endfunction
+
+  // a group is its long extents, then the short run
   function automatic string extent_name(int e);
     int group;
     int position;
-    string ordinal[4] = '{"first", "second", "third", "fourth"};
-    group = e / 7 + 1;
-    position = e % 7;
+    int long_segments;
     if (e >= group_extents.size())
       return "past the written extents";
-    if (position >= 3)
-      return $sformatf("extent %0d of %0d, 2 beats, %s of the short run of group %0d", e + 1, group_extents.size(),
-                       ordinal[position - 3], group);
+    group = extent_group[e];
+    position = extent_position[e];
+    long_segments = run_shapes[extent_shape[e]].long_segments;
+    if (position >= long_segments)
+      return $sformatf("extent %0d of %0d, %s, %s of the short run of group %0d", e + 1, group_extents.size(),
+                       beats_text(group_extents[e]), ordinal(position - long_segments + 1), group);
     if (position == 0 && group > 1)
-      return $sformatf("extent %0d of %0d, 100 beats, first of group %0d, after the short run of group %0d", e + 1,
-                       group_extents.size(), group, group - 1);
-    return $sformatf("extent %0d of %0d, 100 beats, %s of group %0d", e + 1, group_extents.size(), ordinal[position],
-                     group);
+      return $sformatf("extent %0d of %0d, %s, first of group %0d, after the short run of group %0d", e + 1,
+                       group_extents.size(), beats_text(group_extents[e]), group, group - 1);
+    return $sformatf("extent %0d of %0d, %s, %s of group %0d", e + 1, group_extents.size(),
+                     beats_text(group_extents[e]), ordinal(position + 1), group);
   endfunction
 
   // the span from entry i to entry i + count, largest over the trace
@@ -2142,10 +2176,34 @@ module afyon_rbc_rounds_tb;
     return worst;
   endfunction
 
-  // Eight groups of three 100-beat extents and four 2-beat extents are written with READ_HOLD set, and
+  // pages as sent, from the first that differs from the written extents
+  function automatic void show_formed_pages(int k, int first);
+    string formed;
+    string written;
+    int page_start;
+    formed = "";
+    written = "";
+    page_start = first == 0 ? 0 : lane_page_end[k][first - 1];
+    for (int p = first; p < first + 9; p++) begin
+      if (p < lane_page_end[k].size()) begin
+        formed = {formed, formed == "" ? "" : " ", $sformatf("%0d", lane_page_end[k][p] - page_start)};
+        page_start = lane_page_end[k][p];
+      end
+      if (p < group_extents.size())
+        written = {written, written == "" ? "" : " ", $sformatf("%0d", group_extents[p])};
+    end
+    if (first >= group_extents.size())
+      $display("[%0t] nand%0d pages from page %0d on hold %s words, past the %0d written extents", $time, k, first + 1,
+               formed, group_extents.size());
+    else
+      $display("[%0t] nand%0d pages from page %0d on hold %s words, where %s and the extents after it were written as %s beats",
+               $time, k, first + 1, formed == "" ? "no" : formed, extent_name(first), written);
+  endfunction
+
+  // Groups of long extents, each followed by a run of short ones, are written with READ_HOLD set, and
   // then read back at latency 16 with every flash controller ready. A request may come no later than
   // two core cycles after the one before it, at every extent boundary too.
-  task automatic test_short_extent_runs();
+  task automatic short_extent_round(group_shape_t shapes[$]);
     longint total;
     longint base_beat;
     longint beat;
@@ -2154,7 +2212,10 @@ module afyon_rbc_rounds_tb;
     longint worst_read;
     longint worst_words;
     longint lane_words;
-    longint position_gap[7];
+    longint position_gap[];
+    int position_base[];
+    int positions;
+    int group;
     int largest_at;
     int first_pause;
     int pauses;
@@ -2162,11 +2223,22 @@ module afyon_rbc_rounds_tb;
     int worst_word_at;
     int worst_channel;
     int page_start;
+    int first_formed;
+    int window;
     int at;
     int e;
     int extent_of_request[$];
     string summary;
-    string names[7] = '{"long 1", "long 2", "long 3", "short 1", "short 2", "short 3", "short 4"};
+    string shape_text;
+
+    run_shapes = shapes;
+    position_base = new[shapes.size()];
+    positions = 0;
+    foreach (shapes[s]) begin
+      position_base[s] = positions;
+      positions += shapes[s].long_segments + shapes[s].short_segments;
+    end
+    position_gap = new[positions];
 
     dram_latency = 16;
     flash_done_min = 1;
@@ -2175,21 +2247,24 @@ module afyon_rbc_rounds_tb;
     reg_write_word(CTRL, 1);
     base_beat = model.ckpt_beat;
 
-    // 200-word segments take longer to arrive than EXTENT_IDLE, so each closes an extent of its own
+    // long segments take longer to arrive than EXTENT_IDLE, so each closes an extent of its own
     total = 0;
-    for (int group = 0; group < 8; group++) begin
-      send(3, 200, 200);
-      total += 300;
-      settle_writes(total, 120);
-      repeat (3)
-        group_extents.push_back(100);
-      for (int i = 0; i < 4; i++) begin
-        send(1, 4, 4);
-        total += 2;
+    group = 0;
+    foreach (shapes[s])
+      repeat (shapes[s].groups) begin
+        group++;
+        send(shapes[s].long_segments, shapes[s].long_words, shapes[s].long_words);
+        total += shapes[s].long_segments * shapes[s].long_words / 2;
         settle_writes(total, 120);
-        group_extents.push_back(2);
+        for (int i = 0; i < shapes[s].long_segments; i++)
+          add_extent(shapes[s].long_words / 2, s, group, i);
+        for (int i = 0; i < shapes[s].short_segments; i++) begin
+          send(1, shapes[s].short_words, shapes[s].short_words);
+          total += shapes[s].short_words / 2;
+          settle_writes(total, 120);
+          add_extent(shapes[s].short_words / 2, s, group, shapes[s].long_segments + i);
+        end
       end
-    end
     if (read_beats != 0)
       fail($sformatf("%0d dram reads requested while READ_HOLD is set", read_beats));
     if (write_beats != total)
@@ -2208,7 +2283,19 @@ module afyon_rbc_rounds_tb;
       fail($sformatf("the model places %0d beats, expected %0d", model.write_end_beat() - base_beat, total));
 
     // every channel's pages must follow the extents as written
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 4 && !finishing; k++) begin
+      first_formed = -1;
+      page_start = 0;
+      foreach (lane_page_end[k][p]) begin
+        if (first_formed < 0 && (p >= group_extents.size() || lane_page_end[k][p] - page_start != group_extents[p]))
+          first_formed = p;
+        page_start = lane_page_end[k][p];
+      end
+      if (first_formed < 0 && lane_page_end[k].size() != group_extents.size())
+        first_formed = lane_page_end[k].size();
+      if (first_formed >= 0)
+        show_formed_pages(k, first_formed);
+
       if (lane_page_end[k].size() != group_extents.size())
         fail($sformatf("nand%0d sent %0d pages in the read-back, expected %0d", k, lane_page_end[k].size(),
                        group_extents.size()));
@@ -2226,7 +2313,6 @@ module afyon_rbc_rounds_tb;
     largest_at = 0;
     first_pause = -1;
     pauses = 0;
-    position_gap = '{default: 0};
     foreach (request_address[n]) begin
       beat = (longint'(request_address[n]) - model.beat_address(base_beat)) & (model.ring_beats() - 1);
       extent_of_request.push_back(extent_at(beat));
@@ -2243,52 +2329,83 @@ module afyon_rbc_rounds_tb;
           first_pause = n;
       end
       e = extent_of_request[n];
-      if (e != extent_of_request[n - 1] && e < group_extents.size() && gap > position_gap[e % 7])
-        position_gap[e % 7] = gap;
+      if (e != extent_of_request[n - 1] && e < group_extents.size()) begin
+        at = position_base[extent_shape[e]] + extent_position[e];
+        if (gap > position_gap[at])
+          position_gap[at] = gap;
+      end
     end
-    summary = "";
-    foreach (names[i])
-      summary = {summary, i == 0 ? "" : ", ", $sformatf("%s %0d", names[i], position_gap[i])};
-    $display("[%0t] gap in core cycles before the first request of each extent, largest of the eight groups: %s",
-             $time, summary);
+    foreach (shapes[s]) begin
+      summary = "";
+      for (int i = 0; i < shapes[s].long_segments + shapes[s].short_segments; i++)
+        summary = {summary, i == 0 ? "" : ", ", i < shapes[s].long_segments ? $sformatf("long %0d", i + 1) :
+                   $sformatf("short %0d", i - shapes[s].long_segments + 1),
+                   $sformatf(" %0d", position_gap[position_base[s] + i])};
+      shape_text = shapes.size() == 1 ? "" : $sformatf(" of %s %0d-word and %s %0d-word segments",
+                   number_word(shapes[s].long_segments), shapes[s].long_words, number_word(shapes[s].short_segments),
+                   shapes[s].short_words);
+      $display("[%0t] gap in core cycles before the first request of each extent, largest of the %s groups%s: %s",
+               $time, number_word(shapes[s].groups), shape_text, summary);
+    end
 
-    // worst 1000 requests, and worst 1000 words of any channel
-    worst_read = worst_span(request_cycle, 1000, worst_read_at);
+    // Worst 1000 requests, and worst 1000 words of any channel. A read-back of 1000 beats or fewer is
+    // measured over its whole length at the same rate, because a 1000-entry window would find no span.
+    window = total > 1000 ? 1000 : total - 1;
+    if (window < 1)
+      fail($sformatf("a read-back of %0d beats is too short to measure its rate", total));
+    worst_read = worst_span(request_cycle, window, worst_read_at);
     worst_words = 0;
     worst_word_at = 0;
     worst_channel = 0;
     for (int k = 0; k < 4; k++) begin
-      lane_words = worst_span(lane_word_cycle[k], 1000, at);
+      lane_words = worst_span(lane_word_cycle[k], window, at);
       if (lane_words > worst_words) begin
         worst_words = lane_words;
         worst_word_at = at;
         worst_channel = k;
       end
     end
-    $display("[%0t] read-back of %0d requests: slowest 1000 requests %0d core cycles from request %0d, largest gap %0d core cycles before request %0d (%s), %0d pauses; slowest 1000 words %0d clk_nand cycles from word %0d of nand%0d",
-             $time, request_cycle.size(), worst_read, worst_read_at, largest_gap, largest_at,
-             extent_name(extent_of_request[largest_at]), pauses, worst_words, worst_word_at, worst_channel);
-    $display("FIGURE read_cycles_per_krequest %0d", worst_read);
+    $display("[%0t] read-back of %0d requests: slowest %0d requests %0d core cycles from request %0d, largest gap %0d core cycles before request %0d (%s), %0d pauses; slowest %0d words %0d clk_nand cycles from word %0d of nand%0d",
+             $time, request_cycle.size(), window, worst_read, worst_read_at, largest_gap, largest_at,
+             extent_name(extent_of_request[largest_at]), pauses, window, worst_words, worst_word_at, worst_channel);
+    $display("FIGURE read_cycles_per_krequest %0d", (worst_read * 1000 + window - 1) / window);
     $display("FIGURE read_gap_max_cycles %0d", largest_gap);
-    $display("FIGURE nand_cycles_per_kword %0d", worst_words);
+    $display("FIGURE nand_cycles_per_kword %0d", (worst_words * 1000 + window - 1) / window);
 
     // the data and the registers first, so that a throughput failure is seen with the stream intact
     wait_quiet(300);
     check_state(8);
 
     if (first_pause >= 0)
-      fail($sformatf("read pause before request %0d of the read-back (address %06x, %s %s): taken %0d core cycles after request %0d, with %0d idle cycles between them (1 at one request every two cycles); slowest 1000 requests %0d core cycles",
+      fail($sformatf("read pause before request %0d of the read-back (address %06x, %s %s): taken %0d core cycles after request %0d, with %0d idle cycles between them (1 at one request every two cycles); slowest %0d requests %0d core cycles",
                      first_pause, request_address[first_pause],
                      extent_of_request[first_pause] != extent_of_request[first_pause - 1] ? "first of" : "inside",
                      extent_name(extent_of_request[first_pause]),
                      request_cycle[first_pause] - request_cycle[first_pause - 1], first_pause - 1,
-                     request_cycle[first_pause] - request_cycle[first_pause - 1] - 1, worst_read));
-    if (worst_read > 2000)
-      fail($sformatf("1000 read requests from request %0d of the read-back take %0d core cycles, above 2000",
-                     worst_read_at, worst_read));
-    if (worst_words > 1000)
-      fail($sformatf("1000 words on nand%0d from word %0d of the read-back take %0d clk_nand cycles, above 1000",
-                     worst_channel, worst_word_at, worst_words));
+                     request_cycle[first_pause] - request_cycle[first_pause - 1] - 1, window, worst_read));
+    if (worst_read > 2 * window)
+      fail($sformatf("%0d read requests from request %0d of the read-back take %0d core cycles, above %0d", window,
+                     worst_read_at, worst_read, 2 * window));
+    if (worst_words > window)
+      fail($sformatf("%0d words on nand%0d from word %0d of the read-back take %0d clk_nand cycles, above %0d", window,
+                     worst_channel, worst_word_at, worst_words, window));
+  endtask
+
+  // eight groups of three 100-beat extents and a run of four 2-beat extents
+  task automatic test_short_extent_runs();
+    group_shape_t shapes[$];
+    shapes.push_back('{groups: 8, long_segments: 3, long_words: 200, short_segments: 4, short_words: 4});
+    short_extent_round(shapes);
+  endtask
+
+  // Runs of eight short extents, each run after a single extent of 48 beats, first of 2-beat and then of 3-beat
+  // extents. The runs use 4-word segments where the stated limit goes down to one beat, because a segment is at
+  // least four words long and an extent therefore at least two beats.
+  task automatic test_short_extent_limit();
+    group_shape_t shapes[$];
+    shapes.push_back('{groups: 4, long_segments: 1, long_words: 96, short_segments: 8, short_words: 4});
+    shapes.push_back('{groups: 4, long_segments: 1, long_words: 96, short_segments: 8, short_words: 6});
+    short_extent_round(shapes);
   endtask
 
   initial begin
@@ -2328,6 +2445,7 @@ module afyon_rbc_rounds_tb;
       "stage_queue": test_stage_queue();
       "retx_replace": test_retx_replace();
       "short_extent_runs": test_short_extent_runs();
+      "short_extent_limit": test_short_extent_limit();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_test();

@@ -64,19 +64,22 @@ rounds: $(ROUNDS_DIR)/obj/V$(ROUNDS_TOP)
 	done; exit $$failed
 
 # each patch on a copy of the 1.4 RTL; the round must end in BENCH FAIL, and a build that fails or a
-# run without a verdict counts against the target as well
+# run without a verdict counts against the target as well. A patch named by consecutive pairs is
+# built once, so the logs of all its rounds stay in its folder.
 rounds-faults:
-	@failed=0; for pair in $(ROUNDS_FAULTS); do \
+	@failed=0; built=; for pair in $(ROUNDS_FAULTS); do \
 		fault=$${pair%%:*}; test=$${pair##*:}; dir=$(ROUNDS_DIR)/faults/$$fault; \
 		if [ ! -f tests/cases/faults/$$fault.patch ]; then \
 			echo "$$fault: no patch tests/cases/faults/$$fault.patch"; failed=1; continue; fi; \
-		rm -rf $$dir; mkdir -p $$dir/rtl; \
-		cp $(ROUNDS_RTL) $$dir/rtl/; \
-		if ! patch -s -d $$dir/rtl -p3 < tests/cases/faults/$$fault.patch; then \
-			echo "$$fault: patch does not apply"; failed=1; continue; fi; \
-		if ! $(MAKE) --no-print-directory -f tests/rounds/rounds.mk $$dir/obj/V$(ROUNDS_TOP) \
-			ROUNDS_FAULT_RTL="$(addprefix $$dir/rtl/,$(notdir $(ROUNDS_RTL)))" > $$dir/make.log 2>&1; then \
-			echo "$$fault: build failed"; tail -5 $$dir/make.log; failed=1; continue; fi; \
+		if [ "$$fault" != "$$built" ]; then \
+			built=$$fault; rm -rf $$dir; mkdir -p $$dir/rtl; \
+			cp $(ROUNDS_RTL) $$dir/rtl/; \
+			if ! patch -s -d $$dir/rtl -p3 < tests/cases/faults/$$fault.patch; then \
+				echo "$$fault: patch does not apply"; failed=1; continue; fi; \
+			if ! $(MAKE) --no-print-directory -f tests/rounds/rounds.mk $$dir/obj/V$(ROUNDS_TOP) \
+				ROUNDS_FAULT_RTL="$(addprefix $$dir/rtl/,$(notdir $(ROUNDS_RTL)))" > $$dir/make.log 2>&1; then \
+				echo "$$fault: build failed"; tail -5 $$dir/make.log; failed=1; continue; fi; \
+		fi; \
 		timeout $(ROUNDS_TIMEOUT) $$dir/obj/V$(ROUNDS_TOP) +verilator+seed+$(ROUNDS_SEED) +test=$$test \
 			+period_ns=8.695 > $$dir/$$test.log 2>&1; \
 		verdict=$$(grep -h "BENCH FAIL" $$dir/$$test.log | head -1 | cut -c1-200); \
@@ -92,11 +95,11 @@ rounds-faults:
 $(ROUNDS_DIR)/faults/%/obj/V$(ROUNDS_TOP): $(ROUNDS_SOURCES)
 	$(call rounds_build,$(ROUNDS_DIR)/faults/$*/obj,$(ROUNDS_FAULT_RTL))
 
-# Release 1.5 runs the same rounds in its own folder, with short_extent_runs added. Release 1.4 is
-# frozen with the read pause after short extents, so short_extent_runs stays out of its list.
+# Release 1.5 runs the same rounds in its own folder, with short_extent_runs and short_extent_limit
+# added. Release 1.4 is frozen with the read pause after short extents, so both stay out of its list.
 ROUNDS_1V5_DIR ?= build/rounds15
-ROUNDS_1V5_TESTS = $(ROUNDS_TESTS) short_extent_runs
-ROUNDS_1V5_FAULTS ?= rel15_fetch_queue_two:short_extent_runs
+ROUNDS_1V5_TESTS = $(ROUNDS_TESTS) short_extent_runs short_extent_limit
+ROUNDS_1V5_FAULTS ?= rel15_fetch_queue_two:short_extent_runs rel15_fetch_queue_two:short_extent_limit
 
 rounds-1v5:
 	@$(MAKE) --no-print-directory -f tests/rounds/rounds.mk rounds PDK_ROOT=$(PDK_ROOT) ROUNDS_JSON=design_130.json \

@@ -609,7 +609,7 @@ R15_SIGNOFF_DIR ?= build/signoff/afyon_rbc_130
 R15_CTS_SCRIPTS ?= flow/cts_1v4.tcl
 R15_RTL = $(sort $(wildcard rtl/release-1.5/*.v))
 R15_VARS = AFYON_RBC_GRADE=130 FLOW_DIR=$(R15_DIR)/flow RTL_FILES="$(R15_RTL)" FLOW_SETTINGS=flow/settings_1v5.tcl \
-	PLACE_SCRIPTS="flow/place_resets.tcl flow/place.tcl flow/place_gates.tcl flow/place_syncs.tcl" CTS_SCRIPTS="$(R15_CTS_SCRIPTS)" \
+	PLACE_SCRIPTS="flow/place_resets.tcl flow/place.tcl flow/reset_tree.tcl flow/place_gates.tcl flow/place_syncs.tcl" CTS_SCRIPTS="$(R15_CTS_SCRIPTS)" \
 	VIEWS_DIR=$(R15_DIR)/views SIGNOFF_DIR=$(R15_SIGNOFF_DIR) CHECKS_DIR=$(R15_DIR)/checks
 R15_CHECK_VARS = $(R15_VARS) FINAL_DB=$(R15_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(R15_DIR)/flow/3_place.def \
 	CHAIN_REPORT=$(R15_DIR)/flow/3_place_chains.rpt UTILIZATION_DB=$(R15_DIR)/flow/3_place.odb
@@ -788,3 +788,82 @@ sram-cycle-bad:
 
 signoff-130-record:
 	signoff run signoff/afyon_rbc_130.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(R15_SIGNOFF_DIR)_record
+
+# release 1.6: the 1.5 RTL at 115 MHz, with release 1.4's pins and outline, in a build folder of its own
+R16_DIR ?= build/rel16
+R16_SIGNOFF_DIR ?= build/signoff/afyon_rbc_1v6
+R16_VARS = AFYON_RBC_GRADE=115 FLOW_DIR=$(R16_DIR)/flow RTL_FILES="$(R15_RTL)" FLOW_SETTINGS=flow/settings_1v5.tcl \
+	PLACE_SCRIPTS="flow/place_resets.tcl flow/place.tcl flow/reset_tree.tcl flow/place_gates.tcl flow/place_syncs.tcl" CTS_SCRIPTS=flow/cts_1v4.tcl \
+	VIEWS_DIR=$(R16_DIR)/views SIGNOFF_DIR=$(R16_SIGNOFF_DIR) CHECKS_DIR=$(R16_DIR)/checks
+R16_CHECK_VARS = $(R16_VARS) FINAL_DB=$(R16_DIR)/flow/7_eco.odb FLOORPLAN_DEF=$(R16_DIR)/flow/3_place.def \
+	CHAIN_REPORT=$(R16_DIR)/flow/3_place_chains.rpt UTILIZATION_DB=$(R16_DIR)/flow/3_place.odb
+
+.PHONY: rel16-synth rel16-place rel16-cts rel16-route rel16-eco rel16-gds rel16-views rel16-views-commit rel16-picture \
+	rel16-eco-repeat rel16-flow-ci rel16-lef-check rel16-lef-check-bad rel16-checks rel16-checks-bad \
+	signoff-1v6 signoff-1v6-record
+rel16-synth rel16-place rel16-cts rel16-route rel16-eco rel16-gds rel16-views rel16-eco-repeat: rel16-%:
+	$(MAKE) $* $(R16_VARS)
+
+rel16-views-commit: rel16-views
+	mkdir -p views/release-1.6
+	cp $(R16_DIR)/views/$(DESIGN).lef $(addprefix $(R16_DIR)/views/,$(VIEW_LIBERTY)) views/release-1.6/
+	for mode in func shift; do \
+		{ echo '# $(VIEW_NOTE), at the clocks of the 115 MHz grade'; grep -v 'generated-by' $(R16_DIR)/views/$(DESIGN)_$$mode.sdc; } > views/release-1.6/$(DESIGN)_$$mode.sdc; \
+	done
+
+rel16-picture: runs/afyon_rbc_1v6_routed.png
+runs/afyon_rbc_1v6_routed.png: $(R16_DIR)/flow/7_eco.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(R16_DIR)/picture.log 2>&1
+
+rel16-flow-ci:
+	$(MAKE) place check-floorplan $(R16_CHECK_VARS)
+
+# abstract against release 1.4's
+R16_LEF_BUILT ?= $(R16_DIR)/views/$(DESIGN).lef
+rel16-lef-check:
+	grep -v ANTENNA views/release-1.4/$(DESIGN).lef | sed 1d > $(R16_DIR)/release_1v4_shapes.lef
+	grep -v ANTENNA $(R16_LEF_BUILT) | sed 1d > $(R16_DIR)/release_1v6_shapes.lef
+	diff $(R16_DIR)/release_1v4_shapes.lef $(R16_DIR)/release_1v6_shapes.lef > $(R16_DIR)/lef_shapes.diff || \
+		{ head -20 $(R16_DIR)/lef_shapes.diff; echo "the LEF abstract of release 1.6 differs from release 1.4's in its pins or shapes"; exit 1; }
+	@echo "the LEF abstract of release 1.6 equals release 1.4's in every pin, layer and shape"
+	sed 1d views/release-1.4/$(DESIGN).lef > $(R16_DIR)/release_1v4.lef
+	sed 1d $(R16_LEF_BUILT) > $(R16_DIR)/release_1v6.lef
+	diff $(R16_DIR)/release_1v4.lef $(R16_DIR)/release_1v6.lef | grep -c '^>' > $(R16_DIR)/lef_antenna_lines.txt || true
+	@echo "antenna statements that differ from release 1.4's: $$(cat $(R16_DIR)/lef_antenna_lines.txt)"
+
+rel16-lef-check-bad:
+	mkdir -p $(R16_DIR)/bad
+	sed -f tests/cases/lef_pin_moved.sed $(R16_LEF_BUILT) > $(R16_DIR)/bad/moved.lef
+	! $(MAKE) rel16-lef-check R16_LEF_BUILT=$(R16_DIR)/bad/moved.lef > $(R16_DIR)/bad/lef.log 2>&1
+	grep -q "differs from release 1.4's in its pins" $(R16_DIR)/bad/lef.log && echo "the LEF check failed on a moved pin, as it must"
+
+# own checks
+rel16-checks: rel16-eco
+	status=0; \
+	$(MAKE) xcheck CHECKS_DIR=$(R16_DIR)/checks RTL_FILES="$(R15_RTL)" || status=1; \
+	$(MAKE) -k xcheck-netlist scan-shift clock-report hold-report utilization secded check-floorplan gate-check gate-timing $(R16_CHECK_VARS) || status=1; \
+	exit $$status
+
+rel16-checks-bad: rel16-eco
+	$(MAKE) -k checks-bad gate-check-bad gate-timing-bad rel16-lef-check-bad $(R16_CHECK_VARS)
+
+# release 1.6 from a clean tree
+signoff-1v6:
+	$(MAKE) rel16-eco
+	$(MAKE) rel16-eco-repeat
+	$(MAKE) rel16-gds rel16-views rel16-picture
+	$(MAKE) rel16-lef-check
+	$(MAKE) -k rel16-checks > $(R16_DIR)/checks.log 2>&1; echo $$? > $(R16_DIR)/checks.status
+	$(MAKE) rel15-plan PLAN_GRADE=115 PLAN_DB=$(R16_DIR)/flow/7_eco.odb PLAN_DIR=$(R16_DIR)/plan_final PLAN_SETUP_MARGIN=0.5 > $(R16_DIR)/plan_final.log 2>&1 || true
+	start=$$(date +%s); signoff run signoff/afyon_rbc_1v6.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(R16_SIGNOFF_DIR) > $(R16_DIR)/signoff.log 2>&1; \
+		echo $$? > $(R16_DIR)/signoff.status; echo "signoff $$(( $$(date +%s) - start )) s" >> $(R16_DIR)/flow/runtimes.txt
+	$(MAKE) hold-record $(R16_CHECK_VARS) > $(R16_DIR)/records.log 2>&1 || true
+	python3 scripts/worst_paths.py $(R16_SIGNOFF_DIR) > $(R16_DIR)/worst_paths.rst || true
+	python3 scripts/power_groups.py $(R16_SIGNOFF_DIR) > $(R16_DIR)/power_groups.md || true
+	sha256sum $(R16_DIR)/flow/7_eco.def
+	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(R16_DIR)/signoff.log
+	@grep -E '^(PASS|FAIL)' $(R16_DIR)/checks.log
+	@[ "$$(cat $(R16_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(R16_DIR)/checks.status)" = 0 ]
+
+signoff-1v6-record:
+	signoff run signoff/afyon_rbc_1v6.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(R16_SIGNOFF_DIR)_record

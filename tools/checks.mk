@@ -101,9 +101,11 @@ expect_fail = { mkdir -p $(CHECKS_DIR)/bad && $(3) > $(CHECKS_DIR)/bad/$(1).out 
 	if [ $$result -ne 0 ] && grep -Eq '$(2)' $(CHECKS_DIR)/bad/$(1).out; then echo "$(1) failed on its bad input, as it must"; \
 	else echo "$(1) did not fail as it must on its bad input"; false; fi; }
 
+# the 1.5 RTL's synchronizer takes a stage count, so its releases name their own bad input
+XCHECK_BAD_SYNC ?= tests/cases/xcheck_no_reset/rbc_reset_sync.v
 xcheck-bad:
 	@$(call expect_fail,xcheck,^FAIL xcheck rtl: unknown control outputs,\
-		SIM="$(CHECK_SIM) --top xcheck_tb -f" scripts/xcheck --replace tests/cases/xcheck_no_reset/rbc_reset_sync.v \
+		SIM="$(CHECK_SIM) --top xcheck_tb -f" scripts/xcheck --replace $(XCHECK_BAD_SYNC) \
 		--out $(CHECKS_DIR)/bad/xcheck)
 
 secded-bad:

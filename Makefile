@@ -686,7 +686,7 @@ rel15-checks: rel15-eco
 	exit $$status
 
 rel15-checks-bad: rel15-eco
-	$(MAKE) -k checks-bad gate-check-bad gate-timing-bad rel15-lef-check-bad $(R15_CHECK_VARS)
+	$(MAKE) -k checks-bad gate-check-bad gate-timing-bad rel15-lef-check-bad $(R15_CHECK_VARS) XCHECK_BAD_SYNC=tests/cases/xcheck_no_reset_1v5/rbc_reset_sync.v
 
 # the grade from a clean tree: the whole flow from the 1.5 RTL at the grade's clocks, the ECO stage
 # twice more on the same input and on its own output, GDS, views, the LEF check against release
@@ -845,7 +845,7 @@ rel16-checks: rel16-eco
 	exit $$status
 
 rel16-checks-bad: rel16-eco
-	$(MAKE) -k checks-bad gate-check-bad gate-timing-bad rel16-lef-check-bad $(R16_CHECK_VARS)
+	$(MAKE) -k checks-bad gate-check-bad gate-timing-bad rel16-lef-check-bad $(R16_CHECK_VARS) XCHECK_BAD_SYNC=tests/cases/xcheck_no_reset_1v5/rbc_reset_sync.v
 
 # release 1.6 from a clean tree
 signoff-1v6:

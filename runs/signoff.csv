@@ -24,19 +24,19 @@ afyon_rbc_130,bench_nand_cycles_per_kbeat,2000
 afyon_rbc_130,bench_nand_latency_max_edges,9
 afyon_rbc_130,bench_read_cycles_per_kbeat,2000
 afyon_rbc_130,bench_write_cycles_per_kbeat,2000
-afyon_rbc_130,cell_area_um2,911235
+afyon_rbc_130,cell_area_um2,938921
 afyon_rbc_130,core_area_um2,3.35088e+06
 afyon_rbc_130,die_area_um2,3.49827e+06
 afyon_rbc_130,excepted_endpoints,904
 afyon_rbc_130,exceptions,18
-afyon_rbc_130,hold_slack_ns,0.093528
+afyon_rbc_130,hold_slack_ns,0.094647
 afyon_rbc_130,max_delays_ns,7.692
 afyon_rbc_130,period_ns,7.692
-afyon_rbc_130,power_mw,49.7865
-afyon_rbc_130,setup_slack_ns,0.357178
-afyon_rbc_130,synth_cells,31901
-afyon_rbc_130,timed_endpoints,44573
-afyon_rbc_130,wire_length_um,3.18247e+06
+afyon_rbc_130,power_mw,49.486
+afyon_rbc_130,setup_slack_ns,0.27129
+afyon_rbc_130,synth_cells,32595
+afyon_rbc_130,timed_endpoints,46067
+afyon_rbc_130,wire_length_um,3.29897e+06
 afyon_rbc_1v2,bench_cycles,12936
 afyon_rbc_1v2,bench_ingress_cycles_per_kword,1000
 afyon_rbc_1v2,bench_nand_cycles_per_kbeat,2000
@@ -94,6 +94,25 @@ afyon_rbc_1v4,setup_slack_ns,1.13047
 afyon_rbc_1v4,synth_cells,31355
 afyon_rbc_1v4,timed_endpoints,44258
 afyon_rbc_1v4,wire_length_um,3.15906e+06
+afyon_rbc_1v6,bench_cycles,13124
+afyon_rbc_1v6,bench_ingress_cycles_per_kword,1000
+afyon_rbc_1v6,bench_nand_cycles_per_kbeat,2000
+afyon_rbc_1v6,bench_nand_latency_max_edges,9
+afyon_rbc_1v6,bench_read_cycles_per_kbeat,2000
+afyon_rbc_1v6,bench_write_cycles_per_kbeat,2000
+afyon_rbc_1v6,cell_area_um2,924694
+afyon_rbc_1v6,core_area_um2,3.35088e+06
+afyon_rbc_1v6,die_area_um2,3.49827e+06
+afyon_rbc_1v6,excepted_endpoints,904
+afyon_rbc_1v6,exceptions,18
+afyon_rbc_1v6,hold_slack_ns,0.103793
+afyon_rbc_1v6,max_delays_ns,8.695
+afyon_rbc_1v6,period_ns,8.695
+afyon_rbc_1v6,power_mw,46.8952
+afyon_rbc_1v6,setup_slack_ns,1.3098
+afyon_rbc_1v6,synth_cells,32483
+afyon_rbc_1v6,timed_endpoints,46067
+afyon_rbc_1v6,wire_length_um,3.37834e+06
 afyon_rbc_eco,bench_cycles,12936
 afyon_rbc_eco,bench_ingress_cycles_per_kword,1000
 afyon_rbc_eco,bench_nand_cycles_per_kbeat,2000

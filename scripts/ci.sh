@@ -99,13 +99,18 @@ sequence rel15-flow-early sh -c "make rel15-flow-ci && signoff run signoff/afyon
 
 sequence journal-model make journal-sram-check \; \
     metal-marker-bad-input make metal-route-check-bad \; \
-    rel14-rounds make rounds &
+    rel14-rounds make rounds \; \
+    rel15-rounds make rounds-1v5 \; \
+    rel15-rounds-bad-input make rounds-1v5-faults &
+
+# release 1.6, the 1.5 RTL at 115 MHz, through global placement with its early check
+sequence rel16-flow-early sh -c "make rel16-flow-ci && signoff run signoff/afyon_rbc_1v6.toml --early build/rel16/flow/3_place.def --out build/ci_rel16_early" &
 wait
 
 for pair in $functions; do
     finished "${pair%%:*}"
 done
-for name in rel15-flow-early rel15-equivalence rel15-reset-stage-bad-input rel15-rdc rdc-bad-input rel15-function journal-model metal-marker-bad-input rel14-rounds flow equivalence early floorplan \
+for name in rel15-flow-early rel15-equivalence rel15-reset-stage-bad-input rel15-rdc rdc-bad-input rel15-function journal-model metal-marker-bad-input rel14-rounds rel15-rounds rel15-rounds-bad-input rel16-flow-early flow equivalence early floorplan \
     floorplan-bad-input rel14-flow rel14-equivalence rel14-rtl-proof rel14-rtl-proof-bad-input rel14-early \
     rel14-gates rel14-gates-bad-input; do
     finished "$name"

@@ -557,11 +557,13 @@ signoff-1v4:
 	@[ "$$(cat $(R14_DIR)/signoff.status)" = 0 ] && [ "$$(cat $(R14_DIR)/checks.status)" = 0 ] && \
 		[ "$$(cat $(R14_DIR)/rtl_proof.status)" = 0 ]
 
-# releases 1.0 to 1.4 rebuilt from their sources, each DEF against its recorded hash
+# releases 1.0 to 1.6 rebuilt from their sources, each DEF against its recorded hash
 .PHONY: rebuild-check
 rebuild-check:
 	$(MAKE) eco eco-layout eco12-synth eco12-layout eco13-synth eco13-layout
 	$(MAKE) rel14-eco
+	$(MAKE) rel15-eco
+	$(MAKE) rel16-eco
 	sha256sum -c eco/release_hashes.sha256
 
 signoff-1v4-record:
@@ -867,3 +869,19 @@ signoff-1v6:
 
 signoff-1v6-record:
 	signoff run signoff/afyon_rbc_1v6.toml -j $(SIGNOFF_CORES) --only $(RECORDED_CHECKS) --record --out $(R16_SIGNOFF_DIR)_record
+
+# synchronizer MTBF cold and the stages' wiring, on the 1.6 layout at 115 MHz
+.PHONY: rel16-mtbf rel16-mtbf-cold rel16-sync-chains
+rel16-mtbf-cold: $(MTBF_COLD)
+	$(MAKE) rel15-plan PLAN_GRADE=115 PLAN_DB=$(R16_DIR)/flow/7_eco.odb PLAN_DIR=$(MTBF_DIR)/plan_rel16 > $(MTBF_DIR)/plan_rel16.log 2>&1 || true
+	python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_rel16/plan/func_slow_max.log $(addprefix --char ,$(MTBF_COLD)) \
+		--corner slow_cold --plan-corner slow --design design_1v6.json --netlist $(R16_DIR)/flow/7_eco.v
+
+rel16-sync-chains:
+	mkdir -p $(MTBF_DIR)
+	$(MAKE) rel15-plan PLAN_GRADE=115 PLAN_DB=$(R16_DIR)/flow/7_eco.odb PLAN_DIR=$(MTBF_DIR)/plan_rel16 > $(MTBF_DIR)/plan_rel16.log 2>&1 || true
+	python3 scripts/sync_chains.py $(R16_DIR)/flow/7_eco.def --plan $(MTBF_DIR)/plan_rel16/plan/func_slow_max.log
+rel16-mtbf: $(MTBF_DIR)/char.json
+	$(MAKE) rel15-plan PLAN_GRADE=115 PLAN_DB=$(R16_DIR)/flow/7_eco.odb PLAN_DIR=$(MTBF_DIR)/plan_rel16 > $(MTBF_DIR)/plan_rel16.log 2>&1 || true
+	python3 scripts/mtbf/mtbf.py --plan $(MTBF_DIR)/plan_rel16/plan/func_slow_max.log --char $(MTBF_DIR)/char.json \
+		--design design_1v6.json --netlist $(R16_DIR)/flow/7_eco.v

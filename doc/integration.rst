@@ -448,8 +448,8 @@ included (section Synchronizers below), and with the seven mends of section
 Mends against release 1.4. The registers and the ``RELEASE`` value
 (0x00010003) are release 1.4's. The pins, pin order, outline, power pins and every pin
 and shape of the LEF abstract are release 1.4's too, and the block drops
-into the same place in the SoC floorplan. Release 1.4 stays the 115 MHz
-grade.
+into the same place in the SoC floorplan. Release 1.6 is the same RTL at
+115 MHz (section Release 1.6).
 
 What the SoC sees differently
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -511,8 +511,10 @@ release 1.4 and passes on release 1.5.
    requests segment 1 and drops the stream   starts the stream                               ``fault_before_header``
 4  after a replay cut short, replayed        ``OLDEST_SEQ`` stays until the commit of the    bench ``cut_replay``
    commits move ``OLDEST_SEQ`` back          held segment
-5  the read port idles about 5 cycles after  no pause, 2000 cycles per 1000 requests         bench ``read_capacity``
-   an extent of one or two beats
+5  the read port idles 5 or 6 cycles before  no pause, 2000 cycles per 1000 requests, also   bench ``read_capacity``,
+   an extent that follows one of two or      through runs of up to eight short extents       rounds
+   three beats                               after an extent of 48 beats or more             ``short_extent_runs``,
+                                                                                             ``short_extent_limit``
 6  ``rst_in_n`` clears the ingress word      the link reset asserts in ``clk_core`` at the   reset-domain crossing
    register and FIFO read side between core  second core edge, through a synchronizer        check (``make
    edges                                                                                     rdc-1v5``)
@@ -523,9 +525,10 @@ release 1.4 and passes on release 1.5.
 
 Faults 1 and 5 change what the SoC sees: the DRAM controller may now hold
 its ready low for any number of cycles with the offer kept, and reads no
-longer pause after short extents. Faults 6 and 7 make the core side of the
+longer pause after short extents or in runs of them. Faults 6 and 7 make the core side of the
 link FIFO and of the register handshake leave a reset two core cycles after
-the pin falls rather than at once. An SoC that keeps release 1.4 must drive
+the pin falls rather than at once. An SoC that keeps release 1.4 rather
+than taking release 1.6 must drive
 the DRAM readies high whenever the controller can take a beat, avoid
 resending a header with a bad length, start the link before any DRAM fault
 can come, and assert ``rst_in_n`` and ``rst_reg_n`` only while the link and
@@ -590,18 +593,19 @@ receiving domain, placed next to each other. The specification holds the
 synchronizers of each receiving domain together to an MTBF of at least
 1.5e7 years at every characterized point, and the worst point is slow
 silicon at 1.08 V and -40 °C, where the flop resolves with a time constant
-of 274 ps. Release 1.5 keeps these figures on its layout (``make
-rel15-mtbf`` and ``make rel15-mtbf-cold``, *Synchronizer MTBF runs*):
+of 274 ps. Releases 1.5 and 1.6 keep these figures
+on layouts L4 and L5 (``make rel15-mtbf``, ``make rel15-mtbf-cold`` and
+the ``rel16`` targets, *Releases 1.5 and 1.6 release runs*):
 
-========== ====== ================= ================
-Domain     Stages 1.08 V, 125 °C    1.08 V, -40 °C
-                  (years)           (years)
-========== ====== ================= ================
-clk_core   3      5.3e39            8.4e7
-clk_in     3      5.8e57            1.6e15
-clk_reg    2      1.6e139           3.5e48
-clk_nand   2      4.3e45            5.7e11
-========== ====== ================= ================
+========== ====== ============= ============= ============= =============
+Domain     Stages 1.5, 125 °C   1.5, -40 °C   1.6, 125 °C   1.6, -40 °C
+                  (years)       (years)       (years)       (years)
+========== ====== ============= ============= ============= =============
+clk_core   3      6.0e39        8.9e7         5.0e47        1.4e11
+clk_in     3      5.8e57        1.6e15        6.8e57        1.8e15
+clk_reg    2      1.4e139       3.3e48        1.4e139       3.3e48
+clk_nand   2      4.2e45        5.7e11        2.7e53        8.1e14
+========== ====== ============= ============= ============= =============
 
 Known erratum of releases 1.0 to 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -615,7 +619,7 @@ keep its synchronizers) and 0.0488 years, about 18 days, in release 1.4,
 and the ``clk_in`` ones 11.9 and 10.3 years. Those releases were run at
 this point alone. They stay as released. An SoC that
 runs one of them cold at the low supply must accept a metastable failure
-at that rate, or take release 1.5, or a later 115 MHz build of the 1.5 RTL.
+at that rate, or take release 1.5 or 1.6.
 
 Metal density
 ~~~~~~~~~~~~~
@@ -624,26 +628,26 @@ The block is delivered with filler cells and without metal or active fill.
 The kit's density rules hold for the whole chip, so the SoC's fill must
 reach inside the block's outline, on every layer from Activ to TopMetal1
 outside the block's shapes, and on TopMetal2, which the block leaves to the
-SoC. Without fill the grade's GDS has these global densities (run D3 of
-*Release 1.5 mends*):
+SoC. Without fill the GDS of releases 1.5 and 1.6 has these global
+densities (runs D4 and D5 of *Releases 1.5 and 1.6 release runs*):
 
-========== ======= ===========
-Layer      Density Limit
-========== ======= ===========
-Activ      31.79%  35% to 55%
-GatPoly    22.10%  15% or more
-Metal1     26.48%  35% to 60%
-Metal2     16.26%  35% to 60%
-Metal3     20.17%  35% to 60%
-Metal4     16.70%  35% to 60%
-Metal5     7.75%   35% to 60%
-TopMetal1  5.67%   25% to 70%
-TopMetal2  0.00%   25% to 70%
-========== ======= ===========
+========== ============ ============ ===========
+Layer      Release 1.5  Release 1.6  Limit
+========== ============ ============ ===========
+Activ      31.91%       31.84%       35% to 55%
+GatPoly    21.95%       22.02%       15% or more
+Metal1     26.73%       26.61%       35% to 60%
+Metal2     16.46%       16.45%       35% to 60%
+Metal3     20.37%       20.66%       35% to 60%
+Metal4     16.81%       16.80%       35% to 60%
+Metal5     7.92%        8.11%        35% to 60%
+TopMetal1  5.67%        5.67%        25% to 70%
+TopMetal2  0.00%        0.00%        25% to 70%
+========== ============ ============ ===========
 
 Fill adds coupling that the block's timing views do not include. The
-grade's worst setup slack is +0.357 ns, so the SoC should time the filled
-block again.
+worst setup slack is +0.271 ns in release 1.5 and +1.310 ns in release
+1.6, so the SoC should time the filled block again.
 
 Views
 ~~~~~
@@ -666,6 +670,47 @@ runs the patch stage on the release 1.0 database, writes the GDS and views
 and signs off the configuration ``signoff/afyon_rbc_eco.toml``. The spare
 cells of release 1.1 (*Afyon-RBC plan*, section Spare cells) let a later
 fix of similar size be made in metal only.
+
+Release 1.6: 115 MHz build of release 1.5
+-----------------------------------------
+
+Release 1.6 is the RTL of release 1.5 (``rtl/release-1.5``) at a core
+clock of 115 MHz, for the SoC's standard product, where it is to replace
+release 1.4. It is not yet signed off: its release run missed the bar for
+control mutants caught by the locked bench, and passed every other check
+(*Afyon-RBC releases*, section Open items). Its pins, pin order, outline, power pins, LEF pins and shapes,
+registers and ``RELEASE`` value (0x00010003) are release 1.4's, and so are
+its clocks, port budgets and throughput in cycles. Against release 1.4 the
+SoC sees every change of section Release 1.5 at 115 MHz: the third
+synchronizer stage (section What the SoC sees differently), the seven mends
+(section Mends against release 1.4) and no read pause in runs of short
+extents.
+
+========================== ===========================================================
+Item                       Release 1.6 against release 1.4
+========================== ===========================================================
+clocks, port budgets       unchanged (``clk_core`` 115 MHz, ``clk_nand`` 57.5 MHz)
+power (workload)           46.9 mW against 47.0 mW (goal 48.0 mW)
+synchronizer MTBF          1.4e11 years on ``clk_core`` at 1.08 V and -40 °C, against
+                           0.0488 years (section Synchronizers)
+timing views               new Liberty models for both modes at three corners, and the
+                           written SDC of both modes (``views/release-1.6/``)
+constraints                the sources in ``constraints/`` without
+                           ``AFYON_RBC_GRADE``, or with it at 115
+LEF abstract               pins and shapes equal; antenna figures of the pins differ
+                           (3,510 statements), because the nets at the pins are
+                           routed anew
+scan                       7 chains of 1,137 flops and 1 of 1,136 (1,092 and 7 of 1,091 in release 1.4), with the third stages, the
+                           flops of the mends and the record queue, in a new order; scan
+                           patterns must be generated again from the 1.6 netlist
+GDS, netlist, SPEF         new
+========================== ===========================================================
+
+``make rel16-views`` writes the views to ``build/rel16/views/`` as ``make
+rel15-views`` does for release 1.5, and the LEF, Liberty and SDC are kept
+in ``views/release-1.6/``. The block is delivered without metal fill, as
+release 1.5 (section Metal density), and the SoC's fill must reach inside
+it. ``make signoff-1v6`` rebuilds the release from its RTL and signs it off.
 
 Release 1.2
 -----------

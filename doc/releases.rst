@@ -1,7 +1,7 @@
 Afyon-RBC releases
 ==================
 
-Six releases of ``afyon_rbc`` are built from the repository. Release 1.0 is
+Seven releases of ``afyon_rbc`` are built from the repository. Release 1.0 is
 the block as first signed off. Release 1.1 is release 1.0 with one
 functional ECO on its routed database: a journal word with a double error
 that a replay or any other fetch or commit read meets is never used, and the
@@ -21,7 +21,11 @@ enables raised only for an access. It replaces release 1.3 in the SoC
 grade of the SoC's faster product, with release 1.4's pins and outline at a
 core clock of 130 MHz and a third stage on every synchronizer into
 ``clk_core`` and ``clk_in`` (*Afyon-RBC plan*, section Release 1.5: 130 MHz
-speed grade).
+speed grade). Its RTL, ``rtl/release-1.5``, also mends seven faults of
+release 1.4 and fetches journal records ahead through runs of short
+extents. Release 1.6 is the same RTL laid out at 115 MHz, to replace
+release 1.4 in the SoC's standard product. Neither 1.5 nor 1.6 is signed
+off yet: both miss only the control-mutant bar of the locked bench.
 
 .. list-table::
    :header-rows: 1
@@ -54,11 +58,13 @@ speed grade).
    * - 1.5 (130 MHz)
      - ``make signoff-130``
      - ``signoff/afyon_rbc_130.toml``
-     - not yet signed off: trial runs T1 at ``ed985e1`` and T3 at
-       ``c11098b`` (``SIGNOFF PASS`` without the release bars) of
-       ``rtl/release-1.5`` with a third synchronizer stage
-       (*Release 1.5 runs*); the release run waits for the grade's bench
-       to be locked
+     - not signed off: release run R2 at commit ``b1ba6c3`` passed 31
+       checks and failed only the control mutants (65%) (*Releases 1.5
+       and 1.6 release runs*)
+   * - 1.6 (115 MHz)
+     - ``make signoff-1v6``
+     - ``signoff/afyon_rbc_1v6.toml``
+     - not signed off: release run R3 at commit ``b1ba6c3``, as R2 (60%)
 
 Each release's runs are recorded in ``runs/``, whose index is
 `Runs <../runs/runs.rst>`__.
@@ -474,166 +480,181 @@ Release 1.5 is release 1.4's function at 130 MHz with a third stage on
 every synchronizer into ``clk_core`` and ``clk_in`` (``rtl/release-1.5``),
 so that the synchronizers of each receiving domain keep the
 specification's MTBF target of 1.5e7 years at slow silicon, 1.08 V and
--40 °C (*Afyon-RBC plan*, section Synchronizer MTBF). It also mends seven
+-40 °C (*Afyon-RBC plan*, section Synchronizer MTBF). Its RTL mends seven
 faults that release 1.4 keeps (*Afyon-RBC integration notes*, section
-Mends against release 1.4): DRAM offers that ready at alternate edges never
-takes, a resent header with a bad length that stops recording, a DRAM
-fault before the first header, ``OLDEST_SEQ`` after a replay cut short, a
-read pause after short extents, and the link and register-port resets
-clearing core registers between core edges (`Release 1.5 mends
-<../runs/rel15_mends.rst>`__). It runs its own bench, ``tb/release-1.5``,
-which is the completed bench with the lines changed for the third stage,
-the faster replay and the mends, and five rounds that fail on the RTL
-before the mends (`Release 1.5 testbench runs <../runs/rel15_bench.rst>`__).
-The RTL before the mends was proved equal to release 1.4's with one flop
+Mends against release 1.4), and its read scheduler fetches up to eight
+journal records ahead while the extents waiting are shorter than four
+beats, so that reads keep their rate through runs of short extents
+(*Afyon-RBC interface*, section Read path and flash pages). The grade's
+bench, ``tb/release-1.5``, is the completed bench with the lines changed
+for the third stage, the faster replay and the mends, and rounds that fail
+on the RTL before the mends. The rounds bench adds ``short_extent_runs``
+and ``short_extent_limit``, which fail on the two-slot read scheduler; the
+sign-off configuration runs them as the command of one project fault. The
+placed netlist is proved equal to the RTL (``make equivalence-1v5``), and
+the RTL before the mends was proved equal to release 1.4's with one flop
 ahead of each changed synchronizer (``make rtl-proof-1v5`` at commit
-``428b040``, *Tools*). The mended RTL differs from 1.4's by design, and
-its placed netlist is proved equal to it (``make equivalence-1v5``). The
-release is not signed off: it passed its trial runs, and its release run
-waits for the grade's bench to be locked.
+``428b040``, *Tools*).
 
-The figures below are of the mended RTL's layout L3 (DEF
-``fb5c6f22…2dd5``), from trial run T6 (`Release 1.5 mends
-<../runs/rel15_mends.rst>`__), which ``make signoff-130 SIGNOFF_FLAGS=``
-made from a fresh clone of commit ``c417a52``. Conditions are those of
-releases 1.0 to 1.4, at the grade's clocks.
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's RTL laid out and signed off at 115 MHz, with
+release 1.4's pins and outline, the 115 MHz limits and release 1.4's power
+goal of 48.0 mW. Its flow is release 1.5's at the clocks of the 115 MHz
+grade, and its bench is ``tb/release-1.5`` at 8.695 ns. It is to replace
+release 1.4 in the SoC's standard product once signed off, and carries every change of
+release 1.5 against release 1.4: the third synchronizer stage, the seven
+mends and the record queue (*Afyon-RBC integration notes*, section Release
+1.6).
+
+Results of releases 1.5 and 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are from release runs R2 (``make signoff-130``) and R3
+(``make signoff-1v6``) in fresh clones of commit ``b1ba6c3``, on layouts
+L4 and L5. Each ended ``SIGNOFF FAIL`` with 31 checks passed and the
+control-mutant bar missed (`Releases 1.5 and 1.6 release runs <../runs/rel16.rst>`__).
+Conditions are those of releases 1.0 to 1.4, at each grade's clocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 30 20
+   :widths: 30 18 18 18 16
 
    * - Target
      - Limit
-     - Release 1.5, run T6
+     - Release 1.5, run R2
+     - Release 1.6, run R3
      - By
    * - clk_core
-     - 7.692 ns (130 MHz)
-     - setup slack +0.357 ns, func, slow
+     - 7.692 ns (1.5), 8.695 ns (1.6)
+     - setup slack +0.271 ns, func, slow
+     - +1.310 ns
      - sign-off slack
    * - clk_nand, clk_in, clk_reg, scan_clk
-     - 15.384, 10, 40, 40 ns
+     - 15.384 or 17.39, 10, 40, 40 ns
+     - met
      - met
      - sign-off slack
    * - hold, both modes, three corners
      - 0 ns or more
-     - +0.094 ns (fast)
+     - +0.095 ns (fast)
+     - +0.104 ns (fast)
      - sign-off slack
    * - hold at the typical corner, final database
      - 0 ns or more
-     - +0.154 ns
+     - +0.162 ns
+     - +0.157 ns
      - own hold check
    * - hold-fix cells
      - under 8% of cell area
-     - 4.3%
+     - 4.0%
+     - 4.0%
      - own hold check
    * - insertion delay, each functional clock
      - 2.7 ns at most
-     - 2.116 ns
+     - 1.891 ns
+     - 1.886 ns
      - own clock check
    * - skew, each functional clock
      - 0.6 ns at most
-     - 0.258 ns
+     - 0.229 ns
+     - 0.234 ns
      - own clock check
    * - clk_core to clk_nand at the channel registers
      - 100 ps
-     - 37 ps
+     - 64 ps
+     - 27 ps
      - own clock check
    * - synchronizer stages, neighbour to neighbour
      - 30 um
-     - 19.0 um
-     - ``make rel15-sync-chains``
-   * - synchronizer MTBF per receiving domain
+     - 20.6 um
+     - 20.5 um
+     - ``make rel15-sync-chains``, ``make rel16-sync-chains``
+   * - synchronizer MTBF per receiving domain, -40 °C
      - 1.5e7 years
-     - 8.4e7 years (``clk_core``, -40 °C)
-     - ``make rel15-mtbf``, ``make rel15-mtbf-cold``
+     - 8.9e7 years (``clk_core``)
+     - 1.4e11 years (``clk_core``)
+     - ``make rel15-mtbf-cold``, ``make rel16-mtbf-cold``
    * - port budgets, port-register skew
      - locked limits
+     - met
      - met
      - sign-off slack, clocks
    * - static IR drop per rail
      - 3%
-     - 0.109% (1.31 mV)
+     - 0.094% (1.12 mV)
+     - 0.142% (1.70 mV)
      - sign-off ir
    * - die area
      - 3,500,000 um2
      - release 1.4's outline
+     - release 1.4's outline
      - sign-off goals
    * - cell area
      -
-     - 911,235 um2
+     - 938,921 um2
+     - 924,694 um2
      - sign-off placement
    * - read, write, NAND cycles per 1000 beats
      - 2000 at most
      - 2000, 2000, 2000
+     - 2000, 2000, 2000
      - testbench, sign-off goals
+   * - read requests through runs of short extents
+     - 2000 cycles per 1000
+     - 2000, no pause
+     - 2000, no pause
+     - rounds ``short_extent_runs``, ``short_extent_limit``
    * - link cycles per 1000 words
      - 1000 at most
+     - 1000
      - 1000
      - testbench
    * - DRAM beat to NAND port
      - 9 clk_nand edges
      - 9
+     - 9
      - testbench
    * - coverage, lines and branches
      - 90%
      - 100%, 99.6%
+     - 100%, 99.6%
      - sign-off coverage
    * - mutants caught, all and control
      - 85%, 70%
-     - 90.0%, 70%
+     - 90.0%, 65% (bar missed)
+     - 93.3%, 60% (bar missed)
      - sign-off mutants
    * - DRC with the kit's extra rules, LVS
      - clean
      - clean, clean
+     - clean, clean
      - sign-off drc, lvs
    * - scan chains
      - 8 of equal length
-     - 7 of 1,100 and 1 of 1,099 flops
+     - 7 of 1,137 and 1 of 1,136
+     - 7 of 1,137 and 1 of 1,136
      - own scan check
    * - power (workload)
-     - 55.0 mW goal
-     - 49.8 mW
+     - 55.0 mW (1.5), 48.0 mW (1.6)
+     - 49.5 mW
+     - 46.9 mW
      - sign-off power
-
-Run T5, the same command in the working copy, failed only the record of
-the grade's figures, which still held the earlier layout's. ``make
-signoff-130-record`` wrote the new figures, and T6, in a fresh clone of
-``c417a52``, ended ``SIGNOFF PASS afyon_rbc_130: 32 passed`` with 2,644 s
-of sign-off. The fifteen project faults were caught, the abstract equalled
-release 1.4's in every pin and shape, and the ECO stage repeated its DEF.
-``make rebuild-check`` in a fresh clone of ``74fc3aa`` gave releases 1.0 to
-1.4 their recorded DEF hashes (run B7). The earlier layout of the 1.5 RTL
-before the mends, L2 (DEF ``ff26362c…5c4c``), passed its trial runs T1 and
-T3 in the same way (`Release 1.5 runs <../runs/rel15.rst>`__).
-
-Earlier layout from release 1.4's RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Before the third stage, the grade was release 1.4's RTL laid out at
-130 MHz (runs G1, F1 to F3 at commits ``968dd4a``, ``3480242`` and
-``1d03708``, *Release 1.5 runs*). That layout met every timing, layout and
-power limit (setup +0.279 ns, hold +0.085 ns, 49.7 mW) but was not signed
-off, because run ``test=flash_fault`` of the locked bench fails at
-7.692 ns: it reads six journal records through the 40 ns register port
-during a replay, in which time a 13% faster core takes its next checkpoint.
-Its synchronizers keep 3.4 hours of MTBF on ``clk_core`` at slow silicon,
-1.08 V and -40 °C (row R65), which the third stage of ``rtl/release-1.5``
-fixes.
 
 Closed items
 ------------
 
-Closed for all six releases, with the grade's bench item aside: the
-specification, the review tables and the protocol models; the RTL and its
-testbench (twelve runs, all passing); the constraints by mode; the flow
-from RTL to GDS, the ECO stage, the patch stages and the metal stage, each
-of which repeats exactly; port registers at their pins; the hand-off views
-(``views/`` for 1.0, ``views/release-1.1/``, ``views/release-1.2/``,
-``views/release-1.3/``, ``views/release-1.4/`` and ``views/release-1.5/``);
-the project's own checks and project faults; the proofs of each final
-netlist against its RTL, and of the 1.4 RTL against the 1.3 RTL; a DRC run
-with the kit's extra rules on each layout; and CI. Release 1.5 has passed
-trial runs only, and its release run waits for its bench to be locked.
+Closed for releases 1.0 to 1.4, and for 1.5 and 1.6 but for their
+control-mutant bar: the specification, the review tables and
+the protocol models; the RTL and its testbench (twelve runs, all passing);
+the constraints by mode; the flow from RTL to GDS, the ECO stage, the patch
+stages and the metal stage, each of which repeats exactly; port registers
+at their pins; the hand-off views (``views/`` for 1.0 and
+``views/release-1.1/`` to ``views/release-1.6/``); the project's own checks
+and project faults; the proofs of each placed or final netlist against its
+RTL, and of the 1.4 RTL against the 1.3 RTL; a DRC run with the kit's extra
+rules on each layout; and CI.
 
 Open items
 ----------
@@ -647,8 +668,8 @@ These are open, or are known weaknesses that no check fails.
   synchronizers) and 0.0488 years in release 1.4, the ``clk_in`` ones 11.9
   and 10.3 years (``make rel14-mtbf-cold``, `Synchronizer MTBF runs
   <../runs/mtbf.rst>`__, section Releases 1.0 to 1.4). Those releases stay
-  as released, and release 1.5 fixes it at 130 MHz (row R65, closed by
-  1.5). A 115 MHz build of the 1.5 RTL would be a later release.
+  as released, and releases 1.5 and 1.6 fix it at 130 and 115 MHz (row
+  R65).
 * Release 1.4 against release 1.3 (*Release 1.4 proof and completed
   bench*): the cases that the fresh review of the completed bench names as
   missed (rows R42 to R44, R46 and R47 of *Afyon-RBC design review*) are
@@ -661,33 +682,45 @@ These are open, or are known weaknesses that no check fails.
   mutant 28 has no reachable effect, because the RTL never holds more than
   three staged extents (row R45), so it survives and is no project fault.
   No separate fault shows the replayed commit read meeting stuck cells.
-* Release 1.4 keeps the seven faults that release 1.5 mends (*Afyon-RBC
-  integration notes*, section Mends against release 1.4). It stays as
-  signed off, and a 115 MHz build of the mended 1.5 RTL would be a later
-  release.
-* Release 1.5 (130 MHz) is not signed off, because its bench
-  ``tb/release-1.5`` is not locked. Its mutant runs in trials T1 and T5
-  left the same three mutants of the whole set uncaught by the bench: two
-  clock gate enables of the journal's staging entries and the middle stage
-  of the core reset's synchronizer into ``clk_in``, which the proof against
-  the 1.5 RTL catches (``make rtl-fault-1v5-reset``, in CI), and entry 1's
-  gate, which the round
-  ``stage_queue`` catches. One of the six control survivors of T5 is a
-  stage of the new core-side link reset synchronizer left without reset,
-  which reaches ``in_ready`` only inside its cycle of uncertainty and has
-  no test. The reset-domain crossing check passes the mended RTL with three
-  waivers that rest on the order of clock edges and on the clock ratio,
-  not on a simulation with delays, and the mends had no fresh review. The bench makes no retransmission request while
-  an older one waits, and does not compare ``in_retx_seq`` with the newest
-  request (rows R69 and R70), which the round ``retx_replace`` places. The
-  rounds run in CI and in no sign-off configuration. No SRAM minimum cycle time or
+* Release 1.4 keeps the seven faults that releases 1.5 and 1.6 mend, and
+  pauses its reads in runs of short extents (*Afyon-RBC integration
+  notes*, section Mends against release 1.4). It stays as signed off, and
+  release 1.6 is to replace it once signed off.
+* Releases 1.5 and 1.6: Neither is signed off. Their release runs R2 and R3 passed every check
+  but one, the control mutants of the locked bench: 65% (13 of 20) for
+  release 1.5 and 60% (12 of 20) for release 1.6, against 70%, which
+  ``tb/pending`` lists. The record queue took out the read scheduler's
+  after-slot logic, whose drawn mutant the bench caught, and the draw put a
+  recovery term in its place. Seven control mutants survive in both runs.
+  By reasoning, not by a proof: NAND channel 2's kill flag stuck at 0 shows
+  only with a fault pulse, which the interface does not allow; the NAND
+  channel's last flag during a flush and the recovery's flush cleared early
+  in the first reinitialization reach no port; and four registers left
+  without reset differ only when a reset comes while they hold a one, among
+  them a stage of the core-side link reset synchronizer. Release 1.6 also
+  loses the write path's take term, which the backpressure run catches at
+  7.692 ns and not at 8.695 ns. The locked bench cannot be changed, and the
+  rounds count in no release run, so the bar stays open. Three mutants of
+  the whole set survive as before: two gate enables of the journal's
+  staging entries, and the middle stage of the core reset's synchronizer
+  into ``clk_in``, which ``make rtl-fault-1v5-reset`` catches (in CI). The reset-domain crossing check
+  passes their RTL with three waivers that rest on the order of clock edges
+  and on the clock ratio, not on a simulation with delays, and neither the
+  mends nor the record queue had a fresh review. The grade's bench makes no
+  retransmission request while an older one waits, and does not compare
+  ``in_retx_seq`` with the newest request (rows R69 and R70), which the
+  round ``retx_replace`` places. The rounds run in CI, and only the record
+  queue's patch makes them part of a sign-off run. Reads keep their rate
+  through runs of at most eight short extents after an extent of at least
+  48 beats, and the round ``short_extent_limit`` sits at that edge: after
+  44-beat extents it pauses at 7.692 ns. No SRAM minimum cycle time or
   write-to-read separation is checked at 7.692 ns, because the SRAM views
   give none (row R54). One transistor-level run of the smallest macro took
   57 minutes, on a schematic without wiring, so the three macros were not
   swept. That macro read correctly at 7.692 ns, a word in the cycle after
   its write included (runs S3 and S4); the runs of the other two were
-  stopped after an hour. ``RELEASE`` reads the same in both grades and
-  before and after the mends.
+  stopped after an hour. ``RELEASE`` reads the same in releases 1.4, 1.5
+  and 1.6.
 * The equivalence tool's list of differing points was cut short on a
   loaded machine. The release 1.1 and 1.3 patches now take it from a sweep
   over every point and check it against a committed list, and both rebuild
@@ -734,9 +767,9 @@ These are open, or are known weaknesses that no check fails.
 * The control-mutant figure is exactly at its 70% bar in all releases, with
   six survivors that neither the ports nor a placed upset can show
   (`Bench runs <../runs/bench.rst>`__).
-* The density rules are checked by no sign-off run. ``make rel15-density``
-  measured the grade's GDS without fill (runs D1 and D2): every layer
-  but GatPoly is under its minimum (Metal5 7.8%, TopMetal2 0%), so the
+* The density rules are checked by no sign-off run. The kit's density deck
+  measured the GDS of layouts L2 to L5 without fill (runs D1 to D5): every layer
+  but GatPoly is under its minimum (Metal5 7.9%, TopMetal2 0%), so the
   SoC's fill must reach inside the block (*Afyon-RBC integration notes*,
   Release 1.5, Metal density). The SRAMs are black boxes
   to LVS, and power leaves out glitches (*Afyon-RBC integration notes*, section What
@@ -770,15 +803,14 @@ starts in sequences that run side by side:
   reset-domain crossing check with its bad input and the function checks
   of its bench
 * the bench's journal SRAM model against the kit's, the metal stage's
-  marker check on its bad input and the release 1.4 rounds
+  marker check on its bad input, the rounds on releases 1.4 and 1.5, and
+  the rounds on the 1.5 RTL with the two-slot record queue, which must fail
+* release 1.6 through global placement at 115 MHz, with its early checks
 
 The function checks of releases 1.3 and 1.4 run the completed bench. A
-clean run at commit ``2e471ba`` on an otherwise idle machine took 1,087 s
-(24 steps, all passed), and one at ``0bc3e51`` beside a transistor-level
-simulation took 1,110 s. The five function checks took 659 to 1,084 s of
-the first, and release 1.4's sets the time. Before the layout steps waited
-for the function checks, a clean run at ``00b7898`` took 1,478 s. These
-runs came before release 1.5 was moved to ``rtl/release-1.5``.
+clean run at commit ``be210a8`` took about 1,290 s with 32 steps passed.
+Release 1.5's function checks took 698 s of it and set the time; their
+control-mutant item ends open, as ``tb/pending`` lists.
 
 The build folder ``build/`` is the only output. Every stage runs again only
 when the content of its inputs changes, and the thread count is pinned
@@ -908,10 +940,22 @@ when the content of its inputs changes, and the thread count is pinned
      - own checks on the 1.5 database at the grade's clocks, and on their bad inputs; the 1.5 abstract against release 1.4's, and on a moved pin
    * - ``make signoff-130``, ``make signoff-130-record``
      - release 1.5 from a clean tree: flow, ECO repeat, GDS, views, LEF check, own checks, the timing plan of its own layout, then the whole sign-off with the release bars (``SIGNOFF_FLAGS=`` leaves them out); the grade's rows of ``runs/signoff.csv``
+   * - ``make rel15-sync-chains``, ``make rel15-sync-chains-bad``
+     - the stages of every synchronizer on the 1.5 layout within 30 um of each other, with their settling slack; the check on a moved third stage
+   * - ``make rounds-1v5``, ``make rounds-1v5-faults``
+     - the rounds on ``rtl/release-1.5`` at both periods, with ``short_extent_runs`` and ``short_extent_limit``; the two-slot record queue patch, which both must fail
+   * - ``make rel16-eco``, ``make rel16-views``, ``make rel16-views-commit``, ``make rel16-picture``, ``make rel16-eco-repeat``, ``make rel16-flow-ci``
+     - release 1.6 from ``rtl/release-1.5`` at 115 MHz in ``build/rel16/flow``, its views in ``build/rel16/views``, LEF, Liberty and SDC into ``views/release-1.6/``, the ECO stage repeated; through placement with the floorplan check
+   * - ``make rel16-checks``, ``make rel16-checks-bad``, ``make rel16-lef-check``, ``make rel16-lef-check-bad``
+     - own checks on the 1.6 database at 115 MHz, and on their bad inputs; the 1.6 abstract against release 1.4's, and on a moved pin
+   * - ``make rel16-mtbf-cold``, ``make rel16-sync-chains``
+     - the cold synchronizer MTBF and the stages' wiring on the 1.6 layout at 115 MHz
+   * - ``make signoff-1v6``, ``make signoff-1v6-record``
+     - release 1.6 from a clean tree, as ``make signoff-130``; the release's rows of ``runs/signoff.csv``
    * - ``make eco-points-list``, ``make eco13-points-list``, ``make eco-points-bad``, ``make eco13-points-bad``
      - the compare points that the 1.1 and 1.3 patches change, written again; the check of the list on a list less one point
    * - ``make rebuild-check``
-     - releases 1.0 to 1.4 rebuilt, each DEF against ``eco/release_hashes.sha256``
+     - releases 1.0 to 1.6 rebuilt, each DEF against ``eco/release_hashes.sha256``
    * - ``make -C model model``
      - the two protocol models (needs the Debian package rumur; not in CI)
 
@@ -925,7 +969,7 @@ Folders
    * - Folder
      - Contents
    * - ``rtl/``
-     - Verilog, one module per file (release 1.0); in ``rtl/release-1.4/`` release 1.4's, and in ``rtl/release-1.5/`` release 1.5's with a third synchronizer stage
+     - Verilog, one module per file (release 1.0); in ``rtl/release-1.4/`` release 1.4's, and in ``rtl/release-1.5/`` that of releases 1.5 and 1.6
    * - ``eco/``
      - the release 1.1 patches to the RTL and the testbench; in ``eco/release-1.2/`` release 1.2's, the spare-cell edits of the metal patch and the hashes of the DEFs it is made on; in ``eco/release-1.3/`` release 1.3's patches and the hashes of the DEFs it is made on
    * - ``tb/``
@@ -941,7 +985,7 @@ Folders
    * - ``signoff/``
      - sign-off configuration, locked limits and project faults
    * - ``views/``
-     - LEF abstract and Liberty models, as ``make views`` builds them; those of releases 1.1 to 1.5 in ``views/release-1.1/`` to ``views/release-1.5/``, with the SDC of both modes for 1.5
+     - LEF abstract and Liberty models, as ``make views`` builds them; those of releases 1.1 to 1.6 in ``views/release-1.1/`` to ``views/release-1.6/``, with the SDC of both modes for 1.5 and 1.6
    * - ``doc/``
      - plan, interface, integration notes, hold closure, review tables, models
    * - ``runs/``

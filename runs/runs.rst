@@ -49,6 +49,12 @@ Run   Stage reached                    RTL            WNS (ns) TNS (ns) Hold(ns)
       throughout (A3)
 25    ECO stage, gates fixed for the   ``f0b0900``    1.130    0        0.076    0        0     894,389 um2
       tree stage (A3, run R1)
+26    ECO stage 1.5 flow, record       ``0457a31``    -2.710   n/r      0.067    n/r      0     n/r
+      queue, reset chains
+27    ECO stage, core reset tree       ``0457a31``    0.246    0        0.091    n/r      0     938,920 um2
+      built again (L4, release 1.5)
+28    ECO stage, 115 MHz grade         ``0457a31``    1.284    0        0.092    n/r      0     924,690 um2
+      (L5, release 1.6)
 ===== ================================ ============== ======== ======== ======== ======== ===== ============
 
 n/a: not applicable. n/r: not recorded for that run. Runs 11 to 13 are
@@ -64,7 +70,10 @@ database of run 16, with the RTL column naming the commit of
 ``eco/release-1.3/rtl.patch``; run 18 gives the stage's own extraction and
 run 19 the sign-off command's. Runs 20 to 25 are release 1.4's whole flow,
 with the RTL column naming the commit of ``rtl/release-1.4``; runs 20 to 24
-give the ECO stage's own extraction, and run 25 the sign-off command's. DRC here is the router's own count (for runs 14 to
+give the ECO stage's own extraction, and run 25 the sign-off command's.
+Runs 26 to 28 are the flows of releases 1.5 and 1.6 on ``rtl/release-1.5``
+with the record queue, with the ECO stage's own extraction and the cell
+area of the record runs. DRC here is the router's own count (for runs 14 to
 16 in the scratch layout, where run 16's three markers are the joins of its
 branches to their own nets, and the sign-off command found none); the kit's
 DRC deck is run by the whole sign-off, whose record is in ``signoff.rst``.
@@ -110,6 +119,9 @@ Records
 * `Release 1.5 testbench runs <rel15_bench.rst>`__: the grade's bench ``tb/release-1.5``, its changes
   against the locked bench, its runs at four core periods, the locked
   bench's period table on both RTLs, the faults and the rounds.
+* `Releases 1.5 and 1.6 release runs <rel16.rst>`__: the record queue of the read scheduler and its
+  rounds, the core reset tree (runs 26 and 27), layouts L4 and L5 and the
+  release runs of both grades.
 * `Synchronizer MTBF runs <mtbf.rst>`__: the synchronizer flop characterized at five MOS corners,
   the MTBF of every receiving domain of release 1.5 against the
   specification's target, and the cold erratum of releases 1.0 to 1.4.

@@ -8,10 +8,10 @@ corrects it and streams it to four NAND flash channels. A checkpoint journal
 in two SRAMs records which extents are in flash, so a flash or DRAM fault is
 recovered by rewinding to the last checkpoint. The block is implemented flat
 on IHP SG13G2 with seven SRAM macros, in two modes (`func` and `shift`), at
-115 MHz (releases 1.0 to 1.4) and at 130 MHz (release 1.5, the SoC's faster
-speed grade).
+115 MHz (releases 1.0 to 1.4, and 1.6) and at 130 MHz (release 1.5, the
+SoC's faster speed grade). Releases 1.5 and 1.6 are not yet signed off.
 
-<img src="runs/afyon_rbc_1v4_routed.png" width="380" alt="routed layout of release 1.4">
+<img src="runs/afyon_rbc_1v6_routed.png" width="380" alt="routed layout of release 1.6">
 
 ## Releases
 
@@ -22,20 +22,23 @@ speed grade).
 | 1.2 | signed off, metal-only ECO | run E4 at `8b9401b` | `make signoff-1v2` |
 | 1.3 | signed off, mapped-out records | run E5 at `efd8aa9` (again as S2 at `44568f8`) | `make signoff-1v3` |
 | 1.4 | signed off, clock gating for power | run R1 at `edcf943` (again as S1 at `25dab61`) | `make signoff-1v4` |
-| 1.5 | trial runs passed, not signed off until its bench is locked; third synchronizer stage and seven mends of the 1.4 RTL | trial run T6 at `c417a52` (SIGNOFF PASS without the release bars) | `make signoff-130` |
+| 1.5 | not signed off: 130 MHz, the mended RTL with a third synchronizer stage; release run R2 passed 31 checks and missed only the control-mutant bar (65%) | run R2 at `b1ba6c3` | `make signoff-130` |
+| 1.6 | not signed off: 115 MHz, release 1.5's RTL, to replace 1.4 in the SoC; release run R3 passed 31 checks and missed only the control-mutant bar (60%) | run R3 at `b1ba6c3` | `make signoff-1v6` |
 
-Release 1.5 carries the third synchronizer stage (row R65) and mends seven
-faults that the 1.4 RTL keeps: DRAM offers that a ready high at alternate
-edges never takes, a resent header with a bad length that stops recording,
-a DRAM fault before the first header, `OLDEST_SEQ` after a replay cut
-short, a read pause after extents of one or two beats, and the link and
-register-port resets clearing core registers between core edges. Each mend
-has a test that fails before it: five rounds of the grade's bench, and for
-the resets a reset-domain crossing check (`make rdc-1v5`; `make rdc-1v4` fails on
-release 1.4). The table and figures are in
-[Release 1.5 mends](runs/rel15_mends.rst) and
+Releases 1.5 and 1.6 share `rtl/release-1.5`. It carries the third
+synchronizer stage (row R65) and mends seven faults that the 1.4 RTL keeps:
+DRAM offers that a ready high at alternate edges never takes, a resent
+header with a bad length that stops recording, a DRAM fault before the
+first header, `OLDEST_SEQ` after a replay cut short, read pauses after
+short extents, and the link and register-port resets clearing core
+registers between core edges. Its read scheduler fetches up to eight
+journal records ahead through runs of short extents. Each mend has a test
+that fails before it: rounds of the grade's bench `tb/release-1.5`, the
+rounds `short_extent_runs` and `short_extent_limit` of the rounds bench,
+and for the resets a reset-domain crossing check (`make rdc-1v5`; `make
+rdc-1v4` fails on release 1.4). The table is in
 [Afyon-RBC integration notes](doc/integration.rst), section Mends against
-release 1.4. Release 1.5's own items are closed except its release run.
+release 1.4, and the runs in [Releases 1.5 and 1.6 release runs](runs/rel16.rst).
 
 The history of each release, with its runs, proofs and full table of
 figures, is in [Afyon-RBC releases](doc/releases.rst). The run records are
@@ -44,35 +47,36 @@ indexed in [Runs](runs/runs.rst).
 ## Targets and results
 
 Release 1.4 figures are from its release run R1 at commit `edcf943`
-([Release 1.4 runs](runs/rel14.rst)). Release 1.5 figures are of layout L3
-of the mended `rtl/release-1.5`, from trial run T6 in a fresh clone of
-commit `c417a52` ([Release 1.5 mends](runs/rel15_mends.rst)). Timing uses the sign-off extraction
-with 5% OCV at the slow, typical and fast corners in both modes.
+([Release 1.4 runs](runs/rel14.rst)). Release 1.5 and 1.6 figures are from
+their release runs R2 and R3 in fresh clones of commit `b1ba6c3`, on
+layouts L4 and L5 ([Releases 1.5 and 1.6 release runs](runs/rel16.rst)).
+Timing uses the sign-off extraction with 5% OCV at the slow, typical and
+fast corners in both modes.
 
-| Target | Limit | 1.4, run R1 | 1.5, run T6 | By |
-|---|---|---|---|---|
-| clk_core setup slack | period 8.695 ns (1.4), 7.692 ns (1.5) | +1.130 ns | +0.357 ns | sign-off |
-| other clocks | clk_nand 17.39 ns (15.384 ns for 1.5), clk_in 10, clk_reg and scan_clk 40 ns | met | met | sign-off |
-| hold, both modes, three corners | 0 ns or more | +0.076 ns | +0.094 ns | sign-off |
-| hold, typical corner, final database | 0 ns or more | +0.147 ns | +0.154 ns | own check |
-| hold-fix cells | under 8% of cell area | 4.6% | 4.3% | own check |
-| clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.175 ns, 0.338 ns | 2.116 ns, 0.258 ns | own check |
-| clk_core to clk_nand at the channel registers | 100 ps | 68 ps | 37 ps | own check |
-| synchronizer MTBF per receiving domain, every characterized point | 1.5e7 years | 0.049 years cold (erratum) | 8.4e7 years cold | own check |
-| port registers from their pins | 50 um | 39 um | 39 um | floorplan check |
-| static IR drop per rail | 3% | 0.123% | 0.109% | sign-off |
-| die area | 3,500,000 um2 | 3,498,268 um2 | the same outline | sign-off |
-| instances, cell area | about 32,000 | 31,355, 894,389 um2 | 31,901, 911,235 um2 | sign-off |
-| port budgets, port-register skew | locked limits | met | met | sign-off |
-| read, write, NAND cycles per 1000 beats | 2000 | 2000 each | 2000 each, also across a 2-beat extent and with DRAM ready at every other edge | testbench |
-| link cycles per 1000 words | 1000 | 1000 | 1000 | testbench |
-| DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | testbench |
-| coverage, lines and branches | 90% | 100%, 99.6% (R1, S1) | 100%, 99.6% | sign-off |
-| mutants caught, all and control | 85%, 70% | 96.7%, 70% (R1, S1) | 90.0%, 70% | sign-off |
-| DRC, LVS | clean | clean | clean | sign-off |
-| DRC with the kit's extra rules | clean | clean (run W1) | clean | sign-off |
-| scan chains | 8 of equal length | 1,092 and 1,091 flops | 1,100 and 1,099 flops | own check |
-| power (workload) | 48.0 mW (1.4), 55.0 mW (1.5) | 47.0 mW | 49.8 mW | sign-off |
+| Target | Limit | 1.4, run R1 | 1.5, run R2 | 1.6, run R3 | By |
+|---|---|---|---|---|---|
+| clk_core setup slack | period 8.695 ns (1.4, 1.6), 7.692 ns (1.5) | +1.130 ns | +0.271 ns | +1.310 ns | sign-off |
+| other clocks | clk_nand 17.39 ns (15.384 ns for 1.5), clk_in 10, clk_reg and scan_clk 40 ns | met | met | met | sign-off |
+| hold, both modes, three corners | 0 ns or more | +0.076 ns | +0.095 ns | +0.104 ns | sign-off |
+| hold, typical corner, final database | 0 ns or more | +0.147 ns | +0.162 ns | +0.157 ns | own check |
+| hold-fix cells | under 8% of cell area | 4.6% | 4.0% | 4.0% | own check |
+| clock insertion delay, skew | 2.7 ns, 0.6 ns | 2.175 ns, 0.338 ns | 1.891 ns, 0.229 ns | 1.886 ns, 0.234 ns | own check |
+| clk_core to clk_nand at the channel registers | 100 ps | 68 ps | 64 ps | 27 ps | own check |
+| synchronizer MTBF per receiving domain, every characterized point | 1.5e7 years | 0.049 years cold (erratum) | 8.9e7 years cold | 1.4e11 years cold | own check |
+| port registers from their pins | 50 um | 39 um | 39 um | 39 um | floorplan check |
+| static IR drop per rail | 3% | 0.123% | 0.094% (1.12 mV) | 0.142% (1.70 mV) | sign-off |
+| die area | 3,500,000 um2 | 3,498,268 um2 | the same outline | the same outline | sign-off |
+| instances, cell area | about 32,000 | 31,355, 894,389 um2 | 32,595, 938,921 um2 | 32,483, 924,694 um2 | sign-off |
+| port budgets, port-register skew | locked limits | met | met | met | sign-off |
+| read, write, NAND cycles per 1000 beats | 2000 | 2000 each | 2000 each, also through runs of short extents and with DRAM ready at every other edge | as 1.5 | testbench, rounds |
+| link cycles per 1000 words | 1000 | 1000 | 1000 | 1000 | testbench |
+| DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | 9 | testbench |
+| coverage, lines and branches | 90% | 100%, 99.6% (R1, S1) | 100%, 99.6% | 100%, 99.6% | sign-off |
+| mutants caught, all and control | 85%, 70% | 96.7%, 70% (R1, S1) | 90.0%, 65% (bar missed) | 93.3%, 60% (bar missed) | sign-off |
+| DRC, LVS | clean | clean | clean | clean | sign-off |
+| DRC with the kit's extra rules | clean | clean (run W1) | clean | clean | sign-off |
+| scan chains | 8 of equal length | 1,092 and 1,091 flops | 7 of 1,137 and 1 of 1,136 flops | 7 of 1,137 and 1 of 1,136 flops | own check |
+| power (workload) | 48.0 mW (1.4, 1.6), 55.0 mW (1.5) | 47.0 mW | 49.5 mW | 46.9 mW | sign-off |
 
 ## Building and testing
 
@@ -81,13 +85,16 @@ The test command, which CI runs from a clean clone:
     $ make ci
 
 It runs the function checks of releases 1.0 to 1.4, then the layout flows
-of releases 1.0, 1.4 and 1.5 through global placement with their early
+of releases 1.0, 1.4, 1.5 and 1.6 through global placement with their early
 checks, the proofs of 1.0, 1.4 and 1.5, the reset-domain crossing check
-of 1.5 with its bad input, the function checks of the 1.5 bench, and the
-project's checks on their bad inputs. A clean run at `5e495a1` took 1,200 s
-with 29 steps passed. Each release is built and signed off from a clean tree
+of 1.5 with its bad input, the function checks of the 1.5 bench (its
+control-mutant item reads open, as `tb/pending` lists), the rounds on
+releases 1.4 and 1.5 with the record queue's fault patch, and the
+project's checks on their bad inputs. A clean run at `be210a8` took about
+1,290 s with 32 steps passed. Each release is built and signed off from a clean tree
 by the command in the table above, and `make rebuild-check` rebuilds
-releases 1.0 to 1.4 against their recorded DEF hashes. Every make target is
+releases 1.0 to 1.6 against their recorded DEF hashes (run B8 in a fresh
+clone of `3239e57`, all seven equal). Every make target is
 listed in [Afyon-RBC releases](doc/releases.rst), section Commands. The only
 output is `build/`, and the thread count is pinned (`THREADS=4`), so a clean
 build repeats the layout exactly.
@@ -112,27 +119,31 @@ section Open items.
   miss the MTBF target at slow silicon, 1.08 V and -40 °C. The `clk_core`
   ones keep 0.0409 years (about 15 days) in 1.0 to 1.3 and 0.0488 years
   (about 18 days) in 1.4, the `clk_in` ones 11.9 and 10.3 years (`make
-  rel14-mtbf-cold`, [Synchronizer MTBF runs](runs/mtbf.rst)). Release 1.5
-  fixes it at 130 MHz, and a 115 MHz build of its RTL would be a later
-  release.
-- Release 1.4 keeps the seven faults that release 1.5 mends (DRAM offers,
-  a resent header, a DRAM fault before the first header, `OLDEST_SEQ` after
-  a cut replay, read pauses after short extents, reset crossings), as
-  listed in the integration notes. It stays as signed off, and a 115 MHz
-  build of the 1.5 RTL would be a later release.
-- Release 1.5 is not signed off: its bench `tb/release-1.5` is not locked,
-  so it has had trial runs only. Three mutants survive its bench: a reset
-  synchronizer stage (caught by the proof `make rtl-fault-1v5-reset`, in
-  CI), one staging gate (caught by a round) and one that cannot reach a
-  port. The proof of the 1.5 RTL against 1.4's holds before the mends and
-  runs at `428b040`. One of the six control survivors, a
-  stage of the new core-side link reset synchronizer left without reset,
-  has no test. The reset-domain crossing check passes 1.5 with three waivers that
-  rest on edge order and clock ratio, not on a simulation. The mends were
-  not given a fresh review. The rounds are in CI and in no sign-off
-  configuration. `RELEASE` reads the same in both grades and in both
-  versions of the 1.5 RTL, and SRAM cycle time is checked by no view (row
-  R54).
+  rel14-mtbf-cold`, [Synchronizer MTBF runs](runs/mtbf.rst)). Releases 1.5
+  and 1.6 fix it at 130 and 115 MHz.
+- Release 1.4 keeps the seven faults that releases 1.5 and 1.6 mend (DRAM
+  offers, a resent header, a DRAM fault before the first header,
+  `OLDEST_SEQ` after a cut replay, read pauses after short extents, reset
+  crossings), as listed in the integration notes. It stays as signed off,
+  and release 1.6 replaces it.
+- Releases 1.5 and 1.6: neither is signed off. Release runs R2 and
+  R3 passed 31 checks each and missed only the bar of 70% control mutants
+  caught by the locked bench: 65% (13 of 20) and 60% (12 of 20), listed in
+  `tb/pending`. The record queue removed a caught mutant's code, and the
+  draw's replacement survives. Of the seven survivors, by reasoning and
+  not by proof, one needs a NAND fault pulse that the interface forbids,
+  two reach no port, and four are registers without reset that differ only
+  when a reset comes while they hold a one. The locked bench cannot be
+  changed and the rounds count in no release run, so the bar stays open. The proof of the 1.5 RTL against
+  1.4's holds before the mends and runs at `428b040`. The reset-domain
+  crossing check passes the RTL with three waivers that rest on edge order
+  and clock ratio, not on a simulation. Neither the mends nor the record
+  queue had a fresh review. Reads keep their rate through runs of at most
+  eight short extents after a 48-beat extent, and the round that places
+  this sits at the edge (44 beats pause at 130 MHz). The rounds are in CI
+  and, through the record queue's fault, in both sign-off runs. `RELEASE`
+  reads the same in releases 1.4 to 1.6, and SRAM cycle time is checked by
+  no view (row R54).
 - The release 1.4 rounds are in no sign-off configuration, and the locked
   bench misses six of their patches. The proof's tail gate fault and mutant
   28 end INCONCLUSIVE, and no fault shows a replayed commit read meeting
@@ -157,9 +168,9 @@ section Open items.
   monitors use two internal latencies from the RTL.
 - The control-mutant figure is exactly 70% in every release, with six
   survivors.
-- No sign-off run checks density. Runs D1 to D3 found every layer of the grade's
-  GDS but GatPoly under its minimum without fill, so the SoC's fill must
-  reach inside the block. The SRAMs are black boxes to LVS, and power leaves
+- No sign-off run checks density. Runs D1 to D5 found every layer but GatPoly
+  under its minimum without fill, so the SoC's fill must reach inside the
+  block. The SRAMs are black boxes to LVS, and power leaves
   out glitches.
 - The bench never sets journal beat bits 12 to 23, applies DRAM writes when
   accepted and checks NAND latency only with flash ready. Fast-corner SRAM

@@ -125,7 +125,7 @@ section Open items.
   offers, a resent header, a DRAM fault before the first header,
   `OLDEST_SEQ` after a cut replay, read pauses after short extents, reset
   crossings), as listed in the integration notes. It stays as signed off,
-  and release 1.6 replaces it.
+  and release 1.6 is to replace it once signed off.
 - Releases 1.5 and 1.6: neither is signed off. Release runs R2 and
   R3 passed 31 checks each and missed only the bar of 70% control mutants
   caught by the locked bench: 65% (13 of 20) and 60% (12 of 20), listed in

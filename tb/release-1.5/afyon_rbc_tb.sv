@@ -507,6 +507,11 @@ module afyon_rbc_tb;
   bit dram_offer_strict = 0;
   int dram_offer_bound = 0;
 
+  // With dram_stall_run above 0, dram_wr_ready is high at one edge and then low for a run of edges,
+  // runs of 2 to 7 edges in turn, starting at dram_stall_run; the read port's ready stays high.
+  int dram_stall_run = 0;
+  int dram_stall_left = 0;
+
   // untaken offers, 0 the write port and 1 the read port
   string offer_port[2] = '{"write", "read"};
   bit offer_waiting[2] = '{default: 0};
@@ -705,6 +710,19 @@ module afyon_rbc_tb;
       end else begin
         dram_wr_ready <= !dram_hold_writes && ($urandom_range(1, 100) <= dram_wr_pct);
         dram_rd_req_ready <= $urandom_range(1, 100) <= dram_rd_pct;
+      end
+
+      // runs of write stalls take the place of the readies above
+      if (dram_stall_run > 0) begin
+        if (dram_stall_left > 0) begin
+          dram_wr_ready <= 1'b0;
+          dram_stall_left--;
+        end else begin
+          dram_wr_ready <= !dram_hold_writes;
+          dram_stall_left = dram_stall_run;
+          dram_stall_run = (dram_stall_run - 1) % 6 + 2;
+        end
+        dram_rd_req_ready <= 1'b1;
       end
     end
   end
@@ -4083,6 +4101,185 @@ module afyon_rbc_tb;
   endtask
 
 
+  // Beats held at the write port. dram_wr_ready is high at one edge and then low for runs of 2 to 7
+  // edges, so that each offer waits over edges of both parities while the link keeps the ingress FIFO
+  // full, and the next segment's first words reach the block while the last beat of a segment waits.
+  // A waiting offer must stay on the port unchanged (the watch of each offer), every beat read back is
+  // compared with the stream, and each segment keeps its own sequence number: with EXTENT_TARGET 1 an
+  // extent ends at every beat-aligned segment end, and every journal record of the run is read and
+  // compared, whose words hold the first and last sequence numbers of its extent (Afyon-RBC interface,
+  // section Commit, journal and checkpoints).
+  task automatic test_write_hold();
+    int first_run[3] = '{2, 5, 7};
+    int len_min[3] = '{4, 5, 16};
+    int len_max[3] = '{13, 9, 60};
+    int commits;
+    configure(1, 1, 64, 32);
+    dram_latency = 16;
+    link_valid_pct = 100;
+    foreach (first_run[i]) begin
+      commits = model.commits;
+      dram_stall_run = first_run[i];
+      dram_stall_left = 0;
+      send(40, len_min[i], len_max[i]);
+      wait_quiet(300);
+      dram_stall_run = 0;
+      check_state(model.commits - commits);
+      $display("[%0t] write stalls of 2 to 7 edges, segments of %0d to %0d words: %0d journal records read", $time,
+               len_min[i], len_max[i], model.commits - commits);
+    end
+  endtask
+
+  // in_ready after a core reset alone. The core reset ends on the third clk_core edge after the pin
+  // rises, or on the fourth, and the core side of the ingress FIFO leaves reset two clk_core edges later;
+  // the register whose change tells the link side that the core side is out of reset changes first at
+  // the edge after that, the sixth or the seventh. in_ready rises on the fourth or fifth clk_in edge
+  // counted from the first one that samples that change (Afyon-RBC interface, sections Resets and Clock
+  // domain crossings). A clk_in edge within 0.1 ns of a clk_core edge may sample either way, and it is
+  // counted on the side that makes the check looser.
+  bit release_watch = 0;
+  int release_checks = 0;
+  int resets_ready_high = 0;
+  int resets_nand1_read = 0;
+  longint nand1_words_at_reset = 0;
+
+  // at each core reset in mid-traffic: in_ready high, and nand1 has read words from its buffer since the
+  // last core reset, and not a multiple of its 1024 buffer positions
+  always @(negedge rst_core_n)
+    if (started && release_watch) begin
+      if (in_ready)
+        resets_ready_high++;
+      if ((nand_words[1] - nand1_words_at_reset) % 1024 != 0)
+        resets_nand1_read++;
+      nand1_words_at_reset = nand_words[1];
+    end
+
+  always @(posedge rst_core_n)
+    if (started && release_watch && rst_in_n)
+      check_release();
+
+  task automatic check_release();
+    realtime core_at[8];
+    realtime in_at[$];
+    realtime rise;
+    realtime released;
+    int after_sixth;
+    int after_seventh;
+    released = $realtime;
+    rise = -1.0;
+    fork
+      for (int i = 1; i <= 7; i++) begin
+        @(posedge clk_core);
+        core_at[i] = $realtime;
+      end
+      while (rise < 0.0 && in_at.size() < 40) begin
+        @(posedge clk_in);
+        in_at.push_back($realtime);
+        #(0.01);
+        if (in_ready)
+          rise = in_at[$];
+      end
+    join
+    if (!rst_core_n || !rst_in_n)
+      fail("a reset came while in_ready was watched after a core reset");
+    if (rise < 0.0)
+      fail("in_ready stays low 40 clk_in edges after the release of a core reset");
+    after_sixth = 0;
+    after_seventh = 0;
+    foreach (in_at[i]) begin
+      if (in_at[i] > core_at[6] - 0.1)
+        after_sixth++;
+      if (in_at[i] > core_at[7] + 0.1)
+        after_seventh++;
+    end
+    if (after_sixth < 4)
+      fail($sformatf("in_ready rose at clk_in edge %0d after the sixth clk_core edge of a core reset's release, expected edge 4 at the earliest",
+                     after_sixth));
+    if (after_seventh > 5)
+      fail($sformatf("in_ready rose at clk_in edge %0d after the seventh clk_core edge of a core reset's release, expected edge 5 at the latest",
+                     after_seventh));
+    release_checks++;
+    $display("[%0t] in_ready rose %0.3f ns after the release of a core reset, at clk_in edge %0d after the sixth clk_core edge",
+             $time, rise - released, after_sixth);
+  endtask
+
+  // A core reset while the block holds every nandk_init_req high, in the handshakes that follow another
+  // core reset. The requests fall with the reset, and after its release the block raises dram_init_req
+  // and every nandk_init_req again and finishes those handshakes before any access (Afyon-RBC interface,
+  // section Resets). The reset is longer than the controllers take to raise and drop their done signals,
+  // so that no done signal of the abandoned handshakes reaches the block after the release.
+  task automatic core_reset_in_handshake(real length_ns);
+    int dram_count;
+    int nand_count[4];
+    wait_quiet(100);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    dram_epoch++;
+    model.reset();
+    orphan_early = 0;
+    orphan_late = 0;
+    irq_enable = 0;
+    #(100.0);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    model.reset();
+    while (!(nand_init_req[0] && nand_init_req[1] && nand_init_req[2] && nand_init_req[3]))
+      @(posedge clk_core);
+    #(1.3);
+    rst_core_n = 1'b0;
+    dram_epoch++;
+    model.reset();
+    #(1.0);
+    if (dram_init_req)
+      fail("dram_init_req high while rst_core_n is low");
+    for (int k = 0; k < 4; k++)
+      if (nand_init_req[k])
+        fail($sformatf("nand%0d_init_req high while rst_core_n is low", k));
+    #(length_ns - 1.0);
+    dram_count = dram_init_count;
+    nand_count = flash_init_count;
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    model.reset();
+    while (dram_init_count == dram_count || flash_init_count[0] == nand_count[0] || flash_init_count[1] == nand_count[1] ||
+           flash_init_count[2] == nand_count[2] || flash_init_count[3] == nand_count[3])
+      @(posedge clk_core);
+    wait_handshakes();
+    $display("[%0t] core reset in the flash reinitialization handshakes after a core reset, all five raised again", $time);
+  endtask
+
+  // Core resets alone in mid-traffic, with an access in the first cycle after each (core_reset_pulse),
+  // each released at another phase of the clocks, and in_ready checked after each release; then a core
+  // reset in the reinitialization handshakes.
+  task automatic test_reset_release();
+    real pulses[6] = '{0.7, 13.1, 36.2, 61.5, 97.9, 150.4};
+    dram_latency = 16;
+    release_watch = 1;
+    foreach (pulses[i]) begin
+      configure(3, 16, 64, 32);
+      send(60, 4, 30);
+      core_cycles(500);
+      core_reset_pulse(pulses[i]);
+      send(20, 4, 30);
+      wait_quiet(300);
+      check_state(2);
+      reg_write_word(DROPPED_BEATS, 0);
+    end
+    release_watch = 0;
+    core_reset_in_handshake(500.0);
+    release_watch = 1;
+    configure(3, 16, 64, 32);
+    send(30, 4, 30);
+    wait_quiet(300);
+    check_state(2);
+    release_watch = 0;
+    if (release_checks != $size(pulses))
+      fail($sformatf("in_ready checked after %0d core resets, expected %0d", release_checks, $size(pulses)));
+    $display("[%0t] %0d core resets in mid-traffic: in_ready high at %0d of them, nand1's read position not 0 at %0d",
+             $time, $size(pulses), resets_ready_high, resets_nand1_read);
+  endtask
+
+
   initial begin
     int seed;
     keep_going = $test$plusargs("keep_going");
@@ -4189,6 +4386,7 @@ module afyon_rbc_tb;
         test_reset_core();
       if (map_rounds)
         map_reset_round();
+      test_reset_release();
       finish_test();
     end
   end
@@ -4227,6 +4425,7 @@ module afyon_rbc_tb;
     wait (test_ready);
     if (test == "backpressure") begin
       test_backpressure();
+      test_write_hold();
       finish_test();
     end
   end

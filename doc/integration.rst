@@ -528,7 +528,7 @@ its ready low for any number of cycles with the offer kept, and reads no
 longer pause after short extents or in runs of them. Faults 6 and 7 make the core side of the
 link FIFO and of the register handshake leave a reset two core cycles after
 the pin falls rather than at once. An SoC that keeps release 1.4 rather
-than taking release 1.6 must drive
+than taking release 1.6, which replaces it, must drive
 the DRAM readies high whenever the controller can take a beat, avoid
 resending a header with a bad length, start the link before any DRAM fault
 can come, and assert ``rst_in_n`` and ``rst_reg_n`` only while the link and
@@ -544,7 +544,7 @@ Item                       Release 1.5 against release 1.4
 ``scan_clk``
 port budgets               unchanged in ns, so each neighbour meets the same input and
                            output delays at the faster clock
-power (workload)           49.8 mW against 47.0 mW (limit 55.0 mW)
+power (workload)           49.5 mW against 47.0 mW (limit 55.0 mW)
 timing views               new Liberty models for both modes at three corners, and the
                            written SDC of both modes at the grade's clocks
                            (``views/release-1.5/``)
@@ -552,11 +552,11 @@ constraints                the sources in ``constraints/`` give the grade with
                            ``AFYON_RBC_GRADE=130`` set as a Tcl or environment
                            variable; without it they give 115 MHz
 LEF abstract               pins and shapes equal; antenna figures of the pins differ
-                           (3,479 statements), because the nets at the pins are
+                           (3,243 statements), because the nets at the pins are
                            routed anew
-scan                       7 chains of 1,100 flops and 1 of 1,099 (1,092 and 7 of 1,091
+scan                       7 chains of 1,137 flops and 1 of 1,136 (1,092 and 7 of 1,091
                            in release 1.4), with the 21 third stages and the flops of the
-                           mends, in a new order; scan
+                           mends and the record queue, in a new order; scan
                            patterns must be generated again from the 1.5 netlist. A
                            three-stage synchronizer shifts as one unit of its chain
 GDS, netlist, SPEF         new
@@ -564,26 +564,29 @@ GDS, netlist, SPEF         new
 
 Software cannot tell the grades apart, because ``RELEASE`` names the
 function and register map, which are the same. The SoC tells them apart by
-the views that it integrates and by the DEF and GDS hashes given in
-*Release 1.5 runs*. The SoC's static timing must be run again with the 1.5
+the views that it integrates and by the DEF hashes given in
+*Releases 1.5 and 1.6 release runs* (layout L4 for release 1.5, L5 for
+release 1.6). The SoC's static timing must be run again with the 1.5
 views at the grade's clocks, and the SoC's clock tree must keep
 ``clk_core`` and ``clk_nand`` within 0.1 ns of each other at the block's
 pins, as before.
 
 The port budgets count from the mean clock arrival at the port registers,
-which the grade's own tree sets. The SoC balances its clocks to these
-figures of trial run T6 (*Release 1.5 mends*), the sign-off command's
-``clock_arrival`` figures, not to release 1.4's:
+which each layout's own tree sets. The SoC balances its clocks to these
+figures of release runs R4 (release 1.5, layout L4) and R5 (release 1.6,
+layout L5), the sign-off command's ``clock_arrival`` figures (*Releases
+1.5 and 1.6 sign-off*), not to release 1.4's:
 
-==================== ========= ============ =========
-Clock                Slow (ns) Typical (ns) Fast (ns)
-==================== ========= ============ =========
-``clk_core``         1.958     1.242        0.838
-``clk_nand``         1.937     1.238        0.845
-``clk_in``           1.242     0.785        0.530
-``clk_reg``          0.908     0.573        0.387
-``scan_clk``, shift  2.056     1.301        0.885
-==================== ========= ============ =========
+==================== ========= ============ ========= ========= ============ =========
+Clock                1.5 slow  1.5 typical  1.5 fast  1.6 slow  1.6 typical  1.6 fast
+                     (ns)      (ns)         (ns)      (ns)      (ns)         (ns)
+==================== ========= ============ ========= ========= ============ =========
+``clk_core``         1.749     1.110        0.748     1.763     1.116        0.748
+``clk_nand``         1.683     1.063        0.707     1.715     1.098        0.752
+``clk_in``           1.273     0.801        0.537     1.239     0.784        0.530
+``clk_reg``          0.901     0.571        0.387     0.958     0.601        0.400
+``scan_clk``, shift  1.860     1.175        0.794     1.848     1.166        0.789
+==================== ========= ============ ========= ========= ============ =========
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -675,10 +678,9 @@ Release 1.6: 115 MHz build of release 1.5
 -----------------------------------------
 
 Release 1.6 is the RTL of release 1.5 (``rtl/release-1.5``) at a core
-clock of 115 MHz, for the SoC's standard product, where it is to replace
-release 1.4. It is not yet signed off: its release run missed the bar for
-control mutants caught by the locked bench, and passed every other check
-(*Afyon-RBC releases*, section Open items). Its pins, pin order, outline, power pins, LEF pins and shapes,
+clock of 115 MHz, for the SoC's standard product, where it replaces
+release 1.4. It is signed off at 115 MHz with the release bars (*Releases
+1.5 and 1.6 sign-off*, run R5). Its pins, pin order, outline, power pins, LEF pins and shapes,
 registers and ``RELEASE`` value (0x00010003) are release 1.4's, and so are
 its clocks, port budgets and throughput in cycles. Against release 1.4 the
 SoC sees every change of section Release 1.5 at 115 MHz: the third
@@ -689,7 +691,9 @@ extents.
 ========================== ===========================================================
 Item                       Release 1.6 against release 1.4
 ========================== ===========================================================
-clocks, port budgets       unchanged (``clk_core`` 115 MHz, ``clk_nand`` 57.5 MHz)
+clocks, port budgets       unchanged (``clk_core`` 115 MHz, ``clk_nand`` 57.5 MHz),
+                           counted from layout L5's mean clock arrivals (section
+                           Release 1.5, table of clock arrivals)
 power (workload)           46.9 mW against 47.0 mW (goal 48.0 mW)
 synchronizer MTBF          1.4e11 years on ``clk_core`` at 1.08 V and -40 °C, against
                            0.0488 years (section Synchronizers)

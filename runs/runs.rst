@@ -120,8 +120,11 @@ Records
   against the locked bench, its runs at four core periods, the locked
   bench's period table on both RTLs, the faults and the rounds.
 * `Releases 1.5 and 1.6 release runs <rel16.rst>`__: the record queue of the read scheduler and its
-  rounds, the core reset tree (runs 26 and 27), layouts L4 and L5 and the
-  release runs of both grades.
+  rounds, the core reset tree (runs 26 and 27), layouts L4 and L5 and release runs R2
+  and R3 of both grades, which missed the control-mutant bar.
+* `Releases 1.5 and 1.6 sign-off <rel16_signoff.rst>`__: the control-mutant survivors, the
+  bench tests added for two of them, mutant runs M1 and M2 and release runs
+  R4 and R5, with which both grades are signed off.
 * `Synchronizer MTBF runs <mtbf.rst>`__: the synchronizer flop characterized at five MOS corners,
   the MTBF of every receiving domain of release 1.5 against the
   specification's target, and the cold erratum of releases 1.0 to 1.4.

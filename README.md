@@ -9,7 +9,8 @@ in two SRAMs records which extents are in flash, so a flash or DRAM fault is
 recovered by rewinding to the last checkpoint. The block is implemented flat
 on IHP SG13G2 with seven SRAM macros, in two modes (`func` and `shift`), at
 115 MHz (releases 1.0 to 1.4, and 1.6) and at 130 MHz (release 1.5, the
-SoC's faster speed grade). Releases 1.5 and 1.6 are not yet signed off.
+SoC's faster speed grade). Release 1.6 is the release for the SoC's
+115 MHz product and replaces release 1.4.
 
 <img src="runs/afyon_rbc_1v6_routed.png" width="380" alt="routed layout of release 1.6">
 
@@ -22,8 +23,8 @@ SoC's faster speed grade). Releases 1.5 and 1.6 are not yet signed off.
 | 1.2 | signed off, metal-only ECO | run E4 at `8b9401b` | `make signoff-1v2` |
 | 1.3 | signed off, mapped-out records | run E5 at `efd8aa9` (again as S2 at `44568f8`) | `make signoff-1v3` |
 | 1.4 | signed off, clock gating for power | run R1 at `edcf943` (again as S1 at `25dab61`) | `make signoff-1v4` |
-| 1.5 | not signed off: 130 MHz, the mended RTL with a third synchronizer stage; release run R2 passed 31 checks and missed only the control-mutant bar (65%) | run R2 at `b1ba6c3` | `make signoff-130` |
-| 1.6 | not signed off: 115 MHz, release 1.5's RTL, to replace 1.4 in the SoC; release run R3 passed 31 checks and missed only the control-mutant bar (60%) | run R3 at `b1ba6c3` | `make signoff-1v6` |
+| 1.5 | signed off, 130 MHz speed grade: the mended RTL with a third synchronizer stage | run R4 at `fcbd63b` | `make signoff-130` |
+| 1.6 | signed off, 115 MHz: release 1.5's RTL; replaces 1.4 in the SoC | run R5 at `fcbd63b` | `make signoff-1v6` |
 
 Releases 1.5 and 1.6 share `rtl/release-1.5`. It carries the third
 synchronizer stage (row R65) and mends seven faults that the 1.4 RTL keeps:
@@ -38,7 +39,10 @@ rounds `short_extent_runs` and `short_extent_limit` of the rounds bench,
 and for the resets a reset-domain crossing check (`make rdc-1v5`; `make
 rdc-1v4` fails on release 1.4). The table is in
 [Afyon-RBC integration notes](doc/integration.rst), section Mends against
-release 1.4, and the runs in [Releases 1.5 and 1.6 release runs](runs/rel16.rst).
+release 1.4. The layouts and the record queue are in [Releases 1.5 and
+1.6 release runs](runs/rel16.rst), and the bench tests added for the
+control mutants and the release runs R4 and R5 in [Releases 1.5 and 1.6
+sign-off](runs/rel16_signoff.rst).
 
 The history of each release, with its runs, proofs and full table of
 figures, is in [Afyon-RBC releases](doc/releases.rst). The run records are
@@ -48,12 +52,14 @@ indexed in [Runs](runs/runs.rst).
 
 Release 1.4 figures are from its release run R1 at commit `edcf943`
 ([Release 1.4 runs](runs/rel14.rst)). Release 1.5 and 1.6 figures are from
-their release runs R2 and R3 in fresh clones of commit `b1ba6c3`, on
-layouts L4 and L5 ([Releases 1.5 and 1.6 release runs](runs/rel16.rst)).
+their release runs R4 and R5 in fresh clones of commit `fcbd63b`, on
+layouts L4 and L5 ([Releases 1.5 and 1.6 sign-off](runs/rel16_signoff.rst));
+the MTBF, chain and rounds figures are from the runs of
+[Releases 1.5 and 1.6 release runs](runs/rel16.rst) on the same layouts.
 Timing uses the sign-off extraction with 5% OCV at the slow, typical and
 fast corners in both modes.
 
-| Target | Limit | 1.4, run R1 | 1.5, run R2 | 1.6, run R3 | By |
+| Target | Limit | 1.4, run R1 | 1.5, run R4 | 1.6, run R5 | By |
 |---|---|---|---|---|---|
 | clk_core setup slack | period 8.695 ns (1.4, 1.6), 7.692 ns (1.5) | +1.130 ns | +0.271 ns | +1.310 ns | sign-off |
 | other clocks | clk_nand 17.39 ns (15.384 ns for 1.5), clk_in 10, clk_reg and scan_clk 40 ns | met | met | met | sign-off |
@@ -72,7 +78,7 @@ fast corners in both modes.
 | link cycles per 1000 words | 1000 | 1000 | 1000 | 1000 | testbench |
 | DRAM beat to NAND port | 9 clk_nand edges | 9 | 9 | 9 | testbench |
 | coverage, lines and branches | 90% | 100%, 99.6% (R1, S1) | 100%, 99.6% | 100%, 99.6% | sign-off |
-| mutants caught, all and control | 85%, 70% | 96.7%, 70% (R1, S1) | 90.0%, 65% (bar missed) | 93.3%, 60% (bar missed) | sign-off |
+| mutants caught, all and control | 85%, 70% | 96.7%, 70% (R1, S1) | 90.0%, 70% | 93.3%, 70% | sign-off |
 | DRC, LVS | clean | clean | clean | clean | sign-off |
 | DRC with the kit's extra rules | clean | clean (run W1) | clean | clean | sign-off |
 | scan chains | 8 of equal length | 1,092 and 1,091 flops | 7 of 1,137 and 1 of 1,136 flops | 7 of 1,137 and 1 of 1,136 flops | own check |
@@ -87,8 +93,7 @@ The test command, which CI runs from a clean clone:
 It runs the function checks of releases 1.0 to 1.4, then the layout flows
 of releases 1.0, 1.4, 1.5 and 1.6 through global placement with their early
 checks, the proofs of 1.0, 1.4 and 1.5, the reset-domain crossing check
-of 1.5 with its bad input, the function checks of the 1.5 bench (its
-control-mutant item reads open, as `tb/pending` lists), the rounds on
+of 1.5 with its bad input, the function checks of the 1.5 bench, the rounds on
 releases 1.4 and 1.5 with the record queue's fault patch, and the
 project's checks on their bad inputs. A clean run at `be210a8` took about
 1,290 s with 32 steps passed. Each release is built and signed off from a clean tree
@@ -124,17 +129,13 @@ section Open items.
 - Release 1.4 keeps the seven faults that releases 1.5 and 1.6 mend (DRAM
   offers, a resent header, a DRAM fault before the first header,
   `OLDEST_SEQ` after a cut replay, read pauses after short extents, reset
-  crossings), as listed in the integration notes. It stays as signed off,
-  and release 1.6 is to replace it once signed off.
-- Releases 1.5 and 1.6: neither is signed off. Release runs R2 and
-  R3 passed 31 checks each and missed only the bar of 70% control mutants
-  caught by the locked bench: 65% (13 of 20) and 60% (12 of 20), listed in
-  `tb/pending`. The record queue removed a caught mutant's code, and the
-  draw's replacement survives. Of the seven survivors, by reasoning and
-  not by proof, one needs a NAND fault pulse that the interface forbids,
-  two reach no port, and four are registers without reset that differ only
-  when a reset comes while they hold a one. The locked bench cannot be
-  changed and the rounds count in no release run, so the bar stays open. The proof of the 1.5 RTL against
+  crossings), as listed in the integration notes. It stays as signed off
+  for SoCs that keep it; release 1.6 replaces it.
+- Releases 1.5 and 1.6: by reasoning, not by proof, no input that the
+  interface allows shows their six control-mutant survivors: one needs a
+  NAND fault pulse, two reach no port, and three registers left without
+  reset differ only until the first edge after their domain's reset, while
+  every register that reads them is still held. The proof of the 1.5 RTL against
   1.4's holds before the mends and runs at `428b040`. The reset-domain
   crossing check passes the RTL with three waivers that rest on edge order
   and clock ratio, not on a simulation. Neither the mends nor the record
@@ -167,7 +168,7 @@ section Open items.
 - The bench places journal upsets one bit pair at a time, and its rewind
   monitors use two internal latencies from the RTL.
 - The control-mutant figure is exactly 70% in every release, with six
-  survivors.
+  survivors in each.
 - No sign-off run checks density. Runs D1 to D5 found every layer but GatPoly
   under its minimum without fill, so the SoC's fill must reach inside the
   block. The SRAMs are black boxes to LVS, and power leaves

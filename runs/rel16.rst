@@ -8,8 +8,10 @@ scheduler of ``rtl/release-1.5`` fetches records ahead through runs of
 short extents, and the mended RTL is laid out at 115 MHz as release 1.6.
 Both grades then went through release runs with the release bars, on the
 grade's bench ``tb/release-1.5`` as locked at ``cc197b0``. Both passed
-every check but the control-mutant bar, so neither is signed off. The RTL change is commit
-``0457a31``, and the layouts and release runs are of commit ``b1ba6c3``.
+every check but the control-mutant bar, so neither was signed off by these
+runs; release runs R4 and R5 on the same layouts signed both off after two
+bench tests were added (*Releases 1.5 and 1.6 sign-off*). The RTL change is commit
+``0457a31``, and the layouts and release runs R2 and R3 are of commit ``b1ba6c3``.
 
 Read pauses in runs of short extents
 ------------------------------------

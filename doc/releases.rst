@@ -806,8 +806,8 @@ starts in sequences that run side by side:
 * release 1.6 through global placement at 115 MHz, with its early checks
 
 The function checks of releases 1.3 and 1.4 run the completed bench. A
-clean run at commit ``be210a8`` took about 1,290 s with 32 steps passed.
-Release 1.5's function checks took 698 s of it and set the time.
+clean run at commit ``ef3894a`` took about 1,250 s with 32 steps passed.
+Release 1.5's function checks took 669 s of it and set the time.
 
 The build folder ``build/`` is the only output. Every stage runs again only
 when the content of its inputs changes, and the thread count is pinned

@@ -95,8 +95,8 @@ of releases 1.0, 1.4, 1.5 and 1.6 through global placement with their early
 checks, the proofs of 1.0, 1.4 and 1.5, the reset-domain crossing check
 of 1.5 with its bad input, the function checks of the 1.5 bench, the rounds on
 releases 1.4 and 1.5 with the record queue's fault patch, and the
-project's checks on their bad inputs. A clean run at `be210a8` took about
-1,290 s with 32 steps passed. Each release is built and signed off from a clean tree
+project's checks on their bad inputs. A clean run at `ef3894a` took about
+1,250 s with 32 steps passed. Each release is built and signed off from a clean tree
 by the command in the table above, and `make rebuild-check` rebuilds
 releases 1.0 to 1.6 against their recorded DEF hashes (run B8 in a fresh
 clone of `3239e57`, all seven equal). Every make target is
